@@ -110,6 +110,11 @@ present), then C cycles of ``flt_valid`` with ``flt_a[15:0]`` and
 ``flt_b[15:0]``, taken only while ``flt_ready`` is high. ``flt_ready`` is
 high only when the filter can take a whole pair.
 
+The front end also takes ``lw_open`` from the crossing. When the crossing
+closes (a link reset), the row in progress is lost and reported as a row
+end with both status bits clear, and a ``START`` that arrives inside a row
+ends that row the same way.
+
 Filter (``filter_top``, proc_clk)
 ---------------------------------
 
@@ -165,6 +170,10 @@ Backprojector (``bp_top``, proc_clk)
    * - ``busy``, ``stat_update``, ``stat_load_wait``, ``stat_drain_wait``, ``stat_flush``
      - out
      - per cycle: work held, and whether the lanes updated or why not
+
+The top level holds the backprojector in reset while the segment crossing
+is closed, so a memory reset aborts the slice in progress and the sequencer
+drops that rotation.
 
 Memory (``mem_top``, mem_clk)
 -----------------------------

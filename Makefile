@@ -1,0 +1,87 @@
+# berezina-fbp build and test
+
+BUILD   ?= build
+PYTHON  ?= python3
+SEEDS   ?= 1 2 3 4
+SEED    ?= 1
+JOBS    ?= 4
+
+RTL_DIRS  = rtl/common rtl/link rtl/front rtl/filter rtl/bp rtl/mem rtl/net rtl/seq rtl/top
+RTL       = $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
+LPF       = constraints/fbp.lpf
+NETLIST   = $(BUILD)/synth/fbp_top.json
+
+.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins mutants full pnr bitstream \
+        long-run smoke four-state coverage model clean
+
+# ---------------------------------------------------------------------------
+# CI: everything below 'test' runs in .ci/run
+
+test: lint model-test unit-test top-test pack pins mutants
+	@echo "test: all stages passed"
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	    -Irtl/include -y tb/models --top-module fbp_top $(RTL) tb/models/prim_link.v \
+	    tb/models/prim_rgmii.v tb/models/prim_clock.v
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+unit-test:
+	tools/run_unit_tests.sh $(BUILD)/unit
+
+top-test:
+	tb/top/run.sh $(BUILD)/top ci
+
+# stages below decide by the content of their inputs whether to run again
+synth:
+	flow/synth.sh $(BUILD)
+
+pack: synth
+	$(MAKE) --no-print-directory pack-netlist
+
+pack-netlist:
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) --json $(NETLIST) \
+	    --pack-only --log $(BUILD)/pack/nextpnr.log
+	$(PYTHON) flow/utilization.py --log $(BUILD)/pack/nextpnr.log
+
+pins: synth
+	$(PYTHON) flow/check_pins.py --netlist $(NETLIST) --lpf $(LPF)
+	@if $(PYTHON) flow/check_pins.py --netlist $(NETLIST) --lpf tests/cases/pins/bad.lpf > $(BUILD)/pins_bad.log; then \
+	    echo "pins: the pin check passed a bad LPF"; exit 1; \
+	else echo "pins: bad LPF rejected as expected"; fi
+
+mutants: synth
+	$(PYTHON) tools/mutants.py run --table tests/mutants.tsv --build $(BUILD)/mutants --netlist $(NETLIST)
+
+# ---------------------------------------------------------------------------
+# Full-size runs, outside CI
+
+full: synth pnr bitstream long-run smoke four-state coverage
+	$(PYTHON) flow/summary.py --build $(BUILD) --seeds "$(SEEDS)"
+
+pnr: synth
+	flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr "$(SEEDS)"
+
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/fbp_top.config $(BUILD)/fbp_top.bit
+
+long-run:
+	tb/top/run.sh $(BUILD)/long full
+
+smoke: synth
+	tb/top/run.sh $(BUILD)/smoke smoke $(NETLIST)
+
+four-state:
+	tb/top/run.sh $(BUILD)/fourstate fourstate
+
+coverage:
+	tb/top/run.sh $(BUILD)/coverage coverage
+
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,39 @@
+#!/bin/sh
+# Place and route of the whole design, one seed per process, side by side.
+# A seed is skipped when its netlist, constraints and options are unchanged.
+set -e
+netlist=$1
+lpf=$2
+build=$3
+seeds=$4
+options="--85k --package CABGA554 --speed 8 --placer static"
+mkdir -p "$build"
+pids=""
+for seed in $seeds; do
+    dir="$build/seed$seed"
+    mkdir -p "$dir"
+    echo "$options --seed $seed" > "$dir/options"
+    if flow/stamp.sh "$dir/inputs.sha" "$netlist" "$lpf" "$dir/options" && [ -f "$dir/fbp_top.config" ]; then
+        echo "pnr: seed $seed inputs unchanged, kept"
+        continue
+    fi
+    (
+        start=$(date +%s)
+        if nextpnr-ecp5 $options --seed "$seed" --json "$netlist" --lpf "$lpf" \
+               --textcfg "$dir/fbp_top.config" --report "$dir/report.json" \
+               --placed-svg "$dir/placed.svg" --log "$dir/nextpnr.log" > /dev/null 2>&1; then
+            mv "$dir/inputs.sha.new" "$dir/inputs.sha"
+            echo "pnr: seed $seed done in $(( $(date +%s) - start )) s"
+        else
+            echo "pnr: seed $seed failed, see $dir/nextpnr.log"
+        fi
+    ) &
+    pids="$pids $!"
+done
+for pid in $pids; do wait "$pid"; done
+for seed in $seeds; do
+    if [ ! -f "$build/seed$seed/fbp_top.config" ]; then
+        echo "pnr: seed $seed has no routed design"
+        exit 1
+    fi
+done

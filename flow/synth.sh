@@ -1,0 +1,26 @@
+#!/bin/sh
+# Synthesis of the whole design at full size. Skipped when the content of
+# every input equals that of the last successful run.
+set -e
+build=${1:-build}/synth
+mkdir -p "$build"
+rtl=$(ls rtl/common/*.v rtl/link/*.v rtl/front/*.v rtl/filter/*.v rtl/bp/*.v rtl/mem/*.v \
+         rtl/net/*.v rtl/seq/*.v rtl/top/*.v)
+data=$(ls rtl/*/*.hex 2>/dev/null || true)
+if flow/stamp.sh "$build/inputs.sha" $rtl $data rtl/include/*.vh flow/synth.sh && [ -f "$build/fbp_top.json" ]; then
+    echo "synth: inputs unchanged, keeping $build/fbp_top.json"
+    exit 0
+fi
+start=$(date +%s)
+yosys -l "$build/yosys.log" -q -p "
+    read_verilog -Irtl/include $rtl
+    hierarchy -top fbp_top
+    synth_ecp5 -top fbp_top -noflatten
+    tee -q -o $build/stat_units.txt stat
+    flatten
+    opt_clean
+    tee -q -o $build/stat.txt stat
+    write_json $build/fbp_top.json
+" > /dev/null
+mv "$build/inputs.sha.new" "$build/inputs.sha"
+echo "synth: done in $(( $(date +%s) - start )) s, $build/fbp_top.json"

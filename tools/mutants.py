@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+"""Planted faults: draw them into a table, then check that the tests catch each.
+
+A row of tests/mutants.tsv names a file, the text of the line the fault goes
+into (the anchor), which match of the operator on that line is changed, the
+operator and the check that must fail on the changed copy. Rows are found by
+their anchor, not their line number, so a fault follows its line when the
+file moves around it. When an anchor is no longer found exactly once the
+run fails, and the row must be pointed at the line's new text by hand.
+
+  mutants.py draw --table T --count N --seed S FILE...   add N rows
+  mutants.py run  --table T --build DIR [--only ID]       apply and check
+"""
+
+import argparse
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+# operator name -> (pattern, replacement function); every pattern is applied
+# to the code part of a line only, never to comments or strings
+def _swap(table):
+    return lambda m: table[m.group(0)]
+
+
+OPERATORS = {
+    "arith": (re.compile(r"(?<=[\w)\]] )[+-](?= [\w(])"), _swap({"+": "-", "-": "+"})),
+    "equality": (re.compile(r"==|!="), _swap({"==": "!=", "!=": "=="})),
+    "relational": (re.compile(r"(?<=[\w)\]] )(>=|>|<)(?= [\w(])"),
+                   _swap({">=": ">", ">": ">=", "<": "<="})),
+    "logic": (re.compile(r"&&|\|\|"), _swap({"&&": "||", "||": "&&"})),
+    "constant": (re.compile(r"(?<![\w'.])\d+(?![\w.'])"), lambda m: str(int(m.group(0)) + 1)),
+    "invert": (re.compile(r"~(?=[\w(])"), lambda m: ""),
+    "stuck": (re.compile(r"1'b[01]"), _swap({"1'b0": "1'b1", "1'b1": "1'b0"})),
+    "site": (re.compile(r'SITE "[A-Z]+\d+"'), None),
+    "iotype": (re.compile(r"IO_TYPE=(LVCMOS33|LVCMOS25|LVDS)"),
+               _swap({"IO_TYPE=LVCMOS33": "IO_TYPE=LVCMOS25", "IO_TYPE=LVCMOS25": "IO_TYPE=LVCMOS33",
+                      "IO_TYPE=LVDS": "IO_TYPE=LVCMOS25"})),
+    "package": (re.compile(r"CABGA554"), lambda m: "CABGA381"),
+}
+
+RTL_OPERATORS = ["arith", "equality", "relational", "logic", "constant", "invert", "stuck"]
+LPF_OPERATORS = ["site", "iotype"]
+FLOW_OPERATORS = ["package"]
+
+COLUMNS = ["id", "file", "anchor", "match", "operator", "check", "status", "note"]
+
+
+def code_part(line, path):
+    comment = "#" if path.endswith(".lpf") or path.endswith(".sh") or path == "Makefile" else "//"
+    index = line.find(comment)
+    return line if index < 0 else line[:index]
+
+
+def operators_for(path):
+    if path.endswith(".v"):
+        return RTL_OPERATORS
+    if path.endswith(".lpf"):
+        return LPF_OPERATORS
+    return FLOW_OPERATORS
+
+
+def check_for(path):
+    if path.endswith(".lpf"):
+        return "make pins"
+    if path.startswith("rtl/"):
+        unit = path.split("/")[1]
+        return "tb/%s/run.sh" % unit
+    return "make pack"
+
+
+def read_table(path):
+    rows = []
+    if not os.path.exists(path):
+        return rows
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            sys.exit("mutants: %s:%d has %d fields, expected %d" % (path, number, len(fields), len(COLUMNS)))
+        row = dict(zip(COLUMNS, fields))
+        row["match"] = int(row["match"])
+        rows.append(row)
+    return rows
+
+
+def write_table(path, rows):
+    with open(path, "w") as out:
+        out.write("# Planted faults for CI, drawn by tools/mutants.py draw; rows are only ever added\n")
+        out.write("# " + "\t".join(COLUMNS) + "\n")
+        for row in rows:
+            out.write("\t".join(str(row[c]) for c in COLUMNS) + "\n")
+
+
+def candidates(path, used):
+    out = []
+    for line in open(path).read().splitlines():
+        code = code_part(line, path)
+        anchor = line.strip()
+        if not anchor or (path, anchor) in used:
+            continue
+        if path.endswith(".v") and re.match(r"\s*(`|module|endmodule|input|output|inout|parameter|localparam|wire|reg|integer|genvar)\b", code):
+            continue
+        for operator in operators_for(path):
+            matches = list(OPERATORS[operator][0].finditer(code))
+            for index in range(len(matches)):
+                out.append((anchor, index, operator))
+    return out
+
+
+def draw(args):
+    rows = read_table(args.table)
+    used = {(r["file"], r["anchor"]) for r in rows}
+    rng = random.Random(args.seed)
+    next_id = 1 + max([int(r["id"][1:]) for r in rows] or [0])
+    for _ in range(args.count):
+        path = rng.choice(args.files)
+        pool = candidates(path, used)
+        if not pool:
+            sys.exit("mutants: no line of %s takes an operator" % path)
+        anchor, index, operator = rng.choice(pool)
+        rows.append({"id": "M%02d" % next_id, "file": path, "anchor": anchor, "match": index,
+                     "operator": operator, "check": check_for(path), "status": "listed",
+                     "note": "drawn with seed %d" % args.seed})
+        used.add((path, anchor))
+        next_id += 1
+    write_table(args.table, rows)
+    print("mutants: %d rows in %s" % (len(rows), args.table))
+
+
+def mutate_text(text, row):
+    path = row["file"]
+    lines = text.split("\n")
+    hits = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
+    if len(hits) != 1:
+        raise ValueError("anchor of %s found %d times in %s" % (row["id"], len(hits), path))
+    line = lines[hits[0]]
+    code = code_part(line, path)
+    pattern, replace = OPERATORS[row["operator"]]
+    matches = list(pattern.finditer(code))
+    if row["match"] >= len(matches):
+        raise ValueError("%s: match %d of %s not on its line" % (row["id"], row["match"], row["operator"]))
+    m = matches[row["match"]]
+    if row["operator"] == "site":
+        new = 'SITE "%s"' % ("A2" if m.group(0) != 'SITE "A2"' else "A3")
+    else:
+        new = replace(m)
+    lines[hits[0]] = line[:m.start()] + new + line[m.end():]
+    return "\n".join(lines), lines[hits[0]].strip()
+
+
+def copy_tree(destination):
+    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], capture_output=True,
+                           text=True, check=True).stdout.split()
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    for name in files:
+        if not os.path.isfile(name):
+            continue
+        target = os.path.join(destination, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(name, target)
+
+
+def run(args):
+    rows = [r for r in read_table(args.table) if r["status"] == "listed"]
+    if args.only:
+        rows = [r for r in rows if r["id"] in args.only]
+    if len(rows) < 3:
+        print("mutants: fewer than three listed faults in %s" % args.table)
+        print("0 passed, 1 failed")
+        return 1
+    killed = 0
+    problems = 0
+    for row in rows:
+        work = os.path.abspath(os.path.join(args.build, row["id"]))
+        try:
+            copy_tree(work)
+            target = os.path.join(work, row["file"])
+            text, changed = mutate_text(open(target).read(), row)
+            open(target, "w").write(text)
+        except (ValueError, OSError) as error:
+            print("mutants: %s cannot be applied: %s" % (row["id"], error))
+            problems += 1
+            continue
+        log = os.path.join(args.build, row["id"] + ".log")
+        netlist = os.path.abspath(args.netlist)
+        if row["check"].startswith("make"):
+            command = "%s BUILD=%s NETLIST=%s" % (row["check"], os.path.join(work, "build"), netlist)
+        else:
+            command = "%s %s" % (row["check"], os.path.join(work, "build"))
+        if row["check"] == "make pins":
+            # the netlist does not depend on the constraints, so take the built one
+            command = "python3 flow/check_pins.py --netlist %s --lpf constraints/fbp.lpf" % netlist
+        try:
+            result = subprocess.run(command, shell=True, cwd=work, stdout=open(log, "w"),
+                                    stderr=subprocess.STDOUT, timeout=args.timeout)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            print("mutants: %s timed out, which is not a detection" % row["id"])
+            problems += 1
+            continue
+        if code != 0:
+            killed += 1
+            print("mutants: %s caught by '%s' (%s: %s)" % (row["id"], row["check"], row["file"], changed))
+        else:
+            problems += 1
+            print("mutants: %s SURVIVED '%s' (%s: %s)" % (row["id"], row["check"], row["file"], changed))
+    print("%d passed, %d failed" % (killed, problems))
+    return 0 if problems == 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    p = sub.add_parser("draw")
+    p.add_argument("--table", required=True)
+    p.add_argument("--count", type=int, required=True)
+    p.add_argument("--seed", type=int, required=True)
+    p.add_argument("files", nargs="+")
+    p = sub.add_parser("run")
+    p.add_argument("--table", required=True)
+    p.add_argument("--build", required=True)
+    p.add_argument("--netlist", default="build/synth/fbp_top.json")
+    p.add_argument("--timeout", type=int, default=1200)
+    p.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(getattr(args, "build", "."), exist_ok=True)
+    return draw(args) if args.command == "draw" else run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
