@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Hold, crossing and named-path checks on the SDF that nextpnr writes.
+
+nextpnr-ecp5 reports setup only. This script reads the routed delays
+(minimum and maximum corners of every cell arc and interconnect) and
+computes, for every clock:
+
+* hold: the smallest launch-to-capture data delay into each register of the
+  same clock against its hold time and the clock arrival difference;
+* crossings: the largest data delay from registers of one clock into
+  registers of another, to be held below the bound of the crossing list;
+* named paths: the largest delay between two groups of cell pins, for
+  example the lane path from a bank's read port to its multiplier.
+
+Any SDF line that looks like a delay or check but is not understood stops
+the run, and so does a clock with no register or an empty path group.
+"""
+
+import argparse
+import heapq
+import json
+import re
+import sys
+from collections import defaultdict
+
+TRIPLE = r"\((-?[\d.]+):(-?[\d.]+):(-?[\d.]+)\)"
+RE_CELLTYPE = re.compile(r'^\(CELLTYPE "([^"]+)"\)$')
+RE_INSTANCE = re.compile(r"^\(INSTANCE\s*(.*)\)$")
+RE_IOPATH = re.compile(r"^\(IOPATH (\S+) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)$")
+RE_INTERCONNECT = re.compile(r"^\(INTERCONNECT (\S+) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)$")
+RE_SETUPHOLD = re.compile(r"^\(SETUPHOLD \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) "
+                          + TRIPLE + r" " + TRIPLE + r"\)$")
+RE_IOPATH_EDGE = re.compile(r"^\(IOPATH \((posedge|negedge) (\S+)\) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)$")
+KNOWN = re.compile(r"^\((DELAYFILE|SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER|TIMESCALE|CELL|DELAY|"
+                   r"ABSOLUTE|TIMINGCHECK)\b|^\)+$")
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Timing:
+    def __init__(self):
+        self.edges = defaultdict(list)      # node -> [(node, min, max)]
+        self.launch = defaultdict(list)     # clock pin node -> [(output node, min, max)]
+        self.checks = []                    # (data node, clock pin node, setup max, hold max)
+        self.cell_type = {}
+        self.clock_in = {}                  # clock pin node -> (source node, min, max)
+
+
+def parse(path):
+    t = Timing()
+    instance = None
+    celltype = None
+    for number, raw in enumerate(open(path), 1):
+        line = raw.strip()
+        if not line:
+            continue
+        m = RE_CELLTYPE.match(line)
+        if m:
+            celltype = m.group(1)
+            continue
+        m = RE_INSTANCE.match(line)
+        if m:
+            instance = unescape(m.group(1).strip())
+            t.cell_type[instance] = celltype
+            continue
+        m = RE_INTERCONNECT.match(line)
+        if m:
+            src, dst = unescape(m.group(1)), unescape(m.group(2))
+            lo = min(float(m.group(3)), float(m.group(6)))
+            hi = max(float(m.group(5)), float(m.group(8)))
+            t.edges[src].append((dst, lo, hi))
+            continue
+        m = RE_IOPATH_EDGE.match(line)
+        if m:
+            a, b = "%s/%s" % (instance, m.group(2)), "%s/%s" % (instance, m.group(3))
+            lo = min(float(m.group(4)), float(m.group(7)))
+            hi = max(float(m.group(6)), float(m.group(9)))
+            t.launch[a].append((b, lo, hi))
+            continue
+        m = RE_IOPATH.match(line)
+        if m:
+            a, b = "%s/%s" % (instance, m.group(1)), "%s/%s" % (instance, m.group(2))
+            lo = min(float(m.group(3)), float(m.group(6)))
+            hi = max(float(m.group(5)), float(m.group(8)))
+            if m.group(1).startswith("CLK"):
+                t.launch[a].append((b, lo, hi))
+            else:
+                t.edges[a].append((b, lo, hi))
+            continue
+        m = RE_SETUPHOLD.match(line)
+        if m:
+            data = "%s/%s" % (instance, m.group(2))
+            clock = "%s/%s" % (instance, m.group(4))
+            t.checks.append((data, clock, float(m.group(7)), float(m.group(10))))
+            continue
+        if KNOWN.match(line):
+            continue
+        sys.exit("sdf_timing: %s:%d: line not understood: %s" % (path, number, line[:120]))
+    # clock arrival at each clock pin: the interconnect that feeds it
+    clock_pins = {c for _, c, _, _ in t.checks} | set(t.launch)
+    for src, outs in t.edges.items():
+        for dst, lo, hi in outs:
+            if dst in clock_pins:
+                t.clock_in[dst] = (src, lo, hi)
+    return t
+
+
+def clock_of(t, pin):
+    source = t.clock_in.get(pin)
+    if source is None:
+        # a clock straight from a port of an out-of-context run
+        return "(port)", 0.0, 0.0
+    return source[0].split("/")[0], source[1], source[2]
+
+
+def propagate(t, starts, use_max):
+    """Shortest (min corner) or longest (max corner) arrival from the start pins."""
+    best = {}
+    if not use_max:
+        heap = [(arrival, node) for node, arrival in starts.items()]
+        heapq.heapify(heap)
+        while heap:
+            arrival, node = heapq.heappop(heap)
+            if node in best:
+                continue
+            best[node] = arrival
+            for nxt, lo, _ in t.edges.get(node, ()):
+                if nxt not in best:
+                    heapq.heappush(heap, (arrival + lo, nxt))
+        return best
+    # longest path on the combinational graph, which is acyclic between registers
+    order = []
+    seen = set()
+    stack = [(node, False) for node in starts]
+    while stack:
+        node, done = stack.pop()
+        if done:
+            order.append(node)
+            continue
+        if node in seen:
+            continue
+        seen.add(node)
+        stack.append((node, True))
+        for nxt, _, _ in t.edges.get(node, ()):
+            if nxt not in seen:
+                stack.append((nxt, False))
+    order.reverse()
+    best = dict(starts)
+    for node in order:
+        if node not in best:
+            continue
+        for nxt, _, hi in t.edges.get(node, ()):
+            value = best[node] + hi
+            if value > best.get(nxt, -1e18):
+                best[nxt] = value
+    return best
+
+
+def launches_by_clock(t):
+    groups = defaultdict(dict)
+    for clock_pin, outs in t.launch.items():
+        clock, lo, hi = clock_of(t, clock_pin)
+        if clock is None:
+            continue
+        for out, arc_lo, arc_hi in outs:
+            groups[clock][out] = (lo + arc_lo, hi + arc_hi)
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--crossings", help="JSON: list of {from, to, bound_ps} clock-name regexes")
+    parser.add_argument("--path", action="append", default=[],
+                        help="NAME:FROM_REGEX:TO_REGEX:BOUND_PS, largest delay between pin groups; "
+                             "the regexes match 'CELLTYPE:instance/pin'")
+    parser.add_argument("--json", help="write the results here")
+    args = parser.parse_args()
+
+    t = parse(args.sdf)
+    groups = launches_by_clock(t)
+    if not groups:
+        sys.exit("sdf_timing: no clocked cell found in %s" % args.sdf)
+    results = {"hold": {}, "crossings": [], "paths": {}}
+    failed = False
+
+    checks_by_clock = defaultdict(list)
+    for data, clock_pin, setup, hold in t.checks:
+        clock, lo, hi = clock_of(t, clock_pin)
+        if clock is not None:
+            checks_by_clock[clock].append((data, lo, hi, setup, hold))
+
+    arrivals_max = {}
+    for clock, starts in sorted(groups.items()):
+        arr_min = propagate(t, {n: v[0] for n, v in starts.items()}, use_max=False)
+        arr_max = propagate(t, {n: v[1] for n, v in starts.items()}, use_max=True)
+        arrivals_max[clock] = arr_max
+        worst = None
+        violations = 0
+        for data, clk_lo, clk_hi, setup, hold in checks_by_clock.get(clock, ()):
+            if data not in arr_min:
+                continue
+            slack = arr_min[data] - (clk_hi + hold)
+            if worst is None or slack < worst[0]:
+                worst = (slack, data)
+            if slack < 0:
+                violations += 1
+        if worst is None:
+            continue
+        results["hold"][clock] = {"worst_slack_ps": round(worst[0], 1), "endpoint": worst[1],
+                                  "violations": violations}
+        print("hold  %-50s worst slack %8.1f ps  violations %d  (%s)"
+              % (clock[:50], worst[0], violations, worst[1][:60]))
+        failed |= violations > 0
+    if not results["hold"]:
+        sys.exit("sdf_timing: no same-clock register path found")
+
+    if args.crossings:
+        rules = json.load(open(args.crossings))
+        for launch_clock, arr_max in arrivals_max.items():
+            for capture_clock, checks in checks_by_clock.items():
+                if capture_clock == launch_clock:
+                    continue
+                worst = max((arr_max[d] - lo for d, lo, _, _, _ in checks if d in arr_max), default=None)
+                if worst is None:
+                    continue
+                rule = next((r for r in rules if re.search(r["from"], launch_clock)
+                             and re.search(r["to"], capture_clock)), None)
+                entry = {"from": launch_clock, "to": capture_clock, "max_ps": round(worst, 1),
+                         "bound_ps": rule["bound_ps"] if rule else None}
+                results["crossings"].append(entry)
+                ok = rule is not None and worst <= rule["bound_ps"]
+                print("cross %-30s -> %-30s max %8.1f ps  bound %s  %s"
+                      % (launch_clock[:30], capture_clock[:30], worst,
+                         rule["bound_ps"] if rule else "none", "ok" if ok else "FAIL"))
+                failed |= not ok
+
+    for spec in args.path:
+        name, source, sink, bound = spec.split(":")
+        starts = {}
+        for clock_pin, outs in t.launch.items():
+            for out, lo, hi in outs:
+                if re.search(source, "%s:%s" % (t.cell_type.get(out.rsplit("/", 1)[0]), out)):
+                    _, clk_lo, clk_hi = clock_of(t, clock_pin)
+                    starts[out] = clk_hi + hi
+        if not starts:
+            sys.exit("sdf_timing: path %s: no pin matches %s" % (name, source))
+        arr = propagate(t, starts, use_max=True)
+        ends = [(arr[d], d) for d, _, _, _ in t.checks
+                if d in arr and re.search(sink, "%s:%s" % (t.cell_type.get(d.rsplit("/", 1)[0]), d))]
+        if not ends:
+            sys.exit("sdf_timing: path %s: no endpoint matches %s" % (name, sink))
+        worst, endpoint = max(ends)
+        results["paths"][name] = {"max_ps": round(worst, 1), "endpoint": endpoint, "bound_ps": float(bound)}
+        print("path  %-20s max %8.1f ps  bound %s ps  (%s)" % (name, worst, bound, endpoint[:60]))
+        failed |= worst > float(bound)
+
+    if args.json:
+        json.dump(results, open(args.json, "w"), indent=1)
+    print("sdf_timing: %s" % ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
