@@ -21,7 +21,8 @@ for seed in $seeds; do
         start=$(date +%s)
         if nextpnr-ecp5 $options --seed "$seed" --json "$netlist" --lpf "$lpf" \
                --textcfg "$dir/fbp_top.config" --report "$dir/report.json" \
-               --placed-svg "$dir/placed.svg" --log "$dir/nextpnr.log" > /dev/null 2>&1; then
+               --sdf "$dir/fbp_top.sdf" --write "$dir/routed.json" \
+               --log "$dir/nextpnr.log" > /dev/null 2>&1; then
             mv "$dir/inputs.sha.new" "$dir/inputs.sha"
             echo "pnr: seed $seed done in $(( $(date +%s) - start )) s"
         else
