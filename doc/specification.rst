@@ -77,7 +77,9 @@ Every reduced geometry keeps four engines of 16 lanes and the full word
 lengths. Views are a multiple of 16, the image is a multiple of the block,
 and the block is even. The stored row holds S = C + 2P samples, and sample
 index k holds channel k - P. Samples outside the detector are zero.
-S must not exceed N, because the filter produces two output blocks of N/2.
+S must not exceed N, because the filter produces two output blocks of N/2,
+and C must be less than N, because the filter's differenced row has C + 1
+samples.
 
 Pixel (x, y) is column x and row y of the image, with (0, 0) first in
 memory. For view v the detector coordinate of the pixel centre, in stored
@@ -97,8 +99,9 @@ Fixed-point datapath
 
 Every width and shift in this section is defined once in
 ``rtl/include/fbp_fixed.vh``, which the model reads. Rounding by a right
-shift of m bits always means adding 2^(m-1) and shifting arithmetically,
-that is, round half up. Saturation to w bits clamps to
+shift of m bits means adding 2^(m-1) and shifting arithmetically, that is,
+round half up. The one exception is the halving in the transform's
+butterflies, which rounds half to even. Saturation to w bits clamps to
 [-2^(w-1), 2^(w-1) - 1].
 
 Correction
@@ -118,18 +121,27 @@ Filter
 The ramp filter is uniformly partitioned overlap-save convolution with an
 N-point transform and blocks of L = N/2 samples. Two rows, a and b, are
 packed into one complex sequence x[n] = a[n] + j b[n], which is exact for a
-real kernel.
+real kernel. The packed row is differenced,
 
-Input blocks are B_i = x[iL .. iL + L - 1], zero beyond channel C - 1 and
-for i < 0. Because C <= 2L, only B_0 and B_1 can be nonzero, and the input
+    d[n] = x[n] - x[n - 1],  n = 0 .. C,
+
+with x zero outside channels 0 .. C - 1, so d has C + 1 samples of 17 bits
+and d[C] = -x[C - 1]. A projection's spectrum is large at the lowest bins,
+and the difference takes that away, so the forward transform can keep far
+more of its bits (``fixed_point.rst``).
+
+Input blocks are B_i = d[iL .. iL + L - 1], zero beyond sample C and for
+i < 0. Because C < 2L, only B_0 and B_1 can be nonzero, and the input
 windows W_i = [B_(i-1), B_i] of N samples are nonzero for i = 0, 1, 2. The
 window is placed in the 18-bit datapath shifted left by
 ``FBP_FFT_IN_SHIFT`` bits, and its forward transform X_i is stored.
 
-The kernel is delayed by D = 2L + P samples, h'[n] = h[n - D], and split
-into four partitions of L taps. The host loads partition p as the spectrum
-H_p = FFT_N([h'[pL .. pL + L - 1], zeros(L)]), scaled and rounded to 16-bit
-signed real and imaginary parts in natural bin order. Output block j is
+The kernel is the running sum of the ramp, g[n] = sum of h[m] over m <= n,
+which undoes the difference. It is delayed by D = 2L + P samples,
+g'[n] = g[n - D], and split into four partitions of L taps. The host loads
+partition p as the spectrum H_p = FFT_N([g'[pL .. pL + L - 1], zeros(L)]),
+scaled and rounded to 16-bit signed real and imaginary parts in natural bin
+order. Output block j is
 
     Y_j[k] = sat18( round( sum_p X_(j-p)[k] H_p[k], FBP_CMAC_SHIFT ) )
 
@@ -160,9 +172,15 @@ n = n1 M/2 + n2 M/4 + n3.
    W_M^(n3 (k1 + 2 k2)) and placed at k1 M/2 + k2 M/4 + n3 for the next
    stage pair. The last stage pair (M = 4) has no twiddle.
 
-Each butterfly output is rounded by one bit (halved), except in the first
+Each butterfly output is halved with round half to even (1 is added before
+the shift only when the two lowest bits are both set), except in the first
 ``FBP_FWD_UNSCALED`` (forward) or ``FBP_INV_UNSCALED`` (inverse) butterfly
-stages of the transform, where it is kept and saturated to 18 bits. The
+stages of the transform, where it is kept whole. A count larger than the
+transform's 2m stages keeps every stage. Every butterfly output is then
+saturated to 18 bits. The product by -j is exact, so a negated -2^17 must
+not wrap before the second butterfly. Round half up would add about a
+third of an output bit to every stored sample, which the backprojection
+turns into an offset of the whole image of about 0.1% of full scale. The
 twiddle factor W_M^e = exp(-2 pi j e / M) is held as 18-bit signed parts,
 floor(65536 cos(2 pi e / M) + 0.5) and floor(-65536 sin(2 pi e / M) + 0.5).
 The twiddle product is formed from four exact real products, rounded by 16
@@ -216,7 +234,7 @@ Bank windows and pair words
 ---------------------------
 
 Each lane owns one row bank of 512 pair words. Pair word k holds
-(s[k], s[k+1]), the even-numbered sample in bits 15..0. The window of engine
+(s[k], s[k+1]), with s[k] in bits 15..0. The window of engine
 e for view v is the pair range [k_min, k_max] with k_min = floor of the
 smallest t over the quadrant and k_max = floor of the largest, computed from
 the corners:
@@ -372,6 +390,16 @@ answers with ``reg_ack`` for one cycle, in the same or a later cycle, with
 ``reg_rdata[31:0]`` and ``reg_err``. Exactly one ``reg_ack`` follows each
 ``reg_stb``. An unmapped address answers with ``reg_err``.
 
+With ``reg_err``, ``reg_rdata[1:0]`` gives the cause that the register
+bridge reports to the host: 2 for a table write refused while the pipeline
+runs and 3 for an address the unit does not map. Any other value means the
+domain is in reset or its crossing is closed, which is how ``reg_xing``
+answers for itself.
+
+.. include:: spec/fixed_point.rst
 .. include:: spec/clocks.rst
 .. include:: spec/link.rst
+.. include:: spec/memory.rst
+.. include:: spec/network.rst
+.. include:: spec/sequencer.rst
 .. include:: spec/rates.rst

@@ -4,13 +4,13 @@
 `define FBP_GAIN_FRAC      14
 
 // forward transform input shift into the 18-bit datapath
-`define FBP_FFT_IN_SHIFT   1
+`define FBP_FFT_IN_SHIFT   0
 // leading butterfly stages that do not halve, forward and inverse
-`define FBP_FWD_UNSCALED   0
-`define FBP_INV_UNSCALED   0
+`define FBP_FWD_UNSCALED   8
+`define FBP_INV_UNSCALED   3
 
 // kernel product rounding shift
-`define FBP_CMAC_SHIFT     15
+`define FBP_CMAC_SHIFT     14
 // stored sample rounding shift after the inverse transform
 `define FBP_OUT_SHIFT      0
 

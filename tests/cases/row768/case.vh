@@ -1,0 +1,12 @@
+// written by model/vectors.py: python3 -m model.vectors --case row768
+`define CASE_DET_ROWS 1
+`define CASE_VIEWS 16
+`define CASE_CHANNELS 768
+`define CASE_PAD 16
+`define CASE_FFT_LOG2 10
+`define CASE_IMAGE 32
+`define CASE_BLOCK 32
+`define CASE_ROTATIONS 1
+`define CASE_FRAMES 16
+`define CASE_IMAGES 1
+`define CASE_REGS 4915

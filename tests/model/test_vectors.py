@@ -1,0 +1,70 @@
+"""Committed test cases are current and well formed."""
+
+import pathlib
+
+import numpy as np
+import pytest
+
+from model import vectors
+
+CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
+
+
+def bitwise_crc(words):
+    crc = 0xFFFFFFFF
+    for word in words:
+        for bit in range(15, -1, -1):
+            top = ((crc >> 31) ^ (int(word) >> bit)) & 1
+            crc = ((crc << 1) & 0xFFFFFFFF) ^ (0x04C11DB7 if top else 0)
+    return crc ^ 0xFFFFFFFF
+
+
+def test_crc_check_value():
+    words = np.frombuffer(b"12345678", dtype=">u2").astype(np.int64)
+    assert int(vectors.crc32(words)) == bitwise_crc(words) == 0xB61C3D04
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if not line.startswith("//")]
+
+
+def read_defines(path):
+    out = {}
+    for line in path.read_text().splitlines():
+        if line.startswith("`define"):
+            _, name, value = line.split()
+            out[name] = int(value)
+    return out
+
+
+@pytest.mark.parametrize("name", ["small", "mid", "row768", "small_drop"])
+def test_committed_case_is_current(tmp_path, name):
+    committed = CASES / name
+    assert committed.is_dir(), f"{committed} missing: run python3 -m model.vectors"
+    vectors.write(vectors.CASES[name], tmp_path, "python3 -m model.vectors --case " + name)
+    for fresh in sorted((tmp_path / name).iterdir()):
+        assert (committed / fresh.name).read_text() == fresh.read_text(), \
+            f"{name}/{fresh.name} is stale: run python3 -m model.vectors"
+
+
+@pytest.mark.parametrize("name", ["small", "small_drop"])
+def test_case_is_consistent(name):
+    case = CASES / name
+    defines = read_defines(case / "case.vh")
+    words = read_hex(case / "frames.hex")
+    channels = defines["CASE_CHANNELS"]
+    assert len(words) == defines["CASE_FRAMES"] * (channels + 6)
+    for index in range(defines["CASE_FRAMES"]):
+        frame = words[index * (channels + 6):(index + 1) * (channels + 6)]
+        assert frame[0] == (1 << 16) | vectors.SYNC and all(w < 1 << 16 for w in frame[1:])
+        crc = bitwise_crc(frame[1:channels + 4])
+        assert frame[-2:] == [crc >> 16, crc & 0xFFFF]
+    regs = read_hex(case / "regs.hex")
+    assert len(regs) == 2 * defines["CASE_REGS"]
+    images = (case / "images.txt").read_text().splitlines()[1:]
+    assert len(images) == defines["CASE_IMAGES"]
+    assert len(read_hex(case / "images.hex")) == defines["CASE_IMAGES"] * defines["CASE_IMAGE"] ** 2
+    assert len(read_hex(case / "acc.hex")) == defines["CASE_IMAGES"] * defines["CASE_IMAGE"] ** 2
+    if name == "small_drop":
+        assert "CASE_CORRUPT_FRAME" in defines
+        assert [line.split()[0] for line in images] == ["7", "9"]
