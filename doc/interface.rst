@@ -251,6 +251,9 @@ never (reads answer zero).
      - 0
      - [15:0] scaler offset, signed
 
+.. include:: interface/processing.rst
+.. include:: interface/memory.rst
+
 Pins
 ====
 

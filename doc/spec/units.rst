@@ -55,11 +55,48 @@ While a side's reset is asserted its port is closed.
 ``reg_xing`` carries the local register port from the network domain to one
 other domain by a four-phase handshake with the request and answer held. It
 answers ``reg_err`` at once, without a handshake, while the far domain is in
-reset or its port is closed.
+reset or its port is closed. It runs the same reset cycle as ``cdc_fifo``,
+and an access cut off by that cycle is answered with ``reg_err``, so every
+``m_stb`` gets exactly one ``m_ack``.
 
-``reset_sync`` releases a domain reset two clock edges after its
-asynchronous request goes away. ``pulse_xing`` carries a single-cycle event
-across by toggle and three synchronizing flops.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``m_clk``, ``m_rst``
+     - in
+     - mem_clk and the network reset
+   * - ``m_stb``, ``m_we``, ``m_addr[19:0]``, ``m_wdata[31:0]``
+     - in
+     - access from the register master, as a local register port
+   * - ``m_ack``, ``m_rdata[31:0]``, ``m_err``
+     - out
+     - answer to the register master
+   * - ``m_open``, ``s_open``
+     - out
+     - the crossing is open, seen from each side
+   * - ``s_clk``, ``s_rst``
+     - in
+     - far domain clock and reset
+   * - ``s_stb``, ``s_we``, ``s_addr[19:0]``, ``s_wdata[31:0]``
+     - out
+     - local register port of the far unit
+   * - ``s_ack``, ``s_rdata[31:0]``, ``s_err``
+     - in
+     - answer of the far unit, which must answer every ``s_stb`` unless it is reset
+
+``reset_sync`` (``clk``, ``arst``, ``rst``) releases a domain reset two
+clock edges after its asynchronous request goes away. ``pulse_xing
+#(WIDTH)`` carries a single-cycle event across by toggle and three
+synchronizing flops, with ``WIDTH`` bits of data held beside it (``src_clk``,
+``src_rst``, ``src_pulse``, ``src_data``, ``dst_clk``, ``dst_rst``,
+``dst_pulse``, ``dst_data``). Events must be at least four destination
+cycles and two source cycles apart.
+
+The crossing rules and the routed-delay check are in ``clocks.rst``
+(Crossings).
 
 Link receiver (``link_top``, link_clk)
 --------------------------------------
@@ -70,7 +107,31 @@ single-ended outputs ``link_clk_in``, ``link_frame_in``, ``link_data_in[3:0]``).
 It instantiates ECLKSYNCB, CLKDIVF, DELAYF and IDDRX2F itself and drives
 ``link_clk`` out to the top level, which feeds it back as ``clk``.
 It writes link words into a ``cdc_fifo`` (``lw_valid``, ``lw_ready``,
-``lw_data[35:0]``, ``lw_free[9:0]``) and has a local register port.
+``lw_data[35:0]``, ``lw_free[10:0]``) and has a local register port. That
+crossing has 1,024 entries (``DEPTH_LOG2`` 10), because a whole frame of
+C + 2 = 770 entries must fit in it when the frame starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``ref_clk``, ``ref_rst``
+     - in
+     - 25 MHz board oscillator and the pin reset, for the clock monitor
+   * - ``link_clk_bad``
+     - out
+     - on ``ref_clk``: the forwarded clock is missing, off frequency or not yet started, so the link reset must be held
+   * - ``locked``
+     - out
+     - on ``clk``: word lock, for LED 1
+   * - ``lw_free[LW_DEPTH_LOG2:0]``
+     - in
+     - ``wr_free`` of the link crossing
+
+Its parameters are ``CHANNELS``, ``FAST_SIM``, ``LW_DEPTH_LOG2`` (10) and
+``TRAINING`` (0x36C9). Its operation is in ``link.rst``.
 
 Processing front end (``front_top``, proc_clk)
 ----------------------------------------------
@@ -133,6 +194,54 @@ It takes the front end's header and end ports, the filter output (through
 its row writer into the row ``cdc_fifo``), row write reports from memory,
 image slot releases from the network unit, and gives slice commands to the
 backprojector. It counts every counter of the processing domain.
+Its parameters are ``DET_ROWS``, ``VIEWS``, ``CHANNELS``, ``PAD``,
+``IMAGE`` and ``AREAS``, and its rules are in ``sequencer.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``hdr_*``, ``row_end_*``, ``event_*``
+     - in, out
+     - the front end's ports above, seen from the other side; ``hdr_ready`` is one cycle with ``hdr_accept`` and ``hdr_tag``
+   * - ``lw_open``
+     - in
+     - the link crossing is open on the processing side
+   * - ``fo_start``, ``fo_tag[31:0]``, ``fo_valid``, ``fo_data[31:0]``, ``fo_last``
+     - in
+     - the filter output
+   * - ``row_valid``, ``row_ready``, ``row_data[35:0]``, ``row_free[9:0]``, ``row_open``
+     - out, in, out, in, in
+     - write side of the row crossing
+   * - ``rep_valid``, ``rep_data[7:0]``, ``rep_open``
+     - in
+     - row write reports (the row tag), valid-only, and the report crossing's open flag
+   * - ``rel_valid``, ``rel_slot[3:0]``
+     - in
+     - image slot releases from the network unit, valid-only
+   * - ``seg_open``, ``img_open``
+     - in
+     - the segment crossings and the image crossing are open on the processing side
+   * - ``cmd_*``, ``area_done_*``, ``generation[3:0]``
+     - out, in, out
+     - the backprojector's ports, seen from the other side; ``cmd_valid`` falls without ``cmd_ready`` when the memory side closes
+   * - ``scale_shift[4:0]``, ``scale_gain[15:0]``, ``scale_offset[15:0]``
+     - out
+     - scaler registers
+   * - ``bp_busy``, ``bp_stat_update``, ``bp_stat_load_wait``, ``bp_stat_drain_wait``, ``bp_stat_flush``
+     - in
+     - the backprojector's status, counted per cycle
+   * - ``front_tbl_*``, ``filter_tbl_*``, ``bp_tbl_*``
+     - out
+     - table write ports of the front end (``[13:0]`` address), filter and backprojector (``[11:0]``), one cycle per accepted write
+   * - ``running``
+     - out
+     - ``CONTROL.RUN``, for the status LED
+   * - ``reg_*``
+     - in, out
+     - local register port of the processing block and the tables
 
 Backprojector (``bp_top``, proc_clk)
 ------------------------------------
@@ -178,15 +287,26 @@ drops that rotation.
 Memory (``mem_top``, mem_clk)
 -----------------------------
 
-SDRAM pins as in ``interface.rst``, with ``sdram_dq_i``, ``sdram_dq_o`` and
-``sdram_dq_oe`` from the top level's I/O cells. Clients, on mem_clk: the row
-write stream (``row_valid``, ``row_ready``, ``row_data``), row reports
-(``rep_valid``, ``rep_data[7:0]``, valid-only), segment requests and
-responses, the image write stream, image completions to the network unit
-(``imgdone_valid``, ``imgdone_data[31:0]``, valid-only), and image reads
-from the network unit (``rd_req_valid``, ``rd_req_ready``,
-``rd_req_addr[23:0]``, ``rd_req_count[8:0]``; ``rd_data_valid``,
-``rd_data[31:0]``, valid-only, in order).
+SDRAM pins as in ``interface.rst``, with ``sdram_dq_i[31:0]``,
+``sdram_dq_o[31:0]`` and ``sdram_dq_oe_n[31:0]`` to and from the top
+level's I/O cells. ``sdram_dq_oe_n`` is low to drive, one bit per pin, and
+each bit must go straight to the T input of its pin's ``BB`` with no logic
+between, as must ``sdram_dq_o`` to I and O to ``sdram_dq_i``, because
+nextpnr packs a flop into the IOLOGIC only when it alone drives, or alone
+is driven by, the pin. An inferred tristate puts an inverter on T and
+fails the packing. ``initialised`` is high once the SDRAM is set up.
+Clients, on mem_clk: the row write stream (``row_valid``, ``row_ready``,
+``row_data``), row reports (``rep_valid``, ``rep_data[7:0]``, valid-only),
+segment requests (``seg_req_valid``, ``seg_req_ready``,
+``seg_req_data[35:0]``) and responses (``seg_rsp_valid``,
+``seg_rsp_ready``, ``seg_rsp_data[35:0]``), the image write stream
+(``img_valid``, ``img_ready``, ``img_data[35:0]``), image completions to
+the network unit (``imgdone_valid``, ``imgdone_data[31:0]``, valid-only),
+and image reads from the network unit (``rd_req_valid``, ``rd_req_ready``,
+``rd_req_addr[23:0]``, ``rd_req_count[8:0]`` the word count minus one;
+``rd_data_valid``, ``rd_data[31:0]``, valid-only, in order). Its local
+register port is described in ``interface/memory.rst``, and its design in
+``spec/memory.rst``.
 
 Network (``net_top``, mem_clk and eth_rx_clk)
 ---------------------------------------------
@@ -197,6 +317,64 @@ RGMII pins through the top level's I/O cells (``rgmii_rxd_ddr``,
 port that the top level decodes to the domain crossings), image completions
 and image reads as above, image slot releases to the sequencer, and the
 register-driven reset pulses ``rst_req[3:0]`` (link, proc, mem, eth_rx).
+Its parameters are ``IMAGE`` and ``FAST_SIM``. The unit's operation is in
+``network.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - mem_clk and the network reset (pin and memory PLL lock only)
+   * - ``rx_clk``, ``rx_rst``
+     - in
+     - eth_rx_clk and the Ethernet receive reset, for the receive MAC alone
+   * - ``rgmii_rxd_ddr[9:0]``
+     - in
+     - on rx_clk, from ``rgmii_io``: [3:0] nibble of the rising edge, [7:4] of the falling edge, [8] RX_CTL at the rising edge, [9] at the falling edge
+   * - ``rgmii_txd_ddr[9:0]``
+     - out
+     - on clk, to ``rgmii_io``, same layout
+   * - ``mdc``, ``mdio_o``, ``mdio_oe``, ``mdio_i``, ``phy_rst_n``
+     - out, out, out, in, out
+     - PHY management, ``mdio_i`` unsynchronized
+   * - ``reg_*``
+     - out, in
+     - register master, the network block (0x00000 to 0x000FF) and unmapped addresses never leave the unit
+   * - ``rx_reg_*``
+     - in, out
+     - local register port of the receive block on rx_clk, behind a ``reg_xing``
+   * - ``mem_ready``
+     - in
+     - the memory domain is out of reset and initialised, so the image read port works
+   * - ``imgdone_valid``, ``imgdone_data[31:0]``
+     - in
+     - image completions, valid-only
+   * - ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr[23:0]``, ``rd_req_count[8:0]``
+     - out, in, out, out
+     - image read request of one image row, IMAGE/2 words
+   * - ``rd_data_valid``, ``rd_data[31:0]``
+     - in
+     - image read data, valid-only, in order
+   * - ``img_release_valid``, ``img_release_slot[3:0]``
+     - out
+     - the ring slot may be reused, valid-only
+   * - ``rst_req[3:0]``
+     - out
+     - reset requests on clk: link, processing, memory, Ethernet receive
+   * - ``domain_in_reset[3:0]``
+     - in
+     - each domain's reset, same bit order, synchronized inside the unit
+
+``rgmii_io`` holds the I/O cells and is instantiated by the top level. Its
+ports are ``rx_clk``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]`` and
+``rgmii_rxd_ddr[9:0]`` on the receive side, ``tx_clk`` (mem_clk),
+``txc_clk``, ``rgmii_txd_ddr[9:0]``, ``rgmii_txc``, ``rgmii_tx_ctl`` and
+``rgmii_txd[3:0]`` on the transmit side, and ``mdio_o``, ``mdio_oe``,
+``mdio_i`` and the ``mdio`` pin.
 
 Parameters
 ----------

@@ -1,0 +1,84 @@
+Memory block
+------------
+
+The memory block (0x03000 .. 0x030FF) answers on the memory domain, so the
+bridge returns status 0x0001_nnnn for it while that domain is in reset.
+Every register is read-only and is cleared by a memory reset. A write to
+any address of the block, or a read of an address not in the table,
+answers with an error, which the bridge reports as status 0x0003_nnnn.
+Counters are 32 bits and wrap.
+
+.. list-table:: Memory block
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x03000
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] SDRAM initialised and taking accesses (also LED 2)
+   * - 0x03001
+     - ``REFRESHES``
+     - RO
+     - 0
+     - auto refresh commands issued since initialisation, the eight of the initialisation excluded
+   * - 0x03002
+     - ``ROW_WRITES``
+     - RO
+     - 0
+     - rows reported written (one per ``rep_valid``)
+   * - 0x03003
+     - ``SEGMENT_READS``
+     - RO
+     - 0
+     - segment requests taken
+   * - 0x03004
+     - ``IMAGE_WRITES``
+     - RO
+     - 0
+     - image write bursts written, counted per SDRAM access of at most 256 words
+   * - 0x03005
+     - ``IMAGE_READS``
+     - RO
+     - 0
+     - image read requests taken
+   * - 0x03006
+     - ``WAIT_ROW``
+     - RO
+     - 0
+     - [15:0] longest wait of a row write access for its grant, in mem_clk cycles
+   * - 0x03007
+     - ``WAIT_SEGMENT``
+     - RO
+     - 0
+     - [15:0] the same for segment reads
+   * - 0x03008
+     - ``WAIT_IMAGE_READ``
+     - RO
+     - 0
+     - [15:0] the same for image reads
+   * - 0x03009
+     - ``WAIT_IMAGE_WRITE``
+     - RO
+     - 0
+     - [15:0] the same for image writes
+   * - 0x0300A
+     - ``DROPPED``
+     - RO
+     - 0
+     - words dropped from the row and image write streams because no ``START`` came before them
+
+A wait runs from the cycle a client's access (one burst of at most 256
+words) is ready at the arbiter to the cycle it is granted, and saturates
+at 0xFFFF. The bounds that these registers are checked against, at the
+fan-beam upgrade's load with the image writer saturating, are 271 cycles
+for rows, 1,507 for segments, 3,490 for image reads and 4,014 for image
+writes (``spec/memory.rst``). Only the row bound holds whatever the load.
+
+A register read answers one cycle after ``reg_stb``. Reads of the
+counters are not atomic with the traffic, and a counter read twice in one
+request can differ.

@@ -1,0 +1,503 @@
+Memory unit
+===========
+
+``mem_top`` runs on mem_clk (125 MHz) and owns the two SDRAM parts. Its
+controller carries out one access at a time: ACTIVE, a single full-page
+READ or WRITE, then a burst stop and PRECHARGE, so every access leaves all
+banks closed. Row and image writes are staged whole in block RAM before
+they are issued, and segment and image reads are given a slot only when
+their words have somewhere to go, so a burst never waits for a client once
+it has started. The arbiter grants refresh first, then row writes, segment
+reads, image reads and image writes, in that fixed order. The image writer
+is last because it can always use what the others leave, and the block
+drain is paid in lane stalls anyway.
+
+Every figure of the SDRAM parts below is assumed. We took the slower value
+of each between a common -6 and -7 speed grade of a 256 Mbit x16 part, and
+they must be checked against the data sheet of the part that is fitted.
+
+Part timing
+-----------
+
+.. list-table:: Assumed part figures and the cycles used at 8 ns
+   :header-rows: 1
+
+   * - Figure
+     - Assumed
+     - Cycles
+   * - CAS latency
+     - 3 at 125 MHz
+     - 3
+   * - tRCD, ACTIVE to READ or WRITE
+     - 18 ns
+     - 3
+   * - tRP, PRECHARGE to ACTIVE or REFRESH
+     - 18 ns
+     - 3
+   * - tRAS, ACTIVE to PRECHARGE
+     - 42 ns min, 100 us max
+     - 6
+   * - tRC, ACTIVE to ACTIVE in one bank
+     - 60 ns
+     - 8
+   * - tRFC, REFRESH to the next command
+     - 66 ns
+     - 9
+   * - tWR, last write word to PRECHARGE
+     - 15 ns
+     - 2
+   * - tMRD, mode register set to the next command
+     - 2 cycles
+     - 2
+   * - tREFI, 8,192 refreshes in 64 ms
+     - 7.8 us
+     - 975
+   * - Refresh postponement
+     - at most 8 refreshes
+     -
+   * - tAC, clock to read data (CL 3)
+     - 5.4 ns max
+     -
+   * - tOH, read data hold after the clock
+     - 2.5 ns min
+     -
+   * - tIS, tIH, input setup and hold
+     - 1.5 ns, 0.8 ns
+     -
+
+Initialisation and refresh
+--------------------------
+
+After the domain reset the controller holds CKE high with DESELECT and NOP
+for 200 us (2 us with ``FAST_SIM``), then issues PRECHARGE ALL, eight AUTO
+REFRESH commands 9 cycles apart, and MODE REGISTER SET with full-page
+bursts, sequential order, CL 3 and burst writes (A[12:0] = 0x037). The
+status bit ``initialised`` is set 2 cycles later.
+
+A later reset of the memory domain alone skips the 200 us wait. A full-page
+burst that the reset cut off keeps running with DQM high, so its bank stays
+open until our PRECHARGE ALL, and a 200 us wait would break the part's 100
+us tRAS limit. Instead the controller issues a BURST STOP, waits 8 cycles,
+which covers tWR and tRAS, and goes on with PRECHARGE ALL. The register
+that tells a first start from a later one is cleared only by configuration.
+The pin flops have no reset and copy the fabric command registers, so a
+reset in mid-cycle changes the pins only at the next clock edge, to
+DESELECT with DQM high and the data pins released. A memory reset drops
+every row and image held in SDRAM, and nothing the unit holds survives it.
+
+A free-running counter marks a refresh due every 975 cycles (7.8 us). The
+arbiter issues it at the next access boundary, ahead of every client, so a
+refresh is postponed by at most one access (263 cycles, 2.1 us) and is
+never postponed twice. The longest gap between refreshes seen in the
+testbench was 9.68 us, against the part's limit of nine intervals
+(70.3 us).
+
+Accesses
+--------
+
+A word address is {row[12:0], bank[1:0], column[8:0]}. A client's
+transfer is cut into accesses of at most 256 words that never cross a page
+end, because a full-page burst wraps round inside its page. Command cycles
+of one access, counted from its ACTIVE at 0 for n words:
+
+.. list-table:: Access timeline
+   :header-rows: 1
+
+   * - Cycle
+     - Write
+     - Read
+   * - 0
+     - ACTIVE
+     - ACTIVE
+   * - 3
+     - WRITE, first word
+     - READ
+   * - 3 .. n+2
+     - words on DQ
+     -
+   * - 6 .. n+5
+     -
+     - words on DQ (CL 3)
+   * - n+3
+     - BURST STOP with DQM high
+     - PRECHARGE (n >= 3), which ends the burst after n words
+   * - n+4
+     - PRECHARGE (n >= 2)
+     -
+   * - next ACTIVE
+     - n+7 (at least 9)
+     - n+6 (at least 9)
+
+READ and WRITE follow ACTIVE after tRCD. A write's words are pulled from
+the staging RAM from cycle 0, three cycles ahead of the fabric command
+register, so the first word meets the WRITE. For short accesses PRECHARGE
+waits for tRAS (cycle 6), and the next ACTIVE for tRP and tRC (cycle 9). A
+read of fewer than 3 words lets one or two extra words out, and they are
+ignored. A refresh takes 9 cycles.
+
+Read words are captured by the input flops 5 edges after the READ leaves
+the fabric command register (``CAPTURE`` = 5, from the I/O budget below)
+and reach the client one cycle later. A delay line beside the data carries
+each word's client, its type and the segment generation, so reads of
+different clients can follow each other back to back.
+
+Traffic
+-------
+
+.. list-table:: Client traffic (MB/s)
+   :header-rows: 1
+
+   * - Client
+     - Shipping image
+     - Upgrade, our count
+     - Upgrade, customer's figure (used)
+   * - Row writes (filtered rows, and fan rows after the upgrade)
+     - 27.6
+     - 80.7
+     - 84.2
+   * - Segment reads (and window reads after the upgrade)
+     - 99.0
+     - 152.1
+     - 155.6
+   * - Image writes
+     - 12.6
+     - 12.6
+     - 12.6
+   * - Image reads
+     - 12.6
+     - 12.6
+     - 12.6
+   * - Total
+     - 151.8
+     - 258.0
+     - 265.0
+
+Our count for the upgrade adds fan rows of 768 samples at 1,440 views, 16
+detector rows and 1.5 rotations per second, 53.1 MB/s written and the same
+read back by the rebinner, 106.2 MB/s on top of the architecture's
+151.8 MB/s. The customer gives about 265 MB/s, 113.2 MB/s more, which we
+split the same way (56.6 MB/s each) and use for every bound below. The fan
+rows are carried on the row write port and the window reads on the
+segment port, at the priority of those ports, which is where the
+rebinner's writes and reads will enter.
+
+Bandwidth
+---------
+
+An access of n words costs n + 7 cycles for a write and n + 6 for a read,
+and a refresh 9 cycles every 975 (0.92%). The table gives each client's
+cost with its usual access size. Row writes are 256 + 144 words, fan rows
+256 + 128, segments 89.5 words on average, window reads 192 and image
+reads 256 words.
+
+.. list-table:: Controller time per client (percent of mem_clk cycles)
+   :header-rows: 1
+
+   * - Client
+     - Shipping image
+     - Fan-beam upgrade
+   * - Row writes, 17,280 rows of 400 words per second
+     - 5.72
+     - 5.72
+   * - Fan-row writes, 36,838 rows of 384 words per second
+     -
+     - 11.73
+   * - Segment reads, 276,480 of 89.5 words per second
+     - 21.13
+     - 21.13
+   * - Window reads, 73,676 of 192 words per second
+     -
+     - 11.67
+   * - Image reads, 12,288 of 256 words per second
+     - 2.58
+     - 2.58
+   * - Refresh
+     - 0.92
+     - 0.92
+   * - Total without image writes
+     - 30.35
+     - 53.75
+   * - Left for image writes (256-word bursts, 97.3% data)
+     - 67.8% of 500 MB/s = 339 MB/s
+     - 45.0% of 500 MB/s = 225 MB/s
+
+The usable bandwidth at the upgrade's mix with the image writer saturating
+is 252.4 MB/s for the other clients and 225.1 MB/s of image writes, 477.5
+MB/s of the 500 MB/s peak, or 95.5%. The architecture assumed 350 MB/s.
+The full-length testbench run at this load measured 94.9% of cycles
+carrying data (474.5 MB/s).
+
+A block drain is 32 KB. At 339 MB/s it takes 96.7 us (8,700 proc_clk
+cycles) in the shipping image, just above the scaler's own limit of
+8,192 cycles, and at 225 MB/s it takes 145.6 us (13,100 cycles) after
+the upgrade. Both are shorter than the architecture's estimates of 11,400
+and 19,300 cycles.
+
+Worst-case waits
+----------------
+
+A wait is counted from the cycle a client's access is ready at the
+arbiter to the cycle it is granted. An access that has been granted runs
+to its end, and the longest is an image write of 256 words, which holds
+the controller for 263 cycles.
+
+.. list-table:: Worst-case waits at the upgrade's load, image writer saturating (mem_clk cycles)
+   :header-rows: 1
+
+   * - Client
+     - Bound
+     - How it is made up
+     - Testbench
+   * - Row writes
+     - 271 (2.2 us)
+     - one image write (263), one refresh (9), less the cycle of arrival
+     - 271
+   * - Segment reads
+     - 1,507 (12.1 us)
+     - one image write (263), a filtered row pair and a fan row in six bursts (1,226), two refreshes (18)
+     - 1,016
+   * - Image reads
+     - 3,490 (27.9 us)
+     - the above, a group of 16 segments of 92 words (1,568), two window reads (396), four refreshes
+     - 2,611
+   * - Image writes
+     - 4,014 (32.1 us)
+     - the above and two image reads of 256 words (524)
+     - 3,944
+
+The bound for rows holds for any load, because rows come first. The others
+assume the arrival pattern of the architecture: rows in pairs from the
+filter plus one fan row, a group of 16 segments per 4,096 proc_clk cycles
+and window reads at their average rate. A group of 16 segments, together
+with the row traffic that can come first, is answered within 3,500
+mem_clk cycles (2,520 proc_clk cycles), inside its group period of 4,096
+proc_clk cycles. The testbench figures are the ``WAIT_*`` registers after
+the full-length run below.
+
+FIFO depths
+-----------
+
+The row crossing between the filter and the memory domain must never
+overflow, because the filter cannot be stopped. Its worst case is a pair
+of filtered rows with a fan row right behind them, 1,187 entries arriving
+at the filter's peak of two words per proc_clk cycle (1.44 per mem_clk
+cycle), while the memory side moves one entry per cycle into its 512-word
+staging RAM, writes a burst only when it is complete, and finds each
+burst's first slot taken by an image write and a refresh. A cycle-level
+model of that case, with the refresh and image write moved to every
+alignment, gives a peak of 385 entries (261 in the shipping image with no
+fan rows). The testbench peak was 365. We choose 512 entries, which leaves
+127 entries of margin.
+
+.. list-table:: Depths of the crossings and buffers
+   :header-rows: 1
+
+   * - Buffer
+     - Where
+     - Entries
+     - Why
+   * - Row crossing
+     - top level, ``cdc_fifo`` DEPTH_LOG2 = 9
+     - 512
+     - worst fill 385, derived above
+   * - Row report crossing
+     - top level, DEPTH_LOG2 >= 2
+     - 4 or more
+     - one report per row, at most two rows a burst apart, read every proc_clk cycle
+   * - Segment request crossing
+     - top level, DEPTH_LOG2 = 5
+     - 32
+     - holds a group of 16 requests and the window reads beside them
+   * - Segment response crossing
+     - top level, DEPTH_LOG2 >= 4
+     - 16 or more
+     - the memory side holds up to 513 entries of its own and only reads when they fit
+   * - Image write crossing
+     - top level, DEPTH_LOG2 = 9
+     - 512
+     - two bursts of 256 words and their START entries, as ``img_free[9:0]`` implies
+   * - Row and image staging
+     - ``mem_wr_stage``, one EBR each
+     - 512 words
+     - one burst being written while the next is collected
+   * - Segment response buffer
+     - ``mem_top``, one EBR
+     - 513
+     - one access of 256 words and its START always fit once the credit check passes
+
+Image completions and image reads stay on mem_clk and need no crossing.
+
+SDRAM I/O timing budget
+-----------------------
+
+Every SDRAM pin is driven or captured by a flop in its IOLOGIC, placed
+there by nextpnr from the ``syn_useioff`` attribute (checked by
+``tb/mem/ioff_check.sh``, which requires all 119 flops in 55 IOLOGIC
+cells). ``sdram_clk`` leaves through an ODDRX1F from a second output of
+the same PLL, 180 degrees behind mem_clk, so its edge at the part sits
+half a period after the command launch. CKE is held high after
+configuration and needs no flop. All figures below are assumed, the FPGA
+ones as well as the board and part ones.
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - I/O flop clock to pad, LVCMOS33 fast slew, as tCO
+     - 2.5 ns min, 4.0 ns max
+   * - Input flop setup and hold at the pad
+     - 0.5 ns, 0.8 ns
+   * - Board trace, each way
+     - 0.3 ns min, 0.5 ns max
+   * - sdram_clk phase behind mem_clk
+     - 4.0 ns (180 degrees)
+
+The clock and the commands leave through the same kind of output cell, so
+their tCO track each other in practice, but the budget below takes them
+independently, with the worst of each.
+
+.. list-table:: Commands, address, DQM and write data at the part
+   :header-rows: 1
+
+   * - Check
+     - Arithmetic
+     - Margin
+   * - Setup
+     - clock at 4.0 + 2.5 + 0.3 = 6.8 ns, data settled at 4.0 + 0.5 = 4.5 ns, less tIS 1.5
+     - 0.8 ns
+   * - Hold
+     - next change at 8.0 + 2.5 + 0.3 = 10.8 ns, clock at most 4.0 + 4.0 + 0.5 = 8.5 ns, less tIH 0.8
+     - 1.5 ns
+
+For a READ launched at edge L, the part sees it at L + 6.8 to L + 8.5 ns.
+With CL 3 the word is valid at the part from that edge plus 2 periods plus
+tAC until the edge plus 3 periods plus tOH, and it reaches our pins one
+trace later.
+
+.. list-table:: Read data at the input flops (edge L + 32 ns, four periods after launch)
+   :header-rows: 1
+
+   * - Check
+     - Arithmetic
+     - Margin
+   * - Setup
+     - valid from L + 8.5 + 16 + 5.4 + 0.5 = L + 30.4 ns, less input setup 0.5
+     - 1.1 ns
+   * - Hold
+     - valid until L + 6.8 + 24 + 2.5 + 0.3 = L + 33.6 ns, less input hold 0.8
+     - 0.8 ns
+
+The capture edge is the fourth after the launch edge, which is the fifth
+after the command enters the fabric register, so ``CAPTURE`` is 5. The
+read window is 3.2 ns wide, and it moves with the sum of tCO, tAC and both
+traces. If the fitted part or the board moves it by more than the margins,
+the sdram_clk phase is the knob. Moving sdram_clk later by some amount adds
+that amount to the command setup margin and to the read hold margin, and
+takes it from the command hold and read setup margins. The unit testbench runs the budget's corners (tCO
+2.5 ns with 0.3 ns traces, and 4.0 ns with 0.5 ns traces), and its
+model checks tIS and tIH at the part's pins on every edge.
+
+Reports and completions
+-----------------------
+
+A row write is a START with the page address and tag, 400 words and a
+LAST. The staging logic turns the LAST into a report note behind the
+row's last burst, and the arbiter passes the note to ``rep_valid`` only
+when the controller is idle, which is after that burst's PRECHARGE. An
+image END is handled the same way, so ``imgdone_valid`` follows every word
+sent before it. Segment requests are answered strictly in order, each with
+a START carrying the request's generation, its words as DATA and the last
+one as LAST. Words that arrive on a write stream without a START, as after
+a reset of the far side, are dropped and counted.
+
+Each client's own accesses are carried out in the order it sent them.
+Between clients the order is free: a read of an address that another
+client is writing may return the old or the new words, or a mix at a
+burst boundary. A reader sees another client's write for certain only
+after that write's report (``rep_valid``) or completion (``imgdone_valid``)
+has been given, which is how the sequencer and the network unit use them.
+
+Verification
+------------
+
+The unit testbench (``tb/mem/tb_mem.v``) drives ``mem_top`` against our
+own model of the two parts (``tb/mem/sdram_pair.v``). The model decodes
+every command at the part's clock edge, keeps each bank's state and open
+row, runs full-page bursts with CL 3 and DQM, and asserts tRCD, tRP, tRAS
+(both limits), tRC, tRRD, tWR, tRFC, tMRD, the refresh interval, the
+initialisation sequence, the mode register value and tIS and tIH at its
+pins. Its read data appears tAC after the edge and is unknown from tOH
+on, so a capture outside the window returns unknown data. Between the
+unit's pin flops and the model the bench adds the budget's tCO and trace
+delays, with sdram_clk half a period late.
+
+The traffic generators load every client at the upgrade's average rates
+of the traffic table, with the image writer offering bursts without a
+break. Rows come in pairs at two words per proc_clk cycle through a model
+of the 512-entry crossing that fails on overflow, with fan rows between
+them. Segments come in groups of 16, one in each group over a page end,
+with window reads between groups. Image reads are one image row, with
+every fourth a whole page that is split in two. Every word read is
+checked against what was written. At each report and each image
+completion the bench reads the model's storage and requires every word of
+that row or mini image to be there already. It also checks the order of
+reports and completions, the response types and generations, the
+unit's internal credit buffers, that no port moves during reset and that
+no control output is unknown after it.
+
+``tb/mem/run_tb.sh RUN_CYCLES=250000`` runs 2 ms (250,000 cycles) and
+passes only on its own PASS line. The runs below all passed.
+
+.. list-table:: Full-length runs (2 ms each)
+   :header-rows: 1
+
+   * - Run
+     - Data cycles
+     - Rows, segments, image reads, image writes (MB/s)
+     - Waits: row, segment, image read, image write
+     - Row crossing fill
+   * - Upgrade load, tCO 3.2 ns, traces 0.5 ns
+     - 94.9%
+     - 86.0, 156.1, 15.4, 218.3
+     - 271, 1,016, 2,611, 3,944
+     - 365
+   * - Same, tCO 2.5 ns, traces 0.3 ns
+     - 94.9%
+     - same
+     - same
+     - 365
+   * - Same, tCO 4.0 ns, traces 0.5 ns
+     - 94.9%
+     - same
+     - same
+     - 365
+   * - Upgrade load, memory reset at cycle 100,000
+     - 94.9%
+     - 52.4, 104.6, 14.4, 271.1 (over the whole run)
+     - 271, 908, 2,207, 2,365 (after the reset)
+     - 365
+   * - Shipping load
+     - 94.8%
+     - 28.9, 99.9, 15.4, 330.8
+     - 271, 929, 2,030, 2,838
+     - 247
+
+Row traffic includes the START entries. The image read rate is above the
+table's 12.6 MB/s because every fourth request reads a whole page. In the
+reset run the memory domain is reset for 40 cycles in mid-traffic, the
+crossings are flushed as one unit, and the row and image streams offer a
+START in the first cycle after the reset ends. Traffic then starts again
+from empty, and every word read after the reset is checked.
+
+``tb/mem/bad_inputs.sh`` plants one fault at a time and requires a check
+to catch it: a capture one edge early, a report passed before its burst
+is written, a refresh interval of 72 us, a WRITE one cycle before tRCD, a
+row crossing of 256 entries, a missing place-and-route report, and an
+inferred tristate on the data pins that keeps the flops out of the
+IOLOGIC. ``tb/mem/lint.sh`` runs Verilator's lint, ``tb/mem/ooc.sh``
+the timing of the unit alone (``runs/mem_ooc.md``) and
+``tb/mem/ioff_check.sh`` the pin flop packing.
+
+The bench does not model the input flops' own setup and hold, which the
+I/O budget covers, and does not measure line coverage.

@@ -1,0 +1,414 @@
+// Memory unit: SDRAM controller, arbiter and the four client DMAs.
+//
+// Row and image writes are staged whole in block RAM and handed to the
+// controller as bursts of at most 256 words inside one page. Segment and
+// image reads are split the same way. The arbiter takes one access at a
+// time, with refresh first, then rows, segments, image reads and image
+// writes, so the image writer gets whatever the others leave.
+module mem_top #(
+  parameter FAST_SIM = 0
+) (
+  input             clk,
+  input             rst,
+
+  output            sdram_cke,
+  output            sdram_cs_n,
+  output            sdram_ras_n,
+  output            sdram_cas_n,
+  output            sdram_we_n,
+  output     [1:0]  sdram_ba,
+  output     [12:0] sdram_a,
+  output     [3:0]  sdram_dqm,
+  output     [31:0] sdram_dq_o,
+  output     [31:0] sdram_dq_oe_n,
+  input      [31:0] sdram_dq_i,
+
+  output            initialised,
+
+  input             row_valid,
+  output            row_ready,
+  input      [35:0] row_data,
+  output reg        rep_valid,
+  output reg [7:0]  rep_data,
+
+  input             seg_req_valid,
+  output            seg_req_ready,
+  input      [35:0] seg_req_data,
+  output            seg_rsp_valid,
+  input             seg_rsp_ready,
+  output     [35:0] seg_rsp_data,
+
+  input             img_valid,
+  output            img_ready,
+  input      [35:0] img_data,
+  output reg        imgdone_valid,
+  output reg [31:0] imgdone_data,
+
+  input             rd_req_valid,
+  output            rd_req_ready,
+  input      [23:0] rd_req_addr,
+  input      [8:0]  rd_req_count,
+  output reg        rd_data_valid,
+  output reg [31:0] rd_data,
+
+  input             reg_stb,
+  input             reg_we,
+  input      [19:0] reg_addr,
+  input      [31:0] reg_wdata,
+  output reg        reg_ack,
+  output reg [31:0] reg_rdata,
+  output reg        reg_err
+);
+
+  localparam [1:0] CLIENT_ROW     = 2'd0;
+  localparam [1:0] CLIENT_SEGMENT = 2'd1;
+  localparam [1:0] CLIENT_IMGREAD = 2'd2;
+  localparam [1:0] CLIENT_IMGWR   = 2'd3;
+
+  localparam [1:0] RET_START = 2'd1;
+
+  // controller
+  wire        acc_ready;
+  reg         arb_valid;
+  reg  [1:0]  arb_client;
+  reg         arb_write;
+  reg  [23:0] arb_addr;
+  reg  [7:0]  arb_len;
+  reg  [7:0]  arb_tag;
+  reg         arb_first;
+  reg         arb_last;
+  wire        wr_pull;
+  reg  [31:0] wr_word;
+  wire        ret_valid;
+  wire [1:0]  ret_kind;
+  wire [7:0]  ret_tag;
+  wire [31:0] ret_data;
+  wire        ctrl_idle;
+  wire        refreshed;
+
+  wire accept = acc_ready && arb_valid;
+
+  mem_sdram #(.FAST_SIM(FAST_SIM)) sdram (
+    .clk(clk), .rst(rst),
+    .initialised(initialised), .refreshed(refreshed),
+    .acc_ready(acc_ready), .acc_valid(arb_valid), .acc_write(arb_write),
+    .acc_addr(arb_addr), .acc_len(arb_len), .acc_tag(arb_tag),
+    .acc_first(arb_first), .acc_last(arb_last),
+    .wr_pull(wr_pull), .wr_data(wr_word),
+    .ret_valid(ret_valid), .ret_kind(ret_kind), .ret_tag(ret_tag), .ret_data(ret_data),
+    .idle(ctrl_idle),
+    .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
+    .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq_o(sdram_dq_o),
+    .sdram_dq_oe_n(sdram_dq_oe_n), .sdram_dq_i(sdram_dq_i)
+  );
+
+  // row and image write staging
+  reg         pull_row;
+
+  wire        row_head_valid, row_head_note;
+  wire [31:0] row_head_word, row_word;
+  wire        row_dropped;
+  wire        row_pop_access = accept && arb_client == CLIENT_ROW;
+  wire        row_pop_note = ctrl_idle && row_head_valid && row_head_note;
+
+  mem_wr_stage #(.REPORT_ON_LAST(1)) row_stage (
+    .clk(clk), .rst(rst),
+    .in_valid(row_valid), .in_ready(row_ready), .in_data(row_data),
+    .head_valid(row_head_valid), .head_note(row_head_note), .head_word(row_head_word),
+    .head_pop(row_pop_access || row_pop_note),
+    .data_pull(wr_pull && pull_row), .data_word(row_word),
+    .dropped(row_dropped)
+  );
+
+  wire        img_head_valid, img_head_note;
+  wire [31:0] img_head_word, img_word;
+  wire        img_dropped;
+  wire        img_pop_access = accept && arb_client == CLIENT_IMGWR;
+  wire        img_pop_note = ctrl_idle && img_head_valid && img_head_note;
+
+  mem_wr_stage #(.REPORT_ON_LAST(0)) img_stage (
+    .clk(clk), .rst(rst),
+    .in_valid(img_valid), .in_ready(img_ready), .in_data(img_data),
+    .head_valid(img_head_valid), .head_note(img_head_note), .head_word(img_head_word),
+    .head_pop(img_pop_access || img_pop_note),
+    .data_pull(wr_pull && !pull_row), .data_word(img_word),
+    .dropped(img_dropped)
+  );
+
+  // a register after each block RAM, then the select
+  reg [31:0] row_word_q, img_word_q;
+  always @(posedge clk) begin
+    row_word_q <= row_word;
+    img_word_q <= img_word;
+    wr_word <= pull_row ? row_word_q : img_word_q;
+  end
+
+  // reports, passed on only when the controller is idle, so every burst
+  // queued before them has been written and precharged
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rep_valid <= 1'b0;
+      rep_data <= 8'd0;
+      imgdone_valid <= 1'b0;
+      imgdone_data <= 32'd0;
+      pull_row <= 1'b0;
+    end else begin
+      rep_valid <= row_pop_note;
+      if (row_pop_note)
+        rep_data <= row_head_word[7:0];
+      imgdone_valid <= img_pop_note;
+      if (img_pop_note)
+        imgdone_data <= img_head_word;
+      if (accept)
+        pull_row <= arb_client == CLIENT_ROW;
+    end
+  end
+
+  // segment reads
+  reg         seg_busy;
+  reg  [3:0]  seg_gen;
+  reg  [23:0] seg_addr;
+  reg  [7:0]  seg_left_m1;
+  reg         seg_first;
+  reg  [9:0]  rsp_committed;
+
+  // Lengths are kept minus one, so the page remainder is the inverted
+  // column. The chunk is registered from the state of the cycle before, and
+  // a request is held back for one cycle after every change of that state.
+  reg         seg_settled;
+  reg  [7:0]  seg_len;
+  reg         seg_final;
+  wire [8:0]  seg_room_m1 = ~seg_addr[8:0];
+  wire        seg_fits = {1'b0, seg_left_m1} <= seg_room_m1;
+
+  always @(posedge clk) begin
+    seg_len <= seg_fits ? seg_left_m1 : seg_room_m1[7:0];
+    seg_final <= seg_fits;
+  end
+
+  wire        seg_room = rsp_committed <= 10'd255;
+  wire        seg_accept = accept && arb_client == CLIENT_SEGMENT;
+  wire        rsp_in_ready;
+  wire [9:0]  rsp_level;
+
+  assign seg_req_ready = !rst && !seg_busy;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      seg_settled <= 1'b0;
+      seg_busy <= 1'b0;
+      seg_gen <= 4'd0;
+      seg_addr <= 24'd0;
+      seg_left_m1 <= 8'd0;
+      seg_first <= 1'b0;
+      rsp_committed <= 10'd0;
+    end else begin
+      seg_settled <= !(seg_req_valid && seg_req_ready) && !seg_accept;
+      if (seg_req_valid && seg_req_ready) begin
+        seg_busy <= 1'b1;
+        seg_gen <= seg_req_data[35:32];
+        seg_addr <= seg_req_data[31:8];
+        seg_left_m1 <= seg_req_data[7:0];
+        seg_first <= 1'b1;
+      end else if (seg_accept) begin
+        seg_addr <= seg_addr + {16'd0, seg_len} + 24'd1;
+        seg_left_m1 <= seg_left_m1 - seg_len - 8'd1;
+        seg_first <= 1'b0;
+        if (seg_final)
+          seg_busy <= 1'b0;
+      end
+      // entries promised to the response buffer: words and the START
+      rsp_committed <= rsp_committed + (seg_accept ? {2'b00, seg_len} + (seg_first ? 10'd2 : 10'd1) : 10'd0)
+                     - (seg_rsp_valid && seg_rsp_ready);
+    end
+  end
+
+  wire ret_segment = ret_valid && ret_tag[7:6] == CLIENT_SEGMENT;
+  wire [35:0] rsp_entry = ret_kind == RET_START ? {4'd1, 28'd0, ret_tag[3:0]}
+                                                : {2'b00, ret_kind, ret_data};
+
+  mem_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) rsp_fifo (
+    .clk(clk), .rst(rst),
+    .in_valid(ret_segment), .in_ready(rsp_in_ready), .in_data(rsp_entry),
+    .out_valid(seg_rsp_valid), .out_ready(seg_rsp_ready), .out_data(seg_rsp_data),
+    .level(rsp_level)
+  );
+
+  // image reads, split at 256 words and at page ends like the segments
+  reg         rd_busy;
+  reg  [23:0] rd_addr;
+  reg  [8:0]  rd_left_m1;
+  reg         rd_settled;
+  reg  [7:0]  rd_len;
+  reg         rd_final;
+  wire [8:0]  rd_room_m1 = ~rd_addr[8:0];
+  wire [7:0]  rd_limit_m1 = rd_left_m1[8] ? 8'd255 : rd_left_m1[7:0];
+  wire        rd_fits = {1'b0, rd_limit_m1} <= rd_room_m1;
+
+  always @(posedge clk) begin
+    rd_len <= rd_fits ? rd_limit_m1 : rd_room_m1[7:0];
+    rd_final <= rd_fits && !rd_left_m1[8];
+  end
+
+  wire        rd_accept = accept && arb_client == CLIENT_IMGREAD;
+
+  assign rd_req_ready = !rst && !rd_busy;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rd_settled <= 1'b0;
+      rd_busy <= 1'b0;
+      rd_addr <= 24'd0;
+      rd_left_m1 <= 9'd0;
+      rd_data_valid <= 1'b0;
+      rd_data <= 32'd0;
+    end else begin
+      rd_settled <= !(rd_req_valid && rd_req_ready) && !rd_accept;
+      if (rd_req_valid && rd_req_ready) begin
+        rd_busy <= 1'b1;
+        rd_addr <= rd_req_addr;
+        rd_left_m1 <= rd_req_count;
+      end else if (rd_accept) begin
+        rd_addr <= rd_addr + {16'd0, rd_len} + 24'd1;
+        rd_left_m1 <= rd_left_m1 - {1'b0, rd_len} - 9'd1;
+        if (rd_final)
+          rd_busy <= 1'b0;
+      end
+      rd_data_valid <= ret_valid && ret_tag[7:6] == CLIENT_IMGREAD;
+      rd_data <= ret_data;
+    end
+  end
+
+  // arbiter, registered one cycle ahead of the controller
+  wire row_request = row_head_valid && !row_head_note;
+  wire seg_request = seg_busy && seg_settled && seg_room;
+  wire rd_request  = rd_busy && rd_settled;
+  wire img_request = img_head_valid && !img_head_note;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      arb_valid <= 1'b0;
+      arb_client <= CLIENT_ROW;
+      arb_write <= 1'b0;
+      arb_addr <= 24'd0;
+      arb_len <= 8'd0;
+      arb_tag <= 8'd0;
+      arb_first <= 1'b0;
+      arb_last <= 1'b0;
+    end else if (accept || !initialised) begin
+      arb_valid <= 1'b0;
+    end else begin
+      arb_valid <= row_request || seg_request || rd_request || img_request;
+      arb_first <= 1'b0;
+      arb_last <= 1'b0;
+      arb_tag <= 8'd0;
+      if (row_request) begin
+        arb_client <= CLIENT_ROW;
+        arb_write <= 1'b1;
+        arb_addr <= row_head_word[31:8];
+        arb_len <= row_head_word[7:0];
+      end else if (seg_request) begin
+        arb_client <= CLIENT_SEGMENT;
+        arb_write <= 1'b0;
+        arb_addr <= seg_addr;
+        arb_len <= seg_len;
+        arb_tag <= {CLIENT_SEGMENT, 2'b00, seg_gen};
+        arb_first <= seg_first;
+        arb_last <= seg_final;
+      end else if (rd_request) begin
+        arb_client <= CLIENT_IMGREAD;
+        arb_write <= 1'b0;
+        arb_addr <= rd_addr;
+        arb_len <= rd_len;
+        arb_tag <= {CLIENT_IMGREAD, 6'd0};
+      end else begin
+        arb_client <= CLIENT_IMGWR;
+        arb_write <= 1'b1;
+        arb_addr <= img_head_word[31:8];
+        arb_len <= img_head_word[7:0];
+      end
+    end
+  end
+
+  // counters
+  reg [31:0] count_refresh;
+  reg [31:0] count_rows;
+  reg [31:0] count_segments;
+  reg [31:0] count_img_writes;
+  reg [31:0] count_img_reads;
+  reg [31:0] count_dropped;
+  reg [15:0] wait_now [0:3];
+  reg [15:0] wait_max [0:3];
+
+  wire [3:0] waiting = {img_request, rd_request, seg_request, row_request};
+
+  integer c;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      count_refresh <= 32'd0;
+      count_rows <= 32'd0;
+      count_segments <= 32'd0;
+      count_img_writes <= 32'd0;
+      count_img_reads <= 32'd0;
+      count_dropped <= 32'd0;
+      for (c = 0; c < 4; c = c + 1) begin
+        wait_now[c] <= 16'd0;
+        wait_max[c] <= 16'd0;
+      end
+    end else begin
+      count_refresh <= count_refresh + refreshed;
+      count_rows <= count_rows + row_pop_note;
+      count_segments <= count_segments + (seg_req_valid && seg_req_ready);
+      count_img_writes <= count_img_writes + img_pop_access;
+      count_img_reads <= count_img_reads + (rd_req_valid && rd_req_ready);
+      count_dropped <= count_dropped + row_dropped + img_dropped;
+
+      // cycles from a client's request to its grant
+      for (c = 0; c < 4; c = c + 1) begin
+        if (accept && arb_client == c[1:0]) begin
+          wait_now[c] <= 16'd0;
+          if (wait_now[c] > wait_max[c])
+            wait_max[c] <= wait_now[c];
+        end else if (waiting[c] && wait_now[c] != 16'hFFFF) begin
+          wait_now[c] <= wait_now[c] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // local register port, every register read-only
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_ack <= 1'b0;
+      reg_err <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_ack <= reg_stb;
+      reg_err <= 1'b0;
+      reg_rdata <= 32'd0;
+      if (reg_stb) begin
+        if (reg_we || reg_addr[19:8] != 12'h030) begin
+          reg_err <= 1'b1;
+        end else begin
+          case (reg_addr[7:0])
+            8'h00: reg_rdata <= {31'd0, initialised};
+            8'h01: reg_rdata <= count_refresh;
+            8'h02: reg_rdata <= count_rows;
+            8'h03: reg_rdata <= count_segments;
+            8'h04: reg_rdata <= count_img_writes;
+            8'h05: reg_rdata <= count_img_reads;
+            8'h06: reg_rdata <= {16'd0, wait_max[CLIENT_ROW]};
+            8'h07: reg_rdata <= {16'd0, wait_max[CLIENT_SEGMENT]};
+            8'h08: reg_rdata <= {16'd0, wait_max[CLIENT_IMGREAD]};
+            8'h09: reg_rdata <= {16'd0, wait_max[CLIENT_IMGWR]};
+            8'h0A: reg_rdata <= count_dropped;
+            default: reg_err <= 1'b1;
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule
