@@ -22,8 +22,7 @@ test: lint model-test unit-test top-test pack pins mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	    -Irtl/include -y tb/models --top-module fbp_top $(RTL) tb/models/prim_link.v \
-	    tb/models/prim_rgmii.v tb/models/prim_clock.v
+	    -Irtl/include -Irtl/filter --top-module fbp_top $(RTL) $(wildcard tb/models/prim_*.v)
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model

@@ -1,0 +1,411 @@
+// Everything behind the I/O cells, the PLLs and the link receiver: the
+// processing, memory and network units and every crossing between them.
+// The full-length simulation drives this module directly with link words,
+// because the 400 Mb/s link pins would dominate its run time.
+
+`default_nettype none
+
+module fbp_core #(
+    parameter DET_ROWS = 16,
+    parameter VIEWS    = 720,
+    parameter CHANNELS = 768,
+    parameter PAD      = 16,
+    parameter FFT_LOG2 = 10,
+    parameter IMAGE    = 512,
+    parameter BLOCK    = 128,
+    parameter AREAS    = 33,
+    parameter FAST_SIM = 0
+) (
+    input  wire        proc_clk,
+    input  wire        proc_rst,
+    input  wire        mem_clk,
+    input  wire        mem_rst,
+    input  wire        net_rst,
+    input  wire        eth_rx_clk,
+    input  wire        eth_rx_rst,
+    input  wire        link_clk,
+    input  wire        link_rst,
+    output wire [3:0]  rst_req,
+
+    // link words from the receiver, on link_clk
+    input  wire        lw_wr_valid,
+    output wire        lw_wr_ready,
+    input  wire [35:0] lw_wr_data,
+    output wire [10:0] lw_wr_free,
+
+    // link receiver's register port, on link_clk
+    output wire        link_reg_stb,
+    output wire        link_reg_we,
+    output wire [19:0] link_reg_addr,
+    output wire [31:0] link_reg_wdata,
+    input  wire        link_reg_ack,
+    input  wire [31:0] link_reg_rdata,
+    input  wire        link_reg_err,
+
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [12:0] sdram_a,
+    output wire [3:0]  sdram_dqm,
+    output wire [31:0] sdram_dq_o,
+    output wire [31:0] sdram_dq_oe_n,
+    input  wire [31:0] sdram_dq_i,
+
+    input  wire [9:0]  rgmii_rxd_ddr,
+    output wire [9:0]  rgmii_txd_ddr,
+    output wire        mdc,
+    output wire        mdio_o,
+    output wire        mdio_oe,
+    input  wire        mdio_i,
+    output wire        phy_rst_n,
+
+    output wire        mem_initialised,
+    output wire        pipeline_running
+);
+
+    localparam STORED = CHANNELS + 2 * PAD;
+
+    // ------------------------------------------------------------------
+    // register bus: the network unit answers its own block and passes the
+    // rest here, where the top eight address bits pick the domain
+
+    wire        reg_stb, reg_we;
+    wire [19:0] reg_addr;
+    wire [31:0] reg_wdata;
+    reg         reg_ack;
+    reg  [31:0] reg_rdata;
+    reg         reg_err;
+
+    wire [7:0] reg_block = reg_addr[19:12];
+    wire sel_link   = reg_block == 8'h01;
+    wire sel_proc   = reg_block == 8'h02 || reg_block == 8'h10 || reg_block == 8'h20
+                   || reg_block == 8'h21 || reg_block == 8'h22 || reg_block == 8'h30;
+    wire sel_mem    = reg_block == 8'h03;
+    wire sel_eth_rx = reg_block == 8'h04;
+    wire sel_none   = ~(sel_link | sel_proc | sel_mem | sel_eth_rx);
+
+    wire        link_xreg_ack, link_xreg_err;
+    wire [31:0] link_xreg_rdata;
+    wire        proc_reg_stb, proc_reg_we, proc_reg_ack, proc_reg_err, proc_xreg_ack, proc_xreg_err;
+    wire [19:0] proc_reg_addr;
+    wire [31:0] proc_reg_wdata, proc_reg_rdata, proc_xreg_rdata;
+    wire        mem_reg_stb, mem_reg_we, mem_reg_ack, mem_reg_err, mem_xreg_ack, mem_xreg_err;
+    wire [19:0] mem_reg_addr;
+    wire [31:0] mem_reg_wdata, mem_reg_rdata, mem_xreg_rdata;
+    wire        rx_reg_stb, rx_reg_we, rx_reg_ack, rx_reg_err, rx_xreg_ack, rx_xreg_err;
+    wire [19:0] rx_reg_addr;
+    wire [31:0] rx_reg_wdata, rx_reg_rdata, rx_xreg_rdata;
+
+    reg_xing link_reg_xing (
+        .m_clk(mem_clk), .m_rst(net_rst),
+        .m_stb(reg_stb & sel_link), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_ack(link_xreg_ack), .m_rdata(link_xreg_rdata), .m_err(link_xreg_err),
+        .s_clk(link_clk), .s_rst(link_rst),
+        .s_stb(link_reg_stb), .s_we(link_reg_we), .s_addr(link_reg_addr), .s_wdata(link_reg_wdata),
+        .s_ack(link_reg_ack), .s_rdata(link_reg_rdata), .s_err(link_reg_err)
+    );
+
+    reg_xing proc_reg_xing (
+        .m_clk(mem_clk), .m_rst(net_rst),
+        .m_stb(reg_stb & sel_proc), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_ack(proc_xreg_ack), .m_rdata(proc_xreg_rdata), .m_err(proc_xreg_err),
+        .s_clk(proc_clk), .s_rst(proc_rst),
+        .s_stb(proc_reg_stb), .s_we(proc_reg_we), .s_addr(proc_reg_addr), .s_wdata(proc_reg_wdata),
+        .s_ack(proc_reg_ack), .s_rdata(proc_reg_rdata), .s_err(proc_reg_err)
+    );
+
+    reg_xing mem_reg_xing (
+        .m_clk(mem_clk), .m_rst(net_rst),
+        .m_stb(reg_stb & sel_mem), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_ack(mem_xreg_ack), .m_rdata(mem_xreg_rdata), .m_err(mem_xreg_err),
+        .s_clk(mem_clk), .s_rst(mem_rst),
+        .s_stb(mem_reg_stb), .s_we(mem_reg_we), .s_addr(mem_reg_addr), .s_wdata(mem_reg_wdata),
+        .s_ack(mem_reg_ack), .s_rdata(mem_reg_rdata), .s_err(mem_reg_err)
+    );
+
+    reg_xing rx_reg_xing (
+        .m_clk(mem_clk), .m_rst(net_rst),
+        .m_stb(reg_stb & sel_eth_rx), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_ack(rx_xreg_ack), .m_rdata(rx_xreg_rdata), .m_err(rx_xreg_err),
+        .s_clk(eth_rx_clk), .s_rst(eth_rx_rst),
+        .s_stb(rx_reg_stb), .s_we(rx_reg_we), .s_addr(rx_reg_addr), .s_wdata(rx_reg_wdata),
+        .s_ack(rx_reg_ack), .s_rdata(rx_reg_rdata), .s_err(rx_reg_err)
+    );
+
+    always @(posedge mem_clk or posedge net_rst) begin
+        if (net_rst) begin
+            reg_ack <= 1'b0;
+            reg_err <= 1'b0;
+            reg_rdata <= 32'd0;
+        end else begin
+            reg_ack <= link_xreg_ack | proc_xreg_ack | mem_xreg_ack | rx_xreg_ack
+                     | (reg_stb & sel_none);
+            reg_err <= (link_xreg_ack & link_xreg_err) | (proc_xreg_ack & proc_xreg_err)
+                     | (mem_xreg_ack & mem_xreg_err) | (rx_xreg_ack & rx_xreg_err)
+                     | (reg_stb & sel_none);
+            reg_rdata <= ({32{link_xreg_ack}} & link_xreg_rdata) | ({32{proc_xreg_ack}} & proc_xreg_rdata)
+                       | ({32{mem_xreg_ack}} & mem_xreg_rdata) | ({32{rx_xreg_ack}} & rx_xreg_rdata);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // link crossing into the processing domain
+
+    wire        lw_wr_open;
+    wire        lw_rd_valid, lw_rd_ready, lw_rd_open;
+    wire [35:0] lw_rd_data;
+
+    // deep enough for one whole frame at full size (774 entries)
+    cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) link_xing (
+        .wr_clk(link_clk), .wr_rst(link_rst),
+        .wr_valid(lw_wr_valid), .wr_ready(lw_wr_ready), .wr_data(lw_wr_data),
+        .wr_free(lw_wr_free), .wr_open(lw_wr_open),
+        .rd_clk(proc_clk), .rd_rst(proc_rst),
+        .rd_valid(lw_rd_valid), .rd_ready(lw_rd_ready), .rd_data(lw_rd_data), .rd_open(lw_rd_open)
+    );
+
+    // ------------------------------------------------------------------
+    // processing domain: front end, filter, sequencer, backprojector
+
+    wire        hdr_valid, hdr_ready, hdr_accept;
+    wire [31:0] hdr_data, hdr_tag;
+    wire        row_end_valid;
+    wire [1:0]  row_end_status;
+    wire        event_valid;
+    wire [2:0]  event_data;
+
+    wire        flt_start, flt_b_valid, flt_valid, flt_ready;
+    wire [31:0] flt_tag_a, flt_tag_b;
+    wire [15:0] flt_a, flt_b;
+
+    wire        fo_start, fo_valid, fo_last;
+    wire [31:0] fo_tag, fo_data;
+
+    wire        front_tbl_we, filter_tbl_we, bp_tbl_we;
+    wire [13:0] front_tbl_addr;
+    wire [11:0] filter_tbl_addr, bp_tbl_addr;
+    wire [31:0] front_tbl_data, filter_tbl_data, bp_tbl_data;
+
+    wire        cmd_valid, cmd_ready;
+    wire [14:0] cmd_page;
+    wire [3:0]  cmd_slot, cmd_row;
+    wire [15:0] cmd_rotation;
+    wire        area_done_valid;
+    wire [14:0] area_done_page;
+    wire [3:0]  generation;
+    wire [4:0]  scale_shift;
+    wire [15:0] scale_gain, scale_offset;
+    wire        bp_busy, bp_stat_update, bp_stat_load_wait, bp_stat_drain_wait, bp_stat_flush;
+
+    front_top #(.DET_ROWS(DET_ROWS), .CHANNELS(CHANNELS)) front (
+        .clk(proc_clk), .rst(proc_rst),
+        .lw_valid(lw_rd_valid), .lw_ready(lw_rd_ready), .lw_data(lw_rd_data), .lw_open(lw_rd_open),
+        .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data),
+        .hdr_accept(hdr_accept), .hdr_tag(hdr_tag),
+        .row_end_valid(row_end_valid), .row_end_status(row_end_status),
+        .event_valid(event_valid), .event_data(event_data),
+        .flt_start(flt_start), .flt_tag_a(flt_tag_a), .flt_tag_b(flt_tag_b), .flt_b_valid(flt_b_valid),
+        .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),
+        .tbl_we(front_tbl_we), .tbl_addr(front_tbl_addr), .tbl_data(front_tbl_data)
+    );
+
+    filter_top #(.CHANNELS(CHANNELS), .PAD(PAD), .FFT_LOG2(FFT_LOG2)) filter (
+        .clk(proc_clk), .rst(proc_rst),
+        .flt_start(flt_start), .flt_tag_a(flt_tag_a), .flt_tag_b(flt_tag_b), .flt_b_valid(flt_b_valid),
+        .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),
+        .out_start(fo_start), .out_tag(fo_tag), .out_valid(fo_valid), .out_data(fo_data), .out_last(fo_last),
+        .tbl_we(filter_tbl_we), .tbl_addr(filter_tbl_addr), .tbl_data(filter_tbl_data)
+    );
+
+    // row write crossing and row reports
+    wire        row_wr_valid, row_wr_ready, row_wr_open;
+    wire [35:0] row_wr_data;
+    wire [9:0]  row_wr_free;
+    wire        row_rd_valid, row_rd_ready, row_rd_open;
+    wire [35:0] row_rd_data;
+
+    wire        rep_valid;
+    wire [7:0]  rep_data;
+    wire        rep_wr_ready, rep_wr_open, rep_rd_valid, rep_rd_open;
+    wire [7:0]  rep_rd_data;
+    wire [4:0]  rep_wr_free;
+
+    // segment requests and responses
+    wire        sq_wr_valid, sq_wr_ready, sq_wr_open, sq_rd_valid, sq_rd_ready, sq_rd_open;
+    wire [35:0] sq_wr_data, sq_rd_data;
+    wire [4:0]  sq_wr_free;
+    wire        sr_wr_valid, sr_wr_ready, sr_wr_open, sr_rd_valid, sr_rd_ready, sr_rd_open;
+    wire [35:0] sr_wr_data, sr_rd_data;
+    wire [9:0]  sr_wr_free;
+
+    // image writes
+    wire        im_wr_valid, im_wr_ready, im_wr_open, im_rd_valid, im_rd_ready, im_rd_open;
+    wire [35:0] im_wr_data, im_rd_data;
+    wire [9:0]  im_wr_free;
+
+    // image slot releases from the network domain
+    wire        rel_valid;
+    wire [3:0]  rel_slot;
+    wire        rel_wr_ready, rel_wr_open, rel_rd_valid, rel_rd_open;
+    wire [3:0]  rel_rd_data;
+    wire [4:0]  rel_wr_free;
+
+    seq_top #(.DET_ROWS(DET_ROWS), .VIEWS(VIEWS), .CHANNELS(CHANNELS), .PAD(PAD),
+              .IMAGE(IMAGE), .AREAS(AREAS)) sequencer (
+        .clk(proc_clk), .rst(proc_rst),
+        .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data),
+        .hdr_accept(hdr_accept), .hdr_tag(hdr_tag),
+        .row_end_valid(row_end_valid), .row_end_status(row_end_status),
+        .event_valid(event_valid), .event_data(event_data), .lw_open(lw_rd_open),
+        .fo_start(fo_start), .fo_tag(fo_tag), .fo_valid(fo_valid), .fo_data(fo_data), .fo_last(fo_last),
+        .row_valid(row_wr_valid), .row_ready(row_wr_ready), .row_data(row_wr_data),
+        .row_free(row_wr_free), .row_open(row_wr_open),
+        .rep_valid(rep_rd_valid), .rep_data(rep_rd_data), .rep_open(rep_rd_open),
+        .rel_valid(rel_rd_valid), .rel_slot(rel_rd_data),
+        .seg_open(sq_wr_open & sr_rd_open), .img_open(im_wr_open),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_page(cmd_page), .cmd_slot(cmd_slot),
+        .cmd_row(cmd_row), .cmd_rotation(cmd_rotation),
+        .area_done_valid(area_done_valid), .area_done_page(area_done_page),
+        .generation(generation),
+        .scale_shift(scale_shift), .scale_gain(scale_gain), .scale_offset(scale_offset),
+        .bp_busy(bp_busy), .bp_stat_update(bp_stat_update), .bp_stat_load_wait(bp_stat_load_wait),
+        .bp_stat_drain_wait(bp_stat_drain_wait), .bp_stat_flush(bp_stat_flush),
+        .front_tbl_we(front_tbl_we), .front_tbl_addr(front_tbl_addr), .front_tbl_data(front_tbl_data),
+        .filter_tbl_we(filter_tbl_we), .filter_tbl_addr(filter_tbl_addr), .filter_tbl_data(filter_tbl_data),
+        .bp_tbl_we(bp_tbl_we), .bp_tbl_addr(bp_tbl_addr), .bp_tbl_data(bp_tbl_data),
+        .running(pipeline_running),
+        .reg_stb(proc_reg_stb), .reg_we(proc_reg_we), .reg_addr(proc_reg_addr), .reg_wdata(proc_reg_wdata),
+        .reg_ack(proc_reg_ack), .reg_rdata(proc_reg_rdata), .reg_err(proc_reg_err)
+    );
+
+    // A memory reset closes the segment crossing, and the backprojector is
+    // held in reset until it reopens, so no segment of the old generation
+    // can complete a slice.
+    reg bp_rst;
+    always @(posedge proc_clk or posedge proc_rst)
+        if (proc_rst)
+            bp_rst <= 1'b1;
+        else
+            bp_rst <= ~(sq_wr_open & sr_rd_open & im_wr_open);
+
+    bp_top #(.IMAGE(IMAGE), .BLOCK(BLOCK), .VIEWS(VIEWS), .STORED(STORED)) backprojector (
+        .clk(proc_clk), .rst(bp_rst),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_page(cmd_page), .cmd_slot(cmd_slot),
+        .cmd_row(cmd_row), .cmd_rotation(cmd_rotation),
+        .area_done_valid(area_done_valid), .area_done_page(area_done_page),
+        .seg_req_valid(sq_wr_valid), .seg_req_ready(sq_wr_ready), .seg_req_data(sq_wr_data),
+        .seg_rsp_valid(sr_rd_valid), .seg_rsp_ready(sr_rd_ready), .seg_rsp_data(sr_rd_data),
+        .generation(generation),
+        .img_valid(im_wr_valid), .img_ready(im_wr_ready), .img_data(im_wr_data), .img_free(im_wr_free),
+        .scale_shift(scale_shift), .scale_gain(scale_gain), .scale_offset(scale_offset),
+        .tbl_we(bp_tbl_we), .tbl_addr(bp_tbl_addr), .tbl_data(bp_tbl_data),
+        .busy(bp_busy), .stat_update(bp_stat_update), .stat_load_wait(bp_stat_load_wait),
+        .stat_drain_wait(bp_stat_drain_wait), .stat_flush(bp_stat_flush)
+    );
+
+    // ------------------------------------------------------------------
+    // crossings between processing and memory
+
+    cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) row_xing (
+        .wr_clk(proc_clk), .wr_rst(proc_rst),
+        .wr_valid(row_wr_valid), .wr_ready(row_wr_ready), .wr_data(row_wr_data),
+        .wr_free(row_wr_free), .wr_open(row_wr_open),
+        .rd_clk(mem_clk), .rd_rst(mem_rst),
+        .rd_valid(row_rd_valid), .rd_ready(row_rd_ready), .rd_data(row_rd_data), .rd_open(row_rd_open)
+    );
+
+    cdc_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) report_xing (
+        .wr_clk(mem_clk), .wr_rst(mem_rst),
+        .wr_valid(rep_valid), .wr_ready(rep_wr_ready), .wr_data(rep_data),
+        .wr_free(rep_wr_free), .wr_open(rep_wr_open),
+        .rd_clk(proc_clk), .rd_rst(proc_rst),
+        .rd_valid(rep_rd_valid), .rd_ready(1'b1), .rd_data(rep_rd_data), .rd_open(rep_rd_open)
+    );
+
+    cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(4)) seg_req_xing (
+        .wr_clk(proc_clk), .wr_rst(proc_rst),
+        .wr_valid(sq_wr_valid), .wr_ready(sq_wr_ready), .wr_data(sq_wr_data),
+        .wr_free(sq_wr_free), .wr_open(sq_wr_open),
+        .rd_clk(mem_clk), .rd_rst(mem_rst),
+        .rd_valid(sq_rd_valid), .rd_ready(sq_rd_ready), .rd_data(sq_rd_data), .rd_open(sq_rd_open)
+    );
+
+    cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) seg_rsp_xing (
+        .wr_clk(mem_clk), .wr_rst(mem_rst),
+        .wr_valid(sr_wr_valid), .wr_ready(sr_wr_ready), .wr_data(sr_wr_data),
+        .wr_free(sr_wr_free), .wr_open(sr_wr_open),
+        .rd_clk(proc_clk), .rd_rst(proc_rst),
+        .rd_valid(sr_rd_valid), .rd_ready(sr_rd_ready), .rd_data(sr_rd_data), .rd_open(sr_rd_open)
+    );
+
+    cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) image_xing (
+        .wr_clk(proc_clk), .wr_rst(proc_rst),
+        .wr_valid(im_wr_valid), .wr_ready(im_wr_ready), .wr_data(im_wr_data),
+        .wr_free(im_wr_free), .wr_open(im_wr_open),
+        .rd_clk(mem_clk), .rd_rst(mem_rst),
+        .rd_valid(im_rd_valid), .rd_ready(im_rd_ready), .rd_data(im_rd_data), .rd_open(im_rd_open)
+    );
+
+    cdc_fifo #(.WIDTH(4), .DEPTH_LOG2(4)) release_xing (
+        .wr_clk(mem_clk), .wr_rst(net_rst),
+        .wr_valid(rel_valid), .wr_ready(rel_wr_ready), .wr_data(rel_slot),
+        .wr_free(rel_wr_free), .wr_open(rel_wr_open),
+        .rd_clk(proc_clk), .rd_rst(proc_rst),
+        .rd_valid(rel_rd_valid), .rd_ready(1'b1), .rd_data(rel_rd_data), .rd_open(rel_rd_open)
+    );
+
+    // ------------------------------------------------------------------
+    // memory
+
+
+    wire        imgdone_valid;
+    wire [31:0] imgdone_data;
+    wire        rd_req_valid, rd_req_ready, rd_data_valid;
+    wire [23:0] rd_req_addr;
+    wire [8:0]  rd_req_count;
+    wire [31:0] rd_data;
+
+    mem_top #(.FAST_SIM(FAST_SIM)) memory (
+        .clk(mem_clk), .rst(mem_rst),
+        .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
+        .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
+        .sdram_dqm(sdram_dqm), .sdram_dq_o(sdram_dq_o), .sdram_dq_oe_n(sdram_dq_oe_n), .sdram_dq_i(sdram_dq_i),
+        .initialised(mem_initialised),
+        .row_valid(row_rd_valid), .row_ready(row_rd_ready), .row_data(row_rd_data),
+        .rep_valid(rep_valid), .rep_data(rep_data),
+        .seg_req_valid(sq_rd_valid), .seg_req_ready(sq_rd_ready), .seg_req_data(sq_rd_data),
+        .seg_rsp_valid(sr_wr_valid), .seg_rsp_ready(sr_wr_ready), .seg_rsp_data(sr_wr_data),
+        .img_valid(im_rd_valid), .img_ready(im_rd_ready), .img_data(im_rd_data),
+        .imgdone_valid(imgdone_valid), .imgdone_data(imgdone_data),
+        .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
+        .rd_req_count(rd_req_count), .rd_data_valid(rd_data_valid), .rd_data(rd_data),
+        .reg_stb(mem_reg_stb), .reg_we(mem_reg_we), .reg_addr(mem_reg_addr), .reg_wdata(mem_reg_wdata),
+        .reg_ack(mem_reg_ack), .reg_rdata(mem_reg_rdata), .reg_err(mem_reg_err)
+    );
+
+    // ------------------------------------------------------------------
+    // network
+
+    net_top #(.IMAGE(IMAGE), .FAST_SIM(FAST_SIM)) network (
+        .clk(mem_clk), .rst(net_rst),
+        .rx_clk(eth_rx_clk), .rx_rst(eth_rx_rst),
+        .rgmii_rxd_ddr(rgmii_rxd_ddr), .rgmii_txd_ddr(rgmii_txd_ddr),
+        .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .phy_rst_n(phy_rst_n),
+        .reg_stb(reg_stb), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_err(reg_err),
+        .rx_reg_stb(rx_reg_stb), .rx_reg_we(rx_reg_we), .rx_reg_addr(rx_reg_addr), .rx_reg_wdata(rx_reg_wdata),
+        .rx_reg_ack(rx_reg_ack), .rx_reg_rdata(rx_reg_rdata), .rx_reg_err(rx_reg_err),
+        .mem_ready(~mem_rst & mem_initialised),
+        .imgdone_valid(imgdone_valid), .imgdone_data(imgdone_data),
+        .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
+        .rd_req_count(rd_req_count), .rd_data_valid(rd_data_valid), .rd_data(rd_data),
+        .img_release_valid(rel_valid), .img_release_slot(rel_slot),
+        .rst_req(rst_req), .domain_in_reset({eth_rx_rst, mem_rst, proc_rst, link_rst})
+    );
+
+endmodule
+
+`default_nettype wire
