@@ -3,6 +3,7 @@
 // The full-length simulation drives this module directly with link words,
 // because the 400 Mb/s link pins would dominate its run time.
 
+`timescale 1ns / 1ps
 `default_nettype none
 
 module fbp_core #(
@@ -105,7 +106,8 @@ module fbp_core #(
         .m_ack(link_xreg_ack), .m_rdata(link_xreg_rdata), .m_err(link_xreg_err),
         .s_clk(link_clk), .s_rst(link_rst),
         .s_stb(link_reg_stb), .s_we(link_reg_we), .s_addr(link_reg_addr), .s_wdata(link_reg_wdata),
-        .s_ack(link_reg_ack), .s_rdata(link_reg_rdata), .s_err(link_reg_err)
+        .s_ack(link_reg_ack), .s_rdata(link_reg_rdata), .s_err(link_reg_err),
+        .m_open(), .s_open()
     );
 
     reg_xing proc_reg_xing (
@@ -114,7 +116,8 @@ module fbp_core #(
         .m_ack(proc_xreg_ack), .m_rdata(proc_xreg_rdata), .m_err(proc_xreg_err),
         .s_clk(proc_clk), .s_rst(proc_rst),
         .s_stb(proc_reg_stb), .s_we(proc_reg_we), .s_addr(proc_reg_addr), .s_wdata(proc_reg_wdata),
-        .s_ack(proc_reg_ack), .s_rdata(proc_reg_rdata), .s_err(proc_reg_err)
+        .s_ack(proc_reg_ack), .s_rdata(proc_reg_rdata), .s_err(proc_reg_err),
+        .m_open(), .s_open()
     );
 
     reg_xing mem_reg_xing (
@@ -123,7 +126,8 @@ module fbp_core #(
         .m_ack(mem_xreg_ack), .m_rdata(mem_xreg_rdata), .m_err(mem_xreg_err),
         .s_clk(mem_clk), .s_rst(mem_rst),
         .s_stb(mem_reg_stb), .s_we(mem_reg_we), .s_addr(mem_reg_addr), .s_wdata(mem_reg_wdata),
-        .s_ack(mem_reg_ack), .s_rdata(mem_reg_rdata), .s_err(mem_reg_err)
+        .s_ack(mem_reg_ack), .s_rdata(mem_reg_rdata), .s_err(mem_reg_err),
+        .m_open(), .s_open()
     );
 
     reg_xing rx_reg_xing (
@@ -132,7 +136,8 @@ module fbp_core #(
         .m_ack(rx_xreg_ack), .m_rdata(rx_xreg_rdata), .m_err(rx_xreg_err),
         .s_clk(eth_rx_clk), .s_rst(eth_rx_rst),
         .s_stb(rx_reg_stb), .s_we(rx_reg_we), .s_addr(rx_reg_addr), .s_wdata(rx_reg_wdata),
-        .s_ack(rx_reg_ack), .s_rdata(rx_reg_rdata), .s_err(rx_reg_err)
+        .s_ack(rx_reg_ack), .s_rdata(rx_reg_rdata), .s_err(rx_reg_err),
+        .m_open(), .s_open()
     );
 
     always @(posedge mem_clk or posedge net_rst) begin

@@ -5,6 +5,7 @@
 // Each domain's reset is asserted asynchronously and released by its own
 // synchronizer.
 
+`timescale 1ns / 1ps
 `default_nettype none
 
 module fbp_top #(
@@ -66,9 +67,11 @@ module fbp_top #(
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0)
     ) proc_pll (
         .CLKI(clk_25m), .CLKFB(proc_clk), .CLKOP(proc_clk), .LOCK(proc_lock),
+        .CLKOS(), .CLKOS2(),
         .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1),
         .PHASESTEP(1'b1), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
-        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOS3(), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
     // 25 MHz x 5 = 125 MHz, VCO 625 MHz; CLKOS is the SDRAM clock, whose
@@ -88,7 +91,8 @@ module fbp_top #(
         .CLKOS2(txc_clk), .LOCK(mem_lock),
         .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1),
         .PHASESTEP(1'b1), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
-        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOS3(), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
     assign eth_rx_clk = rgmii_rxc;
@@ -99,7 +103,6 @@ module fbp_top #(
     wire       locks_ok = proc_lock & mem_lock;
     wire [3:0] rst_req;
     wire       link_clk_bad;
-    wire       rst_pin_sync_n;
 
     wire net_rst, mem_rst, proc_rst, link_rst, eth_rx_rst;
 
