@@ -222,38 +222,6 @@ never (reads answer zero).
      - 0
      - image destination UDP port; image packets are sent only while nonzero
 
-.. list-table:: Processing block (first registers)
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x02000
-     - ``CONTROL``
-     - RW
-     - 0
-     - [0] ``RUN``: accept rotations and backproject
-   * - 0x02002
-     - ``SCALE_SHIFT``
-     - RW
-     - 0
-     - [4:0] scaler shift
-   * - 0x02003
-     - ``SCALE_GAIN``
-     - RW
-     - 0
-     - [15:0] scaler gain
-   * - 0x02004
-     - ``SCALE_OFFSET``
-     - RW
-     - 0
-     - [15:0] scaler offset, signed
-
-.. include:: interface/processing.rst
-.. include:: interface/memory.rst
-
 Pins
 ====
 

@@ -16,6 +16,6 @@ bad:
 	./run.sh bridge fail BUG=1
 	./run.sh bridge fail BUG=2
 
-# two link faults per run, about four minutes on two threads
+# two link faults per run, about 4.5 minutes on two threads
 deep:
 	./run.sh areas pass LINK_FAULTS=2

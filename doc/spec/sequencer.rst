@@ -1,0 +1,329 @@
+Sequencer and front end
+=======================
+
+The sequencer decides which rows are kept, where each one is stored, when a
+rotation may be backprojected and when its slice areas come back. It sits in
+the processing domain beside the front end, which corrects and pairs the
+rows, and it owns the row writer between the filter output and the row
+crossing. The rules below were model-checked in Murphi before the RTL was
+written (``model/murphi``), and the RTL follows the model step for step.
+
+Rotations and slice areas
+-------------------------
+
+We keep up to four rotations at once, each in a rotation slot. A slot is
+taken at the index pulse that starts a rotation and given one free slice
+area per detector row (16 at full size, out of 33). The sequencer answers
+every frame header with the row's fate. A kept row gets a tag and the word
+address of its page, which is the area's first page plus the view
+(page = 720 a + v at full size). The tag is the ``START`` payload's bits
+31..24 and travels with the row through the filter, the row writer, the
+crossing and the memory's write report:
+
+.. list-table:: Row tag
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 31..29
+     - the low three bits of the generation when the row was kept
+   * - 28..24
+     - rotation slot (0 to 3)
+
+A slot moves through these states:
+
+.. list-table:: Rotation slot states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - free
+     -
+     - an index pulse finds 16 free areas while ``CONTROL.RUN`` is set
+   * - filling
+     - rows are still arriving from the link
+     - the last row (view 719, detector row 15) ends with a good CRC and length
+   * - received
+     - every row has arrived, some may still be in the filter or the memory
+     - all 11,520 rows are reported written
+   * - ready
+     - waiting in the ready queue for the backprojector
+     - its last slice command is taken
+   * - issued
+     - slices are being backprojected
+     - every area has come back (``area_done``)
+
+Any state except free can also be dropped (marked bad). A dropped slot keeps
+no area that is not in the backprojector's hands, and it is freed once no
+row, write report or end word of it can still arrive. The rotation then
+counts in ``DROPPED_ROTATIONS``.
+
+Counting rows
+-------------
+
+The sequencer keeps three counts per slot. ``pending`` counts rows kept but
+not yet at the row writer, ``posted`` counts rows written into the row
+crossing but not yet reported, and ``written`` counts reports. A rotation
+becomes ready when it is received, not dropped, and ``written`` equals
+11,520. Because it counts the reports of its own rows, a row lost anywhere
+after the link keeps the rotation from ever becoming ready, even if nothing
+else noticed the loss.
+
+The row writer takes each row from the filter output. It writes the row only
+when the whole row fits: the crossing is open and ``row_free`` is at least
+S/2 + 1 entries (401 at full size). A row that does not fit is lost, counted
+in ``ROWS_LOST``, and its rotation is dropped. A row whose tag carries an old
+generation or whose rotation is already dropped is discarded quietly. Since
+space is checked before the first word, a row is never cut short except by a
+memory reset, which drops every rotation anyway.
+
+Which error drops which rotation
+--------------------------------
+
+Every error applies to the rotation it belongs to, and a link error belongs
+to the rotation still being received (the filling slot). A rotation that is
+fully received is therefore safe from the link, even while its last rows are
+still in the filter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rotation dropped
+   * - row end with CRC or length bad (from the front end)
+     - the rotation of that row, from the tag of its header
+   * - header out of order (missing, repeated or foreign row)
+     - the filling rotation
+   * - index pulse while a rotation is filling
+     - the filling rotation (it is incomplete)
+   * - link ``EVENT`` word lock lost or frame dropped, link crossing closed
+     - the filling rotation, if any
+   * - ``CONTROL.RUN`` cleared
+     - the filling rotation, if any
+   * - row lost at the row writer
+     - the rotation of that row
+   * - memory reset (any crossing to the memory side closes)
+     - every rotation
+
+A dropped filling rotation stops filling. Headers are then refused until the
+next index pulse, which starts a new rotation if 16 areas and a slot are
+free. Otherwise that rotation is refused too and counted in ``OVERRUNS``.
+
+Slice commands and areas
+------------------------
+
+Ready rotations wait in a queue in the order they became ready, which is the
+order they were admitted, because their rows pass one ordered pipeline.
+The head rotation's slices are commanded in detector-row order, each with a
+free image ring slot, and only while the memory side is open. An area is
+freed when ``area_done_valid`` names its first page. Areas of a dropped
+rotation that are not commanded are freed at once, so a late link error
+never starves the next index pulse. Rows of that rotation still on their way
+may then be written into an area that a newer rotation already holds. This
+is safe because the row pipeline is in order, so the older writes land
+before any write of the newer rotation, and the newer rotation is ready only
+after all of its own rows are reported.
+
+Image ring slots
+----------------
+
+Sixteen ring slots are handed out with the slice commands and come back with
+``img_release`` from the network unit. A memory reset loses the images
+still in the memory path and the backprojector's current slice, whose
+releases never come. The sequencer therefore marks every slot it holds at a
+memory reset as old and frees the old slots once the memory side has been
+open for 32 IMAGE\ :sup:`2` cycles (8.4 M cycles, 93 ms at full size). That
+covers the network sending all 16 images at line rate, so any release for an
+image announced before the reset has arrived by then. A processing reset
+starts with every slot old for the same reason. A release of a free slot is
+ignored.
+
+Generation
+----------
+
+``generation`` steps on the first cycle after a processing reset and each
+time the memory side closes. The register holding it has no reset, so it
+changes on a processing reset too. The low three bits go into every row tag,
+and write reports with another value are ignored, which removes reports that
+were in flight when the memory side reset. The memory side closing also
+withdraws a slice command that has not been taken, frees every area
+(the top level holds the backprojector in reset meanwhile, so no
+``area_done`` will come) and clears ``posted``.
+
+Front end
+---------
+
+The front end reads link words, sends each ``START`` payload to the
+sequencer and waits for the answer before it reads on. Refused rows are
+skipped to their ``END`` word without a row end. A kept row is corrected
+as it arrives and either stored as row a or, when row a of the same rotation
+slot is held, streamed to the filter as row b beside row a from its buffer.
+A held row a is sent alone (``flt_b_valid`` low, row b zero) when the next
+header is refused, when the next kept row has another slot, on a link
+``EVENT`` that loses word lock or drops a frame, and when the link crossing
+closes. Two row buffers alternate, so a lone row can leave while the next
+row a is stored. Full rotations have an even number of rows, so a lone row
+only occurs around a drop.
+
+A row b that ends early (short frame, a ``START`` or ``EVENT`` word inside it,
+or the crossing closing) is padded with zeros to C samples so that the
+filter always gets whole pairs. A kept row that is cut that way ends with
+status 00, a long row is cut at C samples, and either kind has the length
+bit clear. The correction table holds DET_ROWS x CHANNELS words and is
+written through ``tbl_*``. The correction pipeline is five cycles deep,
+with the block RAM output registered once more before the subtraction.
+
+Model checking
+--------------
+
+Two models in ``model/murphi`` are run by ``make -C model/murphi`` (the top
+Makefile's ``model`` target). Each compiles rumur's C output with
+``-O2 -mcx16``, runs on two threads and fails on any error, a missing
+tool, or a run longer than 300 s. ``make -C model/murphi bad`` runs each
+model with a planted protocol bug and passes only if every bug is reported.
+
+``areas.m`` is the message model of the slice-area protocol. The link sends
+headers and end words in order and may drop a row, send a bad CRC or lose
+word lock. The sequencer's header, end, writer, report, ready, command and
+retire steps are rules, the filter is an ordered queue of three rows, the
+row crossing holds one row, the report crossing one report, and the memory
+side can reset once and reopen. The backprojector reads an area while it
+holds it, and the network releases image slots at any time. Its checks are:
+
+* ownership: no detector row holds two areas, no area belongs to a free
+  slot, a dropped rotation keeps only commanded areas, every good rotation
+  holds an area for each slice not yet commanded;
+* data: every page the backprojector reads was written by this rotation
+  after the area was given to it, from a row with a good CRC, and a
+  rotation is ready only if a ghost record of the link shows all its rows
+  arrived in order, good and unlost;
+* good rotations kept: a rotation is dropped only if that ghost record shows
+  it was damaged;
+* order: no older good rotation is still uncommanded when a newer one's
+  slice is commanded;
+* accounting, which stands in for liveness: ``pending`` and ``posted`` equal
+  the rows really in the front end and filter, and in the crossing and
+  reports; a commanded area and a held image slot each have a command or
+  slice that holds them. Together with the retire rule this means no slot,
+  area or image slot can leak;
+* unexpected messages: a report for a free slot or with nothing posted, an
+  ``area_done`` for an area not commanded, an end word for a rotation that
+  is not filling.
+
+``bridge.m`` is the register bridge's replay rule. The host sends reads of a
+memory-domain register and writes of the memory reset bit, resends after a
+time-out, and restarts once with a new session number. Either network frame
+can be lost. The bridge executes a request unless session and sequence match
+its saved response, queues the response before the reset pulse starts,
+answers an access to the domain in reset with an error status, and can be
+reset itself once (reset pin). It checks that each request is executed at
+most once per bridge lifetime, that a reset write answered as done has
+exactly one pulse, that every response equals the first execution's result,
+and that no response answers a request that was never executed.
+
+.. list-table:: Model runs on this machine
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``areas`` (one link fault)
+     - 4,711,056
+     - 117 s
+     - no error
+   * - ``areas`` with two link faults (``make deep``)
+     - 9,633,297
+     - 271 s
+     - no error
+   * - ``bridge``
+     - 656,867
+     - 3 s
+     - no error
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The area model runs at two detector rows, one view, five areas (two
+rotations and one spare), three rotation slots, one image slot and three
+rotation numbers. It allows one link fault and one memory reset per run,
+because two faults take 271 s, too close to the five-minute limit for the
+default run. It
+does not model ``CONTROL.RUN``, processing resets, link resets as such (they
+act like a lost word lock), clock-level timing, or the lengths of the
+crossings beyond one entry. Rotation numbers are not reused while a rotation
+with that number is live, which the 16-bit numbers of the link guarantee.
+The register model has two sessions, three sequence numbers, one operation
+per request and one memory domain.
+
+Decisions
+~~~~~~~~~
+
+* Readiness counts reports rather than trusting the last one, and a lost row
+  also drops its rotation at once. Either alone keeps bad data out; both
+  together make the drop visible early and in the counters.
+* A link error drops only the filling rotation, and a rotation leaves
+  filling when its last row ends well, before any of its rows is written.
+* Areas of a dropped rotation are freed at once rather than after its rows
+  drain, relying on the in-order row path (checked by the data property).
+* A slot is not freed while its last kept row's end word is due. The first
+  model run found a slot retired before that end word arrived.
+* Readiness is decided with the completing report. The model found that a
+  decision delayed without bound lets a later rotation overtake an earlier
+  one. The RTL registers it in the next cycle, before another report can
+  complete a rotation.
+* A memory reset withdraws an untaken command and frees every area, because
+  the top level holds the backprojector in reset while the memory side is
+  closed.
+* Image slots held at a memory reset are freed after the release guard, not
+  at once, because the network may still release them.
+* A request repeated after the bridge's own reset is executed again. The
+  pin reset has reset every domain, so the repeat does no harm.
+
+Counterexamples as test cases
+-----------------------------
+
+Every counterexample the models produced, and the two cases of the plan
+review that concern the sequencer, is a directed case of ``tb/seq/tb_seq.v``
+or ``tb/front/tb_front.v``. The top-level testbench should repeat the first
+four with real link frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected outcome
+   * - Row port closed after a memory reset while a new rotation fills, its first rows lost at the row writer (plan review case A, model bug 1)
+     - the rotation is dropped, ``ROWS_LOST`` counts the row, nothing of it is commanded, the next rotation runs
+   * - Crossing without room for a whole row (case A)
+     - as above
+   * - Word lock lost and the link crossing closed after the last row of rotation r, before its rows are written, then a CRC error in the first row of r+1 (plan review case B, model bug 2)
+     - r becomes ready and all its slices are commanded, r+1 is dropped
+   * - Memory reset between a header and its end word, then a bad end word (first model run)
+     - no slot is freed before the end word, the generation steps, the next rotation runs
+   * - Write report of the old generation arriving after the reset (planted fault ``stale_reports``)
+     - ignored, the rotation is ready only after its own last row is reported
+   * - Write reports of a dropped rotation arriving after a new rotation took its slot (planted fault ``retire_with_posted``)
+     - the dropped rotation keeps its slot until its reports arrive, so the new one is not made ready early
+   * - Two ready rotations whose readiness is decided late (model run before readiness moved into the report step)
+     - slices are commanded in admission order
+   * - Missing row, then the next index pulse
+     - the rotation is dropped and the next one is admitted
+   * - Backprojector holding two rotations' areas at an index pulse
+     - ``OVERRUNS`` counts one, the rotation after it is admitted
+   * - Memory reset with slices commanded and not finished
+     - areas and image slots all come back, the next rotation runs
+   * - Host restart reusing a sequence number (bridge bug 1), replay state reset with the domain (bridge bug 2)
+     - belongs to the network unit's tests: the new request is executed, a repeated reset write gives one pulse and the saved response
+
+Plan review cases
+-----------------
+
+Case A (rows lost at the memory port leave a rotation good) is handled: rows
+are counted per rotation and readiness needs every report, and a row that
+does not fit the crossing, meets a closed port or is flushed by a reset
+drops its rotation. Case B (a link error after a rotation ends drops it) is
+handled by the received state: link errors reach only the filling rotation,
+and row errors carry their rotation's tag. Both are model-checked and are
+directed cases of the unit testbench.

@@ -1,0 +1,87 @@
+#!/bin/bash
+# Lint and run the front end testbench, then check that each planted fault is caught.
+# Usage: tb/front/run.sh [build directory]. Exits nonzero on any failure.
+set -u
+cd "$(dirname "$0")/../.."
+build=${1:-build/seq/front}
+mkdir -p "$build"
+failures=0
+
+for tool in verilator iverilog vvp timeout python3; do
+    if ! command -v $tool > /dev/null; then
+        echo "FAIL: $tool not found"
+        exit 1
+    fi
+done
+
+if ! verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM rtl/front/front_top.v \
+        > "$build/lint.log" 2>&1; then
+    echo "FAIL lint front_top"; cat "$build/lint.log"; failures=$((failures + 1))
+fi
+
+# run_bench RTL NAME [PARAM=VALUE ...]: compile and run, print pass or FAIL
+run_bench() {
+    local rtl=$1 name=$2
+    shift 2
+    local params=""
+    for p in "$@"; do params="$params -Ptb_front.$p"; done
+    local log="$build/$name.log"
+    if ! iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array $params -o "$build/$name.vvp" \
+            "$rtl" tb/front/tb_front.v > "$log" 2>&1 || [ -s "$log" ]; then
+        echo "FAIL $name: compile"; cat "$log"; return 1
+    fi
+    timeout 600 vvp -n "$build/$name.vvp" >> "$log" 2>&1
+    local rc=$?
+    if [ $rc -ne 0 ]; then echo "FAIL $name: simulator exit $rc"; return 1; fi
+    if grep -q "^PASS tb_front" "$log" && ! grep -q "^FAIL\|^ERROR" "$log"; then
+        echo "pass $name: $(grep '^PASS' "$log")"
+        return 0
+    fi
+    echo "FAIL $name: $(grep '^ERROR\|^FAIL' "$log" | head -n 3 | tr '\n' ' ')"
+    return 1
+}
+
+run_bench rtl/front/front_top.v front || failures=$((failures + 1))
+run_bench rtl/front/front_top.v front_rows3 DET_ROWS=3 CHANNELS=20 || failures=$((failures + 1))
+
+plant() {
+    local name=$1
+    shift
+    local copy="$build/fault_$name.v"
+    if ! python3 - rtl/front/front_top.v "$copy" "$@" <<'PY'
+import sys
+source, copy = sys.argv[1:3]
+edits = sys.argv[3:]
+text = open(source).read()
+for old, new in zip(edits[0::2], edits[1::2]):
+    if text.count(old) != 1:
+        sys.exit("fault site found %d times" % text.count(old))
+    text = text.replace(old, new)
+open(copy, "w").write(text)
+PY
+    then echo "FAIL fault $name: cannot plant"; failures=$((failures + 1)); return; fi
+    if run_bench "$copy" "fault_$name" > "$build/fault_$name.result"; then
+        echo "FAIL fault $name: not caught"; failures=$((failures + 1))
+    else
+        echo "caught fault $name: $(grep -m1 '^ERROR\|^FAIL' "$build/fault_$name.log")"
+    fi
+}
+
+# rows of two rotations paired
+plant pair_any_slot "wire a_partner   = a_valid & hdr_tag_q[28:24] == a_tag[28:24];" "wire a_partner   = a_valid;"
+# a link event leaves row a waiting
+plant no_lone_on_event "& (~lw_open | take & word_type == T_EVENT & (lw_data[0] | lw_data[2]));" "& ~lw_open;"
+# truncating instead of rounding
+plant no_rounding "wire signed [33:0] rounded = (product + 34'sd8192) >>> 14;" "wire signed [33:0] rounded = product >>> 14;"
+# a short row b is not padded, so the filter never gets its pair
+plant no_padding "fstate <= mode == M_B & channel != CHANNELS ? F_PAD : F_IDLE;
+                        end
+                    end" "fstate <= F_IDLE;
+                        end
+                    end"
+# length errors not reported
+plant length_ignored "row_end_status <= {lw_data[1] & ~too_long & channel == CHANNELS, lw_data[0]};" \
+    "row_end_status <= {lw_data[1], lw_data[0]};"
+
+echo "front: $failures failures"
+[ $failures -eq 0 ]

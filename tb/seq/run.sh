@@ -1,0 +1,96 @@
+#!/bin/bash
+# Lint and run the sequencer testbench, then check that each planted fault is caught.
+# Usage: tb/seq/run.sh [build directory]. Exits nonzero on any failure.
+set -u
+cd "$(dirname "$0")/../.."
+build=${1:-build/seq/unit}
+mkdir -p "$build"
+failures=0
+
+for tool in verilator iverilog vvp timeout python3; do
+    if ! command -v $tool > /dev/null; then
+        echo "FAIL: $tool not found"
+        exit 1
+    fi
+done
+
+if ! verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM rtl/seq/seq_top.v \
+        > "$build/lint.log" 2>&1; then
+    echo "FAIL lint seq_top"; cat "$build/lint.log"; failures=$((failures + 1))
+fi
+
+# run_bench RTL NAME: compile and run, print pass or FAIL
+run_bench() {
+    local rtl=$1 name=$2
+    local log="$build/$name.log"
+    if ! iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$build/$name.vvp" \
+            "$rtl" tb/seq/tb_seq.v > "$log" 2>&1 || [ -s "$log" ]; then
+        echo "FAIL $name: compile"; cat "$log"; return 1
+    fi
+    timeout 600 vvp -n "$build/$name.vvp" >> "$log" 2>&1
+    local rc=$?
+    if [ $rc -ne 0 ]; then echo "FAIL $name: simulator exit $rc"; return 1; fi
+    if grep -q "^PASS tb_seq" "$log" && ! grep -q "^FAIL\|^ERROR" "$log"; then
+        echo "pass $name: $(grep '^PASS' "$log")"
+        return 0
+    fi
+    echo "FAIL $name: $(grep '^ERROR\|^FAIL' "$log" | head -n 3 | tr '\n' ' ')"
+    return 1
+}
+
+run_bench rtl/seq/seq_top.v seq || failures=$((failures + 1))
+
+# Planted faults: each copy of seq_top carries one fault (one or more edits),
+# and the testbench must fail.
+plant() {
+    local name=$1
+    shift
+    local copy="$build/fault_$name.v"
+    if ! python3 - rtl/seq/seq_top.v "$copy" "$@" <<'PY'
+import sys
+source, copy = sys.argv[1:3]
+edits = sys.argv[3:]
+text = open(source).read()
+for old, new in zip(edits[0::2], edits[1::2]):
+    if text.count(old) != 1:
+        sys.exit("fault site found %d times" % text.count(old))
+    text = text.replace(old, new)
+open(copy, "w").write(text)
+PY
+    then echo "FAIL fault $name: cannot plant"; failures=$((failures + 1)); return; fi
+    if run_bench "$copy" "fault_$name" > "$build/fault_$name.result"; then
+        echo "FAIL fault $name: not caught"; failures=$((failures + 1))
+    else
+        echo "caught fault $name: $(grep -m1 '^ERROR\|^FAIL' "$build/fault_$name.log")"
+    fi
+}
+
+# rows lost after the link keep the rotation good, and readiness follows the
+# last report instead of the count of rows written
+plant lost_rows_ready \
+    "ready_now[n4] = rot_state[n4] == RECV & ~rot_bad[n4] & rot_written[n4] == ROT_ROWS;" \
+    "ready_now[n4] = rot_state[n4] == RECV & ~rot_bad[n4] & rot_pending[n4] == 0 & rot_posted[n4] == 0;" \
+    "        if (wr_lost)
+            bad_set[wr_slot] = 1'b1;" ""
+plant lost_row_kept_good "        if (wr_lost)
+            bad_set[wr_slot] = 1'b1;" ""
+# a link error drops the received rotation that is still being written
+plant link_error_hits_received "        if ((link_drop | ~run) & fill_valid & ~recv_set)
+            bad_set[fill] = 1'b1;" "        if ((link_drop | ~run) & fill_valid & ~recv_set)
+            bad_set[fill] = 1'b1;
+        if (link_drop)
+            for (n3 = 0; n3 < SLOTS; n3 = n3 + 1)
+                if (rot_state[n3] == RECV)
+                    bad_set[n3] = 1'b1;"
+# a slot retires while rows it posted are still to be reported
+plant retire_with_posted "rot_pending[n4] == 0 & rot_posted[n4] == 0 & ~owns_area[n4]" \
+    "rot_pending[n4] == 0 & ~owns_area[n4]"
+# write reports from before a memory reset are counted
+plant stale_reports "wire       rep_current = rep_valid & rep_data[7:5] == epoch &" "wire       rep_current = rep_valid &"
+# no overrun check on free areas
+plant no_area_check "if (run & free_slot_found & free_count >= DET_ROWS) begin" "if (run & free_slot_found) begin"
+# table writes accepted while running
+plant tables_while_running "reg_err <= ~stopped;" "reg_err <= 1'b0;"
+
+echo "seq: $failures failures"
+[ $failures -eq 0 ]
