@@ -107,3 +107,144 @@ What a reset of one domain does
 While a domain is in reset, no port of a crossing into it accepts a
 transfer, and the register bridge answers an access to it with status
 0x0001_nnnn.
+
+Crossings
+---------
+
+Every signal that changes clock domain goes through one of the cells in
+``rtl/common``. Words and streams use ``cdc_fifo``, the local register ports
+use ``reg_xing``, single events use ``pulse_xing`` and every domain reset is
+released by ``reset_sync``. No other path may join two clock domains.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - What crosses
+     - Flops
+   * - ``cdc_fifo``
+     - write and read pointers (Gray code), reset-cycle phase (Gray code), reset notice
+     - 2
+   * - ``reg_xing``
+     - request and answer levels, reset-cycle phase (Gray code), reset notice
+     - 2
+   * - ``reg_xing``
+     - access and answer data, held while the level that follows them is up
+     - none
+   * - ``link_monitor``
+     - ``link_clk`` cycle count and the clock-loss count (Gray code)
+     - 2
+   * - ``pulse_xing``
+     - toggle
+     - 3
+   * - ``reset_sync``
+     - reset release
+     - 2
+
+The first flop of a synchronizer feeds only the second. In ``cdc_fifo`` the
+synchronized read pointer is converted to binary in one more register on the
+write side, and the read side compares the synchronized write pointer one
+cycle late, so both flags are conservative.
+
+The reset cycle
+~~~~~~~~~~~~~~~
+
+Each side of a ``cdc_fifo`` or ``reg_xing`` steps through four phases, sent
+to the other side as a two-bit Gray code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Code
+     - Port
+     - Leaves when
+   * - open
+     - 00
+     - open, unless a reset notice is up
+     - its own reset notice or the other's is seen with the other side open, or the other side is in flush
+   * - flush
+     - 01
+     - closed
+     - its own reset has been released and the other side is in flush or empty. On leaving, the side zeroes its pointer and drops what it holds.
+   * - empty
+     - 11
+     - closed
+     - the other side is in empty or reopen
+   * - reopen
+     - 10
+     - closed
+     - the other side is in reopen or open. The write side of a ``cdc_fifo`` also waits until the read pointer it sees is zero.
+
+A side leaves a phase only when the other side is in the same phase or one
+ahead, so the two sides are never more than one phase apart, and every
+change seen through the synchronizer is a single bit. A side zeroes its
+pointer only when the other side is closed, so the other side never samples
+a pointer jumping to zero. By the time either side reopens, the other side
+has zeroed its pointer and the zero has crossed, so the first word read
+after a reopen is always one written after the write side reopened.
+
+The reset notice is a flop set asynchronously by the domain reset and
+cleared when its side leaves flush. It closes its own side at once, and
+crosses as a single level, so the other side closes two of its own cycles
+later even when the reset side has no clock (the link clock lost). The phase
+and pointer registers have no reset, because a side in reset must not zero a
+pointer that the other side may be sampling. They start at zero from the
+configuration and are cleared by the cycle itself.
+
+For example, when the link domain is reset during a frame, the write side of
+the link-to-processing crossing closes at once. The read side sees the
+notice after two ``proc_clk`` cycles, stops delivering, and enters flush.
+The link side leaves flush when its reset ends, each side zeroes its
+pointer on leaving flush, the frame's remaining words are dropped, and both
+sides open again after two more round trips through the synchronizers.
+
+In ``reg_xing`` the network side answers ``reg_err`` itself while it is
+closed, and also when the crossing closes under an access, before the far
+answer has been seen. The far side leaves flush only when it has no access in
+flight, so its unit must answer every ``s_stb`` unless it is reset.
+
+Routed delay of the crossing paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bits of a Gray-coded value must reach their first synchronizer flops
+with a skew of less than one period of the launching clock, or a sample can
+mix two successive values. We bound it by a stronger rule that also covers
+the held data of ``reg_xing``: every path from a flop in one domain to a flop
+in another, as routed, must be shorter than the period of the faster clock
+of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pair
+     - Bound
+   * - ``link_clk`` and ``proc_clk``
+     - 10.0 ns
+   * - ``proc_clk`` and ``mem_clk``
+     - 8.0 ns
+   * - ``link_clk`` and ``mem_clk`` (``reg_xing``)
+     - 8.0 ns
+   * - ``eth_rx_clk`` and ``mem_clk``
+     - 8.0 ns
+   * - ``link_clk`` and the 25 MHz oscillator (``link_monitor``)
+     - 10.0 ns
+
+nextpnr-ecp5 takes no maximum-delay constraint, so the bound is checked in
+its report. With every clock constrained, the log gives ``Max delay posedge
+A -> posedge B`` for each clock pair, and the JSON report holds the same
+worst path under ``critical_paths``. Every entry whose two clocks differ must
+be below the bound of its pair. In the out-of-context runs of the common
+cells at 166 MHz on both clocks (``runs/link_ooc.md``), the worst crossing
+path was 1.15 ns in ``cdc_fifo`` (36 bits, 512 entries) and 1.22 ns in
+``reg_xing``.
+
+The reset release from ``reset_sync`` is an ordinary path inside its own
+domain and is timed as one. The gearing controls of ``link_monitor``
+(``STOP``, the CLKDIVF and IDDRX2F resets) leave the oscillator domain
+unsynchronized on purpose, because the cells they drive have no running
+clock to synchronize to while they change, and each holds for eight
+oscillator cycles.
