@@ -160,67 +160,16 @@ whose logic answers.
      - kernel spectra: bin k of partition p at 0x30000 + 1024 p + k, real part in bits 31..16, imaginary in bits 15..0
      - processing
 
-Tables can be written only while ``CONTROL.RUN`` is clear, and read back
-never (reads answer zero).
+Tables can be written only while the pipeline is stopped, that is, while
+``STATUS`` bit 1 of the processing block is set: ``RUN`` is clear, no
+rotation is held and the backprojector is idle. This can be up to about
+1.3 s after ``RUN`` is cleared, because the rotations already held are
+finished first. Tables are never read back (reads answer zero).
 
-.. list-table:: Network block
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x00000
-     - ``ID``
-     - RO
-     - 0x4246_5031
-     - device identifier
-   * - 0x00002
-     - ``RESET``
-     - WO
-     -
-     - [0] link, [1] processing, [2] memory, [3] Ethernet receive: a set bit starts that domain's reset pulse after the response is queued
-   * - 0x00003
-     - ``RESET_STATUS``
-     - RO
-     -
-     - [3:0] the domain is in reset, bit order as ``RESET``
-   * - 0x00004
-     - ``MAC_HI``
-     - RW
-     - 0x0000_0200
-     - board MAC address bits 47..32
-   * - 0x00005
-     - ``MAC_LO``
-     - RW
-     - 0x0000_0001
-     - board MAC address bits 31..0
-   * - 0x00006
-     - ``IP``
-     - RW
-     - 0xC0A8_0132
-     - board IPv4 address (192.168.1.50)
-   * - 0x00007
-     - ``HOST_IP``
-     - RW
-     - 0
-     - image destination IPv4 address
-   * - 0x00008
-     - ``HOST_MAC_HI``
-     - RW
-     - 0
-     - image destination MAC bits 47..32
-   * - 0x00009
-     - ``HOST_MAC_LO``
-     - RW
-     - 0
-     - image destination MAC bits 31..0
-   * - 0x0000A
-     - ``HOST_PORT``
-     - RW
-     - 0
-     - image destination UDP port; image packets are sent only while nonzero
+.. include:: interface/network.rst
+.. include:: interface/link.rst
+.. include:: interface/processing.rst
+.. include:: interface/memory.rst
 
 Pins
 ====

@@ -84,7 +84,10 @@ def phantoms(geom):
         ("casting", phantom.casting(0.94 * size)),
         ("shepp-logan", phantom.shepp_logan(0.86 * size)),
         ("parcel off centre", phantom.moved(phantom.parcel(0.4 * size, rng), dx=0.2 * size, dy=-0.15 * size)),
-    ]
+    ] + ([
+        # fins of 4 by 120 pixels at a pitch of 8 need the full image to be resolved
+        ("finned", phantom.finned(0.94 * size, fin_length=0.23 * size, pitch=size / 64, fin_width=size / 128)),
+    ] if size >= 512 else [])
 
 
 def check(geom, fmt=None, stages=False, cut=CUT_HALF_WIDTH, out=sys.stdout):

@@ -25,10 +25,10 @@ class KernelTable:
     gain: float
 
 
-# Stored samples per corrected unit of ramp output. A casting filling the
-# image peaks at about 7,200 with this gain, a factor 4.5 below the stored
-# sample's range, which is kept for denser and sharper parts.
-FILTER_GAIN = 16
+# Stored samples per corrected unit of ramp output. At this gain a step of
+# A corrected units gives stored samples of about +-A across the edge, so a
+# flat face never clips, and edge-on fins keep the transforms inside 18 bits.
+FILTER_GAIN = 8
 
 
 def _transform_exponent(geom, fmt):

@@ -54,6 +54,17 @@ def casting(diameter):
     ]
 
 
+def finned(diameter, fins=20, fin_width=4.0, fin_length=120.0, pitch=8.0):
+    """A body with a row of parallel fins along one side, which puts a row's
+    energy into a few high bins in the views that see the fins edge-on."""
+    r = diameter / 2
+    out = [Ellipse(0.0, 0.0, 0.79 * r, 0.46 * r, 0.0, 1.0)]
+    start = -pitch * (fins - 1) / 2
+    for i in range(fins):
+        out.append(Ellipse(start + i * pitch, 0.46 * r + fin_length / 2, fin_width / 2, fin_length / 2, 0.0, 1.0))
+    return out
+
+
 def parcel(width, rng):
     """Random objects in a box-like cluster, for differing rotations."""
     out = [Ellipse(0.0, 0.0, width / 2, 0.6 * width / 2, float(rng.uniform(-20, 20)), 0.3)]

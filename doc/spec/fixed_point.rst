@@ -28,23 +28,23 @@ named.
      - 17-bit signed, C + 1 samples, ``FBP_FFT_IN_SHIFT`` = 0
      - d needs all 17 bits for a step from -32,768 to 32,767
    * - Forward transform X
-     - 18-bit complex, the first 8 butterfly stages kept whole (``FBP_FWD_UNSCALED``), the last 2 halved
-     - X = DFT(d) / 4, peak 19,685, a factor 6.7 of headroom for rows with more edges and noise
+     - 18-bit complex, the first 6 butterfly stages kept whole (``FBP_FWD_UNSCALED``), the last 4 halved
+     - X = DFT(d) / 16, so that rows seen edge-on through many fins stay inside 18 bits (see Headroom)
    * - Twiddle factor
      - 18-bit signed parts, 16 fraction bits
      - specification
    * - Partition spectrum H_p
-     - 16-bit signed parts, scale 2^17 (table peak 32,340)
-     - the running-sum kernel peaks at about 0.25, and the scale gives a filter gain of 16
+     - 16-bit signed parts, scale 2^16
+     - the running-sum kernel peaks at about 0.25, and the scale gives a filter gain of 8
    * - Product Y_j
-     - sum of three exact products, rounded by 14 bits (``FBP_CMAC_SHIFT``), saturated to 18 bits
-     - peak 20,077
+     - sum of three exact products, rounded by 12 bits (``FBP_CMAC_SHIFT``), saturated to 18 bits
+     - keeps the transform exponent of the first formats, so the inverse transform is unchanged
    * - Inverse transform
      - 18-bit complex, the first 3 stages kept whole (``FBP_INV_UNSCALED``), the last 7 halved
-     - peak 27,919 inside the transform
+     - as the forward transform
    * - Stored sample s
-     - 16-bit signed, ``FBP_OUT_SHIFT`` = 0, 16 per corrected unit of ramp output
-     - peak 7,184, a factor 4.6 below the limit for denser or sharper parts
+     - 16-bit signed, ``FBP_OUT_SHIFT`` = 0, 8 per corrected unit of ramp output
+     - a step of A corrected units gives about +-A across the edge, so a flat face never clips; the casting peaks at 3,593
    * - cos, sin, t0
      - 18-bit with 16 fraction bits, t0 32-bit with 16 fraction bits (``FBP_T_FRAC``)
      - a position error below 1/256 sample at the image corners
@@ -64,8 +64,8 @@ named.
      - 16-bit unsigned
      - the host puts zero at 8,192 and full scale at 48,000
 
-The filter gain of 16 is set by the host through the table scale, which is
-the largest that fits the table and gives a gain of at most 16. The smaller
+The filter gain of 8 is set by the host through the table scale, which is
+the largest that fits the table and gives a gain of at most 8. The smaller
 transforms of the reduced geometries halve fewer times, and the table scale
 follows, so the stored samples have the same gain at every N. At N = 64 and
 N = 256 every forward stage is kept, because ``FBP_FWD_UNSCALED`` exceeds
@@ -88,7 +88,8 @@ a wider kernel table and a round-half-to-even butterfly on the plain row
 481 pixels.
 
 The difference d[n] = x[n] - x[n-1] takes the lowest bins away, so the
-forward transform can keep 8 of its 10 stages whole. The kernel becomes the
+forward transform can keep 6 of its 10 stages whole and still leave room
+for rows with sharp periodic structure. The kernel becomes the
 running sum g of the ramp, whose spectrum is nearly flat (0.16 to 0.25), so
 the table's rounding is harmless at every bin. The running sum is nonzero
 far from its centre (it falls off as 1/n), but the partitions reach 1,007
@@ -97,6 +98,26 @@ sample needs at most 784 on either side. The difference costs one
 subtraction per sample at the filter's input and one sample more per row
 (C + 1 <= 2L).
 
+Headroom
+--------
+
+The first formats kept 8 forward stages whole at a filter gain of 16. An
+ellipse body with 20 parallel fins of 4 x 120 pixels at a pitch of 8 pixels
+put a row's energy into a few high bins in the views that see the fins
+edge-on, and the forward transform's seventh stage reached 187,510 and the
+inverse transform's second 208,225, against the 18-bit limit of 131,071.
+That phantom gave 1.18% RMS. The same gain also doubled a flat face's edge
+step into the stored samples, so a block 300 pixels deep clipped at
++-35,192. Keeping 6 forward stages whole at a gain of 8, with
+``FBP_CMAC_SHIFT`` 12 so that the transform exponent is unchanged, brings
+the finned phantom to 0.021% and leaves every other phantom within 0.04%.
+The accuracy check now includes the finned phantom.
+
+No choice of shifts covers every input. Thirty fins of 4 x 400 pixels still
+give 7.4% with these formats. The 0.1% target is therefore stated for parts
+whose rows, seen along any view, cross at most 20 edges of the same sign
+closer than 8 channels apart, each at most 120 pixels of density 1 deep.
+
 Butterfly rounding
 ------------------
 
@@ -104,7 +125,7 @@ Rounding half up makes the halved butterfly outputs about a quarter of a
 bit too large on average, and the last stages of the inverse transform add
 this up to about a third of a stored step on every stored sample. The
 backprojection turns a constant on every sample into a constant on the
-whole image, 0.13% of full scale for a uniform disc at a filter gain of 16
+whole image, 0.13% of full scale for a uniform disc at a filter gain of 16 (the first formats)
 (variant I in the run record). Rounding half to even has no such bias. It
 equals round half up with bit 0 of the result cleared whenever the unhalved
 value is odd, so it costs one gate per butterfly output. Round half up with
@@ -116,9 +137,8 @@ Kernel table
 ------------
 
 The host scales the partition spectra by the largest factor that fits the
-table and gives a filter gain of at most 16, and rounds each part to the
-nearest integer. At N = 1,024 the factor is 2^17, the gain is exactly 16
-and the table peaks at 32,340. For the plain row we had also rounded the
+table and gives a filter gain of at most 8, and rounds each part to the
+nearest integer. At N = 1,024 the factor is 2^16 and the gain is exactly 8. For the plain row we had also rounded the
 four partitions of a bin together and searched the scale for the smallest
 error (variants A to E in the run record). With the differenced row plain
 rounding does as well (0.0307% on the disc against 0.0322%), so the host
@@ -140,7 +160,7 @@ percentage of full scale.
 
 The model's pixels are brought into the reference's units in floating
 point. A reference unit of density is 30,000 / 512 corrected units per
-pixel of path (the host's calibration), G = 16 stored steps per corrected
+pixel of path (the host's calibration), G = 8 stored steps per corrected
 unit (the filter gain from the table scale), 2^8 accumulator
 counts per stored step and views / pi for the backprojection, so
 
@@ -152,9 +172,9 @@ The same figure is also given for the accumulator A / c before the scaler.
 Accuracy
 --------
 
-``python3 -m model.accuracy --stages`` on 2026-12-21 at 08:13 UTC, with the
-formats of ``fbp_fixed.vh`` above, gave the figures below (about 2.5 minutes
-on one core). The target is 0.1% of full scale.
+``python3 -m model.accuracy --stages`` on 2026-12-21 at 08:42 UTC, with the
+formats of ``fbp_fixed.vh`` above, gave the figures below (about 3.5 minutes
+on one core of a loaded machine). The target is 0.1% of full scale.
 
 .. list-table:: Fixed point against double precision, full geometry, 720 views
    :header-rows: 1
@@ -167,32 +187,37 @@ on one core). The target is 0.1% of full scale.
    * - uniform disc, 481 pixels
      - full support
      - 1.020
-     - 0.0307
-     - 0.680
+     - 0.0372
+     - 0.665
    * - casting, 481 pixels
      - full support
      - 1.822
-     - 0.0130
-     - 0.192
+     - 0.0143
+     - 0.197
    * - casting, 481 pixels
      - cut to 513 taps
      - 1.822
-     - 2.6055
-     - 4.480
+     - 2.6049
+     - 4.473
    * - Shepp-Logan head, 440 pixels tall
      - full support
      - 1.103
-     - 0.0153
-     - 0.141
+     - 0.0182
+     - 0.156
    * - parcel, 205 pixels, off centre
      - full support
      - 1.606
-     - 0.0075
-     - 0.050
+     - 0.0123
+     - 0.060
+   * - finned body, 20 fins of 4 x 120 pixels
+     - full support
+     - 1.071
+     - 0.0207
+     - 0.319
 
 The kernel cut to 513 taps misses the target by a factor of 26, as the
 design review found. The stage figures of the same run show where the
 remaining error comes from. For the disc they are 0.028% from the raw
-samples and the correction (integer raw values and 14-bit gains), 0.011%
+samples and the correction (integer raw values and 14-bit gains), 0.025%
 from the filter, 0.003% from the backprojection and 0.001% from the
 scaler, each measured with the other stages in double precision.

@@ -6,11 +6,11 @@
 // forward transform input shift into the 18-bit datapath
 `define FBP_FFT_IN_SHIFT   0
 // leading butterfly stages that do not halve, forward and inverse
-`define FBP_FWD_UNSCALED   8
+`define FBP_FWD_UNSCALED   6
 `define FBP_INV_UNSCALED   3
 
 // kernel product rounding shift
-`define FBP_CMAC_SHIFT     14
+`define FBP_CMAC_SHIFT     12
 // stored sample rounding shift after the inverse transform
 `define FBP_OUT_SHIFT      0
 

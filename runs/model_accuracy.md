@@ -100,3 +100,40 @@ and beam hardening are outside it, since they reach the model and the
 reference alike. Only centred or near-centred objects up to 481 pixels were run at
 full size. The study variants C, D and E need a different kernel table or
 transform width than the RTL has, so they were run in the model only.
+
+## Headroom fix (second review of the changed plan)
+
+The committed formats above (8 forward stages kept whole, filter gain 16)
+were found to saturate on edge-on periodic structure. A body with 20 fins
+of 4 x 120 pixels at a pitch of 8 gave 1.18 % RMS, with the forward
+transform's seventh stage at 187,510 and the inverse transform's second at
+208,225 against the 18-bit limit. We moved to 6 forward stages kept whole,
+`FBP_CMAC_SHIFT` 12 and a filter gain of 8 (table scale 2^16), added the
+finned phantom to the check (full size only, because its fins need the
+whole image to be resolved), and regenerated the test cases.
+
+`python3 -m model.accuracy --stages`, 2026-12-21 08:42 UTC:
+
+| Phantom | Kernel | Full scale | RMS error, pixels (%) | Largest error (%) |
+|---|---|---|---|---|
+| disc | full | 1.0201 | 0.0372 | 0.665 |
+| casting | full | 1.8215 | 0.0143 | 0.197 |
+| casting | cut to 513 taps | 1.8215 | 2.6049 | 4.473 |
+| shepp-logan | full | 1.1031 | 0.0182 | 0.156 |
+| parcel off centre | full | 1.6057 | 0.0123 | 0.060 |
+| finned | full | 1.0710 | 0.0207 | 0.319 |
+
+```
+disc: raw and correction 0.0280, filter 0.0245, backprojection 0.0031, scaler 0.0013, stored peak 1972, filter gain 8.0000
+finned: raw and correction 0.0157, filter 0.0120, backprojection 0.0058, scaler 0.0012, stored peak 5419, filter gain 8.0000
+PASS
+```
+
+| Formats | Disc (%) | Finned (%) |
+|---|---|---|
+| FWD_UNSCALED 8, CMAC_SHIFT 14, gain 16 | 0.0307 | 1.18 (second review's run, not repeated here) |
+| FWD_UNSCALED 6, CMAC_SHIFT 12, gain 8 | 0.0372 | 0.0207 |
+
+Not covered: thirty fins of 4 x 400 pixels still miss (7.4 % in the second
+review's run), so the specification bounds the input class for which the
+target holds.
