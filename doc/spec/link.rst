@@ -52,6 +52,23 @@ four bits, so the receiver can find every lane's nibble boundary from its own
 bits. (0x5 and 0xA repeat after two bits and would leave a two-bit ambiguity
 on lanes 3 and 2.)
 
+Frame pacing
+------------
+
+The board sends frames evenly paced, one every 5,787 link_clk cycles
+(57.87 us) at 1.5 rotations per second. The receiving chain has little room
+for bursts, so the spacing is part of the link's contract. The link
+crossing holds one whole frame (1,024 entries for 770), and the front end
+reads it at one entry per proc_clk cycle, 8.6 us per frame, while it may
+wait up to 34.1 us for the filter to take a row. The filter takes a row
+pair at most every 7,209 cycles (80.1 us). So frame starts must be at least
+40.1 us apart, and the nominal spacing leaves a factor of 1.44. A frame
+that starts while the crossing cannot hold it whole is dropped and counted,
+and its rotation is dropped. Frames closer than 40.1 us are outside the
+contract. The fan-beam upgrade's 1,440 views per rotation halve the
+spacing on the link, so its rebinning unit must buffer fan rows ahead of
+the filter.
+
 Receiver
 --------
 
