@@ -1,0 +1,64 @@
+// Delay of DEPTH cycles
+module filter_delay #(
+    parameter WIDTH = 36,
+    parameter DEPTH = 16
+) (
+    input  wire             clk,
+    input  wire [WIDTH-1:0] din,
+    output wire [WIDTH-1:0] dout
+);
+
+    // Flops are the scarce resource of the whole device (the lane pipelines
+    // take most of them), so only the shortest lines are flops. Lines of 63
+    // entries and more take one EBR each, and the ones between take LUT RAM.
+    localparam BLOCK = DEPTH >= 63;
+    localparam FLOPS = DEPTH < 15;
+
+    generate
+        if (FLOPS) begin : g_flops
+            reg [WIDTH-1:0] line [0:DEPTH-1];
+            integer i;
+
+            always @(posedge clk) begin
+                line[0] <= din;
+                for (i = 1; i < DEPTH; i = i + 1)
+                    line[i] <= line[i-1];
+            end
+
+            assign dout = line[DEPTH-1];
+        end else begin : g_ram
+            // A block RAM line keeps one entry in a register after the read,
+            // because the read data of an EBR arrives late in the cycle.
+            localparam RING = BLOCK ? DEPTH - 1 : DEPTH;
+            localparam ADDR_BITS = $clog2(RING);
+            localparam [31:0]          RING_LAST = RING - 1;
+            localparam [ADDR_BITS-1:0] LAST = RING_LAST[ADDR_BITS-1:0];
+
+            (* ram_style = BLOCK ? "block" : "distributed" *)
+            reg [WIDTH-1:0]      mem [0:RING-1];
+            reg [ADDR_BITS-1:0]  pointer = 0;
+            reg [WIDTH-1:0]      head;
+            wire [ADDR_BITS-1:0] pointer_next = (pointer == LAST) ? {ADDR_BITS{1'b0}} : pointer + 1'b1;
+
+            // The read runs one entry ahead of the write, so the registered
+            // read data is the entry written exactly RING cycles earlier.
+            always @(posedge clk) begin
+                mem[pointer] <= din;
+                head         <= mem[pointer_next];
+                pointer      <= pointer_next;
+            end
+
+            if (BLOCK) begin : g_out
+                reg [WIDTH-1:0] head_q;
+
+                always @(posedge clk)
+                    head_q <= head;
+
+                assign dout = head_q;
+            end else begin : g_direct
+                assign dout = head;
+            end
+        end
+    endgenerate
+
+endmodule
