@@ -39,10 +39,12 @@ At 21.0 % stall a slice takes 32.77 ms / 0.79 = 41.48 ms and a rotation
 663.7 ms, against a rotation period of 666.7 ms. So the rotation before
 rotation r finishes at least 3.0 ms before r's last view arrives, and r can
 start as soon as it is ready. It is ready when its last row pair has passed
-the filter and the row DMA, about 67 us after the last view. Its last slice
-then finishes 663.7 ms later. The last image leaves over the network in
-about 4.5 ms (512 KB at the line rate less framing). The worst case is
-therefore 0.07 + 663.7 + 4.5 = 668.3 ms, which leaves 131.7 ms of margin.
+the filter and the row DMA. The filter takes about 132 us from the start of
+a pair to its last word, so this is about 0.14 ms after the last view. Its
+last slice then finishes 663.7 ms later. The last image leaves over the
+network in about 4.5 ms (512 KB at the line rate less framing). The worst
+case is therefore 0.14 + 663.7 + 4.5 = 668.4 ms, which leaves 131.6 ms of
+margin.
 
 Slice areas
 -----------
