@@ -69,7 +69,7 @@ def check_for(path):
     if path.startswith("rtl/"):
         unit = path.split("/")[1]
         return "tb/%s/run.sh" % unit
-    return "make pack"
+    return "make pack-netlist"
 
 
 def read_table(path):
@@ -146,7 +146,8 @@ def mutate_text(text, row):
         raise ValueError("%s: match %d of %s not on its line" % (row["id"], row["match"], row["operator"]))
     m = matches[row["match"]]
     if row["operator"] == "site":
-        new = 'SITE "%s"' % ("A2" if m.group(0) != 'SITE "A2"' else "A3")
+        # a site of bank 7, the spare bank that no interface of the plan uses
+        new = 'SITE "%s"' % ("C2" if m.group(0) != 'SITE "C2"' else "C1")
     else:
         new = replace(m)
     lines[hits[0]] = line[:m.start()] + new + line[m.end():]
