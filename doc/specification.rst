@@ -402,4 +402,5 @@ answers for itself.
 .. include:: spec/memory.rst
 .. include:: spec/network.rst
 .. include:: spec/sequencer.rst
+.. include:: spec/tile_engines.rst
 .. include:: spec/rates.rst
