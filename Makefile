@@ -11,7 +11,7 @@ RTL       = $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
 LPF       = constraints/fbp.lpf
 NETLIST   = $(BUILD)/synth/fbp_top.json
 
-.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins mutants full pnr bitstream \
+.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins mutants full pnr timing bitstream \
         long-run smoke four-state coverage model clean
 
 # ---------------------------------------------------------------------------
@@ -58,11 +58,17 @@ mutants: synth
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
 
-full: synth pnr bitstream long-run smoke four-state coverage
-	$(PYTHON) flow/summary.py --build $(BUILD) --seeds "$(SEEDS)"
+full: synth pnr timing bitstream long-run smoke four-state coverage
+	@echo "full: all stages passed"
 
 pnr: synth
 	flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr "$(SEEDS)"
+	$(PYTHON) flow/unit_utilization.py --stat $(BUILD)/synth/stat_units.txt --markdown $(BUILD)/pnr/units.md
+	$(PYTHON) flow/placement_png.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json --png $(BUILD)/pnr/placement.png
+
+timing: pnr
+	$(PYTHON) flow/summary.py --pnr $(BUILD)/pnr --seeds "$(SEEDS)" --committed $(SEED) \
+	    --markdown $(BUILD)/pnr/summary.md
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/fbp_top.config $(BUILD)/fbp_top.bit

@@ -32,9 +32,13 @@ for seed in $seeds; do
     pids="$pids $!"
 done
 for pid in $pids; do wait "$pid"; done
+routed=0
 for seed in $seeds; do
-    if [ ! -f "$build/seed$seed/fbp_top.config" ]; then
+    if [ -f "$build/seed$seed/fbp_top.config" ]; then
+        routed=$((routed + 1))
+    else
         echo "pnr: seed $seed has no routed design"
-        exit 1
     fi
 done
+# flow/summary.py judges the seeds; here only a run with nothing routed fails
+[ "$routed" -gt 0 ]

@@ -114,7 +114,9 @@ Crossings
 Every signal that changes clock domain goes through one of the cells in
 ``rtl/common``. Words and streams use ``cdc_fifo``, the local register ports
 use ``reg_xing``, single events use ``pulse_xing`` and every domain reset is
-released by ``reset_sync``. No other path may join two clock domains.
+released by ``reset_sync``. The only other crossing is the network
+block's two-flop sample of each domain's reset for ``RESET_STATUS``, a
+level read by the host. No other path may join two clock domains.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -142,6 +144,9 @@ Synchronizers
      - 3
    * - ``reset_sync``
      - reset release
+     - 2
+   * - ``net_regs``
+     - each domain's reset level, for ``RESET_STATUS`` only
      - 2
 
 The first flop of a synchronizer feeds only the second. In ``cdc_fifo`` the
