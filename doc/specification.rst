@@ -373,7 +373,7 @@ current one is dropped by the loader.
 Image write stream (processing to memory)
 -----------------------------------------
 
-The packer sends bursts of up to 256 words, each a ``START`` entry with the
+The packer sends bursts of 64 words (at most 256 by the format), each a ``START`` entry with the
 word address in bits 23..0 and the ring slot in bits 27..24, ``DATA``
 entries and a ``LAST`` entry, two pixels per word. When every pixel of a
 slice has been sent it sends an ``END`` entry with [3:0] the ring slot,

@@ -185,61 +185,106 @@ Bandwidth
 ---------
 
 An access of n words costs n + 7 cycles for a write and n + 6 for a read,
-and a refresh 9 cycles every 975 (0.92%). The table gives each client's
-cost with its usual access size. Row writes are 256 + 144 words, fan rows
-256 + 128, segments 89.5 words on average, window reads 192 and image
-reads 256 words.
+and a refresh 9 cycles every 975 (9 / 975 = 0.92%). The table gives each
+client's cost with its usual access size. Row writes are 256 + 144 words,
+fan rows 256 + 128, segments 89.5 words on average, window reads 192 and
+image reads 256 words. The image writer gets what is left, in the bursts
+that the backprojector's packer sends. The packer writes every block row
+of 128 pixels as one burst of 64 words with its own ``START`` entry, so an
+image write costs 64 + 7 = 71 cycles for 64 words and never crosses a page
+end.
 
 .. list-table:: Controller time per client (percent of mem_clk cycles)
    :header-rows: 1
 
    * - Client
+     - Arithmetic (cycles per second / 125,000,000)
      - Shipping image
      - Fan-beam upgrade
    * - Row writes, 17,280 rows of 400 words per second
+     - 17,280 x (263 + 151)
      - 5.72
      - 5.72
    * - Fan-row writes, 36,838 rows of 384 words per second
+     - 36,838 x (263 + 135)
      -
      - 11.73
    * - Segment reads, 276,480 of 89.5 words per second
-     - 21.13
-     - 21.13
+     - 276,480 x 95.5
+     - 21.12
+     - 21.12
    * - Window reads, 73,676 of 192 words per second
+     - 73,676 x 198
      -
      - 11.67
    * - Image reads, 12,288 of 256 words per second
+     - 12,288 x 262
      - 2.58
      - 2.58
    * - Refresh
+     - 9 / 975
      - 0.92
      - 0.92
    * - Total without image writes
+     -
      - 30.35
-     - 53.75
-   * - Left for image writes (256-word bursts, 97.3% data)
-     - 67.8% of 500 MB/s = 339 MB/s
-     - 45.0% of 500 MB/s = 225 MB/s
+     - 53.74
+   * - Left for image writes in 64-word bursts (64 / 71 = 90.1% data)
+     - 500 MB/s x (100% - total) x 64 / 71
+     - 62.8% of 500 MB/s = 313.9 MB/s
+     - 41.7% of 500 MB/s = 208.5 MB/s
 
-The usable bandwidth at the upgrade's mix with the image writer saturating
-is 252.4 MB/s for the other clients and 225.1 MB/s of image writes, 477.5
-MB/s of the 500 MB/s peak, or 95.5%. The architecture assumed 350 MB/s.
-The full-length testbench run at this load measured 94.9% of cycles
-carrying data (474.5 MB/s).
+The image writer's average need is 12.6 MB/s, 49,152 bursts per second,
+which costs 49,152 x 71 = 3.49 M cycles or 2.79% of the controller. The
+saturated figure matters only during a block drain.
 
-A block drain is 32 KB. At 339 MB/s it takes 96.7 us (8,700 proc_clk
-cycles) in the shipping image, just above the scaler's own limit of
-8,192 cycles, and at 225 MB/s it takes 145.6 us (13,100 cycles) after
-the upgrade. Both are shorter than the architecture's estimates of 11,400
-and 19,300 cycles.
+An earlier count assumed image bursts of 256 words (256 / 263 = 97.3%
+data) and gave 339 MB/s and 225 MB/s. The packer's short bursts cost
+7 cycles in every 71 instead of every 263, so the image writer now gets
+25 MB/s less in the shipping image and 17 MB/s less after the upgrade.
+
+With the image writer saturating at the upgrade's mix, the other clients
+move 84.2 + 155.6 + 12.6 = 252.4 MB/s and the image writer 208.5 MB/s, so
+460.9 MB/s of the 500 MB/s peak (92.2%) carry data. The architecture
+assumed 350 MB/s. The testbench run at this load measured 92.1% of cycles
+carrying data (table below).
+
+A block drain is 4 x 4,096 pixels x 2 bytes = 32,768 bytes. With the
+SDRAM share above it takes
+
+* shipping image: 32,768 B / 313.9 MB/s = 104.4 us, or 9,394 proc_clk
+  cycles at 90 MHz,
+* fan-beam upgrade: 32,768 B / 208.5 MB/s = 157.2 us, or 14,146
+  proc_clk cycles.
+
+Both are longer than the packer's own limit of 8,320 cycles per drain
+group (see Tile engines), so the drain is set by the SDRAM in both images.
+A drain group would take 4,096 cycles without a drain, so each of a
+slice's 16 blocks loses 9,394 - 4,096 = 5,298 lane cycles in the shipping
+image and 14,146 - 4,096 = 10,050 after the upgrade. Against a slice's
+2,949,120 update cycles that is
+
+* shipping image: 16 x 5,298 = 84,768 cycles, 84,768 / (2,949,120 +
+  84,768) = 2.8% of lane cycles,
+* fan-beam upgrade: 16 x 10,050 = 160,800 cycles, 160,800 / (2,949,120 +
+  160,800) = 5.2% of lane cycles.
+
+The 256-word count gave 8,700 and 13,100 cycles (2.4% and 4.7%). The
+architecture allows the drain 11,400 cycles (3.8%) in the shipping image
+and 19,300 cycles (7.6%) after the upgrade, so both images stay inside
+their drain allowance and inside the 21.0% stall budget, with less margin
+than before. The crossing (512 entries) lets the packer run up to about
+seven bursts ahead of the SDRAM, which shortens a drain a little and is
+not counted here.
 
 Worst-case waits
 ----------------
 
 A wait is counted from the cycle a client's access is ready at the
 arbiter to the cycle it is granted. An access that has been granted runs
-to its end, and the longest is an image write of 256 words, which holds
-the controller for 263 cycles.
+to its end. The longest accesses are the first 256 words of a row or fan
+row (263 cycles), and image reads and segment or window reads of 256
+words (262 cycles). An image write is at most 71 cycles.
 
 .. list-table:: Worst-case waits at the upgrade's load, image writer saturating (mem_clk cycles)
    :header-rows: 1
@@ -250,29 +295,36 @@ the controller for 263 cycles.
      - Testbench
    * - Row writes
      - 271 (2.2 us)
-     - one image write (263), one refresh (9), less the cycle of arrival
+     - a row write of 256 words already running (263), one refresh (9), less the cycle of arrival
      - 271
    * - Segment reads
-     - 1,507 (12.1 us)
-     - one image write (263), a filtered row pair and a fan row in six bursts (1,226), two refreshes (18)
+     - 1,506 (12.0 us)
+     - an image read of 256 words (262), a filtered row pair and a fan row in six bursts (2 x 414 + 398 = 1,226), two refreshes (18)
      - 1,016
    * - Image reads
-     - 3,490 (27.9 us)
-     - the above, a group of 16 segments of 92 words (1,568), two window reads (396), four refreshes
-     - 2,611
+     - 3,488 (27.9 us)
+     - the above, a group of 16 segments of 92 words (16 x 98 = 1,568), two window reads (2 x 198 = 396), two more refreshes (18)
+     - 2,574
    * - Image writes
-     - 4,014 (32.1 us)
-     - the above and two image reads of 256 words (524)
-     - 3,944
+     - 4,012 (32.1 us)
+     - the above and two image reads of 256 words (2 x 262 = 524)
+     - 3,752
 
 The bound for rows holds for any load, because rows come first. The others
 assume the arrival pattern of the architecture: rows in pairs from the
 filter plus one fan row, a group of 16 segments per 4,096 proc_clk cycles
 and window reads at their average rate. A group of 16 segments, together
-with the row traffic that can come first, is answered within 3,500
-mem_clk cycles (2,520 proc_clk cycles), inside its group period of 4,096
-proc_clk cycles. The testbench figures are the ``WAIT_*`` registers after
-the full-length run below.
+with the row traffic that can come first, is answered within 3,488
+mem_clk cycles (27.9 us, 2,511 proc_clk cycles), inside its group period
+of 4,096 proc_clk cycles. The testbench figures are the ``WAIT_*``
+registers after the full-length run below.
+
+The 256-word image bursts of the earlier count made an image write the
+longest access (263 cycles), which gave bounds of 271, 1,507, 3,490 and
+4,014 cycles. With 64-word bursts the blocking access of each bound is a
+row write or an image read instead, one cycle shorter or the same, so the
+bounds hardly move. The image writer's worst wait per burst is the same,
+but it now waits once for every 64 words instead of every 256.
 
 FIFO depths
 -----------
@@ -283,11 +335,14 @@ of filtered rows with a fan row right behind them, 1,187 entries arriving
 at the filter's peak of two words per proc_clk cycle (1.44 per mem_clk
 cycle), while the memory side moves one entry per cycle into its 512-word
 staging RAM, writes a burst only when it is complete, and finds each
-burst's first slot taken by an image write and a refresh. A cycle-level
-model of that case, with the refresh and image write moved to every
-alignment, gives a peak of 385 entries (261 in the shipping image with no
-fan rows). The testbench peak was 365. We choose 512 entries, which leaves
-127 entries of margin.
+burst's first slot taken by an access of 263 cycles and a refresh. A
+cycle-level model of that case, with the refresh and the blocking access
+moved to every alignment, gives a peak of 385 entries (261 in the shipping
+image with no fan rows). The model took a 256-word image write as the
+blocking access. With the packer's 64-word bursts the longest access that
+another client can have running is an image read of 256 words (262
+cycles), so 385 is still an upper bound. The testbench peak was 365. We
+choose 512 entries, which leaves 127 entries of margin.
 
 .. list-table:: Depths of the crossings and buffers
    :header-rows: 1
@@ -315,7 +370,7 @@ fan rows). The testbench peak was 365. We choose 512 entries, which leaves
    * - Image write crossing
      - top level, DEPTH_LOG2 = 9
      - 512
-     - two bursts of 256 words and their START entries, as ``img_free[9:0]`` implies
+     - the packer starts a 64-word burst when ``img_free`` shows 73 entries (the words, the ``START`` and its own 8-entry queue), so the crossing holds about seven bursts
    * - Row and image staging
      - ``mem_wr_stage``, one EBR each
      - 512 words
@@ -418,6 +473,111 @@ burst boundary. A reader sees another client's write for certain only
 after that write's report (``rep_valid``) or completion (``imgdone_valid``)
 has been given, which is how the sequencer and the network unit use them.
 
+Ordering model
+--------------
+
+The ordering rules above were model-checked in Murphi
+(``model/murphi/memory.m``), as a message model of ``mem_top``, its
+staging, the crossings and the three processing-side clients. The row
+writer sends a ``START`` and two words, the packer sends an image as two
+one-word bursts, each with its ``START``, and then an ``END``, and the
+loader sends segment requests of two words. Every crossing holds two
+entries, each staging queue three descriptors and the response buffer two
+entries. The controller takes one burst at a time from either staging
+queue in any order, so the check does not rely on the arbiter's
+priorities, and it writes the burst's word in a later step. A memory or
+processing reset can happen once, at any point. Two runs keep the state
+count small: the row writer with the packer (the two write clients), and
+the row writer with the loader.
+
+The model checks these properties at the unit's ports and at the clients:
+
+* data: a report or ``END`` leaves the unit only when every word of its
+  row or image is in SDRAM, and every word is written where its ``START``
+  put it;
+* order: reports and ``END`` entries leave in the order of their rows and
+  images, and the sequencer and the network see them in the order sent;
+  each segment response starts with a ``START`` carrying the generation of
+  the oldest open request, its words follow in order and ``LAST`` marks
+  the final one;
+* stale messages: after a memory reset no report, ``END`` or response
+  entry of anything sent before it reaches a client. After a processing
+  reset older ones may still arrive, and they must come ahead of every new
+  one and carry the old generation;
+* unexpected messages: a report, ``END`` or response with nothing owed at
+  the port, a response word without its ``START``, or a ``START`` inside a
+  response;
+* progress, as liveness: from every state the clients can be brought to
+  rest with every row reported, every ``END`` passed and every request
+  answered. A credit that never frees or a note that is never passed fails
+  this.
+
+``make -C model/murphi`` runs the two memory runs after the area and
+bridge models, and the whole target took 4 min 9 s on this machine.
+
+.. list-table:: Model runs (``make -C model/murphi``, two threads, this machine)
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``memory``, rows and images
+     - 3,559,875
+     - 50 s
+     - no error
+   * - ``memory``, rows and segments (``IMAGES=0 SEGMENTS=1``)
+     - 565,962
+     - 7 s
+     - no error
+   * - ``memory``, rows and images, three entries per crossing (``make deep``)
+     - 5,938,834
+     - 99 s
+     - no error
+   * - ``memory``, rows and segments, three entries per crossing (``make deep``)
+     - 679,519
+     - 9 s
+     - no error
+   * - ``memory`` with ``BUG=1`` (``make bad``), a note passed while its burst is still running
+     - 622
+     - under 1 s
+     - caught: report before the row is in SDRAM
+
+The model found no fault in the rules as the RTL implements them. The
+planted bug is the same fault as the ``report`` case of
+``tb/mem/bad_inputs.sh``, and its image twin is that script's ``imgdone``
+case, so both counterexamples are directed tests of the unit testbench.
+We also tried, outside the committed targets, leaving the response buffer
+or the write crossings unflushed by a memory reset and requiring three
+free response entries for a two-entry buffer. Each was reported (a
+response with no request behind it, a report from before the memory
+reset, and the segment liveness property).
+
+What had to be decided:
+
+* ``rep_valid`` has no ready, so a report met by a closed report crossing
+  is lost. That happens only during a processing reset, after which the
+  sequencer ignores reports of the old generation anyway. The model lets a
+  note wait while the open crossing is full, standing for the sequencer
+  reading every cycle.
+* A row cut by a memory reset keeps sending its remaining words after the
+  crossing reopens, which is the harder case for the memory side. They
+  have no ``START`` and must be dropped.
+* A processing reset does not touch the memory side. Bursts, notes and
+  responses already inside it finish, and only the crossings are flushed.
+* A segment read returns its words in the step that grants it, because
+  the order of responses depends only on the single request in the DMA
+  and the FIFO behind it. Write bursts keep the grant and the write apart,
+  which is the window a note must not overtake.
+
+The model leaves out burst lengths and page ends (every burst is one
+word), the data FIFOs behind the descriptors, refresh and every cycle
+count, the image read client and the register port, the crossings' reset
+phases (a reset closes and flushes every crossing in one step), the
+network domain, and more than one reset or generation wrap (the RTL's
+generation has 4 bits). The order between clients is free and is not
+checked.
+
 Verification
 ------------
 
@@ -432,17 +592,25 @@ on, so a capture outside the window returns unknown data. Between the
 unit's pin flops and the model the bench adds the budget's tCO and trace
 delays, with sdram_clk half a period late.
 
-The traffic generators load every client at the upgrade's average rates
-of the traffic table, with the image writer offering bursts without a
-break. Rows come in pairs at two words per proc_clk cycle through a model
-of the 512-entry crossing that fails on overflow, with fan rows between
-them. Segments come in groups of 16, one in each group over a page end,
-with window reads between groups. Image reads are one image row, with
-every fourth a whole page that is split in two. Every word read is
-checked against what was written. At each report and each image
-completion the bench reads the model's storage and requires every word of
-that row or mini image to be there already. It also checks the order of
-reports and completions, the response types and generations, the
+The traffic generators load every client at the upgrade's average rates of
+the traffic table, with the image writer offering bursts without a break.
+Rows come in pairs at two words per proc_clk cycle through a model of the
+512-entry crossing that fails on overflow, with fan rows between them.
+Segments come in groups of 16, one in each group over a page end, with
+window reads between groups. Image reads are one image row, with every
+fourth a whole page that is split in two. The image writer sends mini
+images of four pages (eight image rows of 256 words) in the packer's
+pattern: 32 bursts of 64 words, each with its ``START``, taken block by
+block, with the two bursts of a block row four image rows apart, and then
+an ``END``. Only the number of image rows between the two bursts and the
+image size differ from the packer at full size, and neither changes an
+access. With ``PACKER_BURSTS=0`` the bench sends the older mix instead,
+eight bursts of 256 and 128 words with one across a page end, which is the
+only traffic that makes the unit split an image write at a page end. Every
+word read is checked against what was written. At each report and each
+image completion the bench reads the model's storage and requires every
+word of that row or mini image to be there already. It also checks the
+order of reports and completions, the response types and generations, the
 unit's internal credit buffers, that no port moves during reset and that
 no control output is unknown after it.
 
@@ -458,30 +626,43 @@ passes only on its own PASS line. The runs below all passed.
      - Waits: row, segment, image read, image write
      - Row crossing fill
    * - Upgrade load, tCO 3.2 ns, traces 0.5 ns
-     - 94.9%
-     - 86.0, 156.1, 15.4, 218.3
-     - 271, 1,016, 2,611, 3,944
+     - 92.1%
+     - 86.0, 156.0, 15.4, 204.5
+     - 271, 1,016, 2,574, 3,752
      - 365
    * - Same, tCO 2.5 ns, traces 0.3 ns
-     - 94.9%
+     - 92.1%
      - same
      - same
      - 365
    * - Same, tCO 4.0 ns, traces 0.5 ns
-     - 94.9%
+     - 92.1%
      - same
      - same
      - 365
    * - Upgrade load, memory reset at cycle 100,000
-     - 94.9%
-     - 52.4, 104.6, 14.4, 271.1 (over the whole run)
-     - 271, 908, 2,207, 2,365 (after the reset)
+     - 91.6%
+     - 52.4, 104.6, 14.4, 254.4 (over the whole run)
+     - 271, 908, 2,035, 2,436 (after the reset)
      - 365
    * - Shipping load
-     - 94.8%
-     - 28.9, 99.9, 15.4, 330.8
-     - 271, 929, 2,030, 2,838
+     - 90.6%
+     - 28.9, 99.9, 15.4, 309.9
+     - 271, 931, 2,021, 2,774
      - 247
+   * - Upgrade load, ``PACKER_BURSTS=0``
+     - 94.9%
+     - 86.0, 156.1, 15.4, 218.3
+     - 271, 1,016, 2,611, 3,944
+     - 365
+
+The bench also prints how long a 32 KB block drain would take at the
+image write rate it measured. At the upgrade's load that is 160.2 us
+(14,419 proc_clk cycles), and at the shipping load 105.7 us (9,517
+cycles). Its other clients carry 257.4 MB/s at the upgrade's load, more
+than the table's 252.4 MB/s, so these are a little longer than the
+computed 14,146 and 9,394 cycles. ``runs/mem_bandwidth.md`` compares these
+runs with the 256-word bursts.
 
 Row traffic includes the START entries. The image read rate is above the
 table's 12.6 MB/s because every fourth request reads a whole page. In the
@@ -491,13 +672,13 @@ START in the first cycle after the reset ends. Traffic then starts again
 from empty, and every word read after the reset is checked.
 
 ``tb/mem/bad_inputs.sh`` plants one fault at a time and requires a check
-to catch it: a capture one edge early, a report passed before its burst
-is written, a refresh interval of 72 us, a WRITE one cycle before tRCD, a
-row crossing of 256 entries, a missing place-and-route report, and an
-inferred tristate on the data pins that keeps the flops out of the
-IOLOGIC. ``tb/mem/lint.sh`` runs Verilator's lint, ``tb/mem/ooc.sh``
-the timing of the unit alone (``runs/mem_ooc.md``) and
-``tb/mem/ioff_check.sh`` the pin flop packing.
+to catch it: a capture one edge early, a report passed before its burst is
+written, an image ``END`` passed the same way, a refresh interval of 72
+us, a WRITE one cycle before tRCD, a row crossing of 256 entries, a
+missing place-and-route report, and an inferred tristate on the data pins
+that keeps the flops out of the IOLOGIC. ``tb/mem/lint.sh`` runs
+Verilator's lint, ``tb/mem/ooc.sh`` the timing of the unit alone
+(``runs/mem_ooc.md``) and ``tb/mem/ioff_check.sh`` the pin flop packing.
 
 The bench does not model the input flops' own setup and hold, which the
 I/O budget covers, and does not measure line coverage.

@@ -40,16 +40,19 @@ if [ $status = 124 ]; then
     echo "FAIL $name: no result within $limit s"
     exit 1
 fi
+# an invariant or assertion names its rule in the trace, a liveness property on its own line
+violation=$(grep -A2 'error trace for' "$build/$name.log" | sed -n 3p | sed 's/^[[:space:]]*//')
+[ -n "$violation" ] || violation=$(grep -o 'liveness property ".*" violated' "$build/$name.log" | head -1)
+
 if [ "$expect" = pass ]; then
     if [ $status = 0 ] && grep -q 'No error found' "$build/$name.log"; then
         echo "PASS $name: $states, $seconds s"
         exit 0
     fi
-    echo "FAIL $name: $(grep -A2 'error trace for' "$build/$name.log" | sed -n 3p | sed 's/^[[:space:]]*//')"
+    echo "FAIL $name: $violation"
     echo "     trace in $build/$name.log"
     exit 1
 fi
-violation=$(grep -A2 'error trace for' "$build/$name.log" | sed -n 3p | sed 's/^[[:space:]]*//')
 if [ $status != 0 ] && [ -n "$violation" ]; then
     echo "PASS $name: planted bug caught: $violation"
     exit 0

@@ -35,6 +35,8 @@ plant capture mem_sdram.v "parameter CAPTURE  = 5" "parameter CAPTURE  = 4" &&
   expect_fail capture "segment word has the wrong data" $sim/bad_capture.log env RTL=$bad/rtl_capture NAME=bad_capture tb/mem/run_tb.sh RUN_CYCLES=40000
 plant report mem_top.v "wire        row_pop_note = ctrl_idle && row_head_valid" "wire        row_pop_note = row_head_valid" &&
   expect_fail report "row reported before all of its words were written" $sim/bad_report.log env RTL=$bad/rtl_report NAME=bad_report tb/mem/run_tb.sh RUN_CYCLES=40000
+plant imgdone mem_top.v "wire        img_pop_note = ctrl_idle && img_head_valid" "wire        img_pop_note = img_head_valid" &&
+  expect_fail imgdone "image END passed before all of its words were written" $sim/bad_imgdone.log env RTL=$bad/rtl_imgdone NAME=bad_imgdone tb/mem/run_tb.sh RUN_CYCLES=40000
 plant refresh mem_sdram.v "localparam REFI      = 975;" "localparam REFI      = 9000;" &&
   expect_fail refresh "refresh overdue" $sim/bad_refresh.log env RTL=$bad/rtl_refresh NAME=bad_refresh tb/mem/run_tb.sh RUN_CYCLES=40000
 plant trcd mem_sdram.v "if (next_step == 10'd3) begin" "if (next_step == 10'd2) begin" &&

@@ -10,6 +10,9 @@ module tb_mem;
   parameter integer ROW_FIFO_DEPTH = 512;
   parameter integer SEG_REQ_DEPTH  = 32;
   parameter integer UPGRADE        = 1;
+  // image bursts as the backprojector's packer sends them (1), or the older
+  // mix of 256- and 128-word bursts with one over a page end (0)
+  parameter integer PACKER_BURSTS  = 1;
   // board and I/O delays in ns, see the I/O budget
   parameter real    T_CO           = 3.2;
   parameter real    FLIGHT         = 0.5;
@@ -446,19 +449,37 @@ module tb_mem;
   end
 
   // ------------------------------------------------------------------
-  // image writes, offered without a break: mini images of 1,792 words in
-  // eight bursts, one of which crosses a page, then an END
+  // image writes, offered without a break. A mini image is four pages, and
+  // the packer sends it as 32 bursts of 64 words, block by block, each block
+  // row going out as two bursts four image rows apart, then an END.
 
-  localparam integer MINI_WORDS = 1792;
-  integer burst_size [0:7];
+  integer mini_words;
+  integer burst_total;
+  integer burst_size   [0:31];
+  integer burst_offset [0:31];
+  integer b;
   initial begin
-    burst_size[0] = 256; burst_size[1] = 128; burst_size[2] = 256; burst_size[3] = 256;
-    burst_size[4] = 256; burst_size[5] = 256; burst_size[6] = 128; burst_size[7] = 256;
+    if (PACKER_BURSTS) begin
+      mini_words = 2048;
+      burst_total = 32;
+      for (b = 0; b < 32; b = b + 1) begin
+        burst_size[b] = 64;
+        burst_offset[b] = ((b % 8) / 2 + 4 * (b % 2)) * 256 + (b / 8) * 64;
+      end
+    end else begin
+      mini_words = 1792;
+      burst_total = 8;
+      burst_size[0] = 256; burst_size[1] = 128; burst_size[2] = 256; burst_size[3] = 256;
+      burst_size[4] = 256; burst_size[5] = 256; burst_size[6] = 128; burst_size[7] = 256;
+      burst_offset[0] = 0;
+      for (b = 1; b < 8; b = b + 1)
+        burst_offset[b] = burst_offset[b - 1] + burst_size[b - 1];
+    end
   end
 
-  integer img_mini = 0, img_burst = 0, img_word = 0, img_offset = 0;
+  integer img_mini = 0, img_burst = 0, img_word = 0;
   integer img_phase = 0;        // 0 START, 1 words, 2 END
-  integer img_words_written = 0;
+  integer img_words_written = 0, img_bursts_written = 0;
   integer img_end_time [0:1023];
   integer img_latency_max = 0;
   integer mini_page;
@@ -476,18 +497,18 @@ module tb_mem;
       mini_page = mini_base(img_mini);
       case (img_phase)
         0: begin
-          if (img_burst == 0 && img_offset == 0)
+          if (img_burst == 0)
             for (q = 0; q < 4; q = q + 1) begin
               page_ok[mini_page + q] = 1'b0;
               epoch[mini_page + q] = epoch[mini_page + q] + 1'b1;
             end
           img_entry = {4'd1, 4'd0, img_mini[3:0], 24'd0};
-          img_entry[23:0] = mini_page * 512 + img_offset;
+          img_entry[23:0] = mini_page * 512 + burst_offset[img_burst];
           img_word = 0;
         end
         1: begin
           img_entry = {img_word == burst_size[img_burst] - 1 ? 4'd3 : 4'd2,
-                      expected(mini_page * 512 + img_offset + img_word)};
+                      expected(mini_page * 512 + burst_offset[img_burst] + img_word)};
         end
         default: begin
           img_entry = {4'd4, 8'd0, img_mini[15:0], 4'd0, img_mini[3:0]};
@@ -507,16 +528,15 @@ module tb_mem;
             img_word = img_word + 1;
             img_words_written = img_words_written + 1;
             if (img_word == burst_size[img_burst]) begin
-              img_offset = img_offset + burst_size[img_burst];
               img_burst = img_burst + 1;
-              img_phase = img_burst == 8 ? 2 : 0;
+              img_bursts_written = img_bursts_written + 1;
+              img_phase = img_burst == burst_total ? 2 : 0;
             end
           end
           default: begin
             img_end_time[img_mini % 1024] = cycle;
             img_mini = img_mini + 1;
             img_burst = 0;
-            img_offset = 0;
             img_phase = 0;
           end
         endcase
@@ -532,7 +552,7 @@ module tb_mem;
       if (imgdone_data !== {8'd0, img_done_count[15:0], 4'd0, img_done_count[3:0]})
         fail("image END out of order");
       mini_page = mini_base(img_done_count);
-      for (w = 0; w < MINI_WORDS; w = w + 1)
+      for (w = 0; w < mini_words; w = w + 1)
         if (chip.peek(mini_page * 512 + w) !== expected(mini_page * 512 + w))
           fail("image END passed before all of its words were written");
       for (q = 0; q < 4; q = q + 1)
@@ -630,7 +650,7 @@ module tb_mem;
       rows_sent = 0; rows_reported = 0;
       seg_made = 0; seg_sent = 0; seg_done = 0; seg_in_response = 1'b0;
       rd_made = 0; rd_done = 0; rd_word = 0; rd_pending = 1'b0;
-      img_mini = 0; img_burst = 0; img_offset = 0; img_phase = 0; img_done_count = 0;
+      img_mini = 0; img_burst = 0; img_phase = 0; img_done_count = 0;
       next_report = row_tag;
       seg_req_valid_q = 1'b0;
       // the first cycle out of reset already offers a row and an image burst
@@ -690,6 +710,10 @@ module tb_mem;
     $display("image writes   %8d  %8.1f   END to imgdone %0d",
              img_words_written, 500.0 * img_words_written / measured, img_latency_max);
     $display("segment requests made %0d, answered %0d", seg_made, seg_done);
+    $display("image bursts %0d of %0d words on average, a 32 KB block drain at this rate takes %0.1f us (%0.0f proc_clk cycles)",
+             img_bursts_written, img_words_written / (img_bursts_written > 0 ? img_bursts_written : 1),
+             32768.0 / (500.0 * img_words_written / measured),
+             90.0 * 32768.0 / (500.0 * img_words_written / measured));
     $display("SDRAM data cycles %0d of %0d (%0.1f%%), refreshes %0d, longest refresh gap %0.0f ns",
              chip.data_cycles, chip.cycles, 100.0 * chip.data_cycles / chip.cycles,
              chip.refreshes, chip.refresh_gap_max);
