@@ -1,0 +1,1155 @@
+// Self-checking testbench of net_top with host, PHY, register and memory models
+`timescale 1ns / 1fs
+`default_nettype none
+
+module net_tb;
+
+    parameter IMAGE = 16;
+    parameter PPM   = 100;
+
+    localparam WORDS = IMAGE / 2;
+
+    // waits sized for the image: a row packet takes about 1,110 cycles at 512 pixels
+    localparam integer IMAGE_WAIT = 200000 + 3 * IMAGE * (60 + IMAGE * 2);
+
+    localparam [47:0] BOARD_MAC = 48'h02_00_00_00_00_01;
+    localparam [31:0] BOARD_IP  = 32'hC0A8_0132;
+    localparam [47:0] HOST_MAC  = 48'h02_11_22_33_44_55;
+    localparam [31:0] HOST_IP   = 32'hC0A8_010A;
+    localparam [15:0] HOST_PORT = 16'd50000;
+    localparam [15:0] IMAGE_DST = 16'd50001;
+
+    integer errors = 0;
+
+    // ------------------------------------------------------------------
+    // clocks and resets
+
+    reg mem_clk = 1'b0, txc_clk = 1'b0, rx_clk = 1'b0;
+    real rx_half;
+
+    initial begin
+        rx_half = 4.0 / (1.0 + PPM * 1.0e-6);
+        $display("eth_rx_clk half period %0.7f ns (%0d ppm against mem_clk)", rx_half, PPM);
+    end
+
+    always #4 mem_clk = ~mem_clk;
+    initial #2 forever #4 txc_clk = ~txc_clk;
+    initial #1.3 forever #(rx_half) rx_clk = ~rx_clk;
+
+    reg  tb_rst = 1'b1;
+    reg  tb_rx_rst = 1'b0;
+    wire net_rst;
+    wire rx_rst;
+    wire [3:0] rst_req;
+
+    reset_sync net_reset (.clk(mem_clk), .arst(tb_rst), .rst(net_rst));
+    reset_sync rx_reset (.clk(rx_clk), .arst(tb_rst | tb_rx_rst | rst_req[3]), .rst(rx_rst));
+
+    // ------------------------------------------------------------------
+    // unit under test
+
+    reg        rx_ctl = 1'b0;
+    reg  [3:0] rxd = 4'd0;
+    wire       txc, tx_ctl;
+    wire [3:0] txd;
+    wire [9:0] rxd_ddr, txd_ddr;
+    wire       mdc, mdio_o, mdio_oe, mdio_i, phy_rst_n;
+    tri1       mdio;
+
+    wire        reg_stb, reg_we;
+    wire [19:0] reg_addr;
+    wire [31:0] reg_wdata;
+    wire        reg_ack;
+    wire [31:0] reg_rdata;
+    wire        reg_err;
+
+    wire        rx_reg_stb, rx_reg_we, rx_reg_ack, rx_reg_err;
+    wire [19:0] rx_reg_addr;
+    wire [31:0] rx_reg_wdata, rx_reg_rdata;
+
+    reg         mem_ready = 1'b1;
+    reg         imgdone_valid = 1'b0;
+    reg  [31:0] imgdone_data = 32'd0;
+    wire        rd_req_valid;
+    reg         rd_req_ready = 1'b0;
+    wire [23:0] rd_req_addr;
+    wire [8:0]  rd_req_count;
+    reg         rd_data_valid = 1'b0;
+    reg  [31:0] rd_data = 32'd0;
+    wire        img_release_valid;
+    wire [3:0]  img_release_slot;
+    reg  [3:0]  domain_in_reset = 4'd0;
+
+    rgmii_io io (
+        .rx_clk(rx_clk), .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd), .rgmii_rxd_ddr(rxd_ddr),
+        .tx_clk(mem_clk), .txc_clk(txc_clk), .rgmii_txd_ddr(txd_ddr),
+        .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl), .rgmii_txd(txd),
+        .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .mdio(mdio)
+    );
+
+    net_top #(.IMAGE(IMAGE), .FAST_SIM(1)) dut (
+        .clk(mem_clk), .rst(net_rst), .rx_clk(rx_clk), .rx_rst(rx_rst),
+        .rgmii_rxd_ddr(rxd_ddr), .rgmii_txd_ddr(txd_ddr),
+        .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .phy_rst_n(phy_rst_n),
+        .reg_stb(reg_stb), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_err(reg_err),
+        .rx_reg_stb(rx_reg_stb), .rx_reg_we(rx_reg_we), .rx_reg_addr(rx_reg_addr),
+        .rx_reg_wdata(rx_reg_wdata), .rx_reg_ack(rx_reg_ack), .rx_reg_rdata(rx_reg_rdata),
+        .rx_reg_err(rx_reg_err),
+        .mem_ready(mem_ready), .imgdone_valid(imgdone_valid), .imgdone_data(imgdone_data),
+        .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
+        .rd_req_count(rd_req_count), .rd_data_valid(rd_data_valid), .rd_data(rd_data),
+        .img_release_valid(img_release_valid), .img_release_slot(img_release_slot),
+        .rst_req(rst_req), .domain_in_reset(domain_in_reset)
+    );
+
+    // ------------------------------------------------------------------
+    // CRC-32 as the host computes it
+
+    function [31:0] crc_byte;
+        input [31:0] crc;
+        input [7:0]  data;
+        integer k;
+        begin
+            crc_byte = crc;
+            for (k = 0; k < 8; k = k + 1)
+                crc_byte = (crc_byte[0] ^ data[k]) ? ((crc_byte >> 1) ^ 32'hEDB88320) : (crc_byte >> 1);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // host transmitter: builds frames and drives the receive pins
+
+    reg [7:0]  frame [0:2047];
+    integer    frame_len;
+    integer    error_byte = -1;
+    reg [7:0]  line [0:2047];
+    reg [31:0] wr_words [0:255];
+
+    task put8(input integer pos, input [7:0] value);
+        frame[pos] = value;
+    endtask
+
+    task put16(input integer pos, input [15:0] value);
+        begin frame[pos] = value[15:8]; frame[pos + 1] = value[7:0]; end
+    endtask
+
+    task put32(input integer pos, input [31:0] value);
+        begin put16(pos, value[31:16]); put16(pos + 2, value[15:0]); end
+    endtask
+
+    task put48(input integer pos, input [47:0] value);
+        begin put16(pos, value[47:32]); put32(pos + 2, value[31:0]); end
+    endtask
+
+    // Ethernet, IPv4 and UDP headers around a payload already at byte 42
+    task build_udp(input [47:0] dst_mac, input [31:0] dst_ip, input [15:0] dst_port,
+                   input integer payload_len, input bad_sum);
+        integer k;
+        reg [31:0] sum;
+        begin
+            put48(0, dst_mac);
+            put48(6, HOST_MAC);
+            put16(12, 16'h0800);
+            put8(14, 8'h45);
+            put8(15, 8'h00);
+            put16(16, 20 + 8 + payload_len);
+            put16(18, 16'h1234);
+            put16(20, 16'h4000);
+            put8(22, 8'd64);
+            put8(23, 8'd17);
+            put16(24, 16'h0000);
+            put32(26, HOST_IP);
+            put32(30, dst_ip);
+            sum = 0;
+            for (k = 14; k < 34; k = k + 2)
+                sum = sum + {frame[k], frame[k + 1]};
+            sum = (sum & 32'hFFFF) + (sum >> 16);
+            sum = (sum & 32'hFFFF) + (sum >> 16);
+            put16(24, ~sum[15:0] ^ (bad_sum ? 16'h0100 : 16'h0000));
+            put16(34, HOST_PORT);
+            put16(36, dst_port);
+            put16(38, 8 + payload_len);
+            put16(40, 16'hABCD);
+            frame_len = 42 + payload_len;
+        end
+    endtask
+
+    // register request; extra adds bytes that the length check must catch
+    task build_request(input [7:0] op, input [7:0] count, input [31:0] session,
+                       input [31:0] sequence_number, input [31:0] addr, input [15:0] magic,
+                       input integer extra);
+        integer k, words;
+        begin
+            put16(42, magic);
+            put8(44, op);
+            put8(45, count);
+            put32(46, session);
+            put32(50, sequence_number);
+            put32(54, addr);
+            words = (op == 8'd2) ? count + 1 : 0;
+            for (k = 0; k < words; k = k + 1)
+                put32(58 + 4 * k, wr_words[k]);
+            for (k = 0; k < extra; k = k + 1)
+                put8(58 + 4 * words + k, k[7:0]);
+            build_udp(BOARD_MAC, BOARD_IP, 16'h4246, 16 + 4 * words + extra, 1'b0);
+        end
+    endtask
+
+    task build_arp(input [31:0] target_ip);
+        begin
+            put48(0, 48'hFFFF_FFFF_FFFF);
+            put48(6, HOST_MAC);
+            put16(12, 16'h0806);
+            put16(14, 16'h0001);
+            put16(16, 16'h0800);
+            put8(18, 8'h06);
+            put8(19, 8'h04);
+            put16(20, 16'h0001);
+            put48(22, HOST_MAC);
+            put32(28, HOST_IP);
+            put48(32, 48'd0);
+            put32(38, target_ip);
+            frame_len = 42;
+        end
+    endtask
+
+    // Data are centre-aligned: each nibble is set 2 ns after the opposite edge.
+    task send_frame(input bad_fcs);
+        integer k, n;
+        reg [31:0] crc;
+        begin
+            while (frame_len < 60) begin
+                frame[frame_len] = 8'h00;
+                frame_len = frame_len + 1;
+            end
+            crc = 32'hFFFFFFFF;
+            for (k = 0; k < frame_len; k = k + 1)
+                crc = crc_byte(crc, frame[k]);
+            crc = ~crc ^ (bad_fcs ? 32'h0000_0100 : 32'h0);
+
+            n = 0;
+            for (k = 0; k < 7; k = k + 1) begin line[n] = 8'h55; n = n + 1; end
+            line[n] = 8'hD5; n = n + 1;
+            for (k = 0; k < frame_len; k = k + 1) begin line[n] = frame[k]; n = n + 1; end
+            for (k = 0; k < 4; k = k + 1) begin line[n] = crc[8 * k +: 8]; n = n + 1; end
+
+            @(negedge rx_clk);
+            for (k = 0; k < n; k = k + 1) begin
+                #2 rxd = line[k][3:0]; rx_ctl = 1'b1;
+                @(posedge rx_clk);
+                #2 rxd = line[k][7:4]; rx_ctl = (k != error_byte);
+                @(negedge rx_clk);
+            end
+            #2 rxd = 4'd0; rx_ctl = 1'b0;
+            repeat (12) @(posedge rx_clk);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // host receiver: checks every frame on the transmit pins
+
+    reg [7:0]  monitor [0:2047];
+    integer    monitor_len = 0;
+    reg        monitor_in_frame = 1'b0;
+    integer    gap = 100;
+    reg [3:0]  low_nibble;
+    reg        low_en;
+
+    reg [7:0]  response [0:2047];
+    integer    response_len = 0;
+    integer    responses_seen = 0;
+    integer    responses_dropped = 0;
+    integer    drop_responses = 0;
+    integer    arp_seen = 0;
+    integer    frames_seen = 0;
+
+    // expected images
+    reg [3:0]  expect_slot [0:63];
+    reg [3:0]  expect_row [0:63];
+    reg [15:0] expect_rotation [0:63];
+    integer    expect_write = 0, expect_head = 0;
+    reg        ignore_images = 1'b0;
+    integer    images_ignored = 0;
+    integer    expect_y = 0;
+    integer    image_number = 0;
+    integer    image_packets = 0;
+    integer    images_done = 0;
+
+    function [31:0] pattern;
+        input [23:0] addr;
+        pattern = {~addr[15:0], addr[15:0]} ^ {8'h00, addr[23:16], 16'h0000};
+    endfunction
+
+    task check(input condition, input [8*48-1:0] what);
+        if (!condition) begin
+            errors = errors + 1;
+            $display("%t ERROR: %0s", $realtime, what);
+        end
+    endtask
+
+    task check_image_packet;
+        integer x;
+        reg [23:0] base, addr;
+        reg [31:0] word;
+        reg [15:0] pixel;
+        begin
+            check(expect_head != expect_write, "image packet without a completed image");
+            check({monitor[42], monitor[43]} == 16'h4249, "image magic");
+            check({monitor[44], monitor[45]} == expect_rotation[expect_head % 64], "image rotation");
+            check(monitor[46] == expect_row[expect_head % 64], "image detector row");
+            check(monitor[47] == expect_slot[expect_head % 64], "image slot");
+            check({monitor[48], monitor[49]} == expect_y, "image row y");
+            check({monitor[50], monitor[51]} == IMAGE, "image width");
+            check({monitor[52], monitor[53]} == IMAGE, "image height");
+            check({monitor[54], monitor[55], monitor[56], monitor[57]} == image_number, "image number");
+            check({monitor[36], monitor[37]} == IMAGE_DST, "image destination port");
+            check({monitor[38], monitor[39]} == 8 + 16 + 2 * IMAGE, "image UDP length");
+            base = 24'd23760 * 24'd512 + 24'd131072 * expect_slot[expect_head % 64] + WORDS * expect_y;
+            for (x = 0; x < IMAGE; x = x + 1) begin
+                addr  = base + x / 2;
+                word  = pattern(addr);
+                pixel = x[0] ? word[31:16] : word[15:0];
+                if ({monitor[58 + 2 * x], monitor[59 + 2 * x]} !== pixel) begin
+                    errors = errors + 1;
+                    $display("%t ERROR: image slot %0d y %0d x %0d pixel %h expected %h", $realtime,
+                             expect_slot[expect_head % 64], expect_y, x,
+                             {monitor[58 + 2 * x], monitor[59 + 2 * x]}, pixel);
+                end
+            end
+            image_packets = image_packets + 1;
+            expect_y = expect_y + 1;
+            if (expect_y == IMAGE) begin
+                expect_y     = 0;
+                expect_head  = expect_head + 1;
+                image_number = image_number + 1;
+                images_done  = images_done + 1;
+            end
+        end
+    endtask
+
+    reg     tolerate_frames = 1'b0;
+    integer frames_tolerated = 0;
+
+    task check_frame;
+        integer k, length;
+        reg [31:0] crc, sum;
+        if (tolerate_frames)
+            frames_tolerated = frames_tolerated + 1;
+        else begin
+            frames_seen = frames_seen + 1;
+            for (k = 0; k < 7; k = k + 1)
+                check(monitor[k] == 8'h55, "preamble");
+            check(monitor[7] == 8'hD5, "SFD");
+            for (k = 8; k < monitor_len; k = k + 1)
+                monitor[k - 8] = monitor[k];
+            length = monitor_len - 8;
+            check(length >= 64, "frame shorter than 64 bytes");
+            crc = 32'hFFFFFFFF;
+            for (k = 0; k < length; k = k + 1)
+                crc = crc_byte(crc, monitor[k]);
+            check(crc == 32'hDEBB20E3, "transmit FCS");
+
+            if ({monitor[12], monitor[13]} == 16'h0806) begin
+                check({monitor[0], monitor[1], monitor[2], monitor[3], monitor[4], monitor[5]} == HOST_MAC, "ARP destination");
+                check({monitor[6], monitor[7], monitor[8], monitor[9], monitor[10], monitor[11]} == BOARD_MAC, "ARP source");
+                check({monitor[14], monitor[15], monitor[16], monitor[17], monitor[18], monitor[19]} == 48'h0001_0800_0604, "ARP header");
+                check({monitor[20], monitor[21]} == 16'h0002, "ARP operation");
+                check({monitor[22], monitor[23], monitor[24], monitor[25], monitor[26], monitor[27]} == BOARD_MAC, "ARP sender MAC");
+                check({monitor[28], monitor[29], monitor[30], monitor[31]} == BOARD_IP, "ARP sender IP");
+                check({monitor[32], monitor[33], monitor[34], monitor[35], monitor[36], monitor[37]} == HOST_MAC, "ARP target MAC");
+                check({monitor[38], monitor[39], monitor[40], monitor[41]} == HOST_IP, "ARP target IP");
+                arp_seen = arp_seen + 1;
+            end else if ({monitor[12], monitor[13]} == 16'h0800) begin
+                check({monitor[0], monitor[1], monitor[2], monitor[3], monitor[4], monitor[5]} == HOST_MAC, "IP destination MAC");
+                check({monitor[6], monitor[7], monitor[8], monitor[9], monitor[10], monitor[11]} == BOARD_MAC, "IP source MAC");
+                check(monitor[14] == 8'h45 && monitor[23] == 8'd17, "IPv4 header");
+                check({monitor[26], monitor[27], monitor[28], monitor[29]} == BOARD_IP, "IP source");
+                check({monitor[30], monitor[31], monitor[32], monitor[33]} == HOST_IP, "IP destination");
+                sum = 0;
+                for (k = 14; k < 34; k = k + 2)
+                    sum = sum + {monitor[k], monitor[k + 1]};
+                sum = (sum & 32'hFFFF) + (sum >> 16);
+                sum = (sum & 32'hFFFF) + (sum >> 16);
+                check(sum[15:0] == 16'hFFFF, "IP header sum");
+                check({monitor[16], monitor[17]} == {monitor[38], monitor[39]} + 20, "IP and UDP lengths");
+                check({monitor[16], monitor[17]} + 18 <= length, "IP length against frame");
+
+                if ({monitor[34], monitor[35]} == 16'h4246) begin
+                    check({monitor[36], monitor[37]} == HOST_PORT, "response destination port");
+                    if (drop_responses > 0) begin
+                        drop_responses    = drop_responses - 1;
+                        responses_dropped = responses_dropped + 1;
+                    end else begin
+                        for (k = 0; k < length; k = k + 1)
+                            response[k] = monitor[k];
+                        response_len   = {monitor[38], monitor[39]} - 8;
+                        responses_seen = responses_seen + 1;
+                    end
+                end else if ({monitor[34], monitor[35]} == 16'h4247) begin
+                    if (ignore_images)
+                        images_ignored = images_ignored + 1;
+                    else
+                        check_image_packet;
+                end
+                else
+                    check(0, "UDP frame from an unknown port");
+            end else
+                check(0, "frame of unknown type");
+        end
+    endtask
+
+    always @(posedge txc) begin
+        low_nibble <= txd;
+        low_en     <= tx_ctl;
+    end
+
+    always @(negedge txc) begin
+        if (low_en) begin
+            if (!monitor_in_frame) begin
+                check(gap >= 12, "inter-frame gap under 12 bytes");
+                monitor_in_frame = 1'b1;
+                monitor_len = 0;
+            end
+            check(tx_ctl == 1'b1, "transmit error signalled");
+            monitor[monitor_len] = {txd, low_nibble};
+            monitor_len = monitor_len + 1;
+        end else begin
+            if (monitor_in_frame) begin
+                monitor_in_frame = 1'b0;
+                gap = 0;
+                check_frame;
+            end
+            gap = gap + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // register bus model
+
+    reg [31:0] proc_regs [0:4095];
+    reg [31:0] mem_regs [0:255];
+    integer    proc_writes = 0;
+    integer    table_writes = 0;
+    integer    stray_accesses = 0;
+    reg        table_locked = 1'b0;
+    reg        mem_in_reset = 1'b0;
+
+    reg        bus_ack = 1'b0;
+    reg [31:0] bus_rdata = 32'd0;
+    reg        bus_err = 1'b0;
+    integer    bus_wait = -1;
+
+    wire [7:0] bus_block = reg_addr[19:12];
+    wire       rx_block = bus_block == 8'h04;
+
+    wire        xing_ack, xing_err;
+    wire [31:0] xing_rdata;
+    wire        xing_net_open, xing_far_open;
+
+    reg_xing rx_crossing (
+        .m_clk(mem_clk), .m_rst(net_rst),
+        .m_stb(reg_stb & rx_block), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_ack(xing_ack), .m_rdata(xing_rdata), .m_err(xing_err), .m_open(xing_net_open),
+        .s_clk(rx_clk), .s_rst(rx_rst),
+        .s_stb(rx_reg_stb), .s_we(rx_reg_we), .s_addr(rx_reg_addr), .s_wdata(rx_reg_wdata),
+        .s_ack(rx_reg_ack), .s_rdata(rx_reg_rdata), .s_err(rx_reg_err), .s_open(xing_far_open)
+    );
+
+    // with same_cycle set, the processing block answers in the cycle of reg_stb
+    reg  same_cycle = 1'b0;
+    wire fast_ack   = same_cycle && reg_stb && bus_block == 8'h02;
+
+    assign reg_ack   = bus_ack | xing_ack | fast_ack;
+    assign reg_rdata = xing_ack ? xing_rdata : fast_ack ? proc_regs[reg_addr[11:0]] : bus_rdata;
+    assign reg_err   = xing_ack ? xing_err : fast_ack ? 1'b0 : bus_err;
+
+    reg        bus_we_q;
+    reg [19:0] bus_addr_q;
+    reg [31:0] bus_wdata_q;
+
+    always @(posedge mem_clk) begin
+        bus_ack <= 1'b0;
+        bus_err <= 1'b0;
+        bus_rdata <= 32'd0;
+
+        if (fast_ack) begin
+            if (reg_we) begin
+                proc_regs[reg_addr[11:0]] <= reg_wdata;
+                proc_writes = proc_writes + 1;
+            end
+        end else if (reg_stb && !rx_block) begin
+            bus_wait    <= $unsigned($random) % 5;
+            bus_we_q    <= reg_we;
+            bus_addr_q  <= reg_addr;
+            bus_wdata_q <= reg_wdata;
+        end else if (bus_wait > 0)
+            bus_wait <= bus_wait - 1;
+        else if (bus_wait == 0) begin
+            bus_wait <= -1;
+            bus_ack  <= 1'b1;
+            case (bus_addr_q[19:12])
+                8'h01:
+                    if (bus_addr_q[7:0] >= 8'h80) begin
+                        bus_err   <= 1'b1;
+                        bus_rdata <= 32'd3;
+                    end
+                8'h02:
+                    if (bus_we_q) begin
+                        proc_regs[bus_addr_q[11:0]] <= bus_wdata_q;
+                        proc_writes = proc_writes + 1;
+                    end else
+                        bus_rdata <= proc_regs[bus_addr_q[11:0]];
+                8'h03:
+                    if (mem_in_reset)
+                        bus_err <= 1'b1;
+                    else if (bus_we_q)
+                        mem_regs[bus_addr_q[7:0]] <= bus_wdata_q;
+                    else
+                        bus_rdata <= mem_regs[bus_addr_q[7:0]];
+                8'h10, 8'h20, 8'h21, 8'h22, 8'h30:
+                    if (bus_we_q && table_locked) begin
+                        bus_err   <= 1'b1;
+                        bus_rdata <= 32'd2;
+                    end else if (bus_we_q)
+                        table_writes = table_writes + 1;
+                default: begin
+                    bus_err <= 1'b1;
+                    stray_accesses = stray_accesses + 1;
+                end
+            endcase
+        end
+    end
+
+    integer k0;
+    initial begin
+        for (k0 = 0; k0 < 4096; k0 = k0 + 1)
+            proc_regs[k0] = 32'hC0DE_0000 + k0;
+        for (k0 = 0; k0 < 256; k0 = k0 + 1)
+            mem_regs[k0] = 32'h3E30_0000 + k0;
+    end
+
+    // ------------------------------------------------------------------
+    // register-driven resets: the memory domain stays down for 30 us
+
+    integer reset_pulses [0:3];
+    integer reset_length [0:3];
+    reg [3:0] rst_req_q = 4'd0;
+    integer   reset_error_seen = 0;
+
+    initial for (k0 = 0; k0 < 4; k0 = k0 + 1) begin reset_pulses[k0] = 0; reset_length[k0] = 0; end
+
+    always @(posedge mem_clk) begin : reset_watch
+        integer d;
+        rst_req_q <= rst_req;
+        for (d = 0; d < 4; d = d + 1) begin
+            if (rst_req[d] && !rst_req_q[d]) begin
+                reset_pulses[d] = reset_pulses[d] + 1;
+                reset_length[d] = 0;
+                if (!(dut.transmit.phase != 3'd0 && dut.transmit.source == 2'd1)) begin
+                    errors = errors + 1;
+                    $display("%t ERROR: reset pulse %0d started with no response in the transmitter", $realtime, d);
+                end
+            end
+            if (rst_req[d])
+                reset_length[d] = reset_length[d] + 1;
+        end
+    end
+
+    always @(posedge rst_req[2]) begin
+        mem_in_reset = 1'b1;
+        mem_ready    = 1'b0;
+        domain_in_reset[2] = 1'b1;
+        #30000;
+        mem_in_reset = 1'b0;
+        mem_ready    = 1'b1;
+        domain_in_reset[2] = 1'b0;
+    end
+
+    // ------------------------------------------------------------------
+    // image ring in memory
+
+    reg [23:0] request_addr [0:15];
+    integer    request_write = 0, request_read = 0, request_word = 0;
+    integer    words_read [0:15];
+
+    initial for (k0 = 0; k0 < 16; k0 = k0 + 1) words_read[k0] = 0;
+
+    always @(posedge mem_clk) begin : memory_port
+        integer slot;
+        rd_req_ready <= mem_ready && ($unsigned($random) % 3 != 0);
+        if (rd_req_valid && rd_req_ready) begin
+            check(rd_req_count == WORDS - 1, "image read count minus one");
+            request_addr[request_write % 16] = rd_req_addr;
+            request_write = request_write + 1;
+        end
+
+        rd_data_valid <= 1'b0;
+        if (!mem_ready || tb_rst) begin
+            request_read = request_write;
+            request_word = 0;
+        end else if (request_read != request_write && ($unsigned($random) % 4 != 0)) begin
+            rd_data_valid <= 1'b1;
+            rd_data       <= pattern(request_addr[request_read % 16] + request_word);
+            request_word = request_word + 1;
+            if (request_word == WORDS) begin
+                slot = (request_addr[request_read % 16] - 24'd23760 * 24'd512) / 24'd131072;
+                words_read[slot] = words_read[slot] + WORDS;
+                request_word = 0;
+                request_read = request_read + 1;
+            end
+        end
+    end
+
+    integer releases = 0;
+    reg [3:0] release_expect [0:63];
+    integer release_read = 0, release_write = 0;
+    reg skip_release_check = 1'b0;
+
+    always @(posedge mem_clk) begin
+        if (img_release_valid) begin
+            releases = releases + 1;
+            check(img_release_slot == release_expect[release_read % 64], "released slot");
+            if (words_read[img_release_slot] != IMAGE * WORDS && !skip_release_check) begin
+                errors = errors + 1;
+                $display("%t ERROR: slot %0d released after %0d of %0d words", $realtime,
+                         img_release_slot, words_read[img_release_slot], IMAGE * WORDS);
+            end
+            words_read[img_release_slot] = 0;
+            release_read = release_read + 1;
+        end
+    end
+
+    task image_done(input [3:0] slot, input [3:0] row, input [15:0] rotation, input sent);
+        begin
+            @(posedge mem_clk);
+            imgdone_valid <= 1'b1;
+            imgdone_data  <= {8'h00, rotation, row, slot};
+            @(posedge mem_clk);
+            imgdone_valid <= 1'b0;
+            release_expect[release_write % 64] = slot;
+            release_write = release_write + 1;
+            if (sent) begin
+                expect_slot[expect_write % 64]     = slot;
+                expect_row[expect_write % 64]      = row;
+                expect_rotation[expect_write % 64] = rotation;
+                expect_write = expect_write + 1;
+            end
+        end
+    endtask
+
+
+    // ------------------------------------------------------------------
+    // PHY management model
+
+    reg        phy_oe = 1'b0, phy_out = 1'b0;
+    reg [15:0] phy_regs [0:31];
+    integer    phy_ones = 0, phy_state = 0, phy_bits = 0;
+    reg [11:0] phy_header;
+    reg [17:0] phy_shift;
+    integer    phy_accesses = 0;
+
+    assign mdio = phy_oe ? phy_out : 1'bz;
+
+    initial for (k0 = 0; k0 < 32; k0 = k0 + 1) phy_regs[k0] = 16'h0141 + k0;
+
+    always @(posedge mdc) begin
+        case (phy_state)
+            0: if (mdio === 1'b1) phy_ones = phy_ones + 1;
+               else begin
+                   phy_state = (phy_ones >= 32) ? 1 : 0;
+                   phy_ones  = 0;
+               end
+            1: begin phy_state = (mdio === 1'b1) ? 2 : 0; phy_bits = 0; end
+            2: begin
+                phy_header = {phy_header[10:0], mdio};
+                phy_bits = phy_bits + 1;
+                if (phy_bits == 12) begin
+                    phy_bits  = 0;
+                    phy_state = (phy_header[11:10] == 2'b10) ? 3 : (phy_header[11:10] == 2'b01) ? 4 : 0;
+                    phy_accesses = phy_accesses + 1;
+                    if (phy_header[11:10] == 2'b10)
+                        phy_shift = {1'b0, phy_regs[phy_header[4:0]], 1'b0};
+                end
+            end
+            3: begin
+                // turnaround zero, then 16 data bits
+                phy_bits = phy_bits + 1;
+                #20;
+                if (phy_bits <= 17) begin
+                    phy_oe  = 1'b1;
+                    phy_out = phy_shift[17];
+                    phy_shift = {phy_shift[16:0], 1'b0};
+                end else begin
+                    phy_oe = 1'b0;
+                    phy_state = 0;
+                end
+            end
+            4: begin
+                phy_shift = {phy_shift[16:0], mdio};
+                phy_bits = phy_bits + 1;
+                if (phy_bits == 18) begin
+                    phy_regs[phy_header[4:0]] = phy_shift[15:0];
+                    phy_state = 0;
+                end
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------
+    // transactions
+
+    reg [31:0] session = 32'h5E55_0001;
+    reg [31:0] sequence_number = 32'd0;
+    reg [31:0] rd_words [0:255];
+    reg [31:0] last_status;
+
+    task wait_response(input integer before);
+        integer t;
+        begin
+            t = 0;
+            while (responses_seen == before && t < 400000) begin
+                @(posedge mem_clk);
+                t = t + 1;
+            end
+            check(responses_seen == before + 1, "response within 3.2 ms");
+        end
+    endtask
+
+    task check_response(input [7:0] op, input [7:0] count, input [31:0] addr, input [31:0] status);
+        integer k, words;
+        begin
+            words = (op == 8'd1 && status != 32'h0004_0000) ? count + 1 : 0;
+            check({response[42], response[43]} == 16'h4252, "response magic");
+            check(response[44] == (op | 8'h80), "response operation");
+            check(response[45] == count, "response count");
+            check({response[46], response[47], response[48], response[49]} == session, "response session");
+            check({response[50], response[51], response[52], response[53]} == sequence_number, "response sequence");
+            check({response[54], response[55], response[56], response[57]} == addr, "response address");
+            last_status = {response[58], response[59], response[60], response[61]};
+            if (last_status !== status) begin
+                errors = errors + 1;
+                $display("%t ERROR: status %h expected %h", $realtime, last_status, status);
+            end
+            check(response_len == 20 + 4 * words, "response length");
+            for (k = 0; k < words; k = k + 1)
+                rd_words[k] = {response[62 + 4 * k], response[63 + 4 * k], response[64 + 4 * k], response[65 + 4 * k]};
+        end
+    endtask
+
+    task transact(input [7:0] op, input [7:0] count, input [31:0] addr, input [31:0] status);
+        integer before;
+        begin
+            sequence_number = sequence_number + 1;
+            build_request(op, count, session, sequence_number, addr, 16'h4252, 0);
+            before = responses_seen;
+            send_frame(1'b0);
+            wait_response(before);
+            check_response(op, count, addr, status);
+        end
+    endtask
+
+    task read_one(input [31:0] addr, output [31:0] value);
+        begin
+            transact(8'd1, 8'd0, addr, 32'd0);
+            value = rd_words[0];
+        end
+    endtask
+
+    task write_one(input [31:0] addr, input [31:0] value);
+        begin
+            wr_words[0] = value;
+            transact(8'd2, 8'd0, addr, 32'd0);
+        end
+    endtask
+
+    task expect_read(input [31:0] addr, input [31:0] value);
+        reg [31:0] got;
+        begin
+            read_one(addr, got);
+            if (got !== value) begin
+                errors = errors + 1;
+                $display("%t ERROR: read %h gave %h, expected %h", $realtime, addr, got, value);
+            end
+        end
+    endtask
+
+    task quiet(input integer cycles);
+        repeat (cycles) @(posedge mem_clk);
+    endtask
+
+    // ------------------------------------------------------------------
+    // test sequence
+
+    integer k, before, phy_low;
+    integer first_frame_dropped = 0;
+    reg [31:0] value;
+
+    initial begin
+        phy_low = 0;
+        #200 tb_rst = 1'b0;
+    end
+
+    always @(posedge mem_clk) if (!net_rst && !phy_rst_n) phy_low = phy_low + 1;
+
+    initial begin : sequence_main
+        @(negedge tb_rst);
+        wait (phy_rst_n === 1'b1);
+        check(phy_low >= 125, "PHY reset held for 1 us (FAST_SIM)");
+        quiet(200);
+
+        $display("%t ARP", $realtime);
+        build_arp(BOARD_IP);
+        send_frame(1'b0);
+        quiet(300);
+        check(arp_seen == 1, "ARP reply");
+        build_arp(32'hC0A8_0133);
+        send_frame(1'b0);
+        quiet(300);
+        check(arp_seen == 1, "no ARP reply for another address");
+
+        $display("%t reads and writes", $realtime);
+        expect_read(32'h0, 32'h4246_5031);
+        expect_read(32'h4, 32'h0000_0200);
+        expect_read(32'h5, 32'h0000_0001);
+        expect_read(32'h6, BOARD_IP);
+        wr_words[0] = HOST_IP;
+        wr_words[1] = {16'd0, HOST_MAC[47:32]};
+        wr_words[2] = HOST_MAC[31:0];
+        wr_words[3] = IMAGE_DST;
+        transact(8'd2, 8'd3, 32'h7, 32'd0);
+        transact(8'd1, 8'd3, 32'h7, 32'd0);
+        check(rd_words[0] == HOST_IP && rd_words[1] == HOST_MAC[47:32] && rd_words[2] == HOST_MAC[31:0]
+              && rd_words[3] == IMAGE_DST, "host registers read back");
+
+        for (k = 0; k < 3; k = k + 1) wr_words[k] = 32'hA000_0000 + k;
+        transact(8'd2, 8'd2, 32'h02002, 32'd0);
+        transact(8'd1, 8'd2, 32'h02002, 32'd0);
+        check(rd_words[0] == 32'hA000_0000 && rd_words[2] == 32'hA000_0002, "processing registers read back");
+
+        $display("%t replay", $realtime);
+        wr_words[0] = 32'h1111_1111;
+        transact(8'd2, 8'd0, 32'h02010, 32'd0);
+        before = proc_writes;
+        wr_words[0] = 32'h2222_2222;
+        build_request(8'd2, 8'd0, session, sequence_number, 32'h02010, 16'h4252, 0);
+        k = responses_seen;
+        send_frame(1'b0);
+        wait_response(k);
+        check_response(8'd2, 8'd0, 32'h02010, 32'd0);
+        check(proc_writes == before, "repeat not executed");
+        check(proc_regs[12'h010] == 32'h1111_1111, "repeat left the register");
+        session = session + 1;
+        build_request(8'd2, 8'd0, session, sequence_number, 32'h02010, 16'h4252, 0);
+        k = responses_seen;
+        send_frame(1'b0);
+        wait_response(k);
+        check_response(8'd2, 8'd0, 32'h02010, 32'd0);
+        check(proc_writes == before + 1, "new session executed");
+        check(proc_regs[12'h010] == 32'h2222_2222, "new session wrote the register");
+
+        // a repeated read answers the saved data, not the new value
+        transact(8'd1, 8'd0, 32'h02010, 32'd0);
+        proc_regs[12'h010] = 32'h3333_3333;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h02010, 16'h4252, 0);
+        k = responses_seen;
+        send_frame(1'b0);
+        wait_response(k);
+        check_response(8'd1, 8'd0, 32'h02010, 32'd0);
+        check(rd_words[0] == 32'h2222_2222, "repeated read gives the saved word");
+
+        $display("%t 256-word read and write", $realtime);
+        for (k = 0; k < 256; k = k + 1) wr_words[k] = 32'h5A00_0000 + k * 3;
+        transact(8'd2, 8'd255, 32'h02000, 32'd0);
+        transact(8'd1, 8'd255, 32'h02000, 32'd0);
+        for (k = 0; k < 256; k = k + 1)
+            if (rd_words[k] !== 32'h5A00_0000 + k * 3) begin
+                errors = errors + 1;
+                $display("%t ERROR: long read word %0d = %h", $realtime, k, rd_words[k]);
+            end
+
+        $display("%t statuses", $realtime);
+        transact(8'd1, 8'd2, 32'h0000A, 32'h0003_0001);
+        check(rd_words[0] == IMAGE_DST && rd_words[1] == 0 && rd_words[2] == 0, "words after a failure read zero");
+        transact(8'd1, 8'd3, 32'h0107E, 32'h0003_0002);
+        transact(8'd1, 8'd1, 32'h05000, 32'h0003_0000);
+        check(stray_accesses == 0, "unmapped addresses stay off the bus");
+        table_locked = 1'b1;
+        before = table_writes;
+        for (k = 0; k < 2; k = k + 1) wr_words[k] = k;
+        transact(8'd2, 8'd1, 32'h10000, 32'h0002_0000);
+        table_locked = 1'b0;
+        transact(8'd2, 8'd1, 32'h10000, 32'd0);
+        check(table_writes == before + 2, "table writes");
+
+        // malformed requests
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4253, 0);
+        k = responses_seen;
+        send_frame(1'b0);
+        wait_response(k);
+        check_response(8'd1, 8'd0, 32'h0, 32'h0004_0000);
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 4);
+        k = responses_seen;
+        send_frame(1'b0);
+        wait_response(k);
+        check_response(8'd1, 8'd0, 32'h0, 32'h0004_0000);
+        sequence_number = sequence_number + 1;
+        build_request(8'd3, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        k = responses_seen;
+        send_frame(1'b0);
+        wait_response(k);
+        check_response(8'd3, 8'd0, 32'h0, 32'h0004_0000);
+
+        $display("%t dropped frames", $realtime);
+        expect_read(32'h04001, 32'd0);
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        k = responses_seen;
+        send_frame(1'b1);
+        quiet(2000);
+        check(responses_seen == k, "no response to a bad FCS");
+        expect_read(32'h04001, 32'd1);
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        build_udp(BOARD_MAC, BOARD_IP, 16'h4246, 16, 1'b1);
+        k = responses_seen;
+        send_frame(1'b0);
+        quiet(2000);
+        check(responses_seen == k, "no response to a bad IP header sum");
+        expect_read(32'h00010, 32'd2);
+
+        $display("%t MDIO", $realtime);
+        write_one(32'h0000C, {2'b00, 2'b01, 2'b00, 5'd1, 5'd4, 16'hBEEF});
+        value = 32'h8000_0000;
+        while (value[31]) read_one(32'h0000D, value);
+        check(phy_regs[4] == 16'hBEEF, "MDIO write");
+        write_one(32'h0000C, {2'b00, 2'b10, 2'b00, 5'd1, 5'd2, 16'h0000});
+        value = 32'h8000_0000;
+        while (value[31]) read_one(32'h0000D, value);
+        if (value[15:0] !== 16'h0143) begin
+            errors = errors + 1;
+            $display("%t ERROR: MDIO read gave %h", $realtime, value);
+        end
+
+        $display("%t images", $realtime);
+        image_done(4'd0, 4'd3, 16'd7, 1'b1);
+        image_done(4'd5, 4'd4, 16'd7, 1'b1);
+        expect_read(32'h0, 32'h4246_5031);
+        transact(8'd1, 8'd63, 32'h02000, 32'd0);
+        image_done(4'd15, 4'd15, 16'hFFFE, 1'b1);
+        k = 0;
+        while (images_done < 3 && k < IMAGE_WAIT) begin quiet(1); k = k + 1; end
+        check(images_done == 3, "three images sent");
+        quiet(100);
+        check(releases == 3, "three slots released");
+        expect_read(32'h00014, 3 * IMAGE);
+        expect_read(32'h00015, 32'd3);
+
+        // no destination port: released and not sent
+        write_one(32'h0000A, 32'd0);
+        skip_release_check = 1'b1;
+        image_done(4'd9, 4'd0, 16'd8, 1'b0);
+        quiet(200);
+        skip_release_check = 1'b0;
+        check(releases == 4, "image with no destination released");
+        check(image_packets == 3 * IMAGE, "no packets without a destination");
+        write_one(32'h0000A, IMAGE_DST);
+
+        $display("%t memory reset, response dropped and request resent", $realtime);
+        drop_responses = 1;
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        wr_words[0] = 32'h4;
+        build_request(8'd2, 8'd0, session, sequence_number, 32'h2, 16'h4252, 0);
+        send_frame(1'b0);
+        k = 0;
+        while (responses_dropped == 0 && k < 100000) begin quiet(1); k = k + 1; end
+        check(responses_dropped == 1 && responses_seen == before, "first reset response dropped");
+        check(reset_pulses[2] == 1, "one memory reset pulse");
+        build_request(8'd2, 8'd0, session, sequence_number, 32'h2, 16'h4252, 0);
+        send_frame(1'b0);
+        wait_response(before);
+        check_response(8'd2, 8'd0, 32'h2, 32'd0);
+        transact(8'd1, 8'd0, 32'h03000, 32'h0001_0000);
+        expect_read(32'h00003, 32'h4);
+        while (mem_in_reset) quiet(10);
+        quiet(100);
+        check(reset_pulses[2] == 1, "still one memory reset pulse");
+        check(reset_length[2] == 64, "reset pulse of 64 cycles");
+        check(reset_pulses[0] == 0 && reset_pulses[1] == 0 && reset_pulses[3] == 0, "no other reset");
+        expect_read(32'h03000, 32'h3E30_0000);
+        expect_read(32'h00003, 32'h0);
+        expect_read(32'h00013, 32'd3);
+
+        $display("%t memory reset during an image", $realtime);
+        image_done(4'd2, 4'd1, 16'd9, 1'b0);
+        quiet(60);
+        skip_release_check = 1'b1;
+        ignore_images = 1'b1;
+        mem_ready = 1'b0;
+        quiet(20);
+        check(releases == 5, "slot released on memory reset");
+        mem_ready = 1'b1;
+        skip_release_check = 1'b0;
+        k = 0;
+        while (dut.images.state != 2'd0 && k < 100000) begin quiet(1); k = k + 1; end
+        quiet(500);
+        ignore_images = 1'b0;
+        words_read[2] = 0;
+        image_done(4'd3, 4'd2, 16'd10, 1'b1);
+        k = 0;
+        while (images_done < 4 && k < IMAGE_WAIT) begin quiet(1); k = k + 1; end
+        check(images_done == 4, "image after a memory reset");
+
+        $display("%t Ethernet receive reset", $realtime);
+        wr_words[0] = 32'h8;
+        transact(8'd2, 8'd0, 32'h2, 32'd0);
+        quiet(400);
+        check(reset_pulses[3] == 1, "one receive reset pulse");
+        // the request that reads the counter is the first frame since the reset
+        expect_read(32'h04000, 32'd1);
+        expect_read(32'h0, 32'h4246_5031);
+        build_arp(BOARD_IP);
+        send_frame(1'b0);
+        quiet(300);
+        check(arp_seen == 2, "ARP after the receive reset");
+
+        $display("%t receive reset in the middle of a frame", $realtime);
+        before = proc_writes;
+        value = proc_regs[12'h020];
+        k = responses_seen;
+        wr_words[0] = 32'h7777_7777;
+        sequence_number = sequence_number + 1;
+        build_request(8'd2, 8'd0, session, sequence_number, 32'h02020, 16'h4252, 0);
+        fork
+            send_frame(1'b0);
+            begin
+                #300 tb_rx_rst = 1'b1;
+                #40 tb_rx_rst = 1'b0;
+            end
+        join
+        quiet(2000);
+        check(responses_seen == k, "no response to a frame cut by a receive reset");
+        check(proc_writes == before, "cut frame not executed");
+        expect_read(32'h02020, value);
+
+        // a request sent the moment the receive reset ends
+        k = responses_seen;
+        tb_rx_rst = 1'b1;
+        #40 tb_rx_rst = 1'b0;
+        @(negedge rx_rst);
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        send_frame(1'b0);
+        quiet(3000);
+        if (responses_seen == k) begin
+            $display("%t first frame after the receive reset was dropped, resending", $realtime);
+            first_frame_dropped = 1;
+            send_frame(1'b0);
+            wait_response(k);
+        end
+        check(responses_seen == k + 1, "request after the receive reset answered");
+        check_response(8'd1, 8'd0, 32'h0, 32'd0);
+        check(rd_words[0] == 32'h4246_5031, "ID after the receive reset");
+
+        $display("%t counters", $realtime);
+        expect_read(32'h00011, 32'd2);
+        transact(8'd1, 8'd2, 32'h04000, 32'd0);
+        check(rd_words[1] == 0 && rd_words[2] == 0, "receive counters after reset");
+
+        $display("%t same-cycle answers", $realtime);
+        same_cycle = 1'b1;
+        for (k = 0; k < 16; k = k + 1) wr_words[k] = 32'h6600_0000 + k;
+        transact(8'd2, 8'd15, 32'h02040, 32'd0);
+        transact(8'd1, 8'd15, 32'h02040, 32'd0);
+        for (k = 0; k < 16; k = k + 1)
+            check(rd_words[k] == 32'h6600_0000 + k, "same-cycle read back");
+        same_cycle = 1'b0;
+
+        $display("%t receive error and long frame", $realtime);
+        read_one(32'h04002, value);
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        error_byte = 30;
+        send_frame(1'b0);
+        error_byte = -1;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 1472);
+        check(frame_len == 1530, "long frame built");
+        send_frame(1'b0);
+        quiet(2000);
+        check(responses_seen == before, "no response to RX_ER or a long frame");
+        expect_read(32'h04002, value + 2);
+
+        $display("%t network reset during an image and a request", $realtime);
+        tolerate_frames = 1'b1;
+        image_done(4'd6, 4'd5, 16'd11, 1'b0);
+        quiet(400);
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd255, session, sequence_number, 32'h02000, 16'h4252, 0);
+        phy_low = 0;
+        fork
+            send_frame(1'b0);
+            begin
+                #2000 tb_rst = 1'b1;
+                #100 tb_rst = 1'b0;
+            end
+        join
+        quiet(2000);
+        wait (phy_rst_n === 1'b1);
+        check(phy_low >= 125, "PHY reset again after the network reset");
+        tolerate_frames = 1'b0;
+        expect_head = expect_write;
+        expect_y = 0;
+        image_number = 0;
+        release_read = release_write;
+        for (k = 0; k < 16; k = k + 1) words_read[k] = 0;
+        quiet(200);
+
+        // the replay state went with the reset, so the numbers of the cut
+        // request run again
+        before = proc_writes;
+        wr_words[0] = 32'h8888_8888;
+        build_request(8'd2, 8'd0, session, sequence_number, 32'h02030, 16'h4252, 0);
+        k = responses_seen;
+        send_frame(1'b0);
+        wait_response(k);
+        check_response(8'd2, 8'd0, 32'h02030, 32'd0);
+        check(proc_writes == before + 1, "request after a network reset executed");
+        expect_read(32'h0, 32'h4246_5031);
+        expect_read(32'h00015, 32'd0);
+        wr_words[0] = HOST_IP;
+        wr_words[1] = {16'd0, HOST_MAC[47:32]};
+        wr_words[2] = HOST_MAC[31:0];
+        wr_words[3] = IMAGE_DST;
+        transact(8'd2, 8'd3, 32'h7, 32'd0);
+        k = images_done;
+        image_done(4'd7, 4'd6, 16'd12, 1'b1);
+        before = 0;
+        while (images_done == k && before < IMAGE_WAIT) begin quiet(1); before = before + 1; end
+        check(images_done == k + 1, "image after a network reset, numbered from zero");
+
+        quiet(1000);
+        $display("frames with a reset in the middle, not checked: %0d", frames_tolerated);
+        $display("first frame after a receive reset dropped: %0d", first_frame_dropped);
+        $display("frames %0d, responses %0d, images %0d, image packets %0d, releases %0d, PHY accesses %0d",
+                 frames_seen, responses_seen, images_done, image_packets, releases, phy_accesses);
+        if (errors == 0)
+            $display("PASS net_tb IMAGE=%0d PPM=%0d", IMAGE, PPM);
+        else
+            $display("FAIL net_tb IMAGE=%0d PPM=%0d: %0d errors", IMAGE, PPM, errors);
+        $finish;
+    end
+
+    initial begin
+        #(2_000_000.0 + 5.0 * IMAGE * (60 + IMAGE * 2) * 8.0 * 1.5);
+        $display("FAIL net_tb: time-out");
+        $finish;
+    end
+
+endmodule
+
+`default_nettype wire
