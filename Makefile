@@ -22,7 +22,7 @@ test: lint model-test unit-test top-test pack pins mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	    -Irtl/include -Irtl/filter --top-module fbp_top $(RTL) $(wildcard tb/models/prim_*.v)
+	    -Irtl/include -Irtl/filter --top-module fbp_top flow/lint.vlt $(RTL) $(wildcard tb/models/prim_*.v)
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model

@@ -3,7 +3,6 @@
 // The full-length simulation drives this module directly with link words,
 // because the 400 Mb/s link pins would dominate its run time.
 
-`timescale 1ns / 1ps
 `default_nettype none
 
 module fbp_core #(

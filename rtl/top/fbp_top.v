@@ -5,7 +5,6 @@
 // Each domain's reset is asserted asynchronously and released by its own
 // synchronizer.
 
-`timescale 1ns / 1ps
 `default_nettype none
 
 module fbp_top #(
