@@ -3,10 +3,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by
-working concrete cases through it and recomputing its budgets. A second
-review of the plan added cases S1 to S4. Each row gives the failing case,
-its severity, the fix, and the test or run that covers it. A row stays open
-until that test exists and passes.
+working concrete cases through it and recomputing its budgets (R1 to R8).
+A second review of the plan added cases S1 to S4. When the filter's
+arithmetic, the memory unit's access scheme and the sequencer's states had
+changed, the changed plan was reviewed again in the same way (F1 to F4).
+Each row gives the failing case, its severity, the fix, and the test or run
+that covers it. A row stays open until that test exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +92,28 @@ until that test exists and passes.
      - A received-not-written state; rows, errors and reports are tagged with their rotation, and link errors apply only to the rotation still being received.
      - sequencer testbench and Murphi model case
      - open
+   * - F1
+     - With 8 forward stages kept whole at a filter gain of 16, a body with 20 fins of 4 x 120 pixels drove both transforms past 18 bits in the views that see the fins edge-on, and gave 1.18 % RMS.
+     - serious
+     - 6 forward stages kept whole, a filter gain of 8 and a kernel product shift of 12; the finned phantom joins the accuracy check, and the specification bounds the input class.
+     - ``model/accuracy.py`` at full size: finned phantom 0.021 % (``runs/model_accuracy.md``)
+     - closed
+   * - F2
+     - The link contract allowed frames 16 idle words apart, and the fifth frame of a view sent in one burst found the link crossing full, so every rotation was dropped.
+     - serious
+     - The board's even pacing at 57.87 us is part of the link contract, with 40.1 us as the shortest spacing the chain absorbs.
+     - a directed run at the shortest spacing
+     - open
+   * - F3
+     - The bandwidth table assumed 256-word image bursts where the packer writes 64, so the image writer had 314 MB/s, not 339.
+     - minor
+     - Bandwidth, waits and drain figures recomputed for 64-word bursts; every bound still holds.
+     - ``doc/spec/memory.rst`` and the memory testbench with the packer's burst pattern (``runs/mem_bandwidth.md``)
+     - closed
+   * - F4
+     - The interface allowed table writes once ``RUN`` was clear, but the processing block refuses them until the pipeline has stopped, up to 1.3 s later.
+     - minor
+     - The interface states the stopped rule (``STATUS`` bit 1).
+     - ``doc/interface.rst``
+     - closed
+

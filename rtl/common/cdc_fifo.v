@@ -101,6 +101,8 @@ module cdc_fifo #(
   reg                rd_avail = 1'b0;
   reg [DEPTH_LOG2:0] rd_gray = {(DEPTH_LOG2 + 1){1'b0}};
   reg                rd_full;
+  reg                rd_out_full;
+  reg [WIDTH-1:0]    rd_ram_q;
 
   // synchronizers into the write side
   reg [1:0]          wr_sees_phase_0 = PH_OPEN;
@@ -202,13 +204,16 @@ module cdc_fifo #(
   end
 
   assign rd_open  = rd_phase == PH_OPEN && !rd_pending && !rd_sees_pending[1];
-  assign rd_valid = rd_open && rd_full;
+  assign rd_valid = rd_open && rd_out_full;
 
-  // read pointer and output register
+  // read pointer, RAM read register and output register
   // rd_avail compares against the synchronized write pointer one cycle late,
   // which can only hide a word for a cycle. It is held low until the port is
   // open, so no comparison from before the reset cycle survives it.
-  wire rd_fetch = rd_open && rd_avail && (!rd_full || rd_ready);
+  // A block RAM's read data arrive more than 4 ns after the clock, so the
+  // word passes through one more flop stage before it leaves the cell.
+  wire rd_move  = rd_full && (!rd_out_full || rd_ready);
+  wire rd_fetch = rd_open && rd_avail && (!rd_full || rd_move);
 
   always @(posedge rd_clk) begin
     if (rd_flush_done) begin
@@ -238,8 +243,22 @@ module cdc_fifo #(
       rd_full <= 1'b0;
     else if (rd_fetch)
       rd_full <= 1'b1;
-    else if (rd_ready)
+    else if (rd_move)
       rd_full <= 1'b0;
+
+  always @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst)
+      rd_out_full <= 1'b0;
+    else if (!rd_open)
+      rd_out_full <= 1'b0;
+    else if (rd_move)
+      rd_out_full <= 1'b1;
+    else if (rd_ready)
+      rd_out_full <= 1'b0;
+
+  always @(posedge rd_clk)
+    if (rd_move)
+      rd_data <= rd_ram_q;
 
   // storage
   generate
@@ -253,7 +272,7 @@ module cdc_fifo #(
 
       always @(posedge rd_clk)
         if (rd_fetch)
-          rd_data <= mem[rd_addr];
+          rd_ram_q <= mem[rd_addr];
     end else begin : distributed
       (* ram_style = "distributed" *)
       reg [WIDTH-1:0] mem [0:DEPTH-1];
@@ -264,7 +283,7 @@ module cdc_fifo #(
 
       always @(posedge rd_clk)
         if (rd_fetch)
-          rd_data <= mem[rd_addr];
+          rd_ram_q <= mem[rd_addr];
     end
   endgenerate
 

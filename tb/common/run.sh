@@ -106,11 +106,11 @@ plant no_rd_flush cdc_fifo.v "    if (rd_flush_done) begin
       rd_addr" "    if (1'b0) begin
       rd_addr" cdc_fifo
 plant stale_output cdc_fifo.v "    else if (!rd_open)
-      rd_full <= 1'b0;
-    else if (rd_fetch)
-      rd_full <= 1'b1;
-    else if (rd_ready)" "    else if (rd_fetch)
-      rd_full <= 1'b1;
+      rd_out_full <= 1'b0;
+    else if (rd_move)
+      rd_out_full <= 1'b1;
+    else if (rd_ready)" "    else if (rd_move)
+      rd_out_full <= 1'b1;
     else if (rd_ready && rd_valid)" cdc_fifo
 plant free_plus_one cdc_fifo.v ": DEPTH_COUNT - wr_used_stay;" ": DEPTH_COUNT + ONE - wr_used_stay;" cdc_fifo
 plant early_reopen cdc_fifo.v "if (other == PH_EMPTY || other == PH_REOPEN)" "if (1'b1)" cdc_fifo
