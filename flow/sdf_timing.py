@@ -173,9 +173,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--crossings", help="JSON: list of {from, to, bound_ps} clock-name regexes")
-    parser.add_argument("--path", action="append", default=[],
-                        help="NAME:FROM_REGEX:TO_REGEX:BOUND_PS, largest delay between pin groups; "
-                             "the regexes match 'CELLTYPE:instance/pin'")
+    parser.add_argument("--path", action="append", default=[], nargs=4,
+                        metavar=("NAME", "FROM", "TO", "BOUND_PS"),
+                        help="largest delay between pin groups; the regexes match 'CELLTYPE:instance/pin'")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK_REGEX=PS",
+                        help="report the worst setup endpoints of the matching clock")
+    parser.add_argument("--worst", type=int, default=10, help="setup endpoints listed per clock")
     parser.add_argument("--json", help="write the results here")
     args = parser.parse_args()
 
@@ -217,6 +220,20 @@ def main():
     if not results["hold"]:
         sys.exit("sdf_timing: no same-clock register path found")
 
+    results["setup"] = {}
+    for spec in args.period:
+        pattern, period = spec.rsplit("=", 1)
+        clocks = [c for c in arrivals_max if re.search(pattern, c)]
+        if not clocks:
+            sys.exit("sdf_timing: no clock matches %s" % pattern)
+        for clock in clocks:
+            arr = arrivals_max[clock]
+            slacks = sorted((float(period) + lo - arr[d] - setup, d)
+                            for d, lo, _, setup, _ in checks_by_clock.get(clock, ()) if d in arr)
+            results["setup"][clock] = [{"slack_ps": round(v, 1), "endpoint": d} for v, d in slacks[:args.worst]]
+            for v, d in slacks[:args.worst]:
+                print("setup %-30s slack %8.1f ps  %s" % (clock[:30], v, d[:90]))
+
     if args.crossings:
         rules = json.load(open(args.crossings))
         for launch_clock, arr_max in arrivals_max.items():
@@ -238,7 +255,7 @@ def main():
                 failed |= not ok
 
     for spec in args.path:
-        name, source, sink, bound = spec.split(":")
+        name, source, sink, bound = spec
         starts = {}
         for clock_pin, outs in t.launch.items():
             for out, lo, hi in outs:

@@ -17,7 +17,10 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
-LANE = "lane:^DP16KD:.*backprojector.*lane.*bank.*/DO:^MULT18X18D:.*backprojector.*/[AB]:11111"
+# the lane path of each tile engine, bank read to product, in its two
+# register-to-register stages that cross between the EBR and DSP rows
+LANE = ["--path", "lane_bank", r"^DP16KD:.*lane.*bank.*/DO", r"^TRELLIS_FF:.*lane.*pair_q", "11111",
+        "--path", "lane_multiply", r"^TRELLIS_FF:.*lane.*(diff_4|frac_4).*/Q$", r"^TRELLIS_FF:.*lane.*product", "11111"]
 
 
 def setup(log_path):
@@ -41,7 +44,7 @@ def seed_summary(directory, crossings, committed):
     out["setup"] = setup(log)
     timing_json = os.path.join(directory, "sdf_timing.json")
     command = [sys.executable, os.path.join(HERE, "sdf_timing.py"), "--sdf", sdf,
-               "--crossings", crossings, "--json", timing_json, "--path", LANE]
+               "--crossings", crossings, "--json", timing_json] + LANE
     run = subprocess.run(command, capture_output=True, text=True)
     out["sdf_output"] = run.stdout + run.stderr
     if not os.path.exists(timing_json):
