@@ -1,6 +1,6 @@
-==========================
+==================================
 CT reconstruction image: interface
-==========================
+==================================
 
 This document gives everything that can be seen at the pins, on the
 network and in the registers. Formats inside the device are in

@@ -1,6 +1,6 @@
-=====================================
+======================================
 CT reconstruction image: specification
-=====================================
+======================================
 
 The image takes parallel-beam sinogram rows from the acquisition board over
 a four-lane LVDS link, corrects and ramp-filters them, stores two rotations
@@ -396,11 +396,14 @@ runs and 3 for an address the unit does not map. Any other value means the
 domain is in reset or its crossing is closed, which is how ``reg_xing``
 answers for itself.
 
+.. include:: spec/rates.rst
+.. include:: spec/units.rst
 .. include:: spec/fixed_point.rst
-.. include:: spec/clocks.rst
+.. include:: spec/filter.rst
+.. include:: spec/tile_engines.rst
 .. include:: spec/link.rst
+.. include:: spec/sequencer.rst
 .. include:: spec/memory.rst
 .. include:: spec/network.rst
-.. include:: spec/sequencer.rst
-.. include:: spec/tile_engines.rst
-.. include:: spec/rates.rst
+.. include:: spec/clocks.rst
+.. include:: spec/pins.rst

@@ -1,0 +1,259 @@
+=======================
+Top-level verification
+=======================
+
+The top-level testbench runs the whole of ``fbp_top`` from its pins. Around
+it sit the acquisition board, two SDRAM parts, the Ethernet PHY and a host,
+all written from the specification and not from the RTL. The board sends
+the frames of a test case, the host loads the case's tables over UDP, sets
+``CONTROL.RUN`` and compares every pixel of every image packet with the
+fixed-point model. Each run plays one scenario and ends with ``PASS name``
+or ``FAIL name: reason``, and ``tb/top/run.sh`` collects the runs into a
+line ``N passed, M failed``.
+
+The bench is plain Verilog with delays and runs in Verilator 5
+(``--binary --timing``) and in Icarus 13. The geometry comes from the
+case's ``case.vh`` and reaches ``fbp_top`` as its parameters, with
+``FAST_SIM`` set.
+
+Bench components
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents and checks
+   * - ``tb/top/tb_top.v``
+     - The board: oscillator, reset button, the instances below, the
+       scenarios, and probes on the top level's reset and crossing nets
+       that time resets against traffic and check the first word through
+       each stream crossing after a reset.
+   * - ``tb/top/link_tx.v``
+     - The acquisition board. A 200 MHz forwarded clock with a settable
+       offset and a triangular drift, four data lanes and the frame lane at
+       400 Mb/s, training words between frames (at least 16), frames at a
+       settable row period, a per-lane skew, and the faults of the link
+       scenarios. It can add a fixed number to every rotation number and
+       recompute the CRC, so a case can be sent again as new rotations, and
+       it can hold back the next frame.
+   * - ``tb/top/sdram_model.v``
+     - Two 256 Mbit x16 SDR parts side by side. Every command is checked
+       against the memory specification's assumed part figures (tRCD, tRP,
+       tRAS min and max, tRC, tRFC, tRRD, tWR, tMRD, CL 3, the power-up
+       wait, at most 8 refreshes owed), and read data leave tAC after one
+       edge and stay tOH past the next. A violation stops the run. The
+       model also holds the R6 check (below).
+   * - ``tb/top/rgmii_host.v``
+     - The PHY and the host. RXC at 125 MHz with its own offset and drift
+       and the data centred on it. Frames from the board are checked for
+       preamble, FCS, IPv4 header sum, UDP length and sum. The host answers
+       ARP checks, sends register requests with session and sequence
+       numbers, can drop a response, and reassembles image rows, comparing
+       every pixel with ``images.hex`` as it arrives. It also checks that
+       image sequence numbers rise.
+   * - ``tb/models/prim_clock.v``
+     - EHXPLLL with the divider and phase arithmetic of nextpnr and Trellis,
+       LOCK after ``+pll_lock_us`` (5 by default), and DCCA and DCSC. With
+       ``+pll_seed`` each PLL takes its own random phase, because two PLLs
+       fed from one oscillator have no fixed phase relation in silicon.
+
+The other primitive models (link, RGMII and I/O cells) belong to their
+units and are used as they are.
+
+The R6 check in the SDRAM model works on pages. Every page read must have
+been written since the last mode register set, that is, since the last
+memory reset. For a slice area, whose page ``VIEWS a + v`` holds view v of
+area a, the page must also have been written no earlier than the area's
+view 0 page. Rows are written view by view, so a page older than its
+area's view 0 still holds the rotation before, and reading it means that a
+rotation was handed to the backprojector before its last rows were in
+SDRAM. This is the strong form of the property. It needs no knowledge of
+which rotation the sequencer put in which area. Words read past the end of
+the data (a full-page read stopped by BURST STOP) are only counted.
+
+Running it
+==========
+
+``tb/top/run.sh BUILD MODE`` builds one simulator image per case and runs
+the scenarios four at a time (``JOBS``). Every run has its own directory
+under ``BUILD/run`` with its log. The script exits nonzero if any scenario
+fails, has no result, or could not be built. ``CASES`` and ``DUT`` can point
+it at other cases or a partial design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - What runs
+   * - ``ci``
+     - every scenario below in Verilator (``make top-test``)
+   * - ``fourstate``
+     - the normal scenario on the small case in Icarus, four-state
+   * - ``smoke``
+     - the normal scenario on a synth_ecp5 netlist of the small geometry,
+       with the ECP5 cell simulation models
+   * - ``coverage``
+     - the ``ci`` scenarios with line coverage, judged against 90 % of the
+       RTL's lines
+   * - ``full``
+     - the normal scenario on the full geometry (``tests/cases/full``)
+   * - ``one:CASE:SCENARIO[:PLUSARGS]``
+     - a single run, for debugging
+
+Useful plusargs are ``+sdram_dump=FILE`` (every written SDRAM word at the
+end, to compare with the case's ``rows.hex``), ``+row_period=WORDS``,
+``+timeout_us=`` and the clock offsets ``+osc_ppm``, ``+link_ppm``,
+``+rxc_ppm``, ``+link_drift_ppm``, ``+link_drift_us``, ``+rxc_drift_ppm``,
+``+rxc_drift_us`` and ``+link_skew_ps``.
+
+Every run also prints the backprojector's stall fraction by cause and the
+SDRAM command counts.
+
+Frame pacing
+============
+
+The link specification makes the frame spacing part of the link's
+contract, at least 40.1 us at full size, because the filter takes a row pair
+only every 80.1 us. The filter's time scales with the transform size, so
+the bench scales the spacing by N / 1,024. Frames are sent at the nominal
+spacing (5,787 link words at N = 1,024, so 362 words for the small case),
+and the scenarios that load the pipeline hardest use the minimum, 4,010
+words at N = 1,024 scaled the same way plus 40 words. The filter has a
+fixed overhead per row pair that does not scale with N. In the small case
+it took a row pair every 5.31 us, where the scaled minimum alone gives
+5.02 us, so rows fell 0.29 us further behind with every pair.
+
+After a lost lock or a stopped clock the receiver trains again, which takes
+a few hundred microseconds with the model's taps. A reduced rotation is far
+shorter than that, so in those two scenarios the board holds back the next
+rotation until the lock LED is on again. A real rotation of 667 ms gives the
+receiver that time by itself.
+
+Scenarios
+=========
+
+Each scenario starts the same way. The reset button is released, the bench
+waits for PLL lock, SDRAM initialisation and link word lock on the LEDs,
+the host checks the ARP reply and the ``ID`` register, sets the image
+destination, loads the case's registers in runs of up to 256 words and sets
+``RUN``. From then on the four-state check of the control outputs is armed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 50 12
+
+   * - Scenario
+     - Case
+     - What it does and checks
+     - Finding
+   * - ``normal_small``, ``normal_mid``, ``normal_row768``
+     - small, mid, row768
+     - Every rotation of the case. Every image must arrive whole and equal
+       the model bit for bit, with no extra or repeated rows, and the first
+       word through each stream crossing must be a ``START``.
+     -
+   * - ``stalls``
+     - small
+     - Frames at the minimum spacing, so row writes, segment reads, image
+       traffic and refresh compete. The top level has no load injector, so
+       this is the heaviest arbitration load the pins can give within the
+       link's contract. Also checks that the image stream never waits on a
+       full crossing.
+     - R3
+   * - ``drift``
+     - small
+     - Link clock at +60 ppm and receive clock at -60 ppm, each with a
+       triangular drift of 100 ppm peak over 40 us and 30 us.
+     -
+   * - ``link_crc``, ``link_missing``, ``link_repeat``, ``link_unlock``, ``link_clock_stop``
+     - small_drop
+     - On the case's frame to corrupt (rotation 1): a CRC error, a missing
+       frame, a repeated frame, 64 words of a broken frame lane (lost word
+       lock), or a 3 us stop of the forwarded clock in the middle of the
+       frame. Rotation 1 must give no image at all, rotations 0 and 2 must
+       be exact, and nobody resets the board.
+     - S2
+   * - ``s4_late_error``
+     - small
+     - A CRC error on the first frame of rotation 1, sent right behind the
+       last row of rotation 0. Rotation 0 must still come out whole.
+     - S4
+   * - ``reset_link``, ``reset_proc``, ``reset_mem``, ``reset_rx``
+     - small
+     - A register reset of one domain while rotation 1 is being sent, then
+       an access in the first cycle after the reset ends (below), then the
+       case sent again as new rotations, which must be exact. Images of the
+       interrupted rotations may be missing but must be right when they
+       come. After the processing reset the host sets ``RUN`` and the scaler
+       registers again.
+     -
+   * - ``r4``
+     - small
+     - A memory reset write with a read of a memory register right behind
+       it, which must answer status 0x0001_0000. Then a memory reset write
+       whose response is dropped, and the same session and sequence sent
+       again. Exactly one reset pulse (counted on the top level's
+       ``mem_rst``) and exactly one more SDRAM initialisation, and the
+       resent response equal byte for byte to the dropped one. Then the
+       case again, exact.
+     - R4
+   * - ``r5_proc_segment``, ``r5_proc_row``, ``r5_mem_segment``
+     - mid, small, mid
+     - A processing reset in the middle of a segment burst, a processing
+       reset in the middle of a row write (frames at the minimum spacing),
+       and a memory reset in the middle of a segment burst. A burst runs from
+       its ``START`` entry to its ``LAST`` entry on the processing side of
+       the row crossing or the segment response crossing. A reset drops the
+       rotation, so for rows each attempt aims at the first row pair of the
+       next rotation, which is written a fixed time after that rotation's
+       second frame ends. The first attempt measures that time and the delay
+       from the reset request to the reset, and each later one aims 40 ns
+       further in. Segment bursts follow each other closely and are aimed
+       from the spacing of the last two. The probe at the reset edge must
+       show that the reset landed inside a burst. The case is then sent
+       again and every rotation of it must match bit for bit.
+     - R5
+   * - ``r6_sweep_slow_osc``, ``r6_sweep_fast_osc``, ``r6_sweep_skew``
+     - small
+     - The smallest geometry with the oscillator at -100 and +100 ppm, the
+       link clock at the opposite offset, random PLL phases, and in the
+       last one lane skew of 150 ps per lane with frames at the minimum
+       spacing.
+       Bit-exact images and the SDRAM model's R6 check.
+     - R6
+   * - ``session``
+     - small
+     - A host restart: a new session reuses the last sequence number and
+       must be executed, and a true repeat of it must be answered but not
+       executed.
+     - S3
+
+The first-cycle access
+----------------------
+
+A reset pulse from the ``RESET`` register lasts 64 mem_clk cycles, and a
+request frame behind the reset write cannot be executed sooner than about
+68 cycles after the reset ends, because the bridge turns the write round
+first and a frame takes 84 byte times on the wire. The bench therefore does
+two things. It sends a probe request right behind the reset write and
+prints how far after the reset end it was executed. For the receive domain,
+whose reset is seen on the wire, the idle gap before the probe is tuned
+until the probe frame starts in the first cycle after the reset. Then it
+resets the domain once more and drives one access on the top level's
+register master (with ``force``) in the first mem_clk cycle after the
+domain's reset falls, while the bridge is idle. That access must be
+answered exactly once, either with an error or with the right data, and a
+write must have taken effect exactly when it was answered without error.
+
+What is not covered
+===================
+
+* The image packer's own FIFO is inside the backprojector, so its overflow
+  assertion belongs to the backprojector testbench. The top level checks
+  only that the image stream never waits on the crossing.
+* SDRAM input setup and hold are not checked, because the RTL has no
+  output delays. The I/O timing budget covers them.
+* The R2 stall-injector run and the four-rotation full-length run need the
+  full case and are not part of ``ci``.
