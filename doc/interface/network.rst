@@ -27,7 +27,7 @@ of a block that is not listed answers "address not mapped".
      - ``RESET``
      - WO
      -
-     - [0] link, [1] processing, [2] memory, [3] Ethernet receive. A set bit starts a 64-cycle mem_clk pulse on that domain's reset request when the transmitter takes this request's response frame. Reads give zero.
+     - [0] link, [1] processing, [2] memory, [3] Ethernet receive. A set bit starts a 1,024-cycle mem_clk pulse (8.2 us) on that domain's reset request when the transmitter takes this request's response frame. Reads give zero.
    * - 0x00003
      - ``RESET_STATUS``
      - RO

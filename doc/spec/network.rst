@@ -207,7 +207,7 @@ Resets
      - accesses to their blocks fail with status 0x0001_nnnn while they are down
 
 A ``RESET`` write only marks the domains. Their reset requests
-(``rst_req[3:0]``) go high together for 64 mem_clk cycles when the
+(``rst_req[3:0]``) go high together for 1,024 mem_clk cycles (8.2 us) when the
 transmitter grants the response frame of that request, so the response is
 already being sent before any domain goes down. A repeat of the request
 re-sends the saved response and never starts a second pulse. Because the
@@ -388,7 +388,7 @@ image packets). It covers:
   zero, and an image cut short by memory going down, with each slot
   released exactly once and only after all of its rows were read;
 * a memory ``RESET`` whose response frame is dropped by the host and whose
-  request is then resent, with exactly one 64-cycle pulse that starts while
+  request is then resent, with exactly one 1,024-cycle pulse that starts while
   the response is in the transmitter, the saved response, and a memory
   block access failing with 0x0001_0000 while the domain is down;
 * an Ethernet receive reset requested by register and followed by traffic,

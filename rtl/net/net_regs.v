@@ -46,7 +46,10 @@ module net_regs #(
 );
 
     localparam [31:0] DEVICE_ID   = 32'h4246_5031;
-    localparam        RESET_PULSE = 64;
+    // long enough for a host request sent right behind the reset write to
+    // meet the domain still in reset (8.2 us)
+    localparam        RESET_PULSE = 1024;
+    localparam [9:0]  PULSE_LAST  = 10'd1023;
     localparam        PHY_RESET   = FAST_SIM ? 125 : 1250000;
 
     // addresses
@@ -179,26 +182,26 @@ module net_regs #(
 
     // reset pulses
     reg [3:0] reset_pending;
-    reg [6:0] pulse_count;
+    reg [9:0] pulse_count;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             reset_pending <= 4'd0;
             rst_req       <= 4'd0;
-            pulse_count   <= 7'd0;
+            pulse_count   <= 10'd0;
         end else begin
             if (local_stb && local_we && local_addr == A_RESET)
                 reset_pending <= reset_pending | local_wdata[3:0];
 
-            if (pulse_count != 7'd0)
+            if (pulse_count != 10'd0)
                 pulse_count <= pulse_count - 1'b1;
             else
                 rst_req <= 4'd0;
 
-            if (response_queued && reset_pending != 4'd0 && pulse_count == 7'd0) begin
+            if (response_queued && reset_pending != 4'd0 && pulse_count == 10'd0) begin
                 rst_req       <= reset_pending;
                 reset_pending <= 4'd0;
-                pulse_count   <= RESET_PULSE - 1;
+                pulse_count   <= PULSE_LAST;
             end
         end
     end

@@ -159,13 +159,24 @@ module fbp_core #(
     // link crossing into the processing domain
 
     wire        lw_wr_open;
+    wire        lw_gate_valid, lw_gate_ready;
+    wire [35:0] lw_gate_data;
+
+    // A crossing whose writer is not reset with its reader passes entries
+    // only from a START on after each reset (design review R5)
+    xing_start_gate link_gate (
+        .clk(link_clk), .rst(link_rst), .open(lw_wr_open),
+        .in_valid(lw_wr_valid), .in_ready(lw_wr_ready), .in_data(lw_wr_data),
+        .out_valid(lw_gate_valid), .out_ready(lw_gate_ready), .out_data(lw_gate_data)
+    );
+
     wire        lw_rd_valid, lw_rd_ready, lw_rd_open;
     wire [35:0] lw_rd_data;
 
     // deep enough for one whole frame at full size (774 entries)
     cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) link_xing (
         .wr_clk(link_clk), .wr_rst(link_rst),
-        .wr_valid(lw_wr_valid), .wr_ready(lw_wr_ready), .wr_data(lw_wr_data),
+        .wr_valid(lw_gate_valid), .wr_ready(lw_gate_ready), .wr_data(lw_gate_data),
         .wr_free(lw_wr_free), .wr_open(lw_wr_open),
         .rd_clk(proc_clk), .rd_rst(proc_rst),
         .rd_valid(lw_rd_valid), .rd_ready(lw_rd_ready), .rd_data(lw_rd_data), .rd_open(lw_rd_open)
@@ -311,11 +322,36 @@ module fbp_core #(
     );
 
     // ------------------------------------------------------------------
+    // start gates in front of the crossings between processing and memory
+
+    wire        row_gate_valid, row_gate_ready, sr_gate_valid, sr_gate_ready;
+    wire        im_gate_valid, im_gate_ready;
+    wire [35:0] row_gate_data, sr_gate_data, im_gate_data;
+
+    xing_start_gate row_gate (
+        .clk(proc_clk), .rst(proc_rst), .open(row_wr_open),
+        .in_valid(row_wr_valid), .in_ready(row_wr_ready), .in_data(row_wr_data),
+        .out_valid(row_gate_valid), .out_ready(row_gate_ready), .out_data(row_gate_data)
+    );
+
+    xing_start_gate segment_gate (
+        .clk(mem_clk), .rst(mem_rst), .open(sr_wr_open),
+        .in_valid(sr_wr_valid), .in_ready(sr_wr_ready), .in_data(sr_wr_data),
+        .out_valid(sr_gate_valid), .out_ready(sr_gate_ready), .out_data(sr_gate_data)
+    );
+
+    xing_start_gate image_gate (
+        .clk(proc_clk), .rst(proc_rst), .open(im_wr_open),
+        .in_valid(im_wr_valid), .in_ready(im_wr_ready), .in_data(im_wr_data),
+        .out_valid(im_gate_valid), .out_ready(im_gate_ready), .out_data(im_gate_data)
+    );
+
+    // ------------------------------------------------------------------
     // crossings between processing and memory
 
     cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) row_xing (
         .wr_clk(proc_clk), .wr_rst(proc_rst),
-        .wr_valid(row_wr_valid), .wr_ready(row_wr_ready), .wr_data(row_wr_data),
+        .wr_valid(row_gate_valid), .wr_ready(row_gate_ready), .wr_data(row_gate_data),
         .wr_free(row_wr_free), .wr_open(row_wr_open),
         .rd_clk(mem_clk), .rd_rst(mem_rst),
         .rd_valid(row_rd_valid), .rd_ready(row_rd_ready), .rd_data(row_rd_data), .rd_open(row_rd_open)
@@ -339,7 +375,7 @@ module fbp_core #(
 
     cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) seg_rsp_xing (
         .wr_clk(mem_clk), .wr_rst(mem_rst),
-        .wr_valid(sr_wr_valid), .wr_ready(sr_wr_ready), .wr_data(sr_wr_data),
+        .wr_valid(sr_gate_valid), .wr_ready(sr_gate_ready), .wr_data(sr_gate_data),
         .wr_free(sr_wr_free), .wr_open(sr_wr_open),
         .rd_clk(proc_clk), .rd_rst(proc_rst),
         .rd_valid(sr_rd_valid), .rd_ready(sr_rd_ready), .rd_data(sr_rd_data), .rd_open(sr_rd_open)
@@ -347,7 +383,7 @@ module fbp_core #(
 
     cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) image_xing (
         .wr_clk(proc_clk), .wr_rst(proc_rst),
-        .wr_valid(im_wr_valid), .wr_ready(im_wr_ready), .wr_data(im_wr_data),
+        .wr_valid(im_gate_valid), .wr_ready(im_gate_ready), .wr_data(im_gate_data),
         .wr_free(im_wr_free), .wr_open(im_wr_open),
         .rd_clk(mem_clk), .rd_rst(mem_rst),
         .rd_valid(im_rd_valid), .rd_ready(im_rd_ready), .rd_data(im_rd_data), .rd_open(im_rd_open)

@@ -977,7 +977,7 @@ module net_tb;
         while (mem_in_reset) quiet(10);
         quiet(100);
         check(reset_pulses[2] == 1, "still one memory reset pulse");
-        check(reset_length[2] == 64, "reset pulse of 64 cycles");
+        check(reset_length[2] == 1024, "reset pulse of 1,024 cycles");
         check(reset_pulses[0] == 0 && reset_pulses[1] == 0 && reset_pulses[3] == 0, "no other reset");
         expect_read(32'h03000, 32'h3E30_0000);
         expect_read(32'h00003, 32'h0);
@@ -1006,7 +1006,7 @@ module net_tb;
         $display("%t Ethernet receive reset", $realtime);
         wr_words[0] = 32'h8;
         transact(8'd2, 8'd0, 32'h2, 32'd0);
-        quiet(400);
+        quiet(1400);
         check(reset_pulses[3] == 1, "one receive reset pulse");
         // the request that reads the counter is the first frame since the reset
         expect_read(32'h04000, 32'd1);
