@@ -74,7 +74,7 @@ bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/fbp_top.config $(BUILD)/fbp_top.bit
 
 long-run:
-	tb/top/run.sh $(BUILD)/long full
+	tb/long/run.sh 4
 
 smoke: synth
 	tb/top/run.sh $(BUILD)/smoke smoke $(NETLIST)
