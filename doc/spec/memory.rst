@@ -317,7 +317,7 @@ and window reads at their average rate. A group of 16 segments, together
 with the row traffic that can come first, is answered within 3,488
 mem_clk cycles (27.9 us, 2,511 proc_clk cycles), inside its group period
 of 4,096 proc_clk cycles. The testbench figures are the ``WAIT_*``
-registers after the full-length run below.
+registers after the 2 ms memory testbench runs below.
 
 The 256-word image bursts of the earlier count made an image write the
 longest access (263 cycles), which gave bounds of 271, 1,507, 3,490 and
@@ -617,7 +617,7 @@ no control output is unknown after it.
 ``tb/mem/run_tb.sh RUN_CYCLES=250000`` runs 2 ms (250,000 cycles) and
 passes only on its own PASS line. The runs below all passed.
 
-.. list-table:: Full-length runs (2 ms each)
+.. list-table:: Memory testbench runs (2 ms each)
    :header-rows: 1
 
    * - Run
