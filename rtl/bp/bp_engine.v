@@ -142,7 +142,14 @@ module bp_engine #(
     genvar b;
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : acc
-            wire hit = BANKS == 1 || write_pixel[PIXEL_BITS-1:BANK_BITS] == b;
+            wire hit;
+
+            // a quadrant of one bank has no bank bits to compare
+            if (BANKS == 1) begin : one_bank
+                assign hit = 1'b1;
+            end else begin : many_banks
+                assign hit = write_pixel[PIXEL_BITS-1:BANK_BITS] == b;
+            end
 
             bp_ram #(.WIDTH(36), .DEPTH(BANK_WORDS), .ADDR_BITS(BANK_BITS)) ram (
                 .clk     (clk),

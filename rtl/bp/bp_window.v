@@ -88,6 +88,8 @@ module bp_window #(
     reg [BLOCK_BITS-1:0]  bx_1, by_1, bx_2, by_2;
     integer i;
 
+    reg [17:0] cos_2, sin_2;
+
     always @(posedge clk) begin
         valid_pipe   <= {valid_pipe[DEPTH-1:1], in_valid};
         side_pipe[1] <= in_side;
@@ -112,7 +114,6 @@ module bp_window #(
 
     // The table is read into a register first, because a table deeper than
     // one block RAM has a slow output and a select behind it.
-    reg [17:0] cos_2, sin_2;
     reg [31:0] t0_2;
 
     always @(posedge clk) begin
