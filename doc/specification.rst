@@ -290,8 +290,8 @@ pages are in different banks.
      - Pages
      - Contents
    * - Slice areas 0 to 32
-     - 720 a
-     - 720 each
+     - V a, with V = 720 views at full size
+     - V each
      - page v of area a holds the filtered row of view v, S samples, two per word
    * - Image ring slots 0 to 15
      - 23,760 + 256 i

@@ -233,7 +233,7 @@ destination, loads the case's registers in runs of up to 256 words and sets
 The first-cycle access
 ----------------------
 
-A reset pulse from the ``RESET`` register lasts 64 mem_clk cycles, and a
+A reset pulse from the ``RESET`` register lasts 1,024 mem_clk cycles, and a
 request frame behind the reset write cannot be executed sooner than about
 68 cycles after the reset ends, because the bridge turns the write round
 first and a frame takes 84 byte times on the wire. The bench therefore does

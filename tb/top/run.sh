@@ -1,0 +1,224 @@
+#!/bin/bash
+# Top-level testbench runs: run.sh BUILD_DIR MODE [NETLIST]
+#   MODE ci         every scenario in Verilator, in parallel
+#        fourstate  the normal scenario in Icarus, four-state
+#        smoke      the normal scenario on a synthesized netlist of the small geometry
+#        coverage   the ci scenarios with line coverage of rtl/
+#        full       the normal scenario on the full geometry (tests/cases/full)
+#        one:CASE:SCENARIO[:PLUSARGS]  a single run, for debugging
+# Exits nonzero when any scenario fails or cannot run. CASES (default
+# tests/cases) and DUT (default every file of rtl/) may be set to bring the
+# bench up on other cases or on a partial design.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$(mkdir -p "$1" && cd "$1" && pwd)
+mode=${2:-ci}
+netlist=${3:-}
+jobs=${JOBS:-4}
+run_timeout=${RUN_TIMEOUT:-600}
+
+cases=${CASES:-$root/tests/cases}
+rtl=${DUT:-$(ls "$root"/rtl/common/*.v "$root"/rtl/link/*.v "$root"/rtl/front/*.v "$root"/rtl/filter/*.v \
+         "$root"/rtl/bp/*.v "$root"/rtl/mem/*.v "$root"/rtl/net/*.v "$root"/rtl/seq/*.v \
+         "$root"/rtl/top/*.v 2> /dev/null)}
+includes=""
+for dir in "$root"/rtl/*/; do
+    includes="$includes -I$dir"
+done
+models=$(ls "$root"/tb/models/*.v)
+bench="$root/tb/top/tb_top.v $root/tb/top/link_tx.v $root/tb/top/sdram_model.v $root/tb/top/rgmii_host.v"
+
+# scenario table: name case scenario plusargs
+ci_runs() {
+    cat <<'EOF'
+normal_small       small       normal
+normal_mid         mid         normal
+normal_row768      row768      normal
+stalls             small       stalls
+drift              small       drift           +link_ppm=60 +link_drift_ppm=100 +link_drift_us=40 +rxc_ppm=-60 +rxc_drift_ppm=100 +rxc_drift_us=30
+link_crc           small_drop  link_crc
+link_missing       small_drop  link_missing
+link_repeat        small_drop  link_repeat
+link_unlock        small_drop  link_unlock
+link_clock_stop    small_drop  link_clock_stop
+reset_link         small       reset_link
+reset_proc         small       reset_proc
+reset_mem          small       reset_mem
+reset_rx           small       reset_rx
+r4                 small       r4
+r5_proc_segment    mid         r5_proc_segment
+r5_proc_row        small       r5_proc_row
+r5_mem_segment     mid         r5_mem_segment
+r6_sweep_slow_osc  small       r6_sweep        +osc_ppm=-100 +link_ppm=100 +rxc_ppm=100 +pll_seed=1
+r6_sweep_fast_osc  small       r6_sweep        +osc_ppm=100 +link_ppm=-100 +rxc_ppm=-100 +pll_seed=2
+r6_sweep_skew      small       r6_sweep        +link_ppm=100 +link_skew_ps=150 +pll_seed=3 +minimum_spacing
+session            small       session
+s4_late_error      small       s4_late_error
+EOF
+}
+
+results="$build/results.txt"
+: > "$results"
+
+# one case, one simulator build
+build_case() {
+    local case_name=$1 sim=$2 extra=${3:-}
+    local case_dir="$cases/$case_name"
+    local out="$build/$sim-$case_name"
+    mkdir -p "$out"
+    if [ ! -f "$case_dir/case.vh" ]; then
+        echo "missing case $case_dir/case.vh" > "$out/build.log"
+        return 1
+    fi
+    if [ "$sim" = icarus ]; then
+        iverilog -g2005 -o "$out/sim.vvp" -s tb_top $includes -I"$case_dir" \
+            $bench $models $rtl > "$out/build.log" 2>&1
+    else
+        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+            --top-module tb_top $includes -I"$case_dir" $extra \
+            --Mdir "$out/obj" -o sim $bench $models $rtl > "$out/build.log" 2>&1
+    fi
+}
+
+# one scenario in its own directory; the case files and rtl/ (for the
+# twiddle tables) are linked in
+run_one() {
+    local name=$1 case_name=$2 scenario=$3 sim=$4
+    shift 4
+    local dir="$build/run/$name"
+    local out="$build/$sim-$case_name"
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    local file
+    for file in "$cases/$case_name"/*; do
+        ln -s "$file" "$dir/"
+    done
+    ln -s "$root/rtl" "$dir/rtl"
+    if [ ! -f "$out/build.ok" ]; then
+        echo "FAIL $name: no $sim build of case $case_name (see $out/build.log)" >> "$results"
+        return
+    fi
+    if [ "$sim" = icarus ]; then
+        (cd "$dir" && timeout "$run_timeout" vvp -n "$out/sim.vvp" +scenario="$scenario" +name="$name" "$@" > log.txt 2>&1)
+    else
+        (cd "$dir" && timeout "$run_timeout" "$out/obj/sim" +scenario="$scenario" +name="$name" "$@" > log.txt 2>&1)
+    fi
+    local code=$?
+    if grep -q "^PASS $name\$" "$dir/log.txt" && [ $code -eq 0 ]; then
+        echo "PASS $name" >> "$results"
+    elif grep -q "^FAIL $name:" "$dir/log.txt"; then
+        grep "^FAIL $name:" "$dir/log.txt" | head -1 >> "$results"
+    else
+        local last
+        last=$(grep -m1 "FATAL\|%Error\|ERROR" "$dir/log.txt" || tail -n 1 "$dir/log.txt")
+        [ $code -eq 124 ] && last="wall-clock time-out after $run_timeout s"
+        echo "FAIL $name: no result (exit $code): $last" >> "$results"
+    fi
+}
+export -f run_one
+export root build results run_timeout cases
+
+build_cases() {
+    local sim=$1 extra=${2:-}
+    shift 2
+    local case_name
+    for case_name in "$@"; do
+        (
+            if build_case "$case_name" "$sim" "$extra"; then
+                touch "$build/$sim-$case_name/build.ok"
+            else
+                rm -f "$build/$sim-$case_name/build.ok"
+                echo "build of $case_name with $sim failed:"
+                tail -n 5 "$build/$sim-$case_name/build.log"
+            fi
+        ) &
+        while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do sleep 1; done
+    done
+    wait
+}
+
+run_table() {
+    local sim=$1
+    while read -r name case_name scenario args; do
+        [ -z "$name" ] && continue
+        run_one "$name" "$case_name" "$scenario" "$sim" $args &
+        while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do sleep 1; done
+    done
+    wait
+}
+
+case "$mode" in
+    ci|coverage)
+        extra=""
+        [ "$mode" = coverage ] && extra="--coverage-line"
+        build_cases verilator "$extra" small small_drop mid row768
+        ci_runs | run_table verilator
+        if [ "$mode" = coverage ]; then
+            find "$build/run" -name coverage.dat > "$build/coverage_files.txt"
+            if [ ! -s "$build/coverage_files.txt" ]; then
+                echo "FAIL coverage: no coverage data written" >> "$results"
+            else
+                verilator_coverage --write-info "$build/coverage.info" $(cat "$build/coverage_files.txt") \
+                    > "$build/coverage.log" 2>&1
+                python3 "$root/tb/top/line_coverage.py" "$build/coverage.info" "$root/rtl" 90 >> "$results"
+            fi
+        fi
+        ;;
+    fourstate)
+        build_cases icarus "" small
+        echo "fourstate small normal" | run_table icarus
+        ;;
+    smoke)
+        mkdir -p "$build/netlist"
+        # small-geometry netlist; a full-size netlist cannot run any case in useful time
+        geometry=$(sed -n 's/`define CASE_\([A-Z0-9_]*\) *\([0-9]*\).*/\1=\2/p' "$cases/small/case.vh" 2> /dev/null)
+        get() { echo "$geometry" | sed -n "s/^$1=//p"; }
+        if [ -z "$geometry" ]; then
+            echo "FAIL smoke: no small case" >> "$results"
+        elif (cd "$root" && yosys -q -l "$build/netlist/yosys.log" -p "
+                read_verilog $includes $rtl
+                chparam -set DET_ROWS $(get DET_ROWS) -set VIEWS $(get VIEWS) -set CHANNELS $(get CHANNELS) \
+                        -set PAD $(get PAD) -set FFT_LOG2 $(get FFT_LOG2) -set IMAGE $(get IMAGE) \
+                        -set BLOCK $(get BLOCK) -set FAST_SIM 1 fbp_top
+                synth_ecp5 -top fbp_top
+                write_verilog -noattr $build/netlist/fbp_top_small.v" > /dev/null 2>&1); then
+            rtl="$build/netlist/fbp_top_small.v"
+            out="$build/icarus-small"
+            mkdir -p "$out"
+            # the cell library has its own BB
+            models=$(ls "$root"/tb/models/*.v | grep -v prim_io.v)
+            # Icarus declares the flip-flop wrappers twice through the cell
+            # library's own includes, so the I/O cells are given by hand
+            cells="$(yosys-config --datdir)/ecp5"
+            if iverilog -g2005 -DTB_NETLIST -DNO_INCLUDES -o "$out/sim.vvp" -s tb_top $includes \
+                    -I"$cases/small" -I"$cells" $bench $models $rtl \
+                    "$cells/cells_sim.v" "$cells/cells_io.vh" > "$out/build.log" 2>&1; then
+                touch "$out/build.ok"
+            else
+                rm -f "$out/build.ok"
+            fi
+            echo "smoke_netlist small normal" | run_table icarus
+        else
+            echo "FAIL smoke: synthesis of the small geometry failed (see $build/netlist/yosys.log)" >> "$results"
+        fi
+        ;;
+    full)
+        build_cases verilator "" full
+        echo "normal_full full normal +timeout_us=2000000" | run_table verilator
+        ;;
+    one:*)
+        IFS=: read -r _ case_name scenario plusargs <<< "$mode"
+        build_cases verilator "" "$case_name"
+        echo "$scenario $case_name $scenario $plusargs" | run_table verilator
+        ;;
+    *)
+        echo "run.sh: unknown mode $mode"
+        exit 2
+        ;;
+esac
+
+sort "$results"
+passed=$(grep -c "^PASS" "$results")
+failed=$(grep -c "^FAIL" "$results")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -1,0 +1,1242 @@
+// Top-level testbench of fbp_top; one scenario per run, chosen by +scenario=
+`timescale 1ns / 1ps
+`include "case.vh"
+
+// The probes read the top level's reset and clock nets and, inside its
+// core, the crossings and the register master. A synthesized netlist has
+// none of them, so with TB_NETLIST they read constant stand-ins and only
+// the checks at the pins remain.
+`ifdef TB_NETLIST
+`define TB_TOP probes
+`define TB_CORE probes
+`else
+`define TB_TOP dut
+`ifndef TB_CORE
+`define TB_CORE dut.core
+`endif
+`endif
+
+`ifdef CASE_CORRUPT_FRAME
+`define TB_CORRUPT_FRAME `CASE_CORRUPT_FRAME
+`else
+`define TB_CORRUPT_FRAME -1
+`endif
+
+// The case files (frames.hex, regs.hex, images.hex, images.txt) are read
+// from the working directory. A case is sent again as new rotations by
+// adding a multiple of ROTATIONS to every rotation number, and the host
+// files each image under its pass.
+module tb_top #(
+    parameter DET_ROWS  = `CASE_DET_ROWS,
+    parameter VIEWS     = `CASE_VIEWS,
+    parameter CHANNELS  = `CASE_CHANNELS,
+    parameter PAD       = `CASE_PAD,
+    parameter FFT_LOG2  = `CASE_FFT_LOG2,
+    parameter IMAGE     = `CASE_IMAGE,
+    parameter BLOCK     = `CASE_BLOCK,
+    parameter ROTATIONS = `CASE_ROTATIONS,
+    parameter FRAMES    = `CASE_FRAMES,
+    parameter IMAGES    = `CASE_IMAGES,
+    parameter REGS      = `CASE_REGS,
+    parameter CORRUPT_FRAME = `TB_CORRUPT_FRAME
+);
+    localparam FRAME_WORDS = CHANNELS + 6;
+
+    // Frame pacing scaled from the link specification by the transform
+    // size: nominally 5,787 link words per frame at N = 1,024, and no
+    // closer than 4,010 (40.1 us), which the filter needs for a row. The
+    // filter has a fixed overhead per row pair that does not scale (about
+    // 30 cycles, seen in the small case), so the minimum gets 40 words more.
+    localparam NOMINAL_PERIOD = (5787 << FFT_LOG2) / 1024 + 1;
+    localparam MINIMUM_PERIOD = (4010 << FFT_LOG2) / 1024 + 40;
+    localparam RING_PAGES = (IMAGE * IMAGE / 2 + 511) / 512;
+    localparam POOL_PAGES = 33 * VIEWS + 16 * RING_PAGES + 64;
+    localparam [31:0] NONE = 32'hFFFF_FFFF;
+
+    // ------------------------------------------------------------------
+    // board
+
+    reg  clk_25m;
+    reg  rst_n;
+    wire [3:0] led;
+
+    wire link_clk_p, link_frame_p;
+    wire [3:0] link_data_p;
+
+    wire sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [1:0]  sdram_ba;
+    wire [12:0] sdram_a;
+    wire [3:0]  sdram_dqm;
+    wire [31:0] sdram_dq;
+
+    wire rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
+    wire [3:0] rgmii_rxd, rgmii_txd;
+    wire mdc, mdio, phy_rst_n;
+
+    pullup (mdio);
+
+`ifdef TB_NETLIST
+    tb_netlist_probes probes ();
+`endif
+
+    // a netlist was synthesized with the case's geometry and has no parameters
+    fbp_top
+`ifndef TB_NETLIST
+    #(
+        .DET_ROWS(DET_ROWS), .VIEWS(VIEWS), .CHANNELS(CHANNELS), .PAD(PAD),
+        .FFT_LOG2(FFT_LOG2), .IMAGE(IMAGE), .BLOCK(BLOCK), .AREAS(33), .FAST_SIM(1)
+    )
+`endif
+    dut (
+        .clk_25m(clk_25m), .rst_n(rst_n), .led(led),
+        .link_clk_p(link_clk_p), .link_frame_p(link_frame_p), .link_data_p(link_data_p),
+        .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+        .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+        .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+        .mdc(mdc), .mdio(mdio), .phy_rst_n(phy_rst_n)
+    );
+
+    // oscillator, offset by +osc_ppm
+    real osc_ppm;
+    initial begin
+        if (!$value$plusargs("osc_ppm=%f", osc_ppm)) osc_ppm = 0.0;
+        clk_25m = 1'b0;
+        forever #(20.0 / (1.0 + osc_ppm * 1.0e-6)) clk_25m = ~clk_25m;
+    end
+
+    // acquisition board
+    reg        link_start;
+    reg [31:0] link_first, link_count, link_row_period;
+    reg [15:0] link_rotation_offset;
+    reg [31:0] crc_error_frame, missing_frame, repeat_frame, unlock_frame, unlock_words;
+    reg        clock_stop;
+    reg        link_hold;
+    wire       link_busy;
+    wire [31:0] frames_sent;
+
+    link_tx #(.CHANNELS(CHANNELS), .MAX_WORDS(FRAMES * FRAME_WORDS), .FRAMES_FILE("frames.hex")) board (
+        .link_clk_p(link_clk_p), .link_frame_p(link_frame_p), .link_data_p(link_data_p),
+        .start(link_start), .first_frame(link_first), .frame_count(link_count),
+        .row_period(link_row_period), .rotation_offset(link_rotation_offset),
+        .busy(link_busy), .frames_sent(frames_sent),
+        .crc_error_frame(crc_error_frame), .missing_frame(missing_frame), .repeat_frame(repeat_frame),
+        .unlock_frame(unlock_frame), .unlock_words(unlock_words), .clock_stop(clock_stop),
+        .hold(link_hold)
+    );
+
+    // SDRAM, with the FAST_SIM power-up wait
+    sdram_model #(.POOL_PAGES(POOL_PAGES), .AREA_PAGES(VIEWS), .T_POWERUP(2000.0)) memory (
+        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+        .dqm(sdram_dqm), .dq(sdram_dq)
+    );
+
+    // PHY and host
+    rgmii_host #(.IMAGE(IMAGE), .IMAGES(IMAGES), .ROTATIONS(ROTATIONS)) host (
+        .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+        .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+        .phy_rst_n(phy_rst_n)
+    );
+
+    // ------------------------------------------------------------------
+    // result
+
+    reg [8*32-1:0]  scenario;
+    reg [8*32-1:0]  name;
+    reg [8*120-1:0] reason;
+    reg             failed;
+    reg             dumping;
+    real            timeout_us;
+
+    task fail(input [8*120-1:0] why);
+        begin
+            if (!failed)
+                reason = why;
+            failed = 1'b1;
+            $display("ERROR tb_top at %0.1f us: %0s", $realtime / 1000.0, why);
+        end
+    endtask
+
+    reg [8*200-1:0] dump_file;
+
+    // status and counters of every block, printed when a run fails
+    task dump_block(input [19:0] first, input integer count);
+        integer k;
+        reg [31:0] dump_status;
+        reg        dump_ok;
+        begin
+            host.sequence_number = host.sequence_number + 1;
+            host.request(8'd1, first, count, host.session, host.sequence_number, 1, dump_status, dump_ok);
+            if (!dump_ok)
+                $display("status %h: no answer", first);
+            else
+                for (k = 0; k < count; k = k + 1)
+                    $display("status %h = %h%0s", first + k, host.response_words[k],
+                             dump_status != 0 && k >= dump_status[15:0] ? " (not read)" : "");
+        end
+    endtask
+
+    task finish;
+        begin
+            print_stalls;
+            if (failed && rst_n && !dumping) begin
+                dumping = 1'b1;
+                host.timeout_us = 50;
+                dump_block(20'h01000, 8);
+                dump_block(20'h02000, 5);
+                dump_block(20'h02010, 15);
+                dump_block(20'h03000, 9);
+            end
+            if ($value$plusargs("sdram_dump=%s", dump_file))
+                memory.dump(dump_file);
+            if (failed) begin
+                $display("FAIL %0s: %0s", name, reason);
+                $display("0 passed, 1 failed");
+            end else begin
+                $display("PASS %0s", name);
+                $display("1 passed, 0 failed");
+            end
+            $finish;
+        end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("timeout_us=%f", timeout_us))
+            timeout_us = 3000.0 + 0.04 * FRAMES * NOMINAL_PERIOD;
+        #(timeout_us * 1000.0);
+        fail("time-out of the whole run");
+        finish;
+    end
+
+    // ------------------------------------------------------------------
+    // probes of the top level's own nets, for reset counting and for
+    // timing resets against traffic
+
+    integer reset_rises [0:3];
+    real    reset_rise_time [0:3];
+    real    reset_fall_time [0:3];
+    wire [3:0] domain_reset = {`TB_TOP.eth_rx_rst, `TB_TOP.mem_rst, `TB_TOP.proc_rst, `TB_TOP.link_rst};
+    genvar d;
+    generate
+        for (d = 0; d < 4; d = d + 1) begin : reset_watch
+            initial reset_rises[d] = 0;
+            always @(posedge domain_reset[d]) begin
+                reset_rises[d] = reset_rises[d] + 1;
+                reset_rise_time[d] = $realtime;
+            end
+            always @(negedge domain_reset[d])
+                reset_fall_time[d] = $realtime;
+        end
+    endgenerate
+
+    // bus strobes of the register master, timed on mem_clk
+    real last_strobe_time;
+    reg [19:0] last_strobe_address;
+    always @(posedge `TB_TOP.mem_clk)
+        if (`TB_CORE.reg_stb) begin
+            last_strobe_time = $realtime;
+            last_strobe_address = `TB_CORE.reg_addr;
+        end
+
+    // first word out of each stream crossing after a reset must be a
+    // START; checked on the read side of the row, segment response and
+    // image crossings
+    reg row_fresh, segment_fresh, image_fresh;
+    integer crossing_errors;
+    initial begin
+        row_fresh = 1'b1;
+        segment_fresh = 1'b1;
+        image_fresh = 1'b1;
+        crossing_errors = 0;
+    end
+
+    always @(posedge `TB_TOP.mem_clk) begin
+        if (`TB_TOP.mem_rst || `TB_TOP.proc_rst)
+            row_fresh = 1'b1;
+        else if (`TB_CORE.row_rd_valid && `TB_CORE.row_rd_ready) begin
+            if (row_fresh && `TB_CORE.row_rd_data[35:32] != 4'd1) begin
+                crossing_errors = crossing_errors + 1;
+                $display("ERROR tb_top at %0.1f us: first row word after a reset has type %0d", $realtime / 1000.0, `TB_CORE.row_rd_data[35:32]);
+            end
+            row_fresh = 1'b0;
+        end
+        if (`TB_TOP.mem_rst || `TB_TOP.proc_rst)
+            image_fresh = 1'b1;
+        else if (`TB_CORE.im_rd_valid && `TB_CORE.im_rd_ready) begin
+            if (image_fresh && `TB_CORE.im_rd_data[35:32] != 4'd1) begin
+                crossing_errors = crossing_errors + 1;
+                $display("ERROR tb_top at %0.1f us: first image word after a reset has type %0d", $realtime / 1000.0, `TB_CORE.im_rd_data[35:32]);
+            end
+            image_fresh = 1'b0;
+        end
+    end
+
+    always @(posedge `TB_TOP.proc_clk) begin
+        if (`TB_TOP.mem_rst || `TB_TOP.proc_rst)
+            segment_fresh = 1'b1;
+        else if (`TB_CORE.sr_rd_valid && `TB_CORE.sr_rd_ready) begin
+            if (segment_fresh && `TB_CORE.sr_rd_data[35:32] != 4'd1) begin
+                crossing_errors = crossing_errors + 1;
+                $display("ERROR tb_top at %0.1f us: first segment word after a reset has type %0d", $realtime / 1000.0, `TB_CORE.sr_rd_data[35:32]);
+            end
+            segment_fresh = 1'b0;
+        end
+    end
+
+    // R3: the packer starts a burst only when the image crossing can take
+    // all of it, so its stream never waits on a full crossing
+    integer image_stalls;
+    initial image_stalls = 0;
+    always @(posedge `TB_TOP.proc_clk)
+        if (!`TB_TOP.proc_rst && `TB_CORE.im_wr_open === 1'b1 && `TB_CORE.im_wr_valid === 1'b1 && `TB_CORE.im_wr_ready !== 1'b1) begin
+            image_stalls = image_stalls + 1;
+            if (image_stalls == 1)
+                $display("ERROR tb_top at %0.1f us: image stream waits on a full crossing", $realtime / 1000.0);
+        end
+
+    // ------------------------------------------------------------------
+    // lane cycles while the backprojector has work, by cause
+
+    integer busy_cycles, update_cycles, load_wait_cycles, drain_wait_cycles, flush_cycles;
+    initial begin
+        busy_cycles = 0;
+        update_cycles = 0;
+        load_wait_cycles = 0;
+        drain_wait_cycles = 0;
+        flush_cycles = 0;
+    end
+
+    always @(posedge `TB_TOP.proc_clk)
+        if (`TB_CORE.bp_busy === 1'b1) begin
+            busy_cycles = busy_cycles + 1;
+            if (`TB_CORE.bp_stat_update === 1'b1) update_cycles = update_cycles + 1;
+            if (`TB_CORE.bp_stat_load_wait === 1'b1) load_wait_cycles = load_wait_cycles + 1;
+            if (`TB_CORE.bp_stat_drain_wait === 1'b1) drain_wait_cycles = drain_wait_cycles + 1;
+            if (`TB_CORE.bp_stat_flush === 1'b1) flush_cycles = flush_cycles + 1;
+        end
+
+    task print_stalls;
+        begin
+            if (busy_cycles > 0)
+                $display("stall fraction %0.2f%% of %0d busy cycles: load wait %0.2f%%, drain wait %0.2f%%, flush %0.2f%%, other %0.2f%%",
+                         100.0 * (busy_cycles - update_cycles) / busy_cycles, busy_cycles,
+                         100.0 * load_wait_cycles / busy_cycles, 100.0 * drain_wait_cycles / busy_cycles,
+                         100.0 * flush_cycles / busy_cycles,
+                         100.0 * (busy_cycles - update_cycles - load_wait_cycles - drain_wait_cycles - flush_cycles) / busy_cycles);
+            $display("sdram: %0d reads, %0d writes, %0d refreshes, %0d initialisations, %0d reads of unwritten words",
+                     memory.reads, memory.writes, memory.refreshes, memory.inits, memory.unwritten_reads);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // four-state check of the control outputs, armed after reset
+
+    reg fourstate_armed;
+    initial fourstate_armed = 1'b0;
+
+    // self-test of the check: +inject_x_us=T makes the sampled sdram_cke
+    // X for 100 ns at T, which a four-state run must report
+    real inject_x_us;
+    reg  inject_x;
+    initial begin
+        inject_x = 1'b0;
+        if ($value$plusargs("inject_x_us=%f", inject_x_us)) begin
+            #(inject_x_us * 1000.0);
+            inject_x = 1'bx;
+            #100;
+            inject_x = 1'b0;
+        end
+    end
+
+    wire [24:0] control_pins = {led, sdram_clk, sdram_cke ^ inject_x, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                                sdram_we_n, sdram_ba, sdram_dqm, rgmii_txc, rgmii_tx_ctl, mdc,
+                                phy_rst_n, mdio, sdram_a[3:0]};
+    always @(control_pins or sdram_a or fourstate_armed or rgmii_txd or rgmii_tx_ctl or inject_x) begin
+        if (fourstate_armed) begin
+            if (^{control_pins, sdram_a} === 1'bx)
+                fail("a control output is X or Z after reset");
+            if (rgmii_tx_ctl === 1'b1 && ^rgmii_txd === 1'bx)
+                fail("rgmii_txd is X or Z while TX_CTL is high");
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // host steps
+
+    reg [31:0] status, value;
+    reg        ok;
+    reg [31:0] case_regs [0:2*REGS-1];
+
+    task next_sequence;
+        host.sequence_number = host.sequence_number + 1;
+    endtask
+
+    task reg_write_body(input [19:0] address, input [31:0] data, output [31:0] result);
+        begin
+            next_sequence;
+            host.request_words[0] = data;
+            host.request(8'd2, address, 1, host.session, host.sequence_number, 3, result, ok);
+            if (!ok)
+                fail("register write got no response");
+        end
+    endtask
+
+    task reg_read_body(input [19:0] address, output [31:0] data, output [31:0] result);
+        begin
+            next_sequence;
+            host.request(8'd1, address, 1, host.session, host.sequence_number, 3, result, ok);
+            data = host.response_words[0];
+            if (!ok)
+                fail("register read got no response");
+        end
+    endtask
+
+    task expect_write(input [19:0] address, input [31:0] data);
+        begin
+            reg_write(address, data, status);
+            if (ok && status != 0) begin
+                $display("ERROR tb_top: write of %h to %h answered status %h", data, address, status);
+                fail("register write failed");
+            end
+        end
+    endtask
+
+    task wait_for(input integer bit_index, input real limit_us, input [8*40-1:0] what);
+        real started;
+        begin
+            started = $realtime;
+            while (led[bit_index] !== 1'b1 && $realtime - started < limit_us * 1000.0)
+                #100;
+            if (led[bit_index] !== 1'b1) begin
+                $display("ERROR tb_top: %0s did not happen in %0.1f us", what, limit_us);
+                fail("start-up step timed out");
+                finish;
+            end
+        end
+    endtask
+
+    task power_up_body;
+        begin
+            rst_n = 1'b0;
+            #1000;
+            rst_n = 1'b1;
+            wait_for(0, 200.0, "PLL lock");
+            wait_for(2, 200.0, "SDRAM initialisation");
+            wait_for(1, 1000.0, "link word lock");
+        end
+    endtask
+
+    task host_setup_body;
+        real started;
+        begin
+            host.send_arp;
+            started = $realtime;
+            while (host.arp_replies == 0 && $realtime - started < 50000.0)
+                #100;
+            if (host.arp_replies == 0)
+                fail("no ARP reply");
+            reg_read(20'h00000, value, status);
+            if (status != 0 || value != 32'h4246_5031)
+                fail("ID register read wrong");
+            expect_write(20'h00007, 32'hC0A8_010A);
+            expect_write(20'h00008, 32'h0000_0200);
+            expect_write(20'h00009, 32'h0000_00AA);
+            expect_write(20'h0000A, 32'd40000);
+        end
+    endtask
+
+    // case registers in runs of consecutive addresses, up to 256 words
+    task load_case_registers_body(input tables);
+        integer n, run, first;
+        begin
+            n = 0;
+            while (n < REGS) begin
+                first = n;
+                run = 1;
+                host.request_words[0] = case_regs[2*n + 1];
+                while (n + run < REGS && run < 256 && case_regs[2*(n + run)] == case_regs[2*first] + run) begin
+                    host.request_words[run] = case_regs[2*(n + run) + 1];
+                    run = run + 1;
+                end
+                if (tables || case_regs[2*first] < 32'h10000) begin
+                    next_sequence;
+                    host.request(8'd2, case_regs[2*first], run, host.session, host.sequence_number, 3, status, ok);
+                    if (!ok || status != 0) begin
+                        $display("ERROR tb_top: case write of %0d words at %h: status %h", run, case_regs[2*first], status);
+                        fail("case register load failed");
+                    end
+                end
+                n = n + run;
+            end
+        end
+    endtask
+
+    task start_frames(input [31:0] first, input [31:0] count, input [15:0] offset);
+        begin
+            link_first = first;
+            link_count = count;
+            link_rotation_offset = offset;
+            link_start = 1'b1;
+            #20;
+            link_start = 1'b0;
+            #20;
+        end
+    endtask
+
+    task wait_frames_sent;
+        begin
+            while (link_busy)
+                #100;
+        end
+    endtask
+
+    task wait_pass_body(input integer pass, input real limit_us);
+        real started;
+        begin
+            started = $realtime;
+            while (!host.pass_complete(pass) && $realtime - started < limit_us * 1000.0)
+                #500;
+            if (!host.pass_complete(pass)) begin
+                $display("ERROR tb_top: pass %0d incomplete, %0d complete images in all", pass, host.images_complete);
+                fail("images missing after the last frame");
+            end
+        end
+    endtask
+
+    task check_clean_body;
+        begin
+            if (host.pixel_errors != 0)
+                fail("pixels differ from the model");
+            if (host.packet_errors != 0)
+                fail("bad frames from the board");
+            if (host.unexpected_rows != 0)
+                fail("image rows of a rotation that should have been dropped");
+            if (host.duplicate_rows != 0)
+                fail("image rows received twice");
+            if (crossing_errors != 0)
+                fail("a crossing passed a stale word after a reset");
+            if (image_stalls != 0)
+                fail("R3: the image stream waited on a full crossing");
+        end
+    endtask
+
+    // the whole case once, bit-exact
+    task run_case_body(input integer pass, input real limit_us);
+        begin
+            wait_for(1, 1000.0, "link word lock");
+            start_frames(0, FRAMES, pass * ROTATIONS);
+            wait_frames_sent;
+            wait_pass(pass, limit_us);
+        end
+    endtask
+
+    task bring_up_body;
+        begin
+            power_up;
+            fourstate_armed = 1'b1;
+            host_setup;
+            load_case_registers(1'b1);
+            expect_write(20'h02000, 32'h1);
+        end
+    endtask
+
+
+    // ------------------------------------------------------------------
+    // Shared steps run in server loops and are called through thin tasks,
+    // because Verilator inlines a task at every call site, and one large
+    // scenario process takes the C++ compiler many minutes.
+
+    reg [31:0] call_address, call_data, call_result, call_value;
+    integer    call_pass, call_domain, call_gap;
+    real       call_limit;
+    reg        call_tables;
+    reg [7:0]  call_operation;
+    reg [19:0] call_probe_address;
+    reg [31:0] call_probe_data;
+    reg [15:0] busy_steps;
+
+    initial busy_steps = 16'd0;
+
+    `define TB_SERVE(index, body) \
+        initial forever begin \
+            wait (busy_steps[index]); \
+            body; \
+            busy_steps[index] = 1'b0; \
+        end
+
+    `TB_SERVE(0, reg_write_body(call_address[19:0], call_data, call_result))
+    `TB_SERVE(1, reg_read_body(call_address[19:0], call_value, call_result))
+    `TB_SERVE(2, power_up_body)
+    `TB_SERVE(3, host_setup_body)
+    `TB_SERVE(4, load_case_registers_body(call_tables))
+    `TB_SERVE(5, wait_pass_body(call_pass, call_limit))
+    `TB_SERVE(6, check_clean_body)
+    `TB_SERVE(7, run_case_body(call_pass, call_limit))
+    `TB_SERVE(8, bring_up_body)
+    `TB_SERVE(9, reset_and_probe_body(call_domain, call_gap, call_operation, call_probe_address, call_probe_data))
+
+    task automatic call_step(input integer index);
+        begin
+            busy_steps[index] = 1'b1;
+            #0;
+            wait (!busy_steps[index]);
+        end
+    endtask
+
+    task reg_write(input [19:0] address, input [31:0] data, output [31:0] result);
+        begin
+            call_address = address;
+            call_data = data;
+            call_step(0);
+            result = call_result;
+        end
+    endtask
+
+    task reg_read(input [19:0] address, output [31:0] data, output [31:0] result);
+        begin
+            call_address = address;
+            call_step(1);
+            data = call_value;
+            result = call_result;
+        end
+    endtask
+
+    task power_up;
+        call_step(2);
+    endtask
+
+    task host_setup;
+        call_step(3);
+    endtask
+
+    task load_case_registers(input tables);
+        begin
+            call_tables = tables;
+            call_step(4);
+        end
+    endtask
+
+    task wait_pass(input integer pass, input real limit_us);
+        begin
+            call_pass = pass;
+            call_limit = limit_us;
+            call_step(5);
+        end
+    endtask
+
+    task check_clean;
+        call_step(6);
+    endtask
+
+    task run_case(input integer pass, input real limit_us);
+        begin
+            call_pass = pass;
+            call_limit = limit_us;
+            call_step(7);
+        end
+    endtask
+
+    task bring_up;
+        call_step(8);
+    endtask
+
+    task reset_and_probe(input integer domain, input integer gap_bytes, input [7:0] probe_operation,
+                         input [19:0] probe_address, input [31:0] probe_data);
+        begin
+            call_domain = domain;
+            call_gap = gap_bytes;
+            call_operation = probe_operation;
+            call_probe_address = probe_address;
+            call_probe_data = probe_data;
+            call_step(9);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // scenarios
+
+    real     settle_us;
+    integer  family;
+    integer  n, attempt, trial, gap, before_rises, before_inits, pass;
+    reg [19:0] probe_address;
+    reg [31:0] saved_sequence;
+
+    task scenario_normal;
+        begin
+            bring_up;
+            run_case(0, 2000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+        end
+    endtask
+
+    // link faults on CORRUPT_FRAME of a case whose images.txt leaves its
+    // rotation out
+    task scenario_link_fault(input [8*16-1:0] fault);
+        begin
+            if (CORRUPT_FRAME < 0) begin
+                fail("the case names no frame to corrupt");
+                finish;
+            end
+            bring_up;
+            if (fault == "crc") crc_error_frame = CORRUPT_FRAME;
+            if (fault == "missing") missing_frame = CORRUPT_FRAME;
+            if (fault == "repeat") repeat_frame = CORRUPT_FRAME;
+            if (fault == "unlock") begin
+                unlock_frame = CORRUPT_FRAME;
+                unlock_words = 64;
+            end
+            start_frames(0, FRAMES, 0);
+            if (fault == "clock_stop") begin
+                while (frames_sent < CORRUPT_FRAME || !board.in_frame)
+                    #10;
+                #((FRAME_WORDS / 2) * 10);
+                clock_stop = 1'b1;
+                #3000;
+                clock_stop = 1'b0;
+            end
+            // The link trains again for a few hundred microseconds, which is
+            // longer than a reduced rotation, so the board holds the next
+            // rotation until the lock is back, as a real rotation of 667 ms
+            // would give it time to.
+            if (fault == "unlock" || fault == "clock_stop") begin
+                while (frames_sent < (CORRUPT_FRAME / (FRAMES / ROTATIONS) + 1) * (FRAMES / ROTATIONS) - 1)
+                    #100;
+                link_hold = 1'b1;
+                #2000;
+                while (led[1] !== 1'b1)
+                    #100;
+                link_hold = 1'b0;
+            end
+            wait_frames_sent;
+            wait_pass(0, 2000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+        end
+    endtask
+
+    // A reset write and a probe access behind it, gap_bytes of idle apart.
+    // Delta is the probe's strobe time (for the receive domain, its first
+    // byte on the wire) less the end of the domain's reset, so it is
+    // negative when the probe met the reset.
+    reg [31:0] probe_status;
+    reg        probe_ok;
+    real       delta;
+
+    task reset_and_probe_body(input integer domain, input integer gap_bytes, input [7:0] probe_operation,
+                              input [19:0] probe_address, input [31:0] probe_data);
+        reg [31:0] reset_sequence, probe_sequence, reset_status;
+        reg        reset_ok;
+        real       sent, probe_sent;
+        begin
+            before_rises = reset_rises[domain];
+            sent = $realtime;
+            next_sequence;
+            reset_sequence = host.sequence_number;
+            host.request_words[0] = 32'h1 << domain;
+            host.send_request(8'd2, 20'h00002, 1, host.session, reset_sequence);
+            next_sequence;
+            probe_sequence = host.sequence_number;
+            host.request_words[0] = probe_data;
+            host.gap_bytes = gap_bytes;
+            host.send_request(probe_operation, probe_address, 1, host.session, probe_sequence);
+            probe_sent = host.frame_start_time;
+            host.gap_bytes = 12;
+            host.wait_response(host.session, reset_sequence, sent, reset_status, reset_ok);
+            host.wait_response(host.session, probe_sequence, sent, probe_status, probe_ok);
+            if (!reset_ok || reset_status != 0)
+                fail("no good response to a reset write");
+            if (reset_rises[domain] != before_rises + 1)
+                fail("a reset write did not give exactly one reset pulse");
+            if (domain == 3)
+                delta = probe_sent - reset_fall_time[domain];
+            else
+                delta = last_strobe_time - reset_fall_time[domain];
+            $display("tb_top: reset of domain %0d, gap %0d bytes: probe %0.1f ns after the reset end, %0s status %h",
+                     domain, gap_bytes, delta, probe_ok ? "answered" : "no answer", probe_status);
+        end
+    endtask
+
+    // Access in the first mem_clk cycle after a domain reset ends. No
+    // request frame can be executed that early, because the bridge needs
+    // longer to turn round than the reset pulse lasts, so the access is
+    // driven on the top level's register master with force, while the
+    // bridge is idle. It must be answered exactly once, with an error or
+    // with the right data.
+    reg        injected_ack, injected_err;
+    reg [31:0] injected_rdata;
+    integer    injected_acks;
+
+    task inject_first_cycle_access(input integer domain, input [19:0] address, input write,
+                                   input [31:0] data);
+        integer cycles;
+        begin
+            injected_acks = 0;
+            injected_err = 1'b0;
+            injected_rdata = 32'd0;
+            @(negedge domain_reset[domain]);
+            #0.1;
+            force `TB_CORE.reg_stb = 1'b1;
+            force `TB_CORE.reg_we = write;
+            force `TB_CORE.reg_addr = address;
+            force `TB_CORE.reg_wdata = data;
+            @(posedge `TB_TOP.mem_clk);
+            #0.1;
+            force `TB_CORE.reg_stb = 1'b0;
+            for (cycles = 0; cycles < 400; cycles = cycles + 1) begin
+                @(posedge `TB_TOP.mem_clk);
+                if (`TB_CORE.reg_ack) begin
+                    injected_acks = injected_acks + 1;
+                    injected_err = `TB_CORE.reg_err;
+                    injected_rdata = `TB_CORE.reg_rdata;
+                end
+            end
+            release `TB_CORE.reg_stb;
+            release `TB_CORE.reg_we;
+            release `TB_CORE.reg_addr;
+            release `TB_CORE.reg_wdata;
+            $display("tb_top: access in the first cycle after the reset of domain %0d: %0d answers, %0s, data %h",
+                     domain, injected_acks, injected_err ? "error" : "done", injected_rdata);
+            if (injected_acks != 1)
+                fail("the access in the first cycle after a reset was not answered exactly once");
+        end
+    endtask
+
+    // Register reset of one domain in mid-traffic, with the probe access
+    // tuned into the first mem_clk cycle after the reset ends. Then the
+    // case is sent again as new rotations and must be exact.
+    task scenario_domain_reset(input integer domain);
+        reg hit;
+        begin
+            bring_up;
+            host.strict_sequence = 1'b0;
+            case (domain)
+                0: probe_address = 20'h01000;
+                1: probe_address = 20'h02003;
+                2: probe_address = 20'h03000;
+                default: probe_address = 20'h04000;
+            endcase
+            start_frames(0, FRAMES, 0);
+            while (frames_sent < FRAMES / ROTATIONS + 2)
+                #100;
+
+            // probe frames behind the reset write; for the receive domain the
+            // gap is tuned until the probe starts right after the reset
+            if (domain == 3)
+                host.timeout_us = 30;
+            gap = 12;
+            hit = 1'b0;
+            for (trial = 0; trial < (domain == 3 ? 6 : 1) && !hit; trial = trial + 1) begin
+                reset_and_probe(domain, gap, domain == 1 ? 8'd2 : 8'd1, probe_address, 32'h0000_1234 + trial);
+                if (!probe_ok && !(domain == 3 && delta < 0.0))
+                    fail("probe access got no response");
+                if (probe_ok && probe_status != 0 && probe_status != 32'h0001_0000)
+                    fail("probe access answered a status other than done or domain in reset");
+                if (domain == 1) begin
+                    reg_read(probe_address, value, status);
+                    if (probe_ok && probe_status == 0 && value != 32'h0000_1234 + trial)
+                        fail("probe write answered done but did not take effect");
+                    if (probe_ok && probe_status != 0 && value == 32'h0000_1234 + trial)
+                        fail("probe write answered an error but took effect");
+                end
+                if (delta >= 0.0 && delta < 8.0)
+                    hit = 1'b1;
+                else if (delta < 0.0)
+                    gap = gap + $rtoi((-delta) / 8.0) + 1;
+                else
+                    gap = (gap - $rtoi(delta / 8.0) > 12) ? gap - $rtoi(delta / 8.0) : 12;
+                #5000;
+            end
+            host.timeout_us = 200;
+
+            // the first-cycle access itself, on the register master
+            if (domain != 3) begin
+                next_sequence;
+                host.request_words[0] = 32'h1 << domain;
+                host.send_request(8'd2, 20'h00002, 1, host.session, host.sequence_number);
+                inject_first_cycle_access(domain, probe_address, domain == 1, 32'h0000_5678);
+                if (domain == 1) begin
+                    reg_read(probe_address, value, status);
+                    if (!injected_err && value != 32'h0000_5678)
+                        fail("first-cycle write answered done but did not take effect");
+                    if (injected_err && value == 32'h0000_5678)
+                        fail("first-cycle write answered an error but took effect");
+                end
+            end else if (!hit) begin
+                fail("no request frame reached the receive domain in the first cycle after its reset");
+            end
+
+            // the processing reset clears RUN and the scaler registers
+            if (domain == 1) begin
+                load_case_registers(1'b0);
+                expect_write(20'h02000, 32'h1);
+            end
+            wait_frames_sent;
+            #(settle_us * 1000.0);
+            run_case(1, 2000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+        end
+    endtask
+
+    // R4: memory reset with the response dropped and the request resent
+    task scenario_r4;
+        reg [31:0] reset_status;
+        reg        reset_ok, met;
+        real       sent;
+        begin
+            bring_up;
+            start_frames(0, FRAMES, 0);
+            while (frames_sent < FRAMES / ROTATIONS + 2)
+                #100;
+
+            // a memory access right behind the reset write must meet the
+            // reset; the gap is cut below the usual 12 bytes on the retry
+            met = 1'b0;
+            host.strict_sequence = 1'b0;
+            for (trial = 0; trial < 2 && !met; trial = trial + 1) begin
+                reset_and_probe(2, 12 - 4 * trial, 8'd1, 20'h03000, 32'h0);
+                if (delta < 0.0) begin
+                    met = 1'b1;
+                    if (!probe_ok || probe_status != 32'h0001_0000)
+                        fail("R4: memory access during the reset did not answer domain in reset");
+                end
+                #5000;
+            end
+            if (!met)
+                fail("R4: no host access can reach the memory domain while its reset pulse lasts");
+
+            // response dropped, then the same session and sequence again
+            before_rises = reset_rises[2];
+            before_inits = memory.inits;
+            next_sequence;
+            saved_sequence = host.sequence_number;
+            host.request_words[0] = 32'h4;
+            host.drop_responses = 1'b1;
+            sent = $realtime;
+            host.send_request(8'd2, 20'h00002, 1, host.session, saved_sequence);
+            while (host.dropped_responses == 0 && $realtime - sent < 100000.0)
+                #20;
+            host.drop_responses = 1'b0;
+            if (host.dropped_responses == 0)
+                fail("R4: no response to drop");
+            sent = $realtime;
+            host.send_request(8'd2, 20'h00002, 1, host.session, saved_sequence);
+            host.wait_response(host.session, saved_sequence, sent, reset_status, reset_ok);
+            if (!reset_ok)
+                fail("R4: no response to the resent request");
+            else begin
+                if (host.response_length != host.saved_length)
+                    fail("R4: the resent response differs in length from the saved one");
+                for (n = 0; n < host.response_length; n = n + 1)
+                    if (host.response_bytes[n] != host.saved_bytes[n])
+                        fail("R4: the resent response differs from the saved one");
+            end
+            #20000;
+            if (reset_rises[2] != before_rises + 1)
+                fail("R4: resending the request gave a second reset pulse");
+            if (memory.inits != before_inits + 1)
+                fail("R4: SDRAM was not initialised exactly once more");
+            reg_read(20'h00000, value, status);
+            if (status != 0 || value != 32'h4246_5031)
+                fail("R4: register bus dead after the memory reset");
+
+            wait_frames_sent;
+            #(settle_us * 1000.0);
+            run_case(1, 2000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+        end
+    endtask
+
+    // R5: a reset that lands inside a segment burst or a row write. A burst
+    // runs from its START entry to its LAST entry, on the processing side
+    // of the row crossing (rows) or of the segment response crossing. The
+    // first attempt measures the delay from the reset request to the reset,
+    // and each later one aims the reset a little further into a burst.
+    reg  r5_rows;
+    reg  in_row, in_segment;
+    real row_start_time, segment_start_time, previous_segment_start;
+    reg  trace_bursts;
+    initial trace_bursts = $test$plusargs("trace_bursts");
+
+    initial begin
+        r5_rows = 1'b0;
+        in_row = 1'b0;
+        in_segment = 1'b0;
+        row_start_time = 0.0;
+        segment_start_time = 0.0;
+        previous_segment_start = 0.0;
+    end
+
+    always @(posedge `TB_TOP.proc_clk) begin
+        if (`TB_TOP.proc_rst)
+            in_row <= 1'b0;
+        else if (`TB_CORE.row_wr_valid === 1'b1 && `TB_CORE.row_wr_ready === 1'b1) begin
+            if (`TB_CORE.row_wr_data[35:32] == 4'd1) begin
+                if (trace_bursts)
+                    $display("tb_top: row START at %0.1f ns, %0.1f ns after a frame end", $realtime, $realtime - board.frame_end_time);
+                in_row <= 1'b1;
+                if (!in_row && $realtime - row_start_time > 1000.0)
+                    row_start_time = $realtime;
+            end else if (`TB_CORE.row_wr_data[35:32] == 4'd3)
+                in_row <= 1'b0;
+        end
+        if (`TB_TOP.proc_rst)
+            in_segment <= 1'b0;
+        else if (`TB_CORE.sr_rd_valid === 1'b1 && `TB_CORE.sr_rd_ready === 1'b1) begin
+            if (`TB_CORE.sr_rd_data[35:32] == 4'd1) begin
+                in_segment <= 1'b1;
+                previous_segment_start = segment_start_time;
+                segment_start_time = $realtime;
+            end else if (`TB_CORE.sr_rd_data[35:32] == 4'd3)
+                in_segment <= 1'b0;
+        end
+    end
+
+    reg row_in_burst_at_reset, segment_in_burst_at_reset;
+    always @(posedge `TB_TOP.proc_rst or posedge `TB_TOP.mem_rst) begin
+        row_in_burst_at_reset = in_row | `TB_CORE.row_rd_valid;
+        segment_in_burst_at_reset = in_segment | `TB_CORE.sr_wr_valid | `TB_CORE.sr_rd_valid;
+    end
+
+    task scenario_r5(input integer domain, input want_row);
+        reg     landed;
+        real    sent, latency, aim, spacing, limit, started, last_seen, delay, second_end;
+        integer per_rotation, boundary;
+        begin
+            bring_up;
+            host.strict_sequence = 1'b0;
+            r5_rows = want_row;
+            if (want_row)
+                link_row_period = MINIMUM_PERIOD;
+            limit = 3.0 * (FRAMES / ROTATIONS) * link_row_period * 10.0 + 100000.0;
+            per_rotation = FRAMES / ROTATIONS;
+            start_frames(0, FRAMES, 0);
+            landed = 1'b0;
+            latency = 0.0;
+            delay = 0.0;
+            for (attempt = 0; attempt < 10 && !landed; attempt = attempt + 1) begin
+                if (want_row) begin
+                    // A reset drops the rotation, so each attempt aims at the
+                    // first row pair of the next one, which is written a fixed
+                    // time after the rotation's second frame ends. The first
+                    // attempt measures that time and the request latency.
+                    started = $realtime;
+                    boundary = (frames_sent / per_rotation + 1) * per_rotation;
+                    while (frames_sent < boundary + 1 && $realtime - started < limit) begin
+                        if (!link_busy) begin
+                            wait_for(1, 1000.0, "link word lock");
+                            start_frames(0, FRAMES, 2 * ROTATIONS);
+                            boundary = (frames_sent / per_rotation + 1) * per_rotation;
+                        end
+                        #10;
+                    end
+                    if ($realtime - started >= limit) begin
+                        fail("R5: the board stopped sending frames");
+                        finish;
+                    end
+                    second_end = board.frame_end_time + link_row_period * 10.0;
+                    if (attempt == 0) begin
+                        while (row_start_time < second_end && $realtime - started < limit)
+                            #10;
+                        delay = row_start_time - second_end;
+                    end else begin
+                        aim = second_end + delay + 40.0 * attempt - latency;
+                        if (aim > $realtime)
+                            #(aim - $realtime);
+                    end
+                    spacing = 0.0;
+                end else begin
+                    // segment bursts follow each other closely, so the next
+                    // one is aimed from the spacing of the last two
+                    started = $realtime;
+                    last_seen = segment_start_time;
+                    while (segment_start_time == last_seen && $realtime - started < limit) begin
+                        if (!link_busy) begin
+                            wait_for(1, 1000.0, "link word lock");
+                            start_frames(0, FRAMES, 2 * ROTATIONS);
+                        end
+                        #10;
+                    end
+                    if ($realtime - started >= limit) begin
+                        fail("R5: no segment burst within three rotations");
+                        finish;
+                    end
+                    spacing = segment_start_time - previous_segment_start;
+                    if (attempt > 0) begin
+                        aim = segment_start_time + 10.0 * attempt - latency;
+                        while (aim < $realtime)
+                            aim = aim + spacing;
+                        #(aim - $realtime);
+                    end
+                end
+
+                sent = $realtime;
+                if (trace_bursts)
+                    $display("tb_top: reset request at %0.1f ns", sent);
+                expect_write(20'h00002, 32'h1 << domain);
+                #2000;
+                latency = reset_rise_time[domain] - sent;
+                landed = want_row ? row_in_burst_at_reset : segment_in_burst_at_reset;
+                $display("tb_top: R5 attempt %0d: reset at %0.1f us, %0.1f ns after the request and %0.1f ns after a burst start, %0s",
+                         attempt, reset_rise_time[domain] / 1000.0, latency,
+                         reset_rise_time[domain] - (want_row ? row_start_time : segment_start_time),
+                         landed ? "landed in a burst" : "missed");
+                if (domain == 1) begin
+                    load_case_registers(1'b0);
+                    expect_write(20'h02000, 32'h1);
+                end
+            end
+            if (!landed)
+                fail("R5: no reset landed inside the traffic it targets");
+            wait_frames_sent;
+            #(settle_us * 1000.0);
+            run_case(3, 2000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+        end
+    endtask
+
+    // S4: a CRC error on the first frame of the next rotation, sent right
+    // behind the last row of a good rotation while that row is still in
+    // the filter, drops only the new rotation
+    task scenario_late_error;
+        begin
+            bring_up;
+            link_row_period = MINIMUM_PERIOD;
+            crc_error_frame = FRAMES / ROTATIONS;
+            host.dropped_rotation = host.first_rotation + 1;
+            start_frames(0, FRAMES, 0);
+            wait_frames_sent;
+            wait_pass(0, 2000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+        end
+    endtask
+
+    // a restarted host with a new session reuses the last sequence number
+    task scenario_host_restart;
+        begin
+            power_up;
+            fourstate_armed = 1'b1;
+            host_setup;
+            expect_write(20'h02003, 32'h0000_1111);
+            saved_sequence = host.sequence_number;
+
+            host.session = host.session + 32'h0001_0000;
+            host.request_words[0] = 32'h0000_2222;
+            host.request(8'd2, 20'h02003, 1, host.session, saved_sequence, 3, status, ok);
+            if (!ok || status != 0)
+                fail("restart: write of the new session failed");
+
+            // a true repeat of the new session is answered but not executed
+            host.request_words[0] = 32'h0000_3333;
+            host.request(8'd2, 20'h02003, 1, host.session, saved_sequence, 3, status, ok);
+            if (!ok || status != 0)
+                fail("restart: repeat got no saved response");
+            host.sequence_number = saved_sequence;
+            reg_read(20'h02003, value, status);
+            if (value != 32'h0000_2222)
+                fail("restart: the new session's write was not executed, or its repeat was");
+            check_clean;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+
+    initial begin
+        failed = 1'b0;
+        dumping = 1'b0;
+        reason = "";
+        family = 0;
+        rst_n = 1'b0;
+        link_start = 1'b0;
+        link_first = 0;
+        link_count = 0;
+        link_rotation_offset = 0;
+        crc_error_frame = NONE;
+        missing_frame = NONE;
+        repeat_frame = NONE;
+        unlock_frame = NONE;
+        unlock_words = 0;
+        clock_stop = 1'b0;
+        link_hold = 1'b0;
+        $readmemh("regs.hex", case_regs);
+        #1;
+        host.first_rotation = board.words[1][15:0];
+        if (!$value$plusargs("scenario=%s", scenario)) scenario = "normal";
+        if (!$value$plusargs("name=%s", name)) name = scenario;
+        if (!$value$plusargs("row_period=%d", link_row_period)) link_row_period = NOMINAL_PERIOD;
+        if ($test$plusargs("minimum_spacing")) link_row_period = MINIMUM_PERIOD;
+        if (!$value$plusargs("settle_us=%f", settle_us)) settle_us = 20.0;
+
+        if (scenario == "normal" || scenario == "drift" || scenario == "r6_sweep" || scenario == "fourstate")
+            family = 1;
+        else if (scenario == "stalls") begin
+            link_row_period = MINIMUM_PERIOD;
+            family = 1;
+        end
+        else if (scenario == "link_crc") family = 2;
+        else if (scenario == "link_missing") family = 3;
+        else if (scenario == "link_repeat") family = 4;
+        else if (scenario == "link_unlock") family = 5;
+        else if (scenario == "link_clock_stop") family = 6;
+        else if (scenario == "reset_link") family = 7;
+        else if (scenario == "reset_proc") family = 8;
+        else if (scenario == "reset_mem") family = 9;
+        else if (scenario == "reset_rx") family = 10;
+        else if (scenario == "r4") family = 11;
+        else if (scenario == "r5_proc_segment") family = 12;
+        else if (scenario == "r5_proc_row") family = 13;
+        else if (scenario == "r5_mem_segment") family = 14;
+        else if (scenario == "session") family = 15;
+        else if (scenario == "s4_late_error") family = 16;
+        else begin
+            fail("unknown scenario");
+            finish;
+        end
+    end
+
+    initial begin wait (family == 1); scenario_normal; finish; end
+    initial begin wait (family >= 2 && family <= 6);
+        case (family)
+            2: scenario_link_fault("crc");
+            3: scenario_link_fault("missing");
+            4: scenario_link_fault("repeat");
+            5: scenario_link_fault("unlock");
+            default: scenario_link_fault("clock_stop");
+        endcase
+        finish;
+    end
+    initial begin wait (family >= 7 && family <= 10); scenario_domain_reset(family - 7); finish; end
+    initial begin wait (family == 11); scenario_r4; finish; end
+    initial begin wait (family >= 12 && family <= 14);
+        case (family)
+            12: scenario_r5(1, 1'b0);
+            13: scenario_r5(1, 1'b1);
+            default: scenario_r5(2, 1'b0);
+        endcase
+        finish;
+    end
+    initial begin wait (family == 15); scenario_host_restart; finish; end
+    initial begin wait (family == 16); scenario_late_error; finish; end
+endmodule
+
+`ifdef TB_NETLIST
+module tb_netlist_probes;
+    reg eth_rx_rst = 1'b0, link_rst = 1'b0, mem_rst = 1'b0, proc_rst = 1'b0;
+    reg mem_clk = 1'b0, proc_clk = 1'b0;
+    reg bp_busy = 1'b0, bp_stat_update = 1'b0, bp_stat_load_wait = 1'b0, bp_stat_drain_wait = 1'b0;
+    reg bp_stat_flush = 1'b0;
+    reg im_rd_ready = 1'b0, im_rd_valid = 1'b0, im_wr_open = 1'b0, im_wr_ready = 1'b0, im_wr_valid = 1'b0;
+    reg row_rd_ready = 1'b0, row_rd_valid = 1'b0, row_wr_ready = 1'b0, row_wr_valid = 1'b0;
+    reg sr_rd_ready = 1'b0, sr_rd_valid = 1'b0, sr_wr_valid = 1'b0;
+    reg [35:0] im_rd_data = 36'd0, row_rd_data = 36'd0, row_wr_data = 36'd0, sr_rd_data = 36'd0;
+    reg reg_ack = 1'b0, reg_err = 1'b0, reg_stb = 1'b0, reg_we = 1'b0;
+    reg [19:0] reg_addr = 20'd0;
+    reg [31:0] reg_rdata = 32'd0, reg_wdata = 32'd0;
+endmodule
+`endif
