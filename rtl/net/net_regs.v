@@ -182,11 +182,18 @@ module net_regs #(
 
     // reset pulses
     reg [3:0] reset_pending;
+    reg       reset_armed;
     reg [9:0] pulse_count;
+
+    // A reset written while a pulse still runs is armed by its own
+    // response and starts when that pulse ends, never at a later response.
+    wire reset_fire = (reset_armed || (response_queued && reset_pending != 4'd0))
+                      && pulse_count == 10'd0;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             reset_pending <= 4'd0;
+            reset_armed   <= 1'b0;
             rst_req       <= 4'd0;
             pulse_count   <= 10'd0;
         end else begin
@@ -198,11 +205,13 @@ module net_regs #(
             else
                 rst_req <= 4'd0;
 
-            if (response_queued && reset_pending != 4'd0 && pulse_count == 10'd0) begin
+            if (reset_fire) begin
                 rst_req       <= reset_pending;
                 reset_pending <= 4'd0;
+                reset_armed   <= 1'b0;
                 pulse_count   <= PULSE_LAST;
-            end
+            end else if (response_queued && reset_pending != 4'd0)
+                reset_armed   <= 1'b1;
         end
     end
 
