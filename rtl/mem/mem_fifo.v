@@ -33,7 +33,17 @@ module mem_fifo #(
   wire load = stored && (!out_valid || out_ready);
 
   // the output register counts as one more entry, so the RAM is full at DEPTH
-  assign in_ready = !rst && !full;
+  // Ports open one cycle after the reset ends, from a local flop, so the
+  // reset net stays out of the handshake paths.
+  reg alive;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      alive <= 1'b0;
+    else
+      alive <= 1'b1;
+
+  assign in_ready = alive && !full;
   assign level = level_q;
 
   always @(posedge clk) begin

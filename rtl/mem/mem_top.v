@@ -192,7 +192,17 @@ module mem_top #(
   wire        rsp_in_ready;
   wire [9:0]  rsp_level;
 
-  assign seg_req_ready = !rst && !seg_busy;
+  // Ports open one cycle after the reset ends, from a local flop, so the
+  // reset net stays out of the handshake paths.
+  reg alive;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      alive <= 1'b0;
+    else
+      alive <= 1'b1;
+
+  assign seg_req_ready = alive && !seg_busy;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -253,7 +263,7 @@ module mem_top #(
 
   wire        rd_accept = accept && arb_client == CLIENT_IMGREAD;
 
-  assign rd_req_ready = !rst && !rd_busy;
+  assign rd_req_ready = alive && !rd_busy;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -57,7 +57,17 @@ module mem_wr_stage #(
   wire [3:0]  kind = in_data[35:32];
   wire        is_word = kind == ENTRY_DATA || kind == ENTRY_LAST;
 
-  assign in_ready = !rst && data_room && desc_room && !note_pending;
+  // Ports open one cycle after the reset ends, from a local flop, so the
+  // reset net stays out of the handshake paths.
+  reg alive;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      alive <= 1'b0;
+    else
+      alive <= 1'b1;
+
+  assign in_ready = alive && data_room && desc_room && !note_pending;
 
   wire take = in_valid && in_ready;
   wire store_word = take && is_word && started;

@@ -213,6 +213,7 @@ module fbp_core #(
     wire [3:0]  generation;
     wire [4:0]  scale_shift;
     wire [15:0] scale_gain, scale_offset;
+    reg         seg_open_q, img_open_q;
     wire        bp_busy, bp_stat_update, bp_stat_load_wait, bp_stat_drain_wait, bp_stat_flush;
 
     front_top #(.DET_ROWS(DET_ROWS), .CHANNELS(CHANNELS)) front (
@@ -280,7 +281,7 @@ module fbp_core #(
         .row_free(row_wr_free), .row_open(row_wr_open),
         .rep_valid(rep_rd_valid), .rep_data(rep_rd_data), .rep_open(rep_rd_open),
         .rel_valid(rel_rd_valid), .rel_slot(rel_rd_data),
-        .seg_open(sq_wr_open & sr_rd_open), .img_open(im_wr_open),
+        .seg_open(seg_open_q), .img_open(img_open_q),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_page(cmd_page), .cmd_slot(cmd_slot),
         .cmd_row(cmd_row), .cmd_rotation(cmd_rotation),
         .area_done_valid(area_done_valid), .area_done_page(area_done_page),
@@ -305,6 +306,19 @@ module fbp_core #(
             bp_rst <= 1'b1;
         else
             bp_rst <= ~(sq_wr_open & sr_rd_open & im_wr_open);
+
+    // The sequencer sees the memory side's ports one cycle late, in step
+    // with the backprojector's reset above. The crossings sit beside the
+    // memory unit, far from the sequencer, and a direct view put their
+    // open flags at the head of the processing clock's worst path.
+    always @(posedge proc_clk or posedge proc_rst)
+        if (proc_rst) begin
+            seg_open_q <= 1'b0;
+            img_open_q <= 1'b0;
+        end else begin
+            seg_open_q <= sq_wr_open & sr_rd_open;
+            img_open_q <= im_wr_open;
+        end
 
     bp_top #(.IMAGE(IMAGE), .BLOCK(BLOCK), .VIEWS(VIEWS), .STORED(STORED)) backprojector (
         .clk(proc_clk), .rst(bp_rst),
