@@ -133,7 +133,7 @@ module rgmii_host #(
         begin
             pass_complete = 1;
             for (n = 0; n < IMAGES; n = n + 1)
-                if (rows_in_image[pass * IMAGES + n] != IMAGE && expected_rotation[n] != dropped_rotation)
+                if (rows_in_image[pass * IMAGES + n] != IMAGE && expected_rotation[n] + pass * ROTATIONS != dropped_rotation)
                     pass_complete = 0;
         end
     endfunction

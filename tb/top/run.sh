@@ -1,8 +1,9 @@
 #!/bin/bash
-# Top-level testbench runs: run.sh BUILD_DIR MODE [NETLIST]
+# Top-level testbench runs: run.sh BUILD_DIR MODE
 #   MODE ci         every scenario in Verilator, in parallel
 #        fourstate  the normal scenario in Icarus, four-state
-#        smoke      the normal scenario on a synthesized netlist of the small geometry
+#        smoke      the normal scenario on a netlist of the small geometry,
+#                   synthesized here unless SMOKE_NETLIST names one
 #        coverage   the ci scenarios with line coverage of rtl/
 #        full       the normal scenario on the full geometry (tests/cases/full)
 #        one:CASE:SCENARIO[:PLUSARGS]  a single run, for debugging
@@ -13,7 +14,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(mkdir -p "$1" && cd "$1" && pwd)
 mode=${2:-ci}
-netlist=${3:-}
+netlist=${SMOKE_NETLIST:-}
 jobs=${JOBS:-4}
 run_timeout=${RUN_TIMEOUT:-600}
 
@@ -54,6 +55,7 @@ r6_sweep_fast_osc  small       r6_sweep        +osc_ppm=100 +link_ppm=-100 +rxc_
 r6_sweep_skew      small       r6_sweep        +link_ppm=100 +link_skew_ps=150 +pll_seed=3 +minimum_spacing
 session            small       session
 s4_late_error      small       s4_late_error
+link_pacing        mid         link_pacing
 EOF
 }
 
@@ -160,7 +162,9 @@ case "$mode" in
             else
                 verilator_coverage --write-info "$build/coverage.info" $(cat "$build/coverage_files.txt") \
                     > "$build/coverage.log" 2>&1
-                python3 "$root/tb/top/line_coverage.py" "$build/coverage.info" "$root/rtl" 90 >> "$results"
+                python3 "$root/tb/top/line_coverage.py" "$build/coverage.info" "$root/rtl" 90 \
+                    "$build/coverage_report.txt" >> "$results"
+                cat "$build/coverage_report.txt"
             fi
         fi
         ;;
@@ -173,31 +177,47 @@ case "$mode" in
         # small-geometry netlist; a full-size netlist cannot run any case in useful time
         geometry=$(sed -n 's/`define CASE_\([A-Z0-9_]*\) *\([0-9]*\).*/\1=\2/p' "$cases/small/case.vh" 2> /dev/null)
         get() { echo "$geometry" | sed -n "s/^$1=//p"; }
+        # one line, because a newline would end the yosys command
+        sources=$(echo $rtl)
+        if [ -n "$netlist" ] && ! [ "$netlist" -ef "$build/netlist/fbp_top_small.v" ]; then
+            cp "$netlist" "$build/netlist/fbp_top_small.v" || rm -f "$build/netlist/fbp_top_small.v"
+        fi
         if [ -z "$geometry" ]; then
             echo "FAIL smoke: no small case" >> "$results"
-        elif (cd "$root" && yosys -q -l "$build/netlist/yosys.log" -p "
-                read_verilog $includes $rtl
+        elif [ -n "$netlist" ] || (cd "$root" && yosys -q -l "$build/netlist/yosys.log" -p "
+                read_verilog $includes $sources
                 chparam -set DET_ROWS $(get DET_ROWS) -set VIEWS $(get VIEWS) -set CHANNELS $(get CHANNELS) \
                         -set PAD $(get PAD) -set FFT_LOG2 $(get FFT_LOG2) -set IMAGE $(get IMAGE) \
                         -set BLOCK $(get BLOCK) -set FAST_SIM 1 fbp_top
                 synth_ecp5 -top fbp_top
-                write_verilog -noattr $build/netlist/fbp_top_small.v" > /dev/null 2>&1); then
-            rtl="$build/netlist/fbp_top_small.v"
-            out="$build/icarus-small"
-            mkdir -p "$out"
-            # the cell library has its own BB
-            models=$(ls "$root"/tb/models/*.v | grep -v prim_io.v)
-            # Icarus declares the flip-flop wrappers twice through the cell
-            # library's own includes, so the I/O cells are given by hand
+                write_verilog -noattr $build/netlist/fbp_top_small.v" > /dev/null 2>&1) \
+                && [ -s "$build/netlist/fbp_top_small.v" ]; then
+            # Icarus did not finish elaborating this netlist in 25 minutes, so
+            # it runs in Verilator. The cell library brings its own BB, and
+            # netlist_cells.v takes its cells without the empty DP16KD.
             cells="$(yosys-config --datdir)/ecp5"
-            if iverilog -g2005 -DTB_NETLIST -DNO_INCLUDES -o "$out/sim.vvp" -s tb_top $includes \
-                    -I"$cases/small" -I"$cells" $bench $models $rtl \
-                    "$cells/cells_sim.v" "$cells/cells_io.vh" > "$out/build.log" 2>&1; then
+            models="$(ls "$root"/tb/models/*.v | grep -v prim_io.v) $root/tb/top/netlist_cells.v"
+            out="$build/verilator-small"
+            mkdir -p "$out" "$build/cells"
+
+            # Verilator takes TRELLIS_IO's test of T against Z for a tristate
+            # top-level port, so a copy of the library drops the test
+            sed "s/if (T === 1'bz) T_pd = 1'b0; else T_pd = T;/T_pd = T;/" "$cells/common_sim.vh" \
+                > "$build/cells/common_sim.vh"
+            if grep -q "=== 1'bz" "$build/cells/common_sim.vh" || ! grep -q "T_pd = T;" "$build/cells/common_sim.vh"; then
+                echo "cell library changed: TRELLIS_IO not patched" > "$out/build.log"
+                rm -f "$out/build.ok"
+            elif verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+                    -DTB_NETLIST --top-module tb_top $includes -I"$cases/small" -I"$build/cells" -I"$cells" \
+                    --output-split 20000 --build-jobs "$jobs" --Mdir "$out/obj" -o sim \
+                    $bench $models "$build/netlist/fbp_top_small.v" \
+                    > "$out/build.log" 2>&1; then
                 touch "$out/build.ok"
             else
                 rm -f "$out/build.ok"
             fi
-            echo "smoke_netlist small normal" | run_table icarus
+            run_timeout=${RUN_TIMEOUT:-2400}
+            echo "smoke_netlist small normal" | run_table verilator
         else
             echo "FAIL smoke: synthesis of the small geometry failed (see $build/netlist/yosys.log)" >> "$results"
         fi

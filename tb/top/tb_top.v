@@ -331,7 +331,9 @@ module tb_top #(
     endtask
 
     // ------------------------------------------------------------------
-    // four-state check of the control outputs, armed after reset
+    // four-state check of the outputs, armed 1 us after PLL lock. The SDRAM
+    // model checks the data bus on every write beat, and rgmii_txd is
+    // checked while TX_CTL is high.
 
     reg fourstate_armed;
     initial fourstate_armed = 1'b0;
@@ -353,12 +355,21 @@ module tb_top #(
     wire [24:0] control_pins = {led, sdram_clk, sdram_cke ^ inject_x, sdram_cs_n, sdram_ras_n, sdram_cas_n,
                                 sdram_we_n, sdram_ba, sdram_dqm, rgmii_txc, rgmii_tx_ctl, mdc,
                                 phy_rst_n, mdio, sdram_a[3:0]};
+    integer fourstate_reports;
+    initial fourstate_reports = 0;
     always @(control_pins or sdram_a or fourstate_armed or rgmii_txd or rgmii_tx_ctl or inject_x) begin
         if (fourstate_armed) begin
-            if (^{control_pins, sdram_a} === 1'bx)
-                fail("a control output is X or Z after reset");
-            if (rgmii_tx_ctl === 1'b1 && ^rgmii_txd === 1'bx)
-                fail("rgmii_txd is X or Z while TX_CTL is high");
+            if (^{control_pins, sdram_a} === 1'bx || (rgmii_tx_ctl === 1'b1 && ^rgmii_txd === 1'bx)) begin
+                fourstate_reports = fourstate_reports + 1;
+                if (fourstate_reports <= 20)
+                    $display("tb_top at %0.1f ns: led %b clk %b cke %b cs/ras/cas/we %b%b%b%b ba %b dqm %b a %b txc %b tx_ctl %b txd %b mdc %b mdio %b phy_rst_n %b",
+                             $realtime, led, sdram_clk, sdram_cke ^ inject_x, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                             sdram_ba, sdram_dqm, sdram_a, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, mdio, phy_rst_n);
+                if (fourstate_reports <= 20 && ^{control_pins, sdram_a} === 1'bx)
+                    fail("a control output is X or Z after reset");
+                if (fourstate_reports <= 20 && rgmii_tx_ctl === 1'b1 && ^rgmii_txd === 1'bx)
+                    fail("rgmii_txd is X or Z while TX_CTL is high");
+            end
         end
     end
 
@@ -423,6 +434,8 @@ module tb_top #(
             #1000;
             rst_n = 1'b1;
             wait_for(0, 200.0, "PLL lock");
+            #1000;
+            fourstate_armed = 1'b1;
             wait_for(2, 200.0, "SDRAM initialisation");
             wait_for(1, 1000.0, "link word lock");
         end
@@ -535,7 +548,6 @@ module tb_top #(
     task bring_up_body;
         begin
             power_up;
-            fourstate_armed = 1'b1;
             host_setup;
             load_case_registers(1'b1);
             expect_write(20'h02000, 32'h1);
@@ -750,7 +762,12 @@ module tb_top #(
                 fail("no good response to a reset write");
             if (reset_rises[domain] != before_rises + 1)
                 fail("a reset write did not give exactly one reset pulse");
-            if (domain == 3)
+            // A pulse of 1,024 mem_clk cycles outlasts both responses, so
+            // the end of this pulse is awaited. A probe that the bridge
+            // refused during the pulse never reached the bus.
+            while (domain_reset[domain] === 1'b1)
+                #10;
+            if (domain == 3 || last_strobe_time < reset_rise_time[domain])
                 delta = probe_sent - reset_fall_time[domain];
             else
                 delta = last_strobe_time - reset_fall_time[domain];
@@ -898,12 +915,15 @@ module tb_top #(
             host.strict_sequence = 1'b0;
             for (trial = 0; trial < 2 && !met; trial = trial + 1) begin
                 reset_and_probe(2, 12 - 4 * trial, 8'd1, 20'h03000, 32'h0);
-                if (delta < 0.0) begin
+                // an access that meets the domain in reset is answered by the
+                // crossing itself and never strobes the far side, so the
+                // in-reset status is itself the proof that it met the reset
+                if (delta < 0.0 || (probe_ok && probe_status == 32'h0001_0000)) begin
                     met = 1'b1;
                     if (!probe_ok || probe_status != 32'h0001_0000)
                         fail("R4: memory access during the reset did not answer domain in reset");
                 end
-                #5000;
+                #20000;
             end
             if (!met)
                 fail("R4: no host access can reach the memory domain while its reset pulse lasts");
@@ -1078,6 +1098,12 @@ module tb_top #(
                 if (trace_bursts)
                     $display("tb_top: reset request at %0.1f ns", sent);
                 expect_write(20'h00002, 32'h1 << domain);
+                // the pulse starts when the response is queued and lasts
+                // 1,024 mem_clk cycles, so wait for its start and its end
+                while (reset_rise_time[domain] < sent && $realtime - sent < 50000.0)
+                    #100;
+                while (domain_reset[domain] === 1'b1)
+                    #100;
                 #2000;
                 latency = reset_rise_time[domain] - sent;
                 landed = want_row ? row_in_burst_at_reset : segment_in_burst_at_reset;
@@ -1117,11 +1143,60 @@ module tb_top #(
         end
     endtask
 
+    // F2: frames of rotation 1 sent closer than the link's minimum spacing,
+    // 16 training words apart, until the link crossing must overflow. The
+    // crossing holds 1,024 entries whatever the geometry, so the case needs
+    // rotations of more frames than twice that many entries (the mid case).
+    // The drop must be counted, rotation 1 must give no image, and the case
+    // sent again must be exact, so the next index pulse was taken.
+    integer close_frames;
+    reg [31:0] link_dropped, rotations_dropped, rotations_ready;
+
+    task scenario_pacing;
+        integer first_close;
+        begin
+            if (!$value$plusargs("close_frames=%d", close_frames))
+                close_frames = 2048 / FRAME_WORDS + 4;
+            if (close_frames > FRAMES / ROTATIONS - 8)
+                close_frames = FRAMES / ROTATIONS - 8;
+            first_close = FRAMES / ROTATIONS + 4;
+            bring_up;
+            host.dropped_rotation = host.first_rotation + 1;
+            start_frames(0, FRAMES, 0);
+
+            // a frame's start is set when the frame before it ends
+            while (frames_sent < first_close - 1)
+                #10;
+            link_row_period = 1;
+            while (frames_sent < first_close + close_frames - 1)
+                #10;
+            link_row_period = NOMINAL_PERIOD;
+
+            wait_frames_sent;
+            wait_pass(0, 2000.0);
+            #(settle_us * 1000.0);
+            run_case(1, 2000.0);
+            #(settle_us * 1000.0);
+
+            reg_read(20'h01006, link_dropped, status);
+            reg_read(20'h02016, rotations_dropped, status);
+            reg_read(20'h02018, rotations_ready, status);
+            $display("tb_top: %0d frames closer than the minimum: %0d frames dropped by the link, %0d rotations dropped, %0d ready",
+                     close_frames, link_dropped, rotations_dropped, rotations_ready);
+            if (link_dropped == 0)
+                fail("F2: no frame drop counted in the link block");
+            if (rotations_dropped != 1)
+                fail("F2: the processing block did not count exactly one dropped rotation");
+            if (rotations_ready != 2 * ROTATIONS - 1)
+                fail("F2: not every rotation but the dropped one became ready");
+            check_clean;
+        end
+    endtask
+
     // a restarted host with a new session reuses the last sequence number
     task scenario_host_restart;
         begin
             power_up;
-            fourstate_armed = 1'b1;
             host_setup;
             expect_write(20'h02003, 32'h0000_1111);
             saved_sequence = host.sequence_number;
@@ -1194,6 +1269,7 @@ module tb_top #(
         else if (scenario == "r5_mem_segment") family = 14;
         else if (scenario == "session") family = 15;
         else if (scenario == "s4_late_error") family = 16;
+        else if (scenario == "link_pacing") family = 17;
         else begin
             fail("unknown scenario");
             finish;
@@ -1223,6 +1299,7 @@ module tb_top #(
     end
     initial begin wait (family == 15); scenario_host_restart; finish; end
     initial begin wait (family == 16); scenario_late_error; finish; end
+    initial begin wait (family == 17); scenario_pacing; finish; end
 endmodule
 
 `ifdef TB_NETLIST
