@@ -42,14 +42,14 @@ that covers it. A row stays open until that test exists and passes.
      - A write of the memory-reset bit reset the register bridge before its response, so the host's retry reset the memory again and never got an answer.
      - serious
      - Network reset domain for the MAC, UDP and bridge, reset pulses started after the response is queued, replay state outside every register-resettable domain.
-     - top-level scenario ``r4``; ``tb/net`` RESET case; the bridge's Murphi model
-     - see ``runs/top_tb.md``
+     - top-level scenario ``r4`` (one pulse, the saved response byte for byte, status 0x0001_0000 for a memory access during the pulse, the case bit-exact afterwards); ``tb/net`` RESET case; the bridge's Murphi model
+     - closed
    * - R5
      - A processing reset after 40 of a segment's 91 words left 51 words in the crossing, and every later segment was out of step.
      - serious
      - Each crossing resets as one unit with a two-sided flush; start words with addresses and generation numbers on segment responses.
-     - top-level scenarios ``r5_proc_row``, ``r5_proc_segment``, ``r5_mem_segment`` with the first-word check at every crossing; ``tb/common`` first-word assertion
-     - see ``runs/top_tb.md``
+     - top-level scenarios ``r5_proc_row``, ``r5_proc_segment`` and ``r5_mem_segment``, each with the first-word check at every crossing and the next rotations bit-exact; ``tb/common`` first-word assertion. The memory unit finished a cut burst into the reopened segment crossing until a start gate was put in front of each crossing.
+     - closed
    * - R6
      - A rotation was made ready from the link, before its last rows were in SDRAM, so a small geometry's bit-exact result depended on the clock ratio.
      - serious
@@ -102,8 +102,8 @@ that covers it. A row stays open until that test exists and passes.
      - The link contract allowed frames 16 idle words apart, and the fifth frame of a view sent in one burst found the link crossing full, so every rotation was dropped.
      - serious
      - The board's even pacing at 57.87 us is part of the link contract, with 40.1 us as the shortest spacing the chain absorbs.
-     - a directed run at the shortest spacing
-     - open
+     - top-level scenario ``stalls`` at the shortest spacing (no drop, bit-exact) and ``link_pacing`` below it (drop counted, rotation dropped, the next one exact)
+     - closed
    * - F3
      - The bandwidth table assumed 256-word image bursts where the packer writes 64, so the image writer had 314 MB/s, not 339.
      - minor
