@@ -76,8 +76,8 @@ bitstream: pnr
 long-run:
 	tb/long/run.sh 4
 
-smoke: synth
-	tb/top/run.sh $(BUILD)/smoke smoke $(NETLIST)
+smoke:
+	tb/top/run.sh $(BUILD)/smoke smoke
 
 four-state:
 	tb/top/run.sh $(BUILD)/fourstate fourstate

@@ -59,6 +59,13 @@ Bench components
        ``+pll_seed`` each PLL takes its own random phase, because two PLLs
        fed from one oscillator have no fixed phase relation in silicon.
 
+   * - ``tb/top/netlist_cells.v``
+     - The ECP5 cell simulation models of yosys for the netlist smoke test,
+       taken without their empty ``DP16KD``, and our own ``DP16KD`` in the
+       three forms that synth_ecp5 emits for this design (9 and 18 bits
+       true dual port, 36 bits written on port A and read on port B). Any
+       other setting of the cell stops the run.
+
 The other primitive models (link, RGMII and I/O cells) belong to their
 units and are used as they are.
 
@@ -92,11 +99,12 @@ it at other cases or a partial design.
    * - ``fourstate``
      - the normal scenario on the small case in Icarus, four-state
    * - ``smoke``
-     - the normal scenario on a synth_ecp5 netlist of the small geometry,
-       with the ECP5 cell simulation models
+     - the normal scenario on a synth_ecp5 netlist of the small geometry in
+       Verilator, with the ECP5 cell simulation models (``SMOKE_NETLIST``
+       can name a netlist synthesized before)
    * - ``coverage``
-     - the ``ci`` scenarios with line coverage, judged against 90 % of the
-       RTL's lines
+     - the ``ci`` scenarios with Verilator line coverage, judged against
+       90 % of the lines of ``rtl/``
    * - ``full``
      - the normal scenario on the full geometry (``tests/cases/full``)
    * - ``one:CASE:SCENARIO[:PLUSARGS]``
@@ -125,6 +133,12 @@ fixed overhead per row pair that does not scale with N. In the small case
 it took a row pair every 5.31 us, where the scaled minimum alone gives
 5.02 us, so rows fell 0.29 us further behind with every pair.
 
+The link crossing holds 1,024 entries whatever the geometry, which is about
+19 frames of 54 words in the small case. There even 12 frames of a rotation
+sent back to back fit, and nothing is dropped. The pacing scenario therefore
+runs on the mid case (frames of 102 words, 64 per rotation), where 24
+frames back to back overrun the crossing.
+
 After a lost lock or a stopped clock the receiver trains again, which takes
 a few hundred microseconds with the model's taps. A reduced rotation is far
 shorter than that, so in those two scenarios the board holds back the next
@@ -138,7 +152,7 @@ Each scenario starts the same way. The reset button is released, the bench
 waits for PLL lock, SDRAM initialisation and link word lock on the LEDs,
 the host checks the ARP reply and the ``ID`` register, sets the image
 destination, loads the case's registers in runs of up to 256 words and sets
-``RUN``. From then on the four-state check of the control outputs is armed.
+``RUN``.
 
 .. list-table::
    :header-rows: 1
@@ -229,16 +243,28 @@ destination, loads the case's registers in runs of up to 256 words and sets
        must be executed, and a true repeat of it must be answered but not
        executed.
      - S3
+   * - ``link_pacing``
+     - mid
+     - Frames 4 to 27 of rotation 1 sent 16 training words apart, far
+       closer than the link's minimum spacing, then the case sent again.
+       The link block must count a dropped frame (``DROPPED_FRAMES``), the
+       processing block exactly one dropped rotation, rotation 1 must give
+       no image, and the three other rotations must become ready and be
+       bit-exact, so the rotation after the drop was taken at its index
+       pulse.
+     - F2
 
 The first-cycle access
 ----------------------
 
-A reset pulse from the ``RESET`` register lasts 1,024 mem_clk cycles, and a
-request frame behind the reset write cannot be executed sooner than about
-68 cycles after the reset ends, because the bridge turns the write round
-first and a frame takes 84 byte times on the wire. The bench therefore does
-two things. It sends a probe request right behind the reset write and
-prints how far after the reset end it was executed. For the receive domain,
+A reset pulse from the ``RESET`` register lasts 1,024 mem_clk cycles, so a
+probe request sent right behind the reset write meets the reset and is
+answered with status 0x0001_nnnn (in the r4 run its frame started 7.1 us
+before the pulse ended). The bench therefore does two things. It
+sends a probe request right behind the reset write, waits for the end of
+the pulse, and prints how far from the reset end the probe was executed. A
+probe that the bridge refused without a bus strobe counts as one that met
+the reset. For the receive domain,
 whose reset is seen on the wire, the idle gap before the probe is tuned
 until the probe frame starts in the first cycle after the reset. Then it
 resets the domain once more and drives one access on the top level's
@@ -246,6 +272,47 @@ register master (with ``force``) in the first mem_clk cycle after the
 domain's reset falls, while the bridge is idle. That access must be
 answered exactly once, either with an error or with the right data, and a
 write must have taken effect exactly when it was answered without error.
+
+Four-state check
+----------------
+
+In the ``fourstate`` run every output pin of ``fbp_top`` is watched from
+1 us after PLL lock on. Every control pin (LEDs, SDRAM clock, command,
+bank, address and masks, ``rgmii_txc``, ``rgmii_tx_ctl``, ``mdc``,
+``mdio`` and ``phy_rst_n``) must never be X or Z, and ``rgmii_txd`` must
+not be while ``rgmii_tx_ctl`` is high. The SDRAM data bus has no enable at
+the pins, so the SDRAM model checks it instead on every write beat, for
+each byte that is not masked. The first 20 violations are printed with the
+value of every pin. ``+inject_x_us=T`` makes the sampled ``sdram_cke`` X
+for 100 ns at T, to show that the check fires.
+
+Netlist smoke test
+------------------
+
+The ``smoke`` run synthesizes ``fbp_top`` with synth_ecp5 at the small
+geometry and ``FAST_SIM`` set, and runs the normal scenario on it in
+Verilator. The cell models are those of the yosys ECP5 library with our
+``DP16KD`` (``tb/top/netlist_cells.v``) and the DSP, PLL, link and RGMII
+models of ``tb/models/``. Verilator rejects the library's ``TRELLIS_IO``,
+whose test of T against Z makes it a tristate top-level port, so the run
+uses a copy of ``common_sim.vh`` in the build folder without that test. The
+netlist has none of the internal nets that the probes read, so with
+``TB_NETLIST`` they read constants and only the checks at the pins remain:
+bit-exact images, the SDRAM model's timing and R6 checks, and the packet
+checks of the host.
+The Verilator build of the netlist is slow (46 minutes with two compile
+jobs), while the run itself takes under a minute. ``SMOKE_NETLIST`` skips
+the synthesis when a netlist of the small geometry is at hand.
+
+Line coverage
+-------------
+
+The ``coverage`` run builds every case with ``--coverage-line``, runs the
+``ci`` scenarios, merges their ``coverage.dat`` files and counts the lines
+of ``rtl/`` that ran at least once. ``tb/top/line_coverage.py`` writes the
+figure per unit and the largest runs of missed lines to
+``coverage_report.txt`` and fails below 90 %, when no line of ``rtl/`` was
+counted, or on a line of the lcov file that it cannot parse.
 
 What is not covered
 ===================
@@ -257,3 +324,9 @@ What is not covered
   output delays. The I/O timing budget covers them.
 * The R2 stall-injector run and the four-rotation full-length run need the
   full case and are not part of ``ci``.
+* No scenario starts an MDIO transfer, reads the memory block's registers
+  or the link block's lane registers, or resets the memory domain during an
+  image read. These are the largest gaps in the line coverage apart from
+  constant functions, which Verilator counts as lines but never runs.
+* The smoke test runs only the normal scenario, and with the probes of the
+  internal nets tied off.

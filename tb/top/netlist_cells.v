@@ -1,10 +1,9 @@
 // ECP5 cell models for the netlist smoke test: the cell library less its empty DP16KD
 `timescale 1ns / 1ps
 
+// common_sim.vh brings cells_ff.vh and cells_io.vh with it
 `include "common_sim.vh"
 `include "ccu2c_sim.vh"
-`include "cells_ff.vh"
-`include "cells_io.vh"
 
 // Block RAM in the three forms the ECP5 memory mapping of yosys emits: 9 or
 // 18 bits on both ports (true dual port), and 36 bits written on port A and

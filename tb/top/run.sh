@@ -219,7 +219,7 @@ case "$mode" in
             run_timeout=${RUN_TIMEOUT:-2400}
             echo "smoke_netlist small normal" | run_table verilator
         else
-            echo "FAIL smoke: synthesis of the small geometry failed (see $build/netlist/yosys.log)" >> "$results"
+            echo "FAIL smoke: no netlist of the small geometry (see $build/netlist/yosys.log, or SMOKE_NETLIST)" >> "$results"
         fi
         ;;
     full)

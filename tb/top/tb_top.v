@@ -1145,8 +1145,8 @@ module tb_top #(
 
     // F2: frames of rotation 1 sent closer than the link's minimum spacing,
     // 16 training words apart, until the link crossing must overflow. The
-    // crossing holds 1,024 entries whatever the geometry, so the case needs
-    // rotations of more frames than twice that many entries (the mid case).
+    // crossing holds 1,024 entries whatever the geometry, so the burst runs
+    // a little over 2,048 words, which needs a case with long rotations (mid).
     // The drop must be counted, rotation 1 must give no image, and the case
     // sent again must be exact, so the next index pulse was taken.
     integer close_frames;

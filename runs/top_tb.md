@@ -62,16 +62,173 @@ the current generation came before it, and the two rotations after it were
 bit-exact. The review's R5 row asks that every crossing's first word after
 a reset be a start word or a fresh response, so the check stays and fails.
 
-## Not run
+## Second round, 2026-12-21
 
-* `fourstate`: Icarus 13 does not elaborate the backprojector
-  (`rtl/bp/bp_engine.v:145: part select write_pixel[5:6] is out of order`
-  at the small geometry, and `rtl/bp/bp_window.v:96` uses `cos_2` and
-  `sin_2` before they are declared). The four-state check itself fired as
-  it should on the bench's own stand-in design with `+inject_x_us=20`.
-* `smoke`: the small-geometry netlist was synthesized (synth_ecp5, about
-  7 minutes, 51 MB of Verilog), but Icarus had not finished elaborating it
-  with the cell models after 25 minutes and was stopped, so no netlist
-  scenario has run. Icarus also rejects `cells_sim.v` unless `NO_INCLUDES`
-  is set and `cells_io.vh` is given on its own.
-* `coverage` and `full` were not run.
+These runs are on the RTL of 11:07 (with the crossing start gates, reset
+pulses of 1,024 mem_clk cycles, the reset replay fix in `net_regs.v` and
+the memory unit's registered port opening), each in its own folder under
+`build/top_verif/`. Earlier tries on older RTL are named where they matter.
+
+| Run | Command | Result |
+|---|---|---|
+| four-state | `tb/top/run.sh build/top_verif/fourstate2 fourstate` | pass, no X or Z on any output, 6 minutes |
+| coverage | `JOBS=2 tb/top/run.sh build/top_verif/coverage2 coverage` | pass, 93.5 % of 3,628 RTL lines, all 24 scenarios passed, 15 minutes |
+| link pacing | part of the coverage run (`link_pacing`, mid case) | pass |
+| normal_small | `tb/top/run.sh build/top_verif/final_one one:small:normal` | pass |
+| smoke | `JOBS=2 tb/top/run.sh build/top_verif/smoke smoke` | pass on the RTL of 10:54, about 53 minutes (below) |
+| four-state again | `tb/top/run.sh build/top_verif/fourstate3 fourstate` | pass, on the tree of 11:51 |
+| link pacing again | `tb/top/run.sh build/top_verif/pacing3 one:mid:link_pacing` | pass, on the tree of 11:53, same counts |
+
+The last two ran on the RTL of 11:07 with an uncommitted change to
+`rtl/common/xing_start_gate.v` (11:50) in the tree. The change to
+`rtl/top/fbp_core.v` at 11:54 came after every run here.
+
+### Four-state run
+
+Icarus 13 now elaborates the whole design, and the normal scenario of the
+small case ran (545 us simulated) with every image bit-exact. The check is
+now armed 1 us after PLL lock, not after the host set-up, so SDRAM
+initialisation, link training and the register loads are watched too. No
+control output was X or Z, and `rgmii_txd` never was while `TX_CTL` was
+high. The SDRAM model checks every unmasked byte of each write beat. A first
+run on the RTL of 10:43 passed as well. To show the check firing, that
+build ran with `+inject_x_us=30 +timeout_us=80`:
+
+    tb_top at 30000.0 ns: led 0101 clk 0 cke x cs/ras/cas/we 0111 ba 00 dqm 0000 a 0000000110111 ...
+    ERROR tb_top at 30.0 us: a control output is X or Z after reset
+    FAIL fourstate_inject: a control output is X or Z after reset
+
+### Coverage
+
+All 24 ci scenarios ran with `--coverage-line`, two at a time. The merged
+figure is 93.5 % of the 3,628 counted lines of `rtl/`, against the floor of
+90 %.
+
+| Unit | Lines | Covered |
+|---|---|---|
+| bp | 509 | 98.0 % |
+| common | 279 | 97.8 % |
+| filter | 342 | 93.0 % |
+| front | 199 | 89.9 % |
+| link | 497 | 90.3 % |
+| mem | 451 | 95.8 % |
+| net | 831 | 89.5 % |
+| seq | 497 | 95.6 % |
+| top | 23 | 100.0 % |
+
+The largest runs of missed lines are these.
+
+| Lines | Where | Why |
+|---|---|---|
+| 22 | `net/net_mdio.v:54-81` | no scenario starts an MDIO transfer |
+| 16 | `mem/mem_top.v:402-417` | no passing scenario reads the memory block's registers |
+| 15, 6, 6, 6 | `filter/filter_fft.vh:4-29`, `filter/filter_fft.v:28-34`, `front/front_top.v:48-54`, `seq/seq_top.v:96-102` | constant functions, which run at elaboration only, so about 33 of the missed lines can never count |
+| 11, 8 | `net/net_image.v:209-237` | a memory reset that cuts an image read in flight (r5_mem_segment aims at segment bursts) |
+| 8, 6 | `link/link_rx.v:164-186` | link block registers, including `LANE_STATUS` and `TAP_OVERRIDE` |
+| 6 | `front/front_top.v:246-252` | the `F_PAD` state of the front end is never entered |
+| 5 | `net/net_rx_mac.v:200-204` | error answer to an unmapped address |
+| 5 | `seq/seq_top.v:358-362` | an index pulse refused while `RUN` is set (`OVERRUNS`) |
+| 4 | `common/reg_xing.v:152-155` | a request that waits while the crossing closes |
+| 4 | `link/link_frame.v:167-170` | a frame write refused because the link crossing closed |
+
+A first coverage run on mixed RTL and bench versions gave 94.2 %, with r4
+and r5_proc_row failing. Its extra lines came from the register dump that
+the bench reads after a failure, which is why the block registers above
+show as missed now.
+
+### Netlist smoke test
+
+The smoke run synthesized the small geometry (synth_ecp5, 6 minutes, 1.04
+million lines of Verilog), built it in Verilator and ran the normal
+scenario on it. Every image was bit-exact, and the SDRAM counts match the
+RTL run of the same scenario:
+
+    sdram: 918 reads, 1920 writes, 76 refreshes, 1 initialisations, 0 reads of unwritten words
+    PASS smoke_netlist
+    - Verilator: $finish at 545us; walltime 44.632 s; speed 12.214 us/s
+
+Verilator took 46 minutes to build it with two compile jobs, nearly all of
+it in one of the two C++ units (183 MB of C++), so the run took about 53 minutes
+in all, well over the half hour aimed at. Three things were needed first.
+The cell library's `DP16KD` is an empty black box, and this netlist has 90
+of them (81 and 4 in the 36-bit write-A, read-B form, 3 of 18 bits and 2 of
+9 bits, true dual port), so `tb/top/netlist_cells.v` models them. A small
+testbench of that model (36-bit byte enables, reset of the read latch, and
+read-before-write with byte enables at 18 bits) ran in Icarus first.
+Verilator stops on the library's `TRELLIS_IO` (`Unsupported: tristate in
+top-level IO: 'T'`), so the run patches a copy of `common_sim.vh`. And
+run.sh passed the RTL file list to yosys with newlines, which end a yosys
+command, so its synthesis step could not have worked (`ERROR: No such
+command: .../rtl/bp/bp_hold.v`).
+
+After the run, `netlist_cells.v` lost its own includes of `cells_ff.vh` and
+`cells_io.vh`, which `common_sim.vh` already brings (33 `MODDUP` warnings
+of identical modules). That change was checked with a preprocessor pass and
+a Verilator lint, not with a new smoke run. With `SMOKE_NETLIST` naming a
+missing file the mode fails as it should:
+
+    FAIL smoke: no netlist of the small geometry (see .../smoke_bad/netlist/yosys.log, or SMOKE_NETLIST)
+    0 passed, 1 failed
+
+### Link pacing (F2)
+
+The first try sent frames of rotation 1 of the small case 16 training words
+apart. With 4, 8 and 12 such frames nothing was dropped and rotation 1 came
+out bit-exact, so the scenario failed as it should on a case that cannot
+overrun the crossing:
+
+    tb_top: 12 frames closer than the minimum: 0 frames dropped by the link, 0 rotations dropped, 3 ready
+    FAIL p12: F2: no frame drop counted in the link block
+
+The link crossing holds 1,024 entries at every geometry, about 19 frames of
+the small case, so the small case cannot show a drop within one rotation.
+The scenario now runs on the mid case (frames of 102 words, 64 per
+rotation) with 24 close frames, and the case is then sent again. In the
+coverage run:
+
+    tb_top: 24 frames closer than the minimum: 11 frames dropped by the link, 1 rotations dropped, 3 ready
+    PASS link_pacing
+
+The counters of the first passing run (RTL of 10:53) were these.
+
+| Counter | Value |
+|---|---|
+| link `FRAMES` | 245 |
+| link `DROPPED_FRAMES` | 11 |
+| `ROWS_RECEIVED`, `ROWS_KEPT`, `ROWS_WRITTEN` | 245, 209, 202 |
+| `DROPPED_ROTATIONS` | 1 |
+| `READY_ROTATIONS` | 3 |
+
+The first mid run failed on `READY_ROTATIONS` (2) because the host
+excused the dropped rotation in the second pass too, so the bench read the
+counters while the last rotation was still being backprojected. The host
+now excuses it only in its own pass.
+
+### r4 and r5 after the longer reset pulse
+
+In the ci run of the RTL with the 1,024-cycle pulse, r4, r5_proc_row and
+r5_proc_segment failed. The pulse now outlasts both the reset response and
+the probe response, so the bench took the end of the previous pulse as the
+reset end (`probe 380328.0 ns after the reset end, answered status
+00010000`), and r5 loaded the case registers while the processing domain
+was still in reset (`status 00010000`). The bench now waits for the end of
+the pulse before it measures, and counts a probe that the bridge refused
+without a bus strobe as one that met the reset. In the coverage run r4
+gave `probe -7136.0 ns after the reset end, answered status 00010000` and
+passed, and both r5 scenarios passed.
+
+## Not run or not passed
+
+* The smoke test was not rerun on the RTL of 11:07, because a netlist
+  build takes close to an hour.
+* After the bench fixes the ci scenarios ran only in the coverage build
+  (with `--coverage-line`), not in a plain `ci` run.
+* `full` was not run.
+* Nothing was run on the tree after 11:54 (the `fbp_core.v` change).
+* Synthesis of the small geometry warns of drivers that conflict with
+  constants (`Drivers conflicting with a constant 1'0 driver`) on the loop
+  index `i` of `rtl/link/link_train.v`. It is declared once (line 43) and
+  is the loop index of the processes at lines 73, 188, 199, 216 and 234, so
+  yosys makes a register of it in each clocked one. Nothing reads `i`
+  outside its loops, so the logic should not change, but each process
+  should have its own index. This was not checked further.
