@@ -202,3 +202,25 @@ because it counts admitted rotations only, and a refused index pulse admits none
   of the SDRAM, for the reasons in the table above.
 * The top-level `make long-run` target runs `tb/top/run.sh full` into `build/long`, not
   `tb/long/run.sh`, so it does not run this harness.
+
+### final4
+
+`THREADS=1 NAME=final4 tb/long/run.sh 4`, started 11:18 UTC on the RTL of commit e2c45e9
+(crossing read registers, start gates, 1,024-cycle reset pulses, the memory unit's local
+port flop and the registered open flags), 2,863 s of wall time on a loaded machine.
+
+| Rotation | Last view | Last slice out | Latency | Stall |
+|---|---|---|---|---|
+| 7 to 9 | | | 543.38 ms each | 2.68 % |
+| 10 | 2,670.75 ms | 3,213.84 ms | 543.08 ms | 2.62 % |
+
+    images: 64 complete, 16 compared with the model, 0 pixels differ
+    rotations complete: 4 of 4, worst latency 543.38 ms (target 800 ms)
+    whole run: stall 2.66% of busy lane cycles (budget 21.0%): load wait 0.03%, drain wait 2.62%, flush 0.02%, other 0.00%
+    ROWS_RECEIVED 46080, ROWS_KEPT 46080, ROWS_WRITTEN 46080, ROWS_LOST 0, DROPPED_ROTATIONS 0, OVERRUNS 0, SLICES_DONE 64
+    sdram over 3213.9 ms: ... total 119.3 MB/s, data on 23.9% of cycles, 412031 refreshes, longest refresh gap 1237 cycles, 0 timing violations
+    RESULT PASS
+
+The figures match `long4` to the printed digits. Two later changes (the start gate
+decides from a register, and the sequencer sees the report crossing's open flag
+through a register) were not run at full length.
