@@ -4,7 +4,8 @@
 // not reset with it and may be in the middle of a burst. From the moment
 // the port is seen closed, the gate takes and drops the writer's entries
 // until a START entry arrives with the port open again, so the first entry
-// through the crossing after every reset is a START.
+// through the crossing after every reset is a START. The entry is decided
+// on from a register, so the writer's ready never waits on its own data.
 module xing_start_gate #(
     parameter WIDTH = 36
 ) (
@@ -23,20 +24,34 @@ module xing_start_gate #(
 
     localparam [3:0] START = 4'd1;
 
-    reg  dropping;
-    wire is_start = in_data[WIDTH-1:WIDTH-4] == START;
-    wire pass     = open && (!dropping || is_start);
+    reg             hold_valid;
+    reg [WIDTH-1:0] hold_data;
+    reg             dropping;
 
-    assign out_valid = in_valid && pass;
-    assign out_data  = in_data;
-    assign in_ready  = pass ? out_ready : 1'b1;
+    wire hold_start = hold_data[WIDTH-1:WIDTH-4] == START;
+    wire hold_pass  = open && (!dropping || hold_start);
+    wire hold_leave = hold_valid && (hold_pass ? out_ready : 1'b1);
+
+    assign out_valid = hold_valid && hold_pass;
+    assign out_data  = hold_data;
+    assign in_ready  = !hold_valid || hold_leave;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            hold_valid <= 1'b0;
+        else if (in_ready)
+            hold_valid <= in_valid;
+
+    always @(posedge clk)
+        if (in_ready)
+            hold_data <= in_data;
 
     always @(posedge clk or posedge rst)
         if (rst)
             dropping <= 1'b0;
         else if (!open)
             dropping <= 1'b1;
-        else if (in_valid && is_start && out_ready)
+        else if (hold_valid && hold_start && out_ready)
             dropping <= 1'b0;
 
 endmodule

@@ -213,7 +213,7 @@ module fbp_core #(
     wire [3:0]  generation;
     wire [4:0]  scale_shift;
     wire [15:0] scale_gain, scale_offset;
-    reg         seg_open_q, img_open_q;
+    reg         seg_open_q, img_open_q, rep_open_q;
     wire        bp_busy, bp_stat_update, bp_stat_load_wait, bp_stat_drain_wait, bp_stat_flush;
 
     front_top #(.DET_ROWS(DET_ROWS), .CHANNELS(CHANNELS)) front (
@@ -279,7 +279,7 @@ module fbp_core #(
         .fo_start(fo_start), .fo_tag(fo_tag), .fo_valid(fo_valid), .fo_data(fo_data), .fo_last(fo_last),
         .row_valid(row_wr_valid), .row_ready(row_wr_ready), .row_data(row_wr_data),
         .row_free(row_wr_free), .row_open(row_wr_open),
-        .rep_valid(rep_rd_valid), .rep_data(rep_rd_data), .rep_open(rep_rd_open),
+        .rep_valid(rep_rd_valid), .rep_data(rep_rd_data), .rep_open(rep_open_q),
         .rel_valid(rel_rd_valid), .rel_slot(rel_rd_data),
         .seg_open(seg_open_q), .img_open(img_open_q),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_page(cmd_page), .cmd_slot(cmd_slot),
@@ -307,17 +307,19 @@ module fbp_core #(
         else
             bp_rst <= ~(sq_wr_open & sr_rd_open & im_wr_open);
 
-    // The sequencer sees the memory side's ports one cycle late, in step
-    // with the backprojector's reset above. The crossings sit beside the
+    // The sequencer sees the memory side's segment, image and report ports
+    // one cycle late, in step with the backprojector's reset above. The crossings sit beside the
     // memory unit, far from the sequencer, and a direct view put their
     // open flags at the head of the processing clock's worst path.
     always @(posedge proc_clk or posedge proc_rst)
         if (proc_rst) begin
             seg_open_q <= 1'b0;
             img_open_q <= 1'b0;
+            rep_open_q <= 1'b0;
         end else begin
             seg_open_q <= sq_wr_open & sr_rd_open;
             img_open_q <= im_wr_open;
+            rep_open_q <= rep_rd_open;
         end
 
     bp_top #(.IMAGE(IMAGE), .BLOCK(BLOCK), .VIEWS(VIEWS), .STORED(STORED)) backprojector (

@@ -37,4 +37,48 @@ Build output goes to `build/`.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The figures below come from the runs recorded in `runs/`, on the commits
+named there. The README is updated with each landing.
+
+### Met
+
+| Target | Result | Run |
+|---|---|---|
+| Model within 0.1 % RMS of full scale against double precision, ellipse phantoms, full size | worst 0.037 % (uniform disc, 481 pixels); the finned phantom 0.021 %; the kernel cut to 513 taps misses (2.60 %) as it must | `runs/model_accuracy.md` |
+| RTL bit-exact with the model on reduced geometries, all 64 lanes | small, mid and row768 (768 channels through the 1,024-point filter) cases bit-exact at the top level; filter and backprojector bit-exact in their unit benches up to full size | `runs/top_tb.md`, `runs/filter_ooc.md`, `runs/bp_ooc.md` |
+| 24 slices per second at 90 MHz, stall within 21.0 % | 24.00 slices/s delivered, capacity 29.70 slices/s of busy time, stall 2.66 % (drain 2.62 %, load 0.03 %, flush 0.02 %) over four rotations | `runs/long_run.md` (`long4`) |
+| Rotation's 16 slices out within 800 ms of its last view | 543.4 ms worst over four rotations | `runs/long_run.md` |
+| No overrun with 33 slice areas; overrun counted above the margin | 0 over four rotations; counted at 29.4 % effective stall | `runs/long_run.md` |
+| SDRAM traffic about 160 MB/s of 350 usable | 143.9 MB/s measured in steady state; arbiter bounds hold at the upgrade's 265 MB/s | `runs/long_run.md`, `runs/mem_bandwidth.md` |
+| Lost or corrupt link drops the rotation and resumes at the next index pulse without a reset | CRC error, missing and repeated frames, lost lock and forwarded-clock loss, each in the top-level bench | `runs/top_tb.md` |
+| Each domain's reset alone in mid-traffic, an access in the first cycle after it | link, processing, memory and Ethernet receive resets; R4 and R5 cases | `runs/top_tb.md` |
+| Protocols model-checked (slice areas, register bridge replay, memory ordering) | all pass in rumur, each flags its planted bugs | `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
+| Every port has its pin and I/O standard in the planned bank | 84 port bits checked against the package database | `flow/check_pins.py` in CI |
+| CI plants faults, one in the constraints and one in the flow | six faults, all caught | `runs/mutants.md` |
+
+PNR_PLACEHOLDER
+
+### Open
+
+Every missed target, failing test and unbuilt part, with its reason.
+
+| Item | State | Reason |
+|---|---|---|
+| Every clock met at full size, hold too, on the committed seed and one other | PNR_OPEN_FIGURES | see `runs/pnr_final.md` |
+| Full-length run on the final RTL | RUN_OPEN_FIGURES | the four-rotation pass (`long4`) was on the RTL of 08:39; see `runs/long_run.md` |
+| Full-length run at the fan-beam upgrade's 265 MB/s (design review R3) | not run | the harness drives the shipping load only; the upgrade load ran in the memory testbench |
+| Directed overrun run of design review R2 | run by raising the row rate | forcing the segment responses in Verilator changed the design's results, so no true stall injector was built |
+| EBR kept for the fan-beam upgrade | 39 spare against the 40 planned | trigonometric table (4 EBR), packer (2), filter (28 against 26) and correction (26 against 24) |
+| Per-unit LUT estimates of the unit table | link 3,029 against 2,500, filter 11,411 against 9,500, network 4,754 against 3,500, sequencer 3,714 against 1,500 | the total, 50,153, is below the 54,300 of the table; the design is not cut or padded to meet unit estimates |
+| Hold figures | computed from nextpnr's SDF by `flow/sdf_timing.py` | nextpnr-ecp5 reports no hold, and its SDF gives an ideal clock tree (zero skew) |
+| I/O timing budgets (LVDS, SDRAM, RGMII) | worked by hand | part and board figures are assumed; the RGMII receive hold margin is 0.1 ns |
+| DELAYF step, gearing start-up order, IDDRX2F bit order | assumed | no vendor document was available; the bit order must be confirmed on the board |
+| Accuracy target for every input | holds for a bounded input class | 30 fins of 4 x 400 pixels still give 7.4 % (`doc/spec/fixed_point.rst`, Headroom) |
+| Netlist smoke test on the final RTL | run on the RTL of 10:54 | its Verilator build takes about 50 minutes |
+| Slice-area model liveness | replaced by accounting invariants | rumur's liveness pass did not finish in five minutes |
+| Crossing reset cycle | checked by randomized simulation only | not model-checked |
+| Network corner cases | frames under 64 bytes, IPv4 options and a full receive crossing not tested | time |
+| Fan-beam upgrade and flash update | not built | second flash image, outside the shipping image |
+| CI time | about 24 minutes against the 20 aimed at | the link unit bench takes about eight minutes |
+
+
