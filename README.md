@@ -37,8 +37,7 @@ Build output goes to `build/`.
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, on the commits
-named there. The README is updated with each landing.
+The figures below come from the runs recorded in `runs/`, on the commits named there.
 
 ### Met
 
@@ -46,8 +45,8 @@ named there. The README is updated with each landing.
 |---|---|---|
 | Model within 0.1 % RMS of full scale against double precision, ellipse phantoms, full size | worst 0.037 % (uniform disc, 481 pixels); the finned phantom 0.021 %; the kernel cut to 513 taps misses (2.60 %) as it must | `runs/model_accuracy.md` |
 | RTL bit-exact with the model on reduced geometries, all 64 lanes | small, mid and row768 (768 channels through the 1,024-point filter) cases bit-exact at the top level; filter and backprojector bit-exact in their unit benches up to full size | `runs/top_tb.md`, `runs/filter_ooc.md`, `runs/bp_ooc.md` |
-| 24 slices per second at 90 MHz, stall within 21.0 % | 24.00 slices/s delivered, capacity 29.70 slices/s of busy time, stall 2.66 % (drain 2.62 %, load 0.03 %, flush 0.02 %) over four rotations | `runs/long_run.md` (`long4`) |
-| Rotation's 16 slices out within 800 ms of its last view | 543.4 ms worst over four rotations | `runs/long_run.md` |
+| 24 slices per second at 90 MHz, stall within 21.0 % | 24.00 slices/s delivered, capacity 29.70 slices/s of busy time, stall 2.66 % (drain 2.62 %, load 0.03 %, flush 0.02 %) over four rotations | `runs/long_run.md` (`final4`, commit e2c45e9) |
+| Rotation's 16 slices out within 800 ms of its last view | 543.4 ms worst over four rotations | `runs/long_run.md` (`final4`) |
 | No overrun with 33 slice areas; overrun counted above the margin | 0 over four rotations; counted at 29.4 % effective stall | `runs/long_run.md` |
 | SDRAM traffic about 160 MB/s of 350 usable | 143.9 MB/s measured in steady state; arbiter bounds hold at the upgrade's 265 MB/s | `runs/long_run.md`, `runs/mem_bandwidth.md` |
 | Lost or corrupt link drops the rotation and resumes at the next index pulse without a reset | CRC error, missing and repeated frames, lost lock and forwarded-clock loss, each in the top-level bench | `runs/top_tb.md` |
@@ -55,8 +54,24 @@ named there. The README is updated with each landing.
 | Protocols model-checked (slice areas, register bridge replay, memory ordering) | all pass in rumur, each flags its planted bugs | `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
 | Every port has its pin and I/O standard in the planned bank | 84 port bits checked against the package database | `flow/check_pins.py` in CI |
 | CI plants faults, one in the constraints and one in the flow | six faults, all caught | `runs/mutants.md` |
+| Testbench covers 90 % of the RTL's lines | 93.5 % of 3,628 lines over the 24 top-level scenarios | `runs/top_tb.md` |
+| No unknown control output after reset (four-state run) | none, in Icarus on the small case | `runs/top_tb.md` |
+| Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist (RTL of 10:54) | `runs/top_tb.md` |
+| CI | 8 stages passed in a clean clone with an empty HOME, about 24 minutes | `.ci/run` |
+| The bitstream packs | `ecppack --compress` on run 2, seed 2: 1.68 MB | `runs/pnr_final.md` |
 
-PNR_PLACEHOLDER
+### Timing at full size
+
+The latest routes are in `runs/pnr_final.md`. On the four seeds of commit
+e2c45e9, link_clk (125 to 128 MHz), rgmii_rxc (147 to 202 MHz) and the
+oscillator clock meet their constraints, hold has no violation (worst slack
+317 ps, ideal clock tree), every crossing is inside its bound, and the lane
+path meets the period in both its stages. proc_clk reaches 89.9 MHz at best
+(seed 4) against 90, and mem_clk 107.3 MHz at best against 125, so the release
+timing target is not met. The cause of the mem_clk miss, a start gate that
+formed its ready from block RAM read data, is fixed in commit 19f1d8f, whose
+route is RUN3_SUMMARY.
+
 
 ### Open
 
@@ -64,8 +79,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Every clock met at full size, hold too, on the committed seed and one other | PNR_OPEN_FIGURES | see `runs/pnr_final.md` |
-| Full-length run on the final RTL | RUN_OPEN_FIGURES | the four-rotation pass (`long4`) was on the RTL of 08:39; see `runs/long_run.md` |
+| Every clock met at full size, hold too, on the committed seed and one other | not met: proc_clk 89.9 MHz at best against 90, mem_clk 107.3 MHz at best against 125 (commit e2c45e9) | two full-size attempts so far, each with its cause found and fixed (`runs/pnr_run1.md`, `runs/pnr_final.md`); the proc_clk paths are placement-dependent handshakes between units spread across the die |
+| Full-length run on the final RTL | passed on commit e2c45e9 (`final4`); the last commit's two register changes were not run at full length | a run takes about 50 minutes |
 | Full-length run at the fan-beam upgrade's 265 MB/s (design review R3) | not run | the harness drives the shipping load only; the upgrade load ran in the memory testbench |
 | Directed overrun run of design review R2 | run by raising the row rate | forcing the segment responses in Verilator changed the design's results, so no true stall injector was built |
 | EBR kept for the fan-beam upgrade | 39 spare against the 40 planned | trigonometric table (4 EBR), packer (2), filter (28 against 26) and correction (26 against 24) |
@@ -74,7 +89,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | I/O timing budgets (LVDS, SDRAM, RGMII) | worked by hand | part and board figures are assumed; the RGMII receive hold margin is 0.1 ns |
 | DELAYF step, gearing start-up order, IDDRX2F bit order | assumed | no vendor document was available; the bit order must be confirmed on the board |
 | Accuracy target for every input | holds for a bounded input class | 30 fins of 4 x 400 pixels still give 7.4 % (`doc/spec/fixed_point.rst`, Headroom) |
-| Netlist smoke test on the final RTL | run on the RTL of 10:54 | its Verilator build takes about 50 minutes |
+| Netlist smoke test on the final RTL | passed on the RTL of 10:54 | its Verilator build takes about 50 minutes |
 | Slice-area model liveness | replaced by accounting invariants | rumur's liveness pass did not finish in five minutes |
 | Crossing reset cycle | checked by randomized simulation only | not model-checked |
 | Network corner cases | frames under 64 bytes, IPv4 options and a full receive crossing not tested | time |
