@@ -63,15 +63,15 @@ The figures below come from the runs recorded in `runs/`, on the commits named t
 ### Timing at full size
 
 The latest routes are in `runs/pnr_final.md`. On the four seeds of commit
-e2c45e9, link_clk (125 to 128 MHz), rgmii_rxc (147 to 202 MHz) and the
+e2c45e9, link_clk (122.7 to 128.0 MHz), rgmii_rxc (147.4 to 202.3 MHz) and the
 oscillator clock meet their constraints, hold has no violation (worst slack
 317 ps, ideal clock tree), every crossing is inside its bound, and the lane
-path meets the period in both its stages. proc_clk reaches 89.9 MHz at best
-(seed 4) against 90, and mem_clk 107.3 MHz at best against 125, so the release
+path meets the period in both its stages on every seed. proc_clk meets 90 MHz
+on seed 1 (97.3 MHz) and misses on the other three (68.3 to 89.9 MHz), and
+mem_clk misses on all four (98.2 to 107.5 MHz against 125), so the release
 timing target is not met. The cause of the mem_clk miss, a start gate that
 formed its ready from block RAM read data, is fixed in commit 19f1d8f, whose
-route is RUN3_SUMMARY.
-
+route had not finished when these figures were recorded.
 
 ### Open
 
@@ -79,7 +79,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Every clock met at full size, hold too, on the committed seed and one other | not met: proc_clk 89.9 MHz at best against 90, mem_clk 107.3 MHz at best against 125 (commit e2c45e9) | two full-size attempts so far, each with its cause found and fixed (`runs/pnr_run1.md`, `runs/pnr_final.md`); the proc_clk paths are placement-dependent handshakes between units spread across the die |
+| Every clock met at full size, hold too, on the committed seed and one other | not met: mem_clk 107.5 MHz at best against 125 on every seed; proc_clk met on seed 1 only (commit e2c45e9) | two full-size attempts so far, each with its cause found and fixed (`runs/pnr_run1.md`, `runs/pnr_final.md`); the proc_clk paths are placement-dependent handshakes between units spread across the die |
 | Full-length run on the final RTL | passed on commit e2c45e9 (`final4`); the last commit's two register changes were not run at full length | a run takes about 50 minutes |
 | Full-length run at the fan-beam upgrade's 265 MB/s (design review R3) | not run | the harness drives the shipping load only; the upgrade load ran in the memory testbench |
 | Directed overrun run of design review R2 | run by raising the row rate | forcing the segment responses in Verilator changed the design's results, so no true stall injector was built |

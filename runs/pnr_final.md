@@ -15,7 +15,7 @@ MULT18X18D (69 %).
 
 | Seed | proc_clk (90) | mem_clk (125) | link_clk (100) | rgmii_rxc (125) | clk_25m (25) |
 |---|---|---|---|---|---|
-| 1 | SEED1_RUN2 |
+| 1 | 97.3 | 107.5 fail | 122.7 | 195.2 | 123.7 |
 | 2 | 68.3 fail | 107.3 fail | 125.1 | 170.7 | 133.0 |
 | 3 | 84.0 fail | 98.2 fail | 128.0 | 202.3 | 129.3 |
 | 4 | 89.9 fail | 98.8 fail | 127.3 | 147.4 | 121.8 |
@@ -29,6 +29,7 @@ Lane path (design review R7), worst over the 64 lanes, bound 11.1 ns:
 
 | Seed | Bank read to register | Register through the multiplier to the product |
 |---|---|---|
+| 1 | 6.35 ns | 9.43 ns |
 | 2 | 6.10 ns | 9.40 ns |
 | 3 | 6.40 ns | 8.95 ns |
 | 4 | 6.96 ns | 8.49 ns |
@@ -45,7 +46,7 @@ Info:    routing  1.80  8.38 Net core.sr_wr_ready (116,67) -> (116,31)
 
 The start gate in front of the segment crossing decoded the entry type straight
 from the memory unit's block RAM read data to form the writer's ready. proc_clk
-failed by seed-dependent paths: on seed 2 the front end's input handshake was
+met on seed 1 (97.3 MHz) and failed on the others by seed-dependent paths: on seed 2 the front end's input handshake was
 spread across the whole chip width (14.6 ns, 12.9 ns of it routing); on seed 3
 the report crossing's open flag ran into the sequencer's row admission; on seed 4
 the row crossing's free count did the same (0.1 % short).
@@ -55,7 +56,11 @@ the row crossing's free count did the same (0.1 % short).
 The gate now holds the entry in a register and decides from it, and the sequencer
 sees the report crossing's open flag through a register.
 
-RUN3_RESULTS
+Both seeds were still routing when this record was written (12:51 UTC, about
+75,000 and 89,000 nets left), so this run has no figure yet. Its placement
+estimates were mem_clk 89.1 MHz and proc_clk 44.9 MHz on seed 1, which are
+placement estimates only (run 2's seed 1 estimated 71.5 MHz for proc_clk and
+routed at 97.3 MHz).
 
 ## Bitstream
 
@@ -64,7 +69,7 @@ a 1,683,984-byte bitstream in 6 s. The bitstream is not committed.
 
 ## Placement
 
-![placement, run 2, seed 2](pnr_final.png)
+![placement, run 2, seed 1](pnr_final.png)
 
 Colours: backprojector red, filter blue, front end green, sequencer purple,
 memory orange, network brown, link pink, crossings and top level grey. DSP rows
