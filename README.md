@@ -57,7 +57,7 @@ The figures below come from the runs recorded in `runs/`, on the commits named t
 | Testbench covers 90 % of the RTL's lines | 93.5 % of 3,628 lines over the 24 top-level scenarios | `runs/top_tb.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case | `runs/top_tb.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist (RTL of 10:54) | `runs/top_tb.md` |
-| CI | 8 stages passed in a clean clone with an empty HOME, about 24 minutes | `.ci/run` |
+| CI | 8 stages passed in a clean clone with an empty HOME, in 24 to 27 minutes on a loaded machine | `.ci/run` |
 | The bitstream packs | `ecppack --compress` on run 2, seed 2: 1.68 MB | `runs/pnr_final.md` |
 
 ### Timing at full size
@@ -94,6 +94,6 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Crossing reset cycle | checked by randomized simulation only | not model-checked |
 | Network corner cases | frames under 64 bytes, IPv4 options and a full receive crossing not tested | time |
 | Fan-beam upgrade and flash update | not built | second flash image, outside the shipping image |
-| CI time | about 24 minutes against the 20 aimed at | the link unit bench takes about eight minutes |
+| CI time | 24 to 27 minutes against the 20 aimed at | the link unit bench takes about eight minutes |
 
 
