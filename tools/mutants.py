@@ -154,13 +154,19 @@ def mutate_text(text, row):
     return "\n".join(lines), lines[hits[0]].strip()
 
 
-def copy_tree(destination):
-    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], capture_output=True,
+def copy_tree(destination, build):
+    """Copy the tracked files, as they are on disk, into destination.
+
+    Untracked files are left out, and so is everything under the build folder,
+    which holds the earlier copies: taking it along made each copy contain all
+    the copies before it."""
+    files = subprocess.run(["git", "ls-files", "-c"], capture_output=True,
                            text=True, check=True).stdout.split()
+    build = os.path.abspath(build) + os.sep
     if os.path.exists(destination):
         shutil.rmtree(destination)
     for name in files:
-        if not os.path.isfile(name):
+        if not os.path.isfile(name) or os.path.abspath(name).startswith(build):
             continue
         target = os.path.join(destination, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
@@ -180,7 +186,7 @@ def run(args):
     for row in rows:
         work = os.path.abspath(os.path.join(args.build, row["id"]))
         try:
-            copy_tree(work)
+            copy_tree(work, args.build)
             target = os.path.join(work, row["file"])
             text, changed = mutate_text(open(target).read(), row)
             open(target, "w").write(text)
