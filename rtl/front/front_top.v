@@ -94,10 +94,22 @@ module front_top #(
     reg [CH_W-1:0] p1_channel, p2_channel, p3_channel, p4_channel, p5_channel;
     reg        p1_pad, p2_pad, p3_pad, p4_pad;
     reg [15:0] p1_raw, p2_raw;
-    wire       b_busy = (fstate == F_ROW | fstate == F_PAD) & mode == M_B
-                      | p1_valid & p1_mode == M_B | p2_valid & p2_mode == M_B
-                      | p3_valid & p3_mode == M_B | p4_valid & p4_mode == M_B
-                      | p5_valid & p5_mode == M_B;
+    // A row b is in the pipeline. The decisions take the flag one cycle late:
+    // the flag only rises when a row b starts in F_PLACE, which needs the
+    // sender idle, and in the cycle after that neither lone_pending nor
+    // flush_go can be set (fstate is F_ROW), so the sender cannot start on the
+    // stale low value; a late fall only waits one cycle more. The check below
+    // stops a simulation if the sender ever issues beside a row b.
+    wire       b_busy_now = (fstate == F_ROW | fstate == F_PAD) & mode == M_B
+                          | p1_valid & p1_mode == M_B | p2_valid & p2_mode == M_B
+                          | p3_valid & p3_mode == M_B | p4_valid & p4_mode == M_B
+                          | p5_valid & p5_mode == M_B;
+    reg        b_busy;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            b_busy <= 1'b0;
+        else
+            b_busy <= b_busy_now;
 
     // ------------------------------------------------------------------
     // link words
@@ -393,6 +405,16 @@ module front_top #(
             flt_a <= buffer_word;
             flt_b <= s_issue_q ? 16'd0 : corrected;
         end
+
+`ifndef SYNTHESIS
+    // verilator lint_off SYNCASYNCNET
+    always @(posedge clk)
+        if (!rst && (s_start | sstate == S_RUN) && b_busy_now) begin
+            $display("FRONT ERROR: lone row sent while a row b is in the pipeline");
+            $finish;
+        end
+    // verilator lint_on SYNCASYNCNET
+`endif
 
 endmodule
 

@@ -480,7 +480,21 @@ module seq_top #(
 
     wire [1:0] fo_slot = fo_tag[25:24];
     wire       fo_stale = fo_tag[31:29] != epoch;
-    wire       fo_fits = row_open & row_free >= ROW_ENTRIES;
+    // Room for a whole row is judged from a registered compare, one cycle old.
+    // The free count then misses at most two words of the row before, taken in
+    // that cycle and in this one, so the compare asks for two entries more than
+    // a row. Only this writer takes room, and the reader only adds to it, so
+    // the older figure never overstates the room. The open flag is used as it
+    // is now. The check after this block stops a simulation if a word is
+    // refused while the port is open.
+    reg        room_q;
+    wire       fo_fits = row_open & room_q;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            room_q <= 1'b0;
+        else
+            room_q <= row_free >= ROW_ENTRIES + 2;
 
     always @(*) begin
         wr_slot = fo_slot;
@@ -516,6 +530,16 @@ module seq_top #(
                     wr_active <= 1'b0;
             end
         end
+
+`ifndef SYNTHESIS
+    // verilator lint_off SYNCASYNCNET
+    always @(posedge clk)
+        if (!rst && row_valid && !row_ready && row_open) begin
+            $display("SEQ ERROR: row word refused while the row port is open");
+            $finish;
+        end
+    // verilator lint_on SYNCASYNCNET
+`endif
 
     // ------------------------------------------------------------------
     // write reports
