@@ -40,8 +40,7 @@ module link_train #(
     localparam       FRAME_WORDS = CHANNELS + 6;
     localparam       MIN_EYE     = 16;
 
-    integer i;
-    integer j;
+    integer i, j, h, c, d, t;
 
     function rotation_of;
         input [3:0] nibble;
@@ -71,8 +70,8 @@ module link_train #(
     reg [15:0] history [0:4];
 
     always @(posedge clk)
-        for (i = 0; i < 5; i = i + 1)
-            history[i] <= {history[i][11:0], raw[4 * i +: 4]};
+        for (h = 0; h < 5; h = h + 1)
+            history[h] <= {history[h][11:0], raw[4 * h +: 4]};
 
     // A constant part-select per offset, so that no subtractor is built.
     function [3:0] nibble_at;
@@ -186,8 +185,8 @@ module link_train #(
     // frame lane offset candidates 4..7 that show the idle nibble
     reg [3:0] frame_candidates;
     always @(posedge clk)
-        for (i = 0; i < 4; i = i + 1)
-            frame_candidates[i] <= nibble_at(history_flat[79:64], 4'd4 + i[3:0]) == FRAME_IDLE;
+        for (c = 0; c < 4; c = c + 1)
+            frame_candidates[c] <= nibble_at(history_flat[79:64], 4'd4 + c[3:0]) == FRAME_IDLE;
 
     // data lane offsets relative to the frame lane, -1 to +2 bits
     reg [3:0] data_offset [0:3];
@@ -200,12 +199,12 @@ module link_train #(
         for (j = 0; j < 4; j = j + 1)
             candidates[4 * j +: 4] <= frame_offset - 4'd1 + j[3:0];
         idle_checked <= idle_word;
-        for (i = 0; i < 4; i = i + 1) begin
-            data_found[i] <= 1'b0;
+        for (d = 0; d < 4; d = d + 1) begin
+            data_found[d] <= 1'b0;
             for (j = 0; j < 4; j = j + 1)
-                if (nibble_at(history_flat[16 * i +: 16], candidates[4 * j +: 4]) == expected(i)) begin
-                    data_offset[i] <= candidates[4 * j +: 4];
-                    data_found[i]  <= 1'b1;
+                if (nibble_at(history_flat[16 * d +: 16], candidates[4 * j +: 4]) == expected(d)) begin
+                    data_offset[d] <= candidates[4 * j +: 4];
+                    data_found[d]  <= 1'b1;
                 end
         end
     end
@@ -215,8 +214,8 @@ module link_train #(
     reg at_target;
     always @(*) begin
         at_target = 1'b1;
-        for (i = 0; i < 5; i = i + 1)
-            if (sweep_mask[i] && lane_tap[7 * i +: 7] != target_flat[7 * i +: 7])
+        for (t = 0; t < 5; t = t + 1)
+            if (sweep_mask[t] && lane_tap[7 * t +: 7] != target_flat[7 * t +: 7])
                 at_target = 1'b0;
     end
     wire        frame_valid = frame_nibble == FRAME_IDLE || frame_nibble == FRAME_START;

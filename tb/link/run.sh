@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/../.."
 build=${1:-build/link/unit}
 mkdir -p "$build"
-jobs=${LINK_JOBS:-2}
+jobs=${LINK_JOBS:-8}
 
 for tool in verilator iverilog vvp timeout python3; do
     if ! command -v $tool > /dev/null; then
