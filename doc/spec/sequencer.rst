@@ -71,8 +71,12 @@ after the link keeps the rotation from ever becoming ready, even if nothing
 else noticed the loss.
 
 The row writer takes each row from the filter output. It writes the row only
-when the whole row fits: the crossing is open and ``row_free`` is at least
-S/2 + 1 entries (401 at full size). A row that does not fit is lost, counted
+when the whole row fits: the crossing is open and ``row_free`` was at least
+S/2 + 4 entries (404 at full size) in the cycle before. A row needs S/2 + 1
+entries. The other three cover the last words of the row before, which the
+free count does not show yet, because a word passes the start gate's
+register and the count is registered too. The compare is registered to keep
+the free count's carry chain out of the rotation logic. A row that does not fit is lost, counted
 in ``ROWS_LOST``, and its rotation is dropped. A row whose tag carries an old
 generation or whose rotation is already dropped is discarded quietly. Since
 space is checked before the first word, a row is never cut short except by a

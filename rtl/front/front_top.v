@@ -83,9 +83,13 @@ module front_top #(
     reg [31:0] s_tag;
     reg [10:0] s_channel;
     reg        s_issue;
-    reg        s_issue_q;
+    reg        s_issue_q, s_issue_tail;
 
-    wire sender_idle = sstate == S_IDLE;
+    // The filter takes a start only once the last sample before it is in and
+    // its ready has fallen, two cycles after the sender's last issue, so the
+    // sender counts as busy until then.
+    wire sender_tail = s_issue_q | s_issue_tail;
+    wire sender_idle = sstate == S_IDLE & ~sender_tail;
 
     // correction pipeline
     reg        p1_valid, p2_valid, p3_valid, p4_valid, p5_valid;
@@ -98,8 +102,10 @@ module front_top #(
     // the flag only rises when a row b starts in F_PLACE, which needs the
     // sender idle, and in the cycle after that neither lone_pending nor
     // flush_go can be set (fstate is F_ROW), so the sender cannot start on the
-    // stale low value; a late fall only waits one cycle more. The check below
-    // stops a simulation if the sender ever issues beside a row b.
+    // stale low value. The late fall also covers the filter's input register,
+    // because the filter drops its ready only in the cycle after the last
+    // sample. The check below stops a simulation if the sender ever issues
+    // beside a row b.
     wire       b_busy_now = (fstate == F_ROW | fstate == F_PAD) & mode == M_B
                           | p1_valid & p1_mode == M_B | p2_valid & p2_mode == M_B
                           | p3_valid & p3_mode == M_B | p4_valid & p4_mode == M_B
@@ -276,11 +282,13 @@ module front_top #(
         if (rst) begin
             sstate <= S_IDLE;
             s_issue_q <= 1'b0;
+            s_issue_tail <= 1'b0;
         end else begin
             s_issue_q <= s_issue;
+            s_issue_tail <= s_issue_q;
             case (sstate)
                 S_IDLE:
-                    if (flush_go | lone_pending & ~b_busy) begin
+                    if (flush_go | lone_pending & ~b_busy & ~sender_tail) begin
                         s_bank <= a_bank;
                         s_tag <= a_tag;
                         sstate <= S_WAIT;

@@ -481,12 +481,14 @@ module seq_top #(
     wire [1:0] fo_slot = fo_tag[25:24];
     wire       fo_stale = fo_tag[31:29] != epoch;
     // Room for a whole row is judged from a registered compare, one cycle old.
-    // The free count then misses at most two words of the row before, taken in
-    // that cycle and in this one, so the compare asks for two entries more than
-    // a row. Only this writer takes room, and the reader only adds to it, so
-    // the older figure never overstates the room. The open flag is used as it
-    // is now. The check after this block stops a simulation if a word is
-    // refused while the port is open.
+    // A word reaches the crossing through the start gate's register and shows
+    // in the free count two cycles after we present it, so the compare misses
+    // at most three words of the row before (the filter sends the next head
+    // right after a last word). It asks for three entries more than a row.
+    // Only this writer takes room and the reader only adds to it, so the older
+    // figure never overstates the room. The open flag is used as it is now.
+    // The check after this block stops a simulation if a word is refused
+    // while the port is open.
     reg        room_q;
     wire       fo_fits = row_open & room_q;
 
@@ -494,7 +496,7 @@ module seq_top #(
         if (rst)
             room_q <= 1'b0;
         else
-            room_q <= row_free >= ROW_ENTRIES + 2;
+            room_q <= row_free >= ROW_ENTRIES + 3;
 
     always @(*) begin
         wr_slot = fo_slot;

@@ -33,11 +33,11 @@ run_bench() {
     timeout 600 vvp -n "$build/$name.vvp" >> "$log" 2>&1
     local rc=$?
     if [ $rc -ne 0 ]; then echo "FAIL $name: simulator exit $rc"; return 1; fi
-    if grep -q "^PASS tb_front" "$log" && ! grep -q "^FAIL\|^ERROR" "$log"; then
+    if grep -q "^PASS tb_front" "$log" && ! grep -q "^FAIL\|^ERROR\|^FRONT ERROR" "$log"; then
         echo "pass $name: $(grep '^PASS' "$log")"
         return 0
     fi
-    echo "FAIL $name: $(grep '^ERROR\|^FAIL' "$log" | head -n 3 | tr '\n' ' ')"
+    echo "FAIL $name: $(grep '^ERROR\|^FRONT ERROR\|^FAIL' "$log" | head -n 3 | tr '\n' ' ')"
     return 1
 }
 
@@ -63,7 +63,7 @@ PY
     if run_bench "$copy" "fault_$name" > "$build/fault_$name.result"; then
         echo "FAIL fault $name: not caught"; failures=$((failures + 1))
     else
-        echo "caught fault $name: $(grep -m1 '^ERROR\|^FAIL' "$build/fault_$name.log")"
+        echo "caught fault $name: $(grep -m1 '^FRONT ERROR\|^ERROR\|^FAIL' "$build/fault_$name.log")"
     fi
 }
 
@@ -82,6 +82,13 @@ plant no_padding "fstate <= mode == M_B & channel != CHANNELS ? F_PAD : F_IDLE;
 # length errors not reported
 plant length_ignored "row_end_status <= {lw_data[1] & ~too_long & channel == CHANNELS, lw_data[0]};" \
     "row_end_status <= {lw_data[1], lw_data[0]};"
+# a pair starts while the lone row is still being sent
+plant pair_beside_lone "if (sender_idle & ~b_busy & flt_ready) begin" "if (~b_busy & flt_ready) begin"
+# a pair starts while the lone row's last samples are still on their way
+plant no_sender_tail "wire sender_idle = sstate == S_IDLE & ~sender_tail;" "wire sender_idle = sstate == S_IDLE;"
+# Holding b_busy low is not planted. Even without the flag no lone row can
+# start before the last word of a row b has left the correction pipeline, so
+# the check cannot fire.
 
 echo "front: $failures failures"
 [ $failures -eq 0 ]

@@ -145,11 +145,13 @@ module tb_front;
     reg [31:0]  pair_b [0:255];
     reg         pair_b_valid [0:255];
     reg         pair_b_short [0:255];
+    integer     pair_a_length [0:255];
     integer     pair_head = 0, pair_tail = 0;
     reg         busy = 0;
     integer     taken = 0, full_wait = 0;
     reg [31:0]  cur_a, cur_b;
     reg         cur_b_valid, cur_b_short;
+    integer     cur_a_length;
     reg         slow_filter = 0;
 
     always @(negedge clk)
@@ -165,6 +167,7 @@ module tb_front;
                 cur_b = pair_b[pair_head % 256];
                 cur_b_valid = pair_b_valid[pair_head % 256];
                 cur_b_short = pair_b_short[pair_head % 256];
+                cur_a_length = pair_a_length[pair_head % 256];
                 if (flt_tag_a !== cur_a || flt_b_valid !== cur_b_valid || (cur_b_valid && flt_tag_b !== cur_b)) begin
                     $display("ERROR at cycle %0d: pair %h/%h (b %b), expected %h/%h (b %b)", cycle,
                              flt_tag_a, flt_tag_b, flt_b_valid, cur_a, cur_b, cur_b_valid);
@@ -179,7 +182,8 @@ module tb_front;
         if (flt_valid & flt_ready) begin
             if (!busy) fail("sample outside a pair");
             else begin
-                if (flt_a !== corrected_of(row_of_tag[cur_a[20:9]], taken, cur_a)) begin
+                // a short row a leaves the rest of its buffer as it was
+                if (taken < cur_a_length && flt_a !== corrected_of(row_of_tag[cur_a[20:9]], taken, cur_a)) begin
                     $display("ERROR at cycle %0d: row a channel %0d is %0d, expected %0d", cycle, taken,
                              $signed(flt_a), corrected_of(row_of_tag[cur_a[20:9]], taken, cur_a));
                     errors = errors + 1;
@@ -256,8 +260,14 @@ module tb_front;
             pair_b[pair_tail % 256] = b;
             pair_b_valid[pair_tail % 256] = b_valid;
             pair_b_short[pair_tail % 256] = b_short;
+            pair_a_length[pair_tail % 256] = CHANNELS;
             pair_tail = pair_tail + 1;
         end
+    endtask
+
+    task expect_short_a;
+        input integer samples;
+        pair_a_length[(pair_tail - 1) % 256] = samples;
     endtask
 
     // tag: slot in bits 28..24, page in bits 23..9
@@ -285,10 +295,15 @@ module tb_front;
                 guard = guard + 1;
             end
             repeat (30) @(negedge clk);
+            // what is left is dropped, so that the next case starts clean
             if (guard >= 20000) begin
                 $display("ERROR: stuck with %0d words, %0d pairs, %0d row ends left",
                          word_tail - word_head, pair_tail - pair_head, end_tail - end_head);
                 errors = errors + 1;
+                word_head = word_tail;
+                pair_head = pair_tail;
+                end_head = end_tail;
+                busy = 0;
             end
         end
     endtask
@@ -383,6 +398,17 @@ module tb_front;
         lw_open = 1;
         drain;
 
+        // a short row a right after a lone row: its partner must wait until
+        // the lone row has left, although its header comes early
+        $display("case short row a behind a lone row");
+        frame(17, 0, 0, CHANNELS, 2'b11, 1, tag_of(1, 1000)); answer(1, tag_of(1, 1000)); expect_end(2'b11);
+        frame(18, 0, 0, 2, 2'b11, 1, tag_of(2, 1001)); answer(1, tag_of(2, 1001)); expect_end(2'b01);
+        frame(18, 0, 1, CHANNELS, 2'b11, 1, tag_of(2, 1002)); answer(1, tag_of(2, 1002)); expect_end(2'b11);
+        expect_pair(tag_of(1, 1000), 0, 0, 0);
+        expect_pair(tag_of(2, 1001), tag_of(2, 1002), 1, 0);
+        expect_short_a(2);
+        drain;
+
         // a slow filter: the front end waits, nothing is lost
         $display("case slow filter");
         slow_filter = 1;
@@ -391,6 +417,19 @@ module tb_front;
             expect_end(2'b11);
             if (r % 2 == 1) expect_pair(tag_of(2, 900 + r - 1), tag_of(2, 900 + r), 1, 0);
         end
+        drain;
+
+        // a lone row at a rotation change waits for the slow filter, and the
+        // next pair's header comes while it is being sent
+        $display("case lone row at a new rotation, slow filter");
+        frame(19, 0, 0, CHANNELS, 2'b11, 1, tag_of(3, 1100)); answer(1, tag_of(3, 1100)); expect_end(2'b11);
+        frame(19, 0, 1, CHANNELS, 2'b11, 1, tag_of(3, 1101)); answer(1, tag_of(3, 1101)); expect_end(2'b11);
+        expect_pair(tag_of(3, 1100), tag_of(3, 1101), 1, 0);
+        frame(19, 1, 0, CHANNELS, 2'b11, 1, tag_of(3, 1102)); answer(1, tag_of(3, 1102)); expect_end(2'b11);
+        frame(20, 0, 0, CHANNELS, 2'b11, 1, tag_of(0, 1103)); answer(1, tag_of(0, 1103)); expect_end(2'b11);
+        frame(20, 0, 1, CHANNELS, 2'b11, 1, tag_of(0, 1104)); answer(1, tag_of(0, 1104)); expect_end(2'b11);
+        expect_pair(tag_of(3, 1102), 0, 0, 0);
+        expect_pair(tag_of(0, 1103), tag_of(0, 1104), 1, 0);
         drain;
 
         if (answer_head != answer_tail) fail("headers not all presented");

@@ -24,17 +24,17 @@ run_bench() {
     local rtl=$1 name=$2
     local log="$build/$name.log"
     if ! iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$build/$name.vvp" \
-            "$rtl" tb/seq/tb_seq.v > "$log" 2>&1 || [ -s "$log" ]; then
+            "$rtl" rtl/common/xing_start_gate.v tb/seq/tb_seq.v > "$log" 2>&1 || [ -s "$log" ]; then
         echo "FAIL $name: compile"; cat "$log"; return 1
     fi
     timeout 600 vvp -n "$build/$name.vvp" >> "$log" 2>&1
     local rc=$?
     if [ $rc -ne 0 ]; then echo "FAIL $name: simulator exit $rc"; return 1; fi
-    if grep -q "^PASS tb_seq" "$log" && ! grep -q "^FAIL\|^ERROR" "$log"; then
+    if grep -q "^PASS tb_seq" "$log" && ! grep -q "^FAIL\|^ERROR\|^SEQ ERROR" "$log"; then
         echo "pass $name: $(grep '^PASS' "$log")"
         return 0
     fi
-    echo "FAIL $name: $(grep '^ERROR\|^FAIL' "$log" | head -n 3 | tr '\n' ' ')"
+    echo "FAIL $name: $(grep '^ERROR\|^SEQ ERROR\|^FAIL' "$log" | head -n 3 | tr '\n' ' ')"
     return 1
 }
 
@@ -61,7 +61,8 @@ PY
     if run_bench "$copy" "fault_$name" > "$build/fault_$name.result"; then
         echo "FAIL fault $name: not caught"; failures=$((failures + 1))
     else
-        echo "caught fault $name: $(grep -m1 '^ERROR\|^FAIL' "$build/fault_$name.log")"
+        echo "caught fault $name: $(grep -m1 '^ERROR\|^SEQ ERROR\|^FAIL' "$build/fault_$name.log")" \
+            "($(awk '/^case/ { c = $0 } /^ERROR|^SEQ ERROR|^FAIL/ { print c == "" ? "before the cases" : c; exit }' "$build/fault_$name.log"))"
     fi
 }
 
@@ -91,6 +92,11 @@ plant stale_reports "wire       rep_current = rep_valid & rep_data[7:5] == epoch
 plant no_area_check "if (run & free_slot_found & free_count >= DET_ROWS) begin" "if (run & free_slot_found) begin"
 # table writes accepted while running
 plant tables_while_running "reg_err <= ~stopped;" "reg_err <= 1'b0;"
+# row room margin too small for the three words the registered compare misses,
+# and no room check at all
+plant room_margin_2 "room_q <= row_free >= ROW_ENTRIES + 3;" "room_q <= row_free >= ROW_ENTRIES + 2;"
+plant room_margin_0 "room_q <= row_free >= ROW_ENTRIES + 3;" "room_q <= row_free >= ROW_ENTRIES;"
+plant room_always "room_q <= row_free >= ROW_ENTRIES + 3;" "room_q <= 1'b1;"
 
 echo "seq: $failures failures"
 [ $failures -eq 0 ]

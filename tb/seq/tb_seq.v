@@ -10,6 +10,8 @@ module tb_seq;
     localparam IMAGE    = 4;
     localparam AREAS    = 5;
     localparam WORDS    = (CHANNELS + 2 * PAD) / 2;
+    localparam ROW_ENTRIES = WORDS + 1;
+    localparam CROSSING = 512;
     localparam PAGES    = AREAS * VIEWS;
 
     reg clk = 1'b0;
@@ -47,7 +49,8 @@ module tb_seq;
     wire        row_valid;
     wire [35:0] row_data;
     reg         row_open = 1;
-    reg  [9:0]  row_free = 512;
+    wire        row_ready;
+    wire [9:0]  row_free;
     reg         rep_valid = 0;
     reg  [7:0]  rep_data = 0;
     reg         rep_open = 1;
@@ -79,8 +82,6 @@ module tb_seq;
     reg  [31:0] reg_wdata = 0;
     wire        reg_ack, reg_err;
     wire [31:0] reg_rdata;
-
-    wire row_ready = row_open;
 
     seq_top #(.DET_ROWS(DET_ROWS), .VIEWS(VIEWS), .CHANNELS(CHANNELS), .PAD(PAD),
               .IMAGE(IMAGE), .AREAS(AREAS)) dut (
@@ -210,14 +211,17 @@ module tb_seq;
     endtask
 
     // the filter lets rows out in order; data words carry the rotation so
-    // the memory model knows what each page really holds
+    // the memory model knows what each page really holds. With filter_gap at
+    // 0 a row starts right after the last word of the row before, as in a pair.
+    integer filter_gap = 3;
+
     task filter_out;
         input integer count;
         integer n, w;
         begin
+            @(negedge clk);
             for (n = 0; n < count; n = n + 1) begin
                 if (filter_head == filter_tail) fail("filter queue empty");
-                @(negedge clk);
                 fo_start = 1; fo_tag = filter_tag[filter_head % 64];
                 @(negedge clk);
                 fo_start = 0;
@@ -228,10 +232,142 @@ module tb_seq;
                 end
                 fo_valid = 0; fo_last = 0;
                 filter_head = filter_head + 1;
-                repeat (2) @(negedge clk);
+                repeat (filter_gap) @(negedge clk);
             end
         end
     endtask
+
+    // ------------------------------------------------------------------
+    // row crossing
+    //
+    // The write side is timed as the cell's: the free count and the room flag
+    // are registered and include a take in the same cycle, each side sees the
+    // other's count through synchronizer stages, and the free count reads 0
+    // while the port is closed. A closed port empties the crossing.
+    // drain_period sets cycles per entry read (0 stops the reader), and
+    // crossing_fill puts filler entries in that the memory never sees.
+
+    reg  [36:0] crossing [0:CROSSING-1];
+    integer     crossing_in = 0, crossing_out = 0;
+    integer     in_seen_0 = 0, in_seen = 0;
+    integer     out_seen_0 = 0, out_seen_1 = 0, out_seen = 0;
+    reg  [9:0]  crossing_free = CROSSING;
+    reg         crossing_room = 1;
+    integer     drain_period = 1, drain_wait = 0;
+    integer     fill_entries = 0;
+    reg         out_valid = 0;
+    reg  [35:0] out_data;
+
+    // the start gate sits between the row writer and the crossing, as in the core
+    wire        gate_valid, gate_ready;
+    wire [35:0] gate_data;
+
+    xing_start_gate row_gate (
+        .clk(clk), .rst(rst), .open(row_open),
+        .in_valid(row_valid), .in_ready(row_ready), .in_data(row_data),
+        .out_valid(gate_valid), .out_ready(gate_ready), .out_data(gate_data)
+    );
+
+    assign gate_ready = row_open & crossing_room;
+    assign row_free   = row_open ? crossing_free : 10'd0;
+    wire   crossing_take = gate_valid & gate_ready;
+
+    always @(posedge clk) begin : crossing_model
+        integer in_next, k;
+        out_valid <= 0;
+        if (!row_open) begin
+            crossing_in <= 0; crossing_out <= 0;
+            in_seen_0 <= 0; in_seen <= 0;
+            out_seen_0 <= 0; out_seen_1 <= 0; out_seen <= 0;
+            crossing_free <= CROSSING;
+            crossing_room <= 1;
+            drain_wait <= 0;
+        end else begin
+            in_next = crossing_in + crossing_take + fill_entries;
+            if (in_next - out_seen > CROSSING) fail("crossing model overfilled");
+            if (crossing_take)
+                crossing[crossing_in % CROSSING] <= {1'b0, gate_data};
+            for (k = 0; k < fill_entries; k = k + 1)
+                crossing[(crossing_in + crossing_take + k) % CROSSING] <= {1'b1, 36'd0};
+            crossing_in <= in_next;
+            crossing_free <= CROSSING - (in_next - out_seen);
+            crossing_room <= in_next - out_seen != CROSSING;
+
+            in_seen_0 <= crossing_in;
+            in_seen <= in_seen_0;
+            out_seen_0 <= crossing_out;
+            out_seen_1 <= out_seen_0;
+            out_seen <= out_seen_1;
+
+            if (drain_period > 0 && crossing_out != in_seen) begin
+                if (drain_wait + 1 >= drain_period) begin
+                    out_valid <= !crossing[crossing_out % CROSSING][36];
+                    out_data <= crossing[crossing_out % CROSSING][35:0];
+                    crossing_out <= crossing_out + 1;
+                    drain_wait <= 0;
+                end else
+                    drain_wait <= drain_wait + 1;
+            end
+        end
+    end
+
+    // reader stopped first, so the free count is settled when the row starts
+    task crossing_fill;
+        input integer free;
+        begin
+            drain_period = 0;
+            wait_cycles(6);
+            fill_entries = CROSSING - free - (crossing_in - crossing_out);
+            if (fill_entries < 0) begin
+                fail("crossing already fuller than asked");
+                fill_entries = 0;
+            end
+            @(negedge clk);
+            fill_entries = 0;
+            wait_cycles(3);
+        end
+    endtask
+
+    task crossing_drain;
+        input integer period;
+        integer guard;
+        begin
+            drain_period = period;
+            guard = 0;
+            while (crossing_out != crossing_in && guard < 4 * CROSSING * period) begin
+                @(negedge clk);
+                guard = guard + 1;
+            end
+            if (crossing_out != crossing_in) fail("crossing did not drain");
+            wait_cycles(6);
+        end
+    endtask
+
+    // a row enters whole: its header, WORDS words and the last one marked.
+    // Only a closing port may cut it, and the generation step drops that row.
+    integer row_words = -1;
+    integer rows_whole = 0;
+
+    always @(posedge clk)
+        if (!row_open)
+            row_words <= -1;
+        else if (crossing_take)
+            case (gate_data[35:32])
+                4'd1: begin
+                    if (row_words >= 0) fail("row cut in the crossing");
+                    row_words <= 0;
+                end
+                4'd2:
+                    if (row_words < 0 || row_words >= WORDS - 1) fail("row word outside a row");
+                    else row_words <= row_words + 1;
+                4'd3:
+                    if (row_words != WORDS - 1) fail("row cut in the crossing");
+                    else begin
+                        row_words <= -1;
+                        rows_whole <= rows_whole + 1;
+                    end
+                default: fail("unexpected row entry type");
+            endcase
 
     // ------------------------------------------------------------------
     // memory: pages, write reports after a delay, reset
@@ -260,21 +396,21 @@ module tb_seq;
             page_valid[p] = 0;
 
     always @(posedge clk) begin
-        if (row_valid & row_ready) begin
-            case (row_data[35:32])
+        if (out_valid) begin
+            case (out_data[35:32])
                 4'd1: begin
-                    write_page <= row_data[23:9];
-                    write_tag <= row_data[31:24];
-                    if (row_data[8:0] != 0) fail("row address not at a page start");
+                    write_page <= out_data[23:9];
+                    write_tag <= out_data[31:24];
+                    if (out_data[8:0] != 0) fail("row address not at a page start");
                 end
                 4'd2, 4'd3: begin
-                    write_rot <= row_data[15:0];
-                    write_good <= row_data[31];
+                    write_rot <= out_data[15:0];
+                    write_good <= out_data[31];
                     // the page counts as written when its report leaves
-                    if (row_data[35:32] == 4'd3) begin
+                    if (out_data[35:32] == 4'd3) begin
                         report_page[report_tail % 64] <= write_page;
-                        report_rot[report_tail % 64] <= row_data[15:0];
-                        report_good[report_tail % 64] <= row_data[31];
+                        report_rot[report_tail % 64] <= out_data[15:0];
+                        report_good[report_tail % 64] <= out_data[31];
                         report_queue[report_tail % 64] <= write_tag;
                         report_tail <= report_tail + 1;
                         rows_seen_written <= rows_seen_written + 1;
@@ -440,6 +576,7 @@ module tb_seq;
     // cases
 
     integer base_commands, base_written;
+    integer step, base_lost, base_whole, lost, whole;
     reg [3:0] generation_before;
 
     task full_rotation;
@@ -502,10 +639,10 @@ module tb_seq;
 
         // case A: crossing without room for a whole row
         $display("case A: crossing full");
-        row_free = WORDS;
+        crossing_fill(WORDS);
         full_rotation(16'd13);
         filter_out(1);
-        row_free = 512;
+        crossing_drain(1);
         filter_out(DET_ROWS * VIEWS - 1);
         settle;
         if (commands != base_commands) fail("case A: rotation with a row lost to a full crossing was commanded");
@@ -657,11 +794,70 @@ module tb_seq;
         if (commands != base_commands + 2 * DET_ROWS && commands != base_commands + DET_ROWS + 1)
             fail("memory reset: areas or image slots leaked");
 
+        // case C: the two rows of a pair back to back, with the room left
+        // after the first row stepped over one row's entries. The free count
+        // seen at the second start misses the first row's last three words,
+        // and the second row must still be written whole or lost whole.
+        $display("case C: pair near a full crossing, reader stopped");
+        for (step = -2; step <= 4; step = step + 1) begin
+            base_commands = commands;
+            reg_access(0, 20'h02013, 0);
+            base_lost = read_value;
+            full_rotation(16'd60 + step);
+            crossing_fill(2 * ROW_ENTRIES + step);
+            base_whole = rows_whole;
+            filter_gap = 0;
+            filter_out(2);
+            filter_gap = 3;
+            wait_cycles(4);
+            whole = rows_whole - base_whole;
+            reg_access(0, 20'h02013, 0);
+            lost = read_value - base_lost;
+            $display("  room %0d after the first row: %0d whole, %0d lost", ROW_ENTRIES + step, whole, lost);
+            if (row_words != -1) fail("case C: row left open in the crossing");
+            if (step < 0 && (whole != 1 || lost != 1)) fail("case C: a row without room was not lost");
+            if (step >= 0 && (whole != 2 || lost != 0)) fail("case C: a row with room was not written");
+            crossing_drain(1);
+            filter_out(DET_ROWS * VIEWS - 2);
+            settle;
+            if (commands != base_commands + (step < 0 ? 0 : DET_ROWS)) fail("case C: wrong slices commanded");
+        end
+
+        // the same with the reader running, which can only add room
+        $display("case C: pair near a full crossing, reader running");
+        for (step = -4; step <= 4; step = step + 1) begin
+            base_commands = commands;
+            reg_access(0, 20'h02013, 0);
+            base_lost = read_value;
+            full_rotation(16'd70 + step);
+            crossing_fill(2 * ROW_ENTRIES + step);
+            base_whole = rows_whole;
+            drain_period = 2;
+            wait_cycles(4);
+            filter_gap = 0;
+            filter_out(2);
+            filter_gap = 3;
+            wait_cycles(4);
+            whole = rows_whole - base_whole;
+            reg_access(0, 20'h02013, 0);
+            lost = read_value - base_lost;
+            $display("  room %0d after the first row: %0d whole, %0d lost", ROW_ENTRIES + step, whole, lost);
+            if (row_words != -1) fail("case C: row left open in the crossing");
+            // a lost row drops its rotation, so the row after it is discarded
+            if (lost > 1 || (lost == 0 && whole != 2) || (lost == 1 && whole > 1))
+                fail("case C: rows neither written nor lost");
+            if (step >= 0 && lost != 0) fail("case C: a row with room was not written");
+            crossing_drain(1);
+            filter_out(DET_ROWS * VIEWS - 2);
+            settle;
+            if (commands != base_commands + (lost == 0 ? DET_ROWS : 0)) fail("case C: wrong slices commanded");
+        end
+
         // RUN cleared: the filling rotation is dropped, tables open once idle
         $display("case stop");
-        full_rotation(16'd52);
+        full_rotation(16'd80);
         filter_out(DET_ROWS * VIEWS);
-        rotation_rows(16'd53, 0, 1);
+        rotation_rows(16'd81, 0, 1);
         reg_access(1, 20'h02000, 0);
         filter_out(1);
         settle;
