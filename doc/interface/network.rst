@@ -82,7 +82,7 @@ of a block that is not listed answers "address not mapped".
      - ``FRAMES_IGNORED``
      - RO
      - 0
-     - frames with a good FCS that were not an ARP request for the board's address or a register request (other addresses, other protocols, IPv4 options or fragments, a bad header sum, a short frame)
+     - frames with a good FCS that were not an ARP request for the board's address or a register request (other addresses, other protocols, IPv4 options or fragments, a bad header sum, an IPv4 length past the end of the frame)
    * - 0x00011
      - ``ARP_REPLIES``
      - RO
@@ -136,7 +136,7 @@ of a block that is not listed answers "address not mapped".
      - ``RX_DROPPED``
      - RO
      - 0
-     - frames dropped for a bad preamble, a receive error, a length outside 64 to 1,522 bytes, or too little room in the receive crossing
+     - frames dropped for a bad preamble (including an SFD with no 0x55 before it), a receive error, a length outside 64 to 1,522 bytes, or too little room in the receive crossing
 
 Note that a register request is counted by ``RX_FRAMES`` before it is
 executed, so a request that reads ``RX_FRAMES`` sees itself counted. The

@@ -52,8 +52,10 @@ IDDRX1F cells give both nibbles together on the next rising edge
 (``rgmii_rxd_ddr``: [3:0] low nibble, [7:4] high nibble, [8] RX_DV, [9]
 RX_DV xor RX_ER), and ``net_rx_mac`` registers them once more.
 
-The MAC waits for RX_DV, skips any number of 0x55 bytes and starts the frame
-at 0xD5. Any other byte before the SFD drops the frame. Bytes leave for the
+The MAC waits for RX_DV, skips one or more 0x55 bytes and starts the frame
+at 0xD5. Any other byte before the SFD, or an SFD with no 0x55 before it,
+drops the frame and counts it in ``RX_DROPPED``. A preamble that ends
+without an SFD is not a frame and is not counted. Bytes leave for the
 crossing five bytes behind the wire, so when RX_DV falls the four FCS bytes
 are still held back and the last data byte can carry the verdict. A crossing
 entry is 10 bits: [7:0] the byte and [9:8] its kind (1 data, 2 last byte of a
@@ -62,7 +64,10 @@ is 0xDEBB20E3, its length with FCS is 64 to 1,522 bytes and RX_ER was never
 seen. A frame is forwarded only if, at its SFD, the crossing is open and has
 room for 1,519 entries, which is the longest frame without its FCS plus one.
 So a frame is either taken whole or not at all, and the MAC never needs
-``wr_ready``.
+``wr_ready``. The rule is conservative: a short frame can be dropped while
+the crossing has room for it, for example behind a 256-word request that
+holds the parser. The host's retry covers that case, and its own ARP
+requests can be dropped in the same way.
 
 The crossing holds 2,048 entries (two EBR). Its RAM output goes straight
 into a two-entry register buffer, because a DP16KD without its output
@@ -404,5 +409,22 @@ The two planted faults of the bridge model in ``model/murphi`` (a repeat
 matched on the sequence number alone, and the replay state reset with the
 memory domain) are the new-session case and the memory ``RESET`` case above.
 
-Not covered yet: the receive crossing filling up, frames shorter than 64
-bytes, IPv4 options and fragments, and line coverage.
+Directed corner cases, each followed by a normal request that must be
+answered:
+
+* runts of 62 and 63 bytes with a good and a bad FCS, a 46-byte ARP request,
+  four bytes after the SFD, an SFD alone and a preamble alone, and a bad FCS
+  on an ARP request and on a 256-word write (none answered or executed,
+  ``RX_DROPPED`` and ``RX_FCS_ERRORS`` as counted above);
+* IPv4 headers with IHL 6 and 15, a header sum without the end-around carry,
+  fragments with MF set and at offset 1,480, another UDP port, an IPv4
+  length past the end of the frame, and ARP requests and replies not for the
+  board (all ignored and counted in ``FRAMES_IGNORED``);
+* 40 frames at the minimum gap of 12 bytes behind a 256-word read, so that
+  the receive crossing fills. Frames are taken or dropped whole, each one
+  exactly when the crossing has room for 1,519 entries at its SFD, every
+  frame read out is one frame sent, byte for byte and in order, and the
+  dropped requests run once each when resent.
+
+Not covered yet: IHL below 5, a receive reset while the crossing is full, and
+line coverage of the network unit in its own bench.

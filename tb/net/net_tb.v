@@ -214,26 +214,40 @@ module net_tb;
         end
     endtask
 
-    // Data are centre-aligned: each nibble is set 2 ns after the opposite edge.
-    task send_frame(input bad_fcs);
-        integer k, n;
-        reg [31:0] crc;
+    // frames on the wire, logged for the crossing check while it is on
+    reg        pad_frames = 1'b1;
+    reg        crossing_check = 1'b0;
+    reg [7:0]  sent_data [0:131071];
+    integer    sent_start [0:255];
+    integer    sent_length [0:255];
+    reg        sent_good [0:255];
+    reg        sent_seen [0:255];
+    integer    sent_count = 0, sent_fill = 0;
+
+    task log_frame(input integer entries, input good);
+        integer k;
         begin
-            while (frame_len < 60) begin
-                frame[frame_len] = 8'h00;
-                frame_len = frame_len + 1;
+            if (sent_count == 256 || sent_fill + entries > 131072) begin
+                errors = errors + 1;
+                $display("%t ERROR: crossing log full", $realtime);
+                sent_count = 0;
+                sent_fill  = 0;
             end
-            crc = 32'hFFFFFFFF;
-            for (k = 0; k < frame_len; k = k + 1)
-                crc = crc_byte(crc, frame[k]);
-            crc = ~crc ^ (bad_fcs ? 32'h0000_0100 : 32'h0);
+            sent_start[sent_count]  = sent_fill;
+            sent_length[sent_count] = entries;
+            sent_good[sent_count]   = good;
+            sent_seen[sent_count]   = 1'b0;
+            for (k = 0; k < entries; k = k + 1)
+                sent_data[sent_fill + k] = frame[k];
+            sent_fill  = sent_fill + entries;
+            sent_count = sent_count + 1;
+        end
+    endtask
 
-            n = 0;
-            for (k = 0; k < 7; k = k + 1) begin line[n] = 8'h55; n = n + 1; end
-            line[n] = 8'hD5; n = n + 1;
-            for (k = 0; k < frame_len; k = k + 1) begin line[n] = frame[k]; n = n + 1; end
-            for (k = 0; k < 4; k = k + 1) begin line[n] = crc[8 * k +: 8]; n = n + 1; end
-
+    // Data are centre-aligned: each nibble is set 2 ns after the opposite edge.
+    task drive_line(input integer n);
+        integer k;
+        begin
             @(negedge rx_clk);
             for (k = 0; k < n; k = k + 1) begin
                 #2 rxd = line[k][3:0]; rx_ctl = 1'b1;
@@ -243,6 +257,47 @@ module net_tb;
             end
             #2 rxd = 4'd0; rx_ctl = 1'b0;
             repeat (12) @(posedge rx_clk);
+        end
+    endtask
+
+    task send_frame(input bad_fcs);
+        integer k, n;
+        reg [31:0] crc;
+        begin
+            while (pad_frames && frame_len < 60) begin
+                frame[frame_len] = 8'h00;
+                frame_len = frame_len + 1;
+            end
+            crc = 32'hFFFFFFFF;
+            for (k = 0; k < frame_len; k = k + 1)
+                crc = crc_byte(crc, frame[k]);
+            crc = ~crc ^ (bad_fcs ? 32'h0000_0100 : 32'h0);
+
+            // the MAC keeps at most 1,518 bytes and none of a frame under five
+            if (crossing_check && frame_len + 4 >= 5)
+                log_frame(frame_len < 1518 ? frame_len : 1518,
+                          !bad_fcs && error_byte < 0 && frame_len >= 60 && frame_len <= 1518);
+
+            n = 0;
+            for (k = 0; k < 7; k = k + 1) begin line[n] = 8'h55; n = n + 1; end
+            line[n] = 8'hD5; n = n + 1;
+            for (k = 0; k < frame_len; k = k + 1) begin line[n] = frame[k]; n = n + 1; end
+            for (k = 0; k < 4; k = k + 1) begin line[n] = crc[8 * k +: 8]; n = n + 1; end
+            drive_line(n);
+        end
+    endtask
+
+    // a preamble of some length, the SFD if asked, then the first bytes of frame, no FCS
+    task send_fragment(input integer preamble, input sfd, input integer count);
+        integer k, n;
+        begin
+            n = 0;
+            for (k = 0; k < preamble; k = k + 1) begin line[n] = 8'h55; n = n + 1; end
+            if (sfd) begin line[n] = 8'hD5; n = n + 1; end
+            for (k = 0; k < count; k = k + 1) begin line[n] = frame[k]; n = n + 1; end
+            if (crossing_check && sfd && count >= 5)
+                log_frame(count - 4, 1'b0);
+            drive_line(n);
         end
     endtask
 
@@ -259,6 +314,8 @@ module net_tb;
     reg [7:0]  response [0:2047];
     integer    response_len = 0;
     integer    responses_seen = 0;
+    reg [31:0] response_sequence [0:255];
+    reg [31:0] response_status [0:255];
     integer    responses_dropped = 0;
     integer    drop_responses = 0;
     integer    arp_seen = 0;
@@ -384,6 +441,8 @@ module net_tb;
                         for (k = 0; k < length; k = k + 1)
                             response[k] = monitor[k];
                         response_len   = {monitor[38], monitor[39]} - 8;
+                        response_sequence[responses_seen % 256] = {monitor[50], monitor[51], monitor[52], monitor[53]};
+                        response_status[responses_seen % 256]   = {monitor[58], monitor[59], monitor[60], monitor[61]};
                         responses_seen = responses_seen + 1;
                     end
                 end else if ({monitor[34], monitor[35]} == 16'h4247) begin
@@ -425,11 +484,90 @@ module net_tb;
     end
 
     // ------------------------------------------------------------------
+    // receive crossing: every frame read out must be one frame sent, whole
+
+    reg [7:0] crossing_frame [0:2047];
+    integer   crossing_len = 0;
+    integer   sent_next = 0, sent_skipped = 0;
+    integer   crossing_min_free = 2048;
+    integer   sfd_room [0:255];
+    integer   sfd_count = 0;
+
+    task match_crossing_frame(input good);
+        integer k, j;
+        reg found, same;
+        begin
+            found = 1'b0;
+            for (j = sent_next; j < sent_count && !found; j = j + 1) begin
+                same = sent_length[j] == crossing_len;
+                for (k = 0; k < crossing_len && same; k = k + 1)
+                    same = sent_data[sent_start[j] + k] == crossing_frame[k];
+                if (same) begin
+                    found = 1'b1;
+                    sent_skipped = sent_skipped + j - sent_next;
+                    sent_seen[j] = 1'b1;
+                    sent_next = j + 1;
+                    if (good !== sent_good[j]) begin
+                        errors = errors + 1;
+                        $display("%t ERROR: crossing frame %0d verdict %0d expected %0d", $realtime, j, good, sent_good[j]);
+                    end
+                end
+            end
+            if (!found) begin
+                errors = errors + 1;
+                $display("%t ERROR: crossing frame of %0d bytes (%h %h ...) matches no frame sent after %0d",
+                         $realtime, crossing_len, crossing_frame[0], crossing_frame[1], sent_next);
+            end
+        end
+    endtask
+
+    always @(posedge mem_clk) begin
+        if (crossing_check && dut.rx_rd_valid && dut.rx_rd_ready) begin
+            if (crossing_len < 2048)
+                crossing_frame[crossing_len] = dut.rx_rd_data[7:0];
+            crossing_len = crossing_len + 1;
+            if (dut.rx_rd_data[9]) begin
+                match_crossing_frame(dut.rx_rd_data[8] == 1'b0);
+                crossing_len = 0;
+            end
+        end
+    end
+
+    always @(posedge rx_clk) begin
+        if (crossing_check && dut.rx_wr_valid && !dut.rx_wr_ready) begin
+            errors = errors + 1;
+            $display("%t ERROR: receive MAC wrote into a full crossing", $realtime);
+        end
+        if (crossing_check && dut.rx_wr_free < crossing_min_free)
+            crossing_min_free = dut.rx_wr_free;
+
+        // room seen by the MAC at each SFD
+        if (crossing_check && dut.receive.state == 3'd1 && dut.receive.rx_dv && dut.receive.rx_byte == 8'hD5) begin
+            sfd_room[sfd_count % 256] = dut.rx_wr_free;
+            sfd_count = sfd_count + 1;
+        end
+    end
+
+    task crossing_start;
+        begin
+            sent_count = 0;
+            sent_fill = 0;
+            sent_next = 0;
+            sent_skipped = 0;
+            crossing_len = 0;
+            crossing_min_free = 2048;
+            sfd_count = 0;
+            crossing_check = 1'b1;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // register bus model
 
     reg [31:0] proc_regs [0:4095];
     reg [31:0] mem_regs [0:255];
     integer    proc_writes = 0;
+    integer    mem_writes = 0;
     integer    table_writes = 0;
     integer    stray_accesses = 0;
     reg        table_locked = 1'b0;
@@ -503,8 +641,10 @@ module net_tb;
                 8'h03:
                     if (mem_in_reset)
                         bus_err <= 1'b1;
-                    else if (bus_we_q)
+                    else if (bus_we_q) begin
                         mem_regs[bus_addr_q[7:0]] <= bus_wdata_q;
+                        mem_writes = mem_writes + 1;
+                    end
                     else
                         bus_rdata <= mem_regs[bus_addr_q[7:0]];
                 8'h10, 8'h20, 8'h21, 8'h22, 8'h30:
@@ -778,10 +918,176 @@ module net_tb;
         repeat (cycles) @(posedge mem_clk);
     endtask
 
+    // counter snapshots, two requests each
+    integer ignored_base = 0, arp_base = 0, requests_base = 0, repeats_base = 0;
+    integer rx_frames_base = 0, fcs_base = 0, dropped_base = 0;
+    integer ignored_now, arp_now, requests_now, repeats_now, rx_frames_now, fcs_now, dropped_now;
+
+    task count_read;
+        begin
+            transact(8'd1, 8'd3, 32'h00010, 32'd0);
+            ignored_now  = rd_words[0];
+            arp_now      = rd_words[1];
+            requests_now = rd_words[2];
+            repeats_now  = rd_words[3];
+            transact(8'd1, 8'd2, 32'h04000, 32'd0);
+            rx_frames_now = rd_words[0];
+            fcs_now       = rd_words[1];
+            dropped_now   = rd_words[2];
+        end
+    endtask
+
+    task count_base;
+        begin
+            count_read;
+            ignored_base   = ignored_now;
+            arp_base       = arp_now;
+            requests_base  = requests_now;
+            repeats_base   = repeats_now;
+            rx_frames_base = rx_frames_now;
+            fcs_base       = fcs_now;
+            dropped_base   = dropped_now;
+        end
+    endtask
+
+    // The snapshot's own two requests are added to the requests and frames
+    // expected, because REG_REQUESTS and RX_FRAMES count them.
+    task expect_counts(input [8*24-1:0] what, input integer ignored, input integer arp,
+                       input integer requests, input integer repeats, input integer rx_frames,
+                       input integer fcs, input integer dropped);
+        begin
+            count_read;
+            $display("%t %0s: ignored %0d, ARP %0d, requests %0d, repeats %0d, RX frames %0d, FCS errors %0d, dropped %0d",
+                     $realtime, what, ignored_now - ignored_base, arp_now - arp_base,
+                     requests_now - requests_base - 2, repeats_now - repeats_base,
+                     rx_frames_now - rx_frames_base - 2, fcs_now - fcs_base, dropped_now - dropped_base);
+            if (ignored_now - ignored_base != ignored || arp_now - arp_base != arp
+                    || requests_now - requests_base - 2 != requests || repeats_now - repeats_base != repeats
+                    || rx_frames_now - rx_frames_base - 2 != rx_frames || fcs_now - fcs_base != fcs
+                    || dropped_now - dropped_base != dropped) begin
+                errors = errors + 1;
+                $display("%t ERROR: %0s counters, expected %0d, %0d, %0d, %0d, %0d, %0d, %0d", $realtime, what,
+                         ignored, arp, requests, repeats, rx_frames, fcs, dropped);
+            end
+            ignored_base   = ignored_now;
+            arp_base       = arp_now;
+            requests_base  = requests_now;
+            repeats_base   = repeats_now;
+            rx_frames_base = rx_frames_now;
+            fcs_base       = fcs_now;
+            dropped_base   = dropped_now;
+        end
+    endtask
+
+    // a frame that must not be answered, then at once a request that must be
+    task answered_next(input [8*40-1:0] what, input integer responses_before, input integer arp_before);
+        begin
+            expect_read(32'h0, 32'h4246_5031);
+            quiet(100);
+            if (responses_seen != responses_before + 1 || arp_seen != arp_before
+                    || response_sequence[responses_before % 256] != sequence_number) begin
+                errors = errors + 1;
+                $display("%t ERROR: %0s answered, or the request after it not", $realtime, what);
+            end
+        end
+    endtask
+
+    task send_runt(input bad_fcs);
+        begin
+            pad_frames = 1'b0;
+            send_frame(bad_fcs);
+            pad_frames = 1'b1;
+        end
+    endtask
+
+    // IPv4 header sum of the frame; without the end-around carry if asked
+    integer header_carry;
+
+    task ip_header_sum(input integer header_len, input fold);
+        integer k;
+        reg [31:0] sum;
+        begin
+            put16(24, 16'h0000);
+            sum = 0;
+            for (k = 14; k < 14 + header_len; k = k + 2)
+                sum = sum + {frame[k], frame[k + 1]};
+            header_carry = sum >> 16;
+            if (fold) begin
+                sum = (sum & 32'hFFFF) + (sum >> 16);
+                sum = (sum & 32'hFFFF) + (sum >> 16);
+            end
+            put16(24, ~sum[15:0]);
+        end
+    endtask
+
+    // options after a 20-byte header: router alert, then no-operation bytes
+    task add_ip_options(input integer words);
+        integer k;
+        begin
+            for (k = frame_len - 1; k >= 34; k = k - 1)
+                frame[k + 4 * words] = frame[k];
+            put32(34, 32'h9404_0000);
+            for (k = 4; k < 4 * words; k = k + 1)
+                put8(34 + k, 8'h01);
+            put8(14, 8'h45 + words);
+            put16(16, {frame[16], frame[17]} + 4 * words);
+            frame_len = frame_len + 4 * words;
+            ip_header_sum(20 + 4 * words, 1'b1);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // frames of the crossing burst
+
+    localparam BURST = 40;
+
+    integer    burst_frame [0:BURST - 1];
+    reg        burst_arp [0:BURST - 1];
+    reg [31:0] burst_sequence [0:BURST - 1];
+    reg [8*BURST-1:0] burst_pattern;
+
+    function integer burst_words(input integer i);
+        burst_words = (i == 1) ? 256 : (i == 24) ? 192 : 1;
+    endfunction
+
+    // the memory block for the first long write, the processing block for the rest
+    function [19:0] burst_addr(input integer i);
+        burst_addr = (i == 1) ? 20'h03000 : (i == 24) ? 20'h02000 : 20'h020C0 + i;
+    endfunction
+
+    function [31:0] burst_value(input integer i, input integer k);
+        burst_value = 32'hB000_0000 + 256 * i + k;
+    endfunction
+
+    function integer burst_written(input integer i);
+        integer k;
+        reg [19:0] addr;
+        begin
+            burst_written = 0;
+            for (k = 0; k < burst_words(i); k = k + 1) begin
+                addr = burst_addr(i) + k;
+                if ((addr[19:12] == 8'h03 ? mem_regs[addr[7:0]] : proc_regs[addr[11:0]]) == burst_value(i, k))
+                    burst_written = burst_written + 1;
+            end
+        end
+    endfunction
+
+    task burst_build(input integer i);
+        integer k;
+        begin
+            for (k = 0; k < burst_words(i); k = k + 1)
+                wr_words[k] = burst_value(i, k);
+            build_request(8'd2, burst_words(i) - 1, session, burst_sequence[i], burst_addr(i), 16'h4252, 0);
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // test sequence
 
     integer k, before, phy_low;
+    integer i, first_response, blocker, accepted, dropped, accepted_arp, accepted_requests;
+    integer words, answered, written, resent;
+    reg     seen;
     integer first_frame_dropped = 0;
     reg [31:0] value;
 
@@ -1083,6 +1389,256 @@ module net_tb;
         quiet(2000);
         check(responses_seen == before, "no response to RX_ER or a long frame");
         expect_read(32'h04002, value + 2);
+
+        $display("%t runts and bad FCS", $realtime);
+        crossing_start;
+        count_base;
+
+        // register read requests of 62 and 63 bytes, then an ARP request of 46
+        before = responses_seen;
+        value = arp_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        send_runt(1'b0);
+        answered_next("62-byte runt with a good FCS", before, value);
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        send_runt(1'b1);
+        answered_next("62-byte runt with a bad FCS", before, value);
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        put8(58, 8'h00);
+        frame_len = 59;
+        send_runt(1'b0);
+        answered_next("63-byte runt with a good FCS", before, value);
+        before = responses_seen;
+        build_arp(BOARD_IP);
+        send_runt(1'b0);
+        answered_next("46-byte ARP request", before, value);
+
+        // fragments with no FCS: four bytes, the SFD alone, a preamble alone
+        before = responses_seen;
+        send_fragment(7, 1'b1, 4);
+        answered_next("four bytes after the SFD", before, value);
+        before = responses_seen;
+        send_fragment(7, 1'b1, 0);
+        answered_next("SFD alone", before, value);
+        before = responses_seen;
+        send_fragment(7, 1'b0, 0);
+        answered_next("preamble alone", before, value);
+
+        // bad FCS of legal length: an ARP request and a 256-word write
+        before = responses_seen;
+        build_arp(BOARD_IP);
+        send_frame(1'b1);
+        answered_next("ARP request with a bad FCS", before, value);
+        before = responses_seen;
+        k = mem_writes;
+        for (i = 0; i < 256; i = i + 1) wr_words[i] = 32'hBAD0_0000 + i;
+        sequence_number = sequence_number + 1;
+        build_request(8'd2, 8'd255, session, sequence_number, 32'h03000, 16'h4252, 0);
+        send_frame(1'b1);
+        answered_next("256-word write with a bad FCS", before, value);
+        check(mem_writes == k && mem_regs[0] == 32'h3E30_0000 && mem_regs[255] == 32'h3E30_00FF,
+              "write with a bad FCS not executed");
+
+        // the preamble alone is no frame and is not counted
+        expect_counts("runts and bad FCS", 0, 0, 9, 0, 9, 2, 6);
+        check(sent_skipped == 0 && sent_next == sent_count, "runt case lost for crossing room");
+
+        $display("%t IPv4 options, fragments and other addresses", $realtime);
+        crossing_start;
+        count_base;
+
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        add_ip_options(1);
+        send_frame(1'b0);
+        answered_next("request with IHL 6", before, value);
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        add_ip_options(10);
+        send_frame(1'b0);
+        answered_next("request with IHL 15", before, value);
+
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        ip_header_sum(20, 1'b0);
+        check(header_carry != 0, "header sum without a carry to drop");
+        send_frame(1'b0);
+        answered_next("header sum without end-around carry", before, value);
+
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        put16(20, 16'h2000);
+        ip_header_sum(20, 1'b1);
+        send_frame(1'b0);
+        answered_next("first fragment (MF)", before, value);
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        put16(20, 16'h00B9);
+        ip_header_sum(20, 1'b1);
+        send_frame(1'b0);
+        answered_next("last fragment (offset 1,480)", before, value);
+
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        put16(36, 16'h4247);
+        send_frame(1'b0);
+        answered_next("request to UDP port 16967", before, value);
+        before = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        put16(16, 16'd52);
+        put16(38, 16'd32);
+        ip_header_sum(20, 1'b1);
+        send_frame(1'b0);
+        answered_next("IP length past the frame end", before, value);
+
+        before = responses_seen;
+        build_arp(32'hC0A8_0133);
+        send_frame(1'b0);
+        answered_next("ARP request for another address", before, value);
+        before = responses_seen;
+        build_arp(BOARD_IP);
+        put16(20, 16'h0002);
+        send_frame(1'b0);
+        answered_next("ARP reply to the board's address", before, value);
+        before = responses_seen;
+        build_arp(BOARD_IP);
+        put48(0, 48'h02_00_00_00_00_02);
+        send_frame(1'b0);
+        answered_next("ARP request to another MAC", before, value);
+
+        expect_counts("IPv4 and ARP", 10, 0, 10, 0, 20, 0, 0);
+        check(sent_skipped == 0 && sent_next == sent_count, "IPv4 case lost for crossing room");
+
+        // A 256-word read holds the parser off while frames follow at the
+        // minimum gap, small writes with two 256-word writes and two ARP
+        // requests among them.
+        $display("%t receive crossing full", $realtime);
+        crossing_start;
+        count_base;
+        before = proc_writes + mem_writes;
+        first_response = responses_seen;
+        value = arp_seen;
+
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd255, session, sequence_number, 32'h02000, 16'h4252, 0);
+        blocker = sent_count;
+        send_frame(1'b0);
+        for (i = 0; i < BURST; i = i + 1) begin
+            burst_frame[i] = sent_count;
+            burst_arp[i]   = i == 8 || i == 30;
+            if (burst_arp[i])
+                build_arp(BOARD_IP);
+            else begin
+                sequence_number = sequence_number + 1;
+                burst_sequence[i] = sequence_number;
+                burst_build(i);
+            end
+            send_frame(1'b0);
+        end
+
+        // the longest wait between two answers is a 256-word request
+        k = -1;
+        while (k != responses_seen + arp_seen) begin
+            k = responses_seen + arp_seen;
+            quiet(2500);
+        end
+
+        check(sent_seen[blocker], "blocking read lost");
+        check(sfd_count == sent_count, "an SFD for every burst frame");
+        accepted = 0;
+        dropped = 0;
+        accepted_arp = 0;
+        accepted_requests = 0;
+        words = 0;
+        for (i = 0; i < BURST; i = i + 1) begin
+            seen = sent_seen[burst_frame[i]];
+            if (seen != (sfd_room[burst_frame[i]] >= 1519)) begin
+                errors = errors + 1;
+                $display("%t ERROR: burst frame %0d through the crossing %0d with room %0d at its SFD",
+                         $realtime, i, seen, sfd_room[burst_frame[i]]);
+            end
+            burst_pattern[8 * (BURST - 1 - i) +: 8] = seen ? (burst_arp[i] ? "A" : "+") : "-";
+            if (seen)
+                accepted = accepted + 1;
+            else
+                dropped = dropped + 1;
+            if (burst_arp[i])
+                accepted_arp = accepted_arp + seen;
+            else begin
+                answered = 0;
+                for (k = first_response; k < responses_seen; k = k + 1)
+                    if (response_sequence[k % 256] == burst_sequence[i])
+                        answered = answered + (response_status[k % 256] == 32'd0 ? 1 : 2);
+                written = burst_written(i);
+                if (answered != seen || written != (seen ? burst_words(i) : 0)) begin
+                    errors = errors + 1;
+                    $display("%t ERROR: burst frame %0d through the crossing %0d, answered %0d, %0d words written",
+                             $realtime, i, seen, answered, written);
+                end
+                if (seen) begin
+                    accepted_requests = accepted_requests + 1;
+                    words = words + burst_words(i);
+                end
+            end
+        end
+        $display("%t burst of %0d after a 256-word read: %0s (+ taken, A ARP taken, - dropped), least room %0d",
+                 $realtime, BURST, burst_pattern, crossing_min_free);
+        for (k = first_response + 1; k < responses_seen; k = k + 1)
+            check(response_sequence[k % 256] > response_sequence[(k - 1) % 256], "responses out of order");
+        check(responses_seen - first_response == 1 + accepted_requests, "burst responses");
+        check(arp_seen - value == accepted_arp, "burst ARP replies");
+        check(proc_writes + mem_writes - before == words, "burst register writes");
+        check(dropped > 0, "no burst frame dropped");
+        check(crossing_min_free < 1519, "crossing never short of a frame's room");
+        expect_counts("receive crossing full", 0, accepted_arp, 1 + accepted_requests, 0, 1 + accepted, 0, dropped);
+
+        // the host resends what was lost, then repeats the last resend
+        $display("%t dropped requests resent", $realtime);
+        before = proc_writes + mem_writes;
+        resent = 0;
+        words = 0;
+        for (i = 0; i < BURST; i = i + 1)
+            if (!burst_arp[i] && !sent_seen[burst_frame[i]]) begin
+                burst_build(i);
+                k = responses_seen;
+                send_frame(1'b0);
+                wait_response(k);
+                check(response_sequence[k % 256] == burst_sequence[i] && response_status[k % 256] == 32'd0,
+                      "resent request answered");
+                resent = resent + 1;
+                words = words + burst_words(i);
+            end
+        for (i = 0; i < BURST; i = i + 1)
+            if (!burst_arp[i] && burst_written(i) != burst_words(i)) begin
+                errors = errors + 1;
+                $display("%t ERROR: burst request %0d not written after the resend", $realtime, i);
+            end
+        check(proc_writes + mem_writes - before == words, "resent register writes");
+        check(resent > 0, "no request to resend");
+        before = proc_writes + mem_writes;
+        k = responses_seen;
+        send_frame(1'b0);
+        wait_response(k);
+        check(proc_writes + mem_writes == before, "repeat after the burst executed");
+        value = arp_seen;
+        build_arp(BOARD_IP);
+        send_frame(1'b0);
+        quiet(300);
+        check(arp_seen == value + 1, "ARP reply after the burst");
+        expect_counts("after the resend", 0, 1, resent, 1, resent + 2, 0, 0);
+        crossing_check = 1'b0;
 
         $display("%t network reset during an image and a request", $realtime);
         tolerate_frames = 1'b1;
