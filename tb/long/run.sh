@@ -2,15 +2,17 @@
 # Full-length Verilator run of fbp_core
 #   run.sh [rotations] [harness options]   the full geometry (default 4 rotations)
 #   run.sh check                           the harness on the mid case, and each of its checks failing once
-# Harness options: --proc-mhz F --link-ppm P --rx-ppm P --limit-ms T --expect-overrun
-# THREADS (default 1) sets Verilator's threads and NAME the log's name under build/long.
+# Harness options: --proc-mhz F --mem-mhz F --mem-slow-mhz F --mem-window-us W --link-ppm P --rx-ppm P
+#                  --row-period-us T --limit-ms T --expect-overrun
+# THREADS (default 1) sets Verilator's threads, NAME the log's name and BUILD_DIR the folder
+# (default build/long) that holds the simulators, the stimulus and the logs.
 # Exits nonzero when the build or the stimulus fails, the harness crashes,
 # an image differs from the model, or an overrun or latency target is missed.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/long
 threads=${THREADS:-1}
-mkdir -p "$build"
+mkdir -p "${BUILD_DIR:-$root/build/long}" || exit 1
+build=$(cd "${BUILD_DIR:-$root/build/long}" && pwd)
 
 rtl=$(ls "$root"/rtl/common/*.v "$root"/rtl/front/*.v "$root"/rtl/filter/*.v "$root"/rtl/bp/*.v \
          "$root"/rtl/mem/*.v "$root"/rtl/net/*.v "$root"/rtl/seq/*.v "$root"/rtl/top/fbp_core.v)
@@ -80,6 +82,8 @@ bad_trcd         --trcd 4
 bad_trp          --trp 4
 bad_refresh      --refresh-limit 1000
 bad_stimulus     --stimulus /nonexistent
+bad_mem_mhz      --mem-mhz 0
+bad_mem_slow     --mem-slow-mhz -20
 EOF
     if run_sim "$sim" bad_image --stimulus "$build/stim_mid_bad" --rotations 2 > /dev/null; then
         echo "bad_image: passed, but must fail"

@@ -61,6 +61,8 @@ struct Settings {
     int rotations = 4;
     double proc_mhz = 90.0;
     double mem_mhz = 125.0;
+    double mem_slow_mhz = 0.0;   // 0: mem_clk stays at mem_mhz
+    double mem_window_us = 15.0;
     double link_mhz = 100.0;
     double rx_mhz = 125.0;
     double link_ppm = 40.0;
@@ -203,6 +205,19 @@ struct Sdram {
     uint64_t busy_cycles = 0;
     uint64_t commands = 0;
 
+    // first row burst after a quiet spell, which places each row pair in time
+    int64_t now_ps = 0;
+    int64_t last_row_write_ps = INT64_MIN / 2;
+    bool timing_burst = false;
+    int64_t burst_ps = 0;
+    int burst_words = 0;
+    std::vector<std::pair<int64_t, int>> pair_bursts;
+
+    void end_timing() {
+        if (timing_burst) pair_bursts.push_back({burst_ps, burst_words});
+        timing_burst = false;
+    }
+
     void violation(const char* what) {
         violations++;
         error("sdram cycle %" PRId64 ": %s", cycle, what);
@@ -236,8 +251,10 @@ struct Sdram {
         bool ends_write = command == 0x6 || command == 0x2 || command == 0x5 || command == 0x4;
         if (write_burst.active && !ends_write)
             write_word(write_burst, dq, dqm, oe_n);
-        if (write_burst.active && ends_write)
+        if (write_burst.active && ends_write) {
             write_burst.active = false;
+            end_timing();
+        }
 
         if ((command & 0x8) == 0 && command != 0x7) {
             commands++;
@@ -271,6 +288,15 @@ struct Sdram {
             b.column = address & 0x1FF;
             b.start = cycle;
             end_reads(cycle);
+            if (b.write && b.page < RING_FIRST_PAGE) {
+                end_timing();
+                if (now_ps - last_row_write_ps > 50000000) {
+                    timing_burst = true;
+                    burst_ps = now_ps;
+                    burst_words = 0;
+                }
+                last_row_write_ps = now_ps;
+            }
             if (b.write) {
                 write_burst = b;
                 write_word(write_burst, dq, dqm, oe_n);
@@ -365,6 +391,7 @@ struct Sdram {
             violation("write word with data pins released");
         word = (word & ~mask) | (dq & mask);
         last_write_word[b.bank] = cycle;
+        if (timing_burst) burst_words++;
         words[b.page >= RING_FIRST_PAGE ? 2 : 0]++;
     }
 };
@@ -794,11 +821,24 @@ static Settings parse(int argc, char** argv) {
             }
             return argv[++n];
         };
+        auto positive = [&]() -> double {
+            std::string text = value();
+            char* end = nullptr;
+            double x = strtod(text.c_str(), &end);
+            if (end == text.c_str() || *end || !std::isfinite(x) || x <= 0) {
+                say("FATAL %s needs a positive number, not '%s'\n", a.c_str(), text.c_str());
+                exit(2);
+            }
+            return x;
+        };
         if (a.rfind("+verilator", 0) == 0) continue;
         if (a == "--stimulus") s.stimulus = value();
         else if (a == "--log") s.log = value();
         else if (a == "--rotations") s.rotations = atoi(value().c_str());
-        else if (a == "--proc-mhz") s.proc_mhz = atof(value().c_str());
+        else if (a == "--proc-mhz") s.proc_mhz = positive();
+        else if (a == "--mem-mhz") s.mem_mhz = positive();
+        else if (a == "--mem-slow-mhz") s.mem_slow_mhz = positive();
+        else if (a == "--mem-window-us") s.mem_window_us = positive();
         else if (a == "--link-ppm") s.link_ppm = atof(value().c_str());
         else if (a == "--rx-ppm") s.rx_ppm = atof(value().c_str());
         else if (a == "--limit-ms") s.limit_ms = atof(value().c_str());
@@ -849,6 +889,21 @@ int main(int argc, char** argv) {
         "%.3f us, rotation %.1f ms, limit %.1f ms\n", settings.proc_mhz, settings.mem_mhz, settings.link_mhz,
         settings.link_ppm, settings.rx_mhz, settings.rx_ppm, settings.row_period_us, rotation_ms,
         settings.limit_ms);
+    const bool windowed = settings.mem_slow_mhz > 0;
+    const double pair_ps = 2e6 * settings.row_period_us;
+    if (windowed) {
+        if (settings.mem_window_us * 1e6 >= pair_ps) {
+            say("FATAL --mem-window-us %.1f is not shorter than a row pair period (%.2f us)\n",
+                settings.mem_window_us, pair_ps * 1e-6);
+            return 2;
+        }
+        say("mem_clk plan: %.3f MHz until 16 row pairs have been written, then %.3f MHz in a %.1f us window "
+            "around each row pair and %.3f MHz between\n", settings.mem_mhz, settings.mem_mhz,
+            settings.mem_window_us, settings.mem_slow_mhz);
+    }
+    if (settings.mem_mhz != 125.0 || windowed)
+        say("note: refresh is issued every 975 mem_clk cycles, so below 125 MHz the parts' 7.8 us interval is "
+            "not kept in time. The SDRAM model checks the interval in cycles and holds no charge.\n");
 
     Vfbp_core* top = new Vfbp_core;
     Clock clocks[CLOCKS] = {
@@ -874,6 +929,65 @@ int main(int argc, char** argv) {
     sdram.T_RP = settings.t_rp;
     sdram.T_RC = settings.t_rc;
     sdram.REFRESH_LIMIT = settings.refresh_limit;
+
+    // mem_clk plan
+    const double mem_fast_ps = 1e6 / settings.mem_mhz;
+    const double mem_slow_ps = windowed ? 1e6 / settings.mem_slow_mhz : mem_fast_ps;
+    const size_t LEARN_PAIRS = 16;
+    const double lead_ps = 3e6;
+    bool plan_ready = false;
+    double window_open_ps = 0;
+    size_t pairs_checked = 0, pairs_outside = 0;
+    uint64_t mem_edges_fast = 0, mem_edges_slow = 0;
+    int64_t plan_ps = 0;
+
+    // The filter sends a row pair as two rows back to back, one word per
+    // proc_clk cycle, and row b is lost unless the row crossing has drained
+    // room for all of it by then. So mem_clk runs at full speed while a pair
+    // leaves the filter, and the plan finds the pairs' phase from the first 16.
+    auto in_window = [&](double t) {
+        double into = fmod(t - window_open_ps, pair_ps);
+        if (into < 0) into += pair_ps;
+        return into < settings.mem_window_us * 1e6;
+    };
+
+    auto mem_period = [&](int64_t now) -> double {
+        if (!windowed) return mem_fast_ps;
+        if (!plan_ready) {
+            if (sdram.pair_bursts.size() < LEARN_PAIRS) return mem_fast_ps;
+            std::vector<double> starts;
+            for (size_t n = 0; n < LEARN_PAIRS; n++)
+                starts.push_back(sdram.pair_bursts[n].first - (sdram.pair_bursts[n].second + 8) * mem_fast_ps);
+            double lowest = 1e30, highest = -1e30;
+            for (double start : starts) {
+                double offset = start - starts[0];
+                offset -= llround(offset / pair_ps) * pair_ps;
+                lowest = std::min(lowest, offset);
+                highest = std::max(highest, offset);
+            }
+            if (highest - lowest > 1e6) {
+                say("FATAL row pairs do not follow each other every %.2f us (spread %.0f ns over %zu pairs), "
+                    "so no mem_clk window can be placed\n", pair_ps * 1e-6, (highest - lowest) * 1e-3, LEARN_PAIRS);
+                exit(2);
+            }
+            window_open_ps = starts[0] + lowest - lead_ps;
+            plan_ready = true;
+            plan_ps = now;
+            pairs_checked = LEARN_PAIRS;
+            say("%.3f ms: row pairs leave the filter every %.2f us, spread %.0f ns over %zu pairs; mem_clk now "
+                "%.3f MHz from %.1f us before each pair for %.1f us, %.3f MHz between\n", now * 1e-9,
+                pair_ps * 1e-6, (highest - lowest) * 1e-3, LEARN_PAIRS, settings.mem_mhz, lead_ps * 1e-6,
+                settings.mem_window_us, settings.mem_slow_mhz);
+        }
+        while (pairs_checked < sdram.pair_bursts.size()) {
+            if (!in_window(sdram.pair_bursts[pairs_checked].first)) pairs_outside++;
+            pairs_checked++;
+        }
+        bool fast = in_window(now);
+        (fast ? mem_edges_fast : mem_edges_slow)++;
+        return fast ? mem_fast_ps : mem_slow_ps;
+    };
+
     LinkSource link;
     link.stim = &stim;
     link.total_frames = settings.rotations * stim.views * stim.det_rows;
@@ -964,6 +1078,7 @@ int main(int argc, char** argv) {
         if (rising[LINK]) link.before(top, now);
         if (rising[MEM]) {
             bool driving = false;
+            sdram.now_ps = now;
             uint32_t dq = sdram.edge(top, driving);
             top->sdram_dq_i = driving ? dq : 0xFFFFFFFFu;
         }
@@ -1006,6 +1121,7 @@ int main(int argc, char** argv) {
             error("rst_req %x raised, which the run never asks for", top->rst_req);
         }
 
+        if (rising[MEM]) clocks[MEM].period_ps = mem_period(now);
         for (int c = 0; c < CLOCKS; c++)
             if (rising[c]) {
                 clocks[c].next_ps += clocks[c].period_ps;
@@ -1051,10 +1167,14 @@ int main(int argc, char** argv) {
                     if (tag == "mem poll") {
                         double busy = (double)(uint32_t)(snap.proc[BUSY_CYCLES] - start_snapshot.proc[BUSY_CYCLES]);
                         double lane = (double)(uint32_t)(snap.proc[LANE_CYCLES] - start_snapshot.proc[LANE_CYCLES]);
+                        double load = (double)(uint32_t)(snap.proc[STALL_LOAD] - start_snapshot.proc[STALL_LOAD]);
+                        double drain = (double)(uint32_t)(snap.proc[STALL_DRAIN] - start_snapshot.proc[STALL_DRAIN]);
                         say("%.3f ms: SLICES_DONE %u READY_ROTATIONS %u OVERRUNS %u DROPPED_ROTATIONS %u ROWS_LOST %u, "
-                            "stall so far %.2f%%\n", now * 1e-9, snap.proc[SLICES_DONE], snap.proc[READY_ROTATIONS],
-                            snap.proc[OVERRUNS], snap.proc[DROPPED_ROTATIONS], snap.proc[ROWS_LOST],
-                            busy > 0 ? 100.0 * (busy - lane) / busy : 0.0);
+                            "stall so far %.2f%% (load wait %.2f%%, drain wait %.2f%%)\n", now * 1e-9,
+                            snap.proc[SLICES_DONE], snap.proc[READY_ROTATIONS], snap.proc[OVERRUNS],
+                            snap.proc[DROPPED_ROTATIONS], snap.proc[ROWS_LOST],
+                            busy > 0 ? 100.0 * (busy - lane) / busy : 0.0, busy > 0 ? 100.0 * load / busy : 0.0,
+                            busy > 0 ? 100.0 * drain / busy : 0.0);
                     }
                     if (tag == "mem final") phase = FINISHED;
                 }
@@ -1186,6 +1306,17 @@ int main(int argc, char** argv) {
         error("no counter snapshot was read");
     }
     report_sdram(now);
+    if (windowed) {
+        if (plan_ready) {
+            double edges = (double)(mem_edges_fast + mem_edges_slow);
+            say("mem_clk since %.3f ms: %" PRIu64 " edges at %.3f MHz, %" PRIu64 " at %.3f MHz, %.3f MHz on "
+                "average; %zu row pairs, %zu of them starting outside the window\n", plan_ps * 1e-9, mem_edges_fast,
+                settings.mem_mhz, mem_edges_slow, settings.mem_slow_mhz, edges / ((now - plan_ps) * 1e-6),
+                pairs_checked, pairs_outside);
+        } else {
+            error("the mem_clk window was never placed (%zu row pairs seen)", sdram.pair_bursts.size());
+        }
+    }
     say("link: %d frames sent, %d dropped for lack of room, %" PRIu64 " words held back\n", link.frame,
         link.frames_dropped, link.stalled_words);
     say("host: %" PRIu64 " frames, %" PRIu64 " FCS errors, %" PRIu64 " packet errors, %" PRIu64 " image rows, %" PRIu64
@@ -1222,6 +1353,8 @@ int main(int argc, char** argv) {
     std::vector<std::string> misses;
     if (settings.expect_overrun) {
         if (last.proc[OVERRUNS] == 0) misses.push_back("no overrun counted in the directed overrun run");
+        if (last.proc[ROWS_LOST] != 0 || last.proc[DROPPED_ROTATIONS] != 0)
+            misses.push_back("rows lost or a rotation dropped in the directed overrun run");
     } else {
         if (last.proc[OVERRUNS] != 0) misses.push_back("overrun counted");
         if (rotations_done < settings.rotations) misses.push_back("not every rotation came out");

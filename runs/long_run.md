@@ -224,3 +224,192 @@ port flop and the registered open flags), 2,863 s of wall time on a loaded machi
 The figures match `long4` to the printed digits. Two later changes (the start gate
 decides from a register, and the sequencer sees the report crossing's open flag
 through a register) were not run at full length.
+
+## Directed overrun run from SDRAM starvation
+
+The row-rate run above makes the input faster rather than the backprojector slower. In
+these runs the backprojector itself falls behind: the harness lowers mem_clk until the
+SDRAM can no longer read a slice's segments in time, and the RTL is left as it is. The
+runs were made on 2026-12-21 with the harness built by `BUILD_DIR=build/h_r2
+tb/long/run.sh` into `build/h_r2`, with the stimulus of `build/long/stim` copied there
+with its file dates. `r2_window18`, the constant-clock runs and the first
+`tb/long/run.sh check` used the RTL of commit ab26b03 (`git rev-parse HEAD` at the
+start, `rtl/` clean). `r2_window12` was rebuilt when it started, from a working tree
+whose `rtl/` equals commit e724b92 (row room margin of three entries, the front end's
+lone-row sender), and the second check and the last bad-value run from later trees.
+
+The harness has three new options.
+
+| Option | Effect |
+|---|---|
+| `--mem-mhz F` | mem_clk frequency for the whole run (default 125 MHz) |
+| `--mem-slow-mhz F` | after the first 16 row pairs, mem_clk runs at `--mem-mhz` only in a window around each row pair and at F between windows |
+| `--mem-window-us W` | length of that window (default 15 us), opened 3 us before the pair leaves the filter |
+
+A frequency or window that is not a positive number, or a window that is not shorter
+than a row pair period, stops the harness with `FATAL`. With `--expect-overrun` the run
+now also fails when a row is lost or a rotation dropped, so an overrun that came from
+lost rows cannot pass.
+
+### How far mem_clk must fall
+
+Rotation r overruns when it has fewer than 15 slices done at the index pulse of r + 2.
+It is ready about 0.14 ms after its last view, so it has 666.5 ms for 15 slices. That is
+44.43 ms per slice, or 26.25% stall (32.77 ms of updates in 44.43 ms).
+
+The SDRAM work of one slice, in mem_clk cycles, follows from the access costs in the
+memory specification. We took the segment length from `long4`, where segment reads
+carried 91.3 MB/s at 24 slices per second, 951 k words per slice or 82.6 words per
+segment. The specification's 89.5 words would make the limits below a little higher.
+
+| Client | Arithmetic | Cycles per slice |
+|---|---|---|
+| Segment reads | 951,000 words + 16 blocks x 720 views x 6 | 1,020,120 |
+| Image writes | 2,048 bursts x 71 | 145,408 |
+| Image reads | 512 rows x 262 | 134,144 |
+| Total | | 1,299,672 |
+
+Row writes take 17,280 x 414 = 7.15 M cycles per second whatever the slice rate, and
+refresh takes 9 cycles in 975. With every cycle in use, a slice at a constant mem_clk f
+therefore takes at least 1,299,672 / (0.9908 f - 7.15 M) seconds, and 44.43 ms needs f
+below 36.7 MHz. Image reads come after segment reads in the arbiter and can fall behind
+the slices, and without them the limit is 33.7 MHz.
+
+Row writes fail well before that. The filter sends row a (a `START` and 400 words) and
+row b's `START` in the very next cycle, one entry per proc_clk cycle, and the row writer
+takes row b only if the 512-entry row crossing shows 403 free entries. In the 401 cycles
+(4.46 us) of row a the memory side must therefore take 292 entries, at one per mem_clk
+cycle and after about three cycles of synchronizer, which needs about 67 MHz. At
+125 MHz it could take 551. We ran each constant clock for 30 ms (about 20 ms of rows)
+with `--limit-ms 30`.
+
+| mem_clk | ROWS_WRITTEN | ROWS_LOST | DROPPED_ROTATIONS |
+|---|---|---|---|
+| 36 MHz | 1 | 1 | 1 |
+| 60 MHz | 1 | 1 | 1 |
+| 64 MHz | 1 | 1 | 1 |
+| 66 MHz | 1 | 1 | 1 |
+| 68 MHz | 408 | 0 | 0 |
+| 72 MHz | 410 | 0 | 0 |
+
+In every losing run the first pair's row b was lost and the rotation dropped, and its
+later rows were discarded quietly (`ROWS_KEPT` 4). So a constant mem_clk that keeps the
+rows (68 MHz here) still lets the SDRAM carry a slice in 21.6 ms against the 32.77 ms of
+issue, and one slow enough for an overrun (36.7 MHz or less) loses the first row b. The approach with a constant clock fails, and at 125 MHz the row crossing is not
+at risk.
+
+### mem_clk slowed between row pairs
+
+Row pairs leave the filter at fixed times, every 115.74 us, so the harness keeps
+mem_clk at 125 MHz only while a pair leaves the filter and slows it in between. It runs at
+125 MHz until 16 row pairs have been written, takes each pair's start from its first row
+burst (the WRITE command, less the burst's words and 8 cycles), requires the 16 starts to
+repeat within 1 us, and then opens a 15 us window at 125 MHz from 3 us before each pair.
+It also counts the pairs whose first row burst falls outside the window.
+
+A row pair period then holds 15 x 125 + 100.74 F cycles at a slow clock of F MHz. Less
+refresh (0.92%) and the pair's two row writes (828 cycles), this leaves for segments and
+images:
+
+| F | Cycles left per pair period | Slice time, stall | Slice time, stall, image reads left out |
+|---|---|---|---|
+| 20 MHz | 3,026 | 49.7 ms, 34.1% | 44.6 ms, 26.5% |
+| 18 MHz | 2,826 | 53.2 ms, 38.4% | 47.7 ms, 31.3% |
+| 12 MHz | 2,227 | 67.5 ms, 51.5% | 60.6 ms, 45.9% |
+
+The slice times are lower bounds, since not every cycle can be used. We chose 18 MHz as
+the highest round figure at which both columns stay clearly above 44.43 ms (20 MHz is
+only 0.2 ms above it when image reads fall behind). The 18 MHz run then showed the stall
+split about evenly between load wait and drain wait (below), so we ran 12 MHz as well to
+take the load wait alone above 26.25%. That choice assumed the drain wait would stay near
+18% and the load wait would take the rest of the bound.
+
+### Runs
+
+    BUILD_DIR=build/h_r2 NAME=r2_window18 tb/long/run.sh 3 --mem-slow-mhz 18 --expect-overrun
+    BUILD_DIR=build/h_r2 NAME=r2_window12 tb/long/run.sh 3 --mem-slow-mhz 12 --expect-overrun
+
+Clocks in both: proc_clk 90 MHz, link_clk 100 MHz +40 ppm, eth_rx_clk 125 MHz -30 ppm,
+rows every 57.87 us, and mem_clk at 125 MHz until the window was placed at 6.06 ms, then
+125 MHz in the windows and 18 MHz or 12 MHz between. The harness placed the window from
+16 pairs with a spread of 19 ns.
+
+From `build/h_r2/r2_window18.log`:
+
+    1304.205 ms: SLICES_DONE 12 READY_ROTATIONS 1 OVERRUNS 0 DROPPED_ROTATIONS 0 ROWS_LOST 0, stall so far 34.99% (load wait 17.00%, drain wait 17.99%)
+    1354.204 ms: OVERRUNS now 1, DROPPED_ROTATIONS 0
+    whole run: stall 34.72% of busy lane cycles (budget 21.0%): load wait 16.86%, drain wait 17.87%, flush 0.00%, other 0.00%
+    ROWS_RECEIVED 23330, ROWS_KEPT 23040, ROWS_WRITTEN 23040, ROWS_LOST 0, ... DROPPED_ROTATIONS 0, OVERRUNS 1, READY_ROTATIONS 2, SLICES_DONE 13, BUSY_CYCLES 61499345, LANE_CYCLES 40143867, STALL_LOAD 10368194, STALL_DRAIN 10987297, STALL_FLUSH 0
+    memory: ... WAIT_ROW 271 WAIT_SEGMENT 672 WAIT_IMAGE_READ 65535 WAIT_IMAGE_WRITE 65535 DROPPED 0
+    mem_clk since 6.059 ms: 21786481 edges at 125.000 MHz, 21129472 at 18.000 MHz, 31.833 MHz on average; 11520 row pairs, 0 of them starting outside the window
+    images: 7 complete, 7 compared with the model, 0 pixels differ
+    RESULT PASS
+
+From `build/h_r2/r2_window12.log`:
+
+    1304.176 ms: SLICES_DONE 9 READY_ROTATIONS 1 OVERRUNS 0 DROPPED_ROTATIONS 0 ROWS_LOST 0, stall so far 48.87% (load wait 30.29%, drain wait 18.57%)
+    1354.206 ms: OVERRUNS now 1, DROPPED_ROTATIONS 0
+    whole run: stall 48.64% of busy lane cycles (budget 21.0%): load wait 30.18%, drain wait 18.46%, flush 0.00%, other 0.00%
+    ROWS_RECEIVED 23330, ROWS_KEPT 23040, ROWS_WRITTEN 23040, ROWS_LOST 0, ... DROPPED_ROTATIONS 0, OVERRUNS 1, READY_ROTATIONS 2, SLICES_DONE 10, BUSY_CYCLES 61499564, LANE_CYCLES 31585697, STALL_LOAD 18563255, STALL_DRAIN 11350624, STALL_FLUSH 0
+    memory: ... WAIT_ROW 271 WAIT_SEGMENT 751 WAIT_IMAGE_READ 65535 WAIT_IMAGE_WRITE 65535 DROPPED 0
+    mem_clk since 6.059 ms: 21827498 edges at 125.000 MHz, 14083127 at 12.000 MHz, 26.636 MHz on average; 11520 row pairs, 0 of them starting outside the window
+    images: 6 complete, 6 compared with the model, 0 pixels differ
+    RESULT PASS
+
+| Run | Injector | Stall | Load wait | Drain wait | Slice time | Slices done at the pulse | Overrun read | Wall |
+|---|---|---|---|---|---|---|---|---|
+| `overrun_rate` | rows every 42.0 us, mem_clk 125 MHz | 2.68% | 0.03% | 2.65% | 33.7 ms | 14 | 1,004.1 ms | 1,574 s |
+| `r2_window18` | mem_clk 18 MHz between row pairs | 34.72% | 16.86% | 17.87% | 50.2 ms | 13 | 1,354.2 ms | 1,241 s |
+| `r2_window12` | mem_clk 12 MHz between row pairs | 48.64% | 30.18% | 18.46% | 63.8 ms | 10 | 1,354.2 ms | 1,266 s |
+
+The slice time is `BUSY_CYCLES` over the slices' worth of `LANE_CYCLES` (for example
+61,499,345 cycles, 683.3 ms, for 13.61 slices at 18 MHz). Rotation 7 was ready at about
+671 ms, and at the index pulse of rotation 9 (1,337.5 ms) it had 13 slices done at
+18 MHz and 10 at 12 MHz. With rotation 8 holding 16 areas, fewer than 16 were free and
+rotation 9 was refused. The next poll read `OVERRUNS` 1 at 1,354.2 ms and the run
+stopped. The 290 rows of rotation 9 that arrived
+before the end were refused with its index pulse (`ROWS_RECEIVED` 23,330 against
+`ROWS_KEPT` 23,040). No row was lost, no rotation was dropped, no link frame was dropped,
+every one of the 11,520 row pairs started inside its window, the SDRAM model saw no
+timing violation, and every image that reached the host equals the model.
+
+Both slice times fall about midway between the two bounds of the table above (47.7 and
+53.2 ms at 18 MHz, 60.6 and 67.5 ms at 12 MHz), because image reads fell partly
+behind. Only 7 of 13 slices (18 MHz) and 6 of 10 (12 MHz) had reached the host, image
+reads carried 2.8 and 2.3 MB/s, and `WAIT_IMAGE_READ` and `WAIT_IMAGE_WRITE` read 65,535,
+which is where these 16-bit registers stop.
+
+The stall is well above the margin in both runs, but it is not all load wait. Image
+writes come last in the arbiter, so while the loader keeps segment requests waiting the
+packer's bursts wait too, and each block's drain group waits for them. The drain wait
+therefore rose with the load wait, to about 18% in both runs. At 18 MHz the load wait
+alone (16.86%) stays below the 26.25% at which a rotation overruns, and only the sum
+(34.72%) is above it. At 12 MHz the load wait alone is 30.18%, 3.9 points above the
+margin and 9.2 points above the 21.0% budget. Both runs show the overrun counted from a
+real backprojector stall, which the row-rate run could not.
+
+### What these runs do not show
+
+* Neither clock plan is a legal operating point. Refresh is issued every 975 mem_clk
+  cycles, which is 54 us at 18 MHz and 81 us at 12 MHz against the parts' 7.8 us, and the
+  SDRAM model checks the interval only in cycles and holds no charge. The RGMII transmit
+  side runs on mem_clk and is no longer gigabit, although the host model takes one byte
+  per mem_clk edge and saw no frame error.
+* The period of mem_clk changes at an edge, which no PLL does. The harness finds the
+  window from the row bursts it sees in SDRAM, so a change in the filter's timing would
+  lose rows, and the run would then fail on `ROWS_LOST`.
+* The check that the first 16 pairs repeat within 1 us was not shown failing, because the
+  filter's timing cannot be disturbed from the harness. The other new checks were shown
+  failing once at full size with `--mem-mhz 0` and `-1`, `--mem-window-us 200` (longer
+  than a pair period), a window never placed (`--mem-slow-mhz 18 --limit-ms 5`) and
+  `--mem-mhz 36 --expect-overrun --limit-ms 25`, which fails on the lost row as well as
+  on the missing overrun. `tb/long/run.sh check` now also requires `--mem-mhz 0` and
+  `--mem-slow-mhz -20` to fail.
+* The constant-clock runs are meant to fail (`RESULT FAIL`, no rotation comes out) and
+  were read for their counters only. The limit near 67 MHz was measured with the room
+  margin of two entries (ab26b03). The margin of three in e724b92 asks for one entry more.
+* No full-length run at the nominal clocks was made with the changed harness. Its
+  changes take effect only with the new options, and `tb/long/run.sh check` passes with
+  them.
+* The runs end at the first overrun, so they do not show what follows it: rotation 9 is
+  refused and rotation 10 should be admitted at its own index pulse.
