@@ -466,6 +466,15 @@ a START carrying the request's generation, its words as DATA and the last
 one as LAST. Words that arrive on a write stream without a START, as after
 a reset of the far side, are dropped and counted.
 
+Two streams pass a two-entry skid buffer (``skid_buffer``) on mem_clk: the
+image stream after the image crossing's read side, and the segment responses
+before the start gate of their crossing. In both, a crossing's open flag used
+to reach a carry chain of the memory unit within one cycle, which left 0.1 to
+0.4 ns of slack at full size. The buffer registers valid and ready and adds
+one cycle of latency. It holds only words that the crossing or the memory
+unit has already given, so the reset rules of the crossings are unchanged,
+and it takes nothing while the memory reset is asserted.
+
 Each client's own accesses are carried out in the order it sent them.
 Between clients the order is free: a read of an address that another
 client is writing may return the old or the new words, or a mix at a

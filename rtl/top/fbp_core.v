@@ -350,9 +350,20 @@ module fbp_core #(
         .out_valid(row_gate_valid), .out_ready(row_gate_ready), .out_data(row_gate_data)
     );
 
+    // The gate's ready follows the crossing's open flag, and the memory unit's
+    // response count adds it up at once, which left no slack at full size.
+    wire        sr_skid_valid, sr_skid_ready;
+    wire [35:0] sr_skid_data;
+
+    skid_buffer #(.WIDTH(36)) segment_skid (
+        .clk(mem_clk), .rst(mem_rst),
+        .in_valid(sr_wr_valid), .in_ready(sr_wr_ready), .in_data(sr_wr_data),
+        .out_valid(sr_skid_valid), .out_ready(sr_skid_ready), .out_data(sr_skid_data)
+    );
+
     xing_start_gate segment_gate (
         .clk(mem_clk), .rst(mem_rst), .open(sr_wr_open),
-        .in_valid(sr_wr_valid), .in_ready(sr_wr_ready), .in_data(sr_wr_data),
+        .in_valid(sr_skid_valid), .in_ready(sr_skid_ready), .in_data(sr_skid_data),
         .out_valid(sr_gate_valid), .out_ready(sr_gate_ready), .out_data(sr_gate_data)
     );
 
@@ -424,6 +435,17 @@ module fbp_core #(
     wire [8:0]  rd_req_count;
     wire [31:0] rd_data;
 
+    // The image crossing's read side forms its valid from the open flag, and
+    // the image stage decodes it at once, which left no slack at full size.
+    wire        im_mem_valid, im_mem_ready;
+    wire [35:0] im_mem_data;
+
+    skid_buffer #(.WIDTH(36)) image_skid (
+        .clk(mem_clk), .rst(mem_rst),
+        .in_valid(im_rd_valid), .in_ready(im_rd_ready), .in_data(im_rd_data),
+        .out_valid(im_mem_valid), .out_ready(im_mem_ready), .out_data(im_mem_data)
+    );
+
     mem_top #(.FAST_SIM(FAST_SIM)) memory (
         .clk(mem_clk), .rst(mem_rst),
         .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
@@ -434,7 +456,7 @@ module fbp_core #(
         .rep_valid(rep_valid), .rep_data(rep_data),
         .seg_req_valid(sq_rd_valid), .seg_req_ready(sq_rd_ready), .seg_req_data(sq_rd_data),
         .seg_rsp_valid(sr_wr_valid), .seg_rsp_ready(sr_wr_ready), .seg_rsp_data(sr_wr_data),
-        .img_valid(im_rd_valid), .img_ready(im_rd_ready), .img_data(im_rd_data),
+        .img_valid(im_mem_valid), .img_ready(im_mem_ready), .img_data(im_mem_data),
         .imgdone_valid(imgdone_valid), .imgdone_data(imgdone_data),
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
         .rd_req_count(rd_req_count), .rd_data_valid(rd_data_valid), .rd_data(rd_data),

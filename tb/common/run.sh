@@ -21,7 +21,7 @@ lint_rtl() {
         fi
     done
     # testbench idioms: blocking assignments, initialised variables, random delays, reset sampling
-    for bench in cdc_fifo reg_xing pulse_xing; do
+    for bench in cdc_fifo reg_xing pulse_xing skid_buffer; do
         if ! verilator --lint-only -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY -Wno-SYNCASYNCNET \
                 --timing --top-module tb_$bench tb/common/tb_$bench.v rtl/common/reset_sync.v \
                 rtl/common/$bench.v > "$build/lint_tb_$bench.log" 2>&1; then
@@ -79,6 +79,16 @@ pulse_25_166       pulse_xing SRC_PERIOD=40000 DST_PERIOD=6024 SEED=3
 pulse_166_25       pulse_xing SRC_PERIOD=6024 DST_PERIOD=40000 SEED=4
 LIST
 
+# skid buffer widths, and a source outside the reset that keeps offering through it
+while read -r name bench params; do
+    run_bench rtl/common "$name" "$bench" $params || failures=$((failures + 1))
+done <<'LIST'
+skid36             skid_buffer WIDTH=36
+skid8              skid_buffer WIDTH=8 SEED=2
+skid1              skid_buffer WIDTH=1 SEED=3
+skid36_offer_reset skid_buffer WIDTH=36 OFFER_IN_RESET=1 SEED=4
+LIST
+
 # Planted faults: each copy of rtl/common carries one fault, and its testbench must fail.
 plant() {
     local name=$1 file=$2 old=$3 new=$4 bench=$5
@@ -124,6 +134,20 @@ plant toggle_reset pulse_xing.v "  always @(posedge src_clk)
     if (src_rst) toggle <= 1'b0; else
     if (src_pulse) begin" pulse_xing
 plant short_reset reset_sync.v "assign rst = stage[1];" "assign rst = stage[0];" pulse_xing
+plant ready_from_sink skid_buffer.v "assign in_ready  = !spare_valid && !rst;" \
+    "assign in_ready  = (!spare_valid || out_ready) && !rst;" skid_buffer
+plant ready_comb_only skid_buffer.v "assign in_ready  = !spare_valid && !rst;" \
+    "assign in_ready  = (!spare_valid || (out_ready && !in_valid)) && !rst;" skid_buffer
+plant ready_in_reset skid_buffer.v "assign in_ready  = !spare_valid && !rst;" \
+    "assign in_ready  = !spare_valid;" skid_buffer
+plant valid_bypass skid_buffer.v "assign out_valid = main_valid;" \
+    "assign out_valid = main_valid || in_valid;" skid_buffer
+plant spare_unused skid_buffer.v "spare_valid <= 1'b1;" "spare_valid <= 1'b0;" skid_buffer
+plant spare_skipped skid_buffer.v "main_data <= spare_valid ? spare_data : in_data;" \
+    "main_data <= in_data;" skid_buffer
+plant reset_full skid_buffer.v "            main_valid  <= 1'b0;
+            spare_valid <= 1'b0;" "            main_valid  <= 1'b0;
+            spare_valid <= 1'b1;" skid_buffer
 
 echo "common: $failures failures"
 [ $failures -eq 0 ]
