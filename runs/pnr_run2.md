@@ -69,7 +69,7 @@ a 1,683,984-byte bitstream in 6 s. The bitstream is not committed.
 
 ## Placement
 
-![placement, run 2, seed 1](pnr_final.png)
+![placement, run 2, seed 1](pnr_run2.png)
 
 Colours: backprojector red, filter blue, front end green, sequencer purple,
 memory orange, network brown, link pink, crossings and top level grey. DSP rows
