@@ -72,7 +72,7 @@ that covers it. A row stays open until that test exists and passes.
      - Rows lost at the memory port (memory reset, full crossing) left their rotation good, because readiness came from the last row's report.
      - serious
      - Rows written are counted per rotation; ready only when all are in SDRAM; a row lost after the link marks its rotation bad.
-     - ``tb/seq`` cases A (port closed, crossing full) and the area Murphi model, which flags the planted bug
+     - ``tb/seq`` cases A (port closed, crossing full) and C (a back-to-back pair stepped across the room boundary against a model of the crossing and its start gate), and the area Murphi model, which flags the planted bug
      - closed
    * - S2
      - Nothing restarted the link domain after the forwarded clock was lost, so the gearing could stay out of step until a host reset.

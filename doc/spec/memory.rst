@@ -475,6 +475,11 @@ one cycle of latency. It holds only words that the crossing or the memory
 unit has already given, so the reset rules of the crossings are unchanged,
 and it takes nothing while the memory reset is asserted.
 
+For the same reason each staging queue registers a descriptor before it
+enters the descriptor FIFO. The room check then misses up to two pushes
+before the current one, so input stops at a level of 12 against the FIFO's
+17 entries (16 in RAM and the output register).
+
 Each client's own accesses are carried out in the order it sent them.
 Between clients the order is free: a read of an address that another
 client is writing may return the old or the new words, or a mix at a

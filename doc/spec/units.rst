@@ -314,7 +314,8 @@ Network (``net_top``, mem_clk and eth_rx_clk)
 RGMII pins through the top level's I/O cells (``rgmii_rxd_ddr``,
 ``rgmii_txd_ddr``), MDIO, the register master (``reg_stb``, ``reg_we``,
 ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``reg_err``, one
-port that the top level decodes to the domain crossings), image completions
+port that the top level decodes to the domain crossings through one
+register stage), image completions
 and image reads as above, image slot releases to the sequencer, and the
 register-driven reset pulses ``rst_req[3:0]`` (link, proc, mem, eth_rx).
 Its parameters are ``IMAGE`` and ``FAST_SIM``. The unit's operation is in

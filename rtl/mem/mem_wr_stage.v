@@ -43,10 +43,16 @@ module mem_wr_stage #(
   reg        desc_push;
   reg [32:0] desc_in;
 
+  // The descriptor enters its FIFO one cycle after it is formed, to keep the
+  // input decode and the FIFO's level update in separate cycles.
+  reg        desc_push_q;
+  reg [32:0] desc_in_q;
+
   wire [9:0]  data_level;
   wire [4:0]  desc_level;
   wire        data_room;
-  // registered, so it lags one push behind and keeps room for two more
+  // Registered, so with the push register it misses up to two pushes before
+  // this one. A level of 12 leaves room for those and one more.
   reg         desc_room;
   always @(posedge clk or posedge rst)
     if (rst)
@@ -153,10 +159,19 @@ module mem_wr_stage #(
   );
 
   // descriptors
+  always @(posedge clk or posedge rst)
+    if (rst)
+      desc_push_q <= 1'b0;
+    else
+      desc_push_q <= desc_push;
+
+  always @(posedge clk)
+    desc_in_q <= desc_in;
+
   wire [32:0] head;
   mem_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) desc_fifo (
     .clk(clk), .rst(rst),
-    .in_valid(desc_push), .in_ready(), .in_data(desc_in),
+    .in_valid(desc_push_q), .in_ready(), .in_data(desc_in_q),
     .out_valid(head_valid), .out_ready(head_pop), .out_data(head),
     .level(desc_level)
   );

@@ -87,6 +87,34 @@ module fbp_core #(
     wire sel_eth_rx = reg_block == 8'h04;
     wire sel_none   = ~(sel_link | sel_proc | sel_mem | sel_eth_rx);
 
+    // The crossings sit far apart on the die, so the decoded strobe and the
+    // access are registered once here, and the bridge waits one cycle more.
+    reg        link_stb, proc_stb, mem_stb, rx_stb, none_stb;
+    reg        bus_we;
+    reg [19:0] bus_addr;
+    reg [31:0] bus_wdata;
+
+    always @(posedge mem_clk or posedge net_rst)
+        if (net_rst) begin
+            link_stb <= 1'b0;
+            proc_stb <= 1'b0;
+            mem_stb  <= 1'b0;
+            rx_stb   <= 1'b0;
+            none_stb <= 1'b0;
+        end else begin
+            link_stb <= reg_stb & sel_link;
+            proc_stb <= reg_stb & sel_proc;
+            mem_stb  <= reg_stb & sel_mem;
+            rx_stb   <= reg_stb & sel_eth_rx;
+            none_stb <= reg_stb & sel_none;
+        end
+
+    always @(posedge mem_clk) begin
+        bus_we    <= reg_we;
+        bus_addr  <= reg_addr;
+        bus_wdata <= reg_wdata;
+    end
+
     wire        link_xreg_ack, link_xreg_err;
     wire [31:0] link_xreg_rdata;
     wire        proc_reg_stb, proc_reg_we, proc_reg_ack, proc_reg_err, proc_xreg_ack, proc_xreg_err;
@@ -101,7 +129,7 @@ module fbp_core #(
 
     reg_xing link_reg_xing (
         .m_clk(mem_clk), .m_rst(net_rst),
-        .m_stb(reg_stb & sel_link), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_stb(link_stb), .m_we(bus_we), .m_addr(bus_addr), .m_wdata(bus_wdata),
         .m_ack(link_xreg_ack), .m_rdata(link_xreg_rdata), .m_err(link_xreg_err),
         .s_clk(link_clk), .s_rst(link_rst),
         .s_stb(link_reg_stb), .s_we(link_reg_we), .s_addr(link_reg_addr), .s_wdata(link_reg_wdata),
@@ -111,7 +139,7 @@ module fbp_core #(
 
     reg_xing proc_reg_xing (
         .m_clk(mem_clk), .m_rst(net_rst),
-        .m_stb(reg_stb & sel_proc), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_stb(proc_stb), .m_we(bus_we), .m_addr(bus_addr), .m_wdata(bus_wdata),
         .m_ack(proc_xreg_ack), .m_rdata(proc_xreg_rdata), .m_err(proc_xreg_err),
         .s_clk(proc_clk), .s_rst(proc_rst),
         .s_stb(proc_reg_stb), .s_we(proc_reg_we), .s_addr(proc_reg_addr), .s_wdata(proc_reg_wdata),
@@ -121,7 +149,7 @@ module fbp_core #(
 
     reg_xing mem_reg_xing (
         .m_clk(mem_clk), .m_rst(net_rst),
-        .m_stb(reg_stb & sel_mem), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_stb(mem_stb), .m_we(bus_we), .m_addr(bus_addr), .m_wdata(bus_wdata),
         .m_ack(mem_xreg_ack), .m_rdata(mem_xreg_rdata), .m_err(mem_xreg_err),
         .s_clk(mem_clk), .s_rst(mem_rst),
         .s_stb(mem_reg_stb), .s_we(mem_reg_we), .s_addr(mem_reg_addr), .s_wdata(mem_reg_wdata),
@@ -131,7 +159,7 @@ module fbp_core #(
 
     reg_xing rx_reg_xing (
         .m_clk(mem_clk), .m_rst(net_rst),
-        .m_stb(reg_stb & sel_eth_rx), .m_we(reg_we), .m_addr(reg_addr), .m_wdata(reg_wdata),
+        .m_stb(rx_stb), .m_we(bus_we), .m_addr(bus_addr), .m_wdata(bus_wdata),
         .m_ack(rx_xreg_ack), .m_rdata(rx_xreg_rdata), .m_err(rx_xreg_err),
         .s_clk(eth_rx_clk), .s_rst(eth_rx_rst),
         .s_stb(rx_reg_stb), .s_we(rx_reg_we), .s_addr(rx_reg_addr), .s_wdata(rx_reg_wdata),
@@ -146,10 +174,10 @@ module fbp_core #(
             reg_rdata <= 32'd0;
         end else begin
             reg_ack <= link_xreg_ack | proc_xreg_ack | mem_xreg_ack | rx_xreg_ack
-                     | (reg_stb & sel_none);
+                     | none_stb;
             reg_err <= (link_xreg_ack & link_xreg_err) | (proc_xreg_ack & proc_xreg_err)
                      | (mem_xreg_ack & mem_xreg_err) | (rx_xreg_ack & rx_xreg_err)
-                     | (reg_stb & sel_none);
+                     | none_stb;
             reg_rdata <= ({32{link_xreg_ack}} & link_xreg_rdata) | ({32{proc_xreg_ack}} & proc_xreg_rdata)
                        | ({32{mem_xreg_ack}} & mem_xreg_rdata) | ({32{rx_xreg_ack}} & rx_xreg_rdata);
         end
