@@ -198,10 +198,10 @@ because it counts admitted rotations only, and a refused index pulse admits none
 * `long4b` and `long4c` compare only the 16 images of their first rotation with the
   model. Later rotations are checked for completeness, sequence and FCS only.
 * `FAST_SIM=1` shortens the SDRAM power-up wait to 2 us and the PHY reset to 1 us.
-* The stall injector is a raised row rate, not a hold-off of the segment responses or
-  of the SDRAM, for the reasons in the table above.
-* The top-level `make long-run` target runs `tb/top/run.sh full` into `build/long`, not
-  `tb/long/run.sh`, so it does not run this harness.
+* The first directed overrun run raises the row rate. The later one starves the
+  backprojector by slowing mem_clk between row pairs (section "Directed overrun run
+  from SDRAM starvation"), which is a harness device and not an operating point. No
+  run holds off the segment responses inside the design.
 
 ### final4
 
