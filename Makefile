@@ -3,7 +3,8 @@
 BUILD   ?= build
 PYTHON  ?= python3
 SEEDS   ?= 1 2 3 4
-SEED    ?= 1
+# the seed whose routed design ships; seed 4 met every clock on the last run
+SEED    ?= 4
 JOBS    ?= 4
 
 RTL_DIRS  = rtl/common rtl/link rtl/front rtl/filter rtl/bp rtl/mem rtl/net rtl/seq rtl/top

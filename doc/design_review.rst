@@ -60,7 +60,7 @@ that covers it. A row stays open until that test exists and passes.
      - DSP blocks are in tile rows 10, 34 and 58 and EBR in rows 22, 46, 70 and 82, so a lane's multiplier is at least 12 rows from its bank.
      - minor
      - Engines on the EBR rows nearest a DSP row, a register on each side of the route between bank and multiplier.
-     - ``flow/sdf_timing.py`` lane path on every routed seed, in two stages: bank to register at most 6.96 ns and register through the multiplier to the product at most 9.40 ns against 11.1 ns (``runs/pnr_final.md``, with the placement picture)
+     - ``flow/sdf_timing.py`` lane path on every routed seed, in two stages: bank to register at most 6.67 ns and register through the multiplier to the product at most 8.94 ns against 11.1 ns on the four seeds of the last run, and within the bound on every earlier run (``runs/pnr_final.md``, with the placement picture)
      - closed
    * - R8
      - The plan sized the fan-beam traffic from its own 258 MB/s where the customer gives 265 MB/s.

@@ -413,3 +413,31 @@ real backprojector stall, which the row-rate run could not.
   them.
 * The runs end at the first overrun, so they do not show what follows it: rotation 9 is
   refused and rotation 10 should be admitted at its own index pulse.
+
+## Runs on commits 567b5b9 and 100390d
+
+`NAME=final_<commit> tb/long/run.sh 4`, each from a clean export of its commit
+with its own `build/`, on a machine that was routing four seeds at the same
+time. Commit 567b5b9 adds the front end's lone-row tail, the row room margin of
+three and the memory-side skid buffers; commit 100390d adds the staging
+queues' descriptor register and the register-bus stage. The stimulus now
+carries the model's images of all four rotations, so every image is compared.
+
+| Run | Commit | Wall time | Images compared | Worst latency | Stall | Overruns | Result |
+|---|---|---|---|---|---|---|---|
+| `final_567b5b9` | 567b5b9 | 3,542 s | 64 of 64 equal the model | 543.38 ms | 2.66 % | 0 | pass |
+| `final_100390d` | 100390d | 3,869 s | 64 of 64 equal the model | 543.38 ms | 2.66 % | 0 | pass |
+
+From `final_100390d`:
+
+    === rotation 10 complete at 3213.858 ms (wall 3869 s): last view 2670.775 ms, last slice out 3213.858 ms, latency 543.08 ms (target 800 ms); 16 of 16 images compared, 0 pixels differ
+    rotation 10: 16 slices in 666.4 ms (24.01 /s delivered); busy 80.8% of proc cycles; capacity 29.72 slices/s of busy time at 90 MHz
+    whole run: stall 2.66% of busy lane cycles (budget 21.0%): load wait 0.03%, drain wait 2.62%, flush 0.02%, other 0.00%
+    ROWS_RECEIVED 46080, ROWS_KEPT 46080, ROWS_WRITTEN 46080, ROWS_LOST 0, CRC_ERRORS 0, LENGTH_ERRORS 0, DROPPED_ROTATIONS 0, OVERRUNS 0, READY_ROTATIONS 4, SLICES_DONE 64, BUSY_CYCLES 193910152, LANE_CYCLES 188743680, STALL_LOAD 54999, STALL_DRAIN 5074969, STALL_FLUSH 35880
+    sdram over 3213.9 ms: row writes 22.9 MB/s, segment reads 75.5 MB/s, image writes 10.4 MB/s, image reads 10.4 MB/s, total 119.3 MB/s, data on 23.9% of cycles, 412034 refreshes, longest refresh gap 1237 cycles, 0 timing violations
+    RESULT PASS
+
+The latencies and the stall by cause equal those of `final4` to the printed
+digits. `BUSY_CYCLES` is 1,220 cycles below `final4`'s (193,911,372), and
+that of `final_567b5b9` 1,097 below, because the changed stages move segment
+and image traffic by a cycle here and there.

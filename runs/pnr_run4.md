@@ -75,7 +75,7 @@ takes the crossings' open flags out of the memory unit's counts. The
 sequencer's header logic was left as it is; it met 90 MHz on every routed
 seed of runs 3 and 4, with 0.9 % slack at worst. Run 5, on commit e724b92,
 was stopped during placement when the skid buffers were added, and has no
-figure. The next run is in `runs/pnr_final.md`.
+figure. The next run is in `runs/pnr_run6.md`.
 
 ## Placement
 

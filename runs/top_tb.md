@@ -217,18 +217,47 @@ without a bus strobe as one that met the reset. In the coverage run r4
 gave `probe -7136.0 ns after the reset end, answered status 00010000` and
 passed, and both r5 scenarios passed.
 
+## Runs on commit 100390d
+
+The last RTL change of the shipping image so far. Each run used a clean
+export of the commit (`git archive`) with its own `build/`, on a machine
+that was routing four seeds and running the full-length harness at the
+same time.
+
+| Run | Command | Result |
+|---|---|---|
+| ci | `tb/top/run.sh build/top ci` | 24 passed, 0 failed |
+| four-state | `tb/top/run.sh build/fourstate fourstate` | pass, no X or Z on any control output |
+| coverage | `JOBS=2 tb/top/run.sh build/coverage coverage` | pass, 93.5 % of 3,692 RTL lines, all 24 scenarios passed |
+| smoke | `JOBS=2 tb/top/run.sh build/smoke smoke` | pass, the normal scenario bit-exact on the small-geometry netlist |
+
+Commit 567b5b9 (before the descriptor and register-bus stages) passed the
+same four runs: 24 of 24, four-state clean, 93.5 % of 3,669 lines, and the
+smoke test bit-exact on its netlist.
+
+### Faults found by the unit benches
+
+Three faults were found by unit benches written against the specification,
+and each was fixed before these runs. None had shown at the top level.
+
+* The front end could start a row pair while the last two samples of a lone
+  row were still in its output registers. The filter ignores a start while
+  its input is busy, so the pair was lost and its rotation never retired.
+  The lone-row sender now counts as busy for two cycles after its last
+  sample (`tb/front`, fault `no_sender_tail`).
+* The sequencer's registered room check for a row asked for two entries more
+  than a row. With the start gate's register between the writer and the
+  crossing, the free count misses three words of the row before, so a row
+  that followed another at once could be cut. The margin is now three
+  (`tb/seq` case C, fault `room_margin_2`).
+* The first skid buffer took a word while its reset was asserted
+  (`tb/common`, fault `ready_in_reset`).
+
 ## Not run or not passed
 
-* The smoke test was not rerun on the RTL of 11:07, because a netlist
-  build takes close to an hour.
-* After the bench fixes the ci scenarios ran only in the coverage build
-  (with `--coverage-line`), not in a plain `ci` run.
-* `full` was not run.
-* Nothing was run on the tree after 11:54 (the `fbp_core.v` change).
-* Synthesis of the small geometry warns of drivers that conflict with
-  constants (`Drivers conflicting with a constant 1'0 driver`) on the loop
-  index `i` of `rtl/link/link_train.v`. It is declared once (line 43) and
-  is the loop index of the processes at lines 73, 188, 199, 216 and 234, so
-  yosys makes a register of it in each clocked one. Nothing reads `i`
-  outside its loops, so the logic should not change, but each process
-  should have its own index. This was not checked further.
+* `make full` was not run as one target from a clean checkout. Its stages
+  ran one by one on commit 100390d: synthesis and place and route
+  (`runs/pnr_final.md`), the full-length run (`runs/long_run.md`) and the
+  four runs above.
+* The network unit's own bench has no line coverage; the unit is covered at
+  the top level (89.5 %).
