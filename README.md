@@ -62,7 +62,7 @@ The RTL of these figures is commit 100390d. Each figure names its run in
 | Testbench covers 90 % of the RTL's lines | 93.5 % of 3,692 lines over the 24 top-level scenarios | `runs/top_tb.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case | `runs/top_tb.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist | `runs/top_tb.md` |
-| CI | 8 stages passed in a clean clone with an empty HOME, in 22 minutes on a machine that was routing four seeds and running the full-length harness (commit c7d0248) | `.ci/run` |
+| CI | 8 stages passed in a clean clone with an empty HOME on commits c7d0248 and a36db0b (the RTL of 100390d), in 22.3 and 20.7 minutes | `.ci/run` |
 | Every clock met at full size, hold too, on the committed seed and one other | met on seeds 4 (committed) and 1 of run 7 | `runs/pnr_final.md` |
 | The bitstream packs | `ecppack --compress` on run 7, seed 4: 1.70 MB | `runs/pnr_final.md` |
 
@@ -99,4 +99,4 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Network corner cases not yet tested | IHL below 5, a receive reset while the receive crossing is full | not written; the whole-frame room rule can also drop a frame that would fit, which the host's retry covers |
 | `make full` as one target from a clean checkout | not run | its stages ran one by one on commit 100390d, each from a clean export of the commit (`runs/top_tb.md`) |
 | Fan-beam upgrade and flash update | not built | second flash image, outside the shipping image |
-| CI time | 21 and 22 minutes in the last two clean-clone runs against the 20 aimed at | both ran beside four place-and-route seeds; the top-level bench (11 to 12 minutes) and the unit benches (4 minutes) take most of it |
+| CI time | 20.7 and 22.3 minutes in the last two clean-clone runs against the 20 aimed at | the top-level bench (11 to 12 minutes) and the unit benches (4 minutes) take most of it; the slower run shared the machine with four place-and-route seeds |
