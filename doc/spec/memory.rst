@@ -466,14 +466,19 @@ a START carrying the request's generation, its words as DATA and the last
 one as LAST. Words that arrive on a write stream without a START, as after
 a reset of the far side, are dropped and counted.
 
-Two streams pass a two-entry skid buffer (``skid_buffer``) on mem_clk: the
-image stream after the image crossing's read side, and the segment responses
-before the start gate of their crossing. In both, a crossing's open flag used
-to reach a carry chain of the memory unit within one cycle, which left 0.1 to
-0.4 ns of slack at full size. The buffer registers valid and ready and adds
-one cycle of latency. It holds only words that the crossing or the memory
-unit has already given, so the reset rules of the crossings are unchanged,
-and it takes nothing while the memory reset is asserted.
+Three streams pass a two-entry skid buffer (``skid_buffer``) on mem_clk:
+the row stream and the image stream after the read sides of their
+crossings, and the segment responses before the start gate of their
+crossing. In each, a crossing's open flag used to reach a carry chain of the
+memory unit within one cycle. At full size this left 0.1 to 0.4 ns of slack
+on the image and segment streams, and on the row stream one seed missed
+mem_clk by 1.6 ns (crossing read flag, row stage ``store_word``, data FIFO
+push). The buffer registers valid and ready and adds one cycle of latency.
+It holds only words that the crossing or the memory unit has already given,
+so the reset rules of the crossings are unchanged, and it takes nothing
+while the memory reset is asserted. On the row stream the two words it holds
+have already left the crossing, so they are counted free on the processing
+side, and the sequencer's room margin for a whole row does not change.
 
 For the same reason each staging queue registers a descriptor before it
 enters the descriptor FIFO. The room check then misses up to two pushes

@@ -155,7 +155,13 @@ the Ethernet header) byte by byte. The payload follows from 32-bit words,
 most significant byte first. The frame builder asks for word k + 1 when it
 starts sending word k, and a source answers any word index three cycles
 later (its RAM output is registered once more before the header multiplexer),
-so no handshake is needed. Frames shorter than 60 bytes are padded with
+so no handshake is needed. The register bridge also registers its response
+RAM address, because the transmitter and the bridge can be placed far apart.
+It reads one word ahead to keep the three cycles: while the index is k it
+addresses response word k - 4, which is the word that index k + 1 will ask
+for (the first five payload words are the response header). This holds
+because the index only steps by one and every index is held for four
+cycles. Frames shorter than 60 bytes are padded with
 zeros, the FCS follows, and 12 idle byte times (13 in practice) separate
 frames.
 

@@ -155,6 +155,79 @@ withdraws a slice command that has not been taken, frees every area
 (the top level holds the backprojector in reset meanwhile, so no
 ``area_done`` will come) and clears ``posted``.
 
+Registered views of the memory side
+-----------------------------------
+
+The crossings to the memory side are placed beside the memory unit, far
+from the sequencer, and their flags once reached the rotation slots through
+eight LUT levels in one cycle. We therefore register the memory side's
+inputs once before the slot logic uses them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Seen by the slot logic
+   * - ``row_open``, ``rep_open``, ``seg_open``, ``img_open``
+     - one cycle late as ``mem_open``, so ``mem_fall`` is one cycle late
+       (``rep_open``, ``seg_open`` and ``img_open`` are already registered
+       once at the top level, in step with the backprojector's reset)
+   * - ``rep_valid``, ``rep_data``
+     - one cycle late
+   * - the row writer's outcome (row lost, row posted, ``pending`` decrement)
+     - one cycle after ``fo_start``
+
+Three smaller changes shorten the same logic. The index test of a header
+(``h_is_index``) comes from a register, valid from ``H_ORDER`` on and first
+used in ``H_DECIDE``. The expected position of the next header
+(``fill_row``, ``fill_view``) no longer waits for the drop decision, so it
+also steps on a row kept in the cycle its rotation is dropped. This is
+harmless, because it is compared only while ``fill_valid`` is set and is
+cleared at the next admission. Readiness reads a flag (``written_full``)
+instead of comparing ``written`` with 11,520. The report that brings the
+count to 11,520 sets the flag, any other report or an admission clears it,
+so the flag equals the compare in every cycle and readiness is decided in
+the same cycle as before. A testbench assertion checks the equality.
+
+The row writer itself still decides from ``row_open`` and ``room_q`` in the
+cycle of ``fo_start``, so the row stream and the room margin above are
+unchanged. The skid buffer on the memory side of the row crossing does not
+change the margin either, because the words it holds have left the crossing
+and count as free.
+
+Header admission does not look at the open flags. A rotation may be admitted
+and its headers kept while the memory side is closed, and its rows are then
+lost at the row writer. The flags act through the fall, which drops every
+slot in use, clears ``posted``, frees every area and steps the generation.
+Seen one cycle late, the fall comes after any header admitted or kept in the
+cycle between the close and its late view, and that header's slot is in use
+by then, so the fall drops it with the rest. The one-cycle-old flag can
+therefore never keep a rotation that the current flag would have dropped. At
+most it drops one more, a rotation admitted in the cycle of the close
+itself, which the direct view admits in the cycle of the fall and keeps.
+A slice command started from the old flag is stopped in ``C_PAGE``, because
+its rotation is dropped by then, and the backprojector holds ``cmd_ready``
+low while it is in reset.
+
+The testbench assertion in ``seq_top`` (under ``ifndef SYNTHESIS``) checks
+this on every fall: in the cycle after ``mem_fall`` every slot that is not
+free must be dropped, except a slot admitted in the cycle of the fall
+itself. It stops the simulation with ``SEQ ERROR``. The planted fault
+``memory_close_keeps_slots`` of ``tb/seq/run.sh``, which drops only issued
+rotations at a fall, is caught by it.
+
+The row writer's outcome moves ``pending`` and ``posted`` of a slot in the
+same cycle, so their sum never shows a row missing and a slot cannot retire
+between them. An increment formed in the cycle of a fall is dropped, just as
+the fall's clearing of ``posted`` wins over an increment in the same cycle.
+A row kept in the cycle between a lost row and its drop is discarded later
+at the row writer, like any row of a dropped rotation, and ``pending``
+counts it until then. A write report seen one cycle late still finds its
+slot in use, because a slot retires only with ``posted`` at zero. A row
+whose first word meets the closed row port before the generation steps is
+counted in ``ROWS_LOST``. That window is now two cycles (the close and the
+late fall) instead of one.
+
 Front end
 ---------
 

@@ -217,13 +217,13 @@ Its parameters are ``DET_ROWS``, ``VIEWS``, ``CHANNELS``, ``PAD``,
      - write side of the row crossing
    * - ``rep_valid``, ``rep_data[7:0]``, ``rep_open``
      - in
-     - row write reports (the row tag), valid-only, and the report crossing's open flag
+     - row write reports (the row tag), valid-only and registered on arrival, and the report crossing's open flag
    * - ``rel_valid``, ``rel_slot[3:0]``
      - in
      - image slot releases from the network unit, valid-only
    * - ``seg_open``, ``img_open``
      - in
-     - the segment crossings and the image crossing are open on the processing side
+     - the segment crossings and the image crossing are open on the processing side; these two, ``rep_open`` and ``row_open`` are registered once before use, except that the row writer uses ``row_open`` directly
    * - ``cmd_*``, ``area_done_*``, ``generation[3:0]``
      - out, in, out
      - the backprojector's ports, seen from the other side; ``cmd_valid`` falls without ``cmd_ready`` when the memory side closes

@@ -245,14 +245,18 @@ module net_bridge (
         end
     end
 
-    // response payload, three cycles behind pay_index, the RAM output
-    // registered once more before any logic
+    // Response payload, three cycles behind pay_index, with the RAM output
+    // registered once more before any logic. The RAM address is registered
+    // too, so it is formed one word ahead (index minus 4, not minus 5). The
+    // index only steps by one and holds for four cycles, so the word read
+    // for the old index is the one the new index asks for.
     reg [8:0]  pay_index_q;
     reg [31:0] response_word, header_word;
     reg        response_good, header_select;
-    wire [7:0] data_index = pay_index[7:0] - 8'd5;
+    reg [7:0]  data_index;
 
     always @(posedge clk) begin
+        data_index    <= pay_index[7:0] - 8'd4;
         response_q    <= response_ram[data_index];
         response_word <= response_q;
         pay_index_q   <= pay_index;

@@ -136,20 +136,26 @@ module seq_top #(
     // ------------------------------------------------------------------
     // memory side and generation
 
-    wire mem_open = row_open & rep_open & seg_open & img_open;
-    reg  mem_open_q, lw_open_q, fresh;
-    wire mem_fall = mem_open_q & ~mem_open;
+    // The memory side's open flags are registered once before any use,
+    // because the crossings sit by the memory unit and the fall reaches every
+    // rotation slot. A close is seen one cycle late, and the drop it causes
+    // covers every slot that is not free by then, including one admitted in
+    // the cycle between (see the check after the slot state).
+    reg  mem_open, mem_fall, lw_open_q, fresh;
+    wire open_now = row_open & rep_open & seg_open & img_open;
     wire lw_fall  = lw_open_q & ~lw_open;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            mem_open_q <= 1'b0;
-            lw_open_q  <= 1'b0;
-            fresh      <= 1'b1;
+            mem_open  <= 1'b0;
+            mem_fall  <= 1'b0;
+            lw_open_q <= 1'b0;
+            fresh     <= 1'b1;
         end else begin
-            mem_open_q <= mem_open;
-            lw_open_q  <= lw_open;
-            fresh      <= 1'b0;
+            mem_open  <= open_now;
+            mem_fall  <= mem_open & ~open_now;
+            lw_open_q <= lw_open;
+            fresh     <= 1'b0;
         end
 
     // The generation survives our own reset, because a processing reset
@@ -170,6 +176,7 @@ module seq_top #(
     reg [COUNT_W-1:0]  rot_pending [0:SLOTS-1];
     reg [COUNT_W-1:0]  rot_posted  [0:SLOTS-1];
     reg [COUNT_W-1:0]  rot_written [0:SLOTS-1];
+    reg [SLOTS-1:0]    written_full;
     reg [4:0]          rot_next    [0:SLOTS-1];
 
     reg       fill_valid;
@@ -291,7 +298,10 @@ module seq_top #(
 
     wire h_in_order = fill_valid & ~rot_bad[fill] & h_number == rot_number[fill]
                     & h_view == fill_view & h_row == fill_row;
-    wire h_is_index = h_index & h_view == 0 & h_row == 0;
+    // the header fields settle in H_IDLE, and the test is first used in H_DECIDE
+    reg h_is_index;
+    always @(posedge clk)
+        h_is_index <= h_index & h_view == 0 & h_row == 0;
     reg [AREA_W:0] h_lookup;
     always @(*) begin
         h_lookup = {1'b1, {AREA_W{1'b0}}};
@@ -460,10 +470,17 @@ module seq_top #(
         end else if (admit) begin
             fill_valid <= 1'b1;
             fill <= admit_slot;
-            fill_view <= 0;
-            fill_row <= 0;
         end else if (fill_valid & (bad_set[fill] | recv_set)) begin
             fill_valid <= 1'b0;
+        end
+
+    // The position also steps on a row kept in the cycle its rotation stops
+    // filling. It is only compared while fill_valid is set, and the next
+    // admission clears it, so the drop stays out of this logic.
+    always @(posedge clk)
+        if (admit) begin
+            fill_view <= 0;
+            fill_row <= 0;
         end else if (h_keep) begin
             if (fill_row == LAST_ROW) begin
                 fill_row <= 0;
@@ -498,16 +515,30 @@ module seq_top #(
         else
             room_q <= row_free >= ROW_ENTRIES + 3;
 
-    always @(*) begin
-        wr_slot = fo_slot;
-        wr_lost = fo_start & ~fo_stale & ~rot_bad[fo_slot] & ~fo_fits;
-        pending_dec = 0;
-        posted_inc = 0;
-        if (fo_start) begin
-            pending_dec[fo_slot] = 1'b1;
-            posted_inc[fo_slot] = ~fo_stale & ~rot_bad[fo_slot] & fo_fits;
+    // The writer's outcome reaches the slot counts and the drop one cycle
+    // later, from registers. Both counts of the slot move in the same cycle,
+    // so their sum never shows the row missing. An increment formed in the
+    // cycle of a memory fall is dropped, as the fall clears the posted counts.
+    wire fo_lost = fo_start & ~fo_stale & ~rot_bad[fo_slot] & ~fo_fits;
+    wire fo_posted = fo_start & ~fo_stale & ~rot_bad[fo_slot] & fo_fits;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            wr_lost <= 1'b0;
+            pending_dec <= 0;
+            posted_inc <= 0;
+        end else begin
+            wr_lost <= fo_lost;
+            pending_dec <= 0;
+            posted_inc <= 0;
+            if (fo_start) begin
+                pending_dec[fo_slot] <= 1'b1;
+                posted_inc[fo_slot] <= fo_posted & ~mem_fall;
+            end
         end
-    end
+
+    always @(posedge clk)
+        wr_slot <= fo_slot;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -519,12 +550,12 @@ module seq_top #(
             // a row cut short by a closing port is lost with the generation step
             if (row_valid & ~row_ready)
                 wr_active <= 1'b0;
+            if (wr_lost)
+                rows_lost <= rows_lost + 1'b1;
             if (fo_start) begin
-                wr_active <= ~fo_stale & ~rot_bad[fo_slot] & fo_fits;
-                row_valid <= ~fo_stale & ~rot_bad[fo_slot] & fo_fits;
+                wr_active <= fo_posted;
+                row_valid <= fo_posted;
                 row_data  <= {4'd1, fo_tag};
-                if (wr_lost)
-                    rows_lost <= rows_lost + 1'b1;
             end else if (fo_valid & wr_active & ~(row_valid & ~row_ready)) begin
                 row_valid <= 1'b1;
                 row_data  <= {fo_last ? 4'd3 : 4'd2, fo_data};
@@ -546,16 +577,30 @@ module seq_top #(
     // ------------------------------------------------------------------
     // write reports
 
-    wire [1:0] rep_slot = rep_data[1:0];
-    wire       rep_current = rep_valid & rep_data[7:5] == epoch & rot_state[rep_slot] != FREE
-                           & rot_posted[rep_slot] != 0;
+    // Reports are registered on arrival, as the crossing sits by the memory
+    // unit, and the slot is decoded there, so no slot multiplexer is left.
+    reg [SLOTS-1:0] rep_hit;
+    reg [2:0]       rep_epoch_q;
+    integer         n15, n16;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            rep_hit <= 0;
+        else
+            for (n15 = 0; n15 < SLOTS; n15 = n15 + 1)
+                rep_hit[n15] <= rep_valid & rep_data[1:0] == n15[1:0];
+
+    always @(posedge clk)
+        rep_epoch_q <= rep_data[7:5];
+
+    wire       rep_fresh = rep_epoch_q == epoch;
     reg [31:0] rows_written;
 
-    always @(*) begin
-        posted_dec = 0;
-        if (rep_current)
-            posted_dec[rep_slot] = 1'b1;
-    end
+    always @(*)
+        for (n16 = 0; n16 < SLOTS; n16 = n16 + 1)
+            posted_dec[n16] = rep_hit[n16] & rep_fresh & rot_state[n16] != FREE & rot_posted[n16] != 0;
+
+    wire rep_current = |posted_dec;
 
     always @(*) begin
         pending_inc = 0;
@@ -578,7 +623,7 @@ module seq_top #(
     reg [SLOTS-1:0] ready_now, retire;
     always @(*) begin
         for (n4 = 0; n4 < SLOTS; n4 = n4 + 1) begin
-            ready_now[n4] = rot_state[n4] == RECV & ~rot_bad[n4] & rot_written[n4] == ROT_ROWS;
+            ready_now[n4] = rot_state[n4] == RECV & ~rot_bad[n4] & written_full[n4];
             retire[n4] = rot_state[n4] != FREE & rot_state[n4] != READY
                       & (rot_bad[n4] | rot_state[n4] == ISSUED)
                       & rot_pending[n4] == 0 & rot_posted[n4] == 0 & ~owns_area[n4]
@@ -792,6 +837,7 @@ module seq_top #(
                 rot_written[n12] <= 0;
                 rot_next[n12] <= 0;
             end
+            written_full <= 0;
             queue_count <= 0;
             dropped <= 0;
             newly_bad_q <= 0;
@@ -810,8 +856,12 @@ module seq_top #(
                     rot_posted[n12] <= 0;
                 else
                     rot_posted[n12] <= rot_posted[n12] + posted_inc[n12] - posted_dec[n12];
-                if (posted_dec[n12])
+                // written_full follows rot_written == ROT_ROWS exactly, from a
+                // compare made one report ahead, to keep it off the ready path
+                if (posted_dec[n12]) begin
                     rot_written[n12] <= rot_written[n12] + 1'b1;
+                    written_full[n12] <= rot_written[n12] == ROT_ROWS - 1;
+                end
 
                 if (recv_set & fill == n12[1:0])
                     rot_state[n12] <= RECV;
@@ -830,6 +880,7 @@ module seq_top #(
                     rot_pending[n12] <= 0;
                     rot_posted[n12] <= 0;
                     rot_written[n12] <= 0;
+                    written_full[n12] <= 1'b0;
                     rot_next[n12] <= 0;
                 end
             end
@@ -847,6 +898,35 @@ module seq_top #(
                 queue_count <= queue_count + 1'b1;
             end
         end
+
+`ifndef SYNTHESIS
+    // A header admitted or kept while the memory side is already closed but
+    // still seen open leaves its slot in use at the late fall, so it is covered
+    // if every slot in use then is dropped. Only a slot admitted in the cycle
+    // of the fall itself may stay good.
+    reg       fall_seen, fall_admit;
+    reg [1:0] fall_slot;
+    integer   n14;
+
+    // verilator lint_off SYNCASYNCNET
+    always @(posedge clk) begin
+        fall_seen  <= !rst && mem_fall;
+        fall_admit <= admit;
+        fall_slot  <= admit_slot;
+        if (!rst && fall_seen)
+            for (n14 = 0; n14 < SLOTS; n14 = n14 + 1)
+                if (rot_state[n14] != FREE && !rot_bad[n14] && !(fall_admit && fall_slot == n14[1:0])) begin
+                    $display("SEQ ERROR: slot %0d still good after a memory close", n14);
+                    $finish;
+                end
+        for (n14 = 0; n14 < SLOTS; n14 = n14 + 1)
+            if (!rst && written_full[n14] != (rot_written[n14] == ROT_ROWS)) begin
+                $display("SEQ ERROR: written_full of slot %0d disagrees with its count", n14);
+                $finish;
+            end
+    end
+    // verilator lint_on SYNCASYNCNET
+`endif
 
     // ------------------------------------------------------------------
     // counters from the backprojector's status

@@ -465,8 +465,17 @@ module fbp_core #(
 
     // The image crossing's read side forms its valid from the open flag, and
     // the image stage decodes it at once, which left no slack at full size.
+    // The row crossing feeds the row stage the same way and gets the same cell.
     wire        im_mem_valid, im_mem_ready;
     wire [35:0] im_mem_data;
+    wire        row_mem_valid, row_mem_ready;
+    wire [35:0] row_mem_data;
+
+    skid_buffer #(.WIDTH(36)) row_skid (
+        .clk(mem_clk), .rst(mem_rst),
+        .in_valid(row_rd_valid), .in_ready(row_rd_ready), .in_data(row_rd_data),
+        .out_valid(row_mem_valid), .out_ready(row_mem_ready), .out_data(row_mem_data)
+    );
 
     skid_buffer #(.WIDTH(36)) image_skid (
         .clk(mem_clk), .rst(mem_rst),
@@ -480,7 +489,7 @@ module fbp_core #(
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
         .sdram_dqm(sdram_dqm), .sdram_dq_o(sdram_dq_o), .sdram_dq_oe_n(sdram_dq_oe_n), .sdram_dq_i(sdram_dq_i),
         .initialised(mem_initialised),
-        .row_valid(row_rd_valid), .row_ready(row_rd_ready), .row_data(row_rd_data),
+        .row_valid(row_mem_valid), .row_ready(row_mem_ready), .row_data(row_mem_data),
         .rep_valid(rep_valid), .rep_data(rep_data),
         .seg_req_valid(sq_rd_valid), .seg_req_ready(sq_rd_ready), .seg_req_data(sq_rd_data),
         .seg_rsp_valid(sr_wr_valid), .seg_rsp_ready(sr_wr_ready), .seg_rsp_data(sr_wr_data),

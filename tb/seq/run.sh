@@ -69,7 +69,7 @@ PY
 # rows lost after the link keep the rotation good, and readiness follows the
 # last report instead of the count of rows written
 plant lost_rows_ready \
-    "ready_now[n4] = rot_state[n4] == RECV & ~rot_bad[n4] & rot_written[n4] == ROT_ROWS;" \
+    "ready_now[n4] = rot_state[n4] == RECV & ~rot_bad[n4] & written_full[n4];" \
     "ready_now[n4] = rot_state[n4] == RECV & ~rot_bad[n4] & rot_pending[n4] == 0 & rot_posted[n4] == 0;" \
     "        if (wr_lost)
             bad_set[wr_slot] = 1'b1;" ""
@@ -87,7 +87,12 @@ plant link_error_hits_received "        if ((link_drop | ~run) & fill_valid & ~r
 plant retire_with_posted "rot_pending[n4] == 0 & rot_posted[n4] == 0 & ~owns_area[n4]" \
     "rot_pending[n4] == 0 & ~owns_area[n4]"
 # write reports from before a memory reset are counted
-plant stale_reports "wire       rep_current = rep_valid & rep_data[7:5] == epoch &" "wire       rep_current = rep_valid &"
+plant stale_reports "wire       rep_fresh = rep_epoch_q == epoch;" "wire       rep_fresh = 1'b1;"
+# a memory close leaves the rotations in use good
+plant memory_close_keeps_slots "if (mem_fall & rot_state[n3] != FREE)" "if (mem_fall & rot_state[n3] == ISSUED)"
+# readiness flagged one report early
+plant written_full_early "written_full[n12] <= rot_written[n12] == ROT_ROWS - 1;" \
+    "written_full[n12] <= rot_written[n12] == ROT_ROWS - 2;"
 # no overrun check on free areas
 plant no_area_check "if (run & free_slot_found & free_count >= DET_ROWS) begin" "if (run & free_slot_found) begin"
 # table writes accepted while running
