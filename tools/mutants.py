@@ -9,16 +9,21 @@ file moves around it. When an anchor is no longer found exactly once the
 run fails, and the row must be pointed at the line's new text by hand.
 
   mutants.py draw --table T --count N --seed S FILE...   add N rows
-  mutants.py run  --table T --build DIR [--only ID]       apply and check
+  mutants.py run  --table T --build DIR [--only ID] [--jobs N]   apply and check
+
+Rows are checked side by side, --jobs at a time (default 3), and reported
+in table order.
 """
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
 import shutil
 import subprocess
 import sys
+import time
 
 # operator name -> (pattern, replacement function); every pattern is applied
 # to the code part of a line only, never to comments or strings
@@ -181,44 +186,57 @@ def run(args):
         print("mutants: fewer than three listed faults in %s" % args.table)
         print("0 passed, 1 failed")
         return 1
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = {pool.submit(check_row, row, args): row["id"] for row in rows}
+        for future in concurrent.futures.as_completed(futures):
+            results[futures[future]] = future.result()
     killed = 0
     problems = 0
     for row in rows:
-        work = os.path.abspath(os.path.join(args.build, row["id"]))
-        try:
-            copy_tree(work, args.build)
-            target = os.path.join(work, row["file"])
-            text, changed = mutate_text(open(target).read(), row)
-            open(target, "w").write(text)
-        except (ValueError, OSError) as error:
-            print("mutants: %s cannot be applied: %s" % (row["id"], error))
-            problems += 1
-            continue
-        log = os.path.join(args.build, row["id"] + ".log")
-        netlist = os.path.abspath(args.netlist)
-        if row["check"].startswith("make"):
-            command = "%s BUILD=%s NETLIST=%s" % (row["check"], os.path.join(work, "build"), netlist)
-        else:
-            command = "%s %s" % (row["check"], os.path.join(work, "build"))
-        if row["check"] == "make pins":
-            # the netlist does not depend on the constraints, so take the built one
-            command = "python3 flow/check_pins.py --netlist %s --lpf constraints/fbp.lpf" % netlist
-        try:
-            result = subprocess.run(command, shell=True, cwd=work, stdout=open(log, "w"),
-                                    stderr=subprocess.STDOUT, timeout=args.timeout)
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            print("mutants: %s timed out, which is not a detection" % row["id"])
-            problems += 1
-            continue
-        if code != 0:
+        caught, message = results[row["id"]]
+        print(message)
+        if caught:
             killed += 1
-            print("mutants: %s caught by '%s' (%s: %s)" % (row["id"], row["check"], row["file"], changed))
         else:
             problems += 1
-            print("mutants: %s SURVIVED '%s' (%s: %s)" % (row["id"], row["check"], row["file"], changed))
     print("%d passed, %d failed" % (killed, problems))
     return 0 if problems == 0 else 1
+
+
+def check_row(row, args):
+    """Apply one row in its own copy and run its check; (caught, message)."""
+    work = os.path.abspath(os.path.join(args.build, row["id"]))
+    try:
+        copy_tree(work, args.build)
+        target = os.path.join(work, row["file"])
+        text, changed = mutate_text(open(target).read(), row)
+        open(target, "w").write(text)
+    except (ValueError, OSError) as error:
+        return False, "mutants: %s cannot be applied: %s" % (row["id"], error)
+    log = os.path.join(args.build, row["id"] + ".log")
+    netlist = os.path.abspath(args.netlist)
+    if row["check"].startswith("make"):
+        command = "%s BUILD=%s NETLIST=%s" % (row["check"], os.path.join(work, "build"), netlist)
+    else:
+        command = "%s %s" % (row["check"], os.path.join(work, "build"))
+    if row["check"] == "make pins":
+        # the netlist does not depend on the constraints, so take the built one
+        command = "python3 flow/check_pins.py --netlist %s --lpf constraints/fbp.lpf" % netlist
+    start = time.time()
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(command, shell=True, cwd=work, stdout=output,
+                                    stderr=subprocess.STDOUT, timeout=args.timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        return False, "mutants: %s timed out, which is not a detection" % row["id"]
+    took = time.time() - start
+    if code != 0:
+        return True, "mutants: %s caught by '%s' in %.0f s (%s: %s)" % (row["id"], row["check"], took,
+                                                                    row["file"], changed)
+    return False, "mutants: %s SURVIVED '%s' in %.0f s (%s: %s)" % (row["id"], row["check"], took,
+                                                                row["file"], changed)
 
 
 def main():
@@ -235,6 +253,7 @@ def main():
     p.add_argument("--netlist", default="build/synth/fbp_top.json")
     p.add_argument("--timeout", type=int, default=1200)
     p.add_argument("--only", nargs="*")
+    p.add_argument("--jobs", type=int, default=int(os.environ.get("MUTANT_JOBS", "3")))
     args = parser.parse_args()
     os.makedirs(getattr(args, "build", "."), exist_ok=True)
     return draw(args) if args.command == "draw" else run(args)

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs every unit testbench's run.sh side by side; fails if any is missing or fails
 build=${1:-build/unit}
-units="common link front filter bp mem net seq"
+# the slowest first
+units="link mem bp filter common seq net front"
 jobs=${UNIT_JOBS:-4}
 mkdir -p "$build"
 for unit in $units; do

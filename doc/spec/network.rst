@@ -401,6 +401,16 @@ image packets). It covers:
 * an Ethernet receive reset in the middle of a write request (no response,
   nothing written), and a request sent as such a reset ends (answered at
   once in both clock offsets);
+* an Ethernet receive reset with the receive crossing full (a 526-byte and a
+  1,518-byte frame behind a slow 256-word read, 8 entries left), once while
+  the parser waits and once 100 bytes into its read of the first frame. The
+  frames in the crossing are neither executed nor answered, the 256-word
+  read is answered, a request sent in the first cycle after the reset ends
+  (its SFD 88 ns later) is answered at once, and the receive counters
+  restart;
+* a request sent as soon as the crossing reopens after a receive reset
+  (64 ns after the reset ends), and a read of the receive block whose first
+  word meets a receive reset (status 0x0001_0000 and zero data);
 * a network reset in the middle of a 256-word request and an image, after
   which the PHY is reset again, the request's session and sequence numbers
   run again, and the image sequence number restarts at zero.
@@ -416,7 +426,8 @@ answered:
   four bytes after the SFD, an SFD alone and a preamble alone, and a bad FCS
   on an ARP request and on a 256-word write (none answered or executed,
   ``RX_DROPPED`` and ``RX_FCS_ERRORS`` as counted above);
-* IPv4 headers with IHL 6 and 15, a header sum without the end-around carry,
+* IPv4 headers with IHL 0 to 4 (header sum over 20 bytes), 6 and 15, a
+  header sum without the end-around carry,
   fragments with MF set and at offset 1,480, another UDP port, an IPv4
   length past the end of the frame, and ARP requests and replies not for the
   board (all ignored and counted in ``FRAMES_IGNORED``);
@@ -426,5 +437,12 @@ answered:
   frame read out is one frame sent, byte for byte and in order, and the
   dropped requests run once each when resent.
 
-Not covered yet: IHL below 5, a receive reset while the crossing is full, and
-line coverage of the network unit in its own bench.
+Throughout the run the bench asserts that no port takes a transfer while
+the logic behind it is in reset. During the Ethernet receive reset, that is
+the receive crossing's write side and the receive block port, and from the
+third mem_clk cycle of that reset on the crossing's read side, and every
+answer of the receive block must carry ``reg_err``. During the network
+reset, it is the master port, image read requests, slot releases and the
+crossing's read side.
+
+Not covered yet: line coverage of the network unit in its own bench.

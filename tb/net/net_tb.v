@@ -491,6 +491,8 @@ module net_tb;
     integer   sent_next = 0, sent_skipped = 0;
     integer   crossing_min_free = 2048;
     integer   sfd_room [0:255];
+    reg       sfd_open [0:255];
+    integer   sfd_time [0:255];
     integer   sfd_count = 0;
 
     task match_crossing_frame(input good);
@@ -521,7 +523,10 @@ module net_tb;
         end
     endtask
 
+    // a frame cut by a receive reset is dropped by the parser, so the check drops it too
     always @(posedge mem_clk) begin
+        if (!dut.rx_rd_open)
+            crossing_len = 0;
         if (crossing_check && dut.rx_rd_valid && dut.rx_rd_ready) begin
             if (crossing_len < 2048)
                 crossing_frame[crossing_len] = dut.rx_rd_data[7:0];
@@ -544,6 +549,8 @@ module net_tb;
         // room seen by the MAC at each SFD
         if (crossing_check && dut.receive.state == 3'd1 && dut.receive.rx_dv && dut.receive.rx_byte == 8'hD5) begin
             sfd_room[sfd_count % 256] = dut.rx_wr_free;
+            sfd_open[sfd_count % 256] = dut.rx_wr_open;
+            sfd_time[sfd_count % 256] = $time;
             sfd_count = sfd_count + 1;
         end
     end
@@ -577,6 +584,7 @@ module net_tb;
     reg [31:0] bus_rdata = 32'd0;
     reg        bus_err = 1'b0;
     integer    bus_wait = -1;
+    integer    bus_delay = 0;
 
     wire [7:0] bus_block = reg_addr[19:12];
     wire       rx_block = bus_block == 8'h04;
@@ -617,7 +625,7 @@ module net_tb;
                 proc_writes = proc_writes + 1;
             end
         end else if (reg_stb && !rx_block) begin
-            bus_wait    <= $unsigned($random) % 5;
+            bus_wait    <= $unsigned($random) % 5 + bus_delay;
             bus_we_q    <= reg_we;
             bus_addr_q  <= reg_addr;
             bus_wdata_q <= reg_wdata;
@@ -704,6 +712,50 @@ module net_tb;
         mem_in_reset = 1'b0;
         mem_ready    = 1'b1;
         domain_in_reset[2] = 1'b0;
+    end
+
+    // ------------------------------------------------------------------
+    // no port takes a transfer while the logic behind it is in reset
+
+    // The far side of a crossing closes two of its own cycles after the
+    // reset, so the mem_clk checks start on the third.
+    integer rx_reset_cycles = 0;
+    integer rx_reset_accesses = 0;
+
+    always @(posedge mem_clk) rx_reset_cycles <= rx_rst ? rx_reset_cycles + 1 : 0;
+
+    always @(posedge rx_clk) if (rx_rst) begin
+        if (dut.rx_wr_valid && dut.rx_wr_ready) begin
+            errors = errors + 1;
+            $display("%t ERROR: receive crossing took a byte during the receive reset", $realtime);
+        end
+        if (rx_reg_stb || rx_reg_ack) begin
+            errors = errors + 1;
+            $display("%t ERROR: receive block port active during the receive reset (stb %b ack %b)",
+                     $realtime, rx_reg_stb, rx_reg_ack);
+        end
+    end
+
+    always @(posedge mem_clk) begin
+        if (rx_reset_cycles >= 3 && dut.rx_rd_valid && dut.rx_rd_ready) begin
+            errors = errors + 1;
+            $display("%t ERROR: receive crossing delivered a byte %0d cycles into the receive reset",
+                     $realtime, rx_reset_cycles);
+        end
+        if (rx_reset_cycles >= 3 && xing_ack) begin
+            rx_reset_accesses = rx_reset_accesses + 1;
+            if (!xing_err) begin
+                errors = errors + 1;
+                $display("%t ERROR: receive block access answered without error during its reset", $realtime);
+            end
+        end
+        if (net_rst && (reg_stb || (rd_req_valid && rd_req_ready) || img_release_valid
+                        || (dut.rx_rd_valid && dut.rx_rd_ready))) begin
+            errors = errors + 1;
+            $display("%t ERROR: network port active during the network reset (reg %b, read %b, release %b, crossing %b)",
+                     $realtime, reg_stb, rd_req_valid && rd_req_ready, img_release_valid,
+                     dut.rx_rd_valid && dut.rx_rd_ready);
+        end
     end
 
     // ------------------------------------------------------------------
@@ -1090,6 +1142,9 @@ module net_tb;
     reg     seen;
     integer first_frame_dropped = 0;
     reg [31:0] value;
+    reg [8*40-1:0] label;
+    integer    filler, longest, reopen_wait, first_dropped, reset_time, probe_sfd, variant;
+    reg [31:0] blocker_sequence, probe_sequence;
 
     initial begin
         phy_low = 0;
@@ -1418,10 +1473,16 @@ module net_tb;
         send_runt(1'b0);
         answered_next("46-byte ARP request", before, value);
 
-        // fragments with no FCS: four bytes, the SFD alone, a preamble alone
+        // fragments with no FCS: four to six bytes, the SFD alone, a preamble alone
         before = responses_seen;
         send_fragment(7, 1'b1, 4);
         answered_next("four bytes after the SFD", before, value);
+        before = responses_seen;
+        send_fragment(7, 1'b1, 5);
+        answered_next("five bytes after the SFD", before, value);
+        before = responses_seen;
+        send_fragment(7, 1'b1, 6);
+        answered_next("six bytes after the SFD", before, value);
         before = responses_seen;
         send_fragment(7, 1'b1, 0);
         answered_next("SFD alone", before, value);
@@ -1445,7 +1506,7 @@ module net_tb;
               "write with a bad FCS not executed");
 
         // the preamble alone is no frame and is not counted
-        expect_counts("runts and bad FCS", 0, 0, 9, 0, 9, 2, 6);
+        expect_counts("runts and bad FCS", 0, 0, 11, 0, 11, 2, 8);
         check(sent_skipped == 0 && sent_next == sent_count, "runt case lost for crossing room");
 
         $display("%t IPv4 options, fragments and other addresses", $realtime);
@@ -1638,6 +1699,141 @@ module net_tb;
         quiet(300);
         check(arp_seen == value + 1, "ARP reply after the burst");
         expect_counts("after the resend", 0, 1, resent, 1, resent + 2, 0, 0);
+        crossing_check = 1'b0;
+
+        // IHL 0 to 4 in an otherwise good request, header sum over 20 bytes
+        $display("%t IPv4 header length under five words", $realtime);
+        crossing_start;
+        count_base;
+        value = arp_seen;
+        for (i = 0; i < 5; i = i + 1) begin
+            before = responses_seen;
+            sequence_number = sequence_number + 1;
+            build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+            put8(14, 8'h40 + i);
+            ip_header_sum(20, 1'b1);
+            send_frame(1'b0);
+            $sformat(label, "request with IHL %0d", i);
+            answered_next(label, before, value);
+        end
+        expect_counts("IHL under 5", 5, 0, 5, 0, 10, 0, 0);
+        check(sent_skipped == 0 && sent_next == sent_count, "IHL case lost for crossing room");
+
+        // A slow 256-word read holds the parser off while a 526-byte and a
+        // 1,518-byte frame fill the crossing to its last entries. The receive
+        // domain alone is then reset, once while the parser waits and once
+        // 100 bytes into its read of the full crossing, and a request follows
+        // at once.
+        for (variant = 0; variant < 2; variant = variant + 1) begin
+            $display("%t receive reset with the crossing full, %0s", $realtime,
+                     variant ? "parser reading" : "parser waiting");
+            crossing_start;
+            before = proc_writes + mem_writes;
+            first_response = responses_seen;
+            bus_delay = 40;
+            sequence_number = sequence_number + 1;
+            blocker_sequence = sequence_number;
+            build_request(8'd1, 8'd255, session, sequence_number, 32'h02000, 16'h4252, 0);
+            send_frame(1'b0);
+            quiet(20);
+
+            for (k = 0; k < 117; k = k + 1) wr_words[k] = 32'hF111_0000 + k;
+            sequence_number = sequence_number + 1;
+            build_request(8'd2, 8'd116, session, sequence_number, 32'h02100, 16'h4252, 0);
+            filler = sent_count;
+            send_frame(1'b0);
+            for (k = 0; k < 256; k = k + 1) wr_words[k] = 32'hF222_0000 + k;
+            sequence_number = sequence_number + 1;
+            build_request(8'd2, 8'd255, session, sequence_number, 32'h02300, 16'h4252, 436);
+            check(frame_len == 1518, "longest frame built");
+            longest = sent_count;
+            send_frame(1'b0);
+            quiet(50);
+            check(sfd_room[filler] >= 1519 && sfd_room[longest] >= 1519, "both frames taken into the crossing");
+            check(crossing_min_free < 60, "crossing full");
+            check(responses_seen == first_response, "blocking read still running");
+            $display("%t crossing full: room %0d and %0d at the SFDs, %0d entries free", $realtime,
+                     sfd_room[filler], sfd_room[longest], crossing_min_free);
+
+            if (variant) begin
+                bus_delay = 0;
+                wait (dut.rx_rd_valid && dut.rx_rd_ready);
+                quiet(100);
+            end
+            tb_rx_rst = 1'b1;
+            #200 tb_rx_rst = 1'b0;
+            bus_delay = 0;
+            @(negedge rx_rst);
+            reset_time = $time;
+            sequence_number = sequence_number + 1;
+            probe_sequence = sequence_number;
+            build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+            probe_sfd = sfd_count;
+            send_frame(1'b0);
+            k = 0;
+            while (responses_seen < first_response + 2 && k < 40000) begin quiet(1); k = k + 1; end
+
+            // a frame whose SFD came before the crossing reopened is dropped, and the resend is answered
+            check(sfd_count == probe_sfd + 1, "SFD of the request after the reset seen");
+            first_dropped = !(sfd_open[probe_sfd % 256] && sfd_room[probe_sfd % 256] >= 1519);
+            $display("%t request SFD %0d ns after the receive reset ended: crossing %0s, room %0d, %0d responses",
+                     $realtime, sfd_time[probe_sfd % 256] - reset_time, first_dropped ? "closed" : "open",
+                     sfd_room[probe_sfd % 256], responses_seen - first_response);
+            if (first_dropped && responses_seen == first_response + 1) begin
+                send_frame(1'b0);
+                wait_response(first_response + 1);
+            end
+            check(responses_seen == first_response + 2, "blocking read and the request after the reset answered");
+            check(response_sequence[first_response % 256] == blocker_sequence
+                  && response_status[first_response % 256] == 32'd0, "blocking read answered");
+            check(response_sequence[(first_response + 1) % 256] == probe_sequence, "request after the reset answered");
+            check_response(8'd1, 8'd0, 32'h0, 32'd0);
+            check(rd_words[0] == 32'h4246_5031, "ID read after the receive reset");
+            check(proc_writes + mem_writes == before, "frames in the crossing at the reset not executed");
+            check(!sent_seen[filler] && !sent_seen[longest], "frames in the crossing at the reset not read out whole");
+            transact(8'd1, 8'd2, 32'h04000, 32'd0);
+            check(rd_words[0] == 2 && rd_words[1] == 0 && rd_words[2] == first_dropped,
+                  "receive counters after the reset with the crossing full");
+        end
+
+        // a request sent as soon as the crossing reopens
+        tb_rx_rst = 1'b1;
+        #200 tb_rx_rst = 1'b0;
+        @(negedge rx_rst);
+        reset_time = $time;
+        wait (dut.rx_wr_open === 1'b1);
+        reopen_wait = $time - reset_time;
+        k = responses_seen;
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd0, session, sequence_number, 32'h0, 16'h4252, 0);
+        send_frame(1'b0);
+        wait_response(k);
+        check_response(8'd1, 8'd0, 32'h0, 32'd0);
+        check(rd_words[0] == 32'h4246_5031, "ID read right after the crossing reopened");
+        $display("%t crossing reopened %0d ns after the receive reset ended", $realtime, reopen_wait);
+
+        // a read of the receive block whose first word meets the reset
+        $display("%t receive reset under a receive block read", $realtime);
+        sequence_number = sequence_number + 1;
+        build_request(8'd1, 8'd2, session, sequence_number, 32'h04000, 16'h4252, 0);
+        k = responses_seen;
+        before = rx_reset_accesses;
+        fork
+            send_frame(1'b0);
+            begin
+                wait (reg_stb && rx_block);
+                tb_rx_rst = 1'b1;
+                #2000 tb_rx_rst = 1'b0;
+            end
+        join
+        wait_response(k);
+        check_response(8'd1, 8'd2, 32'h04000, 32'h0001_0000);
+        check(rd_words[0] == 0 && rd_words[1] == 0 && rd_words[2] == 0, "no data from a block in reset");
+        wait (rx_rst === 1'b0);
+        quiet(50);
+        transact(8'd1, 8'd2, 32'h04000, 32'd0);
+        check(rd_words[0] == 1 && rd_words[1] == 0 && rd_words[2] == 0, "receive counters after the cut read");
+        $display("%t receive block answers during its reset: %0d", $realtime, rx_reset_accesses - before);
         crossing_check = 1'b0;
 
         $display("%t network reset during an image and a request", $realtime);

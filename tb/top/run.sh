@@ -16,6 +16,8 @@ build=$(mkdir -p "$1" && cd "$1" && pwd)
 mode=${2:-ci}
 netlist=${SMOKE_NETLIST:-}
 jobs=${JOBS:-4}
+# ci: six scenarios at a time
+[ "$mode" = ci ] && jobs=${JOBS:-6}
 run_timeout=${RUN_TIMEOUT:-600}
 
 cases=${CASES:-$root/tests/cases}
@@ -29,33 +31,33 @@ done
 models=$(ls "$root"/tb/models/*.v)
 bench="$root/tb/top/tb_top.v $root/tb/top/link_tx.v $root/tb/top/sdram_model.v $root/tb/top/rgmii_host.v"
 
-# scenario table: name case scenario plusargs
+# scenario table: name case scenario plusargs, the slowest first
 ci_runs() {
     cat <<'EOF'
-normal_small       small       normal
+r5_mem_segment     mid         r5_mem_segment
+r5_proc_segment    mid         r5_proc_segment
+link_pacing        mid         link_pacing
 normal_mid         mid         normal
 normal_row768      row768      normal
-stalls             small       stalls
-drift              small       drift           +link_ppm=60 +link_drift_ppm=100 +link_drift_us=40 +rxc_ppm=-60 +rxc_drift_ppm=100 +rxc_drift_us=30
-link_crc           small_drop  link_crc
-link_missing       small_drop  link_missing
-link_repeat        small_drop  link_repeat
+reset_link         small       reset_link
+r6_sweep_skew      small       r6_sweep        +link_ppm=100 +link_skew_ps=150 +pll_seed=3 +minimum_spacing
+r4                 small       r4
+r5_proc_row        small       r5_proc_row
 link_unlock        small_drop  link_unlock
 link_clock_stop    small_drop  link_clock_stop
-reset_link         small       reset_link
 reset_proc         small       reset_proc
-reset_mem          small       reset_mem
 reset_rx           small       reset_rx
-r4                 small       r4
-r5_proc_segment    mid         r5_proc_segment
-r5_proc_row        small       r5_proc_row
-r5_mem_segment     mid         r5_mem_segment
+reset_mem          small       reset_mem
 r6_sweep_slow_osc  small       r6_sweep        +osc_ppm=-100 +link_ppm=100 +rxc_ppm=100 +pll_seed=1
 r6_sweep_fast_osc  small       r6_sweep        +osc_ppm=100 +link_ppm=-100 +rxc_ppm=-100 +pll_seed=2
-r6_sweep_skew      small       r6_sweep        +link_ppm=100 +link_skew_ps=150 +pll_seed=3 +minimum_spacing
-session            small       session
+link_missing       small_drop  link_missing
+link_repeat        small_drop  link_repeat
+stalls             small       stalls
+normal_small       small       normal
+link_crc           small_drop  link_crc
+drift              small       drift           +link_ppm=60 +link_drift_ppm=100 +link_drift_us=40 +rxc_ppm=-60 +rxc_drift_ppm=100 +rxc_drift_us=30
 s4_late_error      small       s4_late_error
-link_pacing        mid         link_pacing
+session            small       session
 EOF
 }
 

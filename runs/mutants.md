@@ -16,3 +16,54 @@ was applied to a copy of the tree and the row's check run on the copy.
 6 passed, 0 failed. The RTL faults were drawn from the units whose code
 had settled by then; the backprojector, network unit and top-level
 testbench were still changing and have no fault yet.
+
+# Planted faults in the backprojector, network unit and link receiver
+
+Six rows were added with `tools/mutants.py draw`, seed 8, one call per
+unit: one in `rtl/bp` (without `bp_issue.v` and `bp_scaler.v`), two in
+`rtl/net` (without `net_tx.v`, `net_bridge.v` and `net_image.v`) and one in
+`rtl/link`. The net and link calls each drew a line whose text occurs twice
+in its file (M09, M10). The run cannot place such a fault, because rows are
+found by their anchor, so both stay in the table with the status
+`ambiguous`, and one more row was drawn for each unit with seed 9 (M11,
+M12). The draw does not yet skip lines that occur more than once.
+
+    python3 tools/mutants.py run --table tests/mutants.tsv --build build/mutants_new \
+        --only M07 M08 M11 M12 --jobs 2
+
+| Fault | File | Change | Check | Result |
+|---|---|---|---|---|
+| M07 | rtl/bp/bp_loader.v | `pending <= 1'b1` stuck at 0 when lane 15 is loaded | tb/bp/run.sh | caught: mid_mixed, mid_reset and mid_slow fail |
+| M08 | rtl/net/net_mdio.v | `&& bit_count >= 7'd48` to `\|\| bit_count >= 7'd48` in the MDIO read sampling | tb/net/run.sh | caught: `MDIO read gave 0000ffff` in both clock offsets |
+| M09 | rtl/net/net_rx_mac.v | `count_frame <= 1'b0` | tb/net/run.sh | ambiguous, not run |
+| M10 | rtl/link/link_monitor.v | `window_valid <= 1'b0` | tb/link/run.sh | ambiguous, not run |
+| M11 | rtl/net/net_rx_mac.v | a frame needs 6 bytes after the SFD instead of 5 to reach the crossing | tb/net/run.sh | survived at first, caught once the bench sent 5- and 6-byte fragments |
+| M12 | rtl/link/link_top.v | `gear_out[4 * lane + 3]` to `gear_out[5 * lane + 3]` | tb/link/run.sh | caught by the bench's lint (SELRANGE, UNDRIVEN, MULTIDRIVEN) and its warning-free compile rule, before any simulation |
+
+M11 survived the network bench as it stood, because no frame of exactly five
+bytes after the SFD was sent, and a 4-byte fragment behaves the same with
+and without the fault. The specification forwards every frame whose SFD
+finds room, so a 5-byte fragment must reach the crossing as one entry
+carrying a bad verdict. The bench now also sends fragments of five and six
+bytes, each followed by a request that must be answered, and with the fault
+the crossing check reports `runt case lost for crossing room`. Note that
+the fault changes nothing at the unit's ports (the fragment is dropped and
+counted either way), so only the crossing check catches it.
+
+M12 is caught only at lint. The same index error in a form that lints
+cleanly would have to be caught by the link simulations, which did not run
+on this row.
+
+The whole table then ran as the `mutants` stage of `.ci/run` in a clean
+copy of the tree, three rows at a time, in 220 s on a machine with a load
+of 10 to 35:
+
+    mutants: M07 caught by 'tb/bp/run.sh' in 165 s (rtl/bp/bp_loader.v: pending   <= 1'b0;)
+    mutants: M08 caught by 'tb/net/run.sh' in 43 s (rtl/net/net_mdio.v: if (phase == 6'd31 && reading || bit_count >= 7'd48))
+    mutants: M11 caught by 'tb/net/run.sh' in 41 s (rtl/net/net_rx_mac.v: forward_last <= keep && fifo_open && length >= 6;)
+    mutants: M12 caught by 'tb/link/run.sh' in 2 s (rtl/link/link_top.v: .Q0(gear_out[5 * lane + 3]), .Q1(gear_out[4 * lane + 2]),)
+    10 passed, 0 failed
+
+M01 to M06 were caught as before. `tools/mutants.py run` needs a git
+checkout, because it copies the files that git tracks; in a plain copy of
+the files it stops with a `git ls-files` error, which fails the stage.
