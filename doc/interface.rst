@@ -109,7 +109,7 @@ Each image row leaves as one UDP packet from port 16967 to ``HOST_IP`` and
    * - 2 .. 3
      - rotation number
    * - 4
-     - detector row (slice)
+     - [3:0] detector row (slice), [5:4] zero, [6] scaler clamp, [7] filter clamp (below)
    * - 5
      - ring slot
    * - 6 .. 7
@@ -122,6 +122,19 @@ Each image row leaves as one UDP packet from port 16967 to ``HOST_IP`` and
      - image sequence number, counting every image sent since the network reset
    * - 16 ..
      - pixels x = 0 .. width - 1, 16 bits each
+
+Bits 7 and 6 of byte 4 tell the host that the slice left the input class
+of the specification and may be wrong. Bit 7 is set when the correction,
+a transform, a kernel product or a stored sample clamped a value in any
+row of the slice in its rotation. The transforms and products carry two
+detector rows at a time, and their clamps flag the slices of both rows.
+Bit 6 is set when the scaler clamped any pixel of the slice, as
+``SCALE_SHIFT`` (18-bit saturation) or as the pixel clamp to 0 or 65535.
+Both bits are known before the first row of a slice is sent, so every
+packet of a slice carries the same byte 4. Inside the input class bit 7
+is clear, and bit 6 is clear too when the scaler registers leave room for
+the image's range, so byte 4 is the detector row as before. The counts are in
+the processing block's ``SAT`` registers.
 
 Register map
 ============

@@ -166,7 +166,12 @@ destination, loads the case's registers in runs of up to 256 words and sets
      - small, mid, row768
      - Every rotation of the case. Every image must arrive whole and equal
        the model bit for bit, with no extra or repeated rows, and the first
-       word through each stream crossing must be a ``START``.
+       word through each stream crossing must be a ``START``. Byte 4 of
+       every image header must equal the model's, and the ``SAT``
+       registers read after the last rotation must equal the model's counts
+       and rotation number. These are zero and the flags clear, except for
+       five scaler clamps in ``row768``, which set bit 6 of its one image. The ``stalls``, ``drift``
+       and ``r6_sweep`` scenarios check the same.
      -
    * - ``stalls``
      - small
@@ -253,6 +258,14 @@ destination, loads the case's registers in runs of up to 256 words and sets
        bit-exact, so the rotation after the drop was taken at its index
        pulse.
      - F2
+   * - ``saturation``
+     - small_sat
+     - The normal run on a case outside the input class of the
+       specification (fins in detector row 1, the scaler's full scale below
+       the peak). The header flags of every image row and the ``SAT``
+       registers after the last rotation must equal the model, and the run
+       fails unless the counts are nonzero and some rows are flagged.
+     -
 
 The first-cycle access
 ----------------------

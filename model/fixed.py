@@ -24,6 +24,19 @@ def saturate(value, width):
     return np.clip(np.asarray(value, dtype=np.int64), low, (1 << (width - 1)) - 1)
 
 
+def clamped(value, width):
+    """True where saturate(value, width) changes the value."""
+    value = np.asarray(value, dtype=np.int64)
+    return (value < -(1 << (width - 1))) | (value > (1 << (width - 1)) - 1)
+
+
+def _count(events, value, width):
+    """Add the clamps of value, per leading index, into events."""
+    if events is not None:
+        changed = clamped(value, width)
+        events += changed.reshape(events.shape[0], -1).sum(axis=1)
+
+
 def wrap(value, width):
     value = np.asarray(value, dtype=np.int64) & ((np.int64(1) << width) - 1)
     return np.where(value >= (np.int64(1) << (width - 1)), value - (np.int64(1) << width), value)
@@ -47,6 +60,14 @@ def correct(raw, offset, gain, fmt=None):
             raise ValueError(f"{name} is not 16-bit unsigned")
     product = (raw - offset) * gain
     return saturate(round_shift(product, fmt.gain_frac), params.SAMPLE_WIDTH)
+
+
+def correction_events(raw, offset, gain, fmt=None):
+    """Clamped corrected samples, per row (summed over the last axis)."""
+    fmt = _format(fmt)
+    product = (np.asarray(raw, dtype=np.int64) - np.asarray(offset, dtype=np.int64)) \
+        * np.asarray(gain, dtype=np.int64)
+    return clamped(round_shift(product, fmt.gain_frac), params.SAMPLE_WIDTH).sum(axis=-1)
 
 
 # Transform
@@ -81,11 +102,12 @@ def halve(value):
     return (value + ((value >> 1) & value & 1)) >> 1
 
 
-def _butterfly_out(value, stage, n_unscaled, stats, width):
+def _butterfly_out(value, stage, n_unscaled, stats, width, events=None):
     if stage >= n_unscaled:
         value = halve(value) if params.BUTTERFLY_ROUNDING == "half-even" else (value + 1) >> 1
     if stats is not None:
         _record(stats, f"butterfly {stage}", value)
+    _count(events, value, width)
     return saturate(value, width)
 
 
@@ -94,11 +116,13 @@ def _record(stats, name, value):
     stats[name] = max(stats.get(name, 0), peak)
 
 
-def fft_r22(re, im, n_unscaled, stats=None, width=None):
+def fft_r22(re, im, n_unscaled, stats=None, width=None, events=None):
     """Radix-2^2 DIF transform along the last axis, natural order out.
 
     stats, if given, is a dict that collects the largest magnitude before
-    saturation at every butterfly and twiddle stage."""
+    saturation at every butterfly and twiddle stage. events, if given, is an
+    int64 array with one entry per transform (the leading axes flattened),
+    to which every part that a butterfly or twiddle output clamps adds one."""
     width = params.FFT_WIDTH if width is None else width
     re = np.asarray(re, dtype=np.int64)
     im = np.asarray(im, dtype=np.int64)
@@ -125,8 +149,8 @@ def fft_r22(re, im, n_unscaled, stats=None, width=None):
         # first butterfly over n1
         a_re = np.stack([r[:, :, 0] + r[:, :, 1], r[:, :, 0] - r[:, :, 1]], axis=2)
         a_im = np.stack([i[:, :, 0] + i[:, :, 1], i[:, :, 0] - i[:, :, 1]], axis=2)
-        a_re = _butterfly_out(a_re, stage, n_unscaled, stats, width)
-        a_im = _butterfly_out(a_im, stage, n_unscaled, stats, width)
+        a_re = _butterfly_out(a_re, stage, n_unscaled, stats, width, events)
+        a_im = _butterfly_out(a_im, stage, n_unscaled, stats, width, events)
         stage += 1
 
         # -j on k1 = 1, n2 = 1
@@ -139,8 +163,8 @@ def fft_r22(re, im, n_unscaled, stats=None, width=None):
                          a_re[:, :, :, 0] - a_re[:, :, :, 1]], axis=3)
         b_im = np.stack([a_im[:, :, :, 0] + a_im[:, :, :, 1],
                          a_im[:, :, :, 0] - a_im[:, :, :, 1]], axis=3)
-        b_re = _butterfly_out(b_re, stage, n_unscaled, stats, width)
-        b_im = _butterfly_out(b_im, stage, n_unscaled, stats, width)
+        b_re = _butterfly_out(b_re, stage, n_unscaled, stats, width, events)
+        b_im = _butterfly_out(b_im, stage, n_unscaled, stats, width, events)
         stage += 1
 
         # twiddle W_span^(n3 (k1 + 2 k2))
@@ -155,6 +179,8 @@ def fft_r22(re, im, n_unscaled, stats=None, width=None):
             t_im = round_shift(b_re * w_im + b_im * w_re, params.TWIDDLE_FRAC)
             if stats is not None:
                 _record(stats, f"twiddle {stage // 2 - 1}", np.concatenate([t_re.ravel(), t_im.ravel()]))
+            _count(events, t_re, width)
+            _count(events, t_im, width)
             b_re = saturate(t_re, width)
             b_im = saturate(t_im, width)
 
@@ -166,9 +192,9 @@ def fft_r22(re, im, n_unscaled, stats=None, width=None):
     return x_re[:, order].reshape(shape), x_im[:, order].reshape(shape)
 
 
-def ifft_r22(re, im, n_unscaled, stats=None):
+def ifft_r22(re, im, n_unscaled, stats=None, events=None):
     """Inverse transform without 1/N: real and imaginary swapped at both ends."""
-    out_im, out_re = fft_r22(im, re, n_unscaled, stats)
+    out_im, out_re = fft_r22(im, re, n_unscaled, stats, events=events)
     return out_re, out_im
 
 
@@ -223,7 +249,10 @@ def filter_trace(a, b, kernel_re, kernel_im, geom, fmt=None, stats=None):
     windows = _windows_in(a, b, geom, fmt)
     forward = None if stats is None else {}
     inverse = None if stats is None else {}
-    spectra = [fft_r22(w_re, w_im, fmt.fwd_unscaled, forward, params.FORWARD_WIDTH)
+    batch = int(np.prod(a.shape[:-1], dtype=np.int64))
+    events = {stage: np.zeros(batch, dtype=np.int64)
+              for stage in ("forward", "kernel", "inverse", "stored_a", "stored_b")}
+    spectra = [fft_r22(w_re, w_im, fmt.fwd_unscaled, forward, params.FORWARD_WIDTH, events["forward"])
                for w_re, w_im in windows]
 
     products = []
@@ -242,10 +271,12 @@ def filter_trace(a, b, kernel_re, kernel_im, geom, fmt=None, stats=None):
         y_im = round_shift(acc_im, fmt.cmac_shift)
         if stats is not None:
             _record(stats, "product", np.concatenate([y_re.ravel(), y_im.ravel()]))
+        _count(events["kernel"], y_re, params.FFT_WIDTH)
+        _count(events["kernel"], y_im, params.FFT_WIDTH)
         y_re = saturate(y_re, params.FFT_WIDTH)
         y_im = saturate(y_im, params.FFT_WIDTH)
         products.append((y_re, y_im))
-        outputs.append(ifft_r22(y_re, y_im, fmt.inv_unscaled, inverse))
+        outputs.append(ifft_r22(y_re, y_im, fmt.inv_unscaled, inverse, events["inverse"]))
 
     time_re = np.concatenate([out[0][..., geom.L:] for out in outputs], axis=-1)
     time_im = np.concatenate([out[1][..., geom.L:] for out in outputs], axis=-1)
@@ -255,9 +286,12 @@ def filter_trace(a, b, kernel_re, kernel_im, geom, fmt=None, stats=None):
         stats.update({f"forward {key}": value for key, value in forward.items()})
         stats.update({f"inverse {key}": value for key, value in inverse.items()})
         _record(stats, "stored", np.concatenate([stored_a.ravel(), stored_b.ravel()]))
+    _count(events["stored_a"], stored_a, params.SAMPLE_WIDTH)
+    _count(events["stored_b"], stored_b, params.SAMPLE_WIDTH)
     stored_a = saturate(stored_a, params.SAMPLE_WIDTH)
     stored_b = saturate(stored_b, params.SAMPLE_WIDTH)
     return {
+        "events": events,
         "windows": windows,
         "spectra": spectra,
         "products": products,
@@ -273,22 +307,50 @@ def filter_pair(a, b, kernel_re, kernel_im, geom, fmt=None):
     return trace["stored_a"], trace["stored_b"]
 
 
-def filter_rows(rows, kernel_re, kernel_im, geom, fmt=None):
-    """Filter consecutive rows in pairs (0, 1), (2, 3) ..., a lone last row with b absent."""
+FILTER_STAGES = ("forward", "kernel", "inverse", "stored")
+
+
+def filter_rows(rows, kernel_re, kernel_im, geom, fmt=None, events=None):
+    """Filter consecutive rows in pairs (0, 1), (2, 3) ..., a lone last row with b absent.
+
+    events, if given, is a dict that receives one int64 array per stage of
+    FILTER_STAGES with an entry per row. A pair's transform and product
+    clamps are entered on its row a and zero on row b, so that a sum over
+    rows counts them once. events["pair"] holds, for every row, the pair's
+    forward, kernel and inverse clamps together, which is what sets the
+    slice flag of both rows."""
     rows = np.asarray(rows, dtype=np.int64)
     count = rows.shape[0]
     out = np.zeros((count, geom.S), dtype=np.int16)
+    counts = {stage: np.zeros(count, dtype=np.int64) for stage in FILTER_STAGES + ("pair",)}
     even = count - count % 2
+
+    def enter(first, trace, lone):
+        step = 1 if lone else 2
+        found = trace["events"]
+        shared = found["forward"] + found["kernel"] + found["inverse"]
+        stop = first + step * len(shared)
+        for stage in ("forward", "kernel", "inverse"):
+            counts[stage][first:stop:step] = found[stage]
+        counts["stored"][first:stop:step] = found["stored_a"]
+        counts["pair"][first:stop:step] = shared
+        if not lone:
+            counts["stored"][first + 1:stop:2] = found["stored_b"]
+            counts["pair"][first + 1:stop:2] = shared
+
     # a few hundred pairs at a time keeps the transforms' arrays small
     for start in range(0, even, 512):
         stop = min(start + 512, even)
-        stored_a, stored_b = filter_pair(rows[start:stop:2], rows[start + 1:stop:2],
-                                         kernel_re, kernel_im, geom, fmt)
-        out[start:stop:2] = stored_a
-        out[start + 1:stop:2] = stored_b
+        trace = filter_trace(rows[start:stop:2], rows[start + 1:stop:2], kernel_re, kernel_im, geom, fmt)
+        out[start:stop:2] = trace["stored_a"]
+        out[start + 1:stop:2] = trace["stored_b"]
+        enter(start, trace, False)
     if count % 2:
-        stored_a, _ = filter_pair(rows[-1], None, kernel_re, kernel_im, geom, fmt)
-        out[-1] = stored_a
+        trace = filter_trace(rows[-1], None, kernel_re, kernel_im, geom, fmt)
+        out[-1] = trace["stored_a"]
+        enter(count - 1, trace, True)
+    if events is not None:
+        events.update(counts)
     return out
 
 
@@ -395,3 +457,16 @@ def scale(acc, shift, gain, offset):
     value = saturate(acc >> shift, params.SCALER_WIDTH)
     value = round_shift(value * gain, 16)
     return np.clip(value + offset, 0, 0xFFFF).astype(np.uint16)
+
+
+def scale_events(acc, shift, gain, offset):
+    """Clamps of the scaler per image (summed over the last two axes): the
+    18-bit saturation and the pixel clamp each count once per pixel."""
+    if 0x8000 <= offset <= 0xFFFF:
+        offset -= 0x10000
+    acc = np.asarray(acc, dtype=np.int64)
+    shifted = acc >> shift
+    first = clamped(shifted, params.SCALER_WIDTH)
+    value = round_shift(saturate(shifted, params.SCALER_WIDTH) * gain, 16) + offset
+    second = (value < 0) | (value > 0xFFFF)
+    return (first.astype(np.int64) + second).sum(axis=(-2, -1))

@@ -20,6 +20,11 @@ SCALE_SHIFT = 0x02002
 SCALE_GAIN = 0x02003
 SCALE_OFFSET = 0x02004
 
+# image packet header byte 4
+FLAG_FILTER = 0x80
+FLAG_SCALER = 0x40
+SAT_STAGES = ("correction", "forward", "kernel", "inverse", "stored", "scaler")
+
 
 # Link CRC
 
@@ -110,6 +115,17 @@ def rotation_phantom(rotation, row, geom, seed):
     return phantom.moved(base, dx=dx, dy=-0.01 * size * row, zoom=1.0 - 0.01 * row)
 
 
+def finned_phantom(rotation, row, geom, seed):
+    """A light body with eight fins one pixel wide at a pitch of two, outside
+    the specification's input class. The views that see the fins edge-on
+    clamp in the correction, the forward transform and the stored samples."""
+    size = geom.image
+    body = phantom.Ellipse(0.0, 0.15 * size, 0.45 * size, 0.25 * size, 0.0, 0.6)
+    fins = [phantom.Ellipse(-0.3 * size + 2.0 * i, -0.2 * size, 0.5, 0.25 * size, 0.0, 2.0)
+            for i in range(8)]
+    return phantom.moved([body] + fins, dx=2.0 * rotation, zoom=1.0 - 0.01 * row)
+
+
 @dataclasses.dataclass
 class Case:
     name: str
@@ -117,6 +133,9 @@ class Case:
     rotations: int
     seed: int
     corrupt_rotation: int = None
+    finned: bool = False
+    # below 1, the scaler's full scale is set under the image's peak so that the scaler clamps
+    full_scale_factor: float = 1.0
 
 
 CASES = {
@@ -124,6 +143,8 @@ CASES = {
     "mid": Case("mid", geometry.MID, 2, 12),
     "row768": Case("row768", geometry.ROW768, 1, 13),
     "small_drop": Case("small_drop", geometry.SMALL, 3, 11, corrupt_rotation=1),
+    "small_sat": Case("small_sat", geometry.SMALL.reduced(det_rows=2), 2, 15, finned=True,
+                      full_scale_factor=0.6),
     "full": Case("full", geometry.FULL, 4, 14),
 }
 
@@ -140,29 +161,58 @@ def build(case, fmt=None):
     positions = phantom.detector_positions(geom)
     scale = phantom.projection_scale(geom)
 
+    # a finned case puts the fins into its last detector row only
+    def object_for(rotation, row, geom, seed):
+        if case.finned and row == geom.det_rows - 1:
+            return finned_phantom(rotation, row, geom, seed)
+        return rotation_phantom(rotation, row, geom, seed)
+
     link = []
     rotations = []
+    events = []
     for rotation in range(case.rotations):
         raw = np.zeros((geom.views, geom.det_rows, geom.C), dtype=np.int64)
         for row in range(geom.det_rows):
-            sino = phantom.sinogram(rotation_phantom(rotation, row, geom, case.seed), theta, positions)
+            sino = phantom.sinogram(object_for(rotation, row, geom, case.seed), theta, positions)
             raw[:, row] = phantom.raw_rows(sino * scale, det.offsets[row], det.responses[row])
         link.append(frames(FIRST_ROTATION + rotation, raw, geom.det_rows))
 
         # rows pair up in arrival order within the rotation
         corrected = fixed.correct(raw, offsets[None], gains[None], fmt).reshape(-1, geom.C)
-        stored = fixed.filter_rows(corrected, kernel.re, kernel.im, geom, fmt)
+        found = {"correction": fixed.correction_events(raw, offsets[None], gains[None], fmt).reshape(-1)}
+        stored = fixed.filter_rows(corrected, kernel.re, kernel.im, geom, fmt, events=found)
         stored = stored.reshape(geom.views, geom.det_rows, geom.S)
         acc = np.stack([fixed.backproject(stored[:, row], trig, geom, fmt) for row in range(geom.det_rows)])
         rotations.append((stored, acc))
+        events.append(found)
 
     acc_per_unit = host.accumulator_gain(kernel.gain, geom, fmt) * scale
-    full_scale = max(float(acc.max()) for _, acc in rotations) / acc_per_unit
+    full_scale = case.full_scale_factor * max(float(acc.max()) for _, acc in rotations) / acc_per_unit
     scaler = host.scaler_settings(acc_per_unit, full_scale)
     images = [fixed.scale(acc, scaler.shift, scaler.gain, scaler.offset) for _, acc in rotations]
     writes = register_writes(geom, trig, offsets, gains, kernel, scaler)
+    saturation = [saturation_report(found, acc, scaler, geom)
+                  for found, (_, acc) in zip(events, rotations)]
     return {"link": link, "rotations": rotations, "images": images, "writes": writes,
-            "scaler": scaler, "kernel": kernel, "full_scale": full_scale}
+            "scaler": scaler, "kernel": kernel, "full_scale": full_scale, "saturation": saturation}
+
+
+def saturation_report(found, acc, scaler, geom):
+    """SAT_* register values and header flags of one rotation.
+
+    found holds the per-row clamp counts in arrival order (view, then
+    detector row). A slice's filter flag is set by any clamp before the
+    scaler in one of its rows, the clamps of a shared transform or product
+    counting for both rows of the pair, and its scaler flag by any scaler
+    clamp in its image."""
+    per_slice = lambda counts: np.asarray(counts).reshape(geom.views, geom.det_rows).sum(axis=0)
+    scaled = fixed.scale_events(acc, scaler.shift, scaler.gain, scaler.offset)
+    counts = {stage: int(np.sum(found[stage])) for stage in SAT_STAGES[:-1]}
+    counts["scaler"] = int(scaled.sum())
+    before = per_slice(found["correction"]) + per_slice(found["stored"]) + per_slice(found["pair"])
+    flags = [(FLAG_FILTER if before[row] else 0) | (FLAG_SCALER if scaled[row] else 0)
+             for row in range(geom.det_rows)]
+    return {"counts": counts, "flags": flags}
 
 
 def _hex_lines(values, digits):
@@ -194,7 +244,7 @@ def write(case, out_dir, command):
     pixels = [data["images"][r][row] for r, row in image_list]
     (out / "images.hex").write_text(header + _hex_lines(np.stack(pixels), 4) + "\n")
     (out / "images.txt").write_text(header + "".join(
-        f"{FIRST_ROTATION + r} {row}\n" for r, row in image_list))
+        f"{FIRST_ROTATION + r} {row} {data['saturation'][r]['flags'][row]}\n" for r, row in image_list))
 
     rows = [data["rotations"][r][0] for r in kept]
     (out / "rows.hex").write_text(header + _hex_lines(np.stack(rows), 4) + "\n")
@@ -207,6 +257,11 @@ def write(case, out_dir, command):
         "CASE_BLOCK": geom.block, "CASE_ROTATIONS": case.rotations, "CASE_FRAMES": frame_count,
         "CASE_IMAGES": len(image_list), "CASE_REGS": len(data["writes"]),
     }
+    # SAT_* as read after the last rotation that gives images
+    last = data["saturation"][kept[-1]]["counts"]
+    for stage in SAT_STAGES:
+        defines[f"CASE_SAT_{stage.upper()}"] = last[stage]
+    defines["CASE_SAT_ROTATION"] = FIRST_ROTATION + kept[-1]
     if case.corrupt_rotation is not None:
         # a view in the middle of the rotation, first detector row
         defines["CASE_CORRUPT_FRAME"] = (case.corrupt_rotation * geom.views + geom.views // 2) * geom.det_rows
@@ -225,10 +280,20 @@ def write(case, out_dir, command):
         f"Kernel table scale {data['kernel'].table_scale:.3f}, filter gain {data['kernel'].gain:.4f}.",
         f"Scaler: SCALE_SHIFT {scaler.shift}, SCALE_GAIN {scaler.gain}, SCALE_OFFSET {scaler.offset}.",
         f"Formats: {params.FORMAT}.",
+        "Clamps per rotation (" + ", ".join(SAT_STAGES) + "): "
+        + "; ".join(f"{FIRST_ROTATION + r}: " + " ".join(str(report["counts"][stage]) for stage in SAT_STAGES)
+                    for r, report in enumerate(data["saturation"])) + ".",
         "frames.hex holds every frame of every rotation. rows.hex holds the stored rows of the rotations "
         "in images.txt in arrival order (view, then detector row), S values each. acc.hex and images.hex "
-        "follow images.txt, each image row-major.",
+        "follow images.txt, each image row-major. images.txt gives rotation, detector row and the "
+        "expected flag bits of header byte 4 (128 filter, 64 scaler) per image.",
     ]
+    if case.finned:
+        notes.append(f"Detector row {geom.det_rows - 1} shows a body with fins one pixel wide at a pitch of two "
+                     "instead (see finned_phantom in model/vectors.py), outside the input class of the "
+                     "specification.")
+    if case.full_scale_factor != 1.0:
+        notes.append(f"The scaler's full scale is {case.full_scale_factor} of the images' peak, so the scaler clamps.")
     if case.corrupt_rotation is not None:
         notes.append(f"The testbench corrupts frame {defines['CASE_CORRUPT_FRAME']} (rotation "
                      f"{FIRST_ROTATION + case.corrupt_rotation}), so that rotation gives no images.")
@@ -242,7 +307,7 @@ def main(argv=None):
                         help="case to write (default: every committed case)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     args = parser.parse_args(argv)
-    names = args.case or ["small", "mid", "row768", "small_drop"]
+    names = args.case or ["small", "mid", "row768", "small_drop", "small_sat"]
     for name in names:
         command = "python3 -m model.vectors --case " + name
         if args.out != str(ROOT / "tests" / "cases"):

@@ -5,7 +5,8 @@ The processing block (0x02000 .. 0x020FF) and the three tables answer on
 the processing domain, so the bridge returns status 0x0001_nnnn for them
 while that domain is in reset. A processing reset clears every register
 below, ``CONTROL.RUN`` included. Counters are 32 bits, wrap, and count from
-the last processing reset. A read of an address not in the table, or a write
+the last processing reset, except the ``SAT`` registers, which hold one
+rotation's counts. A read of an address not in the table, or a write
 to a read-only one, answers with an error (status 0x0003_nnnn).
 
 .. list-table:: Processing block
@@ -116,6 +117,54 @@ to a read-only one, answers with an error (status 0x0003_nnnn).
      - RO
      - 0
      - cycles of flush passes (``stat_flush``)
+   * - 0x02020
+     - ``SAT_CORRECTION``
+     - RO
+     - 0
+     - corrected samples clamped to 16 bits
+   * - 0x02021
+     - ``SAT_FORWARD``
+     - RO
+     - 0
+     - parts clamped in the forward transform, butterflies and twiddle products
+   * - 0x02022
+     - ``SAT_KERNEL``
+     - RO
+     - 0
+     - parts of kernel products clamped to 18 bits
+   * - 0x02023
+     - ``SAT_INVERSE``
+     - RO
+     - 0
+     - parts clamped in the inverse transform
+   * - 0x02024
+     - ``SAT_STORED``
+     - RO
+     - 0
+     - stored samples clamped to 16 bits
+   * - 0x02025
+     - ``SAT_SCALER``
+     - RO
+     - 0
+     - scaler clamps, 18-bit saturation and pixel clamp each counted
+   * - 0x02026
+     - ``SAT_ROTATION``
+     - RO
+     - 0
+     - [15:0] rotation number of the counts in ``SAT_CORRECTION`` .. ``SAT_SCALER``
+
+The ``SAT`` registers are not running counters. They hold the clamp
+events of one rotation, the last whose slices have all been sent by the
+backprojector, and all seven change together when the next rotation is
+done. A rotation that is dropped never appears in them. Each clamp that
+changes a value is one event, and the real and imaginary parts of a
+transform sample count apart. The transforms and kernel products carry
+two detector rows at a time, and their events are counted once for the
+pair. Where each stage clamps is given in the specification (Fixed-point
+formats, Saturation reporting). After a processing reset the registers
+read zero until the first rotation is done. Inside the input class of the
+specification the filter's counts stay zero, and ``SAT_SCALER`` depends
+on the scaler registers as well.
 
 The stall fraction by cause is a stall counter divided by ``BUSY_CYCLES``,
 both read as differences over the same interval. At 90 MHz ``BUSY_CYCLES``

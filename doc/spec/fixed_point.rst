@@ -70,8 +70,11 @@ transforms of the reduced geometries halve fewer times, and the table scale
 follows, so the stored samples have the same gain at every N. At N = 64 and
 N = 256 every forward stage is kept, because ``FBP_FWD_UNSCALED`` exceeds
 the transform's stage count, and the table uses a quarter of its range. The
-test cases in ``tests/cases`` never saturate (their largest value inside the
-filter is 61,997).
+test cases in ``tests/cases`` never saturate in the filter (their largest
+value inside it is 61,997), except ``small_sat``, which is built to (see
+Saturation reporting). The scaler of ``row768`` clamps five pixels of its
+one image at zero, where the ringing of a 32-pixel image goes below the 20%
+that the host leaves under zero.
 
 Differenced row
 ---------------
@@ -221,3 +224,99 @@ remaining error comes from. For the disc they are 0.028% from the raw
 samples and the correction (integer raw values and 14-bit gains), 0.025%
 from the filter, 0.003% from the backprojection and 0.001% from the
 scaler, each measured with the other stages in double precision.
+
+Saturation reporting
+--------------------
+
+Inside the input class the datapath never clamps. Outside it, a clamp
+changes a value and the image is wrong without any other sign, so the
+pipeline counts every clamp and reports it. An event is one value that a
+clamp changes: the real and imaginary parts of a complex sample are two
+values, and a value that stays in range is no event even where the clamp
+sits. The table gives every clamp of the datapath and the stage that
+counts it.
+
+.. list-table:: Clamp sites
+   :header-rows: 1
+
+   * - Stage
+     - Where it clamps (RTL)
+     - Counted
+   * - Correction
+     - the corrected sample p to 16 bits (``front_top``)
+     - per sample of a kept row, pads excluded
+   * - Forward
+     - every butterfly output kept whole (the sum in ``filter_butterfly``, the difference's second half in ``filter_fft_stage``), the halved difference at +2^17, and the twiddle product (``filter_fft_stage``)
+     - per part, over the three windows of the pair
+   * - Kernel
+     - the products Y2 and Y3 to 18 bits (``filter_cmac``)
+     - per part, over all N bins of both
+   * - Inverse
+     - as the forward transform
+     - per part, over both blocks
+   * - Stored
+     - the stored sample s to 16 bits (``filter_top``)
+     - for the S samples of each row that are sent, row b only when present
+   * - Scaler
+     - a = sat18(A >> ``SCALE_SHIFT``) and the pixel clamp to 0 .. 65535 (``bp_scaler``)
+     - per pixel, each clamp once, so a pixel can give two events
+
+A halved butterfly sum cannot overflow, and the halved difference only
+upwards, so these are the only places where a value can change. A sample
+of a transform is counted in the butterfly that uses it: both outputs of a
+butterfly are formed in the upper half of its group, the sum leaves at
+once and the difference enters the feedback delay, and each is counted
+there. The transforms run on every cycle, so each stage pair counts only
+samples whose step in the run lies inside the pair's frames (three forward,
+two inverse). The same model function (``model/fixed.py``) counts the
+events of its own saturations, which ``tb/filter`` compares with the RTL
+per transform and per row.
+
+The transforms and products carry both rows of a pair, as real and
+imaginary parts, so their events belong to the pair and not to one row.
+The count is entered once, on row a, and is zero on row b. For the slice
+flags an event of the pair counts for both rows, so the slices of both
+rows are flagged. Correction and stored events belong to their own row. A
+lone row has only row a.
+
+The filter reports each stored row with its last word: the detector row,
+the five counts above and a flag set by any of the row's own events or
+any of the pair's. The front end passes the detector row and one clamp bit
+per corrected sample (the row buffer is 17 bits wide for it), and the
+filter keeps the counts of a pair with its tags from step to step. The
+forward count is taken when the inverse starts, the kernel count when the
+send starts, and the inverse and stored counts eight cycles into the send,
+because their last events trail the end of the inverse by a few cycles.
+Every event pulse is registered before it is added.
+
+The sequencer sums the reports per rotation slot (five 32-bit sums) and
+keeps one flag per slot and detector row. Both are cleared while the slot
+is free. A row's report always arrives before the memory reports it
+written, so a rotation's sums and flags are complete when it becomes
+ready. Each slice command carries its slot's flag for that detector row to
+the backprojector, which keeps it per detector row until the packer sends
+the slice.
+
+The scaler's events are counted per row buffer in the packer and summed
+per slice. With the slice's ``END`` entry the packer sends the slice's
+flags in bits 31 (filter) and 30 (scaler) of the payload, and reports the
+slice's count, rotation number and detector row to the sequencer. The
+sequencer adds the counts of a rotation's slices from detector row 0 on.
+
+The ``SAT`` registers hold the counts of one rotation. A good rotation's
+sums move to a hold register one cycle after it retires, which happens
+when the backprojector has read its last slice, and its scaler count is
+complete when the packer has sent its last slice. The registers take both
+when they name the same rotation, in whichever order the two come. A
+rotation dropped on the way never reaches the registers, and its events
+are not counted anywhere.
+
+The case ``small_sat`` (two detector rows of the small geometry, two
+rotations) has a body with eight fins one pixel wide at a pitch of two in
+detector row 1 and the scaler's full scale at 0.6 of the images' peak.
+Its last rotation clamps 6 corrected samples, 29 forward parts, 2 stored
+samples and 22 scaled values. Detector row 0 is flagged through the row
+pair rule alone, and only row 1 has scaler clamps. The kernel and inverse
+counts are zero at this size, and ``tb/filter`` covers them with random
+kernels instead.
+

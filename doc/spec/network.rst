@@ -171,8 +171,9 @@ Image sender
 ------------
 
 The memory unit passes each image's ``END`` entry (``imgdone_data``: [3:0]
-ring slot, [7:4] detector row, [23:8] rotation) once all of its pixels are
-in SDRAM. The sender queues up to 16 of them, one per ring slot. For each
+ring slot, [7:4] detector row, [23:8] rotation, [30] scaler clamp, [31]
+filter clamp) once all of its pixels are in SDRAM. The two clamp bits go
+to bits 6 and 7 of header byte 4. The sender queues up to 16 of them, one per ring slot. For each
 image it reads row y from word address 23,760 x 512 + 131,072 s + y IMAGE/2
 (slot s, two pixels per word) with one request of IMAGE/2 words
 (``rd_req_count`` is that number minus one), into one

@@ -17,6 +17,14 @@ module bp_packer #(
     input  wire [QUAD_BITS-1:0]  in_line,
     input  wire                  in_select,
     input  wire [31:0]           in_pixels,
+    input  wire [2:0]            in_clamps,
+
+    // per detector row, whether its current slice clamped before the scaler
+    input  wire [15:0]           filter_flags,
+    output reg                   slice_valid,
+    output reg  [15:0]           slice_rotation,
+    output reg  [3:0]            slice_row,
+    output reg  [19:0]           slice_clamps,
 
     input  wire [2*(2*BLOCK_BITS+25)-1:0] drain_tags,
     output reg                   release_row,
@@ -131,6 +139,47 @@ module bp_packer #(
     assign read_addr = {read_buffer, half, word[QUAD_BITS-2:0]};
     assign busy = row_ready != 2'b00 || state != O_IDLE || gen_valid || push || queue_count != 0;
 
+    // Scaler clamps per row buffer and per slice. A buffer's count restarts
+    // when its row is sent, and pixels of the next row that reach the same
+    // buffer in that cycle count for the next row.
+    reg  [19:0] buffer_clamps [0:1];
+    reg  [19:0] slice_count;
+    wire        row_sent   = state == O_DATA && room && last_word && half;
+    wire        slice_end  = tag_last && row_line[read_buffer] == QUAD - 1;
+    wire [19:0] slice_sum  = slice_count + buffer_clamps[read_buffer];
+    integer     b;
+
+    // The flags are registered every cycle. The tag and the read buffer's
+    // count hold still while a row is sent, so they are current at its end.
+    reg         scaler_hit, filter_hit;
+
+    always @(posedge clk) begin
+        scaler_hit <= |slice_count || |buffer_clamps[read_buffer];
+        filter_hit <= filter_flags[tag_row];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            buffer_clamps[0] <= 20'd0;
+            buffer_clamps[1] <= 20'd0;
+            slice_count      <= 20'd0;
+            slice_valid      <= 1'b0;
+        end else begin
+            for (b = 0; b < 2; b = b + 1)
+                buffer_clamps[b] <= (row_sent && read_buffer == b ? 20'd0 : buffer_clamps[b])
+                                  + (in_valid && write_buffer == b ? {17'd0, in_clamps} : 20'd0);
+            slice_valid <= row_sent && slice_end;
+            if (row_sent)
+                slice_count <= slice_end ? 20'd0 : slice_sum;
+        end
+
+    always @(posedge clk)
+        if (row_sent) begin
+            slice_rotation <= tag_rotation;
+            slice_row      <= tag_row;
+            slice_clamps   <= slice_sum;
+        end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             state        <= O_IDLE;
@@ -184,7 +233,8 @@ module bp_packer #(
                             end else begin
                                 release_row <= 1'b1;
                                 read_buffer <= !read_buffer;
-                                end_payload <= {8'd0, tag_rotation, tag_row, tag_slot};
+                                end_payload <= {filter_hit, scaler_hit, 6'd0,
+                                                tag_rotation, tag_row, tag_slot};
                                 state <= tag_last && row_line[read_buffer] == QUAD - 1 ? O_END : O_IDLE;
                             end
                         end

@@ -16,7 +16,8 @@ module bp_scaler #(
     output wire                 out_valid,
     output wire                 out_half,
     output wire [SIDE_BITS-1:0] out_side,
-    output reg  [31:0]          out_pixels
+    output reg  [31:0]          out_pixels,
+    output reg  [2:0]           out_clamps
 );
 
     // Issues come at most every other cycle, so the lower pair is scaled in
@@ -56,6 +57,7 @@ module bp_scaler #(
     reg signed [17:0] clipped [0:1];
     reg signed [34:0] product [0:1];
     reg signed [19:0] biased [0:1];
+    reg [1:0]         clip_1, clip_2, clip_3;
     wire signed [34:0] rounded_0 = product[0] + 35'sd32768;
     wire signed [34:0] rounded_1 = product[1] + 35'sd32768;
     integer k;
@@ -72,6 +74,17 @@ module bp_scaler #(
         for (k = 0; k < 2; k = k + 1)
             out_pixels[16*k +: 16] <= biased[k] < 0 ? 16'd0 :
                                       biased[k] > 20'sd65535 ? 16'hffff : biased[k][15:0];
+    end
+
+    // clamp events of both pixels, alongside the pixels
+    wire [1:0] clip_top = {biased[1] < 0 || biased[1] > 20'sd65535, biased[0] < 0 || biased[0] > 20'sd65535};
+
+    always @(posedge clk) begin
+        for (k = 0; k < 2; k = k + 1)
+            clip_1[k] <= shifted[k] > 36'sd131071 || shifted[k] < -36'sd131072;
+        clip_2     <= clip_1;
+        clip_3     <= clip_2;
+        out_clamps <= {2'b00, clip_3[1]} + {2'b00, clip_3[0]} + {2'b00, clip_top[1]} + {2'b00, clip_top[0]};
     end
 
     reg [5:1]           valid_pipe;

@@ -20,6 +20,14 @@ module bp_top #(
     output wire         area_done_valid,
     output wire [14:0]  area_done_page,
 
+    // clamp flag of the commanded slice before the scaler, and the scaler's
+    // clamps of each slice sent
+    input  wire         cmd_filter_clamp,
+    output wire         slice_valid,
+    output wire [15:0]  slice_rotation,
+    output wire [3:0]   slice_row,
+    output wire [19:0]  slice_clamps,
+
     output wire         seg_req_valid,
     input  wire         seg_req_ready,
     output wire [35:0]  seg_req_data,
@@ -158,7 +166,17 @@ module bp_top #(
 
     assign busy = issue_busy || tail != 0 || packer_busy;
 
+    // Filter clamp flags by detector row, taken with each command. A row's
+    // flag is next written by the command of the following rotation, long
+    // after the packer has sent the slice.
+    reg [15:0] filter_flags;
+
+    always @(posedge clk)
+        if (cmd_valid && cmd_ready)
+            filter_flags[cmd_row] <= cmd_filter_clamp;
+
     // scaler and packer
+    wire [2:0]           scaled_clamps;
     wire                 scaled_valid, scaled_half;
     wire [SIDE_BITS-1:0] scaled_side;
     wire [31:0]          scaled_pixels;
@@ -168,7 +186,7 @@ module bp_top #(
         .scale_shift(scale_shift), .scale_gain(scale_gain), .scale_offset(scale_offset),
         .in_valid(old_valid[0]), .in_sums(old_sums), .in_side(side_pipe[DRAIN_DELAY]),
         .out_valid(scaled_valid), .out_half(scaled_half), .out_side(scaled_side),
-        .out_pixels(scaled_pixels)
+        .out_pixels(scaled_pixels), .out_clamps(scaled_clamps)
     );
 
     bp_packer #(
@@ -177,7 +195,9 @@ module bp_top #(
         .clk(clk), .rst(rst),
         .in_valid(scaled_valid), .in_half(scaled_half),
         .in_column(scaled_side[QUAD_BITS-1:0]), .in_line(scaled_side[2*QUAD_BITS-1:QUAD_BITS]),
-        .in_select(scaled_side[2*QUAD_BITS]), .in_pixels(scaled_pixels),
+        .in_select(scaled_side[2*QUAD_BITS]), .in_pixels(scaled_pixels), .in_clamps(scaled_clamps),
+        .filter_flags(filter_flags), .slice_valid(slice_valid), .slice_rotation(slice_rotation),
+        .slice_row(slice_row), .slice_clamps(slice_clamps),
         .drain_tags(drain_tags), .release_row(release_row), .busy(packer_busy),
         .img_valid(img_valid), .img_ready(img_ready), .img_data(img_data), .img_free(img_free)
     );

@@ -5,7 +5,8 @@ module filter_butterfly #(
     input  wire signed [17:0] a,
     input  wire signed [17:0] b,
     output wire signed [17:0] sum,
-    output wire signed [17:0] part
+    output wire signed [17:0] part,
+    output wire               clamp
 );
 
     // The difference is finished a cycle later as part - b, with a
@@ -23,14 +24,16 @@ module filter_butterfly #(
             wire signed [19:0] sum_ext  = {a[17], a, even_sum} + {b[17], b, even_sum};
             wire signed [19:0] diff_ext = {a[17], a, even_diff} + {b[17], b, even_diff};
 
-            assign sum  = sum_ext[19:2];
-            assign part = diff_ext[19:2];
+            assign sum   = sum_ext[19:2];
+            assign part  = diff_ext[19:2];
+            assign clamp = 1'b0;
         end else begin : g_keep
             wire signed [18:0] whole_sum = a + b;
 
             assign sum  = (whole_sum[18] == whole_sum[17]) ? whole_sum[17:0]
                                                              : {whole_sum[18], {17{~whole_sum[18]}}};
-            assign part = a;
+            assign part  = a;
+            assign clamp = whole_sum[18] != whole_sum[17];
         end
     endgenerate
 

@@ -15,7 +15,8 @@ module filter_cmac #(
     output reg                  out_valid,
     output reg  [TAG_WIDTH-1:0] out_tag,
     output reg  signed [17:0]   y_re,
-    output reg  signed [17:0]   y_im
+    output reg  signed [17:0]   y_im,
+    output reg  [1:0]           y_clamp
 );
 
     // operand register
@@ -83,6 +84,7 @@ module filter_cmac #(
                                                                : {rounded_re[TOP], {17{~rounded_re[TOP]}}};
         y_im <= (&rounded_im[TOP:17] || ~|rounded_im[TOP:17]) ? rounded_im[17:0]
                                                                : {rounded_im[TOP], {17{~rounded_im[TOP]}}};
+        y_clamp <= {~(&rounded_re[TOP:17] || ~|rounded_re[TOP:17]), ~(&rounded_im[TOP:17] || ~|rounded_im[TOP:17])};
     end
 
 endmodule

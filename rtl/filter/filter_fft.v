@@ -6,10 +6,18 @@
 module filter_fft #(
     parameter LOG2N       = 10,
     parameter UNSCALED    = 0,
-    parameter TWIDDLE_DIR = "rtl/filter"
+    parameter TWIDDLE_DIR = "rtl/filter",
+    parameter FRAMES      = 3
 ) (
     input  wire                 clk,
     input  wire [LOG2N-1:0]     in_index,
+
+    // step of the input sample within a run of FRAMES frames, with in_index,
+    // and the clamp events of the run's samples per cycle
+    input  wire                 in_run,
+    input  wire [LOG2N+2:0]     in_step,
+    output reg  [5:0]           events,
+
     input  wire signed [17:0]   in_re,
     input  wire signed [17:0]   in_im,
     output wire signed [17:0]   out_re,
@@ -43,6 +51,7 @@ module filter_fft #(
         first_im    <= in_im;
     end
 
+    wire [4*PAIRS-1:0] stage_events;
     wire signed [17:0] chain_re [0:PAIRS];
     wire signed [17:0] chain_im [0:PAIRS];
 
@@ -62,6 +71,7 @@ module filter_fft #(
                 assign table_address = address;
             end
             wire [LOG2N-1:0] index = in_index - OFFSET[LOG2N-1:0];
+            wire [LOG2N+2:0] step  = in_step - OFFSET[LOG2N+2:0];
 
             localparam [31:0] DIGITS = {fft_digit(SPAN / 1000), fft_digit(SPAN / 100),
                                         fft_digit(SPAN / 10), fft_digit(SPAN)};
@@ -70,10 +80,15 @@ module filter_fft #(
                 .SPAN_LOG2(SPAN_LOG2),
                 .SCALE_FIRST(2 * k >= UNSCALED),
                 .SCALE_SECOND(2 * k + 1 >= UNSCALED),
-                .TWIDDLE_FILE({TWIDDLE_DIR, "/twiddle_", DIGITS, ".hex"})
+                .TWIDDLE_FILE({TWIDDLE_DIR, "/twiddle_", DIGITS, ".hex"}),
+                .STEP_BITS(LOG2N + 3),
+                .LIMIT(FRAMES << LOG2N)
             ) stage (
                 .clk(clk),
                 .pos_early(index[SPAN_LOG2-1:0]),
+                .run(in_run),
+                .step_early(step),
+                .events(stage_events[4*k +: 4]),
                 .in_re(chain_re[k]),
                 .in_im(chain_im[k]),
                 .out_re(chain_re[k+1]),
@@ -83,6 +98,19 @@ module filter_fft #(
             );
         end
     endgenerate
+
+    // events of all stage pairs, summed
+    integer j;
+    reg [5:0] event_sum;
+
+    always @(*) begin
+        event_sum = 6'd0;
+        for (j = 0; j < PAIRS; j = j + 1)
+            event_sum = event_sum + {2'b00, stage_events[4*j +: 4]};
+    end
+
+    always @(posedge clk)
+        events <= event_sum;
 
     assign out_re = chain_re[PAIRS];
     assign out_im = chain_im[PAIRS];

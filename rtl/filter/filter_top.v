@@ -25,6 +25,10 @@ module filter_top #(
     input  wire [15:0] flt_a,
     input  wire [15:0] flt_b,
     output wire        flt_ready,
+    input  wire [3:0]  flt_row_a,
+    input  wire [3:0]  flt_row_b,
+    input  wire        flt_clip_a,
+    input  wire        flt_clip_b,
 
     // stored rows, valid only
     output reg         out_start,
@@ -32,6 +36,15 @@ module filter_top #(
     output reg         out_valid,
     output reg  [31:0] out_data,
     output reg         out_last,
+
+    // Clamp report of a stored row, with its out_last and out_tag. The
+    // counts are {stored, inverse, kernel, forward, correction}, 20 bits
+    // each. A pair's transforms and products count on row a only, and the
+    // flag of either row is set by any count of its own or of the pair's.
+    output reg         sat_valid,
+    output reg  [3:0]  sat_row,
+    output reg         sat_flag,
+    output reg  [99:0] sat_counts,
 
     // kernel spectra
     input  wire        tbl_we,
@@ -73,6 +86,16 @@ module filter_top #(
         widen = $signed({sample[16], sample}) <<< `FBP_FFT_IN_SHIFT;
     endfunction
 
+    function stored_clip;
+        input signed [17:0] value;
+        reg signed [18:0]   rounded;
+        begin
+            rounded = (`FBP_OUT_SHIFT == 0) ? {value[17], value}
+                    : ({value[17], value} + (19'sd1 <<< (`FBP_OUT_SHIFT - 1))) >>> `FBP_OUT_SHIFT;
+            stored_clip = rounded > 19'sd32767 || rounded < -19'sd32768;
+        end
+    endfunction
+
     function [15:0] stored;
         input signed [17:0] value;
         reg signed [18:0]   rounded;
@@ -93,6 +116,8 @@ module filter_top #(
     reg [LOG2N-1:0]  in_count;
     reg [31:0]       in_tag_a, in_tag_b;
     reg              in_b_valid;
+    reg [3:0]        in_row_a, in_row_b;
+    reg [19:0]       in_clip_a, in_clip_b;
     wire             fwd_feed_done;
 
     assign flt_ready = enabled & ~in_full;
@@ -131,6 +156,13 @@ module filter_top #(
             in_tag_a   <= flt_tag_a;
             in_tag_b   <= flt_tag_b;
             in_b_valid <= flt_b_valid;
+            in_row_a   <= flt_row_a;
+            in_row_b   <= flt_row_b;
+            in_clip_a  <= 20'd0;
+            in_clip_b  <= 20'd0;
+        end else if (in_take) begin
+            in_clip_a <= in_clip_a + {19'd0, flt_clip_a};
+            in_clip_b <= in_clip_b + {19'd0, flt_clip_b & in_b_valid};
         end
 
     // The buffer holds the differenced pair d[n] = x[n] - x[n-1] for
@@ -206,6 +238,9 @@ module filter_top #(
 
     reg [31:0] fwd_tag_a, fwd_tag_b, cmac_tag_a, cmac_tag_b, inv_tag_a, inv_tag_b, send_tag_a, send_tag_b;
     reg        fwd_b_valid, cmac_b_valid, inv_b_valid, send_b_valid;
+    reg [3:0]  fwd_row_a, fwd_row_b, cmac_row_a, cmac_row_b, inv_row_a, inv_row_b, send_row_a, send_row_b;
+    reg [19:0] fwd_clip_a, fwd_clip_b, cmac_clip_a, cmac_clip_b, inv_clip_a, inv_clip_b;
+    reg [19:0] send_clip_a, send_clip_b;
 
     // The forward transform writes spectrum 0 into a buffer that the previous
     // pair frees when its multiply ends, and spectra 1 and 2 into buffers
@@ -306,21 +341,37 @@ module filter_top #(
             fwd_tag_a   <= in_tag_a;
             fwd_tag_b   <= in_tag_b;
             fwd_b_valid <= in_b_valid;
+            fwd_row_a   <= in_row_a;
+            fwd_row_b   <= in_row_b;
+            fwd_clip_a  <= in_clip_a;
+            fwd_clip_b  <= in_clip_b;
         end
         if (cmac_go) begin
             cmac_tag_a   <= fwd_tag_a;
             cmac_tag_b   <= fwd_tag_b;
             cmac_b_valid <= fwd_b_valid;
+            cmac_row_a   <= fwd_row_a;
+            cmac_row_b   <= fwd_row_b;
+            cmac_clip_a  <= fwd_clip_a;
+            cmac_clip_b  <= fwd_clip_b;
         end
         if (inv_go) begin
             inv_tag_a   <= cmac_tag_a;
             inv_tag_b   <= cmac_tag_b;
             inv_b_valid <= cmac_b_valid;
+            inv_row_a   <= cmac_row_a;
+            inv_row_b   <= cmac_row_b;
+            inv_clip_a  <= cmac_clip_a;
+            inv_clip_b  <= cmac_clip_b;
         end
         if (send_go) begin
             send_tag_a   <= inv_tag_a;
             send_tag_b   <= inv_tag_b;
             send_b_valid <= inv_b_valid;
+            send_row_a   <= inv_row_a;
+            send_row_b   <= inv_row_b;
+            send_clip_a  <= inv_clip_a;
+            send_clip_b  <= inv_clip_b;
         end
     end
 
@@ -362,15 +413,30 @@ module filter_top #(
     assign in_read_addr = fwd_sample;
 
     reg [LOG2N-1:0]  fwd_index_q;
+    reg [LOG2N+2:0]  fwd_step_q;
+    reg              fwd_run_q;
 
     always @(posedge clk)
         fwd_index_q <= fwd_step[LOG2N-1:0];
 
-    wire signed [17:0] fwd_out_re, fwd_out_im;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            fwd_run_q  <= 1'b0;
+            fwd_step_q <= 0;
+        end else begin
+            fwd_run_q  <= fwd_run;
+            fwd_step_q <= fwd_step;
+        end
 
-    filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_FWD_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR)) forward (
+    wire signed [17:0] fwd_out_re, fwd_out_im;
+    wire [5:0]         fwd_events;
+
+    filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_FWD_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(3)) forward (
         .clk(clk),
         .in_index(fwd_index_q),
+        .in_run(fwd_run_q),
+        .in_step(fwd_step_q),
+        .events(fwd_events),
         .in_re(widen(in_read[33:17])),
         .in_im(widen(in_read[16:0])),
         .out_re(fwd_out_re),
@@ -404,6 +470,7 @@ module filter_top #(
     wire             cmac_out_valid;
     wire [LOG2N-1:0] cmac_out_bin;
     wire signed [17:0] y2_re, y2_im, y3_re, y3_im;
+    wire [1:0]         y2_clamp, y3_clamp;
 
     wire             inv_feed = inv_run & inv_step < INV_FEED_END;
     wire [LOG2N-1:0] spectrum_read_addr = inv_feed ? inv_step[LOG2N-1:0] : bin;
@@ -467,31 +534,46 @@ module filter_top #(
         .clk(clk),
         .in_valid(cmac_valid_q), .in_first(part_q == 2'd0), .in_last(part_q == 2'd2), .in_tag(bin_q),
         .x_re(x_sel[35:18]), .x_im(x_sel[17:0]), .h_re(h2_sel[31:16]), .h_im(h2_sel[15:0]),
-        .out_valid(cmac_out_valid), .out_tag(cmac_out_bin), .y_re(y2_re), .y_im(y2_im)
+        .out_valid(cmac_out_valid), .out_tag(cmac_out_bin), .y_re(y2_re), .y_im(y2_im), .y_clamp(y2_clamp)
     );
 
     filter_cmac #(.SHIFT(`FBP_CMAC_SHIFT), .TAG_WIDTH(LOG2N)) product3 (
         .clk(clk),
         .in_valid(cmac_valid_q), .in_first(part_q == 2'd0), .in_last(part_q == 2'd2), .in_tag(bin_q),
         .x_re(x_sel[35:18]), .x_im(x_sel[17:0]), .h_re(h3_sel[31:16]), .h_im(h3_sel[15:0]),
-        .out_valid(), .out_tag(), .y_re(y3_re), .y_im(y3_im)
+        .out_valid(), .out_tag(), .y_re(y3_re), .y_im(y3_im), .y_clamp(y3_clamp)
     );
 
     // ------------------------------------------------------------------
     // inverse feed: Y2 then Y3, real and imaginary swapped
 
     reg [LOG2N-1:0]  inv_index_q;
+    reg [LOG2N+1:0]  inv_step_q;
+    reg              inv_run_q;
 
     always @(posedge clk) begin
         inv_index_q <= inv_step[LOG2N-1:0];
     end
 
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            inv_run_q  <= 1'b0;
+            inv_step_q <= 0;
+        end else begin
+            inv_run_q  <= inv_run;
+            inv_step_q <= inv_step;
+        end
+
     wire [35:0] inv_in = s1 | s2;
     wire signed [17:0] inv_out_re, inv_out_im;
+    wire [5:0]         inv_events;
 
-    filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_INV_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR)) inverse (
+    filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_INV_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(2)) inverse (
         .clk(clk),
         .in_index(inv_index_q),
+        .in_run(inv_run_q),
+        .in_step({1'b0, inv_step_q}),
+        .events(inv_events),
         .in_re(inv_in[17:0]),
         .in_im(inv_in[35:18]),
         .out_re(inv_out_re),
@@ -513,9 +595,12 @@ module filter_top #(
         else
             inv_write <= inv_run & inv_step >= INV_OUT_FIRST & inv_step < INV_LAST & inv_time[LOG2N-1];
 
+    reg [1:0]        out_clip;
+
     always @(posedge clk) begin
         out_sample <= {inv_out_step[LOG2N], inv_time[LOG2N-2:0]};
         out_pair   <= {stored(inv_out_im), stored(inv_out_re)};
+        out_clip   <= {stored_clip(inv_out_im), stored_clip(inv_out_re)};
     end
 
     reg [31:0]       out_even [0:L-1];
@@ -558,6 +643,67 @@ module filter_top #(
     always @(posedge clk) begin
         out_tag  <= send_row_q ? send_tag_b : send_tag_a;
         out_data <= send_row_q ? {odd_q[15:0], even_q[15:0]} : {odd_q[31:16], even_q[31:16]};
+    end
+
+    // ------------------------------------------------------------------
+    // clamp counts of a pair, from the input to the stored samples
+
+    localparam [LOG2N:0] S_END = S;
+
+    reg [5:0]  fwd_events_q, inv_events_q;
+    reg [2:0]  kernel_events_q;
+    reg [1:0]  stored_events_q;
+    reg [19:0] fwd_count, kernel_count, inv_count, stored_count_a, stored_count_b;
+    reg [19:0] inv_fwd, send_fwd, send_kernel, send_inv, send_stored_a, send_stored_b;
+    reg [7:0]  settle;
+
+    // Row a is the imaginary part of the inverse output.
+    always @(posedge clk) begin
+        fwd_events_q    <= fwd_events;
+        inv_events_q    <= inv_events;
+        kernel_events_q <= cmac_write ? {2'b00, y2_clamp[1]} + {2'b00, y2_clamp[0]}
+                                      + {2'b00, y3_clamp[1]} + {2'b00, y3_clamp[0]} : 3'd0;
+        stored_events_q <= (inv_write & {1'b0, out_sample} < S_END) ? out_clip & {1'b1, inv_b_valid} : 2'b00;
+    end
+
+    // Each count is taken once its last event is in. The forward count is
+    // final long before the inverse starts, and the kernel count before the
+    // send. The inverse and stored counts are taken eight cycles into the
+    // send, since the last events trail the end of the inverse by a few cycles.
+    always @(posedge clk) begin
+        fwd_count      <= fwd_go ? 20'd0 : fwd_count + {14'd0, fwd_events_q};
+        kernel_count   <= cmac_go ? 20'd0 : kernel_count + {17'd0, kernel_events_q};
+        inv_count      <= inv_go ? 20'd0 : inv_count + {14'd0, inv_events_q};
+        stored_count_a <= inv_go ? 20'd0 : stored_count_a + {19'd0, stored_events_q[1]};
+        stored_count_b <= inv_go ? 20'd0 : stored_count_b + {19'd0, stored_events_q[0]};
+        settle         <= {settle[6:0], send_go};
+        if (inv_go)
+            inv_fwd <= fwd_count;
+        if (send_go) begin
+            send_fwd    <= inv_fwd;
+            send_kernel <= kernel_count;
+        end
+        if (settle[7]) begin
+            send_inv      <= inv_count;
+            send_stored_a <= stored_count_a;
+            send_stored_b <= stored_count_b;
+        end
+    end
+
+    wire [99:0] report_a = {send_stored_a, send_inv, send_kernel, send_fwd, send_clip_a};
+    wire [99:0] report_b = {send_stored_b, 60'd0, send_clip_b};
+    wire        shared   = |{send_inv, send_kernel, send_fwd};
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            sat_valid <= 1'b0;
+        else
+            sat_valid <= send_last_q;
+
+    always @(posedge clk) begin
+        sat_row    <= send_row_q ? send_row_b : send_row_a;
+        sat_counts <= send_row_q ? report_b : report_a;
+        sat_flag   <= send_row_q ? shared | (|report_b) : |report_a;
     end
 
 endmodule

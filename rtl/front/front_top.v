@@ -40,6 +40,12 @@ module front_top #(
     output reg  [15:0] flt_b,
     input  wire        flt_ready,
 
+    // detector rows of the pair, and samples that the correction clamped
+    output reg  [3:0]  flt_row_a,
+    output reg  [3:0]  flt_row_b,
+    output reg         flt_clip_a,
+    output reg         flt_clip_b,
+
     input  wire        tbl_we,
     input  wire [13:0] tbl_addr,
     input  wire [31:0] tbl_data
@@ -67,6 +73,7 @@ module front_top #(
     reg [2:0]  fstate;
     reg [1:0]  mode;
     reg [31:0] tag;
+    reg [3:0]  tag_row;
     reg [13:0] base;
     reg [10:0] channel;
     reg        too_long;
@@ -75,12 +82,14 @@ module front_top #(
     reg        a_valid;
     reg        a_bank;
     reg [31:0] a_tag;
+    reg [3:0]  a_row;
 
     // sender of lone rows
     localparam [1:0] S_IDLE = 2'd0, S_WAIT = 2'd1, S_RUN = 2'd2;
     reg [1:0]  sstate;
     reg        s_bank;
     reg [31:0] s_tag;
+    reg [3:0]  s_row;
     reg [10:0] s_channel;
     reg        s_issue;
     reg        s_issue_q, s_issue_tail;
@@ -129,6 +138,7 @@ module front_top #(
 
     reg        accept_q;
     reg [31:0] hdr_tag_q;
+    reg [3:0]  hdr_row_q;
     wire a_partner   = a_valid & hdr_tag_q[28:24] == a_tag[28:24];
     wire lone_event  = fstate == F_IDLE & a_valid
                      & (~lw_open | take & word_type == T_EVENT & (lw_data[0] | lw_data[2]));
@@ -162,6 +172,8 @@ module front_top #(
                 flt_start <= 1'b1;
                 flt_tag_a <= s_tag;
                 flt_tag_b <= 32'd0;
+                flt_row_a <= s_row;
+                flt_row_b <= 4'd0;
                 flt_b_valid <= 1'b0;
             end
 
@@ -195,12 +207,14 @@ module front_top #(
                         hdr_valid <= 1'b0;
                         accept_q <= hdr_accept;
                         hdr_tag_q <= hdr_tag;
+                        hdr_row_q <= hdr_data[14:11];
                         fstate <= F_PLACE;
                     end
                 F_PLACE: begin
                     channel <= 0;
                     too_long <= 1'b0;
                     tag <= hdr_tag_q;
+                    tag_row <= hdr_row_q;
                     if (lone_pending) begin
                         // wait for the sender to take the lone row
                     end else if (~accept_q) begin
@@ -215,6 +229,8 @@ module front_top #(
                             flt_start <= 1'b1;
                             flt_tag_a <= a_tag;
                             flt_tag_b <= hdr_tag_q;
+                            flt_row_a <= a_row;
+                            flt_row_b <= hdr_row_q;
                             flt_b_valid <= 1'b1;
                             a_valid <= 1'b0;
                             row_bank <= a_bank;
@@ -240,6 +256,7 @@ module front_top #(
                             a_valid <= 1'b1;
                             a_bank <= row_bank;
                             a_tag <= tag;
+                            a_row <= tag_row;
                         end
                         fstate <= mode == M_B & channel != CHANNELS ? F_PAD : F_IDLE;
                     end else if (take) begin
@@ -257,6 +274,7 @@ module front_top #(
                                 a_valid <= 1'b1;
                                 a_bank <= row_bank;
                                 a_tag <= tag;
+                            a_row <= tag_row;
                             end
                             fstate <= mode == M_B & channel != CHANNELS ? F_PAD : F_IDLE;
                         end
@@ -291,6 +309,7 @@ module front_top #(
                     if (flush_go | lone_pending & ~b_busy & ~sender_tail) begin
                         s_bank <= a_bank;
                         s_tag <= a_tag;
+                        s_row <= a_row;
                         sstate <= S_WAIT;
                     end
                 S_WAIT:
@@ -322,16 +341,18 @@ module front_top #(
         table_word <= table_mem[table_read];
     end
 
-    reg [15:0] buffer [0:(2 << CH_W)-1];
-    reg [15:0] buffer_word;
+    // bit 16 marks a clamped sample
+    reg [16:0] buffer [0:(2 << CH_W)-1];
+    reg [16:0] buffer_word;
     wire [CH_W:0] buffer_read = sstate == S_RUN ? {s_bank, s_channel[CH_W-1:0]}
                                                 : {p4_bank, p4_channel};
     wire [CH_W:0] buffer_write = {p5_bank, p5_channel};
     reg  signed [15:0] corrected;
+    reg                corrected_clip;
 
     always @(posedge clk) begin
         if (p5_valid & p5_mode == M_A)
-            buffer[buffer_write] <= corrected;
+            buffer[buffer_write] <= {corrected_clip, corrected};
         buffer_word <= buffer[buffer_read];
     end
 
@@ -399,6 +420,7 @@ module front_top #(
             corrected <= -16'sd32768;
         else
             corrected <= rounded[15:0];
+        corrected_clip <= ~p4_pad & (rounded > 34'sd32767 | rounded < -34'sd32768);
     end
 
     // ------------------------------------------------------------------
@@ -410,8 +432,10 @@ module front_top #(
             flt_valid <= 1'b0;
         end else begin
             flt_valid <= s_issue_q | p5_valid & p5_mode == M_B;
-            flt_a <= buffer_word;
+            flt_a <= buffer_word[15:0];
             flt_b <= s_issue_q ? 16'd0 : corrected;
+            flt_clip_a <= buffer_word[16];
+            flt_clip_b <= ~s_issue_q & corrected_clip;
         end
 
 `ifndef SYNTHESIS

@@ -52,17 +52,17 @@ module net_image #(
     assign rd_req_count = LAST_WORD;
     assign image_length = 16 + 2 * IMAGE;
 
-    wire unused_inputs = &{1'b0, imgdone_data[31:24]};
+    wire unused_inputs = &{1'b0, imgdone_data[29:24]};
 
-    // completion queue
-    reg [23:0] queue [0:15];
+    // completion queue, with the two clamp flags of the slice on top
+    reg [25:0] queue [0:15];
     reg [4:0]  queue_write, queue_read;
     wire       queue_empty = queue_write == queue_read;
-    wire [23:0] queue_head = queue[queue_read[3:0]];
+    wire [25:0] queue_head = queue[queue_read[3:0]];
 
     always @(posedge clk) begin
         if (imgdone_valid)
-            queue[queue_write[3:0]] <= {imgdone_data[23:8], imgdone_data[7:4], imgdone_data[3:0]};
+            queue[queue_write[3:0]] <= {imgdone_data[31:30], imgdone_data[23:8], imgdone_data[7:4], imgdone_data[3:0]};
     end
 
     always @(posedge clk or posedge rst) begin
@@ -77,6 +77,7 @@ module net_image #(
 
     reg [1:0]  state;
     reg [3:0]  slot, detector_row;
+    reg [1:0]  clamp_flags;
     reg [15:0] rotation;
     reg [31:0] image_number;
     reg [15:0] read_row, send_row;
@@ -101,7 +102,7 @@ module net_image #(
         header_select <= pay_index < 9'd4;
         case (pay_index[1:0])
             2'd0: header_word <= {16'h4249, rotation};
-            2'd1: header_word <= {4'd0, detector_row, 4'd0, slot, send_row};
+            2'd1: header_word <= {clamp_flags, 2'd0, detector_row, 4'd0, slot, send_row};
             2'd2: header_word <= {SIZE, SIZE};
             default: header_word <= image_number;
         endcase
@@ -114,6 +115,7 @@ module net_image #(
             queue_read        <= 5'd0;
             slot              <= 4'd0;
             detector_row      <= 4'd0;
+            clamp_flags       <= 2'd0;
             rotation          <= 16'd0;
             image_number      <= 32'd0;
             read_row          <= 16'd0;
@@ -143,6 +145,7 @@ module net_image #(
                         queue_read   <= queue_read + 1'b1;
                         slot         <= queue_head[3:0];
                         detector_row <= queue_head[7:4];
+                        clamp_flags  <= queue_head[25:24];
                         rotation     <= queue_head[23:8];
                         read_row     <= 16'd0;
                         send_row     <= 16'd0;

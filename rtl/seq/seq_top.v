@@ -84,6 +84,17 @@ module seq_top #(
 
     output wire        running,
 
+    // clamp reports of stored rows (with fo_last and fo_tag) and of slices sent
+    input  wire        sat_valid,
+    input  wire [3:0]  sat_row,
+    input  wire        sat_flag,
+    input  wire [99:0] sat_counts,
+    input  wire        slice_valid,
+    input  wire [15:0] slice_rotation,
+    input  wire [3:0]  slice_row,
+    input  wire [19:0] slice_clamps,
+    output reg         cmd_filter_clamp,
+
     input  wire        reg_stb,
     input  wire        reg_we,
     input  wire [19:0] reg_addr,
@@ -596,6 +607,120 @@ module seq_top #(
     end
 
     // ------------------------------------------------------------------
+    // Clamp counts. The filter's reports are summed per rotation slot, and a
+    // slot is kept clear while it is free. A good rotation's sums move to a
+    // hold register one cycle after it retires, which is when the
+    // backprojector has read its last slice, and the scaler's count is
+    // complete once the packer has sent that slice. The SAT registers take
+    // both when the two name the same rotation, in whichever order they come.
+
+    integer     n14, n15, n16, n17;
+    reg         sat_q;
+    reg [1:0]   sat_slot_q;
+    reg [3:0]   sat_row_q;
+    reg         sat_flag_q;
+    reg [99:0]  sat_counts_q;
+    reg [159:0] slot_sums [0:SLOTS-1];
+    reg [15:0]  slice_clamp [0:SLOTS-1];
+    reg [159:0] slot_next;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            sat_q <= 1'b0;
+        else
+            sat_q <= sat_valid & ~fo_stale;
+
+    always @(posedge clk) begin
+        sat_slot_q   <= fo_slot;
+        sat_row_q    <= sat_row;
+        sat_flag_q   <= sat_flag;
+        sat_counts_q <= sat_counts;
+    end
+
+    always @(*)
+        for (n14 = 0; n14 < 5; n14 = n14 + 1)
+            slot_next[32*n14 +: 32] = slot_sums[sat_slot_q][32*n14 +: 32] + {12'd0, sat_counts_q[20*n14 +: 20]};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (n15 = 0; n15 < SLOTS; n15 = n15 + 1) begin
+                slot_sums[n15] <= 0;
+                slice_clamp[n15] <= 0;
+            end
+        end else begin
+            for (n15 = 0; n15 < SLOTS; n15 = n15 + 1)
+                if (rot_state[n15] == FREE) begin
+                    slot_sums[n15] <= 0;
+                    slice_clamp[n15] <= 0;
+                end else if (sat_q & sat_slot_q == n15[1:0]) begin
+                    slot_sums[n15] <= slot_next;
+                    if (sat_flag_q)
+                        slice_clamp[n15][sat_row_q] <= 1'b1;
+                end
+        end
+
+    reg [SLOTS-1:0] rot_bad_bits;
+    always @(*)
+        for (n17 = 0; n17 < SLOTS; n17 = n17 + 1)
+            rot_bad_bits[n17] = rot_bad[n17];
+
+    reg [SLOTS-1:0] retire_q;
+    reg             slice_q;
+    reg [15:0]      slice_rotation_q;
+    reg [3:0]       slice_row_q;
+    reg [19:0]      slice_clamps_q;
+    reg [31:0]      scaler_sum;
+    reg             hold_valid, final_valid;
+    reg [159:0]     hold_sums;
+    reg [15:0]      hold_rotation, final_rotation;
+    reg [31:0]      final_scaler;
+    reg [159:0]     sat_stages;
+    reg [31:0]      sat_scaler;
+    reg [15:0]      sat_rotation;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            retire_q <= 0;
+            slice_q <= 1'b0;
+            scaler_sum <= 0;
+            hold_valid <= 1'b0;
+            final_valid <= 1'b0;
+            sat_stages <= 0;
+            sat_scaler <= 0;
+            sat_rotation <= 0;
+        end else begin
+            retire_q <= retire & ~rot_bad_bits;
+            slice_q <= slice_valid;
+            slice_rotation_q <= slice_rotation;
+            slice_row_q <= slice_row;
+            slice_clamps_q <= slice_clamps;
+
+            for (n16 = SLOTS - 1; n16 >= 0; n16 = n16 - 1)
+                if (retire_q[n16]) begin
+                    hold_valid <= 1'b1;
+                    hold_sums <= slot_sums[n16];
+                    hold_rotation <= rot_number[n16];
+                end
+
+            if (slice_q) begin
+                scaler_sum <= (slice_row_q == 4'd0 ? 32'd0 : scaler_sum) + {12'd0, slice_clamps_q};
+                if (slice_row_q == LAST_ROW) begin
+                    final_valid <= 1'b1;
+                    final_rotation <= slice_rotation_q;
+                    final_scaler <= (slice_row_q == 4'd0 ? 32'd0 : scaler_sum) + {12'd0, slice_clamps_q};
+                end
+            end
+
+            if (hold_valid & final_valid & hold_rotation == final_rotation) begin
+                hold_valid <= 1'b0;
+                final_valid <= 1'b0;
+                sat_stages <= hold_sums;
+                sat_scaler <= final_scaler;
+                sat_rotation <= hold_rotation;
+            end
+        end
+
+    // ------------------------------------------------------------------
     // image ring slots
 
     reg [1:0]  ring [0:RING-1];
@@ -704,6 +829,7 @@ module seq_top #(
                         cmd_slot     <= c_ring;
                         cmd_row      <= rot_next[head][3:0];
                         cmd_rotation <= rot_number[head];
+                        cmd_filter_clamp <= slice_clamp[c_head][c_row];
                         cstate <= C_SEND;
                     end
                 C_SEND:
@@ -914,6 +1040,13 @@ module seq_top #(
             8'h1c: control_rdata = stall_load;
             8'h1d: control_rdata = stall_drain;
             8'h1e: control_rdata = stall_flush;
+            8'h20: control_rdata = sat_stages[31:0];
+            8'h21: control_rdata = sat_stages[63:32];
+            8'h22: control_rdata = sat_stages[95:64];
+            8'h23: control_rdata = sat_stages[127:96];
+            8'h24: control_rdata = sat_stages[159:128];
+            8'h25: control_rdata = sat_scaler;
+            8'h26: control_rdata = {16'd0, sat_rotation};
             default: begin
                 control_rdata = 0;
                 control_mapped = 1'b0;

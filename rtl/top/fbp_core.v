@@ -227,6 +227,15 @@ module fbp_core #(
     wire        fo_start, fo_valid, fo_last;
     wire [31:0] fo_tag, fo_data;
 
+    // clamp reports
+    wire [3:0]  flt_row_a, flt_row_b;
+    wire        flt_clip_a, flt_clip_b;
+    wire        sat_valid, sat_flag, slice_valid, cmd_filter_clamp;
+    wire [3:0]  sat_row, slice_row;
+    wire [99:0] sat_counts;
+    wire [15:0] slice_rotation;
+    wire [19:0] slice_clamps;
+
     wire        front_tbl_we, filter_tbl_we, bp_tbl_we;
     wire [13:0] front_tbl_addr;
     wire [11:0] filter_tbl_addr, bp_tbl_addr;
@@ -253,6 +262,7 @@ module fbp_core #(
         .event_valid(event_valid), .event_data(event_data),
         .flt_start(flt_start), .flt_tag_a(flt_tag_a), .flt_tag_b(flt_tag_b), .flt_b_valid(flt_b_valid),
         .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),
+        .flt_row_a(flt_row_a), .flt_row_b(flt_row_b), .flt_clip_a(flt_clip_a), .flt_clip_b(flt_clip_b),
         .tbl_we(front_tbl_we), .tbl_addr(front_tbl_addr), .tbl_data(front_tbl_data)
     );
 
@@ -260,7 +270,9 @@ module fbp_core #(
         .clk(proc_clk), .rst(proc_rst),
         .flt_start(flt_start), .flt_tag_a(flt_tag_a), .flt_tag_b(flt_tag_b), .flt_b_valid(flt_b_valid),
         .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),
+        .flt_row_a(flt_row_a), .flt_row_b(flt_row_b), .flt_clip_a(flt_clip_a), .flt_clip_b(flt_clip_b),
         .out_start(fo_start), .out_tag(fo_tag), .out_valid(fo_valid), .out_data(fo_data), .out_last(fo_last),
+        .sat_valid(sat_valid), .sat_row(sat_row), .sat_flag(sat_flag), .sat_counts(sat_counts),
         .tbl_we(filter_tbl_we), .tbl_addr(filter_tbl_addr), .tbl_data(filter_tbl_data)
     );
 
@@ -321,6 +333,9 @@ module fbp_core #(
         .filter_tbl_we(filter_tbl_we), .filter_tbl_addr(filter_tbl_addr), .filter_tbl_data(filter_tbl_data),
         .bp_tbl_we(bp_tbl_we), .bp_tbl_addr(bp_tbl_addr), .bp_tbl_data(bp_tbl_data),
         .running(pipeline_running),
+        .sat_valid(sat_valid), .sat_row(sat_row), .sat_flag(sat_flag), .sat_counts(sat_counts),
+        .slice_valid(slice_valid), .slice_rotation(slice_rotation), .slice_row(slice_row),
+        .slice_clamps(slice_clamps), .cmd_filter_clamp(cmd_filter_clamp),
         .reg_stb(proc_reg_stb), .reg_we(proc_reg_we), .reg_addr(proc_reg_addr), .reg_wdata(proc_reg_wdata),
         .reg_ack(proc_reg_ack), .reg_rdata(proc_reg_rdata), .reg_err(proc_reg_err)
     );
@@ -355,6 +370,8 @@ module fbp_core #(
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_page(cmd_page), .cmd_slot(cmd_slot),
         .cmd_row(cmd_row), .cmd_rotation(cmd_rotation),
         .area_done_valid(area_done_valid), .area_done_page(area_done_page),
+        .cmd_filter_clamp(cmd_filter_clamp), .slice_valid(slice_valid), .slice_rotation(slice_rotation),
+        .slice_row(slice_row), .slice_clamps(slice_clamps),
         .seg_req_valid(sq_wr_valid), .seg_req_ready(sq_wr_ready), .seg_req_data(sq_wr_data),
         .seg_rsp_valid(sr_rd_valid), .seg_rsp_ready(sr_rd_ready), .seg_rsp_data(sr_rd_data),
         .generation(generation),

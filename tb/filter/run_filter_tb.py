@@ -96,24 +96,35 @@ def check_transform(args, log2n, seed):
                                      "UNSCALED": params.FORMAT.fwd_unscaled}, args.timeout)
 
     got = []
+    clamps = None
     for line in read_lines(work / "fft_out.txt"):
         fields = line.split()
         try:
-            if len(fields) != 3 or fields[0] != "D":
+            if len(fields) == 2 and fields[0] == "V":
+                clamps = int(fields[1])
+            elif len(fields) != 3 or fields[0] != "D":
                 raise ValueError
-            got.append((int(fields[1]), int(fields[2])))
+            else:
+                got.append((int(fields[1]), int(fields[2])))
         except ValueError:
             raise Failure(f"unparsed line '{line}'") from None
+    if clamps is None:
+        raise Failure("no clamp count in the output")
     if len(got) != frames * n:
         raise Failure(f"{len(got)} transform outputs, expected {frames * n}")
     got = np.array(got, dtype=np.int64).reshape(frames, n, 2)
     natural = np.zeros_like(got)
     natural[:, fixed.bit_reverse(n)] = got
 
-    want_re, want_im = fixed.fft_r22(re, im, params.FORMAT.fwd_unscaled)
+    events = np.zeros(frames, dtype=np.int64)
+    want_re, want_im = fixed.fft_r22(re, im, params.FORMAT.fwd_unscaled, events=events)
     wrong = int(np.count_nonzero((natural[..., 0] != want_re) | (natural[..., 1] != want_im)))
     if wrong:
         raise Failure(f"N = {n}: {wrong} bins differ from model.fixed.fft_r22")
+    if clamps != int(events.sum()):
+        raise Failure(f"N = {n}: {clamps} clamp events, model.fixed.fft_r22 counts {int(events.sum())}")
+    if not clamps:
+        raise Failure(f"N = {n}: the saturating frame gave no clamp events")
 
     # against double precision, away from saturation
     exact = np.fft.fft(re[:-1] + 1j * im[:-1], axis=1) * 2.0 ** (unscaled - log2n)
@@ -123,7 +134,7 @@ def check_transform(args, log2n, seed):
     bound = transform_error_bound(log2n, unscaled, peak)
     if worst > bound:
         raise Failure(f"N = {n}: error against numpy max {worst:.2f} LSB, bound {bound:.2f}")
-    return f"bit-exact over {frames} frames, against numpy max {worst:.2f} LSB " \
+    return f"bit-exact over {frames} frames, {clamps} clamp events as the model, against numpy max {worst:.2f} LSB " \
            f"(bound {bound:.2f}), rms {rms:.3f} LSB"
 
 
@@ -203,7 +214,7 @@ def check_filter(args, name, geom, pairs, kernel, seed, reset_at=0, lost=()):
                                        "PAIRS": len(pairs), "TIMEOUT": horizon, "RESET_AT": reset_at},
              args.timeout)
 
-    starts, rows, busy, resets = [], [], None, []
+    starts, rows, busy, resets, reports = [], [], None, [], []
     for line in read_lines(work / "out.txt"):
         fields = line.split()
         try:
@@ -213,6 +224,8 @@ def check_filter(args, name, geom, pairs, kernel, seed, reset_at=0, lost=()):
                 rows.append((int(fields[1]), int(fields[2], 16), []))
             elif fields[0] == "D" and len(fields) == 3 and rows:
                 rows[-1][2].append((int(fields[1], 16), int(fields[2])))
+            elif fields[0] == "C" and len(fields) == 8:
+                reports.append(tuple(int(x) for x in fields[1:]))
             elif fields[0] == "R" and len(fields) == 2:
                 resets.append(int(fields[1]))
             elif fields[0] == "B" and len(fields) == 6:
@@ -235,15 +248,30 @@ def check_filter(args, name, geom, pairs, kernel, seed, reset_at=0, lost=()):
                 raise Failure(f"pair {index} was not in flight at the reset")
 
     expected = []
+    want_reports = []
     for index, ((a, b, _, _), (tag_a, tag_b)) in enumerate(zip(pairs, tags)):
         if index in lost:
             continue
-        stored_a, stored_b = fixed.filter_pair(a, b, kernel_re, kernel_im, geom)
-        expected.append((tag_a, stored_a))
+        trace = fixed.filter_trace(a, b, kernel_re, kernel_im, geom)
+        expected.append((tag_a, trace["stored_a"]))
+        # the testbench marks samples with an odd value as clamped by the correction
+        found = {key: int(value.sum()) for key, value in trace["events"].items()}
+        shared = (found["forward"], found["kernel"], found["inverse"])
+        counts = (int(np.sum(a & 1)),) + shared + (found["stored_a"],)
+        want_reports.append(((2 * index) & 15, int(any(counts))) + counts)
         if b is not None:
-            expected.append((tag_b, stored_b))
+            expected.append((tag_b, trace["stored_b"]))
+            counts = (int(np.sum(b & 1)), 0, 0, 0, found["stored_b"])
+            want_reports.append(((2 * index + 1) & 15, int(any(counts) or any(shared))) + counts)
     if len(rows) != len(expected):
         raise Failure(f"{len(rows)} rows out, expected {len(expected)}")
+    if reports != want_reports:
+        for number, (got_report, want_report) in enumerate(zip(reports, want_reports)):
+            if got_report != want_report:
+                print(f"  row {number}: clamp report {got_report}, expected {want_report}")
+        raise Failure(f"clamp reports differ from model.fixed.filter_trace ({len(reports)} reports, "
+                      f"{len(want_reports)} expected)")
+    clamps = [sum(report[3:6]) for report in reports]
     mismatched = 0
     for number, ((_, tag, data), (want_tag, want)) in enumerate(zip(rows, expected)):
         if tag != want_tag:
@@ -267,7 +295,8 @@ def check_filter(args, name, geom, pairs, kernel, seed, reset_at=0, lost=()):
 
     cycles, forward, multiply, inverse, send = busy
     period = np.diff(starts)
-    text = f"{len(pairs)} pairs, {len(rows)} rows bit-exact"
+    text = f"{len(pairs)} pairs, {len(rows)} rows bit-exact, clamp reports as the model " \
+           f"({sum(clamps)} transform and product clamps)"
     if reset_at:
         text += f", reset at cycle {reset_at} dropped pair {', '.join(str(i) for i in lost)}"
     return text, {"starts": starts, "period": period, "cycles": cycles, "forward": forward,

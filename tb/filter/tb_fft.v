@@ -35,9 +35,20 @@ module tb_fft;
     always @(posedge clk)
         table_entry <= twiddle[table_address];
 
-    filter_fft #(.LOG2N(LOG2N), .UNSCALED(UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR)) dut (
+    wire [5:0] events;
+    integer    event_total = 0;
+
+    // the event registers start unknown, and no sample reaches a clamp in the first cycles
+    always @(posedge clk)
+        if (cycle >= 8)
+            event_total <= event_total + events;
+
+    filter_fft #(.LOG2N(LOG2N), .UNSCALED(UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(FRAMES)) dut (
         .clk(clk),
         .in_index(in_count[LOG2N-1:0]),
+        .in_run(1'b1),
+        .in_step(in_count[LOG2N+2:0]),
+        .events(events),
         .in_re(sample[35:18]),
         .in_im(sample[17:0]),
         .out_re(out_re),
@@ -55,7 +66,9 @@ module tb_fft;
         if (cycle >= LATENCY && out_count < TOTAL)
             $fwrite(file, "D %0d %0d\n", out_re, out_im);
         cycle <= cycle + 1;
-        if (cycle == LATENCY + TOTAL) begin
+        // the clamp events trail the last output by a few cycles
+        if (cycle == LATENCY + TOTAL + 8) begin
+            $fwrite(file, "V %0d\n", event_total);
             $fwrite(file, "F\n");
             $fclose(file);
             $finish;

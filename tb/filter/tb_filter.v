@@ -25,6 +25,11 @@ module tb_filter;
     reg         flt_start = 0, flt_b_valid = 0, flt_valid = 0;
     reg  [31:0] flt_tag_a = 0, flt_tag_b = 0;
     reg  [15:0] flt_a = 0, flt_b = 0;
+    reg  [3:0]  flt_row_a = 0, flt_row_b = 0;
+    reg         flt_clip_a = 0, flt_clip_b = 0;
+    wire        sat_valid, sat_flag;
+    wire [3:0]  sat_row;
+    wire [99:0] sat_counts;
     wire        flt_ready;
     reg         tbl_we = 0;
     reg  [11:0] tbl_addr = 0;
@@ -37,8 +42,10 @@ module tb_filter;
         .flt_start(flt_start | probe), .flt_tag_a(probe ? 32'hdead_beef : flt_tag_a),
         .flt_tag_b(probe ? 32'hdead_beef : flt_tag_b), .flt_b_valid(flt_b_valid | probe),
         .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),
+        .flt_row_a(flt_row_a), .flt_row_b(flt_row_b), .flt_clip_a(flt_clip_a), .flt_clip_b(flt_clip_b),
         .out_start(out_start), .out_tag(out_tag), .out_valid(out_valid), .out_data(out_data),
         .out_last(out_last),
+        .sat_valid(sat_valid), .sat_row(sat_row), .sat_flag(sat_flag), .sat_counts(sat_counts),
         .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_data(tbl_data)
     );
 
@@ -58,6 +65,12 @@ module tb_filter;
             $fwrite(out_file, "S %0d %08x\n", cycle, out_tag);
         if (out_valid)
             $fwrite(out_file, "D %08x %0d\n", out_data, out_last);
+        // clamp report: row, flag, then correction, forward, kernel, inverse and stored counts
+        if (sat_valid)
+            $fwrite(out_file, "C %0d %0d %0d %0d %0d %0d %0d\n", sat_row, sat_flag, sat_counts[19:0],
+                    sat_counts[39:20], sat_counts[59:40], sat_counts[79:60], sat_counts[99:80]);
+        if (sat_valid !== out_last)
+            $fwrite(out_file, "E clamp report not with out_last at cycle %0d\n", cycle);
         if (out_start && out_valid)
             $fwrite(out_file, "E start and valid together\n");
         if (flt_ready === 1'bx || out_start === 1'bx || out_valid === 1'bx || out_last === 1'bx)
@@ -125,6 +138,8 @@ module tb_filter;
             flt_tag_a   <= pairs[base + 1];
             flt_tag_b   <= pairs[base + 2];
             flt_b_valid <= control[0];
+            flt_row_a   <= 2 * pair;
+            flt_row_b   <= 2 * pair + 1;
             @(posedge clk);
             flt_start <= 0;
             sample = 0;
@@ -136,6 +151,9 @@ module tb_filter;
                 end else begin
                     flt_valid <= 1;
                     flt_a     <= pairs[base + 4 + sample][31:16];
+                    // a clamp mark on every odd sample, to be counted
+                    flt_clip_a <= pairs[base + 4 + sample][16];
+                    flt_clip_b <= control[0] ? pairs[base + 4 + sample][0] : noise[7];
                     // junk on b when the row is absent, which the filter must ignore
                     flt_b     <= control[0] ? pairs[base + 4 + sample][15:0] : noise[31:16];
                     sample = sample + 1;

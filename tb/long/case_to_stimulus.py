@@ -44,7 +44,8 @@ def main(argv=None):
     listing = []
     for line in (case / "images.txt").read_text().splitlines():
         if line.strip() and not line.startswith("//"):
-            rotation, row = line.split()
+            # the third field, the header clamp flags, is not checked here
+            rotation, row, _ = line.split()
             listing.append(f"{rotation} {row}")
     pixels = np.array(hex_values(case / "images.hex"), dtype=np.int64)
     if pixels.size != len(listing) * image * image:

@@ -750,7 +750,8 @@ struct Host {
 
     void take_image_row(const uint8_t* p, int length, int64_t now) {
         int width = get16(p + 8), height = get16(p + 10), y = get16(p + 6);
-        int rotation = get16(p + 2), det_row = p[4];
+        // byte 4 carries the clamp flags above the detector row
+        int rotation = get16(p + 2), det_row = p[4] & 0x0F;
         int64_t image_sequence = get32(p + 12);
         if (get16(p) != 0x4249 || width != stim->image || height != stim->image || y >= height
             || length != 16 + 2 * width) {

@@ -107,6 +107,9 @@ module tb_seq;
         .filter_tbl_we(filter_tbl_we), .filter_tbl_addr(filter_tbl_addr), .filter_tbl_data(filter_tbl_data),
         .bp_tbl_we(bp_tbl_we), .bp_tbl_addr(bp_tbl_addr), .bp_tbl_data(bp_tbl_data),
         .running(running),
+        .sat_valid(1'b0), .sat_row(4'd0), .sat_flag(1'b0), .sat_counts(100'd0),
+        .slice_valid(1'b0), .slice_rotation(16'd0), .slice_row(4'd0), .slice_clamps(20'd0),
+        .cmd_filter_clamp(),
         .reg_stb(reg_stb), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_err(reg_err)
     );

@@ -39,6 +39,7 @@ module rgmii_host #(
     reg [15:0] expected [0:IMAGES*IMAGE*IMAGE-1];
     integer    expected_rotation [0:IMAGES-1];
     integer    expected_row      [0:IMAGES-1];
+    integer    expected_flags    [0:IMAGES-1];
     reg        row_seen [0:PASSES*IMAGES*IMAGE-1];
     integer    rows_in_image [0:PASSES*IMAGES-1];
 
@@ -49,6 +50,8 @@ module rgmii_host #(
     integer packet_errors;
     integer duplicate_rows;
     integer unexpected_rows;
+    integer flag_errors;
+    integer flagged_rows;
     integer responses;
     integer frames_received;
     integer last_image_sequence;
@@ -56,7 +59,7 @@ module rgmii_host #(
     reg     strict_sequence;
     integer dropped_rotation;
 
-    integer list_file, scanned, k, rotation_value, row_value;
+    integer list_file, scanned, k, rotation_value, row_value, flags_value;
     integer character;
     integer first_rotation;
 
@@ -70,7 +73,8 @@ module rgmii_host #(
             $display("FATAL rgmii_host: cannot open %0s", IMAGE_LIST);
             $finish;
         end
-        // decimal pairs, one per line; lines starting with '/' are comments
+        // rotation, detector row and header flags in decimal, one image per
+        // line; lines starting with '/' are comments
         k = 0;
         character = $fgetc(list_file);
         while (k < IMAGES && character != -1) begin
@@ -90,8 +94,20 @@ module rgmii_host #(
                     row_value = 10 * row_value + character - "0";
                     character = $fgetc(list_file);
                 end
+                while (character == " ")
+                    character = $fgetc(list_file);
+                if (character < "0" || character > "9") begin
+                    $display("FATAL rgmii_host: %0s line %0d has no header flags", IMAGE_LIST, k + 2);
+                    $finish;
+                end
+                flags_value = 0;
+                while (character >= "0" && character <= "9") begin
+                    flags_value = 10 * flags_value + character - "0";
+                    character = $fgetc(list_file);
+                end
                 expected_rotation[k] = rotation_value;
                 expected_row[k] = row_value;
+                expected_flags[k] = flags_value;
                 k = k + 1;
             end else begin
                 character = $fgetc(list_file);
@@ -106,6 +122,8 @@ module rgmii_host #(
         pixel_errors = 0;
         packet_errors = 0;
         unexpected_rows = 0;
+        flag_errors = 0;
+        flagged_rows = 0;
         responses = 0;
         frames_received = 0;
         last_image_sequence = -1;
@@ -601,13 +619,15 @@ module rgmii_host #(
 
     // image rows
     integer rotation, detector_row, image_y, width, height, image_sequence, pass, index, x;
-    integer pixel_base, seen_index;
+    integer pixel_base, seen_index, header_flags;
     reg [15:0] pixel;
 
     task take_image_row(input integer payload_length);
         begin
             rotation = {rx_bytes[payload + 2], rx_bytes[payload + 3]};
-            detector_row = rx_bytes[payload + 4];
+            // byte 4: clamp flags in bits 7 and 6, the slice below them
+            detector_row = rx_bytes[payload + 4] & 8'h3F;
+            header_flags = rx_bytes[payload + 4] & 8'hC0;
             image_y = {rx_bytes[payload + 6], rx_bytes[payload + 7]};
             width = {rx_bytes[payload + 8], rx_bytes[payload + 9]};
             height = {rx_bytes[payload + 10], rx_bytes[payload + 11]};
@@ -638,6 +658,14 @@ module rgmii_host #(
                     $display("ERROR rgmii_host: image row of rotation %0d detector row %0d is not expected",
                              rotation, detector_row);
             end else begin
+                if (header_flags != 0)
+                    flagged_rows = flagged_rows + 1;
+                if (header_flags != expected_flags[index]) begin
+                    flag_errors = flag_errors + 1;
+                    if (flag_errors <= 5)
+                        $display("ERROR rgmii_host: rotation %0d detector row %0d image row %0d has header flags %h, expected %h",
+                                 rotation, detector_row, image_y, header_flags, expected_flags[index]);
+                end
                 pixel_base = (index * IMAGE + image_y) * IMAGE;
                 for (x = 0; x < IMAGE; x = x + 1) begin
                     pixel = {rx_bytes[payload + 16 + 2*x], rx_bytes[payload + 17 + 2*x]};

@@ -56,6 +56,7 @@ r6_sweep_skew      small       r6_sweep        +link_ppm=100 +link_skew_ps=150 +
 session            small       session
 s4_late_error      small       s4_late_error
 link_pacing        mid         link_pacing
+saturation         small_sat   saturation
 EOF
 }
 
@@ -153,7 +154,7 @@ case "$mode" in
     ci|coverage)
         extra=""
         [ "$mode" = coverage ] && extra="--coverage-line"
-        build_cases verilator "$extra" small small_drop mid row768
+        build_cases verilator "$extra" small small_drop mid row768 small_sat
         ci_runs | run_table verilator
         if [ "$mode" = coverage ]; then
             find "$build/run" -name coverage.dat > "$build/coverage_files.txt"

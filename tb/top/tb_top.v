@@ -147,6 +147,7 @@ module tb_top #(
     reg [8*32-1:0]  name;
     reg [8*120-1:0] reason;
     reg             failed;
+    reg             expect_clamps;
     reg             dumping;
     real            timeout_us;
 
@@ -522,6 +523,8 @@ module tb_top #(
         begin
             if (host.pixel_errors != 0)
                 fail("pixels differ from the model");
+            if (host.flag_errors != 0)
+                fail("image header clamp flags differ from the model");
             if (host.packet_errors != 0)
                 fail("bad frames from the board");
             if (host.unexpected_rows != 0)
@@ -681,6 +684,41 @@ module tb_top #(
             run_case(0, 2000.0);
             #(settle_us * 1000.0);
             check_clean;
+            check_clamp_registers;
+        end
+    endtask
+
+    // SAT_CORRECTION .. SAT_ROTATION after the case's last rotation, as the
+    // model counts them
+    reg [31:0] clamp_expected [0:6];
+    reg [31:0] clamp_total;
+    integer    clamp_index;
+
+    task check_clamp_registers;
+        begin
+            clamp_expected[0] = `CASE_SAT_CORRECTION;
+            clamp_expected[1] = `CASE_SAT_FORWARD;
+            clamp_expected[2] = `CASE_SAT_KERNEL;
+            clamp_expected[3] = `CASE_SAT_INVERSE;
+            clamp_expected[4] = `CASE_SAT_STORED;
+            clamp_expected[5] = `CASE_SAT_SCALER;
+            clamp_expected[6] = `CASE_SAT_ROTATION;
+            clamp_total = 0;
+            for (clamp_index = 0; clamp_index < 7; clamp_index = clamp_index + 1) begin
+                reg_read(20'h02020 + clamp_index, value, status);
+                if (status != 0 || value != clamp_expected[clamp_index]) begin
+                    $display("ERROR tb_top: register %h reads %0d (status %h), the model gives %0d",
+                             20'h02020 + clamp_index, value, status, clamp_expected[clamp_index]);
+                    fail("clamp counts differ from the model");
+                end
+                if (clamp_index < 6)
+                    clamp_total = clamp_total + value;
+            end
+            $display("tb_top: clamp counts %0d %0d %0d %0d %0d %0d of rotation %0d, %0d image rows flagged",
+                     clamp_expected[0], clamp_expected[1], clamp_expected[2], clamp_expected[3],
+                     clamp_expected[4], clamp_expected[5], clamp_expected[6], host.flagged_rows);
+            if (expect_clamps && (clamp_total == 0 || host.flagged_rows == 0))
+                fail("the saturating case gave no clamps or no flagged image rows");
         end
     endtask
 
@@ -1225,6 +1263,7 @@ module tb_top #(
     initial begin
         failed = 1'b0;
         dumping = 1'b0;
+        expect_clamps = 1'b0;
         reason = "";
         family = 0;
         rst_n = 1'b0;
@@ -1270,6 +1309,10 @@ module tb_top #(
         else if (scenario == "session") family = 15;
         else if (scenario == "s4_late_error") family = 16;
         else if (scenario == "link_pacing") family = 17;
+        else if (scenario == "saturation") begin
+            expect_clamps = 1'b1;
+            family = 1;
+        end
         else begin
             fail("unknown scenario");
             finish;

@@ -37,7 +37,7 @@ def read_defines(path):
     return out
 
 
-@pytest.mark.parametrize("name", ["small", "mid", "row768", "small_drop"])
+@pytest.mark.parametrize("name", ["small", "mid", "row768", "small_drop", "small_sat"])
 def test_committed_case_is_current(tmp_path, name):
     committed = CASES / name
     assert committed.is_dir(), f"{committed} missing: run python3 -m model.vectors"
@@ -47,7 +47,7 @@ def test_committed_case_is_current(tmp_path, name):
             f"{name}/{fresh.name} is stale: run python3 -m model.vectors"
 
 
-@pytest.mark.parametrize("name", ["small", "small_drop"])
+@pytest.mark.parametrize("name", ["small", "small_drop", "small_sat"])
 def test_case_is_consistent(name):
     case = CASES / name
     defines = read_defines(case / "case.vh")
@@ -68,3 +68,25 @@ def test_case_is_consistent(name):
     if name == "small_drop":
         assert "CASE_CORRUPT_FRAME" in defines
         assert [line.split()[0] for line in images] == ["7", "9"]
+    # rotation, detector row and header flags of byte 4
+    for line in images:
+        rotation, row, flags = (int(field) for field in line.split())
+        assert flags & ~(vectors.FLAG_FILTER | vectors.FLAG_SCALER) == 0
+    sat = [defines[f"CASE_SAT_{stage.upper()}"] for stage in vectors.SAT_STAGES]
+    flagged = [int(line.split()[2]) for line in images]
+    if name == "small_sat":
+        assert defines["CASE_SAT_ROTATION"] == vectors.FIRST_ROTATION + 1
+        assert all(sat[stage] for stage in (0, 1, 4, 5))
+        assert flagged == [vectors.FLAG_FILTER, vectors.FLAG_FILTER | vectors.FLAG_SCALER] * 2
+    else:
+        assert sat == [0] * 6 and set(flagged) == {0}
+
+
+def test_saturating_case_breaks_the_images():
+    """The saturating case's pixels differ from what the same rows give when
+    nothing clamps, which is what its flags report."""
+    data = vectors.build(vectors.CASES["small_sat"])
+    report = data["saturation"][0]
+    assert report["counts"]["forward"] > 0 and report["counts"]["correction"] > 0
+    assert report["flags"][0] == vectors.FLAG_FILTER
+

@@ -1,0 +1,19 @@
+// written by model/vectors.py: python3 -m model.vectors --case small_sat
+`define CASE_DET_ROWS 2
+`define CASE_VIEWS 16
+`define CASE_CHANNELS 48
+`define CASE_PAD 8
+`define CASE_FFT_LOG2 6
+`define CASE_IMAGE 16
+`define CASE_BLOCK 16
+`define CASE_ROTATIONS 2
+`define CASE_FRAMES 64
+`define CASE_IMAGES 4
+`define CASE_REGS 403
+`define CASE_SAT_CORRECTION 6
+`define CASE_SAT_FORWARD 29
+`define CASE_SAT_KERNEL 0
+`define CASE_SAT_INVERSE 0
+`define CASE_SAT_STORED 2
+`define CASE_SAT_SCALER 22
+`define CASE_SAT_ROTATION 8
