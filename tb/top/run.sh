@@ -40,6 +40,7 @@ link_pacing        mid         link_pacing
 normal_mid         mid         normal
 normal_row768      row768      normal
 reset_link         small       reset_link
+saturation         small_sat   saturation
 r6_sweep_skew      small       r6_sweep        +link_ppm=100 +link_skew_ps=150 +pll_seed=3 +minimum_spacing
 r4                 small       r4
 r5_proc_row        small       r5_proc_row
@@ -155,7 +156,7 @@ case "$mode" in
     ci|coverage)
         extra=""
         [ "$mode" = coverage ] && extra="--coverage-line"
-        build_cases verilator "$extra" small small_drop mid row768
+        build_cases verilator "$extra" small small_drop mid row768 small_sat
         ci_runs | run_table verilator
         if [ "$mode" = coverage ]; then
             find "$build/run" -name coverage.dat > "$build/coverage_files.txt"
