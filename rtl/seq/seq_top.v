@@ -659,7 +659,7 @@ module seq_top #(
     // complete once the packer has sent that slice. The SAT registers take
     // both when the two name the same rotation, in whichever order they come.
 
-    integer     n14, n15, n16, n17;
+    integer     n20, n21, n22, n23;
     reg         sat_q;
     reg [1:0]   sat_slot_q;
     reg [3:0]   sat_row_q;
@@ -683,31 +683,31 @@ module seq_top #(
     end
 
     always @(*)
-        for (n14 = 0; n14 < 5; n14 = n14 + 1)
-            slot_next[32*n14 +: 32] = slot_sums[sat_slot_q][32*n14 +: 32] + {12'd0, sat_counts_q[20*n14 +: 20]};
+        for (n20 = 0; n20 < 5; n20 = n20 + 1)
+            slot_next[32*n20 +: 32] = slot_sums[sat_slot_q][32*n20 +: 32] + {12'd0, sat_counts_q[20*n20 +: 20]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            for (n15 = 0; n15 < SLOTS; n15 = n15 + 1) begin
-                slot_sums[n15] <= 0;
-                slice_clamp[n15] <= 0;
+            for (n21 = 0; n21 < SLOTS; n21 = n21 + 1) begin
+                slot_sums[n21] <= 0;
+                slice_clamp[n21] <= 0;
             end
         end else begin
-            for (n15 = 0; n15 < SLOTS; n15 = n15 + 1)
-                if (rot_state[n15] == FREE) begin
-                    slot_sums[n15] <= 0;
-                    slice_clamp[n15] <= 0;
-                end else if (sat_q & sat_slot_q == n15[1:0]) begin
-                    slot_sums[n15] <= slot_next;
+            for (n21 = 0; n21 < SLOTS; n21 = n21 + 1)
+                if (rot_state[n21] == FREE) begin
+                    slot_sums[n21] <= 0;
+                    slice_clamp[n21] <= 0;
+                end else if (sat_q & sat_slot_q == n21[1:0]) begin
+                    slot_sums[n21] <= slot_next;
                     if (sat_flag_q)
-                        slice_clamp[n15][sat_row_q] <= 1'b1;
+                        slice_clamp[n21][sat_row_q] <= 1'b1;
                 end
         end
 
     reg [SLOTS-1:0] rot_bad_bits;
     always @(*)
-        for (n17 = 0; n17 < SLOTS; n17 = n17 + 1)
-            rot_bad_bits[n17] = rot_bad[n17];
+        for (n23 = 0; n23 < SLOTS; n23 = n23 + 1)
+            rot_bad_bits[n23] = rot_bad[n23];
 
     reg [SLOTS-1:0] retire_q;
     reg             slice_q;
@@ -740,11 +740,11 @@ module seq_top #(
             slice_row_q <= slice_row;
             slice_clamps_q <= slice_clamps;
 
-            for (n16 = SLOTS - 1; n16 >= 0; n16 = n16 - 1)
-                if (retire_q[n16]) begin
+            for (n22 = SLOTS - 1; n22 >= 0; n22 = n22 - 1)
+                if (retire_q[n22]) begin
                     hold_valid <= 1'b1;
-                    hold_sums <= slot_sums[n16];
-                    hold_rotation <= rot_number[n16];
+                    hold_sums <= slot_sums[n22];
+                    hold_rotation <= rot_number[n22];
                 end
 
             if (slice_q) begin
