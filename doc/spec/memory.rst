@@ -296,7 +296,7 @@ words (262 cycles). An image write is at most 71 cycles.
    * - Row writes
      - 271 (2.2 us)
      - a row write of 256 words already running (263), one refresh (9), less the cycle of arrival
-     - 271
+     - 270
    * - Segment reads
      - 1,506 (12.0 us)
      - an image read of 256 words (262), a filtered row pair and a fan row in six bursts (2 x 414 + 398 = 1,226), two refreshes (18)
@@ -308,7 +308,7 @@ words (262 cycles). An image write is at most 71 cycles.
    * - Image writes
      - 4,012 (32.1 us)
      - the above and two image reads of 256 words (2 x 262 = 524)
-     - 3,752
+     - 3,751
 
 The bound for rows holds for any load, because rows come first. The others
 assume the arrival pattern of the architecture: rows in pairs from the
@@ -485,6 +485,33 @@ enters the descriptor FIFO. The room check then misses up to two pushes
 before the current one, so input stops at a level of 12 against the FIFO's
 17 entries (16 in RAM and the output register).
 
+A granted burst leaves its descriptor queue one cycle after the grant. At
+full size the controller's ready used to reach the descriptor FIFO's read
+side within one cycle, through the accept, the client decode and the
+queue's pop, and one seed left only 0.55 ns of slack on that path (7.45 ns
+against 8 ns) because the controller and the staging queues were placed
+far apart. The pop is now a register set by the accept, and the arbiter
+ignores a queue whose pop is pending. The controller's idle flag, which
+gates the notes, is a register too. It is loaded from the controller's next
+state, so it equals the state decode in every cycle. Neither the accept nor
+the controller's state reaches a queue in the cycle in which it changes.
+
+The late pop changes no order. The next accept comes at least 9 cycles
+after a grant (see Access timeline), while the new head is visible two
+cycles after it, and the arbiter reloads its registers from that head in
+the following cycle. During the pending cycle the head is the granted
+burst, which is masked from the arbiter and is not a note, and the
+controller is already busy, so a note cannot pass either. No port sees the
+pending cycle, and the ordering model's grant, which takes the burst and
+removes it in one step, still describes the unit. Bandwidth does not
+change, and the testbench runs carry the same data cycles and rates as
+without the late pop. A client whose next burst waits behind the one just
+granted is seen requesting one cycle later, so its measured wait is one
+cycle shorter, and the bounds of Worst-case waits do not change. The
+testbench checks that every popped head is the descriptor that was granted
+(the arbiter's fields still hold the grant in the cycle after the accept)
+and that the registered idle flag equals the state decode.
+
 Each client's own accesses are carried out in the order it sent them.
 Between clients the order is free: a read of an address that another
 client is writing may return the old or the new words, or a mix at a
@@ -647,7 +674,7 @@ passes only on its own PASS line. The runs below all passed.
    * - Upgrade load, tCO 3.2 ns, traces 0.5 ns
      - 92.1%
      - 86.0, 156.0, 15.4, 204.5
-     - 271, 1,016, 2,574, 3,752
+     - 270, 1,016, 2,574, 3,751
      - 365
    * - Same, tCO 2.5 ns, traces 0.3 ns
      - 92.1%
@@ -662,17 +689,17 @@ passes only on its own PASS line. The runs below all passed.
    * - Upgrade load, memory reset at cycle 100,000
      - 91.6%
      - 52.4, 104.6, 14.4, 254.4 (over the whole run)
-     - 271, 908, 2,035, 2,436 (after the reset)
+     - 270, 908, 2,035, 2,435 (after the reset)
      - 365
    * - Shipping load
      - 90.6%
      - 28.9, 99.9, 15.4, 309.9
-     - 271, 931, 2,021, 2,774
+     - 270, 930, 2,021, 2,773
      - 247
    * - Upgrade load, ``PACKER_BURSTS=0``
      - 94.9%
      - 86.0, 156.1, 15.4, 218.3
-     - 271, 1,016, 2,611, 3,944
+     - 271, 1,016, 2,611, 3,943
      - 365
 
 The bench also prints how long a 32 KB block drain would take at the
@@ -692,8 +719,9 @@ from empty, and every word read after the reset is checked.
 
 ``tb/mem/bad_inputs.sh`` plants one fault at a time and requires a check
 to catch it: a capture one edge early, a report passed before its burst is
-written, an image ``END`` passed the same way, a refresh interval of 72
-us, a WRITE one cycle before tRCD, a row crossing of 256 entries, a
+written, an image ``END`` passed the same way, a row descriptor popped on
+another client's grant, a controller idle flag one cycle late, a refresh
+interval of 72 us, a WRITE one cycle before tRCD, a row crossing of 256 entries, a
 missing place-and-route report, and an inferred tristate on the data pins
 that keeps the flops out of the IOLOGIC. ``tb/mem/lint.sh`` runs
 Verilator's lint, ``tb/mem/ooc.sh`` the timing of the unit alone

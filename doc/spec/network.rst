@@ -155,15 +155,17 @@ the Ethernet header) byte by byte. The payload follows from 32-bit words,
 most significant byte first. The frame builder asks for word k + 1 when it
 starts sending word k, and a source answers any word index three cycles
 later (its RAM output is registered once more before the header multiplexer),
-so no handshake is needed. The register bridge also registers its response
-RAM address, because the transmitter and the bridge can be placed far apart.
-It reads one word ahead to keep the three cycles: while the index is k it
-addresses response word k - 4, which is the word that index k + 1 will ask
-for (the first five payload words are the response header). This holds
-because the index only steps by one and every index is held for four
-cycles. Frames shorter than 60 bytes are padded with
-zeros, the FCS follows, and 12 idle byte times (13 in practice) separate
-frames.
+so no handshake is needed. The register bridge and the image sender also
+register their RAM address, because the transmitter can be placed far from
+either of them. Each reads one word ahead to keep the three cycles. While
+the index is k the bridge addresses response word k - 4 and the image sender
+row word k - 3, which are the words that index k + 1 will ask for (a
+response has five header words ahead of its data and an image packet four).
+In the first cycle of index k the register still holds the address formed
+from k - 1, which is the word for k. This holds because the index only
+steps by one and every index is held for four cycles. Frames shorter than
+60 bytes are padded with zeros, the FCS follows, and 12 idle byte times (13
+in practice) separate frames.
 
 IPv4 frames carry identification 0, the don't-fragment flag, a TTL of 64 and
 a UDP checksum of zero. Responses go from port 16966 to the requester's

@@ -140,14 +140,21 @@ module mem_sdram #(
                       (state == ST_BUSY && next_step == at_idle) ||
                       (state == ST_MRS && wait_count == 0);
 
+  // idle_q is the next state's decode, so it equals state == ST_IDLE and
+  // reaches the staging queues' note pop from a flop
+  reg  idle_q;
+
   always @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       ready_q <= 1'b0;
-    else
+      idle_q <= 1'b0;
+    end else begin
       ready_q <= becomes_idle && refresh_due_next == 3'd0;
+      idle_q <= becomes_idle;
+    end
 
   assign acc_ready = ready_q;
-  assign idle = state == ST_IDLE;
+  assign idle = idle_q;
 
   // words go out or come back in command cycles 3 .. n+2
   reg in_data_window;

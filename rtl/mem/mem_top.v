@@ -88,6 +88,20 @@ module mem_top #(
 
   wire accept = acc_ready && arb_valid;
 
+  // A granted descriptor leaves its queue one cycle after the accept, so the
+  // controller's ready never reaches a queue's read side in the same cycle.
+  // The arbiter ignores a head whose pop is still pending.
+  reg row_pop_access, img_pop_access;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      row_pop_access <= 1'b0;
+      img_pop_access <= 1'b0;
+    end else begin
+      row_pop_access <= accept && arb_client == CLIENT_ROW;
+      img_pop_access <= accept && arb_client == CLIENT_IMGWR;
+    end
+
   mem_sdram #(.FAST_SIM(FAST_SIM)) sdram (
     .clk(clk), .rst(rst),
     .initialised(initialised), .refreshed(refreshed),
@@ -109,7 +123,6 @@ module mem_top #(
   wire        row_head_valid, row_head_note;
   wire [31:0] row_head_word, row_word;
   wire        row_dropped;
-  wire        row_pop_access = accept && arb_client == CLIENT_ROW;
   wire        row_pop_note = ctrl_idle && row_head_valid && row_head_note;
 
   mem_wr_stage #(.REPORT_ON_LAST(1)) row_stage (
@@ -124,7 +137,6 @@ module mem_top #(
   wire        img_head_valid, img_head_note;
   wire [31:0] img_head_word, img_word;
   wire        img_dropped;
-  wire        img_pop_access = accept && arb_client == CLIENT_IMGWR;
   wire        img_pop_note = ctrl_idle && img_head_valid && img_head_note;
 
   mem_wr_stage #(.REPORT_ON_LAST(0)) img_stage (
@@ -291,10 +303,10 @@ module mem_top #(
   end
 
   // arbiter, registered one cycle ahead of the controller
-  wire row_request = row_head_valid && !row_head_note;
+  wire row_request = row_head_valid && !row_head_note && !row_pop_access;
   wire seg_request = seg_busy && seg_settled && seg_room;
   wire rd_request  = rd_busy && rd_settled;
-  wire img_request = img_head_valid && !img_head_note;
+  wire img_request = img_head_valid && !img_head_note && !img_pop_access;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -88,13 +88,17 @@ module net_image #(
     wire       read_half = read_row[0];
     wire       send_half = send_row[0];
 
-    // row buffer
+    // Row buffer, read three cycles behind pay_index. The RAM address is a
+    // register, so it is formed one word ahead (index minus 3, not minus 4).
+    // The index only steps by one and holds for four cycles, so the word read
+    // for the old index is the one the new index asks for.
     reg [31:0] row_ram [0:511];
     reg [31:0] row_q, row_word, header_word;
     reg        header_select;
-    wire [7:0] pixel_index = pay_index[7:0] - 8'd4;
+    reg [7:0]  pixel_index;
 
     always @(posedge clk) begin
+        pixel_index   <= pay_index[7:0] - 8'd3;
         if (rd_data_valid && reading)
             row_ram[{read_half, read_word[7:0]}] <= rd_data;
         row_q         <= row_ram[{send_half, pixel_index}];

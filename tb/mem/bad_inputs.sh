@@ -37,6 +37,10 @@ plant report mem_top.v "wire        row_pop_note = ctrl_idle && row_head_valid" 
   expect_fail report "row reported before all of its words were written" $sim/bad_report.log env RTL=$bad/rtl_report NAME=bad_report tb/mem/run_tb.sh RUN_CYCLES=40000
 plant imgdone mem_top.v "wire        img_pop_note = ctrl_idle && img_head_valid" "wire        img_pop_note = img_head_valid" &&
   expect_fail imgdone "image END passed before all of its words were written" $sim/bad_imgdone.log env RTL=$bad/rtl_imgdone NAME=bad_imgdone tb/mem/run_tb.sh RUN_CYCLES=40000
+plant grant mem_top.v "row_pop_access <= accept && arb_client == CLIENT_ROW;" "row_pop_access <= arb_client != CLIENT_IMGWR ? accept : 1'b0;" &&
+  expect_fail grant "row descriptor popped is not the one granted" $sim/bad_grant.log env RTL=$bad/rtl_grant NAME=bad_grant tb/mem/run_tb.sh RUN_CYCLES=40000
+plant idle mem_sdram.v "      idle_q <= becomes_idle;" "      idle_q <= state == ST_IDLE;" &&
+  expect_fail idle "registered controller idle differs from its state" $sim/bad_idle.log env RTL=$bad/rtl_idle NAME=bad_idle tb/mem/run_tb.sh RUN_CYCLES=40000
 plant refresh mem_sdram.v "localparam REFI      = 975;" "localparam REFI      = 9000;" &&
   expect_fail refresh "refresh overdue" $sim/bad_refresh.log env RTL=$bad/rtl_refresh NAME=bad_refresh tb/mem/run_tb.sh RUN_CYCLES=40000
 plant trcd mem_sdram.v "if (next_step == 10'd3) begin" "if (next_step == 10'd2) begin" &&

@@ -179,6 +179,20 @@ module tb_mem;
         fail("image descriptor queue overflow");
     end
 
+  // A grant pops its descriptor one cycle later, while the arbiter's fields
+  // still hold the grant, and the popped head must be that descriptor.
+  always @(posedge clk)
+    if (!rst) begin
+      if (dut.row_pop_access && !(dut.row_head_valid && !dut.row_head_note &&
+                                  dut.row_head_word == {dut.arb_addr, dut.arb_len}))
+        fail("row descriptor popped is not the one granted");
+      if (dut.img_pop_access && !(dut.img_head_valid && !dut.img_head_note &&
+                                  dut.img_head_word == {dut.arb_addr, dut.arb_len}))
+        fail("image descriptor popped is not the one granted");
+      if (dut.sdram.idle !== (dut.sdram.state == 3'd4))
+        fail("registered controller idle differs from its state");
+    end
+
   // ------------------------------------------------------------------
   // expected contents: a word holds its page, column and the page's write epoch
 
