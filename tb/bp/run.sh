@@ -1,3 +1,8 @@
 #!/bin/sh
-# Backprojector checks for CI: the reduced-geometry regression and its planted faults
-exec "$(dirname "$0")/run_all.sh"
+# Backprojector checks for CI: the scaler bench, the reduced-geometry regression and their planted faults
+here="$(dirname "$0")"
+"$here/scaler.sh" "${1:-build/bp}/scaler"
+scaler=$?
+"$here/run_all.sh"
+regression=$?
+[ $scaler -eq 0 ] && [ $regression -eq 0 ]

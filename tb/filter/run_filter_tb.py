@@ -186,10 +186,12 @@ def smooth_rows(rng, geom, count):
     return np.clip(np.round(rows), -32768, 32767).astype(np.int64)
 
 
-def check_filter(args, name, geom, pairs, kernel, seed, reset_at=0, lost=()):
+def check_filter(args, name, geom, pairs, kernel, seed, reset_at=0, lost=(), hand=None):
     """pairs: list of (a, b or None, gaps, idle) with idle counted from the previous pair's last sample.
 
-    With reset_at, the pairs listed in lost are the ones the reset must drop."""
+    With reset_at, the pairs listed in lost are the ones the reset must drop. With hand, a list of
+    (clamp report, clamped samples) per row, the reports and the number of stored samples at a
+    limit must equal these before the model is asked."""
     rng = np.random.default_rng(seed)
     n = geom.N
     work = args.build / name
@@ -246,6 +248,21 @@ def check_filter(args, name, geom, pairs, kernel, seed, reset_at=0, lost=()):
         for index in lost:
             if not starts[index] < reset_at < (starts[index + 1] if index + 1 < len(starts) else horizon):
                 raise Failure(f"pair {index} was not in flight at the reset")
+
+    if hand is not None:
+        limited = [sum(1 for word, _ in data for value in (word & 0xFFFF, word >> 16) if value in (0x7FFF, 0x8000))
+                   for _, _, data in rows]
+        got = list(zip(reports, limited))
+        # None in a hand-worked report is a field not worked out by hand
+        hand = [(tuple(g if w is None else w for g, w in zip(got_report, want_report)),
+                 got_limited if want_limited is None else want_limited)
+                for ((got_report, got_limited), (want_report, want_limited)) in zip(got, hand)] + hand[len(got):]
+        if got != hand:
+            for number, (got_row, want_row) in enumerate(zip(got, hand)):
+                if got_row != want_row:
+                    print(f"  row {number}: clamp report and samples at a limit {got_row}, by hand {want_row}")
+            raise Failure(f"clamp reports or clamped samples differ from the hand-worked counts "
+                          f"({len(got)} rows, {len(hand)} by hand)")
 
     expected = []
     want_reports = []
@@ -362,12 +379,95 @@ def case_full(args):
     return f"random kernel: {text}; ramp kernel: {text2}"
 
 
+def case_stored_hand(args):
+    """Stored-sample clamps worked out by hand.
+
+    The kernel is a unit impulse at the start of partition 2, so H_2 = 4096 in every bin (exact) and
+    the other partitions are zero. Y_2 = X_0 and Y_3 = X_1, and the last L samples of their inverse
+    transforms are B_0 and B_1, so stored sample k is 8 d[k] (the filter gain of 8 at N = 64) up to the
+    transforms' rounding, with d[k] = x[k] - x[k - 1] and d[C] = -x[C - 1]. Steps of 5,000 or more
+    (40,000) clamp and steps of 3,000 or less (24,000) do not. The transforms keep every part far
+    inside 18 bits, so only the stored samples clamp."""
+    geom = geometry.SMALL
+    if (geom.C, geom.N, geom.S) != (48, 64, 64):
+        raise Failure(f"the hand-worked case is for C = 48, N = 64, S = 64, not {geom.C}, {geom.N}, {geom.S}")
+    kernel_re = np.zeros((4, geom.N), dtype=np.int64)
+    kernel_im = np.zeros((4, geom.N), dtype=np.int64)
+    kernel_re[2] = 4096
+
+    def plateaus(*spans):
+        row = np.zeros(geom.C, dtype=np.int64)
+        for first, last, value in spans:
+            row[first:last + 1] = value
+        return row
+
+    # row a: steps at 5, 15 (6,000), 40 and 48 (5,000) clamp, those at 20 and 30 (1,500) and the odd
+    # sample 45 (a step of 1) do not, and the odd sample is one correction mark
+    row_a = plateaus((5, 14, 6000), (20, 29, 1500), (40, 47, -5000))
+    row_a[45] = -4999
+    # row b: steps at 11 and 14 (7,000) clamp, those at 34 and 38 (3,000) do not
+    row_b = plateaus((11, 13, -7000), (34, 37, 3000))
+    # a quiet row a beside a row b with two clamps, and a lone row with two
+    quiet = plateaus((20, 29, 1500))
+    loud = plateaus((20, 29, 6000))
+    pairs = [(row_a, row_b, False, 0), (quiet, loud, True, 0), (loud, None, False, 0)]
+    # (row, flag, correction, forward, kernel, inverse, stored), clamped samples
+    hand = [((0, 1, 1, 0, 0, 0, 4), 4), ((1, 1, 0, 0, 0, 0, 2), 2),
+            ((2, 0, 0, 0, 0, 0, 0), 0), ((3, 1, 0, 0, 0, 0, 2), 2),
+            ((4, 1, 0, 0, 0, 0, 2), 2)]
+    text, _ = check_filter(args, "stored_hand", geom, pairs, (kernel_re, kernel_im), 41, hand=hand)
+    return "hand-worked clamps as given; " + text
+
+
+def case_forward_hand(args):
+    """Forward and kernel clamps worked out by hand at N = 64, where every forward stage keeps its sum.
+
+    Row a is 30,000 on channels 0 to 31 and -30,000 on 32 to 47, so d_a is 30,000 at 0, -60,000 at 32
+    and 30,000 at 48. Row b is 30,000 on 16 to 47, so d_b is 30,000 at 16 and -30,000 at 48. All of
+    them are in the group n3 = 0 of the first stage pair, whose twiddle factors are 1. In W_1 (d at
+    0 .. 63) the first butterfly gives 90,000 at k1 = 1 from samples 0 and 32, and -30,000 + 60,000j
+    from 16 and 48. The second butterfly multiplies the latter by -j (60,000 + 30,000j) and adds it, so
+    its real part is 150,000 and clamps. The imaginary part, the other outputs and W_0 and W_2 stay
+    within 90,000, and every later butterfly sees one nonzero sample at most, so the pair has one
+    forward event. With a zero kernel nothing later clamps. Row a alone gives 90,000 + 30,000j there,
+    no event.
+
+    The second run loads H_2 = 32,767 in every bin. Row 0 of that run is 30,000 on every channel, so
+    d is 30,000 at 0 and -30,000 at 48, X_0 = 30,000 (-1)^k and X_1 = 30,000 (1 - j^k), exactly. Y_2
+    and Y_3 are these times 32,767 / 4,096, about 240,000, so every nonzero part clamps: 64 in Y_2 and
+    0, 2, 1, 2 for k mod 4 = 0 .. 3 in Y_3, 144 in all. The inverse transform of the clamped
+    spectra is not worked out by hand."""
+    geom = geometry.SMALL
+    if (geom.C, geom.N, params.FORMAT.fwd_unscaled) != (48, 64, 6):
+        raise Failure("the hand-worked case is for C = 48, N = 64 and 6 forward stages kept whole")
+    zero = (np.zeros((4, geom.N), dtype=np.int64), np.zeros((4, geom.N), dtype=np.int64))
+    row_a = np.full(geom.C, 30000, dtype=np.int64)
+    row_a[32:] = -30000
+    row_b = np.zeros(geom.C, dtype=np.int64)
+    row_b[16:] = 30000
+    pairs = [(row_a, row_b, False, 0), (row_a, None, False, 0)]
+    hand = [((0, 1, 0, 1, 0, 0, 0), 0), ((1, 1, 0, 0, 0, 0, 0), 0), ((2, 0, 0, 0, 0, 0, 0), 0)]
+    text, _ = check_filter(args, "forward_hand", geom, pairs, zero, 42, hand=hand)
+
+    kernel_re = np.zeros((4, geom.N), dtype=np.int64)
+    kernel_re[2] = 32767
+    flat = np.full(geom.C, 30000, dtype=np.int64)
+    # the quiet second row keeps the testbench running until the first is out
+    pairs = [(flat, None, False, 0), (np.zeros(geom.C, dtype=np.int64), None, False, 0)]
+    hand = [((0, 1, 0, 0, 144, None, None), None), ((2, 0, 0, 0, 0, 0, 0), 0)]
+    text2, _ = check_filter(args, "kernel_hand", geom, pairs, (kernel_re, np.zeros_like(kernel_re)), 43,
+                            hand=hand)
+    return f"hand-worked forward clamps as given; {text}; hand-worked kernel clamps as given; {text2}"
+
+
 CASES = {
     "fft64": lambda args: check_transform(args, 6, 1),
     "fft1024": lambda args: check_transform(args, 10, 2),
     "small": case_small,
     "mid": case_mid,
     "full": case_full,
+    "stored_hand": case_stored_hand,
+    "forward_hand": case_forward_hand,
 }
 
 

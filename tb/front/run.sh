@@ -90,5 +90,12 @@ plant no_sender_tail "wire sender_idle = sstate == S_IDLE & ~sender_tail;" "wire
 # start before the last word of a row b has left the correction pipeline, so
 # the check cannot fire.
 
+# clamp bits of the correction: one below the low limit missed, the high
+# limit itself taken as a clamp, pads of a short row counted
+plant clip_low_edge "rounded > 34'sd32767 | rounded < -34'sd32768);" "rounded > 34'sd32767 | rounded < -34'sd32769);"
+plant clip_high_edge "rounded > 34'sd32767 | rounded < -34'sd32768);" "rounded >= 34'sd32767 | rounded < -34'sd32768);"
+plant clip_in_pads "corrected_clip <= ~p4_pad & (" "corrected_clip <= p4_pad | ("
+plant clip_a_lost "flt_clip_a <= buffer_word[16];" "flt_clip_a <= 1'b0;"
+
 echo "front: $failures failures"
 [ $failures -eq 0 ]

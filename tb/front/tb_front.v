@@ -47,6 +47,8 @@ module tb_front;
     wire        flt_start, flt_b_valid, flt_valid;
     wire [31:0] flt_tag_a, flt_tag_b;
     wire [15:0] flt_a, flt_b;
+    wire [3:0]  flt_row_a, flt_row_b;
+    wire        flt_clip_a, flt_clip_b;
     reg         flt_ready = 0;
     reg         tbl_we = 0;
     reg  [13:0] tbl_addr = 0;
@@ -61,27 +63,50 @@ module tb_front;
         .event_valid(event_valid), .event_data(event_data),
         .flt_start(flt_start), .flt_tag_a(flt_tag_a), .flt_tag_b(flt_tag_b), .flt_b_valid(flt_b_valid),
         .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),
+        .flt_row_a(flt_row_a), .flt_row_b(flt_row_b), .flt_clip_a(flt_clip_a), .flt_clip_b(flt_clip_b),
         .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_data(tbl_data)
     );
 
     // ------------------------------------------------------------------
     // correction reference
 
+    // The directed case loads its own table and raw samples, with the
+    // clamps worked out by hand (see the case).
+    reg         directed = 0;
+    reg [3:0]   row_of_tag [0:4095];
+    reg [15:0]  directed_offset [0:3][0:31];
+    reg [15:0]  directed_gain [0:3][0:31];
+    reg [15:0]  directed_raw [0:3][0:31];
+
     function [15:0] offset_of;
         input integer row, channel;
-        offset_of = (row * 977 + channel * 4099 + 1234) % 65536;
+        offset_of = directed ? directed_offset[row][channel] : (row * 977 + channel * 4099 + 1234) % 65536;
     endfunction
 
     function [15:0] gain_of;
         input integer row, channel;
-        gain_of = (row * 3001 + channel * 7919 + 9000) % 65536;
+        gain_of = directed ? directed_gain[row][channel] : (row * 3001 + channel * 7919 + 9000) % 65536;
     endfunction
 
     // raw sample of channel c in the row with this tag
     function [15:0] raw_of;
         input [31:0] tag;
         input integer channel;
-        raw_of = (tag[20:9] * 131 + channel * 5003 + tag[28:24] * 17) % 65536;
+        raw_of = directed ? directed_raw[row_of_tag[tag[20:9]]][channel]
+                          : (tag[20:9] * 131 + channel * 5003 + tag[28:24] * 17) % 65536;
+    endfunction
+
+    function clipped_of;
+        input integer row, channel;
+        input [31:0] tag;
+        reg signed [33:0] product;
+        reg signed [33:0] rounded;
+        begin
+            product = ($signed({1'b0, raw_of(tag, channel)}) - $signed({1'b0, offset_of(row, channel)}))
+                    * $signed({1'b0, gain_of(row, channel)});
+            rounded = (product + 34'sd8192) >>> 14;
+            clipped_of = rounded > 32767 || rounded < -32768;
+        end
     endfunction
 
     function signed [15:0] corrected_of;
@@ -107,7 +132,6 @@ module tb_front;
     integer     answer_head = 0, answer_tail = 0;
     reg         dut_answered = 0;
     always @(posedge clk) dut_answered <= hdr_ready;
-    reg [3:0]   row_of_tag [0:4095];
 
     always @(negedge clk) begin
         hdr_ready = 0;
@@ -153,6 +177,8 @@ module tb_front;
     reg         cur_b_valid, cur_b_short;
     integer     cur_a_length;
     reg         slow_filter = 0;
+    integer     clips_a = 0, clips_b = 0;
+    integer     pair_rows [0:255];
 
     always @(negedge clk)
         flt_ready = full_wait == 0 && !rst;
@@ -168,6 +194,13 @@ module tb_front;
                 cur_b_valid = pair_b_valid[pair_head % 256];
                 cur_b_short = pair_b_short[pair_head % 256];
                 cur_a_length = pair_a_length[pair_head % 256];
+                clips_a <= 0;
+                clips_b <= 0;
+                if (flt_row_a !== row_of_tag[cur_a[20:9]] || (cur_b_valid && flt_row_b !== row_of_tag[cur_b[20:9]])) begin
+                    $display("ERROR at cycle %0d: pair of detector rows %0d/%0d, expected %0d/%0d", cycle,
+                             flt_row_a, flt_row_b, row_of_tag[cur_a[20:9]], row_of_tag[cur_b[20:9]]);
+                    errors = errors + 1;
+                end
                 if (flt_tag_a !== cur_a || flt_b_valid !== cur_b_valid || (cur_b_valid && flt_tag_b !== cur_b)) begin
                     $display("ERROR at cycle %0d: pair %h/%h (b %b), expected %h/%h (b %b)", cycle,
                              flt_tag_a, flt_tag_b, flt_b_valid, cur_a, cur_b, cur_b_valid);
@@ -188,6 +221,19 @@ module tb_front;
                              $signed(flt_a), corrected_of(row_of_tag[cur_a[20:9]], taken, cur_a));
                     errors = errors + 1;
                 end
+                if (taken < cur_a_length && flt_clip_a !== clipped_of(row_of_tag[cur_a[20:9]], taken, cur_a)) begin
+                    $display("ERROR at cycle %0d: row a channel %0d clamp bit %b, expected %b", cycle, taken,
+                             flt_clip_a, clipped_of(row_of_tag[cur_a[20:9]], taken, cur_a));
+                    errors = errors + 1;
+                end
+                if (cur_b_valid && !cur_b_short && flt_clip_b !== clipped_of(row_of_tag[cur_b[20:9]], taken, cur_b)) begin
+                    $display("ERROR at cycle %0d: row b channel %0d clamp bit %b, expected %b", cycle, taken,
+                             flt_clip_b, clipped_of(row_of_tag[cur_b[20:9]], taken, cur_b));
+                    errors = errors + 1;
+                end
+                if (!cur_b_valid && flt_clip_b !== 1'b0) fail("row b clamp bit set in a lone pair");
+                if (flt_clip_a) clips_a <= clips_a + 1;
+                if (flt_clip_b) clips_b <= clips_b + 1;
                 if (!cur_b_valid && flt_b !== 0) fail("row b not zero in a lone pair");
                 if (cur_b_valid && !cur_b_short && flt_b !== corrected_of(row_of_tag[cur_b[20:9]], taken, cur_b)) begin
                     $display("ERROR at cycle %0d: row b channel %0d is %0d, expected %0d", cycle, taken,
@@ -431,6 +477,81 @@ module tb_front;
         expect_pair(tag_of(3, 1102), 0, 0, 0);
         expect_pair(tag_of(0, 1103), tag_of(0, 1104), 1, 0);
         drain;
+
+        // Directed clamps, by hand from p = sat16(round((r - o) g, 14)) with
+        // round half up. Row 0 clamps in channels 0, 3, 5, 7, 8 and 9:
+        //   g 1.5:  r - o = 21845 gives 32767.5, rounded up to 32768 (clamp),
+        //           21844 gives 32766, -21845 gives -32767.5 and -32767,
+        //           -21846 gives -32769 (clamp)
+        //   g 2:    16383 gives 32766, 16384 gives 32768 (clamp), -16384
+        //           gives -32768 exactly, -16385 gives -32770 (clamp)
+        //   g 1:    65535 (clamp), g 65535/16384: -65535 x 3.99994 (clamp)
+        //   g 0 with r = 65535 gives 0, g 1 with r = 32767 gives 32767
+        // Row 1 clamps in channels 0 to 2 (r 65535, g 3.99994) and nowhere
+        // else (r = o). Channels from 12 on give r - o = 100 at g 1.
+        $display("case directed clamps");
+        for (r = 0; r < 4; r = r + 1)
+            for (c = 0; c < 32; c = c + 1) begin
+                directed_offset[r][c] = r == 1 ? 16'd500 : 16'd0;
+                directed_gain[r][c] = 16'd16384;
+                directed_raw[r][c] = r == 1 ? 16'd500 : 16'd100;
+            end
+        directed_gain[0][0] = 24576;  directed_offset[0][0] = 1000;  directed_raw[0][0] = 22845;
+        directed_gain[0][1] = 24576;  directed_offset[0][1] = 1000;  directed_raw[0][1] = 22844;
+        directed_gain[0][2] = 24576;  directed_offset[0][2] = 30000; directed_raw[0][2] = 8155;
+        directed_gain[0][3] = 24576;  directed_offset[0][3] = 30000; directed_raw[0][3] = 8154;
+        directed_gain[0][4] = 32768;  directed_offset[0][4] = 0;     directed_raw[0][4] = 16383;
+        directed_gain[0][5] = 32768;  directed_offset[0][5] = 0;     directed_raw[0][5] = 16384;
+        directed_gain[0][6] = 32768;  directed_offset[0][6] = 16384; directed_raw[0][6] = 0;
+        directed_gain[0][7] = 32768;  directed_offset[0][7] = 16385; directed_raw[0][7] = 0;
+        directed_gain[0][8] = 16384;  directed_offset[0][8] = 0;     directed_raw[0][8] = 65535;
+        directed_gain[0][9] = 65535;  directed_offset[0][9] = 65535; directed_raw[0][9] = 0;
+        directed_gain[0][10] = 0;     directed_offset[0][10] = 0;    directed_raw[0][10] = 65535;
+        directed_gain[0][11] = 16384; directed_offset[0][11] = 0;    directed_raw[0][11] = 32767;
+        for (c = 0; c < 3; c = c + 1) begin
+            directed_gain[1][c] = 65535;
+            directed_offset[1][c] = 0;
+            directed_raw[1][c] = 65535;
+        end
+        directed = 1;
+        for (r = 0; r < DET_ROWS; r = r + 1)
+            for (c = 0; c < CHANNELS; c = c + 1) begin
+                @(negedge clk);
+                tbl_we = 1; tbl_addr = r * CHANNELS + c; tbl_data = {offset_of(r, c), gain_of(r, c)};
+            end
+        @(negedge clk);
+        tbl_we = 0;
+
+        // a pair: 6 clamps on row a, 3 on row b
+        frame(21, 0, 0, CHANNELS, 2'b11, 1, tag_of(1, 1200)); answer(1, tag_of(1, 1200)); expect_end(2'b11);
+        frame(21, 0, 1, CHANNELS, 2'b11, 1, tag_of(1, 1201)); answer(1, tag_of(1, 1201)); expect_end(2'b11);
+        expect_pair(tag_of(1, 1200), tag_of(1, 1201), 1, 0);
+        drain;
+        if (clips_a != 6 || clips_b != 3) begin
+            $display("ERROR: directed pair clamped %0d and %0d samples, 6 and 3 by hand", clips_a, clips_b);
+            errors = errors + 1;
+        end
+
+        // a lone row 0: 6 clamps, none on the absent row b
+        frame(22, 0, 0, CHANNELS, 2'b11, 1, tag_of(2, 1202)); answer(1, tag_of(2, 1202)); expect_end(2'b11);
+        link_event(3'b001);
+        expect_pair(tag_of(2, 1202), 0, 0, 0);
+        drain;
+        if (clips_a != 6 || clips_b != 0) begin
+            $display("ERROR: directed lone row clamped %0d and %0d samples, 6 and 0 by hand", clips_a, clips_b);
+            errors = errors + 1;
+        end
+
+        // a short row b of 2 samples: 2 clamps, and none in its pads
+        frame(23, 0, 0, CHANNELS, 2'b11, 1, tag_of(3, 1203)); answer(1, tag_of(3, 1203)); expect_end(2'b11);
+        frame(23, 0, 1, 2, 2'b11, 1, tag_of(3, 1204)); answer(1, tag_of(3, 1204)); expect_end(2'b01);
+        expect_pair(tag_of(3, 1203), tag_of(3, 1204), 1, 1);
+        drain;
+        if (clips_a != 6 || clips_b != 2) begin
+            $display("ERROR: directed pair with a short row b clamped %0d and %0d samples, 6 and 2 by hand",
+                     clips_a, clips_b);
+            errors = errors + 1;
+        end
 
         if (answer_head != answer_tail) fail("headers not all presented");
         if (errors == 0)

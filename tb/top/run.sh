@@ -57,6 +57,7 @@ session            small       session
 s4_late_error      small       s4_late_error
 link_pacing        mid         link_pacing
 saturation         small_sat   saturation
+saturation_rotations small_sat saturation_rotations +first_correction=7 +first_forward=27 +first_kernel=0 +first_inverse=0 +first_stored=2 +first_scaler=23
 EOF
 }
 

@@ -298,6 +298,62 @@ module tb_top #(
         end
 
     // ------------------------------------------------------------------
+    // Header byte 4 of every image row, which must be the same for every
+    // packet of one slice. The host's fields are read when its row count
+    // moves, since take_image_row sets them before it counts the row.
+
+    reg [7:0] slice_byte4 [0:4095];
+    reg       slice_seen [0:4095];
+    integer   byte4_errors, byte4_rows, slice_key, slice_index;
+    reg [7:0] row_byte4;
+    initial begin
+        byte4_errors = 0;
+        byte4_rows = 0;
+        for (slice_index = 0; slice_index < 4096; slice_index = slice_index + 1)
+            slice_seen[slice_index] = 1'b0;
+    end
+
+    always @(host.image_rows)
+        if (host.image_rows > 0) begin
+            byte4_rows = byte4_rows + 1;
+            row_byte4 = host.header_flags | host.detector_row;
+            slice_key = (host.rotation % 256) * 16 + host.detector_row % 16;
+            if (!slice_seen[slice_key]) begin
+                slice_seen[slice_key] = 1'b1;
+                slice_byte4[slice_key] = row_byte4;
+            end else if (slice_byte4[slice_key] != row_byte4) begin
+                byte4_errors = byte4_errors + 1;
+                if (byte4_errors <= 5)
+                    $display("ERROR tb_top at %0.1f us: rotation %0d detector row %0d image row %0d has byte 4 %h, its first packet %h",
+                             $realtime / 1000.0, host.rotation, host.detector_row, host.image_y, row_byte4,
+                             slice_byte4[slice_key]);
+            end
+        end
+
+    // END entries of the image stream, per rotation: a rotation's slices
+    // have all been sent when DET_ROWS of them have gone into the crossing
+    integer slice_ends [0:255];
+    real    rotation_sent_time [0:255];
+    integer latest_sent, end_rotation;
+    initial begin
+        latest_sent = -1;
+        for (slice_index = 0; slice_index < 256; slice_index = slice_index + 1)
+            slice_ends[slice_index] = 0;
+    end
+
+    always @(posedge `TB_TOP.proc_clk)
+        if (!`TB_TOP.proc_rst && `TB_CORE.im_wr_valid === 1'b1 && `TB_CORE.im_wr_ready === 1'b1
+            && `TB_CORE.im_wr_data[35:32] == 4'd4) begin
+            end_rotation = `TB_CORE.im_wr_data[23:8];
+            slice_ends[end_rotation % 256] = slice_ends[end_rotation % 256] + 1;
+            if (slice_ends[end_rotation % 256] == DET_ROWS) begin
+                rotation_sent_time[end_rotation % 256] = $realtime;
+                if (end_rotation > latest_sent)
+                    latest_sent = end_rotation;
+            end
+        end
+
+    // ------------------------------------------------------------------
     // lane cycles while the backprojector has work, by cause
 
     integer busy_cycles, update_cycles, load_wait_cycles, drain_wait_cycles, flush_cycles;
@@ -535,6 +591,10 @@ module tb_top #(
                 fail("a crossing passed a stale word after a reset");
             if (image_stalls != 0)
                 fail("R3: the image stream waited on a full crossing");
+            if (byte4_errors != 0)
+                fail("packets of one slice carry different header bytes 4");
+            if (host.image_rows > 0 && byte4_rows == 0)
+                fail("the header byte 4 monitor saw no image row");
         end
     endtask
 
@@ -693,6 +753,35 @@ module tb_top #(
     reg [31:0] clamp_expected [0:6];
     reg [31:0] clamp_total;
     integer    clamp_index;
+    reg [31:0] clamp_read [0:6];
+    integer    scaler_allowed;
+
+    // Inside the input class the five filter counts are zero and the
+    // rotation is the case's last. The scaler of row768 clamps five pixels,
+    // which the specification states, and +scaler_allowed= can set another
+    // figure (a bad value shows that the check can fail).
+    task check_normal_clamps;
+        begin
+            if (!$value$plusargs("scaler_allowed=%d", scaler_allowed))
+                scaler_allowed = (CHANNELS == 768 && IMAGE == 32 && DET_ROWS == 1) ? 5 : 0;
+            for (clamp_index = 0; clamp_index < 5; clamp_index = clamp_index + 1)
+                if (clamp_read[clamp_index] != 0) begin
+                    $display("ERROR tb_top: register %h reads %0d after a case inside the input class",
+                             20'h02020 + clamp_index, clamp_read[clamp_index]);
+                    fail("a case inside the input class clamped in the correction or the filter");
+                end
+            if (clamp_read[5] != scaler_allowed) begin
+                $display("ERROR tb_top: SAT_SCALER reads %0d, the specification gives %0d for this case",
+                         clamp_read[5], scaler_allowed);
+                fail("SAT_SCALER differs from the specification's figure for this case");
+            end
+            if (clamp_read[6] != host.first_rotation + ROTATIONS - 1) begin
+                $display("ERROR tb_top: SAT_ROTATION reads %0d, the case's last rotation is %0d",
+                         clamp_read[6], host.first_rotation + ROTATIONS - 1);
+                fail("SAT_ROTATION does not name the case's last rotation");
+            end
+        end
+    endtask
 
     task check_clamp_registers;
         begin
@@ -713,7 +802,10 @@ module tb_top #(
                 end
                 if (clamp_index < 6)
                     clamp_total = clamp_total + value;
+                clamp_read[clamp_index] = value;
             end
+            if (!expect_clamps)
+                check_normal_clamps;
             $display("tb_top: clamp counts %0d %0d %0d %0d %0d %0d of rotation %0d, %0d image rows flagged",
                      clamp_expected[0], clamp_expected[1], clamp_expected[2], clamp_expected[3],
                      clamp_expected[4], clamp_expected[5], clamp_expected[6], host.flagged_rows);
@@ -1258,6 +1350,217 @@ module tb_top #(
         end
     endtask
 
+    // SAT registers across rotations of small_sat, whose even-numbered
+    // rotations (from its first) repeat the first rotation's rows and the
+    // odd ones the last's. The first rotation's counts are given as
+    // plusargs, from the case's README, and the last's are in case.vh.
+    reg [31:0] first_counts [0:5];
+    reg [31:0] poll_words [0:6];
+    reg [31:0] poll_before, poll_after, poll_want;
+    integer    poll_count, poll_rotation, poll_later, sat_index, sat_errors;
+    real       poll_sent;
+
+    task load_first_counts;
+        begin
+            if (!$value$plusargs("first_correction=%d", first_counts[0])
+                || !$value$plusargs("first_forward=%d", first_counts[1])
+                || !$value$plusargs("first_kernel=%d", first_counts[2])
+                || !$value$plusargs("first_inverse=%d", first_counts[3])
+                || !$value$plusargs("first_stored=%d", first_counts[4])
+                || !$value$plusargs("first_scaler=%d", first_counts[5])) begin
+                fail("the first rotation's clamp counts are not given");
+                finish;
+            end
+        end
+    endtask
+
+    // One consistent read of all seven: SAT_ROTATION before and after the
+    // block read must agree with its own word, or the read is not counted.
+    task sat_poll(input integer want_rotation);
+        begin
+            poll_sent = $realtime;
+            reg_read(20'h02026, poll_before, status);
+            next_sequence;
+            host.request(8'd1, 20'h02020, 7, host.session, host.sequence_number, 3, status, ok);
+            if (!ok || status != 0)
+                fail("block read of the SAT registers failed");
+            for (sat_index = 0; sat_index < 7; sat_index = sat_index + 1)
+                poll_words[sat_index] = host.response_words[sat_index];
+            reg_read(20'h02026, poll_after, status);
+            if (poll_before == poll_words[6] && poll_after == poll_words[6]) begin
+                poll_count = poll_count + 1;
+                poll_rotation = poll_words[6];
+                for (sat_index = 0; sat_index < 6; sat_index = sat_index + 1) begin
+                    if (poll_rotation == 0)
+                        poll_want = 0;
+                    else if ((poll_rotation - host.first_rotation) % 2 == 0)
+                        poll_want = first_counts[sat_index];
+                    else
+                        poll_want = clamp_expected[sat_index];
+                    if (poll_words[sat_index] != poll_want) begin
+                        sat_errors = sat_errors + 1;
+                        $display("ERROR tb_top at %0.1f us: register %h reads %0d with SAT_ROTATION %0d, expected %0d",
+                                 $realtime / 1000.0, 20'h02020 + sat_index, poll_words[sat_index], poll_rotation,
+                                 poll_want);
+                        fail("SAT counts do not belong to the rotation that SAT_ROTATION names");
+                    end
+                end
+                if (poll_rotation != 0 && slice_ends[poll_rotation % 256] != DET_ROWS) begin
+                    $display("ERROR tb_top at %0.1f us: SAT_ROTATION %0d, which has %0d of %0d slices sent",
+                             $realtime / 1000.0, poll_rotation, slice_ends[poll_rotation % 256], DET_ROWS);
+                    fail("SAT_ROTATION names a rotation whose slices were not all sent");
+                end
+                // a later rotation sent since the last processing reset and
+                // 2 us before the read must have replaced it
+                for (poll_later = (poll_rotation == 0 ? host.first_rotation : poll_rotation + 1);
+                     poll_later <= latest_sent; poll_later = poll_later + 1)
+                    if (slice_ends[poll_later % 256] == DET_ROWS
+                        && rotation_sent_time[poll_later % 256] > reset_rise_time[1]
+                        && rotation_sent_time[poll_later % 256] < poll_sent - 2000.0) begin
+                        $display("ERROR tb_top at %0.1f us: SAT_ROTATION %0d, but rotation %0d was sent at %0.1f us",
+                                 $realtime / 1000.0, poll_rotation, poll_later,
+                                 rotation_sent_time[poll_later % 256] / 1000.0);
+                        fail("SAT_ROTATION does not name the last rotation whose slices were all sent");
+                    end
+                if (want_rotation >= 0 && poll_rotation != want_rotation) begin
+                    $display("ERROR tb_top at %0.1f us: SAT_ROTATION %0d, expected %0d",
+                             $realtime / 1000.0, poll_rotation, want_rotation);
+                    fail("SAT_ROTATION is not the expected rotation");
+                end
+            end else if (want_rotation >= 0)
+                fail("SAT registers changed while the run was idle");
+        end
+    endtask
+
+    // one pass of the case, with the SAT registers read all along
+    task run_polled(input integer pass, input integer final_rotation);
+        real started;
+        begin
+            wait_for(1, 1000.0, "link word lock");
+            start_frames(0, FRAMES, pass * ROTATIONS);
+            started = $realtime;
+            while ((link_busy || !host.pass_complete(pass)) && $realtime - started < 4000000.0) begin
+                sat_poll(-1);
+                #1000;
+            end
+            wait_pass(pass, 10.0);
+            #(settle_us * 1000.0);
+            sat_poll(final_rotation);
+            $display("tb_top: pass %0d: %0d consistent SAT reads, SAT_ROTATION %0d, counts %0d %0d %0d %0d %0d %0d",
+                     pass, poll_count, poll_words[6], poll_words[0], poll_words[1], poll_words[2],
+                     poll_words[3], poll_words[4], poll_words[5]);
+        end
+    endtask
+
+    // Reads of one SAT register from the first mem_clk cycle after a
+    // processing reset ends, one access per cycle until one is answered
+    // with data. Answers with an error (the domain still in reset) are
+    // allowed, but the first data must be zero.
+    integer first_data_cycle;
+
+    task read_after_reset(input [19:0] address);
+        integer cycles, tries;
+        reg     answered, got_data;
+        begin
+            next_sequence;
+            host.request_words[0] = 32'h2;
+            host.send_request(8'd2, 20'h00002, 1, host.session, host.sequence_number);
+            @(negedge domain_reset[1]);
+            got_data = 1'b0;
+            first_data_cycle = 0;
+            for (tries = 0; tries < 200 && !got_data; tries = tries + 1) begin
+                #0.1;
+                force `TB_CORE.reg_stb = 1'b1;
+                force `TB_CORE.reg_we = 1'b0;
+                force `TB_CORE.reg_addr = address;
+                force `TB_CORE.reg_wdata = 32'd0;
+                @(posedge `TB_TOP.mem_clk);
+                #0.1;
+                force `TB_CORE.reg_stb = 1'b0;
+                answered = `TB_CORE.reg_ack;
+                for (cycles = 0; cycles < 100 && !answered; cycles = cycles + 1) begin
+                    @(posedge `TB_TOP.mem_clk);
+                    answered = `TB_CORE.reg_ack;
+                end
+                first_data_cycle = first_data_cycle + cycles + 1;
+                if (!answered)
+                    tries = 200;
+                else if (!`TB_CORE.reg_err) begin
+                    got_data = 1'b1;
+                    if (`TB_CORE.reg_rdata != 0) begin
+                        $display("ERROR tb_top: register %h reads %h %0d cycles after a processing reset",
+                                 address, `TB_CORE.reg_rdata, first_data_cycle);
+                        fail("a SAT register is not zero right after a processing reset");
+                    end
+                end
+            end
+            #0.1;
+            release `TB_CORE.reg_stb;
+            release `TB_CORE.reg_we;
+            release `TB_CORE.reg_addr;
+            release `TB_CORE.reg_wdata;
+            if (!got_data)
+                fail("no read of a SAT register was answered with data after a processing reset");
+            else
+                $display("tb_top: register %h read zero %0d mem_clk cycles after the processing reset",
+                         address, first_data_cycle);
+            // let the reset write's response out before the next request
+            #5000;
+        end
+    endtask
+
+    task scenario_saturation_rotations;
+        begin
+            load_first_counts;
+            clamp_expected[0] = `CASE_SAT_CORRECTION;
+            clamp_expected[1] = `CASE_SAT_FORWARD;
+            clamp_expected[2] = `CASE_SAT_KERNEL;
+            clamp_expected[3] = `CASE_SAT_INVERSE;
+            clamp_expected[4] = `CASE_SAT_STORED;
+            clamp_expected[5] = `CASE_SAT_SCALER;
+            poll_count = 0;
+            sat_errors = 0;
+            if (ROTATIONS != 2 || DET_ROWS < 2) begin
+                fail("the scenario needs a case of two rotations and two detector rows");
+                finish;
+            end
+            bring_up;
+
+            // pass 0: registers follow the rotations as they are sent
+            sat_poll(0);
+            run_polled(0, host.first_rotation + 1);
+
+            // every register reads zero right after a processing reset
+            for (n = 0; n < 7; n = n + 1)
+                read_after_reset(20'h02020 + n);
+            for (n = 0; n < 7; n = n + 1) begin
+                reg_read(20'h02020 + n, value, status);
+                if (status != 0 || value != 0)
+                    fail("a SAT register is not zero after a processing reset");
+            end
+            load_case_registers(1'b0);
+            expect_write(20'h02000, 32'h1);
+
+            // pass 1: the last rotation is dropped by a CRC error, so the
+            // registers keep the one before it
+            crc_error_frame = FRAMES / ROTATIONS + 8;
+            host.dropped_rotation = host.first_rotation + ROTATIONS + 1;
+            run_polled(1, host.first_rotation + ROTATIONS);
+            reg_read(20'h02016, value, status);
+            if (value != 1)
+                fail("the CRC error did not drop exactly one rotation");
+            if (slice_ends[(host.first_rotation + ROTATIONS + 1) % 256] != 0)
+                fail("the dropped rotation reached the image stream");
+
+            // pass 2: events of the dropped rotation are counted nowhere
+            crc_error_frame = NONE;
+            run_polled(2, host.first_rotation + 2 * ROTATIONS + 1);
+            if (poll_count < 10)
+                fail("too few consistent reads of the SAT registers");
+            check_clean;
+        end
+    endtask
+
     // ------------------------------------------------------------------
 
     initial begin
@@ -1313,6 +1616,10 @@ module tb_top #(
             expect_clamps = 1'b1;
             family = 1;
         end
+        else if (scenario == "saturation_rotations") begin
+            expect_clamps = 1'b1;
+            family = 18;
+        end
         else begin
             fail("unknown scenario");
             finish;
@@ -1343,6 +1650,7 @@ module tb_top #(
     initial begin wait (family == 15); scenario_host_restart; finish; end
     initial begin wait (family == 16); scenario_late_error; finish; end
     initial begin wait (family == 17); scenario_pacing; finish; end
+    initial begin wait (family == 18); scenario_saturation_rotations; finish; end
 endmodule
 
 `ifdef TB_NETLIST
@@ -1355,6 +1663,7 @@ module tb_netlist_probes;
     reg row_rd_ready = 1'b0, row_rd_valid = 1'b0, row_wr_ready = 1'b0, row_wr_valid = 1'b0;
     reg sr_rd_ready = 1'b0, sr_rd_valid = 1'b0, sr_wr_valid = 1'b0;
     reg [35:0] im_rd_data = 36'd0, row_rd_data = 36'd0, row_wr_data = 36'd0, sr_rd_data = 36'd0;
+    reg [35:0] im_wr_data = 36'd0;
     reg reg_ack = 1'b0, reg_err = 1'b0, reg_stb = 1'b0, reg_we = 1'b0;
     reg [19:0] reg_addr = 20'd0;
     reg [31:0] reg_rdata = 32'd0, reg_wdata = 32'd0;
