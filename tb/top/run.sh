@@ -34,6 +34,7 @@ bench="$root/tb/top/tb_top.v $root/tb/top/link_tx.v $root/tb/top/sdram_model.v $
 # scenario table: name case scenario plusargs, the slowest first
 ci_runs() {
     cat <<'EOF'
+saturation_rotations small_sat saturation_rotations +first_correction=7 +first_forward=27 +first_kernel=0 +first_inverse=0 +first_stored=2 +first_scaler=23
 r5_mem_segment     mid         r5_mem_segment
 r5_proc_segment    mid         r5_proc_segment
 link_pacing        mid         link_pacing
