@@ -63,6 +63,10 @@ full: synth pnr timing bitstream long-run smoke four-state coverage
 	@echo "full: all stages passed"
 
 pnr: synth
+	@if $(PYTHON) flow/check_floorplan.py --placed tests/cases/floorplan/outside.json > $(BUILD)/floorplan_bad.log \
+	    || ! grep -q "1 outside their region" $(BUILD)/floorplan_bad.log; then \
+	    echo "pnr: the floorplan check did not reject a block RAM outside its region"; exit 1; \
+	else echo "pnr: block RAM outside its region rejected as expected"; fi
 	flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr "$(SEEDS)"
 	$(PYTHON) flow/unit_utilization.py --stat $(BUILD)/synth/stat_units.txt --markdown $(BUILD)/pnr/units.md
 	$(PYTHON) flow/placement_png.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json --png $(BUILD)/pnr/placement.png
@@ -70,6 +74,12 @@ pnr: synth
 timing: pnr
 	$(PYTHON) flow/summary.py --pnr $(BUILD)/pnr --seeds "$(SEEDS)" --committed $(SEED) \
 	    --markdown $(BUILD)/pnr/summary.md
+	$(PYTHON) flow/sdf_timing.py --sdf tests/cases/hold/short_path.sdf --skew-allowance 'proc_clk=0' \
+	    > $(BUILD)/hold_zero_allowance.log
+	@if $(PYTHON) flow/sdf_timing.py --sdf tests/cases/hold/short_path.sdf > $(BUILD)/hold_bad.log \
+	    || ! grep -q "with allowance *-" $(BUILD)/hold_bad.log; then \
+	    echo "timing: the hold check did not reject a path shorter than the skew allowance"; exit 1; \
+	else echo "timing: short hold path rejected as expected"; fi
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/fbp_top.config $(BUILD)/fbp_top.bit

@@ -4,11 +4,14 @@
 Reads the JSON that nextpnr writes with --write and paints every placed
 cell at its tile, coloured by the first part of its hierarchical name.
 Block RAMs and multipliers are drawn larger so that the floorplan of the
-tile engines can be seen. Writes a PNG with no library beyond zlib.
+tile engines can be seen, and the outline of every floorplan region is drawn
+on top. Writes a PNG with no library beyond zlib.
 """
 
 import argparse
+import importlib.util
 import json
+import os
 import re
 import struct
 import sys
@@ -37,6 +40,25 @@ def colour(name):
     return OTHER
 
 
+def load_regions(path):
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.REGIONS
+
+
+def outline(pixels, width, region):
+    x0, y0, x1, y1, prefixes = region[1:6]
+    rgb = tuple(c // 2 for c in colour(prefixes[0]))
+    left, top = x0 * SCALE, y0 * SCALE
+    right, bottom = (x1 + 1) * SCALE - 1, (y1 + 1) * SCALE - 1
+    points = [(x, y) for x in range(left, right + 1) for y in (top, bottom)]
+    points += [(x, y) for y in range(top, bottom + 1) for x in (left, right)]
+    for x, y in points:
+        i = (y * width + x) * 3
+        pixels[i:i + 3] = bytes(rgb)
+
+
 def write_png(path, pixels, width, height):
     raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
     def chunk(kind, data):
@@ -52,7 +74,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--floorplan", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                            "..", "constraints", "floorplan.py"))
     args = parser.parse_args()
+    regions = load_regions(args.floorplan)
     design = json.load(open(args.routed))
     modules = design["modules"]
     top = next(iter(modules))
@@ -87,6 +112,8 @@ def main():
         placed += 1
     if not placed:
         sys.exit("placement_png: no placed cell in %s" % args.routed)
+    for region in regions:
+        outline(pixels, width, region)
     write_png(args.png, pixels, width, height)
     legend = ", ".join("%s %d" % (p, counts.get(c, 0)) for p, c in UNITS) + ", other %d" % counts.get(OTHER, 0)
     print("placement_png: %d cells, %s" % (placed, legend))

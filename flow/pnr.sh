@@ -1,32 +1,42 @@
 #!/bin/sh
 # Place and route of the whole design, one seed per process, side by side.
-# A seed is skipped when its netlist, constraints and options are unchanged.
+# A seed is skipped when its netlist, constraints, floorplan and options are unchanged.
 set -e
 netlist=$1
 lpf=$2
 build=$3
 seeds=$4
-options="--85k --package CABGA554 --speed 8 --placer static"
+floorplan=constraints/floorplan.py
+options="--85k --package CABGA554 --speed 8 --placer static --pre-place $floorplan"
 mkdir -p "$build"
 pids=""
 for seed in $seeds; do
     dir="$build/seed$seed"
     mkdir -p "$dir"
     echo "$options --seed $seed" > "$dir/options"
-    if flow/stamp.sh "$dir/inputs.sha" "$netlist" "$lpf" "$dir/options" && [ -f "$dir/fbp_top.config" ]; then
+    if flow/stamp.sh "$dir/inputs.sha" "$netlist" "$lpf" "$floorplan" "$dir/options" && [ -f "$dir/fbp_top.config" ]; then
         echo "pnr: seed $seed inputs unchanged, kept"
         continue
     fi
     (
         start=$(date +%s)
-        if nextpnr-ecp5 $options --seed "$seed" --json "$netlist" --lpf "$lpf" \
-               --textcfg "$dir/fbp_top.config" --report "$dir/report.json" \
-               --sdf "$dir/fbp_top.sdf" --write "$dir/routed.json" \
-               --log "$dir/nextpnr.log" > /dev/null 2>&1; then
+        status=0
+        rm -f "$dir/routed.json" "$dir/floorplan_check.log"
+        # the floorplan's fill table goes to standard output
+        nextpnr-ecp5 $options --seed "$seed" --json "$netlist" --lpf "$lpf" \
+            --textcfg "$dir/fbp_top.config" --report "$dir/report.json" \
+            --sdf "$dir/fbp_top.sdf" --write "$dir/routed.json" \
+            --log "$dir/nextpnr.log" > "$dir/floorplan.log" 2>/dev/null || status=$?
+        # a seed that misses timing still has its placement checked against the floorplan
+        if [ -f "$dir/routed.json" ]; then
+            python3 flow/check_floorplan.py --placed "$dir/routed.json" --floorplan "$floorplan" \
+                > "$dir/floorplan_check.log" || status=1
+        fi
+        if [ "$status" -eq 0 ]; then
             mv "$dir/inputs.sha.new" "$dir/inputs.sha"
             echo "pnr: seed $seed done in $(( $(date +%s) - start )) s"
         else
-            echo "pnr: seed $seed failed, see $dir/nextpnr.log"
+            echo "pnr: seed $seed failed, see $dir/nextpnr.log and $dir/floorplan_check.log"
         fi
     ) &
     pids="$pids $!"

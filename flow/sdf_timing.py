@@ -6,7 +6,8 @@ nextpnr-ecp5 reports setup only. This script reads the routed delays
 computes, for every clock:
 
 * hold: the smallest launch-to-capture data delay into each register of the
-  same clock against its hold time and the clock arrival difference;
+  same clock against its hold time, the clock arrival difference and the
+  clock skew allowance of that clock;
 * crossings: the largest data delay from registers of one clock into
   registers of another, to be held below the bound of the crossing list;
 * named paths: the largest delay between two groups of cell pins, for
@@ -31,6 +32,17 @@ RE_INTERCONNECT = re.compile(r"^\(INTERCONNECT (\S+) (\S+) " + TRIPLE + r" " + T
 RE_SETUPHOLD = re.compile(r"^\(SETUPHOLD \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) "
                           + TRIPLE + r" " + TRIPLE + r"\)$")
 RE_IOPATH_EDGE = re.compile(r"^\(IOPATH \((posedge|negedge) (\S+)\) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)$")
+# Hold is checked with these allowances for the spread of each primary clock, because the SDF
+# gives every clock net zero delay. The figures are assumed, not taken from a vendor document
+# (see the clock skew allowance in the clock specification).
+SKEW_ALLOWANCE_PS = [
+    (r"\$proc_clk$", 300),
+    (r"\$mem_clk$", 300),
+    (r"\$link_clk$", 300),
+    (r"\$rgmii_rxc\$", 300),
+    (r"\$clk_25m\$", 300),
+]
+
 KNOWN = re.compile(r"^\((DELAYFILE|SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER|TIMESCALE|CELL|DELAY|"
                    r"ABSOLUTE|TIMINGCHECK)\b|^\)+$")
 
@@ -115,20 +127,25 @@ def clock_of(t, pin):
     return source[0].split("/")[0], source[1], source[2]
 
 
-def propagate(t, starts, use_max):
-    """Shortest (min corner) or longest (max corner) arrival from the start pins."""
+def propagate(t, starts, use_max, parents=None):
+    """Shortest (min corner) or longest (max corner) arrival from the start pins.
+
+    For the min corner, parents (a dict) receives the predecessor of every pin.
+    """
     best = {}
     if not use_max:
-        heap = [(arrival, node) for node, arrival in starts.items()]
+        heap = [(arrival, node, None) for node, arrival in starts.items()]
         heapq.heapify(heap)
         while heap:
-            arrival, node = heapq.heappop(heap)
+            arrival, node, parent = heapq.heappop(heap)
             if node in best:
                 continue
             best[node] = arrival
+            if parents is not None:
+                parents[node] = parent
             for nxt, lo, _ in t.edges.get(node, ()):
                 if nxt not in best:
-                    heapq.heappush(heap, (arrival + lo, nxt))
+                    heapq.heappush(heap, (arrival + lo, nxt, node))
         return best
     # longest path on the combinational graph, which is acyclic between registers
     order = []
@@ -169,6 +186,20 @@ def launches_by_clock(t):
     return groups
 
 
+def trace(parents, node):
+    path = [node]
+    while parents.get(path[-1]) is not None:
+        path.append(parents[path[-1]])
+    return list(reversed(path))
+
+
+def skew_allowance(clock, overrides):
+    for pattern, allowance in overrides + SKEW_ALLOWANCE_PS:
+        if re.search(pattern, clock):
+            return float(allowance)
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdf", required=True)
@@ -179,6 +210,8 @@ def main():
     parser.add_argument("--period", action="append", default=[], metavar="CLOCK_REGEX=PS",
                         help="report the worst setup endpoints of the matching clock")
     parser.add_argument("--worst", type=int, default=10, help="setup endpoints listed per clock")
+    parser.add_argument("--skew-allowance", action="append", default=[], metavar="CLOCK_REGEX=PS",
+                        help="hold allowance for the matching clocks, ahead of the built-in table")
     parser.add_argument("--json", help="write the results here")
     args = parser.parse_args()
 
@@ -195,28 +228,40 @@ def main():
         if clock is not None:
             checks_by_clock[clock].append((data, lo, hi, setup, hold))
 
+    overrides = []
+    for spec in args.skew_allowance:
+        pattern, allowance = spec.rsplit("=", 1)
+        overrides.append((pattern, float(allowance)))
+
     arrivals_max = {}
     for clock, starts in sorted(groups.items()):
-        arr_min = propagate(t, {n: v[0] for n, v in starts.items()}, use_max=False)
+        parents = {}
+        arr_min = propagate(t, {n: v[0] for n, v in starts.items()}, use_max=False, parents=parents)
         arr_max = propagate(t, {n: v[1] for n, v in starts.items()}, use_max=True)
         arrivals_max[clock] = arr_max
         worst = None
-        violations = 0
-        for data, clk_lo, clk_hi, setup, hold in checks_by_clock.get(clock, ()):
-            if data not in arr_min:
-                continue
-            slack = arr_min[data] - (clk_hi + hold)
+        violations = set()
+        checks = [c for c in checks_by_clock.get(clock, ()) if c[0] in arr_min]
+        if not checks:
+            continue
+        allowance = skew_allowance(clock, overrides)
+        if allowance is None:
+            sys.exit("sdf_timing: clock %s has hold checks but no skew allowance" % clock)
+        for data, clk_lo, clk_hi, setup, hold in checks:
+            slack = arr_min[data] - (clk_hi + hold) - allowance
             if worst is None or slack < worst[0]:
                 worst = (slack, data)
             if slack < 0:
-                violations += 1
-        if worst is None:
-            continue
-        results["hold"][clock] = {"worst_slack_ps": round(worst[0], 1), "endpoint": worst[1],
-                                  "violations": violations}
-        print("hold  %-50s worst slack %8.1f ps  violations %d  (%s)"
-              % (clock[:50], worst[0], violations, worst[1][:60]))
-        failed |= violations > 0
+                violations.add(data)
+        path = trace(parents, worst[1])
+        results["hold"][clock] = {"worst_slack_ps": round(worst[0] + allowance, 1), "allowance_ps": allowance,
+                                  "worst_slack_with_allowance_ps": round(worst[0], 1),
+                                  "startpoint": path[0], "endpoint": worst[1], "arcs": len(path) - 1,
+                                  "violations": len(violations)}
+        print("hold  %-50s worst slack %8.1f ps  allowance %5.0f ps  with allowance %8.1f ps  violations %d"
+              % (clock[:50], worst[0] + allowance, allowance, worst[0], len(violations)))
+        print("      path %s -> %s (%d arcs)" % (path[0][:70], worst[1][:70], len(path) - 1))
+        failed |= bool(violations)
     if not results["hold"]:
         sys.exit("sdf_timing: no same-clock register path found")
 

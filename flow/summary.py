@@ -3,9 +3,11 @@
 crossings and the lane path from the SDF, and utilisation.
 
 A seed passes when every clock meets its constraint, no register misses
-hold, every crossing is inside its bound and the lane path fits in a
-proc_clk period. The release needs the committed seed and at least one
-other to pass. A seed with no log, report or SDF fails.
+hold with the clock skew allowance, every crossing is inside its bound, the
+lane path fits in a proc_clk period and no cell lies outside its floorplan
+region. The release needs the committed seed and at least one other to
+pass, and no hold slack with the allowance below zero on any seed. A seed
+with no log, SDF or floorplan check fails.
 """
 
 import argparse
@@ -42,6 +44,9 @@ def seed_summary(directory, crossings, committed):
         out["error"] = "no log or SDF"
         return out
     out["setup"] = setup(log)
+    floorplan = os.path.join(directory, "floorplan_check.log")
+    lines = open(floorplan).read().splitlines() if os.path.exists(floorplan) else []
+    out["floorplan"] = lines[-1] if lines else "no floorplan check"
     timing_json = os.path.join(directory, "sdf_timing.json")
     command = [sys.executable, os.path.join(HERE, "sdf_timing.py"), "--sdf", sdf,
                "--crossings", crossings, "--json", timing_json] + LANE
@@ -51,8 +56,17 @@ def seed_summary(directory, crossings, committed):
         out["error"] = "sdf_timing did not finish: " + run.stdout[-400:] + run.stderr[-400:]
         return out
     out["sdf"] = json.load(open(timing_json))
+    hold = out["sdf"].get("hold", {})
+    if not hold:
+        out["error"] = "no hold result"
+        return out
+    clock, worst = min(hold.items(), key=lambda item: item[1]["worst_slack_with_allowance_ps"])
+    out["hold"] = (clock, worst)
     setup_ok = all(v[2] == "PASS" for v in out["setup"].values())
-    out["ok"] = setup_ok and run.returncode == 0
+    floorplan_ok = out["floorplan"].endswith(": PASS")
+    if not floorplan_ok:
+        out["error"] = out["floorplan"]
+    out["ok"] = setup_ok and floorplan_ok and run.returncode == 0
     return out
 
 
@@ -67,6 +81,7 @@ def main():
     seeds = args.seeds.split()
     rows = []
     lines = ["| Seed | Clock | Fmax (MHz) | Target (MHz) | Setup |", "|---|---|---|---|---|"]
+    hold_lines = ["| Seed | Worst hold slack with allowance (ps) | Allowance (ps) | Clock | Path |", "|---|---|---|---|---|"]
     detail = []
     for seed in seeds:
         s = seed_summary(os.path.join(args.pnr, "seed" + seed), args.crossings, args.committed)
@@ -74,13 +89,25 @@ def main():
         if "setup" in s:
             for clock, (fmax, target, verdict) in sorted(s["setup"].items()):
                 lines.append("| %s | %s | %.1f | %.1f | %s |" % (seed, clock, fmax, target, verdict))
+        if "hold" in s:
+            clock, worst = s["hold"]
+            hold_lines.append("| %s | %.1f | %.0f | %s | %s -> %s |" % (
+                seed, worst["worst_slack_with_allowance_ps"], worst["allowance_ps"], clock,
+                worst["startpoint"], worst["endpoint"]))
+        else:
+            hold_lines.append("| %s | none | | | %s |" % (seed, s.get("error", "")))
         detail.append("Seed %s: %s" % (seed, "pass" if s["ok"] else "FAIL " + s.get("error", "")))
+        if "floorplan" in s and s["floorplan"] != s.get("error"):
+            detail.append(s["floorplan"])
         detail.append(s.get("sdf_output", "").rstrip())
     committed_ok = any(r["ok"] for r in rows if r["seed"] == "seed" + args.committed)
     others_ok = any(r["ok"] for r in rows if r["seed"] != "seed" + args.committed)
-    verdict = "PASS" if committed_ok and others_ok else "FAIL"
-    text = "\n".join(lines) + "\n\n```\n" + "\n".join(detail) + "\n```\n\nRelease timing: %s (committed seed %s %s, another seed %s)\n" % (
-        verdict, args.committed, "passes" if committed_ok else "fails", "passes" if others_ok else "fails")
+    hold_ok = all("hold" in r and r["hold"][1]["worst_slack_with_allowance_ps"] >= 0 for r in rows)
+    verdict = "PASS" if committed_ok and others_ok and hold_ok else "FAIL"
+    text = "\n".join(lines) + "\n\n" + "\n".join(hold_lines) + "\n\n```\n" + "\n".join(detail) + "\n```\n\n"
+    text += "Release timing: %s (committed seed %s %s, another seed %s, hold with skew allowance %s on every seed)\n" % (
+        verdict, args.committed, "passes" if committed_ok else "fails", "passes" if others_ok else "fails",
+        "met" if hold_ok else "not met")
     open(args.markdown, "w").write(text)
     print(text)
     return 0 if verdict == "PASS" else 1

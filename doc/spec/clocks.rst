@@ -253,3 +253,50 @@ domain and is timed as one. The gearing controls of ``link_monitor``
 unsynchronized on purpose, because the cells they drive have no running
 clock to synchronize to while they change, and each holds for eight
 oscillator cycles.
+
+Hold and the clock skew allowance
+---------------------------------
+
+nextpnr-ecp5 reports setup only, so ``flow/sdf_timing.py`` checks hold on the
+routed delays of its SDF. That file gives every clock net zero delay, which
+would make the check assume an ideal clock tree. To cover the spread of a
+primary clock across the die, the check subtracts an allowance per clock from
+every hold slack between two registers of that clock, and a slack that is
+negative after the subtraction is a hold violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Global net
+     - Allowance
+   * - ``proc_clk``
+     - ``$gbuf$proc_clk``
+     - 300 ps (assumed)
+   * - ``mem_clk``
+     - ``$gbuf$mem_clk``
+     - 300 ps (assumed)
+   * - ``link_clk``
+     - ``$gbuf$link_clk``
+     - 300 ps (assumed)
+   * - ``eth_rx_clk``
+     - ``$gbuf$rgmii_rxc$TRELLIS_IO_IN``
+     - 300 ps (assumed)
+   * - 25 MHz oscillator
+     - ``$gbuf$clk_25m$TRELLIS_IO_IN``
+     - 300 ps (assumed)
+
+Every figure is assumed. No vendor document with the primary clock skew of
+this device was at hand when the figure was set, so we took one round figure
+that we expect to be on the safe side for a primary clock reaching the whole
+die, and used it for all five clocks. It must be replaced by the data sheet's
+primary clock skew once that is filed, and the allowances sit in one table
+at the top of ``flow/sdf_timing.py``. A clock with hold checks and no
+allowance stops the check.
+
+``flow/summary.py`` prints the worst hold slack with the allowance on every
+seed, with its start and end points, and the release verdict fails when any
+of them is negative on any seed reported. The timing target also runs the
+check on a two-register SDF (``tests/cases/hold/short_path.sdf``) with a
+148 ps path slack, which must pass with no allowance and fail with the
+table's 300 ps.
