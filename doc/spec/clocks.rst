@@ -1,6 +1,11 @@
 Clocks and resets
 =================
 
+Two PLLs make the internal clocks from the 25 MHz board oscillator, and two
+clocks come in from outside: the link's forwarded clock and the PHY's
+receive clock. Each domain has its own reset, and every signal that passes
+between clocks is in the crossing list below, with its synchronizer.
+
 Clocks
 ------
 
@@ -10,99 +15,237 @@ Clocks
    * - Clock
      - Frequency
      - Source
-     - Logic
+     - Network
+     - Units and cells
    * - ``link_eclk``
      - 200 MHz
-     - forwarded link clock on PCLKT6_0 (site H2), ECLKSYNCB
-     - IDDRX2F cells only
+     - ``link_clk_p`` on H2 (PCLKT6_0), ECLKSYNCB
+     - bank 6 edge clock (ECLK0)
+     - the five IDDRX2F and CLKDIVF
    * - ``link_clk``
      - 100 MHz
-     - CLKDIVF, divide by 2 of ``link_eclk``
-     - link receiver
+     - CLKDIVF, ``link_eclk`` divided by 2
+     - global
+     - link receiver, write side of the link crossing, far side of the link register crossing
    * - ``proc_clk``
      - 90 MHz
      - ``proc_pll`` CLKOP
-     - front end, filter, sequencer, backprojector
+     - global
+     - front end, filter, sequencer, backprojector, the processing side of their crossings
    * - ``mem_clk``
      - 125 MHz
      - ``mem_pll`` CLKOP
-     - memory unit, network unit except the receive MAC
-   * - ``sdram_clk``
-     - 125 MHz
-     - ``mem_pll`` CLKOS through ODDRX1F
+     - global
+     - memory unit, network unit except the receive MAC, register decode, SDRAM and RGMII transmit I/O flops
+   * - ``sdram_clk`` (net ``sdram_clk_src``)
+     - 125 MHz, same phase as ``mem_clk``
+     - ``mem_pll`` CLKOS, through ODDRX1F
+     - global
      - SDRAM clock pin only
    * - ``txc_clk``
-     - 125 MHz, 90 degrees
-     - ``mem_pll`` CLKOS2 through ODDRX1F
+     - 125 MHz, 90 degrees after ``mem_clk``
+     - ``mem_pll`` CLKOS2, through ODDRX1F
+     - global
      - RGMII transmit clock pin only
    * - ``eth_rx_clk``
      - 125 MHz
-     - PHY RXC on PCLKT1_0 (site D13)
-     - receive MAC
+     - ``rgmii_rxc`` on D13 (PCLKT1_0)
+     - global
+     - receive IDDRX1F cells, receive MAC, write side of the receive crossing, far side of the receive register crossing
+   * - ``clk_25m``
+     - 25 MHz
+     - board oscillator on A24
+     - global
+     - both PLL inputs, ``link_monitor``
 
-Both PLLs take the 25 MHz board oscillator on site A24, the input of the
-upper-right PLL. ``proc_pll`` divides it by 5 and multiplies by 18
-(CLKOP_DIV 8, VCO 720 MHz). ``mem_pll`` multiplies it by 5 (CLKOP_DIV 5, VCO
-625 MHz). One VCO period of ``mem_pll`` is 1.6 ns, so a phase step of one
-coarse and two fine steps (1.25 VCO periods, 2.0 ns) is 90 degrees at
-125 MHz.
+The network column is what nextpnr chose in every seed of run 7: seven
+global buffers (DCCA) and one edge clock. It placed ``mem_pll`` in the
+upper-right corner and ``proc_pll`` in the lower-right one, and in the
+routed seed 4 both take the oscillator from its global buffer, not from a
+dedicated PLL input.
+
+.. list-table:: PLL settings (``rtl/top/fbp_top.v``)
+   :header-rows: 1
+
+   * - PLL
+     - CLKI_DIV
+     - CLKFB_DIV
+     - Feedback
+     - VCO
+     - Output
+     - DIV
+     - CPHASE, FPHASE
+     - Phase
+   * - ``proc_pll``
+     - 5
+     - 18
+     - CLKOP
+     - 720 MHz
+     - CLKOP, 90 MHz
+     - 8
+     - 7, 0
+     - reference
+   * - ``mem_pll``
+     - 1
+     - 5
+     - CLKOP
+     - 625 MHz
+     - CLKOP, 125 MHz
+     - 5
+     - 4, 0
+     - reference
+   * -
+     -
+     -
+     -
+     -
+     - CLKOS, 125 MHz
+     - 5
+     - 4, 0
+     - 0 degrees
+   * -
+     -
+     -
+     -
+     -
+     - CLKOS2, 125 MHz
+     - 5
+     - 5, 2
+     - 90 degrees (2.0 ns)
+
+``proc_pll`` compares at 5 MHz (25 / 5) and multiplies by 18, so CLKOP is
+720 / 8 = 90 MHz. ``mem_pll`` compares at 25 MHz and multiplies by 5. An
+output's phase is its CPHASE + FPHASE / 8 VCO periods less those of CLKOP,
+the feedback output, which is aligned to the input. So CLKOS2 is one coarse
+and two fine steps late, 1.25 periods of 1.6 ns or 2.0 ns, a quarter of the
+8 ns period. CLKOS has the same setting as CLKOP, so the SDRAM
+clock leaves in phase with ``mem_clk``. The SDRAM I/O budget
+(``memory.rst``) needs it 180 degrees late, which is CPHASE 6 and FPHASE 4,
+so this setting and the budget disagree.
+
+The LPF constrains ``clk_25m`` (25 MHz), ``link_clk_p`` (200 MHz) and
+``rgmii_rxc`` (125 MHz) as ports and ``proc_clk`` (90 MHz), ``mem_clk``
+(125 MHz) and ``link_clk`` (100 MHz) as nets. nextpnr derives 200 MHz for
+the edge clock from the port. ``sdram_clk_src`` and ``txc_clk`` drive only
+an ODDRX1F each with constant data, so they have no paths to time.
 
 The link clock comes from the acquisition board and the receive clock from
 the PHY, so both drift against the oscillator, by up to 100 ppm each
-(assumed). ``proc_clk`` and ``mem_clk`` come from the same oscillator but
+(assumed, the Ethernet clock tolerance, taken for the acquisition board
+as well). ``proc_clk`` and ``mem_clk`` come from the same oscillator but
 through separate PLLs with no fixed phase relation, so they are treated as
 unrelated. Transmit shares ``mem_clk`` with the memory unit.
+
+Clocks at the unit boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port of a unit is clocked by the unit's own clock, and every port
+that faces another clock is a crossing cell that takes both clocks. The
+clocks that are divided or shifted reach their boundaries as follows.
+
+* ``link_clk`` is a divided clock. ``link_top`` drives it out of CLKDIVF to
+  the top level, which feeds the same net back as the unit's ``clk`` and as
+  the link side clock of the link crossing and of its register crossing.
+  Each IDDRX2F gets both ``link_eclk`` and ``link_clk``, and ``link_monitor``
+  releases the divider and the IDDRX2F resets while the edge clock is
+  stopped, so every IDDRX2F and the divider start on the same edge
+  (``link.rst``, Gearing start-up).
+* ``proc_clk`` and ``mem_clk`` are PLL outputs that each drive their whole
+  domain from one global buffer.
+* The SDRAM pins are launched and captured by IOLOGIC flops on ``mem_clk``,
+  and the part gets its clock from CLKOS of the same PLL through an ODDRX1F
+  on the next pin, so the phase it sees is set in the PLL.
+* The RGMII transmit pins leave ODDRX1F cells on ``mem_clk``, and
+  ``rgmii_txc`` leaves an ODDRX1F on CLKOS2, so the PHY gets the clock
+  shifted by 90 degrees beside its data.
+* The RGMII receive pins are captured by IDDRX1F on ``eth_rx_clk``, the
+  PHY's own clock, which the PHY delays by 90 degrees (``network.rst``,
+  RGMII timing at 125 MHz).
 
 Reset domains
 -------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Domain
-     - Clock
-     - Reset by
-   * - network
-     - ``mem_clk``
-     - reset pin, loss of ``mem_pll`` lock
-   * - memory
-     - ``mem_clk``
-     - as network, and the ``RESET`` register bit 2
-   * - processing
-     - ``proc_clk``
-     - reset pin, loss of either PLL's lock, ``RESET`` bit 1
-   * - link
-     - ``link_clk``
-     - reset pin, loss of either PLL's lock, ``RESET`` bit 0, loss of the forwarded clock
-   * - Ethernet receive
-     - ``eth_rx_clk``
-     - reset pin, loss of either PLL's lock, ``RESET`` bit 3
-
 Every domain reset is asserted asynchronously and released by
 ``reset_sync`` two edges of its own clock after the request goes away. A
-register-driven reset is a pulse of fixed length from the network unit,
-which starts only after the response to the write has been queued. The
-register bridge and its replay state sit in the network domain, which no
-register can reset, so a host can never lock itself out.
-
-What a reset of one domain does
--------------------------------
+register-driven reset is a pulse of 1,024 ``mem_clk`` cycles (8.2 us) from
+the network unit, which starts only after the response to the write has been
+queued. The register bridge and its replay state sit in the network domain,
+which no register can reset, so a host can never lock itself out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Domain reset alone
-     - Effect
-   * - link
-     - The receiver retrains and relocks. The link crossing closes, so the row in progress is lost and the rotation being filled is dropped. Filling resumes at the next index pulse.
-   * - processing
-     - The rotation being filled and the rotation being backprojected are dropped, with every rotation held, because the sequencer's area map is lost. Every crossing of the domain closes and reopens empty, and the segment generation changes. The tables are kept (block RAM contents are not reset) but ``CONTROL.RUN`` clears, so the host must set it again.
-   * - memory
-     - SDRAM is initialised again. Every rotation held in SDRAM and every image in the ring is dropped. The backprojector is held in reset while the segment crossing is closed, and the image being sent is cut short.
-   * - Ethernet receive
-     - Frames in reception are lost. The register bridge keeps its replay state.
-   * - network
+   * - Reset
+     - Clock
+     - Requested by
+     - Released by
+     - At power-up
+     - Effect of this reset alone
+   * - network (``net_rst``)
+     - ``mem_clk``
+     - reset pin, loss of ``mem_pll`` lock
+     - ``reset_sync`` ``net_reset``
+     - first, with the memory reset, two edges after ``mem_pll`` locks
      - Only the reset pin and PLL lock do this, and they reset every domain.
+   * - memory (``mem_rst``)
+     - ``mem_clk``
+     - as network, and ``RESET`` bit 2
+     - ``reset_sync`` ``mem_reset``
+     - first, with the network reset
+     - SDRAM is initialised again. Every rotation held in SDRAM and every image in the ring is dropped. The backprojector is held in reset while the segment crossing is closed, and the image being sent is cut short.
+   * - processing (``proc_rst``)
+     - ``proc_clk``
+     - reset pin, loss of either PLL's lock, ``RESET`` bit 1
+     - ``reset_sync`` ``proc_reset``
+     - two edges after both PLLs lock
+     - The rotation being filled and the rotation being backprojected are dropped, with every rotation held, because the sequencer's area map is lost. Every crossing of the domain closes and reopens empty, and the segment generation changes. The tables are kept (block RAM contents are not reset) but ``CONTROL.RUN`` clears, so the host must set it again.
+   * - backprojector (``bp_rst``)
+     - ``proc_clk``
+     - processing reset, or the segment request, segment response or image crossing closed on the processing side
+     - one flop in ``fbp_core``
+     - one edge after the processing reset, once those crossings are open
+     - The slice in progress is abandoned, and the sequencer drops its rotation.
+   * - Ethernet receive (``eth_rx_rst``)
+     - ``eth_rx_clk``
+     - reset pin, loss of either PLL's lock, ``RESET`` bit 3
+     - ``reset_sync`` ``eth_rx_reset``
+     - two ``rgmii_rxc`` edges after both PLLs lock, so not before the PHY drives its clock (the PHY is held in reset for 10 ms after the network reset)
+     - Frames in reception are lost. The register bridge keeps its replay state.
+   * - link (``link_rst``)
+     - ``link_clk``
+     - reset pin, loss of either PLL's lock, ``RESET`` bit 0, ``link_clk_bad``
+     - ``reset_sync`` ``link_reset``
+     - last, two edges after ``link_clk_bad`` falls, at least 1.024 ms after the forwarded clock is good
+     - The receiver retrains and relocks. The link crossing closes, so the row in progress is lost and the rotation being filled is dropped. Filling resumes at the next index pulse.
+   * - clock monitor
+     - ``clk_25m``
+     - reset pin only
+     - none, the pin is used directly
+     - at the pin's release
+     - only with the pin reset, which resets every domain
+   * - link gearing
+     - ``link_eclk``
+     - ``link_monitor`` (``gear_rst``, ``div_rst``, ``STOP``)
+     - the start-up steps of ``link_monitor``
+     - before the link reset, in the order of ``link.rst`` (Gearing start-up)
+     - held while the forwarded clock is bad, so it goes with every link clock loss
+
+After configuration every domain is held in reset while the PLLs lock,
+and every crossing starts in its reset cycle because each side's reset
+notice is set. The network and memory domains come out first. The
+memory unit then waits 200 us before it initialises the SDRAM, and the PHY
+is held in reset for 10 ms. Processing follows once both PLLs are locked,
+and Ethernet receive once the PHY's clock runs. The link domain comes last,
+after the forwarded clock has been inside 95 to 105 MHz for 25 windows of
+40.96 us and the gearing has started. A crossing opens only when both its
+sides are out of reset and have finished the reset cycle, so its ports
+accept nothing before that.
+
+The clock monitor's reset comes straight from the pin, so its release is
+not synchronized to the oscillator. Its flops leave reset in the clock-bad
+state with a window restart pending, and that state can only be left at the
+end of a full window, 1,024 cycles later, so flops that see the release in
+different cycles only shift the first window.
 
 While a domain is in reset, no port of a crossing into it accepts a
 transfer, and the register bridge answers an access to it with status
@@ -111,12 +254,102 @@ transfer, and the register bridge answers an access to it with status
 Crossings
 ---------
 
-Every signal that changes clock domain goes through one of the cells in
-``rtl/common``. Words and streams use ``cdc_fifo``, the local register ports
-use ``reg_xing``, single events use ``pulse_xing`` and every domain reset is
-released by ``reset_sync``. The only other crossing is the network
-block's two-flop sample of each domain's reset for ``RESET_STATUS``, a
-level read by the host. No other path may join two clock domains.
+Words and streams cross in ``cdc_fifo``, the local register ports in
+``reg_xing``, and every domain reset is released by ``reset_sync``, all
+cells of ``rtl/common``. The other crossings are the network block's
+two-flop sample of each domain's reset for ``RESET_STATUS``, the two
+Gray-coded counters between ``link_clk`` and the oscillator in the link
+receiver, the asynchronous assertion of the reset requests, and the
+gearing reset. The list below is all of them, and no other path may join
+two clock domains. ``pulse_xing`` is in ``rtl/common`` with its own
+testbench but has no instance in the image.
+
+.. list-table:: Crossing list
+   :header-rows: 1
+
+   * - Crossing
+     - Cell
+     - From, to
+     - Size
+   * - ``link_xing``
+     - ``cdc_fifo``
+     - ``link_clk`` to ``proc_clk``
+     - 1,024 x 36
+   * - ``row_xing``
+     - ``cdc_fifo``
+     - ``proc_clk`` to ``mem_clk``
+     - 512 x 36
+   * - ``report_xing``
+     - ``cdc_fifo``
+     - ``mem_clk`` to ``proc_clk``
+     - 16 x 8
+   * - ``seg_req_xing``
+     - ``cdc_fifo``
+     - ``proc_clk`` to ``mem_clk``
+     - 16 x 36
+   * - ``seg_rsp_xing``
+     - ``cdc_fifo``
+     - ``mem_clk`` to ``proc_clk``
+     - 512 x 36
+   * - ``image_xing``
+     - ``cdc_fifo``
+     - ``proc_clk`` to ``mem_clk``
+     - 512 x 36
+   * - ``release_xing``
+     - ``cdc_fifo``
+     - ``mem_clk`` (network reset) to ``proc_clk``
+     - 16 x 4
+   * - ``network.receive_fifo``
+     - ``cdc_fifo``
+     - ``eth_rx_clk`` to ``mem_clk``
+     - 2,048 x 10
+   * - ``link_reg_xing``
+     - ``reg_xing``
+     - ``mem_clk`` and ``link_clk``
+     - one access
+   * - ``proc_reg_xing``
+     - ``reg_xing``
+     - ``mem_clk`` and ``proc_clk``
+     - one access
+   * - ``rx_reg_xing``
+     - ``reg_xing``
+     - ``mem_clk`` and ``eth_rx_clk``
+     - one access
+   * - ``mem_reg_xing``
+     - ``reg_xing``
+     - ``mem_clk`` on both sides, network and memory resets
+     - one access
+   * - ``network.registers.in_reset``
+     - two flops per bit
+     - ``link_clk``, ``proc_clk``, ``eth_rx_clk`` to ``mem_clk``
+     - 4 levels
+   * - ``link.receiver.monitor.probe_sync``
+     - two flops, Gray code
+     - ``link_clk`` to ``clk_25m``
+     - 16-bit cycle count
+   * - ``link.receiver.losses_sync``
+     - two flops, Gray code
+     - ``clk_25m`` to ``link_clk``
+     - 16-bit clock-loss count
+   * - reset requests
+     - ``reset_sync``, asynchronous assertion
+     - ``mem_clk`` (``rst_req``) to ``link_clk``, ``proc_clk``, ``eth_rx_clk``, and ``clk_25m`` (``link_clk_bad``) to ``link_clk``
+     - 1 bit each
+   * - gearing reset
+     - none, held eight oscillator cycles
+     - ``clk_25m`` to the IDDRX2F cells on ``link_clk``
+     - 1 bit
+
+``mem_reg_xing`` joins two resets on one clock, so it has no clock
+crossing, and it is there so that the memory block answers like every
+other block while the memory domain is in reset. The gearing reset is
+unsynchronized on purpose, as the end of this section explains.
+
+The link, row, segment response and image crossings have an
+``xing_start_gate`` on their write side. Their writer is not reset with
+their reader, so after the crossing has closed the gate drops the writer's
+entries until a ``START`` arrives with the port open again. These gates and the two ``skid_buffer`` stages on
+``mem_clk`` work inside one clock and are not crossings.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -137,22 +370,28 @@ Synchronizers
      - access and answer data, held while the level that follows them is up
      - none
    * - ``link_monitor``
-     - ``link_clk`` cycle count and the clock-loss count (Gray code)
+     - ``link_clk`` cycle count (Gray code)
      - 2
-   * - ``pulse_xing``
-     - toggle
-     - 3
+   * - ``link_rx``
+     - clock-loss count from ``link_monitor`` (Gray code)
+     - 2
    * - ``reset_sync``
      - reset release
      - 2
    * - ``net_regs``
      - each domain's reset level, for ``RESET_STATUS`` only
      - 2
+   * - ``net_mdio``
+     - ``mdio`` pin, not a clock crossing
+     - 2
 
 The first flop of a synchronizer feeds only the second. In ``cdc_fifo`` the
 synchronized read pointer is converted to binary in one more register on the
 write side, and the read side compares the synchronized write pointer one
-cycle late, so both flags are conservative.
+cycle late, so both flags are conservative. The storage of a ``cdc_fifo`` is
+written on one clock and read on the other, and a word is read only after
+the write pointer that covers it has crossed, so no timed path runs through
+it.
 
 The reset cycle
 ~~~~~~~~~~~~~~~
@@ -222,30 +461,228 @@ the held data of ``reg_xing``: every path from a flop in one domain to a flop
 in another, as routed, must be shorter than the period of the faster clock
 of the two.
 
-.. list-table::
+nextpnr-ecp5 takes no maximum-delay constraint, so ``flow/sdf_timing.py``
+checks the bound on the SDF of every routed seed, and ``flow/summary.py``
+runs it for each seed of a full-size run. It finds the largest arrival at
+any flop of one clock from any flop of another and compares it with the
+bound of the pair in ``flow/crossings.json``. A pair of clocks with a path
+and no bound fails, so a new crossing cannot pass unlisted.
+
+The figures below are from run 7 on commit 100390d (``runs/pnr_final.md``)
+and will be replaced by the next full-size run. Every crossing is inside
+its bound on all four seeds, the failing seeds 2 and 3 included. The
+reports name ``eth_rx_clk`` after its pin, ``rgmii_rxc``.
+
+.. list-table:: Bounds and the largest routed delay of run 7 per clock pair (ns), from ``flow/summary.py``
    :header-rows: 1
 
-   * - Clock pair
+   * - From
+     - To
      - Bound
-   * - ``link_clk`` and ``proc_clk``
-     - 10.0 ns
-   * - ``proc_clk`` and ``mem_clk``
-     - 8.0 ns
-   * - ``link_clk`` and ``mem_clk`` (``reg_xing``)
-     - 8.0 ns
-   * - ``eth_rx_clk`` and ``mem_clk``
-     - 8.0 ns
-   * - ``link_clk`` and the 25 MHz oscillator (``link_monitor``)
-     - 10.0 ns
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``link_clk``
+     - ``proc_clk``
+     - 10.0
+     - 1.02
+     - 1.13
+     - 1.01
+     - 1.41
+   * - ``proc_clk``
+     - ``link_clk``
+     - 10.0
+     - 1.16
+     - 1.13
+     - 1.13
+     - 1.18
+   * - ``proc_clk``
+     - ``mem_clk``
+     - 8.0
+     - 1.91
+     - 1.38
+     - 1.90
+     - 1.65
+   * - ``mem_clk``
+     - ``proc_clk``
+     - 8.0
+     - 1.63
+     - 1.68
+     - 1.70
+     - 1.68
+   * - ``link_clk``
+     - ``mem_clk``
+     - 8.0
+     - 1.29
+     - 1.27
+     - 1.74
+     - 1.64
+   * - ``mem_clk``
+     - ``link_clk``
+     - 8.0
+     - 2.15
+     - 2.40
+     - 1.46
+     - 1.82
+   * - ``eth_rx_clk``
+     - ``mem_clk``
+     - 8.0
+     - 1.15
+     - 1.34
+     - 1.55
+     - 1.27
+   * - ``mem_clk``
+     - ``eth_rx_clk``
+     - 8.0
+     - 1.76
+     - 1.38
+     - 1.19
+     - 1.23
+   * - ``link_clk``
+     - ``clk_25m``
+     - 10.0
+     - 1.12
+     - 1.13
+     - 1.17
+     - 1.15
+   * - ``clk_25m``
+     - ``link_clk``
+     - 10.0
+     - 5.84
+     - 4.81
+     - 3.61
+     - 4.21
 
-nextpnr-ecp5 takes no maximum-delay constraint, so the bound is checked in
-its report. With every clock constrained, the log gives ``Max delay posedge
-A -> posedge B`` for each clock pair, and the JSON report holds the same
-worst path under ``critical_paths``. Every entry whose two clocks differ must
-be below the bound of its pair. In the out-of-context runs of the common
-cells at 166 MHz on both clocks (``runs/link_ooc.md``), the worst crossing
-path was 1.15 ns in ``cdc_fifo`` (36 bits, 512 entries) and 1.22 ns in
-``reg_xing``.
+The next table splits the same figures by crossing, taking the largest
+arrival at the crossing's own capturing flops in either direction, from the
+same SDF arrival times. The longest paths are the asynchronous reset
+requests into ``link_reset`` and the gearing reset, which start on the
+oscillator at the top edge and end at the left edge.
+
+.. list-table:: Largest routed delay of run 7 per crossing (ns)
+   :header-rows: 1
+
+   * - Crossing
+     - Bound
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``link_xing``
+     - 10.0
+     - 1.16
+     - 1.13
+     - 1.13
+     - 1.41
+   * - ``row_xing``
+     - 8.0
+     - 1.24
+     - 1.12
+     - 1.59
+     - 1.40
+   * - ``report_xing``
+     - 8.0
+     - 1.44
+     - 1.38
+     - 1.38
+     - 1.45
+   * - ``seg_req_xing``
+     - 8.0
+     - 1.63
+     - 1.38
+     - 1.90
+     - 1.48
+   * - ``seg_rsp_xing``
+     - 8.0
+     - 1.44
+     - 1.68
+     - 1.45
+     - 1.68
+   * - ``image_xing``
+     - 8.0
+     - 1.35
+     - 1.43
+     - 1.42
+     - 1.35
+   * - ``release_xing``
+     - 8.0
+     - 1.40
+     - 1.17
+     - 1.45
+     - 1.32
+   * - ``network.receive_fifo``
+     - 8.0
+     - 1.14
+     - 1.34
+     - 1.16
+     - 1.27
+   * - ``link_reg_xing``
+     - 8.0
+     - 1.61
+     - 1.57
+     - 1.74
+     - 1.74
+   * - ``proc_reg_xing``
+     - 8.0
+     - 1.91
+     - 1.36
+     - 1.66
+     - 1.65
+   * - ``rx_reg_xing``
+     - 8.0
+     - 1.47
+     - 1.26
+     - 1.55
+     - 1.23
+   * - ``network.registers.in_reset``
+     - 8.0
+     - 1.06
+     - 1.06
+     - 1.33
+     - 1.13
+   * - ``link.receiver.monitor.probe_sync``
+     - 10.0
+     - 1.12
+     - 1.13
+     - 1.17
+     - 1.15
+   * - ``link.receiver.losses_sync``
+     - 10.0
+     - 1.78
+     - 1.39
+     - 1.34
+     - 2.02
+   * - ``rst_req`` into ``link_reset``
+     - 8.0
+     - 2.15
+     - 2.40
+     - 1.46
+     - 1.82
+   * - ``link_clk_bad`` into ``link_reset``
+     - 10.0
+     - 5.84
+     - 4.81
+     - 3.61
+     - 3.67
+   * - ``rst_req`` into ``proc_reset``
+     - 8.0
+     - 1.22
+     - 1.18
+     - 1.20
+     - 1.37
+   * - ``rst_req`` into ``eth_rx_reset``
+     - 8.0
+     - 1.76
+     - 1.38
+     - 1.17
+     - 1.16
+   * - gearing reset into the IDDRX2F cells
+     - 10.0
+     - 1.19
+     - 2.20
+     - 3.25
+     - 4.21
 
 The reset release from ``reset_sync`` is an ordinary path inside its own
 domain and is timed as one. The gearing controls of ``link_monitor``

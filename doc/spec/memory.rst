@@ -388,25 +388,36 @@ SDRAM I/O timing budget
 Every SDRAM pin is driven or captured by a flop in its IOLOGIC, placed
 there by nextpnr from the ``syn_useioff`` attribute (checked by
 ``tb/mem/ioff_check.sh``, which requires all 119 flops in 55 IOLOGIC
-cells). ``sdram_clk`` leaves through an ODDRX1F from a second output of
-the same PLL, 180 degrees behind mem_clk, so its edge at the part sits
-half a period after the command launch. CKE is held high after
-configuration and needs no flop. All figures below are assumed, the FPGA
-ones as well as the board and part ones.
+cells, and seen in the full-size run 7, whose 61 IOLOGIC cells are these
+55, the ``sdram_clk`` cell and the five link lanes). ``sdram_clk`` leaves
+through an ODDRX1F from a second output of the same PLL. The budget below
+needs it 180 degrees behind mem_clk, so that its edge at the part sits half
+a period after the command launch. CKE is held high after configuration
+and needs no flop. All figures below are assumed, the FPGA ones as well as
+the board and part ones, because no data sheet of the device's I/O timing,
+of the board or of the fitted part was in hand.
 
 .. list-table:: Assumed figures
    :header-rows: 1
 
    * - Figure
      - Value
+     - Basis
    * - I/O flop clock to pad, LVCMOS33 fast slew, as tCO
      - 2.5 ns min, 4.0 ns max
+     - assumed, estimate for the device
    * - Input flop setup and hold at the pad
      - 0.5 ns, 0.8 ns
+     - assumed, estimate for the device
    * - Board trace, each way
      - 0.3 ns min, 0.5 ns max
+     - assumed, estimate for short traces
+   * - tAC, tOH, tIS, tIH of the part
+     - as in Part timing
+     - assumed, the slower of the -6 and -7 grades
    * - sdram_clk phase behind mem_clk
      - 4.0 ns (180 degrees)
+     - required by this budget, not yet set in the PLL (below)
 
 The clock and the commands leave through the same kind of output cell, so
 their tCO track each other in practice, but the budget below takes them
@@ -444,14 +455,32 @@ trace later.
      - 0.8 ns
 
 The capture edge is the fourth after the launch edge, which is the fifth
-after the command enters the fabric register, so ``CAPTURE`` is 5. The
-read window is 3.2 ns wide, and it moves with the sum of tCO, tAC and both
-traces. If the fitted part or the board moves it by more than the margins,
-the sdram_clk phase is the knob. Moving sdram_clk later by some amount adds
-that amount to the command setup margin and to the read hold margin, and
-takes it from the command hold and read setup margins. The unit testbench runs the budget's corners (tCO
-2.5 ns with 0.3 ns traces, and 4.0 ns with 0.5 ns traces), and its
-model checks tIS and tIH at the part's pins on every edge.
+after the command enters the fabric register, so ``CAPTURE`` is 5
+(``mem_sdram``). The read window is 3.2 ns wide, and it moves with the sum
+of tCO, tAC and both traces. If the fitted part or the board moves it by
+more than the margins, the sdram_clk phase is the knob. Moving sdram_clk
+later by some amount adds that amount to the command setup margin and to
+the read hold margin, and takes it from the command hold and read setup
+margins.
+
+The top level does not give sdram_clk this phase yet. ``mem_pll`` has
+CLKOS_CPHASE 4 and CLKOS_FPHASE 0, the same as CLKOP, so sdram_clk leaves in
+phase with mem_clk (``clocks.rst``, Clocks). With the figures above a
+command launched at 0 ns reaches the part with the edge that samples the
+one before it, and the edge that should take it arrives 10.8 to 12.5 ns
+later, when the next command can already be there, so the command hold
+margin is 10.8 - 12.5 - 0.8 = -2.5 ns. A read's data are valid
+at our pins from L + 34.4 to L + 37.6 ns, between the capture edges at
+L + 32 ns (setup margin -2.9 ns) and L + 40 ns (hold margin -3.2 ns), so no
+value of ``CAPTURE`` fits. The 180 degree phase is CLKOS_CPHASE 6 and
+CLKOS_FPHASE 4 (2.5 periods of the 625 MHz VCO), and ``CAPTURE`` stays 5.
+
+The unit testbench runs the budget's corners (tCO 2.5 ns with 0.3 ns
+traces, and 4.0 ns with 0.5 ns traces), and its model checks tIS and tIH at
+the part's pins on every edge. It delays sdram_clk by half a period itself
+instead of using the PLL, so it does not see the PLL setting. The top-level
+testbench uses the PLL model, but its SDRAM model does not check setup and
+hold, so neither bench catches the phase above.
 
 Reports and completions
 -----------------------

@@ -262,14 +262,17 @@ RGMII timing at 125 MHz
 
 Each RGMII data bit lasts half a 125 MHz period, 4.0 ns. The figures marked
 assumed are the PHY's, the board's and the device's I/O figures that must be
-checked against their data sheets and the board layout before release. None
-of the I/O timing below has been checked by a tool, because the flow
-constrains only the internal clocks.
+checked against their data sheets and the board layout before release. The
+PHY figures are those of the RGMII 2.0 specification, and the device and
+board figures are estimates, because no data sheet of the device's I/O
+timing or board layout was in hand. None of the I/O timing below has been
+checked by a tool, because the flow constrains only the internal clocks.
 
 On receive we assume the PHY adds the RXC delay (RGMII-ID), so data are
-centred on both RXC edges at the PHY pins. ``rgmii_rxc`` must land on a
-PCLK-capable pin so that eth_rx_clk reaches the IDDRX1F cells through the
-primary clock network with a known insertion delay.
+centred on both RXC edges at the PHY pins. ``rgmii_rxc`` lands on D13,
+which the Trellis database lists as PCLKT1_0, so that eth_rx_clk reaches the
+IDDRX1F cells through the primary clock network with a known insertion
+delay. No input delay is set on the data pins.
 
 .. list-table:: Receive budget, per edge
    :header-rows: 1
@@ -277,13 +280,13 @@ primary clock network with a known insertion delay.
    * - Item
      - Setup side
      - Hold side
-   * - data valid around RXC at the PHY pins (assumed, RGMII-ID)
+   * - data valid around RXC at the PHY pins (assumed, RGMII 2.0 figure for a PHY with internal delay)
      - 1.2 ns
      - 1.2 ns
-   * - board skew between RXC and RXD (assumed, matched traces)
+   * - board skew between RXC and RXD (assumed, estimate for matched traces)
      - -0.1 ns
      - -0.1 ns
-   * - IDDRX1F requirement with a PCLK pin clock, centred input (assumed)
+   * - IDDRX1F requirement with a PCLK pin clock, centred input (assumed, estimate for the device)
      - -0.5 ns
      - -1.0 ns
    * - margin
@@ -293,12 +296,14 @@ primary clock network with a known insertion delay.
 The hold margin is thin, and it is the first thing to confirm. If the
 device figure is worse, an input DELAYG on the data pins moves the window.
 ``tb/net/io_check.sh`` places ``rgmii_io`` at the pin plan's sites and
-finds all eleven DDR cells packed into IOLOGIC. It does not show whether the
-site of ``rgmii_rxc`` is PCLK-capable, and nextpnr reported the clock only as
-promoted to a global.
+finds all eleven DDR cells packed into IOLOGIC, and the full-size run 7
+placed them in 11 SIOLOGIC cells of the top edge and put ``rgmii_rxc`` on a
+global buffer.
 
 On transmit the data leave ODDRX1F cells on mem_clk and ``rgmii_txc`` leaves
-an ODDRX1F on txc_clk, the same PLL's output shifted by 90 degrees (2.0 ns).
+an ODDRX1F on txc_clk, the same PLL's CLKOS2 output shifted by 90 degrees
+(CLKOS2_CPHASE 5 and CLKOS2_FPHASE 2 against CLKOP's 4 and 0, 1.25 VCO
+periods or 2.0 ns).
 So the clock edges fall in the middle of each data bit, and the PHY's own
 TXC delay must be off.
 
@@ -311,16 +316,16 @@ TXC delay must be off.
    * - clock offset from the data transition
      - 2.0 ns
      - 2.0 ns
-   * - output skew between ODDRX1F pins (assumed)
+   * - output skew between ODDRX1F pins (assumed, estimate for the device)
      - -0.2 ns
      - -0.2 ns
-   * - PLL phase error between the outputs (assumed)
+   * - PLL phase error between the outputs (assumed, estimate for the device)
      - -0.1 ns
      - -0.1 ns
-   * - board skew between TXC and TXD (assumed)
+   * - board skew between TXC and TXD (assumed, estimate for matched traces)
      - -0.1 ns
      - -0.1 ns
-   * - PHY requirement without its TXC delay (assumed, RGMII 2.0 receiver figures)
+   * - PHY requirement without its TXC delay (assumed, RGMII 2.0 receiver setup and hold)
      - -1.0 ns
      - -1.0 ns
    * - margin

@@ -93,10 +93,10 @@ clock edges after its asynchronous request goes away. ``pulse_xing
 synchronizing flops, with ``WIDTH`` bits of data held beside it (``src_clk``,
 ``src_rst``, ``src_pulse``, ``src_data``, ``dst_clk``, ``dst_rst``,
 ``dst_pulse``, ``dst_data``). Events must be at least four destination
-cycles and two source cycles apart.
+cycles and two source cycles apart. It has no instance in the image.
 
-The crossing rules and the routed-delay check are in ``clocks.rst``
-(Crossings).
+Every crossing of the image is listed in ``clocks.rst`` (Crossings), with
+its rules and its routed delays.
 
 Link receiver (``link_top``, link_clk)
 --------------------------------------

@@ -1,0 +1,208 @@
+=========
+Floorplan
+=========
+
+The floorplan keeps each unit next to the pins it drives and on the block
+RAM and multiplier rows it uses, so that the paths between units stay short
+enough for 90 MHz and 125 MHz. It is a set of rectangular regions in
+``constraints/floorplan.py``, which nextpnr-ecp5 runs before placement
+(``--pre-place``). Each cell goes to the region with the longest cell-name
+prefix that matches it. I/O cells, PLLs, clock buffers and edge clocks are
+left out of the regions.
+
+The device
+==========
+
+Coordinates are nextpnr's tile columns (x) and rows (y). Logic tiles span
+x 2 to 124 and y 2 to 93. The multipliers sit in three rows (y 10, 34 and
+58) and the block RAM in four others (y 22, 46, 70 and 82), so a unit that
+uses both must straddle at least one gap of 12 rows. The pins ring the
+die.
+
+.. list-table:: Edges and the interfaces on them
+   :header-rows: 1
+
+   * - Edge
+     - Banks
+     - Interface
+   * - left, x 0
+     - 7 (y 11 to 44), 6 (y 47 to 92)
+     - link pairs in bank 6 at y 47 to 56, bank 7 spare
+   * - right, x 126
+     - 2 (y 11 to 44), 3 (y 47 to 92)
+     - SDRAM, control at y 11 to 41, data at y 47 to 80
+   * - top, y 0
+     - 0 (x 4 to 65), 1 (x 69 to 121)
+     - reset and lights at x 6 to 11, RGMII and MDIO at x 71 to 98, oscillator at x 121
+   * - bottom, y 95
+     - 8 (x 4 to 18), 4 (x 107 to 121)
+     - configuration flash, bank 4 spare
+
+Regions
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Corners (x, y)
+     - Holds
+     - Cells
+     - Why there
+   * - ``link``
+     - (2, 38) to (30, 69)
+     - every cell
+     - link receiver, link crossing, its start gate and register crossing
+     - beside the link pins of bank 6 on the left edge
+   * - ``front``
+     - (2, 58) to (50, 93)
+     - every cell
+     - front end
+     - below the link, on block RAM rows 70 and 82 for the correction tables
+   * - ``filter``
+     - (2, 2) to (90, 36)
+     - block RAM and multipliers
+     - filter
+     - top left, on multiplier rows 10 and 34 and block RAM row 22, above the engines
+   * - ``engine0``, ``engine1``
+     - (2, 17) to (62, 57), (63, 17) to (124, 57)
+     - block RAM and multipliers
+     - tile engines 0 and 1
+     - block RAM rows 22 and 46, each 12 rows from multiplier row 34
+   * - ``engine2``, ``engine3``
+     - (2, 46) to (62, 81), (63, 46) to (124, 81)
+     - block RAM and multipliers
+     - tile engines 2 and 3
+     - block RAM rows 46 and 70, each 12 rows from multiplier row 58
+   * - ``loader``
+     - (35, 35) to (90, 70)
+     - every cell
+     - the rest of the backprojector, with the segment loader and issue stage
+     - in the middle of the four engines, whose banks it writes
+   * - ``output``
+     - (41, 56) to (100, 93)
+     - every cell
+     - scaler, packer, image crossing with its gate and skid buffer
+     - between the engines and the memory unit
+   * - ``sequencer``
+     - (70, 60) to (124, 93)
+     - every cell
+     - sequencer, processing register crossing, report and release crossings
+     - bottom right, beside the memory unit
+   * - ``memory``
+     - (100, 25) to (124, 80)
+     - every cell
+     - memory unit, memory register crossing, row and segment crossings with their gates and skid buffer
+     - beside the SDRAM pins of banks 2 and 3 on the right edge, below the network region
+   * - ``network``
+     - (72, 2) to (124, 24)
+     - every cell
+     - network unit and the receive register crossing
+     - under the RGMII pins of bank 1 on the top edge
+
+The tile engines and the filter are held by their block RAMs and
+multipliers alone, and their logic is left to the placer. With their logic
+in regions too, the regions of the engines, the filter and their neighbours
+shared tiles at more than the device's flop fill, and the placer's spreading
+stalled with a quarter of the flops still overlapping.
+
+Regions overlap where two units share a row of block RAM or multipliers,
+for example engines 0 and 2 on row 46. A carry chain, a wide multiplexer, a
+distributed RAM and the LUT and flop pairs that the packer joins are placed
+as one cluster, so every cell of a cluster takes the region that most of its
+cells have. A region's own cells may fill at most 70 % of its logic, flop
+and distributed RAM sites and 80 % of its block RAM and multipliers. All
+regions together must fit into 85 % of the logic sites they cover and into
+every block RAM and multiplier site, which the script decides by a maximum
+flow over the overlapping tiles. It stops the run if either limit is
+broken. Each constrained cell carries the attribute ``FLOORPLAN_REGION``
+into the netlist that nextpnr writes, where ``flow/check_floorplan.py``
+finds any cell placed outside its region.
+
+Run 7 (``runs/pnr_final.md``) was routed without these regions, so no
+figure of run 7 depends on them.
+
+Room for the fan-beam upgrade
+=============================
+
+The upgrade adds a rebinning unit of at most 5,400 LUTs, with its tables on
+chip. The device's totals are nextpnr's, and the design's are those of run 7
+on commit 100390d, which are the same on all four seeds.
+
+.. list-table:: Resources of the LFE5U-85F after the shipping image
+   :header-rows: 1
+
+   * - Resource
+     - Device
+     - Used by the design
+     - Spare
+   * - LUT4 sites (``TRELLIS_COMB``)
+     - 83,640
+     - 53,773 (64.3 %)
+     - 29,867
+   * - Flops (``TRELLIS_FF``)
+     - 83,640
+     - 59,939 (71.7 %)
+     - 23,701
+   * - Block RAM (``DP16KD``)
+     - 208
+     - 169 (81.2 %)
+     - 39
+   * - Multipliers (``MULT18X18D``)
+     - 156
+     - 108 (69.2 %)
+     - 48
+   * - PLLs (``EHXPLLL``)
+     - 4
+     - 2
+     - 2
+   * - Global clock buffers (``DCCA``)
+     - 56
+     - 7
+     - 49
+
+Synthesis counts 50,183 LUTs for the same netlist (two per carry cell and
+four per distributed RAM cell), so nextpnr's packed cells are about 7 %
+more than the synthesis count. At that ratio the upgrade's 5,400 LUTs take
+about 5,800 sites and bring the device to about 71 % of its LUT sites.
+
+39 block RAMs are spare against the 40 that the architecture keeps for the
+upgrade, because the shipping image uses 169 where its unit table planned
+168 (synthesis statistics of run 7, ``flow/unit_utilization.py``).
+
+.. list-table:: Block RAM by unit
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Run 7
+   * - link receiver
+     - 4
+     - 0
+   * - front end (correction tables)
+     - 24
+     - 26
+   * - filter
+     - 26
+     - 28
+   * - memory unit
+     - 8
+     - 3
+   * - backprojector (engines, scaler and packer)
+     - 98
+     - 102
+   * - network unit
+     - 6
+     - 5
+   * - sequencer
+     - 2
+     - 0
+   * - crossings in the top level
+     - 0
+     - 5
+   * - total
+     - 168
+     - 169
+
+The upgrade's tables must therefore fit in 39 block RAMs, or a unit must
+give one back.
