@@ -13,7 +13,7 @@ LPF       = constraints/fbp.lpf
 NETLIST   = $(BUILD)/synth/fbp_top.json
 
 .PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins mutants full pnr timing bitstream \
-        long-run smoke four-state coverage model clean
+        long-run smoke smoke-full four-state coverage model clean
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
@@ -59,7 +59,7 @@ mutants: synth
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
 
-full: synth pnr timing bitstream long-run smoke four-state coverage
+full: synth pnr timing bitstream long-run smoke smoke-full four-state coverage
 	@echo "full: all stages passed"
 
 pnr: synth
@@ -79,6 +79,10 @@ long-run:
 
 smoke:
 	tb/top/run.sh $(BUILD)/smoke smoke
+
+# the shipping netlist itself, at full geometry
+smoke-full: synth
+	SMOKE_NETLIST=$(NETLIST) JOBS=$(JOBS) tb/top/run.sh $(BUILD)/smoke_full smoke_full
 
 four-state:
 	tb/top/run.sh $(BUILD)/fourstate fourstate

@@ -60,11 +60,13 @@ Bench components
        fed from one oscillator have no fixed phase relation in silicon.
 
    * - ``tb/top/netlist_cells.v``
-     - The ECP5 cell simulation models of yosys for the netlist smoke test,
+     - The ECP5 cell simulation models of yosys for the netlist smoke tests,
        taken without their empty ``DP16KD``, and our own ``DP16KD`` in the
-       three forms that synth_ecp5 emits for this design (9 and 18 bits
-       true dual port, 36 bits written on port A and read on port B). Any
-       other setting of the cell stops the run.
+       forms that synth_ecp5 emits for this design (4, 9 and 18 bits true
+       dual port, 36 bits written on port A and read on port B). The 4-bit
+       form holds the correction table at full geometry and must start
+       empty, because the layout of its contents was not checked. Any other
+       setting of the cell stops the run.
 
 The other primitive models (link, RGMII and I/O cells) belong to their
 units and are used as they are.
@@ -105,6 +107,10 @@ it at other cases or a partial design.
    * - ``coverage``
      - the ``ci`` scenarios with Verilator line coverage, judged against
        90 % of the lines of ``rtl/``
+   * - ``smoke_full``
+     - the ``stored_rows`` scenario on the ``full_view`` case, on the
+       shipping netlist that ``SMOKE_NETLIST`` names (``make smoke-full``
+       passes ``build/synth/fbp_top.json``)
    * - ``full``
      - the normal scenario on the full geometry (``tests/cases/full``)
    * - ``one:CASE:SCENARIO[:PLUSARGS]``
@@ -304,6 +310,71 @@ The Verilator build of the netlist is slow (46 minutes with two compile
 jobs), while the run itself takes under a minute. ``SMOKE_NETLIST`` skips
 the synthesis when a netlist of the small geometry is at hand.
 
+Smoke test of the shipping netlist
+----------------------------------
+
+The small netlist is not the one that goes into the bitstream. The
+``smoke_full`` run takes that one, ``build/synth/fbp_top.json`` as
+``flow/synth.sh`` writes it (full geometry, ``FAST_SIM`` clear), turns it
+into Verilog with yosys (``read_json``, ``write_verilog -noattr``) and
+builds it in Verilator with the same cell models. The flattened netlist
+keeps the module name ``fbp_top`` and its ports, so the bench instantiates
+it unchanged. A full slice takes 720 views, far more netlist time than a
+run can have, so the scenario ``stored_rows`` sends only the first view of
+a rotation (16 frames of the ``full_view`` case) and checks the rows where
+they end up, in the SDRAM model. It runs these steps:
+
+#. Power-up with the shipping image's own waits (the 200 us SDRAM
+   power-up and the full link lock windows).
+#. ARP, the ID register and the network registers, as in every scenario.
+#. ``STATUS`` must show the processing block stopped. Then the whole of
+   the trigonometric table (2,160 words), the correction table (12,288)
+   and the kernel spectra (4,096) are loaded with the scaler registers,
+   18,547 writes in runs of up to 256 words, each answered with status 0.
+   The scaler registers are read back.
+#. ``CONTROL.RUN`` is set, and a table write must then be refused
+   (0x0002_nnnn).
+#. The 16 frames go out at the nominal spacing. ``ROWS_WRITTEN`` is polled
+   until it reaches 16, and ``ROWS_RECEIVED``, ``ROWS_KEPT``, ``ROWS_LOST``,
+   ``CRC_ERRORS``, ``LENGTH_ERRORS`` and ``DROPPED_ROTATIONS`` are checked.
+#. Every word of the 16 stored rows (400 words each) is compared with the
+   case's ``rows.hex``. Row r of the first rotation after reset gets slice
+   area r, so view v of it is on page ``VIEWS r + v``, with the even sample
+   in the low half of each word. A word never written counts as a
+   mismatch.
+
+The host model sends nothing while ``phy_rst_n`` is low, and the shipping
+image holds it low for 10 ms, which would add about half an hour to the
+run. The scenario therefore forces the pin high once the board is up and
+prints that it did. ``+corrupt_row_sample=K`` flips the lowest bit of
+expected sample K, to show that the compare fails.
+
+The run is not part of ``ci``. ``make smoke-full`` runs it after
+synthesis, and ``make full`` includes it. A missing netlist or case, a
+failed or timed-out build (``BUILD_TIMEOUT``, 7,200 s) and a run past
+``RUN_TIMEOUT`` (3,600 s) all end as ``FAIL``. The Verilator build writes
+about 250 MB of C++, which is compiled at ``-O1`` in 24 groups (17 minutes
+with three jobs), and the run simulates 6.9 ms at about 6 us per second,
+which takes 20 minutes. The table loads take 4.3 ms of that, about 230 ns
+a word, because every table write makes its own four-phase handshake
+through the register crossing into the processing domain.
+
+.. list-table:: Simulated time of ``stored_rows`` on the shipping netlist
+   :header-rows: 1
+
+   * - Step
+     - Done at
+   * - PLL lock, SDRAM initialisation, link word lock
+     - 1,283 us
+   * - host set-up
+     - 1,291 us
+   * - 18,547 table and scaler writes
+     - 5,582 us
+   * - 16 frames sent
+     - 6,465 us
+   * - 16 rows written
+     - 6,594 us
+
 Line coverage
 -------------
 
@@ -328,5 +399,13 @@ What is not covered
   or the link block's lane registers, or resets the memory domain during an
   image read. These are the largest gaps in the line coverage apart from
   constant functions, which Verilator counts as lines but never runs.
-* The smoke test runs only the normal scenario, and with the probes of the
-  internal nets tied off.
+* The smoke tests run with the probes of the internal nets tied off. The
+  small-geometry run covers the normal scenario, images included, but on a
+  netlist that is not the shipping one.
+* On the shipping netlist only reset, the register bus, the three table
+  loads and one view through the link, correction, filter and row writer
+  into SDRAM are run. No full-size rotation completes, so the tile
+  engines, the crossbar, segment reads, the scaler, the image packer and
+  the image output never run on it, and the trigonometric table is
+  written but never read. The 10 ms PHY reset is skipped, and no fault,
+  reset or drift scenario runs on it.

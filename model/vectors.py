@@ -117,6 +117,7 @@ class Case:
     rotations: int
     seed: int
     corrupt_rotation: int = None
+    views_sent: int = None
 
 
 CASES = {
@@ -125,6 +126,7 @@ CASES = {
     "row768": Case("row768", geometry.ROW768, 1, 13),
     "small_drop": Case("small_drop", geometry.SMALL, 3, 11, corrupt_rotation=1),
     "full": Case("full", geometry.FULL, 4, 14),
+    "full_view": Case("full_view", geometry.FULL, 1, 14, views_sent=1),
 }
 
 
@@ -236,18 +238,86 @@ def write(case, out_dir, command):
     return out
 
 
+def write_stored_rows(case, out_dir, command):
+    """A full-geometry case of the first views of one rotation, which never
+    completes, so it holds the stored rows and no image."""
+    out = pathlib.Path(out_dir) / case.name
+    out.mkdir(parents=True, exist_ok=True)
+    fmt = params.FORMAT
+    geom = case.geom
+    views = case.views_sent
+    header = f"// written by model/vectors.py: {command}\n"
+
+    det = phantom.detector(geom.det_rows, geom.C, case.seed)
+    offsets, gains = host.correction_table(det.offsets, det.responses, fmt)
+    kernel = host.kernel_spectra(geom, fmt=fmt)
+    trig = host.trig_table(geom, fmt)
+    theta = host.angles(geom)[:views]
+    positions = phantom.detector_positions(geom)
+    scale = phantom.projection_scale(geom)
+
+    raw = np.zeros((views, geom.det_rows, geom.C), dtype=np.int64)
+    for row in range(geom.det_rows):
+        sino = phantom.sinogram(rotation_phantom(0, row, geom, case.seed), theta, positions)
+        raw[:, row] = phantom.raw_rows(sino * scale, det.offsets[row], det.responses[row])
+    link = frames(FIRST_ROTATION, raw, geom.det_rows)
+    corrected = fixed.correct(raw, offsets[None], gains[None], fmt).reshape(-1, geom.C)
+    stored = fixed.filter_rows(corrected, kernel.re, kernel.im, geom, fmt)
+
+    # the scaler is loaded but never reached; density 1 is taken as full scale
+    scaler = host.scaler_settings(host.accumulator_gain(kernel.gain, geom, fmt) * scale, 1.0)
+    writes = register_writes(geom, trig, offsets, gains, kernel, scaler)
+
+    first = np.zeros_like(link)
+    first[:, 0] = 1 << 16
+    (out / "frames.hex").write_text(header + _hex_lines(link | first, 5) + "\n")
+    (out / "regs.hex").write_text(header + "".join(f"{address:05x}\n{value:08x}\n" for address, value in writes))
+    (out / "rows.hex").write_text(header + _hex_lines(stored, 4) + "\n")
+
+    # the host model needs one listed image, which never arrives
+    (out / "images.txt").write_text(header + f"{FIRST_ROTATION} 0\n")
+    (out / "images.hex").write_text(header)
+
+    defines = {
+        "CASE_DET_ROWS": geom.det_rows, "CASE_VIEWS": geom.views, "CASE_CHANNELS": geom.C,
+        "CASE_PAD": geom.P, "CASE_FFT_LOG2": geom.fft_log2, "CASE_IMAGE": geom.image,
+        "CASE_BLOCK": geom.block, "CASE_ROTATIONS": case.rotations, "CASE_FRAMES": link.shape[0],
+        "CASE_IMAGES": 1, "CASE_REGS": len(writes), "CASE_VIEWS_SENT": views,
+    }
+    (out / "case.vh").write_text(header + "".join(f"`define {k} {v}\n" for k, v in defines.items()))
+
+    notes = [
+        header.rstrip(),
+        f"Geometry {geom.name}: {geom.det_rows} detector rows, {geom.views} views, {geom.C} channels, "
+        f"pad {geom.P}, {geom.S} stored samples, N = {geom.N}, image {geom.image}, block {geom.block}.",
+        f"Only the first {views} view(s) of rotation {FIRST_ROTATION} are sent, {link.shape[0]} frames, "
+        f"so the rotation never completes and no image is made. Detector and phantom seed {case.seed}, "
+        "phantom as rotation 0 of rotation_phantom in model/vectors.py.",
+        f"regs.hex loads the whole trigonometric, correction and kernel tables ({len(writes)} writes).",
+        f"Kernel table scale {kernel.table_scale:.3f}, filter gain {kernel.gain:.4f}.",
+        f"Scaler (loaded, not reached): SCALE_SHIFT {scaler.shift}, SCALE_GAIN {scaler.gain}, "
+        f"SCALE_OFFSET {scaler.offset}.",
+        f"Formats: {fmt}.",
+        "rows.hex holds the stored rows in arrival order (view, then detector row), S values each. "
+        "images.txt lists one image only because the host model needs one, and images.hex is empty.",
+    ]
+    (out / "README.txt").write_text("\n".join(notes) + "\n")
+    return out
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", action="append", choices=sorted(CASES),
                         help="case to write (default: every committed case)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     args = parser.parse_args(argv)
-    names = args.case or ["small", "mid", "row768", "small_drop"]
+    names = args.case or ["small", "mid", "row768", "small_drop", "full_view"]
     for name in names:
         command = "python3 -m model.vectors --case " + name
         if args.out != str(ROOT / "tests" / "cases"):
             command += " --out " + args.out
-        path = write(CASES[name], args.out, command)
+        writer = write_stored_rows if CASES[name].views_sent else write
+        path = writer(CASES[name], args.out, command)
         print(f"wrote {path}")
     return 0
 

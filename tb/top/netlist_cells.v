@@ -5,12 +5,15 @@
 `include "common_sim.vh"
 `include "ccu2c_sim.vh"
 
-// Block RAM in the three forms the ECP5 memory mapping of yosys emits: 9 or
-// 18 bits on both ports (true dual port), and 36 bits written on port A and
-// read on port B. In the 36-bit form the byte enables sit on ADA3..ADA0, and
-// in the 18-bit form on ADA1..ADA0 (ADB1..ADB0). The contents are kept as
-// 2,048 bytes of 9 bits, so the INITVAL layout of the mapping is kept too.
-// Any other setting stops the run.
+// Block RAM in the forms the ECP5 memory mapping of yosys emits: 1, 2, 4, 9
+// or 18 bits on both ports (true dual port), and 36 bits written on port A
+// and read on port B. In the 36-bit form the byte enables sit on ADA3..ADA0,
+// and in the 18-bit form on ADA1..ADA0 (ADB1..ADB0). The contents are kept
+// as 2,048 bytes of 9 bits, so the INITVAL layout of the mapping is kept too.
+// The narrow forms use the low 8 bits of each byte, lowest address in the
+// lowest bits, and must start from an all-zero INITVAL because the mapping
+// of their contents was not checked. Of them only the 4-bit form has been
+// tested. Any other setting stops the run.
 module DP16KD (
     input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
     input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -106,9 +109,11 @@ module DP16KD (
     wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
     wire [35:0] data_in = {dib, dia};
     wire        wide = DATA_WIDTH_A == 36;
+    wire        narrow = DATA_WIDTH_A < 9;
 
     initial
-        if (DATA_WIDTH_A != DATA_WIDTH_B || (DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36) ||
+        if (DATA_WIDTH_A != DATA_WIDTH_B || (DATA_WIDTH_A != 1 && DATA_WIDTH_A != 2 && DATA_WIDTH_A != 4 &&
+            DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36) ||
             REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
             CLKAMUX != "CLKA" || CLKBMUX != "CLKB") begin
             $display("FATAL DP16KD %m: width %0d/%0d or register, select or clock setting not modelled",
@@ -193,7 +198,30 @@ module DP16KD (
         for (k = 0; k < 2048; k = k + 1) begin
             slice = initval(k / 32);
             memory[k] = slice[((k / 2) % 16) * 20 + (k % 2) * 9 +: 9];
+            if (DATA_WIDTH_A < 9 && memory[k] != 9'd0) begin
+                $display("FATAL DP16KD %m: contents of a %0d-bit form not modelled", DATA_WIDTH_A);
+                $finish;
+            end
         end
+
+    // narrow forms: an element sits in the byte that ADx13..ADx3 select
+    localparam [8:0] NARROW_MASK = DATA_WIDTH_A == 1 ? 9'h001 : DATA_WIDTH_A == 2 ? 9'h003 : 9'h00F;
+
+    function [10:0] narrow_byte(input [13:0] address);
+        narrow_byte = address[13:3];
+    endfunction
+
+    function [2:0] narrow_bit(input [13:0] address);
+        case (DATA_WIDTH_A)
+            1: narrow_bit = address[2:0];
+            2: narrow_bit = {address[2:1], 1'b0};
+            default: narrow_bit = {address[2], 2'b00};
+        endcase
+    endfunction
+
+    function [35:0] narrow_read(input [13:0] address);
+        narrow_read = {27'd0, (memory[narrow_byte(address)] >> narrow_bit(address)) & NARROW_MASK};
+    endfunction
 
     // first byte and byte count of a port's word, and its byte enables
     function [10:0] first_byte(input [13:0] address);
@@ -221,8 +249,8 @@ module DP16KD (
     wire        select_b = {CSB2, CSB1, CSB0} == 3'b000;
     wire [10:0] byte_a = first_byte(ada);
     wire [10:0] byte_b = first_byte(adb);
-    wire [3:0]  enable_a = CEA && select_a ? enables(ada, WEA) : 4'b0000;
-    wire [3:0]  enable_b = CEB && select_b && !wide ? enables(adb, WEB) : 4'b0000;
+    wire [3:0]  enable_a = CEA && select_a && !narrow ? enables(ada, WEA) : 4'b0000;
+    wire [3:0]  enable_b = CEB && select_b && !wide && !narrow ? enables(adb, WEB) : 4'b0000;
     wire [35:0] data_b = {18'd0, dib};
 
     always @(posedge CLKA) begin
@@ -230,11 +258,17 @@ module DP16KD (
         if (enable_a[1]) memory[byte_a + 1] <= data_in[17:9];
         if (enable_a[2]) memory[byte_a + 2] <= data_in[26:18];
         if (enable_a[3]) memory[byte_a + 3] <= data_in[35:27];
+        if (narrow && CEA && select_a && WEA)
+            memory[narrow_byte(ada)] <= (memory[narrow_byte(ada)] & ~(NARROW_MASK << narrow_bit(ada)))
+                                      | (({5'd0, dia[3:0]} & NARROW_MASK) << narrow_bit(ada));
     end
 
     always @(posedge CLKB) begin
         if (enable_b[0]) memory[byte_b] <= data_b[8:0];
         if (enable_b[1]) memory[byte_b + 1] <= data_b[17:9];
+        if (narrow && CEB && select_b && WEB)
+            memory[narrow_byte(adb)] <= (memory[narrow_byte(adb)] & ~(NARROW_MASK << narrow_bit(adb)))
+                                      | (({5'd0, dib[3:0]} & NARROW_MASK) << narrow_bit(adb));
     end
 
     // read latches, cleared by RST
@@ -250,7 +284,12 @@ module DP16KD (
     always @(posedge CLKA or posedge async_a)
         if (async_a || RSTA)
             out_a <= 36'd0;
-        else if (CEA && select_a && !wide) begin
+        else if (CEA && select_a && narrow) begin
+            if (WEA && WRITEMODE_A == "WRITETHROUGH")
+                out_a <= {32'd0, dia[3:0]} & {27'd0, NARROW_MASK};
+            else if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
+                out_a <= narrow_read(ada);
+        end else if (CEA && select_a && !wide) begin
             if (WEA && WRITEMODE_A == "WRITETHROUGH")
                 out_a <= merged(read_word(byte_a), data_in, enable_a);
             else if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
@@ -260,15 +299,20 @@ module DP16KD (
     always @(posedge CLKB or posedge async_b)
         if (async_b || RSTB)
             out_b <= 36'd0;
-        else if (CEB && select_b) begin
+        else if (CEB && select_b && narrow) begin
+            if (WEB && WRITEMODE_B == "WRITETHROUGH")
+                out_b <= {32'd0, dib[3:0]} & {27'd0, NARROW_MASK};
+            else if (!WEB || WRITEMODE_B == "READBEFOREWRITE")
+                out_b <= narrow_read(adb);
+        end else if (CEB && select_b) begin
             if (WEB && !wide && WRITEMODE_B == "WRITETHROUGH")
                 out_b <= merged(read_word(byte_b), data_b, enable_b);
             else if (!WEB || wide || WRITEMODE_B == "READBEFOREWRITE")
                 out_b <= read_word(byte_b);
         end
 
-    wire [17:0] doa = wide ? out_b[17:0] : DATA_WIDTH_A == 18 ? out_a[17:0] : {9'd0, out_a[8:0]};
-    wire [17:0] dob = wide ? out_b[35:18] : DATA_WIDTH_B == 18 ? out_b[17:0] : {9'd0, out_b[8:0]};
+    wire [17:0] doa = wide ? out_b[17:0] : DATA_WIDTH_A == 18 ? out_a[17:0] : narrow ? {14'd0, out_a[3:0]} : {9'd0, out_a[8:0]};
+    wire [17:0] dob = wide ? out_b[35:18] : DATA_WIDTH_B == 18 ? out_b[17:0] : narrow ? {14'd0, out_b[3:0]} : {9'd0, out_b[8:0]};
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 endmodule

@@ -6,6 +6,10 @@
 #                   synthesized here unless SMOKE_NETLIST names one
 #        coverage   the ci scenarios with line coverage of rtl/
 #        full       the normal scenario on the full geometry (tests/cases/full)
+#        smoke_full the stored_rows scenario (tests/cases/full_view) on the
+#                   shipping netlist, which SMOKE_NETLIST names (yosys JSON
+#                   or Verilog); SMOKE_PLUSARGS adds plusargs, BUILD_TIMEOUT
+#                   (7200 s) and RUN_TIMEOUT (3600 s) bound it
 #        one:CASE:SCENARIO[:PLUSARGS]  a single run, for debugging
 # Exits nonzero when any scenario fails or cannot run. CASES (default
 # tests/cases) and DUT (default every file of rtl/) may be set to bring the
@@ -15,6 +19,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(mkdir -p "$1" && cd "$1" && pwd)
 mode=${2:-ci}
 netlist=${SMOKE_NETLIST:-}
+SMOKE_PLUSARGS=${SMOKE_PLUSARGS:-}
 jobs=${JOBS:-4}
 run_timeout=${RUN_TIMEOUT:-600}
 
@@ -225,6 +230,50 @@ case "$mode" in
     full)
         build_cases verilator "" full
         echo "normal_full full normal +timeout_us=2000000" | run_table verilator
+        ;;
+    smoke_full)
+        # shipping netlist at full geometry; its top keeps the name and ports of fbp_top
+        out="$build/verilator-full_view"
+        mkdir -p "$build/netlist" "$out" "$build/cells"
+        rm -f "$out/build.ok"
+        full_netlist="$build/netlist/fbp_top_full.v"
+        rm -f "$full_netlist"
+        if [ -z "$netlist" ] || [ ! -s "$netlist" ]; then
+            echo "FAIL smoke_full: no shipping netlist (SMOKE_NETLIST='$netlist')" >> "$results"
+        elif [ ! -f "$cases/full_view/case.vh" ]; then
+            echo "FAIL smoke_full: no case $cases/full_view" >> "$results"
+        else
+            case "$netlist" in
+                *.json) yosys -q -l "$build/netlist/yosys_full.log" \
+                            -p "read_json $netlist; write_verilog -noattr $full_netlist" > /dev/null 2>&1 ;;
+                *) cp "$netlist" "$full_netlist" ;;
+            esac
+            cells="$(yosys-config --datdir)/ecp5"
+            models="$(ls "$root"/tb/models/*.v | grep -v prim_io.v) $root/tb/top/netlist_cells.v"
+            sed "s/if (T === 1'bz) T_pd = 1'b0; else T_pd = T;/T_pd = T;/" "$cells/common_sim.vh" \
+                > "$build/cells/common_sim.vh"
+
+            # Verilator writes about 250 MB of C++ for this netlist. Many
+            # small groups keep each compiler run short, and -O1 (-O0 for
+            # the start-up code) builds it in 17 minutes with three jobs,
+            # where the default -Os in two groups took close to an hour for
+            # the small one.
+            started=$(date +%s)
+            if [ ! -s "$full_netlist" ] || ! grep -q "^module fbp_top(" "$full_netlist"; then
+                echo "no module fbp_top in $full_netlist" > "$out/build.log"
+            elif grep -q "=== 1'bz" "$build/cells/common_sim.vh" || ! grep -q "T_pd = T;" "$build/cells/common_sim.vh"; then
+                echo "cell library changed: TRELLIS_IO not patched" > "$out/build.log"
+            elif timeout "${BUILD_TIMEOUT:-7200}" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                    -Wno-TIMESCALEMOD -DTB_NETLIST --top-module tb_top $includes -I"$cases/full_view" \
+                    -I"$build/cells" -I"$cells" --output-split 20000 --output-split-cfuncs 20000 \
+                    --output-groups 24 --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+                    --Mdir "$out/obj" -o sim $bench $models "$full_netlist" > "$out/build.log" 2>&1; then
+                touch "$out/build.ok"
+            fi
+            echo "smoke_full build: $(( $(date +%s) - started )) s" | tee -a "$out/build.log"
+            run_timeout=${RUN_TIMEOUT:-3600}
+            echo "smoke_full full_view stored_rows $SMOKE_PLUSARGS" | run_table verilator
+        fi
         ;;
     one:*)
         IFS=: read -r _ case_name scenario plusargs <<< "$mode"

@@ -243,6 +243,15 @@ module sdram_model #(
         end
     endtask
 
+    // one stored word with its valid bit, for benches that compare rows
+    function [32:0] stored_word(input [14:0] page, input [8:0] col);
+        begin
+            stored_word = 33'd0;
+            if (frame_of_page[page] != NONE && page_epoch[page] == epoch)
+                stored_word = {valid[frame_of_page[page] * 512 + col], data[frame_of_page[page] * 512 + col]};
+        end
+    endfunction
+
     function [14:0] page_of(input [12:0] row, input [1:0] bank);
         page_of = {row, bank};
     endfunction

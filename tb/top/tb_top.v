@@ -1220,6 +1220,115 @@ module tb_top #(
         end
     endtask
 
+    // Smoke test of the shipping netlist at full geometry: the table loads
+    // and the first views of a rotation, whose rows are compared in the
+    // SDRAM model with the case's stored rows. The rotation never completes,
+    // so nothing is backprojected. Row r of the first rotation after reset
+    // goes to slice area r, so view v of it is on page VIEWS r + v.
+    localparam STORED = CHANNELS + 2 * PAD;
+    reg [15:0] stored_rows [0:FRAMES*STORED-1];
+    reg [32:0] stored;
+    reg [31:0] expected_word;
+    integer    corrupt_sample, row_mismatches, word_mismatches, frame, word;
+    integer    rows_received, rows_kept, rows_written, rows_lost, crc_errors, length_errors, dropped;
+    real       rows_started;
+
+    task scenario_stored_rows;
+        begin
+            $readmemh("rows.hex", stored_rows);
+            if ($value$plusargs("corrupt_row_sample=%d", corrupt_sample))
+                stored_rows[corrupt_sample] = stored_rows[corrupt_sample] ^ 16'h0001;
+
+            // power-up with the waits of the shipping image
+            rst_n = 1'b0;
+            #1000;
+            rst_n = 1'b1;
+            wait_for(0, 200.0, "PLL lock");
+            #1000;
+            fourstate_armed = 1'b1;
+            wait_for(2, 400.0, "SDRAM initialisation");
+            wait_for(1, 2000.0, "link word lock");
+
+            // The host model sends nothing while phy_rst_n is low, which is
+            // 10 ms in the shipping image. That much netlist time costs too
+            // long, so the pin is forced high once the board is up.
+            $display("tb_top: phy_rst_n %b at %0.1f us%0s", phy_rst_n, $realtime / 1000.0,
+                     phy_rst_n === 1'b1 ? "" : ", forced high");
+            if (phy_rst_n !== 1'b1)
+                force phy_rst_n = 1'b1;
+
+            host_setup;
+            $display("tb_top: host set-up done at %0.1f us", $realtime / 1000.0);
+            reg_read(20'h02001, value, status);
+            if (status != 0 || value[1] !== 1'b1)
+                fail("STATUS does not show the processing block stopped before the table loads");
+            load_case_registers(1'b1);
+            $display("tb_top: %0d table and scaler writes done at %0.1f us", REGS, $realtime / 1000.0);
+            for (n = REGS - 3; n < REGS; n = n + 1) begin
+                reg_read(case_regs[2*n], value, status);
+                if (status != 0 || value != case_regs[2*n + 1])
+                    fail("a scaler register read back wrong");
+            end
+            expect_write(20'h02000, 32'h1);
+            reg_write(20'h10000, 32'h0, status);
+            if (status[31:16] != 16'h0002)
+                fail("a table write while RUN is set was not refused");
+
+            // rows of the first views
+            start_frames(0, FRAMES, 0);
+            wait_frames_sent;
+            $display("tb_top: %0d frames sent at %0.1f us", FRAMES, $realtime / 1000.0);
+            rows_started = $realtime;
+            rows_written = 0;
+            while (rows_written < FRAMES && $realtime - rows_started < 2000000.0) begin
+                #20000;
+                reg_read(20'h02012, value, status);
+                rows_written = value;
+            end
+            $display("tb_top: %0d rows written at %0.1f us", rows_written, $realtime / 1000.0);
+            reg_read(20'h02010, value, status);
+            rows_received = value;
+            reg_read(20'h02011, value, status);
+            rows_kept = value;
+            reg_read(20'h02013, value, status);
+            rows_lost = value;
+            reg_read(20'h02014, value, status);
+            crc_errors = value;
+            reg_read(20'h02015, value, status);
+            length_errors = value;
+            reg_read(20'h02016, value, status);
+            dropped = value;
+            $display("tb_top: rows received %0d, kept %0d, written %0d, lost %0d, CRC errors %0d, length errors %0d, dropped rotations %0d",
+                     rows_received, rows_kept, rows_written, rows_lost, crc_errors, length_errors, dropped);
+            if (rows_received != FRAMES || rows_kept != FRAMES || rows_written != FRAMES)
+                fail("not every row was received, kept and written");
+            if (rows_lost != 0 || crc_errors != 0 || length_errors != 0 || dropped != 0)
+                fail("a row was lost or in error");
+
+            // stored rows against the model, two samples a word, even one low
+            row_mismatches = 0;
+            for (frame = 0; frame < FRAMES; frame = frame + 1) begin
+                word_mismatches = 0;
+                for (word = 0; word < STORED / 2; word = word + 1) begin
+                    stored = memory.stored_word(VIEWS * (frame % DET_ROWS) + frame / DET_ROWS, word);
+                    expected_word = {stored_rows[frame * STORED + 2 * word + 1], stored_rows[frame * STORED + 2 * word]};
+                    if (stored[32] !== 1'b1 || stored[31:0] !== expected_word) begin
+                        if (word_mismatches < 4)
+                            $display("ERROR tb_top: view %0d row %0d word %0d: stored %h (valid %b), expected %h",
+                                     frame / DET_ROWS, frame % DET_ROWS, word, stored[31:0], stored[32], expected_word);
+                        word_mismatches = word_mismatches + 1;
+                    end
+                end
+                if (word_mismatches != 0)
+                    row_mismatches = row_mismatches + 1;
+            end
+            $display("tb_top: %0d of %0d stored rows differ from the model", row_mismatches, FRAMES);
+            if (row_mismatches != 0)
+                fail("stored rows differ from the model");
+            check_clean;
+        end
+    endtask
+
     // ------------------------------------------------------------------
 
     initial begin
@@ -1270,6 +1379,7 @@ module tb_top #(
         else if (scenario == "session") family = 15;
         else if (scenario == "s4_late_error") family = 16;
         else if (scenario == "link_pacing") family = 17;
+        else if (scenario == "stored_rows") family = 30;
         else begin
             fail("unknown scenario");
             finish;
@@ -1300,6 +1410,7 @@ module tb_top #(
     initial begin wait (family == 15); scenario_host_restart; finish; end
     initial begin wait (family == 16); scenario_late_error; finish; end
     initial begin wait (family == 17); scenario_pacing; finish; end
+    initial begin wait (family == 30); scenario_stored_rows; finish; end
 endmodule
 
 `ifdef TB_NETLIST

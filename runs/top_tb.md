@@ -253,6 +253,94 @@ and each was fixed before these runs. None had shown at the top level.
 * The first skid buffer took a word while its reset was asserted
   (`tb/common`, fault `ready_in_reset`).
 
+## Smoke test on the shipping netlist, 2026-12-21
+
+Until now the netlist smoke test ran on a netlist of the small geometry,
+so the netlist that goes into the bitstream, with its full-size memories
+and transforms, had never been simulated. The new `smoke_full` mode runs
+the `stored_rows` scenario on the `full_view` case (the first view of one
+rotation at full geometry, 16 frames, with the whole of the three tables)
+on the synthesized `fbp_top.json` of build run 7, written out by
+`yosys read_json; write_verilog -noattr`. Its `inputs.sha` equals the hash
+that `flow/synth.sh` takes of the RTL of this tree, so it is the netlist of
+the current RTL. The flattened netlist keeps the module `fbp_top` and its
+25 ports, so the bench needed no wrapper.
+
+    SMOKE_NETLIST=.../run7/synth/fbp_top.json JOBS=3 tb/top/run.sh build/smoke_full smoke_full
+
+    tb_top: phy_rst_n 0 at 1282.8 us, forced high
+    tb_top: host set-up done at 1291.3 us
+    tb_top: 18547 table and scaler writes done at 5581.6 us
+    tb_top: 16 frames sent at 6465.2 us
+    tb_top: 16 rows written at 6594.4 us
+    tb_top: rows received 16, kept 16, written 16, lost 0, CRC errors 0, length errors 0, dropped rotations 0
+    tb_top: 0 of 16 stored rows differ from the model
+    sdram: 0 reads, 6400 writes, 828 refreshes, 1 initialisations, 0 reads of unwritten words
+    PASS smoke_full
+    - Verilator: $finish at 7ms; walltime 1201.048 s; speed 5.726 us/s
+
+Every one of the 6,400 stored words of the 16 rows matched the model, so
+the link, the correction table in its 4-bit block RAMs, the 1,024-point
+transforms with the kernel spectra and the row writer agree with the model
+bit for bit at full size. The whole netlist fitted well inside the hour, so
+the unit benches were not needed as a fallback.
+
+Both builds ran on a machine shared with place-and-route runs (load
+average between 7 and 33 during this one).
+
+| Figure | Small netlist (`smoke`, commit 100390d) | Shipping netlist (`smoke_full`) |
+|---|---|---|
+| Verilog netlist | 1.04 M lines | 1.43 M lines, 73 MB |
+| Verilator conversion | 330 s | 423 s |
+| C++ | 204 MB, 2 groups at -Os | 247 MB, 24 groups at -O1, start-up code at -O0 |
+| C++ compile | 3,183 s, 2 jobs | 564 s, 3 jobs |
+| Simulated | 545 us | 6.9 ms |
+| Speed | 12.2 us/s | 5.7 us/s |
+| Run | 45 s | 1,201 s |
+
+Three things had to change first. The full-size netlist has 24 `DP16KD`
+in the 4-bit form (the correction table of 12,288 words), which the cell
+model did not have, so `netlist_cells.v` now models the 1, 2 and 4-bit
+forms and stops the run if such a block starts with contents. A random
+testbench of the 4-bit form against an array (6,000 cycles, writes and
+reads on both ports) passed in Icarus before the build. The host model
+waits for `phy_rst_n`, which the shipping image holds low for 10 ms
+(29 minutes of netlist time at this speed), so the scenario forces the pin
+high after link lock and prints that it did. And the start-up waits of
+the normal scenario are those of `FAST_SIM`, so the scenario has its own
+with the longer SDRAM and link limits.
+
+The same scenario passed on the RTL at full geometry
+(`tb/top/run.sh build/rtl_full one:full_view:stored_rows`, 148 s build,
+178 s run, 36 us/s). With `+corrupt_row_sample=4000`, which flips the
+lowest bit of the first expected sample of view 0, row 5, it failed as it
+should, on the RTL and on the shipping netlist (the same netlist build,
+1,597 s):
+
+    ERROR tb_top: view 0 row 5 word 0: stored ffecffeb (valid 1), expected ffecffea
+    tb_top: 1 of 16 stored rows differ from the model
+    FAIL smoke_full_corrupt: stored rows differ from the model
+
+The mode fails when it cannot run:
+
+    FAIL smoke_full: no shipping netlist (SMOKE_NETLIST='/nonexistent/fbp_top.json')
+    FAIL smoke_full: no verilator build of case full_view (see .../verilator-full_view/build.log)
+
+the second with a truncated JSON file, which gives no module `fbp_top`.
+
+What it does not reach. No full-size rotation completes, so the tile
+engines, the crossbar, segment reads, the scaler, the image packer and the
+image output never run on the shipping netlist, and the trigonometric
+table is written but never read. The PHY reset count is skipped, and no
+fault, reset or drift scenario ran on it. The small-geometry `smoke` run
+still covers backprojection and images, on its own netlist. It passed
+again with the new `netlist_cells.v` and the bench of this change, on the
+small netlist of commit 100390d (`SMOKE_NETLIST`, 3,469 s build, 53 s run,
+every image bit-exact):
+
+    PASS smoke_netlist
+    - Verilator: $finish at 548us; walltime 53.432 s; speed 10.259 us/s
+
 ## Not run or not passed
 
 * `make full` was not run as one target from a clean checkout. Its stages
