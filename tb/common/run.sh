@@ -106,6 +106,8 @@ PY
     then echo "FAIL fault $name: cannot plant"; failures=$((failures + 1)); return; fi
     if run_bench "$dir" "fault_$name" "$bench" "$@" > "$build/fault_$name.result"; then
         echo "FAIL fault $name: not caught"; failures=$((failures + 1))
+    elif grep -q "^FAIL fault_$name: compile" "$build/fault_$name.result"; then
+        echo "FAIL fault $name: the planted copy did not build"; failures=$((failures + 1))
     else
         echo "caught fault $name: $(grep -m1 '^ERROR\|^FAIL' "$build/fault_$name.log")"
     fi

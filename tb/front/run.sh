@@ -62,6 +62,9 @@ PY
     then echo "FAIL fault $name: cannot plant"; failures=$((failures + 1)); return; fi
     if run_bench "$copy" "fault_$name" > "$build/fault_$name.result"; then
         echo "FAIL fault $name: not caught"; failures=$((failures + 1))
+    elif grep -q "^FAIL fault_$name: compile" "$build/fault_$name.result"; then
+        # a copy that does not build proves nothing about the bench
+        echo "FAIL fault $name: the planted copy did not build"; failures=$((failures + 1))
     else
         echo "caught fault $name: $(grep -m1 '^FRONT ERROR\|^ERROR\|^FAIL' "$build/fault_$name.log")"
     fi

@@ -60,6 +60,8 @@ PY
     then echo "FAIL fault $name: cannot plant"; failures=$((failures + 1)); return; fi
     if run_bench "$copy" "fault_$name" > "$build/fault_$name.result"; then
         echo "FAIL fault $name: not caught"; failures=$((failures + 1))
+    elif grep -q "^FAIL fault_$name: compile" "$build/fault_$name.result"; then
+        echo "FAIL fault $name: the planted copy did not build"; failures=$((failures + 1))
     else
         echo "caught fault $name: $(grep -m1 '^ERROR\|^SEQ ERROR\|^FAIL' "$build/fault_$name.log")" \
             "($(awk '/^case/ { c = $0 } /^ERROR|^SEQ ERROR|^FAIL/ { print c == "" ? "before the cases" : c; exit }' "$build/fault_$name.log"))"
