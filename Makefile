@@ -12,13 +12,13 @@ RTL       = $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
 LPF       = constraints/fbp.lpf
 NETLIST   = $(BUILD)/synth/fbp_top.json
 
-.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins mutants full pnr timing bitstream \
-        long-run smoke four-state coverage model clean
+.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins injector mutants full pnr timing \
+        bitstream long-run smoke four-state coverage model clean
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
 
-test: lint model-test unit-test top-test pack pins mutants
+test: lint model-test unit-test top-test pack pins injector mutants
 	@echo "test: all stages passed"
 
 lint:
@@ -53,6 +53,15 @@ pins: synth
 	    echo "pins: the pin check passed a bad LPF"; exit 1; \
 	else echo "pins: bad LPF rejected as expected"; fi
 
+# the stall injector is for simulation only and must never reach the netlist
+injector: synth
+	$(PYTHON) flow/check_injector.py --netlist $(NETLIST)
+	@for bad in tests/cases/injector/planted.json $(BUILD)/injector_missing.json; do \
+	    if $(PYTHON) flow/check_injector.py --netlist $$bad > $(BUILD)/injector_bad.log 2>&1; then \
+	        echo "injector: the check passed $$bad"; exit 1; \
+	    else echo "injector: $$bad rejected as expected ($$(tail -n 1 $(BUILD)/injector_bad.log))"; fi; \
+	done
+
 mutants: synth
 	$(PYTHON) tools/mutants.py run --table tests/mutants.tsv --build $(BUILD)/mutants --netlist $(NETLIST)
 
@@ -74,8 +83,22 @@ timing: pnr
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/fbp_top.config $(BUILD)/fbp_top.bit
 
+# injected shares of the cycles in which a pixel is ready: 21.0 % of lane cycles
+# stalled in all, and a stall that the slice areas cannot absorb over four
+# rotations (runs/long_run.md)
+STALL_BUDGET ?= 19.44
+STALL_OVERRUN ?= 23.0137
 long-run:
-	tb/long/run.sh 4
+	BUILD_DIR=$(BUILD)/long tb/long/run.sh prepare
+	BUILD_DIR=$(BUILD)/long NAME=long4 tb/long/run.sh 4 > $(BUILD)/long/long4.summary & normal=$$!; \
+	BUILD_DIR=$(BUILD)/long NAME=stall_budget tb/long/run.sh 4 --inject-stall $(STALL_BUDGET) \
+	    > $(BUILD)/long/stall_budget.summary & budget=$$!; \
+	BUILD_DIR=$(BUILD)/long NAME=stall_overrun tb/long/run.sh 4 --inject-stall $(STALL_OVERRUN) --expect-overrun \
+	    > $(BUILD)/long/stall_overrun.summary & overrun=$$!; \
+	status=0; \
+	for job in $$normal $$budget $$overrun; do wait $$job || status=1; done; \
+	cat $(BUILD)/long/long4.summary $(BUILD)/long/stall_budget.summary $(BUILD)/long/stall_overrun.summary; \
+	exit $$status
 
 smoke:
 	tb/top/run.sh $(BUILD)/smoke smoke

@@ -30,7 +30,7 @@ that covers it. A row stays open until that test exists and passes.
      - At a 21.4 % stall a rotation takes 667.0 ms against a 666.7 ms period, and with two rotation slots every third rotation is dropped.
      - serious
      - Stall bound of 21.0 % and 33 slice areas mapped by the sequencer, so rotation r + 2 starts once 15 slices of r are done.
-     - ``tb/long/run.sh 4``: four rotations back to back, overrun counter 0, stall 2.66 % by cause; a directed run with rows every 42.0 us (29.4 % effective stall) counts its overrun, and so does a run in which the harness starves the backprojector of segments by slowing mem_clk to 12 MHz between row pairs (load wait 30.18 %, ``r2_window12``, no row lost, images equal to the model). Both are in ``runs/long_run.md``. The slowed clock is a harness device, not an operating point.
+     - ``tb/long/run.sh 4``: four rotations back to back, overrun counter 0, stall 2.66 % by cause. With the simulation-only stall injector, ``stall_budget`` (``--inject-stall 19.44``) stalls 21.0 % in all (20.99 % over the run, 21.00 % in steady state) with overrun counter 0, worst latency 668.3 ms and 64 images equal to the model, and ``stall_overrun`` (``--inject-stall 23.0137 --expect-overrun``) stalls 24.39 %, above the 23.81 % that four rotations absorb (``doc/spec/rates.rst``), counts the overrun at the fourth rotation's pulse and completes rotations 8 and 9 after it, equal to the model, with no row lost. At 27.97 % (``stall_overrun_third``) the third rotation is refused and the fourth is admitted at its own pulse and equals the model. ``flow/check_injector.py`` (CI stage ``injector``) keeps the injector out of the netlist. Earlier directed runs with rows every 42.0 us and with mem_clk slowed between row pairs (a harness device, not an operating point) also counted their overruns. All are in ``runs/long_run.md``.
      - closed
    * - R3
      - A block drain of 32 KB at two pixels per cycle needs 360 MB/s for 91 us beside the other clients, and the image FIFO overflows.

@@ -116,10 +116,20 @@ to a read-only one, answers with an error (status 0x0003_nnnn).
      - RO
      - 0
      - cycles of flush passes (``stat_flush``)
+   * - 0x0201F
+     - ``STALL_INJECT``
+     - RO
+     - 0
+     - cycles held by the stall injector (``stat_inject``). Simulation builds only: in the shipping netlist the address is not mapped and a read answers with an error.
 
 The stall fraction by cause is a stall counter divided by ``BUSY_CYCLES``,
 both read as differences over the same interval. At 90 MHz ``BUSY_CYCLES``
 wraps after 47.7 s, so the host must read at least that often.
+
+The stall injector exists only in simulation builds, where it holds issue in
+N of every million cycles in which a pixel is ready (plusarg
+``+stall_inject_ppm=N``, zero without it). An injected cycle counts in
+``BUSY_CYCLES`` and ``STALL_INJECT`` and in no other counter.
 
 Table writes
 ~~~~~~~~~~~~

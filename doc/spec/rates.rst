@@ -60,6 +60,55 @@ little higher. With 33 areas, r + 2 can start once 15 of r's 16 slices are
 done, which happens a whole slice (41.5 ms) earlier. The margin is
 therefore 44.4 ms at the 21.0 % budget.
 
+Stall the areas cannot absorb
+-----------------------------
+
+Above 21.36 % a rotation takes longer than its period, so each rotation
+starts later than the one before and the delay grows. The areas hide it only
+for a while. Take rotations back to back from an idle backprojector, with a
+total stall s that stays constant. A slice then takes
+t = 32.77 ms / (1 - s), its 2,949,120 update cycles at 90 MHz stretched by
+the stall, and rotation k (k = 0 for the first) is ready at
+R + k P, where P = 666.7 ms and R is 0.14 ms after the first rotation's last
+view. A rotation starts when it is ready or when the one before has done its
+16 slices, whichever is later, so with 16 t > P rotation k starts at
+R + 16 k t.
+
+The index pulse of rotation k + 2 comes at about R + (k + 1) P - 0.14 ms.
+Rotation k + 1 then holds 16 areas, so rotation k must have finished 15
+slices, and rotation k + 2 is admitted only if
+
+    16 k t + 15 t <= (k + 1) P - 0.14 ms.
+
+.. list-table:: Longest slice and stall at which a pulse is still admitted
+   :header-rows: 1
+
+   * - Pulse
+     - k
+     - Longest slice
+     - Highest stall
+   * - third rotation
+     - 0
+     - (666.7 - 0.14) / 15 = 44.44 ms
+     - 26.26 %
+   * - fourth rotation
+     - 1
+     - (1,333.3 - 0.14) / 31 = 43.01 ms
+     - 23.81 %
+   * - many rotations later
+     - large
+     - 666.7 / 16 = 41.67 ms
+     - 21.36 %
+
+Four rotations back to back therefore come through up to 23.81 %, and above
+it the fourth rotation's index pulse is refused and counted as an overrun.
+For example, at 24.6 % a slice takes 43.46 ms. The first rotation has 15
+slices done 14.6 ms before the third rotation's pulse, but the second has
+only 14.68 done at the fourth rotation's pulse, so that rotation is
+refused. Every stall above 21.36 % overruns sooner or later, so the areas do
+not raise the sustained bound of the rate. What they buy is the margin at
+the 21.0 % budget.
+
 Fan-beam upgrade
 ----------------
 

@@ -40,6 +40,9 @@ module bp_issue #(
     output reg                   stat_update,
     output reg                   stat_load_wait,
     output reg                   stat_drain_wait,
+`ifndef SYNTHESIS
+    output reg                   stat_inject,
+`endif
     output reg                   stat_flush
 );
 
@@ -68,7 +71,42 @@ module bp_issue #(
     assign group_take = state == S_IDLE && group_valid && !rst;
     wire start_flush = state == S_IDLE && !group_valid && acc_full && idle_q;
     wire running = state == S_RUN || state == S_FLUSH;
-    wire fire_now = running && (!run_drain || grant);
+    wire issue_ready = running && (!run_drain || grant);
+
+`ifndef SYNTHESIS
+    // stall injector, simulation builds only
+    //
+    // It holds issue in N of every million cycles in which a group pixel is
+    // ready (+stall_inject_ppm=N, zero without the plusarg). A phase
+    // accumulator spreads the holds evenly and keeps the fraction exact over
+    // a run. Synthesis never sees any of it, and flow/check_injector.py
+    // fails a netlist that holds one of its names.
+    integer     inject_value;
+    reg  [19:0] inject_ppm;
+    reg  [20:0] inject_phase;
+    wire [20:0] inject_sum = inject_phase + {1'b0, inject_ppm};
+    wire        inject_turn = inject_sum >= 21'd1000000;
+    wire        inject_hold = state == S_RUN && issue_ready && inject_turn;
+
+    initial begin
+        inject_value = 0;
+        if ($value$plusargs("stall_inject_ppm=%d", inject_value) && (inject_value < 0 || inject_value >= 1000000)) begin
+            $display("bp_issue: +stall_inject_ppm=%0d is not in 0 to 999999", inject_value);
+            $finish;
+        end
+        inject_ppm = inject_value[19:0];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            inject_phase <= 21'd0;
+        else if (state == S_RUN && issue_ready)
+            inject_phase <= inject_turn ? inject_sum - 21'd1000000 : inject_sum;
+
+    wire fire_now = issue_ready && !inject_hold;
+`else
+    wire fire_now = issue_ready;
+`endif
     wire final_pixel = count == QUAD * QUAD - 1;
     wire starts_drain = (group_take && desc_first && acc_full) || start_flush;
 
@@ -176,8 +214,16 @@ module bp_issue #(
             busy            <= holding;
             stat_update     <= state == S_RUN && fire_now;
             stat_load_wait  <= holding && state == S_IDLE;
-            stat_drain_wait <= state == S_RUN && !fire_now;
+            stat_drain_wait <= state == S_RUN && !issue_ready;
             stat_flush      <= state == S_FLUSH;
         end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stat_inject <= 1'b0;
+        else
+            stat_inject <= inject_hold;
+`endif
 
 endmodule

@@ -45,6 +45,9 @@ module bp_top #(
     output wire         stat_update,
     output wire         stat_load_wait,
     output wire         stat_drain_wait,
+`ifndef SYNTHESIS
+    output wire         stat_inject,
+`endif
     output wire         stat_flush
 );
 
@@ -108,7 +111,11 @@ module bp_top #(
         .column(column), .line(line), .tag_select(tag_select),
         .drain_tags(drain_tags), .release_row(release_row),
         .busy(issue_busy), .stat_update(stat_update), .stat_load_wait(stat_load_wait),
-        .stat_drain_wait(stat_drain_wait), .stat_flush(stat_flush)
+        .stat_drain_wait(stat_drain_wait),
+`ifndef SYNTHESIS
+        .stat_inject(stat_inject),
+`endif
+        .stat_flush(stat_flush)
     );
 
     // engines

@@ -71,6 +71,9 @@ module seq_top #(
     input  wire        bp_stat_load_wait,
     input  wire        bp_stat_drain_wait,
     input  wire        bp_stat_flush,
+`ifndef SYNTHESIS
+    input  wire        bp_stat_inject,
+`endif
 
     output reg         front_tbl_we,
     output reg  [13:0] front_tbl_addr,
@@ -868,6 +871,17 @@ module seq_top #(
             stall_flush <= stall_flush + bp_stat_flush;
         end
 
+`ifndef SYNTHESIS
+    // held by the stall injector, which exists in simulation builds only
+    reg [31:0] stall_inject;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stall_inject <= 0;
+        else
+            stall_inject <= stall_inject + bp_stat_inject;
+`endif
+
     // ------------------------------------------------------------------
     // local register port and table fan-out
 
@@ -914,6 +928,9 @@ module seq_top #(
             8'h1c: control_rdata = stall_load;
             8'h1d: control_rdata = stall_drain;
             8'h1e: control_rdata = stall_flush;
+`ifndef SYNTHESIS
+            8'h1f: control_rdata = stall_inject;
+`endif
             default: begin
                 control_rdata = 0;
                 control_mapped = 1'b0;

@@ -243,6 +243,9 @@ module fbp_core #(
     wire [15:0] scale_gain, scale_offset;
     reg         seg_open_q, img_open_q, rep_open_q;
     wire        bp_busy, bp_stat_update, bp_stat_load_wait, bp_stat_drain_wait, bp_stat_flush;
+`ifndef SYNTHESIS
+    wire        bp_stat_inject;
+`endif
 
     front_top #(.DET_ROWS(DET_ROWS), .CHANNELS(CHANNELS)) front (
         .clk(proc_clk), .rst(proc_rst),
@@ -317,6 +320,9 @@ module fbp_core #(
         .scale_shift(scale_shift), .scale_gain(scale_gain), .scale_offset(scale_offset),
         .bp_busy(bp_busy), .bp_stat_update(bp_stat_update), .bp_stat_load_wait(bp_stat_load_wait),
         .bp_stat_drain_wait(bp_stat_drain_wait), .bp_stat_flush(bp_stat_flush),
+`ifndef SYNTHESIS
+        .bp_stat_inject(bp_stat_inject),
+`endif
         .front_tbl_we(front_tbl_we), .front_tbl_addr(front_tbl_addr), .front_tbl_data(front_tbl_data),
         .filter_tbl_we(filter_tbl_we), .filter_tbl_addr(filter_tbl_addr), .filter_tbl_data(filter_tbl_data),
         .bp_tbl_we(bp_tbl_we), .bp_tbl_addr(bp_tbl_addr), .bp_tbl_data(bp_tbl_data),
@@ -362,7 +368,11 @@ module fbp_core #(
         .scale_shift(scale_shift), .scale_gain(scale_gain), .scale_offset(scale_offset),
         .tbl_we(bp_tbl_we), .tbl_addr(bp_tbl_addr), .tbl_data(bp_tbl_data),
         .busy(bp_busy), .stat_update(bp_stat_update), .stat_load_wait(bp_stat_load_wait),
-        .stat_drain_wait(bp_stat_drain_wait), .stat_flush(bp_stat_flush)
+        .stat_drain_wait(bp_stat_drain_wait),
+`ifndef SYNTHESIS
+        .stat_inject(bp_stat_inject),
+`endif
+        .stat_flush(bp_stat_flush)
     );
 
     // ------------------------------------------------------------------

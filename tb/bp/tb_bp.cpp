@@ -105,6 +105,7 @@ int main(int argc, char **argv) {
         by_page[sl.page] = &sl;
 
     VerilatedContext context;
+    context.commandArgs(argc, argv);
     Vbp_top top(&context);
     uint64_t cycle = 0;
 

@@ -2,8 +2,9 @@
 # Full-length Verilator run of fbp_core
 #   run.sh [rotations] [harness options]   the full geometry (default 4 rotations)
 #   run.sh check                           the harness on the mid case, and each of its checks failing once
+#   run.sh prepare                         only the stimulus and the simulator, before runs side by side
 # Harness options: --proc-mhz F --mem-mhz F --mem-slow-mhz F --mem-window-us W --link-ppm P --rx-ppm P
-#                  --row-period-us T --limit-ms T --expect-overrun
+#                  --row-period-us T --limit-ms T --expect-overrun --inject-stall PERCENT
 # THREADS (default 1) sets Verilator's threads, NAME the log's name and BUILD_DIR the folder
 # (default build/long) that holds the simulators, the stimulus and the logs.
 # Exits nonzero when the build or the stimulus fails, the harness crashes,
@@ -66,6 +67,7 @@ if [ "${1:-}" = check ]; then
         "$build/stim_mid_bad/expected.bin"
     failed=0
     run_sim "$sim" check_mid --stimulus "$build/stim_mid" --rotations 2 || failed=1
+    run_sim "$sim" check_mid_inject --stimulus "$build/stim_mid" --rotations 2 --inject-stall 20 || failed=1
 
     # every one of these must fail
     while read -r name options; do
@@ -84,6 +86,8 @@ bad_refresh      --refresh-limit 1000
 bad_stimulus     --stimulus /nonexistent
 bad_mem_mhz      --mem-mhz 0
 bad_mem_slow     --mem-slow-mhz -20
+bad_inject_high  --inject-stall 100
+bad_inject_low   --inject-stall -1
 EOF
     if run_sim "$sim" bad_image --stimulus "$build/stim_mid_bad" --rotations 2 > /dev/null; then
         echo "bad_image: passed, but must fail"
@@ -94,10 +98,6 @@ EOF
     [ $failed = 0 ] && echo "PASS: check" || echo "FAIL: check"
     exit $failed
 fi
-
-rotations=${1:-4}
-[ $# -gt 0 ] && shift
-name=${NAME:-run_r${rotations}}
 
 # stimulus from the model, made again whenever the model or the formats change
 stimulus=$build/stim
@@ -113,8 +113,13 @@ if [ $stale = 1 ]; then
 fi
 
 build_sim "$build/obj_t$threads" || exit 1
+[ "${1:-}" = prepare ] && exit 0
+
+rotations=${1:-4}
+[ $# -gt 0 ] && shift
+name=${NAME:-run_r${rotations}}
 run_sim "$build/obj_t$threads/Vfbp_core" "$name" --rotations "$rotations" --stimulus "$stimulus" "$@"
 status=$?
-grep -E "^(===|sdram|whole run|rotation [0-9]+:|images:|rotations complete|link:|host:|MISS|RESULT|ERROR|FATAL|simulation speed)" \
+grep -E "^(===|sdram|whole run|rotation [0-9]+:|images:|rotations complete|overrun run|stall injector|link:|host:|MISS|RESULT|ERROR|FATAL|simulation speed)" \
     "$build/$name.out" | head -100
 exit $status

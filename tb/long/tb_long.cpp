@@ -73,6 +73,7 @@ struct Settings {
     double poll_ms = 50.0;
     bool expect_overrun = false;
     double latency_target_ms = 800.0;
+    double inject_percent = 0.0;  // issue held in this share of the cycles a pixel is ready
 
     // rules made stricter than the part's, to show that each check fires
     int t_rcd = 3, t_rp = 3, t_rc = 8, refresh_limit = 9 * 975;
@@ -534,7 +535,7 @@ struct Image {
 
 struct Snapshot {
     int64_t ps = 0;
-    uint32_t proc[15] = {};
+    uint32_t proc[16] = {};
     uint32_t mem[11] = {};
     bool have_proc = false, have_mem = false;
 };
@@ -844,6 +845,15 @@ static Settings parse(int argc, char** argv) {
         else if (a == "--limit-ms") s.limit_ms = atof(value().c_str());
         else if (a == "--heartbeat-ms") s.heartbeat_ms = atof(value().c_str());
         else if (a == "--expect-overrun") s.expect_overrun = true;
+        else if (a == "--inject-stall") {
+            std::string text = value();
+            char* end = nullptr;
+            s.inject_percent = strtod(text.c_str(), &end);
+            if (end == text.c_str() || *end || !(s.inject_percent >= 0 && s.inject_percent < 100)) {
+                say("FATAL --inject-stall needs a percentage from 0 to below 100, not '%s'\n", text.c_str());
+                exit(2);
+            }
+        }
         else if (a == "--row-period-us") s.row_period_us = atof(value().c_str());
         else if (a == "--latency-target-ms") s.latency_target_ms = atof(value().c_str());
         else if (a == "--trcd") s.t_rcd = atoi(value().c_str());
@@ -858,16 +868,26 @@ static Settings parse(int argc, char** argv) {
     return s;
 }
 
-static const char* PROC_NAMES[15] = {"ROWS_RECEIVED", "ROWS_KEPT", "ROWS_WRITTEN", "ROWS_LOST", "CRC_ERRORS",
-                                     "LENGTH_ERRORS", "DROPPED_ROTATIONS", "OVERRUNS", "READY_ROTATIONS",
-                                     "SLICES_DONE", "BUSY_CYCLES", "LANE_CYCLES", "STALL_LOAD", "STALL_DRAIN",
-                                     "STALL_FLUSH"};
+// STALL_INJECT (0x0201F) is mapped in simulation builds only
+static const int PROC_COUNT = 16;
+static const char* PROC_NAMES[PROC_COUNT] = {"ROWS_RECEIVED", "ROWS_KEPT", "ROWS_WRITTEN", "ROWS_LOST", "CRC_ERRORS",
+                                             "LENGTH_ERRORS", "DROPPED_ROTATIONS", "OVERRUNS", "READY_ROTATIONS",
+                                             "SLICES_DONE", "BUSY_CYCLES", "LANE_CYCLES", "STALL_LOAD", "STALL_DRAIN",
+                                             "STALL_FLUSH", "STALL_INJECT"};
 enum { ROWS_RECEIVED, ROWS_KEPT, ROWS_WRITTEN, ROWS_LOST, CRC_ERRORS, LENGTH_ERRORS, DROPPED_ROTATIONS,
-       OVERRUNS, READY_ROTATIONS, SLICES_DONE, BUSY_CYCLES, LANE_CYCLES, STALL_LOAD, STALL_DRAIN, STALL_FLUSH };
+       OVERRUNS, READY_ROTATIONS, SLICES_DONE, BUSY_CYCLES, LANE_CYCLES, STALL_LOAD, STALL_DRAIN, STALL_FLUSH,
+       STALL_INJECT };
 
 int main(int argc, char** argv) {
-    Verilated::commandArgs(argc, argv);
     Settings settings = parse(argc, argv);
+
+    // the injector's fraction reaches bp_issue as a plusarg
+    const long inject_ppm = lround(settings.inject_percent * 1e4);
+    std::vector<std::string> arguments(argv, argv + argc);
+    arguments.push_back("+stall_inject_ppm=" + std::to_string(inject_ppm));
+    std::vector<const char*> pointers;
+    for (auto& argument : arguments) pointers.push_back(argument.c_str());
+    Verilated::commandArgs((int)pointers.size(), pointers.data());
     if (!settings.log.empty()) log_file = fopen(settings.log.c_str(), "w");
     make_crc_table();
     wall_seconds();
@@ -889,6 +909,9 @@ int main(int argc, char** argv) {
         "%.3f us, rotation %.1f ms, limit %.1f ms\n", settings.proc_mhz, settings.mem_mhz, settings.link_mhz,
         settings.link_ppm, settings.rx_mhz, settings.rx_ppm, settings.row_period_us, rotation_ms,
         settings.limit_ms);
+    if (inject_ppm)
+        say("stall injector: issue held in %ld of every million cycles in which a pixel is ready (%.4f%%)\n",
+            inject_ppm, inject_ppm * 1e-4);
     const bool windowed = settings.mem_slow_mhz > 0;
     const double pair_ps = 2e6 * settings.row_period_us;
     if (windowed) {
@@ -1003,6 +1026,9 @@ int main(int argc, char** argv) {
     int64_t limit_ps = (int64_t)(settings.limit_ms * 1e9);
     std::vector<bool> rotation_reported(settings.rotations, false);
     std::vector<int64_t> rotation_done_ps(settings.rotations, -1);
+    std::vector<int> rotation_checked(settings.rotations, 0);
+    std::vector<uint64_t> rotation_mismatches(settings.rotations, 0);
+    int64_t overrun_read_ps = -1;
     Snapshot start_snapshot, previous_snapshot;
     bool have_start = false;
     uint32_t overruns_seen = 0;
@@ -1012,7 +1038,7 @@ int main(int argc, char** argv) {
     bool rst_req_seen = false;
 
     auto queue_counters = [&](const char* tag) {
-        host.read(0x02010, 15, std::string("proc ") + tag);
+        host.read(0x02010, PROC_COUNT, std::string("proc ") + tag);
         host.read(0x03000, 11, std::string("mem ") + tag);
     };
 
@@ -1022,20 +1048,25 @@ int main(int argc, char** argv) {
         double load = (double)(uint32_t)(b.proc[STALL_LOAD] - a.proc[STALL_LOAD]);
         double drain = (double)(uint32_t)(b.proc[STALL_DRAIN] - a.proc[STALL_DRAIN]);
         double flush = (double)(uint32_t)(b.proc[STALL_FLUSH] - a.proc[STALL_FLUSH]);
+        double inject = (double)(uint32_t)(b.proc[STALL_INJECT] - a.proc[STALL_INJECT]);
         double slices = (double)(uint32_t)(b.proc[SLICES_DONE] - a.proc[SLICES_DONE]);
         double seconds = (b.ps - a.ps) * 1e-12;
         if (busy <= 0 || seconds <= 0) {
             say("%s: backprojector not busy in this interval\n", label);
             return;
         }
-        double other = busy - lane - load - drain - flush;
+        double other = busy - lane - load - drain - flush - inject;
         say("%s: %.0f slices in %.1f ms (%.2f /s delivered); busy %.1f%% of proc cycles; capacity %.2f slices/s "
             "of busy time at %.0f MHz\n", label, slices, seconds * 1e3, slices / seconds,
             100.0 * busy / (seconds * settings.proc_mhz * 1e6), slices / (busy / (settings.proc_mhz * 1e6)),
             settings.proc_mhz);
         say("%s: stall %.2f%% of busy lane cycles (budget 21.0%%): load wait %.2f%%, drain wait %.2f%%, flush "
-            "%.2f%%, other %.2f%%\n", label, 100.0 * (busy - lane) / busy, 100.0 * load / busy,
-            100.0 * drain / busy, 100.0 * flush / busy, std::max(0.0, 100.0 * other / busy));
+            "%.2f%%, injected %.2f%%, other %.2f%%\n", label, 100.0 * (busy - lane) / busy, 100.0 * load / busy,
+            100.0 * drain / busy, 100.0 * flush / busy, 100.0 * inject / busy, std::max(0.0, 100.0 * other / busy));
+        if (inject > 0)
+            say("%s: stall without the injected part %.2f%% of busy lane cycles; injected in %.4f%% of the cycles "
+                "in which a pixel was ready\n", label, 100.0 * (busy - lane - inject) / busy,
+                100.0 * inject / (lane + inject));
     };
 
     auto report_sdram = [&](int64_t now) {
@@ -1138,9 +1169,9 @@ int main(int argc, char** argv) {
             const std::string& tag = host.last_tag;
             if (tag == "id" && (host.last_read.empty() || host.last_read[0] != 0x42465031))
                 error("ID register reads %08x", host.last_read.empty() ? 0 : host.last_read[0]);
-            if (tag.rfind("proc ", 0) == 0 && host.last_read.size() == 15) {
+            if (tag.rfind("proc ", 0) == 0 && host.last_read.size() == PROC_COUNT) {
                 host.pending.ps = now;
-                for (int n = 0; n < 15; n++) host.pending.proc[n] = host.last_read[n];
+                for (int n = 0; n < PROC_COUNT; n++) host.pending.proc[n] = host.last_read[n];
                 host.pending.have_proc = true;
             }
             if (tag.rfind("mem ", 0) == 0 && host.last_read.size() == 11) {
@@ -1159,6 +1190,7 @@ int main(int argc, char** argv) {
                         say("%.3f ms: OVERRUNS now %u, DROPPED_ROTATIONS %u\n", now * 1e-9, snap.proc[OVERRUNS],
                             snap.proc[DROPPED_ROTATIONS]);
                         overruns_seen = snap.proc[OVERRUNS];
+                        if (overrun_read_ps < 0) overrun_read_ps = now;
                     }
                     if (tag.find("rotation") != std::string::npos) {
                         report_rates(previous_snapshot, snap, tag.c_str() + 4);
@@ -1169,12 +1201,13 @@ int main(int argc, char** argv) {
                         double lane = (double)(uint32_t)(snap.proc[LANE_CYCLES] - start_snapshot.proc[LANE_CYCLES]);
                         double load = (double)(uint32_t)(snap.proc[STALL_LOAD] - start_snapshot.proc[STALL_LOAD]);
                         double drain = (double)(uint32_t)(snap.proc[STALL_DRAIN] - start_snapshot.proc[STALL_DRAIN]);
+                        double inject = (double)(uint32_t)(snap.proc[STALL_INJECT] - start_snapshot.proc[STALL_INJECT]);
                         say("%.3f ms: SLICES_DONE %u READY_ROTATIONS %u OVERRUNS %u DROPPED_ROTATIONS %u ROWS_LOST %u, "
-                            "stall so far %.2f%% (load wait %.2f%%, drain wait %.2f%%)\n", now * 1e-9,
+                            "stall so far %.2f%% (load wait %.2f%%, drain wait %.2f%%, injected %.2f%%)\n", now * 1e-9,
                             snap.proc[SLICES_DONE], snap.proc[READY_ROTATIONS], snap.proc[OVERRUNS],
                             snap.proc[DROPPED_ROTATIONS], snap.proc[ROWS_LOST],
                             busy > 0 ? 100.0 * (busy - lane) / busy : 0.0, busy > 0 ? 100.0 * load / busy : 0.0,
-                            busy > 0 ? 100.0 * drain / busy : 0.0);
+                            busy > 0 ? 100.0 * drain / busy : 0.0, busy > 0 ? 100.0 * inject / busy : 0.0);
                     }
                     if (tag == "mem final") phase = FINISHED;
                 }
@@ -1233,6 +1266,8 @@ int main(int argc, char** argv) {
                 if (complete < stim.det_rows) continue;
                 rotation_reported[r] = true;
                 rotation_done_ps[r] = last;
+                rotation_checked[r] = checked;
+                rotation_mismatches[r] = mismatches;
                 double latency_ms = (last - link.last_view_ps[r]) * 1e-9;
                 say("=== rotation %d complete at %.3f ms (wall %.0f s): last view %.3f ms, last slice out %.3f ms, "
                     "latency %.2f ms (target %.0f ms); %d of %d images compared, %" PRIu64 " pixels differ\n",
@@ -1264,9 +1299,18 @@ int main(int argc, char** argv) {
         // end of the run
         bool all_in = true;
         for (int r = 0; r < settings.rotations; r++) all_in = all_in && rotation_reported[r];
-        bool overrun_done = settings.expect_overrun && overruns_seen > 0;
+        // After an overrun the run goes on until every rotation admitted is out. The
+        // admitted ones are counted from ROWS_KEPT once every frame has been sent.
+        bool overrun_done = false;
+        if (settings.expect_overrun && overruns_seen > 0 && link.frame >= link.total_frames
+            && !host.snapshots.empty() && host.snapshots.back().ps > link.last_view_ps.back() + 1000000000ll) {
+            int admitted = (int)(host.snapshots.back().proc[ROWS_KEPT] / (uint32_t)(stim.views * stim.det_rows));
+            int reported = 0;
+            for (int r = 0; r < settings.rotations; r++) reported += rotation_reported[r];
+            overrun_done = reported >= admitted;
+        }
         if (phase == RUNNING && (all_in || overrun_done)) {
-            finish_reason = all_in ? "every rotation complete" : "overrun counted";
+            finish_reason = all_in ? "every rotation complete" : "overrun counted and every admitted rotation out";
             queue_counters("final");
             phase = FINAL_READ;
         }
@@ -1298,7 +1342,8 @@ int main(int argc, char** argv) {
     Snapshot last = host.snapshots.empty() ? Snapshot() : host.snapshots.back();
     if (have_start) {
         report_rates(start_snapshot, last, "whole run");
-        for (int n = 0; n < 15; n++) say("%s %u%s", PROC_NAMES[n], last.proc[n], n == 14 ? "\n" : ", ");
+        for (int n = 0; n < PROC_COUNT; n++)
+            say("%s %u%s", PROC_NAMES[n], last.proc[n], n == PROC_COUNT - 1 ? "\n" : ", ");
         say("memory: ROW_WRITES %u SEGMENT_READS %u IMAGE_WRITES %u IMAGE_READS %u WAIT_ROW %u WAIT_SEGMENT %u "
             "WAIT_IMAGE_READ %u WAIT_IMAGE_WRITE %u DROPPED %u\n", last.mem[2], last.mem[3], last.mem[4],
             last.mem[5], last.mem[6], last.mem[7], last.mem[8], last.mem[9], last.mem[10]);
@@ -1355,6 +1400,28 @@ int main(int argc, char** argv) {
         if (last.proc[OVERRUNS] == 0) misses.push_back("no overrun counted in the directed overrun run");
         if (last.proc[ROWS_LOST] != 0 || last.proc[DROPPED_ROTATIONS] != 0)
             misses.push_back("rows lost or a rotation dropped in the directed overrun run");
+
+        // the rotations that complete after the overrun must equal the model
+        const uint32_t per_rotation = (uint32_t)(stim.views * stim.det_rows);
+        int admitted = (int)(last.proc[ROWS_KEPT] / per_rotation);
+        std::string refused, after;
+        for (int r = 0; r < settings.rotations; r++) {
+            int rotation = stim.first_rotation + r;
+            if (!rotation_reported[r]) {
+                refused += " " + std::to_string(rotation);
+            } else if (overrun_read_ps >= 0 && rotation_done_ps[r] > overrun_read_ps) {
+                after += " " + std::to_string(rotation);
+                if (rotation_checked[r] != stim.det_rows || rotation_mismatches[r] != 0)
+                    misses.push_back("rotation " + std::to_string(rotation) +
+                                     " after the overrun is not equal to the model in every image");
+            }
+        }
+        say("overrun run: %d of %d rotations admitted, refused:%s, complete after the overrun was read:%s\n",
+            admitted, settings.rotations, refused.empty() ? " none" : refused.c_str(),
+            after.empty() ? " none" : after.c_str());
+        if (last.proc[ROWS_KEPT] % per_rotation != 0) misses.push_back("a rotation was kept in part");
+        if (rotations_done != admitted) misses.push_back("not every admitted rotation came out");
+        if (after.empty()) misses.push_back("no rotation completed after the overrun");
     } else {
         if (last.proc[OVERRUNS] != 0) misses.push_back("overrun counted");
         if (rotations_done < settings.rotations) misses.push_back("not every rotation came out");

@@ -70,6 +70,7 @@ module tb_seq;
     wire [4:0]  scale_shift;
     wire [15:0] scale_gain, scale_offset;
     reg         bp_busy = 0, bp_stat_update = 0, bp_stat_load_wait = 0, bp_stat_drain_wait = 0, bp_stat_flush = 0;
+    reg         bp_stat_inject = 0;
 
     wire        front_tbl_we, filter_tbl_we, bp_tbl_we;
     wire [13:0] front_tbl_addr;
@@ -103,6 +104,7 @@ module tb_seq;
         .scale_shift(scale_shift), .scale_gain(scale_gain), .scale_offset(scale_offset),
         .bp_busy(bp_busy), .bp_stat_update(bp_stat_update), .bp_stat_load_wait(bp_stat_load_wait),
         .bp_stat_drain_wait(bp_stat_drain_wait), .bp_stat_flush(bp_stat_flush),
+        .bp_stat_inject(bp_stat_inject),
         .front_tbl_we(front_tbl_we), .front_tbl_addr(front_tbl_addr), .front_tbl_data(front_tbl_data),
         .filter_tbl_we(filter_tbl_we), .filter_tbl_addr(filter_tbl_addr), .filter_tbl_data(filter_tbl_data),
         .bp_tbl_we(bp_tbl_we), .bp_tbl_addr(bp_tbl_addr), .bp_tbl_data(bp_tbl_data),

@@ -441,3 +441,203 @@ The latencies and the stall by cause equal those of `final4` to the printed
 digits. `BUSY_CYCLES` is 1,220 cycles below `final4`'s (193,911,372), and
 that of `final_567b5b9` 1,097 below, because the changed stages move segment
 and image traffic by a cycle here and there.
+
+## Runs at the stall budget and above it
+
+Every run above stalled 2.66 %, far from the 21.0 % budget from which the
+rotation period and the 33 slice areas are sized. These runs add a stall
+injector to the issue stage (`bp_issue`), present in simulation builds only.
+It holds issue in N of every million cycles in which a pixel is ready, paced
+by a phase accumulator, so the fraction is exact over a run. A held cycle is
+counted as `STALL_INJECT` (0x0201F) and in no other stall counter. The
+harness sets N from its new option and reads the new counter with the others.
+
+| Option | Effect |
+|---|---|
+| `--inject-stall P` | passes `+stall_inject_ppm=` P x 10,000 to the simulator, so issue is held in P % of the cycles in which a pixel is ready; P must be at least 0 and below 100, or the harness stops with `FATAL` |
+
+Each rotation line and the whole-run line now give the injected share of
+busy lane cycles next to the other causes, and a second line gives the stall
+without it and the injected share of ready cycles as measured. With
+`--expect-overrun` the run no longer stops at the first overrun. It goes on
+until every frame has been sent and every rotation that was admitted
+(`ROWS_KEPT` over 11,520) is out, and it fails unless an overrun was counted,
+no row was lost and no rotation dropped, no rotation was kept in part, every
+admitted rotation came out, and at least one rotation completed after the
+overrun was read, with every image of it equal to the model.
+
+The runs were made on 2026-12-21 from the working tree on commit af1fa18 with
+the injector added (`rtl/` as committed plus the injector and its counter),
+with a stimulus made for this tree, `THREADS=1`, and up to three full-length
+runs and other jobs sharing the machine.
+
+### Choosing the injected fraction
+
+With injection, the lanes update in U cycles, the injector holds
+I = U p / (1 - p) cycles for a fraction p of ready cycles, and the other
+causes take N cycles. The total stall is (N + I) / (U + N + I). From the
+natural stall of 2.66 % (N / U = 0.0273) and a total of 21.0 % this gives
+p = 19.2569 %. Started with that fraction, the run showed 20.81 % after six
+slices:
+
+    954.146 ms: SLICES_DONE 6 READY_ROTATIONS 1 OVERRUNS 0 DROPPED_ROTATIONS 0 ROWS_LOST 0, stall so far 20.81% (load wait 0.03%, drain wait 1.90%, injected 18.89%)
+
+The drain wait fell from 2.62 % to 1.90 %. In the first group of a block a
+pixel is issued only on a grant from the image packer's free space, and
+while issue is held the packer keeps emptying rows, so fewer grants are
+missing when issue resumes. The stall that is left is the one issue in two
+cycles of the drain groups (65,536 cycles per slice, 2.22 % of the update
+cycles), and it cannot fall below that. We stopped the run
+(`stall_budget_first`) and took N / U again from its line at 904 ms (20.82 %
+in all, 18.88 % injected), 1.94 / 79.18 = 0.0245, which gives
+p = (0.21 / 0.79 - 0.0245) / (1 + 0.21 / 0.79 - 0.0245) = 19.44 %.
+
+The overrun run needs a stall above 23.81 %, the most that four rotations
+back to back absorb (the specification's "Stall the areas cannot absorb"),
+and below 26.26 %, so that the overrun falls on the fourth rotation and the
+third is still admitted. We aimed at 24.6 %, midway, and took
+p = 23.0137 % from the natural 2.66 % before the first run had shown the
+drain wait falling. The run came out at 24.39 %, 0.58 points above the
+bound and 1.87 below the next one.
+
+### Commands
+
+    NAME=stall_budget tb/long/run.sh 4 --inject-stall 19.44
+    NAME=stall_overrun tb/long/run.sh 4 --inject-stall 23.0137 --expect-overrun
+
+`make long-run` now runs these two and the plain `long4` side by side, after
+`tb/long/run.sh prepare` has made the stimulus and the simulator.
+
+### Results
+
+| Run | Injected, of ready cycles | Stall | Load wait | Drain wait | Flush | Injected | Overruns | Worst latency | Images | Wall | Result |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| `stall_budget` | 19.44 % | 20.99 % | 0.02 % | 1.89 % | 0.02 % | 19.06 % | 0 | 668.32 ms | 64 of 64 equal the model | 4,415 s | pass |
+| `stall_overrun` | 23.0137 % | 24.39 % | 0.02 % | 1.76 % | 0.00 % | 22.60 % | 1 | 751.58 ms | 48 of 48 equal the model | 3,751 s | pass, rotation 10 refused |
+| `stall_overrun_third` | 26.76 % | 27.97 % | 0.02 % | 1.62 % | 0.01 % | 26.32 % | 1 | 793.71 ms | 48 of 48 equal the model | 3,786 s | pass, rotation 9 refused, 10 admitted |
+
+From `build/long/stall_budget.log`:
+
+    === rotation 10 complete at 3338.948 ms (wall 4415 s): last view 2670.775 ms, last slice out 3338.948 ms, latency 668.17 ms (target 800 ms); 16 of 16 images compared, 0 pixels differ
+    rotation 9: 16 slices in 666.7 ms (24.00 /s delivered); busy 99.5% of proc cycles; capacity 24.11 slices/s of busy time at 90 MHz
+    rotation 9: stall 21.00% of busy lane cycles (budget 21.0%): load wait 0.02%, drain wait 1.90%, flush 0.02%, injected 19.06%, other 0.00%
+    whole run: stall 20.99% of busy lane cycles (budget 21.0%): load wait 0.02%, drain wait 1.89%, flush 0.02%, injected 19.06%, other 0.00%
+    whole run: stall without the injected part 1.93% of busy lane cycles; injected in 19.4400% of the cycles in which a pixel was ready
+    ROWS_RECEIVED 46080, ROWS_KEPT 46080, ROWS_WRITTEN 46080, ROWS_LOST 0, CRC_ERRORS 0, LENGTH_ERRORS 0, DROPPED_ROTATIONS 0, OVERRUNS 0, READY_ROTATIONS 4, SLICES_DONE 64, BUSY_CYCLES 238900028, LANE_CYCLES 188743680, STALL_LOAD 55502, STALL_DRAIN 4518450, STALL_FLUSH 35880, STALL_INJECT 45545892
+    images: 64 complete, 64 compared with the model, 0 pixels differ
+    rotations complete: 4 of 4, worst latency 668.32 ms (target 800 ms)
+    RESULT PASS
+
+At the budget the backprojector is busy 99.5 % of the time in steady state
+and delivers exactly 24.00 slices per second, against a capacity of 24.11
+per second of busy time. Rotations 8 and 9 stall 21.00 % and rotation 10
+20.98 %. The whole run gives 20.995 % (1 - 188,743,680 / 238,900,028), which
+is the 21.0 % of the budget to its one decimal. The latency of every
+rotation is 668.2 to 668.3 ms, against the specification's worst case of
+668.4 ms at 21.0 % and the 800 ms target, and the injector held exactly
+19.4400 % of ready cycles (45,545,892 of 234,289,572). No row, frame or image
+was lost, the SDRAM model saw no timing violation, and the memory block's
+longest waits stayed at 271 cycles for rows and 997 for segments.
+
+From `build/long/stall_overrun.log`:
+
+    2004.146 ms: SLICES_DONE 30 READY_ROTATIONS 2 OVERRUNS 0 DROPPED_ROTATIONS 0 ROWS_LOST 0, stall so far 24.39% (load wait 0.02%, drain wait 1.77%, injected 22.60%)
+    2054.146 ms: OVERRUNS now 1, DROPPED_ROTATIONS 0
+    === rotation 8 complete at 2062.384 ms (wall 2770 s): last view 1337.442 ms, last slice out 2062.384 ms, latency 724.94 ms (target 800 ms); 16 of 16 images compared, 0 pixels differ
+    rotation 8: 16 slices in 693.4 ms (23.07 /s delivered); busy 100.0% of proc cycles; capacity 23.07 slices/s of busy time at 90 MHz
+    === rotation 9 complete at 2755.691 ms (wall 3751 s): last view 2004.109 ms, last slice out 2755.691 ms, latency 751.58 ms (target 800 ms); 16 of 16 images compared, 0 pixels differ
+    whole run: stall 24.39% of busy lane cycles (budget 21.0%): load wait 0.02%, drain wait 1.76%, flush 0.00%, injected 22.60%, other 0.00%
+    ROWS_RECEIVED 46080, ROWS_KEPT 34560, ROWS_WRITTEN 34560, ROWS_LOST 0, CRC_ERRORS 0, LENGTH_ERRORS 0, DROPPED_ROTATIONS 0, OVERRUNS 1, READY_ROTATIONS 3, SLICES_DONE 48, BUSY_CYCLES 187222507, LANE_CYCLES 141557760, STALL_LOAD 36790, STALL_DRAIN 3302630, STALL_FLUSH 8970, STALL_INJECT 42316201
+    images: 48 complete, 48 compared with the model, 0 pixels differ
+    overrun run: 3 of 4 rotations admitted, refused: 10, complete after the overrun was read: 8 9
+    RESULT PASS
+
+A slice takes 43.34 ms at 24.39 %. Rotation 7 was done at about 1,366 ms, so
+rotation 8 started then and had 14 slices done at rotation 10's index pulse
+(2,004 ms), where the specification's arithmetic gives 14.76. With rotation
+9 holding 16 areas, 15 were free and rotation 10 was refused, as the
+specification has it. Its 11,520 rows were received and not kept, so
+`ROWS_KEPT` is three rotations' worth. Rotations 8 and 9 completed after the
+overrun and every one of their images equals the model, no row or frame was
+lost and no rotation dropped. The latency grows by 26.7 ms per rotation
+(16 x 43.34 ms - 666.7 ms), to 751.6 ms for rotation 9, which the overrun run
+does not judge.
+
+### A refused rotation followed by an admitted one
+
+At 24.39 % the refused rotation is the last of the stimulus. A third run
+stalls above the 26.26 % at which the third rotation is refused, so that the
+fourth is admitted at its own index pulse after the refusal. We took 28 %
+in all and the natural part measured in `stall_overrun` (1.79 % of busy
+cycles, N / U = 0.0237), which gives p = 26.76 %.
+
+    NAME=stall_overrun_third tb/long/run.sh 4 --inject-stall 26.76 --expect-overrun
+
+From `build/long/stall_overrun_third.log` (3,786 s wall):
+
+    1304.146 ms: SLICES_DONE 13 READY_ROTATIONS 1 OVERRUNS 0 DROPPED_ROTATIONS 0 ROWS_LOST 0, stall so far 27.97% (load wait 0.02%, drain wait 1.63%, injected 26.32%)
+    1354.154 ms: OVERRUNS now 1, DROPPED_ROTATIONS 0
+    === rotation 8 complete at 2131.154 ms (wall 2551 s): last view 1337.442 ms, last slice out 2131.154 ms, latency 793.71 ms (target 800 ms); 16 of 16 images compared, 0 pixels differ
+    === rotation 10 complete at 3403.295 ms (wall 3786 s): last view 2670.775 ms, last slice out 3403.295 ms, latency 732.52 ms (target 800 ms); 16 of 16 images compared, 0 pixels differ
+    whole run: stall 27.97% of busy lane cycles (budget 21.0%): load wait 0.02%, drain wait 1.62%, flush 0.01%, injected 26.32%, other 0.00%
+    ROWS_RECEIVED 46080, ROWS_KEPT 34560, ROWS_WRITTEN 34560, ROWS_LOST 0, CRC_ERRORS 0, LENGTH_ERRORS 0, DROPPED_ROTATIONS 0, OVERRUNS 1, READY_ROTATIONS 3, SLICES_DONE 48, BUSY_CYCLES 196521407, LANE_CYCLES 141557760, STALL_LOAD 39019, STALL_DRAIN 3184836, STALL_FLUSH 17940, STALL_INJECT 51721540
+    images: 48 complete, 48 compared with the model, 0 pixels differ
+    overrun run: 3 of 4 rotations admitted, refused: 9, complete after the overrun was read: 7 8 10
+    RESULT PASS
+
+A slice takes 45.5 ms, so rotation 7 had 14 slices done at rotation 9's
+index pulse (1,337.5 ms) and rotation 9 was refused. Rotation 10 was
+admitted at its own pulse, waited for its last row, and
+came out 732.5 ms after its last view with every image equal to the model.
+Rotation 8 came out 793.7 ms after its last view, because it started only
+when rotation 7 was done, 6.3 ms inside the 800 ms target.
+
+### The injector switched off
+
+`long4` was run from the same simulator without the option
+(`NAME=long4 tb/long/run.sh 4`, 4,092 s to rotation 10). Its counters equal
+those of `final_100390d` cycle for cycle (`BUSY_CYCLES` 193,910,152,
+`STALL_LOAD` 54,999, `STALL_DRAIN` 5,074,969, `STALL_FLUSH` 35,880), with
+`STALL_INJECT` 0, a stall of 2.66 %, a worst latency of 543.38 ms and 64 of
+64 images equal to the model.
+
+### Checks of the new parts
+
+`tb/long/run.sh check` passes with two new rows that must fail,
+`--inject-stall 100` and `--inject-stall -1` (both stop with `FATAL`), and a
+new passing row, the mid case with `--inject-stall 20`, whose 4 images equal
+the model and whose injector held 19.99 % of ready cycles (2,047 of 10,239;
+the phase of the last cycle is left over). The old `bad_overrun` row now
+fails on two counts, no overrun and no rotation completed after one.
+
+The injector and its counter sit inside `ifndef SYNTHESIS`, and the new CI
+stage `injector` runs `flow/check_injector.py` on the full-size netlist. It
+fails if a module, port, cell, cell type or net name contains "inject", and
+also when the netlist is missing, cannot be parsed, or has no net of the
+issue stage to judge. On the netlist of this tree:
+
+    check_injector: no injector name among 111363 cells and 56924 nets of fbp_top (134 issue-stage nets)
+    injector: tests/cases/injector/planted.json rejected as expected (check_injector: FAIL, 1 injector names in tests/cases/injector/planted.json)
+    injector: build/injector_missing.json rejected as expected (check_injector: cannot read build/injector_missing.json as a netlist with module fbp_top ([Errno 2] No such file or directory: 'build/injector_missing.json'))
+
+`planted.json` is a small netlist of the issue stage's grant path with one
+injector net. A truncated JSON file was also rejected when run by hand. A
+netlist synthesized with `SYNTHESIS` undefined for `bp_issue` cannot be
+made, because yosys stops at the plusarg (`Can't resolve function name
+'\$value$plusargs'`). The synthesized design of this tree has the same
+111,363 cells, cell for cell by type and by unit, as commit af1fa18
+synthesized from a clean export, and one wire more (`issue_ready`, the
+renamed term of the issue condition).
+
+### What these runs do not show
+
+* The check that a rotation completing after the overrun equals the model
+  was not seen to fail on a bad image, which would need a third full-length
+  run of about an hour. The image comparison it reads is the one that
+  `bad_image` shows failing.
+* With four rotations the overrun at 24.39 % falls on the last rotation, so
+  no rotation is admitted after the refused one in `stall_overrun`. Only
+  `stall_overrun_third` shows that, at 27.97 %, and it is not part of
+  `make long-run`.
+* The measured injected share is printed but not checked against the
+  option.
