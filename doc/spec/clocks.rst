@@ -101,8 +101,8 @@ dedicated PLL input.
      -
      - CLKOS, 125 MHz
      - 5
-     - 4, 0
-     - 0 degrees
+     - 6, 4
+     - 180 degrees
    * -
      -
      -
@@ -118,10 +118,9 @@ dedicated PLL input.
 output's phase is its CPHASE + FPHASE / 8 VCO periods less those of CLKOP,
 the feedback output, which is aligned to the input. So CLKOS2 is one coarse
 and two fine steps late, 1.25 periods of 1.6 ns or 2.0 ns, a quarter of the
-8 ns period. CLKOS has the same setting as CLKOP, so the SDRAM
-clock leaves in phase with ``mem_clk``. The SDRAM I/O budget
-(``memory.rst``) needs it 180 degrees late, which is CPHASE 6 and FPHASE 4,
-so this setting and the budget disagree.
+8 ns period. CLKOS is two coarse and four fine steps late (CPHASE 6,
+FPHASE 4), 2.5 periods or 4.0 ns, so the SDRAM clock leaves 180 degrees
+behind ``mem_clk`` as the SDRAM I/O budget (``memory.rst``) needs.
 
 The LPF constrains ``clk_25m`` (25 MHz), ``link_clk_p`` (200 MHz) and
 ``rgmii_rxc`` (125 MHz) as ports and ``proc_clk`` (90 MHz), ``mem_clk``

@@ -463,24 +463,25 @@ later by some amount adds that amount to the command setup margin and to
 the read hold margin, and takes it from the command hold and read setup
 margins.
 
-The top level does not give sdram_clk this phase yet. ``mem_pll`` has
-CLKOS_CPHASE 4 and CLKOS_FPHASE 0, the same as CLKOP, so sdram_clk leaves in
-phase with mem_clk (``clocks.rst``, Clocks). With the figures above a
-command launched at 0 ns reaches the part with the edge that samples the
-one before it, and the edge that should take it arrives 10.8 to 12.5 ns
-later, when the next command can already be there, so the command hold
-margin is 10.8 - 12.5 - 0.8 = -2.5 ns. A read's data are valid
-at our pins from L + 34.4 to L + 37.6 ns, between the capture edges at
-L + 32 ns (setup margin -2.9 ns) and L + 40 ns (hold margin -3.2 ns), so no
-value of ``CAPTURE`` fits. The 180 degree phase is CLKOS_CPHASE 6 and
-CLKOS_FPHASE 4 (2.5 periods of the 625 MHz VCO), and ``CAPTURE`` stays 5.
+``mem_pll`` gives sdram_clk this phase with CLKOS_CPHASE 6 and CLKOS_FPHASE 4
+against CLKOP_CPHASE 4, that is 2.5 periods of the 625 MHz VCO, and
+``CAPTURE`` is 5. An earlier top level had CLKOS set like CLKOP, so
+sdram_clk left in phase with mem_clk. With the figures above the command
+hold margin was then 10.8 - 12.5 - 0.8 = -2.5 ns, and a read's data, valid
+at our pins from L + 34.4 to L + 37.6 ns, fell between the capture edges at
+L + 32 ns and L + 40 ns, so no value of ``CAPTURE`` fitted.
 
 The unit testbench runs the budget's corners (tCO 2.5 ns with 0.3 ns
 traces, and 4.0 ns with 0.5 ns traces), and its model checks tIS and tIH at
 the part's pins on every edge. It delays sdram_clk by half a period itself
 instead of using the PLL, so it does not see the PLL setting. The top-level
-testbench uses the PLL model, but its SDRAM model does not check setup and
-hold, so neither bench catches the phase above.
+testbench uses the PLL model and measures the delay from mem_clk to
+sdram_clk at the pins once the PLL locks, failing outside 3.9 to 4.1 ns. Its
+SDRAM model does not check setup and hold, but it returns read data 4.2 ns
+later than at the part (tCO 3.2 ns and 0.5 ns each way, the unit bench's
+figures), so ``CAPTURE`` 5 takes the right word only with the 180 degree
+phase. Before that delay was added, the model returned data with no board
+delay, and the in-phase setting happened to capture correctly.
 
 Reports and completions
 -----------------------

@@ -382,6 +382,15 @@ module mem_sdram #(
   (* syn_useioff = 1 *) reg [31:0] capture_io;
   reg [31:0] capture_q;
 
+  // The pins read command inhibit, masked and not driven from configuration
+  // on, because sdram_clk (180 degrees behind) can rise before the first
+  // mem_clk edge loads these flops.
+  initial begin
+    cmd_io = 4'b1111;
+    dqm_io = 4'b1111;
+    oe_n_io = 32'hFFFF_FFFF;
+  end
+
   genvar i;
   generate
     for (i = 0; i < 4; i = i + 1) begin : cmd_flops

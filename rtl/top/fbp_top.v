@@ -73,9 +73,10 @@ module fbp_top #(
         .CLKOS3(), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
-    // 25 MHz x 5 = 125 MHz, VCO 625 MHz; CLKOS is the SDRAM clock, whose
-    // phase is set by the I/O budget, and CLKOS2 the RGMII transmit clock
-    // at 90 degrees (1.25 VCO periods: one coarse step and two fine steps)
+    // 25 MHz x 5 = 125 MHz, VCO 625 MHz; CLKOS is the SDRAM clock at 180
+    // degrees, as the I/O budget needs (2.5 VCO periods: two coarse steps and
+    // four fine steps), and CLKOS2 the RGMII transmit clock at 90 degrees
+    // (1.25 VCO periods: one coarse step and two fine steps)
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
@@ -83,7 +84,7 @@ module fbp_top #(
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
         .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(4), .CLKOS_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(6), .CLKOS_FPHASE(4),
         .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(5), .CLKOS2_CPHASE(5), .CLKOS2_FPHASE(2)
     ) mem_pll (
         .CLKI(clk_25m), .CLKFB(mem_clk), .CLKOP(mem_clk), .CLKOS(sdram_clk_src),

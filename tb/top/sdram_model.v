@@ -34,7 +34,10 @@ module sdram_model #(
     parameter integer REF_SLACK   = 8,
     parameter real    T_POWERUP   = 200000.0,
     parameter real    T_AC        = 5.4,
-    parameter real    T_OH        = 2.5
+    parameter real    T_OH        = 2.5,
+    // the FPGA's output delay and both traces, by which the part's read data
+    // reach the FPGA's pins later than the part's own clock edge there
+    parameter real    T_BOARD     = 0.0
 ) (
     input         clk,
     input         cke,
@@ -503,10 +506,15 @@ module sdram_model #(
         dq_drive = 4'h0;
     end
 
+    wire [31:0] dq_late;
+    wire [3:0]  drive_late;
+    assign #(T_BOARD) dq_late = dq_out;
+    assign #(T_BOARD) drive_late = dq_drive;
+
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : out_byte
-            assign dq[8*lane +: 8] = dq_drive[lane] ? dq_out[8*lane +: 8] : 8'bz;
+            assign dq[8*lane +: 8] = drive_late[lane] ? dq_late[8*lane +: 8] : 8'bz;
         end
     endgenerate
 

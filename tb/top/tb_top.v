@@ -127,7 +127,8 @@ module tb_top #(
     );
 
     // SDRAM, with the FAST_SIM power-up wait
-    sdram_model #(.POOL_PAGES(POOL_PAGES), .AREA_PAGES(VIEWS), .T_POWERUP(2000.0)) memory (
+    // board delay of the SDRAM I/O budget: tCO 3.2 ns and 0.5 ns each way
+    sdram_model #(.POOL_PAGES(POOL_PAGES), .AREA_PAGES(VIEWS), .T_POWERUP(2000.0), .T_BOARD(4.2)) memory (
         .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
         .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
         .dqm(sdram_dqm), .dq(sdram_dq)
