@@ -12,22 +12,26 @@ BLOCKS = ["DP16KD", "MULT18X18D"]
 # tiles at more than the device's 72 % flop fill.
 REGIONS = [
     ("filter", 2, 2, 90, 36, ["core.filter."], BLOCKS),
-    ("network", 72, 2, 124, 24, ["core.network.", "core.rx_reg_xing."], None),
+    # the pair input's handshake and its wide enables stay by the input buffer
+    ("filter_input", 2, 2, 90, 36, ["core.filter.in_", "core.filter.flt_"], None),
+    ("network", 72, 2, 124, 24, ["core.network.", "core.rx_reg_xing.", "net_reset.", "eth_rx_reset."], None),
     ("engine0", 2, 17, 62, 57, ["core.backprojector.engines[0]."], BLOCKS),
     ("engine1", 63, 17, 124, 57, ["core.backprojector.engines[1]."], BLOCKS),
     ("engine2", 2, 46, 62, 81, ["core.backprojector.engines[2]."], BLOCKS),
     ("engine3", 63, 46, 124, 81, ["core.backprojector.engines[3]."], BLOCKS),
-    ("link", 2, 38, 30, 69, ["link.receiver.", "core.link_xing.", "core.link_gate.", "core.link_reg_xing."], None),
+    ("link", 2, 38, 30, 69, ["link.receiver.", "core.link_xing.", "core.link_gate.", "core.link_reg_xing.",
+                             "link_reset."], None),
     ("front", 2, 58, 50, 93, ["core.front."], None),
     ("loader", 35, 35, 90, 70, ["core.backprojector.", "core.backprojector.loader.",
                                 "core.backprojector.issue."], None),
     ("sequencer", 70, 60, 124, 93, ["core.sequencer.", "core.proc_reg_xing.", "core.report_xing.",
                                     "core.release_xing."], None),
     ("output", 41, 56, 100, 93, ["core.backprojector.packer.", "core.backprojector.scaler.",
-                                 "core.image_xing.", "core.image_skid.", "core.image_gate."], None),
+                                 "core.image_xing.", "core.image_gate."], None),
     ("memory", 100, 25, 124, 80, ["core.memory.", "core.mem_reg_xing.", "core.row_xing.", "core.row_gate.",
                                   "core.seg_req_xing.", "core.seg_rsp_xing.", "core.segment_gate.",
-                                  "core.segment_skid."], None),
+                                  "core.segment_skid.", "core.image_skid.", "core.image_xing.rd_",
+                                  "core.image_xing.block", "mem_reset."], None),
 ]
 
 # I/O cells, PLLs, clock buffers and edge clocks stay free

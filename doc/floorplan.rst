@@ -52,7 +52,7 @@ Regions
    * - ``link``
      - (2, 38) to (30, 69)
      - every cell
-     - link receiver, link crossing, its start gate and register crossing
+     - link receiver, link crossing, its start gate and register crossing, link reset synchronizer
      - beside the link pins of bank 6 on the left edge
    * - ``front``
      - (2, 58) to (50, 93)
@@ -64,6 +64,11 @@ Regions
      - block RAM and multipliers
      - filter
      - top left, on multiplier rows 10 and 34 and block RAM row 22, above the engines
+   * - ``filter_input``
+     - (2, 2) to (90, 36)
+     - every cell
+     - the filter's pair input (``in_`` and ``flt_`` cells)
+     - by the input buffer, so that the input handshake and its wide enables stay in one place
    * - ``engine0``, ``engine1``
      - (2, 17) to (62, 57), (63, 17) to (124, 57)
      - block RAM and multipliers
@@ -82,7 +87,7 @@ Regions
    * - ``output``
      - (41, 56) to (100, 93)
      - every cell
-     - scaler, packer, image crossing with its gate and skid buffer
+     - scaler, packer, write side of the image crossing and its gate
      - between the engines and the memory unit
    * - ``sequencer``
      - (70, 60) to (124, 93)
@@ -92,12 +97,12 @@ Regions
    * - ``memory``
      - (100, 25) to (124, 80)
      - every cell
-     - memory unit, memory register crossing, row and segment crossings with their gates and skid buffer
+     - memory unit, memory register crossing, row and segment crossings with their gates, the three skid buffers, the read side and block RAM of the image crossing, the memory reset synchronizer
      - beside the SDRAM pins of banks 2 and 3 on the right edge, below the network region
    * - ``network``
      - (72, 2) to (124, 24)
      - every cell
-     - network unit and the receive register crossing
+     - network unit, the receive register crossing, the network and receive reset synchronizers
      - under the RGMII pins of bank 1 on the top edge
 
 The tile engines and the filter are held by their block RAMs and
@@ -117,7 +122,21 @@ every block RAM and multiplier site, which the script decides by a maximum
 flow over the overlapping tiles. It stops the run if either limit is
 broken. Each constrained cell carries the attribute ``FLOORPLAN_REGION``
 into the netlist that nextpnr writes, where ``flow/check_floorplan.py``
-finds any cell placed outside its region.
+finds the cells placed outside their region.
+
+The static placer treats the regions as strong but not absolute. On run 8
+it left 5 to 26 cells per seed outside their regions, up to 10 tiles past an
+edge, one of them a block RAM of the front end. The check therefore fails a
+seed only when a block RAM or multiplier of a tile engine is outside its
+region (design review R7 needs the lanes by their banks and multipliers) or
+any cell is more than 10 tiles out.
+
+The image crossing is split by clock. Its write side stays with the packer,
+and its read side, its block RAM and the image skid buffer sit in the memory
+region with the memory reset synchronizer. On run 8 the read handshake ran
+from the reset synchronizer, placed 45 rows away, through the skid buffer's
+ready and back across the tall output region, and limited mem_clk on three
+seeds (``runs/pnr_run8.md``).
 
 Run 7 (``runs/pnr_final.md``) was routed without these regions, so no
 figure of run 7 depends on them.
