@@ -12,8 +12,8 @@ RTL       = $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
 LPF       = constraints/fbp.lpf
 NETLIST   = $(BUILD)/synth/fbp_top.json
 
-.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins injector mutants full pnr timing \
-        bitstream long-run smoke smoke-full four-state coverage model clean
+.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins injector mutants full full-route \
+        pnr timing bitstream long-run smoke smoke-full four-state coverage model clean
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
@@ -68,8 +68,33 @@ mutants: synth
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
 
-full: synth pnr timing bitstream long-run smoke smoke-full four-state coverage
-	@echo "full: all stages passed"
+# Synthesis first, then the route chain beside the simulations. Each stage
+# writes its log to $(BUILD)/full and its wall time to times.txt.
+FULL_LOG  = $(BUILD)/full
+FULL_JOBS ?= 6
+
+full:
+	@mkdir -p $(FULL_LOG)
+	@: > $(FULL_LOG)/times.txt
+	@echo "full: commit $$(git rev-parse --short HEAD 2> /dev/null || echo unknown)$$(git status --porcelain 2> /dev/null \
+	    | grep -q . && echo ', with local changes')" | tee $(FULL_LOG)/commit.txt
+	@$(MAKE) --no-print-directory timed-synth
+	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) full-route timed-long-run timed-smoke timed-smoke-full \
+	    timed-four-state timed-coverage; status=$$?; cat $(FULL_LOG)/times.txt; \
+	if [ $$status -eq 0 ]; then echo "full: all stages passed"; else echo "full: FAILED"; exit 1; fi
+
+# the bitstream is packed only from a route that met the release rule
+full-route:
+	@$(MAKE) --no-print-directory timed-pnr
+	@$(MAKE) --no-print-directory timed-timing
+	@$(MAKE) --no-print-directory timed-bitstream
+
+timed-%:
+	@mkdir -p $(FULL_LOG)
+	@start=$$(date +%s); echo "full: $* started $$(date -u +%H:%M:%S)"; \
+	if $(MAKE) --no-print-directory $* > $(FULL_LOG)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "$* $$result $$(( $$(date +%s) - start )) s" | tee -a $(FULL_LOG)/times.txt; \
+	[ $$result = passed ]
 
 pnr: synth
 	@if $(PYTHON) flow/check_floorplan.py --placed tests/cases/floorplan/outside.json > $(BUILD)/floorplan_bad.log \
