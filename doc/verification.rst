@@ -86,7 +86,8 @@ Running it
 ==========
 
 ``tb/top/run.sh BUILD MODE`` builds one simulator image per case and runs
-the scenarios four at a time (``JOBS``). Every run has its own directory
+the scenarios four at a time, or six in the ``ci`` and ``coverage`` modes,
+slowest first (``JOBS``). Every run has its own directory
 under ``BUILD/run`` with its log. The script exits nonzero if any scenario
 fails, has no result, or could not be built. ``CASES`` and ``DUT`` can point
 it at other cases or a partial design.
@@ -158,7 +159,11 @@ Each scenario starts the same way. The reset button is released, the bench
 waits for PLL lock, SDRAM initialisation and link word lock on the LEDs,
 the host checks the ARP reply and the ``ID`` register, sets the image
 destination, loads the case's registers in runs of up to 256 words and sets
-``RUN``.
+``RUN``. In every RTL run the bench also checks that ``sdram_clk`` rises
+3.9 to 4.1 ns after mem_clk at the pins once the PLL locks, and its SDRAM
+model returns read data with the budget's 4.2 ns of board delay
+(``memory.rst``, SDRAM I/O timing budget), so the capture cycle is checked
+with the phase the board will have.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +276,15 @@ destination, loads the case's registers in runs of up to 256 words and sets
        the peak). The header flags of every image row and the ``SAT``
        registers after the last rotation must equal the model, and the run
        fails unless the counts are nonzero and some rows are flagged.
+     -
+   * - ``saturation_rotations``
+     - small_sat
+     - Three passes of the case with the ``SAT`` registers read about every
+       6.6 us. A read counts only when ``SAT_ROTATION`` agrees before, during
+       and after it, and its counts must be those of the rotation it names,
+       which must have sent all its slices. Each register must read zero in
+       the first answered read after a processing reset of its own, and a
+       rotation dropped for a CRC error must never reach the registers.
      -
 
 The first-cycle access
