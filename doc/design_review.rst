@@ -116,4 +116,16 @@ that covers it. A row stays open until that test exists and passes.
      - The interface states the stopped rule (``STATUS`` bit 1).
      - ``doc/interface.rst``
      - closed
+   * - F5
+     - ``mem_pll`` gave sdram_clk the phase of mem_clk, while the SDRAM I/O budget needs it 180 degrees behind. With the budget's figures the command hold margin is -2.5 ns and no capture cycle fits a read. The top-level SDRAM model returned read data with no board delay, so every bench passed.
+     - serious
+     - CLKOS at CPHASE 6, FPHASE 4. The command, mask and enable pin flops start at inhibit, masked and not driven, because the first sdram_clk edge can now come before the first mem_clk edge.
+     - every RTL run of the top-level bench measures sdram_clk at 3.9 to 4.1 ns behind mem_clk at the pins (seen failing on the old setting), and its SDRAM model adds the unit bench's 4.2 ns of board delay to read data, so the capture cycle is checked at the board's phase (``doc/spec/memory.rst``)
+     - closed
+   * - F6
+     - Outside the input class of the specification (30 fins of 4 x 400 pixels give 7.4 % RMS) the pipeline clamps in the transforms and ships a wrong image with no sign of it.
+     - serious
+     - Every clamping stage counts its events per rotation (``SAT_CORRECTION`` to ``SAT_SCALER``, ``SAT_ROTATION``), and bits 7 and 6 of byte 4 of every image packet flag a slice that clamped before or in the scaler, so the host can mark it. The image is still wrong outside the class.
+     - top-level scenarios ``saturation`` and ``saturation_rotations`` on ``small_sat`` against the model, the normal cases reading zero except five scaler clamps of ``row768``; hand-worked counts in the front-end, filter and scaler benches
+     - closed: reported, not corrected
 
