@@ -3,8 +3,9 @@
 BUILD   ?= build
 PYTHON  ?= python3
 SEEDS   ?= 1 2 3 4
-# the seed whose routed design ships; seed 4 met every clock on the last run
-SEED    ?= 4
+# the seed whose routed design ships; seed 4 did not finish placement in the
+# release run of commit 5abc686, and seed 1 met every clock and hold there
+SEED    ?= 1
 JOBS    ?= 4
 
 RTL_DIRS  = rtl/common rtl/link rtl/front rtl/filter rtl/bp rtl/mem rtl/net rtl/seq rtl/top
@@ -96,6 +97,7 @@ timed-%:
 	echo "$* $$result $$(( $$(date +%s) - start )) s" | tee -a $(FULL_LOG)/times.txt; \
 	[ $$result = passed ]
 
+# a committed seed without a route is left to the timing stage to judge
 pnr: synth
 	@if $(PYTHON) flow/check_floorplan.py --placed tests/cases/floorplan/outside.json > $(BUILD)/floorplan_bad.log \
 	    || ! grep -q "1 outside their region" $(BUILD)/floorplan_bad.log; then \
@@ -103,7 +105,9 @@ pnr: synth
 	else echo "pnr: block RAM outside its region rejected as expected"; fi
 	flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr "$(SEEDS)"
 	$(PYTHON) flow/unit_utilization.py --stat $(BUILD)/synth/stat_units.txt --markdown $(BUILD)/pnr/units.md
-	$(PYTHON) flow/placement_png.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json --png $(BUILD)/pnr/placement.png
+	@if [ -f $(BUILD)/pnr/seed$(SEED)/routed.json ]; then \
+	    $(PYTHON) flow/placement_png.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json --png $(BUILD)/pnr/placement.png; \
+	else echo "pnr: committed seed $(SEED) has no route, no placement picture"; fi
 
 timing: pnr
 	$(PYTHON) flow/summary.py --pnr $(BUILD)/pnr --seeds "$(SEEDS)" --committed $(SEED) \
