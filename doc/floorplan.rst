@@ -138,15 +138,20 @@ from the reset synchronizer, placed 45 rows away, through the skid buffer's
 ready and back across the tall output region, and limited mem_clk on three
 seeds (``runs/pnr_run8.md``).
 
-Run 7 (``runs/pnr_final.md``) was routed without these regions, so no
-figure of run 7 depends on them.
+Run 7 (``runs/pnr_final.md``) was routed without these regions. Runs 8 to
+10 and the release run were routed with them (``runs/pnr_run8.md`` to
+``runs/pnr_run10.md``, ``runs/release_1.0.md``). On run 7's netlist the
+regions narrowed the spread of mem_clk between the four seeds from 46.8 to
+16.7 MHz and of proc_clk from 12.1 to 7.9 MHz, and on the release run the
+three seeds that placed span 11.3 MHz on mem_clk and 6.3 MHz on proc_clk.
 
 Room for the fan-beam upgrade
 =============================
 
 The upgrade adds a rebinning unit of at most 5,400 LUTs, with its tables on
-chip. The device's totals are nextpnr's, and the design's are those of run 7
-on commit 100390d, which are the same on all four seeds.
+chip. The device's totals are nextpnr's, and the design's are those of the
+release run on commit 5abc686 (seed 3; the packed counts are the same on
+every seed that placed).
 
 .. list-table:: Resources of the LFE5U-85F after the shipping image
    :header-rows: 1
@@ -157,12 +162,12 @@ on commit 100390d, which are the same on all four seeds.
      - Spare
    * - LUT4 sites (``TRELLIS_COMB``)
      - 83,640
-     - 53,773 (64.3 %)
-     - 29,867
+     - 58,496 (69.9 %)
+     - 25,144
    * - Flops (``TRELLIS_FF``)
      - 83,640
-     - 59,939 (71.7 %)
-     - 23,701
+     - 62,412 (74.6 %)
+     - 21,228
    * - Block RAM (``DP16KD``)
      - 208
      - 169 (81.2 %)
@@ -180,21 +185,23 @@ on commit 100390d, which are the same on all four seeds.
      - 7
      - 49
 
-Synthesis counts 50,183 LUTs for the same netlist (two per carry cell and
+Synthesis counts 54,640 LUTs for the same netlist (two per carry cell and
 four per distributed RAM cell), so nextpnr's packed cells are about 7 %
 more than the synthesis count. At that ratio the upgrade's 5,400 LUTs take
-about 5,800 sites and bring the device to about 71 % of its LUT sites.
+about 5,800 sites and bring the device to about 77 % of its LUT sites.
+Run 7 (commit 100390d) used 53,773 sites; the clamp counters and the
+pipeline stages since then took about 4,700 more.
 
 39 block RAMs are spare against the 40 that the architecture keeps for the
 upgrade, because the shipping image uses 169 where its unit table planned
-168 (synthesis statistics of run 7, ``flow/unit_utilization.py``).
+168 (synthesis statistics of the release run, ``flow/unit_utilization.py``).
 
 .. list-table:: Block RAM by unit
    :header-rows: 1
 
    * - Unit
      - Planned
-     - Run 7
+     - Release run
    * - link receiver
      - 4
      - 0

@@ -467,12 +467,14 @@ any flop of one clock from any flop of another and compares it with the
 bound of the pair in ``flow/crossings.json``. A pair of clocks with a path
 and no bound fails, so a new crossing cannot pass unlisted.
 
-The figures below are from run 7 on commit 100390d (``runs/pnr_final.md``)
-and will be replaced by the next full-size run. Every crossing is inside
-its bound on all four seeds, the failing seeds 2 and 3 included. The
-reports name ``eth_rx_clk`` after its pin, ``rgmii_rxc``.
+The figures below are from the release run on commit 5abc686
+(``runs/release_1.0.md``). Every crossing is inside its bound on the three
+seeds that routed, seed 2 included, which misses hold. Seed 4 never left
+placement. The reports name ``eth_rx_clk`` after its pin, ``rgmii_rxc``.
+Each figure is the largest arrival over every path between the two clocks,
+so it bounds every crossing of the pair in the list above.
 
-.. list-table:: Bounds and the largest routed delay of run 7 per clock pair (ns), from ``flow/summary.py``
+.. list-table:: Bounds and the largest routed delay of the release run per clock pair (ns), from ``flow/summary.py``
    :header-rows: 1
 
    * - From
@@ -485,203 +487,73 @@ reports name ``eth_rx_clk`` after its pin, ``rgmii_rxc``.
    * - ``link_clk``
      - ``proc_clk``
      - 10.0
-     - 1.02
-     - 1.13
-     - 1.01
-     - 1.41
+     - 1.14
+     - 1.20
+     - 1.00
+     - no route
    * - ``proc_clk``
      - ``link_clk``
      - 10.0
-     - 1.16
      - 1.13
-     - 1.13
+     - 1.14
      - 1.18
+     - no route
    * - ``proc_clk``
      - ``mem_clk``
      - 8.0
-     - 1.91
-     - 1.38
-     - 1.90
+     - 1.67
      - 1.65
+     - 1.42
+     - no route
    * - ``mem_clk``
      - ``proc_clk``
      - 8.0
-     - 1.63
-     - 1.68
-     - 1.70
-     - 1.68
+     - 1.45
+     - 1.45
+     - 1.67
+     - no route
    * - ``link_clk``
      - ``mem_clk``
      - 8.0
-     - 1.29
-     - 1.27
-     - 1.74
-     - 1.64
+     - 4.10
+     - 3.44
+     - 3.47
+     - no route
    * - ``mem_clk``
      - ``link_clk``
      - 8.0
-     - 2.15
-     - 2.40
-     - 1.46
-     - 1.82
+     - 4.62
+     - 4.95
+     - 4.41
+     - no route
    * - ``eth_rx_clk``
      - ``mem_clk``
      - 8.0
-     - 1.15
-     - 1.34
-     - 1.55
-     - 1.27
+     - 1.17
+     - 1.39
+     - 1.44
+     - no route
    * - ``mem_clk``
      - ``eth_rx_clk``
      - 8.0
-     - 1.76
-     - 1.38
-     - 1.19
-     - 1.23
+     - 1.22
+     - 1.44
+     - 1.34
+     - no route
    * - ``link_clk``
      - ``clk_25m``
      - 10.0
-     - 1.12
-     - 1.13
-     - 1.17
-     - 1.15
+     - 1.19
+     - 1.11
+     - 1.14
+     - no route
    * - ``clk_25m``
      - ``link_clk``
      - 10.0
-     - 5.84
-     - 4.81
-     - 3.61
-     - 4.21
-
-The next table splits the same figures by crossing, taking the largest
-arrival at the crossing's own capturing flops in either direction, from the
-same SDF arrival times. The longest paths are the asynchronous reset
-requests into ``link_reset`` and the gearing reset, which start on the
-oscillator at the top edge and end at the left edge.
-
-.. list-table:: Largest routed delay of run 7 per crossing (ns)
-   :header-rows: 1
-
-   * - Crossing
-     - Bound
-     - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 4
-   * - ``link_xing``
-     - 10.0
-     - 1.16
-     - 1.13
-     - 1.13
-     - 1.41
-   * - ``row_xing``
-     - 8.0
-     - 1.24
-     - 1.12
-     - 1.59
-     - 1.40
-   * - ``report_xing``
-     - 8.0
-     - 1.44
-     - 1.38
-     - 1.38
-     - 1.45
-   * - ``seg_req_xing``
-     - 8.0
-     - 1.63
-     - 1.38
-     - 1.90
-     - 1.48
-   * - ``seg_rsp_xing``
-     - 8.0
-     - 1.44
-     - 1.68
-     - 1.45
-     - 1.68
-   * - ``image_xing``
-     - 8.0
-     - 1.35
-     - 1.43
-     - 1.42
-     - 1.35
-   * - ``release_xing``
-     - 8.0
-     - 1.40
-     - 1.17
-     - 1.45
-     - 1.32
-   * - ``network.receive_fifo``
-     - 8.0
-     - 1.14
-     - 1.34
-     - 1.16
-     - 1.27
-   * - ``link_reg_xing``
-     - 8.0
-     - 1.61
-     - 1.57
-     - 1.74
-     - 1.74
-   * - ``proc_reg_xing``
-     - 8.0
-     - 1.91
-     - 1.36
-     - 1.66
-     - 1.65
-   * - ``rx_reg_xing``
-     - 8.0
-     - 1.47
-     - 1.26
-     - 1.55
-     - 1.23
-   * - ``network.registers.in_reset``
-     - 8.0
-     - 1.06
-     - 1.06
-     - 1.33
-     - 1.13
-   * - ``link.receiver.monitor.probe_sync``
-     - 10.0
-     - 1.12
-     - 1.13
-     - 1.17
-     - 1.15
-   * - ``link.receiver.losses_sync``
-     - 10.0
-     - 1.78
-     - 1.39
-     - 1.34
-     - 2.02
-   * - ``rst_req`` into ``link_reset``
-     - 8.0
-     - 2.15
-     - 2.40
-     - 1.46
-     - 1.82
-   * - ``link_clk_bad`` into ``link_reset``
-     - 10.0
-     - 5.84
-     - 4.81
-     - 3.61
-     - 3.67
-   * - ``rst_req`` into ``proc_reset``
-     - 8.0
-     - 1.22
-     - 1.18
-     - 1.20
-     - 1.37
-   * - ``rst_req`` into ``eth_rx_reset``
-     - 8.0
-     - 1.76
-     - 1.38
-     - 1.17
-     - 1.16
-   * - gearing reset into the IDDRX2F cells
-     - 10.0
-     - 1.19
-     - 2.20
-     - 3.25
-     - 4.21
+     - 2.13
+     - 2.57
+     - 1.69
+     - no route
 
 The reset release from ``reset_sync`` is an ordinary path inside its own
 domain and is timed as one. The gearing controls of ``link_monitor``

@@ -8,8 +8,12 @@ view lanes at 90 MHz, and sends the images over gigabit Ethernet, which
 also carries the register bus. The device is an LFE5U-85F, speed grade 8,
 CABGA554. All RTL is Verilog-2005.
 
-This is the shipping image. The fan-beam upgrade is a later, second flash
-image, and only its sizing is covered here.
+This is the shipping image, at release 1.0 in all but its timing rule. Its
+release run (commit 5abc686) passed every simulation stage, and three of
+its four seeds routed with every clock met, but the committed seed never
+finished placement, so release 1.0 is not yet declared (see Open). The
+fan-beam upgrade is a later, second flash image, and only its sizing is
+covered here.
 
 ## Layout
 
@@ -17,67 +21,70 @@ image, and only its sizing is covered here.
 |---|---|
 | `rtl/` | the design, one folder per unit; `rtl/top/fbp_top.v` is the top level |
 | `constraints/fbp.lpf` | pins, I/O standards and clocks |
+| `constraints/floorplan.py` | the coarse floorplan, run by nextpnr before placement |
 | `model/` | fixed-point model, double-precision reference, phantoms, test vectors, Murphi models |
 | `tb/` | unit testbenches, the top-level testbench, the full-length run, simulation models of vendor cells |
-| `tests/cases/` | test inputs written by `model/vectors.py`; `tests/mutants.tsv` planted faults |
-| `flow/` | synthesis, place and route, pin, timing and utilisation checks |
-| `doc/` | specification, interface, design review |
+| `tests/cases/` | test inputs written by `model/vectors.py` and the flow checks' bad inputs; `tests/mutants.tsv` planted faults |
+| `flow/` | synthesis, place and route, pin, floorplan, injector, timing and utilisation checks |
+| `doc/` | specification, interface, floorplan, design review, verification |
 | `runs/` | records of the runs that decided something |
+
+The hand-off documents are the pin and bank plan (`doc/spec/pins.rst`), the
+clock and reset plan with the crossing list (`doc/spec/clocks.rst`), the
+floorplan (`doc/floorplan.rst`), the external interface budgets
+(`doc/spec/pins.rst`, `doc/spec/memory.rst`, `doc/spec/network.rst`) and
+the interface (`doc/interface.rst`).
 
 ## Commands
 
 | Command | What it runs |
 |---|---|
-| `make test` | the CI test: lint, model tests, unit testbenches, the top-level testbench, full-size synthesis, packing, pin check, planted faults |
-| `make full` | full-size runs outside CI: place and route on four seeds, bitstream, full-length Verilator run, netlist smoke test, four-state run, coverage |
+| `make test` | the CI test: lint, model tests, unit testbenches, the top-level testbench, full-size synthesis, packing, pin check, injector check, planted faults |
+| `make full` | the release runs outside CI: synthesis, place and route on four seeds with the timing summary and the bitstream, the three full-length Verilator runs, both netlist smoke tests, the four-state run and coverage |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
-`.ci/run` installs what the tests need and runs `make test` stage by stage.
-`make full` stops at its timing stage when the committed seed and one other
-do not both meet every clock, so the later stages then run only by name.
-Build output goes to `build/`.
+`.ci/run` installs what the tests need and runs the stages of `make test`,
+the top-level bench beside the other stages. `make full` runs synthesis and
+then the route chain beside the simulations. Its timing stage reports all
+four seeds and fails unless the committed seed and one other meet every
+clock, crossing bound and lane path and every seed meets hold with the
+skew allowance; the bitstream is then not packed. Build output goes to
+`build/`, and `build/full/times.txt` gives each stage's wall time.
 
 ## Status
 
-The RTL of these figures is commit 100390d. Each figure names its run in
-`runs/`, and runs on earlier commits say so.
+The RTL of every figure below is commit 5abc686, the commit of the release
+run (`runs/release_1.0.md`), unless its run names another commit. Commits
+after it change documents, run records and the place-and-route flow (a
+time limit per seed and the committed seed), not the RTL or the tests.
 
 ### Met
 
 | Target | Result | Run |
 |---|---|---|
-| Model within 0.1 % RMS of full scale against double precision, ellipse phantoms, full size | worst 0.037 % (uniform disc, 481 pixels); the finned phantom 0.021 %; the kernel cut to 513 taps misses (2.60 %) as it must | `runs/model_accuracy.md` |
-| RTL bit-exact with the model on reduced geometries, all 64 lanes | small, mid and row768 (768 channels through the 1,024-point filter) cases bit-exact at the top level, 24 of 24 scenarios passed; filter and backprojector bit-exact in their unit benches up to full size | `runs/top_tb.md` |
-| 24 slices per second at 90 MHz, stall within 21.0 % | 24.01 slices/s delivered in the last rotation, capacity 29.70 slices/s of busy time, stall 2.66 % (drain 2.62 %, load 0.03 %, flush 0.02 %) over four rotations, all 64 images equal to the model | `runs/long_run.md` (`final_100390d`) |
-| Rotation's 16 slices out within 800 ms of its last view | 543.38 ms worst over four rotations | `runs/long_run.md` (`final_100390d`) |
-| No overrun with 33 slice areas | 0 over four rotations | `runs/long_run.md` (`final_100390d`) |
-| Overrun counted when the backprojector falls behind (design review R2) | counted at a 29.4 % effective stall with the row rate raised, and with the backprojector starved of segments (load wait 30.18 %, no row lost, images equal to the model) on commit e724b92's RTL | `runs/long_run.md` (`overrun_rate`, `r2_window12`) |
-| SDRAM traffic about 160 MB/s of 350 usable | 143.9 MB/s measured in steady state; arbiter bounds hold at the upgrade's 265 MB/s in the memory testbench | `runs/long_run.md`, `runs/mem_bandwidth.md` |
-| Lost or corrupt link drops the rotation and resumes at the next index pulse without a reset | CRC error, missing and repeated frames, lost lock and forwarded-clock loss, each in the top-level bench | `runs/top_tb.md` |
-| Each domain's reset alone in mid-traffic, an access in the first cycle after it | link, processing, memory and Ethernet receive resets; R4 and R5 cases | `runs/top_tb.md` |
-| Network receive corner cases | runts, bad FCS, bare preambles, IPv4 options, bad sums and fragments, other ports and addresses, and a full receive crossing, each followed by a good request | `tb/net`, `doc/spec/network.rst` |
-| Protocols model-checked (slice areas, register bridge replay, memory ordering) | all pass in rumur, each flags its planted bugs | `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
+| Model within 0.1 % RMS of full scale against double precision, ellipse phantoms, full size | worst 0.037 % (uniform disc, 481 pixels); the finned phantom 0.021 %; the kernel cut to 513 taps misses (2.60 %) as it must. Run on an earlier commit; the fixed-point arithmetic is unchanged since (the regenerated cases' images are identical) | `runs/model_accuracy.md` |
+| RTL bit-exact with the model on reduced geometries, all 64 lanes | small, mid, row768 and small_sat bit-exact at the top level, 26 of 26 scenarios; filter and backprojector bit-exact in their unit benches up to full size | `runs/release_1.0.md` (coverage stage), CI |
+| 24 slices per second at 90 MHz, stall within 21.0 % | 24.01 slices/s delivered in the last rotation at 2.66 % stall, and 24.01 slices/s with the stall held at 21.0 % by the simulation-only injector (20.99 % over the run), all 64 images equal to the model in both | `runs/release_1.0.md`, `runs/long_run.md` |
+| Rotation's 16 slices out within 800 ms of its last view | 543.38 ms worst at 2.66 % stall, 668.32 ms at the 21.0 % budget | `runs/release_1.0.md` |
+| No overrun with 33 slice areas, up to the stall budget | 0 over four rotations at 2.66 % and at 21.0 % | `runs/release_1.0.md` |
+| Overrun counted when the stall exceeds what the areas absorb (design review R2) | at 27.97 % (23.81 % is the limit over four rotations, `doc/spec/rates.rst`) rotation 9 is refused and counted, and rotations 7, 8 and 10 complete after it, equal to the model | `runs/release_1.0.md` |
+| SDRAM traffic about 160 MB/s of 350 usable | 119.3 MB/s over the full-length run, no timing violation in the SDRAM model; arbiter bounds hold at the upgrade's 265 MB/s in the memory testbench | `runs/release_1.0.md`, `runs/mem_bandwidth.md` |
+| Lost or corrupt link drops the rotation and resumes at the next index pulse without a reset | CRC error, missing and repeated frames, lost lock, forwarded-clock loss and frames paced too close, each in the top-level bench | CI |
+| Each domain's reset alone in mid-traffic, an access in the first cycle after it | link, processing, memory and Ethernet receive resets; R4 and R5 cases; the network bench's receive reset with a full receive crossing | CI |
+| Network receive corner cases | runts and 5- and 6-byte fragments, bad FCS, bare preambles, IHL 0 to 4, IPv4 options, bad sums and fragments, other ports and addresses, a full receive crossing, and a receive reset with the crossing full, each followed by a good request | `tb/net`, CI |
+| Saturation outside the input class is reported | per-stage clamp counts of the last rotation (`SAT_CORRECTION` to `SAT_SCALER`, `SAT_ROTATION`) and per-slice flags in byte 4 of every image packet, equal to the model on `small_sat`; hand-worked counts in the front-end, filter and scaler benches | CI, `doc/interface/processing.rst` |
+| Protocols model-checked (slice areas, register bridge replay, memory ordering) | all pass in rumur, each flags its planted bugs | `make model`, `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
 | Every port has its pin and I/O standard in the planned bank | 84 port bits checked against the package database | `flow/check_pins.py` in CI |
-| CI plants faults, one in the constraints and one in the flow | six faults, all caught | `runs/mutants.md` |
-| Testbench covers 90 % of the RTL's lines | 93.5 % of 3,692 lines over the 24 top-level scenarios | `runs/top_tb.md` |
-| No unknown control output after reset (four-state run) | none, in Icarus on the small case | `runs/top_tb.md` |
-| Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist | `runs/top_tb.md` |
-| CI | 8 stages passed in a clean clone with an empty HOME on commits c7d0248 and a36db0b (the RTL of 100390d), in 22.3 and 20.7 minutes | `.ci/run` |
-| Every clock met at full size, hold too, on the committed seed and one other | met on seeds 4 (committed) and 1 of run 7 | `runs/pnr_final.md` |
-| The bitstream packs | `ecppack --compress` on run 7, seed 4: 1.70 MB | `runs/pnr_final.md` |
+| CI plants faults, one in the constraints and one in the flow | 12 rows: 10 caught, 2 drawn on lines whose text occurs twice and listed as ambiguous | `runs/mutants.md` |
+| The stall injector is absent from the netlist | `flow/check_injector.py` on the full netlist, and it rejects a planted one | CI |
+| Testbench covers 90 % of the RTL's lines | 93.8 % of 3,984 lines over the 26 scenarios | `runs/release_1.0.md` |
+| No unknown control output after reset (four-state run) | none, in Icarus on the small case | `runs/release_1.0.md` |
+| Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.0.md`, `runs/top_tb.md` |
+| CI in about 20 minutes | 9 stages passed in a clean clone with an empty HOME on commit 5abc686 in 18.8 minutes, beside the release run (load 14 to 20); @@CI@@ | `.ci/run` |
+| Every clock met at full size on seeds other than the committed one, with 5 % margin on the fast clocks | seeds 1, 2 and 3 of the release run: proc_clk 100.2 to 106.5 MHz, mem_clk 139.0 to 150.3 MHz; hold with the skew allowance on seeds 1 and 3 | `runs/release_1.0.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | inside its bound on every routed seed, largest 4.95 ns against 8 ns | `runs/release_1.0.md`, `doc/spec/clocks.rst` |
+| The bitstream packs | `ecppack --compress` on seed 3 of the release run, by hand: 1.75 MB | `runs/release_1.0.md` |
 
-### Timing at full size
-
-The last route is run 7 on commit 100390d (`runs/pnr_final.md`). Seeds 1
-and 4 meet every clock: proc_clk 91.6 and 94.3 MHz against 90, mem_clk 134.3
-and 150.6 MHz against 125, link_clk 120.9 and 119.0 MHz against 100, and
-rgmii_rxc 183.8 and 165.6 MHz against 125. Seed 4 is the committed seed, so
-the release rule (the committed seed and one other) is met. Seeds 2 and 3
-miss mem_clk (117.2 and 103.8 MHz) and seed 2 misses proc_clk (82.2 MHz), on
-paths between units that the placer spread across the die. The proc_clk
-margin is thin on the passing seeds (1.8 % and 4.8 %). Hold figures assume
-an ideal clock tree. Earlier runs are in `runs/pnr_run1.md`,
-`runs/pnr_run2.md`, `runs/pnr_run4.md` and `runs/pnr_run6.md`.
 
 ### Open
 
@@ -85,18 +92,21 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Timing margin across seeds | two of four seeds meet every clock on commit 100390d; proc_clk has 1.8 % and 4.8 % of margin on them | the row stream lacks the skid buffer of the image stream, the transmitter's payload index reaches the bridge's response RAM in one cycle, and the sequencer's header admission is about eight LUT levels behind the open flags (`runs/pnr_final.md`, Not yet done) |
+| Release rule: every clock and hold on the committed seed and one other | not met on the release run of 5abc686 | the committed seed 4 never left the static placer's strict legalisation and was stopped after 66 minutes without progress, so the route chain ended before its timing and bitstream stages. Seeds 1 and 3 meet every clock and hold. The flow now stops a seed after three hours and commits seed 1, and the release run must be repeated (`runs/release_1.0.md`) |
+| All four seeds meeting every clock (the aim) | three of four routed and met setup; two of them hold | seed 4 did not place; seed 2 misses hold by 37 ps with the assumed 300 ps skew allowance, on a distributed RAM write address in the filter. Three attempts, each recorded: the pipeline stages of runs 7 and 9, the floorplan of run 8 and its fixes of run 10 |
+| Hold figures | computed from nextpnr's SDF with an assumed 300 ps skew per global clock | nextpnr reports no hold and its SDF gives an ideal clock tree; the allowance is not from a data sheet (`doc/spec/clocks.rst`). The check demands hold on every seed, which is stricter than the specification's rule |
+| Floorplan regions | strong, not absolute | the static placer leaves tens of cells up to 10 tiles outside their regions, which the check allows; region constraints are the likely cause of seed 4's hang, not shown |
 | Full-length run at the fan-beam upgrade's 265 MB/s (design review R3) | not run | the harness drives the shipping load only; the upgrade load ran in the memory testbench |
-| Stall injector on legal clocks (design review R2) | not built | the directed runs raise the row rate or slow mem_clk between row pairs, which is a harness device and not an operating point; holding the segment responses inside the design would need a test hook in the RTL |
 | EBR kept for the fan-beam upgrade | 39 spare against the 40 planned | trigonometric table (4 EBR), packer (2), filter (28 against 26) and correction (26 against 24) |
-| Per-unit LUT estimates of the unit table | link 3,066 against 2,500, filter 11,411 against 9,500, network 4,754 against 3,500, sequencer 3,699 against 1,500 | the total, 50,183, is below the 54,300 of the table; the design is not cut or padded to meet unit estimates |
-| Hold figures | computed from nextpnr's SDF by `flow/sdf_timing.py` | nextpnr-ecp5 reports no hold, and its SDF gives an ideal clock tree (zero skew) |
-| I/O timing budgets (LVDS, SDRAM, RGMII) | worked by hand | part and board figures are assumed; the RGMII receive hold margin is 0.1 ns |
+| Per-unit LUT estimates of the unit table | link 3,305 against 2,500, filter 12,976 against 9,500, network 4,762 against 3,500, sequencer 5,928 against 1,500; total 54,640 against 54,300 | the clamp counters added 2,200 LUTs to the sequencer and 1,600 to the filter; the design is not cut or padded to meet unit estimates, and 29,000 LUT sites stay free for the upgrade's 5,400 |
+| I/O timing budgets (LVDS, SDRAM, RGMII) | worked by hand | part and board figures are assumed; the RGMII receive hold margin is 0.1 ns; the top-level SDRAM model applies one board delay (4.2 ns), the unit bench the two corners |
 | DELAYF step, gearing start-up order, IDDRX2F bit order | assumed | no vendor document was available; the bit order must be confirmed on the board |
-| Accuracy target for every input | holds for a bounded input class | 30 fins of 4 x 400 pixels still give 7.4 % (`doc/spec/fixed_point.rst`, Headroom) |
+| Accuracy target for every input | holds for a bounded input class | 30 fins of 4 x 400 pixels still give 7.4 % (`doc/spec/fixed_point.rst`, Headroom); such slices are now flagged, not corrected. The normal case row768 clamps five scaler pixels of ringing below zero and is flagged, as the model gives |
+| Smoke test of the shipping netlist | table loads and one view's rows only | no full rotation fits in the simulation time, so backprojection, the scaler, the packer and image output never run on the full netlist (`doc/verification.rst`) |
 | Slice-area model liveness | replaced by accounting invariants | rumur's liveness pass did not finish in five minutes |
 | Crossing reset cycle | checked by randomized simulation only | not model-checked |
-| Network corner cases not yet tested | IHL below 5, a receive reset while the receive crossing is full | not written; the whole-frame room rule can also drop a frame that would fit, which the host's retry covers |
-| `make full` as one target from a clean checkout | not run | its stages ran one by one on commit 100390d, each from a clean export of the commit (`runs/top_tb.md`) |
+| Planted faults M09 and M10 | listed as ambiguous | their anchor text occurs twice in its file, so they cannot be placed; the draw does not yet skip such lines, and M12 is caught by lint only |
+| `SAT_ROTATION` after a reset | reads 0 | cannot be told from a real rotation 0 without clamps |
+| Clock monitor reset | the raw reset pin, no synchronizer | harmless by the argument in `doc/spec/clocks.rst`, not tested |
 | Fan-beam upgrade and flash update | not built | second flash image, outside the shipping image |
-| CI time | 20.7 and 22.3 minutes in the last two clean-clone runs against the 20 aimed at | the top-level bench (11 to 12 minutes) and the unit benches (4 minutes) take most of it; the slower run shared the machine with four place-and-route seeds |
+

@@ -641,3 +641,24 @@ renamed term of the issue condition).
   `make long-run`.
 * The measured injected share is printed but not checked against the
   option.
+
+## Release run, commit 5abc686
+
+`make long-run` in the release run (`runs/release_1.0.md`) ran the three
+runs side by side from a fresh clone, 5,784 s in all, on the RTL with the
+clamp counters, the pipeline stages and the SDRAM clock phase that came in
+after the runs above. `long4` repeats `final_100390d` exactly in stall,
+latency and images. The overrun run now injects 26.76 %, the setting of
+`stall_overrun_third`, because that is the one whose refused rotation is
+followed by an admitted one.
+
+| Run | Stall (injected) | Overruns | Worst latency | Last rotation | Images | SDRAM over the run |
+|---|---|---|---|---|---|---|
+| `long4` | 2.66 % (0) | 0 | 543.38 ms | 24.01 slices/s | 64 of 64 equal | 119.3 MB/s |
+| `stall_budget` | 20.99 % (19.06 %) | 0 | 668.32 ms | 24.01 slices/s | 64 of 64 equal | 114.9 MB/s |
+| `stall_overrun` | 27.97 % (26.32 %) | 1, rotation 9 refused | 793.71 ms | | 48 of 48 equal | 84.5 MB/s |
+
+```
+overrun run: 3 of 4 rotations admitted, refused: 9, complete after the overrun was read: 7 8 10
+RESULT PASS
+```

@@ -349,3 +349,22 @@ every image bit-exact):
   four runs above.
 * The network unit's own bench has no line coverage; the unit is covered at
   the top level (89.5 %).
+
+## Release run, commit 5abc686
+
+From the release run (`runs/release_1.0.md`), in a fresh clone:
+
+| Stage | Result | Wall time |
+|---|---|---|
+| coverage (the 26 CI scenarios) | 27 passed, 0 failed; 93.8 % of 3,984 RTL lines, network 89.6 % the lowest unit | 1,759 s |
+| four-state | pass | 545 s |
+| smoke, small-geometry netlist | pass, images bit-exact | 4,592 s |
+| smoke_full, shipping netlist | pass, 6,400 stored words equal to the model | 4,546 s |
+
+The CI scenarios passed 26 of 26 in a clean clone of the same commit (CI,
+18.8 minutes). From commit 34dd165 on, every RTL scenario measures the
+sdram_clk phase at the pins and reads SDRAM data through the budget's
+4.2 ns board delay. The normal scenario on the small case fails at the
+phase check with the old in-phase PLL setting, and with the new phase but
+no board delay in the model 25 of 26 scenarios failed on pixels, which is
+how the model's missing delay was found.
