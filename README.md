@@ -80,7 +80,7 @@ time limit per seed and the committed seed), not the RTL or the tests.
 | Testbench covers 90 % of the RTL's lines | 93.8 % of 3,984 lines over the 26 scenarios | `runs/release_1.0.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case | `runs/release_1.0.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.0.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 9 stages passed in a clean clone with an empty HOME on commit 5abc686 in 18.8 minutes, beside the release run (load 14 to 20); @@CI@@ | `.ci/run` |
+| CI in about 20 minutes | 9 stages passed in a clean clone with an empty HOME on commit 5abc686 in 18.8 minutes, beside the release run (load 14 to 20), and on commit cbfd4a2 (the same RTL and tests) in 12.7 minutes on a quiet machine | `.ci/run` |
 | Every clock met at full size on seeds other than the committed one, with 5 % margin on the fast clocks | seeds 1, 2 and 3 of the release run: proc_clk 100.2 to 106.5 MHz, mem_clk 139.0 to 150.3 MHz; hold with the skew allowance on seeds 1 and 3 | `runs/release_1.0.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on every routed seed, largest 4.95 ns against 8 ns | `runs/release_1.0.md`, `doc/spec/clocks.rst` |
 | The bitstream packs | `ecppack --compress` on seed 3 of the release run, by hand: 1.75 MB | `runs/release_1.0.md` |
