@@ -98,7 +98,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Floorplan regions | strong, not absolute | the static placer leaves tens of cells up to 10 tiles outside their regions, which the check allows; region constraints are the likely cause of seed 4's hang, not shown |
 | Full-length run at the fan-beam upgrade's 265 MB/s (design review R3) | not run | the harness drives the shipping load only; the upgrade load ran in the memory testbench |
 | EBR kept for the fan-beam upgrade | 39 spare against the 40 planned | trigonometric table (4 EBR), packer (2), filter (28 against 26) and correction (26 against 24) |
-| Per-unit LUT estimates of the unit table | link 3,305 against 2,500, filter 12,976 against 9,500, network 4,762 against 3,500, sequencer 5,928 against 1,500; total 54,640 against 54,300 | the clamp counters added 2,200 LUTs to the sequencer and 1,600 to the filter; the design is not cut or padded to meet unit estimates, and 29,000 LUT sites stay free for the upgrade's 5,400 |
+| Per-unit LUT estimates of the unit table | link 3,305 against 2,500, filter 12,976 against 9,500, network 4,762 against 3,500, sequencer 5,928 against 1,500; total 54,640 against 54,300 | the clamp counters added 2,200 LUTs to the sequencer and 1,600 to the filter; the design is not cut or padded to meet unit estimates, and 25,144 packed LUT sites stay free for the upgrade's 5,400 |
 | I/O timing budgets (LVDS, SDRAM, RGMII) | worked by hand | part and board figures are assumed; the RGMII receive hold margin is 0.1 ns; the top-level SDRAM model applies one board delay (4.2 ns), the unit bench the two corners |
 | DELAYF step, gearing start-up order, IDDRX2F bit order | assumed | no vendor document was available; the bit order must be confirmed on the board |
 | Accuracy target for every input | holds for a bounded input class | 30 fins of 4 x 400 pixels still give 7.4 % (`doc/spec/fixed_point.rst`, Headroom); such slices are now flagged, not corrected. The normal case row768 clamps five scaler pixels of ringing below zero and is flagged, as the model gives |
