@@ -163,6 +163,9 @@ whose logic answers.
    * - 0x04000 .. 0x040FF
      - receive counters
      - eth_rx
+   * - 0x05000 .. 0x050FF
+     - configuration flash writer
+     - flash (mem_clk)
    * - 0x10000 .. 0x10FFF
      - trigonometric table: view v at 0x10000 + 4 v, words cos, sin, t0
      - processing
@@ -171,6 +174,9 @@ whose logic answers.
      - processing
    * - 0x30000 .. 0x30FFF
      - kernel spectra: bin k of partition p at 0x30000 + 1024 p + k, real part in bits 31..16, imaginary in bits 15..0
+     - processing
+   * - 0x40000 .. 0x43FFF
+     - fan-beam schedule, run lists and pair tables (fan-beam upgrade only, ``spec/fanbeam.rst``)
      - processing
 
 Tables can be written only while the pipeline is stopped, that is, while
@@ -183,6 +189,7 @@ finished first. Tables are never read back (reads answer zero).
 .. include:: interface/link.rst
 .. include:: interface/processing.rst
 .. include:: interface/memory.rst
+.. include:: interface/flash.rst
 
 Pins
 ====

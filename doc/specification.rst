@@ -407,3 +407,4 @@ answers for itself.
 .. include:: spec/network.rst
 .. include:: spec/clocks.rst
 .. include:: spec/pins.rst
+.. include:: spec/fanbeam.rst
