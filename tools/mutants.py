@@ -6,7 +6,8 @@ into (the anchor), which match of the operator on that line is changed, the
 operator and the check that must fail on the changed copy. Rows are found by
 their anchor, not their line number, so a fault follows its line when the
 file moves around it. When an anchor is no longer found exactly once the
-run fails, and the row must be pointed at the line's new text by hand.
+run fails, and the row must be pointed at the line's new text by hand. The
+draw never picks a line whose text occurs twice in its file.
 
   mutants.py draw --table T --count N --seed S FILE...   add N rows
   mutants.py run  --table T --build DIR [--only ID] [--jobs N]   apply and check
@@ -16,6 +17,7 @@ in table order.
 """
 
 import argparse
+import collections
 import concurrent.futures
 import os
 import random
@@ -103,10 +105,13 @@ def write_table(path, rows):
 
 def candidates(path, used):
     out = []
-    for line in open(path).read().splitlines():
+    lines = open(path).read().splitlines()
+    # a line whose text occurs twice cannot anchor a fault
+    seen = collections.Counter(line.strip() for line in lines)
+    for line in lines:
         code = code_part(line, path)
         anchor = line.strip()
-        if not anchor or (path, anchor) in used:
+        if not anchor or (path, anchor) in used or seen[anchor] > 1:
             continue
         if path.endswith(".v") and re.match(r"\s*(`|module|endmodule|input|output|inout|parameter|localparam|wire|reg|integer|genvar)\b", code):
             continue
