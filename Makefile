@@ -13,13 +13,13 @@ RTL       = $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
 LPF       = constraints/fbp.lpf
 NETLIST   = $(BUILD)/synth/fbp_top.json
 
-.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins injector mutants full full-route \
+.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins injector mutants flash-check full full-route \
         pnr timing bitstream long-run smoke smoke-full four-state coverage model clean
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
 
-test: lint model-test unit-test top-test pack pins injector mutants
+test: lint model-test unit-test top-test pack pins injector mutants flash-check
 	@echo "test: all stages passed"
 
 lint:
@@ -65,6 +65,10 @@ injector: synth
 
 mutants: synth
 	$(PYTHON) tools/mutants.py run --table tests/mutants.tsv --build $(BUILD)/mutants --netlist $(NETLIST)
+
+# the dual-boot flash file and its check, on two small test designs
+flash-check:
+	tests/cases/flash/run.sh $(BUILD)/flash
 
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI

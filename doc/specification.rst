@@ -407,4 +407,5 @@ answers for itself.
 .. include:: spec/network.rst
 .. include:: spec/clocks.rst
 .. include:: spec/pins.rst
+.. include:: spec/flash_file.rst
 .. include:: spec/fanbeam.rst
