@@ -79,7 +79,15 @@ def sinogram(ellipses, theta, positions):
     """Line integrals p[view, channel] at detector positions s (pixels from the centre)."""
     theta = np.asarray(theta, dtype=np.float64)[:, None]
     s = np.asarray(positions, dtype=np.float64)[None, :]
-    out = np.zeros((theta.shape[0], s.shape[1]))
+    return line_integrals(ellipses, theta, s)
+
+
+def line_integrals(ellipses, theta, s):
+    """Exact line integrals of ellipses along the lines x cos(theta) + y sin(theta) = s.
+
+    theta and s broadcast against each other, and theta may take any value."""
+    theta, s = np.broadcast_arrays(np.asarray(theta, dtype=np.float64), np.asarray(s, dtype=np.float64))
+    out = np.zeros(theta.shape)
     for e in ellipses:
         phi = np.deg2rad(e.angle)
         centre = e.x * np.cos(theta) + e.y * np.sin(theta)

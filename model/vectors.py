@@ -217,6 +217,21 @@ def saturation_report(found, acc, scaler, geom):
     return {"counts": counts, "flags": flags}
 
 
+def read_hex(path):
+    """Values of a case's hex file, comment lines skipped."""
+    return [int(line, 16) for line in pathlib.Path(path).read_text().splitlines() if not line.startswith("//")]
+
+
+def read_defines(path):
+    """The `define values of a case's case.vh."""
+    out = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith("`define"):
+            _, name, value = line.split()
+            out[name] = int(value)
+    return out
+
+
 def _hex_lines(values, digits):
     mask = (1 << (4 * digits)) - 1
     return "\n".join(f"{int(v) & mask:0{digits}x}" for v in np.asarray(values).ravel())

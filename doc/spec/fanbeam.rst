@@ -165,7 +165,7 @@ array that depends on it, and the cross-check flag (design review U4).
      - the runs fetch at most 2,048 samples
    * - 7
      - pair table
-     - (none of its own beyond the field widths)
+     - bits 15..11 of every pair word are zero
    * - 8
      - cross
      - every index of a pair table is below the number of samples that its run list fetches
@@ -178,6 +178,18 @@ array that depends on it, and the cross-check flag (design review U4).
    * - 11
      - any
      - an array that this check depends on is not good
+
+A check stops at the first entry that breaks a rule and reports that
+entry in ``REBIN_STATUS``: for rule 1 the later of two entries that name
+one view (or the entry whose view is out of range), for a run count outside
+1 to 512 entry 0, for rule 8 the pair word's offset 2p + h with bit 15 set
+for the mirrored table, and for rule 11 the ``TABLE_CHECK`` number of the
+first array that is not good. A pair table's own check depends on no
+other array, and the schedule's check needs both run lists good (rule 11).
+
+With the window reaching exactly k = -s and k = +s, direct entries need
+m >= s and mirrored entries m <= V - 1 - s, so parallel views 0 to s - 1
+can only be mirrored and views V - s to V - 1 only direct.
 
 ``MODE`` can be set to fan-beam, and ``RUN`` set in fan-beam mode, only
 while all five arrays are good and the cross check has passed since the
@@ -199,8 +211,8 @@ f mod R, and the word of channel pair w of detector row d is at
     column = 64 x (slot mod 8) + w mod 64
 
 with T = ceil(C/128) channel tiles. The running fan-view position f is
-2V x (index pulses since fan-beam mode was set) + the view field of the
-frame header, so a missing frame never shifts the slots of the views after
+2V x r + the view field of the frame header, where r counts the index
+pulses since fan-beam mode was set and is 0 for the first rotation, so a missing frame never shifts the slots of the views after
 it, and the last parallel views of one rotation and the first fan views of
 the next never meet in one slot.
 

@@ -320,3 +320,71 @@ pair rule alone, and only row 1 has scaler clamps. The kernel and inverse
 counts are zero at this size, and ``tb/filter`` covers them with random
 kernels instead.
 
+
+Rebinning accuracy
+------------------
+
+In the fan-beam upgrade the rebinning sits in front of the filter, and
+its parallel rows then take the shipping path unchanged. The host's model
+of the scanner (``model/fanbeam.py``) has an equiangular arc detector of
+768 channels centred on the focal spot, as on the rotating gantry of a
+multi-row scanner, where every module faces the source through its
+collimator. The fan angle is then linear in the channel number. The
+outermost channels see the outermost channels of the shipping parallel
+grid, so the source lies 383.5 / sin(gamma_max) pixels from the centre
+(690.3 pixels at 33.75 degrees). A fan ray from source angle beta at fan
+angle gamma is the parallel ray theta = beta + gamma, s = D sin(gamma).
+
+The default tables (``model/fan_tables.py``) take for each parallel
+channel the nearest fan view in beta and interpolate linearly between
+the two fan channels around gamma = asin(s / D). The second weight is
+rounded to 15 fraction bits and the first is 1.0 minus it, so a pair
+never clamps inside the input class. At 33.75 degrees (s = 135) a run
+list has 276 runs and gathers 1,308 samples, and at 10 degrees (s = 40)
+86 runs and 928 samples.
+
+The fan-beam accuracy run (``model/fan_accuracy.py``) starts from
+analytic fan line integrals, goes through raw samples, correction,
+rebinning, filter, backprojection and scaler, and compares with the
+double-precision reconstruction from analytic parallel projections used
+above. It also rebins the exact line integrals in double precision with
+the same pairs and weights, which separates the word lengths from the pair
+approximation.
+
+.. list-table:: Rebinning accuracy, full geometry, nearest-view pairs
+   :header-rows: 1
+
+   * - Phantom
+     - RMS error at 10 / 33.75 degrees (%)
+     - Same rebinning in double (%)
+     - Word length (%)
+   * - uniform disc, 481 pixels
+     - 0.793 / 0.753
+     - 0.792 / 0.753
+     - 0.029 / 0.031
+   * - casting, 481 pixels
+     - 0.830 / 0.755
+     - 0.830 / 0.754
+     - 0.012 / 0.013
+   * - Shepp-Logan head
+     - 1.360 / 1.440
+     - 1.360 / 1.440
+     - 0.017 / 0.018
+   * - parcel, off centre
+     - 0.307 / 0.310
+     - 0.307 / 0.310
+     - 0.012 / 0.012
+   * - finned body
+     - 2.728 / 3.213
+     - 2.728 / 3.213
+     - 0.019 / 0.020
+
+The word lengths of the rebinning add at most 0.031 % to the chain, so
+16-bit samples and 15-bit weights are enough. The pair approximation
+misses the 0.3 % bar against the parallel reference on every phantom.
+Most of it comes from the channel positions, which fall between the
+parallel channels by a fraction that drifts across the row, and the
+point-sampled edges of the phantoms cannot be interpolated to the
+parallel positions. For the centred disc the fan view plays no part, and
+even four samples with cubic convolution give 0.74 %. Three other pair
+rules did worse (``runs/fanbeam_accuracy.md``).

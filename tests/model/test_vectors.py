@@ -24,19 +24,6 @@ def test_crc_check_value():
     assert int(vectors.crc32(words)) == bitwise_crc(words) == 0xB61C3D04
 
 
-def read_hex(path):
-    return [int(line, 16) for line in path.read_text().splitlines() if not line.startswith("//")]
-
-
-def read_defines(path):
-    out = {}
-    for line in path.read_text().splitlines():
-        if line.startswith("`define"):
-            _, name, value = line.split()
-            out[name] = int(value)
-    return out
-
-
 @pytest.mark.parametrize("name", ["small", "mid", "row768", "small_drop", "small_sat"])
 def test_committed_case_is_current(tmp_path, name):
     committed = CASES / name
@@ -50,8 +37,8 @@ def test_committed_case_is_current(tmp_path, name):
 @pytest.mark.parametrize("name", ["small", "small_drop", "small_sat"])
 def test_case_is_consistent(name):
     case = CASES / name
-    defines = read_defines(case / "case.vh")
-    words = read_hex(case / "frames.hex")
+    defines = vectors.read_defines(case / "case.vh")
+    words = vectors.read_hex(case / "frames.hex")
     channels = defines["CASE_CHANNELS"]
     assert len(words) == defines["CASE_FRAMES"] * (channels + 6)
     for index in range(defines["CASE_FRAMES"]):
@@ -59,12 +46,12 @@ def test_case_is_consistent(name):
         assert frame[0] == (1 << 16) | vectors.SYNC and all(w < 1 << 16 for w in frame[1:])
         crc = bitwise_crc(frame[1:channels + 4])
         assert frame[-2:] == [crc >> 16, crc & 0xFFFF]
-    regs = read_hex(case / "regs.hex")
+    regs = vectors.read_hex(case / "regs.hex")
     assert len(regs) == 2 * defines["CASE_REGS"]
     images = (case / "images.txt").read_text().splitlines()[1:]
     assert len(images) == defines["CASE_IMAGES"]
-    assert len(read_hex(case / "images.hex")) == defines["CASE_IMAGES"] * defines["CASE_IMAGE"] ** 2
-    assert len(read_hex(case / "acc.hex")) == defines["CASE_IMAGES"] * defines["CASE_IMAGE"] ** 2
+    assert len(vectors.read_hex(case / "images.hex")) == defines["CASE_IMAGES"] * defines["CASE_IMAGE"] ** 2
+    assert len(vectors.read_hex(case / "acc.hex")) == defines["CASE_IMAGES"] * defines["CASE_IMAGE"] ** 2
     if name == "small_drop":
         assert "CASE_CORRUPT_FRAME" in defines
         assert [line.split()[0] for line in images] == ["7", "9"]

@@ -1,0 +1,218 @@
+"""The host's rebinning tables and the Python form of the table checks."""
+
+import numpy as np
+import pytest
+
+from model import fan_tables as ft
+from model import fanbeam, geometry
+
+
+def scanner(name, half_angle):
+    return fanbeam.scanner(geometry.by_name(name), half_angle)
+
+
+@pytest.mark.parametrize("name, half_angle, rule", [
+    ("full", 10.0, "nearest"), ("full", 33.75, "nearest"), ("small", 85.0, "nearest"),
+    ("mid", 40.0, "nearest"), ("full", 33.75, "segment"),
+])
+def test_generated_tables_pass_every_check(name, half_angle, rule):
+    fan = scanner(name, half_angle)
+    tables = ft.generate(fan, rule)
+    assert ft.check_tables(tables) == []
+    state = ft.TableState(tables.views, tables.channels)
+    state.load(ft.register_writes(tables))
+    state.check_all()
+    assert state.ready and state.status == 0x7E
+    for kind in ft.KINDS:
+        pairs = tables.pairs[kind]
+        assert pairs.index.shape == pairs.weight.shape == (fan.channels, 2)
+        assert np.all(pairs.weight.sum(axis=1) == ft.ONE)
+        assert np.abs(tables.runs[kind].offset).max() <= tables.half_views
+
+
+def test_default_schedule_is_ready_ordered():
+    fan = scanner("full", 33.75)
+    tables = ft.generate(fan)
+    assert sorted(tables.view.tolist()) == list(range(720))
+    ready = ft.ready_views(tables)
+    assert np.all(np.diff(ready) >= 0)
+    for flag in (0, 1):
+        assert np.all(np.diff(tables.view[tables.mirrored == flag]) > 0)
+    # views 0 .. s - 1 only mirrored, views 720 - s .. 719 only direct, the rest alternate
+    assert set(tables.mirrored[np.isin(tables.view, range(135))]) == {1}
+    assert set(tables.mirrored[np.isin(tables.view, range(585, 720))]) == {0}
+    middle = (tables.view >= 135) & (tables.view < 585)
+    assert np.all(tables.mirrored[middle] == tables.view[middle] % 2)
+
+
+def test_runs_of_a_page_are_consecutive_for_every_centre():
+    fan = scanner("full", 33.75)
+    tables = ft.generate(fan)
+    for kind, centres in (("direct", range(135, 143)), ("mirrored", range(720, 728))):
+        runs = tables.runs[kind]
+        assert np.all(runs.word % 64 + runs.words <= 64)
+        for centre in centres:
+            pages = [page for page, _ in fanbeam.page_requests(
+                fanbeam.gather_accesses(runs, centre, 0, fan, 384))]
+            assert len(pages) == len(set(pages))
+
+
+def test_each_parallel_sample_reads_the_samples_of_its_pair():
+    fan = scanner("small", 85.0)
+    tables = ft.generate(fan)
+    offsets, channels = fanbeam.gather_map(tables.runs["mirrored"])
+    index = tables.pairs["mirrored"].index
+    # mirrored rows reverse the channel order through the indices
+    assert channels[index[0, 1]] == fan.channels - 1 and channels[index[-1, 0]] == 0
+    assert np.all(np.abs(offsets[index]) <= 8)
+
+
+# one bad write per rule, on the small geometry's tables
+
+def loaded():
+    tables = ft.generate(scanner("small", 85.0))
+    state = ft.TableState(tables.views, tables.channels)
+    state.load(ft.register_writes(tables))
+    assert all(code == 0 for _, code, _ in state.check_all())
+    return tables, state
+
+
+def schedule_entry(tables, view):
+    return int(np.flatnonzero(tables.view == view)[0])
+
+
+def test_rule_1_view_twice():
+    tables, state = loaded()
+    entry = schedule_entry(tables, 5)
+    other = schedule_entry(tables, 6)
+    state.write(ft.SCHEDULE_BASE + entry, ft.schedule_word(6, tables.mirrored[other], tables.centre[other]))
+    # the second of the two entries is the one refused
+    assert state.check(ft.CHECK_SCHEDULE) == (1, max(entry, other))
+    assert not state.ready
+
+
+def test_rule_1_view_out_of_range():
+    tables, state = loaded()
+    state.write(ft.SCHEDULE_BASE + 3, ft.schedule_word(16, 1, 32))
+    assert state.check(ft.CHECK_SCHEDULE) == (1, 3)
+
+
+def test_rule_2_centre():
+    tables, state = loaded()
+    entry = schedule_entry(tables, 9)
+    state.write(ft.SCHEDULE_BASE + entry, ft.schedule_word(9, 0, 10))
+    assert state.check(ft.CHECK_SCHEDULE) == (2, entry)
+
+
+def test_rule_3_window_outside_the_rotation():
+    # view 3 direct would need fan views 3 - 8 .. 3 + 8
+    tables, state = loaded()
+    entry = schedule_entry(tables, 3)
+    state.write(ft.SCHEDULE_BASE + entry, ft.schedule_word(3, 0, 3))
+    assert state.check(ft.CHECK_SCHEDULE) == (3, entry)
+
+
+def test_rule_4_count():
+    tables, state = loaded()
+    state.write(ft.RUN_COUNT["direct"], 0)
+    assert state.check(ft.CHECK_RUNS["direct"]) == (4, 0)
+    state.write(ft.RUN_COUNT["direct"], 513)
+    assert state.check(ft.CHECK_RUNS["direct"]) == (4, 0)
+
+
+def test_rule_4_offset_beyond_half_angle():
+    tables, state = loaded()
+    state.write(ft.FAN_HALF_VIEWS, 7)
+    runs = tables.runs["mirrored"]
+    first = int(np.flatnonzero(np.abs(runs.offset) == 8)[0])
+    assert state.check(ft.CHECK_RUNS["mirrored"]) == (4, first)
+
+
+def test_rule_5_run_crosses_a_tile_row():
+    fan = scanner("full", 33.75)
+    tables = ft.generate(fan)
+    state = ft.TableState(tables.views, tables.channels)
+    state.load(ft.register_writes(tables))
+    state.write(ft.RUNS_BASE["direct"] + 7, ft.run_word(60, 5, 0))
+    assert state.check(ft.CHECK_RUNS["direct"]) == (5, 7)
+    state.write(ft.RUNS_BASE["direct"] + 7, ft.run_word(60, 4, 0))
+    assert state.check(ft.CHECK_RUNS["direct"]) == (0, 0)
+
+
+def test_rule_5_run_beyond_the_fan_row():
+    tables, state = loaded()
+    state.write(ft.RUNS_BASE["direct"] + 2, ft.run_word(22, 3, 0))
+    assert state.check(ft.CHECK_RUNS["direct"]) == (5, 2)
+
+
+def test_rule_6_too_many_samples():
+    state = ft.TableState(720, 768)
+    state.write(ft.FAN_HALF_VIEWS, 135)
+    state.write(ft.RUN_COUNT["direct"], 17)
+    for r in range(17):
+        state.write(ft.RUNS_BASE["direct"] + r, ft.run_word(64 * (r % 6), 64, r - 8))
+    # 16 runs of 128 samples fill the gather buffer exactly
+    assert state.check(ft.CHECK_RUNS["direct"]) == (6, 16)
+    state.write(ft.RUN_COUNT["direct"], 16)
+    assert state.check(ft.CHECK_RUNS["direct"]) == (0, 0)
+
+
+def test_rule_7_index_wider_than_its_field():
+    tables, state = loaded()
+    state.write(ft.PAIRS_BASE["mirrored"] + 9, ft.pair_word(2048, 100))
+    assert state.check(ft.CHECK_PAIRS["mirrored"]) == (7, 9)
+
+
+def test_rule_8_index_beyond_the_gathered_samples():
+    tables, state = loaded()
+    samples = tables.runs["mirrored"].samples
+    state.write(ft.PAIRS_BASE["mirrored"] + 5, ft.pair_word(samples, 100))
+    assert state.check(ft.CHECK_PAIRS["mirrored"]) == (0, 0)
+    assert state.check(ft.CHECK_CROSS) == (8, 0x8005)
+    assert not state.ready
+    state.write(ft.PAIRS_BASE["mirrored"] + 5, ft.pair_word(samples - 1, 100))
+    state.check(ft.CHECK_PAIRS["mirrored"])
+    assert state.check(ft.CHECK_CROSS) == (0, 0) and state.ready
+
+
+def test_rule_11_dependencies():
+    tables, state = loaded()
+    state.write(ft.RUNS_BASE["direct"], ft.run_word(tables.runs["direct"].word[0], tables.runs["direct"].words[0],
+                                                    tables.runs["direct"].offset[0]))
+    assert state.check(ft.CHECK_SCHEDULE) == (11, ft.CHECK_RUNS["direct"])
+    assert state.check(ft.CHECK_CROSS) == (11, ft.CHECK_SCHEDULE)
+    assert state.status >> 8 & 0xFF == 11
+
+
+def test_writes_clear_what_depends_on_them():
+    tables, state = loaded()
+    state.write(ft.PAIRS_BASE["direct"], ft.pair_word(tables.pairs["direct"].index[0, 0],
+                                                      tables.pairs["direct"].weight[0, 0]))
+    assert state.good == {1: True, 2: True, 3: True, 4: False, 5: True} and not state.cross
+    state.check(4)
+    state.write(ft.SCHEDULE_BASE, ft.schedule_word(tables.view[0], tables.mirrored[0], tables.centre[0]))
+    assert state.good == {1: False, 2: True, 3: True, 4: True, 5: True}
+    state.write(ft.RUN_COUNT["mirrored"], len(tables.runs["mirrored"]))
+    assert state.good == {1: False, 2: True, 3: False, 4: True, 5: False}
+    state.write(ft.FAN_HALF_VIEWS, 8)
+    assert not any(state.good.values()) and not state.cross
+
+
+def test_shorter_run_list_reloaded_alone_is_refused():
+    # a wide run list and its pair table pass, then a narrower run list is loaded on its own
+    wide = ft.generate(scanner("full", 30.0))
+    narrow = ft.generate(scanner("full", 25.0))
+    state = ft.TableState(720, 768)
+    state.load(ft.register_writes(wide))
+    state.check_all()
+    assert state.ready
+    state.write(ft.RUN_COUNT["direct"], len(narrow.runs["direct"]))
+    for r in range(len(narrow.runs["direct"])):
+        runs = narrow.runs["direct"]
+        state.write(ft.RUNS_BASE["direct"] + r, ft.run_word(runs.word[r], runs.words[r], runs.offset[r]))
+    assert not state.ready
+    assert state.check(ft.CHECK_CROSS)[0] == 11
+    for number in (2, 4, 1):
+        assert state.check(number) == (0, 0)
+    code, entry = state.check(ft.CHECK_CROSS)
+    assert code == 8 and entry < 0x8000 and not state.ready
