@@ -409,3 +409,4 @@ answers for itself.
 .. include:: spec/pins.rst
 .. include:: spec/flash_file.rst
 .. include:: spec/fanbeam.rst
+.. include:: spec/fanbeam_ring.rst
