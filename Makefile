@@ -8,7 +8,7 @@ SEEDS   ?= 1 2 3 4
 SEED    ?= 1
 JOBS    ?= 4
 
-RTL_DIRS  = rtl/common rtl/link rtl/front rtl/filter rtl/bp rtl/mem rtl/net rtl/seq rtl/top
+RTL_DIRS  = rtl/common rtl/link rtl/front rtl/filter rtl/bp rtl/mem rtl/net rtl/seq rtl/flash rtl/top
 RTL       = $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
 LPF       = constraints/fbp.lpf
 NETLIST   = $(BUILD)/synth/fbp_top.json

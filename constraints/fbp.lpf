@@ -194,3 +194,15 @@ LOCATE COMP "sdram_dq[30]" SITE "W22";
 IOBUF PORT "sdram_dq[30]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 LOCATE COMP "sdram_dq[31]" SITE "W21";
 IOBUF PORT "sdram_dq[31]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+
+# flash
+LOCATE COMP "flash_cs_n" SITE "AA2";
+IOBUF PORT "flash_cs_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "flash_mosi" SITE "AE2";
+IOBUF PORT "flash_mosi" IO_TYPE=LVCMOS33;
+LOCATE COMP "flash_miso" SITE "AD2";
+IOBUF PORT "flash_miso" IO_TYPE=LVCMOS33;
+LOCATE COMP "flash_wp_n" SITE "AF2";
+IOBUF PORT "flash_wp_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "flash_hold_n" SITE "AE1";
+IOBUF PORT "flash_hold_n" IO_TYPE=LVCMOS33;

@@ -261,3 +261,22 @@ the complement pin is implied by the I/O standard. Sites and banks are in
      - out
      - LVCMOS25
      - PHY reset, low active
+   * - ``flash_cs_n``
+     - out
+     - LVCMOS33
+     - configuration flash chip select, low active
+   * - ``flash_mosi``
+     - out
+     - LVCMOS33
+     - configuration flash data in (D0)
+   * - ``flash_miso``
+     - in
+     - LVCMOS33
+     - configuration flash data out (D1)
+   * - ``flash_wp_n``, ``flash_hold_n``
+     - out
+     - LVCMOS33
+     - configuration flash write protect and hold (D2, D3), held high
+
+The flash clock leaves on the device's dedicated configuration clock pin
+through ``USRMCLK`` and is not a port of ``fbp_top``.

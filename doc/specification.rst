@@ -407,6 +407,7 @@ answers for itself.
 .. include:: spec/network.rst
 .. include:: spec/clocks.rst
 .. include:: spec/pins.rst
+.. include:: spec/flash.rst
 .. include:: spec/flash_file.rst
 .. include:: spec/fanbeam.rst
 .. include:: spec/fanbeam_ring.rst

@@ -286,6 +286,21 @@ with the phase the board will have.
        the first answered read after a processing reset of its own, and a
        rotation dropped for a CRC error must never reach the registers.
      -
+   * - ``flash``
+     - small
+     - The configuration flash beside the case's image traffic, with the
+       SPI flash model of ``tb/models/spi_flash.v`` on the flash pins
+       (program and erase a thousand times faster than the assumed data
+       sheet figures). Reads the identification, erases a sector, programs
+       a page and reads it back, and checks that an erase at 0x400000 and a
+       program in the jump sector are refused with status 0x0002_0000. Then
+       a flash reset while a page program is sent, a probe right behind it
+       and an access in the first cycle after the reset ends, and a good
+       erase, program and read back. The images must be exact and the
+       flash model must see no protocol or timing error. The writer's unit
+       bench (``tb/flash``) covers every register, refusal, reset cut and
+       the time-out.
+     -
 
 The first-cycle access
 ----------------------

@@ -5,7 +5,7 @@ set -e
 build=${1:-build}/synth
 mkdir -p "$build"
 rtl=$(ls rtl/common/*.v rtl/link/*.v rtl/front/*.v rtl/filter/*.v rtl/bp/*.v rtl/mem/*.v \
-         rtl/net/*.v rtl/seq/*.v rtl/top/*.v | tr "\n" " ")
+         rtl/net/*.v rtl/seq/*.v rtl/flash/*.v rtl/top/*.v | tr "\n" " ")
 data=$(ls rtl/*/*.hex 2>/dev/null || true)
 if flow/stamp.sh "$build/inputs.sha" $rtl $data rtl/include/*.vh flow/synth.sh && [ -f "$build/fbp_top.json" ]; then
     echo "synth: inputs unchanged, keeping $build/fbp_top.json"

@@ -66,18 +66,23 @@ so ``FLASH_STATUS.BUSY`` covers the whole operation. A write enable
 A command is refused, with status 0x0002_nnnn from the bridge and
 ``FLASH_STATUS.REFUSED`` set, when it is not one of the five, when a command
 is already running, or when it is an erase or a program and
-``FLASH_ADDRESS`` is at or above ``FLASH_PROTECT``. A refused command sends
-nothing to the flash and leaves ``BUSY`` clear if it was clear. A write to
-the page buffer while a command runs is refused the same way, so that a
-program always sends the page that was written before it started. A
-command that is taken clears ``REFUSED`` and ``TIMEOUT``.
+any byte of its sector or page is at or above ``FLASH_PROTECT``, which is
+a multiple of 4 KB. A refused command sends nothing to the flash and leaves
+``BUSY`` clear if it was clear. A write to the page buffer while a command
+runs is refused the same way, sets ``REFUSED`` and counts in
+``FLASH_REFUSALS``, so that a program always sends the page that was
+written before it started. A command that is taken clears ``REFUSED`` and
+``TIMEOUT``. A write to a read-only register, and any access to an address
+of the block that is not listed, answers with status 0x0003_nnnn and
+changes nothing.
 
 The protected range holds the golden image and the jump sector at the end
 of the flash (``spec/flash.rst``). The limit is fixed in the image and no
 register changes it. Reads are allowed anywhere, so that the host can
 compare the golden image with its file.
 
-Polling gives up after 2^28 mem_clk cycles (2.15 s), which is longer than
+Each poll gives up 2^28 mem_clk cycles (2.15 s) after the command's frame
+ends, which is longer than
 the assumed data sheet maxima of a sector erase (0.4 s) and a page program
 (3 ms). The writer then sets ``TIMEOUT``, ends the command and raises chip
 select. The flash may still be busy, and the next command's own polling
@@ -85,9 +90,10 @@ waits for it.
 
 A flash reset in the middle of a command raises chip select at once. The
 flash ignores a command whose chip select rises before the command's last
-address byte, and a page program cut in its data phase programs only the
-whole bytes that it received. The host must therefore read a page back
-before it trusts it. A network reset alone does not stop the writer: the
+address byte. A page program cut in its data phase on a byte boundary
+programs the whole bytes that it received, and one cut inside a byte
+programs nothing (assumed data sheet behaviour). The host must therefore
+read a page back before it trusts it. A network reset alone does not stop the writer: the
 command runs to its end, and only its response is lost.
 
 A page program, a sector erase and a read take about 0.7 ms, 45 ms and

@@ -27,12 +27,12 @@ of a block that is not listed answers "address not mapped".
      - ``RESET``
      - WO
      -
-     - [0] link, [1] processing, [2] memory, [3] Ethernet receive. A set bit starts a 1,024-cycle mem_clk pulse (8.2 us) on that domain's reset request when the transmitter takes this request's response frame. Reads give zero.
+     - [0] link, [1] processing, [2] memory, [3] Ethernet receive, [4] flash. A set bit starts a 1,024-cycle mem_clk pulse (8.2 us) on that domain's reset request when the transmitter takes this request's response frame. Reads give zero.
    * - 0x00003
      - ``RESET_STATUS``
      - RO
      -
-     - [3:0] the domain's reset pulse is running or the domain is in reset, bit order as ``RESET``
+     - [4:0] the domain's reset pulse is running or the domain is in reset, bit order as ``RESET``
    * - 0x00004
      - ``MAC_HI``
      - RW

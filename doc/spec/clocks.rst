@@ -36,7 +36,7 @@ Clocks
      - 125 MHz
      - ``mem_pll`` CLKOP
      - global
-     - memory unit, network unit except the receive MAC, register decode, SDRAM and RGMII transmit I/O flops
+     - memory unit, network unit except the receive MAC, register decode, flash writer, SDRAM and RGMII transmit I/O flops
    * - ``sdram_clk`` (net ``sdram_clk_src``)
      - 125 MHz, same phase as ``mem_clk``
      - ``mem_pll`` CLKOS, through ODDRX1F
@@ -210,6 +210,12 @@ which no register can reset, so a host can never lock itself out.
      - ``reset_sync`` ``eth_rx_reset``
      - two ``rgmii_rxc`` edges after both PLLs lock, so not before the PHY drives its clock (the PHY is held in reset for 10 ms after the network reset)
      - Frames in reception are lost. The register bridge keeps its replay state.
+   * - flash (``flash_rst``)
+     - ``mem_clk``
+     - reset pin, loss of ``mem_pll`` lock, ``RESET`` bit 4
+     - ``reset_sync`` ``flash_reset``
+     - with the network and memory resets
+     - Flash chip select rises at once, so a command in progress is cut off (``flash.rst``). The writer's registers clear and its page buffer keeps undefined contents. A network reset alone does not reach the writer, which finishes its command.
    * - link (``link_rst``)
      - ``link_clk``
      - reset pin, loss of either PLL's lock, ``RESET`` bit 0, ``link_clk_bad``
@@ -318,10 +324,14 @@ testbench but has no instance in the image.
      - ``reg_xing``
      - ``mem_clk`` on both sides, network and memory resets
      - one access
+   * - ``flash_reg_xing``
+     - ``reg_xing``
+     - ``mem_clk`` on both sides, network and flash resets
+     - one access
    * - ``network.registers.in_reset``
      - two flops per bit
-     - ``link_clk``, ``proc_clk``, ``eth_rx_clk`` to ``mem_clk``
-     - 4 levels
+     - ``link_clk``, ``proc_clk``, ``eth_rx_clk`` to ``mem_clk`` (the memory and flash levels are on ``mem_clk`` already)
+     - 5 levels
    * - ``link.receiver.monitor.probe_sync``
      - two flops, Gray code
      - ``link_clk`` to ``clk_25m``
@@ -339,9 +349,10 @@ testbench but has no instance in the image.
      - ``clk_25m`` to the IDDRX2F cells on ``link_clk``
      - 1 bit
 
-``mem_reg_xing`` joins two resets on one clock, so it has no clock
-crossing, and it is there so that the memory block answers like every
-other block while the memory domain is in reset. The gearing reset is
+``mem_reg_xing`` and ``flash_reg_xing`` join two resets on one clock, so
+they have no clock crossing and no entry in ``flow/crossings.json``, which
+bounds pairs of clocks. They are there so that the memory and flash blocks
+answer like every other block while their domain is in reset. The gearing reset is
 unsynchronized on purpose, as the end of this section explains.
 
 The link, row, segment response and image crossings have an

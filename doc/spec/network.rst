@@ -217,11 +217,11 @@ Resets
      - the receive MAC and its counters restart, the crossing closes and reopens, a frame in flight is lost
    * - memory (``RESET`` bit 2)
      - image reads stop as described above, memory block accesses fail with status 0x0001_nnnn
-   * - link, processing (``RESET`` bits 0 and 1)
+   * - link, processing, flash (``RESET`` bits 0, 1 and 4)
      - accesses to their blocks fail with status 0x0001_nnnn while they are down
 
 A ``RESET`` write only marks the domains. Their reset requests
-(``rst_req[3:0]``) go high together for 1,024 mem_clk cycles (8.2 us) when the
+(``rst_req[4:0]``) go high together for 1,024 mem_clk cycles (8.2 us) when the
 transmitter grants the response frame of that request, so the response is
 already being sent before any domain goes down. A repeat of the request
 re-sends the saved response and never starts a second pulse. Because the

@@ -5,7 +5,8 @@ The pinout follows the board. The detector harness lands on the left
 edge, so the LVDS link sits in bank 6 at 2.5 V. The two SDRAMs are on the
 right, in banks 2 and 3 at 3.3 V. The PHY and the 25 MHz oscillator share
 bank 1 on the top edge at 2.5 V, and the reset button and status lights
-use bank 0 at 3.3 V. Every site comes from the Trellis database of the
+use bank 0 at 3.3 V. The configuration flash stays on its configuration
+pins in bank 8 at 3.3 V. Every site comes from the Trellis database of the
 LFE5U-85F in the CABGA554 package, and ``flow/check_pins.py`` checks the
 LPF against it, the banks below and each bank's VCCIO on every CI run.
 
@@ -55,8 +56,8 @@ LPF against it, the banks below and each bank's VCCIO on every CI run.
    * - 8
      - bottom
      - 3.3 V
-     - configuration only (13 bonded)
-     - SPI configuration flash
+     - 5 of 13
+     - configuration flash chip select, data and control pins, LVCMOS33
 
 Why each interface sits where it does
 -------------------------------------
@@ -86,6 +87,15 @@ Ethernet (bank 1).
 
 Board controls (bank 0).
    The reset button and the four lights need no timing and stay at 3.3 V.
+
+Configuration flash (bank 8).
+   The flash is wired to the device's SPI configuration pins, so its pins
+   are fixed by the board: chip select on AA2 (CSSPIN), MOSI on AE2
+   (D0/MOSI), MISO on AD2 (D1/MISO), write protect on AF2 (D2) and hold on
+   AE1 (D3). After configuration they are user I/O at the bank's 3.3 V.
+   The flash clock is the dedicated configuration clock pin, which is not
+   a user pin and has no LPF line. The fabric drives it through
+   ``USRMCLK`` (``flash.rst``).
 
 The regions that keep each unit beside its pins are in ``floorplan.rst``.
 
@@ -183,6 +193,11 @@ The last column is the cell that drives or samples the pin.
    ``mdc``, out, B17, 1, 2.5, LVCMOS25, , "fabric"
    ``mdio``, inout, C17, 1, 2.5, LVCMOS25, PULLMODE=UP, "fabric, tristate"
    ``phy_rst_n``, out, D17, 1, 2.5, LVCMOS25, , "fabric"
+   ``flash_cs_n``, out, AA2, 8, 3.3, LVCMOS33, , "fabric"
+   ``flash_mosi``, out, AE2, 8, 3.3, LVCMOS33, , "fabric"
+   ``flash_miso``, in, AD2, 8, 3.3, LVCMOS33, , "fabric"
+   ``flash_wp_n``, out, AF2, 8, 3.3, LVCMOS33, , "fabric, held high"
+   ``flash_hold_n``, out, AE1, 8, 3.3, LVCMOS33, , "fabric, held high"
 
 Only two attributes are set: ``SLEWRATE=FAST`` on every SDRAM and RGMII
 output, and ``PULLMODE=UP`` on ``rst_n`` and ``mdio``. ``DRIVE`` is not

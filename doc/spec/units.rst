@@ -317,7 +317,7 @@ RGMII pins through the top level's I/O cells (``rgmii_rxd_ddr``,
 port that the top level decodes to the domain crossings through one
 register stage), image completions
 and image reads as above, image slot releases to the sequencer, and the
-register-driven reset pulses ``rst_req[3:0]`` (link, proc, mem, eth_rx).
+register-driven reset pulses ``rst_req[4:0]`` (link, proc, mem, eth_rx, flash).
 Its parameters are ``IMAGE`` and ``FAST_SIM``. The unit's operation is in
 ``network.rst``.
 
@@ -363,10 +363,10 @@ Its parameters are ``IMAGE`` and ``FAST_SIM``. The unit's operation is in
    * - ``img_release_valid``, ``img_release_slot[3:0]``
      - out
      - the ring slot may be reused, valid-only
-   * - ``rst_req[3:0]``
+   * - ``rst_req[4:0]``
      - out
-     - reset requests on clk: link, processing, memory, Ethernet receive
-   * - ``domain_in_reset[3:0]``
+     - reset requests on clk: link, processing, memory, Ethernet receive, flash
+   * - ``domain_in_reset[4:0]``
      - in
      - each domain's reset, same bit order, synchronized inside the unit
 
@@ -376,6 +376,50 @@ ports are ``rx_clk``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]`` and
 ``txc_clk``, ``rgmii_txd_ddr[9:0]``, ``rgmii_txc``, ``rgmii_tx_ctl`` and
 ``rgmii_txd[3:0]`` on the transmit side, and ``mdio_o``, ``mdio_oe``,
 ``mdio_i`` and the ``mdio`` pin.
+
+Flash writer (``flash_writer``, mem_clk)
+----------------------------------------
+
+The writer answers the flash block on a local register port behind
+``flash_reg_xing`` and drives the configuration flash (``flash.rst``). Its
+``spi_sck`` goes to ``USRMCLK`` in the top level, and the other three SPI
+signals are the ``flash_*`` pins. Its reset is the flash domain's
+``flash_rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - mem_clk and the flash reset
+   * - ``reg_*``
+     - in, out
+     - local register port of the flash block
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - out
+     - flash clock (to ``USRMCLK``), chip select (set by ``rst``), data to the flash
+   * - ``spi_miso``
+     - in
+     - data from the flash, sampled without a synchronizer (``flash.rst``, SPI timing)
+
+.. list-table:: Parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Image
+     - Meaning
+   * - ``PROTECT``
+     - 0x40_0000
+     - first protected byte address
+   * - ``SCK_DIV``
+     - 8
+     - mem_clk cycles per SCK period, even and at least 4
+   * - ``POLL_LOG2``
+     - 28
+     - a poll gives up after 2^POLL_LOG2 mem_clk cycles
 
 Parameters
 ----------

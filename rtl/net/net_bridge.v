@@ -96,7 +96,8 @@ module net_bridge (
     always @(posedge clk) begin
         is_local  <= word_addr[19:8] == 12'd0;
         is_mapped <= word_addr[19:8] == 12'd0
-                  || ((block == 8'h01 || block == 8'h02 || block == 8'h03 || block == 8'h04)
+                  || ((block == 8'h01 || block == 8'h02 || block == 8'h03 || block == 8'h04
+                       || block == 8'h05)
                       && word_addr[11:8] == 4'd0)
                   || block == 8'h10 || block == 8'h20 || block == 8'h21 || block == 8'h22
                   || block == 8'h30;

@@ -27,8 +27,8 @@ module net_regs #(
     output reg  [15:0] host_port,
 
     input  wire        response_queued,
-    output reg  [3:0]  rst_req,
-    input  wire [3:0]  domain_in_reset,
+    output reg  [4:0]  rst_req,
+    input  wire [4:0]  domain_in_reset,
 
     input  wire        count_ignored,
     input  wire        count_arp,
@@ -72,12 +72,12 @@ module net_regs #(
     wire [15:0] mdio_rdata;
 
     // domain reset state, synchronized
-    reg [3:0] in_reset_meta, in_reset;
+    reg [4:0] in_reset_meta, in_reset;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            in_reset_meta <= 4'hF;
-            in_reset      <= 4'hF;
+            in_reset_meta <= 5'h1F;
+            in_reset      <= 5'h1F;
         end else begin
             in_reset_meta <= domain_in_reset;
             in_reset      <= in_reset_meta;
@@ -93,7 +93,7 @@ module net_regs #(
         case (local_addr[3:0])
             4'h0: control_value = DEVICE_ID;
             4'h2: control_value = 32'd0;
-            4'h3: control_value = {28'd0, in_reset | rst_req};
+            4'h3: control_value = {27'd0, in_reset | rst_req};
             4'h4: control_value = {16'd0, mac_hi};
             4'h5: control_value = mac_lo;
             4'h6: control_value = board_ip;
@@ -181,36 +181,36 @@ module net_regs #(
     end
 
     // reset pulses
-    reg [3:0] reset_pending;
+    reg [4:0] reset_pending;
     reg       reset_armed;
     reg [9:0] pulse_count;
 
     // A reset written while a pulse still runs is armed by its own
     // response and starts when that pulse ends, never at a later response.
-    wire reset_fire = (reset_armed || (response_queued && reset_pending != 4'd0))
+    wire reset_fire = (reset_armed || (response_queued && reset_pending != 5'd0))
                       && pulse_count == 10'd0;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            reset_pending <= 4'd0;
+            reset_pending <= 5'd0;
             reset_armed   <= 1'b0;
-            rst_req       <= 4'd0;
+            rst_req       <= 5'd0;
             pulse_count   <= 10'd0;
         end else begin
             if (local_stb && local_we && local_addr == A_RESET)
-                reset_pending <= reset_pending | local_wdata[3:0];
+                reset_pending <= reset_pending | local_wdata[4:0];
 
             if (pulse_count != 10'd0)
                 pulse_count <= pulse_count - 1'b1;
             else
-                rst_req <= 4'd0;
+                rst_req <= 5'd0;
 
             if (reset_fire) begin
                 rst_req       <= reset_pending;
-                reset_pending <= 4'd0;
+                reset_pending <= 5'd0;
                 reset_armed   <= 1'b0;
                 pulse_count   <= PULSE_LAST;
-            end else if (response_queued && reset_pending != 4'd0)
+            end else if (response_queued && reset_pending != 5'd0)
                 reset_armed   <= 1'b1;
         end
     end

@@ -53,8 +53,8 @@ module net_top #(
     output wire        img_release_valid,
     output wire [3:0]  img_release_slot,
 
-    output wire [3:0]  rst_req,
-    input  wire [3:0]  domain_in_reset
+    output wire [4:0]  rst_req,
+    input  wire [4:0]  domain_in_reset
 );
 
     // receive MAC and crossing

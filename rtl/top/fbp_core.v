@@ -25,7 +25,8 @@ module fbp_core #(
     input  wire        eth_rx_rst,
     input  wire        link_clk,
     input  wire        link_rst,
-    output wire [3:0]  rst_req,
+    input  wire        flash_rst,
+    output wire [4:0]  rst_req,
 
     // link words from the receiver, on link_clk
     input  wire        lw_wr_valid,
@@ -62,6 +63,12 @@ module fbp_core #(
     input  wire        mdio_i,
     output wire        phy_rst_n,
 
+    // configuration flash, the clock to USRMCLK
+    output wire        flash_sck,
+    output wire        flash_cs_n,
+    output wire        flash_mosi,
+    input  wire        flash_miso,
+
     output wire        mem_initialised,
     output wire        pipeline_running
 );
@@ -85,28 +92,31 @@ module fbp_core #(
                    || reg_block == 8'h21 || reg_block == 8'h22 || reg_block == 8'h30;
     wire sel_mem    = reg_block == 8'h03;
     wire sel_eth_rx = reg_block == 8'h04;
-    wire sel_none   = ~(sel_link | sel_proc | sel_mem | sel_eth_rx);
+    wire sel_flash  = reg_block == 8'h05;
+    wire sel_none   = ~(sel_link | sel_proc | sel_mem | sel_eth_rx | sel_flash);
 
     // The crossings sit far apart on the die, so the decoded strobe and the
     // access are registered once here, and the bridge waits one cycle more.
-    reg        link_stb, proc_stb, mem_stb, rx_stb, none_stb;
+    reg        link_stb, proc_stb, mem_stb, rx_stb, flash_stb, none_stb;
     reg        bus_we;
     reg [19:0] bus_addr;
     reg [31:0] bus_wdata;
 
     always @(posedge mem_clk or posedge net_rst)
         if (net_rst) begin
-            link_stb <= 1'b0;
-            proc_stb <= 1'b0;
-            mem_stb  <= 1'b0;
-            rx_stb   <= 1'b0;
-            none_stb <= 1'b0;
+            link_stb  <= 1'b0;
+            proc_stb  <= 1'b0;
+            mem_stb   <= 1'b0;
+            rx_stb    <= 1'b0;
+            flash_stb <= 1'b0;
+            none_stb  <= 1'b0;
         end else begin
-            link_stb <= reg_stb & sel_link;
-            proc_stb <= reg_stb & sel_proc;
-            mem_stb  <= reg_stb & sel_mem;
-            rx_stb   <= reg_stb & sel_eth_rx;
-            none_stb <= reg_stb & sel_none;
+            link_stb  <= reg_stb & sel_link;
+            proc_stb  <= reg_stb & sel_proc;
+            mem_stb   <= reg_stb & sel_mem;
+            rx_stb    <= reg_stb & sel_eth_rx;
+            flash_stb <= reg_stb & sel_flash;
+            none_stb  <= reg_stb & sel_none;
         end
 
     always @(posedge mem_clk) begin
@@ -126,6 +136,9 @@ module fbp_core #(
     wire        rx_reg_stb, rx_reg_we, rx_reg_ack, rx_reg_err, rx_xreg_ack, rx_xreg_err;
     wire [19:0] rx_reg_addr;
     wire [31:0] rx_reg_wdata, rx_reg_rdata, rx_xreg_rdata;
+    wire        flash_reg_stb, flash_reg_we, flash_reg_ack, flash_reg_err, flash_xreg_ack, flash_xreg_err;
+    wire [19:0] flash_reg_addr;
+    wire [31:0] flash_reg_wdata, flash_reg_rdata, flash_xreg_rdata;
 
     reg_xing link_reg_xing (
         .m_clk(mem_clk), .m_rst(net_rst),
@@ -167,19 +180,31 @@ module fbp_core #(
         .m_open(), .s_open()
     );
 
+    // the flash domain shares mem_clk, like the memory domain
+    reg_xing flash_reg_xing (
+        .m_clk(mem_clk), .m_rst(net_rst),
+        .m_stb(flash_stb), .m_we(bus_we), .m_addr(bus_addr), .m_wdata(bus_wdata),
+        .m_ack(flash_xreg_ack), .m_rdata(flash_xreg_rdata), .m_err(flash_xreg_err),
+        .s_clk(mem_clk), .s_rst(flash_rst),
+        .s_stb(flash_reg_stb), .s_we(flash_reg_we), .s_addr(flash_reg_addr), .s_wdata(flash_reg_wdata),
+        .s_ack(flash_reg_ack), .s_rdata(flash_reg_rdata), .s_err(flash_reg_err),
+        .m_open(), .s_open()
+    );
+
     always @(posedge mem_clk or posedge net_rst) begin
         if (net_rst) begin
             reg_ack <= 1'b0;
             reg_err <= 1'b0;
             reg_rdata <= 32'd0;
         end else begin
-            reg_ack <= link_xreg_ack | proc_xreg_ack | mem_xreg_ack | rx_xreg_ack
+            reg_ack <= link_xreg_ack | proc_xreg_ack | mem_xreg_ack | rx_xreg_ack | flash_xreg_ack
                      | none_stb;
             reg_err <= (link_xreg_ack & link_xreg_err) | (proc_xreg_ack & proc_xreg_err)
                      | (mem_xreg_ack & mem_xreg_err) | (rx_xreg_ack & rx_xreg_err)
-                     | none_stb;
+                     | (flash_xreg_ack & flash_xreg_err) | none_stb;
             reg_rdata <= ({32{link_xreg_ack}} & link_xreg_rdata) | ({32{proc_xreg_ack}} & proc_xreg_rdata)
-                       | ({32{mem_xreg_ack}} & mem_xreg_rdata) | ({32{rx_xreg_ack}} & rx_xreg_rdata);
+                       | ({32{mem_xreg_ack}} & mem_xreg_rdata) | ({32{rx_xreg_ack}} & rx_xreg_rdata)
+                       | ({32{flash_xreg_ack}} & flash_xreg_rdata);
         end
     end
 
@@ -545,7 +570,17 @@ module fbp_core #(
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
         .rd_req_count(rd_req_count), .rd_data_valid(rd_data_valid), .rd_data(rd_data),
         .img_release_valid(rel_valid), .img_release_slot(rel_slot),
-        .rst_req(rst_req), .domain_in_reset({eth_rx_rst, mem_rst, proc_rst, link_rst})
+        .rst_req(rst_req), .domain_in_reset({flash_rst, eth_rx_rst, mem_rst, proc_rst, link_rst})
+    );
+
+    // ------------------------------------------------------------------
+    // configuration flash writer
+
+    flash_writer flash (
+        .clk(mem_clk), .rst(flash_rst),
+        .reg_stb(flash_reg_stb), .reg_we(flash_reg_we), .reg_addr(flash_reg_addr), .reg_wdata(flash_reg_wdata),
+        .reg_ack(flash_reg_ack), .reg_rdata(flash_reg_rdata), .reg_err(flash_reg_err),
+        .spi_sck(flash_sck), .spi_cs_n(flash_cs_n), .spi_mosi(flash_mosi), .spi_miso(flash_miso)
     );
 
 endmodule

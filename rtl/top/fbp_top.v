@@ -45,7 +45,13 @@ module fbp_top #(
     output wire [3:0]  rgmii_txd,
     output wire        mdc,
     inout  wire        mdio,
-    output wire        phy_rst_n
+    output wire        phy_rst_n,
+
+    output wire        flash_cs_n,
+    output wire        flash_mosi,
+    input  wire        flash_miso,
+    output wire        flash_wp_n,
+    output wire        flash_hold_n
 );
 
     // ------------------------------------------------------------------
@@ -101,16 +107,17 @@ module fbp_top #(
     // resets
 
     wire       locks_ok = proc_lock & mem_lock;
-    wire [3:0] rst_req;
+    wire [4:0] rst_req;
     wire       link_clk_bad;
 
-    wire net_rst, mem_rst, proc_rst, link_rst, eth_rx_rst;
+    wire net_rst, mem_rst, proc_rst, link_rst, eth_rx_rst, flash_rst;
 
     reset_sync net_reset (.clk(mem_clk), .arst(~rst_n | ~mem_lock), .rst(net_rst));
     reset_sync mem_reset (.clk(mem_clk), .arst(~rst_n | ~mem_lock | rst_req[2]), .rst(mem_rst));
     reset_sync proc_reset (.clk(proc_clk), .arst(~rst_n | ~locks_ok | rst_req[1]), .rst(proc_rst));
     reset_sync link_reset (.clk(link_clk), .arst(~rst_n | ~locks_ok | rst_req[0] | link_clk_bad), .rst(link_rst));
     reset_sync eth_rx_reset (.clk(eth_rx_clk), .arst(~rst_n | ~locks_ok | rst_req[3]), .rst(eth_rx_rst));
+    reset_sync flash_reset (.clk(mem_clk), .arst(~rst_n | ~mem_lock | rst_req[4]), .rst(flash_rst));
 
     // ------------------------------------------------------------------
     // link receiver
@@ -139,13 +146,14 @@ module fbp_top #(
     wire [9:0]  rgmii_rxd_ddr, rgmii_txd_ddr;
     wire        mdio_o, mdio_oe, mdio_i;
     wire        mem_initialised, pipeline_running;
+    wire        flash_sck;
 
     fbp_core #(.DET_ROWS(DET_ROWS), .VIEWS(VIEWS), .CHANNELS(CHANNELS), .PAD(PAD),
                .FFT_LOG2(FFT_LOG2), .IMAGE(IMAGE), .BLOCK(BLOCK), .AREAS(AREAS),
                .FAST_SIM(FAST_SIM)) core (
         .proc_clk(proc_clk), .proc_rst(proc_rst), .mem_clk(mem_clk), .mem_rst(mem_rst),
         .net_rst(net_rst), .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst),
-        .link_clk(link_clk), .link_rst(link_rst), .rst_req(rst_req),
+        .link_clk(link_clk), .link_rst(link_rst), .flash_rst(flash_rst), .rst_req(rst_req),
         .lw_wr_valid(lw_wr_valid), .lw_wr_ready(lw_wr_ready), .lw_wr_data(lw_wr_data),
         .lw_wr_free(lw_wr_free),
         .link_reg_stb(link_reg_stb), .link_reg_we(link_reg_we), .link_reg_addr(link_reg_addr),
@@ -156,6 +164,7 @@ module fbp_top #(
         .sdram_dqm(sdram_dqm), .sdram_dq_o(dq_o), .sdram_dq_oe_n(dq_oe_n), .sdram_dq_i(dq_i),
         .rgmii_rxd_ddr(rgmii_rxd_ddr), .rgmii_txd_ddr(rgmii_txd_ddr),
         .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .phy_rst_n(phy_rst_n),
+        .flash_sck(flash_sck), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso),
         .mem_initialised(mem_initialised), .pipeline_running(pipeline_running)
     );
 
@@ -183,6 +192,17 @@ module fbp_top #(
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
         .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .mdio(mdio)
     );
+
+    // ------------------------------------------------------------------
+    // configuration flash
+
+    // The flash clock pin is the configuration clock, which the fabric can
+    // only reach through USRMCLK once the device has configured.
+    USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
+
+    // no quad transfers, and the status register is never written
+    assign flash_wp_n   = 1'b1;
+    assign flash_hold_n = 1'b1;
 
     // ------------------------------------------------------------------
     // status lights

@@ -16,7 +16,8 @@ mkdir -p "${BUILD_DIR:-$root/build/long}" || exit 1
 build=$(cd "${BUILD_DIR:-$root/build/long}" && pwd)
 
 rtl=$(ls "$root"/rtl/common/*.v "$root"/rtl/front/*.v "$root"/rtl/filter/*.v "$root"/rtl/bp/*.v \
-         "$root"/rtl/mem/*.v "$root"/rtl/net/*.v "$root"/rtl/seq/*.v "$root"/rtl/top/fbp_core.v)
+         "$root"/rtl/mem/*.v "$root"/rtl/net/*.v "$root"/rtl/seq/*.v "$root"/rtl/flash/*.v \
+         "$root"/rtl/top/fbp_core.v)
 
 # build_sim DIR [-Gparameters]: rebuilt when a source is newer than the simulator
 build_sim() {

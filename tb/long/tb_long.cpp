@@ -944,7 +944,9 @@ int main(int argc, char** argv) {
     top->net_rst = 1;
     top->eth_rx_rst = 1;
     top->link_rst = 1;
+    top->flash_rst = 1;
     top->mdio_i = 1;
+    top->flash_miso = 1;
     top->proc_clk = top->mem_clk = top->link_clk = top->eth_rx_clk = 0;
     top->eval();
 
@@ -1137,6 +1139,7 @@ int main(int argc, char** argv) {
             if (reset_cycles[MEM] > 0 && --reset_cycles[MEM] == 0) {
                 top->mem_rst = 0;
                 top->net_rst = 0;
+                top->flash_rst = 0;
             }
         }
         if (rising[PROC] && reset_cycles[PROC] > 0 && --reset_cycles[PROC] == 0) top->proc_rst = 0;

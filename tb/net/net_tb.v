@@ -40,7 +40,7 @@ module net_tb;
     reg  tb_rx_rst = 1'b0;
     wire net_rst;
     wire rx_rst;
-    wire [3:0] rst_req;
+    wire [4:0] rst_req;
 
     reset_sync net_reset (.clk(mem_clk), .arst(tb_rst), .rst(net_rst));
     reset_sync rx_reset (.clk(rx_clk), .arst(tb_rst | tb_rx_rst | rst_req[3]), .rst(rx_rst));
@@ -78,7 +78,7 @@ module net_tb;
     reg  [31:0] rd_data = 32'd0;
     wire        img_release_valid;
     wire [3:0]  img_release_slot;
-    reg  [3:0]  domain_in_reset = 4'd0;
+    reg  [4:0]  domain_in_reset = 5'd0;
 
     rgmii_io io (
         .rx_clk(rx_clk), .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd), .rgmii_rxd_ddr(rxd_ddr),
@@ -682,7 +682,7 @@ module net_tb;
 
     integer reset_pulses [0:3];
     integer reset_length [0:3];
-    reg [3:0] rst_req_q = 4'd0;
+    reg [4:0] rst_req_q = 5'd0;
     integer   reset_error_seen = 0;
 
     initial for (k0 = 0; k0 < 4; k0 = k0 + 1) begin reset_pulses[k0] = 0; reset_length[k0] = 0; end
@@ -1233,7 +1233,7 @@ module net_tb;
         transact(8'd1, 8'd2, 32'h0000A, 32'h0003_0001);
         check(rd_words[0] == IMAGE_DST && rd_words[1] == 0 && rd_words[2] == 0, "words after a failure read zero");
         transact(8'd1, 8'd3, 32'h0107E, 32'h0003_0002);
-        transact(8'd1, 8'd1, 32'h05000, 32'h0003_0000);
+        transact(8'd1, 8'd1, 32'h06000, 32'h0003_0000);
         check(stray_accesses == 0, "unmapped addresses stay off the bus");
         table_locked = 1'b1;
         before = table_writes;

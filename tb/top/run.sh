@@ -28,7 +28,7 @@ run_timeout=${RUN_TIMEOUT:-600}
 cases=${CASES:-$root/tests/cases}
 rtl=${DUT:-$(ls "$root"/rtl/common/*.v "$root"/rtl/link/*.v "$root"/rtl/front/*.v "$root"/rtl/filter/*.v \
          "$root"/rtl/bp/*.v "$root"/rtl/mem/*.v "$root"/rtl/net/*.v "$root"/rtl/seq/*.v \
-         "$root"/rtl/top/*.v 2> /dev/null)}
+         "$root"/rtl/flash/*.v "$root"/rtl/top/*.v 2> /dev/null)}
 includes=""
 for dir in "$root"/rtl/*/; do
     includes="$includes -I$dir"
@@ -65,6 +65,7 @@ link_crc           small_drop  link_crc
 drift              small       drift           +link_ppm=60 +link_drift_ppm=100 +link_drift_us=40 +rxc_ppm=-60 +rxc_drift_ppm=100 +rxc_drift_us=30
 s4_late_error      small       s4_late_error
 session            small       session
+flash              small       flash
 EOF
 }
 

@@ -72,11 +72,18 @@ module tb_top #(
     wire rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
     wire [3:0] rgmii_rxd, rgmii_txd;
     wire mdc, mdio, phy_rst_n;
+    wire flash_cs_n, flash_mosi, flash_miso, flash_wp_n, flash_hold_n;
 
     pullup (mdio);
+    pullup (flash_miso);
 
 `ifdef TB_NETLIST
     tb_netlist_probes probes ();
+`else
+    // configuration flash, program and erase a thousand times faster
+    spi_flash #(.TIME_DIVISOR(1000)) config_flash (
+        .sck(dut.flash_clock.mclk), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso)
+    );
 `endif
 
     // a netlist was synthesized with the case's geometry and has no parameters
@@ -95,7 +102,9 @@ module tb_top #(
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
         .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
-        .mdc(mdc), .mdio(mdio), .phy_rst_n(phy_rst_n)
+        .mdc(mdc), .mdio(mdio), .phy_rst_n(phy_rst_n),
+        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso),
+        .flash_wp_n(flash_wp_n), .flash_hold_n(flash_hold_n)
     );
 
     // oscillator, offset by +osc_ppm
@@ -193,6 +202,10 @@ module tb_top #(
             end
             if ($value$plusargs("sdram_dump=%s", dump_file))
                 memory.dump(dump_file);
+`ifndef TB_NETLIST
+            if (config_flash.errors != 0 || config_flash.timing_errors != 0)
+                fail("the flash model saw a protocol or timing error");
+`endif
             if (failed) begin
                 $display("FAIL %0s: %0s", name, reason);
                 $display("0 passed, 1 failed");
@@ -216,13 +229,14 @@ module tb_top #(
     // probes of the top level's own nets, for reset counting and for
     // timing resets against traffic
 
-    integer reset_rises [0:3];
-    real    reset_rise_time [0:3];
-    real    reset_fall_time [0:3];
-    wire [3:0] domain_reset = {`TB_TOP.eth_rx_rst, `TB_TOP.mem_rst, `TB_TOP.proc_rst, `TB_TOP.link_rst};
+    integer reset_rises [0:4];
+    real    reset_rise_time [0:4];
+    real    reset_fall_time [0:4];
+    wire [4:0] domain_reset = {`TB_TOP.flash_rst, `TB_TOP.eth_rx_rst, `TB_TOP.mem_rst, `TB_TOP.proc_rst,
+                               `TB_TOP.link_rst};
     genvar d;
     generate
-        for (d = 0; d < 4; d = d + 1) begin : reset_watch
+        for (d = 0; d < 5; d = d + 1) begin : reset_watch
             initial reset_rises[d] = 0;
             always @(posedge domain_reset[d]) begin
                 reset_rises[d] = reset_rises[d] + 1;
@@ -427,9 +441,9 @@ module tb_top #(
         end
     end
 
-    wire [24:0] control_pins = {led, sdram_clk, sdram_cke ^ inject_x, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+    wire [28:0] control_pins = {led, sdram_clk, sdram_cke ^ inject_x, sdram_cs_n, sdram_ras_n, sdram_cas_n,
                                 sdram_we_n, sdram_ba, sdram_dqm, rgmii_txc, rgmii_tx_ctl, mdc,
-                                phy_rst_n, mdio, sdram_a[3:0]};
+                                phy_rst_n, mdio, sdram_a[3:0], flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n};
     integer fourstate_reports;
     initial fourstate_reports = 0;
     always @(control_pins or sdram_a or fourstate_armed or rgmii_txd or rgmii_tx_ctl or inject_x) begin
@@ -437,9 +451,10 @@ module tb_top #(
             if (^{control_pins, sdram_a} === 1'bx || (rgmii_tx_ctl === 1'b1 && ^rgmii_txd === 1'bx)) begin
                 fourstate_reports = fourstate_reports + 1;
                 if (fourstate_reports <= 20)
-                    $display("tb_top at %0.1f ns: led %b clk %b cke %b cs/ras/cas/we %b%b%b%b ba %b dqm %b a %b txc %b tx_ctl %b txd %b mdc %b mdio %b phy_rst_n %b",
+                    $display("tb_top at %0.1f ns: led %b clk %b cke %b cs/ras/cas/we %b%b%b%b ba %b dqm %b a %b txc %b tx_ctl %b txd %b mdc %b mdio %b phy_rst_n %b flash cs/mosi/wp/hold %b%b%b%b",
                              $realtime, led, sdram_clk, sdram_cke ^ inject_x, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                             sdram_ba, sdram_dqm, sdram_a, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, mdio, phy_rst_n);
+                             sdram_ba, sdram_dqm, sdram_a, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, mdio, phy_rst_n,
+                             flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n);
                 if (fourstate_reports <= 20 && ^{control_pins, sdram_a} === 1'bx)
                     fail("a control output is X or Z after reset");
                 if (fourstate_reports <= 20 && rgmii_tx_ctl === 1'b1 && ^rgmii_txd === 1'bx)
@@ -1693,6 +1708,123 @@ module tb_top #(
         end
     endtask
 
+
+    // ------------------------------------------------------------------
+    // configuration flash over the register bus, beside image traffic
+
+    localparam [19:0] FLASH_COMMAND = 20'h05000, FLASH_ADDRESS = 20'h05001, FLASH_STATUS = 20'h05002,
+                      FLASH_ID = 20'h05003, FLASH_PAGE = 20'h05040;
+    integer flash_word;
+
+    task flash_wait_idle(input real limit_us);
+        real started;
+        begin
+            started = $realtime;
+            reg_read(FLASH_STATUS, value, status);
+            while (value[0] && $realtime - started < limit_us * 1000.0) begin
+                #2000;
+                reg_read(FLASH_STATUS, value, status);
+            end
+            if (status != 0 || value[0])
+                fail("flash command did not finish");
+            if (value[1])
+                fail("flash command timed out");
+        end
+    endtask
+
+    task flash_command(input [2:0] command, input [23:0] address);
+        begin
+            expect_write(FLASH_ADDRESS, {8'd0, address});
+            expect_write(FLASH_COMMAND, {29'd0, command});
+            flash_wait_idle(2000.0);
+        end
+    endtask
+
+    // page read back into the buffer and compared with the pattern, or
+    // with the erased value
+    task flash_check_page(input [23:0] address, input erased, input [31:0] seed);
+        begin
+            for (flash_word = 0; flash_word < 64; flash_word = flash_word + 1)
+                expect_write(FLASH_PAGE + flash_word, 32'h0);
+            flash_command(3'd5, address);
+            for (flash_word = 0; flash_word < 64; flash_word = flash_word + 1) begin
+                reg_read(FLASH_PAGE + flash_word, value, status);
+                if (status != 0 || value != (erased ? 32'hFFFF_FFFF : seed * (flash_word + 1) ^ 32'h5A5A_0000)) begin
+                    $display("ERROR tb_top: flash page %h word %0d reads %h", address, flash_word, value);
+                    fail("flash page read back wrong");
+                end
+            end
+        end
+    endtask
+
+    task flash_program_page(input [23:0] address, input [31:0] seed);
+        begin
+            for (flash_word = 0; flash_word < 64; flash_word = flash_word + 1)
+                expect_write(FLASH_PAGE + flash_word, seed * (flash_word + 1) ^ 32'h5A5A_0000);
+            flash_command(3'd4, address);
+        end
+    endtask
+
+    task scenario_flash;
+        begin
+            bring_up;
+            start_frames(0, FRAMES, 0);
+
+            // identification, erase, program and read back
+            flash_command(3'd1, 24'd0);
+            reg_read(FLASH_ID, value, status);
+            if (status != 0 || value != {8'd0, config_flash.IDENTIFICATION})
+                fail("flash identification read wrong");
+            flash_command(3'd3, 24'h01_2000);
+            flash_check_page(24'h01_2100, 1'b1, 0);
+            flash_program_page(24'h01_2100, 32'h0001_0203);
+            flash_check_page(24'h01_2100, 1'b0, 32'h0001_0203);
+
+            // the golden region and the jump sector are refused
+            expect_write(FLASH_ADDRESS, 32'h0040_0000);
+            reg_write(FLASH_COMMAND, 32'd3, status);
+            if (status != 32'h0002_0000)
+                fail("erase of the golden image not refused");
+            expect_write(FLASH_ADDRESS, 32'h00FF_FF00);
+            reg_write(FLASH_COMMAND, 32'd4, status);
+            if (status != 32'h0002_0000)
+                fail("program of the jump sector not refused");
+            reg_read(FLASH_STATUS, value, status);
+            if (!value[2])
+                fail("REFUSED not set after a refused command");
+
+            // a flash reset while a program runs, with a probe right behind
+            // it and an access in the first cycle after the reset ends
+            expect_write(FLASH_ADDRESS, 32'h0001_2000);
+            expect_write(FLASH_COMMAND, 32'd3);
+            flash_wait_idle(2000.0);
+            for (flash_word = 0; flash_word < 64; flash_word = flash_word + 1)
+                expect_write(FLASH_PAGE + flash_word, 32'h1234_0000 + flash_word);
+            expect_write(FLASH_ADDRESS, 32'h0001_2000);
+            expect_write(FLASH_COMMAND, 32'd4);
+            host.strict_sequence = 1'b0;
+            reset_and_probe(4, 12, 8'd1, FLASH_STATUS, 32'd0);
+            if (!probe_ok || (probe_status != 0 && probe_status != 32'h0001_0000))
+                fail("probe after the flash reset answered wrong");
+            next_sequence;
+            host.request_words[0] = 32'h1 << 4;
+            host.send_request(8'd2, 20'h00002, 1, host.session, host.sequence_number);
+            inject_first_cycle_access(4, FLASH_STATUS, 1'b0, 32'd0);
+            if (!injected_err && injected_rdata[0])
+                fail("flash busy in the first cycle after its reset");
+            #20000;
+            flash_command(3'd3, 24'h01_2000);
+            flash_program_page(24'h01_2000, 32'h0B0C_0D0E);
+            flash_check_page(24'h01_2000, 1'b0, 32'h0B0C_0D0E);
+
+            // the images of the traffic beside it are still exact
+            wait_frames_sent;
+            wait_pass(0, 2000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+        end
+    endtask
+
     // ------------------------------------------------------------------
 
     initial begin
@@ -1744,6 +1876,7 @@ module tb_top #(
         else if (scenario == "session") family = 15;
         else if (scenario == "s4_late_error") family = 16;
         else if (scenario == "link_pacing") family = 17;
+        else if (scenario == "flash") family = 19;
         else if (scenario == "saturation") begin
             expect_clamps = 1'b1;
             family = 1;
@@ -1784,12 +1917,13 @@ module tb_top #(
     initial begin wait (family == 16); scenario_late_error; finish; end
     initial begin wait (family == 17); scenario_pacing; finish; end
     initial begin wait (family == 18); scenario_saturation_rotations; finish; end
+    initial begin wait (family == 19); scenario_flash; finish; end
     initial begin wait (family == 30); scenario_stored_rows; finish; end
 endmodule
 
 `ifdef TB_NETLIST
 module tb_netlist_probes;
-    reg eth_rx_rst = 1'b0, link_rst = 1'b0, mem_rst = 1'b0, proc_rst = 1'b0;
+    reg eth_rx_rst = 1'b0, link_rst = 1'b0, mem_rst = 1'b0, proc_rst = 1'b0, flash_rst = 1'b0;
     reg mem_clk = 1'b0, proc_clk = 1'b0;
     reg bp_busy = 1'b0, bp_stat_update = 1'b0, bp_stat_load_wait = 1'b0, bp_stat_drain_wait = 1'b0;
     reg bp_stat_flush = 1'b0;
