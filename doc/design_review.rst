@@ -7,6 +7,8 @@ working concrete cases through it and recomputing its budgets (R1 to R8).
 A second review of the plan added cases S1 to S4. When the filter's
 arithmetic, the memory unit's access scheme and the sequencer's states had
 changed, the changed plan was reviewed again in the same way (F1 to F4).
+The fan-beam upgrade's plan was reviewed in the same way before its RTL
+(U1 to U6).
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it. A row stays open until that test exists and passes.
 
@@ -134,4 +136,39 @@ that covers it. A row stays open until that test exists and passes.
      - The ring's register holds the read address, and the write address, one entry behind, is decoded from it, so a LUT or carry cell lies on every write address path.
      - the filter bench bit-exact at every geometry; on the release run of commit 36e8751 every seed meets hold with the allowance, and no distributed RAM write address has less than 360 ps on seeds 1 and 3 (``runs/release_1.0.md``)
      - closed
-
+   * - U1
+     - Default schedule at s = 140. The 281 views that only one kind can make become ready one per fan-view period from fan view 720, and the filter takes 1.385 periods each, so mirrored view 140 (window 720 to 1,000) is gathered at about period 1,109, after fan view 1,104 has reused fan view 720's slot. Every rotation is dropped.
+     - serious
+     - The ring limit is derived by stepping the default schedule at the filter's rate (specification, Fan-beam upgrade, Timing): s = 137, 34.25 degrees, for 384 views. Rule 9 of the cross check refuses a wider schedule before ``MODE`` or ``RUN`` is set.
+     - top-level fan-beam scenarios at a reduced geometry's widest legal s with the default schedule (no overwrite, every parallel view equal to the model) and at one above it (refused with code 9); the rebinning unit bench. ``tests/model/test_fan_timing.py`` holds the limit of 137 and the code 9 at s = 138, entry 494, and passes.
+     - open: scenarios and bench not yet written
+   * - U2
+     - s = 40, views 0 to 679 mirrored and 680 to 719 direct. Every view appears once and the windows keep 23 views of ring margin, so a ring-only check passes. The entries become ready one per period from fan view 720, and the last leaves 278.7 periods (129.0 ms) after the last fan view, so rotation r + 2 is refused above 8.6 % stall, against the 21.0 % budget.
+     - serious
+     - Rule 10 refuses a schedule whose last entry leaves more than 95 fan-view periods (44.0 ms) after the last fan view, a bound taken from the slice-area margin at 21.0 % stall. The check starts with the filter held by the previous rotation's tail up to that bound, so a schedule that passes passes in every rotation.
+     - the late schedule scaled to a reduced geometry refused at ``RUN`` with code 10, the default schedule accepted; the full-length run at the upgrade's load printing ``LAST_VIEW_DELAY`` for each rotation. ``tests/model/test_fan_timing.py`` holds code 10 at entry 719 and passes.
+     - open: scenarios and full-length run not yet written
+   * - U3
+     - A board runs shipping image 1.0 at flash address 0, and its register map has no flash block, so no primary can be written over Ethernet. In the dual-boot layout, erasing the last sector removes the jump to the golden image without a sign, and the primary's next-boot address points at the golden image, so ``PROGRAMN`` or ``REFRESH`` from a new primary loads the golden image.
+     - serious
+     - A flash writer in both images that refuses to erase or program from ``FLASH_PROTECT`` on, which covers the golden image and the jump sector. Shipping image 1.1 carries it and is closed and proved again. A board with 1.0 gets its first dual-boot layout once over JTAG, and a new primary takes effect at the next power-up.
+     - the writer testbench with an SPI flash model (program, erase, read back, refused writes to the protected range, a command cut by a flash reset); the flash file built by ecpmulti from the two release bitstreams and its layout read back, the check seen to fail on a file without the jump sector
+     - open: not yet written
+   * - U4
+     - At s = 120 direct run list D fetches about 1,780 samples and pair table D indexes up to 1,779. The host reloads only D for s = 100 (about 1,740 samples), which passes on its own, and indices 1,740 to 1,779 then read samples of another detector row with no error.
+     - serious
+     - A write to a run list clears the good flags of that list, the pair table of its kind, the schedule and the cross check. ``MODE`` and ``RUN`` need all five arrays good and the cross check passed, which checks every pair index against its run list (rule 8) and the schedule's timing (rules 9 and 10) again.
+     - the reload sequence at a reduced geometry refused at ``RUN`` and then by the cross check with code 8; a widened run list refused with code 3 or 9; each in the rebinning unit bench and one in the top-level fan-beam scenarios
+     - open: not yet written
+   * - U5
+     - The gather budget took 1,100 words a parallel row, 2,200 samples, more than a 2,048-sample half of the gather RAM, and 17,280 x 1,100 x 4 bytes is 76 MB/s, not 70.
+     - minor
+     - 1,100 words stay the bound of the gather's cycle budget, about 1,800 samples a row size the gather RAM (2 x 2,048), and 280.9 MB/s in all, above the customer's about 265 MB/s, sizes the arbiter bounds and buffers (specification, Fan-beam upgrade, Timing).
+     - the full-length run at the upgrade's load printing ``GATHER_WORDS`` per parallel row and the SDRAM traffic by client; the memory unit bench at 280.9 MB/s with the fan-beam arbiter order
+     - open: not yet run
+   * - U6
+     - The flash writer, the table loaders and checks and the sequencer changes were left outside the upgrade's 5,400 LUTs.
+     - minor
+     - The cap covers everything the upgrade image adds to shipping image 1.0, measured on the synthesized netlists of both.
+     - the synthesis reports of both images, with the difference by unit in the run record
+     - open: not yet run
