@@ -12,7 +12,7 @@ from . import accuracy, fan_tables, fanbeam, fixed, geometry, host, params, phan
 
 TARGET = 0.3
 NARROW = 10.0
-WIDE = 33.75
+WIDE = 34.25
 
 
 @dataclasses.dataclass
@@ -26,15 +26,29 @@ class Result:
     rms_word: float
     max_pixels: float
     clamps: int
+    filter_clamps: int
     seconds: float
 
 
-def run(name, ellipses, fan, tables, fmt=None, seed=1, ref=None):
+def filter_double(rows, geom, taps=None):
+    """The reference's ramp filter in double precision, with the compensation taps added to the ramp."""
+    if taps is None:
+        return reference.filter_rows(rows, geom)
+    offsets = np.arange(-(geom.C - 1) - geom.P, geom.S - geom.P)
+    kernel = host.ramp(offsets) + taps[offsets % fan_tables.TAP_POINTS]
+    size = 1 << int(np.ceil(np.log2(geom.C + kernel.size)))
+    full = np.fft.irfft(np.fft.rfft(rows, size, axis=-1) * np.fft.rfft(kernel, size), size, axis=-1)
+    return full[..., geom.C - 1:geom.C - 1 + geom.S]
+
+
+def run(name, ellipses, fan, tables, fmt=None, seed=1, ref=None, taps=None):
     """One slice through the fan-beam chain, compared with the parallel reference in its units.
 
     rms_pixels is the whole chain, rms_double the same rebinning of the
     exact fan line integrals in double precision followed by the double
-    filter and backprojection, and rms_word the whole chain against that."""
+    filter and backprojection, and rms_word the whole chain against that.
+    With taps, both kernels are compensated for the pairs' interpolation
+    and the reference keeps the plain ramp."""
     fmt = params.FORMAT if fmt is None else fmt
     geom = fan.parallel
     start = time.time()
@@ -53,8 +67,12 @@ def run(name, ellipses, fan, tables, fmt=None, seed=1, ref=None):
 
     # rebinning, then the shipping filter in schedule order
     rows, clamps = fanbeam.rebin(corrected, tables, fan)
-    kernel = host.kernel_spectra(geom, fmt=fmt)
-    stored = fanbeam.by_view(fixed.filter_rows(rows, kernel.re, kernel.im, geom, fmt), tables)
+    if taps is None:
+        kernel = host.kernel_spectra(geom, fmt=fmt)
+    else:
+        kernel = fan_tables.compensated_kernel(geom, taps, fmt)
+    events = {}
+    stored = fanbeam.by_view(fixed.filter_rows(rows, kernel.re, kernel.im, geom, fmt, events=events), tables)
     acc = fixed.backproject(stored, host.trig_table(geom, fmt), geom, fmt)
     acc_per_unit = host.accumulator_gain(kernel.gain, geom, fmt) * proj_scale
     scaler = host.scaler_settings(acc_per_unit, full_scale)
@@ -62,13 +80,14 @@ def run(name, ellipses, fan, tables, fmt=None, seed=1, ref=None):
     image = scaler.to_image(pixels)
 
     exact = fanbeam.by_view(fanbeam.rebin_double(fan_sino, tables, fan), tables)
-    double = reference.reconstruct(exact, geom)
+    double = reference.backproject(filter_double(exact, geom, taps), geom)
 
     return Result(name, np.degrees(fan.half_angle), fan.half_views, full_scale,
                   accuracy.rms_percent(image, ref, full_scale),
                   accuracy.rms_percent(double, ref, full_scale),
                   accuracy.rms_percent(image, double, full_scale),
-                  100.0 * float(np.abs(image - ref).max()) / full_scale, clamps, time.time() - start)
+                  100.0 * float(np.abs(image - ref).max()) / full_scale, clamps,
+                  int(sum(events[stage].sum() for stage in fixed.FILTER_STAGES)), time.time() - start)
 
 
 def _keys(x):
@@ -113,7 +132,8 @@ def error_split(ellipses, fan, ref=None):
     return figures
 
 
-def check(geom, half_angles, rule="nearest", out=sys.stdout, names=None, split=False):
+def check(geom, half_angles, rule="nearest", out=sys.stdout, names=None, split=False, compensate=False,
+          gain_cap=None):
     """True when every phantom at every half-angle is within TARGET, both of the
     parallel reference and of the same rebinning in double precision."""
     fans = []
@@ -124,22 +144,33 @@ def check(geom, half_angles, rule="nearest", out=sys.stdout, names=None, split=F
         if failures:
             print(f"MISS tables at {half_angle} degrees: {failures}", file=out)
             return False
-        fans.append((fan, tables))
+        taps = None
+        if compensate:
+            cap = fan_tables.widest_gain_cap(fan, tables) if gain_cap is None else gain_cap
+            taps = fan_tables.compensation_taps(fan, tables, cap)
+            kernel = fan_tables.compensated_kernel(geom, taps)
+            response = fan_tables.interpolation_response(fan, tables, [0.125, 0.25, 0.375, 0.5]).real
+            print(f"compensation at {half_angle} degrees: mean pair response " + ", ".join(
+                f"{value:.4f}" for value in response) + " at 1/8, 1/4, 3/8 and 1/2 cycle per channel;"
+                f" gain cap {cap:.4f}, plateau peak {fan_tables.step_peak(taps, fan.channels):.5f},"
+                f" filter gain {kernel.gain:.4f},"
+                f" kernel table peak {max(np.abs(kernel.re).max(), np.abs(kernel.im).max())}", file=out)
+        fans.append((fan, tables, taps))
     print("| Phantom | Half-angle (degrees) | s | Full scale | RMS error (%) | Rebinning in double (%) "
-          "| Word length (%) | Largest error (%) | Clamps | Time (s) |", file=out)
-    print("|---|---|---|---|---|---|---|---|---|---|", file=out, flush=True)
+          "| Word length (%) | Largest error (%) | Rebinning clamps | Filter clamps | Time (s) |", file=out)
+    print("|---|---|---|---|---|---|---|---|---|---|---|", file=out, flush=True)
     results = []
     for name, ellipses in accuracy.phantoms(geom):
         if names and name not in names:
             continue
         sino = phantom.sinogram(ellipses, host.angles(geom), phantom.detector_positions(geom))
         ref = reference.reconstruct(sino, geom)
-        for fan, tables in fans:
-            r = run(name, ellipses, fan, tables, ref=ref)
+        for fan, tables, taps in fans:
+            r = run(name, ellipses, fan, tables, ref=ref, taps=taps)
             results.append(r)
             print(f"| {r.name} | {r.half_angle:.2f} | {r.half_views} | {r.full_scale:.4f} | {r.rms_pixels:.4f} "
                   f"| {r.rms_double:.4f} | {r.rms_word:.4f} | {r.max_pixels:.3f} | {r.clamps} "
-                  f"| {r.seconds:.1f} |", file=out, flush=True)
+                  f"| {r.filter_clamps} | {r.seconds:.1f} |", file=out, flush=True)
     if split:
         print(file=out)
         print("| Phantom | Half-angle (degrees) | View rounding (%) | Channel interpolation (%) "
@@ -150,7 +181,7 @@ def check(geom, half_angles, rule="nearest", out=sys.stdout, names=None, split=F
                 continue
             ref = reference.reconstruct(
                 phantom.sinogram(ellipses, host.angles(geom), phantom.detector_positions(geom)), geom)
-            for fan, _ in fans:
+            for fan, _, _ in fans:
                 figures = error_split(ellipses, fan, ref)
                 print(f"| {name} | {np.degrees(fan.half_angle):.2f} | " + " | ".join(
                     f"{value:.4f}" for value in figures.values()) + " |", file=out, flush=True)
@@ -159,6 +190,10 @@ def check(geom, half_angles, rule="nearest", out=sys.stdout, names=None, split=F
         return False
     passed = True
     for r in results:
+        if r.clamps or r.filter_clamps:
+            print(f"MISS {r.name} at {r.half_angle:.2f} degrees: {r.clamps} rebinning and {r.filter_clamps} "
+                  "filter clamps", file=out)
+            passed = False
         if not r.rms_pixels <= TARGET:
             print(f"MISS {r.name} at {r.half_angle:.2f} degrees: {r.rms_pixels:.4f} % > {TARGET} %", file=out)
             passed = False
@@ -180,12 +215,20 @@ def main(argv=None):
     parser.add_argument("--rule", default="nearest", choices=sorted(fan_tables.PAIR_RULES))
     parser.add_argument("--phantom", action="append", help="run only this phantom")
     parser.add_argument("--split", action="store_true", help="also print the error of each approximation")
+    parser.add_argument("--compensate", action="store_true",
+                        help="compensate the pairs' mean interpolation response in the kernel")
+    parser.add_argument("--gain-cap", type=float,
+                        help="cap of the compensation (default the widest that keeps a full step unclamped)")
     args = parser.parse_args(argv)
+    if args.gain_cap is not None and (not args.compensate or args.gain_cap < 1):
+        parser.error("--gain-cap needs --compensate and a cap of at least 1")
     geom = geometry.by_name(args.geometry)
     half_angles = args.half_angle or [NARROW, WIDE]
     print(f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC, geometry {geom.name}, "
-          f"{geom.views} views, image {geom.image}, pairs {args.rule}, {params.FORMAT}", flush=True)
-    passed = check(geom, half_angles, args.rule, names=args.phantom, split=args.split)
+          f"{geom.views} views, image {geom.image}, pairs {args.rule}"
+          f"{', compensated kernel' if args.compensate else ''}, {params.FORMAT}", flush=True)
+    passed = check(geom, half_angles, args.rule, names=args.phantom, split=args.split, compensate=args.compensate,
+                   gain_cap=args.gain_cap)
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 

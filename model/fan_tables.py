@@ -7,7 +7,7 @@ import sys
 
 import numpy as np
 
-from . import fanbeam, geometry, phantom
+from . import fan_timing, fanbeam, geometry, host, params, phantom
 
 # processing block
 MODE = 0x02030
@@ -312,6 +312,128 @@ def ready_views(tables):
     return tables.centre + np.array([high[int(flag)] for flag in tables.mirrored], dtype=np.int64)
 
 
+# Kernel compensation
+
+# Frequencies at which the mean response is computed, and the grid of the taps
+RESPONSE_POINTS = 1025
+TAP_POINTS = 1 << 16
+
+
+def pair_positions(fan, tables, kind):
+    """Distances of each pair's two samples from its parallel channel, [C, 2] in pixels, and the weights."""
+    offsets, channels = fanbeam.gather_map(tables.runs[kind])
+    index = tables.pairs[kind].index
+    _, place = _sample_lines(fan, kind, offsets[index], channels[index])
+    target = np.arange(fan.channels) - (fan.channels - 1) / 2
+    return place - target[:, None], tables.pairs[kind].weight / ONE
+
+
+def interpolation_response(fan, tables, frequencies):
+    """Mean response of the pairs of both tables, at frequencies in cycles per parallel channel.
+
+    A pair turns exp(2 pi i f s) into wA exp(2 pi i f sA) + wB exp(2 pi i f sB),
+    so relative to the wanted sample it has the response wA exp(2 pi i f (sA - s))
+    + wB exp(2 pi i f (sB - s)). The mean is over every channel with a pair."""
+    frequencies = np.asarray(frequencies, dtype=np.float64)
+    total = np.zeros(frequencies.shape, dtype=np.complex128)
+    count = 0
+    for kind in KINDS:
+        distance, weights = pair_positions(fan, tables, kind)
+        used = weights.sum(axis=1) > 0
+        phase = np.exp(2j * np.pi * distance[used][:, :, None] * frequencies[None, None, :])
+        total += (weights[used][:, :, None] * phase).sum(axis=(0, 1))
+        count += int(used.sum())
+    return total / count
+
+
+def compensation_taps(fan, tables, gain_cap):
+    """Taps to add to the ramp kernel, d[n] at index n mod TAP_POINTS.
+
+    The compensated ramp has the response |f| min(gain_cap, 1 / A(f)), never
+    below |f|, with A the real part of the pairs' mean response. The odd
+    part of A is left alone, which keeps the kernel symmetric."""
+    coarse = np.linspace(0.0, 0.5, RESPONSE_POINTS)
+    mean = interpolation_response(fan, tables, coarse).real
+    frequencies = np.arange(TAP_POINTS // 2 + 1) / TAP_POINTS
+    response = np.interp(frequencies, coarse, mean)
+    boost = np.clip(1.0 / np.maximum(response, 1.0 / gain_cap), 1.0, gain_cap)
+    return np.fft.irfft(frequencies * (boost - 1.0), TAP_POINTS)
+
+
+def running_taps(taps, offsets):
+    """Running sum of the taps from -TAP_POINTS/2 up to each offset."""
+    offsets = np.asarray(offsets, dtype=np.int64)
+    if offsets.size and np.abs(offsets).max() >= TAP_POINTS // 2:
+        raise ValueError("offset beyond the compensation's tap grid")
+    total = np.cumsum(np.fft.fftshift(taps))
+    return total[offsets + TAP_POINTS // 2]
+
+
+def compensated_taps(geom, taps, offsets):
+    """The kernel at offsets as the filter takes it, the running sum of the ramp when the row is differenced."""
+    if params.DIFFERENCE:
+        return host.running_ramp(offsets) + running_taps(taps, offsets)
+    return host.ramp(offsets) + taps[np.asarray(offsets) % TAP_POINTS]
+
+
+def step_peak(taps, channels):
+    """Largest stored value per corrected unit of a plateau, at filter gain 1.
+
+    The plateau is at least half a row wide. Its far edge adds a little to
+    the near edge's overshoot, about 1 / (2 pi^2 w) at a width of w."""
+    widths = np.arange(channels // 2, channels + 1)
+    offsets = np.arange(-2 * channels, channels + 1)
+    running = host.running_ramp(offsets) + running_taps(taps, offsets)
+    near = running[2 * channels:]
+    far = running[2 * channels - widths[:, None] + np.arange(channels + 1)[None, :]]
+    return float(np.abs(near[None, :] - far).max())
+
+
+# The fixed-point filter lands a few units off the double-precision step
+# response, so the plateau is kept this far inside the stored samples.
+STEP_MARGIN = 128
+
+
+def step_gain(taps, channels, step=phantom.FULL_PATH):
+    """The largest filter gain at which a plateau of `step` corrected units stays inside the stored samples."""
+    return ((1 << (params.SAMPLE_WIDTH - 1)) - 1 - STEP_MARGIN) / (step * step_peak(taps, channels))
+
+
+def widest_gain_cap(fan, tables, step=phantom.FULL_PATH, tolerance=1e-4):
+    """The largest cap at which the shipping filter gain still keeps a plateau of `step` unclamped."""
+    low, high = 1.0, 8.0
+    if step_gain(compensation_taps(fan, tables, low), fan.channels, step) < host.FILTER_GAIN:
+        raise ValueError("a plateau of that size clamps even without compensation")
+    while high - low > tolerance:
+        middle = (low + high) / 2
+        if step_gain(compensation_taps(fan, tables, middle), fan.channels, step) >= host.FILTER_GAIN:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def compensated_kernel(geom, taps, fmt=None, step=phantom.FULL_PATH):
+    """Kernel table of the compensated ramp.
+
+    The scale is the shipping one, the largest that fits the table and gives
+    at most FILTER_GAIN, lowered further if a plateau of `step` corrected
+    units would clamp the stored samples."""
+    fmt = params.FORMAT if fmt is None else fmt
+    offsets = np.arange(4 * geom.L) - geom.D
+    spectra = np.fft.fft(np.concatenate([compensated_taps(geom, taps, offsets).reshape(4, geom.L),
+                                         np.zeros((4, geom.L))], axis=1), axis=1)
+    peak = max(np.abs(spectra.real).max(), np.abs(spectra.imag).max())
+    limit = (1 << (params.KERNEL_WIDTH - 1)) - 1
+    per_gain = 1.0 / host.filter_gain(1.0, geom, fmt)
+    top = min(limit / peak, min(host.FILTER_GAIN, step_gain(taps, geom.C, step)) * per_gain)
+    re = np.floor(spectra.real * top + 0.5).astype(np.int64)
+    im = np.floor(spectra.imag * top + 0.5).astype(np.int64)
+    if max(np.abs(re).max(), np.abs(im).max()) > limit:
+        raise ValueError("compensated kernel outside the kernel table")
+    return host.KernelTable(re, im, top, host.filter_gain(top, geom, fmt))
+
+
 # Register words
 
 def run_word(word, words, offset):
@@ -352,11 +474,19 @@ def _signed(value, width):
 class TableState:
     """The arrays, their good flags and the checks as the processing block keeps them.
 
-    Every check but rules 9 and 10 (schedule timing), which are not modelled."""
+    ring_views, filter_time and late_bound are the rebinning unit's
+    parameters RING_VIEWS, FILTER_TIME and LATE_BOUND. They default to the
+    full geometry's ring and filter time and to the late bound scaled to 2V."""
 
-    def __init__(self, views, channels):
+    def __init__(self, views, channels, ring_views=fan_timing.RING_VIEWS, filter_time=fan_timing.FILTER_TIME,
+                 late_bound=None):
         self.views = views
         self.channels = channels
+        self.ring_views = ring_views
+        self.filter_time = filter_time
+        self.late_bound = fan_timing.scaled_late_bound(views) if late_bound is None else late_bound
+        # view offsets k_min and k_max of each run list, kept by its own check
+        self.reach = {kind: (0, 0) for kind in KINDS}
         self.half_views = 0
         self.count = {kind: 0 for kind in KINDS}
         self.schedule = [0] * views
@@ -410,14 +540,18 @@ class TableState:
         if not 1 <= self.count[kind] <= RUN_ENTRIES:
             return 4, 0
         samples = 0
+        low, high = None, None
         for r, (word, words, offset) in enumerate(self._runs(kind)):
             if abs(offset) > self.half_views:
                 return 4, r
+            low = offset if low is None else min(low, offset)
+            high = offset if high is None else max(high, offset)
             if word % fanbeam.TILE_WORDS + words > fanbeam.TILE_WORDS or word + words > self.channels // 2:
                 return 5, r
             samples += 2 * words
             if samples > GATHER_SAMPLES:
                 return 6, r
+        self.reach[kind] = (low, high)
         return 0, 0
 
     def _check_pairs(self, kind):
@@ -430,10 +564,7 @@ class TableState:
         for kind in KINDS:
             if not self.good[CHECK_RUNS[kind]]:
                 return 11, CHECK_RUNS[kind]
-        window = {}
-        for flag, kind in enumerate(KINDS):
-            offsets = [offset for _, _, offset in self._runs(kind)]
-            window[flag] = (min(offsets), max(offsets))
+        window = {flag: self.reach[kind] for flag, kind in enumerate(KINDS)}
         seen = set()
         for i, word in enumerate(self.schedule):
             view, flag, centre = word & 0x3FF, word >> 15 & 1, word >> 16 & 0x7FF
@@ -456,7 +587,14 @@ class TableState:
             for j, word in enumerate(self.pairs[kind]):
                 if word & 0x7FF >= samples:
                     return 8, j | flag << 15
-        return 0, 0
+
+        # rules 9 and 10, one schedule entry per step
+        schedule = [fan_timing.Entry(word & 0x3FF, bool(word >> 15 & 1), word >> 16 & 0x7FF)
+                    for word in self.schedule]
+        offsets = {flag == 1: self.reach[kind] for flag, kind in enumerate(KINDS)}
+        timing = fan_timing.timing_pass(schedule, offsets, self.ring_views, self.filter_time,
+                                        self.late_bound, self.views)
+        return timing.code, timing.entry
 
     def check(self, number):
         """Run TABLE_CHECK number; returns (code, entry), code 0 when it passes."""
@@ -494,9 +632,11 @@ class TableState:
         return flags | self.cross << 6 | (self.code & 0xFF) << 8 | (self.entry & 0xFFFF) << 16
 
 
-def check_tables(tables):
-    """Failures of the loaded tables as [(check, code, entry)], empty when all pass."""
-    state = TableState(tables.views, tables.channels)
+def check_tables(tables, **timing):
+    """Failures of the loaded tables as [(check, code, entry)], empty when all pass.
+
+    timing passes ring_views, filter_time and late_bound on to TableState."""
+    state = TableState(tables.views, tables.channels, **timing)
     state.load(register_writes(tables))
     return [result for result in state.check_all() if result[1]]
 
@@ -518,7 +658,7 @@ def summary(fan, tables):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--geometry", default="full", choices=sorted(geometry.GEOMETRIES))
-    parser.add_argument("--half-angle", type=float, default=33.75, help="fan half-angle in degrees")
+    parser.add_argument("--half-angle", type=float, default=34.25, help="fan half-angle in degrees")
     parser.add_argument("--rule", default="nearest", choices=sorted(PAIR_RULES))
     parser.add_argument("--writes", help="write the register writes to this file (address and value per line)")
     args = parser.parse_args(argv)

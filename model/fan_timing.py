@@ -61,6 +61,38 @@ LATE_BOUND = late_bound_periods()["periods"] * UNIT
 FILTER_TIME = filter_time()
 
 
+def scaled_late_bound(views):
+    """LATE_BOUND of a reduced geometry, the full bound scaled by 2V / 1,440 and rounded down."""
+    return LATE_BOUND * 2 * views // FAN_VIEWS
+
+
+# Filter pipeline depth by transform size (Filter, Steps)
+FILTER_PIPELINE = {1024: 1059, 256: 283, 64: 83}
+
+
+def pair_cycles(points):
+    """proc_clk cycles per row pair with pairs offered back to back: forward, one, multiply, two."""
+    if points not in FILTER_PIPELINE:
+        raise ValueError(f"no filter pipeline depth for N = {points}")
+    return (3 * points + FILTER_PIPELINE[points] + 2) + 1 + (3 * points + 6) + 2
+
+
+def frame_period(points):
+    """Nominal fan-frame spacing of the top-level testbench in link_clk cycles.
+
+    The shipping bench scales the link's 5,787 words per frame by N / 1,024,
+    and fan frames come twice as often."""
+    return (5787 * points) // 2048 + 1
+
+
+def case_filter_time(det_rows, points, frame_link_cycles):
+    """FILTER_TIME of a reduced case from its filter and frame spacing (link_clk at 100 MHz)."""
+    if det_rows % 2:
+        raise ValueError("the timing rules need an even number of detector rows")
+    period = Fraction(det_rows * frame_link_cycles * PROC_HZ, 100_000_000)
+    return filter_time(det_rows, pair_cycles(points), period)
+
+
 @dataclasses.dataclass(frozen=True)
 class Entry:
     view: int
@@ -111,6 +143,13 @@ class Timing:
 def cross_check(schedule, offsets, ring, filter_units, late_units, views):
     """Rules 9 and 10 in the integer steps of the hardware; code 0 when both pass."""
     check_schedule(schedule, views, offsets)
+    return timing_pass(schedule, offsets, ring, filter_units, late_units, views)
+
+
+def timing_pass(schedule, offsets, ring, filter_units, late_units, views):
+    """The timing pass of the cross check alone, on a schedule that rules 1 to 3 have passed.
+
+    offsets maps the mirrored flag to (k_min, k_max) of that kind's run list."""
     if ring % 8 or ring <= 0:
         raise ValueError(f"ring of {ring} views is not a positive multiple of 8")
     if filter_units <= 0 or late_units < 0:
@@ -312,8 +351,13 @@ def main():
     parser.add_argument("--views", type=int, help="reduced geometry: parallel views V")
     parser.add_argument("--ring", type=int, help="reduced geometry: ring views R")
     parser.add_argument("--filter-time", type=int, default=FILTER_TIME, help="units per parallel view")
+    parser.add_argument("--points", type=int, choices=sorted(FILTER_PIPELINE),
+                        help="take the filter time from a case of this transform size at the bench's frame spacing")
+    parser.add_argument("--det-rows", type=int, default=2, help="detector rows of that case")
     parser.add_argument("--late-bound", type=int, help="units, default 95 periods scaled to 2V")
     args = parser.parse_args()
+    if args.points:
+        args.filter_time = case_filter_time(args.det_rows, args.points, frame_period(args.points))
     if args.views is None:
         print("\n".join(report()))
         return

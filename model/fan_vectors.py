@@ -1,4 +1,4 @@
-"""Writes rebinning cases of reduced fan-beam geometries for the RTL benches."""
+"""Writes fan-beam cases of reduced geometries: rebinning cases and top-level cases."""
 
 import argparse
 import dataclasses
@@ -8,7 +8,7 @@ import sys
 
 import numpy as np
 
-from . import fan_tables, fanbeam, fixed, geometry, host, phantom, vectors
+from . import fan_tables, fan_timing, fanbeam, fixed, geometry, host, params, phantom, vectors
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -23,16 +23,44 @@ class Case:
     seed: int = 21
     gain: float = 1.0
     rule: str = "nearest"
+    # None takes the filter time from the case's filter and frame spacing
+    filter_time: int = None
+    top: bool = False
+
+    @property
+    def frame_period(self):
+        return fan_timing.frame_period(self.geom.N)
+
+    @property
+    def timing(self):
+        """RING_VIEWS, FILTER_TIME and LATE_BOUND of the case, as TableState takes them."""
+        filter_time = self.filter_time
+        if filter_time is None:
+            filter_time = fan_timing.case_filter_time(self.geom.det_rows, self.geom.N, self.frame_period)
+        return {"ring_views": self.ring_views, "filter_time": filter_time,
+                "late_bound": fan_timing.scaled_late_bound(self.geom.views)}
 
 
 # At V = 16 the fan views are 11.25 degrees apart, and s = 8 = V/2 is the
 # widest half-angle at which every parallel view still has a direct or a
 # mirrored window inside the rotation. 85 degrees makes the nearest fan view
 # reach k = +-8. A ring of 24 views puts the second rotation in other slots
-# than the first (32 mod 24 = 8), so the gather addresses differ.
+# than the first (32 mod 24 = 8), so the gather addresses differ. The small
+# geometry has one detector row, so its filter time is not derived. It is set
+# to one fan-view period per parallel view, which the rebinning bench keeps to.
+#
+# The mid cases run at the widest s of a 24-view ring (7 views, 39.375
+# degrees), s + 1 being refused by rule 9. Their second rotation starts in
+# slot 64 mod 24 = 16.
 CASES = {
-    "fan_small": Case("fan_small", geometry.SMALL, ring_views=24, half_angle=85.0),
-    "fan_small_sat": Case("fan_small_sat", geometry.SMALL, ring_views=24, half_angle=85.0, rotations=1, gain=1.9),
+    "fan_small": Case("fan_small", geometry.SMALL, ring_views=24, half_angle=85.0, filter_time=1024),
+    "fan_small_sat": Case("fan_small_sat", geometry.SMALL, ring_views=24, half_angle=85.0, rotations=1, gain=1.9,
+                          filter_time=1024),
+    "fan_mid": Case("fan_mid", geometry.MID, ring_views=24, half_angle=39.375, seed=22, top=True),
+    "fan_mid_sat": Case("fan_mid_sat", geometry.MID, ring_views=24, half_angle=39.375, rotations=1, seed=23,
+                        gain=1.9, top=True),
+    "fan_mid_wide": Case("fan_mid_wide", geometry.MID, ring_views=24, half_angle=45.0, rotations=1, seed=24,
+                         top=True),
 }
 
 
@@ -40,7 +68,7 @@ def build(case):
     geom = case.geom
     fan = fanbeam.scanner(geom, case.half_angle)
     tables = fan_tables.generate(fan, case.rule, case.gain)
-    failures = fan_tables.check_tables(tables)
+    failures = fan_tables.check_tables(tables, **case.timing)
     if failures:
         raise ValueError(f"{case.name}: the tables fail their checks {failures}")
     det = phantom.detector(geom.det_rows, geom.C, case.seed)
@@ -98,6 +126,9 @@ def write(case, out_dir, command):
         "CASE_RUNS_DIRECT": len(tables.runs["direct"]), "CASE_RUNS_MIRRORED": len(tables.runs["mirrored"]),
         "CASE_GATHER_LINES": len(lines), "CASE_SAT_REBIN": int(clamps[-1].sum()),
     }
+    timing = case.timing
+    defines["CASE_FILTER_TIME"] = timing["filter_time"]
+    defines["CASE_LATE_BOUND"] = timing["late_bound"]
     (out / "case.vh").write_text(header + "".join(f"`define {k} {v}\n" for k, v in defines.items()))
 
     notes = [
@@ -132,8 +163,217 @@ def write(case, out_dir, command):
         "centre fan view and the entry's clamps over its detector rows.",
         "gather.txt  one line per run of every parallel row: rotation, entry, detector row, SDRAM page, "
         f"column and words, in run order. The ring starts at page {fanbeam.RING_FIRST_PAGE}.",
-        "case.vh  sizes and the SAT_REBIN value of the last rotation.",
+        "case.vh  sizes, the SAT_REBIN value of the last rotation and the rebinning unit's timing "
+        f"parameters: RING_VIEWS {case.ring_views}, FILTER_TIME {timing['filter_time']} (one fan-view period "
+        f"per parallel view) and LATE_BOUND {timing['late_bound']} (95 periods scaled to {fan.views} fan views).",
     ]
+    (out / "README.txt").write_text("\n".join(notes) + "\n")
+    return out
+
+
+# Top-level cases
+
+def cross_result(case, tables):
+    """Code, entry and REBIN_STATUS of the cross check, which runs after every other check has passed."""
+    state = fan_tables.TableState(tables.views, tables.channels, **case.timing)
+    state.load(fan_tables.register_writes(tables))
+    results = state.check_all()
+    for number, code, entry in results[:-1]:
+        if code:
+            raise ValueError(f"{case.name}: TABLE_CHECK {number} fails with code {code} at entry {entry}")
+    return results[-1][1], results[-1][2], state.status
+
+
+def build_top(case):
+    """Link frames, register writes and the expected results of a top-level case."""
+    geom = case.geom
+    fmt = params.FORMAT
+    fan = fanbeam.scanner(geom, case.half_angle)
+    tables = fan_tables.generate(fan, case.rule, case.gain)
+    cross = cross_result(case, tables)
+    det = phantom.detector(geom.det_rows, geom.C, case.seed)
+    offsets, gains = host.correction_table(det.offsets, det.responses, fmt)
+    kernel = host.kernel_spectra(geom, fmt=fmt)
+    trig = host.trig_table(geom, fmt)
+    scale = phantom.projection_scale(geom)
+
+    link, rotations = [], []
+    for rotation in range(case.rotations):
+        raw = np.zeros((fan.views, geom.det_rows, geom.C), dtype=np.int64)
+        for row in range(geom.det_rows):
+            ellipses = vectors.rotation_phantom(rotation, row, geom, case.seed)
+            raw[:, row] = phantom.raw_rows(fanbeam.projections(ellipses, fan) * scale,
+                                           det.offsets[row], det.responses[row])
+        link.append(vectors.frames(vectors.FIRST_ROTATION + rotation, raw, geom.det_rows))
+        corrected = fixed.correct(raw, offsets[None], gains[None], fmt)
+        found = {"correction": fixed.correction_events(raw, offsets[None], gains[None], fmt).sum(axis=0)}
+
+        # rebinning, every detector row of an entry before the next entry
+        parallel = np.zeros((geom.views, geom.det_rows, geom.C), dtype=np.int64)
+        rebin_clamps = np.zeros((geom.views, geom.det_rows), dtype=np.int64)
+        for entry in range(geom.views):
+            for row in range(geom.det_rows):
+                parallel[entry, row], rebin_clamps[entry, row] = fanbeam.rebin_row(corrected[:, row], tables, entry)
+
+        # the filter pairs the detector rows of one entry, as in parallel mode
+        events = {}
+        stored = fixed.filter_rows(parallel.reshape(-1, geom.C), kernel.re, kernel.im, geom, fmt, events=events)
+        stored = stored.reshape(geom.views, geom.det_rows, geom.S)
+        for stage in fixed.FILTER_STAGES + ("pair",):
+            found[stage] = events[stage].reshape(geom.views, geom.det_rows).sum(axis=0)
+        found["rebin"] = rebin_clamps.sum(axis=0)
+        by_view = fanbeam.by_view(stored, tables)
+        acc = np.stack([fixed.backproject(by_view[:, row], trig, geom, fmt) for row in range(geom.det_rows)])
+        rotations.append({"parallel": parallel, "rebin": rebin_clamps, "stored": stored, "acc": acc,
+                          "found": found})
+
+    acc_per_unit = host.accumulator_gain(kernel.gain, geom, fmt) * scale
+    full_scale = max(float(r["acc"].max()) for r in rotations) / acc_per_unit
+    scaler = host.scaler_settings(acc_per_unit, full_scale)
+    for r in rotations:
+        r["images"] = fixed.scale(r["acc"], scaler.shift, scaler.gain, scaler.offset)
+        r["saturation"] = saturation_report(r["found"], r["acc"], scaler)
+    writes = fan_tables.register_writes(tables) + vectors.register_writes(geom, trig, offsets, gains, kernel, scaler)
+    return {"fan": fan, "tables": tables, "cross": cross, "link": link, "rotations": rotations,
+            "writes": writes, "scaler": scaler, "kernel": kernel}
+
+
+def saturation_report(found, acc, scaler):
+    """SAT_* values and header flags of one rotation, found holding clamps per detector row.
+
+    A slice's filter flag is set by a clamp of its own fan rows in the
+    correction, of its parallel rows in the rebinning or the stored samples,
+    or of a shared transform or product of its row pairs."""
+    scaled = fixed.scale_events(acc, scaler.shift, scaler.gain, scaler.offset)
+    counts = {stage: int(np.sum(found[stage])) for stage in vectors.SAT_STAGES[:-1] + ("rebin",)}
+    counts["scaler"] = int(scaled.sum())
+    before = found["correction"] + found["rebin"] + found["stored"] + found["pair"]
+    flags = [(vectors.FLAG_FILTER if before[row] else 0) | (vectors.FLAG_SCALER if scaled[row] else 0)
+             for row in range(len(before))]
+    return {"counts": counts, "flags": flags}
+
+
+def write_top(case, out_dir, command):
+    out = pathlib.Path(out_dir) / case.name
+    out.mkdir(parents=True, exist_ok=True)
+    geom = case.geom
+    data = build_top(case)
+    fan, tables = data["fan"], data["tables"]
+    code, entry, status = data["cross"]
+    runs = code == 0
+    header = f"// written by model/fan_vectors.py: {command}\n"
+    rotations = data["rotations"] if runs else []
+
+    frame_words = np.concatenate(data["link"])
+    first = np.zeros_like(frame_words)
+    first[:, 0] = 1 << 16
+    (out / "frames.hex").write_text(header + _hex_lines(frame_words | first, 5))
+    (out / "regs.hex").write_text(header + "".join(f"{a:05x}\n{v:08x}\n" for a, v in data["writes"]))
+
+    image_list = [(r, row) for r in range(len(rotations)) for row in range(geom.det_rows)]
+    if runs:
+        (out / "images.hex").write_text(header + _hex_lines([rotations[r]["images"][row] for r, row in image_list], 4))
+        (out / "images.txt").write_text(header + "".join(
+            f"{vectors.FIRST_ROTATION + r} {row} {rotations[r]['saturation']['flags'][row]}\n"
+            for r, row in image_list))
+    else:
+        # the host model needs one listed image, which never arrives
+        (out / "images.hex").write_text(header)
+        (out / "images.txt").write_text(header + f"{vectors.FIRST_ROTATION} 0 0\n")
+    (out / "acc.hex").write_text(header + "".join(
+        _hex_lines(rotations[r]["acc"][row], 9) for r, row in image_list))
+    (out / "rows.hex").write_text(header + "".join(_hex_lines(r["stored"], 4) for r in rotations))
+    (out / "parallel.hex").write_text(header + "".join(_hex_lines(r["parallel"], 4) for r in rotations))
+    (out / "parallel.txt").write_text(header + "".join(
+        f"{rotation} {e} {tables.view[e]} {tables.mirrored[e]} {tables.centre[e]} {r['rebin'][e].sum()}\n"
+        for rotation, r in enumerate(rotations) for e in range(geom.views)))
+
+    timing = case.timing
+    defines = {
+        "CASE_DET_ROWS": geom.det_rows, "CASE_VIEWS": geom.views, "CASE_CHANNELS": geom.C,
+        "CASE_PAD": geom.P, "CASE_FFT_LOG2": geom.fft_log2, "CASE_IMAGE": geom.image,
+        "CASE_BLOCK": geom.block, "CASE_ROTATIONS": case.rotations, "CASE_FRAMES": frame_words.shape[0],
+        "CASE_IMAGES": max(len(image_list), 1), "CASE_REGS": len(data["writes"]),
+    }
+    last = rotations[-1]["saturation"]["counts"] if runs else None
+    for stage in vectors.SAT_STAGES:
+        defines[f"CASE_SAT_{stage.upper()}"] = last[stage] if runs else 0
+    defines["CASE_SAT_ROTATION"] = vectors.FIRST_ROTATION + case.rotations - 1 if runs else 0
+    defines.update({
+        "CASE_FANBEAM": 1, "CASE_FAN_VIEWS": fan.views, "CASE_RING_VIEWS": case.ring_views,
+        "CASE_HALF_VIEWS": tables.half_views, "CASE_FILTER_TIME": timing["filter_time"],
+        "CASE_LATE_BOUND": timing["late_bound"], "CASE_FRAME_PERIOD": case.frame_period,
+        "CASE_RUNS_DIRECT": len(tables.runs["direct"]), "CASE_RUNS_MIRRORED": len(tables.runs["mirrored"]),
+        "CASE_SAT_REBIN": last["rebin"] if runs else 0, "CASE_CROSS_CODE": code, "CASE_CROSS_ENTRY": entry,
+    })
+    (out / "case.vh").write_text(header + "".join(f"`define {k} {v}\n" for k, v in defines.items()))
+
+    scaler, kernel = data["scaler"], data["kernel"]
+    fan_writes = len(fan_tables.register_writes(tables))
+    notes = [
+        header.rstrip(),
+        "",
+        f"Fan-beam top-level case. Geometry {geom.name}: {geom.det_rows} detector rows, {fan.views} fan views "
+        f"and {geom.views} parallel views per rotation, {geom.C} channels, pad {geom.P}, {geom.S} stored "
+        f"samples, N = {geom.N}, image {geom.image}, block {geom.block}.",
+        f"Scanner: equiangular arc, source {fan.distance:.4f} pixels from the centre, channel pitch "
+        f"{math.degrees(fan.pitch):.6f} degrees, centre channel {fan.centre}, half-angle {case.half_angle} "
+        f"degrees, s = {tables.half_views} (FAN_HALF_VIEWS).",
+        f"Pairs: {case.rule} fan view, linear in the fan angle"
+        + (f", every weight scaled by {case.gain}, so the weights sum above 1.0 and the rebinning clamps."
+           if case.gain != 1.0 else ", the weights of a pair summing to exactly 1.0."),
+        f"Runs: {len(tables.runs['direct'])} direct ({tables.runs['direct'].samples} samples), "
+        f"{len(tables.runs['mirrored'])} mirrored ({tables.runs['mirrored'].samples} samples). The schedule is "
+        "the host's default.",
+        f"Rebinning unit parameters: RING_VIEWS {case.ring_views}, FILTER_TIME {timing['filter_time']}, "
+        f"LATE_BOUND {timing['late_bound']}. FILTER_TIME is 1024 units per fan-view period times "
+        f"{fan_timing.pair_cycles(geom.N)} filter cycles per pair over the shortest fan-view period, "
+        f"{geom.det_rows} frames of {case.frame_period} link_clk cycles at 100 ppm below nominal, and the "
+        "frames must be sent no closer than that. LATE_BOUND is 95 periods scaled to "
+        f"{fan.views} fan views.",
+        f"{case.rotations} rotation(s) numbered {vectors.FIRST_ROTATION} to "
+        f"{vectors.FIRST_ROTATION + case.rotations - 1}, detector and phantom seed {case.seed}, phantoms as "
+        "rotation_phantom in model/vectors.py. The first rotation starts in ring slot 0 when fan-beam mode is "
+        f"set, and fan view v of rotation r is in slot ({fan.views} r + v) mod {case.ring_views}.",
+        f"Kernel table scale {kernel.table_scale:.3f}, filter gain {kernel.gain:.4f}.",
+        f"Scaler: SCALE_SHIFT {scaler.shift}, SCALE_GAIN {scaler.gain}, SCALE_OFFSET {scaler.offset}.",
+        f"Formats: {params.FORMAT}.",
+    ]
+    if runs:
+        notes.append("Clamps per rotation (" + ", ".join(vectors.SAT_STAGES + ("rebin",)) + "): " + "; ".join(
+            f"{vectors.FIRST_ROTATION + r}: " + " ".join(
+                str(rotations[r]["saturation"]["counts"][stage]) for stage in vectors.SAT_STAGES + ("rebin",))
+            for r in range(len(rotations))) + ".")
+        notes.append("Every table check and the cross check pass, so MODE can be set to fan-beam.")
+    else:
+        notes.append(f"The five arrays pass their own checks, and the cross check refuses them with code {code} "
+                     f"at entry {entry} (REBIN_STATUS {status:#010x} after it). MODE cannot be "
+                     "set to fan-beam, so no rotation is rebinned and no image is made.")
+    notes += [
+        "",
+        "frames.hex  link words of every frame, the first word of a frame marked by bit 16. A frame is one "
+        "detector row of one fan view, the header's view field counts fan views 0 to "
+        f"{fan.views - 1} and the index pulse is set on fan view 0.",
+        f"regs.hex  register writes, address then value. The first {fan_writes} load FAN_HALF_VIEWS, the run "
+        "counts, both run lists, both pair tables and the schedule, and the rest are those of a shipping case "
+        "(trigonometric, correction and kernel tables, then the scaler). TABLE_CHECK, MODE and RUN are left "
+        "to the bench.",
+        "parallel.hex  parallel rows of the rebinning unit, by rotation, schedule entry, detector row and "
+        "channel.",
+        "parallel.txt  rotation, schedule entry, parallel view, mirrored, centre fan view and the entry's "
+        "rebinning clamps.",
+        "rows.hex  stored rows by rotation, schedule entry and detector row, S values each, in the order that "
+        "the filter sends them. The filter takes the detector rows of one entry in pairs.",
+        "acc.hex, images.hex  accumulators and pixels of the images in images.txt, each row-major.",
+        "images.txt  rotation, detector row and the expected flag bits of header byte 4 (128 filter, "
+        "64 scaler) per image.",
+        "case.vh  sizes, the SAT values after the last rotation, the rebinning unit's parameters, the link "
+        "frame spacing (CASE_FRAME_PERIOD) and the expected result of the cross check (CASE_CROSS_CODE, "
+        "CASE_CROSS_ENTRY).",
+    ]
+    if not runs:
+        notes.append("acc.hex, rows.hex, parallel.hex and parallel.txt hold no values, and images.txt lists "
+                     "one image only because the host model needs one.")
     (out / "README.txt").write_text("\n".join(notes) + "\n")
     return out
 
@@ -141,14 +381,15 @@ def write(case, out_dir, command):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", action="append", choices=sorted(CASES),
-                        help="case to write (default fan_small)")
+                        help="case to write (default: every committed case)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     args = parser.parse_args(argv)
-    for name in args.case or ["fan_small"]:
+    for name in args.case or ["fan_small", "fan_mid", "fan_mid_sat", "fan_mid_wide"]:
         command = "python3 -m model.fan_vectors --case " + name
         if args.out != str(ROOT / "tests" / "cases"):
             command += " --out " + args.out
-        print(f"wrote {write(CASES[name], args.out, command)}")
+        writer = write_top if CASES[name].top else write
+        print(f"wrote {writer(CASES[name], args.out, command)}")
     return 0
 
 

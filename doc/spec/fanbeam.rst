@@ -214,9 +214,9 @@ with T = ceil(C/128) channel tiles. The running fan-view position f is
 2V x r + the view field of the frame header, where r counts the index
 pulses since fan-beam mode was set and is 0 for the first rotation. A
 missing frame therefore never shifts the slots of the views after it. The
-slots do come round again: at s = 135 the first fan views of the next
-rotation reach the slots of the last windows about 112 views into that
-rotation, and only the late bound of rule 10, with the guard below, keeps
+slots do come round again: near the ring's limit the first fan views of
+the next rotation reach the slots of the last windows about 112 views into
+that rotation, and only the late bound of rule 10, with the guard below, keeps
 those windows gathered before then.
 
 Production and the overwrite guard
@@ -323,36 +323,42 @@ The second pair binds only in small geometries, where the stretch's
 backlog lasts to the end of the rotation. These forms hold when
 ``LATE_BOUND`` is shorter than 2s + 1 periods, so that the previous
 rotation's tail has gone before the first entry is ready. Test cases
-take s from ``model/fan_timing.py``, which steps the schedule itself (``--views V --ring R`` prints the widest s and the code that
-refuses s + 1).
+take s from ``model/fan_timing.py``, which steps the schedule itself
+(``--views V --ring R`` prints the widest s and the code that refuses
+s + 1).
 
-.. list-table:: Widest s of the default schedule (F = 1,419, ``LATE_BOUND`` of 95 periods scaled to 2V)
+A reduced case takes F from its own filter at the bench's frame spacing
+(``--points`` and ``--det-rows``), so ``mid`` (N = 256, two detector rows)
+has F = 1,439 and not the full geometry's 1,419.
+
+.. list-table:: Widest s of the default schedule (``LATE_BOUND`` of 95 periods scaled to 2V)
    :header-rows: 1
 
    * - V
      - R
+     - F
      - Widest s
      - s + 1 refused by
    * - 720
      - 384
+     - 1,419
      - 137
      - rule 9, entry 494
    * - 32
      - 16
+     - 1,439
      - 4
      - rule 9
    * - 32
      - 24
+     - 1,439
      - 7
-     - rule 9
+     - rule 9, entry 20 (the ``fan_mid`` cases)
    * - 32
      - 32
-     - 9
+     - 1,439
+     - 8
      - rule 10
-   * - 48
-     - 32
-     - 10
-     - rule 9
 
 Rules 9 and 10
 ~~~~~~~~~~~~~~

@@ -332,16 +332,17 @@ multi-row scanner, where every module faces the source through its
 collimator. The fan angle is then linear in the channel number. The
 outermost channels see the outermost channels of the shipping parallel
 grid, so the source lies 383.5 / sin(gamma_max) pixels from the centre
-(690.3 pixels at 33.75 degrees). A fan ray from source angle beta at fan
+(681.4 pixels at 34.25 degrees). A fan ray from source angle beta at fan
 angle gamma is the parallel ray theta = beta + gamma, s = D sin(gamma).
 
 The default tables (``model/fan_tables.py``) take for each parallel
 channel the nearest fan view in beta and interpolate linearly between
 the two fan channels around gamma = asin(s / D). The second weight is
 rounded to 15 fraction bits and the first is 1.0 minus it, so a pair
-never clamps inside the input class. At 33.75 degrees (s = 135) a run
-list has 276 runs and gathers 1,308 samples, and at 10 degrees (s = 40)
-86 runs and 928 samples.
+never clamps inside the input class. At 34.25 degrees (s = 137, the widest
+that the 384-view ring allows) a run list has 280 runs and gathers 1,328
+samples, and at 10 degrees (s = 40) 86 runs and 928 samples. Both pass
+every table check, the timing rules included.
 
 The fan-beam accuracy run (``model/fan_accuracy.py``) starts from
 analytic fan line integrals, goes through raw samples, correction,
@@ -355,36 +356,90 @@ approximation.
    :header-rows: 1
 
    * - Phantom
-     - RMS error at 10 / 33.75 degrees (%)
+     - RMS error at 10 / 34.25 degrees (%)
      - Same rebinning in double (%)
      - Word length (%)
    * - uniform disc, 481 pixels
-     - 0.793 / 0.753
-     - 0.792 / 0.753
-     - 0.029 / 0.031
+     - 0.793 / 0.566
+     - 0.792 / 0.567
+     - 0.029 / 0.036
    * - casting, 481 pixels
-     - 0.830 / 0.755
-     - 0.830 / 0.754
+     - 0.830 / 0.563
+     - 0.830 / 0.563
      - 0.012 / 0.013
    * - Shepp-Logan head
-     - 1.360 / 1.440
-     - 1.360 / 1.440
+     - 1.360 / 1.235
+     - 1.360 / 1.235
      - 0.017 / 0.018
    * - parcel, off centre
-     - 0.307 / 0.310
-     - 0.307 / 0.310
+     - 0.307 / 0.309
+     - 0.307 / 0.309
      - 0.012 / 0.012
    * - finned body
-     - 2.728 / 3.213
-     - 2.728 / 3.213
+     - 2.728 / 3.189
+     - 2.728 / 3.189
      - 0.019 / 0.020
 
-The word lengths of the rebinning add at most 0.031 % to the chain, so
+The word lengths of the rebinning add at most 0.036 % to the chain, so
 16-bit samples and 15-bit weights are enough. The pair approximation
 misses the 0.3 % bar against the parallel reference on every phantom.
 Most of it comes from the channel positions, which fall between the
 parallel channels by a fraction that drifts across the row, and the
 point-sampled edges of the phantoms cannot be interpolated to the
 parallel positions. For the centred disc the fan view plays no part, and
-even four samples with cubic convolution give 0.74 %. Three other pair
-rules did worse (``runs/fanbeam_accuracy.md``).
+four samples with cubic convolution still give 0.79 % and 0.70 %.
+
+We tried four other ways, each on every phantom at both angles
+(``runs/fanbeam_accuracy.md``). Three choose the pair or its weights
+differently. The fourth keeps the pairs and compensates the mean
+frequency response of the channel interpolation in the host's kernel,
+with a gain cap of 1.09 that keeps a plateau of 30,000 corrected units
+inside the stored samples at the shipping filter gain.
+
+.. list-table:: Attempts at the 0.3 % bar, RMS error at 10 / 34.25 degrees (%)
+   :header-rows: 1
+
+   * - Pairs
+     - Disc
+     - Casting
+     - Shepp-Logan
+     - Parcel
+     - Finned
+   * - nearest view, linear (default)
+     - 0.793 / 0.566
+     - 0.830 / 0.563
+     - 1.360 / 1.235
+     - 0.307 / 0.309
+     - 2.728 / 3.189
+   * - closest line over the image
+     - 1.270 / 2.686
+     - 2.053 / 2.133
+     - 3.224 / 3.145
+     - 0.683 / 0.725
+     - 6.923 / 8.667
+   * - least error on straight sinogram edges
+     - 1.176 / 1.115
+     - 1.072 / 0.680
+     - 1.489 / 1.374
+     - 0.313 / 0.319
+     - 2.390 / 2.579
+   * - weights fitted to random objects
+     - 0.912 / 0.575
+     - 1.028 / 0.569
+     - 1.375 / 1.242
+     - 0.311 / 0.312
+     - 2.728 / 3.157
+   * - nearest view, compensated kernel
+     - 0.741 / 0.728
+     - 0.786 / 0.550
+     - 1.290 / 1.181
+     - 0.296 / 0.308
+     - 2.708 / 3.157
+
+Every attempt keeps the word-length error below 0.14 %, and only the
+parcel at 10 degrees with the compensated kernel meets the bar. The
+compensation cannot do more because the error varies from channel to
+channel, while a kernel is the same for every channel. Caps of 1.5 and 2.0
+made at least eight of the ten figures worse. The 0.3 % bar is not met,
+and the nearest-view pairs with the shipping kernel stay the host's
+default.

@@ -42,7 +42,8 @@ def rebin_from_files(case_dir):
     views, channels = defines["CASE_VIEWS"], defines["CASE_CHANNELS"]
     fan_views, rows = defines["CASE_FAN_VIEWS"], defines["CASE_DET_ROWS"]
     ring = defines["CASE_RING_VIEWS"]
-    state = ft.TableState(views, channels)
+    state = ft.TableState(views, channels, ring_views=ring, filter_time=defines["CASE_FILTER_TIME"],
+                          late_bound=defines["CASE_LATE_BOUND"])
     state.load(writes)
     assert [code for _, code, _ in state.check_all()] == [0] * 6 and state.ready
 

@@ -4,11 +4,15 @@ import numpy as np
 import pytest
 
 from model import fan_tables as ft
-from model import fanbeam, geometry
+from model import fan_timing, fanbeam, geometry
 
 
 def scanner(name, half_angle):
     return fanbeam.scanner(geometry.by_name(name), half_angle)
+
+
+# the small geometry's timing as its rebinning case sets it
+SMALL_TIMING = {"ring_views": 24, "filter_time": 1024}
 
 
 @pytest.mark.parametrize("name, half_angle, rule", [
@@ -18,8 +22,9 @@ def scanner(name, half_angle):
 def test_generated_tables_pass_every_check(name, half_angle, rule):
     fan = scanner(name, half_angle)
     tables = ft.generate(fan, rule)
-    assert ft.check_tables(tables) == []
-    state = ft.TableState(tables.views, tables.channels)
+    timing = SMALL_TIMING if name == "small" else {}
+    assert ft.check_tables(tables, **timing) == []
+    state = ft.TableState(tables.views, tables.channels, **timing)
     state.load(ft.register_writes(tables))
     state.check_all()
     assert state.ready and state.status == 0x7E
@@ -71,7 +76,7 @@ def test_each_parallel_sample_reads_the_samples_of_its_pair():
 
 def loaded():
     tables = ft.generate(scanner("small", 85.0))
-    state = ft.TableState(tables.views, tables.channels)
+    state = ft.TableState(tables.views, tables.channels, **SMALL_TIMING)
     state.load(ft.register_writes(tables))
     assert all(code == 0 for _, code, _ in state.check_all())
     return tables, state
@@ -216,3 +221,93 @@ def test_shorter_run_list_reloaded_alone_is_refused():
         assert state.check(number) == (0, 0)
     code, entry = state.check(ft.CHECK_CROSS)
     assert code == 8 and entry < 0x8000 and not state.ready
+
+
+# rules 9 and 10, on the mid geometry at the timing of its top-level cases
+
+MID_TIMING = {"ring_views": 24, "filter_time": fan_timing.case_filter_time(2, 256, fan_timing.frame_period(256)),
+              "late_bound": fan_timing.scaled_late_bound(32)}
+
+
+def mid_state(half_views, **timing):
+    tables = ft.generate(scanner("mid", half_views * 180 / 32))
+    assert tables.half_views == half_views
+    state = ft.TableState(tables.views, tables.channels, **(timing or MID_TIMING))
+    state.load(ft.register_writes(tables))
+    return tables, state
+
+
+def stepped(tables, ring_views, filter_time, late_bound):
+    """The same schedule through model/fan_timing.py."""
+    schedule = [fan_timing.Entry(int(v), bool(m), int(c)) for v, m, c in zip(tables.view, tables.mirrored,
+                                                                                tables.centre)]
+    offsets = {flag == 1: (int(tables.runs[kind].offset.min()), int(tables.runs[kind].offset.max()))
+               for flag, kind in enumerate(ft.KINDS)}
+    timing = fan_timing.cross_check(schedule, offsets, ring_views, filter_time, late_bound, tables.views)
+    return timing.code, timing.entry
+
+
+def test_mid_timing_constants():
+    assert MID_TIMING == {"ring_views": 24, "filter_time": 1439, "late_bound": 4323}
+    assert fan_timing.widest_half_views(32, 24, 1439, 4323) == 7
+
+
+def test_rule_9_widest_s_of_a_reduced_ring():
+    tables, state = mid_state(7)
+    assert [code for _, code, _ in state.check_all()] == [0] * 6 and state.ready
+    assert stepped(tables, **MID_TIMING) == (0, 0)
+
+    # one view wider: the stretch's backlog reaches the slots of an early window
+    tables, state = mid_state(8)
+    results = state.check_all()
+    assert [code for _, code, _ in results[:-1]] == [0] * 5
+    assert results[-1] == (ft.CHECK_CROSS, 9, 20)
+    assert not state.ready and state.status == 0x0014_093E
+    assert stepped(tables, **MID_TIMING) == (9, 20)
+
+    # a ring of 32 holds it
+    tables, state = mid_state(8, **dict(MID_TIMING, ring_views=32))
+    assert state.check_all()[-1] == (ft.CHECK_CROSS, 0, 0) and state.ready
+
+
+def split_schedule(state, tables, first_direct):
+    """Views below first_direct mirrored and the rest direct, direct entries first."""
+    views = tables.views
+    order = [(view, 0) for view in range(first_direct, views)] + [(view, 1) for view in range(first_direct)]
+    for i, (view, flag) in enumerate(order):
+        state.write(ft.SCHEDULE_BASE + i, ft.schedule_word(view, flag, view + flag * views))
+
+
+def test_rule_10_late_schedule_scaled():
+    # the late schedule of the full geometry (s = 40, views 0 to 679 mirrored) at V = 32: s = 2, 0 to 29 mirrored
+    tables, state = mid_state(2)
+    state.check_all()
+    assert state.ready
+    split_schedule(state, tables, 30)
+    assert not state.ready
+    assert state.check(ft.CHECK_SCHEDULE) == (0, 0)
+    assert state.check(ft.CHECK_CROSS) == (10, 31)
+    assert not state.ready and state.status >> 8 == 10 | 31 << 8
+    # a late bound of the whole backlog lets it pass
+    tables, state = mid_state(2, **dict(MID_TIMING, late_bound=33 * 1024 + 32 * 1439 - 64 * 1024))
+    state.check_all()
+    split_schedule(state, tables, 30)
+    assert state.check(ft.CHECK_SCHEDULE) == (0, 0)
+    assert state.check(ft.CHECK_CROSS) == (0, 0) and state.ready
+
+
+def test_timing_rules_at_the_full_geometry():
+    # the cross check gives the figures of the specification's table of two schedules
+    for half_angle, expected in ((34.25, (0, 0)), (34.5, (9, 494))):
+        tables = ft.generate(scanner("full", half_angle))
+        state = ft.TableState(tables.views, tables.channels)
+        state.load(ft.register_writes(tables))
+        assert state.check_all()[-1][1:] == expected
+    tables = ft.generate(scanner("full", 10.0))
+    state = ft.TableState(tables.views, tables.channels)
+    state.load(ft.register_writes(tables))
+    state.check_all()
+    split_schedule(state, tables, 680)
+    assert state.check(ft.CHECK_SCHEDULE) == (0, 0)
+    assert state.check(ft.CHECK_CROSS) == (10, 719)
+
