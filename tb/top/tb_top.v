@@ -77,11 +77,14 @@ module tb_top #(
     pullup (mdio);
     pullup (flash_miso);
 
+    // assumed identification bytes of the flash model
+    localparam [23:0] FLASH_IDENTIFICATION = 24'h5A4018;
+
 `ifdef TB_NETLIST
     tb_netlist_probes probes ();
 `else
     // configuration flash, program and erase a thousand times faster
-    spi_flash #(.TIME_DIVISOR(1000)) config_flash (
+    spi_flash #(.IDENTIFICATION(FLASH_IDENTIFICATION), .TIME_DIVISOR(1000)) config_flash (
         .sck(dut.flash_clock.mclk), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso)
     );
 `endif
@@ -1773,7 +1776,7 @@ module tb_top #(
             // identification, erase, program and read back
             flash_command(3'd1, 24'd0);
             reg_read(FLASH_ID, value, status);
-            if (status != 0 || value != {8'd0, config_flash.IDENTIFICATION})
+            if (status != 0 || value != {8'd0, FLASH_IDENTIFICATION})
                 fail("flash identification read wrong");
             flash_command(3'd3, 24'h01_2000);
             flash_check_page(24'h01_2100, 1'b1, 0);
