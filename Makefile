@@ -14,7 +14,7 @@ LPF       = constraints/fbp.lpf
 NETLIST   = $(BUILD)/synth/fbp_top.json
 
 .PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins injector mutants flash-check full full-route \
-        pnr timing bitstream long-run smoke smoke-full four-state coverage model clean
+        pnr timing bitstream long-run smoke smoke-full four-state coverage mem-equiv model clean
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
@@ -85,7 +85,7 @@ full:
 	    | grep -q . && echo ', with local changes')" | tee $(FULL_LOG)/commit.txt
 	@$(MAKE) --no-print-directory timed-synth
 	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) full-route timed-long-run timed-smoke timed-smoke-full \
-	    timed-four-state timed-coverage; status=$$?; cat $(FULL_LOG)/times.txt; \
+	    timed-four-state timed-coverage timed-mem-equiv; status=$$?; cat $(FULL_LOG)/times.txt; \
 	if [ $$status -eq 0 ]; then echo "full: all stages passed"; else echo "full: FAILED"; exit 1; fi
 
 # the bitstream is packed only from a route that met the release rule
@@ -131,6 +131,10 @@ timing: pnr
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/fbp_top.config $(BUILD)/fbp_top.bit
+
+# the memory unit with FANBEAM = 0 against release 1.0's, from the history
+mem-equiv:
+	tb/mem/shipping_equiv.sh $(BUILD)/mem_equiv
 
 # injected shares of the cycles in which a pixel is ready: 21.0 % of lane cycles
 # stalled in all, and a stall that the slice areas cannot absorb over four

@@ -261,7 +261,8 @@ def drain(share):
 
 def waits(pages=LIMIT_PAGES, gather_words=GATHER_WORDS):
     """Worst wait of each client from ready to grant, in mem_clk cycles."""
-    longest = 256 + WRITE_EXTRA
+    # a gather access of a whole page's 512 words is the longest access
+    longest = max(256 + WRITE_EXTRA, 512 + READ_EXTRA)
     fan_row = 6 * (64 + WRITE_EXTRA)
     row_pair = 2 * ((256 + WRITE_EXTRA) + (144 + WRITE_EXTRA))
     gather_row = gather_words + pages * READ_EXTRA

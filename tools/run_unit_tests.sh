@@ -17,6 +17,7 @@ printf '%s\n' $units | xargs -P "$jobs" -I{} sh -c \
     | tee "$build/summary.txt"
 passed=$(grep -c ': pass' "$build/summary.txt")
 failed=$(grep -c ': FAIL' "$build/summary.txt")
+tb/mem/run_fan.sh "$build/mem_fan" > "$build/mem_fan.log" 2>&1 && echo "unit mem_fan: pass" || { echo "unit mem_fan: FAIL, see $build/mem_fan.log"; tail -n 12 "$build/mem_fan.log"; failed=$((failed + 1)); }
 for unit in $(grep ': FAIL' "$build/summary.txt" | sed 's/unit \([a-z]*\):.*/\1/'); do
     echo "---- $unit"; tail -n 20 "$build/$unit.log"
 done

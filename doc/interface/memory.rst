@@ -70,14 +70,47 @@ Counters are 32 bits and wrap.
      - ``DROPPED``
      - RO
      - 0
-     - words dropped from the row and image write streams because no ``START`` came before them
+     - words dropped from the row and image write streams because no ``START`` came before them, and in the fan-beam upgrade the fan-row and gather request entries dropped by their rules (Memory unit, Fan-beam clients)
+   * - 0x0300B
+     - ``FAN_ROW_WRITES``
+     - RO
+     - 0
+     - fan rows reported written (one per ``fanrep_valid``)
+   * - 0x0300C
+     - ``GATHER_READS``
+     - RO
+     - 0
+     - gather accesses granted
+   * - 0x0300D
+     - ``GATHER_READ_WORDS``
+     - RO
+     - 0
+     - words returned by gather accesses, the ``START`` entries not counted
+   * - 0x0300E
+     - ``WAIT_FAN_ROW``
+     - RO
+     - 0
+     - [15:0] longest wait of a fan-row burst for its grant, in mem_clk cycles
+   * - 0x0300F
+     - ``WAIT_GATHER``
+     - RO
+     - 0
+     - [15:0] the same for gather accesses
+
+The registers 0x0300B to 0x0300F exist only in the fan-beam upgrade. In the
+shipping image they answer with an error like any other unmapped address.
 
 A wait runs from the cycle a client's access (one burst of at most 256
-words) is ready at the arbiter to the cycle it is granted, and saturates
-at 0xFFFF. The bounds that these registers are checked against, at the
-fan-beam upgrade's load with the image writer saturating, are 271 cycles
-for rows, 1,507 for segments, 3,490 for image reads and 4,014 for image
-writes (``spec/memory.rst``). Only the row bound holds whatever the load.
+words, or one gather) is ready at the arbiter to the cycle it is granted,
+and saturates at 0xFFFF. A gather is ready only once the response buffer
+has room for it. In the shipping image the bounds that these registers are
+checked against, with the image writer saturating, are 271 cycles for
+rows, 1,507 for segments, 3,490 for image reads and 4,014 for image writes
+(``spec/memory.rst``), and only the row bound holds whatever the load. In
+the fan-beam upgrade they are 526 for fan rows at any load, and at the
+upgrade's load 961 for filtered rows, 1,789 for gathers, 4,922 for
+segments, 6,934 for image reads and 7,467 for image writes (Fan-beam
+upgrade, Timing, Memory).
 
 A register read answers one cycle after ``reg_stb``. Reads of the
 counters are not atomic with the traffic, and a counter read twice in one

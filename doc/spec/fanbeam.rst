@@ -261,7 +261,7 @@ the filter makes at most 0.722 parallel views per period while a rotation
 needs 0.5 on average.
 
 The rebinning unit keeps the filter fed. A parallel row's gather is done
-within 2,390 proc_clk cycles and forming a row takes 768, both below the
+within 2,573 proc_clk cycles and forming a row takes 768, both below the
 3,607 cycles per row of the filter, and the two halves of the gather RAM
 let one row be gathered while the row before it is formed (Memory below).
 Production is therefore paced only by readiness and by the filter.
@@ -492,8 +492,8 @@ filter is therefore gone.
      - 8.6 us
      - 770 crossing entries, one per proc_clk cycle
    * - Memory side
-     - 5.6 us after the row is staged
-     - 271 cycles of waiting, six bursts of 71 cycles and a refresh
+     - 7.7 us after the row is staged
+     - 526 cycles of waiting, six bursts of 71 cycles and a refresh
 
 The chain absorbs a frame every 8.6 us, so the board's 28.9 us leaves a
 factor of 3.4, and frames closer than 8.6 us are outside the contract. A
@@ -507,7 +507,7 @@ the memory side through a crossing of their own (512 entries, one EBR) and
 a staging RAM of their own (512 words, one EBR), so that a filtered row
 waiting for its staging can never hold a fan row back. A fan row is 385
 entries, written two samples per word every other proc_clk cycle, and is
-in SDRAM 706 mem_clk cycles after its last word is staged, some 20 us
+in SDRAM 961 mem_clk cycles after its last word is staged, some 19 us
 before the next row begins. The fan-row crossing therefore holds only a
 few entries at the board's spacing, and at most 127 at the contract's
 8.6 us, when the next row begins while the row before is still staged.
@@ -531,9 +531,10 @@ that the words follow each other without a gap, and ends with a burst stop
 and PRECHARGE, so n words in a page cost n + 6 cycles. At s = 120 a
 parallel row takes at most 1,100 words from about 36 pages, 1,316 cycles,
 and at s = 137 about 40 pages, 1,340 cycles. A page's runs can hold up to
-512 words under rule 5, so they are cut into accesses of at most 256 words
-like every other client's transfer, and the longest gather access is 262
-cycles. The hardware does not bound the number of pages that a run list
+512 words under rule 5, and the memory unit takes them as one access, so
+the longest access of any client is a gather of 518 cycles, which also
+postpones a refresh by up to 4.1 us (``spec/memory.rst``, Fan-beam
+clients). The hardware does not bound the number of pages that a run list
 opens. The host must keep it near 2s/8 + 6, because a list of short runs
 in many pages (512 runs of two words in 512 pages pass rules 4 to 6) makes
 the gather slower than the filter, and the timing rules would no longer
@@ -656,37 +657,37 @@ their average rate.
      - Bound
      - How it is made up
    * - Fan-row writes
-     - 271 (2.2 us)
-     - a running access of 263 (the first 256 words of a filtered row) and a refresh, less the cycle of arrival
+     - 526 (4.2 us)
+     - a running access of 518 (a gather of a whole page) and a refresh, less the cycle of arrival
    * - Filtered row writes
-     - 706 (5.6 us)
+     - 961 (7.7 us)
      - a running access, a fan row (426) and two refreshes
    * - Gather reads
-     - 1,534 (12.3 us)
+     - 1,789 (14.3 us)
      - a running access, a fan row, a filtered row pair (828) and two refreshes
    * - Segment reads
-     - 4,667 (37.3 us)
+     - 4,922 (39.4 us)
      - a running access, two fan rows, a row pair, two parallel rows' gathers at s = 137 (2 x 1,340) and five refreshes
    * - Image reads
-     - 6,679 (53.4 us)
+     - 6,934 (55.5 us)
      - the above, a group of 16 segments of 92 words (1,568), a fan row and two refreshes
    * - Image writes
-     - 7,212 (57.7 us)
+     - 7,467 (59.7 us)
      - the above, two image reads of 256 words (524) and a refresh
 
 The bounds assume the arrival pattern of fan-beam mode: a fan row every
 3,617 cycles, filtered rows in pairs at most every 10,019 cycles (7,214
 proc_clk cycles), gathers for at most two parallel rows at once (one per
 half of the gather RAM) and segments in groups of 16. A fan row is in
-SDRAM within 271 + 426 + 9 = 706 cycles of being staged. A parallel row's
-gather finishes within 263 + 1,340 + 2 x 426 + 828 + 4 x 9 = 3,319 cycles
-(26.6 us, 2,390 proc_clk cycles), which is 0.057 of a fan-view period and
+SDRAM within 526 + 426 + 9 = 961 cycles of being staged. A parallel row's
+gather finishes within 518 + 1,340 + 2 x 426 + 828 + 4 x 9 = 3,574 cycles
+(28.6 us, 2,573 proc_clk cycles), which is 0.062 of a fan-view period and
 far inside the guard of one view.
 
-A segment request can now wait 37.3 us (3,360 proc_clk cycles) against
+A segment request can now wait 39.4 us (3,544 proc_clk cycles) against
 12.0 us in the shipping image. A group loads in at most 2,976 of its 4,096
 cycles, so a group whose first request meets that wait costs up to about
-2,240 lane cycles, counted in ``STALL_LOAD``. Image reads have no
+2,424 lane cycles, counted in ``STALL_LOAD``. Image reads have no
 deadline. Even if every row of a rotation's last image met the worst
 wait, the image would take 28 ms to leave instead of 4.5 ms, and the
 latency at ``LATE_BOUND`` would be 736 ms.

@@ -10,7 +10,8 @@ their words have somewhere to go, so a burst never waits for a client once
 it has started. The arbiter grants refresh first, then row writes, segment
 reads, image reads and image writes, in that fixed order. The image writer
 is last because it can always use what the others leave, and the block
-drain is paid in lane stalls anyway.
+drain is paid in lane stalls anyway. The fan-beam upgrade adds fan-row
+writes and gather reads on ports of their own (see Fan-beam clients).
 
 Every figure of the SDRAM parts below is assumed. We took the slower value
 of each between a common -6 and -7 speed grade of a 256 Mbit x16 part, and
@@ -176,10 +177,12 @@ Our count for the upgrade adds fan rows of 768 samples at 1,440 views, 16
 detector rows and 1.5 rotations per second, 53.1 MB/s written and the same
 read back by the rebinner, 106.2 MB/s on top of the architecture's
 151.8 MB/s. The customer gives about 265 MB/s, 113.2 MB/s more, which we
-split the same way (56.6 MB/s each) and use for every bound below. The fan
-rows are carried on the row write port and the window reads on the
-segment port, at the priority of those ports, which is where the
-rebinner's writes and reads will enter.
+split the same way (56.6 MB/s each) and use for every bound below. This
+count placed the fan rows on the row write port and the window reads on
+the segment port. The upgrade now has ports of its own for them, fan-row
+writes above the filtered rows and gathers between the filtered rows and
+the segments (see Fan-beam clients), and the bounds at its load are
+derived again in Fan-beam upgrade, Timing.
 
 Bandwidth
 ---------
@@ -548,6 +551,300 @@ client is writing may return the old or the new words, or a mix at a
 burst boundary. A reader sees another client's write for certain only
 after that write's report (``rep_valid``) or completion (``imgdone_valid``)
 has been given, which is how the sequencer and the network unit use them.
+
+Fan-beam clients
+----------------
+
+The fan-beam upgrade builds ``mem_top`` with ``FANBEAM = 1``, which adds two
+clients on ports of their own: fan-row writes, which store the corrected fan
+rows in the ring, and gather reads, which fetch the runs of fan samples
+that the rebinning unit needs. With ``FANBEAM = 0`` their logic is left out
+by ``generate``, their outputs are held at zero, their inputs are ignored and
+their registers answer with an error, so the shipping image is unchanged.
+Every other difference between the two builds is behind a test of the
+parameter that the parser resolves (``FANBEAM ? a : b`` or a procedural
+``if`` on the parameter alone), because logic that synthesis removes only
+later still changes how the shipping unit maps. ``tb/mem/shipping_equiv.sh``
+proves ``mem_top`` with ``FANBEAM = 0`` equal to the shipping unit of release
+1.0 (commit 36e8751) with a yosys equivalence check (``equiv_simple`` and
+``equiv_induct``), the unchanged queues cut out as black boxes.
+
+The arbiter then grants, in this order: refresh, fan-row writes, filtered
+row writes, gather reads, segment reads, image reads and image writes. Fan
+rows come right after refresh because the link cannot be stopped, so they
+are the hard deadline of the upgrade. A fan burst is an ordinary write
+access and a gather is a read access of a new kind, and both leave every
+bank closed like the others.
+
+Fan-row stream
+~~~~~~~~~~~~~~
+
+A fan row is written as bursts, each a ``START`` entry followed by its words
+as ``DATA`` entries, the last one as ``LAST``. After the row's last burst
+comes an ``END`` with the tag. At full size a row is six bursts of 64 words,
+one for each channel tile of the ring.
+
+.. list-table:: Fan-row stream (``fan_valid``, ``fan_ready``, ``fan_data[35:0]``)
+   :header-rows: 1
+
+   * - Entry
+     - Payload
+   * - ``START``
+     - [14:0] page, [23:15] first column, [24] first burst of the row
+   * - ``DATA``, ``LAST``
+     - a word, two samples with the even channel in bits 15..0
+   * - ``END``
+     - [7:0] tag
+
+A burst holds 1 to 64 words and must not run past the end of its page
+(column + words <= 512), because a full-page burst wraps round inside the
+page. A row holds at most eight bursts.
+
+The staging RAM (two EBR, 1,024 words) is split into two halves of eight
+64-word slots. The row being received fills one half, slot by slot, and
+each slot keeps its burst's page, column and length beside it. The ``END``
+hands the half to the issue side and the next row goes to the other half,
+so a row is always complete in block RAM before its first burst is
+offered. The issue side offers the bursts in slot order, each as one write
+access of n words (n + 7 cycles, see Access timeline). ``fan_ready`` is low
+only while both halves hold rows.
+
+When the last burst of the row has been written, its report waits until
+the controller is idle, which is after that burst's PRECHARGE, as for the
+filtered rows. ``fanrep_valid`` is then high for one cycle with
+``fanrep_tag`` set to the tag of the ``END``, and the half is free again.
+Reports leave in the order of the rows. Like ``rep_valid``, the report has
+no ready.
+
+The row flag in bit 24 is what lets the unit tell the start of a row from
+the rest of it, because every burst has a ``START``. Entries that do not fit
+these rules are dropped and counted in ``DROPPED``:
+
+.. list-table:: Fan-row entries that are not written
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``START`` with the row flag while a row is open in the filling half (a row cut off by a reset of the processing side)
+     - the open row's bursts are given up, neither written nor reported, and a new row begins
+   * - ``START`` without the row flag and no row open (the rest of a row cut off by a memory reset)
+     - dropped, with its words
+   * - ``START`` for a ninth burst of one row
+     - dropped, with its words
+   * - ``DATA`` or ``LAST`` with no burst open, or a 65th word of a burst
+     - dropped
+   * - ``END`` with no row open
+     - dropped, no report
+   * - entry type 0 or 5 to 15
+     - dropped
+   * - burst ended by ``START`` or ``END`` instead of ``LAST``
+     - written with the words it has
+
+A row whose ``END`` follows no burst is reported when the controller is
+next idle, without a write.
+
+Gather requests
+~~~~~~~~~~~~~~~
+
+A gather reads runs of words from one page. The request is a ``START``
+with the page and a generation, then one entry per run, ``DATA`` for every
+run but the last, which is ``LAST``.
+
+.. list-table:: Gather request stream (``gat_req_valid``, ``gat_req_ready``, ``gat_req_data[35:0]``)
+   :header-rows: 1
+
+   * - Entry
+     - Payload
+   * - ``START``
+     - [14:0] page, [31:28] generation
+   * - ``DATA``, ``LAST``
+     - [8:0] first column of the run, [14:9] words minus one
+
+A request has at most 16 runs and 512 words. The unit keeps to these bounds
+whatever it receives. An access ends at its ``LAST``, at its 16th run, or
+at the run that brings it to 512 words, and that run is shortened so that
+the total is exactly 512. A ``START`` that arrives while a request is still
+open ends that request with the runs it has, and it is carried out like any
+other. A request with no runs yet is simply replaced. Run entries with no request open, which includes those after an
+access was ended early, and entries of any other type are dropped and
+counted in ``DROPPED``.
+
+Accesses are carried out in the order of their requests, and a request is
+offered to the arbiter only when it is complete. The runs wait in a queue
+of 32 and the closed accesses in a queue of 8, and ``gat_req_ready`` is low
+while either is nearly full.
+
+Gather command sequence
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For an access of runs 0 .. m - 1 with columns c(k), lengths n(k) and
+N = n(0) + .. + n(m - 1) words, the commands are, counted from the ACTIVE
+at 0:
+
+.. list-table:: Gather timeline
+   :header-rows: 1
+
+   * - Cycle
+     - Command
+   * - 0
+     - ACTIVE of the page's row and bank
+   * - 3 + n(0) + .. + n(k - 1)
+     - READ at column c(k), for k = 0 .. m - 1
+   * - 6 .. N + 5
+     - words on DQ (CL 3), without a gap
+   * - N + 3 (N >= 3)
+     - PRECHARGE, which also stops the burst after its N words
+   * - N + 3 and 6 (N < 3)
+     - BURST STOP, then PRECHARGE at 6 for tRAS
+   * - N + 6, at least 9
+     - next ACTIVE
+
+Each READ cuts off the full-page burst of the one before, and with CL 3 its
+first word follows the previous run's last word on the next cycle. The
+READs of one-word runs are on consecutive cycles. DQM stays low on a
+gather's BURST STOP, since it would mask the last word. For example, runs
+(column 130, 4 words) and (column 10, 3 words) give ACTIVE at 0, READs at
+3 and 7, PRECHARGE at 10, the words on DQ in cycles 6 to 12, and the next
+ACTIVE at 13. A gather of 512 words takes 518 cycles, which is the longest
+access of the upgrade, so a refresh can now be postponed by up to 518
+cycles (4.1 us). It is still never postponed twice.
+
+The controller takes each run's column and length from the run queue as it
+issues the READ. A READ at cycle t of a run of n words sets the next READ
+to cycle t + n, so the whole schedule follows from the run queue alone.
+
+Gather responses
+~~~~~~~~~~~~~~~~
+
+Each access is answered with a ``START`` that carries the request's
+generation in bits 3..0, then its N words as ``DATA`` entries in run order,
+the final one as ``LAST``. The words pass the same capture and delay line
+as segment words. The response buffer (one EBR) holds 513 entries, and an
+access is granted only when the entries promised to the buffer and not yet
+read, plus its own N + 1, fit in 513. A 512-word access therefore waits
+until the buffer is empty, and a burst never waits for the client.
+
+The ``START`` was added to the response for the reset of the processing
+side. The memory side does not see that reset, so an access in flight keeps
+sending its words after the crossing reopens. With a ``START`` at the head
+of every response the start gate in front of the crossing drops that tail,
+and the generation lets the rebinning unit drop whole responses of the old
+generation, as the loader does with segments.
+
+Order and reset
+~~~~~~~~~~~~~~~
+
+Fan bursts are written in the order received and gathers are answered in
+the order requested. Between the two clients, and between them and the
+shipping clients, the order is free. A gather sees a fan row for certain
+only after the row's report, and the rebinning unit waits for that
+(see Fan-beam upgrade). A memory reset empties both halves of the fan
+staging, the gather queues and the response buffer. Rows and accesses held
+there are neither written, reported nor answered. The ports take and give
+nothing during the reset and open one cycle after it ends, as the other
+ports do.
+
+Waits and depths
+~~~~~~~~~~~~~~~~
+
+A fan burst waits at most for the access already running and one refresh.
+The longest access is now a gather of 512 words, so the bound is
+518 + 9 - 1 = 526 cycles (4.2 us) at any load. A fan row is therefore
+written within 526 + 6 x 71 + 9 = 961 cycles (7.7 us) of its ``END``,
+well inside the 28.9 us between fan rows, and ``fan_ready`` never goes low
+while rows arrive at that rate.
+
+A filtered row burst can now wait for a running gather of 512 words, a
+whole fan row and two refreshes, 518 + 426 + 18 - 1 = 961 cycles, instead
+of 271. The row crossing does not grow with it. Fan rows no longer share
+the row port, so at most one filtered row pair (802 entries) arrives at the
+filter's peak of 1.44 entries per cycle, and the staging RAM takes 513 of
+its words before it stops. The crossing then holds at most about 802 - 513
+= 289 entries of its 512 whatever the wait. The waits of gathers and the
+lower clients depend on the load and are bounded in Fan-beam upgrade,
+Timing.
+
+.. list-table:: Cost of the fan-beam clients (``mem_top`` alone, synthesis and out-of-context place and route as in ``tb/mem/ooc.sh``, one yosys run per build)
+   :header-rows: 1
+
+   * - Build
+     - Logic cells placed
+     - LUT4 and CCU2C after synthesis
+     - Flip-flops
+     - EBR
+     - LUT RAM (DPR16X4)
+   * - ``FANBEAM = 0``
+     - 3,281
+     - 2,095 and 410
+     - 1,698
+     - 3
+     - 18
+   * - ``FANBEAM = 1``
+     - 3,798
+     - 2,010 and 581
+     - 2,282
+     - 6
+     - 42
+
+The three EBR are the fan staging RAM (two) and the gather response buffer.
+The LUT RAM holds the slot table, the run queue and the access queue.
+
+The LUT count of ``FANBEAM = 0`` is not a test of equality with the
+shipping unit. ABC maps the same logic differently when only the order or
+the names of the cells change. Adding one unused input port to the shipping
+``mem_top`` moves its count from 1,711 to 1,701 LUT4, and moving its
+three-line ``warm`` block to another place in ``mem_sdram`` moves it to
+1,735. The equivalence check above is the test. The two builds also have
+the same flip-flops (1,698). In the image's own flow (``synth_ecp5
+-noflatten``) the unit maps to 2,229 LUT4, 440 CCU2C and 1,755 flip-flops
+with ``FANBEAM = 0``, against 2,218, 443 and 1,755 for the shipping unit.
+
+Out of context at 166 MHz the fan-beam clients first reached 152.2 and
+164.7 MHz on seeds 1 and 2. Their worst paths were the enables of the
+command registers in ``mem_sdram`` (seven LUT levels from the wait counter
+and the step compares, which now include the gather READs and BURST STOP),
+the arbiter's priority chain of six clients behind the segment room
+compare, and the fan port's ready, which was muxed by the filling half.
+With ``GATHER = 1`` the controller now sets its step flags (READ or WRITE,
+BURST STOP, PRECHARGE and the end of the access) a cycle ahead from a
+second step count one ahead of ``next_step``. The segment and image read
+requests of the arbiter are registered from the terms of their next cycle,
+and the fan port's ready is a flop set from the halves of the next cycle.
+The gather port's ready is its room flop alone. Each of these equals in
+every cycle the signal that it replaces, so no behaviour above changes,
+and the fan-beam testbench checks that equality every cycle.
+
+.. list-table:: Out-of-context maximum frequency, target 166 MHz
+   :header-rows: 1
+
+   * - Build
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``FANBEAM = 0``
+     - 175.1
+     - 184.2
+     - 181.8
+   * - ``FANBEAM = 1``, before
+     - 152.2
+     - 164.7
+     - not run
+   * - ``FANBEAM = 1``
+     - 171.1
+     - 149.8
+     - 176.8
+
+Seed 2 of ``FANBEAM = 1`` misses on a path of the shipping image writer's
+staging, from its queue's fill flags through ``img_ready``, the entry
+decode and the descriptor select to a register of ``mem_wr_stage`` (seven
+LUT levels, 5.0 ns of its 6.7 ns routing). That path is unchanged, and it meets
+the clock with ``FANBEAM = 0`` on all three seeds, so the larger unit only
+places it worse. It is left as it is, because a change there would also
+change the shipping image.
+
+The memory testbench builds ``mem_top`` with ``FANBEAM = 0`` and does not
+exercise these clients. Their own testbench is still to be written from
+this section.
 
 Ordering model
 --------------

@@ -5,11 +5,14 @@
 // needs no precharge of its own. Write words are pulled from the client three
 // cycles before they go out, and read words come back through a delay line
 // that also carries the client's tag. Every pin leaves or enters through an
-// I/O flop, one cycle after the fabric register that feeds it.
+// I/O flop, one cycle after the fabric register that feeds it. A gather
+// (GATHER = 1 only) is a read made of up to 16 runs in one page, with a
+// READ at each run's column timed so that the words follow on without a gap.
 module mem_sdram #(
   parameter FAST_SIM = 0,
   // I/O flop edges from the READ command register to the capture, from the I/O budget
-  parameter CAPTURE  = 5
+  parameter CAPTURE  = 5,
+  parameter GATHER   = 0
 ) (
   input             clk,
   input             rst,
@@ -22,10 +25,17 @@ module mem_sdram #(
   input             acc_valid,
   input             acc_write,
   input      [23:0] acc_addr,
-  input      [7:0]  acc_len,
+  input      [8:0]  acc_len,
   input      [7:0]  acc_tag,
   input             acc_first,
   input             acc_last,
+  input             acc_gather,
+  input      [3:0]  acc_runs_m1,
+
+  // runs of the gather being issued, popped at each READ
+  input      [8:0]  run_col,
+  input      [5:0]  run_len_m1,
+  output            run_pop,
 
   output            wr_pull,
   input      [31:0] wr_data,
@@ -117,6 +127,7 @@ module mem_sdram #(
   reg [9:0]  pull_end;
   reg [7:0]  busy_tag;
   reg        busy_last;
+  wire       busy_gather;
   reg [9:0]  at_bst;
   reg [9:0]  at_pre;
   reg [9:0]  at_idle;
@@ -136,8 +147,13 @@ module mem_sdram #(
   // fans out to every client.
   reg  ready_q;
   wire accept = ready_q && acc_valid;
+
+  // With GATHER the command steps come from flags set a cycle ahead (see
+  // gather_reads), and the compares beside them are built only without it.
+  wire access_step, stop_step, precharge_step, done_step;
+
   wire becomes_idle = (state == ST_IDLE && !accept && !do_refresh) ||
-                      (state == ST_BUSY && next_step == at_idle) ||
+                      (state == ST_BUSY && (GATHER ? done_step : next_step == at_idle)) ||
                       (state == ST_MRS && wait_count == 0);
 
   // idle_q is the next state's decode, so it equals state == ST_IDLE and
@@ -170,7 +186,104 @@ module mem_sdram #(
 
   // write words are pulled three cycles before they go out
   assign wr_pull = in_pull_window && busy_write;
-  wire [8:0] acc_count = acc_len + 1'b1;
+  wire [8:0] acc_count = acc_len[7:0] + 1'b1;
+
+  // With GATHER the step numbers are formed from the length minus one in one
+  // adder each, because a count of words in between put two carry chains in
+  // series.
+  wire [9:0] acc_len_x = {1'b0, acc_len};
+  wire       acc_short;
+  wire       gather;
+
+  // gather READs: read_due is set for the cycle that loads each READ, the
+  // first at step 3 and every later one a run length after the one before
+  wire       read_due;
+
+  // Every gather term sits in this block or behind a test of GATHER that the
+  // parser resolves, because even logic that synthesis later removes changes
+  // how the shipping image maps.
+  generate
+    if (GATHER) begin : gather_reads
+      assign acc_short = acc_len < 9'd2;
+      assign gather = acc_gather;
+
+      reg       gather_q;
+
+      always @(posedge clk or posedge rst)
+        if (rst)
+          gather_q <= 1'b0;
+        else if (state == ST_IDLE)
+          gather_q <= accept && acc_gather;
+
+      assign busy_gather = gather_q;
+
+      reg       due;
+      reg [5:0] run_wait;
+      reg [3:0] reads_after;
+
+      always @(posedge clk or posedge rst)
+        if (rst) begin
+          due <= 1'b0;
+          run_wait <= 6'd0;
+          reads_after <= 4'd0;
+        end else if (state != ST_BUSY) begin
+          due <= 1'b0;
+          run_wait <= 6'd0;
+          reads_after <= acc_runs_m1;
+        end else if (due) begin
+          due <= run_len_m1 == 6'd0 && reads_after != 4'd0;
+          run_wait <= reads_after != 4'd0 ? run_len_m1 : 6'd0;
+          reads_after <= reads_after - 1'b1;
+        end else begin
+          due <= busy_gather && !busy_refresh && (next_step == 10'd2 || run_wait == 6'd1);
+          if (run_wait != 6'd0)
+            run_wait <= run_wait - 1'b1;
+        end
+
+      assign read_due = due;
+
+      // The step matches are made a cycle ahead against a second count one
+      // step in front, because the compares on the command registers' enables
+      // did not meet the clock with the gather terms added. None of the steps
+      // can fall on step 1, the first cycle of an access.
+      reg [9:0] step_ahead;
+      reg       access_q, stop_q, precharge_q, done_q;
+
+      always @(posedge clk or posedge rst)
+        if (rst) begin
+          step_ahead <= 10'd2;
+          access_q <= 1'b0;
+          stop_q <= 1'b0;
+          precharge_q <= 1'b0;
+          done_q <= 1'b0;
+        end else begin
+          if (state == ST_BUSY)
+            step_ahead <= step_ahead + 1'b1;
+          else if (state == ST_IDLE)
+            step_ahead <= 10'd2;
+          access_q <= state == ST_BUSY && step_ahead == 10'd3 && !gather_q;
+          stop_q <= state == ST_BUSY && step_ahead == at_bst;
+          precharge_q <= state == ST_BUSY && step_ahead == at_pre;
+          done_q <= state == ST_BUSY && step_ahead == at_idle;
+        end
+
+      assign access_step = access_q;
+      assign stop_step = stop_q;
+      assign precharge_step = precharge_q;
+      assign done_step = done_q;
+    end else begin : plain_reads
+      assign acc_short = 1'b0;
+      assign gather = 1'b0;
+      assign busy_gather = 1'b0;
+      assign read_due = 1'b0;
+      assign access_step = 1'b0;
+      assign stop_step = 1'b0;
+      assign precharge_step = 1'b0;
+      assign done_step = 1'b0;
+    end
+  endgenerate
+
+  assign run_pop = read_due;
 
   always @(*) begin
     ret_insert = 10'd0;
@@ -306,21 +419,37 @@ module mem_sdram #(
             busy_write <= acc_write;
             busy_bank <= acc_addr[10:9];
             busy_col <= acc_addr[8:0];
-            busy_len <= {1'b0, acc_len};
+            busy_len <= acc_len;
             busy_tag <= acc_tag;
             busy_last <= acc_last;
-            at_end <= acc_count + 10'd2;
-            pull_end <= {1'b0, acc_count};
             // write: WRITE at 3, words 3..2+n, BST at 3+n, PRE at 4+n (tWR 2, tRAS 6)
             // read: READ at 3, PRE at 3+n (last word leaves at 5+n), tRAS 6
-            if (acc_write) begin
-              at_bst <= acc_count + 10'd3;
-              at_pre <= (acc_count < 9'd2) ? 10'd6 : acc_count + 10'd4;
-              at_idle <= (acc_count < 9'd2) ? 10'd8 : acc_count + 10'd6;
+            if (!GATHER) begin
+              at_end <= acc_count + 10'd2;
+              pull_end <= {1'b0, acc_count};
+              if (acc_write) begin
+                at_bst <= acc_count + 10'd3;
+                at_pre <= (acc_count < 9'd2) ? 10'd6 : acc_count + 10'd4;
+                at_idle <= (acc_count < 9'd2) ? 10'd8 : acc_count + 10'd6;
+              end else begin
+                at_bst <= 10'h3FF;
+                at_pre <= (acc_count < 9'd3) ? 10'd6 : acc_count + 10'd3;
+                at_idle <= (acc_count < 9'd3) ? 10'd8 : acc_count + 10'd5;
+              end
             end else begin
-              at_bst <= 10'h3FF;
-              at_pre <= (acc_count < 9'd3) ? 10'd6 : acc_count + 10'd3;
-              at_idle <= (acc_count < 9'd3) ? 10'd8 : acc_count + 10'd5;
+              at_end <= acc_len_x + 10'd3;
+              pull_end <= acc_len_x + 10'd1;
+              if (acc_write) begin
+                at_bst <= acc_len_x + 10'd4;
+                at_pre <= (acc_len == 9'd0) ? 10'd6 : acc_len_x + 10'd5;
+                at_idle <= (acc_len == 9'd0) ? 10'd8 : acc_len_x + 10'd7;
+              end else begin
+                // a gather of one or two words is stopped after its words,
+                // because its PRECHARGE has to wait for tRAS
+                at_bst <= (gather && acc_short) ? acc_len_x + 10'd4 : 10'h3FF;
+                at_pre <= acc_short ? 10'd6 : acc_len_x + 10'd4;
+                at_idle <= acc_short ? 10'd8 : acc_len_x + 10'd6;
+              end
             end
           end
         end
@@ -329,18 +458,26 @@ module mem_sdram #(
           next_step <= next_step + 1'b1;
 
           if (!busy_refresh) begin
-            if (next_step == 10'd3) begin
+            if (GATHER ? access_step : next_step == 10'd3) begin
               cmd_q <= busy_write ? CMD_WRITE : CMD_READ;
               ba_q <= busy_bank;
               a_q <= {4'b0000, busy_col};
             end
-            if (next_step == at_bst) begin
+            // each READ of a gather cuts the burst of the one before
+            if (GATHER ? read_due : 1'b0) begin
+              cmd_q <= CMD_READ;
+              ba_q <= busy_bank;
+              a_q <= {4'b0000, run_col};
+            end
+            // DQM stays low on a read's burst stop, because it would mask
+            // the last word two cycles later
+            if (GATHER ? stop_step : next_step == at_bst) begin
               cmd_q <= CMD_BST;
-              dqm_q <= 4'hF;
+              dqm_q <= GATHER ? {4{!busy_gather}} : 4'hF;
             end else begin
               dqm_q <= 4'h0;
             end
-            if (next_step == at_pre) begin
+            if (GATHER ? precharge_step : next_step == at_pre) begin
               cmd_q <= CMD_PRE;
               ba_q <= busy_bank;
               a_q <= 13'd0;
@@ -349,7 +486,7 @@ module mem_sdram #(
               oe_q <= 1'b1;
           end
 
-          if (next_step == at_idle)
+          if (GATHER ? done_step : next_step == at_idle)
             state <= ST_IDLE;
         end
 

@@ -4,9 +4,12 @@
 // controller as bursts of at most 256 words inside one page. Segment and
 // image reads are split the same way. The arbiter takes one access at a
 // time, with refresh first, then rows, segments, image reads and image
-// writes, so the image writer gets whatever the others leave.
+// writes, so the image writer gets whatever the others leave. The fan-beam
+// upgrade (FANBEAM = 1) adds fan-row writes right after refresh and gather
+// reads after the rows.
 module mem_top #(
-  parameter FAST_SIM = 0
+  parameter FAST_SIM = 0,
+  parameter FANBEAM  = 0
 ) (
   input             clk,
   input             rst,
@@ -51,6 +54,19 @@ module mem_top #(
   output reg        rd_data_valid,
   output reg [31:0] rd_data,
 
+  input             fan_valid,
+  output            fan_ready,
+  input      [35:0] fan_data,
+  output            fanrep_valid,
+  output     [7:0]  fanrep_tag,
+
+  input             gat_req_valid,
+  output            gat_req_ready,
+  input      [35:0] gat_req_data,
+  output            gat_rsp_valid,
+  input             gat_rsp_ready,
+  output     [35:0] gat_rsp_data,
+
   input             reg_stb,
   input             reg_we,
   input      [19:0] reg_addr,
@@ -60,23 +76,37 @@ module mem_top #(
   output reg        reg_err
 );
 
-  localparam [1:0] CLIENT_ROW     = 2'd0;
-  localparam [1:0] CLIENT_SEGMENT = 2'd1;
-  localparam [1:0] CLIENT_IMGREAD = 2'd2;
-  localparam [1:0] CLIENT_IMGWR   = 2'd3;
+  // The client number is two bits wide in the shipping image, so that its
+  // logic stays exactly as it was before the fan-beam clients.
+  localparam CLIENT_BITS = FANBEAM ? 3 : 2;
+
+  localparam [CLIENT_BITS-1:0] CLIENT_ROW     = 0;
+  localparam [CLIENT_BITS-1:0] CLIENT_SEGMENT = 1;
+  localparam [CLIENT_BITS-1:0] CLIENT_IMGREAD = 2;
+  localparam [CLIENT_BITS-1:0] CLIENT_IMGWR   = 3;
+  localparam [2:0]             CLIENT_FAN     = 4;
+  localparam [2:0]             CLIENT_GATHER  = 5;
+
+  // read words come back tagged with these in ret_tag[7:6]
+  localparam [1:0] TAG_SEGMENT = 2'd1;
+  localparam [1:0] TAG_IMGREAD = 2'd2;
+  localparam [1:0] TAG_GATHER  = 2'd3;
 
   localparam [1:0] RET_START = 2'd1;
 
   // controller
   wire        acc_ready;
   reg         arb_valid;
-  reg  [1:0]  arb_client;
+  reg  [CLIENT_BITS-1:0] arb_client;
   reg         arb_write;
   reg  [23:0] arb_addr;
   reg  [7:0]  arb_len;
   reg  [7:0]  arb_tag;
   reg         arb_first;
   reg         arb_last;
+  wire        arb_len_high;
+  wire        arb_gather;
+  wire [3:0]  arb_runs_m1;
   wire        wr_pull;
   reg  [31:0] wr_word;
   wire        ret_valid;
@@ -85,6 +115,9 @@ module mem_top #(
   wire [31:0] ret_data;
   wire        ctrl_idle;
   wire        refreshed;
+  wire [8:0]  run_col;
+  wire [5:0]  run_len_m1;
+  wire        run_pop;
 
   wire accept = acc_ready && arb_valid;
 
@@ -102,12 +135,14 @@ module mem_top #(
       img_pop_access <= accept && arb_client == CLIENT_IMGWR;
     end
 
-  mem_sdram #(.FAST_SIM(FAST_SIM)) sdram (
+  mem_sdram #(.FAST_SIM(FAST_SIM), .GATHER(FANBEAM)) sdram (
     .clk(clk), .rst(rst),
     .initialised(initialised), .refreshed(refreshed),
     .acc_ready(acc_ready), .acc_valid(arb_valid), .acc_write(arb_write),
-    .acc_addr(arb_addr), .acc_len(arb_len), .acc_tag(arb_tag),
+    .acc_addr(arb_addr), .acc_len({arb_len_high, arb_len}), .acc_tag(arb_tag),
     .acc_first(arb_first), .acc_last(arb_last),
+    .acc_gather(arb_gather), .acc_runs_m1(arb_runs_m1),
+    .run_col(run_col), .run_len_m1(run_len_m1), .run_pop(run_pop),
     .wr_pull(wr_pull), .wr_data(wr_word),
     .ret_valid(ret_valid), .ret_kind(ret_kind), .ret_tag(ret_tag), .ret_data(ret_data),
     .idle(ctrl_idle),
@@ -116,6 +151,29 @@ module mem_top #(
     .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq_o(sdram_dq_o),
     .sdram_dq_oe_n(sdram_dq_oe_n), .sdram_dq_i(sdram_dq_i)
   );
+
+  // fan-beam clients, absent from the shipping image
+  wire        pull_fan;
+  wire        fan_pop_access, gat_pop_access;
+
+  wire        fan_burst_valid;
+  wire [23:0] fan_burst_addr;
+  wire [5:0]  fan_burst_len_m1;
+  wire [31:0] fan_word;
+  wire        fan_dropped;
+
+  wire        gat_access_valid;
+  wire [14:0] gat_page;
+  wire [8:0]  gat_words_m1;
+  wire [3:0]  gat_runs_m1;
+  wire [3:0]  gat_gen;
+  wire        gat_dropped;
+
+  wire [31:0] count_fan_rows;
+  wire [31:0] count_gathers;
+  wire [31:0] count_gather_words;
+  wire [15:0] wait_max_fan;
+  wire [15:0] wait_max_gather;
 
   // row and image write staging
   reg         pull_row;
@@ -144,7 +202,7 @@ module mem_top #(
     .in_valid(img_valid), .in_ready(img_ready), .in_data(img_data),
     .head_valid(img_head_valid), .head_note(img_head_note), .head_word(img_head_word),
     .head_pop(img_pop_access || img_pop_note),
-    .data_pull(wr_pull && !pull_row), .data_word(img_word),
+    .data_pull(FANBEAM ? wr_pull && !pull_row && !pull_fan : wr_pull && !pull_row), .data_word(img_word),
     .dropped(img_dropped)
   );
 
@@ -153,7 +211,10 @@ module mem_top #(
   always @(posedge clk) begin
     row_word_q <= row_word;
     img_word_q <= img_word;
-    wr_word <= pull_row ? row_word_q : img_word_q;
+    if (FANBEAM)
+      wr_word <= pull_fan ? fan_word : pull_row ? row_word_q : img_word_q;
+    else
+      wr_word <= pull_row ? row_word_q : img_word_q;
   end
 
   // reports, passed on only when the controller is idle, so every burst
@@ -246,7 +307,7 @@ module mem_top #(
     end
   end
 
-  wire ret_segment = ret_valid && ret_tag[7:6] == CLIENT_SEGMENT;
+  wire ret_segment = ret_valid && ret_tag[7:6] == TAG_SEGMENT;
   wire [35:0] rsp_entry = ret_kind == RET_START ? {4'd1, 28'd0, ret_tag[3:0]}
                                                 : {2'b00, ret_kind, ret_data};
 
@@ -297,61 +358,314 @@ module mem_top #(
         if (rd_final)
           rd_busy <= 1'b0;
       end
-      rd_data_valid <= ret_valid && ret_tag[7:6] == CLIENT_IMGREAD;
+      rd_data_valid <= ret_valid && ret_tag[7:6] == TAG_IMGREAD;
       rd_data <= ret_data;
     end
   end
 
+  wire fan_request, gat_request;
+  wire seg_request_q, rd_request_q;
+
+  generate
+    if (FANBEAM) begin : fanbeam
+      assign fan_request = fan_burst_valid && !fan_pop_access;
+      assign gat_request = gat_access_valid && !gat_pop_access;
+
+      // The segment and image read requests are registered from the terms
+      // of their next cycle, to take the room compare and the settle flops
+      // off the arbiter of six clients. Each equals the shipping image's
+      // request in every cycle. A grant holds the request low for the next
+      // cycle anyway, so only a response read can change the room.
+      reg  seg_early, rd_early;
+      wire room_next = rsp_committed <= 10'd255 ||
+                       (seg_rsp_valid && seg_rsp_ready && rsp_committed == 10'd256);
+
+      always @(posedge clk or posedge rst)
+        if (rst) begin
+          seg_early <= 1'b0;
+          rd_early <= 1'b0;
+        end else begin
+          seg_early <= seg_busy && !(seg_req_valid && seg_req_ready) && !seg_accept && room_next;
+          rd_early <= rd_busy && !(rd_req_valid && rd_req_ready) && !rd_accept;
+        end
+
+      assign seg_request_q = seg_early;
+      assign rd_request_q = rd_early;
+
+      wire [31:0] fan_ram_word;
+
+      mem_fan_stage fan_stage (
+        .clk(clk), .rst(rst),
+        .in_valid(fan_valid), .in_ready(fan_ready), .in_data(fan_data),
+        .burst_valid(fan_burst_valid), .burst_addr(fan_burst_addr),
+        .burst_len_m1(fan_burst_len_m1), .burst_granted(fan_pop_access),
+        .data_pull(wr_pull && pull_fan), .data_word(fan_ram_word),
+        .ctrl_idle(ctrl_idle), .report_valid(fanrep_valid), .report_tag(fanrep_tag),
+        .dropped(fan_dropped)
+      );
+
+      // a register after the block RAM, as for the rows
+      reg [31:0] fan_word_q;
+      reg        pull_fan_q;
+
+      always @(posedge clk)
+        fan_word_q <= fan_ram_word;
+
+      always @(posedge clk or posedge rst)
+        if (rst)
+          pull_fan_q <= 1'b0;
+        else if (accept)
+          pull_fan_q <= arb_client == CLIENT_FAN;
+
+      assign fan_word = fan_word_q;
+      assign pull_fan = pull_fan_q;
+
+      wire ret_gather = ret_valid && ret_tag[7:6] == TAG_GATHER;
+
+      mem_gather gather (
+        .clk(clk), .rst(rst),
+        .req_valid(gat_req_valid), .req_ready(gat_req_ready), .req_data(gat_req_data),
+        .access_valid(gat_access_valid), .access_page(gat_page),
+        .access_words_m1(gat_words_m1), .access_runs_m1(gat_runs_m1),
+        .access_gen(gat_gen), .access_granted(gat_pop_access),
+        .run_col(run_col), .run_len_m1(run_len_m1), .run_pop(run_pop),
+        .ret_valid(ret_gather), .ret_entry(rsp_entry),
+        .rsp_valid(gat_rsp_valid), .rsp_ready(gat_rsp_ready), .rsp_data(gat_rsp_data),
+        .dropped(gat_dropped)
+      );
+
+      reg fan_pop, gat_pop;
+
+      always @(posedge clk or posedge rst)
+        if (rst) begin
+          fan_pop <= 1'b0;
+          gat_pop <= 1'b0;
+        end else begin
+          fan_pop <= accept && arb_client == CLIENT_FAN;
+          gat_pop <= accept && arb_client == CLIENT_GATHER;
+        end
+
+      assign fan_pop_access = fan_pop;
+      assign gat_pop_access = gat_pop;
+
+      // counters
+      reg [31:0] fan_rows;
+      reg [31:0] gathers;
+      reg [31:0] gather_words;
+      reg [15:0] wait_fan, wait_fan_max;
+      reg [15:0] wait_gather, wait_gather_max;
+
+      always @(posedge clk or posedge rst) begin
+        if (rst) begin
+          fan_rows <= 32'd0;
+          gathers <= 32'd0;
+          gather_words <= 32'd0;
+          wait_fan <= 16'd0;
+          wait_fan_max <= 16'd0;
+          wait_gather <= 16'd0;
+          wait_gather_max <= 16'd0;
+        end else begin
+          fan_rows <= fan_rows + fanrep_valid;
+          gathers <= gathers + gat_pop_access;
+          gather_words <= gather_words + (ret_gather && ret_kind != RET_START);
+
+          if (accept && arb_client == CLIENT_FAN) begin
+            wait_fan <= 16'd0;
+            if (wait_fan > wait_fan_max)
+              wait_fan_max <= wait_fan;
+          end else if (fan_request && wait_fan != 16'hFFFF) begin
+            wait_fan <= wait_fan + 1'b1;
+          end
+
+          if (accept && arb_client == CLIENT_GATHER) begin
+            wait_gather <= 16'd0;
+            if (wait_gather > wait_gather_max)
+              wait_gather_max <= wait_gather;
+          end else if (gat_request && wait_gather != 16'hFFFF) begin
+            wait_gather <= wait_gather + 1'b1;
+          end
+        end
+      end
+
+      assign count_fan_rows = fan_rows;
+      assign count_gathers = gathers;
+      assign count_gather_words = gather_words;
+      assign wait_max_fan = wait_fan_max;
+      assign wait_max_gather = wait_gather_max;
+
+    end else begin : shipping
+
+      assign fan_ready = 1'b0;
+      assign fanrep_valid = 1'b0;
+      assign fanrep_tag = 8'd0;
+      assign gat_req_ready = 1'b0;
+      assign gat_rsp_valid = 1'b0;
+      assign gat_rsp_data = 36'd0;
+      assign fan_burst_valid = 1'b0;
+      assign fan_burst_addr = 24'd0;
+      assign fan_burst_len_m1 = 6'd0;
+      assign fan_word = 32'd0;
+      assign pull_fan = 1'b0;
+      assign fan_dropped = 1'b0;
+      assign gat_access_valid = 1'b0;
+      assign gat_page = 15'd0;
+      assign gat_words_m1 = 9'd0;
+      assign gat_runs_m1 = 4'd0;
+      assign gat_gen = 4'd0;
+      assign gat_dropped = 1'b0;
+      assign run_col = 9'd0;
+      assign run_len_m1 = 6'd0;
+      assign count_fan_rows = 32'd0;
+      assign count_gathers = 32'd0;
+      assign count_gather_words = 32'd0;
+      assign wait_max_fan = 16'd0;
+      assign wait_max_gather = 16'd0;
+
+      assign fan_pop_access = 1'b0;
+      assign gat_pop_access = 1'b0;
+      assign fan_request = 1'b0;
+      assign gat_request = 1'b0;
+      assign seg_request_q = 1'b0;
+      assign rd_request_q = 1'b0;
+
+    end
+  endgenerate
+
   // arbiter, registered one cycle ahead of the controller
   wire row_request = row_head_valid && !row_head_note && !row_pop_access;
-  wire seg_request = seg_busy && seg_settled && seg_room;
-  wire rd_request  = rd_busy && rd_settled;
+  wire seg_request = FANBEAM ? seg_request_q : seg_busy && seg_settled && seg_room;
+  wire rd_request  = FANBEAM ? rd_request_q : rd_busy && rd_settled;
   wire img_request = img_head_valid && !img_head_note && !img_pop_access;
 
-  always @(posedge clk or posedge rst) begin
-    if (rst) begin
-      arb_valid <= 1'b0;
-      arb_client <= CLIENT_ROW;
-      arb_write <= 1'b0;
-      arb_addr <= 24'd0;
-      arb_len <= 8'd0;
-      arb_tag <= 8'd0;
-      arb_first <= 1'b0;
-      arb_last <= 1'b0;
-    end else if (accept || !initialised) begin
-      arb_valid <= 1'b0;
-    end else begin
-      arb_valid <= row_request || seg_request || rd_request || img_request;
-      arb_first <= 1'b0;
-      arb_last <= 1'b0;
-      arb_tag <= 8'd0;
-      if (row_request) begin
-        arb_client <= CLIENT_ROW;
-        arb_write <= 1'b1;
-        arb_addr <= row_head_word[31:8];
-        arb_len <= row_head_word[7:0];
-      end else if (seg_request) begin
-        arb_client <= CLIENT_SEGMENT;
-        arb_write <= 1'b0;
-        arb_addr <= seg_addr;
-        arb_len <= seg_len;
-        arb_tag <= {CLIENT_SEGMENT, 2'b00, seg_gen};
-        arb_first <= seg_first;
-        arb_last <= seg_final;
-      end else if (rd_request) begin
-        arb_client <= CLIENT_IMGREAD;
-        arb_write <= 1'b0;
-        arb_addr <= rd_addr;
-        arb_len <= rd_len;
-        arb_tag <= {CLIENT_IMGREAD, 6'd0};
-      end else begin
-        arb_client <= CLIENT_IMGWR;
-        arb_write <= 1'b1;
-        arb_addr <= img_head_word[31:8];
-        arb_len <= img_head_word[7:0];
+  generate
+    if (FANBEAM) begin : fanbeam_arbiter
+      reg       len_high;
+      reg       gather_access;
+      reg [3:0] runs_m1;
+
+      always @(posedge clk or posedge rst) begin
+        if (rst) begin
+          arb_valid <= 1'b0;
+          arb_client <= CLIENT_ROW;
+          arb_write <= 1'b0;
+          arb_addr <= 24'd0;
+          arb_len <= 8'd0;
+          len_high <= 1'b0;
+          arb_tag <= 8'd0;
+          arb_first <= 1'b0;
+          arb_last <= 1'b0;
+          gather_access <= 1'b0;
+          runs_m1 <= 4'd0;
+        end else if (accept || !initialised) begin
+          arb_valid <= 1'b0;
+        end else begin
+          arb_valid <= fan_request || row_request || gat_request || seg_request || rd_request || img_request;
+          arb_first <= 1'b0;
+          arb_last <= 1'b0;
+          arb_tag <= 8'd0;
+          gather_access <= 1'b0;
+          runs_m1 <= 4'd0;
+          len_high <= 1'b0;
+          if (fan_request) begin
+            arb_client <= CLIENT_FAN;
+            arb_write <= 1'b1;
+            arb_addr <= fan_burst_addr;
+            arb_len <= {2'd0, fan_burst_len_m1};
+          end else if (row_request) begin
+            arb_client <= CLIENT_ROW;
+            arb_write <= 1'b1;
+            arb_addr <= row_head_word[31:8];
+            arb_len <= row_head_word[7:0];
+          end else if (gat_request) begin
+            arb_client <= CLIENT_GATHER;
+            arb_write <= 1'b0;
+            arb_addr <= {gat_page, 9'd0};
+            {len_high, arb_len} <= gat_words_m1;
+            arb_tag <= {TAG_GATHER, 2'b00, gat_gen};
+            arb_first <= 1'b1;
+            arb_last <= 1'b1;
+            gather_access <= 1'b1;
+            runs_m1 <= gat_runs_m1;
+          end else if (seg_request) begin
+            arb_client <= CLIENT_SEGMENT;
+            arb_write <= 1'b0;
+            arb_addr <= seg_addr;
+            arb_len <= seg_len;
+            arb_tag <= {TAG_SEGMENT, 2'b00, seg_gen};
+            arb_first <= seg_first;
+            arb_last <= seg_final;
+          end else if (rd_request) begin
+            arb_client <= CLIENT_IMGREAD;
+            arb_write <= 1'b0;
+            arb_addr <= rd_addr;
+            arb_len <= rd_len;
+            arb_tag <= {TAG_IMGREAD, 6'd0};
+          end else begin
+            arb_client <= CLIENT_IMGWR;
+            arb_write <= 1'b1;
+            arb_addr <= img_head_word[31:8];
+            arb_len <= img_head_word[7:0];
+          end
+        end
       end
+
+      assign arb_len_high = len_high;
+      assign arb_gather = gather_access;
+      assign arb_runs_m1 = runs_m1;
+
+    end else begin : shipping_arbiter
+
+      always @(posedge clk or posedge rst) begin
+        if (rst) begin
+          arb_valid <= 1'b0;
+          arb_client <= CLIENT_ROW;
+          arb_write <= 1'b0;
+          arb_addr <= 24'd0;
+          arb_len <= 8'd0;
+          arb_tag <= 8'd0;
+          arb_first <= 1'b0;
+          arb_last <= 1'b0;
+        end else if (accept || !initialised) begin
+          arb_valid <= 1'b0;
+        end else begin
+          arb_valid <= row_request || seg_request || rd_request || img_request;
+          arb_first <= 1'b0;
+          arb_last <= 1'b0;
+          arb_tag <= 8'd0;
+          if (row_request) begin
+            arb_client <= CLIENT_ROW;
+            arb_write <= 1'b1;
+            arb_addr <= row_head_word[31:8];
+            arb_len <= row_head_word[7:0];
+          end else if (seg_request) begin
+            arb_client <= CLIENT_SEGMENT;
+            arb_write <= 1'b0;
+            arb_addr <= seg_addr;
+            arb_len <= seg_len;
+            arb_tag <= {TAG_SEGMENT, 2'b00, seg_gen};
+            arb_first <= seg_first;
+            arb_last <= seg_final;
+          end else if (rd_request) begin
+            arb_client <= CLIENT_IMGREAD;
+            arb_write <= 1'b0;
+            arb_addr <= rd_addr;
+            arb_len <= rd_len;
+            arb_tag <= {TAG_IMGREAD, 6'd0};
+          end else begin
+            arb_client <= CLIENT_IMGWR;
+            arb_write <= 1'b1;
+            arb_addr <= img_head_word[31:8];
+            arb_len <= img_head_word[7:0];
+          end
+        end
+      end
+
+      assign arb_len_high = 1'b0;
+      assign arb_gather = 1'b0;
+      assign arb_runs_m1 = 4'd0;
+
     end
-  end
+  endgenerate
 
   // counters
   reg [31:0] count_refresh;
@@ -385,11 +699,14 @@ module mem_top #(
       count_segments <= count_segments + (seg_req_valid && seg_req_ready);
       count_img_writes <= count_img_writes + img_pop_access;
       count_img_reads <= count_img_reads + (rd_req_valid && rd_req_ready);
-      count_dropped <= count_dropped + row_dropped + img_dropped;
+      if (FANBEAM)
+        count_dropped <= count_dropped + row_dropped + img_dropped + fan_dropped + gat_dropped;
+      else
+        count_dropped <= count_dropped + row_dropped + img_dropped;
 
       // cycles from a client's request to its grant
       for (c = 0; c < 4; c = c + 1) begin
-        if (accept && arb_client == c[1:0]) begin
+        if (accept && arb_client == c[CLIENT_BITS-1:0]) begin
           wait_now[c] <= 16'd0;
           if (wait_now[c] > wait_max[c])
             wait_max[c] <= wait_now[c];
@@ -421,12 +738,24 @@ module mem_top #(
             8'h03: reg_rdata <= count_segments;
             8'h04: reg_rdata <= count_img_writes;
             8'h05: reg_rdata <= count_img_reads;
-            8'h06: reg_rdata <= {16'd0, wait_max[CLIENT_ROW]};
-            8'h07: reg_rdata <= {16'd0, wait_max[CLIENT_SEGMENT]};
-            8'h08: reg_rdata <= {16'd0, wait_max[CLIENT_IMGREAD]};
-            8'h09: reg_rdata <= {16'd0, wait_max[CLIENT_IMGWR]};
+            8'h06: reg_rdata <= {16'd0, wait_max[0]};
+            8'h07: reg_rdata <= {16'd0, wait_max[1]};
+            8'h08: reg_rdata <= {16'd0, wait_max[2]};
+            8'h09: reg_rdata <= {16'd0, wait_max[3]};
             8'h0A: reg_rdata <= count_dropped;
-            default: reg_err <= 1'b1;
+            default:
+              if (FANBEAM) begin
+                case (reg_addr[7:0])
+                  8'h0B: reg_rdata <= count_fan_rows;
+                  8'h0C: reg_rdata <= count_gathers;
+                  8'h0D: reg_rdata <= count_gather_words;
+                  8'h0E: reg_rdata <= {16'd0, wait_max_fan};
+                  8'h0F: reg_rdata <= {16'd0, wait_max_gather};
+                  default: reg_err <= 1'b1;
+                endcase
+              end else begin
+                reg_err <= 1'b1;
+              end
           endcase
         end
       end

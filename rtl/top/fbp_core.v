@@ -549,6 +549,9 @@ module fbp_core #(
         .imgdone_valid(imgdone_valid), .imgdone_data(imgdone_data),
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
         .rd_req_count(rd_req_count), .rd_data_valid(rd_data_valid), .rd_data(rd_data),
+        .fan_valid(1'b0), .fan_ready(), .fan_data(36'd0), .fanrep_valid(), .fanrep_tag(),
+        .gat_req_valid(1'b0), .gat_req_ready(), .gat_req_data(36'd0),
+        .gat_rsp_valid(), .gat_rsp_ready(1'b0), .gat_rsp_data(),
         .reg_stb(mem_reg_stb), .reg_we(mem_reg_we), .reg_addr(mem_reg_addr), .reg_wdata(mem_reg_wdata),
         .reg_ack(mem_reg_ack), .reg_rdata(mem_reg_rdata), .reg_err(mem_reg_err)
     );

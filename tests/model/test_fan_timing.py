@@ -88,6 +88,6 @@ def test_budget_figures():
     peak = ft.drain(ft.controller_share(peak=True, pages=ft.LIMIT_PAGES))
     assert round(float(peak["stall"]) * 100, 2) == 9.25
     waits = ft.waits()
-    assert waits["fan-row writes"] == 271
-    assert waits["gather reads"] == 1534
-    assert waits["gather of one row"] == 3319
+    assert waits["fan-row writes"] == 526
+    assert waits["gather reads"] == 1789
+    assert waits["gather of one row"] == 3574
