@@ -73,6 +73,8 @@ def operators_for(path):
 def check_for(path):
     if path.endswith(".lpf"):
         return "make pins"
+    if path in ("rtl/mem/mem_gather.v", "rtl/mem/mem_fan_stage.v"):
+        return "tb/mem/run_fan.sh"
     if path.startswith("rtl/"):
         unit = path.split("/")[1]
         return "tb/%s/run.sh" % unit
