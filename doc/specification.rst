@@ -411,3 +411,4 @@ answers for itself.
 .. include:: spec/flash_file.rst
 .. include:: spec/fanbeam.rst
 .. include:: spec/fanbeam_ring.rst
+.. include:: spec/rebin.rst

@@ -56,6 +56,13 @@ CASES = {
     "fan_small": Case("fan_small", geometry.SMALL, ring_views=24, half_angle=85.0, filter_time=1024),
     "fan_small_sat": Case("fan_small_sat", geometry.SMALL, ring_views=24, half_angle=85.0, rotations=1, gain=1.9,
                           filter_time=1024),
+    # rebinning unit bench: rule 9 needs k_max - k_min <= R - 3 whatever the
+    # filter time, so s = 6 is the widest half-angle of a ring of 16 views,
+    # and a ring of 24 puts each rotation of 64 fan views on other slots
+    "fan_unit_r16": Case("fan_unit_r16", geometry.MID, ring_views=16, half_angle=33.75, rotations=3,
+                         filter_time=896),
+    "fan_unit_r24": Case("fan_unit_r24", geometry.MID, ring_views=24, half_angle=39.375, rotations=3,
+                         filter_time=896),
     "fan_mid": Case("fan_mid", geometry.MID, ring_views=24, half_angle=39.375, seed=22, top=True),
     "fan_mid_sat": Case("fan_mid_sat", geometry.MID, ring_views=24, half_angle=39.375, rotations=1, seed=23,
                         gain=1.9, top=True),

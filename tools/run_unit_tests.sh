@@ -2,7 +2,7 @@
 # Runs every unit testbench's run.sh side by side; fails if any is missing or fails
 build=${1:-build/unit}
 # the slowest first
-units="link mem flash bp filter common seq net front"
+units="link mem flash rebin bp filter common seq net front"
 jobs=${UNIT_JOBS:-4}
 mkdir -p "$build"
 for unit in $units; do

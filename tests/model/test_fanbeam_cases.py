@@ -14,15 +14,28 @@ def signed16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def test_committed_case_is_current(tmp_path):
-    committed = CASES / "fan_small"
-    assert committed.is_dir(), f"{committed} missing: run python3 -m model.fan_vectors"
-    fan_vectors.write(fan_vectors.CASES["fan_small"], tmp_path, "python3 -m model.fan_vectors --case fan_small")
-    fresh = sorted(path.name for path in (tmp_path / "fan_small").iterdir())
+COMMITTED = ["fan_small", "fan_small_sat", "fan_unit_r16", "fan_unit_r24"]
+
+
+@pytest.mark.parametrize("case", COMMITTED)
+def test_committed_case_is_current(tmp_path, case):
+    committed = CASES / case
+    assert committed.is_dir(), f"{committed} missing: run python3 -m model.fan_vectors --case {case}"
+    fan_vectors.write(fan_vectors.CASES[case], tmp_path, f"python3 -m model.fan_vectors --case {case}")
+    fresh = sorted(path.name for path in (tmp_path / case).iterdir())
     assert fresh == sorted(path.name for path in committed.iterdir())
     for name in fresh:
-        assert (committed / name).read_text() == (tmp_path / "fan_small" / name).read_text(), \
-            f"fan_small/{name} is stale: run python3 -m model.fan_vectors"
+        assert (committed / name).read_text() == (tmp_path / case / name).read_text(), \
+            f"{case}/{name} is stale: run python3 -m model.fan_vectors --case {case}"
+
+
+def test_unit_ring_is_at_the_limit_of_rule_9():
+    """Rule 9 needs k_max - k_min <= R - 3, so s = 6 is the widest half-angle of R = 16."""
+    case = fan_vectors.CASES["fan_unit_r16"]
+    tables = ft.generate(fan_vectors.fanbeam.scanner(case.geom, case.half_angle))
+    for kind in ft.KINDS:
+        offsets = tables.runs[kind].offset
+        assert offsets.max() - offsets.min() <= case.ring_views - 3 < offsets.max() - offsets.min() + 2
 
 
 def test_case_is_written_deterministically(tmp_path):
@@ -81,12 +94,9 @@ def rebin_from_files(case_dir):
     return parallel, clamps, gather
 
 
-@pytest.mark.parametrize("name", ["fan_small", "fan_small_sat"])
-def test_case_files_agree_with_the_formulas(tmp_path, name):
-    if name == "fan_small":
-        case_dir = CASES / name
-    else:
-        case_dir = fan_vectors.write(fan_vectors.CASES[name], tmp_path, "command")
+@pytest.mark.parametrize("name", COMMITTED)
+def test_case_files_agree_with_the_formulas(name):
+    case_dir = CASES / name
     parallel, clamps, gather = rebin_from_files(case_dir)
     assert [signed16(v) for v in vectors.read_hex(case_dir / "parallel.hex")] == parallel
     listed = [line.split() for line in (case_dir / "parallel.txt").read_text().splitlines()[1:]]

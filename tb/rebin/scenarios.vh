@@ -1,0 +1,521 @@
+// Scenarios of tb_rebin, one per run, chosen by +scenario=
+
+    reg [8*32-1:0] scenario;
+    reg [8*64-1:0] word, title;
+    integer seed, value, expect_err, number, status;
+    integer target, oldest, view, rot, entry, start_cycle, report_cycle;
+
+    initial
+        for (i = 0; i < ROWS; i = i + 1) begin
+            request_row_start[i] = -1;
+            row_read_cycle[i] = 0;
+        end
+
+    // register steps written by tb/rebin/bench.py from the model's checker
+    task run_script;
+        integer open;
+        begin
+            fd = $fopen({`BENCH_DIR, "checks.txt"}, "r");
+            if (fd == 0) begin
+                begin_case("checks");
+                fail("checks.txt missing");
+                end_case;
+            end else begin
+                open = 0;
+                word = "";
+                while (word != "end") begin
+                    n = $fscanf(fd, "%s", word);
+                    if (n != 1) begin
+                        fail("checks.txt ends without end");
+                        word = "end";
+                    end else if (word == "title") begin
+                        n = $fscanf(fd, "%s", title);
+                        if (open) end_case;
+                        begin_case(title);
+                        open = 1;
+                    end else if (word == "stop") begin
+                        n = $fscanf(fd, "%d", value);
+                        @(negedge clk);
+                        stopped = value;
+                    end else if (word == "write") begin
+                        n = $fscanf(fd, "%h %h %d", a, value, expect_err);
+                        write_reg(a, value, expect_err);
+                    end else if (word == "read") begin
+                        n = $fscanf(fd, "%h %h %d", a, value, expect_err);
+                        access(0, a, 0);
+                        if (rerr != expect_err || (expect_err == 0 && rdata !== value)) begin
+                            $display("ERROR at cycle %0d: read %h gives %h error %0d, expected %h error %0d",
+                                     cycle, a, rdata, rerr, value, expect_err);
+                            fail("register read differs");
+                        end
+                    end else if (word == "check") begin
+                        n = $fscanf(fd, "%d %h", number, status);
+                        run_check(number, status);
+                    end else if (word == "ready") begin
+                        n = $fscanf(fd, "%d %d", a, b);
+                        access(0, MODE, 0);
+                        if (tables_ready !== a[0] || fan_mode !== b[0] || rdata !== b) begin
+                            $display("ERROR at cycle %0d: tables_ready %b fan_mode %b MODE %h, model %0d %0d",
+                                     cycle, tables_ready, fan_mode, rdata, a, b);
+                            fail("tables_ready or MODE differs from the model");
+                        end
+                    end else if (word == "busy") begin
+                        n = $fscanf(fd, "%d %h %h %h", number, a, value, status);
+                        write_reg(TABLE_CHECK, number, 0);
+                        write_reg(a, value, 2);
+                        wait_check;
+                        if (rdata !== status) begin
+                            $display("ERROR at cycle %0d: status %h after the check, model %h", cycle, rdata, status);
+                            fail("check result differs from the model");
+                        end
+                    end else if (word != "end") begin
+                        $display("ERROR: checks.txt step %0s unparsed", word);
+                        fail("checks.txt step unparsed");
+                        word = "end";
+                    end
+                end
+                if (open) end_case;
+                $fclose(fd);
+            end
+        end
+    endtask
+
+    // hold the filter at the first sample of the row two before the target
+    // row, so that the target waits for a gather half with its guard unchecked
+    task hold_before;
+        input integer rotation, entry_index, det;
+        begin
+            target = (rotation * VIEWS + entry_index) * DET_ROWS + det;
+            hold_rotation = row_rotation(target - 2);
+            hold_view = sched_view[row_entry(target - 2)];
+            hold_det = (target - 2) % DET_ROWS;
+            hold_armed = 1;
+            oldest = FAN_VIEWS * rotation + sched_centre[entry_index] + kmin(sched_mirrored[entry_index]);
+        end
+    endtask
+
+    task wait_held;
+        begin
+            guard_count = 0;
+            while (!(out_hold && read_row >= target && q_head == q_tail) && guard_count < 1000000) begin
+                @(posedge clk);
+                guard_count = guard_count + 1;
+            end
+            if (guard_count >= 1000000)
+                fail("the filter hold before the target row never came");
+            repeat (100) @(posedge clk);
+            if (request_row_start[target] >= 0)
+                fail("target row gathered while its gather half was held");
+        end
+    endtask
+
+    task wait_overwrite;
+        input integer rotation;
+        input integer within;
+        begin
+            guard_count = 0;
+            while (overwrites_seen == 0 && guard_count < within) begin
+                @(posedge clk);
+                guard_count = guard_count + 1;
+            end
+            if (overwrites_seen == 0)
+                fail("the guard did not drop the rotation");
+            else if (overwrite_number != rotation)
+                fail("the guard dropped another rotation");
+        end
+    endtask
+
+    task rotation_start_now;
+        input integer rotation;
+        begin
+            @(negedge clk);
+            rot_start = 1;
+            rot_base = FAN_VIEWS * rotation;
+            rot_number = rotation;
+            @(negedge clk);
+            rot_start = 0;
+        end
+    endtask
+
+    task drop_now;
+        input integer rotation;
+        begin
+            @(negedge clk);
+            rot_drop = 1;
+            dead[rotation] = 1;
+            drop_cycle[rotation] = cycle;
+            @(negedge clk);
+            rot_drop = 0;
+        end
+    endtask
+
+    task finish_checks;
+        input integer overwrites, exact_words;
+        begin
+            wait_idle(0);
+            check_rotations(0, rotations_run - 1);
+            check_counters(overwrites, exact_words);
+        end
+    endtask
+
+    function integer entry_of_view;
+        input integer view_wanted;
+        integer x;
+        begin
+            entry_of_view = -1;
+            for (x = 0; x < VIEWS; x = x + 1)
+                if (sched_view[x] == view_wanted)
+                    entry_of_view = x;
+        end
+    endfunction
+
+    // a direct entry of the second rotation that is neither its first nor its last
+    localparam GUARD_ENTRY = VIEWS / 4 + 2;
+
+    initial begin
+        if (!$value$plusargs("scenario=%s", scenario))
+            scenario = "run";
+        if ($value$plusargs("seed=%d", seed))
+            value = $random(seed);
+        if ($test$plusargs("bare"))
+            rsp_start = 0;
+        #1;
+        repeat (5) @(negedge clk);
+        rst = 0;
+        repeat (2) @(negedge clk);
+
+        case (scenario)
+            "checks": run_script;
+
+            // bit-exact rotations with random delays, back-pressure and a
+            // writer that the guard alone holds back
+            "run": begin
+                $sformat(title, "production %0s", `CASE_NAME);
+                begin_case(title);
+                start_run;
+                fork
+                    begin
+                        for (rot = 0; rot < ROTATIONS; rot = rot + 1)
+                            write_views(rot, 0, FAN_VIEWS - 1);
+                    end
+                    begin
+                        // a late error of a finished rotation is counted only
+                        while (!done_seen[0]) @(posedge clk);
+                        @(negedge clk);
+                        late_error = 1;
+                        late_pulses = late_pulses + 1;
+                        @(negedge clk);
+                        late_error = 0;
+                    end
+                    begin
+                        // FAN_VIEWS_WRITTEN follows the reports
+                        while (!done_seen[ROTATIONS - 1] && errors < 50) begin
+                            repeat (700) @(posedge clk);
+                            a = fan_written;
+                            access(0, FAN_VIEWS_WRITTEN, 0);
+                            if (rdata < a || rdata > fan_written)
+                                fail("FAN_VIEWS_WRITTEN differs from the views written");
+                        end
+                    end
+                join
+                finish_checks(0, 1);
+                access(0, LAST_VIEW_DELAY, 0);
+                value = last_out_cycle[ROTATIONS - 1] - last_view_cycle;
+                $display("LAST_VIEW_DELAY %0d, bench %0d cycles from last_view_written to the last sample", rdata, value);
+                if (rdata < value || rdata > value + 2)
+                    fail("LAST_VIEW_DELAY differs from the bench's count");
+                end_case;
+            end
+
+            // OVERTAKE=2: gathers delayed as by fan bursts and refresh, views
+            // at the bench's shortest spacing
+            "overtake": begin
+                $sformat(title, "ring overtake window %0s", `CASE_NAME);
+                begin_case(title);
+                view_period = 700;
+                rsp_delay = 60;
+                out_percent = 85;
+                rotations_run = 2;
+                start_run;
+                write_views(0, 0, FAN_VIEWS - 1);
+                write_views(1, 0, FAN_VIEWS - 1);
+                finish_checks(0, 1);
+                check_windows(0, 2 * VIEWS * DET_ROWS - 1);
+                $display("at most %0d fan view begun in a row's guard window, longest window %0d cycles, spacing %0d",
+                         window_most, window_longest, view_period);
+                end_case;
+            end
+
+            // BUG=1 (guard_a), BUG=5 (guard_d): writer at o + 15 at the
+            // check; BUG=4 (guard_c): the same before the entry's last row
+            "guard_a", "guard_c", "guard_d": begin
+                $sformat(title, "ring %0s", scenario);
+                begin_case(title);
+                start_run;
+                write_views(0, 0, FAN_VIEWS - 1);
+                hold_before(1, GUARD_ENTRY, scenario == "guard_c" ? DET_ROWS - 1 : 0);
+                write_views(1, 0, oldest + RING - 2 - FAN_VIEWS);
+                wait_held;
+                if (fan_written != oldest + RING - 1 || fan_writing != oldest + RING - 2)
+                    fail("writer not at o + 14 before the check");
+                pacing = 0;
+                overwrite_expected[1] = 1;
+                if (scenario == "guard_d") begin
+                    // reports held back after o + 14
+                    @(negedge clk);
+                    take_row(1, oldest + RING - 1 - FAN_VIEWS, 0);
+                end else
+                    write_view(1, oldest + RING - 1 - FAN_VIEWS);
+                repeat (50) @(negedge clk);
+                out_hold = 0;
+                wait_overwrite(1, 20000);
+                if (request_row_start[target] >= 0)
+                    fail("the row failing its guard was gathered");
+                if (scenario == "guard_d") begin
+                    for (j = 1; j < DET_ROWS; j = j + 1)
+                        take_row(1, oldest + RING - 1 - FAN_VIEWS, j);
+                    fan_written = oldest + RING;
+                end
+                pacing = 1;
+                write_views(1, oldest + RING - FAN_VIEWS, FAN_VIEWS - 1);
+                write_views(2, 0, FAN_VIEWS - 1);
+                finish_checks(1, 0);
+                end_case;
+            end
+
+            // the writer at o + 14 passes, o + 15 begun during the gather
+            "guard_b": begin
+                $sformat(title, "ring %0s", scenario);
+                begin_case(title);
+                start_run;
+                write_views(0, 0, FAN_VIEWS - 1);
+                hold_before(1, GUARD_ENTRY, DET_ROWS - 1);
+                write_views(1, 0, oldest + RING - 2 - FAN_VIEWS);
+                wait_held;
+                mem_hold = 1;
+                out_hold = 0;
+                guard_count = 0;
+                while (req_row <= target && guard_count < 20000) begin
+                    @(posedge clk);
+                    guard_count = guard_count + 1;
+                end
+                if (req_row <= target)
+                    fail("the row checked with the writer at o + 14 was not gathered");
+                pacing = 0;
+                write_view(1, oldest + RING - 1 - FAN_VIEWS);
+                pacing = 1;
+                mem_hold = 0;
+                write_views(1, oldest + RING - FAN_VIEWS, FAN_VIEWS - 1);
+                write_views(2, 0, FAN_VIEWS - 1);
+                finish_checks(0, 1);
+                end_case;
+            end
+
+            // BUG=6 and BUG=2: a fault after row 0 of a view, then the next
+            // rotation's first entry with the last row of its newest view late
+            "drop": begin
+                $sformat(title, "ring partial view and late row %0s", `CASE_NAME);
+                begin_case(title);
+                start_run;
+                write_views(0, 0, FAN_VIEWS - 1);
+                write_views(1, 0, FAN_VIEWS / 2 + 7);
+                @(negedge clk);
+                take_row(1, FAN_VIEWS / 2 + 8, 0);
+                drop_now(1);
+                repeat (3000) @(negedge clk);
+                read_expect(FAN_VIEWS_WRITTEN, FAN_VIEWS + FAN_VIEWS / 2 + 8, "FAN_VIEWS_WRITTEN");
+                view = sched_centre[0] + kmax(sched_mirrored[0]);
+                write_views(2, 0, view - 1);
+                @(negedge clk);
+                for (j = 0; j < DET_ROWS - 1; j = j + 1)
+                    take_row(2, view, j);
+                start_cycle = cycle;
+                repeat (3000) @(negedge clk);
+                if (request_row_start[2 * VIEWS * DET_ROWS] >= 0)
+                    fail("entry gathered before the last row of its newest view was written");
+                take_row(2, view, DET_ROWS - 1);
+                repeat (row_gap) @(negedge clk);
+                fan_written = 2 * FAN_VIEWS + view + 1;
+                report_cycle = cycle;
+                write_views(2, view + 1, FAN_VIEWS - 1);
+                finish_checks(0, 0);
+                if (request_row_start[2 * VIEWS * DET_ROWS] < report_cycle)
+                    fail("the first entry of the next rotation did not wait for its newest view");
+                end_case;
+            end
+
+            // BUG=7: a fault at the first view of r + 1 while r's last entry
+            // is held; lag_last ends there, lag_next goes on with r + 2
+            "lag_last", "lag_next": begin
+                $sformat(title, "ring %0s", scenario);
+                begin_case(title);
+                if (scenario == "lag_last")
+                    rotations_run = 2;
+                start_run;
+                hold_before(0, VIEWS - 1, DET_ROWS - 1);
+                hold_rotation = 0;
+                hold_view = sched_view[VIEWS - 1];
+                hold_det = 0;
+                write_views(0, 0, FAN_VIEWS - 1);
+                guard_count = 0;
+                while (!(out_hold && read_row >= VIEWS * DET_ROWS) && guard_count < 1000000) begin
+                    @(posedge clk);
+                    guard_count = guard_count + 1;
+                end
+                if (guard_count >= 1000000)
+                    fail("rotation 0's last row was never gathered under the hold");
+                start_rotation(1);
+                @(negedge clk);
+                take_row(1, 0, 0);
+                drop_now(1);
+                repeat (2000) @(negedge clk);
+                out_hold = 0;
+                if (scenario == "lag_next")
+                    write_views(2, 0, FAN_VIEWS - 1);
+                finish_checks(0, 0);
+                for (j = VIEWS * DET_ROWS; j < 2 * VIEWS * DET_ROWS; j = j + 1)
+                    if (request_row_start[j] >= 0)
+                        fail("the dropped rotation was gathered");
+                if (!done_seen[0])
+                    fail("rotation 0 not completed");
+                end_case;
+            end
+
+            // BUG=9 at R = 24: mirrored view 17 held while rotation 1 is
+            // dropped at its first view and rotation 2 begins
+            "lag_ring": begin
+                $sformat(title, "ring lagging rotation %0s", `CASE_NAME);
+                begin_case(title);
+                entry = entry_of_view(17);
+                if (entry < 0 || !sched_mirrored[entry])
+                    fail("view 17 is not mirrored in this case");
+                start_run;
+                hold_before(0, entry, 0);
+                write_views(0, 0, FAN_VIEWS - 1);
+                wait_held;
+                start_rotation(1);
+                @(negedge clk);
+                take_row(1, 0, 0);
+                drop_now(1);
+                repeat (500) @(negedge clk);
+                mem_hold = 1;
+                // held again at the next row, so that no later row's guard
+                // check can stand in for the drop of the lagging rotation
+                hold_rotation = 0;
+                hold_view = sched_view[row_entry(target - 1)];
+                hold_det = (target - 1) % DET_ROWS;
+                hold_armed = 1;
+                out_hold = 0;
+                guard_count = 0;
+                while (req_row <= target && guard_count < 20000) begin
+                    @(posedge clk);
+                    guard_count = guard_count + 1;
+                end
+                if (req_row <= target)
+                    fail("the held row was not gathered during the silent rotation");
+                while (!out_hold && guard_count < 20000) begin
+                    @(posedge clk);
+                    guard_count = guard_count + 1;
+                end
+                overwrite_expected[0] = 1;
+                rotation_start_now(2);
+                @(negedge clk);
+                take_row(2, 0, 0);
+                start_cycle = cycle;
+                wait_overwrite(0, 200);
+                if (overwrites_seen)
+                    $display("rotation 0 dropped %0d cycles after rotation 2's first row was taken",
+                             overwrite_cycle - start_cycle);
+                for (j = 1; j < DET_ROWS; j = j + 1)
+                    take_row(2, 0, j);
+                fan_written = 2 * FAN_VIEWS + 1;
+                mem_hold = 0;
+                out_hold = 0;
+                write_views(2, 1, FAN_VIEWS - 1);
+                finish_checks(1, 0);
+                end_case;
+            end
+
+            // processing reset in mid-row, then a register access and a
+            // rotation start in the first cycle after it
+            "reset": begin
+                $sformat(title, "processing reset %0s", `CASE_NAME);
+                begin_case(title);
+                start_run;
+                fork
+                    begin : writer
+                        write_views(0, 0, FAN_VIEWS - 1);
+                    end
+                    begin
+                        while (!(out_row >= VIEWS && out_channel == CHANNELS / 2)) @(posedge clk);
+                        @(negedge clk);
+                        rst = 1;
+                        stopped = 1;
+                        disable writer;
+                    end
+                join
+                repeat (4) @(negedge clk);
+                rst = 0;
+                reg_stb = 1;
+                reg_we = 0;
+                reg_addr = REBIN_STATUS;
+                rot_start = 1;
+                rot_base = 0;
+                rot_number = 0;
+                @(negedge clk);
+                reg_stb = 0;
+                rot_start = 0;
+                if (!reg_ack || reg_err || reg_rdata !== 0)
+                    fail("REBIN_STATUS in the first cycle after reset is not an acknowledged zero");
+                if (tables_ready || fan_mode)
+                    fail("tables_ready or fan_mode survives the reset");
+                @(negedge clk);
+                reg_stb = 1;
+                reg_we = 1;
+                reg_addr = FAN_HALF_VIEWS;
+                reg_wdata = half_views;
+                @(negedge clk);
+                reg_stb = 0;
+                if (!reg_ack || reg_err)
+                    fail("write after reset refused");
+                start_cycle = cycle;
+                repeat (3000) @(negedge clk);
+                if (out_valid || gat_req_valid)
+                    fail("rotation started in the cycle after reset was taken");
+
+                // the memory side answered its queue in the meantime
+                while (q_head != q_tail) @(posedge clk);
+                repeat (200) @(posedge clk);
+                req_row = 0; req_run = 0; read_row = 0; out_row = 0; out_channel = 0;
+                access_open = 0; access_runs = 0;
+                words_sent = 0; rows_out_last_det = 0; late_pulses = 0;
+                for (j = 0; j < ROWS; j = j + 1) request_row_start[j] = -1;
+                for (j = 0; j < ROTATIONS; j = j + 1) begin done_seen[j] = 0; clip_count[j] = 0; end
+                last_done = -1;
+                fan_written = 0;
+                fan_writing = 0;
+                rotations_run = 1;
+                start_run;
+                write_views(0, 0, FAN_VIEWS - 1);
+                finish_checks(0, 1);
+                end_case;
+            end
+
+            default: begin
+                begin_case(scenario);
+                fail("unknown scenario");
+                end_case;
+            end
+        endcase
+        $display("DONE %0s errors %0d", scenario, errors);
+        $finish;
+    end
+
+    initial begin
+        #(40_000_000);
+        $sformat(title, "watchdog %0s", scenario);
+        begin_case(title);
+        fail("time-out");
+        end_case;
+        $finish;
+    end
