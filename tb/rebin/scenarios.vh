@@ -511,8 +511,9 @@
         $finish;
     end
 
+    // four times the longest case (1.07 ms), so a hang fails in minutes
     initial begin
-        #(40_000_000);
+        #(4_000_000);
         $sformat(title, "watchdog %0s", scenario);
         begin_case(title);
         fail("time-out");
