@@ -113,6 +113,11 @@ pnr: synth
 	    || ! grep -q "seed 0 stopped, its log unchanged" $(BUILD)/pnr_silent.log; then \
 	    echo "pnr: a silent place and route was not stopped"; exit 1; \
 	else echo "pnr: silent place and route stopped as expected"; fi
+	@NEXTPNR=$(CURDIR)/tests/cases/pnr/silent_nextpnr.sh PNR_STALL=4 PNR_POLL=1 \
+	    flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr_silent 0 > $(BUILD)/pnr_silent_again.log 2>&1; \
+	if grep -q "seed 0 failed before on these inputs, not run again" $(BUILD)/pnr_silent_again.log; then \
+	    echo "pnr: the stopped seed was not run again, as expected"; \
+	else echo "pnr: a seed that failed on the same inputs was run again"; exit 1; fi
 	flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr "$(SEEDS)"
 	$(PYTHON) flow/unit_utilization.py --stat $(BUILD)/synth/stat_units.txt --markdown $(BUILD)/pnr/units.md
 	@if [ -f $(BUILD)/pnr/seed$(SEED)/routed.json ]; then \

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Place and route of the whole design, one seed per process, side by side.
-# A seed is skipped when its netlist, constraints, floorplan and options are unchanged.
+# A seed is skipped when its netlist, constraints, floorplan and options are unchanged,
+# whether it passed or failed on them.
 set -e
 netlist=$1
 lpf=$2
@@ -16,6 +17,13 @@ for seed in $seeds; do
     echo "$options --seed $seed" > "$dir/options"
     if flow/stamp.sh "$dir/inputs.sha" "$netlist" "$lpf" "$floorplan" "$dir/options" && [ -f "$dir/fbp_top.config" ]; then
         echo "pnr: seed $seed inputs unchanged, kept"
+        continue
+    fi
+    # nextpnr gives the same result for the same netlist and seed, so a seed
+    # that failed on these inputs is not run again by a later target
+    if [ -z "${PNR_RETRY:-}" ] && [ -f "$dir/inputs.failed" ] \
+        && [ "$(cat "$dir/inputs.failed")" = "$(cat "$dir/inputs.sha.new")" ]; then
+        echo "pnr: seed $seed failed before on these inputs, not run again (PNR_RETRY=1 runs it)"
         continue
     fi
     (
@@ -67,6 +75,7 @@ for seed in $seeds; do
             mv "$dir/inputs.sha.new" "$dir/inputs.sha"
             echo "pnr: seed $seed done in $(( $(date +%s) - start )) s"
         else
+            mv "$dir/inputs.sha.new" "$dir/inputs.failed"
             if [ "$stalled" -eq 1 ]; then
                 echo "pnr: seed $seed stopped, its log unchanged for ${PNR_STALL:-1800} s"
             elif [ "$status" -eq 124 ] && [ $(( $(date +%s) - start )) -ge "${PNR_TIMEOUT:-9000}" ]; then
