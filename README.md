@@ -8,12 +8,18 @@ view lanes at 90 MHz, and sends the images over gigabit Ethernet, which
 also carries the register bus. The device is an LFE5U-85F, speed grade 8,
 CABGA554. All RTL is Verilog-2005.
 
-This is the shipping image, release 1.0. Its release run, `make full` from
-a clean clone of commit 36e8751, passed every stage: all four place-and-route
-seeds meet every clock and hold, and the full-length, netlist, four-state and
-coverage runs pass (`runs/release_1.0.md`). The known issues are listed under
-Open. The fan-beam upgrade is a later, second flash image, and only its
-sizing is covered here.
+This is the shipping image, release 1.1: release 1.0 with a flash writer
+on the register bus, so that the host can write a new primary image into
+the configuration flash over Ethernet. Its release run, `make full` from a
+clean clone of commit b848bf8, passed every stage (`runs/release_1.1.md`).
+Shipping image 1.1 is the golden image of the dual-boot flash.
+
+The fan-beam upgrade, the second flash image, is being built from the same
+tree (`FANBEAM = 1`). Its specification (`doc/spec/fanbeam.rst`), model,
+ring ordering model, the memory unit's two new clients and the rebinning
+unit are in, each with a bench written from the specification. Its
+top-level integration, full-length runs and closure are open, and it is
+not released. The known issues of both images are listed under Open.
 
 ## Layout
 
@@ -39,8 +45,8 @@ the interface (`doc/interface.rst`).
 
 | Command | What it runs |
 |---|---|
-| `make test` | the CI test: lint, model tests, unit testbenches, the top-level testbench, full-size synthesis, packing, pin check, injector check, planted faults |
-| `make full` | the release runs outside CI: synthesis, place and route on four seeds with the timing summary and the bitstream, the three full-length Verilator runs, both netlist smoke tests, the four-state run and coverage |
+| `make test` | the CI test: lint, model tests, unit testbenches, the dual-boot flash file check, the top-level testbench, full-size synthesis, packing, pin check, injector check, planted faults |
+| `make full` | the release runs outside CI: synthesis, place and route on four seeds with the timing summary and the bitstream, the three full-length Verilator runs, both netlist smoke tests, the four-state run, coverage and the proof that the memory unit at `FANBEAM = 0` is release 1.0's |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
 `.ci/run` installs what the tests need and runs the stages of `make test`,
@@ -51,47 +57,67 @@ clock, hold with the skew allowance, every crossing bound, the lane path and
 the floorplan check, as the specification asks; a line below the verdict
 says whether the aim beyond it (every seed, and 5 % above proc_clk and
 mem_clk on the committed seed) is met. A seed is stopped when its log has
-not grown for 30 minutes or after 2.5 hours. Build output goes to `build/`,
-and `build/full/times.txt` gives each stage's wall time.
+not grown for 30 minutes or after 2.5 hours, and a seed that failed is not
+run again on the same inputs. Build output goes to `build/`, and
+`build/full/times.txt` gives each stage's wall time. `flow/flash_image.sh
+GOLDEN.bit PRIMARY.bit OUT.bin` builds the dual-boot flash file and checks
+it by reading it back (`doc/spec/flash_file.rst`).
 
 ## Status
 
-Every figure below is from commit 36e8751, the commit of the release run
-(`runs/release_1.0.md`), unless its run names another commit. Commits after
-it change documents, run records and the place-and-route script (the stop
-of a seed whose log stops growing, with its check), not the RTL or the
-tests.
+Every figure of the shipping image below is from commit b848bf8, the commit
+of release run 1.1 (`runs/release_1.1.md`), unless its run names another
+commit. Commits after it add the fan-beam upgrade's units behind
+`FANBEAM = 1`, their benches, cases and documents, and flow changes. The
+memory unit is the only shipping file that they change, and it is proved
+logically equal to release 1.0's at `FANBEAM = 0` (`tb/mem/shipping_equiv.sh`,
+`make mem-equiv`).
 
-### Met
+### Met, shipping image 1.1
 
 | Target | Result | Run |
 |---|---|---|
 | Model within 0.1 % RMS of full scale against double precision, ellipse phantoms, full size | worst 0.037 % (uniform disc, 481 pixels); the finned phantom 0.021 %; the kernel cut to 513 taps misses (2.60 %) as it must. Run on an earlier commit; the fixed-point arithmetic is unchanged since (the regenerated cases' images are identical) | `runs/model_accuracy.md` |
-| RTL bit-exact with the model on reduced geometries, all 64 lanes | small, mid, row768 and small_sat bit-exact at the top level, 26 of 26 scenarios; filter and backprojector bit-exact in their unit benches up to full size | `runs/release_1.0.md` (coverage stage), CI |
-| 24 slices per second at 90 MHz, stall within 21.0 % | 24.01 slices/s delivered in the last rotation at 2.66 % stall, and 24.01 slices/s with the stall held at 21.0 % by the simulation-only injector (20.99 % over the run), all 64 images equal to the model in both | `runs/release_1.0.md`, `runs/long_run.md` |
-| Rotation's 16 slices out within 800 ms of its last view | 543.38 ms worst at 2.66 % stall, 668.32 ms at the 21.0 % budget | `runs/release_1.0.md` |
-| No overrun with 33 slice areas, up to the stall budget | 0 over four rotations at 2.66 % and at 21.0 % | `runs/release_1.0.md` |
-| Overrun counted when the stall exceeds what the areas absorb (design review R2) | at 27.97 % (23.81 % is the limit over four rotations, `doc/spec/rates.rst`) rotation 9 is refused and counted, and rotations 7, 8 and 10 complete after it, equal to the model | `runs/release_1.0.md` |
-| SDRAM traffic about 160 MB/s of 350 usable | 119.3 MB/s over the full-length run, no timing violation in the SDRAM model; arbiter bounds hold at the upgrade's 265 MB/s in the memory testbench | `runs/release_1.0.md`, `runs/mem_bandwidth.md` |
+| RTL bit-exact with the model on reduced geometries, all 64 lanes | small, mid, row768 and small_sat bit-exact at the top level, 27 of 27 scenarios; filter and backprojector bit-exact in their unit benches up to full size | `runs/release_1.1.md` (coverage stage), CI |
+| 24 slices per second at 90 MHz, stall within 21.0 % | 24.01 slices/s delivered in the last rotation at 2.66 % stall, and 24.01 slices/s with the stall held at 21.0 % by the simulation-only injector (20.99 % over the run), all 64 images equal to the model in both; the same figures as release 1.0 | `runs/release_1.1.md`, `runs/long_run.md` |
+| Rotation's 16 slices out within 800 ms of its last view | 543.38 ms worst at 2.66 % stall, 668.32 ms at the 21.0 % budget | `runs/release_1.1.md` |
+| No overrun with 33 slice areas, up to the stall budget | 0 over four rotations at 2.66 % and at 21.0 % | `runs/release_1.1.md` |
+| Overrun counted when the stall exceeds what the areas absorb (design review R2) | at 27.97 % (23.81 % is the limit over four rotations, `doc/spec/rates.rst`) rotation 9 is refused and counted, and rotations 7, 8 and 10 complete after it, equal to the model | `runs/release_1.1.md` |
+| SDRAM traffic about 160 MB/s of 350 usable | 119.3 MB/s averaged over the whole full-length run, fill rotation and tail included, and 143.9 MB/s in its steady rotations 8 and 9 (151.8 MB/s derived per rotation, `doc/spec/fanbeam.rst`, Timing); no timing violation in the SDRAM model | `runs/release_1.0.md`, `runs/mem_bandwidth.md` |
 | Lost or corrupt link drops the rotation and resumes at the next index pulse without a reset | CRC error, missing and repeated frames, lost lock, forwarded-clock loss and frames paced too close, each in the top-level bench | CI |
 | Each domain's reset alone in mid-traffic, an access in the first cycle after it | link, processing, memory and Ethernet receive resets; R4 and R5 cases; the network bench's receive reset with a full receive crossing | CI |
 | Network receive corner cases | runts and 5- and 6-byte fragments, bad FCS, bare preambles, IHL 0 to 4, IPv4 options, bad sums and fragments, other ports and addresses, a full receive crossing, and a receive reset with the crossing full, each followed by a good request | `tb/net`, CI |
 | Saturation outside the input class is reported | per-stage clamp counts of the last rotation (`SAT_CORRECTION` to `SAT_SCALER`, `SAT_ROTATION`) and per-slice flags in byte 4 of every image packet, equal to the model on `small_sat`; hand-worked counts in the front-end, filter and scaler benches | CI, `doc/interface/processing.rst` |
-| Protocols model-checked (slice areas, register bridge replay, memory ordering) | all pass in rumur, each flags its planted bugs | `make model`, `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
-| Every port has its pin and I/O standard in the planned bank | 84 port bits checked against the package database | `flow/check_pins.py` in CI |
-| CI plants faults, one in the constraints and one in the flow | 12 rows: 10 caught, 2 drawn on lines whose text occurs twice and listed as ambiguous | `runs/mutants.md` |
+| Protocols model-checked (slice areas, register bridge replay, memory ordering, the fan-view ring's write and gather order) | all pass in rumur, each flags its planted bugs | `make model`, `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
+| Every port has its pin and I/O standard in the planned bank | 89 port bits, the five flash pins of bank 8 included, checked against the package database | `flow/check_pins.py` in CI |
+| CI plants faults, one in the constraints and one in the flow | 16 rows: 14 caught (M13 to M16 in the gather access and the rebinning unit's checks), 2 drawn on lines whose text occurs twice and listed as ambiguous | `runs/mutants.md` |
 | The stall injector is absent from the netlist | `flow/check_injector.py` on the full netlist, and it rejects a planted one | CI |
-| Testbench covers 90 % of the RTL's lines | 93.8 % of 3,985 lines over the 26 scenarios | `runs/release_1.0.md` |
-| No unknown control output after reset (four-state run) | none, in Icarus on the small case | `runs/release_1.0.md` |
-| Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.0.md`, `runs/top_tb.md` |
+| Testbench covers 90 % of the RTL's lines | 93.7 % of 4,217 lines over the 27 scenarios | `runs/release_1.1.md` |
+| No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_1.1.md` |
+| Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.1.md`, `runs/top_tb.md` |
 | CI in about 20 minutes | 9 stages passed in a clean clone with an empty HOME on commit 36e8751 in 15.4 minutes, beside the release run, and on commit 9d283b5 (the same RTL and tests) in 12.8 minutes on a quiet machine | `.ci/run` |
-| Every clock and hold on the committed seed and one other, all four reported | all four seeds meet every clock, and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 102.4 MHz, mem_clk 148.9 MHz, link_clk 124.1 MHz, eth_rx_clk 199.4 MHz, oscillator 123.6 MHz | `runs/release_1.0.md` |
-| Aim: all four seeds, 5 % above proc_clk and mem_clk on the committed seed | met: proc_clk 97.5 to 108.3 MHz and mem_clk 148.8 to 153.2 MHz over the four seeds; the committed seed 13.8 % and 19.1 % above | `runs/release_1.0.md` |
-| Every crossing listed, synchronized and bounded in the routed delays | inside its bound on all four seeds, largest 4.46 ns against 8 ns | `runs/release_1.0.md`, `doc/spec/clocks.rst` |
-| Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 7.22 ns, register to product at most 8.36 ns against 11.1 ns, on all four seeds | `runs/release_1.0.md` |
-| Floorplan | regions by the pins and hard blocks in `constraints/floorplan.py`; every seed passes its check | `doc/floorplan.rst`, `runs/release_1.0.md` |
-| The bitstream packs | `ecppack --compress` on the committed seed in `make full`: 1.75 MB | `runs/release_1.0.md` |
+| Every clock and hold on the committed seed and one other, all four reported | seeds 1, 2 and 4 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 100.2 MHz, mem_clk 139.7 MHz, link_clk 125.5 MHz, eth_rx_clk 179.0 MHz, oscillator 118.1 MHz; seed 3 reported as stopped (Open) | `runs/release_1.1.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.48 ns against 8 ns | `runs/release_1.1.md`, `doc/spec/clocks.rst` |
+| Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 7.04 ns, register to product at most 8.33 ns against 11.1 ns, on the three routed seeds | `runs/release_1.1.md` |
+| Floorplan | regions by the pins and hard blocks in `constraints/floorplan.py`; every routed seed passes its check (31 to 40 cells out) | `doc/floorplan.rst`, `runs/release_1.1.md` |
+| The bitstream packs | `ecppack --compress` on the committed seed in `make full`: 1.77 MB | `runs/release_1.1.md` |
 
+| Flash writer in the shipping image, refusing the golden region and the jump sector (design review U3) | 21 unit-bench cases in three configurations against an SPI flash model with its timing checks (program, erase, read back, refusals at 0x400000 up to 0xFFFFFF with nothing sent to the flash, cuts by a flash reset and a network reset, time-out, first-cycle accesses), 55 planted faults caught; the top-level `flash` scenario beside image traffic | `tb/flash`, CI |
+| Dual-boot flash file checked by reading it back | `flow/flash_image.sh` and `flow/check_flash.py` on two small test designs in CI; the check refuses an erased jump sector, swapped images, a raw primary, a missing input and a file that is not a bitstream; trial on two release bitstreams passed | `runs/flash_file.md`, CI |
+
+### Fan-beam upgrade
+
+The upgrade image is not built yet at the top level on this commit. What
+is in, with the run that shows it:
+
+| Part | State | Run |
+|---|---|---|
+| Specification | tables, checks and error codes, ring layout, production rule and guard, gather access, rebinning arithmetic, registers; timing derived: s = 137 (34.25 degrees) for the 384-view ring, rules 9 and 10 with a late bound of 95 fan-view periods, waits at 280.9 MB/s, drain stall 9.25 % at worst, SDRAM 187.3 MB per rotation; errors, resets and modes | `doc/spec/fanbeam.rst`, `model/fan_timing.py` |
+| Design review U1 to U6 | rows with case, fix and the test or run that covers each; all open until the top-level runs exist | `doc/design_review.rst` |
+| Model | analytic fan projections, host table generator and checker (rules 1 to 11), bit-exact rebinning, reduced and top-level cases (`fan_small`, `fan_unit_r16`, `fan_unit_r24`, `fan_mid`, `fan_mid_sat`, `fan_mid_wide`) | `tests/model`, CI |
+| Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
+| Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
+| Rebinning unit | unit bench from the specification, 77 of 77 cases bit-exact against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
 
 ### Open
 
@@ -102,7 +128,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Hold figures | computed from nextpnr's SDF with an assumed 300 ps skew per global clock; 17 ps of slack at worst with it, from a flop to a block RAM address | nextpnr reports no hold and its SDF gives an ideal clock tree; the allowance is not from a data sheet (`doc/spec/clocks.rst`) |
 | Floorplan regions | strong, not absolute | the static placer leaves 69 to 91 cells up to 10 tiles outside their regions, which the check allows |
 | Static placer hang | seen once, reproduced, stopped by the flow | seed 4 of the first release attempt (commit 5abc686) never left strict legalisation, and did the same when run again; nextpnr's search for one cell's site has no bound, and which cell it was is not known. The flow stops a seed whose log has not grown for 30 minutes (`doc/floorplan.rst`) |
-| Full-length run at the fan-beam upgrade's 265 MB/s (design review R3) | not run | the harness drives the shipping load only; the upgrade load ran in the memory testbench |
+| Full-length run at the fan-beam upgrade's load (design review R3) | not run | the upgrade image is not integrated on this commit; the memory unit bench ran every client at that load |
 | EBR kept for the fan-beam upgrade | 39 spare against the 40 planned | trigonometric table (4 EBR), packer (2), filter (28 against 26) and correction (26 against 24) |
 | Per-unit LUT estimates of the unit table | link 3,086 against 2,500, filter 12,864 against 9,500, network 4,762 against 3,500, sequencer 5,928 against 1,500; total 54,309 against 54,300 | the clamp counters added 2,200 LUTs to the sequencer and 1,600 to the filter; the design is not cut or padded to meet unit estimates, and 25,435 packed LUT sites stay free for the upgrade's 5,400 |
 | I/O timing budgets (LVDS, SDRAM, RGMII) | worked by hand | part and board figures are assumed; the RGMII receive hold margin is 0.1 ns; the top-level SDRAM model applies one board delay (4.2 ns), the unit bench the two corners |
@@ -111,8 +137,15 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Smoke test of the shipping netlist | table loads and one view's rows only | no full rotation fits in the simulation time, so backprojection, the scaler, the packer and image output never run on the full netlist (`doc/verification.rst`) |
 | Slice-area model liveness | replaced by accounting invariants | rumur's liveness pass did not finish in five minutes |
 | Crossing reset cycle | checked by randomized simulation only | not model-checked |
-| Planted faults M09 and M10 | listed as ambiguous | their anchor text occurs twice in its file, so they cannot be placed; the draw does not yet skip such lines, and M12 is caught by lint only |
+| Planted faults M09 and M10 | listed as ambiguous | their anchor text occurs twice in its file, so they cannot be placed; the draw now skips such lines (M13 to M16 were drawn with it), and M12 is caught by lint only |
 | `SAT_ROTATION` after a reset | reads 0 | cannot be told from a real rotation 0 without clamps |
 | Clock monitor reset | the raw reset pin, no synchronizer | harmless by the argument in `doc/spec/clocks.rst`, not tested |
-| Fan-beam upgrade and flash update | not built | second flash image, outside the shipping image |
+| Seed 3 of release run 1.1 | hung in strict legalisation three times, stopped by the flow | the same static placer hang as seed 4 of 5abc686, deterministic for the netlist and seed; the bar (committed seed and one other) is met, the aim of every seed is not |
+| mem_clk margin of the shipping image | 129.8 to 141.7 MHz (3.8 % above on seed 2) | the flash writer's page buffer read goes unregistered into its shifter on every seed; a register removes it, left for the next closure because release 1.1 was already cut |
+| Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
+| Fan-beam image at the top level | not on this commit | the integration (fan-row writer, front end and sequencer in fan-beam mode, second top-level configuration) ran `fan_mid` bit-exact in a working tree but is not merged; top-level fan-beam scenarios, the full-length run at the upgrade's load (R3), the netlist smoke test and closure are open |
+| Upgrade LUT cap (design review U6) | missed in the working tree: about 8,100 LUTs added to release 1.0 against 5,400 | rebinning unit 2,679, memory clients about 1,900, sequencer about 930, crossings about 800, flash writer 628; no area pass has been made |
+| Memory unit with `FANBEAM = 1`, timing alone | 171.1, 149.8 and 176.8 MHz on three seeds against about 167 | seed 2's path is in the shipping image writer's staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 |
+| Gather accesses longer than 512 words | not refused | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. Host rule, not checked |
+| Dual-boot flash file of the release | not built | needs the upgrade's bitstream; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
 
