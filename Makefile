@@ -7,24 +7,32 @@ SEEDS   ?= 1 2 3 4
 # release run of commit 5abc686, and seed 1 met every clock and hold there
 SEED    ?= 1
 JOBS    ?= 4
+# shipping, or fanbeam for the fan-beam upgrade, built in $(BUILD)/fanbeam
+IMAGE   ?= shipping
 
-RTL_DIRS  = rtl/common rtl/link rtl/front rtl/filter rtl/bp rtl/mem rtl/net rtl/seq rtl/flash rtl/top
+RTL_DIRS  = rtl/common rtl/link rtl/front rtl/filter rtl/bp rtl/mem rtl/net rtl/seq rtl/flash rtl/top rtl/fan rtl/rebin
 RTL       = $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
 LPF       = constraints/fbp.lpf
-NETLIST   = $(BUILD)/synth/fbp_top.json
+IMAGE_BUILD = $(if $(filter fanbeam,$(IMAGE)),$(BUILD)/fanbeam,$(BUILD))
+NETLIST   = $(IMAGE_BUILD)/synth/fbp_top.json
+# the upgrade may add this many LUTs to the shipping image
+UPGRADE_LUT_CAP = 5400
 
-.PHONY: test lint model-test unit-test top-test synth pack pack-netlist pins injector mutants flash-check full full-route \
-        pnr timing bitstream long-run smoke smoke-full four-state coverage mem-equiv model clean
+.PHONY: test lint model-test unit-test top-test synth synth-fan pack pack-fanbeam pack-netlist pins injector mutants flash-check full full-route \
+        pnr timing bitstream long-run smoke smoke-full four-state coverage mem-equiv top-equiv model clean
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
 
-test: lint model-test unit-test top-test pack pins injector mutants flash-check
+test: lint model-test unit-test top-test pack pack-fanbeam pins injector mutants flash-check
 	@echo "test: all stages passed"
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	    -Irtl/include -Irtl/filter --top-module fbp_top flow/lint.vlt $(RTL) $(wildcard tb/models/prim_*.v)
+	for fanbeam in 0 1; do \
+	    verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	        -Irtl/include -Irtl/filter --top-module fbp_top -GFANBEAM=$$fanbeam flow/lint.vlt \
+	        $(RTL) $(wildcard tb/models/prim_*.v) || exit 1; \
+	done
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -37,16 +45,33 @@ top-test:
 
 # stages below decide by the content of their inputs whether to run again
 synth:
-	flow/synth.sh $(BUILD)
+	flow/synth.sh $(BUILD) $(IMAGE)
+
+# The cap counts everything that the upgrade adds to shipping image 1.0,
+# the flash writer included, so the base is synthesized from that release.
+RELEASE_1_0 = 36e8751
+
+synth-fan:
+	flow/synth.sh $(BUILD) fanbeam
+	rm -rf $(BUILD)/release_1.0/src
+	mkdir -p $(BUILD)/release_1.0/src
+	git archive $(RELEASE_1_0) rtl flow/synth.sh flow/stamp.sh | tar -x -C $(BUILD)/release_1.0/src
+	cd $(BUILD)/release_1.0/src && flow/synth.sh $(abspath $(BUILD))/release_1.0
+	$(PYTHON) flow/unit_utilization.py --stat $(BUILD)/fanbeam/synth/stat_units.txt \
+	    --base $(BUILD)/release_1.0/synth/stat_units.txt --cap $(UPGRADE_LUT_CAP) --markdown $(BUILD)/fanbeam/units.md
 
 pack: synth
 	$(MAKE) --no-print-directory pack-netlist
 
+# the fan-beam upgrade, synthesized and packed in $(BUILD)/fanbeam
+pack-fanbeam:
+	$(MAKE) --no-print-directory IMAGE=fanbeam pack
+
 pack-netlist:
-	mkdir -p $(BUILD)/pack
+	mkdir -p $(IMAGE_BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) --json $(NETLIST) \
-	    --pack-only --log $(BUILD)/pack/nextpnr.log
-	$(PYTHON) flow/utilization.py --log $(BUILD)/pack/nextpnr.log
+	    --pack-only --log $(IMAGE_BUILD)/pack/nextpnr.log
+	$(PYTHON) flow/utilization.py --log $(IMAGE_BUILD)/pack/nextpnr.log
 
 pins: synth
 	$(PYTHON) flow/check_pins.py --netlist $(NETLIST) --lpf $(LPF)
@@ -85,7 +110,7 @@ full:
 	    | grep -q . && echo ', with local changes')" | tee $(FULL_LOG)/commit.txt
 	@$(MAKE) --no-print-directory timed-synth
 	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) full-route timed-long-run timed-smoke timed-smoke-full \
-	    timed-four-state timed-coverage timed-mem-equiv; status=$$?; cat $(FULL_LOG)/times.txt; \
+	    timed-four-state timed-coverage timed-mem-equiv timed-top-equiv; status=$$?; cat $(FULL_LOG)/times.txt; \
 	if [ $$status -eq 0 ]; then echo "full: all stages passed"; else echo "full: FAILED"; exit 1; fi
 
 # the bitstream is packed only from a route that met the release rule
@@ -140,6 +165,11 @@ bitstream: pnr
 # the memory unit with FANBEAM = 0 against release 1.0's, from the history
 mem-equiv:
 	tb/mem/shipping_equiv.sh $(BUILD)/mem_equiv
+
+# the units that the fan-beam integration changed, with FANBEAM = 0, against
+# the main line before it
+top-equiv:
+	tb/top/shipping_equiv.sh $(BUILD)/top_equiv
 
 # injected shares of the cycles in which a pixel is ready: 21.0 % of lane cycles
 # stalled in all, and a stall that the slice areas cannot absorb over four

@@ -90,7 +90,9 @@ the scenarios four at a time, or six in the ``ci`` and ``coverage`` modes,
 slowest first (``JOBS``). Every run has its own directory
 under ``BUILD/run`` with its log. The script exits nonzero if any scenario
 fails, has no result, or could not be built. ``CASES`` and ``DUT`` can point
-it at other cases or a partial design.
+it at other cases or a partial design. A fan-beam case builds the fan-beam
+upgrade, and ``IMAGE=fanbeam`` builds the upgrade for every case, so that
+the shipping scenarios run on it in parallel mode.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +303,25 @@ with the phase the board will have.
        bench (``tb/flash``) covers every register, refusal, reset cut and
        the time-out.
      -
+   * - ``fan_normal``, ``fan_saturation``
+     - fan_mid, fan_mid_sat
+     - The fan-beam upgrade. The host loads the case's registers, the
+       rebinning unit's arrays among them, runs the five table checks and
+       the cross check (``REBIN_STATUS`` must show all six passed), sets ``MODE`` and
+       ``RUN`` and sends the fan rows at the case's frame spacing. Every
+       image must equal the model bit for bit, ``PARALLEL_VIEWS`` must
+       count every parallel view, ``RING_OVERWRITES``, ``FAN_LATE_ERRORS``
+       and dropped rotations must stay zero, and ``SAT_REBIN`` and the other
+       ``SAT`` registers must equal the model's counts (1,114 rebinning
+       clamps in fan_mid_sat, with flagged rows).
+     - U1
+   * - ``fan_refused``
+     - fan_mid_wide
+     - Tables whose cross check fails (the schedule's window outlives the
+       ring). The cross check must refuse them with the model's code and
+       entry, and a write of fan-beam ``MODE`` must answer status
+       0x0002_0000 and leave ``MODE`` at zero.
+     - U1
 
 The first-cycle access
 ----------------------

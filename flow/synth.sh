@@ -1,11 +1,20 @@
 #!/bin/sh
-# Synthesis of the whole design at full size. Skipped when the content of
-# every input equals that of the last successful run.
+# Synthesis of the whole design at full size, the shipping image or, with
+# fanbeam as the second argument, the fan-beam upgrade in BUILD/fanbeam.
+# Skipped when the content of every input equals that of the last
+# successful run.
 set -e
-build=${1:-build}/synth
+image=${2:-shipping}
+case "$image" in
+    shipping) build=${1:-build}/synth; upgrade="" ;;
+    fanbeam) build=${1:-build}/fanbeam/synth; upgrade="rtl/fan/*.v rtl/rebin/*.v" ;;
+    *) echo "synth: unknown image $image"; exit 2 ;;
+esac
 mkdir -p "$build"
 rtl=$(ls rtl/common/*.v rtl/link/*.v rtl/front/*.v rtl/filter/*.v rtl/bp/*.v rtl/mem/*.v \
-         rtl/net/*.v rtl/seq/*.v rtl/flash/*.v rtl/top/*.v | tr "\n" " ")
+         rtl/net/*.v rtl/seq/*.v rtl/flash/*.v rtl/top/*.v $upgrade | tr "\n" " ")
+top_parameters=""
+[ "$image" = fanbeam ] && top_parameters="chparam -set FANBEAM 1 fbp_top"
 data=$(ls rtl/*/*.hex 2>/dev/null || true)
 if flow/stamp.sh "$build/inputs.sha" $rtl $data rtl/include/*.vh flow/synth.sh && [ -f "$build/fbp_top.json" ]; then
     echo "synth: inputs unchanged, keeping $build/fbp_top.json"
@@ -14,6 +23,7 @@ fi
 start=$(date +%s)
 yosys -l "$build/yosys.log" -q -p "
     read_verilog -Irtl/include -Irtl/filter $rtl
+    $top_parameters
     hierarchy -top fbp_top
     synth_ecp5 -top fbp_top -noflatten
     tee -q -o $build/stat_units.txt stat

@@ -5,7 +5,11 @@ Reads the 'stat' output that flow/synth.sh writes before flattening, adds
 every module's own cells to the unit that contains it, and compares each
 unit with the unit table of the architecture. A LUT is a LUT4, two for a
 CCU2C carry cell, and four for a TRELLIS_DPR16X4 distributed RAM, whose
-slice is taken whole. A unit that is not found stops the run.
+slice is taken whole. A unit that is not found stops the run, except the
+units added after shipping image 1.0 (the flash writer and the fan-beam
+units). With --base, the statistics of shipping image 1.0, it prints what
+the upgrade adds unit by unit, and with --cap it fails when the added LUTs
+exceed the cap.
 """
 
 import argparse
@@ -21,6 +25,12 @@ UNITS = [
     ("bp_top", "Four tile engines with segment crossbar", 31000, 96, 64),
     ("net_top", "Gigabit MAC, UDP, register bridge", 3500, 6, 0),
     ("seq_top", "Sequencer, trig tables, registers, counters", 1500, 2, 0),
+]
+# units added after shipping image 1.0, with no table of their own
+UPGRADE_UNITS = [
+    ("flash_writer", "Configuration flash writer", 0, 0, 0),
+    ("rebin_top", "Rebinning unit, tables and checks", 0, 0, 0),
+    ("fan_writer", "Fan-row writer", 0, 0, 0),
 ]
 KINDS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "PDPW16KD", "MULT18X18D"]
 
@@ -73,22 +83,20 @@ def luts(cells):
     return cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0) + 4 * cells.get("TRELLIS_DPR16X4", 0)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--stat", required=True)
-    parser.add_argument("--markdown", help="write the table here too")
-    args = parser.parse_args()
-    modules = parse(args.stat)
+def unit_rows(path):
+    modules = parse(path)
     memo = {}
     rows = []
     found = {base_name(m): m for m in modules}
     missing = [u for u, *_ in UNITS if u not in found]
     if missing:
         sys.exit("unit_utilization: units not in the statistics: " + ", ".join(missing))
-    top = found.get("fbp_top")
-    grand = total(modules, top, memo) if top else {}
+    if "fbp_top" not in found:
+        sys.exit("unit_utilization: no fbp_top in %s" % path)
+    grand = total(modules, found["fbp_top"], memo)
     accounted = {}
-    for unit, description, lut_budget, ebr_budget, mult_budget in UNITS:
+    units = UNITS + [u for u in UPGRADE_UNITS if u[0] in found]
+    for unit, description, lut_budget, ebr_budget, mult_budget in units:
         cells = total(modules, found[unit], memo)
         for k, v in cells.items():
             accounted[k] = accounted.get(k, 0) + v
@@ -100,14 +108,47 @@ def main():
                  rest.get("DP16KD", 0) + rest.get("PDPW16KD", 0), 0, rest.get("MULT18X18D", 0), 0))
     rows.append(("Total", luts(grand), 54300, grand.get("TRELLIS_FF", 0),
                  grand.get("DP16KD", 0) + grand.get("PDPW16KD", 0), 168, grand.get("MULT18X18D", 0), 107))
+    return rows
+
+
+def added(rows, base_rows, cap):
+    """What the upgrade adds, unit by unit, and whether it is inside the cap."""
+    base = {r[0]: r for r in base_rows}
+    lines = ["| Unit | Shipping LUTs | Upgrade LUTs | Added LUTs | Added flops | Added EBR | Added multipliers |",
+             "|---|---|---|---|---|---|---|"]
+    for r in rows:
+        b = base.get(r[0], (r[0], 0, 0, 0, 0, 0, 0, 0))
+        lines.append("| %s | %d | %d | %d | %d | %d | %d |" % (r[0], b[1], r[1], r[1] - b[1], r[3] - b[3],
+                                                               r[4] - b[4], r[6] - b[6]))
+    extra = rows[-1][1] - base_rows[-1][1]
+    verdict = "inside" if cap is None or extra <= cap else "OVER"
+    lines.append("")
+    lines.append("Added LUTs %d%s: %s" % (extra, "" if cap is None else " against a cap of %d" % cap, verdict))
+    return lines, verdict == "OVER"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stat", required=True)
+    parser.add_argument("--markdown", help="write the table here too")
+    parser.add_argument("--base", help="statistics of the shipping image, to print what is added")
+    parser.add_argument("--cap", type=int, help="most LUTs that may be added to the base")
+    args = parser.parse_args()
+    rows = unit_rows(args.stat)
     header = "| Unit | LUTs | Table | Flops | EBR | Table | Multipliers | Table |"
     lines = [header, "|---|---|---|---|---|---|---|---|"]
     for r in rows:
         lines.append("| %s | %d | %d | %d | %d | %d | %d | %d |" % r)
+    over = False
+    if args.base:
+        more, over = added(rows, unit_rows(args.base), args.cap)
+        lines += [""] + more
+    elif args.cap is not None:
+        sys.exit("unit_utilization: --cap needs --base")
     print("\n".join(lines))
     if args.markdown:
         open(args.markdown, "w").write("\n".join(lines) + "\n")
-    return 0
+    return 1 if over else 0
 
 
 if __name__ == "__main__":

@@ -304,6 +304,22 @@ testbench but has no instance in the image.
      - ``cdc_fifo``
      - ``mem_clk`` (network reset) to ``proc_clk``
      - 16 x 4
+   * - ``fanbeam.fan_xing``
+     - ``cdc_fifo``
+     - ``proc_clk`` to ``mem_clk``
+     - 512 x 36
+   * - ``fanbeam.fan_report_xing``
+     - ``cdc_fifo``
+     - ``mem_clk`` to ``proc_clk``
+     - 16 x 8
+   * - ``fanbeam.gather_request_xing``
+     - ``cdc_fifo``
+     - ``proc_clk`` to ``mem_clk``
+     - 32 x 36
+   * - ``fanbeam.gather_response_xing``
+     - ``cdc_fifo``
+     - ``mem_clk`` to ``proc_clk``
+     - 512 x 36
    * - ``network.receive_fifo``
      - ``cdc_fifo``
      - ``eth_rx_clk`` to ``mem_clk``
@@ -358,7 +374,22 @@ unsynchronized on purpose, as the end of this section explains.
 The link, row, segment response and image crossings have an
 ``xing_start_gate`` on their write side. Their writer is not reset with
 their reader, so after the crossing has closed the gate drops the writer's
-entries until a ``START`` arrives with the port open again. These gates and the two ``skid_buffer`` stages on
+entries until a ``START`` arrives with the port open again. The four
+``fanbeam`` crossings exist only in the fan-beam upgrade (``FANBEAM = 1``).
+Their sizes follow from the rates. A fan row is 391 entries at full size
+(six ``START`` entries, 384 words and the ``END``) and arrives every
+28.9 us, and the writer starts a row only when all of it fits, so one row
+fits in 512 entries while the memory side stages two more. A gather access
+is a ``START`` and at most 16 runs, so 32 entries hold one access and the
+start of the next. Its response is a ``START`` and at most 512 words, which
+the memory side sends only when they fit in its own 512-entry buffer, so a
+512-entry crossing never holds the memory side back for more than one
+access. The fan row, gather request and gather response crossings have a
+start gate as well. Every gather response opens with a ``START`` that
+carries the generation of its request, and the rebinning unit takes the
+words of a response only when that generation is the current one, so the
+tail of an access that was running at a processing reset is dropped there
+(Rebinning unit, Gather). These gates and the two ``skid_buffer`` stages on
 ``mem_clk`` work inside one clock and are not crossings.
 
 Synchronizers

@@ -97,6 +97,12 @@ streams are valid/ready streams, and the pulses last one cycle.
    * - ``stopped``
      - in
      - the sequencer's ``STATUS`` bit 1
+   * - ``generation[3:0]``
+     - in
+     - the sequencer's segment generation
+   * - ``sat_rebin[31:0]``
+     - in
+     - the sequencer's ``SAT_REBIN``, which the unit answers
    * - ``tables_ready``
      - out
      - all five arrays good and the cross check passed
@@ -330,8 +336,7 @@ error as late.
 
 ``rot_done`` is raised one cycle after the last sample of the last row of
 the last entry is taken at the output, and the record then leaves. At that
-point ``SAT_REBIN`` takes the rotation's clamp count and
-``LAST_VIEW_DELAY`` the cycles since its ``last_view_written``. Each
+point ``LAST_VIEW_DELAY`` takes the cycles since its ``last_view_written``. Each
 ``last_view_written`` pulse belongs to the oldest record that has not had
 one. A rotation whose last entry leaves before its last fan view is
 written gets a delay of zero, and the pulse that follows is taken as its
@@ -380,14 +385,23 @@ of the half (even sample in the even RAM, odd in the odd RAM), and the half
 is full after W words of its kind. A response word that arrives while no
 half is being filled is dropped (a simulation build prints an error).
 
-The generation is a 4-bit register with no reset that steps in the first
-cycle after each processing reset, as the sequencer's does. The memory side
-does not see that reset, so responses to requests sent before it can
-still arrive. Every response begins with a ``START`` that returns the
-request's generation in bits 3..0, and its words are taken only if that
-generation is the current one. Words before the first ``START`` after a
-reset, words after a ``LAST`` and entries of any other type are dropped
-without a message, and none of them counts in ``GATHER_WORDS``.
+Requests carry the sequencer's segment generation, which steps in the
+first cycle after each processing reset and whenever the memory side
+closes. The memory side does not see a processing reset, so responses to
+requests sent before it can still arrive. Every response begins with a
+``START`` that returns the request's generation in bits 3..0, and its words
+are taken only if that generation is the current one. Words before the
+first ``START`` after a reset, words after a ``LAST`` and entries of any
+other type are dropped without a message, and none of them counts in
+``GATHER_WORDS``.
+
+A step of the generation outside the unit's own reset is a memory reset,
+which loses every access in flight, so their words would never come. The
+unit then abandons both rotation records, the entry being produced, the run
+pipeline and FIFO, the access being emitted and every half being filled,
+and the next rotation starts from a free half. A half already full or
+being paired is finished. The sequencer drops every rotation at a memory
+reset anyway, so nothing that is abandoned would have been kept.
 
 Pairing
 -------
@@ -448,7 +462,7 @@ Counters
    * - ``FAN_LATE_ERRORS``
      - ``late_error`` pulses
    * - ``SAT_REBIN``
-     - clamps of the rotation of the last ``rot_done``
+     - ``sat_rebin``, the rebinning clamps of the rotation in ``SAT_ROTATION``
    * - ``LAST_VIEW_DELAY``
      - cycles from ``last_view_written`` to ``rot_done`` of that rotation
 
@@ -489,3 +503,8 @@ the rule 8 comparison to the pair address (7.63 ns), and on seed 2 from
 the scan index through its end comparisons to the enable of the failure
 code (7.62 ns, 5.79 ns of it routing). Other seeds and the unit inside the
 whole design were not run.
+
+These figures are of the unit with its own clamp count and generation,
+before both were taken from the sequencer and the abandon on a memory
+reset was added. The unit in that form has not been measured alone. Its
+share of the whole fan-beam upgrade is in the upgrade's synthesis report.

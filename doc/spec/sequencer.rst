@@ -251,6 +251,102 @@ bit clear. The correction table holds DET_ROWS x CHANNELS words and is
 written through ``tbl_*``. The correction pipeline is five cycles deep,
 with the block RAM output registered once more before the subtraction.
 
+Fan-beam mode
+-------------
+
+In the fan-beam upgrade (``FANBEAM = 1``) with ``MODE`` set, the link
+brings fan rows and the rows that are filtered come from the rebinning
+unit. The parallel-mode rules above stay as they are, and the shipping image
+has none of what follows.
+
+The front end still sends every frame header to the sequencer, which
+checks the order as before over 1,440 views (view field of 11 bits) and
+admits a rotation at its index pulse. A kept fan row is corrected and goes
+to the fan-row writer instead of the row pairing, and its tag is its running
+fan-view position f, which the sequencer keeps as 2V times the index pulses
+seen since ``MODE`` was set, plus the view field. Each row of the rebinning
+unit is announced to the sequencer with its rotation number, detector row
+and parallel view, and gets a row tag and page exactly as a link row does in
+parallel mode (page = area base + parallel view). The pairing then treats it
+like a link row, so the filter sees the same pairs. A held row a whose
+rotation is dropped is sent alone at once, because the unit may produce no
+more rows of that rotation.
+
+A rotation becomes received when the rebinning unit reports its last entry
+produced (``rot_done``), and ready when all 11,520 of its parallel rows are
+reported written, as before. A rotation is admitted only while the unit
+holds fewer than two rotations. Otherwise the index pulse counts in
+``OVERRUNS``, like a lack of slice areas. ``RUN`` cannot be set in fan-beam
+mode unless the unit's tables are ready, and the refusal answers status
+0x0002_nnnn.
+
+.. list-table:: Link errors in fan-beam mode
+   :header-rows: 1
+
+   * - When
+     - Outcome
+   * - the filling rotation has not been reported done
+     - dropped as in parallel mode, and ``rot_drop`` is sent if it is the newer rotation that the unit holds
+   * - the filling rotation has been reported done
+     - counted in ``FAN_LATE_ERRORS``, and the rotation stops filling without being dropped
+   * - the unit reports a ring overwrite
+     - that rotation is dropped
+
+The unit drops only the newer of its two rotations, so an older one that
+the sequencer drops (a row lost at the row writer, a memory reset) is left
+to finish, and its rows are refused.
+
+The front end flags the last detector row of fan view 2V - 1 as it
+takes the header, and the fan-row writer gives the unit
+``last_view_written`` when the memory side reports that row written.
+
+Clamps in fan-beam mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter sees only parallel rows, so its correction count would stay at
+zero. The front end therefore counts the correction clamps of every fan
+row it writes and the rebinning clamps of every kept parallel row, and
+reports each count at the row's end. The sequencer holds the last report
+of each kind until a cycle without a filter report and then adds it to the
+rotation's sums through the filter report's own adder. Fan-row clamps go to
+the rotation that the row was admitted to (the filling rotation) and count
+as correction clamps. Rebinning clamps go to the rotation of the row's tag
+and into a sixth sum. Both set the slice's filter clamp flag, as the model
+does. The rebinning clamps are kept out of the filter's correction count,
+so ``SAT_REBIN`` and ``SAT_CORRECTION`` never count one clamp twice.
+``SAT_REBIN`` then changes together with the other SAT registers, when the
+rotation's slices are done, and the rebinning unit answers it from the
+sequencer's value. A report is at most one per 770 cycles of each kind and
+waits at most two cycles, so one held report of each kind is enough.
+
+Fan-row writer
+~~~~~~~~~~~~~~
+
+``fan_writer`` takes a row only when the fan row crossing has room for all
+of it (T + C/2 + 1 entries and three more, as for filtered rows), computes
+the ring slot f mod R serially in 32 cycles when f changes, and then lets
+the front end send the corrected samples. Each channel tile becomes a
+``START`` (page, column and bit 24 set on the row's first burst, which the
+memory side uses to open a row) and up to 64 words, and the row ends with an
+``END`` whose tag is three epoch bits and a five-bit row number. The writer
+keeps the positions of up to eight rows in flight. A report that matches the
+oldest row retires it. The epoch steps when the memory side closes, which
+also forgets every row in flight, so a late report is ignored.
+
+.. list-table:: Ring positions given to the rebinning unit
+   :header-rows: 1
+
+   * - Output
+     - Value
+   * - ``fan_writing``
+     - position of the newest row taken, from the cycle it is taken
+   * - ``fan_written``
+     - the position of the oldest row in flight, or, with none in flight, the position of the newest row taken (plus one when it is the view's last detector row)
+
+Because rows arrive in view order, every view below ``fan_written`` has all
+its rows written or never will, in which case its rotation has been
+dropped.
+
 Model checking
 --------------
 

@@ -164,6 +164,30 @@ sequencer, which answers with the row's fate:
    * - ``tbl_*``
      - in
      - correction table write port (``tbl_we``, ``tbl_addr[13:0]``, ``tbl_data[31:0]``)
+   * - ``fan_mode``
+     - in
+     - fan-beam mode (``MODE`` of the rebinning unit), used only with ``FANBEAM = 1``
+   * - ``fan_row_valid``, ``fan_row_ready``, ``fan_row_position[31:0]``, ``fan_row_det[3:0]``, ``fan_row_last``
+     - out, in, out, out, out
+     - a kept fan row for the fan-row writer, with its running fan-view position and detector row, and whether it is the last row of fan view 2V - 1
+   * - ``fan_sample_valid``, ``fan_sample[15:0]``
+     - out
+     - its C corrected samples, a short row padded with zeros
+   * - ``rb_valid``, ``rb_ready``, ``rb_sample[15:0]``, ``rb_first``, ``rb_last``, ``rb_clip``, ``rb_view[9:0]``, ``rb_det[3:0]``, ``rb_rotation[15:0]``
+     - in, out, in
+     - rows of the rebinning unit
+   * - ``par_valid``, ``par_ready``, ``par_data[31:0]``, ``par_accept``, ``par_tag[31:0]``
+     - out, in, out, in, in
+     - header of a rebinned row ([31:16] rotation, [14:11] detector row, [9:0] parallel view) and the sequencer's answer, as ``hdr_*``
+   * - ``slot_bad[3:0]``
+     - in
+     - rotation slots that are dropped
+   * - ``fan_clamp_valid``, ``fan_clamp_count[10:0]``
+     - out
+     - correction clamps of a fan row, at its last sample
+   * - ``rebin_clamp_valid``, ``rebin_clamp_slot[1:0]``, ``rebin_clamp_row[3:0]``, ``rebin_clamp_count[10:0]``
+     - out
+     - rebinning clamps of a kept parallel row, with the slot of its tag and its detector row
 
 Filter input (front end to ``filter_top``): ``flt_start`` for one cycle
 with ``flt_tag_a[31:0]``, ``flt_tag_b[31:0]`` and ``flt_b_valid`` (row b
@@ -242,6 +266,38 @@ Its parameters are ``DET_ROWS``, ``VIEWS``, ``CHANNELS``, ``PAD``,
    * - ``reg_*``
      - in, out
      - local register port of the processing block and the tables
+   * - ``fan_mode``, ``tables_ready``, ``pipeline_stopped``
+     - in, in, out
+     - the rebinning unit's mode and table state, and the stopped state for its writes
+   * - ``par_*``, ``slot_bad[3:0]``
+     - in, out
+     - the front end's ports above, seen from the other side
+   * - ``rot_start``, ``rot_base[31:0]``, ``rot_start_number[15:0]``, ``rot_drop``, ``late_error``
+     - out
+     - rotations given to the rebinning unit
+   * - ``rot_done``, ``rot_done_number[15:0]``, ``rot_overwrite``, ``rot_overwrite_number[15:0]``
+     - in
+     - what the rebinning unit reports
+   * - ``fan_clamp_*``, ``rebin_clamp_*``
+     - in
+     - the front end's clamp reports above
+   * - ``sat_rebin[31:0]``
+     - out
+     - ``SAT_REBIN``, which the rebinning unit answers
+
+Its parameter ``FANBEAM`` (0) adds the fan-beam rules of ``sequencer.rst``
+(Fan-beam mode), and the front end has the same parameter.
+
+Fan-row writer (``fan_writer``, proc_clk)
+-----------------------------------------
+
+Only in the fan-beam upgrade. It takes the front end's fan rows
+(``row_*``, ``sample_*``), writes the fan row stream into a ``cdc_fifo``
+(``fan_valid``, ``fan_ready``, ``fan_data[35:0]``, ``fan_free[9:0]``,
+``fan_open``), takes the memory side's reports from another (``rep_valid``,
+``rep_tag[7:0]``, ``rep_open``), and drives ``fan_written[31:0]``,
+``fan_writing[31:0]`` and ``last_view_written`` to the rebinning unit. Its parameters are
+``DET_ROWS``, ``CHANNELS``, ``RING_VIEWS`` and ``RING_BASE_PAGE``.
 
 Backprojector (``bp_top``, proc_clk)
 ------------------------------------

@@ -9,7 +9,9 @@
 
 `default_nettype none
 
-module net_bridge (
+module net_bridge #(
+    parameter FANBEAM = 0
+) (
     input  wire        clk,
     input  wire        rst,
 
@@ -100,7 +102,8 @@ module net_bridge (
                        || block == 8'h05)
                       && word_addr[11:8] == 4'd0)
                   || block == 8'h10 || block == 8'h20 || block == 8'h21 || block == 8'h22
-                  || block == 8'h30;
+                  || block == 8'h30
+                  || FANBEAM != 0 && block[7:2] == 6'b010000;
     end
 
     // The parser's fields settle three cycles before req_valid, so the

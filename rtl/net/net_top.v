@@ -9,7 +9,8 @@
 
 module net_top #(
     parameter IMAGE    = 512,
-    parameter FAST_SIM = 0
+    parameter FAST_SIM = 0,
+    parameter FANBEAM  = 0
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -161,7 +162,7 @@ module net_top #(
     wire [31:0] resp_data;
     wire [8:0]  pay_index;
 
-    net_bridge bridge (
+    net_bridge #(.FANBEAM(FANBEAM)) bridge (
         .clk(clk), .rst(rst),
         .req_valid(req_valid), .req_malformed(req_malformed), .req_mac(req_mac), .req_ip(req_ip),
         .req_port(req_port), .req_op(req_op), .req_count(req_count), .req_session(req_session),

@@ -7,8 +7,10 @@
 // pipeline into a FIFO, and the emitter groups consecutive runs of one page
 // into one access. Response words fill the halves in the order they were
 // claimed, so the next row is gathered while the pairing reads this one.
-// Requests carry a generation that steps after each reset, and responses of
-// another generation are dropped whole.
+// Requests carry the sequencer's generation, and responses of another
+// generation are dropped whole. A step of the generation outside our own
+// reset is a memory reset, which loses every access in flight, so we then
+// abandon the rotations and the rows being gathered.
 
 `default_nettype none
 
@@ -27,6 +29,7 @@ module rebin_gather #(
 
     input  wire                enable,
     input  wire                stopped,
+    input  wire [3:0]          generation,
 
     input  wire                rot_start,
     input  wire [31:0]         rot_base,
@@ -34,7 +37,6 @@ module rebin_gather #(
     input  wire                rot_drop,
     output reg                 rot_done,
     output reg  [15:0]         rot_done_number,
-    output reg  [23:0]         rot_done_clamps,
     output reg                 rot_overwrite,
     output reg  [15:0]         rot_overwrite_number,
     input  wire                last_view_written,
@@ -84,7 +86,6 @@ module rebin_gather #(
 
     // samples taken at the output
     input  wire                sample_out,
-    input  wire                sample_clip,
     input  wire                sample_last,
     input  wire [2:0]          sample_serial,
     input  wire                sample_end
@@ -157,21 +158,19 @@ module rebin_gather #(
         else
             cycle <= cycle + 1'b1;
 
-    // The generation has no reset and steps in the first cycle after one, so
-    // responses to requests sent before a processing reset are told apart.
-    reg       fresh;
-    reg [3:0] generation;
-    initial generation = 4'd0;
-
+    // The sequencer steps the generation in the first cycle after a
+    // processing reset, which is ours too, so only a later step means that
+    // the memory side was reset.
+    reg [3:0] generation_q;
+    reg       generation_known;
+    always @(posedge clk)
+        generation_q <= generation;
     always @(posedge clk or posedge rst)
         if (rst)
-            fresh <= 1'b1;
+            generation_known <= 1'b0;
         else
-            fresh <= 1'b0;
-
-    always @(posedge clk)
-        if (fresh)
-            generation <= generation + 1'b1;
+            generation_known <= 1'b1;
+    wire abandon = generation_known & generation_q != generation;
 
     // ------------------------------------------------------------------
     // rotation records
@@ -183,7 +182,6 @@ module rebin_gather #(
     reg [31:0] rec_base   [0:1];
     reg [2:0]  rec_serial [0:1];
     reg [31:0] rec_stamp  [0:1];
-    reg [23:0] rec_clamps [0:1];
     reg        head;
     reg [2:0]  serial_next;
     reg        orphan;
@@ -243,19 +241,10 @@ module rebin_gather #(
 
             // A rotation can end before its last fan view is written. The
             // pulse that follows is its own, so it is kept from the next one.
-            // clamps of each rotation held
-            if (sample_out & sample_clip) begin
-                if (rec_serial[0] == sample_serial)
-                    rec_clamps[0] <= rec_clamps[0] + 1'b1;
-                if (rec_serial[1] == sample_serial)
-                    rec_clamps[1] <= rec_clamps[1] + 1'b1;
-            end
-
             if (done_now) begin
                 valid_n[head] = 1'b0;
                 rot_done <= 1'b1;
                 rot_done_number <= rec_number[head];
-                rot_done_clamps <= rec_clamps[head] + {23'd0, sample_clip};
                 delay_valid <= 1'b1;
                 delay_cycles <= seen_n[head] & ~to_head ? cycle - rec_stamp[head] : 32'd0;
                 if (~seen_n[head])
@@ -276,7 +265,7 @@ module rebin_gather #(
             if (engine_finished)
                 rec_gathered[g_slot] <= 1'b1;
 
-            if (stopped) begin
+            if (stopped | abandon) begin
                 valid_n = 2'b00;
                 orphan <= 1'b0;
             end
@@ -301,7 +290,6 @@ module rebin_gather #(
                 rec_number[slot] <= rot_number;
                 rec_base[slot] <= rot_base;
                 rec_serial[slot] <= serial_next;
-                rec_clamps[slot] <= 24'd0;
                 serial_next <= serial_next + 1'b1;
             end
 
@@ -364,6 +352,8 @@ module rebin_gather #(
                     half_state[n0] <= PAIR;
                 if (pair_free[n0])
                     half_state[n0] <= FREE;
+                if (abandon & half_state[n0] == FILL)
+                    half_state[n0] <= FREE;
             end
         end
 
@@ -400,7 +390,7 @@ module rebin_gather #(
     wire [15:0]       guard_gap = guard_limit - writing_q;
     wire [15:0]       lag_gap = writing_q - g_base;
     wire              rec_live = rec_valid[g_slot] & rec_serial[g_slot] == g_serial;
-    wire              row_go = g_state == G_ROW & rec_live & half_state[g_half] == FREE;
+    wire              row_go = g_state == G_ROW & rec_live & half_state[g_half] == FREE & ~abandon;
 
     assign sched_addr = {{(SCHED_AW - 10){1'b0}}, entry_index};
 
@@ -408,7 +398,7 @@ module rebin_gather #(
     reg [3:0] outstanding;
     reg       p1, p2, p3, p4, p5, p6;
     wire      pipe_empty = ~(p1 | p2 | p3 | p4 | p5 | p6);
-    wire      issue = g_state == G_RUNS & run_index != kind_count & outstanding != 4'd8;
+    wire      issue = g_state == G_RUNS & run_index != kind_count & outstanding != 4'd8 & ~abandon;
 
     assign run_addr = {kind, run_index[RUN_AW-1:0]};
 
@@ -436,7 +426,9 @@ module rebin_gather #(
         if (rst) begin
             g_state <= G_IDLE;
             g_half <= 1'b0;
-        end else begin
+        end else if (abandon)
+            g_state <= G_IDLE;
+        else begin
             case (g_state)
                 G_IDLE: begin
                     if (rec_valid[head] & ~rec_gathered[head]) begin
@@ -579,6 +571,13 @@ module rebin_gather #(
             p4 <= 1'b0;
             p5 <= 1'b0;
             p6 <= 1'b0;
+        end else if (abandon) begin
+            p1 <= 1'b0;
+            p2 <= 1'b0;
+            p3 <= 1'b0;
+            p4 <= 1'b0;
+            p5 <= 1'b0;
+            p6 <= 1'b0;
         end else begin
             p1 <= issue;
             p2 <= p1;
@@ -635,6 +634,10 @@ module rebin_gather #(
             fifo_write <= 4'd0;
             fifo_read <= 4'd0;
             outstanding <= 4'd0;
+        end else if (abandon) begin
+            fifo_write <= 4'd0;
+            fifo_read <= 4'd0;
+            outstanding <= 4'd0;
         end else begin
             if (p6)
                 fifo_write <= fifo_write + 1'b1;
@@ -658,6 +661,9 @@ module rebin_gather #(
 
     always @(posedge clk or posedge rst)
         if (rst) begin
+            gat_req_valid <= 1'b0;
+            held_valid <= 1'b0;
+        end else if (abandon) begin
             gat_req_valid <= 1'b0;
             held_valid <= 1'b0;
         end else if (out_free) begin
@@ -700,12 +706,17 @@ module rebin_gather #(
             r_count <= 11'd0;
         end else begin
             gat_rsp_ready <= 1'b1;
-            if (rsp_entry & rsp_start)
+            if (abandon)
+                rsp_keep <= 1'b0;
+            else if (rsp_entry & rsp_start)
                 rsp_keep <= gat_rsp_data[3:0] == generation;
             else if (rsp_entry & gat_rsp_data[35:32] == 4'd3)
                 rsp_keep <= 1'b0;
             gather_write <= fill_word;
-            if (filled) begin
+            if (abandon) begin
+                r_half <= g_half;
+                r_count <= 11'd0;
+            end else if (filled) begin
                 r_half <= ~r_half;
                 r_count <= 11'd0;
             end else if (fill_word)

@@ -33,6 +33,8 @@ module rebin_top #(
     output reg         reg_err,
 
     input  wire        stopped,
+    input  wire [3:0]  generation,
+    input  wire [31:0] sat_rebin,
     output wire        tables_ready,
     output wire        fan_mode,
 
@@ -98,7 +100,7 @@ module rebin_top #(
     reg [7:0]  fail_code;
     reg [15:0] fail_entry;
     reg [31:0] views_written, parallel_views, gather_words, ring_overwrites, late_errors;
-    reg [31:0] sat_rebin, last_view_delay;
+    reg [31:0] last_view_delay;
 
     assign tables_ready = &good & cross_ok;
     assign fan_mode = mode;
@@ -389,7 +391,6 @@ module rebin_top #(
     wire [5:0]  half_serial;
     wire        delay_valid;
     wire [31:0] delay_cycles;
-    wire [23:0] rot_done_clamps;
     wire [2:0]  out_serial;
     wire        out_end;
     wire        out_take = out_valid & out_ready;
@@ -400,9 +401,9 @@ module rebin_top #(
         .SCHED_AW(SCHED_AW), .RUN_AW(RUN_AW)
     ) gather (
         .clk(clk), .rst(rst),
-        .enable(mode & tables_ready), .stopped(stopped),
+        .enable(mode & tables_ready), .stopped(stopped), .generation(generation),
         .rot_start(rot_start), .rot_base(rot_base), .rot_number(rot_number), .rot_drop(rot_drop),
-        .rot_done(rot_done), .rot_done_number(rot_done_number), .rot_done_clamps(rot_done_clamps),
+        .rot_done(rot_done), .rot_done_number(rot_done_number),
         .rot_overwrite(rot_overwrite), .rot_overwrite_number(rot_overwrite_number),
         .last_view_written(last_view_written), .delay_valid(delay_valid), .delay_cycles(delay_cycles),
         .fan_written(fan_written), .fan_writing(fan_writing),
@@ -419,7 +420,7 @@ module rebin_top #(
         .half_full(half_full), .half_live(half_live), .half_kind(half_kind), .half_view(half_view),
         .half_det(half_det), .half_number(half_number), .half_serial(half_serial), .half_end(half_end),
         .pair_take(pair_take), .pair_free(pair_free),
-        .sample_out(out_take), .sample_clip(out_clip), .sample_last(out_last),
+        .sample_out(out_take), .sample_last(out_last),
         .sample_serial(out_serial), .sample_end(out_end)
     );
 
@@ -450,7 +451,6 @@ module rebin_top #(
             gather_words <= 32'd0;
             ring_overwrites <= 32'd0;
             late_errors <= 32'd0;
-            sat_rebin <= 32'd0;
             last_view_delay <= 32'd0;
         end else begin
             views_written <= fan_written;
@@ -462,8 +462,6 @@ module rebin_top #(
                 ring_overwrites <= ring_overwrites + 1'b1;
             if (late_error)
                 late_errors <= late_errors + 1'b1;
-            if (rot_done)
-                sat_rebin <= {8'd0, rot_done_clamps};
             if (delay_valid)
                 last_view_delay <= delay_cycles;
         end

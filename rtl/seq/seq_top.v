@@ -17,7 +17,8 @@ module seq_top #(
     parameter CHANNELS = 768,
     parameter PAD      = 16,
     parameter IMAGE    = 512,
-    parameter AREAS    = 33
+    parameter AREAS    = 33,
+    parameter FANBEAM  = 0
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -104,7 +105,35 @@ module seq_top #(
     input  wire [31:0] reg_wdata,
     output reg         reg_ack,
     output reg  [31:0] reg_rdata,
-    output reg         reg_err
+    output reg         reg_err,
+
+    // fan-beam mode: rebinned row headers from the front end, and the
+    // rotations of the rebinning unit
+    input  wire        fan_mode,
+    input  wire        tables_ready,
+    output wire        pipeline_stopped,
+    input  wire        par_valid,
+    output reg         par_ready,
+    input  wire [31:0] par_data,
+    output reg         par_accept,
+    output reg  [31:0] par_tag,
+    output wire [3:0]  slot_bad,
+    output reg         rot_start,
+    output reg  [31:0] rot_base,
+    output reg  [15:0] rot_start_number,
+    output reg         rot_drop,
+    input  wire        rot_done,
+    input  wire [15:0] rot_done_number,
+    input  wire        rot_overwrite,
+    input  wire [15:0] rot_overwrite_number,
+    output reg         late_error,
+    input  wire        fan_clamp_valid,
+    input  wire [10:0] fan_clamp_count,
+    input  wire        rebin_clamp_valid,
+    input  wire [1:0]  rebin_clamp_slot,
+    input  wire [3:0]  rebin_clamp_row,
+    input  wire [10:0] rebin_clamp_count,
+    output reg  [31:0] sat_rebin
 );
 
     function integer clog2;
@@ -129,6 +158,9 @@ module seq_top #(
     localparam integer LAST_VIEW_N = VIEWS - 1;
     localparam [3:0]   LAST_ROW    = LAST_ROW_N[3:0];
     localparam [10:0]  LAST_VIEW   = LAST_VIEW_N[10:0];
+    localparam integer FAN_LAST_N  = 2 * VIEWS - 1;
+    localparam [10:0]  FAN_LAST    = FAN_LAST_N[10:0];
+    localparam [31:0]  FAN_VIEWS   = 2 * VIEWS;
 
     // Image slots held at a memory or processing reset are kept until the
     // network has had time to release every image it was told about, which
@@ -139,6 +171,7 @@ module seq_top #(
     localparam [2:0] FREE = 3'd0, FILL = 3'd1, RECV = 3'd2, READY = 3'd3, ISSUED = 3'd4;
     localparam [1:0] RING_FREE = 2'd0, RING_HELD = 2'd1, RING_OLD = 2'd2;
 
+    integer n17, n18, n19;
     integer n0, n1, n2, n3, n4, n5, n6, n7, n8, n9, n10, n11, n12, n13;
 
     // ------------------------------------------------------------------
@@ -146,6 +179,10 @@ module seq_top #(
 
     reg run;
     assign running = run;
+
+    // In fan-beam mode the link brings fan rows for the fan-row writer, and
+    // the rows that are filtered and counted come from the rebinning unit.
+    wire fan = FANBEAM != 0 && fan_mode;
 
     // ------------------------------------------------------------------
     // memory side and generation
@@ -281,7 +318,8 @@ module seq_top #(
     // header decisions
 
     localparam [3:0] H_IDLE = 4'd0, H_ORDER = 4'd1, H_DECIDE = 4'd2, H_SETTLE = 4'd3, H_ADMIT = 4'd4,
-                     H_ALLOC = 4'd5, H_LOOK = 4'd6, H_PAGE = 4'd7, H_ANSWER = 4'd8;
+                     H_ALLOC = 4'd5, H_LOOK = 4'd6, H_PAGE = 4'd7, H_ANSWER = 4'd8,
+                     H_PSLOT = 4'd9, H_PLOOK = 4'd10, H_PPAGE = 4'd11, H_PANSWER = 4'd12;
 
     reg [3:0]  hstate;
     reg        h_order;
@@ -295,6 +333,18 @@ module seq_top #(
     reg        h_accept;
     reg [AREA_W:0] h_area;
     reg [14:0] h_page;
+
+    // rebinned row headers, and the rotations held by the rebinning unit
+    reg        h_par;
+    reg [15:0] p_number;
+    reg [3:0]  p_row;
+    reg [9:0]  p_view;
+    reg [1:0]  h_pslot;
+    reg        h_pfound;
+    reg [SLOTS-1:0] in_rebin;
+    reg [31:0] fan_base;
+    wire [1:0] look_slot = FANBEAM != 0 && h_par ? h_pslot : fill;
+    wire [3:0] look_row  = FANBEAM != 0 && h_par ? p_row : h_row;
 
     wire link_drop = (event_valid & (event_data[0] | event_data[2])) | lw_fall;
 
@@ -320,7 +370,7 @@ module seq_top #(
     always @(*) begin
         h_lookup = {1'b1, {AREA_W{1'b0}}};
         for (n2 = 0; n2 < AREAS; n2 = n2 + 1)
-            if (~area_free[n2] && area_owner[n2] == fill && area_row[n2] == h_row)
+            if (~area_free[n2] && area_owner[n2] == look_slot && area_row[n2] == look_row)
                 h_lookup = {1'b0, n2[AREA_W-1:0]};
     end
     reg [AREA_W:0] h_first;
@@ -330,6 +380,24 @@ module seq_top #(
 
     reg [31:0] rows_received, rows_kept, overruns;
     wire h_keep = hstate == H_ANSWER & h_accept & fill_valid & ~rot_bad[fill];
+    wire p_keep = FANBEAM != 0 && hstate == H_PANSWER & h_accept & ~rot_bad[h_pslot];
+
+    // a rebinned row belongs to the rotation of its number that the unit holds
+    reg [1:0] p_match;
+    reg       p_match_found;
+    always @(*) begin
+        p_match = 0;
+        p_match_found = 1'b0;
+        for (n17 = SLOTS - 1; n17 >= 0; n17 = n17 - 1)
+            if (in_rebin[n17] && rot_number[n17] == p_number) begin
+                p_match = n17[1:0];
+                p_match_found = 1'b1;
+            end
+    end
+
+    wire rebin_room = ~(in_rebin[0] & in_rebin[1] | in_rebin[0] & in_rebin[2] | in_rebin[0] & in_rebin[3]
+                      | in_rebin[1] & in_rebin[2] | in_rebin[1] & in_rebin[3] | in_rebin[2] & in_rebin[3]);
+    wire admit_ok = run & free_slot_found & free_count >= DET_ROWS & (~fan | rebin_room);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -349,7 +417,14 @@ module seq_top #(
                         h_index  <= hdr_data[15];
                         h_row    <= hdr_data[14:11];
                         h_view   <= hdr_data[10:0];
+                        h_par    <= 1'b0;
                         hstate   <= H_ORDER;
+                    end else if (fan & par_valid & ~par_ready) begin
+                        p_number <= par_data[31:16];
+                        p_row    <= par_data[14:11];
+                        p_view   <= par_data[9:0];
+                        h_par    <= 1'b1;
+                        hstate   <= H_PSLOT;
                     end
                 H_ORDER: begin
                     h_order <= h_in_order;
@@ -374,7 +449,7 @@ module seq_top #(
                         hstate <= H_ADMIT;
                 end
                 H_ADMIT:
-                    if (run & free_slot_found & free_count >= DET_ROWS) begin
+                    if (admit_ok) begin
                         h_slot <= free_slot;
                         h_alloc_row <= 0;
                         h_alloc_wait <= 1'b1;
@@ -400,24 +475,69 @@ module seq_top #(
                 end
                 H_PAGE: begin
                     h_page <= area_base(h_area[AREA_W-1:0]) + {4'd0, h_view};
-                    h_accept <= ~h_area[AREA_W] & (h_is_index | h_order);
+                    h_accept <= (fan | ~h_area[AREA_W]) & (h_is_index | h_order);
                     hstate <= H_ANSWER;
                 end
                 H_ANSWER: begin
                     // the filling rotation may have been dropped meanwhile
                     hdr_ready  <= 1'b1;
                     hdr_accept <= h_keep;
-                    hdr_tag    <= {epoch, 3'd0, fill, h_page, 9'd0};
+                    // a fan row is tagged with its running fan-view position
+                    hdr_tag    <= fan ? fan_base + {21'd0, h_view} : {epoch, 3'd0, fill, h_page, 9'd0};
                     if (h_keep)
                         rows_kept <= rows_kept + 1'b1;
                     hstate <= H_IDLE;
                 end
+
+                // rebinned rows: the slot from the rotation number, then the area
+                H_PSLOT:
+                    if (FANBEAM != 0) begin
+                        h_pslot <= p_match;
+                        h_pfound <= p_match_found;
+                        hstate <= H_PLOOK;
+                    end else
+                        hstate <= H_IDLE;
+                H_PLOOK:
+                    if (FANBEAM != 0) begin
+                        h_area <= h_lookup;
+                        hstate <= H_PPAGE;
+                    end else
+                        hstate <= H_IDLE;
+                H_PPAGE:
+                    if (FANBEAM != 0) begin
+                        h_page <= area_base(h_area[AREA_W-1:0]) + {5'd0, p_view};
+                        h_accept <= h_pfound & ~h_area[AREA_W];
+                        hstate <= H_PANSWER;
+                    end else
+                        hstate <= H_IDLE;
+                H_PANSWER:
+                    hstate <= H_IDLE;
                 default:
                     hstate <= H_IDLE;
             endcase
         end
     end
 
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            par_ready <= 1'b0;
+            par_accept <= 1'b0;
+        end else begin
+            par_ready <= FANBEAM != 0 && hstate == H_PANSWER;
+            par_accept <= p_keep;
+            if (FANBEAM != 0 && hstate == H_PANSWER)
+                par_tag <= {epoch, 3'd0, h_pslot, h_page, 9'd0};
+        end
+
+    // running fan-view position of view 0 of the rotation being received
+    always @(posedge clk or posedge rst)
+        if (rst)
+            fan_base <= 32'd0;
+        else if (~fan)
+            fan_base <= 32'd0;
+        else if (hstate == H_DECIDE & h_is_index)
+            fan_base <= fan_base + FAN_VIEWS;
 
     // ------------------------------------------------------------------
     // filling rotation: order, ends of rows, link events
@@ -433,7 +553,7 @@ module seq_top #(
             if (h_keep) begin
                 end_due  <= 1'b1;
                 end_slot <= fill;
-                end_last <= h_view == LAST_VIEW && h_row == LAST_ROW;
+                end_last <= h_view == (fan ? FAN_LAST : LAST_VIEW) && h_row == LAST_ROW;
             end else if (row_end_valid & end_due) begin
                 end_due <= 1'b0;
                 if (~row_end_status[0])
@@ -444,10 +564,20 @@ module seq_top #(
         end
     end
 
+    // In fan-beam mode a rotation whose last entry the rebinning unit has
+    // produced (no longer FILL) is whole, so a link error in its views is
+    // counted only, and it stops filling.
+    reg  late_now, fill_stop;
+    wire fill_done = fan & rot_state[fill] != FILL;
+    wire end_done  = fan & rot_state[end_slot] != FILL;
+    reg  [SLOTS-1:0] fan_recv, overwrite_hit, drop_hit;
+
     always @(*) begin
         bad_set = 0;
         recv_set = 1'b0;
-        admit = hstate == H_ADMIT & run & free_slot_found & free_count >= DET_ROWS;
+        late_now = 1'b0;
+        fill_stop = 1'b0;
+        admit = hstate == H_ADMIT & admit_ok;
         admit_slot = free_slot;
         admit_number = h_number;
         alloc = hstate == H_ALLOC & ~h_alloc_wait;
@@ -455,20 +585,37 @@ module seq_top #(
         alloc_row = h_alloc_row;
 
         // incomplete rotation at an index pulse, or a row out of order
-        if (hstate == H_DECIDE & fill_valid & (h_is_index | ~h_order))
-            bad_set[fill] = 1'b1;
+        if (hstate == H_DECIDE & fill_valid & (h_is_index | ~h_order)) begin
+            if (fill_done) begin
+                late_now = 1'b1;
+                fill_stop = 1'b1;
+            end else
+                bad_set[fill] = 1'b1;
+        end
 
         // a bad row drops the rotation it belongs to, and nothing else
         if (row_end_valid & end_due) begin
-            if (row_end_status != 2'b11)
-                bad_set[end_slot] = 1'b1;
-            else if (end_last & fill_valid & fill == end_slot)
+            if (row_end_status != 2'b11) begin
+                if (end_done)
+                    late_now = 1'b1;
+                else
+                    bad_set[end_slot] = 1'b1;
+            end else if (end_last & fill_valid & fill == end_slot)
                 recv_set = 1'b1;
         end
 
         // link events hit only the rotation still being received
-        if ((link_drop | ~run) & fill_valid & ~recv_set)
-            bad_set[fill] = 1'b1;
+        if ((link_drop | ~run) & fill_valid & ~recv_set) begin
+            if (fill_done) begin
+                late_now = late_now | link_drop;
+                fill_stop = 1'b1;
+            end else
+                bad_set[fill] = 1'b1;
+        end
+
+        for (n3 = 0; n3 < SLOTS; n3 = n3 + 1)
+            if (overwrite_hit[n3])
+                bad_set[n3] = 1'b1;
 
         if (wr_lost)
             bad_set[wr_slot] = 1'b1;
@@ -484,7 +631,7 @@ module seq_top #(
         end else if (admit) begin
             fill_valid <= 1'b1;
             fill <= admit_slot;
-        end else if (fill_valid & (bad_set[fill] | recv_set)) begin
+        end else if (fill_valid & (bad_set[fill] | recv_set | fill_stop)) begin
             fill_valid <= 1'b0;
         end
 
@@ -618,8 +765,10 @@ module seq_top #(
 
     always @(*) begin
         pending_inc = 0;
-        if (h_keep)
+        if (h_keep & ~fan)
             pending_inc[fill] = 1'b1;
+        if (p_keep)
+            pending_inc[h_pslot] = 1'b1;
     end
 
     always @(posedge clk or posedge rst)
@@ -643,7 +792,10 @@ module seq_top #(
                       & rot_pending[n4] == 0 & rot_posted[n4] == 0 & ~owns_area[n4]
                       & ~(fill_valid & fill == n4[1:0]) & ~(end_due & end_slot == n4[1:0])
                       & ~((hstate == H_ALLOC | hstate == H_LOOK | hstate == H_PAGE | hstate == H_ANSWER)
-                          & fill == n4[1:0]);
+                          & fill == n4[1:0])
+                      & ~in_rebin[n4]
+                      & ~(FANBEAM != 0 && (hstate == H_PLOOK | hstate == H_PPAGE | hstate == H_PANSWER)
+                          & h_pslot == n4[1:0]);
         end
         queue_push = 1'b0;
         push_slot = 0;
@@ -671,18 +823,72 @@ module seq_top #(
     reg [159:0] slot_sums [0:SLOTS-1];
     reg [15:0]  slice_clamp [0:SLOTS-1];
     reg [159:0] slot_next;
+    reg [31:0]  rebin_sums [0:SLOTS-1];
+
+    // In fan-beam mode the front end reports the clamps of each fan row and
+    // of each rebinned row. They wait here for a cycle without a filter
+    // report and then take its path, the fan rows' clamps as correction
+    // clamps, which the filter no longer counts, and the rebinning clamps
+    // in a sixth sum.
+    reg         fan_clamp_held, rebin_clamp_held;
+    reg [1:0]   fan_clamp_slot, rebin_held_slot;
+    reg [3:0]   fan_clamp_row, rebin_held_row;
+    reg [10:0]  fan_held_count, rebin_held_count;
+    wire        filter_report = sat_valid & ~fo_stale;
+    wire        fan_clamp_go = fan_clamp_held & ~filter_report;
+    wire        rebin_clamp_go = rebin_clamp_held & ~filter_report & ~fan_clamp_held;
+
+    always @(posedge clk)
+        if (h_keep & fan) begin
+            fan_clamp_slot <= fill;
+            fan_clamp_row <= h_row;
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            fan_clamp_held <= 1'b0;
+            rebin_clamp_held <= 1'b0;
+        end else begin
+            if (fan & fan_clamp_valid & fan_clamp_count != 0) begin
+                fan_clamp_held <= 1'b1;
+                fan_held_count <= fan_clamp_count;
+            end else if (fan_clamp_go)
+                fan_clamp_held <= 1'b0;
+            if (fan & rebin_clamp_valid & rebin_clamp_count != 0) begin
+                rebin_clamp_held <= 1'b1;
+                rebin_held_slot <= rebin_clamp_slot;
+                rebin_held_row <= rebin_clamp_row;
+                rebin_held_count <= rebin_clamp_count;
+            end else if (rebin_clamp_go)
+                rebin_clamp_held <= 1'b0;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst)
             sat_q <= 1'b0;
         else
-            sat_q <= sat_valid & ~fo_stale;
+            sat_q <= filter_report | (FANBEAM != 0 && (fan_clamp_go | rebin_clamp_go));
 
+    reg [19:0] sat_rebin_q;
     always @(posedge clk) begin
         sat_slot_q   <= fo_slot;
         sat_row_q    <= sat_row;
         sat_flag_q   <= sat_flag;
         sat_counts_q <= sat_counts;
+        sat_rebin_q  <= 20'd0;
+        if (FANBEAM != 0 && ~filter_report) begin
+            sat_flag_q   <= 1'b1;
+            sat_counts_q <= 100'd0;
+            if (fan_clamp_held) begin
+                sat_slot_q <= fan_clamp_slot;
+                sat_row_q <= fan_clamp_row;
+                sat_counts_q[10:0] <= fan_held_count;
+            end else begin
+                sat_slot_q <= rebin_held_slot;
+                sat_row_q <= rebin_held_row;
+                sat_rebin_q <= {9'd0, rebin_held_count};
+            end
+        end
     end
 
     always @(*)
@@ -707,6 +913,18 @@ module seq_top #(
                 end
         end
 
+    // the sixth sum, rebinning clamps
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (n19 = 0; n19 < SLOTS; n19 = n19 + 1)
+                rebin_sums[n19] <= 0;
+        end else if (FANBEAM != 0)
+            for (n19 = 0; n19 < SLOTS; n19 = n19 + 1)
+                if (rot_state[n19] == FREE)
+                    rebin_sums[n19] <= 0;
+                else if (sat_q & sat_slot_q == n19[1:0])
+                    rebin_sums[n19] <= rebin_sums[n19] + {12'd0, sat_rebin_q};
+
     reg [SLOTS-1:0] rot_bad_bits;
     always @(*)
         for (n23 = 0; n23 < SLOTS; n23 = n23 + 1)
@@ -720,6 +938,7 @@ module seq_top #(
     reg [31:0]      scaler_sum;
     reg             hold_valid, final_valid;
     reg [159:0]     hold_sums;
+    reg [31:0]      hold_rebin;
     reg [15:0]      hold_rotation, final_rotation;
     reg [31:0]      final_scaler;
     reg [159:0]     sat_stages;
@@ -736,6 +955,7 @@ module seq_top #(
             sat_stages <= 0;
             sat_scaler <= 0;
             sat_rotation <= 0;
+            sat_rebin <= 0;
         end else begin
             retire_q <= retire & ~rot_bad_bits;
             slice_q <= slice_valid;
@@ -747,6 +967,7 @@ module seq_top #(
                 if (retire_q[n22]) begin
                     hold_valid <= 1'b1;
                     hold_sums <= slot_sums[n22];
+                    hold_rebin <= rebin_sums[n22];
                     hold_rotation <= rot_number[n22];
                 end
 
@@ -765,6 +986,7 @@ module seq_top #(
                 sat_stages <= hold_sums;
                 sat_scaler <= final_scaler;
                 sat_rotation <= hold_rotation;
+                sat_rebin <= hold_rebin;
             end
         end
 
@@ -992,7 +1214,7 @@ module seq_top #(
                     written_full[n12] <= rot_written[n12] == ROT_ROWS - 1;
                 end
 
-                if (recv_set & fill == n12[1:0])
+                if (recv_set & ~fan & fill == n12[1:0] | fan_recv[n12])
                     rot_state[n12] <= RECV;
                 if (queue_push & push_slot == n12[1:0])
                     rot_state[n12] <= READY;
@@ -1100,6 +1322,59 @@ module seq_top #(
 
     wire [5:0] free_areas = free_count[5:0];
     wire stopped = ~run & slots_used == 0 & ~bp_busy & ~cmd_valid;
+    assign pipeline_stopped = stopped;
+
+    // ------------------------------------------------------------------
+    // rotations of the rebinning unit
+
+    // The unit holds two rotations and drops only the newer one, so we keep
+    // which slots it holds and which it took last.
+    reg [1:0]  rb_newest, rb_older;
+    wire [1:0] newest_slot = in_rebin[rb_newest] ? rb_newest : rb_older;
+    reg        drop_now;
+
+    always @(*)
+        for (n18 = 0; n18 < SLOTS; n18 = n18 + 1) begin
+            fan_recv[n18] = fan & rot_done & in_rebin[n18] & rot_number[n18] == rot_done_number
+                          & rot_state[n18] == FILL;
+            overwrite_hit[n18] = fan & rot_overwrite & in_rebin[n18] & rot_number[n18] == rot_overwrite_number;
+        end
+
+    always @(*) begin
+        drop_now = fan & in_rebin[newest_slot] & bad_set[newest_slot] & ~rot_bad[newest_slot]
+                 & ~fan_recv[newest_slot] & ~overwrite_hit[newest_slot];
+        drop_hit = 0;
+        drop_hit[newest_slot] = drop_now;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            in_rebin <= 0;
+            rb_newest <= 2'd0;
+            rb_older <= 2'd0;
+            rot_start <= 1'b0;
+            rot_drop <= 1'b0;
+            late_error <= 1'b0;
+        end else begin
+            rot_start <= admit & fan;
+            rot_drop <= drop_now;
+            late_error <= late_now;
+            if (admit & fan) begin
+                rot_base <= fan_base;
+                rot_start_number <= admit_number;
+            end
+            for (n18 = 0; n18 < SLOTS; n18 = n18 + 1)
+                if (stopped | ~fan | fan_recv[n18] | overwrite_hit[n18] | drop_hit[n18])
+                    in_rebin[n18] <= 1'b0;
+                else if (admit & fan & admit_slot == n18[1:0])
+                    in_rebin[n18] <= 1'b1;
+            if (admit & fan) begin
+                rb_newest <= admit_slot;
+                rb_older <= rb_newest;
+            end
+        end
+
+    assign slot_bad = rot_bad_bits;
 
     wire [7:0] block = reg_addr[19:12];
     wire is_control = block == 8'h02;
@@ -1154,6 +1429,9 @@ module seq_top #(
     wire control_writable = reg_addr[7:0] == 8'h00 || reg_addr[7:0] == 8'h02
                          || reg_addr[7:0] == 8'h03 || reg_addr[7:0] == 8'h04;
 
+    // fan-beam mode runs only on tables that passed their checks
+    wire run_refused = fan & reg_addr[7:0] == 8'h00 & reg_wdata[0] & ~tables_ready;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             reg_ack <= 1'b0;
@@ -1185,10 +1463,10 @@ module seq_top #(
                 // with reg_err, reg_rdata[1:0] gives the cause: 2 refused table write, 3 not mapped
                 if (is_control) begin
                     if (reg_we) begin
-                        reg_err <= ~control_writable;
-                        reg_rdata <= control_writable ? 32'd0 : 32'd3;
+                        reg_err <= ~control_writable | run_refused;
+                        reg_rdata <= ~control_writable ? 32'd3 : run_refused ? 32'd2 : 32'd0;
                         case (reg_addr[7:0])
-                            8'h00: run <= reg_wdata[0];
+                            8'h00: if (~run_refused) run <= reg_wdata[0];
                             8'h02: scale_shift <= reg_wdata[4:0];
                             8'h03: scale_gain <= reg_wdata[15:0];
                             8'h04: scale_offset <= reg_wdata[15:0];
@@ -1216,7 +1494,8 @@ module seq_top #(
 
     // bits the rules do not need: word lock regained, the tag's spare slot
     // bits, and the no-area flag of the first free area
-    wire unused_bits = &{1'b0, event_data[1], rep_data[4:2], h_first[AREA_W], free_count[6]};
+    wire unused_bits = &{1'b0, event_data[1], rep_data[4:2], h_first[AREA_W], free_count[6],
+                         par_data[15], par_data[10]};
 
 endmodule
 

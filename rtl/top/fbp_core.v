@@ -14,7 +14,11 @@ module fbp_core #(
     parameter IMAGE    = 512,
     parameter BLOCK    = 128,
     parameter AREAS    = 33,
-    parameter FAST_SIM = 0
+    parameter FAST_SIM = 0,
+    parameter FANBEAM  = 0,
+    parameter RING_VIEWS  = 384,
+    parameter FILTER_TIME = 1419,
+    parameter LATE_BOUND  = 97280
 ) (
     input  wire        proc_clk,
     input  wire        proc_rst,
@@ -89,7 +93,8 @@ module fbp_core #(
     wire [7:0] reg_block = reg_addr[19:12];
     wire sel_link   = reg_block == 8'h01;
     wire sel_proc   = reg_block == 8'h02 || reg_block == 8'h10 || reg_block == 8'h20
-                   || reg_block == 8'h21 || reg_block == 8'h22 || reg_block == 8'h30;
+                   || reg_block == 8'h21 || reg_block == 8'h22 || reg_block == 8'h30
+                   || FANBEAM != 0 && reg_block[7:2] == 6'b010000;
     wire sel_mem    = reg_block == 8'h03;
     wire sel_eth_rx = reg_block == 8'h04;
     wire sel_flash  = reg_block == 8'h05;
@@ -127,7 +132,8 @@ module fbp_core #(
 
     wire        link_xreg_ack, link_xreg_err;
     wire [31:0] link_xreg_rdata;
-    wire        proc_reg_stb, proc_reg_we, proc_reg_ack, proc_reg_err, proc_xreg_ack, proc_xreg_err;
+    wire        proc_reg_stb, proc_reg_we, proc_xreg_ack, proc_xreg_err;
+    wire        proc_reg_ack, proc_reg_err;
     wire [19:0] proc_reg_addr;
     wire [31:0] proc_reg_wdata, proc_reg_rdata, proc_xreg_rdata;
     wire        mem_reg_stb, mem_reg_we, mem_reg_ack, mem_reg_err, mem_xreg_ack, mem_xreg_err;
@@ -281,7 +287,31 @@ module fbp_core #(
     wire        bp_stat_inject;
 `endif
 
-    front_top #(.DET_ROWS(DET_ROWS), .CHANNELS(CHANNELS)) front (
+    // fan-beam mode: fan rows to the writer, rebinned rows back in
+    wire        fan_mode, tables_ready, pipeline_stopped;
+    wire        fan_row_valid, fan_row_ready, fan_row_last, fan_sample_valid;
+    wire [31:0] fan_row_position;
+    wire [3:0]  fan_row_det;
+    wire [15:0] fan_sample;
+    wire        rb_valid, rb_ready, rb_first, rb_last, rb_clip;
+    wire [15:0] rb_sample, rb_rotation;
+    wire [9:0]  rb_view;
+    wire [3:0]  rb_det;
+    wire        par_valid, par_ready, par_accept;
+    wire        seq_reg_stb, seq_reg_ack, seq_reg_err;
+    wire [31:0] seq_reg_rdata;
+    wire [31:0] par_data, par_tag;
+    wire [3:0]  slot_bad;
+    wire        rot_start, rot_drop, rot_done, rot_overwrite, late_error;
+    wire [31:0] rot_base;
+    wire [15:0] rot_start_number, rot_done_number, rot_overwrite_number;
+    wire        fan_clamp_valid, rebin_clamp_valid;
+    wire [10:0] fan_clamp_count, rebin_clamp_count;
+    wire [1:0]  rebin_clamp_slot;
+    wire [3:0]  rebin_clamp_row;
+    wire [31:0] sat_rebin;
+
+    front_top #(.DET_ROWS(DET_ROWS), .CHANNELS(CHANNELS), .VIEWS(VIEWS), .FANBEAM(FANBEAM)) front (
         .clk(proc_clk), .rst(proc_rst),
         .lw_valid(lw_rd_valid), .lw_ready(lw_rd_ready), .lw_data(lw_rd_data), .lw_open(lw_rd_open),
         .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data),
@@ -291,7 +321,17 @@ module fbp_core #(
         .flt_start(flt_start), .flt_tag_a(flt_tag_a), .flt_tag_b(flt_tag_b), .flt_b_valid(flt_b_valid),
         .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),
         .flt_row_a(flt_row_a), .flt_row_b(flt_row_b), .flt_clip_a(flt_clip_a), .flt_clip_b(flt_clip_b),
-        .tbl_we(front_tbl_we), .tbl_addr(front_tbl_addr), .tbl_data(front_tbl_data)
+        .tbl_we(front_tbl_we), .tbl_addr(front_tbl_addr), .tbl_data(front_tbl_data),
+        .fan_mode(fan_mode), .fan_row_valid(fan_row_valid), .fan_row_ready(fan_row_ready),
+        .fan_row_position(fan_row_position), .fan_row_det(fan_row_det), .fan_row_last(fan_row_last),
+        .fan_sample_valid(fan_sample_valid), .fan_sample(fan_sample),
+        .rb_valid(rb_valid), .rb_ready(rb_ready), .rb_sample(rb_sample), .rb_first(rb_first),
+        .rb_last(rb_last), .rb_clip(rb_clip), .rb_view(rb_view), .rb_det(rb_det), .rb_rotation(rb_rotation),
+        .par_valid(par_valid), .par_ready(par_ready), .par_data(par_data),
+        .par_accept(par_accept), .par_tag(par_tag), .slot_bad(slot_bad),
+        .fan_clamp_valid(fan_clamp_valid), .fan_clamp_count(fan_clamp_count),
+        .rebin_clamp_valid(rebin_clamp_valid), .rebin_clamp_slot(rebin_clamp_slot),
+        .rebin_clamp_row(rebin_clamp_row), .rebin_clamp_count(rebin_clamp_count)
     );
 
     filter_top #(.CHANNELS(CHANNELS), .PAD(PAD), .FFT_LOG2(FFT_LOG2)) filter (
@@ -338,7 +378,7 @@ module fbp_core #(
     wire [4:0]  rel_wr_free;
 
     seq_top #(.DET_ROWS(DET_ROWS), .VIEWS(VIEWS), .CHANNELS(CHANNELS), .PAD(PAD),
-              .IMAGE(IMAGE), .AREAS(AREAS)) sequencer (
+              .IMAGE(IMAGE), .AREAS(AREAS), .FANBEAM(FANBEAM)) sequencer (
         .clk(proc_clk), .rst(proc_rst),
         .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_data(hdr_data),
         .hdr_accept(hdr_accept), .hdr_tag(hdr_tag),
@@ -367,8 +407,19 @@ module fbp_core #(
         .sat_valid(sat_valid), .sat_row(sat_row), .sat_flag(sat_flag), .sat_counts(sat_counts),
         .slice_valid(slice_valid), .slice_rotation(slice_rotation), .slice_row(slice_row),
         .slice_clamps(slice_clamps), .cmd_filter_clamp(cmd_filter_clamp),
-        .reg_stb(proc_reg_stb), .reg_we(proc_reg_we), .reg_addr(proc_reg_addr), .reg_wdata(proc_reg_wdata),
-        .reg_ack(proc_reg_ack), .reg_rdata(proc_reg_rdata), .reg_err(proc_reg_err)
+        .reg_stb(seq_reg_stb), .reg_we(proc_reg_we), .reg_addr(proc_reg_addr), .reg_wdata(proc_reg_wdata),
+        .reg_ack(seq_reg_ack), .reg_rdata(seq_reg_rdata), .reg_err(seq_reg_err),
+        .fan_mode(fan_mode), .tables_ready(tables_ready), .pipeline_stopped(pipeline_stopped),
+        .par_valid(par_valid), .par_ready(par_ready), .par_data(par_data),
+        .par_accept(par_accept), .par_tag(par_tag), .slot_bad(slot_bad),
+        .rot_start(rot_start), .rot_base(rot_base), .rot_start_number(rot_start_number), .rot_drop(rot_drop),
+        .rot_done(rot_done), .rot_done_number(rot_done_number),
+        .rot_overwrite(rot_overwrite), .rot_overwrite_number(rot_overwrite_number),
+        .late_error(late_error),
+        .fan_clamp_valid(fan_clamp_valid), .fan_clamp_count(fan_clamp_count),
+        .rebin_clamp_valid(rebin_clamp_valid), .rebin_clamp_slot(rebin_clamp_slot),
+        .rebin_clamp_row(rebin_clamp_row), .rebin_clamp_count(rebin_clamp_count),
+        .sat_rebin(sat_rebin)
     );
 
     // A memory reset closes the segment crossing, and the backprojector is
@@ -505,6 +556,172 @@ module fbp_core #(
     );
 
     // ------------------------------------------------------------------
+    // fan-beam upgrade: the rebinning unit's registers, the fan-row writer,
+    // the rebinning unit and their crossings, absent from the shipping image
+
+    wire        fan_mem_valid, fan_mem_ready, fanrep_valid;
+    wire [35:0] fan_mem_data;
+    wire [7:0]  fanrep_tag;
+    wire        gq_mem_valid, gq_mem_ready, gr_mem_valid, gr_mem_ready;
+    wire [35:0] gq_mem_data, gr_mem_data;
+
+    generate
+        if (FANBEAM != 0) begin : fanbeam
+            // the rebinning unit answers 0x02030 to 0x0203F and its arrays
+            wire rebin_sel = proc_reg_addr[19:4] == 16'h0203 || proc_reg_addr[19:14] == 6'b010000;
+            wire        rebin_reg_ack, rebin_reg_err;
+            wire [31:0] rebin_reg_rdata;
+
+            assign seq_reg_stb    = proc_reg_stb & ~rebin_sel;
+            assign proc_reg_ack   = seq_reg_ack | rebin_reg_ack;
+            assign proc_reg_err   = seq_reg_ack & seq_reg_err | rebin_reg_ack & rebin_reg_err;
+            assign proc_reg_rdata = ({32{seq_reg_ack}} & seq_reg_rdata) | ({32{rebin_reg_ack}} & rebin_reg_rdata);
+
+            wire        gq_valid, gq_ready;
+            wire [35:0] gq_data;
+            wire        last_view_written;
+            wire [31:0] fan_written, fan_writing;
+            wire        gr_gate_valid, gr_gate_ready, gr_wr_open, gr_rd_valid, gr_rd_ready, gr_rd_open;
+            wire [35:0] gr_gate_data, gr_rd_data;
+            wire [9:0]  gr_wr_free;
+
+            rebin_top #(.VIEWS(VIEWS), .CHANNELS(CHANNELS), .DET_ROWS(DET_ROWS), .RING_VIEWS(RING_VIEWS),
+                        .FILTER_TIME(FILTER_TIME), .LATE_BOUND(LATE_BOUND)) rebin (
+                .clk(proc_clk), .rst(proc_rst),
+                .reg_stb(proc_reg_stb & rebin_sel), .reg_we(proc_reg_we), .reg_addr(proc_reg_addr),
+                .reg_wdata(proc_reg_wdata), .reg_ack(rebin_reg_ack), .reg_rdata(rebin_reg_rdata),
+                .reg_err(rebin_reg_err),
+                .stopped(pipeline_stopped), .generation(generation), .sat_rebin(sat_rebin),
+                .tables_ready(tables_ready), .fan_mode(fan_mode),
+                .rot_start(rot_start), .rot_base(rot_base), .rot_number(rot_start_number), .rot_drop(rot_drop),
+                .rot_done(rot_done), .rot_done_number(rot_done_number),
+                .rot_overwrite(rot_overwrite), .rot_overwrite_number(rot_overwrite_number),
+                .late_error(late_error), .last_view_written(last_view_written),
+                .fan_written(fan_written), .fan_writing(fan_writing),
+                .gat_req_valid(gq_valid), .gat_req_ready(gq_ready), .gat_req_data(gq_data),
+                .gat_rsp_valid(gr_rd_valid), .gat_rsp_ready(gr_rd_ready), .gat_rsp_data(gr_rd_data),
+                .out_valid(rb_valid), .out_ready(rb_ready), .out_sample(rb_sample), .out_first(rb_first),
+                .out_last(rb_last), .out_clip(rb_clip), .out_view(rb_view), .out_det(rb_det),
+                .out_rotation(rb_rotation)
+            );
+
+            // fan rows to the memory side and their write reports back
+            wire        fan_valid, fan_ready, fan_gate_valid, fan_gate_ready, fan_wr_open;
+            wire [35:0] fan_data, fan_gate_data;
+            wire [9:0]  fan_wr_free;
+            wire        fanrep_rd_valid, fanrep_rd_open, fanrep_wr_ready, fanrep_wr_open;
+            wire [7:0]  fanrep_rd_data;
+            wire [4:0]  fanrep_wr_free;
+            wire        fan_rd_open;
+
+            fan_writer #(.DET_ROWS(DET_ROWS), .CHANNELS(CHANNELS), .RING_VIEWS(RING_VIEWS)) fan_rows (
+                .clk(proc_clk), .rst(proc_rst),
+                .row_valid(fan_row_valid), .row_ready(fan_row_ready), .row_position(fan_row_position),
+                .row_det(fan_row_det), .row_last(fan_row_last), .sample_valid(fan_sample_valid), .sample(fan_sample),
+                .fan_valid(fan_valid), .fan_ready(fan_ready), .fan_data(fan_data),
+                .fan_free(fan_wr_free), .fan_open(fan_wr_open),
+                .rep_valid(fanrep_rd_valid), .rep_tag(fanrep_rd_data), .rep_open(fanrep_rd_open),
+                .fan_written(fan_written), .fan_writing(fan_writing),
+                .last_view_written(last_view_written)
+            );
+
+            xing_start_gate fan_gate (
+                .clk(proc_clk), .rst(proc_rst), .open(fan_wr_open),
+                .in_valid(fan_valid), .in_ready(fan_ready), .in_data(fan_data),
+                .out_valid(fan_gate_valid), .out_ready(fan_gate_ready), .out_data(fan_gate_data)
+            );
+
+            // one whole fan row (391 entries at full size) every 28.9 us,
+            // the memory side staging two more
+            cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) fan_xing (
+                .wr_clk(proc_clk), .wr_rst(proc_rst),
+                .wr_valid(fan_gate_valid), .wr_ready(fan_gate_ready), .wr_data(fan_gate_data),
+                .wr_free(fan_wr_free), .wr_open(fan_wr_open),
+                .rd_clk(mem_clk), .rd_rst(mem_rst),
+                .rd_valid(fan_mem_valid), .rd_ready(fan_mem_ready), .rd_data(fan_mem_data), .rd_open(fan_rd_open)
+            );
+
+            cdc_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) fan_report_xing (
+                .wr_clk(mem_clk), .wr_rst(mem_rst),
+                .wr_valid(fanrep_valid), .wr_ready(fanrep_wr_ready), .wr_data(fanrep_tag),
+                .wr_free(fanrep_wr_free), .wr_open(fanrep_wr_open),
+                .rd_clk(proc_clk), .rd_rst(proc_rst),
+                .rd_valid(fanrep_rd_valid), .rd_ready(1'b1), .rd_data(fanrep_rd_data), .rd_open(fanrep_rd_open)
+            );
+
+            // gather requests, one access of up to 16 runs and its START
+            wire        gq_gate_valid, gq_gate_ready, gq_wr_open, gq_rd_open;
+            wire [35:0] gq_gate_data;
+            wire [5:0]  gq_wr_free;
+
+            xing_start_gate gather_request_gate (
+                .clk(proc_clk), .rst(proc_rst), .open(gq_wr_open),
+                .in_valid(gq_valid), .in_ready(gq_ready), .in_data(gq_data),
+                .out_valid(gq_gate_valid), .out_ready(gq_gate_ready), .out_data(gq_gate_data)
+            );
+
+            cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(5)) gather_request_xing (
+                .wr_clk(proc_clk), .wr_rst(proc_rst),
+                .wr_valid(gq_gate_valid), .wr_ready(gq_gate_ready), .wr_data(gq_gate_data),
+                .wr_free(gq_wr_free), .wr_open(gq_wr_open),
+                .rd_clk(mem_clk), .rd_rst(mem_rst),
+                .rd_valid(gq_mem_valid), .rd_ready(gq_mem_ready), .rd_data(gq_mem_data), .rd_open(gq_rd_open)
+            );
+
+            // gather responses: an access is a START and at most 512 words
+            xing_start_gate gather_response_gate (
+                .clk(mem_clk), .rst(mem_rst), .open(gr_wr_open),
+                .in_valid(gr_mem_valid), .in_ready(gr_mem_ready), .in_data(gr_mem_data),
+                .out_valid(gr_gate_valid), .out_ready(gr_gate_ready), .out_data(gr_gate_data)
+            );
+
+            cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) gather_response_xing (
+                .wr_clk(mem_clk), .wr_rst(mem_rst),
+                .wr_valid(gr_gate_valid), .wr_ready(gr_gate_ready), .wr_data(gr_gate_data),
+                .wr_free(gr_wr_free), .wr_open(gr_wr_open),
+                .rd_clk(proc_clk), .rd_rst(proc_rst),
+                .rd_valid(gr_rd_valid), .rd_ready(gr_rd_ready), .rd_data(gr_rd_data), .rd_open(gr_rd_open)
+            );
+
+            wire unused_fan = &{1'b0, fan_rd_open, fanrep_wr_ready, fanrep_wr_open, fanrep_wr_free,
+                                gq_wr_free, gq_rd_open, gr_wr_free, gr_rd_open};
+        end else begin : shipping
+            assign seq_reg_stb = proc_reg_stb;
+            assign proc_reg_ack = seq_reg_ack;
+            assign proc_reg_err = seq_reg_err;
+            assign proc_reg_rdata = seq_reg_rdata;
+            assign fan_mode = 1'b0;
+            assign tables_ready = 1'b0;
+            assign fan_row_ready = 1'b0;
+            assign rb_valid = 1'b0;
+            assign rb_sample = 16'd0;
+            assign rb_first = 1'b0;
+            assign rb_last = 1'b0;
+            assign rb_clip = 1'b0;
+            assign rb_view = 10'd0;
+            assign rb_det = 4'd0;
+            assign rb_rotation = 16'd0;
+            assign rot_done = 1'b0;
+            assign rot_done_number = 16'd0;
+            assign rot_overwrite = 1'b0;
+            assign rot_overwrite_number = 16'd0;
+            assign fan_mem_valid = 1'b0;
+            assign fan_mem_data = 36'd0;
+            assign gq_mem_valid = 1'b0;
+            assign gq_mem_data = 36'd0;
+            assign gr_mem_ready = 1'b0;
+
+            wire unused_fan = &{1'b0, pipeline_stopped, fan_row_valid, sat_rebin, fan_row_position, fan_row_det,
+                                fan_row_last, fan_clamp_valid, fan_clamp_count, rebin_clamp_valid,
+                                rebin_clamp_slot, rebin_clamp_row, rebin_clamp_count,
+                                fan_sample_valid, fan_sample, rb_ready, rot_start, rot_base,
+                                rot_start_number, rot_drop, late_error,
+                                fan_mem_ready, fanrep_valid, fanrep_tag, gq_mem_ready, gr_mem_valid,
+                                gr_mem_data};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
     // memory
 
 
@@ -535,7 +752,7 @@ module fbp_core #(
         .out_valid(im_mem_valid), .out_ready(im_mem_ready), .out_data(im_mem_data)
     );
 
-    mem_top #(.FAST_SIM(FAST_SIM)) memory (
+    mem_top #(.FAST_SIM(FAST_SIM), .FANBEAM(FANBEAM)) memory (
         .clk(mem_clk), .rst(mem_rst),
         .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
@@ -549,9 +766,10 @@ module fbp_core #(
         .imgdone_valid(imgdone_valid), .imgdone_data(imgdone_data),
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
         .rd_req_count(rd_req_count), .rd_data_valid(rd_data_valid), .rd_data(rd_data),
-        .fan_valid(1'b0), .fan_ready(), .fan_data(36'd0), .fanrep_valid(), .fanrep_tag(),
-        .gat_req_valid(1'b0), .gat_req_ready(), .gat_req_data(36'd0),
-        .gat_rsp_valid(), .gat_rsp_ready(1'b0), .gat_rsp_data(),
+        .fan_valid(fan_mem_valid), .fan_ready(fan_mem_ready), .fan_data(fan_mem_data),
+        .fanrep_valid(fanrep_valid), .fanrep_tag(fanrep_tag),
+        .gat_req_valid(gq_mem_valid), .gat_req_ready(gq_mem_ready), .gat_req_data(gq_mem_data),
+        .gat_rsp_valid(gr_mem_valid), .gat_rsp_ready(gr_mem_ready), .gat_rsp_data(gr_mem_data),
         .reg_stb(mem_reg_stb), .reg_we(mem_reg_we), .reg_addr(mem_reg_addr), .reg_wdata(mem_reg_wdata),
         .reg_ack(mem_reg_ack), .reg_rdata(mem_reg_rdata), .reg_err(mem_reg_err)
     );
@@ -559,7 +777,7 @@ module fbp_core #(
     // ------------------------------------------------------------------
     // network
 
-    net_top #(.IMAGE(IMAGE), .FAST_SIM(FAST_SIM)) network (
+    net_top #(.IMAGE(IMAGE), .FAST_SIM(FAST_SIM), .FANBEAM(FANBEAM)) network (
         .clk(mem_clk), .rst(net_rst),
         .rx_clk(eth_rx_clk), .rx_rst(eth_rx_rst),
         .rgmii_rxd_ddr(rgmii_rxd_ddr), .rgmii_txd_ddr(rgmii_txd_ddr),

@@ -16,7 +16,11 @@ module fbp_top #(
     parameter IMAGE    = 512,
     parameter BLOCK    = 128,
     parameter AREAS    = 33,
-    parameter FAST_SIM = 0
+    parameter FAST_SIM = 0,
+    parameter FANBEAM  = 0,
+    parameter RING_VIEWS  = 384,
+    parameter FILTER_TIME = 1419,
+    parameter LATE_BOUND  = 97280
 ) (
     input  wire        clk_25m,
     input  wire        rst_n,
@@ -150,7 +154,8 @@ module fbp_top #(
 
     fbp_core #(.DET_ROWS(DET_ROWS), .VIEWS(VIEWS), .CHANNELS(CHANNELS), .PAD(PAD),
                .FFT_LOG2(FFT_LOG2), .IMAGE(IMAGE), .BLOCK(BLOCK), .AREAS(AREAS),
-               .FAST_SIM(FAST_SIM)) core (
+               .FAST_SIM(FAST_SIM), .FANBEAM(FANBEAM), .RING_VIEWS(RING_VIEWS),
+               .FILTER_TIME(FILTER_TIME), .LATE_BOUND(LATE_BOUND)) core (
         .proc_clk(proc_clk), .proc_rst(proc_rst), .mem_clk(mem_clk), .mem_rst(mem_rst),
         .net_rst(net_rst), .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst),
         .link_clk(link_clk), .link_rst(link_rst), .flash_rst(flash_rst), .rst_req(rst_req),

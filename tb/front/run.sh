@@ -77,7 +77,7 @@ plant no_lone_on_event "& (~lw_open | take & word_type == T_EVENT & (lw_data[0] 
 # truncating instead of rounding
 plant no_rounding "wire signed [33:0] rounded = (product + 34'sd8192) >>> 14;" "wire signed [33:0] rounded = product >>> 14;"
 # a short row b is not padded, so the filter never gets its pair
-plant no_padding "fstate <= mode == M_B & channel != CHANNELS ? F_PAD : F_IDLE;
+plant no_padding "fstate <= (mode == M_B | fan & mode == M_FAN) & channel != CHANNELS ? F_PAD : F_IDLE;
                         end
                     end" "fstate <= F_IDLE;
                         end
@@ -86,7 +86,9 @@ plant no_padding "fstate <= mode == M_B & channel != CHANNELS ? F_PAD : F_IDLE;
 plant length_ignored "row_end_status <= {lw_data[1] & ~too_long & channel == CHANNELS, lw_data[0]};" \
     "row_end_status <= {lw_data[1], lw_data[0]};"
 # a pair starts while the lone row is still being sent
-plant pair_beside_lone "if (sender_idle & ~b_busy & flt_ready) begin" "if (~b_busy & flt_ready) begin"
+plant pair_beside_lone "end else if (a_partner) begin
+                        if (sender_idle & ~b_busy & flt_ready) begin" "end else if (a_partner) begin
+                        if (~b_busy & flt_ready) begin"
 # a pair starts while the lone row's last samples are still on their way
 plant no_sender_tail "wire sender_idle = sstate == S_IDLE & ~sender_tail;" "wire sender_idle = sstate == S_IDLE;"
 # Holding b_busy low is not planted. Even without the flag no lone row can

@@ -64,7 +64,14 @@ module tb_front;
         .flt_start(flt_start), .flt_tag_a(flt_tag_a), .flt_tag_b(flt_tag_b), .flt_b_valid(flt_b_valid),
         .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),
         .flt_row_a(flt_row_a), .flt_row_b(flt_row_b), .flt_clip_a(flt_clip_a), .flt_clip_b(flt_clip_b),
-        .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_data(tbl_data)
+        .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_data(tbl_data),
+        .fan_mode(1'b0), .fan_row_valid(), .fan_row_ready(1'b0), .fan_row_position(), .fan_row_det(),
+        .fan_row_last(), .fan_sample_valid(), .fan_sample(),
+        .rb_valid(1'b0), .rb_ready(), .rb_sample(16'd0), .rb_first(1'b0), .rb_last(1'b0), .rb_clip(1'b0),
+        .rb_view(10'd0), .rb_det(4'd0), .rb_rotation(16'd0),
+        .par_valid(), .par_ready(1'b0), .par_data(), .par_accept(1'b0), .par_tag(32'd0), .slot_bad(4'd0),
+        .fan_clamp_valid(), .fan_clamp_count(), .rebin_clamp_valid(), .rebin_clamp_slot(),
+        .rebin_clamp_row(), .rebin_clamp_count()
     );
 
     // ------------------------------------------------------------------

@@ -99,6 +99,18 @@ module tb_rebin;
     wire [3:0]  out_det;
     wire [15:0] out_rotation;
 
+    // The sequencer's part: its segment generation steps in the first cycle
+    // after each processing reset, and its SAT_REBIN holds the clamps of the
+    // last rotation done, which the unit answers on the register bus.
+    reg  [3:0]  seq_generation = 4'd0;
+    reg         rst_q = 1'b1;
+    reg  [31:0] sat_rebin = 32'd0;
+    always @(posedge clk) begin
+        rst_q <= rst;
+        if (rst_q & ~rst)
+            seq_generation <= seq_generation + 1'b1;
+    end
+
     rebin_top #(
         .VIEWS(VIEWS), .CHANNELS(CHANNELS), .DET_ROWS(DET_ROWS), .RING_VIEWS(RING),
         .RING_BASE_PAGE(BASE_PAGE), .FILTER_TIME(`BENCH_FILTER_TIME), .LATE_BOUND(`BENCH_LATE_BOUND)
@@ -107,6 +119,7 @@ module tb_rebin;
         .reg_stb(reg_stb), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_err(reg_err),
         .stopped(stopped), .tables_ready(tables_ready), .fan_mode(fan_mode),
+        .generation(seq_generation), .sat_rebin(sat_rebin),
         .rot_start(rot_start), .rot_base(rot_base), .rot_number(rot_number), .rot_drop(rot_drop),
         .rot_done(rot_done), .rot_done_number(rot_done_number),
         .rot_overwrite(rot_overwrite), .rot_overwrite_number(rot_overwrite_number),
@@ -548,6 +561,7 @@ module tb_rebin;
                 else begin
                     done_seen[rot_done_number] = 1;
                     last_done = rot_done_number;
+                    sat_rebin <= clip_count[rot_done_number];
                 end
             end
             if (rot_overwrite) begin

@@ -78,9 +78,19 @@ plant lost_rows_ready \
 plant lost_row_kept_good "        if (wr_lost)
             bad_set[wr_slot] = 1'b1;" ""
 # a link error drops the received rotation that is still being written
-plant link_error_hits_received "        if ((link_drop | ~run) & fill_valid & ~recv_set)
-            bad_set[fill] = 1'b1;" "        if ((link_drop | ~run) & fill_valid & ~recv_set)
-            bad_set[fill] = 1'b1;
+plant link_error_hits_received "        if ((link_drop | ~run) & fill_valid & ~recv_set) begin
+            if (fill_done) begin
+                late_now = late_now | link_drop;
+                fill_stop = 1'b1;
+            end else
+                bad_set[fill] = 1'b1;
+        end" "        if ((link_drop | ~run) & fill_valid & ~recv_set) begin
+            if (fill_done) begin
+                late_now = late_now | link_drop;
+                fill_stop = 1'b1;
+            end else
+                bad_set[fill] = 1'b1;
+        end
         if (link_drop)
             for (n3 = 0; n3 < SLOTS; n3 = n3 + 1)
                 if (rot_state[n3] == RECV)
@@ -96,7 +106,8 @@ plant memory_close_keeps_slots "if (mem_fall & rot_state[n3] != FREE)" "if (mem_
 plant written_full_early "written_full[n12] <= rot_written[n12] == ROT_ROWS - 1;" \
     "written_full[n12] <= rot_written[n12] == ROT_ROWS - 2;"
 # no overrun check on free areas
-plant no_area_check "if (run & free_slot_found & free_count >= DET_ROWS) begin" "if (run & free_slot_found) begin"
+plant no_area_check "wire admit_ok = run & free_slot_found & free_count >= DET_ROWS & (~fan | rebin_room);" \
+    "wire admit_ok = run & free_slot_found & (~fan | rebin_room);"
 # table writes accepted while running
 plant tables_while_running "reg_err <= ~stopped;" "reg_err <= 1'b0;"
 # row room margin too small for the three words the registered compare misses,

@@ -113,7 +113,14 @@ module tb_seq;
         .slice_valid(1'b0), .slice_rotation(16'd0), .slice_row(4'd0), .slice_clamps(20'd0),
         .cmd_filter_clamp(),
         .reg_stb(reg_stb), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
-        .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_err(reg_err)
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_err(reg_err),
+        .fan_mode(1'b0), .tables_ready(1'b0), .pipeline_stopped(),
+        .par_valid(1'b0), .par_ready(), .par_data(32'd0), .par_accept(), .par_tag(), .slot_bad(),
+        .rot_start(), .rot_base(), .rot_start_number(), .rot_drop(),
+        .rot_done(1'b0), .rot_done_number(16'd0), .rot_overwrite(1'b0), .rot_overwrite_number(16'd0),
+        .late_error(),
+        .fan_clamp_valid(1'b0), .fan_clamp_count(11'd0), .rebin_clamp_valid(1'b0), .rebin_clamp_slot(2'd0),
+        .rebin_clamp_row(4'd0), .rebin_clamp_count(11'd0), .sat_rebin()
     );
 
     // ------------------------------------------------------------------

@@ -13,7 +13,11 @@
 #        one:CASE:SCENARIO[:PLUSARGS]  a single run, for debugging
 # Exits nonzero when any scenario fails or cannot run. CASES (default
 # tests/cases) and DUT (default every file of rtl/) may be set to bring the
-# bench up on other cases or on a partial design.
+# bench up on other cases or on a partial design. A fan-beam case always
+# builds the fan-beam upgrade, and ci and coverage run its three scenarios
+# beside the shipping ones, the normal one on the case FAN_CASE (default
+# fan_mid). IMAGE=fanbeam builds the upgrade for every case, so that the
+# shipping scenarios run on it in parallel mode.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(mkdir -p "$1" && cd "$1" && pwd)
@@ -28,7 +32,15 @@ run_timeout=${RUN_TIMEOUT:-600}
 cases=${CASES:-$root/tests/cases}
 rtl=${DUT:-$(ls "$root"/rtl/common/*.v "$root"/rtl/link/*.v "$root"/rtl/front/*.v "$root"/rtl/filter/*.v \
          "$root"/rtl/bp/*.v "$root"/rtl/mem/*.v "$root"/rtl/net/*.v "$root"/rtl/seq/*.v \
-         "$root"/rtl/flash/*.v "$root"/rtl/top/*.v 2> /dev/null)}
+         "$root"/rtl/flash/*.v "$root"/rtl/top/*.v "$root"/rtl/fan/*.v "$root"/rtl/rebin/*.v 2> /dev/null)}
+image=${IMAGE:-shipping}
+fan_case=${FAN_CASE:-fan_mid}
+image_define=""
+case "$image" in
+    shipping) ;;
+    fanbeam) image_define="-DTB_FANBEAM" ;;
+    *) echo "run.sh: unknown IMAGE $image"; exit 2 ;;
+esac
 includes=""
 for dir in "$root"/rtl/*/; do
     includes="$includes -I$dir"
@@ -38,6 +50,8 @@ bench="$root/tb/top/tb_top.v $root/tb/top/link_tx.v $root/tb/top/sdram_model.v $
 
 # scenario table: name case scenario plusargs, the slowest first
 ci_runs() {
+    echo "fan_normal         $fan_case  fan_normal"
+    echo "fan_saturation     fan_mid_sat  fan_normal"
     cat <<'EOF'
 saturation_rotations small_sat saturation_rotations +first_correction=7 +first_forward=27 +first_kernel=0 +first_inverse=0 +first_stored=2 +first_scaler=23
 r5_mem_segment     mid         r5_mem_segment
@@ -66,6 +80,7 @@ drift              small       drift           +link_ppm=60 +link_drift_ppm=100 
 s4_late_error      small       s4_late_error
 session            small       session
 flash              small       flash
+fan_refused        fan_mid_wide fan_refused
 EOF
 }
 
@@ -83,11 +98,11 @@ build_case() {
         return 1
     fi
     if [ "$sim" = icarus ]; then
-        iverilog -g2005 -o "$out/sim.vvp" -s tb_top $includes -I"$case_dir" \
+        iverilog -g2005 -o "$out/sim.vvp" -s tb_top $image_define $includes -I"$case_dir" \
             $bench $models $rtl > "$out/build.log" 2>&1
     else
         verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-            --top-module tb_top $includes -I"$case_dir" $extra \
+            --top-module tb_top $image_define $includes -I"$case_dir" $extra \
             --Mdir "$out/obj" -o sim $bench $models $rtl > "$out/build.log" 2>&1
     fi
 }
@@ -144,7 +159,7 @@ build_cases() {
                 tail -n 5 "$build/$sim-$case_name/build.log"
             fi
         ) &
-        while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do sleep 1; done
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
     done
     wait
 }
@@ -154,7 +169,7 @@ run_table() {
     while read -r name case_name scenario args; do
         [ -z "$name" ] && continue
         run_one "$name" "$case_name" "$scenario" "$sim" $args &
-        while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do sleep 1; done
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
     done
     wait
 }
@@ -163,7 +178,7 @@ case "$mode" in
     ci|coverage)
         extra=""
         [ "$mode" = coverage ] && extra="--coverage-line"
-        build_cases verilator "$extra" small small_drop mid row768 small_sat
+        build_cases verilator "$extra" $fan_case fan_mid_sat small small_drop mid row768 small_sat fan_mid_wide
         ci_runs | run_table verilator
         if [ "$mode" = coverage ]; then
             find "$build/run" -name coverage.dat > "$build/coverage_files.txt"

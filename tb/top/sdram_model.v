@@ -14,9 +14,11 @@
 // written since the last initialisation (mode register set). And for the
 // slice areas (page AREA_PAGES a + v holds view v of area a, with
 // AREA_PAGES equal to the views of a rotation) a page must have
-// been written no earlier than page 720 a of the same area, because rows
-// are written view by view, so a page older than the area's view 0 still
-// holds the previous rotation (the R6 property).
+// been written no earlier than page 720 a + first_view of the same area,
+// because rows are written in one order every rotation, so a page older than
+// the area's first view still holds the previous rotation (the R6
+// property). The first view is 0, or in fan-beam mode that of the
+// schedule's first entry, which the bench sets.
 module sdram_model #(
     parameter integer POOL_PAGES  = 4096,
     parameter integer AREA_PAGES  = 720,
@@ -51,6 +53,8 @@ module sdram_model #(
     inout  [31:0] dq
 );
     localparam RING_FIRST = 23760;
+    integer first_view;
+    initial first_view = 0;
     localparam NONE = 16'hFFFF;
     localparam EPS = 0.001;
 
@@ -220,11 +224,11 @@ module sdram_model #(
                 unwritten_reads = unwritten_reads + 1;
             if (page < RING_FIRST) begin
                 area_reads = area_reads + 1;
-                view_zero = (page / AREA_PAGES) * AREA_PAGES;
+                view_zero = (page / AREA_PAGES) * AREA_PAGES + first_view;
                 if (page_written[page] < page_written[view_zero]) begin
-                    $display("FATAL sdram_model: R6: page %0d (area %0d view %0d) written at %0.1f ns, before the area's view 0 at %0.1f ns",
+                    $display("FATAL sdram_model: R6: page %0d (area %0d view %0d) written at %0.1f ns, before the area's view %0d at %0.1f ns",
                              page, page / AREA_PAGES, page % AREA_PAGES,
-                             page_written[page], page_written[view_zero]);
+                             page_written[page], first_view, page_written[view_zero]);
                     fail("R6: slice area page read before it was written in this rotation");
                 end
             end

@@ -16,6 +16,39 @@
 `endif
 `endif
 
+// The image is the shipping one unless TB_FANBEAM is defined or the case
+// is a fan-beam case, whose frames are fan rows and whose registers load
+// the rebinning unit's arrays as well.
+`ifdef CASE_FANBEAM
+`define TB_FAN_CASE 1
+`define TB_IMAGE_FAN 1
+`define TB_RING_VIEWS `CASE_RING_VIEWS
+`define TB_FILTER_TIME `CASE_FILTER_TIME
+`define TB_LATE_BOUND `CASE_LATE_BOUND
+`define TB_FRAME_PERIOD `CASE_FRAME_PERIOD
+`define TB_CROSS_CODE `CASE_CROSS_CODE
+`define TB_CROSS_ENTRY `CASE_CROSS_ENTRY
+`else
+`define TB_FAN_CASE 0
+`define TB_RING_VIEWS 384
+`define TB_FILTER_TIME 1419
+`define TB_LATE_BOUND 97280
+`define TB_FRAME_PERIOD 0
+`define TB_CROSS_CODE 0
+`define TB_CROSS_ENTRY 0
+`ifdef TB_FANBEAM
+`define TB_IMAGE_FAN 1
+`else
+`define TB_IMAGE_FAN 0
+`endif
+`endif
+
+`ifdef CASE_SAT_REBIN
+`define TB_SAT_REBIN `CASE_SAT_REBIN
+`else
+`define TB_SAT_REBIN 0
+`endif
+
 `ifdef CASE_CORRUPT_FRAME
 `define TB_CORRUPT_FRAME `CASE_CORRUPT_FRAME
 `else
@@ -38,7 +71,12 @@ module tb_top #(
     parameter FRAMES    = `CASE_FRAMES,
     parameter IMAGES    = `CASE_IMAGES,
     parameter REGS      = `CASE_REGS,
-    parameter CORRUPT_FRAME = `TB_CORRUPT_FRAME
+    parameter CORRUPT_FRAME = `TB_CORRUPT_FRAME,
+    parameter FANBEAM   = `TB_IMAGE_FAN,
+    parameter FAN_CASE  = `TB_FAN_CASE,
+    parameter RING_VIEWS = `TB_RING_VIEWS,
+    parameter FILTER_TIME = `TB_FILTER_TIME,
+    parameter LATE_BOUND = `TB_LATE_BOUND
 );
     localparam FRAME_WORDS = CHANNELS + 6;
 
@@ -50,7 +88,11 @@ module tb_top #(
     localparam NOMINAL_PERIOD = (5787 << FFT_LOG2) / 1024 + 1;
     localparam MINIMUM_PERIOD = (4010 << FFT_LOG2) / 1024 + 40;
     localparam RING_PAGES = (IMAGE * IMAGE / 2 + 511) / 512;
-    localparam POOL_PAGES = 33 * VIEWS + 16 * RING_PAGES + 64;
+    localparam FAN_RING_PAGES = FANBEAM ? DET_ROWS * ((CHANNELS + 127) / 128) * RING_VIEWS / 8 : 0;
+    localparam POOL_PAGES = 33 * VIEWS + 16 * RING_PAGES + FAN_RING_PAGES + 64;
+    // a fan-beam case gives its frame spacing in link_clk cycles, and its
+    // FILTER_TIME holds only at that spacing or wider
+    localparam FAN_PERIOD = `TB_FRAME_PERIOD;
     localparam [31:0] NONE = 32'hFFFF_FFFF;
 
     // ------------------------------------------------------------------
@@ -94,7 +136,8 @@ module tb_top #(
 `ifndef TB_NETLIST
     #(
         .DET_ROWS(DET_ROWS), .VIEWS(VIEWS), .CHANNELS(CHANNELS), .PAD(PAD),
-        .FFT_LOG2(FFT_LOG2), .IMAGE(IMAGE), .BLOCK(BLOCK), .AREAS(33), .FAST_SIM(1)
+        .FFT_LOG2(FFT_LOG2), .IMAGE(IMAGE), .BLOCK(BLOCK), .AREAS(33), .FAST_SIM(1),
+        .FANBEAM(FANBEAM), .RING_VIEWS(RING_VIEWS), .FILTER_TIME(FILTER_TIME), .LATE_BOUND(LATE_BOUND)
     )
 `endif
     dut (
@@ -1829,6 +1872,116 @@ module tb_top #(
     endtask
 
     // ------------------------------------------------------------------
+    // fan-beam cases
+
+    // Each array is checked after the whole case is loaded, the run lists
+    // and pair tables before the schedule, whose window rule needs both run
+    // lists, and the cross check last.
+    reg [2:0]  fan_checks [0:5];
+    integer    check_index, polls;
+    reg [31:0] rebin_status;
+
+    task fan_table_checks;
+        begin
+            fan_checks[0] = 3'd2;
+            fan_checks[1] = 3'd3;
+            fan_checks[2] = 3'd4;
+            fan_checks[3] = 3'd5;
+            fan_checks[4] = 3'd1;
+            fan_checks[5] = 3'd7;
+            for (check_index = 0; check_index < 6; check_index = check_index + 1) begin
+                expect_write(20'h02034, {29'd0, fan_checks[check_index]});
+                rebin_status = 32'd1;
+                for (polls = 0; polls < 200 && rebin_status[0]; polls = polls + 1)
+                    reg_read(20'h02035, rebin_status, status);
+                if (rebin_status[0])
+                    fail("a table check did not finish");
+            end
+            $display("tb_top: REBIN_STATUS %h after the table checks", rebin_status);
+            if (`TB_CROSS_CODE == 0 && rebin_status[6:1] != 6'h3F)
+                fail("the case's fan-beam tables did not pass their checks");
+            if (`TB_CROSS_CODE != 0 && (rebin_status[6:1] != 6'h1F || rebin_status[15:8] != `TB_CROSS_CODE
+                                        || rebin_status[31:16] != `TB_CROSS_ENTRY))
+                fail("the cross check did not refuse the case's tables with the model's code and entry");
+        end
+    endtask
+
+    task fan_bring_up;
+        begin
+            if (!FAN_CASE || !FANBEAM) begin
+                fail("the scenario needs a fan-beam case and the fan-beam image");
+                finish;
+            end
+            power_up;
+            host_setup;
+            load_case_registers(1'b1);
+            fan_table_checks;
+            expect_write(20'h02030, 32'h1);
+            expect_write(20'h02000, 32'h1);
+        end
+    endtask
+
+    // fan-beam counters after the case: nothing dropped, late or clamped
+    // beyond the model's count, and every parallel view produced
+    task check_fan_counters(input integer passes);
+        begin
+            reg_read(20'h02037, value, status);
+            if (value != passes * ROTATIONS * VIEWS) begin
+                $display("ERROR tb_top: PARALLEL_VIEWS reads %0d, expected %0d", value, passes * ROTATIONS * VIEWS);
+                fail("PARALLEL_VIEWS differs from the views sent");
+            end
+            reg_read(20'h02039, value, status);
+            if (value != 0)
+                fail("RING_OVERWRITES counted a rotation");
+            reg_read(20'h0203A, value, status);
+            if (value != 0)
+                fail("FAN_LATE_ERRORS counted an error");
+            reg_read(20'h0203B, value, status);
+            if (value != `TB_SAT_REBIN) begin
+                $display("ERROR tb_top: SAT_REBIN reads %0d, the model gives %0d", value, `TB_SAT_REBIN);
+                fail("SAT_REBIN differs from the model");
+            end
+            reg_read(20'h02016, value, status);
+            if (value != 0)
+                fail("a rotation was dropped");
+            reg_read(20'h0203C, value, status);
+            $display("tb_top: LAST_VIEW_DELAY %0d cycles", value);
+        end
+    endtask
+
+    // tables that the cross check refuses: MODE stays parallel
+    task scenario_fan_refused;
+        begin
+            if (!FAN_CASE || !FANBEAM || `TB_CROSS_CODE == 0) begin
+                fail("the scenario needs a refused fan-beam case and the fan-beam image");
+                finish;
+            end
+            power_up;
+            host_setup;
+            load_case_registers(1'b1);
+            fan_table_checks;
+            reg_write(20'h02030, 32'h1, status);
+            if (status[31:16] != 16'h0002)
+                fail("MODE was set to fan-beam with refused tables");
+            reg_read(20'h02030, value, status);
+            if (value != 0)
+                fail("MODE reads fan-beam after a refused write");
+        end
+    endtask
+
+    task scenario_fan_normal;
+        begin
+            fan_bring_up;
+            link_row_period = FAN_PERIOD;
+            run_case(0, 4000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+            check_clamp_registers;
+            check_fan_counters(1);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
 
     initial begin
         failed = 1'b0;
@@ -1851,6 +2004,10 @@ module tb_top #(
         $readmemh("regs.hex", case_regs);
         #1;
         host.first_rotation = board.words[1][15:0];
+        // a fan-beam rotation writes its parallel views in schedule order
+        for (n = 0; n < REGS; n = n + 1)
+            if (FAN_CASE && case_regs[2*n] == 32'h40000)
+                memory.first_view = case_regs[2*n + 1][9:0];
         if (!$value$plusargs("scenario=%s", scenario)) scenario = "normal";
         if (!$value$plusargs("name=%s", name)) name = scenario;
         if (!$value$plusargs("row_period=%d", link_row_period)) link_row_period = NOMINAL_PERIOD;
@@ -1889,6 +2046,8 @@ module tb_top #(
             family = 18;
         end
         else if (scenario == "stored_rows") family = 30;
+        else if (scenario == "fan_normal") family = 40;
+        else if (scenario == "fan_refused") family = 41;
         else begin
             fail("unknown scenario");
             finish;
@@ -1922,6 +2081,8 @@ module tb_top #(
     initial begin wait (family == 18); scenario_saturation_rotations; finish; end
     initial begin wait (family == 19); scenario_flash; finish; end
     initial begin wait (family == 30); scenario_stored_rows; finish; end
+    initial begin wait (family == 40); scenario_fan_normal; finish; end
+    initial begin wait (family == 41); scenario_fan_refused; finish; end
 endmodule
 
 `ifdef TB_NETLIST

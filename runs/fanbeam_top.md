@@ -1,0 +1,194 @@
+# Fan-beam upgrade on the current memory and rebinning units
+
+The fan-beam integration was moved onto the memory unit of the main line
+(its fan-row writes and gather access, with the wait bounds of 526, 961
+and 1,789 cycles) and onto the final rebinning unit, which adds the
+generation in gather requests and responses, rule 7 in the pair table's
+own check, rule 8's mirrored entry with bit 15 set, the drop of a lagging
+rotation and the full-size `LATE_BOUND`. The integration's copy of the
+memory unit differed from the main line's in one comment only. Three
+changes of the integration were put back into the final rebinning unit:
+
+* `SAT_REBIN` is kept by the sequencer, which sums the rebinning clamps
+  per rotation slot and moves them with the other `SAT` registers. The
+  unit answers 0x0203B from the sequencer's value, so it reads the clamps
+  of the rotation in `SAT_ROTATION` as the register table of Fan-beam
+  upgrade, Registers gives it. The unit's own count of the last `rot_done`
+  rotation was removed.
+* Gather requests carry the sequencer's segment generation, as Fan-beam
+  upgrade, Memory requires, in place of the unit's own counter.
+* A step of that generation outside the unit's own reset is a memory
+  reset. The unit then abandons both records, the entry being produced,
+  the run pipeline and FIFO, the access being emitted and every half being
+  filled. Without it the unit waits for ever for the words of accesses that
+  the memory reset lost.
+
+The rebinning specification (Rebinning unit) was updated to match, and
+the resource figures there are marked as those of the unit before these
+changes.
+
+## Top-level testbench
+
+The runs used three simulator jobs on the shared machine (load 13 to 16)
+unless the table says otherwise.
+
+| Run | Scenarios | Result | Wall time |
+|---|---|---|---|
+| shipping table, before the unit update | 27 | 27 passed | 1,122 s |
+| shipping and fan-beam table, after the unit update | 30 | 30 passed | 1,156 s |
+| the same, after the fixes below, two jobs beside a proof | 30 | 30 passed | 1,676 s |
+
+The fan-beam scenarios and their own run times (Verilator walltime):
+
+| Scenario | Case | Run |
+|---|---|---|
+| `fan_normal` | fan_mid | 116 s |
+| `fan_saturation` | fan_mid_sat | 72 s |
+| `fan_refused` | fan_mid_wide | 25 s |
+
+Their three case builds ran beside the five shipping ones. From the first
+build to the last took 8.8 minutes, and the runs 10.5 minutes.
+
+    tb_top: REBIN_STATUS 0000007e after the table checks
+    tb_top: clamp counts 0 0 0 0 0 0 of rotation 7, 128 image rows flagged
+    PASS fan_saturation
+
+`LAST_VIEW_DELAY` reads 0 in both fan-beam cases. The bench prints it but
+does not check it. At s = 7 the last entry of the default schedule needs
+fan view 62 and leaves before fan view 63 is written, which the rebinning
+unit reports as a delay of zero, so the reading is expected but the
+register is not tested at the top level.
+
+### Case builds ran one at a time
+
+`tb/top/run.sh` limited its parallel jobs by counting the lines of
+`jobs -r`. Bash prints a job's whole command there, and the subshell that
+builds a case spans five lines, so one running build already counted as
+five and the builds never overlapped. The runs, whose job is one line,
+were not affected. The script now counts process ids (`jobs -rp`). With
+three jobs the eight builds took 8.8 minutes; one at a time the first
+build alone took more than four.
+
+## Shipping image equivalence
+
+`tb/mem/shipping_equiv.sh` proves `mem_top` with `FANBEAM = 0` equal to the
+memory unit of release 1.0:
+
+    Of those cells 1873 are proven and 0 are unproven.
+    equiv: mem_top with FANBEAM = 0 equals the shipping unit
+
+`tb/top/shipping_equiv.sh` is new. It proves the other modules that the
+integration changed (`net_bridge`, `net_top`, `front_top`, `seq_top`,
+`fbp_core`, `fbp_top`), each built with `FANBEAM = 0`, equal to those of
+commit b848bf8, the main line before the integration. Each module is
+compared alone with the modules below it as black boxes, whose ports
+become free inputs and compared outputs. Every memory is mapped to flops,
+which is why the front end, whose correction table has 12,288 words, is
+compared at the mid case's geometry (`DET_ROWS` 2, `CHANNELS` 96) and
+the other modules at full size. Ports that only the new module has (its fan-beam ports and those of the
+black boxes below) are removed, and a removed input is left as a free
+value, so a module whose shipping logic depended on one would fail. Every
+other file of `rtl/` must equal b848bf8's byte for byte, except the memory
+unit, which has its own proof. Together the proofs cover the whole
+shipping image.
+
+The first proof of `seq_top` left the 160 bits of `sat_stages` unproven.
+The sixth sum had widened `slot_sums` and `hold_sums` to 192 bits, so their
+flops had no partner in b848bf8's sequencer, and the induction could not
+tie them together. The sixth sum now has its own array (`rebin_sums`) and
+hold register, and the proof closes.
+
+| Module | Cells proven | Unproven | Gate ports removed |
+|---|---|---|---|
+| `net_bridge` | 17,048 | 0 | 0 |
+| `net_top` | 2,403 | 0 | 0 |
+| `front_top` (mid geometry) | 11,180 | 0 | 29 |
+| `seq_top` | 3,741 | 0 | 25 |
+| `fbp_core` | 4,625 | 0 | 65 |
+| `fbp_top` | 589 | 0 | 0 |
+
+The whole script passed in 1,095 s on one core. To see it fail, the fan-beam
+register block of `net_bridge` was decoded without its `FANBEAM` test in
+a copy of `rtl/` (`RTL=copy UNITS=net_bridge`):
+
+    Of those cells 17047 are proven and 1 are unproven.
+    Unproven $equiv ...: \is_mapped_gold \is_mapped_gate
+    equiv: net_bridge FAILED
+
+The script is `make top-equiv` and runs in `make full`, not in CI.
+
+## Rebinning testbench
+
+The rebinning bench (`tb/rebin/run.sh`) instantiates `rebin_top` without
+the two inputs that the integration added, `generation` and `sat_rebin`.
+On the unit of this tree it compiles with both inputs floating:
+
+    tb/rebin/tb_rebin.v:105: warning: Instantiating module rebin_top with dangling input port 11 (generation) floating.
+
+The 30 check cases of fan_small passed, and the production runs stopped
+with no gather, because the floating generation holds every row back.
+That run was stopped. In a copy of the bench whose instance drives
+`generation` like the sequencer (a step in the first cycle after each
+reset) and `sat_rebin` with the bench's own clamp count of the last
+finished rotation, every case passed and every corrupted expectation was
+caught:
+
+    caught corrupt sample: ERROR at cycle 5553: rotation 0 entry 5 row 0 channel 39: 54f5 clip 0, model 54f4 clip 0
+    caught corrupt gather: ERROR at cycle 9307: run 5 of row 38: page 27856 column 153 words 6, model 27856 154 6
+    caught corrupt status: ERROR at cycle 12879: TABLE_CHECK 2 gives status 00030428 (code 4 entry 0003), model 00030528 (code 5 entry 0003)
+    rebin: 77 cases passed, 0 failed
+
+The bench itself needs the same two connections.
+
+## Other stages
+
+| Stage | Result |
+|---|---|
+| `make lint`, both images | clean |
+| `make model-test` | 139 passed in 22 s |
+| `make unit-test`, first | 7 of 9 benches and the fan-beam memory bench passed, front and seq failed to compile (below) |
+| `make unit-test`, after the fix | 9 of 9 and the fan-beam memory bench passed, 907 s at one job; front and seq catch 11 and 12 planted faults |
+| `make pack-fanbeam` | synthesis and pack in 271 s, 66,820 LUT sites, 189 EBR, 110 multipliers (`runs/fanbeam_area.md`) |
+
+The front end and sequencer benches still instantiated the modules
+without their fan-beam ports, and their compile step fails on any
+warning, so neither had run since the integration. They now tie the
+fan-beam inputs off. Four of their planted faults named lines that the
+integration had rewritten (`no_padding`, `pair_beside_lone`,
+`link_error_hits_received`, `no_area_check`) and now follow them. Icarus
+also refused two uses of a name before its declaration, `stopped` in
+`seq_top` and the sequencer's register port wires in `fbp_core`, which
+Verilator accepts, so the four-state run could not have built. The
+fan-beam block of `seq_top` now follows the declaration of `stopped`, and
+the register port wires of `fbp_core` are declared before the sequencer.
+An elaboration of `fbp_top` in Icarus with `FANBEAM` 0 and 1 is now clean.
+
+## CI
+
+The top-level stage (`make top-test`) now runs the three fan-beam
+scenarios beside the shipping ones, and `pack-fanbeam` (`make synth
+IMAGE=fanbeam` and the pack) is a stage of `.ci/run`, started beside the
+top-level bench.
+
+| Stage | Measured here | Jobs |
+|---|---|---|
+| `top-test`, 30 scenarios | 1,156 s | 3 |
+| `pack-fanbeam` | 271 to 291 s | 1, beside two others |
+| `lint`, both images | 9 s | 1 |
+| `model-test` | 23 s | 1 |
+| `unit-test` | 580 s, 907 s | 2, 1 |
+
+In CI the top-level stage runs six jobs. Its 30 runs take 1,706 s of
+simulation in all, the longest 187 s, so they need about five minutes at
+six jobs, and the eight builds now overlap instead of following each
+other. The three fan-beam scenarios add three builds and 213 s of runs.
+The two CI runs of release 1.0 took 921 s and 18.8 minutes with the
+builds one at a time, so the stage should stay near its old time.
+`pack-fanbeam` runs beside it and is far shorter. This is an estimate,
+not a measurement.
+
+## Not run
+
+The full CI (`.ci/run`) was not run as one job, because it starts more
+than three jobs at once. The coverage, four-state, smoke and full-length
+runs were not run. The upgrade was not placed or routed.
