@@ -16,10 +16,11 @@ Shipping image 1.1 is the golden image of the dual-boot flash.
 
 The fan-beam upgrade, the second flash image, is being built from the same
 tree (`FANBEAM = 1`). Its specification (`doc/spec/fanbeam.rst`), model,
-ring ordering model, the memory unit's two new clients and the rebinning
-unit are in, each with a bench written from the specification. Its
-top-level integration, full-length runs and closure are open, and it is
-not released. The known issues of both images are listed under Open.
+ring ordering model, the memory unit's two new clients, the rebinning
+unit and the fan-row writer are in, each with a bench written from the
+specification, and the upgrade runs at the top level in three fan-beam
+scenarios. Its full-length runs, its closure and its release are open.
+The known issues of both images are listed under Open.
 
 ## Layout
 
@@ -69,9 +70,11 @@ Every figure of the shipping image below is from commit b848bf8, the commit
 of release run 1.1 (`runs/release_1.1.md`), unless its run names another
 commit. Commits after it add the fan-beam upgrade's units behind
 `FANBEAM = 1`, their benches, cases and documents, and flow changes. The
-memory unit is the only shipping file that they change, and it is proved
-logically equal to release 1.0's at `FANBEAM = 0` (`tb/mem/shipping_equiv.sh`,
-`make mem-equiv`).
+shipping files that they change are proved logically equal at
+`FANBEAM = 0`: the memory unit to release 1.0's (`tb/mem/shipping_equiv.sh`,
+`make mem-equiv`), and the front end, sequencer, network unit, register
+bridge and top levels to release 1.1's (`tb/top/shipping_equiv.sh`,
+`make top-equiv`).
 
 ### Met, shipping image 1.1
 
@@ -95,7 +98,7 @@ logically equal to release 1.0's at `FANBEAM = 0` (`tb/mem/shipping_equiv.sh`,
 | Testbench covers 90 % of the RTL's lines | 93.7 % of 4,217 lines over the 27 scenarios | `runs/release_1.1.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_1.1.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.1.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 9 stages passed in a clean clone with an empty HOME on commit 36e8751 in 15.4 minutes, beside the release run, and on commit 9d283b5 (the same RTL and tests) in 12.8 minutes on a quiet machine | `.ci/run` |
+| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.6 minutes on a quiet machine; the planted faults (849 s after synthesis) are the longest chain | `.ci/run` |
 | Every clock and hold on the committed seed and one other, all four reported | seeds 1, 2 and 4 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 100.2 MHz, mem_clk 139.7 MHz, link_clk 125.5 MHz, eth_rx_clk 179.0 MHz, oscillator 118.1 MHz; seed 3 reported as stopped (Open) | `runs/release_1.1.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.48 ns against 8 ns | `runs/release_1.1.md`, `doc/spec/clocks.rst` |
 | Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 7.04 ns, register to product at most 8.33 ns against 11.1 ns, on the three routed seeds | `runs/release_1.1.md` |
@@ -107,8 +110,7 @@ logically equal to release 1.0's at `FANBEAM = 0` (`tb/mem/shipping_equiv.sh`,
 
 ### Fan-beam upgrade
 
-The upgrade image is not built yet at the top level on this commit. What
-is in, with the run that shows it:
+What is in, with the run that shows it:
 
 | Part | State | Run |
 |---|---|---|
@@ -117,6 +119,7 @@ is in, with the run that shows it:
 | Model | analytic fan projections, host table generator and checker (rules 1 to 11), bit-exact rebinning, reduced and top-level cases (`fan_small`, `fan_unit_r16`, `fan_unit_r24`, `fan_mid`, `fan_mid_sat`, `fan_mid_wide`) | `tests/model`, CI |
 | Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
+| Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation` and `fan_refused` bit-exact against the model beside the 27 shipping scenarios, 30 of 30 | `runs/fanbeam_top.md`, CI |
 | Rebinning unit | unit bench from the specification, 77 of 77 cases bit-exact against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
 
 ### Open
@@ -143,8 +146,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Seed 3 of release run 1.1 | hung in strict legalisation three times, stopped by the flow | the same static placer hang as seed 4 of 5abc686, deterministic for the netlist and seed; the bar (committed seed and one other) is met, the aim of every seed is not |
 | mem_clk margin of the shipping image | 129.8 to 141.7 MHz (3.8 % above on seed 2) | the flash writer's page buffer read goes unregistered into its shifter on every seed; a register removes it, left for the next closure because release 1.1 was already cut |
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
-| Fan-beam image at the top level | not on this commit | the integration (fan-row writer, front end and sequencer in fan-beam mode, second top-level configuration) ran `fan_mid` bit-exact in a working tree but is not merged; top-level fan-beam scenarios, the full-length run at the upgrade's load (R3), the netlist smoke test and closure are open |
-| Upgrade LUT cap (design review U6) | missed in the working tree: about 8,100 LUTs added to release 1.0 against 5,400 | rebinning unit 2,679, memory clients about 1,900, sequencer about 930, crossings about 800, flash writer 628; no area pass has been made |
+| Fan-beam image at the top level | three scenarios | the error, reset, table-refusal, ring-limit, late-schedule, reload and mode-switch scenarios, the shipping scenarios on the upgrade image in parallel mode, the full-length run at the upgrade's load (R3), the netlist smoke test and closure are open |
+| Upgrade LUT cap (design review U6) | missed: 8,129 LUTs added to release 1.0 against 5,400 | rebinning unit 2,618, memory clients 1,894, sequencer 1,032, crossings 805, flash writer 628, front end 571, fan-row writer 432 (`runs/fanbeam_area.md`); two reductions made in the integration, no area pass of the units yet |
 | Memory unit with `FANBEAM = 1`, timing alone | 171.1, 149.8 and 176.8 MHz on three seeds against about 167 | seed 2's path is in the shipping image writer's staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 |
 | Gather accesses longer than 512 words | not refused | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. Host rule, not checked |
 | Dual-boot flash file of the release | not built | needs the upgrade's bitstream; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
