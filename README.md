@@ -98,7 +98,7 @@ bridge and top levels to release 1.1's (`tb/top/shipping_equiv.sh`,
 | Testbench covers 90 % of the RTL's lines | 93.7 % of 4,217 lines over the 27 scenarios | `runs/release_1.1.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_1.1.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.1.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.6 minutes on a quiet machine; the planted faults (849 s after synthesis) are the longest chain | `.ci/run` |
+| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.8 minutes on a quiet machine; the planted faults (849 s after synthesis) are the longest chain | `.ci/run` |
 | Every clock and hold on the committed seed and one other, all four reported | seeds 1, 2 and 4 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 100.2 MHz, mem_clk 139.7 MHz, link_clk 125.5 MHz, eth_rx_clk 179.0 MHz, oscillator 118.1 MHz; seed 3 reported as stopped (Open) | `runs/release_1.1.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.48 ns against 8 ns | `runs/release_1.1.md`, `doc/spec/clocks.rst` |
 | Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 7.04 ns, register to product at most 8.33 ns against 11.1 ns, on the three routed seeds | `runs/release_1.1.md` |
