@@ -18,7 +18,7 @@ NETLIST   = $(IMAGE_BUILD)/synth/fbp_top.json
 # the upgrade may add this many LUTs to the shipping image
 UPGRADE_LUT_CAP = 5400
 
-.PHONY: test lint model-test unit-test top-test synth synth-fan pack pack-fanbeam pack-netlist pins injector mutants flash-check full full-route \
+.PHONY: test lint model-test unit-test top-test synth synth-fan pack pack-fanbeam pack-netlist pins injector mutants flash-check full full-route top-test-fanbeam top-test-fan \
         pnr timing bitstream long-run smoke smoke-full four-state coverage mem-equiv top-equiv model clean
 
 # ---------------------------------------------------------------------------
@@ -42,6 +42,15 @@ unit-test:
 
 top-test:
 	tb/top/run.sh $(BUILD)/top ci
+
+# every top-level scenario on the fan-beam upgrade, the shipping ones in
+# parallel mode; about 25 minutes at two jobs, too long for CI
+top-test-fanbeam:
+	IMAGE=fanbeam tb/top/run.sh $(BUILD)/top_fanbeam ci
+
+# the fan-beam error, reset and table scenarios beside those of CI
+top-test-fan:
+	tb/top/run.sh $(BUILD)/top_fan fan
 
 # stages below decide by the content of their inputs whether to run again
 synth:
@@ -110,7 +119,8 @@ full:
 	    | grep -q . && echo ', with local changes')" | tee $(FULL_LOG)/commit.txt
 	@$(MAKE) --no-print-directory timed-synth
 	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) full-route timed-long-run timed-smoke timed-smoke-full \
-	    timed-four-state timed-coverage timed-mem-equiv timed-top-equiv; status=$$?; cat $(FULL_LOG)/times.txt; \
+	    timed-four-state timed-coverage timed-mem-equiv timed-top-equiv \
+	    timed-top-test-fanbeam timed-top-test-fan; status=$$?; cat $(FULL_LOG)/times.txt; \
 	if [ $$status -eq 0 ]; then echo "full: all stages passed"; else echo "full: FAILED"; exit 1; fi
 
 # the bitstream is packed only from a route that met the release rule

@@ -141,13 +141,13 @@ that covers it. A row stays open until that test exists and passes.
      - serious
      - The ring limit is derived by stepping the default schedule at the filter's rate (specification, Fan-beam upgrade, Timing): s = 137, 34.25 degrees, for 384 views. Rule 9 of the cross check refuses a wider schedule before ``MODE`` or ``RUN`` is set.
      - top-level fan-beam scenarios at a reduced geometry's widest legal s with the default schedule (no overwrite, every parallel view equal to the model) and at one above it (refused with code 9); the rebinning unit bench. ``tests/model/test_fan_timing.py`` holds the limit of 137 and the code 9 at s = 138, entry 494, and passes.
-     - open: scenarios and bench not yet written
+     - partly closed: ``fan_normal`` runs the widest legal s of the 24-view ring (s = 7) with no overwrite and every image exact, and ``fan_refused`` and ``fan_reload`` show s = 8 refused with code 9 at entry 20. Open: the rebinning unit bench case
    * - U2
      - s = 40, views 0 to 679 mirrored and 680 to 719 direct. Every view appears once and the windows keep 23 views of ring margin, so a ring-only check passes. The entries become ready one per period from fan view 720, and the last leaves 278.7 periods (129.0 ms) after the last fan view, so rotation r + 2 is refused above 8.6 % stall, against the 21.0 % budget.
      - serious
      - Rule 10 refuses a schedule whose last entry leaves more than 95 fan-view periods (44.0 ms) after the last fan view, a bound taken from the slice-area margin at 21.0 % stall. The check starts with the filter held by the previous rotation's tail up to that bound, so a schedule that passes passes in every rotation.
      - the late schedule scaled to a reduced geometry refused at ``RUN`` with code 10, the default schedule accepted; the full-length run at the upgrade's load printing ``LAST_VIEW_DELAY`` for each rotation. ``tests/model/test_fan_timing.py`` holds code 10 at entry 719 and passes.
-     - open: scenarios and full-length run not yet written
+     - partly closed: ``fan_late_schedule`` refuses the late schedule at a reduced geometry with code 10 at entry 31 and refuses ``RUN``, and ``fan_normal`` runs the default schedule. Open: the full-length run
    * - U3
      - A board runs shipping image 1.0 at flash address 0, and its register map has no flash block, so no primary can be written over Ethernet. In the dual-boot layout, erasing the last sector removes the jump to the golden image without a sign, and the primary's next-boot address points at the golden image, so ``PROGRAMN`` or ``REFRESH`` from a new primary loads the golden image.
      - serious
@@ -159,7 +159,7 @@ that covers it. A row stays open until that test exists and passes.
      - serious
      - A write to a run list clears the good flags of that list, the pair table of its kind, the schedule and the cross check. ``MODE`` and ``RUN`` need all five arrays good and the cross check passed, which checks every pair index against its run list (rule 8) and the schedule's timing (rules 9 and 10) again.
      - the reload sequence at a reduced geometry refused at ``RUN`` and then by the cross check with code 8; a widened run list refused with code 3 or 9; each in the rebinning unit bench and one in the top-level fan-beam scenarios
-     - open: not yet written
+     - partly closed: ``fan_reload`` reloads the direct run list of a narrower scanner (refused at ``RUN``, then code 8 from the cross check) and widens both run lists (code 9), with the flags after each reload equal to the model's. Open: the rebinning unit bench cases
    * - U5
      - The gather budget took 1,100 words a parallel row, 2,200 samples, more than a 2,048-sample half of the gather RAM, and 17,280 x 1,100 x 4 bytes is 76 MB/s, not 70.
      - minor

@@ -322,6 +322,67 @@ with the phase the board will have.
        entry, and a write of fan-beam ``MODE`` must answer status
        0x0002_0000 and leave ``MODE`` at zero.
      - U1
+   * - ``fan_link_crc``, ``fan_link_missing``, ``fan_link_repeat``
+     - fan_mid
+     - A CRC error, a missing frame or a repeated frame in fan view 20 of
+       the first rotation, which its entries still need. That rotation must
+       be dropped (``DROPPED_ROTATIONS`` 1, no image row of it), and the
+       second rotation, started by the next index pulse with no reset, must
+       be exact. ``FAN_LATE_ERRORS`` and ``RING_OVERWRITES`` stay zero.
+     -
+   * - ``fan_link_crc_late``
+     - fan_mid
+     - A CRC error in the first rotation's last frame (fan view 63, row 1).
+       At s = 7 the last entry needs fan view 62 only and leaves the
+       rebinning unit before that frame ends, so the error must be counted
+       once in ``FAN_LATE_ERRORS``, nothing is dropped and both rotations
+       are exact. Fails at present (run record Fan-beam scenarios).
+     -
+   * - ``fan_reset_link``, ``fan_reset_proc``, ``fan_reset_mem``,
+       ``fan_reset_rx``, ``fan_reset_flash``
+     - fan_mid
+     - Each domain's reset alone in fan-beam mode, in mid-traffic, with a
+       probe access behind it and an access in the first mem_clk cycle
+       after it ends, as in ``reset_*``. After a processing reset the host
+       writes ``FAN_HALF_VIEWS``, the run counts and the scaler again, runs
+       every check and sets ``MODE`` and ``RUN``. The memory reset is aimed
+       into a gather burst (at most six attempts, each aimed two fan-view
+       periods after a burst start) and must find a gather access open on
+       the memory side. The case is then sent again and must be exact.
+       ``fan_reset_mem`` fails at present.
+     -
+   * - ``fan_load_refused``
+     - fan_mid_mode
+     - While the fan-beam rotation runs, writes to a schedule entry, a run
+       list entry, both pair tables, ``FAN_HALF_VIEWS``, ``RUN_COUNT_DIRECT``,
+       ``TABLE_CHECK`` and ``MODE`` must each answer status 0x0002_0000,
+       ``REBIN_STATUS`` and ``MODE`` must not change, and the rotation must
+       be exact.
+     -
+   * - ``fan_reload``
+     - fan_mid_mode
+     - With ``RUN`` cleared in fan-beam mode the host reloads the direct run
+       list of a narrower scanner (s = 6), and then ``FAN_HALF_VIEWS`` 8 with
+       both run lists of s = 8. After each reload ``REBIN_STATUS`` must show
+       the flags that the model clears, ``RUN`` must be refused before and
+       after the checks, and the checks must end with the model's code and
+       entry (code 8 at entry 0, then code 9 at entry 20). The case's own
+       tables are restored after each, ``RUN`` is accepted, and the
+       fan-beam rotation must be exact.
+     - U1, U4
+   * - ``fan_late_schedule``
+     - fan_mid_mode
+     - A schedule with views 17 to 24 all mirrored, which become ready one
+       per fan-view period at the end of the rotation. It passes rule 9 and
+       must be refused by rule 10 at entry 31, with ``RUN`` refused.
+     - U2
+   * - ``fan_mode_switch``
+     - fan_mid_mode
+     - A fan-beam rotation, then ``MODE`` 0 and a parallel rotation, then
+       ``MODE`` 1 again with no new checks (the good flags must be kept) and
+       the fan-beam rotation once more. Every image must be exact in its
+       mode.
+     -
 
 The first-cycle access
 ----------------------

@@ -26,6 +26,10 @@ class Case:
     # None takes the filter time from the case's filter and frame spacing
     filter_time: int = None
     top: bool = False
+    # a top-level case may follow its fan-beam rotations with parallel ones
+    # and carry table reloads that the checks must refuse
+    parallel_rotations: int = 0
+    reloads: bool = False
 
     @property
     def frame_period(self):
@@ -68,6 +72,10 @@ CASES = {
                         gain=1.9, top=True),
     "fan_mid_wide": Case("fan_mid_wide", geometry.MID, ring_views=24, half_angle=45.0, rotations=1, seed=24,
                          top=True),
+    # one fan-beam rotation, one parallel rotation, and the reloads of
+    # reload_groups below
+    "fan_mid_mode": Case("fan_mid_mode", geometry.MID, ring_views=24, half_angle=39.375, rotations=1, seed=25,
+                         top=True, parallel_rotations=1, reloads=True),
 }
 
 
@@ -191,6 +199,73 @@ def cross_result(case, tables):
     return results[-1][1], results[-1][2], state.status
 
 
+# Table reloads of a top-level case. Each group is written while the
+# pipeline is stopped, every check is run again in the bench's order, and the
+# group after it restores the case's own tables.
+RELOAD_RESTORE, RELOAD_NARROW, RELOAD_WIDE, RELOAD_LATE = 0, 1, 2, 3
+
+
+def late_schedule(views, half, first_late):
+    """Default schedule with every view from first_late to V - 1 - s mirrored.
+
+    Those views become ready one per fan-view period at the end of the
+    rotation, which the filter cannot follow (design review U2)."""
+    entries = []
+    for m in range(views):
+        mirrored = m < half or (m % 2 == 1 and m <= views - 1 - half) or first_late <= m <= views - 1 - half
+        entries.append(fan_timing.Entry(m, mirrored, m + views if mirrored else m))
+    return sorted(entries, key=lambda entry: entry.centre)
+
+
+def _run_writes(tables, kinds):
+    writes = []
+    for kind in kinds:
+        runs = tables.runs[kind]
+        writes.append((fan_tables.RUN_COUNT[kind], len(runs)))
+        writes += [(fan_tables.RUNS_BASE[kind] + r, fan_tables.run_word(runs.word[r], runs.words[r], runs.offset[r]))
+                   for r in range(len(runs))]
+    return writes
+
+
+def reload_groups(case, tables):
+    """Reload groups as (kind, writes, REBIN_STATUS after the writes, after the checks).
+
+    narrow: the direct run list of a narrower scanner, whose pairs no longer
+    fit, so rule 8 refuses the old direct pair table (design review U4).
+    wide: FAN_HALF_VIEWS and both run lists of one view more (design review
+    U1 and U4). late: a schedule whose tail the filter cannot follow, which
+    passes rule 9 and fails rule 10 (design review U2)."""
+    geom = case.geom
+    narrow = fan_tables.generate(fanbeam.scanner(geom, case.half_angle - 9.375))
+    wide = fan_tables.generate(fanbeam.scanner(geom, case.half_angle + 5.625))
+    late = late_schedule(geom.views, tables.half_views, geom.views // 2 + 1)
+    own_schedule = [(fan_tables.SCHEDULE_BASE + i,
+                     fan_tables.schedule_word(tables.view[i], tables.mirrored[i], tables.centre[i]))
+                    for i in range(geom.views)]
+    plan = [
+        (RELOAD_NARROW, _run_writes(narrow, ["direct"])),
+        (RELOAD_RESTORE, _run_writes(tables, ["direct"])),
+        (RELOAD_WIDE, [(fan_tables.FAN_HALF_VIEWS, wide.half_views)] + _run_writes(wide, fan_tables.KINDS)),
+        (RELOAD_RESTORE, [(fan_tables.FAN_HALF_VIEWS, tables.half_views)] + _run_writes(tables, fan_tables.KINDS)),
+        (RELOAD_LATE, [(fan_tables.SCHEDULE_BASE + i, fan_tables.schedule_word(e.view, int(e.mirrored), e.centre))
+                       for i, e in enumerate(late)]),
+        (RELOAD_RESTORE, own_schedule),
+    ]
+    state = fan_tables.TableState(tables.views, tables.channels, **case.timing)
+    state.load(fan_tables.register_writes(tables))
+    state.check_all()
+    groups = []
+    for kind, writes in plan:
+        state.load(writes)
+        written = state.status
+        results = state.check_all()
+        refused = [result for result in results if result[1]]
+        if (kind == RELOAD_RESTORE) != (not refused):
+            raise ValueError(f"{case.name}: reload group {kind} gives {refused}")
+        groups.append((kind, writes, written, state.status))
+    return groups
+
+
 def build_top(case):
     """Link frames, register writes and the expected results of a top-level case."""
     geom = case.geom
@@ -234,12 +309,32 @@ def build_top(case):
         rotations.append({"parallel": parallel, "rebin": rebin_clamps, "stored": stored, "acc": acc,
                           "found": found})
 
+    # parallel rotations after the fan-beam ones, as the shipping cases make them
+    theta = host.angles(geom)
+    positions = phantom.detector_positions(geom)
+    for number in range(case.rotations, case.rotations + case.parallel_rotations):
+        raw = np.zeros((geom.views, geom.det_rows, geom.C), dtype=np.int64)
+        for row in range(geom.det_rows):
+            sino = phantom.sinogram(vectors.rotation_phantom(number, row, geom, case.seed), theta, positions)
+            raw[:, row] = phantom.raw_rows(sino * scale, det.offsets[row], det.responses[row])
+        link.append(vectors.frames(vectors.FIRST_ROTATION + number, raw, geom.det_rows))
+        corrected = fixed.correct(raw, offsets[None], gains[None], fmt).reshape(-1, geom.C)
+        found = {"correction": fixed.correction_events(raw, offsets[None], gains[None], fmt).reshape(-1)}
+        stored = fixed.filter_rows(corrected, kernel.re, kernel.im, geom, fmt, events=found)
+        stored = stored.reshape(geom.views, geom.det_rows, geom.S)
+        acc = np.stack([fixed.backproject(stored[:, row], trig, geom, fmt) for row in range(geom.det_rows)])
+        rotations.append({"parallel": None, "rebin": None, "stored": stored, "acc": acc, "found": found})
+
     acc_per_unit = host.accumulator_gain(kernel.gain, geom, fmt) * scale
     full_scale = max(float(r["acc"].max()) for r in rotations) / acc_per_unit
     scaler = host.scaler_settings(acc_per_unit, full_scale)
     for r in rotations:
         r["images"] = fixed.scale(r["acc"], scaler.shift, scaler.gain, scaler.offset)
-        r["saturation"] = saturation_report(r["found"], r["acc"], scaler)
+        if r["parallel"] is None:
+            r["saturation"] = vectors.saturation_report(r["found"], r["acc"], scaler, geom)
+            r["saturation"]["counts"]["rebin"] = 0
+        else:
+            r["saturation"] = saturation_report(r["found"], r["acc"], scaler)
     writes = fan_tables.register_writes(tables) + vectors.register_writes(geom, trig, offsets, gains, kernel, scaler)
     return {"fan": fan, "tables": tables, "cross": cross, "link": link, "rotations": rotations,
             "writes": writes, "scaler": scaler, "kernel": kernel}
@@ -290,22 +385,33 @@ def write_top(case, out_dir, command):
     (out / "acc.hex").write_text(header + "".join(
         _hex_lines(rotations[r]["acc"][row], 9) for r, row in image_list))
     (out / "rows.hex").write_text(header + "".join(_hex_lines(r["stored"], 4) for r in rotations))
-    (out / "parallel.hex").write_text(header + "".join(_hex_lines(r["parallel"], 4) for r in rotations))
+    fan_rotations = [r for r in rotations if r["parallel"] is not None]
+    (out / "parallel.hex").write_text(header + "".join(_hex_lines(r["parallel"], 4) for r in fan_rotations))
     (out / "parallel.txt").write_text(header + "".join(
         f"{rotation} {e} {tables.view[e]} {tables.mirrored[e]} {tables.centre[e]} {r['rebin'][e].sum()}\n"
-        for rotation, r in enumerate(rotations) for e in range(geom.views)))
+        for rotation, r in enumerate(fan_rotations) for e in range(geom.views)))
+    groups = reload_groups(case, tables) if case.reloads else []
+    if groups:
+        reload_writes = [write for _, writes, _, _ in groups for write in writes]
+        (out / "reload.hex").write_text(header + "".join(f"{a:05x}\n{v:08x}\n" for a, v in reload_writes))
+        lines, first = [], 0
+        for kind, writes, written, checked in groups:
+            lines.append(f"{kind:08x}\n{first:08x}\n{len(writes):08x}\n{written:08x}\n{checked:08x}\n")
+            first += len(writes)
+        (out / "reload_groups.hex").write_text(header + "".join(lines))
 
     timing = case.timing
     defines = {
         "CASE_DET_ROWS": geom.det_rows, "CASE_VIEWS": geom.views, "CASE_CHANNELS": geom.C,
         "CASE_PAD": geom.P, "CASE_FFT_LOG2": geom.fft_log2, "CASE_IMAGE": geom.image,
-        "CASE_BLOCK": geom.block, "CASE_ROTATIONS": case.rotations, "CASE_FRAMES": frame_words.shape[0],
+        "CASE_BLOCK": geom.block, "CASE_ROTATIONS": case.rotations + case.parallel_rotations,
+        "CASE_FRAMES": frame_words.shape[0],
         "CASE_IMAGES": max(len(image_list), 1), "CASE_REGS": len(data["writes"]),
     }
     last = rotations[-1]["saturation"]["counts"] if runs else None
     for stage in vectors.SAT_STAGES:
         defines[f"CASE_SAT_{stage.upper()}"] = last[stage] if runs else 0
-    defines["CASE_SAT_ROTATION"] = vectors.FIRST_ROTATION + case.rotations - 1 if runs else 0
+    defines["CASE_SAT_ROTATION"] = vectors.FIRST_ROTATION + len(rotations) - 1 if runs else 0
     defines.update({
         "CASE_FANBEAM": 1, "CASE_FAN_VIEWS": fan.views, "CASE_RING_VIEWS": case.ring_views,
         "CASE_HALF_VIEWS": tables.half_views, "CASE_FILTER_TIME": timing["filter_time"],
@@ -313,6 +419,12 @@ def write_top(case, out_dir, command):
         "CASE_RUNS_DIRECT": len(tables.runs["direct"]), "CASE_RUNS_MIRRORED": len(tables.runs["mirrored"]),
         "CASE_SAT_REBIN": last["rebin"] if runs else 0, "CASE_CROSS_CODE": code, "CASE_CROSS_ENTRY": entry,
     })
+    if case.parallel_rotations:
+        defines["CASE_FAN_ROTATIONS"] = case.rotations
+        defines["CASE_FAN_FRAMES"] = sum(len(frames) for frames in data["link"][:case.rotations])
+    if groups:
+        defines["CASE_RELOAD_GROUPS"] = len(groups)
+        defines["CASE_RELOAD_WRITES"] = len(reload_writes)
     (out / "case.vh").write_text(header + "".join(f"`define {k} {v}\n" for k, v in defines.items()))
 
     scaler, kernel = data["scaler"], data["kernel"]
@@ -381,6 +493,19 @@ def write_top(case, out_dir, command):
     if not runs:
         notes.append("acc.hex, rows.hex, parallel.hex and parallel.txt hold no values, and images.txt lists "
                      "one image only because the host model needs one.")
+    if case.parallel_rotations:
+        notes.append(f"The last {case.parallel_rotations} rotation(s) are parallel rows of the same detector, "
+                     "scaler and tables, sent in parallel mode (MODE 0). Their frames follow the fan-beam "
+                     "frames in frames.hex, the first CASE_FAN_FRAMES frames being fan rows. parallel.hex and "
+                     "parallel.txt cover the fan-beam rotations only.")
+    if groups:
+        names = {RELOAD_RESTORE: "restore", RELOAD_NARROW: "narrow", RELOAD_WIDE: "wide", RELOAD_LATE: "late"}
+        notes.append("reload.hex  table reloads, address then value, in groups. reload_groups.hex  five words a "
+                     "group: kind (0 restore, 1 narrower direct run list, 2 one view wider, 3 late schedule), "
+                     "first write, writes, REBIN_STATUS after the writes and after every check is run again "
+                     "(TABLE_CHECK 2, 3, 4, 5, 1, 7):")
+        notes += [f"  {names[kind]}: {len(writes)} writes, REBIN_STATUS {written:#010x}, then {checked:#010x}"
+                  for kind, writes, written, checked in groups]
     (out / "README.txt").write_text("\n".join(notes) + "\n")
     return out
 
@@ -391,7 +516,7 @@ def main(argv=None):
                         help="case to write (default: every committed case)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     args = parser.parse_args(argv)
-    for name in args.case or ["fan_small", "fan_mid", "fan_mid_sat", "fan_mid_wide"]:
+    for name in args.case or ["fan_small", "fan_mid", "fan_mid_sat", "fan_mid_wide", "fan_mid_mode"]:
         command = "python3 -m model.fan_vectors --case " + name
         if args.out != str(ROOT / "tests" / "cases"):
             command += " --out " + args.out

@@ -4,6 +4,8 @@
 #        fourstate  the normal scenario in Icarus, four-state
 #        smoke      the normal scenario on a netlist of the small geometry,
 #                   synthesized here unless SMOKE_NETLIST names one
+#        fan        every fan-beam scenario, those of the ci table and the
+#                   error, reset and table sequences
 #        coverage   the ci scenarios with line coverage of rtl/
 #        full       the normal scenario on the full geometry (tests/cases/full)
 #        smoke_full the stored_rows scenario (tests/cases/full_view) on the
@@ -51,8 +53,8 @@ bench="$root/tb/top/tb_top.v $root/tb/top/link_tx.v $root/tb/top/sdram_model.v $
 # scenario table: name case scenario plusargs, the slowest first
 ci_runs() {
     echo "fan_normal         $fan_case  fan_normal"
-    echo "fan_saturation     fan_mid_sat  fan_normal"
     cat <<'EOF'
+fan_saturation     fan_mid_sat  fan_normal
 saturation_rotations small_sat saturation_rotations +first_correction=7 +first_forward=27 +first_kernel=0 +first_inverse=0 +first_stored=2 +first_scaler=23
 r5_mem_segment     mid         r5_mem_segment
 r5_proc_segment    mid         r5_proc_segment
@@ -81,6 +83,26 @@ s4_late_error      small       s4_late_error
 session            small       session
 flash              small       flash
 fan_refused        fan_mid_wide fan_refused
+EOF
+}
+
+# Fan-beam errors, resets and table sequences. They take about 45 minutes of
+# CPU, too long for CI, and run in make full.
+fan_runs() {
+    cat <<'EOF'
+fan_reset_mem      fan_mid      fan_reset_mem
+fan_reset_proc     fan_mid      fan_reset_proc
+fan_reset_link     fan_mid      fan_reset_link
+fan_reset_rx       fan_mid      fan_reset_rx
+fan_reset_flash    fan_mid      fan_reset_flash
+fan_mode_switch    fan_mid_mode fan_mode_switch
+fan_link_crc       fan_mid      fan_link_crc
+fan_link_crc_late  fan_mid      fan_link_crc    +late
+fan_link_missing   fan_mid      fan_link_missing
+fan_link_repeat    fan_mid      fan_link_repeat
+fan_reload         fan_mid_mode fan_reload
+fan_load_refused   fan_mid_mode fan_load_refused
+fan_late_schedule  fan_mid_mode fan_late_schedule
 EOF
 }
 
@@ -192,6 +214,10 @@ case "$mode" in
                 cat "$build/coverage_report.txt"
             fi
         fi
+        ;;
+    fan)
+        build_cases verilator "" $( (fan_runs; ci_runs | awk '$1 ~ /^fan_/') | awk '{print $2}' | sort -u)
+        (fan_runs; ci_runs | awk '$1 ~ /^fan_/') | run_table verilator
         ;;
     fourstate)
         build_cases icarus "" small

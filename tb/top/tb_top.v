@@ -1036,12 +1036,17 @@ module tb_top #(
     task scenario_domain_reset(input integer domain);
         reg hit;
         begin
-            bring_up;
+            if (FAN_CASE) begin
+                fan_bring_up;
+                link_row_period = FAN_PERIOD;
+            end else
+                bring_up;
             host.strict_sequence = 1'b0;
             case (domain)
                 0: probe_address = 20'h01000;
                 1: probe_address = 20'h02003;
                 2: probe_address = 20'h03000;
+                4: probe_address = 20'h05002;
                 default: probe_address = 20'h04000;
             endcase
             start_frames(0, FRAMES, 0);
@@ -1054,6 +1059,10 @@ module tb_top #(
                 host.timeout_us = 30;
             gap = 12;
             hit = 1'b0;
+            if (FAN_CASE && domain == 2) begin
+                fan_mem_reset_in_gather;
+                hit = 1'b1;
+            end
             for (trial = 0; trial < (domain == 3 ? 6 : 1) && !hit; trial = trial + 1) begin
                 reset_and_probe(domain, gap, domain == 1 ? 8'd2 : 8'd1, probe_address, 32'h0000_1234 + trial);
                 if (!probe_ok && !(domain == 3 && delta < 0.0))
@@ -1094,16 +1103,28 @@ module tb_top #(
                 fail("no request frame reached the receive domain in the first cycle after its reset");
             end
 
-            // the processing reset clears RUN and the scaler registers
+            // The processing reset clears RUN and the scaler registers, and in
+            // fan-beam mode MODE, FAN_HALF_VIEWS, the run counts and every
+            // good flag. The arrays keep their contents, so they are only
+            // checked again.
             if (domain == 1) begin
                 load_case_registers(1'b0);
+                if (FAN_CASE) begin
+                    fan_table_checks;
+                    expect_write(20'h02030, 32'h1);
+                end
                 expect_write(20'h02000, 32'h1);
             end
             wait_frames_sent;
             #(settle_us * 1000.0);
-            run_case(1, 2000.0);
+            run_case(1, FAN_CASE ? 4000.0 : 2000.0);
             #(settle_us * 1000.0);
             check_clean;
+            if (FAN_CASE) begin
+                read_fan_counters;
+                if (fan_overwrites != 0)
+                    fail("RING_OVERWRITES counted a rotation");
+            end
         end
     endtask
 
@@ -1981,6 +2002,450 @@ module tb_top #(
         end
     endtask
 
+
+    // ------------------------------------------------------------------
+    // fan-beam events: link faults, resets, modes and table reloads
+
+`ifndef TB_NETLIST
+    // rotation ends of the rebinning unit and gather accesses open on the
+    // memory side, counted from the START of a request to the LAST of its
+    // response
+    real    rot_done_time [0:255];
+    integer gathers_open, gather_bursts;
+    real    gather_start_time, gather_burst_time;
+    reg     gather_open_at_reset;
+    integer gathers_at_reset;
+    initial begin
+        gathers_open = 0;
+        gather_bursts = 0;
+        gather_start_time = 0.0;
+        gather_burst_time = 0.0;
+        gather_open_at_reset = 1'b0;
+        for (slice_index = 0; slice_index < 256; slice_index = slice_index + 1)
+            rot_done_time[slice_index] = 0.0;
+    end
+
+    always @(posedge `TB_TOP.proc_clk)
+        if (!`TB_TOP.proc_rst && `TB_CORE.rot_done === 1'b1)
+            rot_done_time[`TB_CORE.rot_done_number % 256] = $realtime;
+
+    always @(posedge `TB_TOP.mem_clk) begin
+        if (`TB_TOP.mem_rst)
+            gathers_open = 0;
+        else begin
+            if (`TB_CORE.gq_mem_valid === 1'b1 && `TB_CORE.gq_mem_ready === 1'b1 && `TB_CORE.gq_mem_data[35:32] == 4'd1) begin
+                if ($realtime - gather_start_time > 3000.0) begin
+                    gather_burst_time = $realtime;
+                    gather_bursts = gather_bursts + 1;
+                end
+                gather_start_time = $realtime;
+                gathers_open = gathers_open + 1;
+            end
+            if (`TB_CORE.gr_mem_valid === 1'b1 && `TB_CORE.gr_mem_ready === 1'b1 && `TB_CORE.gr_mem_data[35:32] == 4'd3)
+                gathers_open = gathers_open - 1;
+        end
+    end
+
+    always @(posedge `TB_TOP.mem_rst) begin
+        gathers_at_reset = gathers_open;
+        gather_open_at_reset = gathers_open > 0;
+    end
+`endif
+
+    reg [31:0] fan_dropped, fan_late, fan_views, fan_overwrites, fan_crc;
+
+    task read_fan_counters;
+        begin
+            reg_read(20'h02016, fan_dropped, status);
+            reg_read(20'h0203A, fan_late, status);
+            reg_read(20'h02037, fan_views, status);
+            reg_read(20'h02039, fan_overwrites, status);
+            reg_read(20'h02014, fan_crc, status);
+            $display("tb_top: dropped rotations %0d, FAN_LATE_ERRORS %0d, PARALLEL_VIEWS %0d, RING_OVERWRITES %0d, CRC_ERRORS %0d",
+                     fan_dropped, fan_late, fan_views, fan_overwrites, fan_crc);
+        end
+    endtask
+
+    // A link fault in a fan view that the first rotation still needs drops
+    // it, and the second rotation, from the next index pulse, must be
+    // exact. With +late the CRC error goes into the rotation's last frame,
+    // after its last entry has left the rebinning unit, and is only counted.
+    integer fault_frame;
+    reg     fault_late;
+
+    task scenario_fan_link_fault(input [8*16-1:0] fault);
+        integer resets_before;
+        begin
+            fault_late = $test$plusargs("late");
+            if (!$value$plusargs("fault_frame=%d", fault_frame))
+                fault_frame = fault_late ? FRAMES / ROTATIONS - 1 : 40;
+            if (ROTATIONS < 2 && !fault_late) begin
+                fail("the scenario needs a case of two rotations");
+                finish;
+            end
+            fan_bring_up;
+            link_row_period = FAN_PERIOD;
+            resets_before = reset_rises[0] + reset_rises[1] + reset_rises[2];
+            if (fault == "crc") crc_error_frame = fault_frame;
+            if (fault == "missing") missing_frame = fault_frame;
+            if (fault == "repeat") repeat_frame = fault_frame;
+            if (!fault_late)
+                host.dropped_rotation = host.first_rotation;
+            start_frames(0, FRAMES, 0);
+            while (frames_sent < fault_frame + 1)
+                #100;
+            $display("tb_top: %0s fault in frame %0d (fan view %0d, detector row %0d), which ended at %0.1f us",
+                     fault, fault_frame, fault_frame / DET_ROWS, fault_frame % DET_ROWS, board.frame_end_time / 1000.0);
+            wait_frames_sent;
+            wait_pass(0, 4000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+            read_fan_counters;
+`ifndef TB_NETLIST
+            $display("tb_top: rotation %0d left the rebinning unit at %0.1f us", host.first_rotation,
+                     rot_done_time[host.first_rotation % 256] / 1000.0);
+`endif
+            if (reset_rises[0] + reset_rises[1] + reset_rises[2] != resets_before)
+                fail("a domain reset came with the link fault");
+            if (fan_overwrites != 0)
+                fail("RING_OVERWRITES counted a rotation");
+            if (fault_late) begin
+                if (fan_late != 1)
+                    fail("the CRC error after the last entry was not counted once in FAN_LATE_ERRORS");
+                if (fan_dropped != 0)
+                    fail("a rotation was dropped by an error after its last entry");
+                if (fan_views != ROTATIONS * VIEWS)
+                    fail("PARALLEL_VIEWS differs from the views of every rotation");
+                check_clamp_registers;
+            end else begin
+                if (fan_late != 0)
+                    fail("FAN_LATE_ERRORS counted an error of a rotation that still had entries");
+                if (fan_dropped != 1)
+                    fail("the link fault did not drop exactly one rotation");
+                if (fan_views < (ROTATIONS - 1) * VIEWS || fan_views >= ROTATIONS * VIEWS)
+                    fail("PARALLEL_VIEWS shows the dropped rotation whole, or a later one short");
+                if (slice_ends[host.first_rotation % 256] != 0)
+                    fail("the dropped rotation reached the image stream");
+            end
+        end
+    endtask
+
+    // Memory reset aimed into a gather burst. The rebinning unit becomes
+    // ready for an entry when a fan view is written, and at the start of a
+    // rotation entries come every other fan view, so the reset is aimed two
+    // fan-view periods after a burst start. The first attempt takes the
+    // request latency from a plain register read, later ones from the
+    // reset before.
+    reg fan_mem_landed;
+
+    task fan_mem_reset_in_gather;
+        real    latency, aim, view_period, sent, seen;
+        integer tries;
+        begin
+            view_period = DET_ROWS * FAN_PERIOD * 10.0;
+            sent = $realtime;
+            reg_read(20'h00000, value, status);
+            latency = last_strobe_time - sent;
+            fan_mem_landed = 1'b0;
+            for (tries = 0; tries < 6 && !fan_mem_landed; tries = tries + 1) begin
+`ifndef TB_NETLIST
+                seen = gather_burst_time;
+                sent = $realtime;
+                while (gather_burst_time == seen && $realtime - sent < 4000000.0) begin
+                    if (!link_busy) begin
+                        wait_for(1, 1000.0, "link word lock");
+                        start_frames(0, FRAMES, 2 * ROTATIONS);
+                    end
+                    #10;
+                end
+                if (gather_burst_time == seen) begin
+                    fail("no gather burst within the time limit");
+                    finish;
+                end
+                aim = gather_burst_time + 2.0 * view_period + 300.0 - latency;
+                while (aim < $realtime)
+                    aim = aim + 2.0 * view_period;
+                #(aim - $realtime);
+                sent = $realtime;
+                reset_and_probe(2, 12, 8'd1, 20'h03000, 32'h0);
+                if (!probe_ok && delta >= 0.0)
+                    fail("probe access got no response");
+                latency = reset_rise_time[2] - sent;
+                fan_mem_landed = gather_open_at_reset;
+                $display("tb_top: memory reset attempt %0d at %0.1f us, %0.1f ns after a gather burst start, %0d accesses open: %0s",
+                         tries, reset_rise_time[2] / 1000.0, reset_rise_time[2] - gather_burst_time,
+                         gathers_at_reset, fan_mem_landed ? "in a gather" : "missed");
+`endif
+                #5000;
+            end
+            if (!fan_mem_landed)
+                fail("no memory reset landed inside a gather");
+        end
+    endtask
+
+
+    // ------------------------------------------------------------------
+    // table reloads and mode switches of a case with a parallel rotation
+
+`ifdef CASE_FAN_FRAMES
+    localparam FAN_FRAMES = `CASE_FAN_FRAMES;
+`else
+    localparam FAN_FRAMES = FRAMES;
+`endif
+`ifdef CASE_RELOAD_GROUPS
+    localparam RELOAD_GROUPS = `CASE_RELOAD_GROUPS;
+    localparam RELOAD_WRITES = `CASE_RELOAD_WRITES;
+`else
+    localparam RELOAD_GROUPS = 1;
+    localparam RELOAD_WRITES = 1;
+`endif
+    reg [31:0] reload_writes [0:2*RELOAD_WRITES-1];
+    reg [31:0] reload_groups [0:5*RELOAD_GROUPS-1];
+    integer    group, reload_index;
+    reg [9:0]  schedule_first_view;
+
+    task wait_stopped;
+        real started;
+        begin
+            started = $realtime;
+            value = 32'd0;
+            while (!value[1] && $realtime - started < 200000.0) begin
+                reg_read(20'h02001, value, status);
+                #2000;
+            end
+            if (!value[1])
+                fail("the pipeline did not stop after RUN was cleared");
+        end
+    endtask
+
+    // every check in the order that lets each pass, REBIN_STATUS after it
+    task run_table_checks;
+        begin
+            for (check_index = 0; check_index < 6; check_index = check_index + 1) begin
+                expect_write(20'h02034, {29'd0, fan_checks[check_index]});
+                rebin_status = 32'd1;
+                for (polls = 0; polls < 200 && rebin_status[0]; polls = polls + 1)
+                    reg_read(20'h02035, rebin_status, status);
+                if (rebin_status[0])
+                    fail("a table check did not finish");
+            end
+        end
+    endtask
+
+    task expect_run_refused;
+        begin
+            reg_write(20'h02000, 32'h1, status);
+            if (status[31:16] != 16'h0002) begin
+                $display("ERROR tb_top: RUN in fan-beam mode with tables not ready answered status %h", status);
+                fail("RUN was not refused with tables that are not ready");
+            end
+            reg_read(20'h02001, value, status);
+            if (value[0])
+                fail("RUN reads set after a refused write");
+        end
+    endtask
+
+    // Each selected reload group (kind 1 narrow run list, 2 one view wider,
+    // 3 late schedule) is written while stopped in fan-beam mode: RUN must
+    // be refused before and after the checks, and REBIN_STATUS must equal
+    // the model's after the writes and after the checks. The group behind
+    // it restores the case's tables, after which RUN is accepted.
+    task reload_sequence(input [3:0] kinds);
+        integer kind, selected;
+        begin
+            selected = 0;
+            for (group = 0; group < RELOAD_GROUPS; group = group + 1) begin
+                kind = reload_groups[5 * group];
+                if (kind != 0)
+                    selected = kinds[kind];
+                if (selected) begin
+                    for (reload_index = reload_groups[5 * group + 1];
+                         reload_index < reload_groups[5 * group + 1] + reload_groups[5 * group + 2];
+                         reload_index = reload_index + 1)
+                        expect_write(reload_writes[2 * reload_index][19:0], reload_writes[2 * reload_index + 1]);
+                    // the failure fields are those of the group before, which
+                    // a scenario may have left out, so only the flags are compared
+                    reg_read(20'h02035, rebin_status, status);
+                    if (rebin_status[6:0] != reload_groups[5 * group + 3][6:0]) begin
+                        $display("ERROR tb_top: reload group %0d: REBIN_STATUS %h after its writes, model %h",
+                                 group, rebin_status, reload_groups[5 * group + 3]);
+                        fail("the flags cleared by a reload differ from the model");
+                    end
+                    if (kind != 0)
+                        expect_run_refused;
+                    run_table_checks;
+                    $display("tb_top: reload group %0d (kind %0d): REBIN_STATUS %h after its writes, %h after the checks",
+                             group, kind, reload_groups[5 * group + 3], rebin_status);
+                    if (kind == 0 ? rebin_status[6:0] != reload_groups[5 * group + 4][6:0]
+                                  : rebin_status != reload_groups[5 * group + 4]) begin
+                        $display("ERROR tb_top: reload group %0d: REBIN_STATUS %h after the checks, model %h",
+                                 group, rebin_status, reload_groups[5 * group + 4]);
+                        fail("the checks of a reload differ from the model");
+                    end
+                    if (kind != 0)
+                        expect_run_refused;
+                    else begin
+                        expect_write(20'h02000, 32'h1);
+                        expect_write(20'h02000, 32'h0);
+                        wait_stopped;
+                    end
+                end
+            end
+        end
+    endtask
+
+    task images_of_rotation(input integer pass, input integer rotation, input real limit_us);
+        real    started;
+        integer image, missing;
+        begin
+            started = $realtime;
+            missing = 1;
+            while (missing != 0 && $realtime - started < limit_us * 1000.0) begin
+                missing = 0;
+                for (image = 0; image < IMAGES; image = image + 1)
+                    if (host.expected_rotation[image] == rotation && host.rows_in_image[pass * IMAGES + image] != IMAGE)
+                        missing = missing + 1;
+                #1000;
+            end
+            if (missing != 0) begin
+                $display("ERROR tb_top: %0d images of rotation %0d (pass %0d) incomplete", missing, rotation, pass);
+                fail("images missing after the last frame");
+            end
+        end
+    endtask
+
+    // U2 and U4: the reloads refused, then the restored tables used for the
+    // fan-beam rotation, which must be exact
+    task scenario_fan_reload(input [3:0] kinds, input send);
+        begin
+            if (!FAN_CASE || RELOAD_GROUPS < 2) begin
+                fail("the scenario needs a fan-beam case with table reloads");
+                finish;
+            end
+            fan_bring_up;
+            expect_write(20'h02000, 32'h0);
+            wait_stopped;
+            reload_sequence(kinds);
+            if (send) begin
+                expect_write(20'h02000, 32'h1);
+                link_row_period = FAN_PERIOD;
+                host.dropped_rotation = host.first_rotation + 1;
+                start_frames(0, FAN_FRAMES, 0);
+                wait_frames_sent;
+                images_of_rotation(0, host.first_rotation, 4000.0);
+                #(settle_us * 1000.0);
+                check_clean;
+                read_fan_counters;
+                if (fan_views != VIEWS || fan_overwrites != 0 || fan_dropped != 0)
+                    fail("the rotation after the reloads was not produced whole");
+            end
+        end
+    endtask
+
+    // Writes that the rebinning unit must refuse while the fan-beam
+    // rotation runs. Each would break the rotation or clear a flag if it
+    // were taken.
+    reg [19:0] refused_address [0:7];
+    reg [31:0] refused_data [0:7];
+
+    task scenario_fan_load_refused;
+        integer write;
+        reg [31:0] status_before;
+        begin
+            if (!FAN_CASE) begin
+                fail("the scenario needs a fan-beam case");
+                finish;
+            end
+            refused_address[0] = 20'h40000; refused_data[0] = 32'h0;
+            refused_address[1] = 20'h41000; refused_data[1] = 32'h0;
+            refused_address[2] = 20'h42000; refused_data[2] = 32'h0;
+            refused_address[3] = 20'h43001; refused_data[3] = 32'h0;
+            refused_address[4] = 20'h02031; refused_data[4] = 32'h0;
+            refused_address[5] = 20'h02032; refused_data[5] = 32'h1;
+            refused_address[6] = 20'h02034; refused_data[6] = 32'h7;
+            refused_address[7] = 20'h02030; refused_data[7] = 32'h0;
+            fan_bring_up;
+            link_row_period = FAN_PERIOD;
+            if (FAN_FRAMES != FRAMES)
+                host.dropped_rotation = host.first_rotation + 1;
+            reg_read(20'h02035, status_before, status);
+            start_frames(0, FAN_FRAMES, 0);
+            while (frames_sent < FAN_FRAMES / 2)
+                #100;
+            for (write = 0; write < 8; write = write + 1) begin
+                reg_write(refused_address[write], refused_data[write], status);
+                $display("tb_top: write of %h to %h while running: status %h", refused_data[write],
+                         refused_address[write], status);
+                if (status[31:16] != 16'h0002)
+                    fail("a fan-beam table or register write while running was not refused");
+            end
+            reg_read(20'h02035, rebin_status, status);
+            if (rebin_status != status_before)
+                fail("a refused write changed REBIN_STATUS");
+            reg_read(20'h02030, value, status);
+            if (value != 1)
+                fail("MODE changed on a refused write");
+            wait_frames_sent;
+            images_of_rotation(0, host.first_rotation, 4000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+            read_fan_counters;
+            if (fan_views != (FAN_FRAMES / DET_ROWS / 2) || fan_overwrites != 0 || fan_dropped != 0)
+                fail("the rotation beside the refused writes was not produced whole");
+        end
+    endtask
+
+    // fan-beam rotation, parallel rotation, fan-beam rotation again, each
+    // switch made while stopped and the second without new checks
+    task scenario_fan_mode_switch;
+        begin
+            if (!FAN_CASE || FAN_FRAMES == FRAMES) begin
+                fail("the scenario needs a fan-beam case with a parallel rotation");
+                finish;
+            end
+            fan_bring_up;
+            host.dropped_rotation = host.first_rotation + ROTATIONS + 1;
+
+            // fan-beam
+            link_row_period = FAN_PERIOD;
+            start_frames(0, FAN_FRAMES, 0);
+            wait_frames_sent;
+            images_of_rotation(0, host.first_rotation, 4000.0);
+
+            // parallel
+            expect_write(20'h02000, 32'h0);
+            wait_stopped;
+            expect_write(20'h02030, 32'h0);
+            memory.first_view = 0;
+            expect_write(20'h02000, 32'h1);
+            link_row_period = NOMINAL_PERIOD;
+            start_frames(FAN_FRAMES, FRAMES - FAN_FRAMES, 0);
+            wait_frames_sent;
+            wait_pass(0, 4000.0);
+            #(settle_us * 1000.0);
+            check_clamp_registers;
+
+            // fan-beam again, with the flags kept
+            expect_write(20'h02000, 32'h0);
+            wait_stopped;
+            reg_read(20'h02035, rebin_status, status);
+            if (rebin_status[6:1] != 6'h3F)
+                fail("the good flags were not kept in parallel mode");
+            expect_write(20'h02030, 32'h1);
+            memory.first_view = schedule_first_view;
+            expect_write(20'h02000, 32'h1);
+            link_row_period = FAN_PERIOD;
+            start_frames(0, FAN_FRAMES, ROTATIONS);
+            wait_frames_sent;
+            wait_pass(1, 4000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+            read_fan_counters;
+            if (fan_views != 2 * VIEWS || fan_overwrites != 0 || fan_dropped != 0)
+                fail("a fan-beam rotation was not produced whole");
+        end
+    endtask
+
     // ------------------------------------------------------------------
 
     initial begin
@@ -2005,9 +2470,15 @@ module tb_top #(
         #1;
         host.first_rotation = board.words[1][15:0];
         // a fan-beam rotation writes its parallel views in schedule order
+        schedule_first_view = 10'd0;
         for (n = 0; n < REGS; n = n + 1)
             if (FAN_CASE && case_regs[2*n] == 32'h40000)
-                memory.first_view = case_regs[2*n + 1][9:0];
+                schedule_first_view = case_regs[2*n + 1][9:0];
+        memory.first_view = schedule_first_view;
+        if (RELOAD_GROUPS > 1) begin
+            $readmemh("reload.hex", reload_writes);
+            $readmemh("reload_groups.hex", reload_groups);
+        end
         if (!$value$plusargs("scenario=%s", scenario)) scenario = "normal";
         if (!$value$plusargs("name=%s", name)) name = scenario;
         if (!$value$plusargs("row_period=%d", link_row_period)) link_row_period = NOMINAL_PERIOD;
@@ -2048,6 +2519,18 @@ module tb_top #(
         else if (scenario == "stored_rows") family = 30;
         else if (scenario == "fan_normal") family = 40;
         else if (scenario == "fan_refused") family = 41;
+        else if (scenario == "fan_link_crc") family = 42;
+        else if (scenario == "fan_link_missing") family = 43;
+        else if (scenario == "fan_link_repeat") family = 44;
+        else if (scenario == "fan_reload") family = 45;
+        else if (scenario == "fan_late_schedule") family = 46;
+        else if (scenario == "fan_load_refused") family = 47;
+        else if (scenario == "fan_mode_switch") family = 48;
+        else if (scenario == "fan_reset_link") family = 50;
+        else if (scenario == "fan_reset_proc") family = 51;
+        else if (scenario == "fan_reset_mem") family = 52;
+        else if (scenario == "fan_reset_rx") family = 53;
+        else if (scenario == "fan_reset_flash") family = 54;
         else begin
             fail("unknown scenario");
             finish;
@@ -2065,7 +2548,10 @@ module tb_top #(
         endcase
         finish;
     end
-    initial begin wait (family >= 7 && family <= 10); scenario_domain_reset(family - 7); finish; end
+    initial begin wait ((family >= 7 && family <= 10) || (family >= 50 && family <= 54));
+        scenario_domain_reset(family >= 50 ? family - 50 : family - 7);
+        finish;
+    end
     initial begin wait (family == 11); scenario_r4; finish; end
     initial begin wait (family >= 12 && family <= 14);
         case (family)
@@ -2083,6 +2569,16 @@ module tb_top #(
     initial begin wait (family == 30); scenario_stored_rows; finish; end
     initial begin wait (family == 40); scenario_fan_normal; finish; end
     initial begin wait (family == 41); scenario_fan_refused; finish; end
+    initial begin wait (family >= 42 && family <= 44);
+        scenario_fan_link_fault(family == 42 ? "crc" : family == 43 ? "missing" : "repeat");
+        finish;
+    end
+    initial begin wait (family == 45 || family == 46);
+        scenario_fan_reload(family == 45 ? 4'b0110 : 4'b1000, family == 45);
+        finish;
+    end
+    initial begin wait (family == 47); scenario_fan_load_refused; finish; end
+    initial begin wait (family == 48); scenario_fan_mode_switch; finish; end
 endmodule
 
 `ifdef TB_NETLIST

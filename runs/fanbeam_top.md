@@ -192,3 +192,119 @@ not a measurement.
 The full CI (`.ci/run`) was not run as one job, because it starts more
 than three jobs at once. The coverage, four-state, smoke and full-length
 runs were not run. The upgrade was not placed or routed.
+
+## Fan-beam scenarios
+
+Thirteen top-level scenarios were added for the upgrade image on the mid
+geometry (V = 32, two detector rows, s = 7, a 24-view ring). The link
+faults and the domain resets use fan_mid. The reloads, the refused
+writes and the mode switch use the new case fan_mid_mode, written by
+`model/fan_vectors.py`: one fan-beam rotation, one parallel rotation of
+the same detector and scaler, and six reload groups whose flags and check
+results come from the model's `TableState`. `tb/top/run.sh BUILD fan`
+runs the fan-beam rows of the table only.
+
+The first run used four jobs and took 14.5 minutes, 16 scenarios with the
+three that existed. Run times are Verilator wall time on the shared
+machine:
+
+| Scenario | Case | Run | First result | After the bench fixes |
+|---|---|---|---|---|
+| `fan_reset_mem` | fan_mid | 511 s | FAIL | not rerun |
+| `fan_mode_switch` | fan_mid_mode | 360 s | FAIL (bench) | PASS |
+| `fan_reset_link` | fan_mid | 243 s | PASS | |
+| `fan_reset_flash` | fan_mid | 232 s | PASS | |
+| `fan_reset_proc` | fan_mid | 231 s | PASS | |
+| `fan_reset_rx` | fan_mid | 228 s | PASS | |
+| `fan_link_crc` | fan_mid | 143 s | PASS | |
+| `fan_link_crc_late` | fan_mid | 141 s | FAIL | not rerun |
+| `fan_link_missing` | fan_mid | 135 s | PASS | |
+| `fan_link_repeat` | fan_mid | 134 s | PASS | |
+| `fan_reload` | fan_mid_mode | 107 s | PASS | PASS |
+| `fan_load_refused` | fan_mid_mode | 87 s | PASS | PASS |
+| `fan_late_schedule` | fan_mid_mode | 34 s | FAIL (bench) | PASS |
+
+    tb_top: crc fault in frame 40 (fan view 20, detector row 0), which ended at 940.6 us
+    tb_top: dropped rotations 1, FAN_LATE_ERRORS 0, PARALLEL_VIEWS 35, RING_OVERWRITES 0, CRC_ERRORS 1
+    PASS fan_link_crc
+
+Two failures were in the bench. fan_mid_mode first gave `CASE_ROTATIONS`
+as its fan-beam rotations only, so the host filed the parallel rotation 8
+as a second pass of rotation 7 and compared it with rotation 7's images.
+The generator now counts every rotation. `fan_late_schedule` compared the
+failure fields of `REBIN_STATUS` after its writes with the model's, which
+had run the narrow and wide groups first. It now compares the flags after
+the writes and the whole register after a refused check. Both passed
+after the fix. `fan_reload` and `fan_load_refused` passed on the first
+form of the case and passed again on the fixed one.
+
+### FAN_LATE_ERRORS counts one late error twice
+
+`fan_link_crc_late` corrupts the CRC of frame 127, fan view 63 row 1, the
+first rotation's last frame. Rotation 7 left the rebinning unit at
+1,568.8 us and the frame ended at 1,570.5 us, so the error is late, and
+nothing was dropped and both rotations were exact. But the counter read
+two:
+
+    tb_top: dropped rotations 0, FAN_LATE_ERRORS 2, PARALLEL_VIEWS 64, RING_OVERWRITES 0, CRC_ERRORS 1
+    ERROR tb_top at 2866.9 us: the CRC error after the last entry was not counted once in FAN_LATE_ERRORS
+
+In `seq_top` the row end with a bad status raises `late_now` when
+`end_done` holds, but does not set `fill_stop`, so the rotation is still
+the filling one when the next index pulse arrives. The header decision
+then sees an incomplete rotation with `fill_done` set and raises
+`late_now` a second time. The proposed fix is to set `fill_stop` beside
+`late_now` in the row-end branch when `end_slot` is the filling slot, as
+the index-pulse branch already does. It was not made, because the fix
+could not be run again in the time.
+
+### Memory reset in a gather
+
+The third aimed memory reset met four gather accesses open on the memory
+side, and the first-cycle access was answered once, with an error. The
+rotations sent afterwards did not all come out:
+
+    tb_top: memory reset attempt 2 at 3965.7 us, 288.0 ns after a gather burst start, 4 accesses open: in a gather
+    ERROR tb_top: pass 1 incomplete, 3 complete images in all
+    tb_top: dropped rotations 2, FAN_LATE_ERRORS 0, PARALLEL_VIEWS 130, RING_OVERWRITES 0, CRC_ERRORS 0
+
+`PARALLEL_VIEWS` of 130 shows production going on after the reset, and
+only two rotations were counted as dropped for three resets. The cause is
+not yet known. It may be in the rebinning unit's abandon or in the bench,
+which restarts the frames as pass 2 while it aims and then sends pass 1,
+so rotations of both passes share the run. The scenario stays in the
+table as a miss.
+
+## Shipping scenarios on the fan-beam upgrade
+
+`IMAGE=fanbeam tb/top/run.sh ... ci` was run on a copy of commit 662b533
+with two jobs: 30 of 30 passed (the 27 shipping scenarios in parallel
+mode and the three fan-beam ones) in 24.4 minutes of wall time and
+46.0 minutes of CPU. The 27 shipping runs took 1,224 s of simulation in
+all, the longest 169 s (`r5_proc_segment`), and the five extra builds
+about 2.5 to 4 minutes each.
+
+In CI the top-level stage already takes about 16 minutes. The new
+fan-beam scenarios add about 2,590 s of runs and one build, about eight
+minutes at six jobs, and the shipping list on the upgrade would add five
+builds and 1,224 s of runs, about six minutes more. Both together would
+bring the stage near 30 minutes against the aim of 20, so the shipping
+list on the upgrade is the target `top-test-fanbeam`, which `make full`
+runs. The new fan-beam scenarios stay in `make top-test`, which now
+exceeds the aim by itself (estimate, not measured in CI), and
+`fan_reset_mem` at 511 s is longer than a few minutes.
+
+## Covered elsewhere
+
+`fan_saturation` on fan_mid_sat already drives input outside the class
+through the rebinning unit: weights scaled by 1.9 clamp 1,114 samples,
+`SAT_REBIN` equals the model, the rows are flagged in byte 4 and the
+images are exact. No new scenario was added for it. The U1 ring limit is
+`fan_normal` at s = 7 and `fan_refused` at s = 8 (code 9, entry 20).
+
+## Not run
+
+The rebinning unit bench case with a generation step (a memory reset
+without a unit reset) was not written. The full `make top-test` with the
+new scenarios, coverage, the four-state run and the smoke run were not
+run. The two failing scenarios were not run again.
