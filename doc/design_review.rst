@@ -159,7 +159,7 @@ that covers it. A row stays open until that test exists and passes.
      - serious
      - A write to a run list clears the good flags of that list, the pair table of its kind, the schedule and the cross check. ``MODE`` and ``RUN`` need all five arrays good and the cross check passed, which checks every pair index against its run list (rule 8) and the schedule's timing (rules 9 and 10) again.
      - the reload sequence at a reduced geometry refused at ``RUN`` and then by the cross check with code 8; a widened run list refused with code 3 or 9; each in the rebinning unit bench and one in the top-level fan-beam scenarios
-     - partly closed: ``fan_reload`` reloads the direct run list of a narrower scanner (refused at ``RUN``, then code 8 from the cross check) and widens both run lists (code 9), with the flags after each reload equal to the model's. Open: the rebinning unit bench cases
+     - partly closed: ``fan_reload`` reloads the direct run list of a narrower scanner (refused at ``RUN``, then code 8 from the cross check) and widens both run lists (code 9), with the flags after each reload equal to the model's. The rebinning unit bench has one reload case (a run list reloaded after its pair check). Open: a widened run list in the unit bench
    * - U5
      - The gather budget took 1,100 words a parallel row, 2,200 samples, more than a 2,048-sample half of the gather RAM, and 17,280 x 1,100 x 4 bytes is 76 MB/s, not 70.
      - minor

@@ -131,7 +131,6 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Hold figures | computed from nextpnr's SDF with an assumed 300 ps skew per global clock; 17 ps of slack at worst with it, from a flop to a block RAM address | nextpnr reports no hold and its SDF gives an ideal clock tree; the allowance is not from a data sheet (`doc/spec/clocks.rst`) |
 | Floorplan regions | strong, not absolute | the static placer leaves 69 to 91 cells up to 10 tiles outside their regions, which the check allows |
 | Static placer hang | seen once, reproduced, stopped by the flow | seed 4 of the first release attempt (commit 5abc686) never left strict legalisation, and did the same when run again; nextpnr's search for one cell's site has no bound, and which cell it was is not known. The flow stops a seed whose log has not grown for 30 minutes (`doc/floorplan.rst`) |
-| Full-length run at the fan-beam upgrade's load (design review R3) | not run | the upgrade image is not integrated on this commit; the memory unit bench ran every client at that load |
 | EBR kept for the fan-beam upgrade | 39 spare against the 40 planned | trigonometric table (4 EBR), packer (2), filter (28 against 26) and correction (26 against 24) |
 | Per-unit LUT estimates of the unit table | link 3,086 against 2,500, filter 12,864 against 9,500, network 4,762 against 3,500, sequencer 5,928 against 1,500; total 54,309 against 54,300 | the clamp counters added 2,200 LUTs to the sequencer and 1,600 to the filter; the design is not cut or padded to meet unit estimates, and 25,435 packed LUT sites stay free for the upgrade's 5,400 |
 | I/O timing budgets (LVDS, SDRAM, RGMII) | worked by hand | part and board figures are assumed; the RGMII receive hold margin is 0.1 ns; the top-level SDRAM model applies one board delay (4.2 ns), the unit bench the two corners |
@@ -146,9 +145,15 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Seed 3 of release run 1.1 | hung in strict legalisation three times, stopped by the flow | the same static placer hang as seed 4 of 5abc686, deterministic for the netlist and seed; the bar (committed seed and one other) is met, the aim of every seed is not |
 | mem_clk margin of the shipping image | 129.8 to 141.7 MHz (3.8 % above on seed 2) | the flash writer's page buffer read goes unregistered into its shifter on every seed; a register removes it, left for the next closure because release 1.1 was already cut |
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
-| Fan-beam image at the top level | three scenarios | the error, reset, table-refusal, ring-limit, late-schedule, reload and mode-switch scenarios, the shipping scenarios on the upgrade image in parallel mode, the full-length run at the upgrade's load (R3), the netlist smoke test and closure are open |
-| Upgrade LUT cap (design review U6) | missed: 8,129 LUTs added to release 1.0 against 5,400 | rebinning unit 2,618, memory clients 1,894, sequencer 1,032, crossings 805, flash writer 628, front end 571, fan-row writer 432 (`runs/fanbeam_area.md`); two reductions made in the integration, no area pass of the units yet |
+| Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), of which 11 passed and 2 fail, run once on commit 662b533 with the bench of dd53e27; every shipping scenario on the upgrade image in parallel mode, 30 of 30, in `make full` (`top-test-fanbeam`) | the two failures are the rows below; the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
+| `fan_link_crc_late` | fails: `FAN_LATE_ERRORS` reads 2 for one CRC error after the rotation's last scheduled view (images exact, nothing dropped) | the sequencer's row-end branch raises the late flag without ending the rotation's fill, so the header check at the next index pulse counts it again; setting `fill_stop` beside it is the likely fix, not made or run |
+| `fan_reset_mem` | fails: after a memory reset with four gather accesses open, the case sent again stays incomplete (3 complete images, `PARALLEL_VIEWS` 130) | cause not found; either the rebinning unit's abandon on a generation step or the bench's restart of the frames. The unit bench has no case in which the generation steps without the unit's own reset |
+| Fan-beam full-length run at full geometry (design review R3, U2, U5) | not on this commit | a first harness in a working tree ran four rotations at s = 137 with 24.00 slices/s, no overrun and 549.78 ms worst latency, but its own SDRAM model held two read bursts where the gather issues more, so no image matched; found and fixed there, not rerun |
+| Fan-beam netlist smoke test | not on this commit | built in a working tree, not finished |
+| Upgrade image place and route (bar and aim) | no route: every seed stops in placement | the static placer's spreading ends at 14 to 18 % LUT overlap and strict legalisation then never ends, with and without regions for the new units; the heap placer finds no legal placement. 80 % of the flops are used (`runs/fanbeam_closure.md`) |
+| Dual-boot flash file of the release and release 2.0 | not built | needs the upgrade's routed bitstream; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
+| Found by runs in a working tree, not yet judged | `FAN_VIEWS_WRITTEN` reads the running fan-view position (1,449 after 9 views), where the specification counts from 0; image read and write waits of 8,024 and 12,514 cycles at s = 137 against bounds of 6,934 and 7,467; the cross-table check takes 160 us and each pair-table check 54 us at full size against about 730 cycles in the specification | each needs a change to the RTL or to the specification, not made |
+| Upgrade LUT cap (design review U6) | missed: 8,129 LUTs added to release 1.0 against 5,400 | rebinning unit 2,618, memory clients 1,894, sequencer 1,032, crossings 805, flash writer 628, front end 571, fan-row writer 432 (`runs/fanbeam_area.md`); two reductions made in the integration; a pass of the memory unit's register decode and the sequencer's clamp sums reached 6,924 in a working tree, not merged because it changes the shipping netlist's mapping, and the remaining candidates (rebinning status registers, rules 9 and 10 on one adder, slot numbers in place of rotation compares) are measured at about 1,000 |
 | Memory unit with `FANBEAM = 1`, timing alone | 171.1, 149.8 and 176.8 MHz on three seeds against about 167 | seed 2's path is in the shipping image writer's staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 |
 | Gather accesses longer than 512 words | not refused | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. Host rule, not checked |
-| Dual-boot flash file of the release | not built | needs the upgrade's bitstream; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
 
