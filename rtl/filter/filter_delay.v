@@ -1,7 +1,8 @@
 // Delay of DEPTH cycles
 module filter_delay #(
     parameter WIDTH = 36,
-    parameter DEPTH = 16
+    parameter DEPTH = 16,
+    parameter FLOP_DEPTH = 15
 ) (
     input  wire             clk,
     input  wire [WIDTH-1:0] din,
@@ -9,10 +10,12 @@ module filter_delay #(
 );
 
     // Flops are the scarce resource of the whole device (the lane pipelines
-    // take most of them), so only the shortest lines are flops. Lines of 63
-    // entries and more take one EBR each, and the ones between take LUT RAM.
+    // take most of them), so only lines shorter than FLOP_DEPTH are flops.
+    // Lines of 63 entries and more take one EBR each, and the ones between
+    // take LUT RAM. The fan-beam upgrade lowers FLOP_DEPTH to 6, because its
+    // own units take the flop fill past what the placer can legalise.
     localparam BLOCK = DEPTH >= 63;
-    localparam FLOPS = DEPTH < 15;
+    localparam FLOPS = DEPTH < FLOP_DEPTH;
 
     generate
         if (FLOPS) begin : g_flops

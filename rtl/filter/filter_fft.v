@@ -7,7 +7,8 @@ module filter_fft #(
     parameter LOG2N       = 10,
     parameter UNSCALED    = 0,
     parameter TWIDDLE_DIR = "rtl/filter",
-    parameter FRAMES      = 3
+    parameter FRAMES      = 3,
+    parameter FLOP_DEPTH  = 15
 ) (
     input  wire                 clk,
     input  wire [LOG2N-1:0]     in_index,
@@ -82,7 +83,8 @@ module filter_fft #(
                 .SCALE_SECOND(2 * k + 1 >= UNSCALED),
                 .TWIDDLE_FILE({TWIDDLE_DIR, "/twiddle_", DIGITS, ".hex"}),
                 .STEP_BITS(LOG2N + 3),
-                .LIMIT(FRAMES << LOG2N)
+                .LIMIT(FRAMES << LOG2N),
+                .FLOP_DEPTH(FLOP_DEPTH)
             ) stage (
                 .clk(clk),
                 .pos_early(index[SPAN_LOG2-1:0]),

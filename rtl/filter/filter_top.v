@@ -11,7 +11,8 @@ module filter_top #(
     parameter CHANNELS    = 768,
     parameter PAD         = 16,
     parameter FFT_LOG2    = 10,
-    parameter TWIDDLE_DIR = "rtl/filter"
+    parameter TWIDDLE_DIR = "rtl/filter",
+    parameter FLOP_DEPTH  = 15
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -431,7 +432,8 @@ module filter_top #(
     wire signed [17:0] fwd_out_re, fwd_out_im;
     wire [5:0]         fwd_events;
 
-    filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_FWD_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(3)) forward (
+    filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_FWD_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(3),
+                 .FLOP_DEPTH(FLOP_DEPTH)) forward (
         .clk(clk),
         .in_index(fwd_index_q),
         .in_run(fwd_run_q),
@@ -568,7 +570,8 @@ module filter_top #(
     wire signed [17:0] inv_out_re, inv_out_im;
     wire [5:0]         inv_events;
 
-    filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_INV_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(2)) inverse (
+    filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_INV_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(2),
+                 .FLOP_DEPTH(FLOP_DEPTH)) inverse (
         .clk(clk),
         .in_index(inv_index_q),
         .in_run(inv_run_q),

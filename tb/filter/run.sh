@@ -7,6 +7,10 @@ failures=0
 
 python3 tb/filter/run_filter_tb.py --build "$build" || failures=$((failures + 1))
 
+# the fan-beam upgrade's delay lines, of 6 entries and more in LUT RAM
+python3 tb/filter/run_filter_tb.py --build "$build/flop_depth6" --flop-depth 6 fft64 fft1024 small mid \
+    || failures=$((failures + 1))
+
 # plant NAME FILE OLD NEW CASE: a copy of rtl/filter with one edit, run on a hand-worked case
 plant() {
     local name=$1 file=$2 old=$3 new=$4 case_name=$5

@@ -42,6 +42,7 @@ def simulate(args, work, top, defines, timeout):
         if not pathlib.Path(source).is_file():
             raise Failure(f"missing source {source}")
     options = [f"-P{top}.{name}={value}" for name, value in defines.items()]
+    options.append(f"-P{top}.FLOP_DEPTH={args.flop_depth}")
     options.append(f'-P{top}.TWIDDLE_DIR="{rtl}"')
     command = ["iverilog", "-g2005", "-I", str(ROOT / "rtl" / "include"), "-I", str(rtl),
                "-s", top, "-o", str(work / "sim")] + options + sources
@@ -478,6 +479,8 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl" / "filter",
                         help="directory of the filter RTL and twiddle tables, for a planted-fault copy")
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds per simulation")
+    parser.add_argument("--flop-depth", type=int, default=15,
+                        help="delay lines shorter than this are flops, the rest LUT or block RAM")
     args = parser.parse_args()
     args.build = args.build.resolve()
 
