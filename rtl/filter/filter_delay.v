@@ -2,7 +2,8 @@
 module filter_delay #(
     parameter WIDTH = 36,
     parameter DEPTH = 16,
-    parameter FLOP_DEPTH = 15
+    parameter FLOP_DEPTH = 15,
+    parameter BLOCK_DEPTH = 63
 ) (
     input  wire             clk,
     input  wire [WIDTH-1:0] din,
@@ -11,10 +12,11 @@ module filter_delay #(
 
     // Flops are the scarce resource of the whole device (the lane pipelines
     // take most of them), so only lines shorter than FLOP_DEPTH are flops.
-    // Lines of 63 entries and more take one EBR each, and the ones between
-    // take LUT RAM. The fan-beam upgrade lowers FLOP_DEPTH to 6, because its
-    // own units take the flop fill past what the placer can legalise.
-    localparam BLOCK = DEPTH >= 63;
+    // Lines of BLOCK_DEPTH entries and more take one EBR each, and the ones
+    // between take LUT RAM. The fan-beam upgrade lowers both, to 6 and 14,
+    // because its own units take the flop and LUT fill past what the placer
+    // can legalise, and it has EBR to spare.
+    localparam BLOCK = DEPTH >= BLOCK_DEPTH;
     localparam FLOPS = DEPTH < FLOP_DEPTH;
 
     generate

@@ -8,7 +8,8 @@ module filter_fft #(
     parameter UNSCALED    = 0,
     parameter TWIDDLE_DIR = "rtl/filter",
     parameter FRAMES      = 3,
-    parameter FLOP_DEPTH  = 15
+    parameter FLOP_DEPTH  = 15,
+    parameter BLOCK_DEPTH = 63
 ) (
     input  wire                 clk,
     input  wire [LOG2N-1:0]     in_index,
@@ -84,7 +85,8 @@ module filter_fft #(
                 .TWIDDLE_FILE({TWIDDLE_DIR, "/twiddle_", DIGITS, ".hex"}),
                 .STEP_BITS(LOG2N + 3),
                 .LIMIT(FRAMES << LOG2N),
-                .FLOP_DEPTH(FLOP_DEPTH)
+                .FLOP_DEPTH(FLOP_DEPTH),
+                .BLOCK_DEPTH(BLOCK_DEPTH)
             ) stage (
                 .clk(clk),
                 .pos_early(index[SPAN_LOG2-1:0]),

@@ -10,7 +10,8 @@ module filter_fft_stage #(
     parameter TWIDDLE_FILE = "twiddle_1024.hex",
     parameter STEP_BITS    = 13,
     parameter LIMIT        = 3072,
-    parameter FLOP_DEPTH   = 15
+    parameter FLOP_DEPTH   = 15,
+    parameter BLOCK_DEPTH  = 63
 ) (
     input  wire                     clk,
     input  wire [SPAN_LOG2-1:0]     pos_early,
@@ -136,7 +137,8 @@ module filter_fft_stage #(
         if (HALF == 2) begin : g_feed1_only
             assign head1 = feed1;
         end else begin : g_delay1
-            filter_delay #(.WIDTH(36), .DEPTH(HALF - 2), .FLOP_DEPTH(FLOP_DEPTH)) delay1 (.clk(clk), .din(feed1), .dout(head1));
+            filter_delay #(.WIDTH(36), .DEPTH(HALF - 2), .FLOP_DEPTH(FLOP_DEPTH),
+                         .BLOCK_DEPTH(BLOCK_DEPTH)) delay1 (.clk(clk), .din(feed1), .dout(head1));
         end
     endgenerate
 
@@ -223,7 +225,8 @@ module filter_fft_stage #(
             if (QUARTER == 2) begin : g_feed2_only
                 assign head2 = feed2_q;
             end else begin : g_line2
-                filter_delay #(.WIDTH(36), .DEPTH(QUARTER - 2), .FLOP_DEPTH(FLOP_DEPTH)) delay2 (.clk(clk), .din(feed2_q), .dout(head2));
+                filter_delay #(.WIDTH(36), .DEPTH(QUARTER - 2), .FLOP_DEPTH(FLOP_DEPTH),
+                         .BLOCK_DEPTH(BLOCK_DEPTH)) delay2 (.clk(clk), .din(feed2_q), .dout(head2));
             end
         end
     endgenerate

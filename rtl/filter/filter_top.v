@@ -12,7 +12,8 @@ module filter_top #(
     parameter PAD         = 16,
     parameter FFT_LOG2    = 10,
     parameter TWIDDLE_DIR = "rtl/filter",
-    parameter FLOP_DEPTH  = 15
+    parameter FLOP_DEPTH  = 15,
+    parameter BLOCK_DEPTH = 63
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -433,7 +434,7 @@ module filter_top #(
     wire [5:0]         fwd_events;
 
     filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_FWD_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(3),
-                 .FLOP_DEPTH(FLOP_DEPTH)) forward (
+                 .FLOP_DEPTH(FLOP_DEPTH), .BLOCK_DEPTH(BLOCK_DEPTH)) forward (
         .clk(clk),
         .in_index(fwd_index_q),
         .in_run(fwd_run_q),
@@ -571,7 +572,7 @@ module filter_top #(
     wire [5:0]         inv_events;
 
     filter_fft #(.LOG2N(LOG2N), .UNSCALED(`FBP_INV_UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(2),
-                 .FLOP_DEPTH(FLOP_DEPTH)) inverse (
+                 .FLOP_DEPTH(FLOP_DEPTH), .BLOCK_DEPTH(BLOCK_DEPTH)) inverse (
         .clk(clk),
         .in_index(inv_index_q),
         .in_run(inv_run_q),

@@ -334,7 +334,8 @@ module fbp_core #(
         .rebin_clamp_row(rebin_clamp_row), .rebin_clamp_count(rebin_clamp_count)
     );
 
-    filter_top #(.CHANNELS(CHANNELS), .PAD(PAD), .FFT_LOG2(FFT_LOG2), .FLOP_DEPTH(FANBEAM != 0 ? 6 : 15)) filter (
+    filter_top #(.CHANNELS(CHANNELS), .PAD(PAD), .FFT_LOG2(FFT_LOG2), .FLOP_DEPTH(FANBEAM != 0 ? 6 : 15),
+                 .BLOCK_DEPTH(FANBEAM != 0 ? 14 : 63)) filter (
         .clk(proc_clk), .rst(proc_rst),
         .flt_start(flt_start), .flt_tag_a(flt_tag_a), .flt_tag_b(flt_tag_b), .flt_b_valid(flt_b_valid),
         .flt_valid(flt_valid), .flt_a(flt_a), .flt_b(flt_b), .flt_ready(flt_ready),

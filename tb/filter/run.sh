@@ -7,8 +7,8 @@ failures=0
 
 python3 tb/filter/run_filter_tb.py --build "$build" || failures=$((failures + 1))
 
-# the fan-beam upgrade's delay lines, of 6 entries and more in LUT RAM
-python3 tb/filter/run_filter_tb.py --build "$build/flop_depth6" --flop-depth 6 fft64 fft1024 small mid \
+# the fan-beam upgrade's delay lines, of 6 entries in LUT RAM and of 14 and more in EBR
+python3 tb/filter/run_filter_tb.py --build "$build/upgrade_lines" --flop-depth 6 --block-depth 14 fft64 fft1024 small mid \
     || failures=$((failures + 1))
 
 # plant NAME FILE OLD NEW CASE: a copy of rtl/filter with one edit, run on a hand-worked case

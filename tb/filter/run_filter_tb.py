@@ -43,6 +43,7 @@ def simulate(args, work, top, defines, timeout):
             raise Failure(f"missing source {source}")
     options = [f"-P{top}.{name}={value}" for name, value in defines.items()]
     options.append(f"-P{top}.FLOP_DEPTH={args.flop_depth}")
+    options.append(f"-P{top}.BLOCK_DEPTH={args.block_depth}")
     options.append(f'-P{top}.TWIDDLE_DIR="{rtl}"')
     command = ["iverilog", "-g2005", "-I", str(ROOT / "rtl" / "include"), "-I", str(rtl),
                "-s", top, "-o", str(work / "sim")] + options + sources
@@ -481,6 +482,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds per simulation")
     parser.add_argument("--flop-depth", type=int, default=15,
                         help="delay lines shorter than this are flops, the rest LUT or block RAM")
+    parser.add_argument("--block-depth", type=int, default=63, help="delay lines of this length and more are block RAM")
     args = parser.parse_args()
     args.build = args.build.resolve()
 

@@ -6,6 +6,7 @@ module tb_fft;
     parameter UNSCALED = 0;
     parameter TWIDDLE_DIR = "rtl/filter";
     parameter FLOP_DEPTH = 15;
+    parameter BLOCK_DEPTH = 63;
 
     `include "filter_fft.vh"
 
@@ -44,7 +45,7 @@ module tb_fft;
         if (cycle >= 8)
             event_total <= event_total + events;
 
-    filter_fft #(.LOG2N(LOG2N), .UNSCALED(UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(FRAMES), .FLOP_DEPTH(FLOP_DEPTH)) dut (
+    filter_fft #(.LOG2N(LOG2N), .UNSCALED(UNSCALED), .TWIDDLE_DIR(TWIDDLE_DIR), .FRAMES(FRAMES), .FLOP_DEPTH(FLOP_DEPTH), .BLOCK_DEPTH(BLOCK_DEPTH)) dut (
         .clk(clk),
         .in_index(in_count[LOG2N-1:0]),
         .in_run(1'b1),

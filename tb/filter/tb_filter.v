@@ -5,6 +5,7 @@ module tb_filter;
     parameter PAD = 8;
     parameter FFT_LOG2 = 6;
     parameter FLOP_DEPTH = 15;
+    parameter BLOCK_DEPTH = 63;
     parameter PAIRS = 4;
     parameter WORDS = 4 * PAIRS + PAIRS * CHANNELS;
     parameter TIMEOUT = 200000;
@@ -38,7 +39,7 @@ module tb_filter;
     wire        out_start, out_valid, out_last;
     wire [31:0] out_tag, out_data;
 
-    filter_top #(.CHANNELS(CHANNELS), .PAD(PAD), .FFT_LOG2(FFT_LOG2), .TWIDDLE_DIR(TWIDDLE_DIR), .FLOP_DEPTH(FLOP_DEPTH)) dut (
+    filter_top #(.CHANNELS(CHANNELS), .PAD(PAD), .FFT_LOG2(FFT_LOG2), .TWIDDLE_DIR(TWIDDLE_DIR), .FLOP_DEPTH(FLOP_DEPTH), .BLOCK_DEPTH(BLOCK_DEPTH)) dut (
         .clk(clk), .rst(rst),
         .flt_start(flt_start | probe), .flt_tag_a(probe ? 32'hdead_beef : flt_tag_a),
         .flt_tag_b(probe ? 32'hdead_beef : flt_tag_b), .flt_b_valid(flt_b_valid | probe),
