@@ -2,13 +2,21 @@
 # Place and route of the whole design, one seed per process, side by side.
 # A seed is skipped when its netlist, constraints, floorplan and options are unchanged,
 # whether it passed or failed on them.
+# usage: pnr.sh NETLIST LPF BUILD SEEDS [FLOORPLAN], placer options in PNR_OPTIONS
 set -e
 netlist=$1
 lpf=$2
 build=$3
 seeds=$4
-floorplan=constraints/floorplan.py
-options="--85k --package CABGA554 --speed 8 --placer static --pre-place $floorplan"
+floorplan=${5:-constraints/floorplan.py}
+if [ ! -f "$floorplan" ]; then
+    echo "pnr: floorplan $floorplan not found"
+    exit 2
+fi
+
+# The options string goes into every seed's stamp, so the shipping image's
+# defaults must keep it byte for byte or its seeds run again.
+options="--85k --package CABGA554 --speed 8 ${PNR_OPTIONS:---placer static} --pre-place $floorplan"
 mkdir -p "$build"
 pids=""
 for seed in $seeds; do
