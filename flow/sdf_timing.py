@@ -9,7 +9,8 @@ computes, for every clock:
   same clock against its hold time, the clock arrival difference and the
   clock skew allowance of that clock;
 * crossings: the largest data delay from registers of one clock into
-  registers of another, to be held below the bound of the crossing list;
+  registers of another, to be held below the bound of the crossing list,
+  for every pair of clocks and for each named crossing cell of the image;
 * named paths: the largest delay between two groups of cell pins, for
   example the lane path from a bank's read port to its multiplier.
 
@@ -203,7 +204,10 @@ def skew_allowance(clock, overrides):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdf", required=True)
-    parser.add_argument("--crossings", help="JSON: list of {from, to, bound_ps} clock-name regexes")
+    parser.add_argument("--crossings", help="JSON: list of {from, to, bound_ps} clock-name regexes, with the "
+                        "crossing cells of every image under 'crossings' and those of one image under its name")
+    parser.add_argument("--image", default="shipping", choices=("shipping", "fanbeam"),
+                        help="whose named crossings are checked besides the common ones")
     parser.add_argument("--path", action="append", default=[], nargs=4,
                         metavar=("NAME", "FROM", "TO", "BOUND_PS"),
                         help="largest delay between pin groups; the regexes match 'CELLTYPE:instance/pin'")
@@ -219,7 +223,7 @@ def main():
     groups = launches_by_clock(t)
     if not groups:
         sys.exit("sdf_timing: no clocked cell found in %s" % args.sdf)
-    results = {"hold": {}, "crossings": [], "paths": {}}
+    results = {"hold": {}, "crossings": [], "named_crossings": [], "paths": {}}
     failed = False
 
     checks_by_clock = defaultdict(list)
@@ -297,6 +301,31 @@ def main():
                 print("cross %-30s -> %-30s max %8.1f ps  bound %s  %s"
                       % (launch_clock[:30], capture_clock[:30], worst,
                          rule["bound_ps"] if rule else "none", "ok" if ok else "FAIL"))
+                failed |= not ok
+
+        # Each named crossing of the image must have a routed path inside its
+        # cell, so that one missing from the netlist or renamed is seen.
+        for rule in rules:
+            for name in rule.get("crossings", []) + rule.get(args.image, []):
+                inside = re.compile(r"(^|\.)%s\." % re.escape(name))
+                worst = None
+                for launch_clock, arr_max in arrivals_max.items():
+                    if not re.search(rule["from"], launch_clock):
+                        continue
+                    for capture_clock, checks in checks_by_clock.items():
+                        if capture_clock == launch_clock or not re.search(rule["to"], capture_clock):
+                            continue
+                        for d, lo, _, _, _ in checks:
+                            if d in arr_max and inside.search(d) and (worst is None or arr_max[d] - lo > worst):
+                                worst = arr_max[d] - lo
+                ok = worst is not None and worst <= rule["bound_ps"]
+                results["named_crossings"].append({"name": name, "from": rule["from"], "to": rule["to"],
+                                                   "max_ps": None if worst is None else round(worst, 1),
+                                                   "bound_ps": rule["bound_ps"]})
+                print("xing  %-36s %-8s -> %-8s %s  bound %s  %s"
+                      % (name, rule["from"], rule["to"],
+                         "no routed path" if worst is None else "max %8.1f ps" % worst,
+                         rule["bound_ps"], "ok" if ok else "FAIL"))
                 failed |= not ok
 
     for spec in args.path:

@@ -3,13 +3,13 @@
 crossings and the lane path from the SDF, and utilisation.
 
 A seed passes when every clock meets its constraint, no register misses
-hold with the clock skew allowance, every crossing is inside its bound, the
-lane path fits in a proc_clk period and no cell lies outside its floorplan
-region. The release needs the committed seed and at least one other to
-pass (the specification's bar). The aim beyond it, every seed passing with
-at least 5 % above the target on proc_clk and mem_clk for the committed
-seed, is reported on its own line and does not decide the exit status. A
-seed with no log, SDF or floorplan check fails.
+hold with the clock skew allowance, every crossing of the image is inside
+its bound, the lane path fits in a proc_clk period and no cell lies outside
+its floorplan region. The release needs the committed seed and at least
+one other to pass (the specification's bar). The aim beyond it, every seed
+passing with at least 5 % above the target on proc_clk and mem_clk for the
+committed seed, is reported on its own line and does not decide the exit
+status. A seed with no log, SDF or floorplan check fails.
 """
 
 import argparse
@@ -43,7 +43,7 @@ def setup(log_path):
     return result
 
 
-def seed_summary(directory, crossings, committed):
+def seed_summary(directory, crossings, image):
     log = os.path.join(directory, "nextpnr.log")
     sdf = os.path.join(directory, "fbp_top.sdf")
     out = {"seed": os.path.basename(directory), "ok": False}
@@ -56,7 +56,7 @@ def seed_summary(directory, crossings, committed):
     out["floorplan"] = lines[-1] if lines else "no floorplan check"
     timing_json = os.path.join(directory, "sdf_timing.json")
     command = [sys.executable, os.path.join(HERE, "sdf_timing.py"), "--sdf", sdf,
-               "--crossings", crossings, "--json", timing_json] + LANE
+               "--crossings", crossings, "--image", image, "--json", timing_json] + LANE
     run = subprocess.run(command, capture_output=True, text=True)
     out["sdf_output"] = run.stdout + run.stderr
     if not os.path.exists(timing_json):
@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--seeds", required=True)
     parser.add_argument("--committed", default="1")
     parser.add_argument("--crossings", default=os.path.join(HERE, "crossings.json"))
+    parser.add_argument("--image", default="shipping", choices=("shipping", "fanbeam"))
     parser.add_argument("--markdown", required=True)
     args = parser.parse_args()
     seeds = args.seeds.split()
@@ -91,7 +92,7 @@ def main():
     hold_lines = ["| Seed | Worst hold slack with allowance (ps) | Allowance (ps) | Clock | Path |", "|---|---|---|---|---|"]
     detail = []
     for seed in seeds:
-        s = seed_summary(os.path.join(args.pnr, "seed" + seed), args.crossings, args.committed)
+        s = seed_summary(os.path.join(args.pnr, "seed" + seed), args.crossings, args.image)
         rows.append(s)
         if "setup" in s:
             for clock, (fmax, target, verdict) in sorted(s["setup"].items()):

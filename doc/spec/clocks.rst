@@ -509,6 +509,87 @@ any flop of one clock from any flop of another and compares it with the
 bound of the pair in ``flow/crossings.json``. A pair of clocks with a path
 and no bound fails, so a new crossing cannot pass unlisted.
 
+The pair bound covers every crossing between two clocks but does not show
+that each one is there. The file therefore also names the ``cdc_fifo``
+crossings between ``proc_clk`` and ``mem_clk``, and for each the check
+finds the largest routed arrival from the launching clock at flops of the
+capturing clock inside the crossing's cell. A named crossing with no such
+path fails, so one that is missing from the netlist or renamed is seen.
+The four ``fanbeam`` crossings are listed for the upgrade alone and checked
+in its timing stage (``flow/summary.py --image fanbeam``).
+
+.. list-table:: Crossings checked by name
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Bound (ns)
+     - Image
+   * - ``row_xing``
+     - ``proc_clk``
+     - ``mem_clk``
+     - 8.0
+     - both
+   * - ``seg_req_xing``
+     - ``proc_clk``
+     - ``mem_clk``
+     - 8.0
+     - both
+   * - ``image_xing``
+     - ``proc_clk``
+     - ``mem_clk``
+     - 8.0
+     - both
+   * - ``report_xing``
+     - ``mem_clk``
+     - ``proc_clk``
+     - 8.0
+     - both
+   * - ``seg_rsp_xing``
+     - ``mem_clk``
+     - ``proc_clk``
+     - 8.0
+     - both
+   * - ``release_xing``
+     - ``mem_clk``
+     - ``proc_clk``
+     - 8.0
+     - both
+   * - ``fanbeam.fan_xing``
+     - ``proc_clk``
+     - ``mem_clk``
+     - 8.0
+     - upgrade
+   * - ``fanbeam.gather_request_xing``
+     - ``proc_clk``
+     - ``mem_clk``
+     - 8.0
+     - upgrade
+   * - ``fanbeam.fan_report_xing``
+     - ``mem_clk``
+     - ``proc_clk``
+     - 8.0
+     - upgrade
+   * - ``fanbeam.gather_response_xing``
+     - ``mem_clk``
+     - ``proc_clk``
+     - 8.0
+     - upgrade
+
+The upgrade adds these four crossings and no new pair of clocks. The
+fan-row writer, the rebinning unit and the sequencer all run on
+``proc_clk``, so the sequencer's generation reaches the rebinning unit
+inside one domain. It goes to the memory side only as part of a gather
+request and comes back in the ``START`` of the response, through the two
+gather crossings. The rebinning unit's registers are reached through
+``proc_reg_xing``, like the sequencer's, so the upgrade has no register
+crossing of its own. The timing stage checks itself on a small SDF
+(``tests/cases/crossings/no_gather.sdf``) in which the gather request
+crossing is missing, which must fail for the upgrade and pass for the
+shipping image. No routed design has been checked by name yet, because the
+check came after the release runs below and the upgrade has no route.
+
 The figures below are from the release run on commit 36e8751
 (``runs/release_1.0.md``). Every crossing is inside its bound on all four
 seeds. The reports name ``eth_rx_clk`` after its pin, ``rgmii_rxc``.
