@@ -9,6 +9,9 @@ SEED    ?= 1
 JOBS    ?= 4
 # shipping, or fanbeam for the fan-beam upgrade, built in $(BUILD)/fanbeam
 IMAGE   ?= shipping
+ifeq ($(filter shipping fanbeam,$(IMAGE)),)
+$(error IMAGE is shipping or fanbeam, not '$(IMAGE)')
+endif
 
 RTL_DIRS  = rtl/common rtl/link rtl/front rtl/filter rtl/bp rtl/mem rtl/net rtl/seq rtl/flash rtl/top rtl/fan rtl/rebin
 RTL       = $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(d)/*.v)))
@@ -19,7 +22,8 @@ NETLIST   = $(IMAGE_BUILD)/synth/fbp_top.json
 UPGRADE_LUT_CAP = 5400
 
 .PHONY: test lint model-test unit-test top-test synth synth-fan pack pack-fanbeam pack-netlist pins injector mutants flash-check full full-route top-test-fanbeam top-test-fan \
-        pnr timing bitstream long-run smoke smoke-full four-state coverage mem-equiv top-equiv model clean
+        pnr timing bitstream long-run smoke smoke-full four-state coverage mem-equiv top-equiv model clean \
+        synth-fanbeam pnr-fanbeam timing-fanbeam bitstream-fanbeam full-route-fanbeam flash-file
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
@@ -107,27 +111,48 @@ flash-check:
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
 
-# Synthesis first, then the route chain beside the simulations. Each stage
-# writes its log to $(BUILD)/full and its wall time to times.txt.
+# Synthesis of both images first, then both route chains beside the
+# simulations, then the flash file from the two bitstreams. Each stage writes
+# its log to $(BUILD)/full and its wall time to times.txt. The bitstreams of
+# an earlier run are removed first, so that a chain that stops leaves none
+# behind for the flash file.
 FULL_LOG  = $(BUILD)/full
 FULL_JOBS ?= 6
 
+# The upgrade's full-length run and netlist smoke test. They are not declared
+# phony here, because make passes a phony target that has no rule without a
+# word, and a missing one must fail the run.
+FANBEAM_LONG_RUN   = long-run-fanbeam
+FANBEAM_SMOKE_FULL = smoke-full-fanbeam
+
 full:
+	@if [ "$(IMAGE)" != shipping ]; then echo "full: builds both images, run it without IMAGE"; exit 2; fi
 	@mkdir -p $(FULL_LOG)
 	@: > $(FULL_LOG)/times.txt
 	@echo "full: commit $$(git rev-parse --short HEAD 2> /dev/null || echo unknown)$$(git status --porcelain 2> /dev/null \
 	    | grep -q . && echo ', with local changes')" | tee $(FULL_LOG)/commit.txt
-	@$(MAKE) --no-print-directory timed-synth
-	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) full-route timed-long-run timed-smoke timed-smoke-full \
-	    timed-four-state timed-coverage timed-mem-equiv timed-top-equiv \
-	    timed-top-test-fanbeam timed-top-test-fan; status=$$?; cat $(FULL_LOG)/times.txt; \
+	@rm -f $(BUILD)/fbp_top.bit $(BUILD)/fanbeam/fbp_top.bit $(BUILD)/flash.bin
+	@$(MAKE) --no-print-directory -k -j2 timed-synth timed-synth-fanbeam
+	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) full-route full-route-fanbeam timed-long-run timed-smoke timed-smoke-full \
+	    timed-four-state timed-coverage timed-mem-equiv timed-top-equiv timed-top-test-fanbeam timed-top-test-fan \
+	    timed-$(FANBEAM_LONG_RUN) timed-$(FANBEAM_SMOKE_FULL); status=$$?; \
+	$(MAKE) --no-print-directory timed-flash-file || status=1; \
+	cat $(FULL_LOG)/times.txt; \
 	if [ $$status -eq 0 ]; then echo "full: all stages passed"; else echo "full: FAILED"; exit 1; fi
+
+IMAGE_SUFFIX = $(if $(filter fanbeam,$(IMAGE)),-fanbeam)
 
 # the bitstream is packed only from a route that met the release rule
 full-route:
-	@$(MAKE) --no-print-directory timed-pnr
-	@$(MAKE) --no-print-directory timed-timing
-	@$(MAKE) --no-print-directory timed-bitstream
+	@$(MAKE) --no-print-directory timed-pnr$(IMAGE_SUFFIX)
+	@$(MAKE) --no-print-directory timed-timing$(IMAGE_SUFFIX)
+	@$(MAKE) --no-print-directory timed-bitstream$(IMAGE_SUFFIX)
+
+full-route-fanbeam:
+	@$(MAKE) --no-print-directory IMAGE=fanbeam full-route
+
+synth-fanbeam pnr-fanbeam timing-fanbeam bitstream-fanbeam: %-fanbeam:
+	@$(MAKE) --no-print-directory IMAGE=fanbeam $*
 
 timed-%:
 	@mkdir -p $(FULL_LOG)
@@ -136,41 +161,68 @@ timed-%:
 	echo "$* $$result $$(( $$(date +%s) - start )) s" | tee -a $(FULL_LOG)/times.txt; \
 	[ $$result = passed ]
 
+# Place and route settings of each image. The upgrade takes the shipping
+# image's unless FANBEAM_FLOORPLAN, FANBEAM_PNR_OPTIONS or FANBEAM_SEED is set.
+FLOORPLAN   ?= constraints/floorplan.py
+PNR_OPTIONS ?= --placer static
+FANBEAM_FLOORPLAN   ?= $(FLOORPLAN)
+FANBEAM_PNR_OPTIONS ?= $(PNR_OPTIONS)
+FANBEAM_SEED        ?= $(SEED)
+IMAGE_FLOORPLAN   = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_FLOORPLAN),$(FLOORPLAN))
+IMAGE_PNR_OPTIONS = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_PNR_OPTIONS),$(PNR_OPTIONS))
+IMAGE_SEED        = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_SEED),$(SEED))
+
 # a committed seed without a route is left to the timing stage to judge
 pnr: synth
-	@if $(PYTHON) flow/check_floorplan.py --placed tests/cases/floorplan/outside.json > $(BUILD)/floorplan_bad.log \
-	    || ! grep -q "1 outside their region" $(BUILD)/floorplan_bad.log; then \
+	@if $(PYTHON) flow/check_floorplan.py --placed tests/cases/floorplan/outside.json > $(IMAGE_BUILD)/floorplan_bad.log \
+	    || ! grep -q "1 outside their region" $(IMAGE_BUILD)/floorplan_bad.log; then \
 	    echo "pnr: the floorplan check did not reject a block RAM outside its region"; exit 1; \
 	else echo "pnr: block RAM outside its region rejected as expected"; fi
-	@rm -rf $(BUILD)/pnr_silent; \
+	@rm -rf $(IMAGE_BUILD)/pnr_silent; \
 	if NEXTPNR=$(CURDIR)/tests/cases/pnr/silent_nextpnr.sh PNR_STALL=4 PNR_POLL=1 \
-	    flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr_silent 0 > $(BUILD)/pnr_silent.log 2>&1 \
-	    || ! grep -q "seed 0 stopped, its log unchanged" $(BUILD)/pnr_silent.log; then \
+	    flow/pnr.sh $(NETLIST) $(LPF) $(IMAGE_BUILD)/pnr_silent 0 > $(IMAGE_BUILD)/pnr_silent.log 2>&1 \
+	    || ! grep -q "seed 0 stopped, its log unchanged" $(IMAGE_BUILD)/pnr_silent.log; then \
 	    echo "pnr: a silent place and route was not stopped"; exit 1; \
 	else echo "pnr: silent place and route stopped as expected"; fi
 	@NEXTPNR=$(CURDIR)/tests/cases/pnr/silent_nextpnr.sh PNR_STALL=4 PNR_POLL=1 \
-	    flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr_silent 0 > $(BUILD)/pnr_silent_again.log 2>&1; \
-	if grep -q "seed 0 failed before on these inputs, not run again" $(BUILD)/pnr_silent_again.log; then \
+	    flow/pnr.sh $(NETLIST) $(LPF) $(IMAGE_BUILD)/pnr_silent 0 > $(IMAGE_BUILD)/pnr_silent_again.log 2>&1; \
+	if grep -q "seed 0 failed before on these inputs, not run again" $(IMAGE_BUILD)/pnr_silent_again.log; then \
 	    echo "pnr: the stopped seed was not run again, as expected"; \
 	else echo "pnr: a seed that failed on the same inputs was run again"; exit 1; fi
-	flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr "$(SEEDS)"
-	$(PYTHON) flow/unit_utilization.py --stat $(BUILD)/synth/stat_units.txt --markdown $(BUILD)/pnr/units.md
-	@if [ -f $(BUILD)/pnr/seed$(SEED)/routed.json ]; then \
-	    $(PYTHON) flow/placement_png.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json --png $(BUILD)/pnr/placement.png; \
-	else echo "pnr: committed seed $(SEED) has no route, no placement picture"; fi
+	PNR_OPTIONS="$(IMAGE_PNR_OPTIONS)" flow/pnr.sh $(NETLIST) $(LPF) $(IMAGE_BUILD)/pnr "$(SEEDS)" $(IMAGE_FLOORPLAN)
+	$(PYTHON) flow/unit_utilization.py --stat $(IMAGE_BUILD)/synth/stat_units.txt --markdown $(IMAGE_BUILD)/pnr/units.md
+	@if [ -f $(IMAGE_BUILD)/pnr/seed$(IMAGE_SEED)/routed.json ]; then \
+	    $(PYTHON) flow/placement_png.py --routed $(IMAGE_BUILD)/pnr/seed$(IMAGE_SEED)/routed.json \
+	        --png $(IMAGE_BUILD)/pnr/placement.png; \
+	else echo "pnr: committed seed $(IMAGE_SEED) has no route, no placement picture"; fi
 
 timing: pnr
-	$(PYTHON) flow/summary.py --pnr $(BUILD)/pnr --seeds "$(SEEDS)" --committed $(SEED) \
-	    --markdown $(BUILD)/pnr/summary.md
 	$(PYTHON) flow/sdf_timing.py --sdf tests/cases/hold/short_path.sdf --skew-allowance 'proc_clk=0' \
-	    > $(BUILD)/hold_zero_allowance.log
-	@if $(PYTHON) flow/sdf_timing.py --sdf tests/cases/hold/short_path.sdf > $(BUILD)/hold_bad.log \
-	    || ! grep -q "with allowance *-" $(BUILD)/hold_bad.log; then \
+	    > $(IMAGE_BUILD)/hold_zero_allowance.log
+	@if $(PYTHON) flow/sdf_timing.py --sdf tests/cases/hold/short_path.sdf > $(IMAGE_BUILD)/hold_bad.log \
+	    || ! grep -q "with allowance *-" $(IMAGE_BUILD)/hold_bad.log; then \
 	    echo "timing: the hold check did not reject a path shorter than the skew allowance"; exit 1; \
 	else echo "timing: short hold path rejected as expected"; fi
+	$(PYTHON) flow/sdf_timing.py --sdf tests/cases/crossings/no_gather.sdf --crossings tests/cases/crossings/crossings.json \
+	    --image shipping > $(IMAGE_BUILD)/crossing_shipping.log
+	@if $(PYTHON) flow/sdf_timing.py --sdf tests/cases/crossings/no_gather.sdf --crossings tests/cases/crossings/crossings.json \
+	    --image fanbeam > $(IMAGE_BUILD)/crossing_bad.log \
+	    || ! grep -q "fanbeam.gather_request_xing .* no routed path .* FAIL" $(IMAGE_BUILD)/crossing_bad.log; then \
+	    echo "timing: the crossing check did not reject an upgrade crossing missing from the routed design"; exit 1; \
+	else echo "timing: missing upgrade crossing rejected as expected"; fi
+	$(PYTHON) flow/summary.py --pnr $(IMAGE_BUILD)/pnr --seeds "$(SEEDS)" --committed $(IMAGE_SEED) \
+	    --image $(IMAGE) --markdown $(IMAGE_BUILD)/pnr/summary.md
 
 bitstream: pnr
-	ecppack --compress $(BUILD)/pnr/seed$(SEED)/fbp_top.config $(BUILD)/fbp_top.bit
+	ecppack --compress $(IMAGE_BUILD)/pnr/seed$(IMAGE_SEED)/fbp_top.config $(IMAGE_BUILD)/fbp_top.bit
+
+# The dual-boot flash file: the upgrade is the primary image, the shipping
+# image the golden one. flash_image.sh checks the file before it writes it,
+# and it is read back once more here from where it landed.
+flash-file:
+	flow/flash_image.sh $(BUILD)/fbp_top.bit $(BUILD)/fanbeam/fbp_top.bit $(BUILD)/flash.bin
+	$(PYTHON) flow/check_flash.py --flash $(BUILD)/flash.bin --golden $(BUILD)/fbp_top.bit \
+	    --primary $(BUILD)/fanbeam/fbp_top.bit
 
 # the memory unit with FANBEAM = 0 against release 1.0's, from the history
 mem-equiv:

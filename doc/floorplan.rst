@@ -254,3 +254,16 @@ upgrade, because the shipping image uses 169 where its unit table planned
 
 The upgrade's tables must therefore fit in 39 block RAMs, or a unit must
 give one back.
+
+The upgrade is placed with the shipping image's regions and placer unless
+it is given its own. ``flow/pnr.sh`` takes the floorplan file as its fifth
+argument and the placer options from ``PNR_OPTIONS``, and make passes
+``FANBEAM_FLOORPLAN`` and ``FANBEAM_PNR_OPTIONS`` for the upgrade and
+``FLOORPLAN`` and ``PNR_OPTIONS`` for the shipping image. The floorplan
+check of each seed reads the same file that placed it. The shipping image's
+defaults give the same nextpnr options as before (``--placer static
+--pre-place constraints/floorplan.py``), and these go into each seed's
+stamp, so seeds already run on the same netlist are kept. Whatever regions
+the upgrade uses, its timing stage still checks the lane path in the
+routed delays (design review R7), because the lane cells carry the same
+names in both images.

@@ -47,22 +47,31 @@ the interface (`doc/interface.rst`).
 | Command | What it runs |
 |---|---|
 | `make test` | the CI test: lint, model tests, unit testbenches, the dual-boot flash file check, the top-level testbench, full-size synthesis, packing, pin check, injector check, planted faults |
-| `make full` | the release runs outside CI: synthesis, place and route on four seeds with the timing summary and the bitstream, the three full-length Verilator runs, both netlist smoke tests, the four-state run, coverage and the proof that the memory unit at `FANBEAM = 0` is release 1.0's |
+| `make full` | the release runs outside CI for both images: synthesis, place and route on four seeds with the timing summary and the bitstream for the shipping image and for the fan-beam upgrade, the dual-boot flash file from the two bitstreams, the three full-length Verilator runs, both netlist smoke tests, the four-state run, coverage, the fan-beam top-level scenarios, the upgrade's full-length run and netlist smoke test (`long-run-fanbeam`, `smoke-full-fanbeam`) and the proofs that the units at `FANBEAM = 0` are release 1.0's and 1.1's |
+| `make full-route` | place and route, timing summary and bitstream of the shipping image (`build/pnr`, `build/fbp_top.bit`) |
+| `make full-route-fanbeam` | the same for the fan-beam upgrade (`build/fanbeam/pnr`, `build/fanbeam/fbp_top.bit`); each stage also runs alone as `synth-fanbeam`, `pnr-fanbeam`, `timing-fanbeam` and `bitstream-fanbeam`, or as `make IMAGE=fanbeam pnr` and so on |
+| `make flash-file` | `build/flash.bin` from `build/fbp_top.bit` (golden) and `build/fanbeam/fbp_top.bit` (primary), checked by reading it back; fails if either bitstream is missing |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
 `.ci/run` installs what the tests need and runs the stages of `make test`,
-the top-level bench beside the other stages. `make full` runs synthesis and
-then the route chain beside the simulations. Its timing stage reports all
-four seeds and fails unless the committed seed (1) and one other meet every
-clock, hold with the skew allowance, every crossing bound, the lane path and
-the floorplan check, as the specification asks; a line below the verdict
-says whether the aim beyond it (every seed, and 5 % above proc_clk and
-mem_clk on the committed seed) is met. A seed is stopped when its log has
-not grown for 30 minutes or after 2.5 hours, and a seed that failed is not
-run again on the same inputs. Build output goes to `build/`, and
-`build/full/times.txt` gives each stage's wall time. `flow/flash_image.sh
-GOLDEN.bit PRIMARY.bit OUT.bin` builds the dual-boot flash file and checks
-it by reading it back (`doc/spec/flash_file.rst`).
+the top-level bench beside the other stages. `make full` synthesizes both
+images, then runs both route chains beside the simulations, and builds the
+flash file last. It removes both bitstreams before it starts, so the flash
+file is never built from a bitstream of an earlier run. Each timing stage
+reports all four seeds and fails unless the committed seed (1) and one
+other meet every clock, hold with the skew allowance, every crossing bound
+of the image, the lane path and the floorplan check, as the specification
+asks; a line below the verdict says whether the aim beyond it (every seed,
+and 5 % above proc_clk and mem_clk on the committed seed) is met. A seed is
+stopped when its log has not grown for 30 minutes or after 2.5 hours, and a
+seed that failed is not run again on the same inputs. The upgrade is placed
+with the shipping image's floorplan, placer options and committed seed
+unless `FANBEAM_FLOORPLAN`, `FANBEAM_PNR_OPTIONS` or `FANBEAM_SEED` is set
+(`FLOORPLAN`, `PNR_OPTIONS` and `SEED` for the shipping image). Build
+output goes to `build/`, and `build/full/times.txt` gives each stage's wall
+time. `flow/flash_image.sh GOLDEN.bit PRIMARY.bit OUT.bin` builds the
+dual-boot flash file and checks it by reading it back
+(`doc/spec/flash_file.rst`).
 
 ## Status
 
