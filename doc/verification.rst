@@ -52,7 +52,8 @@ Bench components
        ARP checks, sends register requests with session and sequence
        numbers, can drop a response, and reassembles image rows, comparing
        every pixel with ``images.hex`` as it arrives. It also checks that
-       image sequence numbers rise.
+       image sequence numbers rise, except after an image cut short by a
+       memory reset, whose number the next image carries again.
    * - ``tb/models/prim_clock.v``
      - EHXPLLL with the divider and phase arithmetic of nextpnr and Trellis,
        LOCK after ``+pll_lock_us`` (5 by default), and DCCA and DCSC. With
@@ -336,7 +337,7 @@ with the phase the board will have.
        At s = 7 the last entry needs fan view 62 only and leaves the
        rebinning unit before that frame ends, so the error must be counted
        once in ``FAN_LATE_ERRORS``, nothing is dropped and both rotations
-       are exact. Fails at present (run record Fan-beam scenarios).
+       are exact.
      -
    * - ``fan_reset_link``, ``fan_reset_proc``, ``fan_reset_mem``,
        ``fan_reset_rx``, ``fan_reset_flash``
@@ -349,7 +350,6 @@ with the phase the board will have.
        into a gather burst (at most six attempts, each aimed two fan-view
        periods after a burst start) and must find a gather access open on
        the memory side. The case is then sent again and must be exact.
-       ``fan_reset_mem`` fails at present.
      -
    * - ``fan_load_refused``
      - fan_mid_mode

@@ -398,10 +398,18 @@ other type are dropped without a message, and none of them counts in
 A step of the generation outside the unit's own reset is a memory reset,
 which loses every access in flight, so their words would never come. The
 unit then abandons both rotation records, the entry being produced, the run
-pipeline and FIFO, the access being emitted and every half being filled,
-and the next rotation starts from a free half. A half already full or
-being paired is finished. The sequencer drops every rotation at a memory
-reset anyway, so nothing that is abandoned would have been kept.
+pipeline and FIFO, the access being emitted and every half being filled.
+A half already full or being paired is finished. The sequencer drops every
+rotation at a memory reset anyway, so nothing that is abandoned would have
+been kept.
+
+The pairing takes the halves strictly in the order they were claimed, so
+the next row after an abandon is claimed in the oldest half that was being
+filled, the one the pairing waits for. With one half being paired and the
+other being filled, for example, the freed half is claimed first and the
+paired one after it. Claiming the other half would let every later row
+overtake the row before it, and a rotation's last row would end it with
+its second-to-last row still to come.
 
 Pairing
 -------

@@ -293,8 +293,16 @@ mode unless the unit's tables are ready, and the refusal answers status
      - that rotation is dropped
 
 The unit drops only the newer of its two rotations, so an older one that
-the sequencer drops (a row lost at the row writer, a memory reset) is left
-to finish, and its rows are refused.
+the sequencer drops (a row lost at the row writer) is left to finish, and
+its rows are refused. A memory reset is different, because the unit then
+abandons both rotations and reports neither as done. The fall therefore
+also releases every slot that the unit held, except one admitted in the
+cycle of the fall, which the unit takes after its abandon.
+
+A link error after ``rot_done`` ends the fill at once, whether it comes
+with a row end, a header or a link event, so a rotation counts at most one
+late error. The next index pulse then finds no filling rotation and counts
+nothing more.
 
 The front end flags the last detector row of fan view 2V - 1 as it
 takes the header, and the fan-row writer gives the unit

@@ -426,9 +426,15 @@ module rebin_gather #(
         if (rst) begin
             g_state <= G_IDLE;
             g_half <= 1'b0;
-        end else if (abandon)
+        end else if (abandon) begin
             g_state <= G_IDLE;
-        else begin
+            // The pairing takes the halves in the order they were claimed, so
+            // the next claim goes to the half whose words were awaited, the
+            // oldest one that the abandon frees (r_half equals g_half when no
+            // half is filling). The other half would swap every later pair of
+            // rows, and a rotation's last row would overtake the one before.
+            g_half <= r_half;
+        end else begin
             case (g_state)
                 G_IDLE: begin
                     if (rec_valid[head] & ~rec_gathered[head]) begin
@@ -713,10 +719,9 @@ module rebin_gather #(
             else if (rsp_entry & gat_rsp_data[35:32] == 4'd3)
                 rsp_keep <= 1'b0;
             gather_write <= fill_word;
-            if (abandon) begin
-                r_half <= g_half;
+            if (abandon)
                 r_count <= 11'd0;
-            end else if (filled) begin
+            else if (filled) begin
                 r_half <= ~r_half;
                 r_count <= 11'd0;
             end else if (fill_word)

@@ -596,9 +596,11 @@ module seq_top #(
         // a bad row drops the rotation it belongs to, and nothing else
         if (row_end_valid & end_due) begin
             if (row_end_status != 2'b11) begin
-                if (end_done)
+                if (end_done) begin
                     late_now = 1'b1;
-                else
+                    if (fill_valid & fill == end_slot)
+                        fill_stop = 1'b1;
+                end else
                     bad_set[end_slot] = 1'b1;
             end else if (end_last & fill_valid & fill == end_slot)
                 recv_set = 1'b1;
@@ -1363,8 +1365,10 @@ module seq_top #(
                 rot_base <= fan_base;
                 rot_start_number <= admit_number;
             end
+            // the unit abandons both of its rotations at a memory reset
             for (n18 = 0; n18 < SLOTS; n18 = n18 + 1)
-                if (stopped | ~fan | fan_recv[n18] | overwrite_hit[n18] | drop_hit[n18])
+                if (stopped | ~fan | fan_recv[n18] | overwrite_hit[n18] | drop_hit[n18]
+                    | mem_fall & rot_state[n18] != FREE)
                     in_rebin[n18] <= 1'b0;
                 else if (admit & fan & admit_slot == n18[1:0])
                     in_rebin[n18] <= 1'b1;

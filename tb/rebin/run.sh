@@ -56,7 +56,7 @@ fi
 
 runs="fan_small:checks fan_small:run fan_small_sat:run fan_unit_r16:checks fan_unit_r16:run fan_unit_r16:overtake
 fan_unit_r16:guard_a fan_unit_r16:guard_b fan_unit_r16:guard_c fan_unit_r16:guard_d fan_unit_r16:drop fan_unit_r16:lag_last fan_unit_r16:lag_next
-fan_unit_r16:reset fan_unit_r24:lag_ring late:checks"
+fan_unit_r16:reset fan_unit_r16:memory fan_unit_r24:lag_ring late:checks"
 
 # one simulation: its PASS and FAIL lines, and a FAIL if it ends without its DONE line
 simulate() {

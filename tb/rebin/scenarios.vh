@@ -436,6 +436,48 @@
                 end_case;
             end
 
+            // Memory reset while one half fills and the other is free or
+            // paired: the generation steps without the unit's reset, the
+            // accesses in flight are lost, and rotation 0 is abandoned.
+            // Rotation 1 must then leave whole and in order.
+            "memory": begin
+                $sformat(title, "memory reset %0s", `CASE_NAME);
+                begin_case(title);
+                rotations_run = 2;
+                start_run;
+                fork
+                    write_views(0, 0, FAN_VIEWS - 1);
+                    begin
+                        guard_count = 0;
+                        while (!(out_row >= VIEWS && (dut.gather.half_state[0] == 2'd1) != (dut.gather.half_state[1] == 2'd1))
+                                && guard_count < 1000000) begin
+                            @(posedge clk);
+                            guard_count = guard_count + 1;
+                        end
+                        if (guard_count >= 1000000)
+                            fail("no cycle with exactly one half being filled");
+                        @(negedge clk);
+                        $display("memory reset at cycle %0d, halves %0d %0d, %0d rows out",
+                                 cycle, dut.gather.half_state[0], dut.gather.half_state[1], out_row);
+                        memory_close = 1;
+                        dead[0] = 1;
+                        drop_cycle[0] = cycle;
+                        @(negedge clk);
+                        memory_close = 0;
+                        @(negedge clk);
+                        q_head = q_tail;
+                        req_run = 0;
+                        access_open = 0;
+                        access_runs = 0;
+                    end
+                join
+                write_views(1, 0, FAN_VIEWS - 1);
+                finish_checks(0, 0);
+                if (done_seen[0])
+                    fail("the abandoned rotation reported rot_done");
+                end_case;
+            end
+
             // processing reset in mid-row, then a register access and a
             // rotation start in the first cycle after it
             "reset": begin

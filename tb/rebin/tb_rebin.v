@@ -100,14 +100,16 @@ module tb_rebin;
     wire [15:0] out_rotation;
 
     // The sequencer's part: its segment generation steps in the first cycle
-    // after each processing reset, and its SAT_REBIN holds the clamps of the
-    // last rotation done, which the unit answers on the register bus.
+    // after each processing reset and when the memory side closes
+    // (memory_close), and its SAT_REBIN holds the clamps of the last rotation
+    // done, which the unit answers on the register bus.
     reg  [3:0]  seq_generation = 4'd0;
     reg         rst_q = 1'b1;
+    reg         memory_close = 1'b0;
     reg  [31:0] sat_rebin = 32'd0;
     always @(posedge clk) begin
         rst_q <= rst;
-        if (rst_q & ~rst)
+        if (rst_q & ~rst | memory_close)
             seq_generation <= seq_generation + 1'b1;
     end
 

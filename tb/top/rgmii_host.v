@@ -55,6 +55,8 @@ module rgmii_host #(
     integer responses;
     integer frames_received;
     integer last_image_sequence;
+    integer sequence_rows;
+    integer sequence_wanted;
     integer arp_replies;
     reg     strict_sequence;
     integer dropped_rotation;
@@ -127,6 +129,7 @@ module rgmii_host #(
         responses = 0;
         frames_received = 0;
         last_image_sequence = -1;
+        sequence_rows = 0;
         arp_replies = 0;
         strict_sequence = 1'b1;
         dropped_rotation = -1;
@@ -639,15 +642,22 @@ module rgmii_host #(
                     expected_row[n] == detector_row)
                     index = n;
             image_rows = image_rows + 1;
-            if (image_y == 0 && last_image_sequence >= 0 && image_sequence <= last_image_sequence) begin
+            // The board counts only images whose rows were all sent, so the
+            // image after one cut short by a memory reset keeps its number.
+            sequence_wanted = last_image_sequence + (sequence_rows == IMAGE ? 1 : 0);
+            if (image_y == 0 && last_image_sequence >= 0 && image_sequence < sequence_wanted) begin
                 $display("ERROR rgmii_host: image sequence %0d after %0d (rotation %0d detector row %0d)",
                          image_sequence, last_image_sequence, rotation, detector_row);
                 packet_error("image sequence number did not increase");
             end
-            if (image_y == 0 && last_image_sequence >= 0 && image_sequence != last_image_sequence + 1 && strict_sequence)
+            if (image_y == 0 && last_image_sequence >= 0 && image_sequence != sequence_wanted && strict_sequence)
                 packet_error("image sequence number skipped");
-            if (image_y == 0)
+            if (image_y == 0) begin
                 last_image_sequence = image_sequence;
+                sequence_rows = 0;
+            end
+            if (image_sequence == last_image_sequence)
+                sequence_rows = sequence_rows + 1;
             if ({rx_bytes[payload], rx_bytes[payload + 1]} != 16'h4249)
                 packet_error("bad image magic");
             else if (width != IMAGE || height != IMAGE || image_y >= IMAGE || payload_length != 16 + 2 * IMAGE)

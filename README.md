@@ -120,7 +120,7 @@ What is in, with the run that shows it:
 | Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
 | Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation` and `fan_refused` bit-exact against the model beside the 27 shipping scenarios, 30 of 30 | `runs/fanbeam_top.md`, CI |
-| Rebinning unit | unit bench from the specification, 77 of 77 cases bit-exact against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
+| Rebinning unit | unit bench from the specification, 78 of 78 cases bit-exact against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, processing and memory resets, rules 9 and 10); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
 
 ### Open
 
@@ -145,9 +145,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Seed 3 of release run 1.1 | hung in strict legalisation three times, stopped by the flow | the same static placer hang as seed 4 of 5abc686, deterministic for the netlist and seed; the bar (committed seed and one other) is met, the aim of every seed is not |
 | mem_clk margin of the shipping image | 129.8 to 141.7 MHz (3.8 % above on seed 2) | the flash writer's page buffer read goes unregistered into its shifter on every seed; a register removes it, left for the next closure because release 1.1 was already cut |
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
-| Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), of which 11 passed and 2 fail, run once on commit 662b533 with the bench of dd53e27; every shipping scenario on the upgrade image in parallel mode, 30 of 30, in `make full` (`top-test-fanbeam`) | the two failures are the rows below; the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
-| `fan_link_crc_late` | fails: `FAN_LATE_ERRORS` reads 2 for one CRC error after the rotation's last scheduled view (images exact, nothing dropped) | the sequencer's row-end branch raises the late flag without ending the rotation's fill, so the header check at the next index pulse counts it again; setting `fill_stop` beside it is the likely fix, not made or run |
-| `fan_reset_mem` | fails: after a memory reset with four gather accesses open, the case sent again stays incomplete (3 complete images, `PARALLEL_VIEWS` 130) | cause not found; either the rebinning unit's abandon on a generation step or the bench's restart of the frames. The unit bench has no case in which the generation steps without the unit's own reset |
+| Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed after the fixes of the late-error count and of the rebinning unit's abandon; every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
+| Sequencer release of the rebinning unit's older rotation at a memory reset | made, not exercised | no top-level scenario or unit case holds two rotations in the rebinning unit when the memory side resets (`runs/fanbeam_top.md`) |
 | Fan-beam full-length run at full geometry (design review R3, U2, U5) | not on this commit | a first harness in a working tree ran four rotations at s = 137 with 24.00 slices/s, no overrun and 549.78 ms worst latency, but its own SDRAM model held two read bursts where the gather issues more, so no image matched; found and fixed there, not rerun |
 | Fan-beam netlist smoke test | not on this commit | built in a working tree, not finished |
 | Upgrade image place and route (bar and aim) | no route: every seed stops in placement | the static placer's spreading ends at 14 to 18 % LUT overlap and strict legalisation then never ends, with and without regions for the new units; the heap placer finds no legal placement. 80 % of the flops are used (`runs/fanbeam_closure.md`) |

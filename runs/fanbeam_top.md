@@ -253,10 +253,7 @@ In `seq_top` the row end with a bad status raises `late_now` when
 `end_done` holds, but does not set `fill_stop`, so the rotation is still
 the filling one when the next index pulse arrives. The header decision
 then sees an incomplete rotation with `fill_done` set and raises
-`late_now` a second time. The proposed fix is to set `fill_stop` beside
-`late_now` in the row-end branch when `end_slot` is the filling slot, as
-the index-pulse branch already does. It was not made, because the fix
-could not be run again in the time.
+`late_now` a second time. The fix is in Fixes of the two misses below.
 
 ### Memory reset in a gather
 
@@ -269,11 +266,8 @@ rotations sent afterwards did not all come out:
     tb_top: dropped rotations 2, FAN_LATE_ERRORS 0, PARALLEL_VIEWS 130, RING_OVERWRITES 0, CRC_ERRORS 0
 
 `PARALLEL_VIEWS` of 130 shows production going on after the reset, and
-only two rotations were counted as dropped for three resets. The cause is
-not yet known. It may be in the rebinning unit's abandon or in the bench,
-which restarts the frames as pass 2 while it aims and then sends pass 1,
-so rotations of both passes share the run. The scenario stays in the
-table as a miss.
+only two rotations were counted as dropped for three resets. The cause
+and the fix are in Fixes of the two misses below.
 
 ## Shipping scenarios on the fan-beam upgrade
 
@@ -308,3 +302,112 @@ The rebinning unit bench case with a generation step (a memory reset
 without a unit reset) was not written. The full `make top-test` with the
 new scenarios, coverage, the four-state run and the smoke run were not
 run. The two failing scenarios were not run again.
+
+## Fixes of the two misses
+
+### One late error counted twice
+
+The cause is the one given above. In the row-end branch of `seq_top`, a
+bad status of a rotation that the rebinning unit has already reported done
+now sets `fill_stop` beside `late_now` when the row belongs to the filling
+slot. The rotation stops filling at its first late error, as the
+sequencer's Fan-beam mode section requires, so the index pulse after it
+finds no filling rotation and counts nothing more. Both terms sit behind
+`fan`, so the shipping image does not change.
+
+    tb_top: dropped rotations 0, FAN_LATE_ERRORS 1, PARALLEL_VIEWS 64, RING_OVERWRITES 0, CRC_ERRORS 1
+    PASS fan_link_crc
+
+### Rows swapped after a memory reset
+
+We ran `fan_reset_mem` on a copy of the design that printed the
+sequencer's slots on every rotation event and each half that the
+rebinning unit's pairing takes. The reset that matters is attempt 1 at
+3,038.5 us, which the bench counts as a miss because no gather access was
+open on the memory side. Inside the unit, half 0 was still being filled
+and half 1 was free, with `g_half` 1 and `r_half` 0:
+
+    DBG rebin 3038522222: abandon 1 rot_start 0 num 11 rec_valid 10 g_state 9 rot_done 0 rot_drop 1 ring_drop 0 half 1 0 g_half 1 r_half 0
+
+The abandon set `r_half` to `g_half`, so the next row was claimed in half 1
+while the pairing, which takes the halves strictly in claim order, waited
+for half 0. From then on the rows left the unit in swapped pairs, and in
+every rotation after the reset detector row 1 of the last entry ended the
+rotation before detector row 0 of that entry:
+
+    DBG pair 4878688889: half 0 live 1 view 8 det 1 number 9 end 0
+    DBG pair 4879855556: half 1 live 1 view 8 det 0 number 9 end 0
+    DBG pair 5559255556: half 0 live 1 view 23 det 1 number 9 end 1
+    DBG pair 5560422222: half 1 live 1 view 23 det 0 number 9 end 0
+    DBG rebin 5560522222: abandon 0 rot_start 0 num 9 rec_valid 00 g_state 0 rot_done 1 rot_drop 0 ring_drop 0 half 0 3 g_half 1 r_half 1
+
+The sequencer took `rot_done`, released the slot from the unit and refused
+the row that came after it. Rotations 9 and 10 each lost one of their 64
+rows and stayed received for good, so `ROWS_WRITTEN` read 254 where 256
+were due. `PARALLEL_VIEWS` counts rows of the last detector row only and
+still read 130 (two whole rotations of each pass and two views of the
+dropped ones).
+
+At an abandon the next claim now goes to `r_half`, the oldest half that
+was being filled, and `r_half` stays where it is. When no half is being
+filled the two are equal already. The rebinning specification (Gather)
+says so. The rebinning bench has a new case, `memory` on fan_unit_r16,
+which steps the generation without a reset while exactly one half is
+being filled, drops the accesses in flight and then runs rotation 1. On
+the unit before the fix it fails at once:
+
+    memory reset at cycle 8581, halves 3 1, 32 rows out
+    ERROR at cycle 9153: row of rotation 1 view 6 detector row 1, model 1 6 0
+
+The bench's aiming loop was not at fault. It restarts the frames as pass
+2 while it aims and sends pass 1 after, but every rotation number is new
+while it is live, and the specification sets no order on them.
+
+With the unit fixed, the run reached the images and stopped on the host's
+sequence check:
+
+    ERROR rgmii_host: image sequence 3 after 3 (rotation 9 detector row 0)
+    ERROR tb_top at 6859.0 us: bad frames from the board
+
+Attempt 0 at 2,769.8 us cut rotation 8's second image short while it was
+being sent. The image sender counts only images whose rows were all sent
+(Network unit, Image sender), so the first image of rotation 9 carries
+number 3 again, and the board is right. The host wanted every image to
+start with a higher number than the one before, which contradicts that
+rule. It now accepts the same number after an image of which it has not
+seen every row. After a whole image it still wants a higher number, and
+with strict sequence checking exactly one more.
+
+A second fault of the same kind was found by reading the sequencer. At a
+memory fall it sent `rot_drop` for the newer of the unit's two rotations
+only, and kept the older one marked as held by the unit, on the rule that
+the unit finishes it. Since the unit abandons both records, that slot would
+never retire, `STATUS` would never show the pipeline stopped, and the unit
+would be counted as holding a rotation for good. The fall now releases
+every slot that is not free, which the sequencer's specification (Fan-beam
+mode) now states. No scenario has two rotations in the unit at a memory
+reset, so this change runs in every memory reset of the table but its own
+case is not exercised.
+
+### Runs
+
+The simulations ran on the shared machine at a load of 7 to 10, with at
+most four of our jobs at once. `RUN_TIMEOUT` was raised to 1,500 s for
+the single `fan_reset_mem` runs and the fan-beam table, so that the load
+could not end a run early. The table ran with three jobs beside the
+equivalence proof.
+
+| Run | Before | After |
+|---|---|---|
+| `fan_link_crc_late` | FAIL, `FAN_LATE_ERRORS` 2 | PASS, 1 (157 s in the table) |
+| `fan_reset_mem` | FAIL, pass 1 incomplete, `ROWS_WRITTEN` 254 (585 s) | PASS (332 s in the table) |
+| `tb/top/run.sh BUILD fan`, 16 scenarios | 14 of 16 | 16 of 16 in 22 minutes |
+| `reset_mem` on small, shipping image, for the host change | | PASS |
+| `tb/rebin/run.sh` | 77 of 77 | 78 of 78, with `memory`, and the three corrupted expectations caught |
+| `make top-equiv` | | every unit equal to b848bf8 with `FANBEAM = 0`, `seq_top` 3,741 cells proven and 0 unproven |
+| `tb/seq/run.sh` | | passed, 12 planted faults caught |
+| `make lint`, both images | | clean |
+
+The CI table (`make top-test`), the shipping scenarios on the upgrade
+image (`top-test-fanbeam`), the other unit benches, coverage, the
+four-state and smoke runs and synthesis were not run on these changes.
