@@ -56,7 +56,8 @@ fi
 
 runs="fan_small:checks fan_small:run fan_small_sat:run fan_unit_r16:checks fan_unit_r16:run fan_unit_r16:overtake
 fan_unit_r16:guard_a fan_unit_r16:guard_b fan_unit_r16:guard_c fan_unit_r16:guard_d fan_unit_r16:drop fan_unit_r16:lag_last fan_unit_r16:lag_next
-fan_unit_r16:reset fan_unit_r24:lag_ring late:checks"
+fan_unit_r16:reset fan_unit_r16:gen_mid fan_unit_r16:gen_mislabel fan_unit_r16:gen_edge fan_unit_r16:gen_full fan_unit_r16:gen_emit
+fan_unit_r16:gen_reset fan_unit_r16:gen_idle fan_unit_r16:gen_waiting fan_unit_r24:lag_ring late:checks"
 
 # one simulation: its PASS and FAIL lines, and a FAIL if it ends without its DONE line
 simulate() {
@@ -70,7 +71,19 @@ simulate() {
     elif ! grep -q "^PASS case\|^FAIL case" "$log"; then
         echo "$bench $scenario: FAIL case run: no result line"
     fi
-    if grep -q "^REBIN ERROR" "$log"; then
+    # a scenario may announce the unit's messages that it provokes
+    local expected message count
+    expected=$(sed -n 's/^EXPECT REBIN ERROR \([0-9]*\) \(.*\)/\1/p' "$log" | head -1)
+    message=$(sed -n 's/^EXPECT REBIN ERROR \([0-9]*\) \(.*\)/\2/p' "$log" | head -1)
+    if [ -n "$expected" ]; then
+        count=$(grep -c "^REBIN ERROR: $message" "$log")
+        if [ "$count" -lt 1 ] || [ "$count" -gt "$expected" ]; then
+            echo "$bench $scenario: FAIL case unit: $count messages '$message', 1 to $expected expected"
+        fi
+        if grep -v "^REBIN ERROR: $message" "$log" | grep -q "^REBIN ERROR"; then
+            echo "$bench $scenario: FAIL case unit: $(grep "^REBIN ERROR" "$log" | grep -v -m1 "$message")"
+        fi
+    elif grep -q "^REBIN ERROR" "$log"; then
         echo "$bench $scenario: FAIL case unit: $(grep -m1 '^REBIN ERROR' "$log")"
     fi
 }

@@ -132,6 +132,7 @@
             rot_start = 1;
             rot_base = FAN_VIEWS * rotation;
             rot_number = rotation;
+            started[rotation] = 1;
             @(negedge clk);
             rot_start = 0;
         end
@@ -168,6 +169,180 @@
                     entry_of_view = x;
         end
     endfunction
+
+    // ------------------------------------------------------------------
+    // generation steps
+
+    integer step_cycle = 0, step_generation = 0, lost_words = 0;
+
+    // The memory side closes and reopens empty: the generation steps, SDRAM
+    // and the queued accesses are lost, and the sequencer has dropped every
+    // rotation held. A rotation can start in the first cycle of the new
+    // generation. With edge_word the paused responder sends its next word so
+    // that the unit takes it in that same cycle, which is too late for the
+    // old generation.
+    task memory_reset;
+        input integer start_number;
+        input integer edge_word;
+        integer r, kept;
+        begin
+            step_generation = seq_generation + 1;
+            @(negedge clk);
+            memory_close = 1;
+            if (edge_word) begin
+                rsp_stale = 1;
+                rsp_pause = 0;
+            end
+            @(negedge clk);
+            memory_close = 0;
+            step_cycle = cycle;
+            if (start_number >= 0) begin
+                rot_start = 1;
+                rot_base = FAN_VIEWS * start_number;
+                rot_number = start_number;
+                started[start_number] = 1;
+            end
+            @(negedge clk);
+            rot_start = 0;
+            if (edge_word)
+                rsp_pause = 1;
+            if (seq_generation != step_generation[3:0])
+                fail("the sequencer's generation did not step");
+
+            // the bench's memory side starts empty
+            access_open = 0;
+            access_runs = 0;
+            req_run = 0;
+            req_row = first_live_row(req_row);
+            stale_below = q_tail;
+            if (rsp_busy)
+                rsp_stale = 1;
+            kept = 0;
+            for (r = 0; r < ROTATIONS; r = r + 1)
+                if (done_seen[r])
+                    kept = kept + row_words(r);
+            words_before = words_sent - kept;
+            for (j = 0; j < PAGES * 512; j = j + 1) begin
+                ring_word[j] = 32'hdeadbeef;
+                ring_view[j] = -1;
+            end
+        end
+    endtask
+
+    // Rotation 0 held at its last entry, whose two rows are requested in
+    // four accesses while the memory side waits. The first access is then
+    // partly answered and the responder paused, with rotation 1 started.
+    task open_accesses;
+        integer words_at;
+        begin
+            rotations_run = 3;
+            start_run;
+            hold_before(0, VIEWS - 1, 0);
+            write_views(0, 0, FAN_VIEWS - 1);
+            write_views(1, 0, 1);
+            wait_held;
+            mem_hold = 1;
+            out_hold = 0;
+            guard_count = 0;
+            while ((req_row < VIEWS * DET_ROWS || q_tail - q_head < 4) && guard_count < 20000) begin
+                @(posedge clk);
+                guard_count = guard_count + 1;
+            end
+            if (q_tail - q_head != 4)
+                fail("the last entry's rows are not four accesses");
+            words_at = words_sent;
+            @(negedge clk);
+            mem_hold = 0;
+            while (words_sent < words_at + 12 && guard_count < 40000) begin
+                @(posedge clk);
+                guard_count = guard_count + 1;
+            end
+            @(negedge clk);
+            rsp_pause = 1;
+            while (!rsp_waiting && guard_count < 40000) begin
+                @(posedge clk);
+                guard_count = guard_count + 1;
+            end
+            @(negedge clk);
+            if (!rsp_busy || q_tail - q_head != 3 || gat_rsp_valid)
+                fail("the first access is not partly answered at the step");
+            $display("step with %0d accesses queued and %0d words of the first answered",
+                     q_tail - q_head, words_sent - words_at);
+            if (done_seen[0] || !started[1])
+                fail("rotation 0 finished or rotation 1 not started before the step");
+        end
+    endtask
+
+    // no request, and with rows no row, may follow a step until a new rotation starts
+    task expect_quiet;
+        input integer cycles;
+        input integer rows;
+        integer x;
+        begin
+            for (x = 0; x < cycles; x = x + 1) begin
+                @(posedge clk);
+                if (gat_req_valid)
+                    fail("gather request after the step from an abandoned rotation");
+                if (rows && out_valid)
+                    fail("parallel row after the step from an abandoned half");
+            end
+        end
+    endtask
+
+    // the oldest queued access answered with a START of the given generation
+    task answer_oldest;
+        input [3:0] tag;
+        integer x;
+        begin
+            lost_words = 0;
+            for (x = 0; x < q_runs[q_head % QUEUE]; x = x + 1)
+                lost_words = lost_words + q_words[(q_head % QUEUE) * 16 + x];
+            q_head = q_head + 1;
+            send_entry({4'd1, 28'd0, tag});
+            for (x = 0; x < lost_words; x = x + 1)
+                send_entry({x == lost_words - 1 ? 4'd3 : 4'd2, 32'h5a5a0000 + x});
+        end
+    endtask
+
+    // the stale responses are held until the next rotation fills a half
+    task release_after_first_access;
+        begin
+            guard_count = 0;
+            while (q_tail <= stale_below && guard_count < 1000000) begin
+                @(posedge clk);
+                guard_count = guard_count + 1;
+            end
+            if (q_tail <= stale_below)
+                fail("the next rotation sent no gather access");
+            @(negedge clk);
+            mem_hold = 0;
+            rsp_pause = 0;
+        end
+    endtask
+
+    task check_last_view_delay;
+        input integer rotation;
+        begin
+            access(0, LAST_VIEW_DELAY, 0);
+            value = last_out_cycle[rotation] - last_view_cycle;
+            $display("LAST_VIEW_DELAY %0d, bench %0d cycles from last_view_written to the last sample", rdata, value);
+            if (rdata < value || rdata > value + 2)
+                fail("LAST_VIEW_DELAY differs from the bench's count");
+        end
+    endtask
+
+    task check_never_requested;
+        input integer first_row, last_row;
+        integer q;
+        begin
+            for (q = first_row; q <= last_row; q = q + 1)
+                if (request_row_start[q] >= 0) begin
+                    $display("ERROR: row %0d of abandoned rotation %0d requested at cycle %0d, step at %0d",
+                             q, row_rotation(q), request_row_start[q], step_cycle);
+                    fail("abandoned rotation gathered after the step");
+                end
+        end
+    endtask
 
     // a direct entry of the second rotation that is neither its first nor its last
     localparam GUARD_ENTRY = VIEWS / 4 + 2;
@@ -490,7 +665,7 @@
                 access_open = 0; access_runs = 0;
                 words_sent = 0; rows_out_last_det = 0; late_pulses = 0;
                 for (j = 0; j < ROWS; j = j + 1) request_row_start[j] = -1;
-                for (j = 0; j < ROTATIONS; j = j + 1) begin done_seen[j] = 0; clip_count[j] = 0; end
+                for (j = 0; j < ROTATIONS; j = j + 1) begin done_seen[j] = 0; clip_count[j] = 0; started[j] = 0; end
                 last_done = -1;
                 fan_written = 0;
                 fan_writing = 0;
@@ -498,6 +673,213 @@
                 start_run;
                 write_views(0, 0, FAN_VIEWS - 1);
                 finish_checks(0, 1);
+                end_case;
+            end
+
+            // memory reset with four accesses open, the first partly
+            // answered; gen_mislabel answers one of them with the new
+            // generation before the next rotation, gen_edge lets a word of
+            // the old generation meet the step
+            "gen_mid", "gen_mislabel", "gen_edge": begin
+                $sformat(title, "generation step %0s %0s", scenario, `CASE_NAME);
+                begin_case(title);
+                open_accesses;
+                dead[0] = 1;
+                dead[1] = 1;
+                drop_cycle[0] = cycle;
+                drop_cycle[1] = cycle;
+                words_at_step = 0;
+                memory_reset(-1, scenario == "gen_edge");
+                if (scenario == "gen_edge" && words_at_step != 1)
+                    fail("no response word in the cycle of the step");
+                expect_quiet(300, 1);
+                if (scenario == "gen_mislabel") begin
+                    // the tail of the open access goes while no half is filled
+                    mem_hold = 1;
+                    rsp_pause = 0;
+                    while (rsp_busy) @(posedge clk);
+                    answer_oldest(seq_generation);
+                    $display("EXPECT REBIN ERROR %0d gather word with no row being gathered", lost_words);
+                    read_expect(GATHER_WORDS, words_before, "GATHER_WORDS");
+                    rsp_pause = 1;
+                end
+                fork
+                    write_views(2, 0, FAN_VIEWS - 1);
+                    release_after_first_access;
+                join
+                finish_checks(0, 1);
+                check_never_requested(VIEWS * DET_ROWS, 2 * VIEWS * DET_ROWS - 1);
+                if (done_seen[0] || done_seen[1])
+                    fail("an abandoned rotation was completed");
+                check_last_view_delay(2);
+                end_case;
+            end
+
+            // memory reset with the filter holding rotation 0: one half is
+            // being paired and the other full
+            "gen_full": begin
+                $sformat(title, "generation step with halves full %0s", `CASE_NAME);
+                begin_case(title);
+                rotations_run = 3;
+                start_run;
+                hold_before(0, VIEWS - 1, 0);
+                write_views(0, 0, FAN_VIEWS - 1);
+                write_views(1, 0, 1);
+                wait_held;
+                dead[0] = 1;
+                dead[1] = 1;
+                drop_cycle[0] = cycle;
+                drop_cycle[1] = cycle;
+                memory_reset(-1, 0);
+                repeat (300) @(posedge clk);
+                out_hold = 0;
+                for (j = 0; j < 1000; j = j + 1) begin
+                    @(posedge clk);
+                    if (gat_req_valid)
+                        fail("gather request after the step from an abandoned rotation");
+                end
+                $display("output at row %0d after the step, row %0d was being paired", out_row, target - 2);
+                if (out_row < target - 1 || out_channel != 0) begin
+                    $display("ERROR at cycle %0d: output at row %0d channel %0d after the step, held row %0d",
+                             cycle, out_row, out_channel, target - 2);
+                    fail("the row being paired at the step was not finished");
+                end
+                fork
+                    write_views(2, 0, FAN_VIEWS - 1);
+                    release_after_first_access;
+                join
+                finish_checks(0, 1);
+                check_never_requested(VIEWS * DET_ROWS, 2 * VIEWS * DET_ROWS - 1);
+                check_last_view_delay(2);
+                end_case;
+            end
+
+            // memory reset with the request port stalled inside an access,
+            // so runs wait in the pipeline, the FIFO and the emitter
+            "gen_emit": begin
+                $sformat(title, "generation step in a request %0s", `CASE_NAME);
+                begin_case(title);
+                rotations_run = 3;
+                start_run;
+                fork
+                    begin : emit_writer
+                        write_views(0, 0, FAN_VIEWS - 1);
+                    end
+                    begin
+                        guard_count = 0;
+                        while (!(req_row >= VIEWS * DET_ROWS / 2 && access_open && access_runs >= 2)
+                               && guard_count < 1000000) begin
+                            @(posedge clk);
+                            guard_count = guard_count + 1;
+                        end
+                        @(negedge clk);
+                        req_percent = 0;
+                        rsp_pause = 1;
+                        repeat (20) @(negedge clk);
+                        if (!gat_req_valid || !access_open || gat_rsp_valid)
+                            fail("no access held open on the request port at the step");
+                        $display("step at row %0d with %0d runs of the open access sent", req_row, access_runs);
+                        dead[0] = 1;
+                        dead[1] = 1;
+                        drop_cycle[0] = cycle;
+                        drop_cycle[1] = cycle;
+                        disable emit_writer;
+                        memory_reset(-1, 0);
+                        req_percent = 70;
+                        rsp_pause = 0;
+                    end
+                join
+                expect_quiet(300, 0);
+                write_views(2, 0, FAN_VIEWS - 1);
+                finish_checks(0, 1);
+                check_never_requested(VIEWS * DET_ROWS, 2 * VIEWS * DET_ROWS - 1);
+                check_last_view_delay(2);
+                end_case;
+            end
+
+            // processing reset with the same accesses open; the generation
+            // steps in the first cycle after it, and the old responses arrive
+            // while the first new row is filled
+            "gen_reset": begin
+                $sformat(title, "generation step after processing reset %0s", `CASE_NAME);
+                begin_case(title);
+                open_accesses;
+                step_generation = seq_generation + 1;
+                @(negedge clk);
+                rst = 1;
+                stopped = 1;
+                stale_below = q_tail;
+                rsp_stale = 1;
+                repeat (4) @(negedge clk);
+                rst = 0;
+                #1;
+                if (gat_rsp_ready || gat_req_valid || out_valid)
+                    fail("gather or output port active in the first cycle after reset");
+                @(negedge clk);
+                if (!gat_rsp_ready)
+                    fail("gat_rsp_ready low in the second cycle after reset");
+                if (seq_generation != step_generation[3:0])
+                    fail("the generation did not step in the first cycle after reset");
+
+                req_row = 0; req_run = 0; read_row = 0; out_row = 0; out_channel = 0;
+                access_open = 0; access_runs = 0;
+                words_sent = 0; words_before = 0; rows_out_last_det = 0; late_pulses = 0;
+                hold_armed = 0;
+                for (j = 0; j < ROWS; j = j + 1) request_row_start[j] = -1;
+                for (j = 0; j < ROTATIONS; j = j + 1) begin
+                    done_seen[j] = 0; clip_count[j] = 0; started[j] = 0; dead[j] = 0;
+                end
+                last_done = -1;
+                fan_written = 0;
+                fan_writing = 0;
+                rotations_run = 1;
+                start_run;
+                fork
+                    write_views(0, 0, FAN_VIEWS - 1);
+                    release_after_first_access;
+                join
+                finish_checks(0, 1);
+                check_last_view_delay(0);
+                end_case;
+            end
+
+            // memory reset while idle between rotations; the next rotation
+            // starts in the first cycle of the new generation
+            "gen_idle": begin
+                $sformat(title, "generation step while idle %0s", `CASE_NAME);
+                begin_case(title);
+                rotations_run = 2;
+                start_run;
+                write_views(0, 0, FAN_VIEWS - 1);
+                wait_idle(0);
+                if (!done_seen[0])
+                    fail("rotation 0 not finished before the step");
+                memory_reset(1, 0);
+                write_views(1, 0, FAN_VIEWS - 1);
+                finish_checks(0, 1);
+                check_last_view_delay(1);
+                end_case;
+            end
+
+            // memory reset while rotation 1 waits for its first window
+            "gen_waiting": begin
+                $sformat(title, "generation step with a rotation waiting %0s", `CASE_NAME);
+                begin_case(title);
+                rotations_run = 3;
+                start_run;
+                write_views(0, 0, FAN_VIEWS - 1);
+                wait_idle(0);
+                start_rotation(1);
+                expect_quiet(500, 1);
+                dead[1] = 1;
+                drop_cycle[1] = cycle;
+                memory_reset(2, 0);
+                write_views(2, 0, FAN_VIEWS - 1);
+                finish_checks(0, 1);
+                check_never_requested(VIEWS * DET_ROWS, 2 * VIEWS * DET_ROWS - 1);
+                if (done_seen[1])
+                    fail("the abandoned rotation was completed");
+                check_last_view_delay(2);
                 end_case;
             end
 

@@ -100,14 +100,18 @@ module tb_rebin;
     wire [15:0] out_rotation;
 
     // The sequencer's part: its segment generation steps in the first cycle
-    // after each processing reset, and its SAT_REBIN holds the clamps of the
-    // last rotation done, which the unit answers on the register bus.
+    // after each processing reset and when the memory side closes
+    // (memory_close), and its SAT_REBIN holds the clamps of the last rotation
+    // done, which the unit answers on the register bus.
     reg  [3:0]  seq_generation = 4'd0;
     reg         rst_q = 1'b1;
+    reg         memory_close = 1'b0;
+    reg         generation_stepped = 1'b0;
     reg  [31:0] sat_rebin = 32'd0;
     always @(posedge clk) begin
         rst_q <= rst;
-        if (rst_q & ~rst)
+        generation_stepped <= (rst_q & ~rst) | memory_close;
+        if ((rst_q & ~rst) | memory_close)
             seq_generation <= seq_generation + 1'b1;
     end
 
@@ -245,6 +249,7 @@ module tb_rebin;
     // rotation bookkeeping
 
     integer rotations_run = ROTATIONS;   // rotations the scenario writes
+    reg     started [0:ROTATIONS-1];
     reg     dead [0:ROTATIONS-1];        // dropped, so a prefix of its rows may appear
     integer drop_cycle [0:ROTATIONS-1];
     reg     overwrite_expected [0:ROTATIONS-1];
@@ -259,6 +264,7 @@ module tb_rebin;
 
     initial
         for (i = 0; i < ROTATIONS; i = i + 1) begin
+            started[i] = 0;
             dead[i] = 0;
             overwrite_expected[i] = 0;
             done_seen[i] = 0;
@@ -335,6 +341,12 @@ module tb_rebin;
             if (req_type == 4'd1) begin
                 if (access_open && access_runs > 0)
                     fail("gather START while an access is open");
+                // a START taken in the cycle after a step was formed before it
+                if (gat_req_data[31:28] != seq_generation && !generation_stepped) begin
+                    $display("ERROR at cycle %0d: gather START with generation %0d, sequencer at %0d",
+                             cycle, gat_req_data[31:28], seq_generation);
+                    fail("gather START of another generation");
+                end
                 access_open <= 1'b1;
                 access_runs = 0;
                 access_page <= gat_req_data[14:0];
@@ -416,19 +428,36 @@ module tb_rebin;
     integer rsp_gap_percent = 20;
     reg     rsp_start = 1;
     reg     mem_hold = 0;
+    reg     rsp_pause = 0;           // holds the next entry, even inside an access
+    reg     rsp_busy = 0;
+    reg     rsp_waiting = 0;
+    reg     rsp_stale = 0;
+    integer stale_below = 0;         // accesses queued before a reset are answered but not counted
     integer read_row = 0;            // next row whose reads are not all done
     integer row_read_cycle [0:ROWS-1];
     integer words_sent = 0;
+    integer words_before = 0;        // words of rotations lost at a memory reset
+    integer words_at_step = 0;
     reg [31:0] buffer [0:1023];
     integer buffer_count, wanted, address, run, rotation;
     reg [3:0] generation;
     reg       aborted;
+
+    // entries taken in the cycle that first sees a new generation
+    always @(posedge clk)
+        if (!rst && gat_rsp_valid && gat_rsp_ready && generation_stepped)
+            words_at_step = words_at_step + 1;
 
     task send_entry;
         input [35:0] entry;
         begin
             while (($random & 32'h7fffffff) % 100 < rsp_gap_percent && !rst)
                 @(posedge clk);
+            while (rsp_pause) begin
+                rsp_waiting = 1;
+                @(posedge clk);
+            end
+            rsp_waiting = 0;
             gat_rsp_valid <= 1'b1;
             gat_rsp_data <= entry;
             @(posedge clk);
@@ -448,6 +477,8 @@ module tb_rebin;
                 delay = rsp_delay > 0 ? ($random & 32'h7fffffff) % (rsp_delay + 1) : 0;
                 repeat (delay) @(posedge clk);
                 while (mem_hold) @(posedge clk);
+                rsp_busy = 1;
+                rsp_stale = q_head < stale_below;
 
                 // the access reads its page at once
                 buffer_count = 0;
@@ -463,7 +494,7 @@ module tb_rebin;
                             buffer[buffer_count] = 0;
                         end else begin
                             buffer[buffer_count] = ring_word[address];
-                            if (ring_view[address] != wanted && !dead[rotation]) begin
+                            if (ring_view[address] != wanted && !dead[rotation] && !rsp_stale) begin
                                 $display("ERROR at cycle %0d: gather of row %0d reads view %0d where view %0d is wanted",
                                          cycle, q_row[q_head % QUEUE], ring_view[address], wanted);
                                 fail("gather reads another fan view");
@@ -472,7 +503,7 @@ module tb_rebin;
                         buffer_count = buffer_count + 1;
                     end
                 end
-                if (q_row_end[q_head % QUEUE]) begin
+                if (q_row_end[q_head % QUEUE] && !rsp_stale) begin
                     row_read_cycle[q_row[q_head % QUEUE]] = cycle;
                     if (q_row[q_head % QUEUE] + 1 > read_row)
                         read_row = q_row[q_head % QUEUE] + 1;
@@ -485,9 +516,10 @@ module tb_rebin;
                     send_entry({4'd1, 28'd0, generation});
                 for (i = 0; i < buffer_count && !aborted; i = i + 1) begin
                     send_entry({i == buffer_count - 1 ? 4'd3 : 4'd2, buffer[i]});
-                    if (!aborted)
+                    if (!aborted && !rsp_stale)
                         words_sent = words_sent + 1;
                 end
+                rsp_busy = 0;
             end
         end
     end
@@ -753,6 +785,7 @@ module tb_rebin;
             rot_start = 1;
             rot_base = FAN_VIEWS * rot;
             rot_number = rot;
+            started[rot] = 1;
             @(negedge clk);
             rot_start = 0;
         end
@@ -770,7 +803,7 @@ module tb_rebin;
             end
             if (guard >= 300000)
                 fail("writer waited 300,000 cycles for the unit");
-            if (view == 0)
+            if (view == 0 && !started[rot])
                 start_rotation(rot);
             @(negedge clk);
             for (det = 0; det < DET_ROWS; det = det + 1) begin
@@ -838,9 +871,9 @@ module tb_rebin;
                 for (r = 0; r < rotations_run; r = r + 1)
                     if (!dead[r])
                         sum = sum + row_words(r);
-                if (words_sent != sum)
+                if (words_sent - words_before != sum)
                     fail("bench sent another number of words than the model lists");
-                read_expect(GATHER_WORDS, sum, "GATHER_WORDS");
+                read_expect(GATHER_WORDS, words_before + sum, "GATHER_WORDS");
             end
             read_expect(RING_OVERWRITES, overwrites, "RING_OVERWRITES");
             if (overwrites_seen != overwrites)
