@@ -399,7 +399,8 @@ A step of the generation outside the unit's own reset is a memory reset,
 which loses every access in flight, so their words would never come. The
 unit then abandons both rotation records, the entry being produced, the run
 pipeline and FIFO, the access being emitted and every half being filled.
-A half already full or being paired is finished. The sequencer drops every
+A half being paired is finished, and a full half whose rotation is no
+longer held is released without pairing, as at a drop. The sequencer drops every
 rotation at a memory reset anyway, so nothing that is abandoned would have
 been kept.
 

@@ -192,13 +192,6 @@ module rebin_gather #(
     wire       engine_overwrite;
     wire       engine_lagging;
 
-    function live;
-        input [2:0] serial;
-        begin
-            live = rec_valid[0] & rec_serial[0] == serial | rec_valid[1] & rec_serial[1] == serial;
-        end
-    endfunction
-
     wire done_now = sample_out & sample_last & sample_end & rec_valid[head] & rec_serial[head] == sample_serial;
     wire ring_drop = engine_overwrite | engine_lagging;
 
@@ -322,7 +315,8 @@ module rebin_gather #(
     generate
         for (h = 0; h < 2; h = h + 1) begin : halves
             assign half_full[h] = half_state[h] == FULL;
-            assign half_live[h] = live(meta_serial[h]);
+            assign half_live[h] = rec_valid[0] & rec_serial[0] == meta_serial[h]
+                                | rec_valid[1] & rec_serial[1] == meta_serial[h];
             assign half_kind[h] = meta_kind[h];
             assign half_view[10*h +: 10] = meta_view[h];
             assign half_det[4*h +: 4] = meta_det[h];
@@ -699,7 +693,9 @@ module rebin_gather #(
     wire rsp_entry = gat_rsp_valid & gat_rsp_ready;
     wire rsp_start = gat_rsp_data[35:32] == 4'd1;
     reg  rsp_keep;
-    wire take_word = rsp_entry & gat_rsp_data[35:33] == 3'b001 & rsp_keep;
+    // rsp_keep clears at the end of the abandon's cycle, so a word of the old
+    // generation in that cycle is refused here
+    wire take_word = rsp_entry & gat_rsp_data[35:33] == 3'b001 & rsp_keep & ~abandon;
     wire fill_word = take_word & half_state[r_half] == FILL;
     assign filled = fill_word & r_count + 11'd1 == meta_words[r_half];
 

@@ -129,7 +129,7 @@ What is in, with the run that shows it:
 | Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
 | Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation` and `fan_refused` bit-exact against the model beside the 27 shipping scenarios, 30 of 30 | `runs/fanbeam_top.md`, CI |
-| Rebinning unit | unit bench from the specification, 86 cases against the model, 85 passing (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10, a processing reset, and generation steps in a gather, in a request, with one half being filled, with both halves full, while idle, with a rotation waiting and after a processing reset); `gen_edge` fails, listed below; 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
+| Rebinning unit | unit bench from the specification, 86 of 86 cases against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10, a processing reset, and generation steps in a gather, in a request, with one half being filled, with both halves full, while idle, with a rotation waiting and after a processing reset); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
 
 ### Open
 
@@ -156,8 +156,6 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
 | Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed after the fixes of the late-error count and of the rebinning unit's abandon; every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
 | Sequencer release of the rebinning unit's older rotation at a memory reset | made, not exercised | no top-level scenario or unit case holds two rotations in the rebinning unit when the memory side resets (`runs/fanbeam_top.md`) |
-| `gen_edge` of the rebinning bench | fails: `GATHER_WORDS` reads 7,827 against 7,826 | a response word of the old generation taken in the cycle in which the unit first sees the new one is still written and counted, because `rsp_keep` clears only at the end of that cycle. Gating the word with the abandon passed on a copy, not made. At the top level the gather response crossing closes before the generation steps, so the word may never arrive there |
-| Half liveness in simulation | in Icarus a full half of an abandoned or dropped rotation is paired and sent, where the logic as written releases it unpaired, as a copy with the expression written out does | `half_live` is a continuous assignment of the function `live`, which reads `rec_valid` and `rec_serial` without taking them as arguments, so Icarus re-evaluates it only when `meta_serial` changes. The bench takes either outcome. Verilator and the netlist were not compared |
 | Fan-beam full-length run at full geometry (design review R3, U2, U5) | not on this commit | a first harness in a working tree ran four rotations at s = 137 with 24.00 slices/s, no overrun and 549.78 ms worst latency, but its own SDRAM model held two read bursts where the gather issues more, so no image matched; found and fixed there, not rerun |
 | Fan-beam netlist smoke test | not on this commit | built in a working tree, not finished |
 | Upgrade image place and route (bar and aim) | no route: every seed stops in placement | the static placer's spreading ends at 14 to 18 % LUT overlap and strict legalisation then never ends, with and without regions for the new units; the heap placer finds no legal placement. 80 % of the flops are used (`runs/fanbeam_closure.md`) |
