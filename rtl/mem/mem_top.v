@@ -717,6 +717,41 @@ module mem_top #(
     end
   end
 
+  // The upgrade reads its sixteen registers through one select on the low
+  // address bits. With its five registers nested in the default of the
+  // shipping case, the decode took about 1,000 LUTs more.
+  wire [31:0] fan_rdata;
+
+  generate
+    if (FANBEAM) begin : fanbeam_read
+      reg [31:0] rdata;
+
+      always @(*)
+        case (reg_addr[3:0])
+          4'h0: rdata = {31'd0, initialised};
+          4'h1: rdata = count_refresh;
+          4'h2: rdata = count_rows;
+          4'h3: rdata = count_segments;
+          4'h4: rdata = count_img_writes;
+          4'h5: rdata = count_img_reads;
+          4'h6: rdata = {16'd0, wait_max[0]};
+          4'h7: rdata = {16'd0, wait_max[1]};
+          4'h8: rdata = {16'd0, wait_max[2]};
+          4'h9: rdata = {16'd0, wait_max[3]};
+          4'hA: rdata = count_dropped;
+          4'hB: rdata = count_fan_rows;
+          4'hC: rdata = count_gathers;
+          4'hD: rdata = count_gather_words;
+          4'hE: rdata = {16'd0, wait_max_fan};
+          default: rdata = {16'd0, wait_max_gather};
+        endcase
+
+      assign fan_rdata = rdata;
+    end else begin : shipping_read
+      assign fan_rdata = 32'd0;
+    end
+  endgenerate
+
   // local register port, every register read-only
   always @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -730,6 +765,11 @@ module mem_top #(
       if (reg_stb) begin
         if (reg_we || reg_addr[19:8] != 12'h030) begin
           reg_err <= 1'b1;
+        end else if (FANBEAM) begin
+          if (reg_addr[7:4] != 4'h0)
+            reg_err <= 1'b1;
+          else
+            reg_rdata <= fan_rdata;
         end else begin
           case (reg_addr[7:0])
             8'h00: reg_rdata <= {31'd0, initialised};
@@ -743,19 +783,7 @@ module mem_top #(
             8'h08: reg_rdata <= {16'd0, wait_max[2]};
             8'h09: reg_rdata <= {16'd0, wait_max[3]};
             8'h0A: reg_rdata <= count_dropped;
-            default:
-              if (FANBEAM) begin
-                case (reg_addr[7:0])
-                  8'h0B: reg_rdata <= count_fan_rows;
-                  8'h0C: reg_rdata <= count_gathers;
-                  8'h0D: reg_rdata <= count_gather_words;
-                  8'h0E: reg_rdata <= {16'd0, wait_max_fan};
-                  8'h0F: reg_rdata <= {16'd0, wait_max_gather};
-                  default: reg_err <= 1'b1;
-                endcase
-              end else begin
-                reg_err <= 1'b1;
-              end
+            default: reg_err <= 1'b1;
           endcase
         end
       end
