@@ -869,7 +869,10 @@ module seq_top #(
         else
             sat_q <= filter_report | (FANBEAM != 0 && (fan_clamp_go | rebin_clamp_go));
 
+    // read only by the upgrade's adder below
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [19:0] sat_rebin_q;
+    /* verilator lint_on UNUSEDSIGNAL */
     always @(posedge clk) begin
         sat_slot_q   <= fo_slot;
         sat_row_q    <= sat_row;
@@ -913,7 +916,19 @@ module seq_top #(
                 end
         end
 
-    // the sixth sum, rebinning clamps
+    // The sixth sum, rebinning clamps, has one adder for every slot. It sits
+    // in a generate branch because the same adder outside one, unused there,
+    // changed the shipping image's mapping.
+    wire [31:0] rebin_next;
+
+    generate
+        if (FANBEAM != 0) begin : rebin_adder
+            assign rebin_next = rebin_sums[sat_slot_q] + {12'd0, sat_rebin_q};
+        end else begin : no_rebin_adder
+            assign rebin_next = 32'd0;
+        end
+    endgenerate
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             for (n19 = 0; n19 < SLOTS; n19 = n19 + 1)
@@ -923,7 +938,7 @@ module seq_top #(
                 if (rot_state[n19] == FREE)
                     rebin_sums[n19] <= 0;
                 else if (sat_q & sat_slot_q == n19[1:0])
-                    rebin_sums[n19] <= rebin_sums[n19] + {12'd0, sat_rebin_q};
+                    rebin_sums[n19] <= rebin_next;
 
     reg [SLOTS-1:0] rot_bad_bits;
     always @(*)
