@@ -84,3 +84,121 @@ rotation's fan view 0), narrowing the running positions below 32 bits,
 and dropping the start gates of the three fan-beam crossings whose readers
 already drop what a gate would. The LUT figures are from synthesis. The
 upgrade was packed but not placed.
+
+## Memory register select and one rebinning clamp adder
+
+Two changes on branch `wt-area`, on top of commit bc2c205, took the added
+LUTs from 8,129 to 6,996. The figures are from the working tree of that
+branch at each commit, synthesized by `make synth-fan` as above, and the
+shipping image was synthesized again (`flow/synth.sh BUILD shipping`)
+after each.
+
+The memory unit's register port nested the upgrade's five registers
+(0x0B to 0x0F) in the default of the shipping case. Yosys built that as a
+second select behind the first, which cost about 1,080 LUTs more than a
+single one. The upgrade now reads all sixteen registers through one select
+on `reg_addr[3:0]`, in a generate branch, while the shipping image keeps its
+own case. The memory unit's own cells went from 2,907 to 1,828 LUTs.
+
+The sequencer summed the rebinning clamps of each rotation slot with an
+adder per slot. One adder now takes the slot of the report, as the five
+shipping sums already do, and only its result is loaded into the slot.
+
+| Unit | Release 1.0 | Added at bc2c205 | Added after the register select | Added after the clamp adder |
+|---|---|---|---|---|
+| LVDS receiver, deskew, framing, CRC | 3,086 | 200 | 200 | 200 |
+| Offset and gain correction, row formatter | 527 | 571 | 571 | 571 |
+| SDRAM controller, arbiter, row and image DMA | 3,234 | 1,894 | 815 | 815 |
+| Gigabit MAC, UDP, register bridge | 4,762 | -51 | -51 | -51 |
+| Sequencer, trig tables, registers, counters | 5,928 | 1,032 | 1,032 | 978 |
+| Configuration flash writer | 0 | 628 | 628 | 628 |
+| Rebinning unit, tables and checks | 0 | 2,618 | 2,618 | 2,618 |
+| Fan-row writer | 0 | 432 | 432 | 432 |
+| Crossings, register decode, clocks and I/O | 1,521 | 805 | 805 | 805 |
+| Total | 54,309 | 8,129 | 7,050 | 6,996 |
+
+The filter and the tile engines add nothing and are left out.
+
+    Added LUTs 6996 against a cap of 5400: OVER
+
+Neither change moves a flop, so the upgrade still adds 4,910 flops, 20 EBR
+and 2 multipliers. The cap is missed by 1,596 LUTs.
+
+The shipping image's cell counts are the same before and after both
+changes, 119,955 cells with 36,810 LUT4, 8,616 CCU2C, 233 TRELLIS_DPR16X4
+and 63,120 TRELLIS_FF. Only the wire count of its `stat.txt` differs, by
+the two new 32-bit wires that carry the upgrade's read word and clamp sum
+and are tied to zero there. Both changes also
+came out equal to bc2c205 with `FANBEAM = 1` in a yosys equivalence proof
+of the changed unit (every module below it a black box).
+
+The shipping image's mapping reacts to small changes that leave its logic
+alone. The clamp adder written as a plain wire outside a generate branch
+changed the shipping sequencer from 5,944 to 5,929 LUTs when synthesized
+alone, so both changes keep every new expression inside a generate branch
+of the upgrade.
+
+nextpnr (`--pack-only`) now packs the upgrade into 65,675 of 83,640 LUT
+sites, against 66,820 for bc2c205 packed the same way, with 67,252 flops in
+both.
+
+## Checks and timing
+
+| Check | After the register select | After the clamp adder |
+|---|---|---|
+| `tb/mem/run_fan.sh` | 10 of 10 runs pass | not run, the memory unit is unchanged |
+| `tb/rebin/run.sh` | not run | 77 of 77 cases pass, the unit is unchanged |
+| `tb/top/run.sh` one:fan_mid:fan_normal, one:fan_mid_sat:fan_normal, one:fan_mid_wide:fan_refused | 3 of 3 pass | 3 of 3 pass |
+| `make lint` (both images) | passes | passes, after `sat_rebin_q` was marked unused for the shipping image |
+| `make mem-equiv` | passes | passes |
+| `make top-equiv` | not run | passes |
+| shipping image cell counts | identical | identical |
+
+The memory unit with `FANBEAM = 1` was placed and routed alone as in
+`runs/mem_ooc.md` (flattened synthesis, static placer, 166 MHz, about a
+third above mem_clk):
+
+| Seed | bc2c205 | After the register select |
+|---|---|---|
+| 1 | 171.1 MHz | 158.1 MHz |
+| 2 | 149.8 MHz | 157.9 MHz |
+| 3 | 176.8 MHz | 168.1 MHz |
+
+Only seed 3 now meets 166 MHz, where seeds 1 and 3 did before. On both
+failing seeds the worst path lies in the row and image write staging,
+logic that this work did not touch, and the register port is not on it. Flattened, the unit maps to 3,833
+TRELLIS_COMB against 3,798 before, so the gain of the register select is
+in the hierarchical synthesis that the flow and the cap use.
+
+The sequencer with `FANBEAM = 1` was placed and routed alone the same way
+at 120 MHz on seed 1 only: 119.9 MHz at bc2c205 and 115.9 MHz with the
+shared adder. Both worst paths run from the rebinned row's slot and
+detector row through the area lookup into `h_area`, not through the clamp
+sums.
+
+The top-level scenarios of `make top-test-fan` and `make top-test-fanbeam`,
+the CI stages beyond lint, and place and route of the upgrade were not run
+on this branch.
+
+## Tried and not kept
+
+The rebinning unit's mapping moves by up to 234 LUTs for changes that
+make its logic smaller, so none of these were kept. "Alone" is the unit
+synthesized by itself, "in the upgrade" the rebinning unit's row of
+`make synth-fan`, 2,618 before.
+
+| Change | Alone | In the upgrade |
+|---|---|---|
+| A: rules 9 and 10 in whole views (ready time and ring limit without their ten zero bits) | `rebin_check` 853 to 813 LUTs | 2,706 LUTs |
+| B: unmapped control addresses 0x0203D to 0x0203F sharing the select of 0x0203C | `rebin_top` 595 to 553 LUTs, 598 with the case entries in address order | not run alone |
+| C: B, and `LAST_VIEW_DELAY` read from the gather's own delay register (32 flops less) | `rebin_top` 584 LUTs | 2,764 LUTs (`rebin_top` 576 to 671, `rebin_gather` 927 to 978) |
+| A and C | | 2,852 LUTs |
+
+Slot numbers in place of the sequencer's rotation compares were not
+tried, because a stale report would then match a new rotation in the same
+slot, which the rotation number now keeps out. The eight compares of
+`rot_done_number` and `rot_overwrite_number` cost 165 LUTs in the sequencer
+synthesized alone, and those of the rebinned rows' number 16. The start gates of the three
+fan-beam crossings were left in place, because dropping one moves every
+entry through its crossing by a cycle. The ring-slot division and the
+running positions below 32 bits were not tried on this branch.
