@@ -64,14 +64,17 @@ synth:
 # the flash writer included, so the base is synthesized from that release.
 RELEASE_1_0 = 36e8751
 
+# The base is mapped to LUT4s alone, as the upgrade is, by the current
+# synthesis script.
 synth-fan:
 	flow/synth.sh $(BUILD) fanbeam
-	rm -rf $(BUILD)/release_1.0/src
-	mkdir -p $(BUILD)/release_1.0/src
-	git archive $(RELEASE_1_0) rtl flow/synth.sh flow/stamp.sh | tar -x -C $(BUILD)/release_1.0/src
-	cd $(BUILD)/release_1.0/src && flow/synth.sh $(abspath $(BUILD))/release_1.0
+	rm -rf $(BUILD)/release_1.0_lut4/src
+	mkdir -p $(BUILD)/release_1.0_lut4/src/flow
+	git archive $(RELEASE_1_0) rtl | tar -x -C $(BUILD)/release_1.0_lut4/src
+	cp flow/synth.sh flow/stamp.sh $(BUILD)/release_1.0_lut4/src/flow/
+	cd $(BUILD)/release_1.0_lut4/src && SYNTH_WIDELUT=-nowidelut flow/synth.sh $(abspath $(BUILD))/release_1.0_lut4
 	$(PYTHON) flow/unit_utilization.py --stat $(BUILD)/fanbeam/synth/stat_units.txt \
-	    --base $(BUILD)/release_1.0/synth/stat_units.txt --cap $(UPGRADE_LUT_CAP) --markdown $(BUILD)/fanbeam/units.md
+	    --base $(BUILD)/release_1.0_lut4/synth/stat_units.txt --cap $(UPGRADE_LUT_CAP) --markdown $(BUILD)/fanbeam/units.md
 
 pack: synth
 	$(MAKE) --no-print-directory pack-netlist
@@ -162,10 +165,11 @@ timed-%:
 	[ $$result = passed ]
 
 # Place and route settings of each image. The upgrade takes the shipping
-# image's unless FANBEAM_FLOORPLAN, FANBEAM_PNR_OPTIONS or FANBEAM_SEED is set.
+# image's unless FANBEAM_PNR_OPTIONS or FANBEAM_SEED is set, and has a
+# floorplan of its own.
 FLOORPLAN   ?= constraints/floorplan.py
 PNR_OPTIONS ?= --placer static
-FANBEAM_FLOORPLAN   ?= $(FLOORPLAN)
+FANBEAM_FLOORPLAN   ?= constraints/floorplan_fanbeam.py
 FANBEAM_PNR_OPTIONS ?= $(PNR_OPTIONS)
 FANBEAM_SEED        ?= $(SEED)
 IMAGE_FLOORPLAN   = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_FLOORPLAN),$(FLOORPLAN))

@@ -17,13 +17,16 @@ fi
 # The options string goes into every seed's stamp, so the shipping image's
 # defaults must keep it byte for byte or its seeds run again.
 options="--85k --package CABGA554 --speed 8 ${PNR_OPTIONS:---placer static} --pre-place $floorplan"
+# the upgrade's floorplan builds on the shipping one
+floorplan_inputs=$floorplan
+[ "$floorplan" != constraints/floorplan.py ] && floorplan_inputs="$floorplan constraints/floorplan.py"
 mkdir -p "$build"
 pids=""
 for seed in $seeds; do
     dir="$build/seed$seed"
     mkdir -p "$dir"
     echo "$options --seed $seed" > "$dir/options"
-    if flow/stamp.sh "$dir/inputs.sha" "$netlist" "$lpf" "$floorplan" "$dir/options" && [ -f "$dir/fbp_top.config" ]; then
+    if flow/stamp.sh "$dir/inputs.sha" "$netlist" "$lpf" $floorplan_inputs "$dir/options" && [ -f "$dir/fbp_top.config" ]; then
         echo "pnr: seed $seed inputs unchanged, kept"
         continue
     fi

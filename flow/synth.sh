@@ -15,8 +15,17 @@ rtl=$(ls rtl/common/*.v rtl/link/*.v rtl/front/*.v rtl/filter/*.v rtl/bp/*.v rtl
          rtl/net/*.v rtl/seq/*.v rtl/flash/*.v rtl/top/*.v $upgrade | tr "\n" " ")
 top_parameters=""
 [ "$image" = fanbeam ] && top_parameters="chparam -set FANBEAM 1 fbp_top"
+
+# The upgrade is mapped to LUT4s alone. Its PFU multiplexers formed 12,000
+# fixed clusters that nextpnr's legaliser could not seat at 79 % fill, and
+# without them it needs 6,400 fewer LUT sites (runs/fanbeam_closure.md).
+widelut=""
+[ "$image" = fanbeam ] && widelut="-nowidelut"
+# the base of the upgrade's LUT count is mapped the same way
+widelut=${SYNTH_WIDELUT-$widelut}
+echo "$widelut" > "$build/mapping"
 data=$(ls rtl/*/*.hex 2>/dev/null || true)
-if flow/stamp.sh "$build/inputs.sha" $rtl $data rtl/include/*.vh flow/synth.sh && [ -f "$build/fbp_top.json" ]; then
+if flow/stamp.sh "$build/inputs.sha" $rtl $data rtl/include/*.vh flow/synth.sh "$build/mapping" && [ -f "$build/fbp_top.json" ]; then
     echo "synth: inputs unchanged, keeping $build/fbp_top.json"
     exit 0
 fi
@@ -25,7 +34,7 @@ yosys -l "$build/yosys.log" -q -p "
     read_verilog -Irtl/include -Irtl/filter $rtl
     $top_parameters
     hierarchy -top fbp_top
-    synth_ecp5 -top fbp_top -noflatten
+    synth_ecp5 -top fbp_top -noflatten $widelut
     tee -q -o $build/stat_units.txt stat
     flatten
     opt_clean
