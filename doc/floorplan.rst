@@ -255,8 +255,22 @@ upgrade, because the shipping image uses 169 where its unit table planned
 The upgrade's tables must therefore fit in 39 block RAMs, or a unit must
 give one back.
 
-The upgrade is placed with the shipping image's regions and placer unless
-it is given its own. ``flow/pnr.sh`` takes the floorplan file as its fifth
+The upgrade is mapped to LUT4s alone (``synth_ecp5 -nowidelut``). With
+the PFU multiplexers of the shipping mapping it packed into 66,032 LUT
+sites and 65,970 flops, 79 % of each, and every static and heap placement
+stopped in strict legalisation, because each multiplexer tree is a fixed
+cluster of LUT sites that the legaliser cannot break up. Mapped to LUT4s
+alone it packs into 59,595 LUT sites, about the shipping image's fill,
+and legalises (``runs/fanbeam_closure.md``).
+
+Its floorplan, ``constraints/floorplan_fanbeam.py``, takes the shipping
+regions and widens one. The upgrade's filter keeps its delay lines of 14
+entries and more in EBR, 32 blocks in all, so its region reaches x 98 to
+keep its EBR fill under 80 %. The rebinning unit and the fan-row writer
+stay free.
+
+The upgrade is placed with its own floorplan and the shipping image's
+placer unless given others. ``flow/pnr.sh`` takes the floorplan file as its fifth
 argument and the placer options from ``PNR_OPTIONS``, and make passes
 ``FANBEAM_FLOORPLAN`` and ``FANBEAM_PNR_OPTIONS`` for the upgrade and
 ``FLOORPLAN`` and ``PNR_OPTIONS`` for the shipping image. The floorplan

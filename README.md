@@ -161,7 +161,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Upgrade image place and route (bar and aim) | no route: every seed stops in placement | the static placer's spreading ends at 14 to 18 % LUT overlap and strict legalisation then never ends, with and without regions for the new units; the heap placer finds no legal placement. 80 % of the flops are used (`runs/fanbeam_closure.md`) |
 | Dual-boot flash file of the release and release 2.0 | not built | needs the upgrade's routed bitstream; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
 | Found by runs in a working tree, not yet judged | `FAN_VIEWS_WRITTEN` reads the running fan-view position (1,449 after 9 views), where the specification counts from 0; image read and write waits of 8,024 and 12,514 cycles at s = 137 against bounds of 6,934 and 7,467; the cross-table check takes 160 us and each pair-table check 54 us at full size against about 730 cycles in the specification | each needs a change to the RTL or to the specification, not made |
-| Upgrade LUT cap (design review U6) | missed: 6,996 LUTs added to release 1.0 against 5,400 | rebinning unit 2,618, sequencer 978, memory clients 815, crossings 805, flash writer 628, front end 571, fan-row writer 432 (`runs/fanbeam_area.md`); the memory unit's register select and the sequencer's rebinning clamp adder were rewritten inside the upgrade's generate branches, which leaves the shipping image's cell counts unchanged; changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |
+| Upgrade LUT cap (design review U6) | missed: 6,116 LUTs added to release 1.0 against 5,400, both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` on commit 0b8c1eb | rebinning unit 2,534, memory clients 1,044, sequencer 941, crossings 736, flash writer 555, front end 517, fan-row writer 401; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |
 | Memory unit with `FANBEAM = 1`, timing alone | 158.1, 157.9 and 168.1 MHz on three seeds against about 167 (171.1, 149.8 and 176.8 before the upgrade's register select) | the failing seeds' paths are in the shipping image's row and image write staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 (`runs/fanbeam_area.md`) |
 | Gather accesses longer than 512 words | not refused | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. Host rule, not checked |
 

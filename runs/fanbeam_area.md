@@ -202,3 +202,43 @@ synthesized alone, and those of the rebinned rows' number 16. The start gates of
 fan-beam crossings were left in place, because dropping one moves every
 entry through its crossing by a cycle. The ring-slot division and the
 running positions below 32 bits were not tried on this branch.
+
+## LUT4 mapping and the filter's delay lines
+
+The upgrade's closure needed it mapped without PFU multiplexers
+(`synth_ecp5 -nowidelut`, `runs/fanbeam_closure.md`), and abc then maps
+it into fewer LUT4s than before, because a five- or six-input function no
+longer becomes a LUT4 tree around a multiplexer cell that the count leaves
+out. Comparing that with release 1.0 in its old mapping would credit the
+upgrade with the mapping, so `make synth-fan` now maps release 1.0 to
+LUT4s alone as well, with the current `flow/synth.sh`.
+
+The filter of the upgrade also keeps its delay lines of 6 entries in LUT
+RAM and of 14 entries and more in EBR (`FLOP_DEPTH` 6, `BLOCK_DEPTH` 14),
+which the shipping image keeps at 15 and 63. That takes 1,282 flops and
+624 LUTs off the filter for 6 EBR.
+
+`make synth-fan` on commit 0b8c1eb, both images mapped to LUT4s alone:
+
+| Unit | Release 1.0 | Upgrade | Added LUTs | Added flops | Added EBR |
+|---|---|---|---|---|---|
+| LVDS receiver, deskew, framing, CRC | 2,858 | 2,830 | -28 | 0 | 0 |
+| Offset and gain correction, row formatter | 495 | 1,012 | 517 | 155 | 0 |
+| Ramp filter | 10,667 | 10,043 | -624 | -1,282 | 6 |
+| SDRAM controller, arbiter, row and image DMA | 2,530 | 3,574 | 1,044 | 635 | 3 |
+| Four tile engines | 21,607 | 21,607 | 0 | 0 | 0 |
+| Gigabit MAC, UDP, register bridge | 3,906 | 3,946 | 40 | 4 | 0 |
+| Sequencer | 5,838 | 6,779 | 941 | 396 | 0 |
+| Configuration flash writer | 0 | 555 | 555 | 373 | 1 |
+| Rebinning unit | 0 | 2,534 | 2,534 | 2,059 | 14 |
+| Fan-row writer | 0 | 401 | 401 | 291 | 0 |
+| Crossings, register decode, clocks and I/O | 1,405 | 2,141 | 736 | 997 | 2 |
+| Total | 49,306 | 55,422 | 6,116 | 3,628 | 26 |
+
+The cap is missed by 716 LUTs, and by 1,340 without the filter's lines,
+which are a change of mapping in a shipping unit rather than a saving in
+the upgrade. Three passes have now been made (the sequencer's pulse and
+clamp sums in the first build, the register select and shared adder
+above, and this one), so the figure stands in the README's open items
+with what limits it: the rebinning unit itself, whose smaller variants
+mapped larger.

@@ -1,9 +1,9 @@
 # Fan-beam upgrade, full-size place and route
 
-The fan-beam upgrade has no route yet. Every full-size run so far stopped
-in placement, before routing, so there is no Fmax, hold, crossing, lane
-path, placement picture or bitstream of the upgrade. This record keeps the
-failed runs and what they show.
+Runs A to C below stopped in placement. They led to runs D to G, which
+found the cause in the PFU multiplexers of the mapping: mapped to LUT4s
+alone, the upgrade legalises. This record keeps the failed runs and what
+they show.
 
 The netlist of every run below is `flow/synth.sh build fanbeam` of commit
 662b533 (yosys 0.69, 199 s). nextpnr-ecp5 packs it into 62,625 of 83,640
@@ -62,3 +62,64 @@ run should carry them together:
 * widen the memory and sequencer regions in the upgrade, or leave the
   sequencer's logic free, so that no region's shared fill is above 70 %;
 * a run without `--pre-place`, to measure the device fill alone.
+
+## Runs D to G
+
+Run D repeats the failure on the netlist of bc2c205 with the placer
+settings that the error messages point at. Runs F and G take netlists
+with the upgrade's filter lines moved out of flops (commits 23f1f1e and
+9679408), and G with the upgrade mapped to LUT4s alone. Each run is one
+nextpnr process of nextpnr-0.11.1 with the options shown.
+
+| Run | Netlist | Placer and options | Floorplan | Result |
+|---|---|---|---|---|
+| D1 | bc2c205 | heap, `--placer-heap-cell-placement-timeout 1` | shipping | `Unable to find legal placement for all cells` after 9 minutes |
+| D2 | bc2c205 | as D1 | none | as D1 |
+| D3 | bc2c205 | static | none | spreading reached COMB 9.9 %, FF 5.4 %, then strict legalisation sat for 21 minutes and was stopped |
+| D4 | bc2c205 | heap, `--placer-heap-beta 0.84` | none | as D1 |
+| D5 | bc2c205 | simulated annealing | none | initial placement stopped at 114,000 of 134,660 cells for 20 minutes and was stopped |
+| F1 | 9679408 | static | shipping | refused by the floorplan: the filter's 32 EBR fill 84 % of its region |
+| F2 | 9679408 | static, seed 2 | none | COMB 9.8 % at the end of spreading, strict legalisation sat for 22 minutes and was stopped |
+| F3 | 9679408 | heap | none | as D1 |
+| G1, G2 | 9679408, LUT4 only | static, seeds 1, 2 | none | legalised, routing stopped by hand; placer estimates proc_clk 56.3 and 62.5 MHz |
+| G3 | 9679408, LUT4 only | heap | none | `Unable to find legal placement for cell ... lane.cos_q_TRELLIS_FF_Q_17` after 10,001 attempts |
+| G4, G5 | 9679408, LUT4 only | static, seeds 1, 2 | `constraints/floorplan_fanbeam.py` | legalised; placer estimates in the table below |
+
+Run D3 ended spreading at the overlap at which the shipping image
+legalises, so the regions were not the cause. The static placer's strict
+legaliser places each cluster of cells (a carry chain, a LUT with its
+flop, a LUT RAM, a PFU multiplexer tree) in a site where no other
+cluster sits, and only single cells can be ripped up, so with no such
+site its search never ends. The heap placer runs the same search with a
+limit and reports the error. The packed upgrade had 15,357 clusters of
+more than one cell, and its 9,127 PFU multiplexers and 2,836 LUT6
+multiplexers each tie two to eight LUT sites to fixed slice positions
+(a MUX5 in the first LUT of a slice, a MUX6 in the second, a LUT6 tree
+rooted in slice 0 or 2).
+
+Mapped with `synth_ecp5 -nowidelut`, the upgrade has no such trees, and
+abc maps it into 35,276 LUT4s where it used 41,705 LUT4s and the
+multiplexers. The packed design then needs 59,595 LUT sites (71.3 %),
+against 66,032 (78.9 %), which is about the shipping image's 59,115. The
+flops stay at 65,970 (78.9 %). Both static runs without regions and both
+with the upgrade's floorplan legalised.
+
+| Pack of the upgrade | bc2c205 | 9679408 | 9679408, LUT4 only | shipping 1.1 |
+|---|---|---|---|---|
+| LUT sites (TRELLIS_COMB) | 66,820 | 66,032 | 59,595 | 59,115 |
+| Flops | 67,252 | 65,970 | 65,970 | 63,001 |
+| EBR | 189 | 195 | 195 | 169 |
+
+The upgrade's floorplan (`constraints/floorplan_fanbeam.py`) takes the
+shipping regions and widens the filter's to x 98, so that its EBR fill
+stays under the 80 % limit with the delay lines' six new blocks. The
+rebinning unit and the fan-row writer stay free.
+
+Placer estimates of G4 and G5, before routing:
+
+| Clock | Target | G4 (seed 1) | G5 (seed 2) |
+|---|---|---|---|
+| proc_clk | 90 MHz | 61.4 | 65.0 |
+| mem_clk | 125 MHz | 96.7 | 101.6 |
+| link_clk | 100 MHz | 128.2 | 133.6 |
+| eth_rx_clk | 125 MHz | 195.9 | 173.5 |
