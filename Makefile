@@ -19,7 +19,7 @@ NETLIST   = $(IMAGE_BUILD)/synth/fbp_top.json
 UPGRADE_LUT_CAP = 5400
 
 .PHONY: test lint model-test unit-test top-test synth synth-fan pack pack-fanbeam pack-netlist pins injector mutants flash-check full full-route top-test-fanbeam top-test-fan \
-        pnr timing bitstream long-run smoke smoke-full four-state coverage mem-equiv top-equiv model clean
+        pnr timing bitstream long-run long-run-fanbeam smoke smoke-full smoke-full-fanbeam four-state coverage mem-equiv top-equiv model clean
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
@@ -198,12 +198,34 @@ long-run:
 	cat $(BUILD)/long/long4.summary $(BUILD)/long/stall_budget.summary $(BUILD)/long/stall_overrun.summary; \
 	exit $$status
 
+# the same three runs on the fan-beam upgrade, fan rows of 1,440 views at s = 137
+# (runs/fanbeam_long_run.md)
+STALL_BUDGET_FAN ?= 18.75
+STALL_OVERRUN_FAN ?= 26.76
+long-run-fanbeam:
+	FANBEAM=1 BUILD_DIR=$(BUILD)/long tb/long/run.sh prepare
+	FANBEAM=1 BUILD_DIR=$(BUILD)/long NAME=fan_long4 tb/long/run.sh 4 > $(BUILD)/long/fan_long4.summary & normal=$$!; \
+	FANBEAM=1 BUILD_DIR=$(BUILD)/long NAME=fan_stall_budget tb/long/run.sh 4 --inject-stall $(STALL_BUDGET_FAN) \
+	    > $(BUILD)/long/fan_stall_budget.summary & budget=$$!; \
+	FANBEAM=1 BUILD_DIR=$(BUILD)/long NAME=fan_stall_overrun tb/long/run.sh 4 --inject-stall $(STALL_OVERRUN_FAN) \
+	    --expect-overrun > $(BUILD)/long/fan_stall_overrun.summary & overrun=$$!; \
+	status=0; \
+	for job in $$normal $$budget $$overrun; do wait $$job || status=1; done; \
+	cat $(BUILD)/long/fan_long4.summary $(BUILD)/long/fan_stall_budget.summary $(BUILD)/long/fan_stall_overrun.summary; \
+	exit $$status
+
 smoke:
 	tb/top/run.sh $(BUILD)/smoke smoke
 
 # the shipping netlist itself, at full geometry
 smoke-full: synth
 	SMOKE_NETLIST=$(NETLIST) JOBS=$(JOBS) tb/top/run.sh $(BUILD)/smoke_full smoke_full
+
+# the fan-beam netlist at full geometry, one parallel view through the ring and
+# the rebinning unit (tests/cases/fan_full_view)
+smoke-full-fanbeam:
+	flow/synth.sh $(BUILD) fanbeam
+	SMOKE_NETLIST=$(BUILD)/fanbeam/synth/fbp_top.json JOBS=$(JOBS) tb/top/run.sh $(BUILD)/smoke_full_fanbeam smoke_full_fan
 
 four-state:
 	tb/top/run.sh $(BUILD)/fourstate fourstate

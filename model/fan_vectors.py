@@ -30,9 +30,15 @@ class Case:
     # and carry table reloads that the checks must refuse
     parallel_rotations: int = 0
     reloads: bool = False
+    # a view case sends only the fan views of the first schedule entry, with
+    # frames this many link_clk cycles apart
+    view_only: bool = False
+    view_frame_period: int = None
 
     @property
     def frame_period(self):
+        if self.view_frame_period:
+            return self.view_frame_period
         return fan_timing.frame_period(self.geom.N)
 
     @property
@@ -76,6 +82,12 @@ CASES = {
     # reload_groups below
     "fan_mid_mode": Case("fan_mid_mode", geometry.MID, ring_views=24, half_angle=39.375, rotations=1, seed=25,
                          top=True, parallel_rotations=1, reloads=True),
+    # The netlist smoke test simulates a few microseconds per second, so its
+    # fan is narrowed to s = 8 (2 degrees), which makes the first entry
+    # (direct view 8) ready after 17 fan views. Frames come every 10 us, inside
+    # the link's 8.6 us, because one entry never meets the filter's rate.
+    "fan_full_view": Case("fan_full_view", geometry.FULL, ring_views=384, half_angle=2.0, rotations=1, seed=14,
+                          filter_time=1419, top=True, view_only=True, view_frame_period=1000),
 }
 
 
@@ -510,6 +522,107 @@ def write_top(case, out_dir, command):
     return out
 
 
+def write_view(case, out_dir, command):
+    """Full-geometry case of the fan views that the first schedule entry needs.
+
+    The rotation never completes, so the case holds the first parallel
+    view's stored rows and no image."""
+    out = pathlib.Path(out_dir) / case.name
+    out.mkdir(parents=True, exist_ok=True)
+    geom = case.geom
+    fmt = params.FORMAT
+    header = f"// written by model/fan_vectors.py: {command}\n"
+    fan = fanbeam.scanner(geom, case.half_angle)
+    tables = fan_tables.generate(fan, case.rule, case.gain)
+    code, entry, status = cross_result(case, tables)
+    if code:
+        raise ValueError(f"{case.name}: the cross check refuses the tables with code {code} at entry {entry}")
+    kind = "mirrored" if tables.mirrored[0] else "direct"
+    offsets = tables.runs[kind].offset
+    views = int(tables.centre[0]) + int(max(offsets)) + 1
+
+    det = phantom.detector(geom.det_rows, geom.C, case.seed)
+    corrections, gains = host.correction_table(det.offsets, det.responses, fmt)
+    kernel = host.kernel_spectra(geom, fmt=fmt)
+    trig = host.trig_table(geom, fmt)
+    scale = phantom.projection_scale(geom)
+    raw = np.zeros((views, geom.det_rows, geom.C), dtype=np.int64)
+    for row in range(geom.det_rows):
+        ellipses = vectors.rotation_phantom(0, row, geom, case.seed)
+        raw[:, row] = phantom.raw_rows(fanbeam.projections(ellipses, fan, range(views)) * scale,
+                                       det.offsets[row], det.responses[row])
+    link = vectors.frames(vectors.FIRST_ROTATION, raw, geom.det_rows)
+
+    # the rebinning reads only views inside the window, so the views never sent stay zero
+    corrected = np.zeros((fan.views, geom.det_rows, geom.C), dtype=np.int64)
+    corrected[:views] = fixed.correct(raw, corrections[None], gains[None], fmt)
+    parallel = np.stack([fanbeam.rebin_row(corrected[:, row], tables, 0)[0] for row in range(geom.det_rows)])
+    stored = fixed.filter_rows(parallel.astype(np.int64), kernel.re, kernel.im, geom, fmt)
+
+    # the scaler is loaded but never reached; density 1 is taken as full scale
+    scaler = host.scaler_settings(host.accumulator_gain(kernel.gain, geom, fmt) * scale, 1.0)
+    writes = fan_tables.register_writes(tables) + vectors.register_writes(geom, trig, corrections, gains, kernel,
+                                                                          scaler)
+    first = np.zeros_like(link)
+    first[:, 0] = 1 << 16
+    (out / "frames.hex").write_text(header + _hex_lines(link | first, 5))
+    (out / "regs.hex").write_text(header + "".join(f"{a:05x}\n{v:08x}\n" for a, v in writes))
+    (out / "parallel.hex").write_text(header + _hex_lines(parallel, 4))
+    (out / "rows.hex").write_text(header + _hex_lines(stored, 4))
+    (out / "images.txt").write_text(header + f"{vectors.FIRST_ROTATION} 0 0\n")
+    (out / "images.hex").write_text(header)
+
+    timing = case.timing
+    defines = {
+        "CASE_DET_ROWS": geom.det_rows, "CASE_VIEWS": geom.views, "CASE_CHANNELS": geom.C,
+        "CASE_PAD": geom.P, "CASE_FFT_LOG2": geom.fft_log2, "CASE_IMAGE": geom.image,
+        "CASE_BLOCK": geom.block, "CASE_ROTATIONS": case.rotations, "CASE_FRAMES": link.shape[0],
+        "CASE_IMAGES": 1, "CASE_REGS": len(writes), "CASE_VIEWS_SENT": views,
+    }
+    for stage in vectors.SAT_STAGES + ("rotation",):
+        defines[f"CASE_SAT_{stage.upper()}"] = 0
+    defines.update({
+        "CASE_FANBEAM": 1, "CASE_FAN_VIEWS": fan.views, "CASE_RING_VIEWS": case.ring_views,
+        "CASE_HALF_VIEWS": tables.half_views, "CASE_FILTER_TIME": timing["filter_time"],
+        "CASE_LATE_BOUND": timing["late_bound"], "CASE_FRAME_PERIOD": case.frame_period,
+        "CASE_RUNS_DIRECT": len(tables.runs["direct"]), "CASE_RUNS_MIRRORED": len(tables.runs["mirrored"]),
+        "CASE_SAT_REBIN": 0, "CASE_CROSS_CODE": 0, "CASE_CROSS_ENTRY": 0,
+        "CASE_FIRST_VIEW": int(tables.view[0]),
+    })
+    (out / "case.vh").write_text(header + "".join(f"`define {k} {v}\n" for k, v in defines.items()))
+
+    notes = [
+        header.rstrip(),
+        "",
+        f"Fan-beam view case. Geometry {geom.name}: {geom.det_rows} detector rows, {fan.views} fan views and "
+        f"{geom.views} parallel views per rotation, {geom.C} channels, pad {geom.P}, {geom.S} stored samples, "
+        f"N = {geom.N}.",
+        f"Scanner: equiangular arc, source {fan.distance:.4f} pixels from the centre, half-angle "
+        f"{case.half_angle} degrees, s = {tables.half_views} (FAN_HALF_VIEWS). The default schedule starts with "
+        f"{kind} parallel view {tables.view[0]} (centre fan view {tables.centre[0]}).",
+        f"Runs: {len(tables.runs['direct'])} direct ({tables.runs['direct'].samples} samples), "
+        f"{len(tables.runs['mirrored'])} mirrored ({tables.runs['mirrored'].samples} samples).",
+        f"Rebinning unit parameters of the full geometry: RING_VIEWS {case.ring_views}, FILTER_TIME "
+        f"{timing['filter_time']}, LATE_BOUND {timing['late_bound']}.",
+        f"Only fan views 0 to {views - 1} of rotation {vectors.FIRST_ROTATION} are sent, {link.shape[0]} frames "
+        f"{case.frame_period} link_clk cycles apart, so the first entry is produced and the rotation never "
+        f"completes. Detector and phantom seed {case.seed}, phantom as rotation 0 of rotation_phantom in "
+        "model/vectors.py.",
+        f"Scaler (loaded, not reached): SCALE_SHIFT {scaler.shift}, SCALE_GAIN {scaler.gain}, "
+        f"SCALE_OFFSET {scaler.offset}.",
+        f"Formats: {fmt}.",
+        "",
+        "frames.hex  link words of every frame, the first word of a frame marked by bit 16.",
+        f"regs.hex  register writes, address then value, the fan-beam tables ({len(fan_tables.register_writes(tables))} "
+        "writes) and then those of a shipping case. TABLE_CHECK, MODE and RUN are left to the bench.",
+        "parallel.hex  the first entry's parallel rows by detector row, C values each.",
+        "rows.hex  the same rows as the filter stores them, S values each.",
+        "images.txt lists one image only because the host model needs one, and images.hex is empty.",
+    ]
+    (out / "README.txt").write_text("\n".join(notes) + "\n")
+    return out
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", action="append", choices=sorted(CASES),
@@ -520,7 +633,7 @@ def main(argv=None):
         command = "python3 -m model.fan_vectors --case " + name
         if args.out != str(ROOT / "tests" / "cases"):
             command += " --out " + args.out
-        writer = write_top if CASES[name].top else write
+        writer = write_view if CASES[name].view_only else write_top if CASES[name].top else write
         print(f"wrote {writer(CASES[name], args.out, command)}")
     return 0
 

@@ -30,11 +30,15 @@ def main(argv=None):
     defines = {k: int(v) for k, v in defines.items()}
     channels, det_rows, views = defines["CASE_CHANNELS"], defines["CASE_DET_ROWS"], defines["CASE_VIEWS"]
     rotations, image = defines["CASE_ROTATIONS"], defines["CASE_IMAGE"]
+    fan_views = defines.get("CASE_FAN_VIEWS", 0)
+    if "CASE_FAN_ROTATIONS" in defines or "CASE_RELOAD_GROUPS" in defines:
+        raise SystemExit(f"{case}: mode switches and table reloads are for the top-level testbench")
+    frames_per_rotation = (fan_views or views) * det_rows
 
     words = np.array(hex_values(case / "frames.hex"), dtype=np.int64)
     frames = words.reshape(-1, channels + 6)
-    if frames.shape[0] != rotations * views * det_rows or np.any(frames[:, 0] >> 16 != 1):
-        raise SystemExit(f"{case}/frames.hex does not hold {rotations * views * det_rows} frames")
+    if frames.shape[0] != rotations * frames_per_rotation or np.any(frames[:, 0] >> 16 != 1):
+        raise SystemExit(f"{case}/frames.hex does not hold {rotations * frames_per_rotation} frames")
     first_rotation = int(frames[0, 1] & 0xFFFF)
     (frames[:, 4:4 + channels] & 0xFFFF).astype("<u2").tofile(out / "raw.bin")
 
@@ -52,8 +56,11 @@ def main(argv=None):
         raise SystemExit(f"{case}/images.hex does not match images.txt")
     pixels.astype("<u2").tofile(out / "expected.bin")
 
+    fan_lines = ""
+    if fan_views:
+        fan_lines = f"fan_views {fan_views}\nhalf_views {defines['CASE_HALF_VIEWS']}\n"
     (out / "stimulus.txt").write_text(
-        f"rotations {rotations}\nfirst_rotation {first_rotation}\ndet_rows {det_rows}\nviews {views}\n"
+        f"rotations {rotations}\nfirst_rotation {first_rotation}\ndet_rows {det_rows}\nviews {views}\n{fan_lines}"
         f"channels {channels}\nimage {image}\nregs {len(regs) // 2}\nexpected {len(listing)}\n"
         + "".join(f"image {line}\n" for line in listing))
     print(f"stimulus in {out}: {rotations} rotations, {len(listing)} images")

@@ -67,13 +67,15 @@ struct Settings {
     double rx_mhz = 125.0;
     double link_ppm = 40.0;
     double rx_ppm = -30.0;
-    double row_period_us = 1e6 / 17280.0;
+    double row_period_us = 0.0;  // 0: the link's spacing, 57.87 us for parallel rows and 28.94 us for fan rows
     double limit_ms = 0.0;       // 0: derived from the rotations
     double heartbeat_ms = 10.0;
     double poll_ms = 50.0;
     bool expect_overrun = false;
     double latency_target_ms = 800.0;
     double inject_percent = 0.0;  // issue held in this share of the cycles a pixel is ready
+    double last_view_bound_ms = 44.0;  // LATE_BOUND, 95 fan-view periods
+    int read_slots = 4;
 
     // rules made stricter than the part's, to show that each check fires
     int t_rcd = 3, t_rp = 3, t_rc = 8, refresh_limit = 9 * 975;
@@ -90,6 +92,11 @@ static double wall_seconds() {
 
 struct Stimulus {
     int rotations = 0, first_rotation = 0, det_rows = 0, views = 0, channels = 0, image = 0;
+    int fan_views = 0, half_views = 0;
+    int gather_words[2] = {0, 0};  // direct and mirrored run lists
+    bool fanbeam() const { return fan_views > 0; }
+    int link_views() const { return fanbeam() ? fan_views : views; }
+    int frames_per_rotation() const { return link_views() * det_rows; }
     std::vector<uint16_t> raw;
     std::vector<std::pair<uint32_t, uint32_t>> regs;
     std::map<std::pair<int, int>, size_t> expected_index;  // (rotation, row) -> image index
@@ -125,6 +132,12 @@ static void load_stimulus(const std::string& dir, Stimulus& s) {
         int n = sscanf(line, "%31s %d %d", key, &a, &b);
         std::string k = key;
         if (n == 3 && k == "image") s.expected_index[{a, b}] = listed++;
+        else if (n == 3 && k == "gather_words") {
+            s.gather_words[0] = a;
+            s.gather_words[1] = b;
+        }
+        else if (n >= 2 && k == "fan_views") s.fan_views = a;
+        else if (n >= 2 && k == "half_views") s.half_views = a;
         else if (n >= 2 && k == "rotations") s.rotations = a;
         else if (n >= 2 && k == "first_rotation") s.first_rotation = a;
         else if (n >= 2 && k == "det_rows") s.det_rows = a;
@@ -143,7 +156,7 @@ static void load_stimulus(const std::string& dir, Stimulus& s) {
         exit(2);
     }
     std::vector<char> raw = read_whole(dir + "/raw.bin");
-    size_t samples = (size_t)s.rotations * s.views * s.det_rows * s.channels;
+    size_t samples = (size_t)s.rotations * s.frames_per_rotation() * s.channels;
     if (raw.size() != samples * 2) {
         say("FATAL raw.bin has %zu bytes, expected %zu\n", raw.size(), samples * 2);
         exit(2);
@@ -175,7 +188,9 @@ struct Sdram {
     int T_RCD = 3, T_RP = 3, T_RAS = 6, T_RC = 8, T_RFC = 9, T_WR = 2, T_MRD = 2;
     enum { CL = 3 };
     static const int PAGES = 32768;
-    static const int RING_FIRST_PAGE = 23760;
+    static const int IMAGE_FIRST_PAGE = 23760;
+    static const int FAN_FIRST_PAGE = 27856;
+    static const int READ_SLOTS = 4;
     int64_t REFRESH_LIMIT = 9 * 975;   // nine tREFI at 8 ns
     static const int64_t RAS_MAX = 12500;           // 100 us
 
@@ -199,10 +214,31 @@ struct Sdram {
         int64_t start = 0, stop = INT64_MAX;
     };
     Burst write_burst;
-    Burst reads[2];
+    // A gather issues a READ per run, so with runs of one or two words up to
+    // CL + 1 bursts still have words to come when the next READ is decoded.
+    Burst reads[READ_SLOTS];
+    int read_slots = READ_SLOTS;
+    int reads_in_flight_max = 0;
 
-    // traffic in words: 0 row writes, 1 segment reads, 2 image writes, 3 image reads
-    uint64_t words[4] = {0, 0, 0, 0};
+    // traffic in words by client
+    enum { ROW_WRITES, SEGMENT_READS, IMAGE_WRITES, IMAGE_READS, FAN_WRITES, GATHER_READS, CLIENTS };
+    uint64_t words[CLIENTS] = {};
+    uint64_t gather_accesses = 0, gather_reads = 0;
+    bool gather_open = false;
+
+    // A rotation's gathers end with its last entry, and the next rotation's
+    // first entry waits for about 2s fan views, while the entries inside a
+    // rotation come at least every other fan view. A quiet spell of eight fan
+    // views therefore separates the rotations.
+    int64_t gather_quiet_ps = 3700000000ll;
+    int64_t gather_last_ps = -1;
+    std::vector<int64_t> gather_ends;
+
+    static int client(int page, bool write) {
+        if (page < IMAGE_FIRST_PAGE) return write ? ROW_WRITES : SEGMENT_READS;
+        if (page < FAN_FIRST_PAGE) return write ? IMAGE_WRITES : IMAGE_READS;
+        return write ? FAN_WRITES : GATHER_READS;
+    }
     uint64_t busy_cycles = 0;
     uint64_t commands = 0;
 
@@ -289,7 +325,7 @@ struct Sdram {
             b.column = address & 0x1FF;
             b.start = cycle;
             end_reads(cycle);
-            if (b.write && b.page < RING_FIRST_PAGE) {
+            if (b.write && b.page < IMAGE_FIRST_PAGE) {
                 end_timing();
                 if (now_ps - last_row_write_ps > 50000000) {
                     timing_burst = true;
@@ -303,7 +339,24 @@ struct Sdram {
                 write_word(write_burst, dq, dqm, oe_n);
             } else {
                 b.start = cycle + CL;
-                reads[reads[0].active ? 1 : 0] = b;
+                int in_flight = 0;
+                Burst* slot = nullptr;
+                for (int n = 0; n < read_slots; n++) {
+                    if (reads[n].active && cycle >= reads[n].stop) reads[n].active = false;
+                    if (reads[n].active) in_flight++;
+                    else if (!slot) slot = &reads[n];
+                }
+                reads_in_flight_max = std::max(reads_in_flight_max, in_flight + 1);
+                if (b.page >= FAN_FIRST_PAGE) {
+                    if (gather_last_ps >= 0 && now_ps - gather_last_ps > gather_quiet_ps)
+                        gather_ends.push_back(gather_last_ps);
+                    gather_last_ps = now_ps;
+                    gather_reads++;
+                    if (!gather_open) gather_accesses++;
+                    gather_open = true;
+                }
+                if (slot) *slot = b;
+                else violation("READ with every read burst of the model still in flight");
             }
             break;
         }
@@ -312,6 +365,7 @@ struct Sdram {
             break;
         case 0x2: {  // PRECHARGE
             end_reads(cycle);
+            gather_open = false;
             bool all = address & 0x400;
             for (int b = 0; b < 4; b++) {
                 if (!all && b != bank) continue;
@@ -355,7 +409,8 @@ struct Sdram {
         // read data for this edge
         driving = false;
         uint32_t out = 0;
-        for (Burst& r : reads) {
+        for (int n = 0; n < read_slots; n++) {
+            Burst& r = reads[n];
             if (!r.active) continue;
             if (cycle >= r.stop) {
                 r.active = false;
@@ -365,7 +420,7 @@ struct Sdram {
                 int column = (r.column + (int)(cycle - r.start)) & 0x1FF;
                 out = memory[(size_t)r.page * 512 + column];
                 driving = true;
-                words[r.page >= RING_FIRST_PAGE ? 3 : 1]++;
+                words[client(r.page, false)]++;
             }
         }
         if (driving && oe_n != 0xFFFFFFFFu)
@@ -393,7 +448,7 @@ struct Sdram {
         word = (word & ~mask) | (dq & mask);
         last_write_word[b.bank] = cycle;
         if (timing_burst) burst_words++;
-        words[b.page >= RING_FIRST_PAGE ? 2 : 0]++;
+        words[client(b.page, true)]++;
     }
 };
 
@@ -413,7 +468,7 @@ struct LinkSource {
     uint64_t stalled_words = 0;
 
     uint64_t entry(int f, int w) const {
-        int per_rotation = stim->views * stim->det_rows;
+        int per_rotation = stim->frames_per_rotation();
         int rotation = f / per_rotation;
         int view = (f % per_rotation) / stim->det_rows;
         int det_row = f % stim->det_rows;
@@ -435,7 +490,7 @@ struct LinkSource {
             stalled_words++;
         if (top->lw_wr_valid && top->lw_wr_ready) {
             if (word == stim->channels + 1) {
-                int per_rotation = stim->views * stim->det_rows;
+                int per_rotation = stim->frames_per_rotation();
                 if (frame % per_rotation == per_rotation - 1)
                     last_view_ps[frame / per_rotation] = now;
                 word = -1;
@@ -456,7 +511,7 @@ struct LinkSource {
             } else {
                 frames_dropped++;
                 error("link frame %d dropped: crossing has %d free entries", frame, (int)top->lw_wr_free);
-                int per_rotation = stim->views * stim->det_rows;
+                int per_rotation = stim->frames_per_rotation();
                 if (frame % per_rotation == per_rotation - 1)
                     last_view_ps[frame / per_rotation] = now;
                 frame++;
@@ -536,8 +591,9 @@ struct Image {
 struct Snapshot {
     int64_t ps = 0;
     uint32_t proc[16] = {};
-    uint32_t mem[11] = {};
-    bool have_proc = false, have_mem = false;
+    uint32_t mem[16] = {};
+    uint32_t fan[13] = {};
+    bool have_proc = false, have_mem = false, have_fan = false;
 };
 
 struct Host {
@@ -855,7 +911,23 @@ static Settings parse(int argc, char** argv) {
                 exit(2);
             }
         }
-        else if (a == "--row-period-us") s.row_period_us = atof(value().c_str());
+        else if (a == "--row-period-us") s.row_period_us = positive();
+        else if (a == "--last-view-bound-ms") {
+            std::string text = value();
+            char* end = nullptr;
+            s.last_view_bound_ms = strtod(text.c_str(), &end);
+            if (end == text.c_str() || *end || !std::isfinite(s.last_view_bound_ms)) {
+                say("FATAL --last-view-bound-ms needs a number, not '%s'\n", text.c_str());
+                exit(2);
+            }
+        }
+        else if (a == "--read-slots") {
+            s.read_slots = atoi(value().c_str());
+            if (s.read_slots < 1 || s.read_slots > Sdram::READ_SLOTS) {
+                say("FATAL --read-slots takes 1 to %d\n", Sdram::READ_SLOTS);
+                exit(2);
+            }
+        }
         else if (a == "--latency-target-ms") s.latency_target_ms = atof(value().c_str());
         else if (a == "--trcd") s.t_rcd = atoi(value().c_str());
         else if (a == "--trp") s.t_rp = atoi(value().c_str());
@@ -879,6 +951,12 @@ enum { ROWS_RECEIVED, ROWS_KEPT, ROWS_WRITTEN, ROWS_LOST, CRC_ERRORS, LENGTH_ERR
        OVERRUNS, READY_ROTATIONS, SLICES_DONE, BUSY_CYCLES, LANE_CYCLES, STALL_LOAD, STALL_DRAIN, STALL_FLUSH,
        STALL_INJECT };
 
+// fan-beam registers from 0x02030, and the memory block's counters
+static const int FAN_COUNT = 13;
+enum { MODE, FAN_HALF_VIEWS, RUN_COUNT_DIRECT, RUN_COUNT_MIRRORED, TABLE_CHECK, REBIN_STATUS, FAN_VIEWS_WRITTEN,
+       PARALLEL_VIEWS, GATHER_WORDS, RING_OVERWRITES, FAN_LATE_ERRORS, SAT_REBIN, LAST_VIEW_DELAY };
+enum { MEM_FAN_ROWS = 11, MEM_GATHERS, MEM_GATHER_WORDS, MEM_WAIT_FAN, MEM_WAIT_GATHER };
+
 int main(int argc, char** argv) {
     Settings settings = parse(argc, argv);
 
@@ -895,6 +973,7 @@ int main(int argc, char** argv) {
 
     Stimulus stim;
     load_stimulus(settings.stimulus, stim);
+    if (settings.row_period_us <= 0) settings.row_period_us = stim.fanbeam() ? 1e6 / 34560.0 : 1e6 / 17280.0;
     if (settings.rotations > stim.rotations) {
         say("FATAL %d rotations asked, the stimulus has %d\n", settings.rotations, stim.rotations);
         return 2;
@@ -903,7 +982,11 @@ int main(int argc, char** argv) {
         "register writes\n", settings.stimulus.c_str(), stim.rotations, stim.views, stim.det_rows, stim.channels,
         stim.expected_index.size(), stim.regs.size());
 
-    double rotation_ms = settings.row_period_us * stim.views * stim.det_rows / 1000.0;
+    if (stim.fanbeam())
+        say("fan-beam: %d fan views per rotation rebinned to %d parallel views, s = %d, %d and %d words gathered "
+            "per direct and mirrored row\n", stim.fan_views, stim.views, stim.half_views, stim.gather_words[0],
+            stim.gather_words[1]);
+    double rotation_ms = settings.row_period_us * stim.frames_per_rotation() / 1000.0;
     if (settings.limit_ms <= 0)
         settings.limit_ms = 5.0 + rotation_ms * (settings.rotations + 1.6);
     say("clocks: proc %.3f MHz, mem %.3f MHz, link %.3f MHz %+.0f ppm, eth_rx %.3f MHz %+.0f ppm; row period "
@@ -955,6 +1038,8 @@ int main(int argc, char** argv) {
     sdram.T_RP = settings.t_rp;
     sdram.T_RC = settings.t_rc;
     sdram.REFRESH_LIMIT = settings.refresh_limit;
+    sdram.read_slots = settings.read_slots;
+    sdram.gather_quiet_ps = (int64_t)(8e9 * rotation_ms / stim.link_views());
 
     // mem_clk plan
     const double mem_fast_ps = 1e6 / settings.mem_mhz;
@@ -1016,7 +1101,7 @@ int main(int argc, char** argv) {
 
     LinkSource link;
     link.stim = &stim;
-    link.total_frames = settings.rotations * stim.views * stim.det_rows;
+    link.total_frames = settings.rotations * stim.frames_per_rotation();
     link.period_ps = settings.row_period_us * 1e6;
     link.last_view_ps.assign(settings.rotations, -1);
     Host host;
@@ -1039,10 +1124,20 @@ int main(int argc, char** argv) {
     int64_t ps_at_run = 0;
     std::string finish_reason = "time limit";
     bool rst_req_seen = false;
+    const int mem_count = stim.fanbeam() ? 16 : 11;
+    const int table_checks[6] = {2, 3, 4, 5, 1, 7};
+    int check_index = 0, status_polls = 0;
+    std::vector<int64_t> last_parallel_read_ps(settings.rotations, -1);
+    std::vector<uint32_t> last_view_delay(settings.rotations, 0);
+    int rotations_rebinned = 0;
+    std::vector<double> gather_end_ms;
+    uint64_t words_before[Sdram::CLIENTS] = {};
+    int64_t ps_before = 0;
 
     auto queue_counters = [&](const char* tag) {
         host.read(0x02010, PROC_COUNT, std::string("proc ") + tag);
-        host.read(0x03000, 11, std::string("mem ") + tag);
+        if (stim.fanbeam()) host.read(0x02030, FAN_COUNT, std::string("fan ") + tag);
+        host.read(0x03000, mem_count, std::string("mem ") + tag);
     };
 
     auto report_rates = [&](const Snapshot& a, const Snapshot& b, const char* label) {
@@ -1070,15 +1165,39 @@ int main(int argc, char** argv) {
             say("%s: stall without the injected part %.2f%% of busy lane cycles; injected in %.4f%% of the cycles "
                 "in which a pixel was ready\n", label, 100.0 * (busy - lane - inject) / busy,
                 100.0 * inject / (lane + inject));
+        if (a.have_fan && b.have_fan) {
+            double views = (double)(uint32_t)(b.fan[PARALLEL_VIEWS] - a.fan[PARALLEL_VIEWS]);
+            double gathered = (double)(uint32_t)(b.fan[GATHER_WORDS] - a.fan[GATHER_WORDS]);
+            say("%s: %.0f parallel views, %.1f words gathered per parallel row, %.0f fan views written; "
+                "RING_OVERWRITES %u FAN_LATE_ERRORS %u SAT_REBIN %u\n", label, views,
+                views > 0 ? gathered / (views * stim.det_rows) : 0.0,
+                (double)(uint32_t)(b.fan[FAN_VIEWS_WRITTEN] - a.fan[FAN_VIEWS_WRITTEN]), b.fan[RING_OVERWRITES],
+                b.fan[FAN_LATE_ERRORS], b.fan[SAT_REBIN]);
+        }
     };
 
     auto report_sdram = [&](int64_t now) {
         double seconds = now * 1e-12;
-        const char* names[4] = {"row writes", "segment reads", "image writes", "image reads"};
+        const char* names[Sdram::CLIENTS] = {"row writes", "segment reads", "image writes", "image reads",
+                                             "fan-row writes", "gather reads"};
+        const int clients = stim.fanbeam() ? Sdram::CLIENTS : 4;
+        double interval = (now - ps_before) * 1e-12;
+        if (ps_before > 0 && interval > 0) {
+            double total = 0;
+            say("sdram from %.1f to %.1f ms:", ps_before * 1e-9, now * 1e-9);
+            for (int c = 0; c < clients; c++) {
+                double bytes = (sdram.words[c] - words_before[c]) * 4.0;
+                total += bytes;
+                say(" %s %.1f MB/s,", names[c], bytes / interval / 1e6);
+            }
+            say(" total %.1f MB/s (%.1f MB)\n", total / interval / 1e6, total / 1e6);
+        }
+        for (int c = 0; c < clients; c++) words_before[c] = sdram.words[c];
+        ps_before = now;
         double total = 0;
-        for (int c = 0; c < 4; c++) total += sdram.words[c] * 4.0;
+        for (int c = 0; c < clients; c++) total += sdram.words[c] * 4.0;
         say("sdram over %.1f ms:", seconds * 1e3);
-        for (int c = 0; c < 4; c++) say(" %s %.1f MB/s,", names[c], sdram.words[c] * 4.0 / seconds / 1e6);
+        for (int c = 0; c < clients; c++) say(" %s %.1f MB/s,", names[c], sdram.words[c] * 4.0 / seconds / 1e6);
         say(" total %.1f MB/s, data on %.1f%% of cycles, %" PRId64 " refreshes, longest refresh gap %" PRId64
             " cycles, %d timing violations\n", total / seconds / 1e6,
             100.0 * sdram.busy_cycles / (double)std::max<int64_t>(sdram.cycle, 1), sdram.refreshes,
@@ -1178,8 +1297,53 @@ int main(int argc, char** argv) {
                 for (int n = 0; n < PROC_COUNT; n++) host.pending.proc[n] = host.last_read[n];
                 host.pending.have_proc = true;
             }
-            if (tag.rfind("mem ", 0) == 0 && host.last_read.size() == 11) {
-                for (int n = 0; n < 11; n++) host.pending.mem[n] = host.last_read[n];
+            if (tag.rfind("fan ", 0) == 0 && host.last_read.size() == FAN_COUNT) {
+                for (int n = 0; n < FAN_COUNT; n++) host.pending.fan[n] = host.last_read[n];
+                host.pending.have_fan = true;
+
+                // LAST_VIEW_DELAY holds the latest rotation's until the next
+                // one's last parallel view, 666 ms on, and polls come every 50 ms.
+                // A refused rotation is never rebinned, so the count is matched
+                // to the latest rotation whose last frame is in.
+                while (rotations_rebinned < settings.rotations
+                       && host.pending.fan[PARALLEL_VIEWS] >= (uint32_t)((rotations_rebinned + 1) * stim.views)) {
+                    rotations_rebinned++;
+                    int r = -1;
+                    for (int n = 0; n < settings.rotations; n++)
+                        if (link.last_view_ps[n] >= 0 && link.last_view_ps[n] <= now) r = n;
+                    if (r < 0 || last_parallel_read_ps[r] >= 0) {
+                        error("%u parallel views before the last frame of a new rotation",
+                              host.pending.fan[PARALLEL_VIEWS]);
+                        continue;
+                    }
+                    last_parallel_read_ps[r] = now;
+                    last_view_delay[r] = host.pending.fan[LAST_VIEW_DELAY];
+                    say("%.3f ms: rotation %d rebinned, its last parallel view left %.3f ms after its last fan view "
+                        "was written (LAST_VIEW_DELAY %u), GATHER_WORDS %u, RING_OVERWRITES %u\n", now * 1e-9,
+                        stim.first_rotation + r, last_view_delay[r] / (settings.proc_mhz * 1e3), last_view_delay[r],
+                        host.pending.fan[GATHER_WORDS], host.pending.fan[RING_OVERWRITES]);
+                }
+            }
+            if (tag == "rebin status" && host.last_read.size() == 1) {
+                uint32_t status = host.last_read[0];
+                if (status & 1) {
+                    if (++status_polls > 1000) error("table check %d did not finish", table_checks[check_index]);
+                    else host.read(0x02035, 1, "rebin status");
+                } else if (++check_index < 6) {
+                    status_polls = 0;
+                    host.write(0x02034, {(uint32_t)table_checks[check_index]}, "TABLE_CHECK");
+                    host.read(0x02035, 1, "rebin status");
+                } else {
+                    say("%.3f ms: REBIN_STATUS %08x after the table checks\n", now * 1e-9, status);
+                    if ((status >> 1 & 0x3F) != 0x3F)
+                        error("fan-beam tables refused, REBIN_STATUS %08x (rule %u at entry %u)", status,
+                              status >> 8 & 0xFF, status >> 16);
+                    host.write(0x02030, {1}, "MODE");
+                    host.write(0x02000, {1}, "run");
+                }
+            }
+            if (tag.rfind("mem ", 0) == 0 && (int)host.last_read.size() == mem_count) {
+                for (int n = 0; n < mem_count; n++) host.pending.mem[n] = host.last_read[n];
                 host.pending.have_mem = true;
                 Snapshot snap = host.pending;
                 host.pending = Snapshot();
@@ -1245,7 +1409,12 @@ int main(int argc, char** argv) {
                 n += data.size();
                 host.write(first, data, "table");
             }
-            host.write(0x02000, {1}, "run");
+            if (stim.fanbeam()) {
+                host.write(0x02034, {(uint32_t)table_checks[0]}, "TABLE_CHECK");
+                host.read(0x02035, 1, "rebin status");
+            } else {
+                host.write(0x02000, {1}, "run");
+            }
             phase = SETUP;
         }
 
@@ -1308,7 +1477,7 @@ int main(int argc, char** argv) {
         bool overrun_done = false;
         if (settings.expect_overrun && overruns_seen > 0 && link.frame >= link.total_frames
             && !host.snapshots.empty() && host.snapshots.back().ps > link.last_view_ps.back() + 1000000000ll) {
-            int admitted = (int)(host.snapshots.back().proc[ROWS_KEPT] / (uint32_t)(stim.views * stim.det_rows));
+            int admitted = (int)(host.snapshots.back().proc[ROWS_KEPT] / (uint32_t)stim.frames_per_rotation());
             int reported = 0;
             for (int r = 0; r < settings.rotations; r++) reported += rotation_reported[r];
             overrun_done = reported >= admitted;
@@ -1351,6 +1520,39 @@ int main(int argc, char** argv) {
         say("memory: ROW_WRITES %u SEGMENT_READS %u IMAGE_WRITES %u IMAGE_READS %u WAIT_ROW %u WAIT_SEGMENT %u "
             "WAIT_IMAGE_READ %u WAIT_IMAGE_WRITE %u DROPPED %u\n", last.mem[2], last.mem[3], last.mem[4],
             last.mem[5], last.mem[6], last.mem[7], last.mem[8], last.mem[9], last.mem[10]);
+        if (stim.fanbeam())
+            say("memory: FAN_ROWS %u GATHERS %u GATHER_WORDS %u WAIT_FAN %u WAIT_GATHER %u\n", last.mem[MEM_FAN_ROWS],
+                last.mem[MEM_GATHERS], last.mem[MEM_GATHER_WORDS], last.mem[MEM_WAIT_FAN], last.mem[MEM_WAIT_GATHER]);
+        if (stim.fanbeam() && last.have_fan) {
+            say("fan-beam: MODE %u FAN_HALF_VIEWS %u REBIN_STATUS %08x FAN_VIEWS_WRITTEN %u PARALLEL_VIEWS %u "
+                "GATHER_WORDS %u RING_OVERWRITES %u FAN_LATE_ERRORS %u SAT_REBIN %u LAST_VIEW_DELAY %u\n",
+                last.fan[MODE], last.fan[FAN_HALF_VIEWS], last.fan[REBIN_STATUS], last.fan[FAN_VIEWS_WRITTEN],
+                last.fan[PARALLEL_VIEWS], last.fan[GATHER_WORDS], last.fan[RING_OVERWRITES],
+                last.fan[FAN_LATE_ERRORS], last.fan[SAT_REBIN], last.fan[LAST_VIEW_DELAY]);
+            uint32_t rows = last.fan[PARALLEL_VIEWS] * (uint32_t)stim.det_rows;
+            say("fan-beam: %.1f words gathered per parallel row (%.1f by the run lists), harness saw %" PRIu64
+                " gather words in %" PRIu64 " accesses of %" PRIu64 " READs, at most %d read bursts in flight\n",
+                rows ? (double)last.fan[GATHER_WORDS] / rows : 0.0, 0.5 * (stim.gather_words[0] + stim.gather_words[1]),
+                sdram.words[Sdram::GATHER_READS], sdram.gather_accesses, sdram.gather_reads,
+                sdram.reads_in_flight_max);
+            // a run of gathers belongs to the latest rotation whose last frame ended
+            // no more than a tenth of a rotation after the run
+            std::vector<int64_t> ends = sdram.gather_ends;
+            if (sdram.gather_last_ps >= 0) ends.push_back(sdram.gather_last_ps);
+            gather_end_ms.assign(settings.rotations, -1e9);
+            for (int64_t end : ends) {
+                int owner = -1;
+                for (int r = 0; r < settings.rotations; r++)
+                    if (link.last_view_ps[r] >= 0 && link.last_view_ps[r] - (int64_t)(rotation_ms * 0.1e9) <= end) owner = r;
+                if (owner >= 0) gather_end_ms[owner] = (end - link.last_view_ps[owner]) * 1e-9;
+            }
+            for (int r = 0; r < settings.rotations; r++)
+                if (last_parallel_read_ps[r] >= 0)
+                    say("rotation %d: last fan frame in at %.3f ms, last parallel view %.3f ms after the last fan view "
+                        "was written (LAST_VIEW_DELAY), last gather READ %.3f ms after the last frame's END (bound "
+                        "%.3f ms)\n", stim.first_rotation + r, link.last_view_ps[r] * 1e-9,
+                        last_view_delay[r] / (settings.proc_mhz * 1e3), gather_end_ms[r], settings.last_view_bound_ms);
+        }
     } else {
         error("no counter snapshot was read");
     }
@@ -1406,7 +1608,7 @@ int main(int argc, char** argv) {
             misses.push_back("rows lost or a rotation dropped in the directed overrun run");
 
         // the rotations that complete after the overrun must equal the model
-        const uint32_t per_rotation = (uint32_t)(stim.views * stim.det_rows);
+        const uint32_t per_rotation = (uint32_t)stim.frames_per_rotation();
         int admitted = (int)(last.proc[ROWS_KEPT] / per_rotation);
         std::string refused, after;
         for (int r = 0; r < settings.rotations; r++) {
@@ -1430,6 +1632,22 @@ int main(int argc, char** argv) {
         if (last.proc[OVERRUNS] != 0) misses.push_back("overrun counted");
         if (rotations_done < settings.rotations) misses.push_back("not every rotation came out");
         if (compared == 0) misses.push_back("no image compared with the model");
+    }
+    if (stim.fanbeam()) {
+        int admitted = (int)(last.proc[ROWS_KEPT] / (uint32_t)stim.frames_per_rotation());
+        if (!last.have_fan) misses.push_back("fan-beam registers never read");
+        if (last.fan[MODE] != 1) misses.push_back("MODE is not fan-beam at the end");
+        if (last.fan[RING_OVERWRITES] != 0) misses.push_back("ring overwrite counted");
+        if (last.fan[FAN_LATE_ERRORS] != 0) misses.push_back("late link error counted");
+        if (last.fan[PARALLEL_VIEWS] != (uint32_t)(admitted * stim.views))
+            misses.push_back("PARALLEL_VIEWS is not 720 per admitted rotation");
+        if (rotations_rebinned < admitted) misses.push_back("a rotation's last parallel view was never seen");
+        for (int r = 0; r < settings.rotations; r++)
+            if (last_parallel_read_ps[r] < 0) continue;
+            else if (last_view_delay[r] / (settings.proc_mhz * 1e3) > settings.last_view_bound_ms
+                || (r < (int)gather_end_ms.size() && gather_end_ms[r] > settings.last_view_bound_ms))
+                misses.push_back("rotation " + std::to_string(stim.first_rotation + r) +
+                                 " left the rebinning unit later than the bound");
     }
     if (latency_max > settings.latency_target_ms && !settings.expect_overrun) misses.push_back("latency above target");
     if (mismatches) misses.push_back("image differs from the model");

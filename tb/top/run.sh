@@ -12,6 +12,9 @@
 #                   shipping netlist, which SMOKE_NETLIST names (yosys JSON
 #                   or Verilog); SMOKE_PLUSARGS adds plusargs, BUILD_TIMEOUT
 #                   (7200 s) and RUN_TIMEOUT (3600 s) bound it
+#        smoke_full_fan  the same on the fan-beam netlist, the fan_stored_rows
+#                   scenario (tests/cases/fan_full_view): one parallel view
+#                   through the ring and the rebinning unit
 #        one:CASE:SCENARIO[:PLUSARGS]  a single run, for debugging
 # Exits nonzero when any scenario fails or cannot run. CASES (default
 # tests/cases) and DUT (default every file of rtl/) may be set to bring the
@@ -277,17 +280,24 @@ case "$mode" in
         build_cases verilator "" full
         echo "normal_full full normal +timeout_us=2000000" | run_table verilator
         ;;
-    smoke_full)
-        # shipping netlist at full geometry; its top keeps the name and ports of fbp_top
-        out="$build/verilator-full_view"
+    smoke_full|smoke_full_fan)
+        # full-geometry netlist; its top keeps the name and ports of fbp_top
+        if [ "$mode" = smoke_full ]; then
+            smoke_case=full_view
+            smoke_scenario=stored_rows
+        else
+            smoke_case=fan_full_view
+            smoke_scenario=fan_stored_rows
+        fi
+        out="$build/verilator-$smoke_case"
         mkdir -p "$build/netlist" "$out" "$build/cells"
         rm -f "$out/build.ok"
         full_netlist="$build/netlist/fbp_top_full.v"
         rm -f "$full_netlist"
         if [ -z "$netlist" ] || [ ! -s "$netlist" ]; then
-            echo "FAIL smoke_full: no shipping netlist (SMOKE_NETLIST='$netlist')" >> "$results"
-        elif [ ! -f "$cases/full_view/case.vh" ]; then
-            echo "FAIL smoke_full: no case $cases/full_view" >> "$results"
+            echo "FAIL $mode: no netlist (SMOKE_NETLIST='$netlist')" >> "$results"
+        elif [ ! -f "$cases/$smoke_case/case.vh" ]; then
+            echo "FAIL $mode: no case $cases/$smoke_case" >> "$results"
         else
             case "$netlist" in
                 *.json) yosys -q -l "$build/netlist/yosys_full.log" \
@@ -310,15 +320,15 @@ case "$mode" in
             elif grep -q "=== 1'bz" "$build/cells/common_sim.vh" || ! grep -q "T_pd = T;" "$build/cells/common_sim.vh"; then
                 echo "cell library changed: TRELLIS_IO not patched" > "$out/build.log"
             elif timeout "${BUILD_TIMEOUT:-7200}" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                    -Wno-TIMESCALEMOD -DTB_NETLIST --top-module tb_top $includes -I"$cases/full_view" \
+                    -Wno-TIMESCALEMOD -DTB_NETLIST --top-module tb_top $includes -I"$cases/$smoke_case" \
                     -I"$build/cells" -I"$cells" --output-split 20000 --output-split-cfuncs 20000 \
                     --output-groups 24 --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
                     --Mdir "$out/obj" -o sim $bench $models "$full_netlist" > "$out/build.log" 2>&1; then
                 touch "$out/build.ok"
             fi
-            echo "smoke_full build: $(( $(date +%s) - started )) s" | tee -a "$out/build.log"
+            echo "$mode build: $(( $(date +%s) - started )) s" | tee -a "$out/build.log"
             run_timeout=${RUN_TIMEOUT:-3600}
-            echo "smoke_full full_view stored_rows $SMOKE_PLUSARGS" | run_table verilator
+            echo "$mode $smoke_case $smoke_scenario $SMOKE_PLUSARGS" | run_table verilator
         fi
         ;;
     one:*)

@@ -1679,12 +1679,8 @@ module tb_top #(
     integer    rows_received, rows_kept, rows_written, rows_lost, crc_errors, length_errors, dropped;
     real       rows_started;
 
-    task scenario_stored_rows;
+    task smoke_bring_up;
         begin
-            $readmemh("rows.hex", stored_rows);
-            if ($value$plusargs("corrupt_row_sample=%d", corrupt_sample))
-                stored_rows[corrupt_sample] = stored_rows[corrupt_sample] ^ 16'h0001;
-
             // power-up with the waits of the shipping image
             rst_n = 1'b0;
             #1000;
@@ -1715,6 +1711,15 @@ module tb_top #(
                 if (status != 0 || value != case_regs[2*n + 1])
                     fail("a scaler register read back wrong");
             end
+        end
+    endtask
+
+    task scenario_stored_rows;
+        begin
+            $readmemh("rows.hex", stored_rows);
+            if ($value$plusargs("corrupt_row_sample=%d", corrupt_sample))
+                stored_rows[corrupt_sample] = stored_rows[corrupt_sample] ^ 16'h0001;
+            smoke_bring_up;
             expect_write(20'h02000, 32'h1);
             reg_write(20'h10000, 32'h0, status);
             if (status[31:16] != 16'h0002)
@@ -1769,6 +1774,90 @@ module tb_top #(
                     row_mismatches = row_mismatches + 1;
             end
             $display("tb_top: %0d of %0d stored rows differ from the model", row_mismatches, FRAMES);
+            if (row_mismatches != 0)
+                fail("stored rows differ from the model");
+            check_clean;
+        end
+    endtask
+
+    // The same on the fan-beam netlist: the fan rows of the first schedule
+    // entry go through the ring and the rebinning unit, and that parallel
+    // view's rows are compared on page VIEWS r + m of area r.
+    reg [15:0] fan_view_rows [0:DET_ROWS*STORED-1];
+    reg [31:0] fan_parallel_views, fan_gather_words, fan_ring_overwrites, fan_written;
+    reg [9:0]  schedule_first_view;
+
+    task scenario_fan_stored_rows;
+        begin
+            if (!FAN_CASE || !FANBEAM) begin
+                fail("the scenario needs a fan-beam case and the fan-beam image");
+                finish;
+            end
+            $readmemh("rows.hex", fan_view_rows);
+            if ($value$plusargs("corrupt_row_sample=%d", corrupt_sample))
+                fan_view_rows[corrupt_sample] = fan_view_rows[corrupt_sample] ^ 16'h0001;
+            smoke_bring_up;
+            fan_table_checks;
+            expect_write(20'h02030, 32'h1);
+            expect_write(20'h02000, 32'h1);
+
+            link_row_period = FAN_PERIOD;
+            start_frames(0, FRAMES, 0);
+            wait_frames_sent;
+            $display("tb_top: %0d fan frames sent at %0.1f us", FRAMES, $realtime / 1000.0);
+            rows_started = $realtime;
+            rows_written = 0;
+            while (rows_written < DET_ROWS && $realtime - rows_started < 2000000.0) begin
+                #20000;
+                reg_read(20'h02012, value, status);
+                rows_written = value;
+            end
+            $display("tb_top: %0d parallel rows written at %0.1f us", rows_written, $realtime / 1000.0);
+            reg_read(20'h02010, value, status);
+            rows_received = value;
+            reg_read(20'h02011, value, status);
+            rows_kept = value;
+            reg_read(20'h02013, value, status);
+            rows_lost = value;
+            reg_read(20'h02014, value, status);
+            crc_errors = value;
+            reg_read(20'h02016, value, status);
+            dropped = value;
+            reg_read(20'h02036, fan_written, status);
+            reg_read(20'h02037, fan_parallel_views, status);
+            reg_read(20'h02038, fan_gather_words, status);
+            reg_read(20'h02039, fan_ring_overwrites, status);
+            $display("tb_top: fan rows received %0d, kept %0d, lost %0d, CRC errors %0d, dropped rotations %0d",
+                     rows_received, rows_kept, rows_lost, crc_errors, dropped);
+            $display("tb_top: FAN_VIEWS_WRITTEN %0d, PARALLEL_VIEWS %0d, GATHER_WORDS %0d, RING_OVERWRITES %0d, parallel rows written %0d",
+                     fan_written, fan_parallel_views, fan_gather_words, fan_ring_overwrites, rows_written);
+            // The count starts at the running position of the first rotation's
+            // view 0, which is 2V and not 0, so it is compared modulo 2V.
+            if (rows_received != FRAMES || rows_kept != FRAMES || fan_written % (2 * VIEWS) != FRAMES / DET_ROWS)
+                fail("not every fan row was received, kept and written");
+            if (rows_written != DET_ROWS || fan_parallel_views != 1)
+                fail("the first parallel view did not leave the rebinning unit whole");
+            if (rows_lost != 0 || crc_errors != 0 || dropped != 0 || fan_ring_overwrites != 0)
+                fail("a row was lost or in error");
+
+            row_mismatches = 0;
+            for (frame = 0; frame < DET_ROWS; frame = frame + 1) begin
+                word_mismatches = 0;
+                for (word = 0; word < STORED / 2; word = word + 1) begin
+                    stored = memory.stored_word(VIEWS * frame + schedule_first_view, word);
+                    expected_word = {fan_view_rows[frame * STORED + 2 * word + 1], fan_view_rows[frame * STORED + 2 * word]};
+                    if (stored[32] !== 1'b1 || stored[31:0] !== expected_word) begin
+                        if (word_mismatches < 4)
+                            $display("ERROR tb_top: parallel view %0d row %0d word %0d: stored %h (valid %b), expected %h",
+                                     schedule_first_view, frame, word, stored[31:0], stored[32], expected_word);
+                        word_mismatches = word_mismatches + 1;
+                    end
+                end
+                if (word_mismatches != 0)
+                    row_mismatches = row_mismatches + 1;
+            end
+            $display("tb_top: %0d of %0d stored rows of parallel view %0d differ from the model", row_mismatches,
+                     DET_ROWS, schedule_first_view);
             if (row_mismatches != 0)
                 fail("stored rows differ from the model");
             check_clean;
@@ -2202,7 +2291,6 @@ module tb_top #(
     reg [31:0] reload_writes [0:2*RELOAD_WRITES-1];
     reg [31:0] reload_groups [0:5*RELOAD_GROUPS-1];
     integer    group, reload_index;
-    reg [9:0]  schedule_first_view;
 
     task wait_stopped;
         real started;
@@ -2517,6 +2605,7 @@ module tb_top #(
             family = 18;
         end
         else if (scenario == "stored_rows") family = 30;
+        else if (scenario == "fan_stored_rows") family = 31;
         else if (scenario == "fan_normal") family = 40;
         else if (scenario == "fan_refused") family = 41;
         else if (scenario == "fan_link_crc") family = 42;
@@ -2567,6 +2656,7 @@ module tb_top #(
     initial begin wait (family == 18); scenario_saturation_rotations; finish; end
     initial begin wait (family == 19); scenario_flash; finish; end
     initial begin wait (family == 30); scenario_stored_rows; finish; end
+    initial begin wait (family == 31); scenario_fan_stored_rows; finish; end
     initial begin wait (family == 40); scenario_fan_normal; finish; end
     initial begin wait (family == 41); scenario_fan_refused; finish; end
     initial begin wait (family >= 42 && family <= 44);

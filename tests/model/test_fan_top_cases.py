@@ -183,3 +183,25 @@ def test_refused_case_holds_no_results():
         assert vectors.read_hex(case_dir / file) == []
     assert defines["CASE_SAT_REBIN"] == 0
     link_frames(case_dir, defines)
+
+
+def test_view_case_is_current(tmp_path):
+    name = "fan_full_view"
+    committed = CASES / name
+    assert committed.is_dir(), f"{committed} missing: run python3 -m model.fan_vectors --case {name}"
+    fan_vectors.write_view(fan_vectors.CASES[name], tmp_path, "python3 -m model.fan_vectors --case " + name)
+    fresh = sorted(path.name for path in (tmp_path / name).iterdir())
+    assert fresh == sorted(path.name for path in committed.iterdir())
+    for file in fresh:
+        assert (committed / file).read_text() == (tmp_path / name / file).read_text(), \
+            f"{name}/{file} is stale: run python3 -m model.fan_vectors --case {name}"
+
+
+def test_view_case_first_entry():
+    _, defines, writes = load("fan_full_view")
+    state = table_state(defines, writes)
+    assert [code for _, code, _ in state.check_all()] == [0] * 6
+    half = defines["CASE_HALF_VIEWS"]
+    assert defines["CASE_FIRST_VIEW"] == half
+    assert defines["CASE_VIEWS_SENT"] == 2 * half + 1
+    assert defines["CASE_FRAMES"] == defines["CASE_VIEWS_SENT"] * defines["CASE_DET_ROWS"]
