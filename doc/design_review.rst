@@ -38,8 +38,8 @@ that covers it. A row stays open until that test exists and passes.
      - A block drain of 32 KB at two pixels per cycle needs 360 MB/s for 91 us beside the other clients, and the image FIFO overflows.
      - minor
      - Pixel issue in a block's first group is granted from the image packer's free space, and the drain is paid in lane cycles.
-     - the backprojector testbench fails any entry offered to a full image crossing, and never did; the full-length run prints the drain stall (2.62 %) at the shipping load. Not run: the full-length run at the fan-beam upgrade's load.
-     - open: upgrade load not run
+     - the backprojector testbench fails any entry offered to a full image crossing, and never did; the full-length run prints the drain stall (2.62 %) at the shipping load, and 3.61 % at the fan-beam upgrade's load with fan rows and gathers beside the drains, every image equal to the model (``runs/fanbeam_long_run.md``)
+     - closed
    * - R4
      - A write of the memory-reset bit reset the register bridge before its response, so the host's retry reset the memory again and never got an answer.
      - serious
@@ -147,7 +147,7 @@ that covers it. A row stays open until that test exists and passes.
      - serious
      - Rule 10 refuses a schedule whose last entry leaves more than 95 fan-view periods (44.0 ms) after the last fan view, a bound taken from the slice-area margin at 21.0 % stall. The check starts with the filter held by the previous rotation's tail up to that bound, so a schedule that passes passes in every rotation.
      - the late schedule scaled to a reduced geometry refused at ``RUN`` with code 10, the default schedule accepted; the full-length run at the upgrade's load printing ``LAST_VIEW_DELAY`` for each rotation. ``tests/model/test_fan_timing.py`` holds code 10 at entry 719 and passes.
-     - partly closed: ``fan_late_schedule`` refuses the late schedule at a reduced geometry with code 10 at entry 31 and refuses ``RUN``, and ``fan_normal`` runs the default schedule. Open: the full-length run
+     - closed: ``fan_late_schedule`` refuses the late schedule at a reduced geometry with code 10 at entry 31 and refuses ``RUN``, and ``fan_normal`` runs the default schedule. In the full-length run at s = 137 each rotation's last parallel view left 0.086 ms after its last fan view was written (``LAST_VIEW_DELAY`` 7,768 to 7,776 cycles), against the bound of 44 ms (``runs/fanbeam_long_run.md``)
    * - U3
      - A board runs shipping image 1.0 at flash address 0, and its register map has no flash block, so no primary can be written over Ethernet. In the dual-boot layout, erasing the last sector removes the jump to the golden image without a sign, and the primary's next-boot address points at the golden image, so ``PROGRAMN`` or ``REFRESH`` from a new primary loads the golden image.
      - serious
@@ -165,7 +165,7 @@ that covers it. A row stays open until that test exists and passes.
      - minor
      - 1,100 words stay the bound of the gather's cycle budget, about 1,800 samples a row size the gather RAM (2 x 2,048), and 280.9 MB/s in all, above the customer's about 265 MB/s, sizes the arbiter bounds and buffers (specification, Fan-beam upgrade, Timing).
      - the full-length run at the upgrade's load printing ``GATHER_WORDS`` per parallel row and the SDRAM traffic by client; the memory unit bench at 280.9 MB/s with the fan-beam arbiter order
-     - open: not yet run
+     - closed: 664.0 words per parallel row at s = 137 and 242.8 MB/s in the steady state (45.9 MB/s of gathers), with no SDRAM timing violation (``runs/fanbeam_long_run.md``)
    * - U6
      - The flash writer, the table loaders and checks and the sequencer changes were left outside the upgrade's 5,400 LUTs.
      - minor

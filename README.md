@@ -19,7 +19,8 @@ tree (`FANBEAM = 1`). Its specification (`doc/spec/fanbeam.rst`), model,
 ring ordering model, the memory unit's two new clients, the rebinning
 unit and the fan-row writer are in, each with a bench written from the
 specification, and the upgrade runs at the top level in three fan-beam
-scenarios. Its full-length runs, its closure and its release are open.
+scenarios. Its full-length runs and its netlist smoke test pass
+(`runs/fanbeam_long_run.md`), and its closure and release are open.
 The known issues of both images are listed under Open.
 
 ## Layout
@@ -48,6 +49,8 @@ the interface (`doc/interface.rst`).
 |---|---|
 | `make test` | the CI test: lint, model tests, unit testbenches, the dual-boot flash file check, the top-level testbench, full-size synthesis, packing, pin check, injector check, planted faults |
 | `make full` | the release runs outside CI: synthesis, place and route on four seeds with the timing summary and the bitstream, the three full-length Verilator runs, both netlist smoke tests, the four-state run, coverage and the proof that the memory unit at `FANBEAM = 0` is release 1.0's |
+| `make long-run-fanbeam` | the three full-length runs on the fan-beam upgrade side by side, about 75 minutes each plus 8 minutes of stimulus |
+| `make smoke-full-fanbeam` | the upgrade netlist at full geometry through one parallel view, about 70 minutes |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
 `.ci/run` installs what the tests need and runs the stages of `make test`,
@@ -120,6 +123,8 @@ What is in, with the run that shows it:
 | Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
 | Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation` and `fan_refused` bit-exact against the model beside the 27 shipping scenarios, 30 of 30 | `runs/fanbeam_top.md`, CI |
+| Full-length runs at full geometry (design review R3, U2, U5) | four rotations of fan rows at s = 137: 24.00 slices/s at 3.68 % stall, worst latency 549.78 ms, no overrun, 64 of 64 images equal to the model, 242.8 MB/s of SDRAM traffic in the steady state with 664 words gathered per parallel row, each last parallel view out 0.086 ms after its last fan view; at 18.75 % injected 20.98 % stall, 24.00 slices/s, 668.47 ms, no overrun, 64 of 64; at 26.76 % injected rotation 9 refused with the overrun counted and 48 of 48 equal | `runs/fanbeam_long_run.md`, `make long-run-fanbeam` |
+| Smoke test on the upgrade netlist | full geometry with the fan narrowed to s = 8: the table loads and checks, 17 fan views through the ring and the rebinning unit, the first parallel view's 16 stored rows (6,400 words) equal to the model | `runs/fanbeam_long_run.md`, `make smoke-full-fanbeam` |
 | Rebinning unit | unit bench from the specification, 77 of 77 cases bit-exact against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
 
 ### Open
@@ -148,11 +153,10 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), of which 11 passed and 2 fail, run once on commit 662b533 with the bench of dd53e27; every shipping scenario on the upgrade image in parallel mode, 30 of 30, in `make full` (`top-test-fanbeam`) | the two failures are the rows below; the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
 | `fan_link_crc_late` | fails: `FAN_LATE_ERRORS` reads 2 for one CRC error after the rotation's last scheduled view (images exact, nothing dropped) | the sequencer's row-end branch raises the late flag without ending the rotation's fill, so the header check at the next index pulse counts it again; setting `fill_stop` beside it is the likely fix, not made or run |
 | `fan_reset_mem` | fails: after a memory reset with four gather accesses open, the case sent again stays incomplete (3 complete images, `PARALLEL_VIEWS` 130) | cause not found; either the rebinning unit's abandon on a generation step or the bench's restart of the frames. The unit bench has no case in which the generation steps without the unit's own reset |
-| Fan-beam full-length run at full geometry (design review R3, U2, U5) | not on this commit | a first harness in a working tree ran four rotations at s = 137 with 24.00 slices/s, no overrun and 549.78 ms worst latency, but its own SDRAM model held two read bursts where the gather issues more, so no image matched; found and fixed there, not rerun |
-| Fan-beam netlist smoke test | not on this commit | built in a working tree, not finished |
+| Fan-beam netlist smoke test | one parallel view at s = 8 only | the netlist runs 3.7 us per second, and at s = 137 the first entry needs 275 fan views, so backprojection and images never run on the upgrade netlist |
 | Upgrade image place and route (bar and aim) | no route: every seed stops in placement | the static placer's spreading ends at 14 to 18 % LUT overlap and strict legalisation then never ends, with and without regions for the new units; the heap placer finds no legal placement. 80 % of the flops are used (`runs/fanbeam_closure.md`) |
 | Dual-boot flash file of the release and release 2.0 | not built | needs the upgrade's routed bitstream; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
-| Found by runs in a working tree, not yet judged | `FAN_VIEWS_WRITTEN` reads the running fan-view position (1,449 after 9 views), where the specification counts from 0; image read and write waits of 8,024 and 12,514 cycles at s = 137 against bounds of 6,934 and 7,467; the cross-table check takes 160 us and each pair-table check 54 us at full size against about 730 cycles in the specification | each needs a change to the RTL or to the specification, not made |
+| Found by runs, not yet judged | `FAN_VIEWS_WRITTEN` reads the running fan-view position, which starts at 2V (1,457 after 17 views, 7,200 after four rotations), where the specification counts from 0, so every ring slot is 288 places on from the specified one; image read and write waits of 8,024 and 12,514 cycles at s = 137 against bounds of 6,934 and 7,467 (`runs/fanbeam_long_run.md`); the cross-table check takes 160 us and each pair-table check 54 us at full size against about 730 cycles in the specification | each needs a change to the RTL or to the specification, not made |
 | Upgrade LUT cap (design review U6) | missed: 8,129 LUTs added to release 1.0 against 5,400 | rebinning unit 2,618, memory clients 1,894, sequencer 1,032, crossings 805, flash writer 628, front end 571, fan-row writer 432 (`runs/fanbeam_area.md`); two reductions made in the integration; a pass of the memory unit's register decode and the sequencer's clamp sums reached 6,924 in a working tree, not merged because it changes the shipping netlist's mapping, and the remaining candidates (rebinning status registers, rules 9 and 10 on one adder, slot numbers in place of rotation compares) are measured at about 1,000 |
 | Memory unit with `FANBEAM = 1`, timing alone | 171.1, 149.8 and 176.8 MHz on three seeds against about 167 | seed 2's path is in the shipping image writer's staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 |
 | Gather accesses longer than 512 words | not refused | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. Host rule, not checked |
