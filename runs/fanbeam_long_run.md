@@ -40,6 +40,9 @@ of slots to show that the check fires.
 | `fan_stall_budget_1875` | `obj_fan_t1/Vfbp_core --rotations 4 --stimulus stim_fan --inject-stall 18.75` | 3,334.8 ms | 4,313 s | pass, 20.98 % stall in each full rotation, 64 of 64 images equal the model |
 | `fan_stall_overrun` | `... NAME=fan_stall_overrun tb/long/run.sh 4 --inject-stall 26.76 --expect-overrun` | 3,404.6 ms | 4,710 s | pass, rotation 9 refused, 48 of 48 images equal the model |
 | `smoke_full_fan` | `make smoke-full-fanbeam BUILD=/var/cache/berezina-fbp/long/build JOBS=3 RUN_TIMEOUT=6000` | 10.1 ms | build 1,262 s, run 2,714 s | pass, 16 of 16 rows of parallel view 8 equal the model |
+| `smoke_full_fan_corrupt` | the netlist's simulator with `+corrupt_row_sample=1000` | 10.1 ms | 2,949 s | fails as it must, 1 of 16 rows differ |
+| `fan_r1_committed` | `FANBEAM=1 BUILD_DIR=... NAME=fan_r1_committed tb/long/run.sh 1`, on commit 91c7201 | 1,215.1 ms | 1,705 s plus 514 s of stimulus | pass, 16 of 16 images equal the model |
+| `stored_rows` on RTL | `tb/top/run.sh BUILD one:full_view:stored_rows`, on commit 91c7201 | | about 10 min | pass |
 
 `make long-run-fanbeam` runs the normal, budget and overrun runs side by side, and
 `make smoke-full-fanbeam` the netlist smoke test. Neither is part of `make full` yet.
@@ -179,8 +182,8 @@ sample of row 1, word 100 is flipped, and the RTL build of the scenario reports
     tb_top: 1 of 16 stored rows of parallel view 8 differ from the model
 
 That build predates the modulo compare, so it also failed the fan-view count. The same
-fault on the netlist build was started at 20:41 UTC and runs into
-`build/smoke_full_fanbeam/run/smoke_full_fan_corrupt/log.txt` of the build folder.
+fault on the netlist build (the committed bench) reports the same word and fails only on
+the compare.
 
 ## Harness checks
 
@@ -213,6 +216,15 @@ was changed twice afterwards. The default frame spacing is now 57.87 us for para
 rotation, which gives the same 28.935 us at the full geometry. And the rotation of each
 `LAST_VIEW_DELAY` reading is now found by time, as described under Overrun. The check run
 and the smoke test used the committed sources.
+
+To show that the committed harness gives the same results, `fan_r1_committed` rebuilt
+the simulator and the stimulus from commit 91c7201 and ran one rotation. The new raw rows,
+register writes and expected images are byte for byte those of the runs (equal MD5 sums),
+and rotation 7's 16 images equal the model with the same `LAST_VIEW_DELAY` (7,776 cycles)
+and 664.0 words a parallel row. Its latency is 543.21 ms, as for a last rotation, because
+no rotation follows it. The shipping `stored_rows` scenario, whose bring-up now shares a
+task with `fan_stored_rows`, passed on the RTL. The shipping netlist smoke test was not
+run again.
 
 ## Found, failed or not run
 
