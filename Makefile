@@ -22,8 +22,8 @@ NETLIST   = $(IMAGE_BUILD)/synth/fbp_top.json
 UPGRADE_LUT_CAP = 5400
 
 .PHONY: test lint model-test unit-test top-test synth synth-fan pack pack-fanbeam pack-netlist pins injector mutants flash-check full full-route top-test-fanbeam top-test-fan \
-        pnr timing bitstream long-run smoke smoke-full four-state coverage mem-equiv top-equiv model clean \
-        synth-fanbeam pnr-fanbeam timing-fanbeam bitstream-fanbeam full-route-fanbeam flash-file
+        pnr timing bitstream long-run long-run-fanbeam smoke smoke-full smoke-full-fanbeam four-state coverage mem-equiv \
+        top-equiv model clean synth-fanbeam pnr-fanbeam timing-fanbeam bitstream-fanbeam full-route-fanbeam flash-file
 
 # ---------------------------------------------------------------------------
 # CI: everything below 'test' runs in .ci/run
@@ -122,12 +122,6 @@ flash-check:
 FULL_LOG  = $(BUILD)/full
 FULL_JOBS ?= 6
 
-# The upgrade's full-length run and netlist smoke test. They are not declared
-# phony here, because make passes a phony target that has no rule without a
-# word, and a missing one must fail the run.
-FANBEAM_LONG_RUN   = long-run-fanbeam
-FANBEAM_SMOKE_FULL = smoke-full-fanbeam
-
 full:
 	@if [ "$(IMAGE)" != shipping ]; then echo "full: builds both images, run it without IMAGE"; exit 2; fi
 	@mkdir -p $(FULL_LOG)
@@ -138,7 +132,7 @@ full:
 	@$(MAKE) --no-print-directory -k -j2 timed-synth timed-synth-fanbeam
 	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) full-route full-route-fanbeam timed-long-run timed-smoke timed-smoke-full \
 	    timed-four-state timed-coverage timed-mem-equiv timed-top-equiv timed-top-test-fanbeam timed-top-test-fan \
-	    timed-$(FANBEAM_LONG_RUN) timed-$(FANBEAM_SMOKE_FULL); status=$$?; \
+	    timed-long-run-fanbeam timed-smoke-full-fanbeam; status=$$?; \
 	$(MAKE) --no-print-directory timed-flash-file || status=1; \
 	cat $(FULL_LOG)/times.txt; \
 	if [ $$status -eq 0 ]; then echo "full: all stages passed"; else echo "full: FAILED"; exit 1; fi
@@ -254,12 +248,34 @@ long-run:
 	cat $(BUILD)/long/long4.summary $(BUILD)/long/stall_budget.summary $(BUILD)/long/stall_overrun.summary; \
 	exit $$status
 
+# the same three runs on the fan-beam upgrade, fan rows of 1,440 views at s = 137
+# (runs/fanbeam_long_run.md)
+STALL_BUDGET_FAN ?= 18.75
+STALL_OVERRUN_FAN ?= 26.76
+long-run-fanbeam:
+	FANBEAM=1 BUILD_DIR=$(BUILD)/long tb/long/run.sh prepare
+	FANBEAM=1 BUILD_DIR=$(BUILD)/long NAME=fan_long4 tb/long/run.sh 4 > $(BUILD)/long/fan_long4.summary & normal=$$!; \
+	FANBEAM=1 BUILD_DIR=$(BUILD)/long NAME=fan_stall_budget tb/long/run.sh 4 --inject-stall $(STALL_BUDGET_FAN) \
+	    > $(BUILD)/long/fan_stall_budget.summary & budget=$$!; \
+	FANBEAM=1 BUILD_DIR=$(BUILD)/long NAME=fan_stall_overrun tb/long/run.sh 4 --inject-stall $(STALL_OVERRUN_FAN) \
+	    --expect-overrun > $(BUILD)/long/fan_stall_overrun.summary & overrun=$$!; \
+	status=0; \
+	for job in $$normal $$budget $$overrun; do wait $$job || status=1; done; \
+	cat $(BUILD)/long/fan_long4.summary $(BUILD)/long/fan_stall_budget.summary $(BUILD)/long/fan_stall_overrun.summary; \
+	exit $$status
+
 smoke:
 	tb/top/run.sh $(BUILD)/smoke smoke
 
 # the shipping netlist itself, at full geometry
 smoke-full: synth
 	SMOKE_NETLIST=$(NETLIST) JOBS=$(JOBS) tb/top/run.sh $(BUILD)/smoke_full smoke_full
+
+# the fan-beam netlist at full geometry, one parallel view through the ring and
+# the rebinning unit (tests/cases/fan_full_view)
+smoke-full-fanbeam:
+	flow/synth.sh $(BUILD) fanbeam
+	SMOKE_NETLIST=$(BUILD)/fanbeam/synth/fbp_top.json JOBS=$(JOBS) tb/top/run.sh $(BUILD)/smoke_full_fanbeam smoke_full_fan
 
 four-state:
 	tb/top/run.sh $(BUILD)/fourstate fourstate
