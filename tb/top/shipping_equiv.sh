@@ -1,12 +1,12 @@
 #!/bin/bash
-# Proves the top-level units that the fan-beam upgrade touches, built with FANBEAM = 0, equal to those of commit b848bf8.
+# Proves the top-level units and filter modules that the fan-beam upgrade touches, built with FANBEAM = 0, equal to those of commit b848bf8.
 # Arguments: build folder (default build/top_equiv); BASE=commit, UNITS="module ..." and RTL=dir change what is compared.
 set -eu
 cd "$(dirname "$0")/../.."
 export TMPDIR=${TMPDIR:-/tmp}
 out=${1:-build/top_equiv}
 base=${BASE:-b848bf8}
-units=${UNITS:-net_bridge net_top front_top seq_top fbp_core fbp_top}
+units=${UNITS:-net_bridge net_top front_top seq_top fbp_core fbp_top filter_delay filter_fft_stage filter_fft filter_top}
 rtl=${RTL:-rtl}
 mkdir -p $out
 rm -rf $out/base
@@ -49,6 +49,12 @@ for unit in $units; do
   # is compared at the mid case's geometry.
   reduced=""
   [ $unit = front_top ] && reduced="-chparam DET_ROWS 2 -chparam CHANNELS 96"
+
+  # The filter takes the upgrade's delay-line depths as parameters, so it
+  # is compared at their shipping defaults, the transform and the filter at
+  # the filter bench's 64-point size for the same reason as the front end.
+  [ $unit = filter_fft ] && reduced="-chparam LOG2N 6"
+  [ $unit = filter_top ] && reduced="-chparam CHANNELS 48 -chparam PAD 8 -chparam FFT_LOG2 6"
 
   # Both sides are prepared first, so that the ports which only the gate
   # has (the fan-beam ports, and those of the black boxes below) can be

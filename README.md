@@ -67,10 +67,12 @@ of the image, the lane path and the floorplan check, as the specification
 asks; a line below the verdict says whether the aim beyond it (every seed,
 and 5 % above proc_clk and mem_clk on the committed seed) is met. A seed is
 stopped when its log has not grown for 30 minutes or after 2.5 hours, and a
-seed that failed is not run again on the same inputs. The upgrade is placed
-with the shipping image's floorplan, placer options and committed seed
-unless `FANBEAM_FLOORPLAN`, `FANBEAM_PNR_OPTIONS` or `FANBEAM_SEED` is set
-(`FLOORPLAN`, `PNR_OPTIONS` and `SEED` for the shipping image). Build
+seed that failed is not run again on the same inputs. The upgrade is mapped
+to LUT4s alone and placed with its own floorplan
+(`constraints/floorplan_fanbeam.py`) and the shipping image's placer
+options and committed seed, unless `FANBEAM_FLOORPLAN`,
+`FANBEAM_PNR_OPTIONS` or `FANBEAM_SEED` is set (`FLOORPLAN`, `PNR_OPTIONS`
+and `SEED` for the shipping image). Build
 output goes to `build/`, and `build/full/times.txt` gives each stage's wall
 time. `flow/flash_image.sh GOLDEN.bit PRIMARY.bit OUT.bin` builds the
 dual-boot flash file and checks it by reading it back
@@ -85,8 +87,10 @@ commit. Commits after it add the fan-beam upgrade's units behind
 shipping files that they change are proved logically equal at
 `FANBEAM = 0`: the memory unit to release 1.0's (`tb/mem/shipping_equiv.sh`,
 `make mem-equiv`), and the front end, sequencer, network unit, register
-bridge and top levels to release 1.1's (`tb/top/shipping_equiv.sh`,
-`make top-equiv`).
+bridge, filter modules and top levels to release 1.1's
+(`tb/top/shipping_equiv.sh`, `make top-equiv`; the filter's modules take
+the upgrade's delay-line depths as parameters and are proved at the
+shipping defaults).
 
 ### Met, shipping image 1.1
 
@@ -127,7 +131,7 @@ What is in, with the run that shows it:
 | Part | State | Run |
 |---|---|---|
 | Specification | tables, checks and error codes, ring layout, production rule and guard, gather access, rebinning arithmetic, registers; timing derived: s = 137 (34.25 degrees) for the 384-view ring, rules 9 and 10 with a late bound of 95 fan-view periods, waits at 280.9 MB/s, drain stall 9.25 % at worst, SDRAM 187.3 MB per rotation; errors, resets and modes | `doc/spec/fanbeam.rst`, `model/fan_timing.py` |
-| Design review U1 to U6 | rows with case, fix and the test or run that covers each; all open until the top-level runs exist | `doc/design_review.rst` |
+| Design review U1 to U6 | rows with case, fix and the test or run that covers each; U2 and U5 closed, U1, U3 and U4 partly closed, U6 open (the LUT cap, Open below) | `doc/design_review.rst` |
 | Model | analytic fan projections, host table generator and checker (rules 1 to 11), bit-exact rebinning, reduced and top-level cases (`fan_small`, `fan_unit_r16`, `fan_unit_r24`, `fan_mid`, `fan_mid_sat`, `fan_mid_wide`) | `tests/model`, CI |
 | Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
