@@ -114,7 +114,7 @@ shipping defaults).
 | Testbench covers 90 % of the RTL's lines | 93.7 % of 4,217 lines over the 27 scenarios | `runs/release_1.1.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_1.1.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.1.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.8 minutes on a quiet machine; the planted faults (849 s after synthesis) are the longest chain | `.ci/run` |
+| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.8 minutes on a quiet machine, and on commit 6b52d14 in 26.1 minutes while eight place-and-route processes shared the machine; the planted faults (849 s after synthesis on the quiet machine) are the longest chain | `.ci/run` |
 | Every clock and hold on the committed seed and one other, all four reported | seeds 1, 2 and 4 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 100.2 MHz, mem_clk 139.7 MHz, link_clk 125.5 MHz, eth_rx_clk 179.0 MHz, oscillator 118.1 MHz; seed 3 reported as stopped (Open) | `runs/release_1.1.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.48 ns against 8 ns | `runs/release_1.1.md`, `doc/spec/clocks.rst` |
 | Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 7.04 ns, register to product at most 8.33 ns against 11.1 ns, on the three routed seeds | `runs/release_1.1.md` |
@@ -164,9 +164,9 @@ Every missed target, failing test and unbuilt part, with its reason.
 | mem_clk margin of the shipping image | 129.8 to 141.7 MHz (3.8 % above on seed 2) | the flash writer's page buffer read goes unregistered into its shifter on every seed; a register removes it, left for the next closure because release 1.1 was already cut |
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
 | Fan-beam netlist smoke test | one parallel view at s = 8 only | the netlist runs 3.7 us per second, and at s = 137 the first entry needs 275 fan views, so backprojection and images never run on the upgrade netlist |
-| Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed after the fixes of the late-error count and of the rebinning unit's abandon; every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
+| Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed on commit f5154ac, after the fixes of the late-error count and of the rebinning unit's abandon, and were not rerun after the LUT cap pass (whose branch ran `fan_normal`, `fan_saturation` and `fan_refused`); every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
 | Sequencer release of the rebinning unit's older rotation at a memory reset | made, not exercised | no top-level scenario or unit case holds two rotations in the rebinning unit when the memory side resets (`runs/fanbeam_top.md`) |
-| Upgrade image place and route (bar and aim) | no route: every seed stops in placement | the static placer's spreading ends at 14 to 18 % LUT overlap and strict legalisation then never ends, with and without regions for the new units; the heap placer finds no legal placement. 80 % of the flops are used (`runs/fanbeam_closure.md`) |
+| Upgrade image place and route (bar and aim) | no route: mapped to LUT4s alone the upgrade legalises on every seed, but neither router converges (router1 left 24,045 wires overused after 2.5 hours on run G5, router2 stalls near 20,000 after nine passes); the four-seed run of commit 0b8c1eb was still routing at its 2.5-hour limit | the upgrade fills 78.9 % of the flops and 71.3 % of the LUT sites, and its wire demand is near what the device offers; placer estimates point at mem_clk near 118 MHz against 125 once routed. No Fmax, hold, crossing, lane-path figure, placement picture or bitstream of the upgrade exists (`runs/fanbeam_closure.md`) |
 | Dual-boot flash file of the release and release 2.0 | not built | needs the upgrade's routed bitstream; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
 | Found by runs, not yet judged | `FAN_VIEWS_WRITTEN` reads the running fan-view position, which starts at 2V (1,457 after 17 views, 7,200 after four rotations), where the specification counts from 0, so every ring slot is 288 places on from the specified one; image read and write waits of 8,024 and 12,514 cycles at s = 137 against bounds of 6,934 and 7,467 (`runs/fanbeam_long_run.md`); the cross-table check takes 160 us and each pair-table check 54 us at full size against about 730 cycles in the specification | each needs a change to the RTL or to the specification, not made |
 | Upgrade LUT cap (design review U6) | missed: 6,116 LUTs added to release 1.0 against 5,400, both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` on commit 0b8c1eb | rebinning unit 2,534, memory clients 1,044, sequencer 941, crossings 736, flash writer 555, front end 517, fan-row writer 401; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |

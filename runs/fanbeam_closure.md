@@ -123,3 +123,53 @@ Placer estimates of G4 and G5, before routing:
 | mem_clk | 125 MHz | 96.7 | 101.6 |
 | link_clk | 100 MHz | 128.2 | 133.6 |
 | eth_rx_clk | 125 MHz | 195.9 | 173.5 |
+
+## Routing
+
+Every run that legalised reached the router, and none has routed. The
+table gives the overused wires (nextpnr's router1 column "overused", or
+router2's `overused=`) at the times shown. Run R1 and R2 take the netlist
+of commit 0b8c1eb (the upgrade with the LUT cap pass and the fixes of
+the fan-beam scenarios), the upgrade's floorplan and `--router router2`.
+The four-seed run is `make IMAGE=fanbeam SEEDS="1 2 3 4" pnr` on commit
+0b8c1eb, router1.
+
+| Run | Router | Overused wires |
+|---|---|---|
+| G5, seed 2 | router1 | 191,000 at 17 minutes of routing, 44,480 at 77, 28,090 at 135, 24,045 at 149 |
+| R1, seed 1 | router2 | 97,468 after the first pass, 18,561 after the ninth, then 21,402 after the thirteenth |
+| R2, seed 2 | router2 | 98,321, 19,842 after the ninth, 23,129 after the twelfth |
+| `make pnr`, seeds 1 to 4 | router1 | 108,803, 50,849, 115,467 and 72,015 after 88 to 92 minutes of routing |
+
+For comparison, the shipping netlist of 1.1 on the same machine and
+placer (run S1, seed 1, shipping floorplan) went from 188,000 overused
+wires to none in 2,390 s of routing, at proc_clk 97.2 MHz, mem_clk
+133.2 MHz, link_clk 125.6 MHz and eth_rx_clk 198.6 MHz, against placer
+estimates of 70.8 and 111.0 MHz for the first two. The upgrade's placer
+estimates of R1 and R2 are 68.1 and 62.8 MHz for proc_clk and 96.7 and
+98.4 MHz for mem_clk, so at the shipping image's ratio of routed to
+estimated delay proc_clk would land near 90 MHz and mem_clk near
+118 MHz, which would miss mem_clk. That is an estimate, not a routed
+figure.
+
+router2 stops gaining after about nine passes, and router1 gains about
+4,000 wires in 15 minutes at the end, so the upgrade's routing demand is
+close to what the device offers where its logic sits. The four-seed run
+stops at its 2.5-hour limit at about 23:40 with the seeds still routing,
+and is not recorded as a result. No run has given a routed Fmax, hold,
+crossing or lane-path figure, a placement picture or a bitstream of the
+upgrade.
+
+## Next steps
+
+Each of these follows from the figures above:
+
+* lower the flop fill, now 78.9 %, which sets the number of tiles that
+  the logic spreads over and so the wire demand; the sequencer's slot
+  sums and the rebinning unit's 2,059 flops are the upgrade's own share;
+* give the rebinning unit and the fan-row writer regions next to the
+  memory unit, so that their wires to the memory unit and the sequencer
+  stay short instead of crossing the engines;
+* let router1 run longer than 2.5 hours for the upgrade, because run G5
+  was still gaining when it was stopped;
+* with a route, check mem_clk first, since the estimates point at it.
