@@ -25,6 +25,12 @@ FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|
 # register-to-register stages that cross between the EBR and DSP rows
 LANE = ["--path", "lane_bank", r"^DP16KD:.*lane.*bank.*/DO", r"^TRELLIS_FF:.*lane.*pair_q", "11111",
         "--path", "lane_multiply", r"^TRELLIS_FF:.*lane.*(diff_4|frac_4).*/Q$", r"^TRELLIS_FF:.*lane.*product", "11111"]
+# The upgrade's multiplier holds its input and product stages itself, so
+# the second stage ends at the multiplier's inputs and a third leaves its
+# product register.
+LANE_FANBEAM = LANE[:5] + [
+    "--path", "lane_multiply", r"^TRELLIS_FF:.*lane.*(diff_q|frac_3).*/Q$", r"^MULT18X18D:.*lane.*mult.*/[AB]\d+$", "11111",
+    "--path", "lane_product", r"^MULT18X18D:.*lane.*mult.*/P\d+$", r"^TRELLIS_FF:.*lane.*value", "11111"]
 
 
 # the aim: the committed seed this far above the target on these clocks
@@ -56,7 +62,7 @@ def seed_summary(directory, crossings, image):
     out["floorplan"] = lines[-1] if lines else "no floorplan check"
     timing_json = os.path.join(directory, "sdf_timing.json")
     command = [sys.executable, os.path.join(HERE, "sdf_timing.py"), "--sdf", sdf,
-               "--crossings", crossings, "--image", image, "--json", timing_json] + LANE
+               "--crossings", crossings, "--image", image, "--json", timing_json] + (LANE_FANBEAM if image == "fanbeam" else LANE)
     run = subprocess.run(command, capture_output=True, text=True)
     out["sdf_output"] = run.stdout + run.stderr
     if not os.path.exists(timing_json):

@@ -198,6 +198,16 @@ of the issue control, so no register drives more than one lane's enables.
 Synthesis would merge such copies, so they are placed as flip-flop cells
 (``bp_hold``).
 
+In the fan-beam upgrade the multiplier input register and the product
+register of cycles 6 and 7 are the MULT18X18D's own A, B and output
+registers (``bp_mult``, parameter ``MULT_REGS``), with the same cycles. This
+takes 59 flip-flops per lane, 3,648 in all after synthesis, out of the
+fabric, which the upgrade needs to route. The route between the rows then
+falls between the difference register and the multiplier's input register.
+The shipping image keeps the flip-flops, and ``tb/bp/lane.sh`` runs both
+forms of the lane side by side on random stimulus with the DSP model of
+``tb/models/prim_netlist.v``.
+
 The accumulator of a pixel is read at the end of cycle 9 and written at the
 end of cycle 13, so the read-modify-write loop is four cycles deep. The same
 address is issued again only after Q^2 issues, which are at least Q^2

@@ -5,7 +5,8 @@
 // the old sum is passed out to the scaler and replaced instead of added to.
 module bp_engine #(
     parameter PIXELS = 4096,
-    parameter PIXEL_BITS = 12
+    parameter PIXEL_BITS = 12,
+    parameter MULT_REGS = 0
 ) (
     input  wire                  clk,
 
@@ -72,7 +73,7 @@ module bp_engine #(
     genvar l;
     generate
         for (l = 0; l < 16; l = l + 1) begin : lanes
-            bp_lane lane (
+            bp_lane #(.MULT_REGS(MULT_REGS)) lane (
                 .clk        (clk),
                 .bank_we    (bank_we_q && bank_lane_q == l),
                 .bank_waddr (bank_waddr_q),

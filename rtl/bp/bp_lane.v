@@ -1,5 +1,8 @@
 // One view lane: row bank, detector position walk and linear interpolation
-module bp_lane (
+module bp_lane #(
+    // the upgrade keeps the multiplier's input and product stages in the DSP
+    parameter MULT_REGS = 0
+) (
     input  wire               clk,
 
     // bank write from the segment loader
@@ -105,12 +108,25 @@ module bp_lane (
     end
 
     // interpolation
-    reg signed [29:0] product;
+    wire signed [29:0] product;
     wire signed [29:0] sum = {{2{base_4[15]}}, base_4, 12'd0} + 30'sd8 + product;
 
-    always @(posedge clk) begin
-        product <= diff_4 * $signed({1'b0, frac_4});
-        value   <= sum[27:4];
-    end
+    always @(posedge clk)
+        value <= sum[27:4];
+
+    generate
+        if (MULT_REGS != 0) begin : dsp_regs
+            bp_mult mult (.clk(clk), .difference(diff_q), .fraction(frac_3), .product(product));
+
+            wire unused = &{1'b0, diff_4, frac_4};
+        end else begin : fabric_regs
+            reg signed [29:0] product_q;
+
+            always @(posedge clk)
+                product_q <= diff_4 * $signed({1'b0, frac_4});
+
+            assign product = product_q;
+        end
+    endgenerate
 
 endmodule

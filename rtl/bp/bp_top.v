@@ -6,7 +6,8 @@ module bp_top #(
     parameter IMAGE = 512,
     parameter BLOCK = 128,
     parameter VIEWS = 720,
-    parameter STORED = 800
+    parameter STORED = 800,
+    parameter MULT_REGS = 0
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -133,7 +134,7 @@ module bp_top #(
     genvar e;
     generate
         for (e = 0; e < 4; e = e + 1) begin : engines
-            bp_engine #(.PIXELS(PIXELS), .PIXEL_BITS(PIXEL_BITS)) engine (
+            bp_engine #(.PIXELS(PIXELS), .PIXEL_BITS(PIXEL_BITS), .MULT_REGS(MULT_REGS)) engine (
                 .clk(clk),
                 .bank_we(bank_we[e]), .bank_lane(bank_lane),
                 .bank_waddr(bank_waddr[9*e +: 9]), .bank_wdata(bank_wdata),

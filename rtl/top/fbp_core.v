@@ -448,7 +448,7 @@ module fbp_core #(
             rep_open_q <= rep_rd_open;
         end
 
-    bp_top #(.IMAGE(IMAGE), .BLOCK(BLOCK), .VIEWS(VIEWS), .STORED(STORED)) backprojector (
+    bp_top #(.IMAGE(IMAGE), .BLOCK(BLOCK), .VIEWS(VIEWS), .STORED(STORED), .MULT_REGS(FANBEAM != 0)) backprojector (
         .clk(proc_clk), .rst(bp_rst),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_page(cmd_page), .cmd_slot(cmd_slot),
         .cmd_row(cmd_row), .cmd_rotation(cmd_rotation),

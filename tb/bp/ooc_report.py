@@ -38,6 +38,11 @@ def main():
                   ("bank output register to difference register", None, ".lane.diff_q"),
                   ("difference register to multiplier input register", None, ".lane.diff_4"),
                   ("multiplier input register to product register", "MULT18X18D", None)]
+        # with MULT_REGS the multiplier holds the input and product registers
+        if any(".lane.dsp_regs.mult." in end["cell"] for net in detail for end in net.get("endpoints", [])):
+            stages = stages[:2] + [
+                ("difference register to multiplier input register", None, ".lane.dsp_regs.mult."),
+                ("multiplier product register to lane value", None, ".lane.value")]
         total = 0.0
         for label, driver_key, sink_key in stages:
             worst = None
@@ -51,7 +56,7 @@ def main():
                         continue
                     if sink_key and sink_key not in cell:
                         continue
-                    if driver_key and ("MULT18X18D" in cell or ".bank.mem" in cell and "TRELLIS" not in cell):
+                    if driver_key and sink_key is None and ("MULT18X18D" in cell or ".bank.mem" in cell and "TRELLIS" not in cell):
                         continue
                     arrival = max(end["delay"])
                     if worst is None or arrival > worst[0]:
@@ -60,7 +65,7 @@ def main():
                 raise SystemExit("FAIL: no lane net found for stage '%s'" % label)
             print("lane path, %s: %.2f ns (%s)" % (label, worst[0], worst[1]))
             total += worst[0]
-        print("lane path, bank read to product, four register stages: %.2f ns in all" % total)
+        print("lane path, bank read to %s, four register stages: %.2f ns in all" % (stages[-1][0].split(" to ")[-1], total))
     print("Fmax %s" % ("met" if ok else "MISSED"))
     return 0 if ok else 1
 

@@ -5,13 +5,7 @@ cd "$(dirname "$0")/../.."
 build=${1:-build/bp/scaler}
 mkdir -p "$build"
 failures=0
-
-for tool in iverilog vvp python3; do
-    if ! command -v $tool > /dev/null; then
-        echo "FAIL: $tool not found"
-        exit 1
-    fi
-done
+. tb/bp/bench_common.sh
 
 # run_bench RTL NAME: prints pass or FAIL, returns nonzero on FAIL
 run_bench() {
@@ -33,15 +27,7 @@ run_bench rtl/bp/bp_scaler.v scaler || failures=$((failures + 1))
 
 plant() {
     local name=$1 old=$2 new=$3 copy="$build/fault_$1.v"
-    if ! python3 - rtl/bp/bp_scaler.v "$copy" "$old" "$new" <<'PY'
-import sys
-source, copy, old, new = sys.argv[1:5]
-text = open(source).read()
-if text.count(old) != 1:
-    sys.exit("fault site found %d times" % text.count(old))
-open(copy, "w").write(text.replace(old, new))
-PY
-    then echo "FAIL fault $name: cannot plant"; failures=$((failures + 1)); return; fi
+    if ! plant_copy rtl/bp/bp_scaler.v "$copy" "$old" "$new"; then echo "FAIL fault $name: cannot plant"; failures=$((failures + 1)); return; fi
     run_bench "$copy" "fault_$name" > "$build/fault_$name.result"
     case $? in
         0) echo "FAIL fault $name: not caught"; failures=$((failures + 1)) ;;

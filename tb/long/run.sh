@@ -20,7 +20,7 @@ build=$(cd "${BUILD_DIR:-$root/build/long}" && pwd)
 
 rtl=$(ls "$root"/rtl/common/*.v "$root"/rtl/front/*.v "$root"/rtl/filter/*.v "$root"/rtl/bp/*.v \
          "$root"/rtl/mem/*.v "$root"/rtl/net/*.v "$root"/rtl/seq/*.v "$root"/rtl/flash/*.v \
-         "$root"/rtl/fan/*.v "$root"/rtl/rebin/*.v "$root"/rtl/top/fbp_core.v)
+         "$root"/rtl/fan/*.v "$root"/rtl/rebin/*.v "$root"/rtl/top/fbp_core.v "$root"/tb/models/prim_netlist.v)
 
 # build_sim DIR [-Gparameters]: rebuilt when a source is newer than the simulator
 build_sim() {

@@ -1,10 +1,11 @@
 // Behavioural models of the ECP5 DSP and RAM cells that synth_ecp5 infers, for netlist simulation
 `timescale 1ns / 1ps
 
-// Only the forms that synth_ecp5 emits for this design are modelled: an
-// unregistered multiplier, a 512 x 36 pseudo dual-port RAM and the
-// tristate buffer it leaves unmapped. Any other
-// setting stops the run, so a netlist that needs more fails loudly.
+// Only the forms that this design uses are modelled: a multiplier that is
+// either unregistered or has its A, B and output registers on CLK0, CE0 and
+// RST0 with a synchronous reset, a 512 x 36 pseudo dual-port RAM and the
+// tristate buffer that synth_ecp5 leaves unmapped. Any other setting stops
+// the run, so a netlist that needs more fails loudly.
 module MULT18X18D (A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0, B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0, C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0, SIGNEDA, SIGNEDB, SOURCEA, SOURCEB, CLK3, CLK2, CLK1, CLK0, CE3, CE2, CE1, CE0, RST3, RST2, RST1, RST0, SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9, SRIA8, SRIA7, SRIA6, SRIA5, SRIA4, SRIA3, SRIA2, SRIA1, SRIA0, SRIB17, SRIB16, SRIB15, SRIB14, SRIB13, SRIB12, SRIB11, SRIB10, SRIB9, SRIB8, SRIB7, SRIB6, SRIB5, SRIB4, SRIB3, SRIB2, SRIB1, SRIB0, SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0, SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0, ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0, ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0, ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0, P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0, SIGNEDP);
     parameter REG_INPUTA_CLK = "NONE";
     parameter REG_INPUTA_CE = "CE0";
@@ -43,19 +44,50 @@ module MULT18X18D (A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A
     wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
     wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
     wire [17:0] c = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
-    wire signed [18:0] a_value = {SIGNEDA & a[17], a};
-    wire signed [18:0] b_value = {SIGNEDB & b[17], b};
+
+    // registered form: A and B registers feed the multiplier, whose result
+    // is held in the output register, two clocks from A and B to P
+    localparam REGISTERED = REG_INPUTA_CLK == "CLK0";
+    reg [17:0] a_q, b_q;
+    reg        signed_a_q, signed_b_q;
+    reg [35:0] p_q;
+
+    wire [17:0] a_used = REGISTERED ? a_q : a;
+    wire [17:0] b_used = REGISTERED ? b_q : b;
+    wire        signed_a = REGISTERED ? signed_a_q : SIGNEDA;
+    wire        signed_b = REGISTERED ? signed_b_q : SIGNEDB;
+    wire signed [18:0] a_value = {signed_a & a_used[17], a_used};
+    wire signed [18:0] b_value = {signed_b & b_used[17], b_used};
     wire signed [37:0] product = a_value * b_value;
 
     initial
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" ||
-            REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED") begin
-            $display("FATAL MULT18X18D %m: registered or bypass forms are not modelled");
+        if (!(REG_INPUTA_CLK == "NONE" && REG_INPUTB_CLK == "NONE" && REG_OUTPUT_CLK == "NONE" ||
+              REG_INPUTA_CLK == "CLK0" && REG_INPUTB_CLK == "CLK0" && REG_OUTPUT_CLK == "CLK0" &&
+              REG_INPUTA_CE == "CE0" && REG_INPUTB_CE == "CE0" && REG_OUTPUT_CE == "CE0" &&
+              REG_INPUTA_RST == "RST0" && REG_INPUTB_RST == "RST0" && REG_OUTPUT_RST == "RST0" &&
+              RESETMODE == "SYNC") ||
+            REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" || MULT_BYPASS != "DISABLED") begin
+            $display("FATAL MULT18X18D %m: this register or bypass form is not modelled");
             $finish;
         end
 
-    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
-    assign SIGNEDP = SIGNEDA | SIGNEDB;
+    always @(posedge CLK0)
+        if (RST0) begin
+            a_q <= 18'd0;
+            b_q <= 18'd0;
+            signed_a_q <= 1'b0;
+            signed_b_q <= 1'b0;
+            p_q <= 36'd0;
+        end else if (CE0) begin
+            a_q <= a;
+            b_q <= b;
+            signed_a_q <= SIGNEDA;
+            signed_b_q <= SIGNEDB;
+            p_q <= product[35:0];
+        end
+
+    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = REGISTERED ? p_q : product[35:0];
+    assign SIGNEDP = signed_a | signed_b;
     assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a;
     assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0} = b;
     assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = c;

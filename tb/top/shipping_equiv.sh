@@ -1,12 +1,12 @@
 #!/bin/bash
-# Proves the top-level units and filter modules that the fan-beam upgrade touches, built with FANBEAM = 0, equal to those of commit b848bf8.
+# Proves the top-level units, filter and backprojector modules that the fan-beam upgrade touches, built with FANBEAM = 0 and MULT_REGS = 0, equal to those of commit b848bf8.
 # Arguments: build folder (default build/top_equiv); BASE=commit, UNITS="module ..." and RTL=dir change what is compared.
 set -eu
 cd "$(dirname "$0")/../.."
 export TMPDIR=${TMPDIR:-/tmp}
 out=${1:-build/top_equiv}
 base=${BASE:-b848bf8}
-units=${UNITS:-net_bridge net_top front_top seq_top fbp_core fbp_top filter_delay filter_fft_stage filter_fft filter_top}
+units=${UNITS:-net_bridge net_top front_top seq_top fbp_core fbp_top filter_delay filter_fft_stage filter_fft filter_top bp_lane bp_engine bp_top}
 rtl=${RTL:-rtl}
 mkdir -p $out
 rm -rf $out/base
@@ -111,7 +111,7 @@ EOF
 
   # an undecided proof or a time-out fails like a difference
   if timeout ${EQUIV_TIMEOUT:-1200} yosys -q -l $out/$unit.log -s $out/$unit.ys > /dev/null 2>&1; then
-    echo "equiv: $unit with FANBEAM = 0 equals $base${reduced:+ at $reduced} ($(grep -E "Of those cells" $out/$unit.log | sed 's/^ *//'), $(wc -l < $out/$unit.removed.txt) gate ports removed)"
+    echo "equiv: $unit at its shipping parameters equals $base${reduced:+ at $reduced} ($(grep -E "Of those cells" $out/$unit.log | sed 's/^ *//'), $(wc -l < $out/$unit.removed.txt) gate ports removed)"
   else
     echo "equiv: $unit FAILED, see $out/$unit.log"
     grep -E "unproven|ERROR" $out/$unit.log | head -n 5
