@@ -13,9 +13,22 @@ CHANGES = {
     "filter": (2, 2, 98, 36),
 }
 
+# The sequencer's logic is left to the placer. In its shipping region it
+# shared the bottom right with tile engine 3, the memory unit's fan-beam
+# clients and the output path, and no seed routed there.
+DROPPED = ["sequencer"]
+
+# EBR rows 22, 46 and 70 are full in the upgrade, so the flash writer's page
+# buffer goes to row 82, and its logic and the writer's side of its register
+# crossing are kept by it rather than 50 rows away.
+ADDED = [
+    ("flash", 52, 80, 124, 93, ["core.flash.", "core.flash_reg_xing.s_"], None),
+]
+
 for _index, _region in enumerate(shipping.REGIONS):
     if _region[0] in CHANGES:
         shipping.REGIONS[_index] = (_region[0],) + CHANGES[_region[0]] + tuple(_region[5:])
+shipping.REGIONS[:] = [r for r in shipping.REGIONS if r[0] not in DROPPED] + ADDED
 
 REGIONS = shipping.REGIONS
 
