@@ -13,10 +13,12 @@ CHANGES = {
     "filter": (2, 2, 98, 36),
 }
 
-# The sequencer's logic is left to the placer. In its shipping region it
-# shared the bottom right with tile engine 3, the memory unit's fan-beam
-# clients and the output path, and no seed routed there.
-DROPPED = ["sequencer"]
+# The sequencer moves to the bottom edge, left of the shipping region. There
+# it shared the bottom right with tile engine 3, the memory unit's fan-beam
+# clients and the output path, and no seed routed. Left to the placer, it
+# settled at x 26 to 91 along the bottom, and this region holds it there so
+# that its slice-area search stays inside one proc_clk cycle.
+CHANGES["sequencer"] = (20, 62, 96, 93)
 
 # EBR rows 22, 46 and 70 are full in the upgrade, so the flash writer's page
 # buffer goes to row 82, and its logic and the writer's side of its register
@@ -28,7 +30,7 @@ ADDED = [
 for _index, _region in enumerate(shipping.REGIONS):
     if _region[0] in CHANGES:
         shipping.REGIONS[_index] = (_region[0],) + CHANGES[_region[0]] + tuple(_region[5:])
-shipping.REGIONS[:] = [r for r in shipping.REGIONS if r[0] not in DROPPED] + ADDED
+shipping.REGIONS[:] = shipping.REGIONS + ADDED
 
 REGIONS = shipping.REGIONS
 

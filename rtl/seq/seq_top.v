@@ -1339,7 +1339,27 @@ module seq_top #(
 
     wire [5:0] free_areas = free_count[5:0];
     wire stopped = ~run & slots_used == 0 & ~bp_busy & ~cmd_valid;
-    assign pipeline_stopped = stopped;
+
+    // The rebinning unit sees the idle terms one cycle late, because the
+    // backprojector's busy comes combinationally from across the device.
+    // RUN is not delayed, so the unit sees a start in its own cycle, and
+    // going idle one cycle later only refuses a table write that could not
+    // have been sent yet.
+    generate
+        if (FANBEAM != 0) begin : stopped_late
+            reg idle_q;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    idle_q <= 1'b1;
+                else
+                    idle_q <= slots_used == 0 & ~bp_busy & ~cmd_valid;
+
+            assign pipeline_stopped = ~run & idle_q;
+        end else begin : stopped_now
+            assign pipeline_stopped = stopped;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // rotations of the rebinning unit
