@@ -264,10 +264,20 @@ alone it packs into 59,595 LUT sites, about the shipping image's fill,
 and legalises (``runs/fanbeam_closure.md``).
 
 Its floorplan, ``constraints/floorplan_fanbeam.py``, takes the shipping
-regions and widens one. The upgrade's filter keeps its delay lines of 14
+regions and changes three. The upgrade's filter keeps its delay lines of 14
 entries and more in EBR, 32 blocks in all, so its region reaches x 98 to
-keep its EBR fill under 80 %. The rebinning unit and the fan-row writer
-stay free.
+keep its EBR fill under 80 %. The sequencer's region is dropped and its
+logic left to the placer. In that region the sequencer shared the bottom
+right with tile engine 3, whose lanes are squeezed there by the memory
+unit's fan-beam clients, and the router's congestion map showed the two
+units holding two thirds of the overused wires; no seed routed with the
+region, and both seeds routed without it (``runs/fanbeam_closure.md``).
+The placer then puts the sequencer along the bottom edge, between the
+front end and the output path. EBR rows 22, 46 and 70 are full in the
+upgrade, so the flash writer's page buffer lands on row 82, and a
+``flash`` region from (52, 80) to (124, 93) keeps the writer's logic and
+its side of the register crossing next to it. The rebinning unit and the
+fan-row writer stay free.
 
 The upgrade is placed with its own floorplan and the shipping image's
 placer unless given others. ``flow/pnr.sh`` takes the floorplan file as its fifth
@@ -279,5 +289,7 @@ defaults give the same nextpnr options as before (``--placer static
 --pre-place constraints/floorplan.py``), and these go into each seed's
 stamp, so seeds already run on the same netlist are kept. Whatever regions
 the upgrade uses, its timing stage still checks the lane path in the
-routed delays (design review R7), because the lane cells carry the same
-names in both images.
+routed delays (design review R7). The upgrade's lanes keep the multiplier's
+input and product stages in the MULT18X18D, so there the path is checked
+in three stages: bank to bank register, difference register to the
+multiplier's input register, and product register to the lane value.

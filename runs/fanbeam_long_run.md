@@ -226,6 +226,23 @@ no rotation follows it. The shipping `stored_rows` scenario, whose bring-up now 
 task with `fan_stored_rows`, passed on the RTL. The shipping netlist smoke test was not
 run again.
 
+## Rerun on commit b116a3b
+
+The three runs were made again with `make long-run-fanbeam` in a fresh
+clone of commit b116a3b, whose RTL has every fix since bc2c205 (the late
+link error, the rebinning unit's abandon, the LUT cap pass) and the lanes'
+multiplier stages in the MULT18X18D registers, which the harness simulates
+with the DSP model of `tb/models/prim_netlist.v`. The stimulus was built
+again from the model. Every figure of the three runs is the same as above:
+
+| Run | Wall time | Result |
+|---|---|---|
+| `fan_long4` | 5,166 s | pass, 24.00 slices/s in rotations 8 and 9, stall 3.68 % in rotations 7 to 9, worst latency 549.78 ms, 664.4 words a parallel row, 242.8 MB/s in rotation 8, 64 of 64 images equal to the model |
+| `fan_stall_budget` (18.75 %) | 5,393 s | pass, 20.98 % stall in rotations 8 and 9, 24.00 slices/s, worst latency 668.47 ms, 64 of 64 |
+| `fan_stall_overrun` (26.76 %) | 5,425 s | pass, rotation 9 refused and counted, 7, 8 and 10 complete, worst latency 798.58 ms, 48 of 48 |
+
+The netlist smoke test was not run again on this commit.
+
 ## Found, failed or not run
 
 * `FAN_VIEWS_WRITTEN` reads 7,200 after four rotations of 1,440 fan views, and 1,457 after
