@@ -264,16 +264,18 @@ alone it packs into 59,595 LUT sites, about the shipping image's fill,
 and legalises (``runs/fanbeam_closure.md``).
 
 Its floorplan, ``constraints/floorplan_fanbeam.py``, takes the shipping
-regions and changes three. The upgrade's filter keeps its delay lines of 14
-entries and more in EBR, 32 blocks in all, so its region reaches x 98 to
-keep its EBR fill under 80 %. The sequencer's region is dropped and its
-logic left to the placer. In that region the sequencer shared the bottom
-right with tile engine 3, whose lanes are squeezed there by the memory
-unit's fan-beam clients, and the router's congestion map showed the two
-units holding two thirds of the overused wires; no seed routed with the
-region, and both seeds routed without it (``runs/fanbeam_closure.md``).
-The placer then puts the sequencer along the bottom edge, between the
-front end and the output path. EBR rows 22, 46 and 70 are full in the
+regions, moves one and adds one. The upgrade's filter keeps its delay
+lines of 14 entries and more in EBR, 32 blocks in all, so its region
+reaches x 98 to keep its EBR fill under 80 %. The sequencer's region moves
+from the bottom right to the bottom edge, (20, 62) to (96, 93). In the
+shipping region the sequencer shared the bottom right with tile engine 3,
+whose lanes are squeezed there by the memory unit's fan-beam clients, and
+the router's congestion map showed the two units holding two thirds of the
+overused wires; no seed routed with that region. Left free, the sequencer
+settled along the bottom edge and every seed routed, but its slice-area
+search then spread over 65 columns and missed proc_clk, so the new region
+holds it where it settled (``runs/fanbeam_closure.md``). EBR rows 22, 46
+and 70 are full in the
 upgrade, so the flash writer's page buffer lands on row 82, and a
 ``flash`` region from (52, 80) to (124, 93) keeps the writer's logic and
 its side of the register crossing next to it. The rebinning unit and the
