@@ -191,7 +191,7 @@ pnr: synth
 	$(PYTHON) flow/unit_utilization.py --stat $(IMAGE_BUILD)/synth/stat_units.txt --markdown $(IMAGE_BUILD)/pnr/units.md
 	@if [ -f $(IMAGE_BUILD)/pnr/seed$(IMAGE_SEED)/routed.json ]; then \
 	    $(PYTHON) flow/placement_png.py --routed $(IMAGE_BUILD)/pnr/seed$(IMAGE_SEED)/routed.json \
-	        --png $(IMAGE_BUILD)/pnr/placement.png; \
+	        --floorplan $(IMAGE_FLOORPLAN) --png $(IMAGE_BUILD)/pnr/placement.png; \
 	else echo "pnr: committed seed $(IMAGE_SEED) has no route, no placement picture"; fi
 
 timing: pnr

@@ -20,8 +20,10 @@ ring ordering model, the memory unit's two new clients, the rebinning
 unit and the fan-row writer are in, each with a bench written from the
 specification, and the upgrade runs at the top level in three fan-beam
 scenarios. Its full-length runs and its netlist smoke test pass
-(`runs/fanbeam_long_run.md`), and its closure and release are open.
-The known issues of both images are listed under Open.
+(`runs/fanbeam_long_run.md`). It places and routes, but misses proc_clk
+by up to 5.4 % (`runs/fanbeam_closure.md`), so its
+closure and release are open. The known issues of both images are listed
+under Open.
 
 ## Layout
 
@@ -87,10 +89,11 @@ commit. Commits after it add the fan-beam upgrade's units behind
 shipping files that they change are proved logically equal at
 `FANBEAM = 0`: the memory unit to release 1.0's (`tb/mem/shipping_equiv.sh`,
 `make mem-equiv`), and the front end, sequencer, network unit, register
-bridge, filter modules and top levels to release 1.1's
-(`tb/top/shipping_equiv.sh`, `make top-equiv`; the filter's modules take
-the upgrade's delay-line depths as parameters and are proved at the
-shipping defaults).
+bridge, filter modules, backprojector lane, engine and top, and the top
+levels to release 1.1's (`tb/top/shipping_equiv.sh`, `make top-equiv`; the
+filter's modules take the upgrade's delay-line depths and the
+backprojector's modules its DSP registers as parameters, and are proved at
+the shipping defaults).
 
 ### Met, shipping image 1.1
 
@@ -137,7 +140,8 @@ What is in, with the run that shows it:
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
 | Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation` and `fan_refused` bit-exact against the model beside the 27 shipping scenarios, 30 of 30 | `runs/fanbeam_top.md`, CI |
 | Rebinning unit | unit bench from the specification, 86 of 86 cases against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10, a processing reset, and generation steps in a gather, in a request, with one half being filled, with both halves full, while idle, with a rotation waiting and after a processing reset); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
-| Full-length runs at full geometry (design review R3, U2, U5) | four rotations of fan rows at s = 137: 24.00 slices/s at 3.68 % stall, worst latency 549.78 ms, no overrun, 64 of 64 images equal to the model, 242.8 MB/s of SDRAM traffic in the steady state with 664 words gathered per parallel row, each last parallel view out 0.086 ms after its last fan view; at 18.75 % injected 20.98 % stall, 24.00 slices/s, 668.47 ms, no overrun, 64 of 64; at 26.76 % injected rotation 9 refused with the overrun counted and 48 of 48 equal | `runs/fanbeam_long_run.md` (RTL of bc2c205), `make long-run-fanbeam` |
+| Full-length runs at full geometry (design review R3, U2, U5) | four rotations of fan rows at s = 137: 24.00 slices/s at 3.68 % stall, worst latency 549.78 ms, no overrun, 64 of 64 images equal to the model, 242.8 MB/s of SDRAM traffic in the steady state with 664 words gathered per parallel row, each last parallel view out 0.086 ms after its last fan view; at 18.75 % injected 20.98 % stall, 24.00 slices/s, 668.47 ms, no overrun, 64 of 64; at 26.76 % injected rotation 9 refused with the overrun counted and 48 of 48 equal. First run on the RTL of bc2c205, and again with the same figures on commit b116a3b, which has every fix since and the lanes' DSP registers | `runs/fanbeam_long_run.md`, `make long-run-fanbeam` |
+| Lanes' multiplier stages in the DSP blocks | the upgrade's 64 lanes keep the multiplier input and product registers in the MULT18X18D (3,648 fabric flops fewer); both lane forms run side by side on random stimulus in the backprojector bench, four planted faults caught; the shipping form proved equal to release 1.1's | `tb/bp/lane.sh`, `make top-equiv`, CI |
 | Smoke test on the upgrade netlist | full geometry with the fan narrowed to s = 8: the table loads and checks, 17 fan views through the ring and the rebinning unit, the first parallel view's 16 stored rows (6,400 words) equal to the model | `runs/fanbeam_long_run.md`, `make smoke-full-fanbeam` |
 
 ### Open
@@ -164,12 +168,12 @@ Every missed target, failing test and unbuilt part, with its reason.
 | mem_clk margin of the shipping image | 129.8 to 141.7 MHz (3.8 % above on seed 2) | the flash writer's page buffer read goes unregistered into its shifter on every seed; a register removes it, left for the next closure because release 1.1 was already cut |
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
 | Fan-beam netlist smoke test | one parallel view at s = 8 only | the netlist runs 3.7 us per second, and at s = 137 the first entry needs 275 fan views, so backprojection and images never run on the upgrade netlist |
-| Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed on commit f5154ac, after the fixes of the late-error count and of the rebinning unit's abandon, and were not rerun after the LUT cap pass (whose branch ran `fan_normal`, `fan_saturation` and `fan_refused`); every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
+| Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed on commits f5154ac and b116a3b (the latter before the multiplier's shift inputs were left open, which the DSP model does not read) and again on eb3256b; every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
 | Sequencer release of the rebinning unit's older rotation at a memory reset | made, not exercised | no top-level scenario or unit case holds two rotations in the rebinning unit when the memory side resets (`runs/fanbeam_top.md`) |
-| Upgrade image place and route (bar and aim) | no route: mapped to LUT4s alone the upgrade legalises on every seed, but neither router converges (router1 left 24,045 wires overused after 2.5 hours on run G5, router2 stalls near 20,000 after nine passes); the four-seed run of commit 0b8c1eb was still routing at its 2.5-hour limit | the upgrade fills 78.9 % of the flops and 71.3 % of the LUT sites, and its wire demand is near what the device offers; placer estimates point at mem_clk near 118 MHz against 125 once routed. No Fmax, hold, crossing, lane-path figure, placement picture or bitstream of the upgrade exists (`runs/fanbeam_closure.md`) |
-| Dual-boot flash file of the release and release 2.0 | not built | needs the upgrade's routed bitstream; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
+| Upgrade image place and route (bar and aim) | missed: with the sequencer out of the bottom-right corner every seed of runs V3a and V4 routed (sequencer free) and two of four of V5 (sequencer held on the bottom edge), with hold met with the allowance, every crossing inside its bound and the lane path inside a period on the four seeds of V4, but proc_clk misses on every seed but one (85.1 to 90.8 MHz against 90), and mem_clk on that one (123.1 MHz, the flash page read); committed seed 1 of commit eb3256b: proc_clk 85.1 MHz, mem_clk 145.2 MHz. No bitstream of the upgrade is built | three attempts on routed designs are recorded (sequencer free, a flash region, the sequencer held on the bottom edge with the rebinning unit's idle terms registered). The limits are routing-bound paths: the sequencer's one-cycle search over 33 slice areas, the rebinning unit's gather enables from `generation`, whose logic has no region, and the flash writer's unregistered page read (`runs/fanbeam_closure.md`, placement `runs/fanbeam_v5_seed1.png`) |
+| Dual-boot flash file of the release and release 2.0 | not built | needs the upgrade's bitstream from a route that meets timing; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
 | Found by runs, not yet judged | `FAN_VIEWS_WRITTEN` reads the running fan-view position, which starts at 2V (1,457 after 17 views, 7,200 after four rotations), where the specification counts from 0, so every ring slot is 288 places on from the specified one; image read and write waits of 8,024 and 12,514 cycles at s = 137 against bounds of 6,934 and 7,467 (`runs/fanbeam_long_run.md`); the cross-table check takes 160 us and each pair-table check 54 us at full size against about 730 cycles in the specification | each needs a change to the RTL or to the specification, not made |
-| Upgrade LUT cap (design review U6) | missed: 6,116 LUTs added to release 1.0 against 5,400, both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` on commit 0b8c1eb | rebinning unit 2,534, memory clients 1,044, sequencer 941, crossings 736, flash writer 555, front end 517, fan-row writer 401; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |
+| Upgrade LUT cap (design review U6) | missed: 6,220 LUTs added to release 1.0 against 5,400 on commit eb3256b (6,116 on 0b8c1eb, the front end's count moving by 107 with its source unchanged), both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` | rebinning unit 2,534, memory clients 1,044, sequencer 938, crossings 736, front end 624, flash writer 555, fan-row writer 401; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |
 | Memory unit with `FANBEAM = 1`, timing alone | 158.1, 157.9 and 168.1 MHz on three seeds against about 167 (171.1, 149.8 and 176.8 before the upgrade's register select) | the failing seeds' paths are in the shipping image's row and image write staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 (`runs/fanbeam_area.md`) |
 | Gather accesses longer than 512 words | not refused | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. Host rule, not checked |
 

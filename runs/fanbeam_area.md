@@ -242,3 +242,12 @@ clamp sums in the first build, the register select and shared adder
 above, and this one), so the figure stands in the README's open items
 with what limits it: the rebinning unit itself, whose smaller variants
 mapped larger.
+
+## Count on commit eb3256b
+
+`make synth-fan` on commit eb3256b, after the lanes' multiplier stages
+moved into the DSP registers and the rebinning unit's idle terms were
+registered: 6,220 LUTs added against the cap of 5,400, with 19 flops fewer
+than release 1.0 (the engines give back 3,648). The front end counts 624
+added LUTs where it counted 517 on 0b8c1eb, with its source unchanged, and
+the sequencer 938 against 941.

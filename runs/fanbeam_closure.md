@@ -2,8 +2,12 @@
 
 Runs A to C below stopped in placement. They led to runs D to G, which
 found the cause in the PFU multiplexers of the mapping: mapped to LUT4s
-alone, the upgrade legalises. This record keeps the failed runs and what
-they show.
+alone, the upgrade legalises. Runs G to V2 did not route, and runs H to V5
+found why and routed it: the sequencer's shipping region and tile engine 3
+shared the bottom right, and with the sequencer moved and the lanes'
+multiplier stages in the DSP blocks the upgrade routes, but misses
+proc_clk. This record
+keeps the failed runs and what they show.
 
 The netlist of every run below is `flow/synth.sh build fanbeam` of commit
 662b533 (yosys 0.69, 199 s). nextpnr-ecp5 packs it into 62,625 of 83,640
@@ -126,15 +130,17 @@ Placer estimates of G4 and G5, before routing:
 
 ## Routing
 
-Every run that legalised reached the router, and none has routed. The
-table gives the overused wires (nextpnr's router1 column "overused", or
-router2's `overused=`) at the times shown. Run R1 and R2 take the netlist
+Every run up to G legalised and reached the router, and none of them
+routed. The table gives router1's arcs still queued (its column
+"remaining arcs") and router2's overused wires (`overused=`) at the times
+shown. Earlier versions of this record called router1's figure overused
+wires. Run R1 and R2 take the netlist
 of commit 0b8c1eb (the upgrade with the LUT cap pass and the fixes of
 the fan-beam scenarios), the upgrade's floorplan and `--router router2`.
 The four-seed run is `make IMAGE=fanbeam SEEDS="1 2 3 4" pnr` on commit
 0b8c1eb, router1.
 
-| Run | Router | Overused wires |
+| Run | Router | Arcs queued (router1) or wires overused (router2) |
 |---|---|---|
 | G5, seed 2 | router1 | 191,000 at 17 minutes of routing, 44,480 at 77, 28,090 at 135, 24,045 at 149 |
 | R1, seed 1 | router2 | 97,468 after the first pass, 18,561 after the ninth, then 21,402 after the thirteenth |
@@ -142,8 +148,8 @@ The four-seed run is `make IMAGE=fanbeam SEEDS="1 2 3 4" pnr` on commit
 | `make pnr`, seeds 1 to 4 | router1 | 108,803, 50,849, 115,467 and 72,015 after 88 to 92 minutes of routing |
 
 For comparison, the shipping netlist of 1.1 on the same machine and
-placer (run S1, seed 1, shipping floorplan) went from 188,000 overused
-wires to none in 2,390 s of routing, at proc_clk 97.2 MHz, mem_clk
+placer (run S1, seed 1, shipping floorplan) went from 188,000 queued
+arcs to none in 2,390 s of routing, at proc_clk 97.2 MHz, mem_clk
 133.2 MHz, link_clk 125.6 MHz and eth_rx_clk 198.6 MHz, against placer
 estimates of 70.8 and 111.0 MHz for the first two. The upgrade's placer
 estimates of R1 and R2 are 68.1 and 62.8 MHz for proc_clk and 96.7 and
@@ -153,16 +159,17 @@ estimated delay proc_clk would land near 90 MHz and mem_clk near
 figure.
 
 router2 stops gaining after about nine passes, and router1 gains about
-4,000 wires in 15 minutes at the end, so the upgrade's routing demand is
+4,000 arcs in 15 minutes at the end, so the upgrade's routing demand is
 close to what the device offers where its logic sits. The four-seed run
 stops at its 2.5-hour limit at about 23:40 with the seeds still routing,
 and is not recorded as a result. No run has given a routed Fmax, hold,
 crossing or lane-path figure, a placement picture or a bitstream of the
 upgrade.
 
-## Next steps
+## Next steps after run G
 
-Each of these follows from the figures above:
+Each of these followed from the figures above, and runs H to V below
+took them up:
 
 * lower the flop fill, now 78.9 %, which sets the number of tiles that
   the logic spreads over and so the wire demand; the sequencer's slot
@@ -173,3 +180,142 @@ Each of these follows from the figures above:
 * let router1 run longer than 2.5 hours for the upgrade, because run G5
   was still gaining when it was stopped;
 * with a route, check mem_clk first, since the estimates point at it.
+
+## Runs H to V: the route
+
+Runs H1, N1, HP and V below are one nextpnr-0.11.1 process each with the
+flow's options (`--placer static`, the floorplan named, router1 unless
+said), on 2026-12-23. Runs V1 and V4 are `make IMAGE=fanbeam SEEDS="1 2 3 4"
+pnr` on the commits named; the others ran the same options by hand with
+the floorplan variant shown.
+
+### Where the wires run out
+
+Run H1 routed the placement of run P1 (netlist of 0b8c1eb, seed 1, the
+upgrade's floorplan of that commit) with router2 and its congestion maps.
+After eight passes 17,717 wires were still overused, and the map of pass 8
+(`runs/fanbeam_congestion_h1.png`, tiles with more overused wires
+brighter, floorplan regions outlined) has one hot spot, x 64 to 95 and y 56
+to 87, where the 8 x 8 tile squares hold up to 1,994 overused wires against
+under 100 over most of the device. By unit, tile engine 3 held 11,720 of the
+overused wires of pass 8 (6,771 of them on nets inside its lanes) and the
+sequencer 7,446, together two thirds of the 37,102.
+
+In that placement engine 3's logic sat at x 55 to 94 (10th to 90th
+percentile), where the shipping image of run S1 spread it over x 56 to 119:
+the memory unit's fan-beam clients and the four upgrade crossings now fill
+the right edge down to y 90, and the rebinning unit the bottom row between
+the front end and the memory unit. The shipping sequencer region (70, 60) to
+(124, 93) holds the other half of the hot spot. With the sequencer's region
+in place the heap placer stopped on both settings tried (runs HP1 and HP2,
+`--placer-heap-beta` 0.80 and 0.90): `Unable to find legal placement for
+cell 'core.sequencer.h_first_TRELLIS_FF_Q'`.
+
+Run N1 ruled out the LUT4 mapping as the cause: the shipping netlist mapped
+with `-nowidelut` (seed 1, shipping floorplan) routed in 883 s against
+run S1's 2,390 s with the PFU multiplexers, at proc_clk 98.3 MHz and
+mem_clk 141.0 MHz.
+
+### Fixes and runs
+
+Commit b116a3b moves each upgrade lane's multiplier input and product
+stages into the MULT18X18D's own registers (`doc/spec/tile_engines.rst`),
+which takes 3,648 flops out of the fabric (62,441 after synthesis, 62,322
+packed, 74.5 % of the device's flops against 78.9 %), 912 of them in each
+engine. Engine alone out of context, seed 1 at 120 MHz: 173.7 MHz with the
+DSP registers against 161.7 MHz with flops.
+
+| Run | Netlist | Floorplan change | Seeds | Result |
+|---|---|---|---|---|
+| V1 | b116a3b | none | 1 to 4 | stopped after 83 to 90 minutes of routing with 96,369, 24,947, 97,527 and 53,563 arcs queued, none gaining |
+| V2 | b116a3b | rebinning unit in (64, 80)-(124, 93) | 1, 2 | 142,984 and 191,296 arcs queued after 33 and 31 minutes, behind V1 at the same time; stopped |
+| V3a | b116a3b | sequencer's logic free | 1, 2 | routed in 1,592 and 1,549 s; proc_clk 88.25 and 89.43 MHz, mem_clk 109.03 and 99.30 MHz |
+| V3b | b116a3b | sequencer region widened to (46, 52)-(124, 93) | 1, 2 | 27,935 and 23,159 arcs queued after 28 and 31 minutes, no longer gaining; stopped |
+| V4 | de4cfe0 | V3a and a flash region (52, 80)-(124, 93) | 1 to 4 | every seed routed, in 1,430 to 3,387 s; proc_clk 88.7, 87.3, 87.0 and 90.8 MHz, mem_clk 129.2, 138.4, 132.7 and 123.1 MHz; seeds 1 and 3 fail the floorplan check (three `core.backprojector.side_pipe` flops 11 to 15 tiles out of the loader region) |
+| V4b | de4cfe0 | V4 with the sequencer in (20, 62)-(96, 93) | 1, 2 | routed in 1,722 and 2,605 s; proc_clk 87.8 and 88.0 MHz, mem_clk 137.5 and 129.3 MHz |
+| V5 | eb3256b | V4b, and the rebinning unit's idle terms registered | 1 to 4 | seeds 1 and 2 routed in 2,032 and 1,483 s, proc_clk 85.1 and 88.1 MHz, mem_clk 145.2 and 127.0 MHz; seeds 3 and 4 held 25,024 and 26,011 arcs queued after 35 and 39 minutes of routing and were no longer gaining when this record was written |
+
+In run V3a every mem_clk miss was in the flash writer: EBR rows 22, 46 and
+70 are full in the upgrade, so its page buffer sat at (78, 82) and its
+logic at (79, 31), and the unregistered page read (4.26 ns clock to output)
+crossed 50 rows. The flash region keeps both by row 82. Its proc_clk misses
+were the sequencer's slice-area search (`h_area`, -221 ps) and the
+rebinning unit's schedule address (-73 ps), with the sequencer spread
+along the bottom edge from x 26 to 91.
+
+In run V4 every seed routed, and the flash region brought mem_clk to 129.2
+to 138.4 MHz on three seeds. Seed 4's mem_clk (123.1 MHz) missed on the
+same page read, 8.12 ns with 4.26 ns of it the block RAM's clock to
+output. The timing summary of V4 (`make IMAGE=fanbeam timing`) found hold
+met with the 300 ps allowance on every seed (17 ps at worst), every
+crossing inside its bound on every seed (4.79 ns at most against 8 ns, the
+upgrade's four named ones between 1.06 and 1.65 ns), and the lane path in
+its three stages at 6.85, 4.31 and 5.80 ns at most against 11.1 ns. Its proc_clk misses were of two
+kinds: the sequencer's slice-area search (`c_area`, -160 ps, the only
+failing endpoint of seed 1) and, on seeds 2 and 3, the rebinning unit's
+gather and table-write enables (up to -348 ps), reached combinationally
+from the backprojector's busy through the sequencer's `pipeline_stopped`,
+across 40 columns and back. Run V4b, with the sequencer held at the bottom
+edge where it settled in V3a, kept its search inside the period (+243 ps)
+and failed on the rebinning unit's enables alone.
+
+Commit eb3256b therefore holds the sequencer in (20, 62)-(96, 93) and
+registers the idle terms of `pipeline_stopped` in the upgrade (RUN
+undelayed). Run V5 routed, but proc_clk did not close: seed 1 missed on
+the sequencer's search again (`h_pslot` to `h_area`, 11.74 ns, 9.19 ns of
+it routing), and seed 2 on a new path in the rebinning unit's gather
+(`generation` through `lag_far` to `base_shift`, 11.36 ns, 9.41 ns
+routing), whose logic the placer spread from (40, 55) to (66, 54) and down
+to (39, 84). The rebinning unit has no region. With the sequencer held in
+its region, two of the four seeds stopped gaining in the router, as every
+seed did with the shipping region, where V4b's two seeds had routed.
+
+`flow/summary.py` on V5's routed seeds 1 and 2 (the committed seed and
+seed 2): floorplan check passed on both (26 and 20 cells outside their
+region, none more than 10 tiles out), hold 59 ps with the allowance at
+worst, every crossing inside its bound (5.26 ns at most), lane path 7.01,
+3.46 and 6.00 ns at most:
+
+```
+Release timing: FAIL (committed seed 1 fails, another seed fails)
+Aim: not met (seeds failing: 1 2; committed seed below 5 % margin: $glbnet$proc_clk 85.1 MHz)
+path  lane_bank            max   7009.0 ps  bound 11111 ps
+path  lane_multiply        max   3421.0 ps  bound 11111 ps
+path  lane_product         max   6003.0 ps  bound 11111 ps
+```
+
+From the timing summary of V4 (`make IMAGE=fanbeam timing` on de4cfe0):
+
+```
+Release timing: FAIL (committed seed 1 fails, another seed fails)
+Aim: not met (seeds failing: 1 2 3 4; committed seed below 5 % margin: $glbnet$proc_clk 88.7 MHz, $glbnet$mem_clk 129.2 MHz)
+```
+
+The placement of V5's committed seed is `runs/fanbeam_v5_seed1.png`
+(upgrade units cyan, flash writer olive, sequencer purple along the
+bottom edge, floorplan regions outlined).
+
+| Clock, best seed of each run | V3a | V4 | V5 |
+|---|---|---|---|
+| proc_clk (90 MHz) | 89.43 | 90.78 (seed 4) | 88.05 |
+| mem_clk (125 MHz) | 109.03 | 138.37 | 145.20 |
+| Seeds meeting every clock | 0 of 2 | 0 of 4 | 0 of 2 routed |
+
+## Limit and next steps
+
+With the sequencer out of the bottom-right corner the upgrade routes: all
+six seeds of V3a and V4 and two of four of V5, and its crossings, hold and
+lane paths are inside their bounds on the six seeds measured. proc_clk is missed by 0.8 to 5.4 % after the three
+attempts above (sequencer free, flash region, sequencer region with the
+rebinning unit's idle terms registered), so the upgrade meets neither the
+bar nor the aim, and no bitstream of it is built. The limiting paths are
+routing-bound (8.5 to 9.4 ns of routing in 11.1 ns):
+
+* the sequencer's slice-area search (`h_area`, `c_area`), a priority
+  search over the 33 slice areas in one cycle, whose logic the placer
+  spreads along the bottom edge; it needs a pipeline stage in the upgrade;
+* the rebinning unit's gather enables from `generation` and the table
+  checks, whose logic is spread over 30 columns; a region for the unit on
+  its EBR row 82 and a registered `generation` copy are the next fixes;
+* the flash writer's unregistered page read (also listed for the shipping
+  image), which decided seed 4 of V4.
