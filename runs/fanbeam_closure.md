@@ -250,8 +250,8 @@ output. The timing summary of V4 (`make IMAGE=fanbeam timing`) found hold
 met with the 300 ps allowance on every seed (17 ps at worst), every
 crossing inside its bound on every seed (4.79 ns at most against 8 ns, the
 upgrade's four named ones between 1.06 and 1.65 ns), and the lane path in
-its three stages at 6.85, 4.31 and 5.80 ns at most against 11.1 ns. Its proc_clk misses were of two
-kinds: the sequencer's slice-area search (`c_area`, -160 ps, the only
+its three stages at 6.85, 4.31 and 5.80 ns at most against 11.1 ns. Its
+proc_clk misses were of two kinds: the sequencer's slice-area search (`c_area`, -160 ps, the only
 failing endpoint of seed 1) and, on seeds 2 and 3, the rebinning unit's
 gather and table-write enables (up to -348 ps), reached combinationally
 from the backprojector's busy through the sequencer's `pipeline_stopped`,
@@ -295,7 +295,7 @@ The placement of V5's committed seed is `runs/fanbeam_v5_seed1.png`
 (upgrade units cyan, flash writer olive, sequencer purple along the
 bottom edge, floorplan regions outlined).
 
-| Clock, best seed of each run | V3a | V4 | V5 |
+| Best figure of each run (MHz) | V3a | V4 | V5 |
 |---|---|---|---|
 | proc_clk (90 MHz) | 89.43 | 90.78 (seed 4) | 88.05 |
 | mem_clk (125 MHz) | 109.03 | 138.37 | 145.20 |
@@ -305,10 +305,12 @@ bottom edge, floorplan regions outlined).
 
 With the sequencer out of the bottom-right corner the upgrade routes: all
 six seeds of V3a and V4 and two of four of V5, and its crossings, hold and
-lane paths are inside their bounds on the six seeds measured. proc_clk is missed by 0.8 to 5.4 % after the three
-attempts above (sequencer free, flash region, sequencer region with the
-rebinning unit's idle terms registered), so the upgrade meets neither the
-bar nor the aim, and no bitstream of it is built. The limiting paths are
+lane paths are inside their bounds on the six seeds measured. proc_clk is
+missed on every routed seed but one, by 0.6 to 5.4 %, and that seed misses
+mem_clk, after the three attempts above (sequencer free, flash region,
+sequencer region with the rebinning unit's idle terms registered). The
+upgrade meets neither the bar nor the aim, and no bitstream of it is
+built. The limiting paths are
 routing-bound (8.5 to 9.4 ns of routing in 11.1 ns):
 
 * the sequencer's slice-area search (`h_area`, `c_area`), a priority
