@@ -20,9 +20,9 @@ ring ordering model, the memory unit's two new clients, the rebinning
 unit and the fan-row writer are in, each with a bench written from the
 specification, and the upgrade runs at the top level in three fan-beam
 scenarios. Its full-length runs and its netlist smoke test pass
-(`runs/fanbeam_long_run.md`). It places and routes, but misses proc_clk
-by up to 5.4 % (`runs/fanbeam_closure.md`), so its
-closure and release are open. The known issues of both images are listed
+(`runs/fanbeam_long_run.md`). It places and routes on every seed, and two
+seeds meet every clock, but none yet passes the release rule
+(`runs/fanbeam_closure.md`), so its closure and release are open. The known issues of both images are listed
 under Open.
 
 ## Layout
@@ -117,7 +117,7 @@ the shipping defaults).
 | Testbench covers 90 % of the RTL's lines | 93.7 % of 4,217 lines over the 27 scenarios | `runs/release_1.1.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_1.1.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.1.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.8 minutes on a quiet machine, and on commit 6b52d14 in 26.1 minutes while eight place-and-route processes shared the machine; the planted faults (849 s after synthesis on the quiet machine) are the longest chain | `.ci/run` |
+| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.8 minutes on a quiet machine, on commit 6b52d14 in 26.1 minutes while eight place-and-route processes shared the machine, and on commit 2bab4ce in 20.4 minutes while six place-and-route processes shared it (commits after it change documents, run records and the placement picture only); the planted faults (849 s after synthesis on the quiet machine) are the longest chain | `.ci/run` |
 | Every clock and hold on the committed seed and one other, all four reported | seeds 1, 2 and 4 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 100.2 MHz, mem_clk 139.7 MHz, link_clk 125.5 MHz, eth_rx_clk 179.0 MHz, oscillator 118.1 MHz; seed 3 reported as stopped (Open) | `runs/release_1.1.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.48 ns against 8 ns | `runs/release_1.1.md`, `doc/spec/clocks.rst` |
 | Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 7.04 ns, register to product at most 8.33 ns against 11.1 ns, on the three routed seeds | `runs/release_1.1.md` |
@@ -170,7 +170,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Fan-beam netlist smoke test | one parallel view at s = 8 only | the netlist runs 3.7 us per second, and at s = 137 the first entry needs 275 fan views, so backprojection and images never run on the upgrade netlist |
 | Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed on commits f5154ac and b116a3b (the latter before the multiplier's shift inputs were left open, which the DSP model does not read) and again on eb3256b; every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
 | Sequencer release of the rebinning unit's older rotation at a memory reset | made, not exercised | no top-level scenario or unit case holds two rotations in the rebinning unit when the memory side resets (`runs/fanbeam_top.md`) |
-| Upgrade image place and route (bar and aim) | missed: with the sequencer out of the bottom-right corner every seed of runs V3a and V4 routed (sequencer free) and two of four of V5 (sequencer held on the bottom edge), with hold met with the allowance, every crossing inside its bound and the lane path inside a period on the four seeds of V4, but proc_clk misses on every routed seed but one (85.1 to 89.4 MHz against 90), and that one misses mem_clk (123.1 MHz, the flash page read); committed seed 1 of commit eb3256b: proc_clk 85.1 MHz, mem_clk 145.2 MHz. No bitstream of the upgrade is built | three attempts on routed designs are recorded (sequencer free, a flash region, the sequencer held on the bottom edge with the rebinning unit's idle terms registered). The limits are routing-bound paths: the sequencer's one-cycle search over 33 slice areas, the rebinning unit's gather enables from `generation`, whose logic has no region, and the flash writer's unregistered page read (`runs/fanbeam_closure.md`, placement `runs/fanbeam_v5_seed1.png`) |
+| Upgrade image place and route (bar and aim) | missed: with the sequencer out of the bottom-right corner every seed routes (runs V3a, V4, V5). On commit eb3256b (run V5) seeds 3 and 4 meet every clock (proc_clk 93.2 and 94.2 MHz, mem_clk 127.4 and 138.2 MHz) with hold, every crossing and the lane path inside their bounds, but each fails the floorplan check on one engine 3 accumulator block RAM one tile out of its region; seeds 1 (committed) and 2 miss proc_clk at 85.1 and 88.0 MHz. No seed passes the release rule, so no bitstream of the upgrade is built | three attempts on routed designs are recorded (sequencer free, a flash region, the sequencer held on the bottom edge with the rebinning unit's idle terms registered). The remaining misses are routing-bound paths (the sequencer's one-cycle search over 33 slice areas, the rebinning unit's gather enables from `generation`, whose logic has no region, the flash writer's unregistered page read) and the accumulator's placement (`runs/fanbeam_closure.md`, placement `runs/fanbeam_v5_seed1.png`) |
 | Dual-boot flash file of the release and release 2.0 | not built | needs the upgrade's bitstream from a route that meets timing; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
 | Found by runs, not yet judged | `FAN_VIEWS_WRITTEN` reads the running fan-view position, which starts at 2V (1,457 after 17 views, 7,200 after four rotations), where the specification counts from 0, so every ring slot is 288 places on from the specified one; image read and write waits of 8,024 and 12,514 cycles at s = 137 against bounds of 6,934 and 7,467 (`runs/fanbeam_long_run.md`); the cross-table check takes 160 us and each pair-table check 54 us at full size against about 730 cycles in the specification | each needs a change to the RTL or to the specification, not made |
 | Upgrade LUT cap (design review U6) | missed: 6,220 LUTs added to release 1.0 against 5,400 on commit eb3256b (6,116 on 0b8c1eb, the front end's count moving by 107 with its source unchanged), both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` | rebinning unit 2,534, memory clients 1,044, sequencer 938, crossings 736, front end 624, flash writer 555, fan-row writer 401; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |

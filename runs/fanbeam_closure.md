@@ -5,8 +5,8 @@ found the cause in the PFU multiplexers of the mapping: mapped to LUT4s
 alone, the upgrade legalises. Runs G to V2 did not route, and runs H to V5
 found why and routed it: the sequencer's shipping region and tile engine 3
 shared the bottom right, and with the sequencer moved and the lanes'
-multiplier stages in the DSP blocks the upgrade routes, but misses
-proc_clk. This record
+multiplier stages in the DSP blocks the upgrade routes on every seed, two
+seeds meet every clock, and none passes the release rule yet. This record
 keeps the failed runs and what they show.
 
 The netlist of every run below is `flow/synth.sh build fanbeam` of commit
@@ -233,7 +233,7 @@ DSP registers against 161.7 MHz with flops.
 | V3b | b116a3b | sequencer region widened to (46, 52)-(124, 93) | 1, 2 | 27,935 and 23,159 arcs queued after 28 and 31 minutes, no longer gaining; stopped |
 | V4 | de4cfe0 | V3a and a flash region (52, 80)-(124, 93) | 1 to 4 | every seed routed, in 1,430 to 3,387 s; proc_clk 88.7, 87.3, 87.0 and 90.8 MHz, mem_clk 129.2, 138.4, 132.7 and 123.1 MHz; seeds 1 and 3 fail the floorplan check (three `core.backprojector.side_pipe` flops 11 to 15 tiles out of the loader region) |
 | V4b | de4cfe0 | V4 with the sequencer in (20, 62)-(96, 93) | 1, 2 | routed in 1,722 and 2,605 s; proc_clk 87.8 and 88.0 MHz, mem_clk 137.5 and 129.3 MHz |
-| V5 | eb3256b | V4b, and the rebinning unit's idle terms registered | 1 to 4 | seeds 1 and 2 routed in 2,032 and 1,483 s, proc_clk 85.1 and 88.1 MHz, mem_clk 145.2 and 127.0 MHz; seeds 3 and 4 held 25,024 and 26,011 arcs queued after 35 and 39 minutes of routing and were no longer gaining when this record was written |
+| V5 | eb3256b | V4b, and the rebinning unit's idle terms registered | 1 to 4 | seeds 1 and 2 routed in 2,032 and 1,483 s, proc_clk 85.1 and 88.1 MHz, mem_clk 145.2 and 127.0 MHz; seeds 3 and 4 routed in 2,943 and 3,469 s and meet every clock: proc_clk 93.2 and 94.2 MHz, mem_clk 127.4 and 138.2 MHz, link_clk 121.9 and 118.7 MHz; both fail the floorplan check on one engine 3 accumulator block RAM one tile out of its region |
 
 In run V3a every mem_clk miss was in the flash writer: EBR rows 22, 46 and
 70 are full in the upgrade, so its page buffer sat at (78, 82) and its
@@ -261,27 +261,35 @@ and failed on the rebinning unit's enables alone.
 
 Commit eb3256b therefore holds the sequencer in (20, 62)-(96, 93) and
 registers the idle terms of `pipeline_stopped` in the upgrade (RUN
-undelayed). Run V5 routed, but proc_clk did not close: seed 1 missed on
+undelayed). Run V5 routed on every seed. Seed 1 missed proc_clk on
 the sequencer's search again (`h_pslot` to `h_area`, 11.74 ns, 9.19 ns of
 it routing), and seed 2 on a new path in the rebinning unit's gather
 (`generation` through `lag_far` to `base_shift`, 11.36 ns, 9.41 ns
 routing), whose logic the placer spread from (40, 55) to (66, 54) and down
-to (39, 84). The rebinning unit has no region. With the sequencer held in
-its region, two of the four seeds stopped gaining in the router, as every
-seed did with the shipping region, where V4b's two seeds had routed.
+to (39, 84). The rebinning unit has no region. Seeds 3 and 4 routed more
+slowly (about 25,000 arcs were still queued after 35 minutes, where seeds 1
+and 2 had finished) and met every clock, hold with the allowance (17 ps at
+worst), every crossing and the lane path. Each fails the floorplan check
+on one block RAM: `core.backprojector.engines[3].engine.acc[6].ram` at
+(62, 70), one tile left of engine 3's region, which the check counts as a
+miss for any engine block RAM or multiplier (design review R7). So no seed
+passes the release rule.
 
-`flow/summary.py` on V5's routed seeds 1 and 2 (the committed seed and
-seed 2): floorplan check passed on both (26 and 20 cells outside their
-region, none more than 10 tiles out), hold 59 ps with the allowance at
-worst, every crossing inside its bound (5.26 ns at most), lane path 7.01,
-3.46 and 6.00 ns at most:
+`make IMAGE=fanbeam FANBEAM_SEED=4 timing` on V5's four seeds (seed 4,
+the best, taken as the committed one for the margin line): hold 17 ps with
+the allowance at worst, every crossing inside its bound on every seed
+(5.26 ns at most), lane path 7.22, 4.55 and 6.15 ns at most, floorplan
+check passed on seeds 1 and 2 and failed on 3 and 4 as above:
 
 ```
-Release timing: FAIL (committed seed 1 fails, another seed fails)
-Aim: not met (seeds failing: 1 2; committed seed below 5 % margin: $glbnet$proc_clk 85.1 MHz)
-path  lane_bank            max   7009.0 ps  bound 11111 ps
-path  lane_multiply        max   3421.0 ps  bound 11111 ps
-path  lane_product         max   6003.0 ps  bound 11111 ps
+| 3 | $glbnet$mem_clk | 127.4 | 125.0 | PASS |
+| 3 | $glbnet$proc_clk | 93.2 | 90.0 | PASS |
+| 4 | $glbnet$mem_clk | 138.2 | 125.0 | PASS |
+| 4 | $glbnet$proc_clk | 94.2 | 90.0 | PASS |
+Seed 3: FAIL check_floorplan: 43314 cells checked, 26 outside their region (1 engine block RAMs or multipliers, 0 more than 10 tiles out): FAIL
+Seed 4: FAIL check_floorplan: 43314 cells checked, 10 outside their region (1 engine block RAMs or multipliers, 0 more than 10 tiles out): FAIL
+Release timing: FAIL (committed seed 4 fails, another seed fails)
+Aim: not met (seeds failing: 1 2 3 4; committed seed below 5 % margin: $glbnet$proc_clk 94.2 MHz)
 ```
 
 From the timing summary of V4 (`make IMAGE=fanbeam timing` on de4cfe0):
@@ -297,21 +305,23 @@ bottom edge, floorplan regions outlined).
 
 | Best figure of each run (MHz) | V3a | V4 | V5 |
 |---|---|---|---|
-| proc_clk (90 MHz) | 89.43 | 90.78 (seed 4) | 88.05 |
-| mem_clk (125 MHz) | 109.03 | 138.37 | 145.20 |
-| Seeds meeting every clock | 0 of 2 | 0 of 4 | 0 of 2 routed |
+| proc_clk (90 MHz) | 89.43 | 90.78 (seed 4) | 94.16 (seed 4) |
+| mem_clk (125 MHz) | 109.03 | 138.37 | 145.20 (seed 1) |
+| Seeds meeting every clock | 0 of 2 | 0 of 4 | 2 of 4 (floorplan check failed) |
 
 ## Limit and next steps
 
-With the sequencer out of the bottom-right corner the upgrade routes: all
-six seeds of V3a and V4 and two of four of V5, and its crossings, hold and
-lane paths are inside their bounds on the six seeds measured. proc_clk is
-missed on every routed seed but one, by 0.6 to 5.4 %, and that seed misses
-mem_clk, after the three attempts above (sequencer free, flash region,
-sequencer region with the rebinning unit's idle terms registered). The
-upgrade meets neither the bar nor the aim, and no bitstream of it is
-built. The limiting paths are
-routing-bound (8.5 to 9.4 ns of routing in 11.1 ns):
+With the sequencer out of the bottom-right corner the upgrade routes on
+every seed of V3a, V4 and V5, and its crossings, hold and lane paths are
+inside their bounds on the eight seeds measured. After the three attempts
+above (sequencer free, flash region, sequencer region with the rebinning
+unit's idle terms registered), V5's seeds 3 and 4 meet every clock but
+fail the floorplan check on one engine 3 accumulator block RAM one tile
+out, and seeds 1 and 2 miss proc_clk (85.1 and 88.0 MHz). The upgrade
+therefore meets neither the bar nor the aim (seed 4's proc_clk is 4.6 %
+above the target, the aim asks 5 %), and the flow builds no bitstream of
+it. The remaining misses are routing-bound (8.5 to 9.4 ns of routing in
+11.1 ns) or one tile of placement:
 
 * the sequencer's slice-area search (`h_area`, `c_area`), a priority
   search over the 33 slice areas in one cycle, whose logic the placer
@@ -320,4 +330,8 @@ routing-bound (8.5 to 9.4 ns of routing in 11.1 ns):
   checks, whose logic is spread over 30 columns; a region for the unit on
   its EBR row 82 and a registered `generation` copy are the next fixes;
 * the flash writer's unregistered page read (also listed for the shipping
-  image), which decided seed 4 of V4.
+  image), which decided seed 4 of V4;
+* engine 3's accumulator block RAMs, which the static placer may put one
+  tile outside the region; the region's left edge at x 63 meets engine 2's
+  at x 62 on EBR row 70, so either the check's rule for accumulators or
+  the regions need a decision, with a reason, before the release run.
