@@ -269,9 +269,11 @@ routing), whose logic the placer spread from (40, 55) to (66, 54) and down
 to (39, 84). The rebinning unit has no region. Seeds 3 and 4 routed more
 slowly (about 25,000 arcs were still queued after 35 minutes, where seeds 1
 and 2 had finished) and met every clock, hold with the allowance (17 ps at
-worst), every crossing and the lane path. Each fails the floorplan check
-on one block RAM: `core.backprojector.engines[3].engine.acc[6].ram` at
-(62, 70), one tile left of engine 3's region, which the check counts as a
+worst), every crossing and the lane path. Both fail the floorplan check
+on the same block RAM at the same site:
+`core.backprojector.engines[3].engine.acc[6].ram` at (62, 70), one tile
+left of engine 3's region, on EBR row 70, whose 52 sites are all used in
+the upgrade, which the check counts as a
 miss for any engine block RAM or multiplier (design review R7). So no seed
 passes the release rule.
 
