@@ -217,6 +217,8 @@ GATHER_WORDS = 1100
 GATHER_PAGES = 36
 LIMIT_PAGES = 40
 IMAGE_ROW_WORDS = 256
+# one image packet with preamble and gap, 1,107 byte times at 8 ns
+IMAGE_PACKET_CYCLES = 1107
 SLICES_PER_SECOND = 24
 
 
@@ -259,25 +261,72 @@ def drain(share):
     return {"left": left, "rate": rate, "cycles": drain_cycles, "stall": stall}
 
 
-def waits(pages=LIMIT_PAGES, gather_words=GATHER_WORDS):
-    """Worst wait of each client from ready to grant, in mem_clk cycles."""
+def arrival_load(arrivals):
+    """Share of mem_clk cycles that the clients of an arrival pattern take in the long run."""
+    return sum(Fraction(each * cycles) / period for _, each, period, cycles in arrivals.values())
+
+
+def busy_wait(blocking, arrivals):
+    """Smallest wait W = blocking + the cycles of every access above that can arrive within W.
+
+    arrivals maps a client to (accesses at once, accesses per period, period, cycles per access).
+    Returns the wait and the number of accesses of each client in it."""
+    load = arrival_load(arrivals)
+    if load >= 1:
+        raise ValueError(f"the clients above take {float(load) * 100:.1f} % of the cycles, so the wait has no bound")
+    wait = blocking
+    while True:
+        counts = {name: at_once + each * math.floor(wait / period)
+                  for name, (at_once, each, period, cycles) in arrivals.items()}
+        longer = blocking + sum(counts[name] * arrivals[name][3] for name in arrivals)
+        if longer == wait:
+            return wait, counts
+        wait = longer
+
+
+def wait_arrivals(pages=LIMIT_PAGES, gather_words=GATHER_WORDS):
+    """Arrival pattern of fan-beam mode by client in arbiter order, in mem_clk cycles."""
+    mem_per_proc = Fraction(MEM_HZ, PROC_HZ)
+    fan_period = Fraction(MEM_HZ) / (ROTATIONS_PER_SECOND * FAN_VIEWS * DET_ROWS)
+    pair_period = PAIR_CYCLES * mem_per_proc
+    return {
+        # one postponed by the running access, then one due every interval
+        "refresh": (1, 1, REFRESH_INTERVAL, REFRESH_CYCLES),
+        "fan-row writes": (1, 1, fan_period, 6 * (64 + WRITE_EXTRA)),
+        "filtered row writes": (1, 1, pair_period, 2 * ((256 + WRITE_EXTRA) + (144 + WRITE_EXTRA))),
+        # both halves of the gather RAM, refilled when the filter takes a pair
+        "gather reads": (2, 2, pair_period, gather_words + pages * READ_EXTRA),
+        # a group of 16 segments per 4,096 issue cycles
+        "segment reads": (1, 1, 4096 * mem_per_proc, 16 * (92 + READ_EXTRA)),
+        # one image row per packet while an image is sent
+        "image reads": (1, 1, IMAGE_PACKET_CYCLES, IMAGE_ROW_WORDS + READ_EXTRA),
+    }
+
+
+def waits(pages=LIMIT_PAGES, gather_words=GATHER_WORDS, detail=False):
+    """Worst wait of each client from ready to grant, in mem_clk cycles.
+
+    The first two wait less than any period but the refresh interval and are
+    summed by hand. From the gathers on, each bound counts the arrivals of the
+    clients above it within the wait itself."""
     # a gather access of a whole page's 512 words is the longest access
     longest = max(256 + WRITE_EXTRA, 512 + READ_EXTRA)
-    fan_row = 6 * (64 + WRITE_EXTRA)
-    row_pair = 2 * ((256 + WRITE_EXTRA) + (144 + WRITE_EXTRA))
-    gather_row = gather_words + pages * READ_EXTRA
-    segment_group = 16 * (92 + READ_EXTRA)
-    image_read = IMAGE_ROW_WORDS + READ_EXTRA
+    arrivals = wait_arrivals(pages, gather_words)
+    fan_row = arrivals["fan-row writes"][3]
+    row_pair = arrivals["filtered row writes"][3]
+    gather_row = arrivals["gather reads"][3]
     bounds = {}
     bounds["fan-row writes"] = longest + REFRESH_CYCLES - 1
     bounds["filtered row writes"] = longest + fan_row + 2 * REFRESH_CYCLES - 1
-    bounds["gather reads"] = longest + fan_row + row_pair + 2 * REFRESH_CYCLES - 1
-    bounds["segment reads"] = (longest + 2 * fan_row + row_pair + 2 * gather_row
-                               + 5 * REFRESH_CYCLES - 1)
-    bounds["image reads"] = bounds["segment reads"] + segment_group + fan_row + 2 * REFRESH_CYCLES
-    bounds["image writes"] = bounds["image reads"] + 2 * image_read + REFRESH_CYCLES
+    made_up = {}
+    names = list(arrivals)
+    for client in ("gather reads", "segment reads", "image reads", "image writes"):
+        above = names[:names.index(client)] if client in arrivals else names
+        bounds[client], made_up[client] = busy_wait(longest - 1, {name: arrivals[name] for name in above})
     bounds["fan row written"] = bounds["fan-row writes"] + fan_row + REFRESH_CYCLES
     bounds["gather of one row"] = longest + gather_row + 2 * fan_row + row_pair + 4 * REFRESH_CYCLES
+    if detail:
+        return bounds, made_up
     return bounds
 
 
@@ -342,8 +391,20 @@ def report():
         say(f"{label}: " + ", ".join(f"{k} {float(v) * 100:.2f}" for k, v in share.items())
             + f"; sum {float(sum(share.values())) * 100:.2f} %; image writes {float(result['rate']) / 1e6:.1f} MB/s;"
             f" drain {float(result['cycles']):.0f} cycles, stall {float(result['stall']) * 100:.2f} %")
-    for name, value in waits().items():
-        say(f"wait {name}: {value} cycles, {value * 8 / 1000:.1f} us, {value * PROC_HZ / MEM_HZ:.0f} proc_clk cycles")
+    bounds, made_up = waits(detail=True)
+    for name, value in bounds.items():
+        parts = ""
+        if name in made_up:
+            parts = "; " + ", ".join(f"{count} {client}" for client, count in made_up[name].items())
+        say(f"wait {name}: {value} cycles, {value * 8 / 1000:.1f} us,"
+            f" {value * PROC_HZ / MEM_HZ:.0f} proc_clk cycles{parts}")
+    say(f"clients above image writes while an image is sent: {float(arrival_load(wait_arrivals())) * 100:.1f} %")
+    image_ms = Fraction(512 * (bounds["image reads"] + IMAGE_ROW_WORDS + READ_EXTRA) * 1000, MEM_HZ)
+    slice_ms = late["slice_ms"]
+    late_ms = Fraction(late["periods"] * 1000) / (ROTATIONS_PER_SECOND * FAN_VIEWS)
+    say(f"image with every row at the worst read wait {float(image_ms):.2f} ms against a slice of"
+        f" {float(slice_ms):.2f} ms; latency at LATE_BOUND"
+        f" {float(late_ms + FILTER_TAIL_MS + 16 * slice_ms + image_ms):.1f} ms")
     return lines
 
 

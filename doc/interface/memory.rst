@@ -108,8 +108,8 @@ checked against, with the image writer saturating, are 271 cycles for
 rows, 1,507 for segments, 3,490 for image reads and 4,014 for image writes
 (``spec/memory.rst``), and only the row bound holds whatever the load. In
 the fan-beam upgrade they are 526 for fan rows at any load, and at the
-upgrade's load 961 for filtered rows, 1,789 for gathers, 4,922 for
-segments, 6,934 for image reads and 7,467 for image writes (Fan-beam
+upgrade's load 961 for filtered rows, 1,789 for gathers, 4,931 for
+segments, 8,520 for image reads and 79,507 for image writes (Fan-beam
 upgrade, Timing, Memory).
 
 A register read answers one cycle after ``reg_stb``. Reads of the

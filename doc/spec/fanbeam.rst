@@ -666,31 +666,57 @@ their average rate.
      - 1,789 (14.3 us)
      - a running access, a fan row, a filtered row pair (828) and two refreshes
    * - Segment reads
-     - 4,922 (39.4 us)
-     - a running access, two fan rows, a row pair, two parallel rows' gathers at s = 137 (2 x 1,340) and five refreshes
+     - 4,931 (39.4 us)
+     - a running access, two fan rows, a row pair, two parallel rows' gathers at s = 137 (2 x 1,340) and six refreshes
    * - Image reads
-     - 6,934 (55.5 us)
-     - the above, a group of 16 segments of 92 words (1,568), a fan row and two refreshes
+     - 8,520 (68.2 us)
+     - a running access, three fan rows, a row pair, two parallel rows' gathers, two groups of 16 segments of 92 words (2 x 1,568) and nine refreshes
    * - Image writes
-     - 7,467 (59.7 us)
-     - the above, two image reads of 256 words (524) and a refresh
+     - 79,507 (636 us)
+     - a running access, 22 fan rows, 8 row pairs, 16 parallel rows' gathers, 14 segment groups, 72 image reads of 256 words (262 each) and 82 refreshes, while an image is sent
 
 The bounds assume the arrival pattern of fan-beam mode: a fan row every
 3,617 cycles, filtered rows in pairs at most every 10,019 cycles (7,214
 proc_clk cycles), gathers for at most two parallel rows at once (one per
-half of the gather RAM) and segments in groups of 16. A fan row is in
-SDRAM within 526 + 426 + 9 = 961 cycles of being staged. A parallel row's
-gather finishes within 518 + 1,340 + 2 x 426 + 828 + 4 x 9 = 3,574 cycles
-(28.6 us, 2,573 proc_clk cycles), which is 0.062 of a fan-view period and
-far inside the guard of one view.
+half of the gather RAM) and two more for each pair that the filter takes,
+segments in groups of 16 at most every 5,689 cycles (a group's 4,096 issue
+cycles), an image row read at most every 1,107 cycles, the time of one
+packet, while an image is sent, and a refresh every 975 cycles besides
+one that the running access postponed.
 
-A segment request can now wait 39.4 us (3,544 proc_clk cycles) against
+The arbiter is a strict priority, so a client is granted only once every
+access above it that arrives meanwhile has been served. Its bound is
+therefore the smallest W at which the running access, less the cycle of
+arrival, and the accesses that the clients above can bring within W add up
+to W. ``model/fan_timing.py`` finds it by iteration, and the table gives
+what each bound holds. Fan-row and filtered row writes wait less than
+any period but the refresh interval and are summed by hand. The lower
+clients wait across several periods of the clients above. Counting each
+client above only once gave 6,934 cycles for image reads and 7,467 for
+image writes, which the full-length run at s = 137 exceeded
+(``runs/fanbeam_long_run.md``). Image writes come last, and while an image
+is sent with the filter back to back the clients above them take 98.9 %
+of the cycles, hence their long bound.
+
+A fan row is in SDRAM within 526 + 426 + 9 = 961 cycles of being staged.
+A parallel row's gather finishes within 518 + 1,340 + 2 x 426 + 828 + 4 x
+9 = 3,574 cycles (28.6 us, 2,573 proc_clk cycles), which is 0.062 of a
+fan-view period and far inside the guard of one view.
+
+A segment request can now wait 39.4 us (3,550 proc_clk cycles) against
 12.0 us in the shipping image. A group loads in at most 2,976 of its 4,096
 cycles, so a group whose first request meets that wait costs up to about
-2,424 lane cycles, counted in ``STALL_LOAD``. Image reads have no
-deadline. Even if every row of a rotation's last image met the worst
-wait, the image would take 28 ms to leave instead of 4.5 ms, and the
-latency at ``LATE_BOUND`` would be 736 ms.
+2,430 lane cycles, counted in ``STALL_LOAD``.
+
+Image reads and writes have no deadline of their own. A waiting image
+read delays the next packet of its image, and the sender asks for a row
+only when it has room for it. Even if every row of a rotation's last
+image met the worst wait, the image would take 512 x (8,520 + 262) cycles
+= 36.0 ms to leave instead of 4.5 ms. That is still shorter than a slice
+at the stall budget (41.48 ms), so images do not queue up for the image
+slots, and the latency at ``LATE_BOUND`` would be 743.7 ms. A waiting
+image write holds the packer, and that time counts as drain wait in the
+stall budget.
 
 .. list-table:: Buffers on the upgrade's memory paths
    :header-rows: 1

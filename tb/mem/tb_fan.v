@@ -17,9 +17,9 @@ module tb_fan;
   parameter integer BOUND_FAN_ROW     = 526;
   parameter integer BOUND_ROW         = 961;
   parameter integer BOUND_GATHER      = 1789;
-  parameter integer BOUND_SEGMENT     = 4922;
-  parameter integer BOUND_IMAGE_READ  = 6934;
-  parameter integer BOUND_IMAGE_WRITE = 7467;
+  parameter integer BOUND_SEGMENT     = 4931;
+  parameter integer BOUND_IMAGE_READ  = 8520;
+  parameter integer BOUND_IMAGE_WRITE = 79507;
   // with gathers and refresh alone, a running gather of 512 words and one refresh
   parameter integer BOUND_GATHER_ALONE = 526;
   // a fan row's END to its report, with fan rows every 28.9 us

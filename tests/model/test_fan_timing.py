@@ -90,4 +90,21 @@ def test_budget_figures():
     waits = ft.waits()
     assert waits["fan-row writes"] == 526
     assert waits["gather reads"] == 1789
+    assert waits["segment reads"] == 4931
+    assert waits["image reads"] == 8520
+    assert waits["image writes"] == 79_507
     assert waits["gather of one row"] == 3574
+
+
+def test_wait_counts_arrivals_within_it():
+    # 10 blocked, then 6 cycles at once and every 10: 10 + 6 x 3 = 28
+    assert ft.busy_wait(10, {"above": (1, 1, 10, 6)}) == (28, {"above": 3})
+    _, made_up = ft.waits(detail=True)
+    image_reads = made_up["image reads"]
+    assert image_reads["segment reads"] == 2 and image_reads["fan-row writes"] == 3
+    assert made_up["image writes"]["image reads"] == 72
+
+
+def test_wait_without_bound_is_refused():
+    with pytest.raises(ValueError, match="no bound"):
+        ft.busy_wait(10, {"above": (1, 1, 10, 10)})
