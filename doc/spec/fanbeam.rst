@@ -419,9 +419,13 @@ every rotation.
 
 The pass stops at the first entry that fails rule 9 and reports code 9
 with that entry. If every entry passes, rule 10 reports code 10 with entry
-V - 1. One entry is read per cycle with the offsets in registers, so the
-pass takes V cycles and a pipeline of a few (about 730 cycles at full
-size). ``busy`` stays below 2V x 1024 + V x ``FILTER_TIME``, 2,496,240 at
+V - 1. The pass follows the scan of both pair tables for rule 8, which
+takes three cycles a pair word, and it takes seven cycles an entry,
+because the schedule read and each step of the arithmetic have a cycle of
+their own. The cross check thus takes 12 C + 7 V cycles (Rebinning unit,
+Checks). That costs only set-up time, since checks run while the pipeline
+is stopped and the host polls bit 0 of ``REBIN_STATUS`` for the end.
+``busy`` stays below 2V x 1024 + V x ``FILTER_TIME``, 2,496,240 at
 full size, within 22 bits.
 
 We derive ``LATE_BOUND`` from the shipping image's budgets (Rates and
@@ -884,7 +888,7 @@ their addresses, and those of the five arrays, are not mapped.
      - ``FAN_VIEWS_WRITTEN``
      - RO
      - 0
-     - fan views with every row written to SDRAM
+     - running fan-view position below which every fan view has all its rows in SDRAM. Every index pulse since ``MODE`` was set counts 2V views, so while each rotation is received whole this is the number of fan views written
    * - 0x02037
      - ``PARALLEL_VIEWS``
      - RO

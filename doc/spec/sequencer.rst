@@ -264,7 +264,8 @@ checks the order as before over 1,440 views (view field of 11 bits) and
 admits a rotation at its index pulse. A kept fan row is corrected and goes
 to the fan-row writer instead of the row pairing, and its tag is its running
 fan-view position f, which the sequencer keeps as 2V times the index pulses
-seen since ``MODE`` was set, plus the view field. Each row of the rebinning
+seen since ``MODE`` was set before the rotation's own, plus the view field,
+so view 0 of the first rotation is at position 0. Each row of the rebinning
 unit is announced to the sequencer with its rotation number, detector row
 and parallel view, and gets a row tag and page exactly as a link row does in
 parallel mode (page = area base + parallel view). The pairing then treats it
