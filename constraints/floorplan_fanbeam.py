@@ -27,6 +27,24 @@ ADDED = [
     ("flash", 52, 80, 124, 93, ["core.flash.", "core.flash_reg_xing.s_"], None),
 ]
 
+# The rebinning unit's tables and gather buffers, and the block RAMs of its
+# two crossings, go to row 82 as well. Left free, one of them took a site
+# of row 70 inside tile engine 3's region, and with rows 22, 46 and 70 full
+# an accumulator of engine 3 was pushed one tile outside it. The region
+# holds block RAMs alone, and the units' logic stays free.
+ADDED.append(("fan_blocks", 50, 76, 124, 93, ["core.fanbeam."], ["DP16KD"]))
+
+# The fan-row writer takes the front end's rows, whose valid is gated by the
+# mode combinationally, so it is kept beside the front end. Left free, it
+# spread along the bottom edge from x 29 to 115 and missed proc_clk.
+ADDED.append(("fan_rows", 16, 60, 50, 82, ["core.fanbeam.fan_rows."], None))
+
+# The side values' delay line ends at the scaler, so its last four stages
+# are held by the output units. In the loader's region the placer pulled
+# them up to 15 tiles out of it, towards the scaler.
+ADDED.append(("side_out", 41, 56, 100, 93, ["core.backprojector.side_pipe[%d]" % stage for stage in range(10, 14)],
+              None))
+
 for _index, _region in enumerate(shipping.REGIONS):
     if _region[0] in CHANGES:
         shipping.REGIONS[_index] = (_region[0],) + CHANGES[_region[0]] + tuple(_region[5:])

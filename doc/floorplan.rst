@@ -278,8 +278,21 @@ holds it where it settled (``runs/fanbeam_closure.md``). EBR rows 22, 46
 and 70 are full in the
 upgrade, so the flash writer's page buffer lands on row 82, and a
 ``flash`` region from (52, 80) to (124, 93) keeps the writer's logic and
-its side of the register crossing next to it. The rebinning unit and the
-fan-row writer stay free.
+its side of the register crossing next to it.
+
+Rows 22, 46 and 70 have 156 sites, and the engines, the filter, the
+network and memory units, the link and the loader need 152 of them. The
+rebinning unit's 14 block RAMs and those of its two crossings therefore go
+to row 82 as well, in a ``fan_blocks`` region from (50, 76) to (124, 93)
+that holds block RAMs alone. Left free, one of them took a site of row 70
+inside tile engine 3's region, and an accumulator of engine 3 was pushed
+one tile outside it. The fan-row writer, whose row valid comes from the
+front end through a gate on the mode, has a region beside the front end
+from (16, 60) to (50, 82). Left free, it spread along the bottom edge from
+x 29 to 115. The last four stages of the side values' delay line to the
+scaler are held over the output units (``side_out``), because in the
+loader's region the placer pulled them up to 15 tiles out of it. The
+rebinning unit's logic stays free.
 
 The upgrade is placed with its own floorplan and the shipping image's
 placer unless given others. ``flow/pnr.sh`` takes the floorplan file as its fifth
