@@ -34,6 +34,9 @@ class Case:
     # frames this many link_clk cycles apart
     view_only: bool = False
     view_frame_period: int = None
+    # the default schedule with every view from late_from to V - 1 - s
+    # mirrored, so that the last entries leave late (late_schedule below)
+    late_from: int = None
 
     @property
     def frame_period(self):
@@ -82,6 +85,13 @@ CASES = {
     # reload_groups below
     "fan_mid_mode": Case("fan_mid_mode", geometry.MID, ring_views=24, half_angle=39.375, rotations=1, seed=25,
                          top=True, parallel_rotations=1, reloads=True),
+    # fan_mid's scanner with views 21 to 24 mirrored as well, so that the
+    # last four entries become ready one per fan-view period and the last
+    # needs fan view 63. By the cross check's bound it leaves 4.13 periods
+    # after that view, inside the late bound of 4.22, and the next
+    # rotation's index pulse finds the first still in the rebinning unit.
+    "fan_mid_tail": Case("fan_mid_tail", geometry.MID, ring_views=24, half_angle=39.375, seed=26, top=True,
+                         late_from=21),
     # The netlist smoke test simulates a few microseconds per second, so its
     # fan is narrowed to s = 8 (2 degrees), which makes the first entry
     # (direct view 8) ready after 17 fan views. Frames come every 10 us, inside
@@ -221,7 +231,9 @@ def late_schedule(views, half, first_late):
     """Default schedule with every view from first_late to V - 1 - s mirrored.
 
     Those views become ready one per fan-view period at the end of the
-    rotation, which the filter cannot follow (design review U2)."""
+    rotation, faster than the filter takes them, so the earlier first_late
+    is, the later the last entry leaves. From V/2 + 1 the filter cannot
+    follow within the late bound (design review U2)."""
     entries = []
     for m in range(views):
         mirrored = m < half or (m % 2 == 1 and m <= views - 1 - half) or first_late <= m <= views - 1 - half
@@ -278,12 +290,41 @@ def reload_groups(case, tables):
     return groups
 
 
+def top_tables(case, fan):
+    """The host's tables of a top-level case, with its late schedule if it has one."""
+    tables = fan_tables.generate(fan, case.rule, case.gain)
+    if case.late_from is None:
+        return tables
+    late = late_schedule(case.geom.views, tables.half_views, case.late_from)
+    return dataclasses.replace(
+        tables, view=np.array([e.view for e in late], dtype=np.int64),
+        mirrored=np.array([int(e.mirrored) for e in late], dtype=np.int64),
+        centre=np.array([e.centre for e in late], dtype=np.int64))
+
+
+def schedule_note(case, tables):
+    """One sentence on the schedule of a top-level case for its README."""
+    if case.late_from is None:
+        return "The schedule is the host's default."
+    views, half = case.geom.views, tables.half_views
+    offsets = {kind == "mirrored": (int(tables.runs[kind].offset.min()), int(tables.runs[kind].offset.max()))
+               for kind in fan_tables.KINDS}
+    entries = [fan_timing.Entry(int(v), bool(m), int(c)) for v, m, c in zip(tables.view, tables.mirrored, tables.centre)]
+    timing = fan_timing.timing_pass(entries, offsets, case.ring_views, case.timing["filter_time"],
+                                    case.timing["late_bound"], views)
+    late = (timing.ends[-1] - timing.fan_end) / 1024
+    return (f"The schedule is the host's default with views {case.late_from} to {views - 1 - half} mirrored as "
+            f"well, so that by the cross check's bound its last entry leaves {late:.2f} fan-view periods after "
+            f"fan view {2 * views - 1} is written, and the next rotation's index pulse finds this one still in the "
+            "rebinning unit.")
+
+
 def build_top(case):
     """Link frames, register writes and the expected results of a top-level case."""
     geom = case.geom
     fmt = params.FORMAT
     fan = fanbeam.scanner(geom, case.half_angle)
-    tables = fan_tables.generate(fan, case.rule, case.gain)
+    tables = top_tables(case, fan)
     cross = cross_result(case, tables)
     det = phantom.detector(geom.det_rows, geom.C, case.seed)
     offsets, gains = host.correction_table(det.offsets, det.responses, fmt)
@@ -454,8 +495,8 @@ def write_top(case, out_dir, command):
         + (f", every weight scaled by {case.gain}, so the weights sum above 1.0 and the rebinning clamps."
            if case.gain != 1.0 else ", the weights of a pair summing to exactly 1.0."),
         f"Runs: {len(tables.runs['direct'])} direct ({tables.runs['direct'].samples} samples), "
-        f"{len(tables.runs['mirrored'])} mirrored ({tables.runs['mirrored'].samples} samples). The schedule is "
-        "the host's default.",
+        f"{len(tables.runs['mirrored'])} mirrored ({tables.runs['mirrored'].samples} samples). "
+        + schedule_note(case, tables),
         f"Rebinning unit parameters: RING_VIEWS {case.ring_views}, FILTER_TIME {timing['filter_time']}, "
         f"LATE_BOUND {timing['late_bound']}. FILTER_TIME is 1024 units per fan-view period times "
         f"{fan_timing.pair_cycles(geom.N)} filter cycles per pair over the shortest fan-view period, "
@@ -629,7 +670,7 @@ def main(argv=None):
                         help="case to write (default: every committed case)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     args = parser.parse_args(argv)
-    for name in args.case or ["fan_small", "fan_mid", "fan_mid_sat", "fan_mid_wide", "fan_mid_mode"]:
+    for name in args.case or ["fan_small", "fan_mid", "fan_mid_sat", "fan_mid_wide", "fan_mid_mode", "fan_mid_tail"]:
         command = "python3 -m model.fan_vectors --case " + name
         if args.out != str(ROOT / "tests" / "cases"):
             command += " --out " + args.out

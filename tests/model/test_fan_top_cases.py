@@ -9,7 +9,7 @@ from model import fan_tables as ft
 from model import fan_timing, fan_vectors, fixed, geometry, vectors
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
-TOP_CASES = ["fan_mid", "fan_mid_sat", "fan_mid_wide"]
+TOP_CASES = ["fan_mid", "fan_mid_sat", "fan_mid_wide", "fan_mid_tail"]
 
 
 def signed(value, width):
@@ -112,7 +112,7 @@ def rebin_by_formula(corrected, state):
     return rows, clamps
 
 
-@pytest.mark.parametrize("name", ["fan_mid", "fan_mid_sat"])
+@pytest.mark.parametrize("name", ["fan_mid", "fan_mid_sat", "fan_mid_tail"])
 def test_case_files_agree_through_the_chain(name):
     case_dir, defines, writes = load(name)
     geom = geometry.MID
@@ -175,6 +175,29 @@ def test_case_files_agree_through_the_chain(name):
         assert clamps_of_last > 0
     else:
         assert clamps_of_last == 0
+
+
+def last_entry_late(name):
+    """Units by which the cross check's bound has the last entry leave after the rotation's last fan view."""
+    _, defines, writes = load(name)
+    state = table_state(defines, writes)
+    assert state.check_all()[-1][1] == 0
+    offsets = {kind == "mirrored": (min(k for _, _, k in state._runs(kind)), max(k for _, _, k in state._runs(kind)))
+               for kind in ft.KINDS}
+    schedule = [fan_timing.Entry(word & 0x3FF, bool(word >> 15 & 1), word >> 16 & 0x7FF) for word in state.schedule]
+    timing = fan_timing.timing_pass(schedule, offsets, defines["CASE_RING_VIEWS"], defines["CASE_FILTER_TIME"],
+                                    defines["CASE_LATE_BOUND"], defines["CASE_VIEWS"])
+    return timing.ends[-1] - timing.fan_end, defines["CASE_LATE_BOUND"]
+
+
+def test_tail_case_leaves_late():
+    # fan_mid's last entry needs fan view 62 and has left before the next
+    # index pulse in the bench, 1.73 periods inside the bound; the tail case
+    # must leave more than two periods later than that, within the late bound
+    default, _ = last_entry_late("fan_mid")
+    tail, bound = last_entry_late("fan_mid_tail")
+    assert tail - default > 2 * 1024
+    assert tail <= bound
 
 
 def test_refused_case_holds_no_results():
