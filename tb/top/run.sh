@@ -94,6 +94,7 @@ EOF
 fan_runs() {
     cat <<'EOF'
 fan_reset_mem      fan_mid      fan_reset_mem
+fan_reset_mem_held fan_mid_tail fan_reset_mem_held
 fan_reset_proc     fan_mid      fan_reset_proc
 fan_reset_link     fan_mid      fan_reset_link
 fan_reset_rx       fan_mid      fan_reset_rx

@@ -2141,6 +2141,84 @@ module tb_top #(
     end
 `endif
 
+    // Rotations held by the rebinning unit, as the sequencer's slots mark
+    // them and as the unit's own records show, at every memory reset and
+    // at the sequencer's late view of the close (mem_fall). The fall must
+    // release every slot that the unit held, except one admitted in the
+    // fall's own cycle, and the unit must then abandon both records.
+    integer held_at_reset, records_at_reset, held_at_fall, records_at_fall, memory_falls;
+    integer two_held_count, release_errors;
+    real    two_held_time;
+    reg     two_held_q;
+    initial begin
+        two_held_q = 1'b0;
+        held_at_reset = 0;
+        records_at_reset = 0;
+        held_at_fall = 0;
+        records_at_fall = 0;
+        memory_falls = 0;
+        two_held_count = 0;
+        release_errors = 0;
+    end
+
+`ifndef TB_NETLIST
+`ifdef CASE_FANBEAM
+    wire [3:0] seq_in_rebin = `TB_CORE.sequencer.in_rebin;
+    wire [1:0] unit_records = `TB_CORE.fanbeam.rebin.gather.rec_valid;
+    wire [2:0] seq_held = seq_in_rebin[0] + seq_in_rebin[1] + seq_in_rebin[2] + seq_in_rebin[3];
+    wire [1:0] unit_held = unit_records[0] + unit_records[1];
+    reg        after_fall, after_abandon, fall_admit_seen;
+
+    initial begin
+        after_fall = 1'b0;
+        after_abandon = 1'b0;
+        fall_admit_seen = 1'b0;
+    end
+
+    always @(posedge `TB_TOP.mem_rst) begin
+        held_at_reset = seq_held;
+        records_at_reset = unit_held;
+    end
+
+    always @(posedge `TB_TOP.proc_clk)
+        if (`TB_TOP.proc_rst) begin
+            two_held_q = 1'b0;
+            after_fall = 1'b0;
+            after_abandon = 1'b0;
+        end else begin
+            if (seq_held == 2 && !two_held_q) begin
+                two_held_count = two_held_count + 1;
+                two_held_time = $realtime;
+            end
+            if (seq_held != 2 && two_held_q)
+                $display("tb_top: the rebinning unit held two rotations from %0.1f to %0.1f us",
+                         two_held_time / 1000.0, $realtime / 1000.0);
+            two_held_q = seq_held == 2;
+
+            // the unit's records clear in the cycle after the fall, when the
+            // generation it sees has stepped
+            if (after_abandon && unit_held > (fall_admit_seen ? 1 : 0)) begin
+                release_errors = release_errors + 1;
+                $display("ERROR tb_top at %0.1f us: the rebinning unit still holds %0d rotations after a memory fall",
+                         $realtime / 1000.0, unit_held);
+            end
+            after_abandon = after_fall;
+            if (after_fall && seq_held > (fall_admit_seen ? 1 : 0)) begin
+                release_errors = release_errors + 1;
+                $display("ERROR tb_top at %0.1f us: the sequencer still marks %0d slots as held by the rebinning unit after a memory fall",
+                         $realtime / 1000.0, seq_held);
+            end
+            after_fall = `TB_CORE.sequencer.mem_fall === 1'b1;
+            if (after_fall) begin
+                memory_falls = memory_falls + 1;
+                held_at_fall = seq_held;
+                records_at_fall = unit_held;
+                fall_admit_seen = `TB_CORE.sequencer.admit === 1'b1;
+            end
+        end
+`endif
+`endif
+
     reg [31:0] fan_dropped, fan_late, fan_views, fan_overwrites, fan_crc;
 
     task read_fan_counters;
@@ -2269,6 +2347,132 @@ module tb_top #(
             end
             if (!fan_mem_landed)
                 fail("no memory reset landed inside a gather");
+        end
+    endtask
+
+
+    // Memory reset while the rebinning unit holds two rotations. The case's
+    // schedule keeps rotation 7 in the unit for a few fan-view periods after
+    // rotation 8's index pulse, and the reset write goes out as soon as the
+    // unit holds both. Every rotation is dropped and counted, the unit's
+    // slots are released, and the case sent again must be exact, holding
+    // two rotations in the unit again on the way.
+    reg [31:0] held_status, held_views, held_lost;
+
+    task scenario_fan_reset_mem_held;
+        real started, held_time;
+        begin
+            fan_bring_up;
+            link_row_period = FAN_PERIOD;
+            reg_read(20'h02001, held_status, status);
+            start_frames(0, FRAMES, 0);
+            while (two_held_count == 0 && link_busy)
+                #100;
+            if (two_held_count == 0) begin
+                fail("the rebinning unit never held two rotations");
+                finish;
+            end
+            held_time = $realtime;
+
+            // The reset write reaches the bus within a microsecond, so it is
+            // sent when the older rotation's last gather opens on the memory
+            // side, to cut that gather as well.
+`ifndef TB_NETLIST
+            while (gathers_open == 0 && two_held_q && $realtime - held_time < 200000.0)
+                #10;
+`endif
+            reset_and_probe(2, 12, 8'd1, 20'h03000, 32'h0);
+            if (!probe_ok && delta >= 0.0)
+                fail("probe access got no response");
+            if (probe_ok && probe_status != 0 && probe_status != 32'h0001_0000)
+                fail("probe access answered a status other than done or domain in reset");
+`ifndef TB_NETLIST
+            $display("tb_top: memory reset %0.1f us after the unit took its second rotation, %0d gather accesses open",
+                     (reset_rise_time[2] - held_time) / 1000.0, gathers_at_reset);
+            if (gathers_at_reset == 0)
+                fail("the memory reset met no gather access open");
+`endif
+            $display("tb_top: rotations held by the rebinning unit at the reset %0d (sequencer) and %0d (unit), at the fall %0d and %0d",
+                     held_at_reset, records_at_reset, held_at_fall, records_at_fall);
+            if (held_at_reset != 2 || records_at_reset != 2 || held_at_fall != 2 || records_at_fall != 2)
+                fail("the memory reset did not meet two rotations held by the rebinning unit");
+            if (memory_falls != 1)
+                fail("the memory side did not close exactly once");
+
+            // the dropped rotations' slots retire once their rows have drained
+            wait_frames_sent;
+            started = $realtime;
+            value = 32'hFFFF_FFFF;
+            while (value[17:15] != 0 && $realtime - started < 1000000.0) begin
+                reg_read(20'h02001, value, status);
+                #5000;
+            end
+            $display("tb_top: STATUS %h after the dropped rotations' frames", value);
+            if (value[17:15] != 0)
+                fail("a rotation slot stayed in use after the memory reset dropped every rotation");
+            if (value[23:20] != held_status[23:20] + 4'd1)
+                fail("the segment generation did not step once at the memory reset");
+            reg_read(20'h02016, value, status);
+            if (value != 2)
+                fail("DROPPED_ROTATIONS does not count the two rotations held at the memory reset");
+            reg_read(20'h02017, value, status);
+            if (value != 0)
+                fail("OVERRUNS counted a rotation");
+            reg_read(20'h02037, held_views, status);
+            reg_read(20'h02013, held_lost, status);
+            $display("tb_top: PARALLEL_VIEWS %0d and ROWS_LOST %0d after the memory reset", held_views, held_lost);
+            if (held_views >= VIEWS)
+                fail("PARALLEL_VIEWS shows the older rotation produced whole before the reset");
+
+            // the case again, as rotations 9 and 10
+            run_case(1, 4000.0);
+            #(settle_us * 1000.0);
+            check_clean;
+            if (release_errors != 0)
+                fail("a memory fall left rotations held by the rebinning unit");
+            for (n = 0; n < IMAGES; n = n + 1)
+                if (host.rows_in_image[n] != 0)
+                    fail("an image of a rotation dropped at the memory reset was sent");
+            if (slice_ends[host.first_rotation % 256] != 0 || slice_ends[(host.first_rotation + 1) % 256] != 0)
+                fail("a rotation dropped at the memory reset reached the image stream");
+            if (two_held_count < 2)
+                fail("the rotations after the memory reset were never held two at once");
+            $display("tb_top: the rebinning unit held two rotations %0d times", two_held_count);
+            read_fan_counters;
+            if (fan_dropped != 2)
+                fail("DROPPED_ROTATIONS changed after the memory reset");
+            if (fan_overwrites != 0)
+                fail("RING_OVERWRITES counted a rotation");
+            if (fan_late != 0)
+                fail("FAN_LATE_ERRORS counted an error");
+            if (fan_views != held_views + ROTATIONS * VIEWS)
+                fail("PARALLEL_VIEWS differs from the views of the rotations after the reset");
+            reg_read(20'h02017, value, status);
+            if (value != 0)
+                fail("OVERRUNS counted a rotation after the memory reset");
+            reg_read(20'h02018, value, status);
+            if (value != ROTATIONS)
+                fail("READY_ROTATIONS does not count exactly the rotations after the reset");
+            reg_read(20'h02019, value, status);
+            if (value != ROTATIONS * DET_ROWS)
+                fail("SLICES_DONE does not count exactly the slices after the reset");
+            reg_read(20'h02013, value, status);
+            if (value != held_lost)
+                fail("ROWS_LOST counted a row after the memory reset");
+            reg_read(20'h0203B, value, status);
+            if (value != `TB_SAT_REBIN)
+                fail("SAT_REBIN differs from the model");
+            reg_read(20'h02026, value, status);
+            if (value != host.first_rotation + 2 * ROTATIONS - 1)
+                fail("SAT_ROTATION does not name the last rotation sent");
+
+            // every slot, area and image ring slot comes back
+            expect_write(20'h02000, 32'h0);
+            wait_stopped;
+            reg_read(20'h02001, value, status);
+            $display("tb_top: STATUS %h after RUN was cleared", value);
+            if (value[17:15] != 0 || value[9:4] != 33 || value[14:10] != 16)
+                fail("a rotation slot, slice area or image ring slot was not given back");
         end
     endtask
 
@@ -2620,6 +2824,7 @@ module tb_top #(
         else if (scenario == "fan_reset_mem") family = 52;
         else if (scenario == "fan_reset_rx") family = 53;
         else if (scenario == "fan_reset_flash") family = 54;
+        else if (scenario == "fan_reset_mem_held") family = 55;
         else begin
             fail("unknown scenario");
             finish;
@@ -2669,6 +2874,7 @@ module tb_top #(
     end
     initial begin wait (family == 47); scenario_fan_load_refused; finish; end
     initial begin wait (family == 48); scenario_fan_mode_switch; finish; end
+    initial begin wait (family == 55); scenario_fan_reset_mem_held; finish; end
 endmodule
 
 `ifdef TB_NETLIST
