@@ -351,6 +351,26 @@ with the phase the board will have.
        periods after a burst start) and must find a gather access open on
        the memory side. The case is then sent again and must be exact.
      -
+   * - ``fan_reset_mem_held``
+     - fan_mid_tail
+     - A memory reset while the rebinning unit holds two rotations. The
+       case mirrors views 21 to 24 as well, so rotation 7's last entry
+       needs fan view 63 and is still in the unit when rotation 8's index
+       pulse admits it. The reset write goes out once the unit holds both
+       and rotation 7's last gather is open on the memory side. At the
+       reset and at the sequencer's late view of the close, the sequencer
+       must mark two slots as held by the unit and the unit must hold two
+       records, and in the cycles after the fall neither may hold any.
+       Both rotations must be dropped (``DROPPED_ROTATIONS`` 2, no image
+       row of either), every rotation slot must come free once their
+       frames have ended, the generation must step once and ``OVERRUNS``
+       stay zero. The case is then sent again as rotations 9 and 10, which
+       the unit also holds two at a time. Both must be exact, with
+       ``PARALLEL_VIEWS`` up by 64, ``READY_ROTATIONS`` 2, ``SLICES_DONE``
+       4, and ``OVERRUNS``, ``RING_OVERWRITES``, ``FAN_LATE_ERRORS`` and
+       ``ROWS_LOST`` unchanged. Once ``RUN`` is cleared the pipeline must
+       stop with every rotation slot, slice area and image ring slot free.
+     -
    * - ``fan_load_refused``
      - fan_mid_mode
      - While the fan-beam rotation runs, writes to a schedule entry, a run

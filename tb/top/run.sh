@@ -89,7 +89,7 @@ fan_refused        fan_mid_wide fan_refused
 EOF
 }
 
-# Fan-beam errors, resets and table sequences. They take about 45 minutes of
+# Fan-beam errors, resets and table sequences. They take about an hour of
 # CPU, too long for CI, and run in make full.
 fan_runs() {
     cat <<'EOF'

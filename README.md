@@ -135,10 +135,11 @@ What is in, with the run that shows it:
 |---|---|---|
 | Specification | tables, checks and error codes, ring layout, production rule and guard, gather access, rebinning arithmetic, registers; timing derived: s = 137 (34.25 degrees) for the 384-view ring, rules 9 and 10 with a late bound of 95 fan-view periods, waits at 280.9 MB/s, drain stall 9.25 % at worst, SDRAM 187.3 MB per rotation; errors, resets and modes | `doc/spec/fanbeam.rst`, `model/fan_timing.py` |
 | Design review U1 to U6 | rows with case, fix and the test or run that covers each; U2 and U5 closed, U1, U3 and U4 partly closed, U6 open (the LUT cap, Open below) | `doc/design_review.rst` |
-| Model | analytic fan projections, host table generator and checker (rules 1 to 11), bit-exact rebinning, reduced and top-level cases (`fan_small`, `fan_unit_r16`, `fan_unit_r24`, `fan_mid`, `fan_mid_sat`, `fan_mid_wide`) | `tests/model`, CI |
+| Model | analytic fan projections, host table generator and checker (rules 1 to 11), bit-exact rebinning, reduced and top-level cases (`fan_small`, `fan_unit_r16`, `fan_unit_r24`, `fan_mid`, `fan_mid_sat`, `fan_mid_wide`, `fan_mid_tail`) | `tests/model`, CI |
 | Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
 | Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation` and `fan_refused` bit-exact against the model beside the 27 shipping scenarios, 30 of 30 | `runs/fanbeam_top.md`, CI |
+| Memory reset with two rotations in the rebinning unit | `fan_reset_mem_held` on `fan_mid_tail`, whose last entry leaves after the next index pulse: the reset lands while the unit holds rotations 7 and 8, with 7's last gather open; both are dropped and counted, the sequencer releases both at the fall, every slot comes free, and rotations 9 and 10 are exact with no overrun. It fails on a copy of the sequencer whose fall keeps the older rotation, which `fan_reset_mem` passes | `runs/fanbeam_top.md`, `make full` (`top-test-fan`) |
 | Rebinning unit | unit bench from the specification, 86 of 86 cases against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10, a processing reset, and generation steps in a gather, in a request, with one half being filled, with both halves full, while idle, with a rotation waiting and after a processing reset); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
 | Full-length runs at full geometry (design review R3, U2, U5) | four rotations of fan rows at s = 137: 24.00 slices/s at 3.68 % stall, worst latency 549.78 ms, no overrun, 64 of 64 images equal to the model, 242.8 MB/s of SDRAM traffic in the steady state with 664 words gathered per parallel row, each last parallel view out 0.086 ms after its last fan view; at 18.75 % injected 20.98 % stall, 24.00 slices/s, 668.47 ms, no overrun, 64 of 64; at 26.76 % injected rotation 9 refused with the overrun counted and 48 of 48 equal. First run on the RTL of bc2c205, and again with the same figures on commit b116a3b, which has every fix since and the lanes' DSP registers | `runs/fanbeam_long_run.md`, `make long-run-fanbeam` |
 | Lanes' multiplier stages in the DSP blocks | the upgrade's 64 lanes keep the multiplier input and product registers in the MULT18X18D (3,648 fabric flops fewer); both lane forms run side by side on random stimulus in the backprojector bench, four planted faults caught; the shipping form proved equal to release 1.1's | `tb/bp/lane.sh`, `make top-equiv`, CI |
@@ -168,8 +169,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | mem_clk margin of the shipping image | 129.8 to 141.7 MHz (3.8 % above on seed 2) | the flash writer's page buffer read goes unregistered into its shifter on every seed; a register removes it, left for the next closure because release 1.1 was already cut |
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
 | Fan-beam netlist smoke test | one parallel view at s = 8 only | the netlist runs 3.7 us per second, and at s = 137 the first entry needs 275 fan views, so backprojection and images never run on the upgrade netlist |
-| Fan-beam scenarios at the top level | 3 in CI; 13 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed on commits f5154ac and b116a3b (the latter before the multiplier's shift inputs were left open, which the DSP model does not read) and again on eb3256b; every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 13 and the parallel-mode runs take about 90 minutes of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
-| Sequencer release of the rebinning unit's older rotation at a memory reset | made, not exercised | no top-level scenario or unit case holds two rotations in the rebinning unit when the memory side resets (`runs/fanbeam_top.md`) |
+| Fan-beam scenarios at the top level | 3 in CI; 14 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed on commits f5154ac and b116a3b (the latter before the multiplier's shift inputs were left open, which the DSP model does not read) and again on eb3256b, and all 17 with `fan_reset_mem_held` on commit 345ff4a; every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 14 and the parallel-mode runs take about two hours of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
 | Upgrade image place and route (bar and aim) | missed: with the sequencer out of the bottom-right corner every seed routes (runs V3a, V4, V5). On commit eb3256b (run V5) seeds 3 and 4 meet every clock (proc_clk 93.2 and 94.2 MHz, mem_clk 127.4 and 138.2 MHz) with hold, every crossing and the lane path inside their bounds, but each fails the floorplan check on one engine 3 accumulator block RAM one tile out of its region; seeds 1 (committed) and 2 miss proc_clk at 85.1 and 88.0 MHz. No seed passes the release rule, so no bitstream of the upgrade is built | three attempts on routed designs are recorded (sequencer free, a flash region, the sequencer held on the bottom edge with the rebinning unit's idle terms registered). The remaining misses are routing-bound paths (the sequencer's one-cycle search over 33 slice areas, the rebinning unit's gather enables from `generation`, whose logic has no region, the flash writer's unregistered page read) and the accumulator's placement (`runs/fanbeam_closure.md`, placement `runs/fanbeam_v5_seed1.png`) |
 | Dual-boot flash file of the release and release 2.0 | not built | needs the upgrade's bitstream from a route that meets timing; the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
 | Found by runs, not yet judged | `FAN_VIEWS_WRITTEN` reads the running fan-view position, which starts at 2V (1,457 after 17 views, 7,200 after four rotations), where the specification counts from 0, so every ring slot is 288 places on from the specified one; image read and write waits of 8,024 and 12,514 cycles at s = 137 against bounds of 6,934 and 7,467 (`runs/fanbeam_long_run.md`); the cross-table check takes 160 us and each pair-table check 54 us at full size against about 730 cycles in the specification | each needs a change to the RTL or to the specification, not made |

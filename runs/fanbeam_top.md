@@ -411,3 +411,107 @@ equivalence proof.
 The CI table (`make top-test`), the shipping scenarios on the upgrade
 image (`top-test-fanbeam`), the other unit benches, coverage, the
 four-state and smoke runs and synthesis were not run on these changes.
+
+## Memory reset with two rotations in the rebinning unit
+
+At a memory fall the sequencer releases every slot that the rebinning
+unit holds, the older of two rotations included (Sequencer and front end,
+Fan-beam mode), but no scenario had reached that state. In fan_mid the
+last entry needs fan view 62 and leaves the unit before the frame of fan
+view 63 ends, so the next index pulse always finds the unit with one
+rotation at most. `fan_reset_mem` therefore passes on a copy of the RTL
+whose fall keeps the older rotation (below), and the bench's new monitor
+saw no period with two rotations held in it.
+
+The new case fan_mid_tail has fan_mid's scanner, ring and frame spacing,
+and mirrors views 21 to 24 as well (`late_schedule` of
+`model/fan_vectors.py`). Its last four entries become ready one per
+fan-view period and the last needs fan view 63, so by the cross check's
+bound it leaves 4.13 periods after that view, inside the late bound of
+4.22, and every check passes. In the bench rotation 9 stayed in the unit
+for 26.6 us (1.8 fan-view periods of 14.5 us) after rotation 10 was
+admitted.
+
+The scenario `fan_reset_mem_held` sends rotations 7 and 8, waits until
+the sequencer marks two slots as held by the unit, then until rotation
+7's last gather is open on the memory side, and sends the memory reset
+write. A monitor samples the sequencer's `in_rebin` and the unit's two
+records at the rise of `mem_rst` and at `mem_fall`, and checks that both
+are empty in the cycles after the fall. The rest of the checks are those
+of `doc/verification.rst`: both rotations dropped and counted, every slot
+free once their frames have ended, rotations 9 and 10 exact, the counters,
+and the pipeline stopping with every slot, area and image ring slot free.
+
+    tb_top: the rebinning unit held two rotations from 1578.6 to 1585.8 us
+    tb_top: memory reset 7.1 us after the unit took its second rotation, 2 gather accesses open
+    tb_top: rotations held by the rebinning unit at the reset 2 (sequencer) and 2 (unit), at the fall 2 and 2
+    tb_top: STATUS 0080421d after the dropped rotations' frames
+    tb_top: PARALLEL_VIEWS 31 and ROWS_LOST 0 after the memory reset
+    tb_top: the rebinning unit held two rotations from 3438.5 to 3465.1 us
+    tb_top: dropped rotations 2, FAN_LATE_ERRORS 0, PARALLEL_VIEWS 95, RING_OVERWRITES 0, CRC_ERRORS 0
+    tb_top: STATUS 0080421e after RUN was cleared
+    PASS fan_reset_mem_held
+
+Rotation 7 had produced 31 of its 32 parallel views when the reset came.
+The first form of the scenario sent the reset as soon as the unit held
+both rotations. It landed 0.8 us later with no gather open and passed with
+the same counts, and the aim at the last gather was added so that the
+abandon also cuts accesses in flight.
+
+### The check on a bad input
+
+A copy of `rtl/` in the build folder had the fall's term removed from the
+release of `in_rebin` in `seq_top`, so only the newer rotation left the
+unit's count at a fall (through `rot_drop`), as before the release was
+made. The scenario fails on it, and so do the black-box checks on their
+own:
+
+    ERROR tb_top at 1585.8 us: the sequencer still marks 1 slots as held by the rebinning unit after a memory fall
+    tb_top: STATUS 0080c21d after the dropped rotations' frames
+    ERROR tb_top at 3504.1 us: a rotation slot stayed in use after the memory reset dropped every rotation
+    ERROR tb_top: pass 1 incomplete, 2 complete images in all
+    tb_top: dropped rotations 2, FAN_LATE_ERRORS 0, PARALLEL_VIEWS 63, RING_OVERWRITES 0, CRC_ERRORS 0
+    ERROR tb_top at 9386.7 us: OVERRUNS counted a rotation after the memory reset
+    ERROR tb_top at 9596.9 us: the pipeline did not stop after RUN was cleared
+    FAIL fan_reset_mem_held: a rotation slot stayed in use after the memory reset dropped every rotation
+
+Rotation 7's slot stays in use for good. Rotation 9 is admitted beside
+it, so the unit's count is full at rotation 10's index pulse, which is
+refused and counted in `OVERRUNS`, and clearing `RUN` never stops the
+pipeline. The copy was not committed.
+
+### Runs
+
+Each run built its case alone (one compiler job, about 3.5 minutes) on
+the shared machine at a load of 6 to 8, with at most three of our jobs at
+once. `RUN_TIMEOUT` was 1,800 s for every run.
+
+| Run | Result | Wall time |
+|---|---|---|
+| `python3 -m pytest -q tests/model` | 151 passed | 18 s |
+| `tb/top/run.sh BUILD one:fan_mid_tail:fan_reset_mem_held`, reset at the second admission | PASS | 8.4 min (292 s of simulation) |
+| the same, reset aimed at the last gather | PASS | 7.3 min (277 s) |
+| the same on the copy without the release | FAIL, as above | 12.1 min (558 s) |
+| `tb/top/run.sh BUILD one:fan_mid:fan_reset_mem` on that copy | PASS | 9.4 min (391 s) |
+| `tb/top/run.sh BUILD one:small:reset_mem`, shipping image, for the bench change | PASS | 4.0 min |
+| `JOBS=2 tb/top/run.sh BUILD fan`, the fan-beam table with `fan_reset_mem_held` (commit 345ff4a) | 17 of 17 | 41.9 min, 79.6 min of CPU |
+| `JOBS=3 tb/top/run.sh BUILD ci`, the CI table (`make top-test`) on the same bench | 30 of 30 | 23.8 min, 62.9 min of CPU |
+
+In the fan-beam table `fan_reset_mem_held` took 293 s of simulation,
+less than each of the other five resets (327 to 410 s), and it is the
+only one of the 17 in which the unit holds two rotations at once. It
+stays out of CI and runs in `make full` (`top-test-fan`) with the other
+fan-beam resets. The build of its case adds about 3.5 minutes of one
+core.
+
+Icarus does not elaborate `tb_top.v` with a fan-beam case, on this commit
+or on the one before it, because `scenario_domain_reset` reads
+`fan_overwrites` above its declaration. The four-state run uses the small
+case and is not affected, and Verilator accepts the order. With that
+declaration moved up in a copy of the bench, Icarus elaborated the bench
+with fan_mid_tail and the new scenario. The bench itself was left as it
+is.
+
+Not run on these changes: coverage, the four-state run, the smoke runs,
+the shipping scenarios on the upgrade image (`top-test-fanbeam`) and the
+unit benches. No RTL changed.
