@@ -89,11 +89,12 @@ fan_refused        fan_mid_wide fan_refused
 EOF
 }
 
-# Fan-beam errors, resets and table sequences. They take about 45 minutes of
+# Fan-beam errors, resets and table sequences. They take about an hour of
 # CPU, too long for CI, and run in make full.
 fan_runs() {
     cat <<'EOF'
 fan_reset_mem      fan_mid      fan_reset_mem
+fan_reset_mem_held fan_mid_tail fan_reset_mem_held
 fan_reset_proc     fan_mid      fan_reset_proc
 fan_reset_link     fan_mid      fan_reset_link
 fan_reset_rx       fan_mid      fan_reset_rx
