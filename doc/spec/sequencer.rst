@@ -273,6 +273,21 @@ like a link row, so the filter sees the same pairs. A held row a whose
 rotation is dropped is sent alone at once, because the unit may produce no
 more rows of that rotation.
 
+In the upgrade every search over the 33 slice areas takes two cycles,
+because in one cycle the searches missed proc_clk on placed designs. In
+the header path the match of every area against the slot and detector row
+of the header (the filling rotation's for a link row, the held rotation's
+for a rebinned row) is registered in the first cycle of ``H_LOOK`` or
+``H_PLOOK`` and encoded in the second, so each header waits one cycle
+longer for its answer. For a slice command the match against the head
+rotation and its next row is registered in ``C_IDLE``, from the same
+values that ``C_IDLE`` takes, and ``C_LOOK`` encodes it. The slice command
+thus sees the areas one cycle earlier than before. That is safe, because
+the areas of the head rotation change only when it is dropped, and
+``C_PAGE`` tests the drop. For the same reason the upgrade's ``STATUS``
+word is read from a register one cycle old, since its free ring count
+reached the read data through an adder.
+
 A rotation becomes received when the rebinning unit reports its last entry
 produced (``rot_done``), and ready when all 11,520 of its parallel rows are
 reported written, as before. A rotation is admitted only while the unit

@@ -171,7 +171,7 @@ module seq_top #(
     localparam [2:0] FREE = 3'd0, FILL = 3'd1, RECV = 3'd2, READY = 3'd3, ISSUED = 3'd4;
     localparam [1:0] RING_FREE = 2'd0, RING_HELD = 2'd1, RING_OLD = 2'd2;
 
-    integer n17, n18, n19;
+    integer n17, n18, n19, n24, n25;
     integer n0, n1, n2, n3, n4, n5, n6, n7, n8, n9, n10, n11, n12, n13;
 
     // ------------------------------------------------------------------
@@ -373,6 +373,26 @@ module seq_top #(
             if (~area_free[n2] && area_owner[n2] == look_slot && area_row[n2] == look_row)
                 h_lookup = {1'b0, n2[AREA_W-1:0]};
     end
+    // In the upgrade H_LOOK and H_PLOOK take two cycles each, because the
+    // search in one cycle missed proc_clk on placed designs. The match of
+    // every area is registered in the first cycle and encoded in the second.
+    reg [AREAS-1:0] look_match;
+    always @(posedge clk)
+        for (n24 = 0; n24 < AREAS; n24 = n24 + 1)
+            look_match[n24] <= ~area_free[n24] && area_owner[n24] == look_slot && area_row[n24] == look_row;
+    reg [AREA_W:0] look_found;
+    always @(*) begin
+        look_found = {1'b1, {AREA_W{1'b0}}};
+        for (n24 = 0; n24 < AREAS; n24 = n24 + 1)
+            if (look_match[n24])
+                look_found = {1'b0, n24[AREA_W-1:0]};
+    end
+    reg h_second;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            h_second <= 1'b0;
+        else
+            h_second <= FANBEAM != 0 && (hstate == H_LOOK || hstate == H_PLOOK) && ~h_second;
     reg [AREA_W:0] h_first;
     reg            h_alloc_wait;
     always @(posedge clk)
@@ -469,10 +489,11 @@ module seq_top #(
                             hstate <= H_LOOK;
                     end
                 end
-                H_LOOK: begin
-                    h_area <= h_lookup;
-                    hstate <= H_PAGE;
-                end
+                H_LOOK:
+                    if (FANBEAM == 0 || h_second) begin
+                        h_area <= FANBEAM != 0 ? look_found : h_lookup;
+                        hstate <= H_PAGE;
+                    end
                 H_PAGE: begin
                     h_page <= area_base(h_area[AREA_W-1:0]) + {4'd0, h_view};
                     h_accept <= (fan | ~h_area[AREA_W]) & (h_is_index | h_order);
@@ -499,8 +520,10 @@ module seq_top #(
                         hstate <= H_IDLE;
                 H_PLOOK:
                     if (FANBEAM != 0) begin
-                        h_area <= h_lookup;
-                        hstate <= H_PPAGE;
+                        if (h_second) begin
+                            h_area <= look_found;
+                            hstate <= H_PPAGE;
+                        end
                     end else
                         hstate <= H_IDLE;
                 H_PPAGE:
@@ -530,12 +553,14 @@ module seq_top #(
                 par_tag <= {epoch, 3'd0, h_pslot, h_page, 9'd0};
         end
 
-    // running fan-view position of view 0 of the rotation being received
+    // Running fan-view position of view 0 of the rotation being received. It
+    // steps at each index pulse before that rotation's rows are tagged, so it
+    // starts one rotation below zero and the first rotation's view 0 is 0.
     always @(posedge clk or posedge rst)
         if (rst)
-            fan_base <= 32'd0;
+            fan_base <= 32'd0 - FAN_VIEWS;
         else if (~fan)
-            fan_base <= 32'd0;
+            fan_base <= 32'd0 - FAN_VIEWS;
         else if (hstate == H_DECIDE & h_is_index)
             fan_base <= fan_base + FAN_VIEWS;
 
@@ -1069,10 +1094,18 @@ module seq_top #(
     reg [AREA_W:0] c_lookup;
     reg [3:0]      c_row;
     reg [1:0]      c_head;
+    // In the upgrade the match of every area is registered in C_IDLE from
+    // the key that C_IDLE takes, and C_LOOK encodes it. The areas are then
+    // sampled a cycle earlier, which is safe because the head rotation's
+    // areas change only when it is dropped, and C_PAGE tests that.
+    reg [AREAS-1:0] c_area_match;
+    always @(posedge clk)
+        for (n25 = 0; n25 < AREAS; n25 = n25 + 1)
+            c_area_match[n25] <= ~area_free[n25] && area_owner[n25] == head && area_row[n25] == rot_next[head][3:0];
     always @(*) begin
         c_lookup = {1'b1, {AREA_W{1'b0}}};
         for (n8 = 0; n8 < AREAS; n8 = n8 + 1)
-            if (~area_free[n8] && area_owner[n8] == c_head && area_row[n8] == c_row)
+            if (FANBEAM != 0 ? c_area_match[n8] : ~area_free[n8] && area_owner[n8] == c_head && area_row[n8] == c_row)
                 c_lookup = {1'b0, n8[AREA_W-1:0]};
     end
     reg        c_command;
@@ -1422,14 +1455,21 @@ module seq_top #(
     wire is_kernel  = block == 8'h30;
     wire is_table   = is_trig | is_corr | is_kernel;
 
+    // In the upgrade the status word is read a cycle old from a register,
+    // because its ring count reached the read data through an adder across
+    // the sequencer and missed proc_clk on placed designs.
+    wire [31:0] status_now = {8'd0, generation, 2'd0, slots_used, ring_count, free_areas, lw_open, mem_open, stopped, run};
+    reg  [31:0] status_q;
+    always @(posedge clk)
+        status_q <= status_now;
+
     reg [31:0] control_rdata;
     reg        control_mapped;
     always @(*) begin
         control_mapped = 1'b1;
         case (reg_addr[7:0])
             8'h00: control_rdata = {31'd0, run};
-            8'h01: control_rdata = {8'd0, generation, 2'd0, slots_used, ring_count,
-                                    free_areas, lw_open, mem_open, stopped, run};
+            8'h01: control_rdata = FANBEAM != 0 ? status_q : status_now;
             8'h02: control_rdata = {27'd0, scale_shift};
             8'h03: control_rdata = {16'd0, scale_gain};
             8'h04: control_rdata = {16'd0, scale_offset};

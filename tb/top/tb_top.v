@@ -1831,9 +1831,7 @@ module tb_top #(
                      rows_received, rows_kept, rows_lost, crc_errors, dropped);
             $display("tb_top: FAN_VIEWS_WRITTEN %0d, PARALLEL_VIEWS %0d, GATHER_WORDS %0d, RING_OVERWRITES %0d, parallel rows written %0d",
                      fan_written, fan_parallel_views, fan_gather_words, fan_ring_overwrites, rows_written);
-            // The count starts at the running position of the first rotation's
-            // view 0, which is 2V and not 0, so it is compared modulo 2V.
-            if (rows_received != FRAMES || rows_kept != FRAMES || fan_written % (2 * VIEWS) != FRAMES / DET_ROWS)
+            if (rows_received != FRAMES || rows_kept != FRAMES || fan_written != FRAMES / DET_ROWS)
                 fail("not every fan row was received, kept and written");
             if (rows_written != DET_ROWS || fan_parallel_views != 1)
                 fail("the first parallel view did not leave the rebinning unit whole");
