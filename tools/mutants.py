@@ -258,7 +258,9 @@ def main():
     p.add_argument("--table", required=True)
     p.add_argument("--build", required=True)
     p.add_argument("--netlist", default="build/synth/fbp_top.json")
-    p.add_argument("--timeout", type=int, default=1200)
+    # Above the benches' own limit of 1,200 s a simulation, because M15 is
+    # caught after 806 to 837 s on a loaded machine and then timed out once.
+    p.add_argument("--timeout", type=int, default=2400)
     p.add_argument("--only", nargs="*")
     p.add_argument("--jobs", type=int, default=int(os.environ.get("MUTANT_JOBS", "3")))
     args = parser.parse_args()

@@ -67,3 +67,20 @@ of 10 to 35:
 M01 to M06 were caught as before. `tools/mutants.py run` needs a git
 checkout, because it copies the files that git tracks; in a plain copy of
 the files it stops with a `git ls-files` error, which fails the stage.
+
+## M15 timed out in CI on commit 12c6bf3
+
+CI on commit 12c6bf3 ran in a clean clone with an empty HOME while twelve
+nextpnr processes and two top-level tables shared the machine. Ten of its
+eleven stages passed, and the planted-fault stage failed on one line:
+
+    mutants: M15 timed out, which is not a detection
+
+M15 (`rebin_check.v`, `words_mirrored` from `total_next[15:1]`) was caught
+after 806 s in CI on 2bab4ce. Run alone with a limit of 3,000 s beside the
+same load (`tools/mutants.py run --only M15 M16 M14`), it was caught again
+after 837 s, and M14 and M16 after 103 and 83 s. The rebinning bench gives
+each simulation up to 1,200 s, which equalled the stage's limit per fault,
+so a slow detection counted as a time-out. The limit per fault is now
+2,400 s. A fault that no check catches still fails the stage, by survival
+or by the longer time-out.
