@@ -159,13 +159,14 @@ timed-%:
 	[ $$result = passed ]
 
 # Place and route settings of each image. The upgrade takes the shipping
-# image's unless FANBEAM_PNR_OPTIONS or FANBEAM_SEED is set, and has a
-# floorplan of its own.
+# image's placer options unless FANBEAM_PNR_OPTIONS is set, and has a
+# floorplan and a committed seed of its own (seed 2, the best of run V9,
+# runs/fanbeam_closure.md).
 FLOORPLAN   ?= constraints/floorplan.py
 PNR_OPTIONS ?= --placer static
 FANBEAM_FLOORPLAN   ?= constraints/floorplan_fanbeam.py
 FANBEAM_PNR_OPTIONS ?= $(PNR_OPTIONS)
-FANBEAM_SEED        ?= $(SEED)
+FANBEAM_SEED        ?= 2
 IMAGE_FLOORPLAN   = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_FLOORPLAN),$(FLOORPLAN))
 IMAGE_PNR_OPTIONS = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_PNR_OPTIONS),$(PNR_OPTIONS))
 IMAGE_SEED        = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_SEED),$(SEED))

@@ -39,6 +39,14 @@ ADDED.append(("fan_blocks", 50, 76, 124, 93, ["core.fanbeam."], ["DP16KD"]))
 # spread along the bottom edge from x 29 to 115 and missed proc_clk.
 ADDED.append(("fan_rows", 16, 60, 50, 82, ["core.fanbeam.fan_rows."], None))
 
+# The memory side of the fan-beam crossings stays by the memory unit. Left
+# free, the fan row crossing's read side followed its block RAM and the
+# writer to the bottom middle, and its open flag missed mem_clk on its way
+# to the fan stage.
+ADDED.append(("fan_mem_side", 96, 25, 124, 93, ["core.fanbeam.fan_xing.rd_", "core.fanbeam.fan_gate.",
+                                                "core.fanbeam.gather_request_xing.rd_",
+                                                "core.fanbeam.gather_response_xing.wr_"], None))
+
 # The side values' delay line ends at the scaler, so its last four stages
 # are held by the output units. In the loader's region the placer pulled
 # them up to 15 tiles out of it, towards the scaler.

@@ -289,7 +289,10 @@ inside tile engine 3's region, and an accumulator of engine 3 was pushed
 one tile outside it. The fan-row writer, whose row valid comes from the
 front end through a gate on the mode, has a region beside the front end
 from (16, 60) to (50, 82). Left free, it spread along the bottom edge from
-x 29 to 115. The last four stages of the side values' delay line to the
+x 29 to 115. The memory side of the three fan-beam crossings is held by the memory unit
+(``fan_mem_side``), because the fan row crossing's read side followed its
+block RAM to the bottom middle and missed mem_clk. The last four stages of
+the side values' delay line to the
 scaler are held over the output units (``side_out``), because in the
 loader's region the placer pulled them up to 15 tiles out of it. The
 rebinning unit's logic stays free.

@@ -251,3 +251,13 @@ registered: 6,220 LUTs added against the cap of 5,400, with 19 flops fewer
 than release 1.0 (the engines give back 3,648). The front end counts 624
 added LUTs where it counted 517 on 0b8c1eb, with its source unchanged, and
 the sequencer 938 against 941.
+
+## Count on commit 12c6bf3
+
+`flow/unit_utilization.py` on the upgrade's synthesis of commit 12c6bf3
+(the sequencer's two-cycle area searches, registered `STATUS` and the
+fan-view position from 0), against the same LUT4 base of release 1.0:
+6,206 LUTs added, 70 flops more than release 1.0. The sequencer counts
+924 added LUTs against 938 on eb3256b, although it gained 89 flops for the
+registered match vectors and the status word. Every other unit counts as
+on eb3256b.

@@ -5,8 +5,9 @@ found the cause in the PFU multiplexers of the mapping: mapped to LUT4s
 alone, the upgrade legalises. Runs G to V2 did not route, and runs H to V5
 found why and routed it: the sequencer's shipping region and tile engine 3
 shared the bottom right, and with the sequencer moved and the lanes'
-multiplier stages in the DSP blocks the upgrade routes on every seed, two
-seeds meet every clock, and none passes the release rule yet. This record
+multiplier stages in the DSP blocks the upgrade routes on every seed.
+Runs V6 to V9 then took the limiting paths one by one, and in V9 every
+seed meets every clock and the release rule passes, outside a release run. This record
 keeps the failed runs and what they show.
 
 The netlist of every run below is `flow/synth.sh build fanbeam` of commit
@@ -311,29 +312,193 @@ bottom edge, floorplan regions outlined).
 | mem_clk (125 MHz) | 109.03 | 138.37 | 145.20 (seed 1) |
 | Seeds meeting every clock | 0 of 2 | 0 of 4 | 2 of 4 (floorplan check failed) |
 
+## Runs V6 and V7: block RAM rows, area searches and the fan-row writer
+
+In V5 both seeds that met every clock failed the floorplan check on engine
+3's accumulator `acc[6].ram`, placed at (62, 70), one tile left of its
+region. EBR rows 22, 46 and 70 have 52 sites each and are full in the
+upgrade, and the region of engine 3 takes the 25 sites of rows 46 and 70
+right of x 63. On row 70 engine 3 had 17 blocks beside the memory unit's
+six, two of the loader's tables and one of the rebinning unit's gather
+halves, 26 blocks for 25 sites. The rebinning unit's 14 block RAMs and
+those of its two crossings had no region, and the other V5 seeds put one
+of them on row 70 as well (seed 1 the gather response crossing at (62,
+70), seed 4 the fan row crossing at (64, 70)). Counted by halves of the
+rows, the engines, the filter, the network, the memory unit, the link and
+the loader need 152 of the 156 sites of rows 22, 46 and 70 once the
+fan-beam blocks are elsewhere, with about six spare right of x 63. Row 82
+keeps 13 sites spare.
+
+Run V6 therefore held the fan-beam block RAMs on row 82 (`fan_blocks`,
+(50, 76)-(124, 93), block RAMs only), on the netlist of V5, in two
+variants side by side: V6a with that region alone and V6b with a region
+for the rebinning unit's logic, (34, 52)-(84, 93), beside it. No engine
+block RAM or multiplier left its region on any of the eight seeds, but no
+seed met proc_clk:
+
+| Seed | V6a proc_clk | V6a mem_clk | V6b proc_clk | V6b mem_clk |
+|---|---|---|---|---|
+| 1 | 72.7 | 129.3 | 83.5 | 124.3 |
+| 2 | 89.4 | 112.0 | 84.8 | 137.8 |
+| 3 | 85.3 | 131.6 | 87.6 | 128.9 |
+| 4 | 87.1 | 123.9 | 78.8 | 130.1 |
+
+The limiting proc_clk path of each seed, from `nextpnr.log`:
+
+| Seed | Path | Delay |
+|---|---|---|
+| V6a 1 | the rebinning unit's `fan_mode` through the front end's `fan_row_valid` into the fan-row writer, spread from x 29 to 115 along the bottom edge | 13.76 ns, 12.46 ns routing |
+| V6a 2 | the sequencer's `h_pslot` to `h_area`, the slice-area search of a rebinned row | 11.19 ns, 8.63 ns routing |
+| V6a 3 | the sequencer's `c_row` to `c_area`, the slice-area search of a slice command | 11.71 ns, 8.98 ns routing |
+| V6a 4 | `generation` through the rebinning unit's `lag_far` and `guard_fail` to `row_base` | 11.48 ns, 9.54 ns routing |
+| V6b 1 | the fan-row writer's `list_write` to its `list_position` RAM, x 41 to 115 and back | 11.98 ns, 9.95 ns routing |
+| V6b 2 | `c_row` to `c_area` | 11.79 ns, 9.06 ns routing |
+| V6b 3 | `h_pslot` to `h_area` | 11.41 ns, 8.68 ns routing |
+| V6b 4 | the fan-row writer's `list_write`, as seed 1 | 12.70 ns, 10.59 ns routing |
+
+Two seeds (V6a 4 and V6b 3) also failed the floorplan check on
+`core.backprojector.side_pipe[13]` flops 11 tiles out of the loader's
+region, as in V4. That line is the side values' delay to the scaler, and
+its last stages were pulled towards the scaler.
+
+The slice-area searches limited five of the ten seeds of V5 and V6 that
+missed proc_clk. Each compares the 33 areas' owner and row with a key that
+was registered only in the cycle before and encodes the last match, about
+twelve LUT levels. The upgrade now spreads each search over two cycles
+(`doc/spec/sequencer.rst`): the match vector is registered, and the
+encoding is left to the next cycle. The fan-row writer, free until now,
+gets a region beside the front end, whose `fan_row_valid` reaches it
+combinationally, and the last four stages of the side delay line a region
+over the output units. The rebinning unit's `generation` path was left:
+registering the step in the unit moved its abandon a cycle behind the
+rotation starts that follow a memory reset, and the unit bench failed six
+of its generation cases, two of them hanging, so that change was not kept.
+
+Run V7 had both searches in two cycles (the rebinned row's in `H_PLOOK`,
+the slice command's in `C_IDLE` and `C_LOOK`), the fan-view position
+from 0 (`runs/fanbeam_long_run.md`), the fan-row writer and side delay regions, on four seeds with the
+floorplan alone (V7a) and four with the rebinning unit's logic region of
+V6b as well (V7b). Every seed passed the floorplan check, and the fan-row
+writer, the rebinning unit and the slice command left the critical paths,
+but no seed met proc_clk:
+
+| Seed | V7a proc_clk | V7a mem_clk | V7b proc_clk | V7b mem_clk |
+|---|---|---|---|---|
+| 1 | 82.5 | 121.7 | 84.0 | 114.7 |
+| 2 | 84.1 | 136.1 | 88.1 | 127.7 |
+| 3 | 85.5 | 126.6 | 85.1 | 120.9 |
+| 4 | 82.9 | 136.4 | 86.0 | 109.0 |
+
+Every limiting proc_clk path was in the sequencer, of two kinds. Five
+seeds ended in `h_area` from `fill`, `p_row` or `h_par`: the link row's
+search in `H_LOOK` still took one cycle, and its key passed the multiplexer
+between a link row's and a rebinned row's slot and row (11.1 to 12.1 ns,
+8.8 to 9.2 ns of routing). Three seeds ended in bit 11 of the register read
+data, the free ring count of `STATUS`, a sum over the 16 ring slots
+(11.4 to 12.1 ns, 8.3 to 9.0 ns of routing). The mem_clk misses were the
+flash writer's guard compare from the register crossing (V7a seed 1) and
+the fan row crossing into the memory unit's fan stage (V7b seed 1).
+
+Run V8 therefore takes two cycles in `H_LOOK` as well, with one registered
+match for both header searches, and reads the upgrade's `STATUS` word from
+a register one cycle old. The shipping image's netlist changes with every
+edit of `seq_top.v`, even with the upgrade's logic under `FANBEAM != 0`
+(yosys maps the unchanged logic differently), so the shipping image must be
+closed again on the next release commit. Run S7, the shipping netlist of
+V7, met every clock on seeds 2, 3 and 4 (proc_clk 109.4, 108.6 and
+107.9 MHz, mem_clk 137.6, 137.7 and 132.1 MHz), and seed 1 was stopped
+after 3,013 s of routing with 49,489 arcs left. Run S8, the shipping
+netlist of 12c6bf3, met every clock on seeds 1 and 3 (proc_clk 102.0 and
+105.7 MHz, mem_clk 129.6 and 131.9 MHz; seed 1's mem_clk is 3.7 % above
+its target, below the 5 % aim). Seed 2 sat in strict legalisation with
+its log unchanged for 52 minutes, the static placer's hang of release
+runs 1.0 and 1.1, and was stopped. Seed 4 met every clock as well (proc_clk
+105.1 MHz, mem_clk 129.9 MHz).
+
+Run V8 (commit 12c6bf3's netlist, both variants of V7) met every clock
+on one seed, V8b seed 3: proc_clk 98.3 MHz, mem_clk 128.4 MHz, link_clk
+119.6 MHz, the first upgrade seed above 95 MHz. No other seed of either
+variant met both processing and memory clocks:
+
+| Seed | V8a proc_clk | V8a mem_clk | V8b proc_clk | V8b mem_clk |
+|---|---|---|---|---|
+| 1 | 92.2 | 123.4 | 89.2 | 119.7 |
+| 2 | 89.9 | 136.1 | 94.4 | 113.4 |
+| 3 | 87.7 | 120.7 | 98.3 | 128.4 |
+| 4 | 89.2 | 133.6 | 91.9 | 124.8 |
+
+The sequencer left the critical paths but for one seed (V8a 3, the
+backprojector's busy through `stopped`). The proc_clk misses are now the
+rebinning unit's gather control, reached from `generation` (V8a 2 and 4,
+11.1 and 11.2 ns, 9.3 ns of routing) and from the processing reset (V8b
+1, 5.2 ns of its route from the reset synchronizer at (106, 14)). The
+mem_clk misses are the fan row crossing's read side, which followed its
+block RAM and the writer to the bottom middle (x 53 to 72) and sent its
+open flag 35 columns to the fan stage (V8b 1, 2 and 4), and the shipping
+image's image staging FIFO in the memory unit (V8a 1 and 3, 8.1 to 8.3 ns).
+
+`flow/summary.py --committed 3 --image fanbeam` on V8b's four seeds: seed
+3 meets hold with the 300 ps allowance (59 ps at worst), every crossing
+(5.02 ns at most against 8 ns, the four fan-beam crossings 1.34 to
+1.62 ns), the lane path in its three stages (7.11, 4.00 and 5.61 ns
+against 11.1 ns) and the floorplan check. The placement of that seed is
+`runs/fanbeam_v8b_seed3.png`.
+
+```
+Seed 3: pass
+check_floorplan: 49043 cells checked, 49 outside their region (0 engine block RAMs or multipliers, 0 more than 10 tiles out): PASS
+path  lane_bank            max   7112.0 ps  bound 11111 ps
+path  lane_multiply        max   3995.0 ps  bound 11111 ps
+path  lane_product         max   5609.0 ps  bound 11111 ps
+Release timing: FAIL (committed seed 3 passes, another seed fails)
+Aim: not met (seeds failing: 1 2 4; committed seed below 5 % margin: $glbnet$mem_clk 128.3 MHz)
+```
+
+Run V9 keeps the netlist and holds the memory side of the three fan-beam
+crossings by the memory unit (`fan_mem_side`, (96, 25)-(124, 93)).
+
+Every seed of V9 met every clock, in both variants:
+
+| Seed | V9a proc_clk | V9a mem_clk | V9b proc_clk | V9b mem_clk |
+|---|---|---|---|---|
+| 1 | 90.9 | 133.0 | 94.5 | 135.3 |
+| 2 | 95.7 | 134.8 | 96.3 | 132.7 |
+| 3 | 93.2 | 129.7 | 97.8 | 134.1 |
+| 4 | 96.2 | 131.2 | 90.2 | 130.6 |
+
+V9a, the committed floorplan, passes the floorplan check on all four
+seeds; V9b's seed 1 fails it on one cell 11 tiles out. `flow/summary.py
+--committed 2 --image fanbeam` on V9a's seeds 1 to 3 (seed 4 had not
+finished routing when it ran):
+
+```
+| 2 | 17.0 | 300 | $gbuf$proc_clk | core.backprojector.engines[1].engine.lanes[0].lane.control_hold.bits[0].cell/Q -> ...
+Seed 2: pass
+path  lane_bank            max   6508.0 ps  bound 11111 ps
+path  lane_multiply        max   4037.0 ps  bound 11111 ps
+path  lane_product         max   5301.0 ps  bound 11111 ps
+Release timing: PASS (committed seed 2 passes, another seed passes)
+Aim: met (every seed passes; committed seed 5 % above proc_clk and mem_clk)
+```
+
+Hold is met with the allowance on the three seeds (17 ps at worst), every
+crossing is inside its bound (5.16 ns at most against 8 ns), and the lane
+path's three stages are at most 7.40, 4.04 and 5.77 ns. Seed 2 is now the
+upgrade's committed seed (`FANBEAM_SEED`). Its placement is
+`runs/fanbeam_v9a_seed2.png`. These routes ran outside `make full`
+(`nextpnr-ecp5` with the options of `flow/pnr.sh`), on the netlist that
+`flow/synth.sh` gives for 12c6bf3, so the release run must repeat them
+before a bitstream of the upgrade is packed.
+
 ## Limit and next steps
 
-With the sequencer out of the bottom-right corner the upgrade routes on
-every seed of V3a, V4 and V5, and its crossings, hold and lane paths are
-inside their bounds on the eight seeds measured. After the three attempts
-above (sequencer free, flash region, sequencer region with the rebinning
-unit's idle terms registered), V5's seeds 3 and 4 meet every clock but
-fail the floorplan check on one engine 3 accumulator block RAM one tile
-out, and seeds 1 and 2 miss proc_clk (85.1 and 88.0 MHz). The upgrade
-therefore meets neither the bar nor the aim (seed 4's proc_clk is 4.6 %
-above the target, the aim asks 5 %), and the flow builds no bitstream of
-it. The remaining misses are routing-bound (8.5 to 9.4 ns of routing in
-11.1 ns) or one tile of placement:
-
-* the sequencer's slice-area search (`h_area`, `c_area`), a priority
-  search over the 33 slice areas in one cycle, whose logic the placer
-  spreads along the bottom edge; it needs a pipeline stage in the upgrade;
-* the rebinning unit's gather enables from `generation` and the table
-  checks, whose logic is spread over 30 columns; a region for the unit on
-  its EBR row 82 and a registered `generation` copy are the next fixes;
-* the flash writer's unregistered page read (also listed for the shipping
-  image), which decided seed 4 of V4;
-* engine 3's accumulator block RAMs, which the static placer may put one
-  tile outside the region; the region's left edge at x 63 meets engine 2's
-  at x 62 on EBR row 70, so either the check's rule for accumulators or
-  the regions need a decision, with a reason, before the release run.
+Since V5 each run has removed the paths that limited the one before: the
+accumulator's placement (block RAM rows, V6), the fan-row writer and the
+sequencer's searches (V7), the link row's search and the `STATUS` ring
+count (V8) and the fan row crossing's read side (V9). The release rule is
+met in V9, outside a release run. What is left for the margin is
+routing-bound: the rebinning unit's gather control from `generation` and
+the processing reset, the shipping image's image staging FIFO in the
+memory unit, and the flash writer's page read and guard compare. The next
+step is the release run, `make full` from a clean clone, with both images
+and the flash file.

@@ -245,12 +245,17 @@ The netlist smoke test was not run again on this commit.
 
 ## Found, failed or not run
 
-* `FAN_VIEWS_WRITTEN` reads 7,200 after four rotations of 1,440 fan views, and 1,457 after
-  the smoke case's 17. The sequencer adds 2V at every index pulse before tagging the
-  rotation's rows, so the running position of the first rotation's view 0 is 1,440 and not
-  0 as the specification says, and every ring slot is 288 places on from the specified one. The images
-  are exact either way. The smoke scenario compares the count modulo 2V.
-* Image read and write waits above the specification's bounds, as above.
+* `FAN_VIEWS_WRITTEN` read 7,200 after four rotations of 1,440 fan views, and 1,457 after
+  the smoke case's 17. The sequencer added 2V at every index pulse before tagging the
+  rotation's rows, so the running position of the first rotation's view 0 was 1,440 and not
+  0 as the specification says, and every ring slot was 288 places on from the specified one.
+  The images are exact either way. Commit 12c6bf3 starts the position one rotation below
+  zero, and `fan_stored_rows` on the RTL then reads 17 and compares the count exactly. The
+  full-length runs and the netlist smoke test were not run again on that commit.
+* Image read and write waits above the specification's bounds at the time. The bounds
+  counted each client above once, and now count every access that arrives within the wait
+  (image reads 8,520 and writes 79,507 cycles, `doc/spec/fanbeam.rst`, Timing), so the
+  figures above are inside them.
 * The first budget run at the earlier 18.9 % gave 21.15 %, and a run at 19.44 % (the
   shipping image's share) was stopped at 760 ms once that was seen. Both are listed above.
 * The harness has no link errors, resets or table reloads in fan-beam mode. Those are in

@@ -515,3 +515,21 @@ is.
 Not run on these changes: coverage, the four-state run, the smoke runs,
 the shipping scenarios on the upgrade image (`top-test-fanbeam`) and the
 unit benches. No RTL changed.
+
+## Tables on the RTL of commit 12c6bf3
+
+Commit 12c6bf3 changes the upgrade's sequencer (two-cycle area searches,
+`STATUS` read from a register, the fan-view position from 0). Its RTL was
+run in copies of the tree beside the place-and-route runs:
+
+| Run | Result |
+|---|---|
+| `JOBS=3 tb/top/run.sh BUILD fan` (bench before the merge of `fan_reset_mem_held`) | 16 of 16 |
+| `IMAGE=fanbeam JOBS=2 tb/top/run.sh BUILD ci`, every shipping scenario and the three fan-beam ones on the upgrade | 30 of 30 |
+| `tb/top/run.sh BUILD one:fan_mid_tail:fan_reset_mem_held`, merged bench | pass |
+| `IMAGE=fanbeam tb/top/run.sh BUILD one:fan_full_view:fan_stored_rows`, on an earlier form of the change with the same fan-view position and a one-cycle `H_LOOK` | pass, `FAN_VIEWS_WRITTEN` 17 after 17 fan views, compared exactly |
+
+The first run of `fan_stored_rows` stopped at the table's wall-clock limit
+of 600 s with the machine loaded and passed with `RUN_TIMEOUT=3600`.
+Not run on 12c6bf3: coverage, the four-state run, the smoke runs and the
+full-length runs, which `make full` runs.
