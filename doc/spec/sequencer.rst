@@ -371,6 +371,12 @@ Because rows arrive in view order, every view below ``fan_written`` has all
 its rows written or never will, in which case its rotation has been
 dropped.
 
+Setting ``MODE`` to fan-beam returns both outputs to 0, as a reset does,
+and forgets the rows in flight as a closing memory side does. The running
+fan-view count restarts at zero at the same write, so without this a run
+after a switch from parallel mode would see the last run's positions and
+gather its first windows from the ring before they are written again.
+
 Model checking
 --------------
 

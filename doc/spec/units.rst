@@ -292,7 +292,7 @@ Fan-row writer (``fan_writer``, proc_clk)
 -----------------------------------------
 
 Only in the fan-beam upgrade. It takes the front end's fan rows
-(``row_*``, ``sample_*``), writes the fan row stream into a ``cdc_fifo``
+(``row_*``, ``sample_*``) and ``fan_mode`` from the rebinning unit, writes the fan row stream into a ``cdc_fifo``
 (``fan_valid``, ``fan_ready``, ``fan_data[35:0]``, ``fan_free[9:0]``,
 ``fan_open``), takes the memory side's reports from another (``rep_valid``,
 ``rep_tag[7:0]``, ``rep_open``), and drives ``fan_written[31:0]``,

@@ -6,7 +6,8 @@
 // it, so the correction pipeline never waits. The rows in flight are kept in
 // order, and their write reports move fan_written (every view below it has
 // all its rows in SDRAM) and fan_writing (the newest view with a row taken).
-// The report of a rotation's last row gives last_view_written.
+// The report of a rotation's last row gives last_view_written. Setting
+// fan-beam mode restarts the positions at zero, as a reset does.
 
 `default_nettype none
 
@@ -18,6 +19,7 @@ module fan_writer #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        fan_mode,
 
     input  wire        row_valid,
     output reg         row_ready,
@@ -101,6 +103,15 @@ module fan_writer #(
             open_q <= open_now;
             open_fall <= open_q & ~open_now;
         end
+
+    // mode set
+    reg mode_q;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            mode_q <= 1'b0;
+        else
+            mode_q <= fan_mode;
+    wire mode_rise = fan_mode & ~mode_q;
 
     // ------------------------------------------------------------------
     // rows in flight, oldest first
@@ -256,7 +267,7 @@ module fan_writer #(
                 lost <= 1'b1;
 
             // a closing memory side loses every row in flight
-            if (open_fall) begin
+            if (open_fall | mode_rise) begin
                 epoch <= epoch + 1'b1;
                 list_read <= list_write;
             end else begin
@@ -275,6 +286,16 @@ module fan_writer #(
                 fan_written <= open_position;
             else
                 fan_written <= open_full ? open_position + 1'b1 : open_position;
+
+            // The rebinning unit compares its bases, which restart at zero,
+            // with these positions, so the last run's must not survive.
+            if (mode_rise) begin
+                open_position <= 32'd0;
+                open_full <= 1'b0;
+                fan_writing <= 32'd0;
+                fan_written <= 32'd0;
+                slot_known <= 1'b0;
+            end
         end
 
     always @(posedge clk)

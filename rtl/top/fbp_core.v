@@ -616,7 +616,7 @@ module fbp_core #(
             wire        fan_rd_open;
 
             fan_writer #(.DET_ROWS(DET_ROWS), .CHANNELS(CHANNELS), .RING_VIEWS(RING_VIEWS)) fan_rows (
-                .clk(proc_clk), .rst(proc_rst),
+                .clk(proc_clk), .rst(proc_rst), .fan_mode(fan_mode),
                 .row_valid(fan_row_valid), .row_ready(fan_row_ready), .row_position(fan_row_position),
                 .row_det(fan_row_det), .row_last(fan_row_last), .sample_valid(fan_sample_valid), .sample(fan_sample),
                 .fan_valid(fan_valid), .fan_ready(fan_ready), .fan_data(fan_data),

@@ -89,6 +89,7 @@ module tb_top #(
     localparam MINIMUM_PERIOD = (4010 << FFT_LOG2) / 1024 + 40;
     localparam RING_PAGES = (IMAGE * IMAGE / 2 + 511) / 512;
     localparam FAN_RING_PAGES = FANBEAM ? DET_ROWS * ((CHANNELS + 127) / 128) * RING_VIEWS / 8 : 0;
+    localparam FAN_RING_BASE = 27856;
     localparam POOL_PAGES = 33 * VIEWS + 16 * RING_PAGES + FAN_RING_PAGES + 64;
     // a fan-beam case gives its frame spacing in link_clk cycles, and its
     // FILTER_TIME holds only at that spacing or wider
@@ -168,6 +169,9 @@ module tb_top #(
     reg [31:0] crc_error_frame, missing_frame, repeat_frame, unlock_frame, unlock_words;
     reg        clock_stop;
     reg        link_hold;
+
+    // fan-beam counters, read by several scenarios
+    reg [31:0] fan_dropped, fan_late, fan_views, fan_overwrites, fan_crc;
     wire       link_busy;
     wire [31:0] frames_sent;
 
@@ -2173,6 +2177,20 @@ module tb_top #(
         fall_admit_seen = 1'b0;
     end
 
+    // A rotation's fan view 0 is not written yet when the unit takes the
+    // rotation, so the writer's positions cannot be ahead of its base. A run
+    // after a mode switch would otherwise gather with the last run's.
+    reg [31:0] written_ahead;
+    always @(posedge `TB_TOP.proc_clk)
+        if (!`TB_TOP.proc_rst && `TB_CORE.fanbeam.rebin.gather.rot_start) begin
+            written_ahead = `TB_CORE.fanbeam.fan_written - `TB_CORE.fanbeam.rebin.gather.rot_base;
+            if (!written_ahead[31] && written_ahead != 0) begin
+                $display("tb_top: fan_written %0d, rotation base %0d", `TB_CORE.fanbeam.fan_written,
+                         `TB_CORE.fanbeam.rebin.gather.rot_base);
+                fail("the fan-row writer's position is ahead of a new rotation's base");
+            end
+        end
+
     always @(posedge `TB_TOP.mem_rst) begin
         held_at_reset = seq_held;
         records_at_reset = unit_held;
@@ -2217,7 +2235,6 @@ module tb_top #(
 `endif
 `endif
 
-    reg [31:0] fan_dropped, fan_late, fan_views, fan_overwrites, fan_crc;
 
     task read_fan_counters;
         begin
@@ -2687,6 +2704,18 @@ module tb_top #(
 
     // fan-beam rotation, parallel rotation, fan-beam rotation again, each
     // switch made while stopped and the second without new checks
+    task poison_fan_ring;
+        integer ring_page, ring_word, frame;
+        begin
+            for (ring_page = FAN_RING_BASE; ring_page < FAN_RING_BASE + FAN_RING_PAGES; ring_page = ring_page + 1) begin
+                frame = memory.frame_of_page[ring_page];
+                if (frame != 16'hFFFF)
+                    for (ring_word = 0; ring_word < 512; ring_word = ring_word + 1)
+                        memory.data[frame * 512 + ring_word] = 32'h7FFF_8001;
+            end
+        end
+    endtask
+
     task scenario_fan_mode_switch;
         begin
             if (!FAN_CASE || FAN_FRAMES == FRAMES) begin
@@ -2721,6 +2750,10 @@ module tb_top #(
             reg_read(20'h02035, rebin_status, status);
             if (rebin_status[6:1] != 6'h3F)
                 fail("the good flags were not kept in parallel mode");
+
+            // The second run sends the same fan rows as the first, so the
+            // ring is overwritten with a pattern that no gather may return.
+            poison_fan_ring;
             expect_write(20'h02030, 32'h1);
             memory.first_view = schedule_first_view;
             expect_write(20'h02000, 32'h1);
