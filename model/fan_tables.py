@@ -25,6 +25,11 @@ RUN_ENTRIES = 512
 GATHER_SAMPLES = 2048
 ONE = 1 << fanbeam.WEIGHT_FRAC
 
+# gather access limits, which only the host checks
+ACCESS_WORDS = 512
+ACCESS_RUNS = 16
+HOST_ACCESS = "access"
+
 # TABLE_CHECK values and the good-flag order of REBIN_STATUS
 CHECK_SCHEDULE = 1
 CHECK_RUNS = {"direct": 2, "mirrored": 3}
@@ -632,13 +637,46 @@ class TableState:
         return flags | self.cross << 6 | (self.code & 0xFF) << 8 | (self.entry & 0xFFFF) << 16
 
 
+def access_overrun(runs, ring_views):
+    """First run that takes a gather access past ACCESS_WORDS, or None.
+
+    An access is one request of the rebinning unit, the consecutive runs of
+    one page cut after ACCESS_RUNS. Which runs share a page depends on the
+    slot of the centre view, so every slot of the ring is tried."""
+    if not len(runs):
+        return None
+    slots = (np.arange(ring_views)[:, None] + runs.offset[None, :]) % ring_views
+    pages = runs.word[None, :] // fanbeam.TILE_WORDS * (ring_views // fanbeam.TILE_VIEWS) \
+        + slots // fanbeam.TILE_VIEWS
+    index = np.arange(len(runs))
+
+    # runs from the start of their page, then from the start of their access
+    turn = np.ones(pages.shape, dtype=bool)
+    turn[:, 1:] = pages[:, 1:] != pages[:, :-1]
+    page_start = np.maximum.accumulate(np.where(turn, index, 0), axis=1)
+    opens = (index - page_start) % ACCESS_RUNS == 0
+
+    total = np.cumsum(runs.words)
+    access_start = np.maximum.accumulate(np.where(opens, total - runs.words, 0), axis=1)
+    over = np.flatnonzero((total - access_start > ACCESS_WORDS).any(axis=0))
+    return int(over[0]) if over.size else None
+
+
 def check_tables(tables, **timing):
     """Failures of the loaded tables as [(check, code, entry)], empty when all pass.
 
-    timing passes ring_views, filter_time and late_bound on to TableState."""
+    The device's checks come first. A run list that the host refuses for a
+    long access follows as (its check, HOST_ACCESS, first run past the
+    limit). timing passes ring_views, filter_time and late_bound on to
+    TableState."""
     state = TableState(tables.views, tables.channels, **timing)
     state.load(register_writes(tables))
-    return [result for result in state.check_all() if result[1]]
+    failures = [result for result in state.check_all() if result[1]]
+    for kind in KINDS:
+        run = access_overrun(tables.runs[kind], state.ring_views)
+        if run is not None:
+            failures.append((CHECK_RUNS[kind], HOST_ACCESS, run))
+    return failures
 
 
 def summary(fan, tables):
@@ -667,7 +705,10 @@ def main(argv=None):
     print(summary(fan, tables))
     failures = check_tables(tables)
     for number, code, entry in failures:
-        print(f"TABLE_CHECK {number}: rule {code} fails at entry {entry}")
+        if code == HOST_ACCESS:
+            print(f"{KINDS[number - 2]} run list: run {entry} takes a gather access past {ACCESS_WORDS} words")
+        else:
+            print(f"TABLE_CHECK {number}: rule {code} fails at entry {entry}")
     if args.writes:
         with open(args.writes, "w") as out:
             out.writelines(f"{address:05x} {value:08x}\n" for address, value in register_writes(tables))

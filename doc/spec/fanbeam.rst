@@ -100,6 +100,21 @@ The number of runs in each list is in ``RUN_COUNT_DIRECT`` and
 listed one after the other, because the gather opens a page once for all
 the consecutive runs in it.
 
+The host must also keep every gather access to at most 512 words, which the
+device does not check. An access is one request of the rebinning unit, the
+consecutive runs of the list that fall in one page, cut after 16 runs
+(Rebinning unit, Gather). The memory unit ends an access at 512 words and
+drops the runs after that point, so the rebinning unit would wait for the
+lost words and hang. Which runs share a page depends on the slot of the
+centre view in the ring, so the host's check (``check_tables`` in
+``model/fan_tables.py``) tries every slot from 0 to R - 1 and refuses a
+list in which any access holds more than 512 words. For example, nine runs
+that read the same 64 words of the centre view pass rules 4 to 6 but are
+refused, while 16 runs of 32 words and a 17th of 64 words in the same page
+pass, because the 17th run opens a second access. The generator never lists
+a word of a view twice, so an access of its lists holds at most the 512
+words of one page.
+
 Rebinning arithmetic
 --------------------
 
@@ -534,15 +549,15 @@ A fan-row write is six bursts of 64 words into six pages, 71 cycles each,
 that the words follow each other without a gap, and ends with a burst stop
 and PRECHARGE, so n words in a page cost n + 6 cycles. At s = 120 a
 parallel row takes at most 1,100 words from about 36 pages, 1,316 cycles,
-and at s = 137 about 40 pages, 1,340 cycles. A page's runs can hold up to
-512 words under rule 5, and the memory unit takes them as one access, so
-the longest access of any client is a gather of 518 cycles, which also
-postpones a refresh by up to 4.1 us (``spec/memory.rst``, Fan-beam
-clients). The hardware does not bound the number of pages that a run list
-opens. The host must keep it near 2s/8 + 6, because a list of short runs
-in many pages (512 runs of two words in 512 pages pass rules 4 to 6) makes
-the gather slower than the filter, and the timing rules would no longer
-hold.
+and at s = 137 about 40 pages, 1,340 cycles. The memory unit ends a gather
+access at 512 words, and the host refuses run lists whose accesses would be
+longer (Host tables), so the longest access of any client is a gather of
+518 cycles, which also postpones a refresh by up to 4.1 us
+(``spec/memory.rst``, Fan-beam clients). The hardware does not bound the
+number of pages that a run list opens. The host must keep it near
+2s/8 + 6, because a list of short runs in many pages (512 runs of two
+words in 512 pages pass rules 4 to 6) makes the gather slower than the
+filter, and the timing rules would no longer hold.
 
 .. list-table:: SDRAM traffic (MB/s)
    :header-rows: 1

@@ -311,3 +311,71 @@ def test_timing_rules_at_the_full_geometry():
     assert state.check(ft.CHECK_SCHEDULE) == (0, 0)
     assert state.check(ft.CHECK_CROSS) == (10, 719)
 
+
+
+# host rule: one gather access holds at most 512 words, which the device does not check
+
+def runs_of(*runs):
+    word, words, offset = (np.array(column, dtype=np.int64) for column in zip(*runs))
+    return ft.RunList(word, words, offset)
+
+
+def extended(tables, kind, *runs):
+    old = tables.runs[kind]
+    new = runs_of(*runs)
+    tables.runs[kind] = ft.RunList(np.r_[old.word, new.word], np.r_[old.words, new.words],
+                                   np.r_[old.offset, new.offset])
+
+
+def test_host_refuses_an_access_past_512_words():
+    # eight reads of one tile row of the centre view fill one access exactly
+    tables = ft.generate(scanner("full", 10.0))
+    first = len(tables.runs["direct"])
+    extended(tables, "direct", *[(0, 64, 0)] * 8)
+    assert ft.check_tables(tables) == []
+
+    # one word more passes every rule of the device and would hang it
+    extended(tables, "direct", (0, 1, 0))
+    assert ft.check_tables(tables) == [(ft.CHECK_RUNS["direct"], ft.HOST_ACCESS, first + 8)]
+
+
+def test_host_access_ends_after_16_runs():
+    # 576 words in one page, but the 17th run opens a second access
+    assert ft.access_overrun(runs_of(*[(0, 32, 0)] * 16, (0, 64, 0)), 384) is None
+    assert ft.access_overrun(runs_of(*[(0, 32, 0)] * 15, (0, 64, 0), (0, 64, 0)), 384) == 15
+
+
+def test_host_access_pages_follow_the_centre_slot():
+    # views 0 to 4 share a page only when the centre's slot is 0 to 3 mod 8
+    assert ft.access_overrun(runs_of(*[(0, 52, k // 2) for k in range(10)]), 384) == 9
+
+    # views -6 and 7 are 13 apart, which a 16-view ring folds into one page
+    wrapped = runs_of(*[(0, 52, -6)] * 5, *[(0, 52, 7)] * 5)
+    assert ft.access_overrun(wrapped, 16) == 9
+    assert ft.access_overrun(wrapped, 24) is None
+
+
+def test_host_access_rule_follows_the_gather_requests():
+    fan = scanner("full", 33.75)
+    rng = np.random.default_rng(3)
+    refused = 0
+    for _ in range(40):
+        count = int(rng.integers(8, 24))
+        words = rng.integers(24, 65, count)
+        word = 64 * (rng.random(count) < 0.1) + rng.integers(0, 65 - words)
+        runs = runs_of(*zip(word, words, rng.integers(-3, 4, count)))
+
+        # the first run past the limit at any centre slot, from the model's own page requests
+        expected = None
+        for centre in range(24):
+            total, length, page = 0, 0, None
+            for run, (this_page, _, this_words) in enumerate(fanbeam.gather_accesses(runs, centre, 0, fan, 24)):
+                if this_page != page or length == ft.ACCESS_RUNS:
+                    total, length, page = 0, 0, this_page
+                total, length = total + this_words, length + 1
+                if total > ft.ACCESS_WORDS:
+                    expected = run if expected is None else min(expected, run)
+                    break
+        assert ft.access_overrun(runs, 24) == expected
+        refused += expected is not None
+    assert 0 < refused < 40

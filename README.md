@@ -183,5 +183,5 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Upgrade's full-length runs and netlist smoke test on the current RTL | last run on commit b116a3b (full-length) and 91c7201 (netlist smoke test) | the rebinning unit's registered idle terms (eb3256b) and the sequencer's two-cycle area searches, registered `STATUS` and fan-view position from 0 (12c6bf3) came after; the fan-beam scenarios, the parallel-mode scenarios and `fan_stored_rows` ran on 12c6bf3's RTL, and `make full` runs both again |
 | Upgrade LUT cap (design review U6) | missed: 6,206 LUTs added to release 1.0 against 5,400 on commit 12c6bf3 (6,220 on eb3256b, 6,116 on 0b8c1eb, the front end's count moving by 107 with its source unchanged), both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` | rebinning unit 2,534, memory clients 1,044, sequencer 924, crossings 736, front end 624, flash writer 555, fan-row writer 401; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |
 | Memory unit with `FANBEAM = 1`, timing alone | 158.1, 157.9 and 168.1 MHz on three seeds against about 167 (171.1, 149.8 and 176.8 before the upgrade's register select) | the failing seeds' paths are in the shipping image's row and image write staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 (`runs/fanbeam_area.md`) |
-| Gather accesses longer than 512 words | not refused | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. Host rule, not checked |
+| Gather accesses longer than 512 words | refused by the host's table check (`check_tables` in `model/fan_tables.py`, every slot of the centre view in the ring), not by the device | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. The device has no rule or error code for it, so tables loaded without the host's check are not protected |
 
