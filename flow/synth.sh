@@ -23,7 +23,10 @@ widelut=""
 [ "$image" = fanbeam ] && widelut="-nowidelut"
 # the base of the upgrade's LUT count is mapped the same way
 widelut=${SYNTH_WIDELUT-$widelut}
-echo "$widelut" > "$build/mapping"
+# Stages that share the netlist check this stamp side by side, and one
+# caught the file empty while another rewrote it, so it is replaced whole.
+echo "$widelut" > "$build/mapping.$$"
+mv -f "$build/mapping.$$" "$build/mapping"
 data=$(ls rtl/*/*.hex 2>/dev/null || true)
 if flow/stamp.sh "$build/inputs.sha" $rtl $data rtl/include/*.vh flow/synth.sh "$build/mapping" && [ -f "$build/fbp_top.json" ]; then
     echo "synth: inputs unchanged, keeping $build/fbp_top.json"
