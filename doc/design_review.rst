@@ -141,7 +141,7 @@ that covers it. A row stays open until that test exists and passes.
      - serious
      - The ring limit is derived by stepping the default schedule at the filter's rate (specification, Fan-beam upgrade, Timing): s = 137, 34.25 degrees, for 384 views. Rule 9 of the cross check refuses a wider schedule before ``MODE`` or ``RUN`` is set.
      - top-level fan-beam scenarios at a reduced geometry's widest legal s with the default schedule (no overwrite, every parallel view equal to the model) and at one above it (refused with code 9); the rebinning unit bench. ``tests/model/test_fan_timing.py`` holds the limit of 137 and the code 9 at s = 138, entry 494, and passes.
-     - partly closed: ``fan_normal`` runs the widest legal s of the 24-view ring (s = 7) with no overwrite and every image exact, and ``fan_refused`` and ``fan_reload`` show s = 8 refused with code 9 at entry 20. Open: the rebinning unit bench case
+     - closed: ``fan_normal`` runs the widest legal s of the 24-view ring (s = 7) with no overwrite and every image exact, and ``fan_refused`` and ``fan_reload`` show s = 8 refused with code 9 at entry 20. In the rebinning unit bench, ``r24_f1439`` (``fan_unit_r24`` at the filter time of the ``fan_mid`` cases, 1,439) passes s = 7 and refuses s = 8 with code 9 at entry 20 in its ``checks`` case, and its ``rate`` case runs three rotations at s = 7 with the fan-row writer free at 139 cycles a view, the pairing's rate at that filter time, with no overwrite and every row equal to the model. ``fan_unit_r16`` does the same for the 16-view ring (s = 6 passes, s = 7 is refused with code 9 at entry 0, and ``rate`` runs at 222 cycles a view).
    * - U2
      - s = 40, views 0 to 679 mirrored and 680 to 719 direct. Every view appears once and the windows keep 23 views of ring margin, so a ring-only check passes. The entries become ready one per period from fan view 720, and the last leaves 278.7 periods (129.0 ms) after the last fan view, so rotation r + 2 is refused above 8.6 % stall, against the 21.0 % budget.
      - serious
@@ -159,7 +159,7 @@ that covers it. A row stays open until that test exists and passes.
      - serious
      - A write to a run list clears the good flags of that list, the pair table of its kind, the schedule and the cross check. ``MODE`` and ``RUN`` need all five arrays good and the cross check passed, which checks every pair index against its run list (rule 8) and the schedule's timing (rules 9 and 10) again.
      - the reload sequence at a reduced geometry refused at ``RUN`` and then by the cross check with code 8; a widened run list refused with code 3 or 9; each in the rebinning unit bench and one in the top-level fan-beam scenarios
-     - partly closed: ``fan_reload`` reloads the direct run list of a narrower scanner (refused at ``RUN``, then code 8 from the cross check) and widens both run lists (code 9), with the flags after each reload equal to the model's. The rebinning unit bench has one reload case (a run list reloaded after its pair check). Open: a widened run list in the unit bench
+     - closed: ``fan_reload`` reloads the direct run list of a narrower scanner (refused at ``RUN``, then code 8 from the cross check) and widens both run lists (code 9), with the flags after each reload equal to the model's. In the rebinning unit bench's ``checks`` case a run list is reloaded after its pair check, and over good tables in fan-beam mode the direct run list of a scanner two views narrower is reloaded (code 8 from the cross check), as is each run list of a scanner one view wider with ``FAN_HALF_VIEWS``, refused with code 3 in ``fan_unit_r16`` (entries 0 and 31, outside the rotation's fan views) and with code 9 at entry 22 in ``r24_f1439`` (outside the ring). After each reload ``tables_ready`` is low, so ``RUN`` is refused, a rotation start is ignored, ``MODE`` is refused, and the flags equal the model's.
    * - U5
      - The gather budget took 1,100 words a parallel row, 2,200 samples, more than a 2,048-sample half of the gather RAM, and 17,280 x 1,100 x 4 bytes is 76 MB/s, not 70.
      - minor

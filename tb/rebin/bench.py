@@ -21,6 +21,11 @@ def late_bound(views):
     return 95 * UNIT * 2 * views // 1440
 
 
+def view_period(defines, filter_time):
+    """Shortest fan-view period in cycles at which the unit's pairing, C + 1 cycles a row, is within filter_time."""
+    return -(-UNIT * defines["CASE_DET_ROWS"] * (defines["CASE_CHANNELS"] + 1) // filter_time)
+
+
 class Register:
     """TableState with the register rules around it: stopped and MODE."""
 
@@ -96,9 +101,16 @@ class Script:
         model = self.model
         self.lines.append(f"ready {int(model.state.ready)} {model.mode}")
 
+    def flags(self):
+        self.lines.append(f"read {ft.REBIN_STATUS:05x} {self.model.state.status:08x} 0")
+
     def mode(self, value):
         self.write(ft.MODE, value)
         self.status()
+
+    def start(self):
+        """A rotation start while running, which the unit takes only in fan-beam mode with the tables ready."""
+        self.lines.append(f"start {int(self.model.mode and self.model.state.ready)}")
 
     def refused_while_checking(self, number, address, value):
         """TABLE_CHECK number, then at once a write that must be refused because the check runs."""
@@ -331,6 +343,67 @@ def timing_cases(script, case, tables, views):
         script.mode(1)
 
 
+def run_list_writes(tables, kind):
+    runs = tables.runs[kind]
+    return [(ft.RUN_COUNT[kind], len(runs))] + [
+        (ft.RUNS_BASE[kind] + r, ft.run_word(runs.word[r], runs.words[r], runs.offset[r])) for r in range(len(runs))]
+
+
+def reload_case(script, tables, title, writes, restore):
+    """Good tables checked and in use, then writes, refused at once and by the checks, then restore.
+
+    Returns (code, entry) of each check by its number."""
+    script.title(title)
+    script.load(good_writes(tables))
+    script.check_all()
+    script.mode(1)
+    script.start()
+
+    script.load(writes)
+    script.flags()
+    script.status()
+    script.start()
+    results = dict(zip((2, 3, 4, 5, 1, 7), script.check_all()))
+    script.mode(1)
+    script.flags()
+    script.start()
+
+    script.load(restore)
+    script.check_all()
+    script.status()
+    script.start()
+    script.mode(0)
+    return results
+
+
+def reload_cases(script, case, tables, views):
+    """Design review U4: run lists of another scanner reloaded over good tables.
+
+    The direct list of a scanner two views narrower fetches fewer samples,
+    so its pair table reaches past it (rule 8). A list one view wider comes
+    with FAN_HALF_VIEWS, or rule 4 would refuse it on its own, and reaches
+    further than the schedule's windows (rule 3) or the ring (rule 9)."""
+    half = tables.half_views
+    own = {kind: run_list_writes(tables, kind) for kind in ft.KINDS}
+
+    narrow = ft.generate(fanbeam.scanner(case.geom, (half - 2) * 180.0 / views), case.rule, case.gain)
+    results = reload_case(script, tables, f"U4 direct run list narrowed to s {half - 2}",
+                          run_list_writes(narrow, "direct"), own["direct"])
+    if results[ft.CHECK_CROSS][0] != 8 or any(results[n][0] for n in (2, 3, 4, 5, 1)):
+        raise ValueError(f"{case.name}: the narrowed direct run list is not refused by rule 8")
+
+    wider = ft.generate(fanbeam.scanner(case.geom, (half + 1) * 180.0 / views), case.rule, case.gain)
+    for kind in ft.KINDS:
+        results = reload_case(script, tables, f"U4 {kind} run list widened to s {half + 1}",
+                              [(ft.FAN_HALF_VIEWS, half + 1)] + run_list_writes(wider, kind),
+                              [(ft.FAN_HALF_VIEWS, half)] + own[kind])
+        number = 1 if results[1][0] else ft.CHECK_CROSS
+        code, entry = results[number]
+        if code not in (3, 9) or any(results[n][0] for n in (2, 3, 4, 5)):
+            raise ValueError(f"{case.name}: the widened {kind} run list is not refused by rule 3 or 9")
+        print(f"{case.name}: widened {kind} run list refused by rule {code} at entry {entry} "
+              f"(TABLE_CHECK {number})")
+
 
 def late_case(script, case, views, half):
     """The late schedule of design review U2 scaled down: every view that can be mirrored is, direct ones first."""
@@ -397,6 +470,8 @@ def main(argv=None):
     parser.add_argument("case", help="case folder written by model/fan_vectors.py")
     parser.add_argument("out", help="folder for the bench's files")
     parser.add_argument("--timing", action="store_true", help="add the widest s and s + 1")
+    parser.add_argument("--reloads", action="store_true", help="add run lists of narrower and wider scanners")
+    parser.add_argument("--short", action="store_true", help="leave out the load, rule and clear cases")
     parser.add_argument("--late", type=int, help="only the late schedule, at this s")
     parser.add_argument("--filter-time", type=int, help="FILTER_TIME, the case's CASE_FILTER_TIME by default")
     args = parser.parse_args(argv)
@@ -417,6 +492,7 @@ def main(argv=None):
         "BENCH_KMIN_DIRECT": low_direct, "BENCH_KMAX_DIRECT": high_direct,
         "BENCH_KMIN_MIRRORED": low_mirrored, "BENCH_KMAX_MIRRORED": high_mirrored,
         "BENCH_CLIPS": sum(int(c) for c in clip),
+        "BENCH_VIEW_PERIOD": view_period(defines, args.filter_time),
     }
     (out / "bench.vh").write_text(f"`define CASE_DIR \"{case_dir}/\"\n`define BENCH_DIR \"{out.resolve()}/\"\n"
                                   f"`define CASE_NAME \"{out.name}\"\n"
@@ -429,14 +505,17 @@ def main(argv=None):
         late_case(script, case, views, args.late)
         (out / "checks.txt").write_text("\n".join(script.lines) + "\nend\n")
         return 0
-    script.title("load")
-    script.load(good_writes(tables))
-    script.status()
-    script.check_all()
-    script.mode(1)
-    script.mode(0)
-    bad_table_cases(script, tables, views, defines["CASE_CHANNELS"])
-    clear_cases(script, tables, views)
+    if not args.short:
+        script.title("load")
+        script.load(good_writes(tables))
+        script.status()
+        script.check_all()
+        script.mode(1)
+        script.mode(0)
+        bad_table_cases(script, tables, views, defines["CASE_CHANNELS"])
+        clear_cases(script, tables, views)
+    if args.reloads:
+        reload_cases(script, case, tables, views)
     if args.timing:
         timing_cases(script, case, tables, views)
     (out / "checks.txt").write_text("\n".join(script.lines) + "\nend\n")

@@ -45,8 +45,11 @@ compile() {
 failures=0
 prepare fan_small fan_small && compile fan_small fan_small || failures=$((failures + 1))
 prepare fan_small_sat fan_small_sat && compile fan_small_sat fan_small_sat || failures=$((failures + 1))
-prepare fan_unit_r16 fan_unit_r16 --timing && compile fan_unit_r16 fan_unit_r16 || failures=$((failures + 1))
+prepare fan_unit_r16 fan_unit_r16 --timing --reloads && compile fan_unit_r16 fan_unit_r16 || failures=$((failures + 1))
 prepare fan_unit_r24 fan_unit_r24 && compile fan_unit_r24 fan_unit_r24 || failures=$((failures + 1))
+# the ring and filter time of the fan_mid cases, where the filter's backlog binds rule 9
+prepare r24_f1439 fan_unit_r24 --timing --reloads --short --filter-time 1439 && compile r24_f1439 fan_unit_r24 \
+    || failures=$((failures + 1))
 # the late schedule needs the filter of the full-size figures, 1.385 fan views per parallel view
 prepare late fan_unit_r24 --late 4 --filter-time 1419 && compile late fan_unit_r24 || failures=$((failures + 1))
 if [ $failures -ne 0 ]; then
@@ -54,11 +57,11 @@ if [ $failures -ne 0 ]; then
     exit 1
 fi
 
-runs="fan_small:checks fan_small:run fan_small_sat:run fan_unit_r16:checks fan_unit_r16:run fan_unit_r16:overtake
+runs="fan_small:checks fan_small:run fan_small_sat:run fan_unit_r16:checks fan_unit_r16:run fan_unit_r16:rate fan_unit_r16:overtake
 fan_unit_r16:guard_a fan_unit_r16:guard_b fan_unit_r16:guard_c fan_unit_r16:guard_d fan_unit_r16:drop fan_unit_r16:lag_last fan_unit_r16:lag_next
 fan_unit_r16:reset fan_unit_r16:memory fan_unit_r16:gen_mid fan_unit_r16:gen_mislabel fan_unit_r16:gen_edge
 fan_unit_r16:gen_full fan_unit_r16:gen_emit fan_unit_r16:gen_reset fan_unit_r16:gen_idle fan_unit_r16:gen_waiting
-fan_unit_r24:lag_ring late:checks"
+fan_unit_r24:lag_ring r24_f1439:checks r24_f1439:rate late:checks"
 
 # one simulation: its PASS and FAIL lines, and a FAIL if it ends without its DONE line
 simulate() {
@@ -95,13 +98,13 @@ sort "$build/results.txt"
 failed=$(grep -c "FAIL" "$build/results.txt")
 passed=$(grep -c ": PASS" "$build/results.txt")
 
-# corrupted expectations: one sample, one gather run and one check status
-# must each be reported
+# corrupted expectations: one sample, one gather run, check statuses, a
+# rotation start, the good flags and the writer's period must each be reported
 corrupt() {
-    local name=$1 bench=$2 scenario=$3 file=$4 script=$5
+    local name=$1 bench=$2 scenario=$3 file=$4 script=$5 case=${6:-$2}
     local copy="$build/corrupt_$name"
     rm -rf "$copy" "$copy.case"
-    cp -r "tests/cases/$bench" "$copy.case"
+    cp -r "tests/cases/$case" "$copy.case"
     mkdir -p "$copy"
     cp "$build/$bench"/* "$copy/"
     sed -i "s|^\`define CASE_DIR .*|\`define CASE_DIR \"$copy.case/\"|; s|^\`define BENCH_DIR .*|\`define BENCH_DIR \"$copy/\"|" \
@@ -133,6 +136,23 @@ corrupt gather fan_unit_r16 run gather.txt 'f = lines[500].split(); f[4] = str(i
 corrupt status fan_unit_r16 checks checks.txt \
     'i = [n for n, l in enumerate(lines) if l.startswith("check 2 ")][3]; f = lines[i].split(); f[2] = "%08x" % (int(f[2], 16) ^ 0x100); lines[i] = " ".join(f) + "\n"' \
     || failed=$((failed + 1))
+corrupt widened_window fan_unit_r16 checks checks.txt \
+    't = [n for n, l in enumerate(lines) if l.startswith("title U4_direct_run_list_widened")][0]; i = [n for n, l in enumerate(lines) if n > t and l.startswith("check 1 ") and l.split()[2][4:6] == "03"][0]; f = lines[i].split(); f[2] = "%08x" % (int(f[2], 16) ^ 0xa00); lines[i] = " ".join(f) + "\n"' \
+    || failed=$((failed + 1))
+corrupt widened_ring r24_f1439 checks checks.txt \
+    't = [n for n, l in enumerate(lines) if l.startswith("title U4_direct_run_list_widened")][0]; i = [n for n, l in enumerate(lines) if n > t and l.startswith("check 7 ") and l.split()[2][4:6] == "09"][0]; f = lines[i].split(); f[2] = "%08x" % (int(f[2], 16) + 0x10000); lines[i] = " ".join(f) + "\n"' \
+    fan_unit_r24 || failed=$((failed + 1))
+corrupt narrowed fan_unit_r16 checks checks.txt \
+    't = [n for n, l in enumerate(lines) if l.startswith("title U4_direct_run_list_narrowed")][0]; i = [n for n, l in enumerate(lines) if n > t and l.startswith("check 7 ") and l.split()[2][4:6] == "08"][0]; f = lines[i].split(); f[2] = "%08x" % (int(f[2], 16) ^ 0x40); lines[i] = " ".join(f) + "\n"' \
+    || failed=$((failed + 1))
+corrupt start fan_unit_r16 checks checks.txt 'lines[lines.index("start 0\n")] = "start 1\n"' \
+    || failed=$((failed + 1))
+corrupt flags fan_unit_r16 checks checks.txt \
+    'i = [n for n, l in enumerate(lines) if l.startswith("read 02035 ")][0]; f = lines[i].split(); f[2] = "%08x" % (int(f[2], 16) | 0x4); lines[i] = " ".join(f) + "\n"' \
+    || failed=$((failed + 1))
+corrupt period r24_f1439 rate bench.vh \
+    'i = [n for n, l in enumerate(lines) if "BENCH_VIEW_PERIOD" in l][0]; lines[i] = "`define BENCH_VIEW_PERIOD %d\n" % (int(lines[i].split()[2]) * 15 // 16)' \
+    fan_unit_r24 || failed=$((failed + 1))
 
 echo "rebin: $passed cases passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

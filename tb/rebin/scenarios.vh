@@ -59,6 +59,24 @@
                                      cycle, tables_ready, fan_mode, rdata, a, b);
                             fail("tables_ready or MODE differs from the model");
                         end
+                    end else if (word == "start") begin
+                        // a rotation start while running, then stopped again, which clears the records
+                        n = $fscanf(fd, "%d", value);
+                        @(negedge clk);
+                        stopped = 0;
+                        rot_start = 1;
+                        rot_base = 0;
+                        rot_number = 0;
+                        @(negedge clk);
+                        rot_start = 0;
+                        if ((dut.gather.rec_valid != 2'b00) !== value[0]) begin
+                            $display("ERROR at cycle %0d: rotation start %0s, fan_mode %b, tables_ready %b, model %0s",
+                                     cycle, dut.gather.rec_valid != 2'b00 ? "taken" : "ignored", fan_mode,
+                                     tables_ready, value ? "taken" : "ignored");
+                            fail("rotation start differs from the model");
+                        end
+                        stopped = 1;
+                        @(negedge clk);
                     end else if (word == "busy") begin
                         n = $fscanf(fd, "%d %h %h %h", number, a, value, status);
                         write_reg(TABLE_CHECK, number, 0);
@@ -399,6 +417,37 @@
                 $display("LAST_VIEW_DELAY %0d, bench %0d cycles from last_view_written to the last sample", rdata, value);
                 if (rdata < value || rdata > value + 2)
                     fail("LAST_VIEW_DELAY differs from the bench's count");
+                end_case;
+            end
+
+            // U1: the writer runs free at the shortest fan-view period for
+            // which the pairing, C + 1 cycles a row, is as fast as
+            // FILTER_TIME says, so only the schedule's timing keeps every
+            // window in the ring. The memory side answers faster than the
+            // pairing, as the gather budget has it at full size.
+            "rate": begin
+                $sformat(title, "writer at the filter rate %0s", `CASE_NAME);
+                begin_case(title);
+                // a view begins one cycle after the writer's wait ends
+                view_period = `BENCH_VIEW_PERIOD - 1;
+                out_percent = 100;
+                rsp_delay = 4;
+                rsp_gap_percent = 5;
+                pacing = 0;
+                start_run;
+                for (rot = 0; rot < ROTATIONS; rot = rot + 1)
+                    write_views(rot, 0, FAN_VIEWS - 1);
+                finish_checks(0, 1);
+
+                // a rotation start costs the writer two cycles, and any longer gap is a hold
+                value = 0;
+                for (j = 1; j < begin_count; j = j + 1)
+                    if (begins[j] - begins[j - 1] > value)
+                        value = begins[j] - begins[j - 1];
+                if (value > `BENCH_VIEW_PERIOD + 2)
+                    fail("the writer was held");
+                $display("views begun every %0d cycles, at most %0d, least ring margin %0d views at a first request",
+                         `BENCH_VIEW_PERIOD, value, least_margin);
                 end_case;
             end
 

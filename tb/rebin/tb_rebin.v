@@ -317,6 +317,7 @@ module tb_rebin;
     reg [14:0] access_page = 0;
     reg [3:0]  access_generation = 0;
     integer production_errors = 0;
+    integer least_margin = NEVER;    // guard limit minus fan_writing at a row's first request, in views
 
     localparam QUEUE = 64;
     integer q_page [0:QUEUE-1];
@@ -334,7 +335,7 @@ module tb_rebin;
         gat_req_ready <= !rst && ($random & 32'h7fffffff) % 100 < req_percent;
 
     wire [3:0] req_type = gat_req_data[35:32];
-    integer line, position, rq_rotation, rq_entry;
+    integer line, position, rq_rotation, rq_entry, ring_margin;
     reg     matches;
     always @(posedge clk)
         if (!rst && gat_req_valid && gat_req_ready) begin
@@ -373,6 +374,10 @@ module tb_rebin;
                     rq_entry = row_entry(req_row);
                     if (req_run == 0) begin
                         request_row_start[req_row] = cycle;
+                        ring_margin = FAN_VIEWS * rq_rotation + sched_centre[rq_entry] + kmin(sched_mirrored[rq_entry])
+                                      + RING - 1 - $signed(fan_writing);
+                        if (!dead[rq_rotation] && ring_margin < least_margin)
+                            least_margin = ring_margin;
                         position = FAN_VIEWS * rq_rotation + sched_centre[rq_entry] + kmax(sched_mirrored[rq_entry]);
                         if ($signed(fan_written) <= position) begin
                             production_errors = production_errors + 1;
