@@ -160,13 +160,15 @@ timed-%:
 
 # Place and route settings of each image. The upgrade takes the shipping
 # image's placer options unless FANBEAM_PNR_OPTIONS is set, and has a
-# floorplan and a committed seed of its own (seed 2, the best of run V9,
-# runs/fanbeam_closure.md).
+# floorplan and a committed seed of its own. Seed 3 is committed because on
+# the netlist of commit c7a5ffb seed 2 left one delay-line flop 11 tiles out
+# of its region, and seed 3 met every check with the widest margins
+# (runs/release_2.0.md).
 FLOORPLAN   ?= constraints/floorplan.py
 PNR_OPTIONS ?= --placer static
 FANBEAM_FLOORPLAN   ?= constraints/floorplan_fanbeam.py
 FANBEAM_PNR_OPTIONS ?= $(PNR_OPTIONS)
-FANBEAM_SEED        ?= 2
+FANBEAM_SEED        ?= 3
 IMAGE_FLOORPLAN   = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_FLOORPLAN),$(FLOORPLAN))
 IMAGE_PNR_OPTIONS = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_PNR_OPTIONS),$(PNR_OPTIONS))
 IMAGE_SEED        = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_SEED),$(SEED))

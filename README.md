@@ -70,7 +70,7 @@ images, then runs both route chains beside the simulations, and builds the
 flash file last. It removes both bitstreams before it starts, so the flash
 file is never built from a bitstream of an earlier run. Each timing stage
 reports all four seeds and fails unless the committed seed (1 for the
-shipping image, 2 for the upgrade) and one
+shipping image, 3 for the upgrade) and one
 other meet every clock, hold with the skew allowance, every crossing bound
 of the image, the lane path and the floorplan check, as the specification
 asks; a line below the verdict says whether the aim beyond it (every seed,

@@ -261,3 +261,11 @@ fan-view position from 0), against the same LUT4 base of release 1.0:
 924 added LUTs against 938 on eb3256b, although it gained 89 flops for the
 registered match vectors and the status word. Every other unit counts as
 on eb3256b.
+
+## Count on commit c7a5ffb
+
+`make synth-fan` on commit c7a5ffb, whose fan-row writer restarts its
+positions when fan-beam mode is set: 6,246 LUTs added against the cap of
+5,400, 71 flops more than release 1.0. The fan-row writer counts 444 LUTs
+and 292 flops (401 and 291 on 12c6bf3), the crossings 738 and the front
+end 619. Every other unit counts as on 12c6bf3.

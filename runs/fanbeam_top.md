@@ -510,7 +510,7 @@ or on the one before it, because `scenario_domain_reset` reads
 case and is not affected, and Verilator accepts the order. With that
 declaration moved up in a copy of the bench, Icarus elaborated the bench
 with fan_mid_tail and the new scenario. The bench itself was left as it
-is.
+is then; the declaration is moved up since commit a0d6e1f (next section).
 
 Not run on these changes: coverage, the four-state run, the smoke runs,
 the shipping scenarios on the upgrade image (`top-test-fanbeam`) and the
@@ -533,3 +533,42 @@ The first run of `fan_stored_rows` stopped at the table's wall-clock limit
 of 600 s with the machine loaded and passed with `RUN_TIMEOUT=3600`.
 Not run on 12c6bf3: coverage, the four-state run, the smoke runs and the
 full-length runs, which `make full` runs.
+
+## Mode switch without a reset, commit a0d6e1f
+
+`fan_mode_switch` runs a fan-beam rotation, a parallel one and a fan-beam
+one again, with `MODE` cleared and set while stopped and no reset between.
+The second fan-beam run sends the same fan rows as the first, so a gather
+of the ring's old words would give the same images and the scenario could
+not see it. Probes in a copy of the bench showed what the rebinning unit
+saw at the second run's rotation start:
+
+```
+ROTSTART t=3208422000 written=64 writing=63 base=0 mode=1
+TAKE t=3208522000 pos=0 det=0 written=64
+TAKE t=3215656000 pos=0 det=1 written=0
+```
+
+The running fan-view count restarts at zero when `MODE` is set, but the
+fan-row writer kept the last run's positions, so the unit's first entries
+looked written. Only the first row being taken 9 cycles after the
+rotation start, before the unit had finished the 32 cycles of its ring
+slot division, kept it from gathering the old words.
+
+The writer now returns `fan_written` and `fan_writing` to 0 when fan-beam
+mode is set and forgets the rows in flight, as it does when the memory
+side closes. The bench fails when a new rotation's base is behind
+`fan_written`, and it overwrites the ring in the SDRAM model before the
+second fan-beam run.
+
+| Run | Result |
+|---|---|
+| `tb/top/run.sh BUILD one:fan_mid_mode:fan_mode_switch`, new bench on the writer of 7f86e38 | FAIL, `the fan-row writer's position is ahead of a new rotation's base` |
+| the same, ring overwritten but no position check, on the writer of 7f86e38 | pass (no gather read the overwritten words) |
+| `JOBS=5 tb/top/run.sh BUILD fan`, the fan-beam table on a0d6e1f | 17 of 17 |
+| lint, `make lint` | pass |
+| shipping synthesis of a0d6e1f | the netlist of 7f86e38, byte for byte |
+
+Icarus elaborates the bench with the fan_mid case since this commit, and
+`fan_normal` on fan_mid ran to its end in Icarus (`iverilog -g2005`,
+`vvp`, 2.88 ms simulated) and passed.
