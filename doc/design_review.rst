@@ -153,7 +153,7 @@ that covers it. A row stays open until that test exists and passes.
      - serious
      - A flash writer in both images that refuses to erase or program from ``FLASH_PROTECT`` on, which covers the golden image and the jump sector. Shipping image 1.1 carries it and is closed and proved again. A board with 1.0 gets its first dual-boot layout once over JTAG, and a new primary takes effect at the next power-up.
      - the writer testbench with an SPI flash model (program, erase, read back, refused writes to the protected range, a command cut by a flash reset); the flash file built by ecpmulti from the two release bitstreams and its layout read back, the check seen to fail on a file without the jump sector
-     - partly closed: the writer bench (``tb/flash``) and the top-level ``flash`` scenario pass, and shipping image 1.1 passed its release run (``runs/release_1.1.md``); the flash check is seen to fail on an erased jump sector and swapped images, on test designs in CI. Open: the flash file of the two release bitstreams
+     - closed: the writer bench (``tb/flash``) and the top-level ``flash`` scenario pass, and shipping image 1.1 passed its release run (``runs/release_1.1.md``); the flash check is seen to fail on an erased jump sector and swapped images, on test designs in CI. Release run 2.0 built the flash file from the two release bitstreams and read it back: primary at 0x000100 with next boot 0x400000, golden at 0x400100 with next boot 0, the jump sector at 0xFFFF00 pointing at 0x400000, the IDCODE of both, and both bitstreams equal byte for byte (``runs/release_2.0.md``). The fallback itself is the device's configuration logic and was not exercised on hardware
    * - U4
      - At s = 120 direct run list D fetches about 1,780 samples and pair table D indexes up to 1,779. The host reloads only D for s = 100 (about 1,740 samples), which passes on its own, and indices 1,740 to 1,779 then read samples of another detector row with no error.
      - serious
@@ -171,4 +171,4 @@ that covers it. A row stays open until that test exists and passes.
      - minor
      - The cap covers everything the upgrade image adds to shipping image 1.0, measured on the synthesized netlists of both.
      - the synthesis reports of both images, with the difference by unit in the run record
-     - open: the upgrade adds 6,220 LUTs to release 1.0 with both mapped to LUT4s alone, on commit eb3256b (6,116 on 0b8c1eb), after three passes that are recorded with what limits them (``runs/fanbeam_area.md``)
+     - open: the upgrade adds 6,246 LUTs to release 1.0 with both mapped to LUT4s alone, on commit c7a5ffb, the netlist of release 2.0 (6,220 on eb3256b, 6,116 on 0b8c1eb), after three passes that are recorded with what limits them (``runs/fanbeam_area.md``)

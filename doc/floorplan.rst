@@ -311,3 +311,60 @@ routed delays (design review R7). The upgrade's lanes keep the multiplier's
 input and product stages in the MULT18X18D, so there the path is checked
 in three stages: bank to bank register, difference register to the
 multiplier's input register, and product register to the lane value.
+
+What is left in the device
+==========================
+
+Both images of release 2.0 as placed on their committed seeds (shipping
+image seed 1, upgrade seed 3, ``runs/release_2.0.md``). The packed counts
+of one image are the same on every seed.
+
+.. list-table:: Resources of the LFE5U-85F in release 2.0
+   :header-rows: 1
+
+   * - Resource
+     - Device
+     - Shipping image 1.1
+     - Fan-beam upgrade
+     - Spare in the upgrade
+   * - LUT4 sites (``TRELLIS_COMB``)
+     - 83,640
+     - 59,154 (70.7 %)
+     - 59,752 (71.4 %)
+     - 23,888
+   * - Flops (``TRELLIS_FF``)
+     - 83,640
+     - 63,001 (75.3 %)
+     - 62,413 (74.6 %)
+     - 21,227
+   * - Block RAM (``DP16KD``)
+     - 208
+     - 170 (81.7 %)
+     - 195 (93.8 %)
+     - 13
+   * - Multipliers (``MULT18X18D``)
+     - 156
+     - 108 (69.2 %)
+     - 110 (70.5 %)
+     - 46
+   * - PLLs (``EHXPLLL``)
+     - 4
+     - 2
+     - 2
+     - 2
+   * - Global clock buffers (``DCCA``)
+     - 56
+     - 7
+     - 7
+     - 49
+   * - I/O (``TRELLIS_IO``)
+     - 365
+     - 89
+     - 89
+     - 276
+
+The upgrade packs into about as many LUT sites as the shipping image
+although it adds 6,246 LUTs at synthesis, because it is mapped to LUT4s
+alone and its lanes keep the multiplier stages in the DSP blocks. Block
+RAM is the scarce resource, with 13 blocks spare and rows 22, 46 and 70
+full.

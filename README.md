@@ -8,28 +8,17 @@ view lanes at 90 MHz, and sends the images over gigabit Ethernet, which
 also carries the register bus. The device is an LFE5U-85F, speed grade 8,
 CABGA554. All RTL is Verilog-2005.
 
-This is the shipping image, release 1.1: release 1.0 with a flash writer
-on the register bus, so that the host can write a new primary image into
-the configuration flash over Ethernet. Its release run, `make full` from a
-clean clone of commit b848bf8, passed every stage (`runs/release_1.1.md`).
-Shipping image 1.1 is the golden image of the dual-boot flash.
-
-The fan-beam upgrade, the second flash image, is being built from the same
-tree (`FANBEAM = 1`). Its specification (`doc/spec/fanbeam.rst`), model,
-ring ordering model, the memory unit's two new clients, the rebinning
-unit and the fan-row writer are in, each with a bench written from the
-specification, and the upgrade runs at the top level in three fan-beam
-scenarios. Its full-length runs and its netlist smoke test pass
-(`runs/fanbeam_long_run.md`). In run V9, on the netlist of commit 12c6bf3
-with the floorplan of the commit that records it, every seed of both
-floorplan variants meets every clock, and the committed floorplan's seeds
-pass the floorplan check, with hold, crossings and the lane path checked
-on seeds 1 to 3. The committed seed 2 runs proc_clk at 95.7 MHz and
-mem_clk at 134.8 MHz, 6.3 % and 7.8 % above their targets
-(`runs/fanbeam_closure.md`). The release run of both images, with the
-upgrade's bitstream and the flash file, has not been made, so release 2.0
-is open. The known issues of both images are listed
-under Open.
+Release 2.0 is two images built from this tree: shipping image 1.1, the
+parallel-beam image with a flash writer on the register bus, and the
+fan-beam upgrade (`FANBEAM = 1`), which rebins raw fan-beam rows into
+the parallel rows that the shipping path filters and backprojects. The
+upgrade is the primary image of the dual-boot flash and shipping image
+1.1 the golden image. The release run, `make full` from a clean clone of
+commit bb1f765, passed every stage: both images meet every clock on
+their committed seed and one other, and the flash file of their
+bitstreams was read back and checked (`runs/release_2.0.md`). Commits
+after bb1f765 change documents and run records only. The known issues of
+both images are listed under Open.
 
 ## Layout
 
@@ -60,8 +49,8 @@ the interface (`doc/interface.rst`).
 | `make full-route` | place and route, timing summary and bitstream of the shipping image (`build/pnr`, `build/fbp_top.bit`) |
 | `make full-route-fanbeam` | the same for the fan-beam upgrade (`build/fanbeam/pnr`, `build/fanbeam/fbp_top.bit`); each stage also runs alone as `synth-fanbeam`, `pnr-fanbeam`, `timing-fanbeam` and `bitstream-fanbeam`, or as `make IMAGE=fanbeam pnr` and so on |
 | `make flash-file` | `build/flash.bin` from `build/fbp_top.bit` (golden) and `build/fanbeam/fbp_top.bit` (primary), checked by reading it back; fails if either bitstream is missing |
-| `make long-run-fanbeam` | the three full-length runs on the fan-beam upgrade side by side, about 75 minutes each plus 8 minutes of stimulus |
-| `make smoke-full-fanbeam` | the upgrade netlist at full geometry through one parallel view, about 70 minutes |
+| `make long-run-fanbeam` | the three full-length runs on the fan-beam upgrade side by side, 43 minutes in release run 2.0 |
+| `make smoke-full-fanbeam` | the upgrade netlist at full geometry through one parallel view, 33 minutes in release run 2.0 |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
 `.ci/run` installs what the tests need and runs the stages of `make test`,
@@ -89,30 +78,31 @@ dual-boot flash file and checks it by reading it back
 
 ## Status
 
-Every figure of the shipping image below is from commit b848bf8, the commit
-of release run 1.1 (`runs/release_1.1.md`), unless its run names another
-commit. Commits after it add the fan-beam upgrade's units behind
-`FANBEAM = 1`, their benches, cases and documents, and flow changes. The
-shipping files that they change are proved logically equal at
-`FANBEAM = 0`: the memory unit to release 1.0's (`tb/mem/shipping_equiv.sh`,
-`make mem-equiv`), and the front end, sequencer, network unit, register
-bridge, filter modules, backprojector lane, engine and top, and the top
-levels to release 1.1's (`tb/top/shipping_equiv.sh`, `make top-equiv`; the
-filter's modules take the upgrade's delay-line depths and the
-backprojector's modules its DSP registers as parameters, and are proved at
-the shipping defaults).
+Every figure below is from the release run of commit bb1f765
+(`runs/release_2.0.md`) unless its row names another run. Shipping image
+1.1 was first released at commit b848bf8 (`runs/release_1.1.md`).
+Release 2.0 rebuilds it from the same tree, whose shipping files are
+proved logically equal at `FANBEAM = 0` to release 1.0's memory unit
+(`tb/mem/shipping_equiv.sh`, `make mem-equiv`) and to release 1.1's front
+end, sequencer, network unit, register bridge, filter modules,
+backprojector lane, engine and top, and top levels
+(`tb/top/shipping_equiv.sh`, `make top-equiv`; the filter's modules take
+the upgrade's delay-line depths and the backprojector's modules its DSP
+registers as parameters, and are proved at the shipping defaults). Its
+netlist differs from 1.1's only in how yosys maps it, so it was placed,
+routed and proved again.
 
 ### Met, shipping image 1.1
 
 | Target | Result | Run |
 |---|---|---|
 | Model within 0.1 % RMS of full scale against double precision, ellipse phantoms, full size | worst 0.037 % (uniform disc, 481 pixels); the finned phantom 0.021 %; the kernel cut to 513 taps misses (2.60 %) as it must. Run on an earlier commit; the fixed-point arithmetic is unchanged since (the regenerated cases' images are identical) | `runs/model_accuracy.md` |
-| RTL bit-exact with the model on reduced geometries, all 64 lanes | small, mid, row768 and small_sat bit-exact at the top level, 27 of 27 scenarios; filter and backprojector bit-exact in their unit benches up to full size | `runs/release_1.1.md` (coverage stage), CI |
-| 24 slices per second at 90 MHz, stall within 21.0 % | 24.01 slices/s delivered in the last rotation at 2.66 % stall, and 24.01 slices/s with the stall held at 21.0 % by the simulation-only injector (20.99 % over the run), all 64 images equal to the model in both; the same figures as release 1.0 | `runs/release_1.1.md`, `runs/long_run.md` |
-| Rotation's 16 slices out within 800 ms of its last view | 543.38 ms worst at 2.66 % stall, 668.32 ms at the 21.0 % budget | `runs/release_1.1.md` |
-| No overrun with 33 slice areas, up to the stall budget | 0 over four rotations at 2.66 % and at 21.0 % | `runs/release_1.1.md` |
-| Overrun counted when the stall exceeds what the areas absorb (design review R2) | at 27.97 % (23.81 % is the limit over four rotations, `doc/spec/rates.rst`) rotation 9 is refused and counted, and rotations 7, 8 and 10 complete after it, equal to the model | `runs/release_1.1.md` |
-| SDRAM traffic about 160 MB/s of 350 usable | 119.3 MB/s averaged over the whole full-length run, fill rotation and tail included, and 143.9 MB/s in its steady rotations 8 and 9 (151.8 MB/s derived per rotation, `doc/spec/fanbeam.rst`, Timing); no timing violation in the SDRAM model | `runs/release_1.0.md`, `runs/mem_bandwidth.md` |
+| RTL bit-exact with the model on reduced geometries, all 64 lanes | small, mid, row768 and small_sat bit-exact at the top level, 27 of 27 scenarios; filter and backprojector bit-exact in their unit benches up to full size | `runs/release_2.0.md` (coverage stage), CI |
+| 24 slices per second at 90 MHz, stall within 21.0 % | 24.01 slices/s delivered in the last rotation at 2.66 % stall, and 24.01 slices/s with the stall held at 21.0 % by the simulation-only injector (20.99 % over the run), all 64 images equal to the model in both; the same figures as releases 1.0 and 1.1 | `runs/release_2.0.md`, `runs/long_run.md` |
+| Rotation's 16 slices out within 800 ms of its last view | 543.38 ms worst at 2.66 % stall, 668.32 ms at the 21.0 % budget | `runs/release_2.0.md` |
+| No overrun with 33 slice areas, up to the stall budget | 0 over four rotations at 2.66 % and at 21.0 % | `runs/release_2.0.md` |
+| Overrun counted when the stall exceeds what the areas absorb (design review R2) | at 27.97 % (23.81 % is the limit over four rotations, `doc/spec/rates.rst`) rotation 9 is refused and counted, and rotations 7, 8 and 10 complete after it, equal to the model | `runs/release_2.0.md` |
+| SDRAM traffic about 160 MB/s of 350 usable | 119.3 MB/s averaged over the whole full-length run, fill rotation and tail included, and 143.8 MB/s in its steady rotations 8 and 9 (151.8 MB/s derived per rotation, `doc/spec/fanbeam.rst`, Timing); no timing violation in the SDRAM model | `runs/release_1.0.md`, `runs/release_2.0.md`, `runs/mem_bandwidth.md` |
 | Lost or corrupt link drops the rotation and resumes at the next index pulse without a reset | CRC error, missing and repeated frames, lost lock, forwarded-clock loss and frames paced too close, each in the top-level bench | CI |
 | Each domain's reset alone in mid-traffic, an access in the first cycle after it | link, processing, memory and Ethernet receive resets; R4 and R5 cases; the network bench's receive reset with a full receive crossing | CI |
 | Network receive corner cases | runts and 5- and 6-byte fragments, bad FCS, bare preambles, IHL 0 to 4, IPv4 options, bad sums and fragments, other ports and addresses, a full receive crossing, and a receive reset with the crossing full, each followed by a good request | `tb/net`, CI |
@@ -121,36 +111,40 @@ the shipping defaults).
 | Every port has its pin and I/O standard in the planned bank | 89 port bits, the five flash pins of bank 8 included, checked against the package database | `flow/check_pins.py` in CI |
 | CI plants faults, one in the constraints and one in the flow | 16 rows: 14 caught (M13 to M16 in the gather access and the rebinning unit's checks), 2 drawn on lines whose text occurs twice and listed as ambiguous | `runs/mutants.md` |
 | The stall injector is absent from the netlist | `flow/check_injector.py` on the full netlist, and it rejects a planted one | CI |
-| Testbench covers 90 % of the RTL's lines | 93.7 % of 4,217 lines over the 27 scenarios | `runs/release_1.1.md` |
-| No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_1.1.md` |
-| Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_1.1.md`, `runs/top_tb.md` |
+| Testbench covers 90 % of the RTL's lines | 92.6 % of 5,756 lines of both images over the 31 scenarios of the coverage table | `runs/release_2.0.md` |
+| No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_2.0.md` |
+| Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_2.0.md`, `runs/top_tb.md` |
 | CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.8 minutes on a quiet machine, on commit 6b52d14 in 26.1 minutes while eight place-and-route processes shared the machine, and on commit 2bab4ce in 20.4 minutes while six place-and-route processes shared it (commits after it change documents, run records and the placement picture only); the planted faults (849 s after synthesis on the quiet machine) are the longest chain | `.ci/run` |
-| Every clock and hold on the committed seed and one other, all four reported | seeds 1, 2 and 4 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 100.2 MHz, mem_clk 139.7 MHz, link_clk 125.5 MHz, eth_rx_clk 179.0 MHz, oscillator 118.1 MHz; seed 3 reported as stopped (Open) | `runs/release_1.1.md` |
-| Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.48 ns against 8 ns | `runs/release_1.1.md`, `doc/spec/clocks.rst` |
-| Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 7.04 ns, register to product at most 8.33 ns against 11.1 ns, on the three routed seeds | `runs/release_1.1.md` |
-| Floorplan | regions by the pins and hard blocks in `constraints/floorplan.py`; every routed seed passes its check (31 to 40 cells out) | `doc/floorplan.rst`, `runs/release_1.1.md` |
-| The bitstream packs | `ecppack --compress` on the committed seed in `make full`: 1.77 MB | `runs/release_1.1.md` |
-
+| Every clock and hold on the committed seed and one other, all four reported | seeds 1 and 3 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 102.0 MHz, mem_clk 129.6 MHz, link_clk 113.8 MHz, eth_rx_clk 197.2 MHz, oscillator 123.8 MHz; seed 4 meets every clock and fails the floorplan check, seed 2 stopped (Open) | `runs/release_2.0.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.69 ns against 8 ns | `runs/release_2.0.md`, `doc/spec/clocks.rst` |
+| Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 6.64 ns, register to product at most 8.45 ns against 11.1 ns, on seeds 1 and 3 (8.64 ns on seed 4) | `runs/release_2.0.md` |
+| Floorplan | regions by the pins and hard blocks in `constraints/floorplan.py`; seeds 1 and 3 pass the check (64 and fewer cells out, none more than 10 tiles) | `doc/floorplan.rst`, `runs/release_2.0.md` |
+| The bitstream packs | `ecppack --compress` on the committed seed in `make full`: 1,769,716 bytes | `runs/release_2.0.md` |
 | Flash writer in the shipping image, refusing the golden region and the jump sector (design review U3) | 21 unit-bench cases in three configurations against an SPI flash model with its timing checks (program, erase, read back, refusals at 0x400000 up to 0xFFFFFF with nothing sent to the flash, cuts by a flash reset and a network reset, time-out, first-cycle accesses), 55 planted faults caught; the top-level `flash` scenario beside image traffic | `tb/flash`, CI |
-| Dual-boot flash file checked by reading it back | `flow/flash_image.sh` and `flow/check_flash.py` on two small test designs in CI; the check refuses an erased jump sector, swapped images, a raw primary, a missing input and a file that is not a bitstream; trial on two release bitstreams passed | `runs/flash_file.md`, CI |
+| Dual-boot flash file checked by reading it back | the release file from the two release bitstreams: primary (the upgrade) at 0x000100 with next boot 0x400000, golden (shipping 1.1) at 0x400100, jump sector at 0xFFFF00, IDCODE and both bitstreams checked byte for byte; in CI on two small test designs the check refuses an erased jump sector, swapped images, a raw primary, a missing input and a file that is not a bitstream | `runs/release_2.0.md`, `runs/flash_file.md`, CI |
 
 ### Fan-beam upgrade
 
-What is in, with the run that shows it:
+Every figure is from the release run of bb1f765 unless the row names another run.
 
 | Part | State | Run |
 |---|---|---|
 | Specification | tables, checks and error codes, ring layout, production rule and guard, gather access, rebinning arithmetic, registers; timing derived: s = 137 (34.25 degrees) for the 384-view ring, rules 9 and 10 with a late bound of 95 fan-view periods, waits at 280.9 MB/s, drain stall 9.25 % at worst, SDRAM 187.3 MB per rotation; errors, resets and modes | `doc/spec/fanbeam.rst`, `model/fan_timing.py` |
-| Design review U1 to U6 | rows with case, fix and the test or run that covers each; U2 and U5 closed, U1, U3 and U4 partly closed, U6 open (the LUT cap, Open below) | `doc/design_review.rst` |
-| Model | analytic fan projections, host table generator and checker (rules 1 to 11), bit-exact rebinning, reduced and top-level cases (`fan_small`, `fan_unit_r16`, `fan_unit_r24`, `fan_mid`, `fan_mid_sat`, `fan_mid_wide`, `fan_mid_tail`) | `tests/model`, CI |
+| Design review U1 to U6 | rows with case, fix and the test or run that covers each; U1 to U5 closed, U6 open (the LUT cap, Open below) | `doc/design_review.rst` |
+| Model | analytic fan projections, host table generator and checker (rules 1 to 11, and the host's rule that no gather access exceeds 512 words), bit-exact rebinning, reduced and top-level cases (`fan_small`, `fan_unit_r16`, `fan_unit_r24`, `fan_mid`, `fan_mid_sat`, `fan_mid_wide`, `fan_mid_tail`) | `tests/model`, CI |
 | Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
-| Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation` and `fan_refused` bit-exact against the model beside the 27 shipping scenarios, 30 of 30 | `runs/fanbeam_top.md`, CI |
+| Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation` and `fan_refused` bit-exact against the model in CI; the 17 scenarios of the fan-beam table (errors, resets, reloads, refused loads, the late schedule, the mode switch both ways without a reset) 17 of 17, and every shipping scenario on the upgrade in parallel mode 30 of 30 | `runs/release_2.0.md`, `runs/fanbeam_top.md`, CI |
 | Memory reset with two rotations in the rebinning unit | `fan_reset_mem_held` on `fan_mid_tail`, whose last entry leaves after the next index pulse: the reset lands while the unit holds rotations 7 and 8, with 7's last gather open; both are dropped and counted, the sequencer releases both at the fall, every slot comes free, and rotations 9 and 10 are exact with no overrun. It fails on a copy of the sequencer whose fall keeps the older rotation, which `fan_reset_mem` passes | `runs/fanbeam_top.md`, `make full` (`top-test-fan`) |
-| Rebinning unit | unit bench from the specification, 86 of 86 cases against the model (production, clamps, every check, what a write clears, U4 reload, guard and ring-model cases, rules 9 and 10, a processing reset, and generation steps in a gather, in a request, with one half being filled, with both halves full, while idle, with a rotation waiting and after a processing reset); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
-| Full-length runs at full geometry (design review R3, U2, U5) | four rotations of fan rows at s = 137: 24.00 slices/s at 3.68 % stall, worst latency 549.78 ms, no overrun, 64 of 64 images equal to the model, 242.8 MB/s of SDRAM traffic in the steady state with 664 words gathered per parallel row, each last parallel view out 0.086 ms after its last fan view; at 18.75 % injected 20.98 % stall, 24.00 slices/s, 668.47 ms, no overrun, 64 of 64; at 26.76 % injected rotation 9 refused with the overrun counted and 48 of 48 equal. First run on the RTL of bc2c205, and again with the same figures on commit b116a3b, which has every fix since and the lanes' DSP registers | `runs/fanbeam_long_run.md`, `make long-run-fanbeam` |
+| Rebinning unit | unit bench from the specification, 96 of 96 cases against the model (production, clamps, every check, what a write clears, U4 reloads (widened and narrowed run lists), the U1 boundary with the fan-row writer free at the pairing's rate, guard and ring-model cases, rules 9 and 10, a processing reset, and generation steps in a gather, in a request, with one half being filled, with both halves full, while idle, with a rotation waiting and after a processing reset); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
+| Full-length runs at full geometry (design review R3, U2, U5) | four rotations of fan rows at s = 137: 24.00 slices/s at 3.68 % stall in the steady rotations, worst latency 549.78 ms, no overrun, 64 of 64 images equal to the model, 242.8 MB/s of SDRAM traffic in the steady state (fan-row writes 53.1, gathers 45.9 MB/s) with 664.0 words gathered per parallel row, each last parallel view out 0.086 ms after its last fan view; at 18.75 % injected 20.98 % stall, 24.00 slices/s, 668.47 ms, no overrun, 64 of 64; at 26.76 % injected rotation 9 refused with the overrun counted and 48 of 48 equal | `runs/release_2.0.md`, `runs/fanbeam_long_run.md` |
 | Lanes' multiplier stages in the DSP blocks | the upgrade's 64 lanes keep the multiplier input and product registers in the MULT18X18D (3,648 fabric flops fewer); both lane forms run side by side on random stimulus in the backprojector bench, four planted faults caught; the shipping form proved equal to release 1.1's | `tb/bp/lane.sh`, `make top-equiv`, CI |
-| Smoke test on the upgrade netlist | full geometry with the fan narrowed to s = 8: the table loads and checks, 17 fan views through the ring and the rebinning unit, the first parallel view's 16 stored rows (6,400 words) equal to the model | `runs/fanbeam_long_run.md`, `make smoke-full-fanbeam` |
+| Every clock and hold on the committed seed and one other, all four reported | seeds 1 and 3 meet every clock, hold with the 300 ps allowance (17 ps at worst) and the floorplan check; committed seed 3: proc_clk 101.1 MHz, mem_clk 137.9 MHz, link_clk 115.0 MHz, eth_rx_clk 174.3 MHz, oscillator 122.6 MHz; seed 2 fails the floorplan check, seed 4 misses proc_clk (Open) | `runs/release_2.0.md` |
+| Every crossing, the new ones included, bounded in the routed delays | every pair inside its bound on all four seeds, largest 5.21 ns against 8 ns; the four fan-beam crossings 1.97 ns at most | `runs/release_2.0.md`, `doc/spec/clocks.rst` |
+| Lane path (design review R7) | bank to register 6.95 ns, into the multiplier 4.04 ns, product to lane value 5.37 ns at most on seeds 1 and 3, against 11.1 ns | `runs/release_2.0.md` |
+| Bitstream and dual-boot flash file | `ecppack --compress` on the committed seed: 1,806,740 bytes; the flash file holds it as the primary image, checked by reading it back | `runs/release_2.0.md` |
+| Mode switch without a reset | the fan-row writer restarts its positions when fan-beam mode is set; the bench fails when a new rotation's base is behind the writer (it failed on the writer of 7f86e38) and overwrites the ring before the second run | `runs/fanbeam_top.md` |
+| Smoke test on the upgrade netlist | full geometry with the fan narrowed to s = 8: the table loads and checks, 17 fan views through the ring and the rebinning unit, the first parallel view's 16 stored rows (6,400 words) equal to the model | `runs/release_2.0.md` |
 
 ### Open
 
@@ -159,10 +153,10 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Item | State | Reason |
 |---|---|---|
 | Hold figures | computed from nextpnr's SDF with an assumed 300 ps skew per global clock; 17 ps of slack at worst with it, from a flop to a block RAM address | nextpnr reports no hold and its SDF gives an ideal clock tree; the allowance is not from a data sheet (`doc/spec/clocks.rst`) |
-| Floorplan regions | strong, not absolute | the static placer leaves 69 to 91 cells up to 10 tiles outside their regions, which the check allows |
-| Static placer hang | seen once, reproduced, stopped by the flow | seed 4 of the first release attempt (commit 5abc686) never left strict legalisation, and did the same when run again; nextpnr's search for one cell's site has no bound, and which cell it was is not known. The flow stops a seed whose log has not grown for 30 minutes (`doc/floorplan.rst`) |
+| Floorplan regions | strong, not absolute | in release 2.0 the static placer left 24 to 64 cells of a routed seed outside their regions; the check allows up to 10 tiles, and it failed upgrade seed 2 (one flop 11 tiles out) and shipping seed 4 (one block RAM or multiplier of tile engine 1 out) |
+| Static placer hang | deterministic for a netlist and seed, stopped by the flow | seed 4 of the first release attempt of 1.0 (commit 5abc686), seed 3 of release run 1.1 and seed 2 of the shipping image in release 2.0 (and on the same netlist in run S8) never left strict legalisation; nextpnr's search for one cell's site has no bound, and which cell it was is not known. The flow stops a seed whose log has not grown for 30 minutes (`doc/floorplan.rst`) |
 | EBR kept for the fan-beam upgrade | 39 spare against the 40 planned | trigonometric table (4 EBR), packer (2), filter (28 against 26) and correction (26 against 24) |
-| Per-unit LUT estimates of the unit table | link 3,086 against 2,500, filter 12,864 against 9,500, network 4,762 against 3,500, sequencer 5,928 against 1,500; total 54,309 against 54,300 | the clamp counters added 2,200 LUTs to the sequencer and 1,600 to the filter; the design is not cut or padded to meet unit estimates, and 25,435 packed LUT sites stay free for the upgrade's 5,400 |
+| Per-unit LUT estimates of the unit table | shipping image in release 2.0: link 3,286 against 2,500, filter 12,864 against 9,500, network 4,748 against 3,500, sequencer 5,981 against 1,500; total 55,238 against 54,300, with the flash writer's 628 | the clamp counters added 2,200 LUTs to the sequencer and 1,600 to the filter; the design is not cut or padded to meet unit estimates |
 | I/O timing budgets (LVDS, SDRAM, RGMII) | worked by hand | part and board figures are assumed; the RGMII receive hold margin is 0.1 ns; the top-level SDRAM model applies one board delay (4.2 ns), the unit bench the two corners |
 | DELAYF step, gearing start-up order, IDDRX2F bit order | assumed | no vendor document was available; the bit order must be confirmed on the board |
 | Accuracy target for every input | holds for a bounded input class | 30 fins of 4 x 400 pixels still give 7.4 % (`doc/spec/fixed_point.rst`, Headroom); such slices are now flagged, not corrected. The normal case row768 clamps five scaler pixels of ringing below zero and is flagged, as the model gives |
@@ -172,16 +166,14 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Planted faults M09 and M10 | listed as ambiguous | their anchor text occurs twice in its file, so they cannot be placed; the draw now skips such lines (M13 to M16 were drawn with it), and M12 is caught by lint only |
 | `SAT_ROTATION` after a reset | reads 0 | cannot be told from a real rotation 0 without clamps |
 | Clock monitor reset | the raw reset pin, no synchronizer | harmless by the argument in `doc/spec/clocks.rst`, not tested |
-| Seed 3 of release run 1.1 | hung in strict legalisation three times, stopped by the flow | the same static placer hang as seed 4 of 5abc686, deterministic for the netlist and seed; the bar (committed seed and one other) is met, the aim of every seed is not |
-| mem_clk margin of the shipping image | 129.8 to 141.7 MHz (3.8 % above on seed 2) | the flash writer's page buffer read goes unregistered into its shifter on every seed; a register removes it, left for the next closure because release 1.1 was already cut |
+| Aim of the shipping image (every seed, 5 % above proc_clk and mem_clk on the committed seed) | missed in release 2.0: seed 2 hung, seed 4 fails the floorplan check, committed seed 1 is 3.7 % above mem_clk | the placer hang above, and the mem_clk margin below; the bar (committed seed and one other) is met |
+| mem_clk margin of the shipping image | 129.6 to 131.9 MHz on the routed seeds of release 2.0 (3.7 % above on committed seed 1) | the flash writer's page buffer read goes unregistered into its shifter (`runs/release_1.1.md`); a register removes it, and is left for the next closure of the shipping image, since a change of its RTL reopens 1.1 |
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
 | Fan-beam netlist smoke test | one parallel view at s = 8 only | the netlist runs 3.7 us per second, and at s = 137 the first entry needs 275 fan views, so backprojection and images never run on the upgrade netlist |
-| Fan-beam scenarios at the top level | 3 in CI; 14 more in `make full` (`top-test-fan`), all 16 of the fan-beam table passed on commits f5154ac and b116a3b (the latter before the multiplier's shift inputs were left open, which the DSP model does not read) and again on eb3256b, and all 17 with `fan_reset_mem_held` on commit 345ff4a; every shipping scenario on the upgrade image in parallel mode, 30 of 30 on commit 662b533, in `make full` (`top-test-fanbeam`), not rerun since | the 14 and the parallel-mode runs take about two hours of CPU, beyond CI's aim, so CI keeps the three (`runs/fanbeam_top.md`) |
-| Shipping image on the current commit | not closed as a release since 1.1: on the shipping netlist of commit 12c6bf3 (run S8) seeds 1 and 3 meet every clock (proc_clk 102.0 and 105.7 MHz, mem_clk 129.6 and 131.9 MHz), and seed 2 hung in strict legalisation and was stopped, and seed 4 meets every clock as well (proc_clk 105.1 MHz, mem_clk 129.9 MHz) | every edit of `seq_top.v` changes yosys's mapping of the shipping image, although the units at `FANBEAM = 0` are proved equal to release 1.1's; `make full` closes it again (`runs/fanbeam_closure.md`) |
-| Upgrade image place and route (bar and aim) | met in trial run V9, not yet in a release run: on 12c6bf3's netlist with the committed floorplan all four seeds meet every clock (proc_clk 90.9, 95.7, 93.2 and 96.2 MHz, mem_clk 133.0, 134.8, 129.7 and 131.2 MHz) and pass the floorplan check; hold with the 300 ps allowance (17 ps at worst), every crossing (5.16 ns at most against 8 ns) and the lane path (7.40, 4.04 and 5.77 ns at most against 11.1 ns) checked by `flow/summary.py` on seeds 1 to 3, release timing PASS with committed seed 2 and the aim met on it | the route was run outside `make full`, with nextpnr's own scripts, on the netlist that `flow/synth.sh` gives for 12c6bf3; `make full` from a clean clone must repeat it, and the upgrade's bitstream and the release flash file come from that run (`runs/fanbeam_closure.md`, placement `runs/fanbeam_v9a_seed2.png`) |
-| Dual-boot flash file of the release and release 2.0 | not built | needs the release run, `make full` from a clean clone, which builds the upgrade's bitstream from the committed seed (run V9 met the bar outside it); the fallback itself is the device's configuration logic and was not exercised on hardware; ecpmulti writes the jump sector only with a third image, so the script runs it twice |
-| Upgrade's full-length runs and netlist smoke test on the current RTL | last run on commit b116a3b (full-length) and 91c7201 (netlist smoke test) | the rebinning unit's registered idle terms (eb3256b) and the sequencer's two-cycle area searches, registered `STATUS` and fan-view position from 0 (12c6bf3) came after; the fan-beam scenarios, the parallel-mode scenarios and `fan_stored_rows` ran on 12c6bf3's RTL, and `make full` runs both again |
-| Upgrade LUT cap (design review U6) | missed: 6,206 LUTs added to release 1.0 against 5,400 on commit 12c6bf3 (6,220 on eb3256b, 6,116 on 0b8c1eb, the front end's count moving by 107 with its source unchanged), both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` | rebinning unit 2,534, memory clients 1,044, sequencer 924, crossings 736, front end 624, flash writer 555, fan-row writer 401; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |
+| Fan-beam scenarios at the top level | 3 in CI; the other 14 of the fan-beam table and every shipping scenario on the upgrade in parallel mode run in `make full` (`top-test-fan`, `top-test-fanbeam`), 17 of 17 and 30 of 30 in release 2.0 | they take about two hours of CPU, beyond CI's aim (`runs/fanbeam_top.md`) |
+| Aim of the upgrade image (every seed, 5 % above on the committed seed) | missed in release 2.0: seed 2 meets every clock but leaves one delay-line flop 11 tiles out of its region, seed 4 runs proc_clk at 85.1 MHz; met on the netlist before the fan-row writer's fix (run V9a and the release attempt on 7f86e38, every seed, proc_clk 90.9 to 96.2 MHz) | two attempts on the release netlist are recorded (the V9 floorplan with seed 3 committed, and run V10 with a region for the delay line, which cleared the flop and lost proc_clk on two seeds); the limit is the rebinning unit's gather control fed from `generation` and the processing reset across the device, and the next fix is a registered copy of each by the unit (`runs/fanbeam_closure.md`) |
+| Fallback to the golden image | not exercised on hardware | it is the device's configuration logic; the flash file's layout and both images in it are checked by reading the file back, and no bitstream was loaded into a device. ecpmulti writes the jump sector only with a third image, so the script runs it twice (`doc/spec/flash_file.rst`) |
+| Upgrade LUT cap (design review U6) | missed: 6,246 LUTs added to release 1.0 against 5,400 on commit c7a5ffb, the netlist of release 2.0 (6,206 on 12c6bf3, 6,220 on eb3256b, 6,116 on 0b8c1eb, the front end's count moving by 107 with its source unchanged), both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` | rebinning unit 2,534, memory clients 1,044, sequencer 924, crossings 738, front end 619, flash writer 555, fan-row writer 444; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |
 | Memory unit with `FANBEAM = 1`, timing alone | 158.1, 157.9 and 168.1 MHz on three seeds against about 167 (171.1, 149.8 and 176.8 before the upgrade's register select) | the failing seeds' paths are in the shipping image's row and image write staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 (`runs/fanbeam_area.md`) |
 | Gather accesses longer than 512 words | refused by the host's table check (`check_tables` in `model/fan_tables.py`, every slot of the centre view in the ring), not by the device | a page's runs can repeat and pass rules 4 to 6; the memory side cuts at 512 words and the rebinning unit does not, so such tables would hang the unit. The device has no rule or error code for it, so tables loaded without the host's check are not protected |
 

@@ -502,3 +502,47 @@ the processing reset, the shipping image's image staging FIFO in the
 memory unit, and the flash writer's page read and guard compare. The next
 step is the release run, `make full` from a clean clone, with both images
 and the flash file.
+
+## Release netlist: the committed seed and run V10
+
+The release attempt on commit c7a5ffb (`runs/release_2.0.md`) brought a
+new upgrade netlist, whose fan-row writer restarts its positions at a
+mode set. On it seeds 1 and 3 pass every check, seed 2 meets every clock
+but leaves one flop of the side values' delay line 11 tiles out of the
+loader region, and seed 4 misses proc_clk. On every seed of the two
+release attempts the delay line's stages 7 to 9 were the loader cells
+furthest out, pulled towards stage 10 in `side_out`:
+
+| Stage | Cells out, 8 routes | Furthest |
+|---|---|---|
+| 6 | 1 | 6 tiles |
+| 7 | 4 | 8 tiles |
+| 8 | 11 | 9 tiles |
+| 9 | 38 | 11 tiles |
+
+Run V10 gave stages 6 to 9 a region of their own, `side_path`, over the
+loader's and the output units' regions together, (35, 35) to (100, 93),
+on the same netlist and seeds:
+
+| Seed | proc_clk | mem_clk | Floorplan check |
+|---|---|---|---|
+| 1 | 86.5 MHz | 133.6 MHz | pass, 31 out |
+| 2 | 96.4 MHz | 128.3 MHz | pass, 42 out |
+| 3 | 87.1 MHz | 137.6 MHz | pass, 48 out |
+| 4 | 91.9 MHz | 131.8 MHz | fail, 2 cells more than 10 tiles out |
+
+It cleared the delay line but moved the placement as a whole, and two
+seeds missed proc_clk on the paths named in the limit above:
+
+```
+seed 1  core.sequencer.generation -> core.fanbeam.rebin.gather.lag_far, net core.generation[3] (81,84) -> (59,84)
+seed 3  proc_reset.rst -> core.fanbeam.rebin.gather.lag_far, net proc_rst (100,4) -> (85,89), 4.63 ns routing
+```
+
+V10 is not taken. The upgrade keeps the floorplan of V9 with seed 3
+committed, which meets the release rule on this netlist, and the aim
+(every seed) is missed by seeds 2 and 4. On the netlist before the
+writer's fix the same floorplan met the aim (V9a and the release attempt
+on 7f86e38). The gather control's inputs from `generation` and the
+processing reset are the next fix: a registered copy of each next to the
+rebinning unit's gather state.

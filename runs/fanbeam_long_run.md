@@ -262,3 +262,13 @@ The netlist smoke test was not run again on this commit.
   the top-level scenarios at reduced size.
 * The gather's page count per row is not limited by the hardware. This run used the
   host's own tables, about 40 pages a row.
+
+## Release run 2.0, commit bb1f765
+
+`make full` ran the three full-length runs and the netlist smoke test on
+the release netlist, after the sequencer's changes of 12c6bf3 and the
+fan-row writer's restart at a mode set. Every figure above came out the
+same: 3.68 % stall in the steady rotations, 549.78 ms, 64 of 64; 20.98 %
+at the budget, 668.47 ms, 64 of 64; rotation 9 refused at 26.76 % injected
+with 48 of 48 equal; the smoke test's first parallel view equal to the
+model with `FAN_VIEWS_WRITTEN` 17 (`runs/release_2.0.md`).
