@@ -107,14 +107,14 @@ routed and proved again.
 | Each domain's reset alone in mid-traffic, an access in the first cycle after it | link, processing, memory and Ethernet receive resets; R4 and R5 cases; the network bench's receive reset with a full receive crossing | CI |
 | Network receive corner cases | runts and 5- and 6-byte fragments, bad FCS, bare preambles, IHL 0 to 4, IPv4 options, bad sums and fragments, other ports and addresses, a full receive crossing, and a receive reset with the crossing full, each followed by a good request | `tb/net`, CI |
 | Saturation outside the input class is reported | per-stage clamp counts of the last rotation (`SAT_CORRECTION` to `SAT_SCALER`, `SAT_ROTATION`) and per-slice flags in byte 4 of every image packet, equal to the model on `small_sat`; hand-worked counts in the front-end, filter and scaler benches | CI, `doc/interface/processing.rst` |
-| Protocols model-checked (slice areas, register bridge replay, memory ordering, the fan-view ring's write and gather order) | all pass in rumur, each flags its planted bugs | `make model`, `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
+| Protocols model-checked (slice areas, register bridge replay, memory ordering, the fan-view ring's write and gather order) | all pass in rumur, and each flags its planted bugs (16 runs), on commit 082fd97 | `make model`, `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
 | Every port has its pin and I/O standard in the planned bank | 89 port bits, the five flash pins of bank 8 included, checked against the package database | `flow/check_pins.py` in CI |
 | CI plants faults, one in the constraints and one in the flow | 16 rows: 14 caught (M13 to M16 in the gather access and the rebinning unit's checks), 2 drawn on lines whose text occurs twice and listed as ambiguous | `runs/mutants.md` |
 | The stall injector is absent from the netlist | `flow/check_injector.py` on the full netlist, and it rejects a planted one | CI |
 | Testbench covers 90 % of the RTL's lines | 92.6 % of 5,756 lines of both images over the 31 scenarios of the coverage table | `runs/release_2.0.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_2.0.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_2.0.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 662b533 in 17.8 minutes on a quiet machine, on commit 6b52d14 in 26.1 minutes while eight place-and-route processes shared the machine, and on commit 2bab4ce in 20.4 minutes while six place-and-route processes shared it (commits after it change documents, run records and the placement picture only); the planted faults (849 s after synthesis on the quiet machine) are the longest chain | `.ci/run` |
+| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 082fd97 in 9.4 minutes while the Murphi models ran beside it, and on 7f86e38 in 13.2 minutes beside the release attempt's eight place-and-route processes; on c7a5ffb `pack` failed once because two stages synthesized side by side after one read the mapping stamp while another rewrote it, fixed in 192a69f; later commits change documents and run records only | `.ci/run`, `runs/release_2.0.md` |
 | Every clock and hold on the committed seed and one other, all four reported | seeds 1 and 3 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 102.0 MHz, mem_clk 129.6 MHz, link_clk 113.8 MHz, eth_rx_clk 197.2 MHz, oscillator 123.8 MHz; seed 4 meets every clock and fails the floorplan check, seed 2 stopped (Open) | `runs/release_2.0.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.69 ns against 8 ns | `runs/release_2.0.md`, `doc/spec/clocks.rst` |
 | Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 6.64 ns, register to product at most 8.45 ns against 11.1 ns, on seeds 1 and 3 (8.64 ns on seed 4) | `runs/release_2.0.md` |

@@ -168,8 +168,13 @@ parallel view's 16 rows, 6,400 gathered words, equal to the model. The
 memory unit and the shipping units at `FANBEAM = 0` were proved equal to
 release 1.0's and 1.1's.
 
-Not run in the release target: the Murphi models (`make model`), the
-planted faults and the unit benches, which run in CI.
+The release target does not run the Murphi models, the planted faults or
+the unit benches. The planted faults and unit benches run in CI. The
+Murphi models (`make model`, rumur v2025.02.02 from the distribution) passed on
+commit 082fd97, which has the RTL of bb1f765, outside the release run:
+seven runs of the slice-area, register bridge, memory ordering and ring
+models, and `make -C model/murphi bad`, in which every planted bug was
+reported (16 runs).
 
 ## Earlier attempts
 
@@ -230,3 +235,20 @@ stage with seed 2 committed would have failed, so the run was stopped at
 (commit bb1f765). The netlists of bb1f765 are those of c7a5ffb byte for
 byte. CI on c7a5ffb passed 10 of 11 stages: `pack` failed because two
 stages synthesized side by side (fixed in 192a69f, see the CI note).
+
+## CI
+
+`.ci/run` in clean clones with an empty HOME:
+
+| Commit | Result | Wall time | Beside it |
+|---|---|---|---|
+| 7f86e38 | 11 of 11 | 13.2 min | the first release attempt |
+| c7a5ffb | 10 of 11, `pack` failed | 14.8 min | the second release attempt |
+| 082fd97 (records of this run) | 11 of 11 | 9.4 min | the Murphi models |
+
+On c7a5ffb the `pack` and `pins` stages, started side by side after
+synthesis, both found the synthesis stamp changed and synthesized again,
+and `pack` failed on the stamp's rename. `flow/synth.sh` rewrote its
+mapping file before every check, and a stage hashing it while another
+truncated it saw it empty (a shell loop read it empty 71 times in 2,000).
+The file is now replaced by rename (commit 192a69f).
