@@ -297,6 +297,14 @@ scaler are held over the output units (``side_out``), because in the
 loader's region the placer pulled them up to 15 tiles out of it. The
 rebinning unit's logic stays free.
 
+``constraints/floorplan_fanbeam_gather.py`` adds one region to the
+upgrade's floorplan, (40, 62) to (96, 93), for the rebinning unit's
+gather control, which otherwise stretches along the bottom edge between
+the sequencer and the gather request crossing. On the netlist of release
+2.0 every seed passed with it (run V11, ``runs/fanbeam_closure.md``). It
+came after the release run and is taken only when ``FANBEAM_FLOORPLAN``
+names it.
+
 The upgrade is placed with its own floorplan and the shipping image's
 placer unless given others. ``flow/pnr.sh`` takes the floorplan file as its fifth
 argument and the placer options from ``PNR_OPTIONS``, and make passes

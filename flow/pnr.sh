@@ -17,9 +17,13 @@ fi
 # The options string goes into every seed's stamp, so the shipping image's
 # defaults must keep it byte for byte or its seeds run again.
 options="--85k --package CABGA554 --speed 8 ${PNR_OPTIONS:---placer static} --pre-place $floorplan"
-# the upgrade's floorplan builds on the shipping one
+# the upgrade's floorplans build on the shipping one, and its variants on
+# the upgrade's
 floorplan_inputs=$floorplan
 [ "$floorplan" != constraints/floorplan.py ] && floorplan_inputs="$floorplan constraints/floorplan.py"
+case "$floorplan" in
+    constraints/floorplan_fanbeam_*) floorplan_inputs="$floorplan_inputs constraints/floorplan_fanbeam.py" ;;
+esac
 mkdir -p "$build"
 pids=""
 for seed in $seeds; do

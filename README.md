@@ -17,7 +17,8 @@ upgrade is the primary image of the dual-boot flash and shipping image
 commit bb1f765, passed every stage: both images meet every clock on
 their committed seed and one other, and the flash file of their
 bitstreams was read back and checked (`runs/release_2.0.md`). Commits
-after bb1f765 change documents and run records only. The known issues of
+after bb1f765 change documents and run records, and add a floorplan
+variant of the upgrade that the default flow does not use (run V11). The known issues of
 both images are listed under Open.
 
 ## Layout
@@ -114,7 +115,7 @@ routed and proved again.
 | Testbench covers 90 % of the RTL's lines | 92.6 % of 5,756 lines of both images over the 31 scenarios of the coverage table | `runs/release_2.0.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_2.0.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_2.0.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 082fd97 in 9.4 minutes while the Murphi models ran beside it, and on 7f86e38 in 13.2 minutes beside the release attempt's eight place-and-route processes; on c7a5ffb `pack` failed once because two stages synthesized side by side after one read the mapping stamp while another rewrote it, fixed in 192a69f; later commits change documents and run records only | `.ci/run`, `runs/release_2.0.md` |
+| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 082fd97 in 9.4 minutes while the Murphi models ran beside it, and on 7f86e38 in 13.2 minutes beside the release attempt's eight place-and-route processes; on c7a5ffb `pack` failed once because two stages synthesized side by side after one read the mapping stamp while another rewrote it, fixed in 192a69f; later commits change documents and run records, add the V11 floorplan variant and let `flow/pnr.sh` stamp a variant with the floorplan it builds on | `.ci/run`, `runs/release_2.0.md` |
 | Every clock and hold on the committed seed and one other, all four reported | seeds 1 and 3 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 102.0 MHz, mem_clk 129.6 MHz, link_clk 113.8 MHz, eth_rx_clk 197.2 MHz, oscillator 123.8 MHz; seed 4 meets every clock and fails the floorplan check, seed 2 stopped (Open) | `runs/release_2.0.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.69 ns against 8 ns | `runs/release_2.0.md`, `doc/spec/clocks.rst` |
 | Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 6.64 ns, register to product at most 8.45 ns against 11.1 ns, on seeds 1 and 3 (8.64 ns on seed 4) | `runs/release_2.0.md` |
@@ -171,7 +172,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Fan-beam accuracy, 0.3 % RMS of full scale against double precision from analytic parallel projections | missed: best 0.296 to 3.19 % by phantom at 10 and 34.25 degrees; the same rebinning in double precision is within 0.036 % | the pair approximation on point-sampled sharp edges; four attempts (three pair rules and a kernel that compensates the interpolation) recorded in `runs/fanbeam_accuracy.md` |
 | Fan-beam netlist smoke test | one parallel view at s = 8 only | the netlist runs 3.7 us per second, and at s = 137 the first entry needs 275 fan views, so backprojection and images never run on the upgrade netlist |
 | Fan-beam scenarios at the top level | 3 in CI; the other 14 of the fan-beam table and every shipping scenario on the upgrade in parallel mode run in `make full` (`top-test-fan`, `top-test-fanbeam`), 17 of 17 and 30 of 30 in release 2.0 | they take about two hours of CPU, beyond CI's aim (`runs/fanbeam_top.md`) |
-| Aim of the upgrade image (every seed, 5 % above on the committed seed) | missed in release 2.0: seed 2 meets every clock but leaves one delay-line flop 11 tiles out of its region, seed 4 runs proc_clk at 85.1 MHz; met on the netlist before the fan-row writer's fix (run V9a and the release attempt on 7f86e38, every seed, proc_clk 90.9 to 96.2 MHz) | two attempts on the release netlist are recorded (the V9 floorplan with seed 3 committed, and run V10 with a region for the delay line, which cleared the flop and lost proc_clk on two seeds); the limit is the rebinning unit's gather control fed from `generation` and the processing reset across the device, and the next fix is a registered copy of each by the unit (`runs/fanbeam_closure.md`) |
+| Aim of the upgrade image (every seed, 5 % above on the committed seed) | missed in release 2.0: seed 2 meets every clock but leaves one delay-line flop 11 tiles out of its region, seed 4 runs proc_clk at 85.1 MHz. Best after the release, run V11 on the same netlist: every seed passes every check (proc_clk 92.9 to 95.7 MHz, mem_clk 128.2 to 136.2 MHz), but no seed is 5 % above both clocks (seed 4: 6.4 % and 4.7 %) | three attempts on the release netlist are recorded (the V9 floorplan with seed 3 committed; V10, a region for the side values' delay line; V11, a region for the rebinning unit's gather control, `constraints/floorplan_fanbeam_gather.py`, taken with `FANBEAM_FLOORPLAN` and not used by the release). In V11 mem_clk is limited by the flash writer's page read and register decode, and proc_clk by the packer's valid carry chain (`runs/fanbeam_closure.md`) |
 | Fallback to the golden image | not exercised on hardware | it is the device's configuration logic; the flash file's layout and both images in it are checked by reading the file back, and no bitstream was loaded into a device. ecpmulti writes the jump sector only with a third image, so the script runs it twice (`doc/spec/flash_file.rst`) |
 | Upgrade LUT cap (design review U6) | missed: 6,246 LUTs added to release 1.0 against 5,400 on commit c7a5ffb, the netlist of release 2.0 (6,206 on 12c6bf3, 6,220 on eb3256b, 6,116 on 0b8c1eb, the front end's count moving by 107 with its source unchanged), both mapped to LUT4s alone as the upgrade now is (6,996 with the PFU multiplexers of the shipping mapping), `make synth-fan` | rebinning unit 2,534, memory clients 1,044, sequencer 924, crossings 738, front end 619, flash writer 555, fan-row writer 444; the filter's delay lines in LUT RAM and EBR give back 624. Three passes are recorded (`runs/fanbeam_area.md`): the sequencer's last-view pulse and clamp sums, the memory unit's register select and one rebinning clamp adder, and the LUT4 mapping with the filter's lines. Changes that made the rebinning unit's logic smaller mapped 88 to 234 LUTs larger, and slot numbers in place of the rotation compares would let a stale report match a new rotation |
 | Memory unit with `FANBEAM = 1`, timing alone | 158.1, 157.9 and 168.1 MHz on three seeds against about 167 (171.1, 149.8 and 176.8 before the upgrade's register select) | the failing seeds' paths are in the shipping image's row and image write staging, left unchanged to keep `FANBEAM = 0` equal to release 1.0 (`runs/fanbeam_area.md`) |

@@ -522,7 +522,8 @@ furthest out, pulled towards stage 10 in `side_out`:
 
 Run V10 gave stages 6 to 9 a region of their own, `side_path`, over the
 loader's and the output units' regions together, (35, 35) to (100, 93),
-on the same netlist and seeds:
+on the same netlist and seeds (`constraints/floorplan_fanbeam_sidepath.py`,
+taken with `FANBEAM_FLOORPLAN`):
 
 | Seed | proc_clk | mem_clk | Floorplan check |
 |---|---|---|---|
@@ -546,3 +547,60 @@ writer's fix the same floorplan met the aim (V9a and the release attempt
 on 7f86e38). The gather control's inputs from `generation` and the
 processing reset are the next fix: a registered copy of each next to the
 rebinning unit's gather state.
+
+## Run V11: a region for the gather control
+
+The third attempt on the release netlist holds the rebinning unit's gather
+control (`core.fanbeam.rebin.gather.`, 994 LUTs and 867 flops, no block
+RAM) in a region from (40, 62) to (96, 93), between the sequencer that
+sends it `generation` and the gather request crossing. In release run
+2.0 it stretched along the bottom edge from x 34 to 118 (10th to 90th
+percentile of its cells on seeds 3 and 4), and its paths from
+`generation` limited proc_clk on seeds 1 and 4. The region is in
+`constraints/floorplan_fanbeam_gather.py`, which adds it to the upgrade's
+floorplan and is taken with `FANBEAM_FLOORPLAN`; the default stays the
+floorplan of the release. Same netlist (c7a5ffb), same seeds, `flow/pnr.sh`:
+
+| Seed | proc_clk | mem_clk | link_clk | rgmii_rxc | clk_25m | Hold with allowance | Floorplan check |
+|---|---|---|---|---|---|---|---|
+| 1 | 93.6 | 136.2 | 124.1 | 198.6 | 125.9 | 59 ps | pass, 27 out |
+| 2 | 92.9 | 133.3 | 119.2 | 161.3 | 128.2 | 17 ps | pass, 44 out |
+| 3 | 94.9 | 128.2 | 124.9 | 202.2 | 113.6 | 17 ps | pass, 16 out |
+| 4 | 95.7 | 130.9 | 125.0 | 190.1 | 110.5 | 17 ps | pass, 25 out |
+
+`flow/summary.py --committed 4 --image fanbeam`:
+
+```
+Seed 1: pass
+Seed 2: pass
+Seed 3: pass
+Seed 4: pass
+Release timing: PASS (committed seed 4 passes, another seed passes)
+Aim: not met (every seed passes; committed seed below 5 % margin: $glbnet$mem_clk 130.9 MHz)
+```
+
+Every seed meets every clock, hold with the allowance, every crossing
+(5.25 ns at most) and the lane path (6.72, 3.83 and 5.79 ns at most), and
+passes the floorplan check, so the first half of the aim holds. No seed
+is 5 % above both clocks: seed 4 is 6.4 % above proc_clk and 4.7 % above
+mem_clk, seed 3 5.4 % and 2.6 %. The gather control left the critical
+paths. What limits them now:
+
+```
+seed 1 proc_clk  core.sequencer.end_last -> core.sequencer.rep_current
+seed 2 proc_clk  core.backprojector.packer.img_valid carry chain
+seed 3 proc_clk  core.backprojector.packer.img_valid carry chain
+seed 4 proc_clk  core.backprojector.packer.img_valid carry chain
+seed 1 mem_clk   core.flash.page (block RAM read) -> core.flash.reg_rdata
+seed 2 mem_clk   core.flash.page (block RAM read) -> core.flash.reg_rdata
+seed 3 mem_clk   core.fanbeam.fan_xing.rd_pending -> core.fanbeam.fan_xing.rd_open
+seed 4 mem_clk   core.flash_reg_xing.s_addr -> core.flash.reg_we
+```
+
+Three attempts on the release netlist are now recorded (the V9 floorplan,
+V10 and V11). V11 is the best: every seed passes, and the 5 % margin is
+missed on mem_clk by the flash writer's page read and register decode,
+the shipping image's limit as well. It was run after the release run and
+was not taken into release 2.0, whose bitstream comes from the V9
+floorplan with seed 3 committed. The next closure of the upgrade should
+take V11's region and register the flash writer's page read.
