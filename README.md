@@ -115,7 +115,7 @@ routed and proved again.
 | Testbench covers 90 % of the RTL's lines | 92.6 % of 5,756 lines of both images over the 31 scenarios of the coverage table | `runs/release_2.0.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_2.0.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_2.0.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 082fd97 in 9.4 minutes while the Murphi models ran beside it, and on 7f86e38 in 13.2 minutes beside the release attempt's eight place-and-route processes; on c7a5ffb `pack` failed once because two stages synthesized side by side after one read the mapping stamp while another rewrote it, fixed in 192a69f; later commits change documents and run records, add the V11 floorplan variant and let `flow/pnr.sh` stamp a variant with the floorplan it builds on | `.ci/run`, `runs/release_2.0.md` |
+| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 817c8de in 10.5 minutes on a quiet machine, on 082fd97 in 9.4 minutes while the Murphi models ran beside it, and on 7f86e38 in 13.2 minutes beside a release attempt's eight place-and-route processes; on c7a5ffb `pack` failed once because two stages synthesized side by side after one read the mapping stamp while another rewrote it, fixed in 192a69f; later commits change documents, run records and a placement picture only | `.ci/run`, `runs/release_2.0.md` |
 | Every clock and hold on the committed seed and one other, all four reported | seeds 1 and 3 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 1: proc_clk 102.0 MHz, mem_clk 129.6 MHz, link_clk 113.8 MHz, eth_rx_clk 197.2 MHz, oscillator 123.8 MHz; seed 4 meets every clock and fails the floorplan check, seed 2 stopped (Open) | `runs/release_2.0.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the three routed seeds, largest 4.69 ns against 8 ns | `runs/release_2.0.md`, `doc/spec/clocks.rst` |
 | Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 6.64 ns, register to product at most 8.45 ns against 11.1 ns, on seeds 1 and 3 (8.64 ns on seed 4) | `runs/release_2.0.md` |

@@ -597,6 +597,8 @@ seed 3 mem_clk   core.fanbeam.fan_xing.rd_pending -> core.fanbeam.fan_xing.rd_op
 seed 4 mem_clk   core.flash_reg_xing.s_addr -> core.flash.reg_we
 ```
 
+The placement of seed 4 is `runs/fanbeam_v11_seed4.png`.
+
 Three attempts on the release netlist are now recorded (the V9 floorplan,
 V10 and V11). V11 is the best: every seed passes, and the 5 % margin is
 missed on mem_clk by the flash writer's page read and register decode,

@@ -245,6 +245,7 @@ stages synthesized side by side (fixed in 192a69f, see the CI note).
 | 7f86e38 | 11 of 11 | 13.2 min | the first release attempt |
 | c7a5ffb | 10 of 11, `pack` failed | 14.8 min | the second release attempt |
 | 082fd97 (records of this run) | 11 of 11 | 9.4 min | the Murphi models |
+| 817c8de (floorplan variants of runs V10 and V11) | 11 of 11 | 10.5 min | nothing |
 
 On c7a5ffb the `pack` and `pins` stages, started side by side after
 synthesis, both found the synthesis stamp changed and synthesized again,
