@@ -97,7 +97,9 @@ Image packets
 -------------
 
 Each image row leaves as one UDP packet from port 16967 to ``HOST_IP`` and
-``HOST_PORT``, with ``HOST_MAC`` as the destination MAC address.
+``HOST_PORT``, with ``HOST_MAC`` as the destination MAC address. The three
+are sampled together when an image starts, so a whole image goes to one
+destination and a change takes effect from the next image.
 
 .. list-table:: Image packet payload
    :header-rows: 1

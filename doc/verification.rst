@@ -262,6 +262,41 @@ with the phase the board will have.
        must be executed, and a true repeat of it must be answered but not
        executed.
      - S3
+   * - ``error_status``, ``fan_error_status``
+     - small, fan_mid
+     - Every error cause of the status table. With memory initialised and
+       the link locked, writes to every memory register and reads of the
+       memory block's holes (0x0300B and up in the shipping image, 0x03010
+       and up in the upgrade) must answer 0x0003_0000, and a block read
+       over the first hole must stop there with the later words zero. The
+       same holds for writes to every read-only link register and for reads
+       and writes of the link block's holes, after which ``TRAINING_WORD``
+       and the lock are unchanged. Holes in the processing, receive, flash
+       and network blocks and in no block answer 0x0003_0000, and a hole of
+       the memory or link domain hit during its reset pulse answers
+       0x0001_0000.
+     -
+   * - ``reset_pairs``
+     - small
+     - Six pairs of ``RESET`` writes to two domains (processing then flash,
+       link then memory, memory then processing, memory then link,
+       processing then link, link then processing), the second 0 to 3 us
+       after the first one's response. Each domain must be in reset before
+       its own response reaches the host, ``RESET_STATUS`` must show it
+       from the first poll until the domain is back, and no domain may get
+       a second or late pulse. A flash page read after the flash domain is
+       back must complete, a processing write must hold, and memory and
+       link reads must answer.
+     -
+   * - ``image_port_zero``, ``image_port_moved``, ``image_address_moved``
+     - small
+     - ``HOST_PORT`` written to 0 or to another port, or ``HOST_IP`` and
+       then ``HOST_MAC_LO`` written, once the first packet of an image has
+       reached the host. The image in flight must arrive whole, exact and
+       at the destination set when it started. The next image must go
+       wholly to the new destination, or be skipped and counted in
+       ``IMAGES_SKIPPED`` when ``HOST_PORT`` is 0.
+     -
    * - ``link_pacing``
      - mid
      - Frames 4 to 27 of rotation 1 sent 16 training words apart, far
@@ -539,7 +574,7 @@ What is not covered
   output delays. The I/O timing budget covers them.
 * The R2 stall-injector run and the four-rotation full-length run need the
   full case and are not part of ``ci``.
-* No scenario starts an MDIO transfer, reads the memory block's registers
+* No scenario starts an MDIO transfer, reads the memory block's counters
   or the link block's lane registers, or resets the memory domain during an
   image read. These are the largest gaps in the line coverage apart from
   constant functions, which Verilator counts as lines but never runs.

@@ -27,7 +27,7 @@ of a block that is not listed answers "address not mapped".
      - ``RESET``
      - WO
      -
-     - [0] link, [1] processing, [2] memory, [3] Ethernet receive, [4] flash. A set bit starts a 1,024-cycle mem_clk pulse (8.2 us) on that domain's reset request when the transmitter takes this request's response frame. Reads give zero.
+     - [0] link, [1] processing, [2] memory, [3] Ethernet receive, [4] flash. A set bit starts a 1,024-cycle mem_clk pulse (8.2 us) on that domain's reset request when the transmitter takes this request's response frame, whatever other domains' pulses run, and from its start again if that domain's own pulse runs. Reads give zero.
    * - 0x00003
      - ``RESET_STATUS``
      - RO
@@ -67,7 +67,7 @@ of a block that is not listed answers "address not mapped".
      - ``HOST_PORT``
      - RW
      - 0
-     - [15:0] image destination UDP port. Images are sent only while it is nonzero, and it is sampled when an image starts.
+     - [15:0] image destination UDP port. Images are sent only while it is nonzero, and it is sampled with ``HOST_MAC`` and ``HOST_IP`` when an image starts (Image packets).
    * - 0x0000C
      - ``MDIO_CONTROL``
      - RW

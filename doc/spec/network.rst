@@ -194,8 +194,11 @@ that pixel x = 2i leaves first, big-endian.
 The slot is released (``img_release_valid`` with the slot, one cycle) as
 soon as its last row is in the buffer, which can be up to two packets
 before the image has left. The image sequence number counts every image
-whose rows were all sent. If ``HOST_PORT`` is zero or memory is not ready
-when an image comes up, the slot is released at once and nothing is sent.
+whose rows were all sent. When an image comes up, the sender samples
+``HOST_MAC``, ``HOST_IP`` and ``HOST_PORT`` and sends each of its packets to
+that destination, so a host that moves during an image gets the next one.
+If ``HOST_PORT`` is zero or memory is not ready when an image comes up,
+the slot is released at once and nothing is sent.
 If memory stops being ready while rows are still to be read (a memory
 reset loses the read in flight), the sender releases the slot, finishes any
 packet it has already asked for and drops the rest of the image. The
@@ -221,9 +224,12 @@ Resets
      - accesses to their blocks fail with status 0x0001_nnnn while they are down
 
 A ``RESET`` write only marks the domains. Their reset requests
-(``rst_req[4:0]``) go high together for 1,024 mem_clk cycles (8.2 us) when the
+(``rst_req[4:0]``) go high for 1,024 mem_clk cycles (8.2 us) when the
 transmitter grants the response frame of that request, so the response is
-already being sent before any domain goes down. A repeat of the request
+already being sent before any domain goes down. Each domain has its own
+pulse counter, so a domain's pulse starts at its own request's response
+even while another domain's pulse runs, and a second request for a domain
+whose pulse runs starts its 1,024 cycles again. A repeat of the request
 re-sends the saved response and never starts a second pulse. Because the
 replay state is in the network domain, no register-driven reset can clear
 it. ``RESET_STATUS`` shows the pulse itself and the domains' own reset
@@ -396,7 +402,9 @@ image packets). It covers:
   sequence number with a new session is run);
 * every status: a failing word in the middle of a request with zero data
   after it, a unit's unmapped address, an address in no block, a refused
-  table write, a domain in reset, and three kinds of malformed request;
+  table write, a domain in reset, and three kinds of malformed request,
+  with a far error answer's ``reg_rdata`` of 3, 2, 1, 0 and wider values
+  taken by its bits 1..0;
 * a frame with a bad FCS (dropped and counted in ``RX_FCS_ERRORS``), one
   with a bad IPv4 header sum (counted in ``FRAMES_IGNORED``), and one with
   RX_ER and one of 1,534 bytes (both counted in ``RX_DROPPED``);
@@ -406,10 +414,21 @@ image packets). It covers:
   with register traffic in between, an image skipped with ``HOST_PORT``
   zero, and an image cut short by memory going down, with each slot
   released exactly once and only after all of its rows were read;
+* the image destination written while an image is in flight (``HOST_PORT``
+  zero, another port, and a new ``HOST_IP`` and ``HOST_MAC_LO``), every
+  packet of that image going to the destination it started with and the
+  next image to the new one or skipped;
 * a memory ``RESET`` whose response frame is dropped by the host and whose
   request is then resent, with exactly one 1,024-cycle pulse that starts while
   the response is in the transmitter, the saved response, and a memory
   block access failing with 0x0001_0000 while the domain is down;
+* ``RESET`` writes for two domains, the second while the first one's pulse
+  runs (processing then flash, link then memory, memory then processing),
+  each pulse starting as its own response leaves and lasting 1,024 cycles,
+  ``RESET_STATUS`` showing each domain until it is back, and a repeat of
+  the second request starting nothing; and a second flash ``RESET`` 4 us
+  into that domain's own pulse, which runs on without a gap for 1,024
+  cycles from its own response;
 * an Ethernet receive reset requested by register and followed by traffic,
   with the receive counters cleared;
 * an Ethernet receive reset in the middle of a write request (no response,

@@ -146,6 +146,7 @@ module link_rx #(
     wire       lane_status = offset >= 8'h10 && offset <= 8'h14;
     wire       lane_override = offset >= 8'h18 && offset <= 8'h1C;
     wire [2:0] lane_index = offset[2:0];
+    wire       read_only = offset == 8'h00 || offset >= 8'h02 && offset <= 8'h08 || lane_status;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -159,15 +160,16 @@ module link_rx #(
             reg_ack <= reg_stb;
             reg_err <= 1'b0;
             retrain <= 1'b0;
+            // with reg_err, reg_rdata[1:0] = 3 tells the bridge the address is not mapped
             if (reg_stb) begin
                 reg_rdata <= 32'd0;
-                if (!in_block)
-                    reg_err <= 1'b1;
-                else if (lane_status) begin
-                    if (reg_we) reg_err <= 1'b1;
+                if (!in_block || reg_we && read_only) begin
+                    reg_err   <= 1'b1;
+                    reg_rdata <= 32'd3;
+                end else if (lane_status)
                     reg_rdata <= {12'd0, lane_offset[4 * lane_index +: 4], lane_eye[8 * lane_index +: 8],
                                   1'b0, lane_tap[7 * lane_index +: 7]};
-                end else if (lane_override) begin
+                else if (lane_override) begin
                     if (reg_we) begin
                         override_enable[lane_index]        <= reg_wdata[31];
                         override_tap[7 * lane_index +: 7]  <= reg_wdata[6:0];
@@ -175,19 +177,19 @@ module link_rx #(
                     reg_rdata <= {override_enable[lane_index], 24'd0, override_tap[7 * lane_index +: 7]};
                 end else
                     case (offset)
-                        8'h00: begin
-                            if (reg_we) reg_err <= 1'b1;
-                            reg_rdata <= {29'd0, in_frame, training, locked};
-                        end
+                        8'h00: reg_rdata <= {29'd0, in_frame, training, locked};
                         8'h01: if (reg_we) retrain <= reg_wdata[0];
-                        8'h02: if (reg_we) reg_err <= 1'b1; else reg_rdata <= frames;
-                        8'h03: if (reg_we) reg_err <= 1'b1; else reg_rdata <= crc_errors;
-                        8'h04: if (reg_we) reg_err <= 1'b1; else reg_rdata <= length_errors;
-                        8'h05: if (reg_we) reg_err <= 1'b1; else reg_rdata <= lock_losses;
-                        8'h06: if (reg_we) reg_err <= 1'b1; else reg_rdata <= dropped;
-                        8'h07: if (reg_we) reg_err <= 1'b1; else reg_rdata <= {16'd0, clock_losses};
-                        8'h08: if (reg_we) reg_err <= 1'b1; else reg_rdata <= {16'd0, TRAINING};
-                        default: reg_err <= 1'b1;
+                        8'h02: reg_rdata <= frames;
+                        8'h03: reg_rdata <= crc_errors;
+                        8'h04: reg_rdata <= length_errors;
+                        8'h05: reg_rdata <= lock_losses;
+                        8'h06: reg_rdata <= dropped;
+                        8'h07: reg_rdata <= {16'd0, clock_losses};
+                        8'h08: reg_rdata <= {16'd0, TRAINING};
+                        default: begin
+                            reg_err   <= 1'b1;
+                            reg_rdata <= 32'd3;
+                        end
                     endcase
             end
         end

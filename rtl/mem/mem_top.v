@@ -762,13 +762,16 @@ module mem_top #(
       reg_ack <= reg_stb;
       reg_err <= 1'b0;
       reg_rdata <= 32'd0;
+      // with reg_err, reg_rdata[1:0] = 3 tells the bridge the address is not mapped
       if (reg_stb) begin
         if (reg_we || reg_addr[19:8] != 12'h030) begin
           reg_err <= 1'b1;
+          reg_rdata <= 32'd3;
         end else if (FANBEAM) begin
-          if (reg_addr[7:4] != 4'h0)
+          if (reg_addr[7:4] != 4'h0) begin
             reg_err <= 1'b1;
-          else
+            reg_rdata <= 32'd3;
+          end else
             reg_rdata <= fan_rdata;
         end else begin
           case (reg_addr[7:0])
@@ -783,7 +786,10 @@ module mem_top #(
             8'h08: reg_rdata <= {16'd0, wait_max[2]};
             8'h09: reg_rdata <= {16'd0, wait_max[3]};
             8'h0A: reg_rdata <= count_dropped;
-            default: reg_err <= 1'b1;
+            default: begin
+              reg_err <= 1'b1;
+              reg_rdata <= 32'd3;
+            end
           endcase
         end
       end

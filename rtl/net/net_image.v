@@ -2,8 +2,8 @@
 //
 // Each completed image (an END entry passed on by memory) is queued, and its
 // rows are read from the ring slot into a two-row buffer and sent as one UDP
-// packet per row. Reading row y + 1 overlaps sending row y. The slot is
-// released to the sequencer as soon as its last row is in the buffer.
+// packet per row to the host address taken at the image's start. Reading row
+// y + 1 overlaps sending row y, and the slot is freed once its last row is in.
 
 `default_nettype none
 
@@ -15,7 +15,9 @@ module net_image #(
 
     input  wire        imgdone_valid,
     input  wire [31:0] imgdone_data,
-    input  wire        enable,
+    input  wire [47:0] host_mac,
+    input  wire [31:0] host_ip,
+    input  wire [15:0] host_port,
     input  wire        mem_ready,
 
     output reg         rd_req_valid,
@@ -29,6 +31,9 @@ module net_image #(
     output reg  [3:0]  img_release_slot,
 
     output reg         image_valid,
+    output reg  [47:0] image_mac,
+    output reg  [31:0] image_ip,
+    output reg  [15:0] image_port,
     output wire [15:0] image_length,
     input  wire        image_start,
     input  wire        image_done,
@@ -134,6 +139,9 @@ module net_image #(
             img_release_valid <= 1'b0;
             img_release_slot  <= 4'd0;
             image_valid       <= 1'b0;
+            image_mac         <= 48'd0;
+            image_ip          <= 32'd0;
+            image_port        <= 16'd0;
             count_packet      <= 1'b0;
             count_image       <= 1'b0;
             count_skipped     <= 1'b0;
@@ -157,7 +165,10 @@ module net_image #(
                         reading      <= 1'b0;
                         sending      <= 1'b0;
                         released     <= 1'b0;
-                        if (enable && mem_ready)
+                        image_mac    <= host_mac;
+                        image_ip     <= host_ip;
+                        image_port   <= host_port;
+                        if (host_port != 16'd0 && mem_ready)
                             state <= ACTIVE;
                         else begin
                             img_release_valid <= 1'b1;

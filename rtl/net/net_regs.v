@@ -180,38 +180,33 @@ module net_regs #(
         end
     end
 
-    // reset pulses
+    // Reset pulses, one counter per domain. A domain's pulse starts at the
+    // response of its own request, even while another domain's pulse runs,
+    // and a request for a domain whose pulse runs starts it again from there.
     reg [4:0] reset_pending;
-    reg       reset_armed;
-    reg [9:0] pulse_count;
+    reg [49:0] pulse_count;
 
-    // A reset written while a pulse still runs is armed by its own
-    // response and starts when that pulse ends, never at a later response.
-    wire reset_fire = (reset_armed || (response_queued && reset_pending != 5'd0))
-                      && pulse_count == 10'd0;
+    integer domain;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             reset_pending <= 5'd0;
-            reset_armed   <= 1'b0;
             rst_req       <= 5'd0;
-            pulse_count   <= 10'd0;
+            pulse_count   <= 50'd0;
         end else begin
             if (local_stb && local_we && local_addr == A_RESET)
-                reset_pending <= reset_pending | local_wdata[4:0];
-
-            if (pulse_count != 10'd0)
-                pulse_count <= pulse_count - 1'b1;
-            else
-                rst_req <= 5'd0;
-
-            if (reset_fire) begin
-                rst_req       <= reset_pending;
+                reset_pending <= (response_queued ? 5'd0 : reset_pending) | local_wdata[4:0];
+            else if (response_queued)
                 reset_pending <= 5'd0;
-                reset_armed   <= 1'b0;
-                pulse_count   <= PULSE_LAST;
-            end else if (response_queued && reset_pending != 5'd0)
-                reset_armed   <= 1'b1;
+
+            for (domain = 0; domain < 5; domain = domain + 1)
+                if (response_queued && reset_pending[domain]) begin
+                    rst_req[domain]     <= 1'b1;
+                    pulse_count[10 * domain +: 10] <= PULSE_LAST;
+                end else if (pulse_count[10 * domain +: 10] != 10'd0)
+                    pulse_count[10 * domain +: 10] <= pulse_count[10 * domain +: 10] - 1'b1;
+                else
+                    rst_req[domain] <= 1'b0;
         end
     end
 

@@ -184,16 +184,19 @@ module net_top #(
     wire        image_valid, image_start, image_done;
     wire [15:0] image_length;
     wire [31:0] image_data;
+    wire [47:0] image_mac;
+    wire [31:0] image_ip;
+    wire [15:0] image_port;
 
     net_image #(.IMAGE(IMAGE)) images (
         .clk(clk), .rst(rst),
         .imgdone_valid(imgdone_valid), .imgdone_data(imgdone_data),
-        .enable(host_port != 16'd0), .mem_ready(mem_ready),
+        .host_mac(host_mac), .host_ip(host_ip), .host_port(host_port), .mem_ready(mem_ready),
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
         .rd_req_count(rd_req_count), .rd_data_valid(rd_data_valid), .rd_data(rd_data),
         .img_release_valid(img_release_valid), .img_release_slot(img_release_slot),
-        .image_valid(image_valid), .image_length(image_length),
-        .image_start(image_start), .image_done(image_done),
+        .image_valid(image_valid), .image_mac(image_mac), .image_ip(image_ip), .image_port(image_port),
+        .image_length(image_length), .image_start(image_start), .image_done(image_done),
         .pay_index(pay_index), .image_data(image_data),
         .count_packet(count_packet), .count_image(count_image), .count_skipped(count_skipped)
     );
@@ -202,13 +205,12 @@ module net_top #(
     net_tx transmit (
         .clk(clk), .rst(rst),
         .board_mac(board_mac), .board_ip(board_ip),
-        .host_mac(host_mac), .host_ip(host_ip), .host_port(host_port),
         .arp_valid(arp_pending), .arp_mac(arp_mac), .arp_ip(arp_ip), .arp_start(arp_start),
         .resp_valid(resp_valid), .resp_mac(resp_mac), .resp_ip(resp_ip), .resp_port(resp_port),
         .resp_src_mac(resp_src_mac), .resp_src_ip(resp_src_ip), .resp_length(resp_length),
         .resp_start(resp_start), .resp_done(resp_done), .resp_data(resp_data),
-        .image_valid(image_valid), .image_length(image_length),
-        .image_start(image_start), .image_done(image_done), .image_data(image_data),
+        .image_valid(image_valid), .image_mac(image_mac), .image_ip(image_ip), .image_port(image_port),
+        .image_length(image_length), .image_start(image_start), .image_done(image_done), .image_data(image_data),
         .pay_index(pay_index),
         .rgmii_txd_ddr(rgmii_txd_ddr)
     );

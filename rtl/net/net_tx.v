@@ -17,9 +17,6 @@ module net_tx (
 
     input  wire [47:0] board_mac,
     input  wire [31:0] board_ip,
-    input  wire [47:0] host_mac,
-    input  wire [31:0] host_ip,
-    input  wire [15:0] host_port,
 
     input  wire        arp_valid,
     input  wire [47:0] arp_mac,
@@ -38,6 +35,9 @@ module net_tx (
     input  wire [31:0] resp_data,
 
     input  wire        image_valid,
+    input  wire [47:0] image_mac,
+    input  wire [31:0] image_ip,
+    input  wire [15:0] image_port,
     input  wire [15:0] image_length,
     output reg         image_start,
     output reg         image_done,
@@ -228,11 +228,11 @@ module net_tx (
                         phase       <= PRE;
                         source      <= SOURCE_IMAGE;
                         image_start <= 1'b1;
-                        dst_mac     <= host_mac;
+                        dst_mac     <= image_mac;
                         src_mac     <= board_mac;
-                        dst_ip      <= host_ip;
+                        dst_ip      <= image_ip;
                         src_ip      <= board_ip;
-                        dst_port    <= host_port;
+                        dst_port    <= image_port;
                         src_port    <= IMAGE_PORT;
                         length      <= image_length;
                     end

@@ -210,7 +210,7 @@ module fbp_core #(
                      | (flash_xreg_ack & flash_xreg_err) | none_stb;
             reg_rdata <= ({32{link_xreg_ack}} & link_xreg_rdata) | ({32{proc_xreg_ack}} & proc_xreg_rdata)
                        | ({32{mem_xreg_ack}} & mem_xreg_rdata) | ({32{rx_xreg_ack}} & rx_xreg_rdata)
-                       | ({32{flash_xreg_ack}} & flash_xreg_rdata);
+                       | ({32{flash_xreg_ack}} & flash_xreg_rdata) | {30'd0, {2{none_stb}}};
         end
     end
 

@@ -146,6 +146,20 @@ module tb_link;
         end
     endtask
 
+    // every error answer carries the unmapped cause (3) in reg_rdata[1:0]
+    task expect_unmapped;
+        input        write;
+        input [19:0] address;
+        begin
+            register_access(write, address, 32'h0000_0001);
+            if (!read_err || read_value[1:0] != 2'd3) begin
+                $display("       %0s of %h: reg_err %b, reg_rdata %h", write ? "write" : "read", address,
+                         read_err, read_value);
+                fail("error answer without the unmapped cause");
+            end
+        end
+    endtask
+
     // Checker on the processing side. Every frame that arrives must be whole
     // and correct and come later than the one before. A frame may be missing
     // only where an event or a reopen of the crossing says so.
@@ -306,6 +320,8 @@ module tb_link;
     endtask
 
     integer counter_before;
+    reg [19:0] hole;
+    reg [31:0] override_before;
     integer tap_seen;
 
     initial begin
@@ -416,7 +432,9 @@ module tb_link;
         read_register(20'h01011);
         tap_seen = read_value[6:0];
         register_access(1'b1, 20'h01019, 32'h8000_0000 | tap_seen);
+        if (read_err) fail("TAP_OVERRIDE write answered with reg_err");
         register_access(1'b1, 20'h01001, 32'd1);
+        if (read_err) fail("CONTROL write answered with reg_err");
         #1000000;
         wait_locked("no relock after a retrain with an override");
         read_register(20'h01011);
@@ -429,6 +447,45 @@ module tb_link;
         // unmapped register
         register_access(1'b0, 20'h010F0, 32'd0);
         if (!read_err) fail("unmapped register answered without reg_err");
+
+        // writes to read-only registers, then reads and writes of holes
+        for (n = 0; n <= 8; n = n + 1)
+            if (n != 1)
+                expect_unmapped(1'b1, 20'h01000 + n);
+        for (n = 0; n < 5; n = n + 1)
+            expect_unmapped(1'b1, 20'h01010 + n);
+        for (n = 0; n < 8; n = n + 1) begin
+            case (n)
+                0: hole = 20'h01009;
+                1: hole = 20'h0100F;
+                2: hole = 20'h01015;
+                3: hole = 20'h01017;
+                4: hole = 20'h0101D;
+                5: hole = 20'h0101F;
+                6: hole = 20'h01020;
+                default: hole = 20'h010FF;
+            endcase
+            expect_unmapped(1'b0, hole);
+            expect_unmapped(1'b1, hole);
+        end
+        read_register(20'h01008);
+        if (read_value != TRAINING) fail("TRAINING_WORD changed by a write");
+        read_register(20'h01000);
+        if (!read_value[0]) fail("lock lost after the writes to read-only registers");
+
+        // the writable registers still take writes
+        register_access(1'b1, 20'h01001, 32'd0);
+        if (read_err) fail("CONTROL write answered with reg_err");
+        for (n = 0; n < 5; n = n + 1) begin
+            read_register(20'h01018 + n);
+            override_before = read_value;
+            register_access(1'b1, 20'h01018 + n, 32'h0000_0040 + n);
+            if (read_err) fail("TAP_OVERRIDE write answered with reg_err");
+            read_register(20'h01018 + n);
+            if (read_value != 32'h0000_0040 + n) fail("TAP_OVERRIDE write not taken");
+            register_access(1'b1, 20'h01018 + n, override_before);
+            if (read_err) fail("TAP_OVERRIDE write answered with reg_err");
+        end
 
         for (n = 0; n < 5; n = n + 1) begin
             read_register(20'h01010 + n);

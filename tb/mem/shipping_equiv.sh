@@ -1,5 +1,5 @@
 #!/bin/bash
-# Proves mem_top with FANBEAM = 0 equal to the shipping image's memory unit of commit 36e8751 (release 1.0).
+# Proves mem_top with FANBEAM = 0 equal to the shipping image's memory unit of commit 36e8751 (release 1.0) with the register error-cause mend of shipping_mend.patch.
 # Arguments: build folder (default build/mem); RTL=dir takes the design from another folder.
 set -eu
 cd "$(dirname "$0")/../.."
@@ -10,6 +10,7 @@ mkdir -p $out/shipping
 for f in mem_fifo mem_wr_stage mem_sdram mem_top; do
   git show 36e8751:rtl/mem/$f.v > $out/shipping/$f.v
 done
+patch -s --no-backup-if-mismatch -d $out/shipping -p3 < tb/mem/shipping_mend.patch
 
 # The queues are cut out as black boxes, their ports becoming free inputs and
 # compared outputs, so they must be the shipping files byte for byte.

@@ -1263,6 +1263,26 @@ module tb_fan;
     end
   endtask
 
+  // every error answer carries the unmapped cause (3) in reg_rdata[1:0]
+  reg [8*100-1:0] message;
+
+  task reg_unmapped;
+    input        write;
+    input [19:0] address;
+    begin
+      @(negedge clk);
+      reg_stb = 1'b1; reg_we = write; reg_addr = address; reg_wdata = 32'h0000_0001;
+      @(negedge clk);
+      reg_stb = 1'b0; reg_we = 1'b0;
+      while (!reg_ack) @(negedge clk);
+      if (reg_err !== 1'b1 || reg_rdata[1:0] !== 2'd3) begin
+        $sformat(message, "%0s of %h answered reg_err %b reg_rdata %h, not an unmapped error",
+                 write ? "write" : "read", address, reg_err, reg_rdata);
+        fail(message);
+      end
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // run helpers
 
@@ -1775,6 +1795,20 @@ module tb_fan;
       if (fan_reports < 4 || rsp_accesses < 25)
         fail("too little traffic completed after the reset to judge it");
     end
+
+    // error causes: writes anywhere, reads past the table
+    reg_unmapped(1'b1, 20'h03000);
+    reg_unmapped(1'b1, 20'h0300B);
+    reg_unmapped(1'b1, 20'h030FF);
+    reg_unmapped(1'b0, 20'h03010);
+    reg_unmapped(1'b0, 20'h03080);
+    reg_unmapped(1'b0, 20'h030FF);
+    reg_read(20'h03000, value, error);
+    if (error || value !== 32'd1)
+      fail("STATUS after the error answers does not read initialised");
+    reg_read(20'h0300F, value, error);
+    if (error)
+      fail("WAIT_GATHER answers with an error");
 
     if (chip.errors != 0)
       fail("the SDRAM model saw violations");

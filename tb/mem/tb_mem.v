@@ -649,6 +649,27 @@ module tb_mem;
     end
   endtask
 
+  // every error answer carries the unmapped cause (3) in reg_rdata[1:0]
+  reg [8*100-1:0] message;
+  integer         unmapped;
+
+  task reg_unmapped;
+    input        write;
+    input [19:0] address;
+    begin
+      @(negedge clk);
+      reg_stb = 1'b1; reg_we = write; reg_addr = address; reg_wdata = 32'h0000_0001;
+      @(negedge clk);
+      reg_stb = 1'b0; reg_we = 1'b0;
+      while (!reg_ack) @(negedge clk);
+      if (reg_err !== 1'b1 || reg_rdata[1:0] !== 2'd3) begin
+        $sformat(message, "%0s of %h answered reg_err %b reg_rdata %h, not an unmapped error",
+                 write ? "write" : "read", address, reg_err, reg_rdata);
+        fail(message);
+      end
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // reset: no port may take or give anything while it is asserted
 
@@ -756,6 +777,19 @@ module tb_mem;
     reg_stb = 1'b0; reg_we = 1'b0;
     while (!reg_ack) @(negedge clk);
     if (!reg_err) fail("a write to a read-only register answers without an error");
+
+    // error causes: writes anywhere, reads of the upgrade's registers and past the table
+    reg_unmapped(1'b1, 20'h03000);
+    reg_unmapped(1'b1, 20'h03001);
+    reg_unmapped(1'b1, 20'h0300A);
+    reg_unmapped(1'b1, 20'h030FF);
+    for (unmapped = 20'h0300B; unmapped <= 20'h03010; unmapped = unmapped + 1)
+      reg_unmapped(1'b0, unmapped);
+    reg_unmapped(1'b0, 20'h030FF);
+    reg_read(20'h03000, value, error);
+    if (error || value !== 32'd1) fail("STATUS after the error answers does not read initialised");
+    reg_read(20'h0300A, value, error);
+    if (error) fail("DROPPED answers with an error");
 
     if (rows_reported < 10 || seg_done < 100 || img_done_count < 10 || rd_done < 5)
       fail("too little traffic completed to judge the run");

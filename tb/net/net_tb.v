@@ -316,6 +316,8 @@ module net_tb;
     integer    responses_seen = 0;
     reg [31:0] response_sequence [0:255];
     reg [31:0] response_status [0:255];
+    realtime   response_start [0:255];
+    realtime   frame_start = 0;
     integer    responses_dropped = 0;
     integer    drop_responses = 0;
     integer    arp_seen = 0;
@@ -325,6 +327,9 @@ module net_tb;
     reg [3:0]  expect_slot [0:63];
     reg [3:0]  expect_row [0:63];
     reg [15:0] expect_rotation [0:63];
+    reg [47:0] expect_mac [0:63];
+    reg [31:0] expect_ip [0:63];
+    reg [15:0] expect_port [0:63];
     integer    expect_write = 0, expect_head = 0;
     reg        ignore_images = 1'b0;
     integer    images_ignored = 0;
@@ -332,6 +337,11 @@ module net_tb;
     integer    image_number = 0;
     integer    image_packets = 0;
     integer    images_done = 0;
+
+    // image destination as last written to the network block
+    reg [47:0] host_mac_set = HOST_MAC;
+    reg [31:0] host_ip_set = HOST_IP;
+    reg [15:0] host_port_set = IMAGE_DST;
 
     function [31:0] pattern;
         input [23:0] addr;
@@ -360,7 +370,16 @@ module net_tb;
             check({monitor[50], monitor[51]} == IMAGE, "image width");
             check({monitor[52], monitor[53]} == IMAGE, "image height");
             check({monitor[54], monitor[55], monitor[56], monitor[57]} == image_number, "image number");
-            check({monitor[36], monitor[37]} == IMAGE_DST, "image destination port");
+            if ({monitor[0], monitor[1], monitor[2], monitor[3], monitor[4], monitor[5]} != expect_mac[expect_head % 64]
+                    || {monitor[30], monitor[31], monitor[32], monitor[33]} != expect_ip[expect_head % 64]
+                    || {monitor[36], monitor[37]} != expect_port[expect_head % 64]) begin
+                errors = errors + 1;
+                $display("%t ERROR: image rotation %h y %0d sent to %h %h port %0d, expected %h %h port %0d",
+                         $realtime, expect_rotation[expect_head % 64], expect_y,
+                         {monitor[0], monitor[1], monitor[2], monitor[3], monitor[4], monitor[5]},
+                         {monitor[30], monitor[31], monitor[32], monitor[33]}, {monitor[36], monitor[37]},
+                         expect_mac[expect_head % 64], expect_ip[expect_head % 64], expect_port[expect_head % 64]);
+            end
             check({monitor[38], monitor[39]} == 8 + 16 + 2 * IMAGE, "image UDP length");
             base = 24'd23760 * 24'd512 + 24'd131072 * expect_slot[expect_head % 64] + WORDS * expect_y;
             for (x = 0; x < IMAGE; x = x + 1) begin
@@ -418,11 +437,13 @@ module net_tb;
                 check({monitor[38], monitor[39], monitor[40], monitor[41]} == HOST_IP, "ARP target IP");
                 arp_seen = arp_seen + 1;
             end else if ({monitor[12], monitor[13]} == 16'h0800) begin
-                check({monitor[0], monitor[1], monitor[2], monitor[3], monitor[4], monitor[5]} == HOST_MAC, "IP destination MAC");
+                if ({monitor[34], monitor[35]} != 16'h4247) begin
+                    check({monitor[0], monitor[1], monitor[2], monitor[3], monitor[4], monitor[5]} == HOST_MAC, "IP destination MAC");
+                    check({monitor[30], monitor[31], monitor[32], monitor[33]} == HOST_IP, "IP destination");
+                end
                 check({monitor[6], monitor[7], monitor[8], monitor[9], monitor[10], monitor[11]} == BOARD_MAC, "IP source MAC");
                 check(monitor[14] == 8'h45 && monitor[23] == 8'd17, "IPv4 header");
                 check({monitor[26], monitor[27], monitor[28], monitor[29]} == BOARD_IP, "IP source");
-                check({monitor[30], monitor[31], monitor[32], monitor[33]} == HOST_IP, "IP destination");
                 sum = 0;
                 for (k = 14; k < 34; k = k + 2)
                     sum = sum + {monitor[k], monitor[k + 1]};
@@ -443,6 +464,7 @@ module net_tb;
                         response_len   = {monitor[38], monitor[39]} - 8;
                         response_sequence[responses_seen % 256] = {monitor[50], monitor[51], monitor[52], monitor[53]};
                         response_status[responses_seen % 256]   = {monitor[58], monitor[59], monitor[60], monitor[61]};
+                        response_start[responses_seen % 256]    = frame_start;
                         responses_seen = responses_seen + 1;
                     end
                 end else if ({monitor[34], monitor[35]} == 16'h4247) begin
@@ -468,6 +490,7 @@ module net_tb;
             if (!monitor_in_frame) begin
                 check(gap >= 12, "inter-frame gap under 12 bytes");
                 monitor_in_frame = 1'b1;
+                frame_start = $realtime;
                 monitor_len = 0;
             end
             check(tx_ctl == 1'b1, "transmit error signalled");
@@ -579,6 +602,9 @@ module net_tb;
     integer    stray_accesses = 0;
     reg        table_locked = 1'b0;
     reg        mem_in_reset = 1'b0;
+    // with far_error set, link block offsets 0x40 to 0x7F answer reg_err with this word
+    reg        far_error = 1'b0;
+    reg [31:0] far_error_rdata = 32'd0;
 
     reg        bus_ack = 1'b0;
     reg [31:0] bus_rdata = 32'd0;
@@ -639,6 +665,9 @@ module net_tb;
                     if (bus_addr_q[7:0] >= 8'h80) begin
                         bus_err   <= 1'b1;
                         bus_rdata <= 32'd3;
+                    end else if (far_error && bus_addr_q[7:0] >= 8'h40) begin
+                        bus_err   <= 1'b1;
+                        bus_rdata <= far_error_rdata;
                     end
                 8'h02:
                     if (bus_we_q) begin
@@ -678,22 +707,34 @@ module net_tb;
     end
 
     // ------------------------------------------------------------------
-    // register-driven resets: the memory domain stays down for 30 us
+    // register-driven resets: the memory domain stays down for 30 us, the
+    // link, processing and flash domains for 2 us after their pulse
 
-    integer reset_pulses [0:3];
-    integer reset_length [0:3];
+    integer  reset_pulses [0:4];
+    integer  reset_length [0:4];
+    realtime reset_rise [0:4];
+    realtime domain_back [0:4];
     reg [4:0] rst_req_q = 5'd0;
+    reg [4:0] domain_down_q = 5'd0;
+    integer   domain_hold [0:4];
     integer   reset_error_seen = 0;
 
-    initial for (k0 = 0; k0 < 4; k0 = k0 + 1) begin reset_pulses[k0] = 0; reset_length[k0] = 0; end
+    initial for (k0 = 0; k0 < 5; k0 = k0 + 1) begin
+        reset_pulses[k0] = 0;
+        reset_length[k0] = 0;
+        reset_rise[k0] = 0;
+        domain_back[k0] = 0;
+        domain_hold[k0] = 0;
+    end
 
     always @(posedge mem_clk) begin : reset_watch
         integer d;
         rst_req_q <= rst_req;
-        for (d = 0; d < 4; d = d + 1) begin
+        for (d = 0; d < 5; d = d + 1) begin
             if (rst_req[d] && !rst_req_q[d]) begin
                 reset_pulses[d] = reset_pulses[d] + 1;
                 reset_length[d] = 0;
+                reset_rise[d] = $realtime;
                 if (!(dut.transmit.phase != 3'd0 && dut.transmit.source == 2'd1)) begin
                     errors = errors + 1;
                     $display("%t ERROR: reset pulse %0d started with no response in the transmitter", $realtime, d);
@@ -701,7 +742,25 @@ module net_tb;
             end
             if (rst_req[d])
                 reset_length[d] = reset_length[d] + 1;
+            if (domain_down_q[d] && !(rst_req[d] || domain_in_reset[d]))
+                domain_back[d] = $realtime;
+            domain_down_q[d] <= rst_req[d] || domain_in_reset[d];
         end
+    end
+
+    always @(posedge mem_clk) begin : domain_model
+        integer d;
+        for (d = 0; d < 5; d = d + 1)
+            if (d != 2 && d != 3) begin
+                if (rst_req[d]) begin
+                    domain_in_reset[d] <= 1'b1;
+                    domain_hold[d] = 250;
+                end else if (domain_hold[d] > 0) begin
+                    domain_hold[d] = domain_hold[d] - 1;
+                    if (domain_hold[d] == 0)
+                        domain_in_reset[d] <= 1'b0;
+                end
+            end
     end
 
     always @(posedge rst_req[2]) begin
@@ -825,6 +884,9 @@ module net_tb;
                 expect_slot[expect_write % 64]     = slot;
                 expect_row[expect_write % 64]      = row;
                 expect_rotation[expect_write % 64] = rotation;
+                expect_mac[expect_write % 64]      = host_mac_set;
+                expect_ip[expect_write % 64]       = host_ip_set;
+                expect_port[expect_write % 64]     = host_port_set;
                 expect_write = expect_write + 1;
             end
         end
@@ -1146,6 +1208,269 @@ module net_tb;
     integer    filler, longest, reopen_wait, first_dropped, reset_time, probe_sfd, variant;
     reg [31:0] blocker_sequence, probe_sequence;
 
+    // ------------------------------------------------------------------
+    // image destination written while an image is in flight
+
+    integer destination_packets, destination_images, skipped_before;
+
+    task destination_change(input integer variant, input [3:0] slot);
+        integer t;
+        begin
+            destination_packets = image_packets;
+            destination_images  = images_done;
+            image_done(slot, 4'd2, 16'h5400 + variant, 1'b1);
+            t = 0;
+            while (image_packets == destination_packets && t < IMAGE_WAIT) begin quiet(1); t = t + 1; end
+            check(image_packets > destination_packets, "first packet of the image before the write");
+
+            case (variant)
+                0: write_one(32'h0000A, 32'd0);
+                1: write_one(32'h0000A, IMAGE_DST + 1);
+                default: begin
+                    write_one(32'h00007, 32'hC0A8_0114);
+                    write_one(32'h00009, 32'h6677_8899);
+                end
+            endcase
+            $display("%t destination written with %0d of %0d packets of the image still to check",
+                     $realtime, images_done == destination_images ? IMAGE - expect_y : 0, IMAGE);
+            check(images_done == destination_images, "image still in flight after the destination write");
+            t = 0;
+            while (images_done == destination_images && t < IMAGE_WAIT) begin quiet(1); t = t + 1; end
+            check(images_done == destination_images + 1, "image in flight sent whole");
+
+            case (variant)
+                0: host_port_set = 16'd0;
+                1: host_port_set = IMAGE_DST + 1;
+                default: begin
+                    host_ip_set  = 32'hC0A8_0114;
+                    host_mac_set = {HOST_MAC[47:32], 32'h6677_8899};
+                end
+            endcase
+
+            // the next image goes to the new destination, or is skipped
+            if (variant == 0) begin
+                read_one(32'h00016, skipped_before);
+                destination_packets = image_packets;
+                t = releases;
+                skip_release_check = 1'b1;
+                image_done(slot + 1'b1, 4'd3, 16'h5410, 1'b0);
+                quiet(200);
+                skip_release_check = 1'b0;
+                check(releases == t + 1, "image after HOST_PORT zero released");
+                check(image_packets == destination_packets, "no packets after HOST_PORT zero");
+                expect_read(32'h00016, skipped_before + 1);
+            end else begin
+                destination_images = images_done;
+                image_done(slot + 1'b1, 4'd3, 16'h5410 + variant, 1'b1);
+                t = 0;
+                while (images_done == destination_images && t < IMAGE_WAIT) begin quiet(1); t = t + 1; end
+                check(images_done == destination_images + 1, "image after the destination write");
+            end
+
+            wr_words[0] = HOST_IP;
+            wr_words[1] = {16'd0, HOST_MAC[47:32]};
+            wr_words[2] = HOST_MAC[31:0];
+            wr_words[3] = IMAGE_DST;
+            transact(8'd2, 8'd3, 32'h7, 32'd0);
+            host_mac_set  = HOST_MAC;
+            host_ip_set   = HOST_IP;
+            host_port_set = IMAGE_DST;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // a RESET taken while another domain's pulse runs
+
+    integer    pair_pulses [0:1];
+    integer    pair_domain [0:1];
+    realtime   pair_response [0:1];
+    reg        pair_cleared [0:1];
+    reg [31:0] pair_status;
+    integer    polls;
+
+    // The pulse starts when the transmitter takes the response frame, a few
+    // cycles before the frame's first byte reaches the pins.
+    localparam integer PULSE_LEAD_MAX = 16;
+
+    task reset_pair(input integer first, input integer second, input integer spacing);
+        integer j;
+        real lead;
+        begin
+            $display("%t RESET of domain %0d while the pulse of domain %0d runs", $realtime, second, first);
+            pair_domain[0] = first;
+            pair_domain[1] = second;
+            for (j = 0; j < 2; j = j + 1) begin
+                pair_pulses[j]  = reset_pulses[pair_domain[j]];
+                pair_cleared[j] = 1'b0;
+            end
+            write_one(32'h00002, 32'd1 << first);
+            pair_response[0] = response_start[(responses_seen - 1) % 256];
+            quiet(spacing);
+            check(rst_req[first], "first pulse still running at the second RESET");
+            write_one(32'h00002, 32'd1 << second);
+            pair_response[1] = response_start[(responses_seen - 1) % 256];
+
+            // a repeat of the second request starts nothing
+            build_request(8'd2, 8'd0, session, sequence_number, 32'h2, 16'h4252, 0);
+            k = responses_seen;
+            send_frame(1'b0);
+            wait_response(k);
+            check_response(8'd2, 8'd0, 32'h2, 32'd0);
+
+            read_one(32'h00003, pair_status);
+
+            for (j = 0; j < 2; j = j + 1) begin
+                lead = (pair_response[j] - reset_rise[pair_domain[j]]) / 8.0;
+                $display("%t domain %0d: %0d pulses, the last starting %0.1f cycles before its response frame",
+                         $realtime, pair_domain[j], reset_pulses[pair_domain[j]] - pair_pulses[j], lead);
+                if (reset_pulses[pair_domain[j]] != pair_pulses[j] + 1 || lead < 0.0 || lead > PULSE_LEAD_MAX) begin
+                    errors = errors + 1;
+                    $display("%t ERROR: pulse of domain %0d not started by its own response frame", $realtime,
+                             pair_domain[j]);
+                end
+            end
+            if (!pair_status[first] || !pair_status[second]) begin
+                errors = errors + 1;
+                $display("%t ERROR: RESET_STATUS %h after the RESET of domain %0d and its repeat, domain %0d in its pulse",
+                         $realtime, pair_status, second, first);
+            end
+
+            // Each bit must read 1 until its domain is back, then 0.
+            polls = 1;
+            while (!(pair_cleared[0] && pair_cleared[1]) && polls < 200) begin
+                for (j = 0; j < 2; j = j + 1)
+                    if (!pair_status[pair_domain[j]] && !pair_cleared[j]) begin
+                        pair_cleared[j] = 1'b1;
+                        if (reset_pulses[pair_domain[j]] != pair_pulses[j] + 1 || domain_down_q[pair_domain[j]]
+                                || domain_back[pair_domain[j]] < reset_rise[pair_domain[j]]) begin
+                            errors = errors + 1;
+                            $display("%t ERROR: RESET_STATUS %h after %0d polls, domain %0d not back from its pulse",
+                                     $realtime, pair_status, polls, pair_domain[j]);
+                        end
+                    end else if (pair_status[pair_domain[j]] && pair_cleared[j]) begin
+                        errors = errors + 1;
+                        $display("%t ERROR: RESET_STATUS %h sets the bit of domain %0d again", $realtime,
+                                 pair_status, pair_domain[j]);
+                    end
+                if (!(pair_cleared[0] && pair_cleared[1])) begin
+                    read_one(32'h00003, pair_status);
+                    polls = polls + 1;
+                end
+            end
+            check(pair_cleared[0] && pair_cleared[1], "RESET_STATUS clear once both domains are back");
+            j = 0;
+            while ((rst_req[first] || rst_req[second]) && j < 4000) begin quiet(1); j = j + 1; end
+            quiet(100);
+            for (j = 0; j < 2; j = j + 1)
+                if (reset_pulses[pair_domain[j]] != pair_pulses[j] + 1 || reset_length[pair_domain[j]] != 1024) begin
+                    errors = errors + 1;
+                    $display("%t ERROR: domain %0d had %0d pulses, the last of %0d cycles, expected one of 1,024",
+                             $realtime, pair_domain[j], reset_pulses[pair_domain[j]] - pair_pulses[j],
+                             reset_length[pair_domain[j]]);
+                end
+            $display("%t both domains back after %0d polls of RESET_STATUS", $realtime, polls);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // a second RESET of a domain while its own pulse runs
+
+    integer    restart_pulses, restart_polls, restart_offset;
+    realtime   restart_response [0:1];
+    realtime   restart_fall;
+    reg [31:0] restart_status;
+    reg        restart_cleared;
+
+    // The restarted pulse has no rising edge of its own, so reset_watch counts
+    // it as one pulse from the first rise. Both responses leave the idle
+    // transmitter with the same lead, so the restart is the first rise moved
+    // on by the spacing of the two response frames.
+    task reset_restart(input integer domain, input integer delay);
+        integer before;
+        real lead;
+        begin
+            $display("%t RESET of domain %0d again while its own pulse runs", $realtime, domain);
+            restart_pulses = reset_pulses[domain];
+            write_one(32'h00002, 32'd1 << domain);
+            restart_response[0] = response_start[(responses_seen - 1) % 256];
+            lead = (restart_response[0] - reset_rise[domain]) / 8.0;
+            if (reset_pulses[domain] != restart_pulses + 1 || lead < 0.0 || lead > PULSE_LEAD_MAX) begin
+                errors = errors + 1;
+                $display("%t ERROR: pulse of domain %0d not started by the first response frame", $realtime, domain);
+            end
+
+            // status during the first part of the pulse
+            restart_polls = 0;
+            while ($realtime - reset_rise[domain] < delay) begin
+                read_one(32'h00003, restart_status);
+                restart_polls = restart_polls + 1;
+                check(restart_status[domain], "RESET_STATUS bit clear in the first pulse");
+            end
+
+            // second request, then its repeat
+            check(rst_req[domain], "pulse still running at the second RESET");
+            write_one(32'h00002, 32'd1 << domain);
+            restart_response[1] = response_start[(responses_seen - 1) % 256];
+            restart_offset = (restart_response[1] - restart_response[0]) / 8.0;
+            restart_fall = reset_rise[domain] + 8.0 * (1024 + restart_offset);
+            $display("%t second response frame %0d cycles after the first", $realtime, restart_offset);
+
+            build_request(8'd2, 8'd0, session, sequence_number, 32'h2, 16'h4252, 0);
+            before = responses_seen;
+            send_frame(1'b0);
+            wait_response(before);
+            check_response(8'd2, 8'd0, 32'h2, 32'd0);
+
+            // The bit must read 1 until the restarted pulse has ended and the
+            // domain is back, then 0.
+            restart_cleared = 1'b0;
+            while (!restart_cleared && restart_polls < 200) begin
+                read_one(32'h00003, restart_status);
+                restart_polls = restart_polls + 1;
+                if (!restart_status[domain]) begin
+                    restart_cleared = 1'b1;
+                    if ($realtime < restart_fall || rst_req[domain] || domain_down_q[domain]
+                            || domain_back[domain] < restart_fall) begin
+                        errors = errors + 1;
+                        $display("%t ERROR: RESET_STATUS %h clear before domain %0d is back from its restarted pulse",
+                                 $realtime, restart_status, domain);
+                    end
+                end
+            end
+            check(restart_cleared, "RESET_STATUS clear once the domain is back");
+
+            // one pulse, 1,024 cycles from the restart
+            before = 0;
+            while (rst_req[domain] && before < 4000) begin quiet(1); before = before + 1; end
+            quiet(100);
+            if (reset_pulses[domain] != restart_pulses + 1 || reset_length[domain] != 1024 + restart_offset) begin
+                errors = errors + 1;
+                $display("%t ERROR: domain %0d had %0d pulses, the last of %0d cycles, expected one of %0d",
+                         $realtime, domain, reset_pulses[domain] - restart_pulses, reset_length[domain],
+                         1024 + restart_offset);
+            end
+            $display("%t domain %0d: %0d pulses, the last of %0d cycles, back after %0d polls of RESET_STATUS",
+                     $realtime, domain, reset_pulses[domain] - restart_pulses, reset_length[domain], restart_polls);
+        end
+    endtask
+
+    // far error answers and the status each must give
+    reg [31:0] far_codes [0:7];
+    initial begin
+        far_codes[0] = 32'd3;
+        far_codes[1] = 32'd2;
+        far_codes[2] = 32'd1;
+        far_codes[3] = 32'd0;
+        far_codes[4] = 32'hFFFF_FFFF;
+        far_codes[5] = 32'h0000_0006;
+        far_codes[6] = 32'hFFFF_FFFC;
+        far_codes[7] = 32'h8000_0001;
+    end
+
+    function [31:0] far_status(input [31:0] code);
+        far_status = code[1:0] == 2'd3 ? 32'h0003_0001 : code[1:0] == 2'd2 ? 32'h0002_0001 : 32'h0001_0001;
+    endfunction
+
     initial begin
         phy_low = 0;
         #200 tb_rst = 1'b0;
@@ -1339,7 +1664,8 @@ module net_tb;
         quiet(100);
         check(reset_pulses[2] == 1, "still one memory reset pulse");
         check(reset_length[2] == 1024, "reset pulse of 1,024 cycles");
-        check(reset_pulses[0] == 0 && reset_pulses[1] == 0 && reset_pulses[3] == 0, "no other reset");
+        check(reset_pulses[0] == 0 && reset_pulses[1] == 0 && reset_pulses[3] == 0 && reset_pulses[4] == 0,
+              "no other reset");
         expect_read(32'h03000, 32'h3E30_0000);
         expect_read(32'h00003, 32'h0);
         expect_read(32'h00013, 32'd3);
@@ -1884,6 +2210,29 @@ module net_tb;
         while (images_done == k && before < IMAGE_WAIT) begin quiet(1); before = before + 1; end
         check(images_done == k + 1, "image after a network reset, numbered from zero");
 
+        $display("%t image destination changed during an image", $realtime);
+        destination_change(0, 4'd8);
+        destination_change(1, 4'd10);
+        destination_change(2, 4'd12);
+
+        reset_pair(1, 4, 0);
+        reset_pair(0, 2, 250);
+        reset_pair(2, 1, 0);
+        reset_restart(4, 3000);
+        check(reset_pulses[3] == 1, "no further receive reset pulse");
+
+        $display("%t far error answers", $realtime);
+        far_error = 1'b1;
+        for (i = 0; i < 8; i = i + 1) begin
+            far_error_rdata = far_codes[i];
+            transact(8'd1, 8'd1, 32'h0103F, far_status(far_codes[i]));
+            wr_words[0] = 32'd0;
+            wr_words[1] = 32'd0;
+            transact(8'd2, 8'd1, 32'h0103F, far_status(far_codes[i]));
+        end
+        far_error = 1'b0;
+        transact(8'd1, 8'd1, 32'h0103F, 32'd0);
+
         quiet(1000);
         $display("frames with a reset in the middle, not checked: %0d", frames_tolerated);
         $display("first frame after a receive reset dropped: %0d", first_frame_dropped);
@@ -1897,7 +2246,7 @@ module net_tb;
     end
 
     initial begin
-        #(2_000_000.0 + 5.0 * IMAGE * (60 + IMAGE * 2) * 8.0 * 1.5);
+        #(2_000_000.0 + 10.0 * IMAGE * (60 + IMAGE * 2) * 8.0 * 1.5);
         $display("FAIL net_tb: time-out");
         $finish;
     end

@@ -42,6 +42,14 @@ module rgmii_host #(
     integer    expected_flags    [0:IMAGES-1];
     reg        row_seen [0:PASSES*IMAGES*IMAGE-1];
     integer    rows_in_image [0:PASSES*IMAGES-1];
+    integer    rows_to_second [0:PASSES*IMAGES-1];
+
+    // A second image destination on the same wire, which a scenario can
+    // move the board to. It equals the host's own until a scenario sets it.
+    reg [47:0] second_mac;
+    reg [31:0] second_ip;
+    reg [15:0] second_port;
+    integer    second_packets;
 
     // results for the bench
     integer images_complete;
@@ -68,6 +76,10 @@ module rgmii_host #(
     initial begin
         board_mac = 48'h02_00_00_00_00_01;
         first_rotation = 0;
+        second_mac = HOST_MAC;
+        second_ip = HOST_IP;
+        second_port = HOST_PORT;
+        second_packets = 0;
         board_ip = 32'hC0A8_0132;
         $readmemh(IMAGES_FILE, expected);
         list_file = $fopen(IMAGE_LIST, "r");
@@ -140,8 +152,10 @@ module rgmii_host #(
         begin
             for (n = 0; n < PASSES * IMAGES * IMAGE; n = n + 1)
                 row_seen[n] = 1'b0;
-            for (n = 0; n < PASSES * IMAGES; n = n + 1)
+            for (n = 0; n < PASSES * IMAGES; n = n + 1) begin
                 rows_in_image[n] = 0;
+                rows_to_second[n] = 0;
+            end
             images_complete = 0;
             image_rows = 0;
             duplicate_rows = 0;
@@ -380,6 +394,7 @@ module rgmii_host #(
     reg  [31:0] response_table_sequence [0:15];
     reg  [31:0] response_table_status [0:15];
     real        response_time [0:15];
+    real        response_start_time [0:15];
 
     initial begin
         if (!$value$plusargs("session=%h", session)) session = 32'h5EED_0001;
@@ -465,6 +480,7 @@ module rgmii_host #(
     reg       low_enable;
     reg       high_enable;
     reg       txc_running;
+    real      rx_start_time;
 
     initial begin
         rx_count = 0;
@@ -486,6 +502,8 @@ module rgmii_host #(
         end else if (low_enable) begin
             if (high_enable)
                 packet_errors = packet_errors + 1;
+            if (!rx_active)
+                rx_start_time = $realtime;
             if (rx_count < 2048)
                 rx_bytes[rx_count] = {rgmii_txd, low_nibble};
             rx_count = rx_count + 1;
@@ -503,6 +521,9 @@ module rgmii_host #(
     integer    start, n, length, ip_length, udp_length, payload;
     reg [31:0] sum;
     reg [15:0] source_port, destination_port, ethertype;
+    reg [47:0] frame_mac;
+    reg [31:0] frame_ip;
+    integer    image_destination;
 
     task packet_error(input [8*64-1:0] what);
         begin
@@ -553,35 +574,49 @@ module rgmii_host #(
                 packet_error("frame that is neither IPv4 nor ARP");
             end else begin
                 for (n = 0; n < 6; n = n + 1)
-                    if (rx_bytes[start + n] != HOST_MAC[47 - 8*n -: 8])
-                        packet_error("destination MAC is not the host's");
+                    frame_mac[47 - 8*n -: 8] = rx_bytes[start + n];
+                frame_ip = {rx_bytes[start + 30], rx_bytes[start + 31], rx_bytes[start + 32], rx_bytes[start + 33]};
+                source_port = {rx_bytes[start + 34], rx_bytes[start + 35]};
+                destination_port = {rx_bytes[start + 36], rx_bytes[start + 37]};
+
+                // image packets go to the host or to the second destination
+                image_destination = -1;
+                if (source_port == IMAGE_PORT && frame_mac == HOST_MAC && frame_ip == HOST_IP && destination_port == HOST_PORT)
+                    image_destination = 0;
+                else if (source_port == IMAGE_PORT && frame_mac == second_mac && frame_ip == second_ip &&
+                         destination_port == second_port)
+                    image_destination = 1;
+
                 sum = 0;
                 for (n = 14; n < 34; n = n + 2)
                     sum = sum + {rx_bytes[start + n], rx_bytes[start + n + 1]};
                 ip_length = {rx_bytes[start + 16], rx_bytes[start + 17]};
                 udp_length = {rx_bytes[start + 38], rx_bytes[start + 39]};
-                if (rx_bytes[start + 14] != 8'h45 || rx_bytes[start + 23] != 8'd17)
+                if (source_port == IMAGE_PORT && image_destination < 0) begin
+                    $display("ERROR rgmii_host: image packet to MAC %h, IP %h, port %0d", frame_mac, frame_ip, destination_port);
+                    packet_error("image packet to neither host destination");
+                end else if (image_destination < 0 && frame_mac != HOST_MAC)
+                    packet_error("destination MAC is not the host's");
+                else if (rx_bytes[start + 14] != 8'h45 || rx_bytes[start + 23] != 8'd17)
                     packet_error("not an IPv4 UDP packet without options");
                 else if (fold(sum) != 16'hFFFF)
                     packet_error("bad IPv4 header checksum");
                 else if (ip_length + 14 + 4 > length || udp_length != ip_length - 20)
                     packet_error("IPv4 and UDP lengths disagree");
-                else if ({rx_bytes[start + 30], rx_bytes[start + 31], rx_bytes[start + 32], rx_bytes[start + 33]} != HOST_IP)
+                else if (image_destination < 0 && frame_ip != HOST_IP)
                     packet_error("destination IP is not the host's");
                 else begin
                     if ({rx_bytes[start + 40], rx_bytes[start + 41]} != 16'h0000) begin
-                        sum = HOST_IP[31:16] + HOST_IP[15:0] + board_ip[31:16] + board_ip[15:0] + 17 + udp_length;
+                        sum = frame_ip[31:16] + frame_ip[15:0] + board_ip[31:16] + board_ip[15:0] + 17 + udp_length;
                         for (n = 34; n < 34 + udp_length; n = n + 2)
                             sum = sum + {rx_bytes[start + n], (n + 1 < 34 + udp_length) ? rx_bytes[start + n + 1] : 8'h00};
                         if (fold(sum) != 16'hFFFF)
                             packet_error("bad UDP checksum");
                     end
-                    source_port = {rx_bytes[start + 34], rx_bytes[start + 35]};
-                    destination_port = {rx_bytes[start + 36], rx_bytes[start + 37]};
                     payload = start + 42;
                     if (source_port == REG_PORT && destination_port == HOST_REG_PORT)
                         take_response(udp_length - 8);
-                    else if (source_port == IMAGE_PORT && destination_port == HOST_PORT)
+                    else if (image_destination >= 0)
                         take_image_row(udp_length - 8);
                     else
                         packet_error("UDP packet on unexpected ports");
@@ -615,6 +650,7 @@ module rgmii_host #(
                 response_table_sequence[response_sequence % 16] = response_sequence;
                 response_table_status[response_sequence % 16] = response_status;
                 response_time[response_sequence % 16] = $realtime;
+                response_start_time[response_sequence % 16] = rx_start_time;
                 responses = responses + 1;
             end
         end
@@ -642,6 +678,8 @@ module rgmii_host #(
                     expected_row[n] == detector_row)
                     index = n;
             image_rows = image_rows + 1;
+            if (image_destination == 1)
+                second_packets = second_packets + 1;
             // The board counts only images whose rows were all sent, so the
             // image after one cut short by a memory reset keeps its number.
             sequence_wanted = last_image_sequence + (sequence_rows == IMAGE ? 1 : 0);
@@ -695,6 +733,8 @@ module rgmii_host #(
                 end else begin
                     row_seen[seen_index] = 1'b1;
                     rows_in_image[pass * IMAGES + index] = rows_in_image[pass * IMAGES + index] + 1;
+                    if (image_destination == 1)
+                        rows_to_second[pass * IMAGES + index] = rows_to_second[pass * IMAGES + index] + 1;
                     if (rows_in_image[pass * IMAGES + index] == IMAGE)
                         images_complete = images_complete + 1;
                 end

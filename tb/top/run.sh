@@ -83,10 +83,16 @@ normal_small       small       normal
 link_crc           small_drop  link_crc
 drift              small       drift           +link_ppm=60 +link_drift_ppm=100 +link_drift_us=40 +rxc_ppm=-60 +rxc_drift_ppm=100 +rxc_drift_us=30
 s4_late_error      small       s4_late_error
+reset_pairs        small       reset_pairs
+image_port_zero    small       image_destination +destination=zero
+image_port_moved   small       image_destination +destination=port
+image_address_moved small      image_destination +destination=address
+error_status       small       error_status
 session            small       session
 flash              small       flash
 fan_refused        fan_mid_wide fan_refused
 EOF
+    echo "fan_error_status   $fan_case  error_status"
 }
 
 # Fan-beam errors, resets and table sequences. They take about an hour of

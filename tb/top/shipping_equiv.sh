@@ -1,5 +1,5 @@
 #!/bin/bash
-# Proves the top-level units, filter and backprojector modules that the fan-beam upgrade touches, built with FANBEAM = 0 and MULT_REGS = 0, equal to those of commit b848bf8.
+# Proves the top-level units, filter and backprojector modules that the fan-beam upgrade touches, built with FANBEAM = 0 and MULT_REGS = 0, equal to those of commit b848bf8 with the register error-cause, image destination and reset pulse mends of shipping_mend.patch.
 # Arguments: build folder (default build/top_equiv); BASE=commit, UNITS="module ..." and RTL=dir change what is compared.
 set -eu
 cd "$(dirname "$0")/../.."
@@ -12,6 +12,7 @@ mkdir -p $out
 rm -rf $out/base
 mkdir -p $out/base
 git archive $base rtl | tar -x -C $out/base
+[ -z "${BASE:-}" ] && patch -s --no-backup-if-mismatch -d $out/base -p1 < tb/top/shipping_mend.patch
 
 # Each unit is compared alone, every module below it a black box whose
 # ports become free inputs and compared outputs. The memory unit has its own

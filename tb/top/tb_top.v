@@ -2770,6 +2770,357 @@ module tb_top #(
     endtask
 
     // ------------------------------------------------------------------
+    // error causes of the register blocks
+
+    reg [7:0]  cause_operation [0:63];
+    reg [19:0] cause_address [0:63];
+    reg [31:0] cause_status [0:63];
+    integer    cause_count, cause_index;
+    initial cause_count = 0;
+
+    task add_cause(input [7:0] operation, input [19:0] address, input [31:0] want);
+        begin
+            cause_operation[cause_count] = operation;
+            cause_address[cause_count] = address;
+            cause_status[cause_count] = want;
+            cause_count = cause_count + 1;
+        end
+    endtask
+
+    // one-word requests, each with its own expected status; writes carry zero
+    task check_causes;
+        begin
+            for (cause_index = 0; cause_index < cause_count; cause_index = cause_index + 1) begin
+                if (cause_operation[cause_index] == 8'd2)
+                    reg_write(cause_address[cause_index], 32'd0, status);
+                else
+                    reg_read(cause_address[cause_index], value, status);
+                if (ok && status != cause_status[cause_index]) begin
+                    $display("ERROR tb_top: %0s of %h answered status %h, expected %h",
+                             cause_operation[cause_index] == 8'd2 ? "write" : "read", cause_address[cause_index],
+                             status, cause_status[cause_index]);
+                    fail("a register access answered the wrong status");
+                end
+            end
+            cause_count = 0;
+        end
+    endtask
+
+    task scenario_error_status;
+        integer address, last_word;
+        begin
+            power_up;
+            host_setup;
+            reg_read(20'h03000, value, status);
+            if (status != 0 || value != 32'h1)
+                fail("memory STATUS does not read 1 after initialisation");
+            reg_read(20'h01000, value, status);
+            if (status != 0 || !value[0])
+                fail("link STATUS does not show word lock");
+
+            // memory block: every write, the holes, and the upgrade's registers
+            for (address = 20'h03000; address <= 20'h0300F; address = address + 1)
+                add_cause(8'd2, address, 32'h0003_0000);
+            for (address = 20'h0300B; address <= 20'h0300F; address = address + 1)
+                add_cause(8'd1, address, FANBEAM ? 32'h0 : 32'h0003_0000);
+            add_cause(8'd1, 20'h03010, 32'h0003_0000);
+            add_cause(8'd1, 20'h030FF, 32'h0003_0000);
+            check_causes;
+
+            // a block read stops at the first hole, with the words after it zero
+            last_word = FANBEAM ? 16 : 11;
+            next_sequence;
+            host.request(8'd1, 20'h03000, last_word + 2, host.session, host.sequence_number, 3, status, ok);
+            if (!ok || status != 32'h0003_0000 + last_word || host.response_words[0] != 32'h1
+                || host.response_words[last_word] != 0 || host.response_words[last_word + 1] != 0) begin
+                $display("ERROR tb_top: read of %0d words at 03000 answered status %h, words %h %h %h",
+                         last_word + 2, status, host.response_words[0], host.response_words[last_word],
+                         host.response_words[last_word + 1]);
+                fail("a memory block read did not stop at the first unmapped word");
+            end
+
+            // link block: writes to the read-only registers, any access to a hole
+            add_cause(8'd2, 20'h01008, 32'h0003_0000);
+            add_cause(8'd2, 20'h01000, 32'h0003_0000);
+            for (address = 20'h01002; address <= 20'h01007; address = address + 1)
+                add_cause(8'd2, address, 32'h0003_0000);
+            for (address = 20'h01010; address <= 20'h01014; address = address + 1)
+                add_cause(8'd2, address, 32'h0003_0000);
+            check_causes;
+            for (cause_index = 0; cause_index < 8; cause_index = cause_index + 1) begin
+                case (cause_index)
+                    0: address = 20'h01009;
+                    1: address = 20'h0100F;
+                    2: address = 20'h01015;
+                    3: address = 20'h01017;
+                    4: address = 20'h0101D;
+                    5: address = 20'h0101F;
+                    6: address = 20'h01020;
+                    default: address = 20'h010FF;
+                endcase
+                add_cause(8'd1, address, 32'h0003_0000);
+                add_cause(8'd2, address, 32'h0003_0000);
+            end
+            check_causes;
+            reg_read(20'h01008, value, status);
+            if (status != 0 || value != 32'h36C9)
+                fail("TRAINING_WORD changed after refused writes");
+            reg_read(20'h01000, value, status);
+            if (status != 0 || !value[0])
+                fail("the link lost lock after refused writes");
+
+            // processing, receive, flash and network holes, and no block at all
+            add_cause(8'd2, 20'h02001, 32'h0003_0000);
+            add_cause(8'd1, 20'h02008, 32'h0003_0000);
+            add_cause(8'd2, 20'h04000, 32'h0);
+            add_cause(8'd1, 20'h04003, 32'h0003_0000);
+            add_cause(8'd2, 20'h05003, 32'h0003_0000);
+            add_cause(8'd1, 20'h05007, 32'h0003_0000);
+            add_cause(8'd1, 20'h00001, 32'h0003_0000);
+            add_cause(8'd1, 20'h06000, 32'h0003_0000);
+            add_cause(8'd2, 20'h0F000, 32'h0003_0000);
+            check_causes;
+
+            // a hole of a domain in reset is refused as in reset
+            host.strict_sequence = 1'b0;
+            reset_and_probe(2, 12, 8'd1, 20'h03010, 32'd0);
+            if (!probe_ok || probe_status != 32'h0001_0000)
+                fail("a memory access during its reset did not answer domain in reset");
+            wait_for(2, 200.0, "SDRAM initialisation");
+            add_cause(8'd1, 20'h03010, 32'h0003_0000);
+            check_causes;
+            reset_and_probe(0, 12, 8'd2, 20'h01008, 32'd0);
+            if (!probe_ok || probe_status != 32'h0001_0000)
+                fail("a link access during its reset did not answer domain in reset");
+            check_clean;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Image destination moved while an image is sent: +destination=zero
+    // clears HOST_PORT, =port moves it and =address moves HOST_IP and then
+    // HOST_MAC_LO. The image in flight must go whole to the old destination,
+    // and the next one to the new destination or nowhere.
+
+    reg [8*8-1:0] destination_variant;
+    reg [31:0]    images_sent_before, images_skipped_before;
+    integer       moved_after_rows, rotation_image;
+
+    // the host's image index of a rotation (its first detector row)
+    function integer image_of_rotation(input integer rotation);
+        integer image;
+        begin
+            image_of_rotation = -1;
+            for (image = IMAGES - 1; image >= 0; image = image - 1)
+                if (host.expected_rotation[image] == rotation)
+                    image_of_rotation = image;
+        end
+    endfunction
+
+    task scenario_image_destination;
+        real started;
+        begin
+            if (!$value$plusargs("destination=%s", destination_variant))
+                destination_variant = "port";
+            if (destination_variant != "zero" && destination_variant != "port" && destination_variant != "address") begin
+                fail("+destination= must be zero, port or address");
+                finish;
+            end
+            bring_up;
+            reg_read(20'h00015, images_sent_before, status);
+            reg_read(20'h00016, images_skipped_before, status);
+
+            // first rotation; the destination moves once its first packet is in
+            start_frames(0, FRAMES / ROTATIONS, 0);
+            started = $realtime;
+            while (host.image_rows == 0 && $realtime - started < 2000000.0)
+                #10;
+            if (host.image_rows == 0) begin
+                fail("no image packet of the first rotation");
+                finish;
+            end
+            if (destination_variant == "zero")
+                expect_write(20'h0000A, 32'd0);
+            else if (destination_variant == "port") begin
+                host.second_port = 16'd40002;
+                expect_write(20'h0000A, 32'd40002);
+            end else begin
+                host.second_ip = 32'hC0A8_010B;
+                host.second_mac = 48'h02_00_00_00_00_BB;
+                expect_write(20'h00007, 32'hC0A8_010B);
+                expect_write(20'h00009, 32'h0000_00BB);
+            end
+            moved_after_rows = host.image_rows;
+            $display("tb_top: destination moved (%0s) with %0d of %0d packets of the image in",
+                     destination_variant, moved_after_rows, IMAGE);
+            if (moved_after_rows >= IMAGE)
+                fail("the image was sent whole before the destination moved");
+            images_of_rotation(0, host.first_rotation, 2000.0);
+            rotation_image = image_of_rotation(host.first_rotation);
+            if (host.rows_to_second[rotation_image] != 0) begin
+                $display("ERROR tb_top: %0d packets of rotation %0d went to the new destination",
+                         host.rows_to_second[rotation_image], host.first_rotation);
+                fail("packets of the image in flight went to the new destination");
+            end
+
+            // second rotation, to the new destination or skipped
+            wait_frames_sent;
+            start_frames(FRAMES / ROTATIONS, FRAMES / ROTATIONS, 0);
+            wait_frames_sent;
+            rotation_image = image_of_rotation(host.first_rotation + 1);
+            if (destination_variant == "zero") begin
+                started = $realtime;
+                value = images_skipped_before;
+                while (value == images_skipped_before && $realtime - started < 2000000.0) begin
+                    #10000;
+                    reg_read(20'h00016, value, status);
+                end
+                #(settle_us * 1000.0);
+                if (value != images_skipped_before + 1)
+                    fail("IMAGES_SKIPPED did not count the image sent while HOST_PORT was zero");
+                if (host.rows_in_image[rotation_image] != 0)
+                    fail("an image was sent while HOST_PORT was zero");
+                reg_read(20'h00015, value, status);
+                if (value != images_sent_before + 1)
+                    fail("IMAGES_SENT does not count exactly the first image");
+            end else begin
+                images_of_rotation(0, host.first_rotation + 1, 2000.0);
+                #(settle_us * 1000.0);
+                if (host.rows_to_second[rotation_image] != IMAGE) begin
+                    $display("ERROR tb_top: %0d of %0d packets of rotation %0d went to the new destination",
+                             host.rows_to_second[rotation_image], IMAGE, host.first_rotation + 1);
+                    fail("the image after the move did not go to the new destination");
+                end
+                reg_read(20'h00015, value, status);
+                if (value != images_sent_before + 2)
+                    fail("IMAGES_SENT does not count both images");
+                reg_read(20'h00016, value, status);
+                if (value != images_skipped_before)
+                    fail("IMAGES_SKIPPED counted an image");
+            end
+            check_clean;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // RESET of one domain while another domain's pulse runs. The second
+    // request goes out gap_us after the first response has arrived. Each
+    // pulse must start when its own response frame is granted, which is
+    // before the frame's first byte reaches the host, and RESET_STATUS
+    // must show the second domain from the first poll until it is back.
+
+    integer pair_first [0:7];
+    integer pair_second [0:7];
+    real    pair_gap [0:7];
+    integer pair_index, pair_polls;
+    integer first_rises_before, second_rises_before;
+    real    request_sent, response_first_byte, pulse_lag;
+    reg [31:0] first_poll;
+
+    // the pulse of a domain and the response that must start it
+    task check_pulse_start(input integer domain, input integer rises_before);
+        begin
+            response_first_byte = host.response_start_time[host.sequence_number % 16];
+            pulse_lag = reset_rise_time[domain] - response_first_byte;
+            if (reset_rises[domain] != rises_before + 1 || reset_rise_time[domain] < request_sent) begin
+                $display("tb_top: domain %0d not in reset when its response arrived", domain);
+                fail("a RESET write did not start its pulse by the time its response arrived");
+            end else begin
+                $display("tb_top: domain %0d reset %0.1f ns after its response's first byte", domain, pulse_lag);
+                if (pulse_lag > 0.0)
+                    fail("a reset pulse started after its response frame left");
+            end
+        end
+    endtask
+
+    task reset_pair(input integer first, input integer second, input real gap_us);
+        begin
+            $display("tb_top: RESET of domain %0d, then of domain %0d %0.1f us after the response", first, second, gap_us);
+            first_rises_before = reset_rises[first];
+            second_rises_before = reset_rises[second];
+            request_sent = $realtime;
+            expect_write(20'h00002, 32'h1 << first);
+            check_pulse_start(first, first_rises_before);
+            #(gap_us * 1000.0);
+            request_sent = $realtime;
+            expect_write(20'h00002, 32'h1 << second);
+            check_pulse_start(second, second_rises_before);
+
+            // RESET_STATUS from the first poll until the domain is back
+            reg_read(20'h00003, first_poll, status);
+            value = first_poll;
+            pair_polls = 1;
+            while (status == 0 && value[second] && pair_polls < 50) begin
+                reg_read(20'h00003, value, status);
+                pair_polls = pair_polls + 1;
+            end
+            $display("tb_top: RESET_STATUS %h at the first poll, domain %0d clear after %0d polls",
+                     first_poll, second, pair_polls);
+            if (status != 0 || !first_poll[second])
+                fail("RESET_STATUS did not show the domain at the first poll after its RESET");
+            if (value[second])
+                fail("RESET_STATUS did not clear");
+            if (domain_reset[second] === 1'b1)
+                fail("RESET_STATUS cleared while the domain was still in reset");
+
+            // the first operation after the poll must run whole
+            case (second)
+                4: begin
+                    reg_write(FLASH_COMMAND, 32'd5, status);
+                    if (status == 0) begin
+                        flash_wait_idle(2000.0);
+                        reg_read(20'h05005, value, status);
+                        if (status != 0 || value != 1) begin
+                            $display("ERROR tb_top: FLASH_DONE reads %0d (status %h) after a page read", value, status);
+                            fail("a page read taken after RESET_STATUS cleared was cut");
+                        end
+                    end else if (status != 32'h0001_0000)
+                        fail("a page read after the flash reset answered a status other than done or domain in reset");
+                end
+                1: begin
+                    expect_write(20'h02003, 32'h0000_5A00 + pair_index);
+                    #12000;
+                    reg_read(20'h02003, value, status);
+                    if (status != 0 || value != 32'h0000_5A00 + pair_index)
+                        fail("a processing write taken after RESET_STATUS cleared was lost");
+                end
+                2: begin
+                    reg_read(20'h03000, value, status);
+                    if (status != 0)
+                        fail("a memory read after RESET_STATUS cleared failed");
+                end
+                default: begin
+                    reg_read(20'h01001, value, status);
+                    if (status != 0)
+                        fail("a link read after RESET_STATUS cleared failed");
+                end
+            endcase
+            #12000;
+            if (reset_rises[first] != first_rises_before + 1 || reset_rises[second] != second_rises_before + 1)
+                fail("a RESET write gave a second pulse or a late one");
+            if (domain_reset !== 5'd0)
+                fail("a domain was still in reset after both pulses");
+        end
+    endtask
+
+    task scenario_reset_pairs;
+        begin
+            power_up;
+            host_setup;
+            host.strict_sequence = 1'b0;
+            pair_first[0] = 1; pair_second[0] = 4; pair_gap[0] = 0.0;
+            pair_first[1] = 0; pair_second[1] = 2; pair_gap[1] = 1.5;
+            pair_first[2] = 2; pair_second[2] = 1; pair_gap[2] = 3.0;
+            pair_first[3] = 2; pair_second[3] = 0; pair_gap[3] = 0.5;
+            pair_first[4] = 1; pair_second[4] = 0; pair_gap[4] = 2.0;
+            pair_first[5] = 0; pair_second[5] = 1; pair_gap[5] = 1.0;
+            for (pair_index = 0; pair_index < 6; pair_index = pair_index + 1)
+                reset_pair(pair_first[pair_index], pair_second[pair_index], pair_gap[pair_index]);
+            check_clean;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
 
     initial begin
         failed = 1'b0;
@@ -2831,6 +3182,9 @@ module tb_top #(
         else if (scenario == "s4_late_error") family = 16;
         else if (scenario == "link_pacing") family = 17;
         else if (scenario == "flash") family = 19;
+        else if (scenario == "error_status") family = 20;
+        else if (scenario == "image_destination") family = 21;
+        else if (scenario == "reset_pairs") family = 22;
         else if (scenario == "saturation") begin
             expect_clamps = 1'b1;
             family = 1;
@@ -2891,6 +3245,9 @@ module tb_top #(
     initial begin wait (family == 17); scenario_pacing; finish; end
     initial begin wait (family == 18); scenario_saturation_rotations; finish; end
     initial begin wait (family == 19); scenario_flash; finish; end
+    initial begin wait (family == 20); scenario_error_status; finish; end
+    initial begin wait (family == 21); scenario_image_destination; finish; end
+    initial begin wait (family == 22); scenario_reset_pairs; finish; end
     initial begin wait (family == 30); scenario_stored_rows; finish; end
     initial begin wait (family == 31); scenario_fan_stored_rows; finish; end
     initial begin wait (family == 40); scenario_fan_normal; finish; end
