@@ -11,6 +11,13 @@ except ``CLOCK_LOSSES`` (16 bits). A write to a read-only register, or any
 access to an address not in the table, answers with an error, which the
 bridge reports as status 0x0003_nnnn.
 
+The acquisition board must start frames at least 40.1 us apart (one every
+57.87 us at 1.5 rotations per second). A frame that starts closer is
+dropped whole and counted in ``DROPPED_FRAMES``, and its rotation is
+dropped. The fan-beam upgrade's frames must start at least 8.6 us apart
+(one every 28.9 us). Each data lane must reach the pins within one bit
+(2.5 ns) of the frame lane.
+
 .. list-table:: Link block
    :header-rows: 1
 

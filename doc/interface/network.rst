@@ -82,7 +82,7 @@ of a block that is not listed answers "address not mapped".
      - ``FRAMES_IGNORED``
      - RO
      - 0
-     - frames with a good FCS that were not an ARP request for the board's address or a register request (other addresses, other protocols, IPv4 options or fragments, a bad header sum, an IPv4 length past the end of the frame)
+     - frames with a good FCS that were not an ARP request for the board's address or a register request (other addresses, other protocols, IPv4 options or fragments, a bad header sum, an IPv4 length past the end of the frame, register requests shorter than 16 bytes)
    * - 0x00011
      - ``ARP_REPLIES``
      - RO

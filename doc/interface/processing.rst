@@ -31,7 +31,7 @@ to a read-only one, answers with an error (status 0x0003_nnnn).
      - ``SCALE_SHIFT``
      - RW
      - 0
-     - [4:0] scaler shift
+     - [4:0] scaler shift. A write to this register, ``SCALE_GAIN`` or ``SCALE_OFFSET`` takes effect from the next pixel, so the image being scaled can mix the old and new settings.
    * - 0x02003
      - ``SCALE_GAIN``
      - RW
@@ -188,4 +188,6 @@ table (0x20000 + C d + c, only below DET_ROWS x CHANNELS) and the kernel
 spectra (0x30000 .. 0x30FFF) are accepted only while ``STATUS`` bit 1
 (stopped) is set, and otherwise refused with status 0x0002_nnnn (the unit answers ``reg_err`` with ``reg_rdata[1:0]`` = 2, and 3 for an address it does not map). Reads of
 table addresses answer zero. A correction table address at or beyond
-DET_ROWS x CHANNELS is not mapped.
+DET_ROWS x CHANNELS is not mapped. The fourth word of a view, and views
+at or beyond VIEWS, are accepted and ignored. In a reduced geometry
+(N < 1,024), a kernel bin k at or beyond N is written to bin k mod N.

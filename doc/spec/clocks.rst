@@ -38,7 +38,7 @@ Clocks
      - global
      - memory unit, network unit except the receive MAC, register decode, flash writer, SDRAM and RGMII transmit I/O flops
    * - ``sdram_clk`` (net ``sdram_clk_src``)
-     - 125 MHz, same phase as ``mem_clk``
+     - 125 MHz, 180 degrees after ``mem_clk``, set in ``mem_pll``
      - ``mem_pll`` CLKOS, through ODDRX1F
      - global
      - SDRAM clock pin only

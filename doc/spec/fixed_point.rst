@@ -246,7 +246,7 @@ counts it.
      - the corrected sample p to 16 bits (``front_top``)
      - per sample of a kept row, pads excluded
    * - Forward
-     - every butterfly output kept whole (the sum in ``filter_butterfly``, the difference's second half in ``filter_fft_stage``), the halved difference at +2^17, and the twiddle product (``filter_fft_stage``)
+     - every butterfly output kept whole (the sum in ``filter_butterfly``, the difference's second half in ``filter_fft_stage``), the halved difference at +2^17 (the second butterfly's imaginary sum after its -j included), and the twiddle product (``filter_fft_stage``)
      - per part, over the three windows of the pair
    * - Kernel
      - the products Y2 and Y3 to 18 bits (``filter_cmac``)
@@ -261,8 +261,12 @@ counts it.
      - a = sat18(A >> ``SCALE_SHIFT``) and the pixel clamp to 0 .. 65535 (``bp_scaler``)
      - per pixel, each clamp once, so a pixel can give two events
 
-A halved butterfly sum cannot overflow, and the halved difference only
-upwards, so these are the only places where a value can change. A sample
+A halved butterfly sum of two parts cannot overflow, and a halved
+difference can overflow only upwards. The second butterfly of a pair
+turns its input by -j, so the imaginary part of its sum is a difference
+(a part of -2^17 becomes +2^17) and can reach +2^17 when halved. The
+design forms that part as a difference, and clamps and counts it like
+one. These are the only places where a value can change. A sample
 of a transform is counted in the butterfly that uses it: both outputs of a
 butterfly are formed in the upper half of its group, the sum leaves at
 once and the difference enters the feedback delay, and each is counted

@@ -215,8 +215,9 @@ Command times
 -------------
 
 At 64 ns per bit, an erase command is 32 bits (2 us), and a program or a
-read is 32 bits and 2,048 data bits (133 us) with three cycles between
-words (1.5 us in all). Each poll is 16 bits, 17 cycles of chip select high
+read is 32 bits and 2,048 data bits (133 us). Between data words a page
+program leaves three idle cycles (88 ns SCK periods at the word
+boundaries, 1.5 us in all) and a page read two (80 ns, 1.0 us in all). Each poll is 16 bits, 17 cycles of chip select high
 and a few state cycles, about 1.2 us. With the assumed typical sector
 erase of 45 ms and page program of 0.6 ms (maxima 400 ms and 3 ms), a
 command takes:

@@ -152,6 +152,11 @@ three parts.
    lane: its offset is the one of frame offset -1, 0, +1 or +2 bits at which
    it reads its training nibble. Eight idle words in a row must agree.
 
+Each data lane must reach the pins within one bit (2.5 ns) of the frame
+lane. The alignment reaches from -1 to +2 bits, but the training nibble
+repeats every four bits, so a lane 2 bits early would be taken as 2 bits
+late.
+
 Lock is declared after 127 further idle words that all carry the training
 word with a valid frame lane, and a ``lock regained`` event is sent. A lane
 whose widest window is shorter than 16 taps, or a step that does not

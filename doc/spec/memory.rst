@@ -7,7 +7,9 @@ READ or WRITE, then a burst stop and PRECHARGE, so every access leaves all
 banks closed. Row and image writes are staged whole in block RAM before
 they are issued, and segment and image reads are given a slot only when
 their words have somewhere to go, so a burst never waits for a client once
-it has started. The arbiter grants refresh first, then row writes, segment
+it has started. A block row that a processing reset cuts in the image
+crossing stays staged, and its part is written to its old address when
+the next image write starts. The arbiter grants refresh first, then row writes, segment
 reads, image reads and image writes, in that fixed order. The image writer
 is last because it can always use what the others leave, and the block
 drain is paid in lane stalls anyway. The fan-beam upgrade adds fan-row
@@ -420,7 +422,7 @@ of the board or of the fitted part was in hand.
      - assumed, the slower of the -6 and -7 grades
    * - sdram_clk phase behind mem_clk
      - 4.0 ns (180 degrees)
-     - required by this budget, not yet set in the PLL (below)
+     - 180 degrees after ``mem_clk``, set in ``mem_pll`` (below)
 
 The clock and the commands leave through the same kind of output cell, so
 their tCO track each other in practice, but the budget below takes them
@@ -468,11 +470,11 @@ margins.
 
 ``mem_pll`` gives sdram_clk this phase with CLKOS_CPHASE 6 and CLKOS_FPHASE 4
 against CLKOP_CPHASE 4, that is 2.5 periods of the 625 MHz VCO, and
-``CAPTURE`` is 5. An earlier top level had CLKOS set like CLKOP, so
-sdram_clk left in phase with mem_clk. With the figures above the command
-hold margin was then 10.8 - 12.5 - 0.8 = -2.5 ns, and a read's data, valid
-at our pins from L + 34.4 to L + 37.6 ns, fell between the capture edges at
-L + 32 ns and L + 40 ns, so no value of ``CAPTURE`` fitted.
+``CAPTURE`` is 5. The phase is needed because with sdram_clk in phase with
+mem_clk the command hold margin would be 10.8 - 12.5 - 0.8 = -2.5 ns, and a
+read's data, valid at our pins from L + 34.4 to L + 37.6 ns, would fall
+between the capture edges at L + 32 ns and L + 40 ns, so no value of
+``CAPTURE`` would fit.
 
 The unit testbench runs the budget's corners (tCO 2.5 ns with 0.3 ns
 traces, and 4.0 ns with 0.5 ns traces), and its model checks tIS and tIH at
@@ -483,8 +485,7 @@ sdram_clk at the pins once the PLL locks, failing outside 3.9 to 4.1 ns. Its
 SDRAM model does not check setup and hold, but it returns read data 4.2 ns
 later than at the part (tCO 3.2 ns and 0.5 ns each way, the unit bench's
 figures), so ``CAPTURE`` 5 takes the right word only with the 180 degree
-phase. Before that delay was added, the model returned data with no board
-delay, and the in-phase setting happened to capture correctly.
+phase.
 
 Reports and completions
 -----------------------

@@ -90,7 +90,8 @@ it decides:
 * an IPv4 frame to the board's MAC and IP addresses with version 4 and a
   20-byte header, no fragment offset and no more-fragments flag, protocol
   17, a header sum of 0xFFFF, UDP destination port 16966, IP and UDP
-  lengths that agree and fit in the frame, becomes a register request;
+  lengths that agree and fit in the frame, and a UDP payload of at least
+  16 bytes, becomes a register request;
 * anything else is counted in ``FRAMES_IGNORED``.
 
 The UDP checksum is not checked, because the FCS already covers the frame
@@ -114,7 +115,7 @@ response.
 
 For a request that is not a repeat, the bridge first decides whether it is
 malformed (magic other than 0x4252, an operation other than 1 or 2, or a UDP
-payload other than 16 bytes for a read or 20 + 4n bytes for a write of n
+payload other than 16 bytes for a read or 16 + 4n bytes for a write of n
 words). A malformed request is not executed but still becomes the saved
 response, with status 0x0004_0000 and no data. Otherwise the words are run
 in address order, one at a time, each waiting for its ``reg_ack``.

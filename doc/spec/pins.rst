@@ -284,7 +284,9 @@ Each data lane runs at 400 Mb/s, a unit interval of 2,500 ps, sampled by
 IDDRX2F on the edge clock of the forwarded 200 MHz clock. The per-lane
 DELAYF tap is set by training, so static skew between the clock and each
 lane is removed up to the tap range (128 taps), and the budget is left with
-what training cannot remove. Figures marked assumed have no data sheet
+what training cannot remove. Training takes a lane-to-lane skew at the pins
+of up to one bit (2.5 ns) between each data lane and the frame lane
+(``link.rst``, Training). Figures marked assumed have no data sheet
 behind them, because neither the acquisition board's transmitter figures
 nor the device's characterised receiver window at this rate is in hand.
 
