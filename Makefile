@@ -3,9 +3,10 @@
 BUILD   ?= build
 PYTHON  ?= python3
 SEEDS   ?= 1 2 3 4
-# the seed whose routed design ships; seed 4 did not finish placement in the
-# release run of commit 5abc686, and seed 1 met every clock and hold there
-SEED    ?= 1
+# the seed whose routed design ships; on the netlist of release 2.1 seeds 1
+# and 3 never leave the static placer's strict legalisation, and seed 4 meets
+# every check with the widest margins (runs/release_2.1.md)
+SEED    ?= 4
 JOBS    ?= 4
 # shipping, or fanbeam for the fan-beam upgrade, built in $(BUILD)/fanbeam
 IMAGE   ?= shipping
@@ -160,13 +161,12 @@ timed-%:
 
 # Place and route settings of each image. The upgrade takes the shipping
 # image's placer options unless FANBEAM_PNR_OPTIONS is set, and has a
-# floorplan and a committed seed of its own. Seed 3 is committed because on
-# the netlist of commit c7a5ffb seed 2 left one delay-line flop 11 tiles out
-# of its region, and seed 3 met every check with the widest margins
-# (runs/release_2.0.md).
+# floorplan and a committed seed of its own. On the netlist of release 2.1
+# every seed meets every check, and seed 3 has the widest proc_clk margin
+# (runs/release_2.1.md).
 FLOORPLAN   ?= constraints/floorplan.py
 PNR_OPTIONS ?= --placer static
-FANBEAM_FLOORPLAN   ?= constraints/floorplan_fanbeam.py
+FANBEAM_FLOORPLAN   ?= constraints/floorplan_fanbeam_gather.py
 FANBEAM_PNR_OPTIONS ?= $(PNR_OPTIONS)
 FANBEAM_SEED        ?= 3
 IMAGE_FLOORPLAN   = $(if $(filter fanbeam,$(IMAGE)),$(FANBEAM_FLOORPLAN),$(FLOORPLAN))

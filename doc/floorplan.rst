@@ -294,16 +294,15 @@ x 29 to 115. The memory side of the three fan-beam crossings is held by the memo
 block RAM to the bottom middle and missed mem_clk. The last four stages of
 the side values' delay line to the
 scaler are held over the output units (``side_out``), because in the
-loader's region the placer pulled them up to 15 tiles out of it. The
-rebinning unit's logic stays free.
+loader's region the placer pulled them up to 15 tiles out of it.
 
-``constraints/floorplan_fanbeam_gather.py`` adds one region to the
-upgrade's floorplan, (40, 62) to (96, 93), for the rebinning unit's
-gather control, which otherwise stretches along the bottom edge between
-the sequencer and the gather request crossing. On the netlist of release
-2.0 every seed passed with it (run V11, ``runs/fanbeam_closure.md``). It
-came after the release run and is taken only when ``FANBEAM_FLOORPLAN``
-names it.
+The upgrade is placed with ``constraints/floorplan_fanbeam_gather.py``,
+which adds one region to that floorplan, (40, 62) to (96, 93), for the
+rebinning unit's gather control. Left free, the gather control stretches
+along the bottom edge between the sequencer and the gather request
+crossing, and its paths limited proc_clk on three seeds of release run
+2.0. With the region every seed passed on that netlist (run V11,
+``runs/fanbeam_closure.md``).
 
 The upgrade is placed with its own floorplan and the shipping image's
 placer unless given others. ``flow/pnr.sh`` takes the floorplan file as its fifth
