@@ -171,4 +171,4 @@ that covers it. A row stays open until that test exists and passes.
      - minor
      - The cap covers everything the upgrade image adds to shipping image 1.0, measured on the synthesized netlists of both.
      - the synthesis reports of both images, with the difference by unit in the run record
-     - open: the upgrade adds 6,246 LUTs to release 1.0 with both mapped to LUT4s alone, on commit c7a5ffb, the netlist of release 2.0 (6,220 on eb3256b, 6,116 on 0b8c1eb), after three passes that are recorded with what limits them (``runs/fanbeam_area.md``)
+     - open: the upgrade adds 6,335 LUTs to release 1.0 with both mapped to LUT4s alone, on commit 5e9675f, the netlist of release 2.1 (6,246 on c7a5ffb, 6,220 on eb3256b, 6,116 on 0b8c1eb), after three passes that are recorded with what limits them (``runs/fanbeam_area.md``)

@@ -371,7 +371,7 @@ of one image are the same on every seed.
      - 276
 
 The upgrade packs into about as many LUT sites as the shipping image
-although it adds 6,246 LUTs at synthesis, because it is mapped to LUT4s
+although it adds 6,335 LUTs at synthesis, because it is mapped to LUT4s
 alone and its lanes keep the multiplier stages in the DSP blocks. Block
 RAM is the scarce resource, with 13 blocks spare and rows 22, 46 and 70
 full.
