@@ -322,28 +322,28 @@ multiplier's input register, and product register to the lane value.
 What is left in the device
 ==========================
 
-Both images of release 2.0 as placed on their committed seeds (shipping
-image seed 1, upgrade seed 3, ``runs/release_2.0.md``). The packed counts
+Both images of release 2.1 as placed on their committed seeds (shipping
+image seed 4, upgrade seed 3, ``runs/release_2.1.md``). The packed counts
 of one image are the same on every seed.
 
-.. list-table:: Resources of the LFE5U-85F in release 2.0
+.. list-table:: Resources of the LFE5U-85F in release 2.1
    :header-rows: 1
 
    * - Resource
      - Device
-     - Shipping image 1.1
+     - Shipping image 1.2
      - Fan-beam upgrade
      - Spare in the upgrade
    * - LUT4 sites (``TRELLIS_COMB``)
      - 83,640
-     - 59,154 (70.7 %)
-     - 59,752 (71.4 %)
-     - 23,888
+     - 59,036 (70.6 %)
+     - 59,861 (71.6 %)
+     - 23,779
    * - Flops (``TRELLIS_FF``)
      - 83,640
-     - 63,001 (75.3 %)
-     - 62,413 (74.6 %)
-     - 21,227
+     - 63,136 (75.5 %)
+     - 62,548 (74.8 %)
+     - 21,092
    * - Block RAM (``DP16KD``)
      - 208
      - 170 (81.7 %)

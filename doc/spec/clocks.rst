@@ -587,11 +587,11 @@ gather crossings. The rebinning unit's registers are reached through
 crossing of its own. The timing stage checks itself on a small SDF
 (``tests/cases/crossings/no_gather.sdf``) in which the gather request
 crossing is missing, which must fail for the upgrade and pass for the
-shipping image. In the release run of 2.0 (commit bb1f765,
-``runs/release_2.0.md``) every one of them was inside its 8 ns bound on
+shipping image. In the release run of 2.1 (commit f031add,
+``runs/release_2.1.md``) every one of them was inside its 8 ns bound on
 all four seeds of the upgrade:
 
-.. list-table:: Largest routed delay of the upgrade's crossings in release run 2.0 (ns)
+.. list-table:: Largest routed delay of the upgrade's crossings in release run 2.1 (ns)
    :header-rows: 1
 
    * - Crossing
@@ -600,33 +600,33 @@ all four seeds of the upgrade:
      - Seed 3 (committed)
      - Seed 4
    * - ``fanbeam.fan_xing``
-     - 1.39
-     - 1.16
-     - 1.39
-     - 1.20
-   * - ``fanbeam.gather_request_xing``
-     - 1.22
-     - 1.14
-     - 1.33
-     - 1.20
-   * - ``fanbeam.fan_report_xing``
-     - 1.13
-     - 1.60
-     - 1.27
-     - 1.35
-   * - ``fanbeam.gather_response_xing``
-     - 1.34
-     - 1.26
-     - 1.97
      - 1.23
+     - 1.18
+     - 1.39
+     - 1.43
+   * - ``fanbeam.gather_request_xing``
+     - 1.38
+     - 1.25
+     - 1.41
+     - 1.63
+   * - ``fanbeam.fan_report_xing``
+     - 1.89
+     - 1.40
+     - 1.63
+     - 1.34
+   * - ``fanbeam.gather_response_xing``
+     - 1.27
+     - 1.60
+     - 1.50
+     - 1.44
 
 The figures below are from the release run on commit 36e8751
 (``runs/release_1.0.md``). Every crossing is inside its bound on all four
 seeds. The reports name ``eth_rx_clk`` after its pin, ``rgmii_rxc``.
 Each figure is the largest arrival over every path between the two clocks,
-so it bounds every crossing of the pair in the list above. In release run 2.0 the largest over
-every pair was 4.69 ns on the shipping image's three routed seeds and
-5.21 ns on the upgrade's four, both from ``mem_clk`` into ``link_clk``.
+so it bounds every crossing of the pair in the list above. In release run 2.1 the largest over
+every pair was 4.83 ns on the shipping image's two routed seeds and
+4.75 ns on the upgrade's four, both from ``mem_clk`` into ``link_clk``.
 
 .. list-table:: Bounds and the largest routed delay of the release run per clock pair (ns), from ``flow/summary.py``
    :header-rows: 1

@@ -2,7 +2,7 @@ Flash file
 ==========
 
 The configuration flash holds two images in the dual-boot layout. The
-fan-beam upgrade is the primary image at address 0, shipping image 1.1 is
+fan-beam upgrade is the primary image at address 0, the shipping image is
 the golden image at 0x400000, and the last 256 bytes of the flash hold a
 jump to the golden image. We assume a 16 MiB (128 Mbit) flash.
 
