@@ -406,6 +406,22 @@ with the phase the board will have.
        ``ROWS_LOST`` unchanged. Once ``RUN`` is cleared the pipeline must
        stop with every rotation slot, slice area and image ring slot free.
      -
+   * - ``fan_reset_gather``
+     - fan_mid
+     - A processing reset from the ``RESET`` register that must meet the
+       rebinning unit writing a gathered word into its gather RAM. Early in
+       a rotation the unit gathers two rows every other fan view, so the
+       request is aimed at the middle of the next burst from the spacing
+       of the last two and the request's latency. A probe of the gather
+       RAM's write enable at the reset edge decides whether it landed, and
+       the scenario fails after three misses, each costing a pass of the
+       case. Once the pulse ends, ``MODE`` and ``GATHER_WORDS`` must read
+       zero over Ethernet. The host then loads the registers, runs the
+       checks and sets ``MODE`` and ``RUN`` again, and the pass's second
+       rotation must be exact, with ``PARALLEL_VIEWS`` 32, ``GATHER_WORDS``
+       equal to the words of the case's run lists and schedule (3,968), and
+       ``RING_OVERWRITES`` and ``FAN_LATE_ERRORS`` zero.
+     -
    * - ``fan_load_refused``
      - fan_mid_mode
      - While the fan-beam rotation runs, writes to a schedule entry, a run

@@ -7,7 +7,9 @@ operator and the check that must fail on the changed copy. Rows are found by
 their anchor, not their line number, so a fault follows its line when the
 file moves around it. When an anchor is no longer found exactly once the
 run fails, and the row must be pointed at the line's new text by hand. The
-draw never picks a line whose text occurs twice in its file.
+draw never picks a line whose text occurs twice in its file. The remove
+operator, which leaves a bare ';' in place of the statement, is never drawn
+and serves rows written into the table directly.
 
   mutants.py draw --table T --count N --seed S FILE...   add N rows
   mutants.py run  --table T --build DIR [--only ID] [--jobs N]   apply and check
@@ -47,12 +49,14 @@ OPERATORS = {
                _swap({"IO_TYPE=LVCMOS33": "IO_TYPE=LVCMOS25", "IO_TYPE=LVCMOS25": "IO_TYPE=LVCMOS33",
                       "IO_TYPE=LVDS": "IO_TYPE=LVCMOS25"})),
     "package": (re.compile(r"CABGA554"), lambda m: "CABGA381"),
+    "remove": (re.compile(r"\S(?:.*\S)?"), lambda m: ";"),
 }
 
 RTL_OPERATORS = ["arith", "equality", "relational", "logic", "constant", "invert", "stuck"]
 LPF_OPERATORS = ["site", "iotype"]
 FLOW_OPERATORS = ["package"]
 
+HEADER = "# Planted faults for CI, drawn by tools/mutants.py draw or written in directly; rows are only ever added\n"
 COLUMNS = ["id", "file", "anchor", "match", "operator", "check", "status", "note"]
 
 
@@ -99,7 +103,7 @@ def read_table(path):
 
 def write_table(path, rows):
     with open(path, "w") as out:
-        out.write("# Planted faults for CI, drawn by tools/mutants.py draw; rows are only ever added\n")
+        out.write(HEADER)
         out.write("# " + "\t".join(COLUMNS) + "\n")
         for row in rows:
             out.write("\t".join(str(row[c]) for c in COLUMNS) + "\n")

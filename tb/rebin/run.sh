@@ -59,7 +59,7 @@ fi
 
 runs="fan_small:checks fan_small:run fan_small_sat:run fan_unit_r16:checks fan_unit_r16:run fan_unit_r16:rate fan_unit_r16:overtake
 fan_unit_r16:guard_a fan_unit_r16:guard_b fan_unit_r16:guard_c fan_unit_r16:guard_d fan_unit_r16:drop fan_unit_r16:lag_last fan_unit_r16:lag_next
-fan_unit_r16:reset fan_unit_r16:memory fan_unit_r16:gen_mid fan_unit_r16:gen_mislabel fan_unit_r16:gen_edge
+fan_unit_r16:reset fan_unit_r16:reset_write fan_unit_r16:memory fan_unit_r16:gen_mid fan_unit_r16:gen_mislabel fan_unit_r16:gen_edge
 fan_unit_r16:gen_full fan_unit_r16:gen_emit fan_unit_r16:gen_reset fan_unit_r16:gen_idle fan_unit_r16:gen_waiting
 fan_unit_r24:lag_ring r24_f1439:checks r24_f1439:rate late:checks"
 

@@ -362,6 +362,17 @@
         end
     endtask
 
+    task expect_no_words;
+        input [8*40-1:0] moment;
+        begin
+            access(0, GATHER_WORDS, 0);
+            if (rerr != 0 || rdata !== 0) begin
+                $display("ERROR at cycle %0d: GATHER_WORDS reads %0d with error %0d %0s", cycle, rdata, rerr, moment);
+                fail("GATHER_WORDS counts a word after the processing reset");
+            end
+        end
+    endtask
+
     // a direct entry of the second rotation that is neither its first nor its last
     localparam GUARD_ENTRY = VIEWS / 4 + 2;
 
@@ -703,9 +714,14 @@
             end
 
             // processing reset in mid-row, then a register access and a
-            // rotation start in the first cycle after it
-            "reset": begin
-                $sformat(title, "processing reset %0s", `CASE_NAME);
+            // rotation start in the first cycle after it. reset_write lands
+            // the reset in the cycle in which a gathered word is written, and
+            // its first access reads GATHER_WORDS.
+            "reset", "reset_write": begin
+                if (scenario == "reset_write")
+                    $sformat(title, "processing reset on a gather write %0s", `CASE_NAME);
+                else
+                    $sformat(title, "processing reset %0s", `CASE_NAME);
                 begin_case(title);
                 start_run;
                 fork
@@ -713,18 +729,33 @@
                         write_views(0, 0, FAN_VIEWS - 1);
                     end
                     begin
-                        while (!(out_row >= VIEWS && out_channel == CHANNELS / 2)) @(posedge clk);
+                        guard_count = 0;
+                        if (scenario == "reset")
+                            while (!(out_row >= VIEWS && out_channel == CHANNELS / 2)) @(posedge clk);
+                        else
+                            // a DATA word taken while a row is being paired
+                            while (!(out_row >= VIEWS && out_channel > 0 && gat_rsp_valid && gat_rsp_ready
+                                     && gat_rsp_data[35:32] == 4'd2) && guard_count < 1000000) begin
+                                @(posedge clk);
+                                guard_count = guard_count + 1;
+                            end
                         @(negedge clk);
                         rst = 1;
                         stopped = 1;
                         disable writer;
+                        if (scenario == "reset_write") begin
+                            $display("reset at cycle %0d, last gathered word written in cycle %0d, row %0d channel %0d out",
+                                     cycle, write_cycle, out_row, out_channel);
+                            if (write_cycle != cycle)
+                                fail("the reset did not land in the cycle of a gather write");
+                        end
                     end
                 join
                 repeat (4) @(negedge clk);
                 rst = 0;
                 reg_stb = 1;
                 reg_we = 0;
-                reg_addr = REBIN_STATUS;
+                reg_addr = scenario == "reset_write" ? GATHER_WORDS : REBIN_STATUS;
                 rot_start = 1;
                 rot_base = 0;
                 rot_number = 0;
@@ -732,7 +763,8 @@
                 reg_stb = 0;
                 rot_start = 0;
                 if (!reg_ack || reg_err || reg_rdata !== 0)
-                    fail("REBIN_STATUS in the first cycle after reset is not an acknowledged zero");
+                    fail(scenario == "reset_write" ? "GATHER_WORDS in the first cycle after reset is not an acknowledged zero"
+                                                   : "REBIN_STATUS in the first cycle after reset is not an acknowledged zero");
                 if (tables_ready || fan_mode)
                     fail("tables_ready or fan_mode survives the reset");
                 @(negedge clk);
@@ -744,14 +776,16 @@
                 reg_stb = 0;
                 if (!reg_ack || reg_err)
                     fail("write after reset refused");
+                expect_no_words("after the reset");
                 start_cycle = cycle;
                 repeat (3000) @(negedge clk);
                 if (out_valid || gat_req_valid)
                     fail("rotation started in the cycle after reset was taken");
 
-                // the memory side answered its queue in the meantime
+                // the memory side answered its queue in the meantime, all of it stale
                 while (q_head != q_tail) @(posedge clk);
                 repeat (200) @(posedge clk);
+                expect_no_words("after the stale responses");
                 req_row = 0; req_run = 0; read_row = 0; out_row = 0; out_channel = 0;
                 access_open = 0; access_runs = 0;
                 words_sent = 0; rows_out_last_det = 0; late_pulses = 0;
@@ -761,7 +795,10 @@
                 fan_written = 0;
                 fan_writing = 0;
                 rotations_run = 1;
-                start_run;
+                load_tables;
+                expect_no_words("before the next run");
+                @(negedge clk);
+                stopped = 0;
                 write_views(0, 0, FAN_VIEWS - 1);
                 finish_checks(0, 1);
                 end_case;

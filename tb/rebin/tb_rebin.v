@@ -453,6 +453,27 @@ module tb_rebin;
         if (!rst && gat_rsp_valid && gat_rsp_ready && generation_stepped)
             words_at_step = words_at_step + 1;
 
+    // A word of the current generation for a live row is written into the
+    // gather RAM in the cycle after it is taken, and write_cycle holds that
+    // cycle of the last such word.
+    reg [3:0] rsp_generation = 4'd0;
+    reg       rsp_open = 1'b0;
+    integer   write_cycle = -1;
+    always @(posedge clk)
+        if (rst)
+            rsp_open <= 1'b0;
+        else if (gat_rsp_valid && gat_rsp_ready) begin
+            if (gat_rsp_data[35:32] == 4'd1) begin
+                rsp_open <= 1'b1;
+                rsp_generation <= gat_rsp_data[3:0];
+            end else if (gat_rsp_data[35:32] == 4'd2 || gat_rsp_data[35:32] == 4'd3) begin
+                if (rsp_open && rsp_generation == seq_generation && !rsp_stale && !dead[rotation])
+                    write_cycle <= cycle + 1;
+                if (gat_rsp_data[35:32] == 4'd3)
+                    rsp_open <= 1'b0;
+            end
+        end
+
     task send_entry;
         input [35:0] entry;
         begin

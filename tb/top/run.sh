@@ -19,8 +19,9 @@
 # Exits nonzero when any scenario fails or cannot run. CASES (default
 # tests/cases) and DUT (default every file of rtl/) may be set to bring the
 # bench up on other cases or on a partial design. A fan-beam case always
-# builds the fan-beam upgrade, and ci and coverage run its three scenarios
-# beside the shipping ones, the normal one on the case FAN_CASE (default
+# builds the fan-beam upgrade, and ci and coverage run the fan-beam
+# scenarios of their table beside the shipping ones, fan_normal,
+# fan_reset_gather and fan_error_status on the case FAN_CASE (default
 # fan_mid). IMAGE=fanbeam builds the upgrade for every case, so that the
 # shipping scenarios run on it in parallel mode.
 set -u
@@ -56,6 +57,7 @@ bench="$root/tb/top/tb_top.v $root/tb/top/link_tx.v $root/tb/top/sdram_model.v $
 # scenario table: name case scenario plusargs, the slowest first
 ci_runs() {
     echo "fan_normal         $fan_case  fan_normal"
+    echo "fan_reset_gather   $fan_case  fan_reset_gather"
     cat <<'EOF'
 fan_saturation     fan_mid_sat  fan_normal
 saturation_rotations small_sat saturation_rotations +first_correction=7 +first_forward=27 +first_kernel=0 +first_inverse=0 +first_stored=2 +first_scaler=23

@@ -2493,6 +2493,209 @@ module tb_top #(
 
 
     // ------------------------------------------------------------------
+    // processing reset on a gather write
+
+    // Gather bursts at the gather RAM's write port. A burst starts with a
+    // write after more than 64 idle proc_clk cycles.
+`ifdef TB_NETLIST
+    wire gather_writing = 1'b0;
+`elsif CASE_FANBEAM
+    wire gather_writing = `TB_CORE.fanbeam.rebin.gather_write;
+`else
+    wire gather_writing = 1'b0;
+`endif
+    integer write_idle, write_bursts;
+    real    write_burst_start, write_burst_end, previous_burst_start;
+    reg     write_at_reset;
+    initial begin
+        write_idle = 1000;
+        write_bursts = 0;
+        write_burst_start = 0.0;
+        write_burst_end = 0.0;
+        previous_burst_start = 0.0;
+        write_at_reset = 1'b0;
+    end
+
+    always @(posedge `TB_TOP.proc_clk)
+        if (!`TB_TOP.proc_rst && gather_writing === 1'b1) begin
+            if (write_idle > 64) begin
+                write_bursts = write_bursts + 1;
+                previous_burst_start = write_burst_start;
+                write_burst_start = $realtime;
+            end
+            write_burst_end = $realtime;
+            write_idle = 0;
+        end else if (write_idle < 1000)
+            write_idle = write_idle + 1;
+
+    // gather_write as the reset meets it, since the unit clears it with a
+    // nonblocking assignment in the same time step
+    always @(posedge `TB_TOP.proc_rst)
+        write_at_reset = gather_writing === 1'b1;
+
+    // response words of one rotation, from the case's run lists and schedule
+    integer direct_runs, mirrored_runs, direct_words, mirrored_words, rotation_words;
+
+    task count_rotation_words;
+        begin
+            direct_runs = 0;
+            mirrored_runs = 0;
+            for (n = 0; n < REGS; n = n + 1) begin
+                if (case_regs[2*n] == 32'h02032) direct_runs = case_regs[2*n + 1][9:0];
+                if (case_regs[2*n] == 32'h02033) mirrored_runs = case_regs[2*n + 1][9:0];
+            end
+            direct_words = 0;
+            mirrored_words = 0;
+            for (n = 0; n < REGS; n = n + 1) begin
+                if (case_regs[2*n] >= 32'h41000 && case_regs[2*n] < 32'h41000 + direct_runs)
+                    direct_words = direct_words + case_regs[2*n + 1][14:9] + 1;
+                if (case_regs[2*n] >= 32'h41800 && case_regs[2*n] < 32'h41800 + mirrored_runs)
+                    mirrored_words = mirrored_words + case_regs[2*n + 1][14:9] + 1;
+            end
+            rotation_words = 0;
+            for (n = 0; n < REGS; n = n + 1)
+                if (case_regs[2*n] >= 32'h40000 && case_regs[2*n] < 32'h40000 + VIEWS)
+                    rotation_words = rotation_words
+                                     + DET_ROWS * (case_regs[2*n + 1][15] ? mirrored_words : direct_words);
+        end
+    endtask
+
+    // Processing reset written while the rebinning unit fills a half of its
+    // gather RAM, then GATHER_WORDS read over Ethernet. Early in a rotation
+    // the unit gathers two rows every other fan view, so the reset is aimed
+    // into the next burst from the spacing and length of the last two. The
+    // request latency comes from a register read at first and from the
+    // reset before after a miss. A miss costs the pass's first rotation, and
+    // the next attempt sends the case again. The second rotation of the pass
+    // that landed must then be exact, with its counters.
+    reg [31:0] reset_result;
+    reg        reset_answered, reset_landed;
+    integer    landed_pass, run_frames;
+
+    task scenario_fan_reset_gather;
+        integer seen, pass_start;
+        real    burst_spacing, burst_length, latency, aim, reset_sent;
+        begin
+            if (ROTATIONS < 2) begin
+                fail("the scenario needs a case of two rotations");
+                finish;
+            end
+            count_rotation_words;
+            $display("tb_top: %0d direct and %0d mirrored words a row, %0d words a rotation",
+                     direct_words, mirrored_words, rotation_words);
+            fan_bring_up;
+            link_row_period = FAN_PERIOD;
+            host.strict_sequence = 1'b0;
+            reset_landed = 1'b0;
+            landed_pass = -1;
+            for (attempt = 0; attempt < 3 && !reset_landed; attempt = attempt + 1) begin
+                pass_start = frames_sent;
+                host.dropped_rotation = host.first_rotation + attempt * ROTATIONS;
+                wait_for(1, 1000.0, "link word lock");
+                start_frames(0, FRAMES, attempt * ROTATIONS);
+
+                // two bursts of the first rotation, the second one over
+                while (frames_sent == pass_start)
+                    #100;
+                seen = write_bursts;
+                while (write_bursts < seen + 2 && frames_sent - pass_start < FRAMES / ROTATIONS)
+                    #100;
+                while (write_bursts == seen + 2 && $realtime - write_burst_end < 1000.0)
+                    #100;
+                if (write_bursts != seen + 2) begin
+                    fail("the rebinning unit did not gather two separate bursts early in the first rotation");
+                    finish;
+                end
+                burst_spacing = write_burst_start - previous_burst_start;
+                burst_length = write_burst_end - write_burst_start;
+
+                reg_read(20'h02038, value, status);
+                if (status != 0 || value == 0)
+                    fail("GATHER_WORDS does not count while the unit gathers");
+                if (attempt == 0)
+                    latency = last_strobe_time - host.frame_start_time;
+
+                // the middle of the burst, then a third and two thirds in
+                aim = write_burst_start + burst_spacing
+                      + burst_length * (attempt == 0 ? 0.5 : attempt == 1 ? 0.33 : 0.67);
+                while (aim - latency < $realtime + 100.0)
+                    aim = aim + burst_spacing;
+                // the host starts a frame at its next byte slot, up to 8 ns on
+                #(aim - latency - 4.0 - $realtime);
+
+                before_rises = reset_rises[1];
+                next_sequence;
+                host.request_words[0] = 32'h2;
+                host.send_request(8'd2, 20'h00002, 1, host.session, host.sequence_number);
+                reset_sent = host.frame_start_time;
+                host.wait_response(host.session, host.sequence_number, reset_sent, reset_result, reset_answered);
+                if (!reset_answered || reset_result != 0)
+                    fail("no good response to the processing reset write");
+                while (reset_rises[1] == before_rises && $realtime - reset_sent < 20000.0)
+                    #10;
+                if (reset_rises[1] != before_rises + 1) begin
+                    fail("the reset write did not give exactly one processing reset pulse");
+                    finish;
+                end
+                latency = reset_rise_time[1] - reset_sent;
+                reset_landed = write_at_reset;
+                $display("tb_top: attempt %0d: processing reset at %0.3f us, %0.1f ns from the aim, in a burst of %0.1f ns every %0.1f ns, latency %0.1f ns: %0s",
+                         attempt, reset_rise_time[1] / 1000.0, reset_rise_time[1] - aim, burst_length,
+                         burst_spacing, latency, reset_landed ? "met a gather write" : "missed");
+
+                // MODE and the counter right after the pulse
+                while (domain_reset[1] === 1'b1)
+                    #10;
+                reg_read(20'h02030, value, status);
+                if (status != 0 || value != 0)
+                    fail("MODE was not cleared by the processing reset");
+                reg_read(20'h02038, value, status);
+                $display("tb_top: GATHER_WORDS %0d after the processing reset, status %h", value, status);
+                if (status != 0)
+                    fail("GATHER_WORDS could not be read after the processing reset");
+                else if (value != 0)
+                    fail("GATHER_WORDS is not zero after a processing reset");
+
+                // fan-beam mode again
+                load_case_registers(1'b0);
+                fan_table_checks;
+                expect_write(20'h02030, 32'h1);
+                expect_write(20'h02000, 32'h1);
+                run_frames = frames_sent - pass_start;
+                if (reset_landed)
+                    landed_pass = attempt;
+                else
+                    wait_frames_sent;
+            end
+            if (!reset_landed) begin
+                fail("no processing reset met a gather write in three attempts");
+                finish;
+            end
+
+            // the second rotation of the pass, taken at its index pulse
+            $display("tb_top: RUN set again %0d frames into the pass", run_frames);
+            if (run_frames >= FRAMES / ROTATIONS)
+                fail("RUN was set again after the second rotation had begun");
+            images_of_rotation(landed_pass, host.first_rotation + 1, 4000.0);
+            wait_frames_sent;
+            #(settle_us * 1000.0);
+            check_clean;
+            read_fan_counters;
+            reg_read(20'h02038, value, status);
+            $display("tb_top: GATHER_WORDS %0d after the rotation, %0d expected", value, rotation_words);
+            if (fan_views != VIEWS)
+                fail("PARALLEL_VIEWS differs from the views of the rotation after the reset");
+            if (value != rotation_words)
+                fail("GATHER_WORDS differs from the words of the rotation after the reset");
+            if (fan_overwrites != 0)
+                fail("RING_OVERWRITES counted a rotation");
+            if (fan_late != 0)
+                fail("FAN_LATE_ERRORS counted an error");
+        end
+    endtask
+
+
+    // ------------------------------------------------------------------
     // table reloads and mode switches of a case with a parallel rotation
 
 `ifdef CASE_FAN_FRAMES
@@ -3210,6 +3413,7 @@ module tb_top #(
         else if (scenario == "fan_reset_rx") family = 53;
         else if (scenario == "fan_reset_flash") family = 54;
         else if (scenario == "fan_reset_mem_held") family = 55;
+        else if (scenario == "fan_reset_gather") family = 56;
         else begin
             fail("unknown scenario");
             finish;
@@ -3263,6 +3467,7 @@ module tb_top #(
     initial begin wait (family == 47); scenario_fan_load_refused; finish; end
     initial begin wait (family == 48); scenario_fan_mode_switch; finish; end
     initial begin wait (family == 55); scenario_fan_reset_mem_held; finish; end
+    initial begin wait (family == 56); scenario_fan_reset_gather; finish; end
 endmodule
 
 `ifdef TB_NETLIST

@@ -19,7 +19,9 @@ blocks report their errors as unmapped addresses, the image destination
 is sampled per image, and each domain's reset pulse starts at its own
 request's response. The release run, `make full` from a clean clone of
 commit f031add, passed every stage: both images meet every clock on their committed seed and one other, and the flash file of their bitstreams was read back and checked (`runs/release_2.1.md`). Commits after
-f031add change documents, run records and placement pictures only. The
+f031add leave the RTL, constraints and flow as released and change
+testbenches, the planted-fault table and its tool, documents, run records
+and placement pictures. The
 known issues of both images are listed under Open.
 
 ## Layout
@@ -111,7 +113,7 @@ proved at the shipping defaults.
 | Saturation outside the input class is reported | per-stage clamp counts of the last rotation (`SAT_CORRECTION` to `SAT_SCALER`, `SAT_ROTATION`) and per-slice flags in byte 4 of every image packet, equal to the model on `small_sat`; hand-worked counts in the front-end, filter and scaler benches | CI, `doc/interface/processing.rst` |
 | Protocols model-checked (slice areas, register bridge replay, memory ordering, the fan-view ring's write and gather order) | all pass in rumur, and each flags its planted bugs (16 runs), on commit 5e9675f | `make model`, `doc/spec/sequencer.rst`, `doc/spec/memory.rst` |
 | Every port has its pin and I/O standard in the planned bank | 89 port bits, the five flash pins of bank 8 included, checked against the package database | `flow/check_pins.py` in CI |
-| CI plants faults, one in the constraints and one in the flow | 16 rows: 14 caught (M13 to M16 in the gather access and the rebinning unit's checks), 2 drawn on lines whose text occurs twice and listed as ambiguous | `runs/mutants.md` |
+| CI plants faults, one in the constraints and one in the flow | 17 rows: 15 caught (M13 to M16 in the gather access and the rebinning unit's checks, M17 the reset of the gather RAM's write enable taken out), 2 drawn on lines whose text occurs twice and listed as ambiguous | `runs/mutants.md` |
 | The stall injector is absent from the netlist | `flow/check_injector.py` on the full netlist, and it rejects a planted one | CI |
 | Testbench covers 90 % of the RTL's lines | 93.7 % of 5,764 lines of both images over the 37 scenarios of the coverage table | `runs/release_2.1.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_2.1.md` |
@@ -136,9 +138,9 @@ Every figure is from the release run of f031add unless the row names another run
 | Model | analytic fan projections, host table generator and checker (rules 1 to 11, and the host's rule that no gather access exceeds 512 words), bit-exact rebinning, reduced and top-level cases (`fan_small`, `fan_unit_r16`, `fan_unit_r24`, `fan_mid`, `fan_mid_sat`, `fan_mid_wide`, `fan_mid_tail`) | `tests/model`, CI |
 | Ring write, report and gather order | model-checked in Murphi, nine planted bugs caught; it added the rule that drops a rotation still produced when the writer takes a row two rotations ahead | `make model`, `doc/spec/fanbeam_ring.rst` |
 | Memory unit: fan-row writes and gather access | unit bench from the specification, 10 of 10 runs at both board corners, every client at the upgrade's load inside the bounds; `FANBEAM = 0` proved equal to release 1.0's unit; two planted faults caught | `tb/mem/run_fan.sh`, `make mem-equiv`, CI |
-| Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation`, `fan_refused` and `fan_error_status` bit-exact or as specified in CI; the scenarios of the fan-beam table (errors, resets, reloads, refused loads, the late schedule, the mode switch both ways without a reset) 18 of 18, and every scenario of the CI table on the upgrade build, the shipping ones in parallel mode, 36 of 36 | `runs/release_2.1.md`, `runs/fanbeam_top.md`, CI |
+| Upgrade image at the top level | fan-row writer, front end and sequencer in fan-beam mode, rebinning clamps in `SAT_REBIN` and the slice flags; `fan_normal` (four rotations of `fan_mid`), `fan_saturation`, `fan_refused` and `fan_error_status` bit-exact or as specified in CI, and in CI since release 2.1 a processing reset that meets a gather write, after which `GATHER_WORDS` must read 0 and the next rotation be exact (`fan_reset_gather`, `runs/mutants.md`); the scenarios of the fan-beam table (errors, resets, reloads, refused loads, the late schedule, the mode switch both ways without a reset) 18 of 18, and every scenario of the CI table on the upgrade build, the shipping ones in parallel mode, 36 of 36 | `runs/release_2.1.md`, `runs/fanbeam_top.md`, CI |
 | Memory reset with two rotations in the rebinning unit | `fan_reset_mem_held` on `fan_mid_tail`, whose last entry leaves after the next index pulse: the reset lands while the unit holds rotations 7 and 8, with 7's last gather open; both are dropped and counted, the sequencer releases both at the fall, every slot comes free, and rotations 9 and 10 are exact with no overrun. It fails on a copy of the sequencer whose fall keeps the older rotation, which `fan_reset_mem` passes | `runs/fanbeam_top.md`, `make full` (`top-test-fan`) |
-| Rebinning unit | unit bench from the specification, 96 of 96 cases against the model (production, clamps, every check, what a write clears, U4 reloads (widened and narrowed run lists), the U1 boundary with the fan-row writer free at the pairing's rate, guard and ring-model cases, rules 9 and 10, a processing reset, and generation steps in a gather, in a request, with one half being filled, with both halves full, while idle, with a rotation waiting and after a processing reset); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; two planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
+| Rebinning unit | unit bench from the specification, 97 of 97 cases against the model (production, clamps, every check, what a write clears, U4 reloads (widened and narrowed run lists), the U1 boundary with the fan-row writer free at the pairing's rate, guard and ring-model cases, rules 9 and 10, a processing reset in mid-row and one in the cycle of a gather write with `GATHER_WORDS` read after it, and generation steps in a gather, in a request, with one half being filled, with both halves full, while idle, with a rotation waiting and after a processing reset); 2,679 LUTs, 14 EBR, 2 multipliers, 131 MHz out of context on two seeds; three planted faults caught | `tb/rebin`, `doc/spec/rebin.rst`, CI |
 | Full-length runs at full geometry (design review R3, U2, U5) | four rotations of fan rows at s = 137: 24.00 slices/s at 3.68 % stall in the steady rotations, worst latency 549.78 ms, no overrun, 64 of 64 images equal to the model, 242.8 MB/s of SDRAM traffic in the steady state (fan-row writes 53.1, gathers 45.9 MB/s) with 664.0 words gathered per parallel row, each last parallel view out 0.086 ms after its last fan view; at 18.75 % injected 20.98 % stall, 24.00 slices/s, 668.47 ms, no overrun, 64 of 64; at 26.76 % injected rotation 9 refused with the overrun counted and 48 of 48 equal | `runs/release_2.1.md`, `runs/fanbeam_long_run.md` |
 | Lanes' multiplier stages in the DSP blocks | the upgrade's 64 lanes keep the multiplier input and product registers in the MULT18X18D (3,648 fabric flops fewer); both lane forms run side by side on random stimulus in the backprojector bench, four planted faults caught; the shipping form proved equal to release 1.1's | `tb/bp/lane.sh`, `make top-equiv`, CI |
 | Every clock and hold on the committed seed and one other, all four reported | every seed meets every clock, hold with the 300 ps allowance (17 ps at worst) and the floorplan check; committed seed 3: proc_clk 97.3 MHz, mem_clk 129.5 MHz, link_clk 122.7 MHz, eth_rx_clk 183.3 MHz, oscillator 116.8 MHz | `runs/release_2.1.md` |

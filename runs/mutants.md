@@ -84,3 +84,47 @@ each simulation up to 1,200 s, which equalled the stage's limit per fault,
 so a slow detection counted as a time-out. The limit per fault is now
 2,400 s. A fault that no check catches still fails the stage, by survival
 or by the longer time-out.
+
+## M17, the reset of the gather RAM's write enable
+
+M17 takes the line `gather_write <= 1'b0;` out of the reset branch of
+`rebin_gather.v`, leaving a bare `;`. The table's new `remove` operator
+makes that change, and the draw never picks it. With the fault the write
+enable keeps its value through a processing reset. A reset that meets a
+word being written holds port A of half 0 in write mode for the whole
+pulse, and at the first clock edge after it `GATHER_WORDS` counts a word
+that was never gathered. The stray writes go to address 0 of half 0,
+which the first row after the reset fills again before it is paired, so
+the count is the only output that differs.
+
+No test of CI caught it before, because no processing reset landed in the
+cycle of a gather write. The unit bench's `reset` case is timed by output
+progress and `gen_reset` by open accesses, and the top-level
+`fan_reset_proc` runs only in `make full` and lands where the request
+happens to arrive. Two tests now aim the reset at a write and check by
+their own probe that it landed there, failing if it did not:
+
+| Test | Where | How the reset is placed | Result on M17 |
+|---|---|---|---|
+| `reset_write` | `tb/rebin`, `fan_unit_r16` | `rst` at the falling edge after a DATA word of the current generation is taken for a row being filled | `GATHER_WORDS counts a word after the processing reset` (1 at three reads, 3,969 against the model's 3,968 at the end) |
+| `fan_reset_gather` | `tb/top`, `fan_mid`, CI table | `RESET` write aimed at the middle of the next gather burst from the last two bursts and the request latency (785.0 ns) | `GATHER_WORDS is not zero after a processing reset` (1, then 3,969 against 3,968) |
+
+Both pass on the committed RTL. The row ran with two others:
+
+    python3 tools/mutants.py run --table tests/mutants.tsv --build build/mutants_m17 --only M14 M16 M17 --jobs 3
+    mutants: M14 caught by 'tb/mem/run_fan.sh' in 55 s (rtl/mem/mem_gather.v: assign access_gen = head[3:1];)
+    mutants: M16 caught by 'tb/rebin/run.sh' in 92 s (rtl/rebin/rebin_check.v: end else if (~cross_check & index != PAIR_LAST) begin)
+    mutants: M17 caught by 'tb/rebin/run.sh' in 105 s (rtl/rebin/rebin_gather.v: ;)
+    3 passed, 0 failed
+
+The top-level scenario was run on a copy of `rtl/` with the fault, passed
+through `DUT`:
+
+    tb_top: attempt 0: processing reset at 935.684 us, 50.7 ns from the aim, in a burst of 1422.2 ns every 28955.6 ns, latency 785.0 ns: met a gather write
+    tb_top: GATHER_WORDS 1 after the processing reset, status 00000000
+    FAIL fan_reset_gather: GATHER_WORDS is not zero after a processing reset
+
+The top-level aim relies on the regular bursts early in a rotation of
+`fan_mid`. Another case or schedule could miss the burst, and the probe
+would then fail the run. Both tests place one reset on one write, so a
+reset on a row's last word or on the first word of a half is not tried.
