@@ -118,7 +118,7 @@ proved at the shipping defaults.
 | Testbench covers 90 % of the RTL's lines | 93.7 % of 5,764 lines of both images over the 37 scenarios of the coverage table | `runs/release_2.1.md` |
 | No unknown control output after reset (four-state run) | none, in Icarus on the small case, flash pins included | `runs/release_2.1.md` |
 | Smoke test on the synthesized netlist | the normal scenario bit-exact on the small-geometry netlist, and the shipping netlist at full geometry through the table loads and one view's rows into SDRAM, 6,400 stored words equal to the model | `runs/release_2.1.md`, `runs/top_tb.md` |
-| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 491b2f2 in 11.3 minutes on a quiet machine (top-level stage 10 minutes, 36 runs), and on 5e9675f in 22.6 minutes beside the first release attempt of 2.1 (load average about 30 on 15 cores). Later commits change the README only | `.ci/run`, `runs/release_2.1.md` |
+| CI in about 20 minutes | 11 stages, the upgrade's synthesis and packing included, passed in a clean clone with an empty HOME on commit 7ea40db in 9.5 minutes on a quiet machine (top-level stage 9.1 minutes, 37 runs; planted faults 7.4 minutes, 15 rows), and on 5e9675f in 22.6 minutes beside the first release attempt of 2.1 (load average about 30 on 15 cores). Later commits change the README only | `.ci/run`, `runs/release_2.1.md` |
 | Every clock and hold on the committed seed and one other, all four reported | seeds 2 and 4 meet every clock and hold with the 300 ps skew allowance (17 ps at worst); committed seed 4: proc_clk 101.4 MHz, mem_clk 135.9 MHz, link_clk 126.3 MHz, eth_rx_clk 195.2 MHz, oscillator 124.8 MHz; seeds 1 and 3 stopped in placement (Open) | `runs/release_2.1.md` |
 | Every crossing listed, synchronized and bounded in the routed delays | inside its bound on the two routed seeds, largest 4.83 ns against 8 ns | `runs/release_2.1.md`, `doc/spec/clocks.rst` |
 | Tile engine lanes by their block RAM and multipliers (design review R7) | bank to register at most 6.54 ns, register to product at most 8.27 ns against 11.1 ns, on seeds 2 and 4 | `runs/release_2.1.md` |
