@@ -169,6 +169,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Slice-area model liveness | replaced by accounting invariants | rumur's liveness pass did not finish in five minutes |
 | Crossing reset cycle | checked by randomized simulation only | not model-checked |
 | Planted faults M09 and M10 | listed as ambiguous | their anchor text occurs twice in its file, so they cannot be placed; the draw now skips such lines (M13 to M16 were drawn with it), and M12 is caught by lint only |
+| CI's Python packages on an externally managed Python | `.ci/run` fails at its start | it installs NumPy and pytest with pip only, which a Debian Python 3.13 first in PATH refuses (PEP 668); the CI runs recorded here used a Python where pip may install |
 | `SAT_ROTATION` after a reset | reads 0 | cannot be told from a real rotation 0 without clamps |
 | Clock monitor reset | the raw reset pin, no synchronizer | harmless by the argument in `doc/spec/clocks.rst`, not tested |
 | Aim of the shipping image (every seed, 5 % above proc_clk and mem_clk on the committed seed) | missed in release 2.1: seeds 1 and 3 hung in placement; committed seed 4 is 12.7 % above proc_clk and 8.7 % above mem_clk, seed 2 3.0 % above mem_clk | the placer hang above, and the mem_clk margin below; the bar (committed seed and one other) is met |
